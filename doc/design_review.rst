@@ -1,0 +1,173 @@
+.. ==========================================================================
+.. design_review.rst : review findings against the plan and their answers
+.. ==========================================================================
+
+=====================================
+Valerian-AMC design review findings
+=====================================
+
+1. Scope
+========
+
+Two reviews read the requirements and the plan before any RTL existed. Each
+finding below has a failing case, a severity, the fix now in the plan (or the
+reason for none) and the test or run that answers it. The first review's
+findings carry the identifiers DR-01 to DR-15; the second review's cases are
+R2-1 to R2-6. Findings that the project raised itself carry P- numbers.
+
+Severity: high (data loss, wrong data or a hang), medium (a missed target),
+low (a margin).
+
+2. Findings
+===========
+
+The following table gives each finding, its fix and its answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 6 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Answered by
+   * - DR-01
+     - One activation per burst puts 28 ACTs in a 32-slot frame; five ACTs
+       one slot apart span 16 tCK against tFAW = 17 tCK, so writes fall
+       behind and the write FIFO overflows.
+     - high
+     - Bank = address bits [4:2]; a bank run is ACT, WR, WR, WR, WRA. The
+       decision still checks tRRD and a four-activate window (spec 7.1, 7.3).
+     - bench ``workload`` (DDR3 checker, FIGURE ingress_drops)
+   * - DR-02
+     - A read group that starts on a bank written a few slots earlier waits
+       tWR + tRP and delays the next write by tRAS.
+     - medium
+     - A group starts only when its first bank can take an ACT in time;
+       otherwise another write run goes first (spec 7.2).
+     - bench ``workload`` (FIGURE readback_mclk_per_word)
+   * - DR-03
+     - Data and event pointers cross through separate synchronisers; a
+       channel sees word N+1 before the event that ends the segment at N.
+     - high
+     - Event pointer published one aclk before the data pointer; a run is
+       claimed only with all its words and their events visible (spec 5.4).
+     - bench ``model_*`` runs, DRAM scoreboard; Murphi model amc_events
+   * - DR-04
+     - A segment written from its base restarts the bank rotation and stalls
+       writes at each boundary.
+     - medium
+     - The low five address bits follow the record's position; a new segment
+       starts at the next bank with bits [1:0] = 0 (spec 5.2).
+     - bench ``triggers`` (short segments at full rate), model tests
+   * - DR-05
+     - Acquisition laps the segment under readback, which is six times
+       slower.
+     - high
+     - The segment under readback is held; a trigger whose segment end would
+       enter it is refused (spec 6.3).
+     - bench ``hold``
+   * - DR-06
+     - Gray pointers over 5 to 7 words change several bits at the wrap.
+     - high
+     - 4-bit Gray counters modulo 16 cross; each side indexes the store modulo
+       G (spec 8).
+     - bench ``backpressure`` at G = 7; unit test of the readback
+   * - DR-07
+     - The aclk reset synchroniser behind u_cg_acq never releases, because the
+       gate's enable needs the released logic.
+     - high
+     - Reset, run and handshake logic on free aclk ahead of the gate
+       (spec 2.2, 2.3).
+     - bench ``reset``
+   * - DR-08
+     - Clearing run closes u_cg_mdp while write data and FIFO words are
+       still owed.
+     - high
+     - The gate enable includes every FIFO, event and transfer in flight;
+       'stopped' only after all clear (spec 2.2, 5.7).
+     - bench ``stop_restart``
+   * - DR-09
+     - With pre = 0 and post = 1 the event FIFO overflows behind a refresh.
+     - medium
+     - Triggers are refused and counted while the event FIFO lacks room;
+       pre + post of 7 or more is served without refusals (spec 5.4).
+     - bench ``triggers`` (REFUSED count)
+   * - DR-10
+     - The readback rate depends on the display's ready.
+     - low
+     - The workload holds rb_ready high and measures the rate; random-ready
+       runs judge order and content.
+     - bench ``workload``, ``backpressure``
+   * - DR-11
+     - The first floorplan's bands are too thin for the logic at 46%.
+     - medium
+     - Band depths from each unit's synthesised area; core estimate
+       2,460 x 1,640 um.
+     - floorplan check script, placement run
+   * - DR-12
+     - A skew offset of -1.0 ns at ss is -0.5 ns at ff, a 500 ps miss.
+     - medium
+     - No offset over 0.45 ns at ss; targets midway between the corners.
+     - open: clock tree not built yet
+   * - DR-13
+     - A one-register loop gains nothing from skew.
+     - medium
+     - Ready flags, refresh due and the activate window are registered one
+       cycle ahead; the decision is select, priority and reload only
+       (spec 7.2).
+     - synthesis and placement timing reports (mclk)
+   * - DR-14
+     - Macros flush with the east edge leave no room for their pins.
+     - medium
+     - 30 to 40 um of margin on every pin face; channel tracks counted per
+       bus.
+     - floorplan check script
+   * - DR-15
+     - At G = 4 a doubled refresh rate leaves no slack.
+     - medium
+     - The frame table gives the spare slots per RB_DEPTH at both refresh
+       rates (spec 7.4).
+     - bench ``overflow`` (refresh-heavy setting)
+   * - R2-1
+     - One address stream serves two channels that drain at different
+       times; a lagging channel writes its half into the next segment.
+     - high
+     - Each channel has its own address state and event read position; an
+       event is released only when both have passed it (spec 5.4).
+     - bench ``model_*`` with channel skew from the DFI model; Murphi model
+   * - R2-2
+     - A segment boundary inside a four-word run needs a second row in the
+       same bank.
+     - high
+     - A segment starts at bits [1:0] = 0 of the next bank; the partial run
+       closes with WRA; a run is claimed only when its segment is known
+       (spec 5.2, 7.1).
+     - bench ``triggers`` (segment ends at every phase of a run)
+   * - R2-3
+     - A trigger accepted before the hold request still moves writing into
+       the held segment.
+     - high
+     - The aclk side refuses the hold when the segment is being written, or
+       is next after an accepted trigger (spec 6.3).
+     - bench ``hold``
+   * - R2-4
+     - A stop in the last aclk cycle before the gate closes strands an event;
+       'stopped' never comes.
+     - high
+     - The ingress acknowledges the stop on free aclk after its last write
+       and event; the gate closes only then (spec 5.7).
+     - bench ``stop_restart``; Murphi model amc_events
+   * - R2-5
+     - The last rotated output word needs bytes of word T + post, which went
+       to the next segment.
+     - high
+     - The segment stores T + post as well; readback returns exactly
+       pre + post words (spec 5.3, 6.2).
+     - model tests; bench ``model_*`` (offset 31)
+   * - R2-6
+     - Segment valid bits in the SRAM survive a new record and power-up.
+     - high
+     - A 256-cycle clear sweep after reset and before each record (spec 5.6).
+     - bench ``stop_restart`` (readback of an old segment refused)

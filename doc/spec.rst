@@ -1,0 +1,639 @@
+.. ==========================================================================
+.. spec.rst : Valerian-AMC block specification and plan
+.. ==========================================================================
+
+=================================================
+Valerian-AMC deep acquisition memory controller
+=================================================
+
+1. Overview
+===========
+
+``valerian_amc`` stores the sample stream of a two-channel 2 GS/s oscilloscope
+in two DDR3 devices and reads a captured record back to the display processor.
+One 256-bit sample word (32 samples of 8 bits) arrives on every ``aclk`` cycle.
+The word is split into two 128-bit halves, one per memory channel. Each half
+waits in a dual-clock write FIFO of four 512x32 SRAMs and is written to its
+channel's x16 DDR3 device as one BL8 burst through a DFI 3.1 port at a 1:4
+frequency ratio. Records are segmented and circular, with pre- and
+post-trigger counts. Readback fetches both channels at the same word address,
+merges them, rotates the bytes so that the trigger sample leads, and sends the
+record to the display as 64-bit beats on ``dclk``.
+
+The block is flat. Both memory channels are instances of one channel
+datapath (scheduler, DFI data path and write FIFO).
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. Each is an input port.
+
+======= ========= ======== =============================================
+Clock   Period    Source   Logic
+======= ========= ======== =============================================
+mclk    12.0 ns   PHY      schedulers, DFI paths, record manager,
+                           registers, readback write side
+aclk    16.0 ns   ADC      ingress, write side of the FIFOs
+dclk    20.0 ns   display  readback read side and output register
+======= ========= ======== =============================================
+
+The scan shift mode runs all three roots at 40.0 ns with ``scan_en`` = 1 and
+``test_mode`` = 1.
+
+2.2 Clock gates
+---------------
+
+Two gates stand near the roots (``sky130_fd_sc_hd__sdlclkp``, test enable on
+``scan_en``).
+
+``u_cg_acq`` gates ``aclk`` for the ingress datapath. Its enable is held
+high by the free-running ingress control while a record runs and while a
+stop is draining. The
+reset synchroniser, the run synchroniser, the stop acknowledgement and the
+hold handshake sit on free ``aclk``, so the gate never holds the logic that
+opens it (DR-07).
+
+``u_cg_mdp`` gates ``mclk`` for the write FIFOs' read side, the DFI data
+paths and the readback write side. Its enable is the OR of: the run bit,
+ingress not yet acknowledged stopped, either write FIFO not empty, the event
+FIFO not empty, any claimed run or DFI transfer in flight, and readback
+busy (DR-08). The schedulers, the refresh timers, the record manager and the
+registers run on free ``mclk``.
+
+2.3 Reset
+---------
+
+``rst_n`` is asynchronous and active low. Each domain has its own reset
+synchroniser on its free-running clock. Assertion reaches every domain at
+once. Release reaches each domain two of its own clock edges after ``rst_n``
+rises, so the domains leave reset at different times, and a domain whose
+clock is stopped stays in reset until its clock runs. With ``test_mode`` = 1
+the synchronisers are bypassed and ``rst_n`` drives the domain resets
+directly.
+
+Behaviour while a domain is in reset:
+
+=========== ===============================================================
+Domain      While in reset
+=========== ===============================================================
+aclk        ``samp_valid`` and ``trig_strobe`` are ignored; no FIFO or
+            event is written; the hold handshake answers nothing.
+mclk        ``reg_ack`` stays 0; every DFI command output is deselect
+            (``cs_n`` = 1); ``wrdata_en`` and ``rddata_en`` are 0;
+            ``rddata_valid`` is ignored; ``init_start`` = 0,
+            ``reset_n`` = 0, ``cke`` = 0.
+dclk        ``rb_valid`` = 0.
+=========== ===============================================================
+
+Every domain reset empties the state of that domain, including the FIFO
+pointers on its side. Because ``rst_n`` is the only reset input, a reset
+always reaches all three domains; the domains differ only in when they
+leave reset. A request presented in the first cycle after a domain leaves
+reset is served (a register access is acknowledged, a sample word is taken
+if a record runs, a readback beat is offered once data exist).
+
+After reset the segment table is cleared (section 5.6) before a record or a
+readback can start.
+
+3. Ports
+========
+
+3.1 Port list
+-------------
+
+Phase ``p`` (0 to 3) of a DFI vector is bit field ``[p*W +: W]``; phase 0 is
+the earliest DRAM clock of the ``mclk`` cycle.
+
+=================== ===== ===== ====== ==========================================
+Port                Dir   Width Clock  Function
+=================== ===== ===== ====== ==========================================
+aclk                in    1     .      sample clock, 62.5 MHz
+samp_data           in    256   aclk   sample word; byte i is sample i, byte 0 oldest
+samp_valid          in    1     aclk   samp_data holds a word
+trig_strobe         in    1     aclk   the word of this cycle holds the trigger
+trig_offset         in    5     aclk   byte of the trigger sample in that word
+mclk                in    1     .      memory clock, 83.33 MHz
+dfiN_address        out   56    mclk   4 phases x 14 bits (A13:A0)
+dfiN_bank           out   12    mclk   4 phases x 3 bits
+dfiN_ras_n          out   4     mclk   one bit a phase
+dfiN_cas_n          out   4     mclk   one bit a phase
+dfiN_we_n           out   4     mclk   one bit a phase
+dfiN_cs_n           out   4     mclk   one bit a phase
+dfiN_cke            out   4     mclk   one bit a phase
+dfiN_odt            out   4     mclk   one bit a phase
+dfiN_reset_n        out   4     mclk   one bit a phase
+dfiN_wrdata_en      out   4     mclk   one bit a phase
+dfiN_wrdata         out   128   mclk   4 phases x 32 bits (two 16-bit beats)
+dfiN_wrdata_mask    out   16    mclk   4 phases x 4 bits, 1 = byte masked
+dfiN_rddata_en      out   4     mclk   one bit a phase
+dfiN_rddata         in    128   mclk   4 phases x 32 bits
+dfiN_rddata_valid   in    4     mclk   one bit a phase
+dfiN_init_start     out   1     mclk   DFI initialisation request
+dfiN_init_complete  in    1     mclk   DFI initialisation done
+dclk                in    1     .      display clock, 50 MHz
+rb_data             out   64    dclk   readback beat
+rb_valid            out   1     dclk   rb_data holds a beat
+rb_ready            in    1     dclk   the display takes the beat
+reg_req             in    1     mclk   register request
+reg_we              in    1     mclk   1 = write
+reg_addr            in    8     mclk   byte address, multiple of 4
+reg_wdata           in    32    mclk   write data
+reg_rdata           out   32    mclk   read data, valid with reg_ack
+reg_ack             out   1     mclk   one-cycle acknowledgement
+rst_n               in    1     async  reset, active low
+scan_en             in    1     .      scan shift enable
+test_mode           in    1     .      test mode (reset bypass)
+scan_in             in    8     .      scan chain inputs
+scan_out            out   8     .      scan chain outputs
+=================== ===== ===== ====== ==========================================
+
+N is 0 or 1. The scan outputs are 0 in the RTL; scan insertion stitches
+them.
+
+3.2 Sample port
+---------------
+
+A word is taken at each rising ``aclk`` edge where ``samp_valid`` = 1 and a
+record is running. Word bytes 0 to 15 (``samp_data[127:0]``) go to channel 0
+and bytes 16 to 31 to channel 1. ``trig_strobe`` counts only with
+``samp_valid`` = 1; it marks byte ``trig_offset`` of that word as the trigger
+sample. The trigger rules are in section 5.
+
+A word that cannot be stored because either write FIFO is full is dropped
+whole from both channels and counted in DROPS. The record then continues
+with the next stored word: a dropped word takes no address.
+
+3.3 Register port
+-----------------
+
+A request is taken at a rising ``mclk`` edge where ``reg_req`` = 1 and
+``reg_ack`` = 0. ``reg_ack`` is 1 for exactly the next cycle; for a read
+``reg_rdata`` is valid in that cycle and 0 otherwise. The master holds
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it sees
+``reg_ack`` and may present the next request in the cycle after. A request
+is therefore served every two cycles at most. Every address is
+acknowledged: reserved addresses read 0 and ignore writes, and writes to
+read-only registers are ignored.
+
+3.4 Readback port
+-----------------
+
+``rb_valid`` and ``rb_data`` come from registers. A beat is transferred at a
+rising ``dclk`` edge where ``rb_valid`` = 1 and ``rb_ready`` = 1. While
+``rb_valid`` = 1 and ``rb_ready`` = 0, ``rb_data`` holds. Beat ``b`` (0 to 3)
+of an output word carries its bytes ``8b`` to ``8b+7`` (byte ``8b`` in
+``rb_data[7:0]``).
+
+3.5 DFI ports
+-------------
+
+The command bus carries at most one command a phase. Within an ``mclk``
+cycle (a slot) the commands use fixed phases:
+
+========== ======= =========================================
+Command    Phase   Encoding cs_n ras_n cas_n we_n
+========== ======= =========================================
+WR, WRA    0       0 1 0 0 (A10 = 1 for WRA)
+RD, RDA    1       0 1 0 1 (A10 = 1 for RDA)
+REF        2       0 0 0 1
+ACT        3       0 0 1 1
+direct     0       as written in DCMD
+deselect   any     1 1 1 1
+========== ======= =========================================
+
+Address mapping of a 24-bit word address ``a`` (one word is one BL8 burst
+of 128 bits):
+
+======== ======================= =========================================
+Field    Bits of a               DRAM pins
+======== ======================= =========================================
+bank     a[4:2]                  BA2:BA0
+column   {a[9:5], a[1:0], 3'b0}  A9:A0 of WR and RD; A12 = 1, A10 = AP
+row      a[23:10]                A13:A0 of ACT
+======== ======================= =========================================
+
+Write data: for a WR at DRAM clock ``c`` (``c`` = 4 x slot + phase),
+``wrdata_en`` is 1 on the four phases ``c + tphy_wrlat`` to
+``c + tphy_wrlat + 3``, and those phases carry the word's 32-bit chunks 0 to
+3 in order (chunk ``j`` is ``word[32j +: 32]``). ``wrdata_mask`` is 0.
+``tphy_wrlat`` is 4 to 16, so write data leaves within 4 ``mclk`` of its
+command.
+
+Read data: for a RD at ``c``, ``rddata_en`` is 1 on phases
+``c + trddata_en`` to ``c + trddata_en + 3``. The PHY returns the bursts in
+command order on the phases where ``rddata_valid`` = 1, 32 bits a phase,
+chunk 0 first, at most ``tphy_rdlat`` DRAM clocks after ``rddata_en``.
+Valid phases need not be contiguous.
+
+``cke``, ``reset_n`` and ``init_start`` follow the DFI_CTRL register on all
+phases. ``odt`` is 1 on all phases of every slot from a write run's first WR
+to two slots after its last WR, when DFI_CTRL.odt_en = 1.
+
+4. Registers
+============
+
+4.1 Map
+-------
+
+The following table lists every register; addresses not listed are
+reserved. Timing fields are in DRAM clocks (tCK = 3 ns) and reset to the
+DDR3-800 set at tCK 3 ns.
+
+====== ============ ==== =====================================================
+Addr   Name         Acc  Fields (reset)
+====== ============ ==== =====================================================
+0x00   ID           RO   [31:0] 0x414D4301
+0x04   CTRL         RW   [0] run (0)
+0x08   STATUS       RO   [0] stopped, [1] running, [2] clearing, [3] rb_busy,
+                         [4] rb_held, [5] rb_refused, [6] rb_uncaptured,
+                         [8:7] init_complete, [9] dcmd_busy
+0x0C   REC_GEOM     RW   [7:0] segments - 1 (0), [12:8] segment log2 k (10)
+0x10   REC_PRE      RW   [23:0] pre-trigger words (16)
+0x14   REC_POST     RW   [23:0] post-trigger words, trigger word included (16)
+0x18   RB_CTRL      RW   [7:0] segment; write with [8] = 1 starts a readback
+0x1C   DROPS        RO   [15:0] words dropped in the current record
+0x20   REFUSED      RO   [15:0] triggers refused in the current record
+0x24   LAST_SEG     RO   [7:0] last completed segment, [8] any completed
+0x30   DRAM_T0      RW   [3:0] CL (5), [7:4] CWL (5), [11:8] tRCD (5),
+                         [15:12] tRP (5), [21:16] tRAS (13), [29:24] tRC (18)
+0x34   DRAM_T1      RW   [4:0] tWR (5), [10:8] tWTR (4), [14:12] tRTP (4),
+                         [18:16] tRRD (4), [29:24] tFAW (17)
+0x38   DRAM_T2      RW   [8:0] tRFC (54), [31:16] tREFI (2600)
+0x3C   DFI_T        RW   [4:0] tphy_wrlat (8), [12:8] trddata_en (8),
+                         [20:16] tphy_rdlat (24)
+0x40   DFI_CTRL     RW   [0] reset_n (0), [1] cke (0), [2] init_start (0),
+                         [3] sched_en (0), [4] odt_en (0)
+0x44   DCMD         WO   [13:0] address, [18:16] bank,
+                         [23:20] {cs_n, ras_n, cas_n, we_n}, [24] channel 0,
+                         [25] channel 1
+====== ============ ==== =====================================================
+
+Reading a WO register returns 0. RB_CTRL reads back the last segment
+written, with bit 8 = 0.
+
+4.2 Rules where requests meet
+-----------------------------
+
+* REC_GEOM, REC_PRE and REC_POST are copied when a record starts; writes
+  during a record act at the next record.
+* DRAM_T0 to DFI_T act at once. They are to be changed only while
+  DFI_CTRL.sched_en = 0; with sched_en = 1 a change can break DRAM timing.
+* DCMD issues one command on each selected channel at phase 0 within two
+  slots, and only while DFI_CTRL.sched_en = 0. With sched_en = 1 it is
+  ignored. A DCMD write while the previous one is pending (dcmd_busy = 1)
+  is ignored.
+* Writing CTRL.run = 1 while the block is not stopped, or while a readback
+  or the segment-table clear runs, is remembered: the record starts once
+  all three have ended. Writing run = 0 before the record starts cancels it.
+* Writing RB_CTRL with start = 1 while rb_busy = 1, while clearing = 1, or
+  while a record start is waiting is refused (rb_refused = 1,
+  rb_uncaptured = 0) and the running readback goes on.
+* DROPS and REFUSED count in the ``aclk`` domain and cross as Gray codes.
+  They clear when a record starts and saturate at 0xFFFF. A read shows a
+  value at most three ``mclk`` cycles old.
+* STATUS.rb_refused and rb_uncaptured are updated by each readback start
+  request and hold until the next one.
+
+5. Records
+==========
+
+5.1 Geometry
+------------
+
+A record has ``S`` = REC_GEOM[7:0] + 1 segments of ``2^k`` words each
+(k = 5 to 24, S x 2^k at most 2^24). Segment ``n`` occupies word addresses
+``[n * 2^k, (n+1) * 2^k)`` on both channels. ``pre`` + ``post`` + 1 must not
+exceed ``2^k`` and ``post`` must be at least 1; other settings are not
+supported.
+
+5.2 Word addresses
+------------------
+
+When a record starts, the word counter ``w``, the segment ``c`` and the
+position ``q`` are 0. Each stored word gets the address
+``c * 2^k + (q mod 2^k)``, then ``w`` and ``q`` increase by one. When a
+segment ends after a word, ``c`` becomes ``(c + 1) mod S`` and ``q`` is
+rounded up to the next multiple of 4. A segment therefore starts on the next
+bank of the rotation with address bits [1:0] = 0, and no bank run crosses a
+segment boundary (second review, case 2). The low five address bits follow
+the rotation, so a segment boundary costs no bank recovery (DR-04).
+
+5.3 Triggers
+------------
+
+Within a segment, words are counted from the segment's first word. A
+trigger is accepted on a stored word that carries ``trig_strobe`` when all of
+these hold:
+
+* at least ``pre`` words of the current segment precede the word,
+* no trigger is accepted yet in the current segment,
+* the event FIFO has room (else the trigger is refused and REFUSED counts
+  it),
+* accepting it would not end the current segment into the held segment
+  (else it is refused and counted; section 6.3).
+
+The trigger word is ``T`` with trigger byte ``o`` = ``trig_offset``. The
+segment ends after word ``T + post``: it stores ``pre`` words before ``T``,
+``T`` and ``post`` words after it. The word ``T + post`` is stored so that
+the byte rotation of the last output word has its data (second review,
+case 5). Before the trigger the segment is written circularly, so it keeps
+the newest words. A trigger strobe on a dropped word, before the pre-fill,
+or after a trigger in the same segment is ignored and not counted.
+
+5.4 Segment events
+------------------
+
+When a segment ends, the ingress writes one event into the event FIFO:
+the index ``w`` of the segment's last word (16 bits), the segment number,
+the trigger word address (24 bits) and the trigger byte ``o``. The event
+FIFO holds 8 events and crosses with 4-bit Gray pointers.
+
+Order across the crossing (DR-03): an event is written in the same ``aclk``
+cycle as its last word's FIFO write. The event FIFO publishes its write
+pointer one ``aclk`` edge after the write; the data FIFOs publish theirs two
+edges after the SRAM write edge. Both pointers cross through two-stage
+synchronisers, so ``mclk`` sees an event no later than its word.
+
+Each channel applies events on its own (second review, case 1). Each has its
+own copy of ``c``, ``q`` and the word index, and its own read position in the
+event FIFO. A channel claims a word for DRAM only once the word is visible,
+and the event for that word, if any, is then visible too. An event leaves
+the FIFO, and the segment table is written, when both channels have passed
+its word.
+
+Event FIFO room: a trigger is refused while the FIFO holds 8 events. Each
+event stands for at least ``pre + post + 1`` words. The largest backlog of
+words waiting in a write FIFO at full rate with readback running is about
+40 words (a refresh behind a read group, section 7.4), so ``pre + post`` of 7
+or more is served without refusals.
+
+5.5 Segment table
+-----------------
+
+``u_rec.u_segtab`` (256 x 32) holds one entry a segment: [23:0] trigger word
+address, [28:24] trigger byte, [31] valid. When an event leaves the FIFO,
+entry ``n`` of its segment is written valid, and entry ``(n + 1) mod S`` is
+written invalid, since writing has entered that segment.
+
+5.6 Segment-table clear
+-----------------------
+
+After reset and before each record the table is cleared in a sweep of 256
+``mclk`` cycles (STATUS.clearing = 1), so valid bits belong to the current
+record only (second review, case 6). The record start and readback requests
+wait for the sweep.
+
+5.7 Stop
+--------
+
+Writing CTRL.run = 0 stops the record. The ingress stops taking words at the
+next ``aclk`` edge, finishes the writes and events already accepted, and
+then acknowledges the stop to ``mclk`` on free ``aclk``; only then does
+``u_cg_acq`` close (second review, case 4). The channels write the words left
+in their FIFOs, including a last bank run of fewer than four words.
+STATUS.stopped becomes 1 once the ingress has acknowledged, both write FIFOs
+and the event FIFO are empty, and no claimed run or DFI transfer is in
+flight. A segment whose ``post`` count has not finished at the stop is not
+marked valid. A new record starts only from the stopped state.
+
+6. Readback
+===========
+
+6.1 Request
+-----------
+
+Writing RB_CTRL with start = 1 asks for segment ``n``. The record manager
+reads entry ``n``. If it is not valid, the request is refused with
+rb_uncaptured = 1. Otherwise the hold handshake (section 6.3) asks the
+ingress to hold segment ``n``; a refused hold ends the request with
+rb_uncaptured = 0. After a grant, STATUS.rb_held = 1 and the reads start.
+
+6.2 Reads and rotation
+----------------------
+
+With trigger address ``A`` (in-segment position ``A mod 2^k``) and base
+``B = n * 2^k``, the readback reads ``pre + post + 1`` words at
+``B + ((A mod 2^k) - pre + j) mod 2^k`` for ``j`` = 0, 1, ... on both
+channels, in groups of ``G`` = RB_DEPTH / 4 words. The stored word ``j`` is
+``{channel 1 word, channel 0 word}``. Output word ``i`` (``i`` = 0 to
+``pre + post - 1``) is byte ``o + t`` of the stream of stored words from
+``j = i``, for ``t`` = 0 to 31: bytes ``o`` to 31 of stored word ``i``
+followed by bytes 0 to ``o - 1`` of stored word ``i + 1``. The trigger
+sample is byte 0 of output word ``pre``. Exactly ``pre + post`` output words
+are sent, as ``4 x (pre + post)`` beats. The readback ends, and rb_busy
+falls, when the last beat has been taken. The hold is released when the
+last word has been read from DRAM.
+
+6.3 Held segment
+----------------
+
+The hold request and the held segment number cross to ``aclk`` by a
+four-phase handshake on free ``aclk``. The ingress refuses the hold when
+segment ``n`` is the segment being written, or when a trigger has been
+accepted in the current segment and ``n`` is the next segment (second
+review, case 3). While no record runs, every hold is granted. While a
+segment is held, a trigger whose segment end would enter the held segment
+is refused (DR-05); the current segment stays circular and no word is
+dropped.
+
+6.4 Rate
+--------
+
+Read groups are paced by a credit that grows by one each slot while a
+readback runs, up to 16G, starting at 8G. A group of ``g`` words needs and
+spends ``8g - 1`` credits. The readback thus returns one word every
+``8 - 1/G`` ``mclk`` on average when the display takes a beat on at least
+84% of ``dclk`` cycles (DR-10), and never takes more read slots than the
+frame of section 7.4 grants.
+
+7. Channel scheduler
+====================
+
+7.1 Runs
+--------
+
+Words are written in bank runs: the words of one run share address bits
+[23:2] and one activation. A run is ACT, then WR in consecutive slots,
+the last one WRA. A run holds four words, fewer at a segment end or when
+a stop flushes the FIFO. Reads use the same run form (ACT, RD, ..., RDA).
+A run is claimed only when all its words are visible in the write FIFO
+(second review, case 2: its first word's segment is then known).
+
+7.2 Issue decision
+------------------
+
+The issue decision is one register stage (DR-13). Per-bank ready flags,
+the refresh-due flag, the four-activate window and the bus turnaround
+limits are registered one cycle ahead of the decision. The decision picks
+at most one run or one refresh a cycle, in this order: a forced refresh,
+a read group when its credit, its return-FIFO room and its banks allow, a
+write run, a refresh that is due. A run's commands are then fixed: its ACT
+goes out on phase 3 of the decision slot or later, as tRRD and tFAW allow,
+and its column commands follow in consecutive slots from the first slot
+that tRCD and the bus turnaround allow.
+
+7.3 Timing checked
+------------------
+
+Every command meets tRCD, tRP, tRAS, tRC, tWR (write recovery before the
+auto-precharge), tWTR, tRTP, tRRD, tFAW, tRFC, tCCD = 4, and the CL and CWL
+bus turnarounds, all from the registers. Refresh is due every tREFI; up to
+eight refreshes may be postponed, and the ninth is forced before any other
+command.
+
+7.4 Frame
+---------
+
+One burst fills one slot of the data bus. Writes need 0.75 of the slots
+(62.5 MHz / 83.33 MHz). With reads on phase 1, a write-to-read turnaround
+costs two idle slots (CWL + 4 + tWTR = 13 tCK from WR to RD) and a
+read-to-write turnaround one (CL + 6 - CWL = 6 tCK). Refresh costs about
+tRFC plus a drain of two to three slots per tREFI, 3.2% of the slots at
+tREFI = 7.8 us. A read group of ``G`` words paced at ``8G - 1`` slots then
+leaves:
+
+======== ====== ====== ====== ====== ====== ==========================
+RB_DEPTH G      Frame  Writes Reads  Turn   Spare (refresh 3.2%)
+======== ====== ====== ====== ====== ====== ==========================
+16       4      31     23.25  4      3      0.76 - 0.99 = -0.23
+20       5      39     29.25  5      3      1.75 - 1.25 = 0.50
+24       6      47     35.25  6      3      2.75 - 1.50 = 1.25
+28       7      55     41.25  7      3      3.75 - 1.76 = 1.99
+======== ====== ====== ====== ====== ====== ==========================
+
+RB_DEPTH 16 cannot sustain full rate with readback in this scheme. At
+tREFI = 3.9 us refresh takes 6.4%, and only RB_DEPTH 28 keeps a positive
+spare (0.23 slots a frame). The write FIFO (512 words) absorbs the gaps of a
+refresh and a read group.
+
+8. Clock-domain crossings
+=========================
+
+The following table lists every crossing and its scheme.
+
+======================= =========== =========== ===============================
+Signal                  From        To          Scheme
+======================= =========== =========== ===============================
+rst_n                   pin         each        reset synchroniser, 2 stages
+write FIFO pointers     aclk/mclk   mclk/aclk   Gray, 10 bits, 2 stages
+event FIFO pointers     aclk/mclk   mclk/aclk   Gray, 4 bits mod 16, 2 stages
+event FIFO words        aclk        mclk        held, read behind the pointer
+run request             mclk        aclk        level, 2 stages
+stop acknowledgement    aclk        mclk        level, 2 stages
+hold request, segment   mclk        aclk        four-phase handshake, data held
+hold grant, refusal     aclk        mclk        levels, 2 stages
+DROPS, REFUSED          aclk        mclk        Gray counts, 2 stages
+record settings         mclk        aclk        static during a record
+readback counters       mclk/dclk   dclk/mclk   Gray, 4 bits mod 16, 2 stages
+readback buffer         mclk        dclk        held, read behind the counter
+readback end            dclk        mclk        through the read counter
+======================= =========== =========== ===============================
+
+9. Design for test
+==================
+
+Full scan with 8 chains, each in one clock domain: aclk 2, mclk 5, dclk 1.
+Flops are swapped to scan flops after the floorplan and stitched by place
+after the first global placement. No chain ends on a synchroniser's first
+stage. Clock gates take ``scan_en`` on their test enable, and ``test_mode``
+bypasses the reset synchronisers.
+
+10. Units
+=========
+
+10.1 Hierarchy
+--------------
+
+The following table lists the units and their clocks.
+
+==================== ==================== ===============================
+Instance             Module               Clock
+==================== ==================== ===============================
+u_rst_sync_a/m/d     amc_rst_sync         aclk, mclk, dclk (free)
+u_cg_acq, u_cg_mdp   amc_cg               aclk, mclk roots
+u_regs               amc_regs             mclk
+u_ingress            amc_ingress          aclk (control free, datapath gated)
+u_evfifo             amc_evfifo           aclk gated write, mclk read
+u_rec                amc_recmgr           mclk
+u_rec.u_segtab       amc_sram_256x32      mclk
+u_ch0, u_ch1         amc_channel          .
+u_chN.u_wfifo        amc_wfifo            aclk gated write, mclk gated read
+u_chN.u_wfifo.u_ram  amc_sram_512x32 (x4) aclk port 0, mclk port 1
+u_chN.u_sched        amc_sched            mclk
+u_chN.u_dfi          amc_dfi              mclk gated
+u_rb                 amc_readback         mclk gated, dclk
+==================== ==================== ===============================
+
+10.2 Contracts between units
+----------------------------
+
+Register words. ``cfg_t0``, ``cfg_t1``, ``cfg_t2`` and ``cfg_dfi_t`` are the
+DRAM_T0, DRAM_T1, DRAM_T2 and DFI_T registers as laid out in section 4.1.
+``dcmd_word`` is DCMD[23:0].
+
+Ingress to FIFOs. ``wr_en`` writes ``wr_data[127:0]`` into channel 0 and
+``wr_data[255:128]`` into channel 1 at the same ``aclk_g`` edge; the ingress
+never raises it while ``full0`` or ``full1`` is 1. In that same cycle it may
+raise ``ev_wr`` with the event of the word (section 5.4), never while
+``ev_full`` = 1. The write FIFO's SRAMs capture the word at that edge; the
+FIFO publishes its Gray write pointer two ``aclk_g`` edges later. The event
+FIFO captures the event at the same edge and publishes its pointer one edge
+later. Event layout: [15:0] word index, [23:16] segment, [47:24] trigger
+address, [52:48] trigger byte.
+
+Ingress control. ``acq_run`` is an ``mclk`` level, synchronised in the
+ingress on free ``aclk``. ``stop_ack`` is an ``aclk`` level: 1 after reset
+and while no record runs and the last accepted write was at least four
+``aclk`` edges ago, 0 from the edge where a record starts. ``cg_en`` is 1
+while the synchronised run is 1 or ``stop_ack`` is 0. The record counters
+restart when the gated datapath sees the run rise. ``rec_*`` settings are
+static while ``acq_run`` = 1 or ``stop_ack`` = 0.
+
+Hold handshake. ``hold_req`` (``mclk`` level) and ``hold_seg`` (stable while
+``hold_req`` = 1 and one cycle before). The ingress answers on free ``aclk``
+with ``hold_grant`` or ``hold_refuse`` (levels, at most one of them 1), which
+fall after ``hold_req`` falls. While ``hold_grant`` = 1 the trigger rule of
+section 6.3 applies.
+
+Write runs. ``wptr_m`` is the channel's write-FIFO write pointer (10 bits,
+binary) after its synchroniser. The record manager keeps a claim pointer
+for each channel and offers ``wr_run_valid``, ``wr_run_addr`` (address of
+the first unclaimed word) and ``wr_run_len`` (1 to 4 words, the run up to
+address bits [1:0] = 3 or to the segment's last word). ``wr_run_valid`` is 1
+when all ``wr_run_len`` words are visible, or, once the ingress has
+acknowledged a stop, when at least one word is visible (``wr_run_len`` is
+then cut to the visible words). All three are registered and computed from
+one consistent view of ``wptr_m`` and the event FIFO. A one-cycle
+``wr_claim`` pulse with ``wr_claim_len`` = ``wr_run_len`` takes the run;
+the offer is then stale for one cycle and the scheduler makes no claim in
+the cycle after a claim.
+
+Read runs. ``rd_run_valid``, ``rd_run_addr`` and ``rd_run_len`` (1 to 4, up
+to address bits [1:0] = 3, or fewer words left) offer the next read words of
+the readback; ``rd_claim`` with ``rd_claim_len`` (1 to ``rd_run_len``) takes
+them, with the same one-cycle rule. Both channels get the same addresses.
+``rb_active`` is 1 from the readback grant to the last read claim.
+
+Scheduler to data path. ``fetch`` reads the word at the FIFO's read pointer
+from port 1 of its SRAMs and advances the pointer; the SRAM data are valid
+from the falling edge of the next cycle until the next fetch, and the data
+path captures them at the rising edge after. The WR for that word is on the
+DFI command outputs exactly two cycles after ``fetch``, and ``wr_issue`` is 1
+in that cycle. ``rd_issue`` is 1 in the cycle where a RD is on phase 1 of
+the DFI command outputs. ``ret_room`` is 1 when the return FIFO is empty and
+no read is outstanding, so a group of ``G`` words fits. ``busy`` of a channel
+is 1 while any claimed run, fetched word or read is in flight.
+
+Return FIFO to readback. ``ret_valid`` and ``ret_data`` show the oldest read
+word; ``ret_pop`` removes it. The readback pops both channels together.
+
+Readback start. ``rb_go`` (one cycle) starts a readback of ``rb_words``
+output words (``pre + post``) with trigger byte ``rb_offset``; the readback
+pops ``rb_words + 1`` words from each channel. ``rb_busy`` (gated ``mclk``)
+is 1 from ``rb_go`` until the ``dclk`` side has taken the last beat.
+
+Clock-gate enable. ``mdp_en`` comes from a register in the record manager on
+free ``mclk``, so it changes one cycle after its causes.

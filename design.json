@@ -1,0 +1,81 @@
+{
+  "top": "valerian_amc",
+  "files": [
+    "rtl/amc_pkg.sv",
+    "rtl/amc_sync.sv",
+    "rtl/amc_rst_sync.sv",
+    "rtl/amc_cg.sv",
+    "rtl/amc_sram_512x32.sv",
+    "rtl/amc_sram_256x32.sv",
+    "rtl/amc_wfifo.sv",
+    "rtl/amc_evfifo.sv",
+    "rtl/amc_sched.sv",
+    "rtl/amc_dfi.sv",
+    "rtl/amc_channel.sv",
+    "rtl/amc_ingress.sv",
+    "rtl/amc_rec_chan.sv",
+    "rtl/amc_rec_rd.sv",
+    "rtl/amc_recmgr.sv",
+    "rtl/amc_readback.sv",
+    "rtl/amc_regs.sv",
+    "rtl/valerian_amc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "mclk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "dclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "valerian_amc_tb",
+    "files": [
+      "tb/valerian_amc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/amc_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/valerian_amc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,360 @@
+// ==========================================================================
+// amc_regs.sv : register file, settings and status
+// ==========================================================================
+
+module amc_regs (
+  // clock and reset
+  input  logic        mclk,
+  input  logic        rst_mn,
+
+  // register port
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_ack,
+
+  // record settings
+  output logic        cfg_run,
+  output logic [7:0]  cfg_seg_last,
+  output logic [4:0]  cfg_seg_log2,
+  output logic [23:0] cfg_pre,
+  output logic [23:0] cfg_post,
+
+  // DRAM and DFI settings
+  output logic [31:0] cfg_t0,
+  output logic [31:0] cfg_t1,
+  output logic [31:0] cfg_t2,
+  output logic [31:0] cfg_dfi_t,
+  output logic        cfg_reset_n,
+  output logic        cfg_cke,
+  output logic        cfg_init_start,
+  output logic        cfg_sched_en,
+  output logic        cfg_odt_en,
+
+  // direct DRAM commands
+  output logic        dcmd_valid0,
+  output logic        dcmd_valid1,
+  output logic [23:0] dcmd_word,
+  input  logic        dcmd_busy0,
+  input  logic        dcmd_busy1,
+
+  // readback request
+  output logic        rb_start,
+  output logic [7:0]  rb_seg,
+
+  // status
+  input  logic        st_stopped,
+  input  logic        st_running,
+  input  logic        st_clearing,
+  input  logic        st_rb_busy,
+  input  logic        st_rb_held,
+  input  logic        st_rb_refused,
+  input  logic        st_rb_uncaptured,
+  input  logic [8:0]  st_last_seg,
+  input  logic [1:0]  init_complete,
+
+  // aclk counters as Gray codes
+  input  logic [15:0] drops_gray,
+  input  logic [15:0] refused_gray
+);
+
+  // ------------------------------------------------------------------------
+  // Map
+  // ------------------------------------------------------------------------
+  localparam logic [7:0] ADDR_ID       = 8'h00;
+  localparam logic [7:0] ADDR_CTRL     = 8'h04;
+  localparam logic [7:0] ADDR_STATUS   = 8'h08;
+  localparam logic [7:0] ADDR_REC_GEOM = 8'h0C;
+  localparam logic [7:0] ADDR_REC_PRE  = 8'h10;
+  localparam logic [7:0] ADDR_REC_POST = 8'h14;
+  localparam logic [7:0] ADDR_RB_CTRL  = 8'h18;
+  localparam logic [7:0] ADDR_DROPS    = 8'h1C;
+  localparam logic [7:0] ADDR_REFUSED  = 8'h20;
+  localparam logic [7:0] ADDR_LAST_SEG = 8'h24;
+  localparam logic [7:0] ADDR_DRAM_T0  = 8'h30;
+  localparam logic [7:0] ADDR_DRAM_T1  = 8'h34;
+  localparam logic [7:0] ADDR_DRAM_T2  = 8'h38;
+  localparam logic [7:0] ADDR_DFI_T    = 8'h3C;
+  localparam logic [7:0] ADDR_DFI_CTRL = 8'h40;
+  localparam logic [7:0] ADDR_DCMD     = 8'h44;
+
+  localparam logic [31:0] ID_VALUE = 32'h414D_4301;
+
+  // ------------------------------------------------------------------------
+  // Request decode
+  // ------------------------------------------------------------------------
+  // A request is taken once; reg_ack blocks the held request in its
+  // acknowledgement cycle.
+  logic take;
+  logic write;
+  logic read;
+
+  assign take  = reg_req & ~reg_ack;
+  assign write = take & reg_we;
+  assign read  = take & ~reg_we;
+
+  // ------------------------------------------------------------------------
+  // Record settings and readback segment
+  // ------------------------------------------------------------------------
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      cfg_run      <= 1'b0;
+      cfg_seg_last <= 8'd0;
+      cfg_seg_log2 <= 5'd10;
+      cfg_pre      <= 24'd16;
+      cfg_post     <= 24'd16;
+      rb_seg       <= 8'd0;
+      rb_start     <= 1'b0;
+    end else begin
+      if (write && reg_addr == ADDR_CTRL) begin
+        cfg_run <= reg_wdata[0];
+      end
+
+      if (write && reg_addr == ADDR_REC_GEOM) begin
+        cfg_seg_last <= reg_wdata[7:0];
+        cfg_seg_log2 <= reg_wdata[12:8];
+      end
+
+      if (write && reg_addr == ADDR_REC_PRE) begin
+        cfg_pre <= reg_wdata[23:0];
+      end
+
+      if (write && reg_addr == ADDR_REC_POST) begin
+        cfg_post <= reg_wdata[23:0];
+      end
+
+      if (write && reg_addr == ADDR_RB_CTRL) begin
+        rb_seg <= reg_wdata[7:0];
+      end
+
+      rb_start <= write & (reg_addr == ADDR_RB_CTRL) & reg_wdata[8];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // DRAM timing, in DRAM clocks
+  // ------------------------------------------------------------------------
+  // Reset values are the DDR3-800 set at tCK 3 ns
+  logic [3:0]  dram_cl;
+  logic [3:0]  dram_cwl;
+  logic [3:0]  dram_trcd;
+  logic [3:0]  dram_trp;
+  logic [5:0]  dram_tras;
+  logic [5:0]  dram_trc;
+  logic [4:0]  dram_twr;
+  logic [2:0]  dram_twtr;
+  logic [2:0]  dram_trtp;
+  logic [2:0]  dram_trrd;
+  logic [5:0]  dram_tfaw;
+  logic [8:0]  dram_trfc;
+  logic [15:0] dram_trefi;
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      dram_cl    <= 4'd5;
+      dram_cwl   <= 4'd5;
+      dram_trcd  <= 4'd5;
+      dram_trp   <= 4'd5;
+      dram_tras  <= 6'd13;
+      dram_trc   <= 6'd18;
+      dram_twr   <= 5'd5;
+      dram_twtr  <= 3'd4;
+      dram_trtp  <= 3'd4;
+      dram_trrd  <= 3'd4;
+      dram_tfaw  <= 6'd17;
+      dram_trfc  <= 9'd54;
+      dram_trefi <= 16'd2600;
+    end else begin
+      if (write && reg_addr == ADDR_DRAM_T0) begin
+        dram_cl   <= reg_wdata[3:0];
+        dram_cwl  <= reg_wdata[7:4];
+        dram_trcd <= reg_wdata[11:8];
+        dram_trp  <= reg_wdata[15:12];
+        dram_tras <= reg_wdata[21:16];
+        dram_trc  <= reg_wdata[29:24];
+      end
+
+      if (write && reg_addr == ADDR_DRAM_T1) begin
+        dram_twr  <= reg_wdata[4:0];
+        dram_twtr <= reg_wdata[10:8];
+        dram_trtp <= reg_wdata[14:12];
+        dram_trrd <= reg_wdata[18:16];
+        dram_tfaw <= reg_wdata[29:24];
+      end
+
+      if (write && reg_addr == ADDR_DRAM_T2) begin
+        dram_trfc  <= reg_wdata[8:0];
+        dram_trefi <= reg_wdata[31:16];
+      end
+    end
+  end
+
+  assign cfg_t0 = {2'b00, dram_trc, 2'b00, dram_tras, dram_trp, dram_trcd, dram_cwl, dram_cl};
+  assign cfg_t1 = {2'b00, dram_tfaw, 5'b00000, dram_trrd, 1'b0, dram_trtp, 1'b0, dram_twtr, 3'b000, dram_twr};
+  assign cfg_t2 = {dram_trefi, 7'b0000000, dram_trfc};
+
+  // ------------------------------------------------------------------------
+  // DFI latencies and control
+  // ------------------------------------------------------------------------
+  logic [4:0] dfi_wrlat;
+  logic [4:0] dfi_rddata_en;
+  logic [4:0] dfi_rdlat;
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      dfi_wrlat      <= 5'd8;
+      dfi_rddata_en  <= 5'd8;
+      dfi_rdlat      <= 5'd24;
+      cfg_reset_n    <= 1'b0;
+      cfg_cke        <= 1'b0;
+      cfg_init_start <= 1'b0;
+      cfg_sched_en   <= 1'b0;
+      cfg_odt_en     <= 1'b0;
+    end else begin
+      if (write && reg_addr == ADDR_DFI_T) begin
+        dfi_wrlat     <= reg_wdata[4:0];
+        dfi_rddata_en <= reg_wdata[12:8];
+        dfi_rdlat     <= reg_wdata[20:16];
+      end
+
+      if (write && reg_addr == ADDR_DFI_CTRL) begin
+        cfg_reset_n    <= reg_wdata[0];
+        cfg_cke        <= reg_wdata[1];
+        cfg_init_start <= reg_wdata[2];
+        cfg_sched_en   <= reg_wdata[3];
+        cfg_odt_en     <= reg_wdata[4];
+      end
+    end
+  end
+
+  assign cfg_dfi_t = {11'b0, dfi_rdlat, 3'b000, dfi_rddata_en, 3'b000, dfi_wrlat};
+
+  // ------------------------------------------------------------------------
+  // Direct DRAM command
+  // ------------------------------------------------------------------------
+  // A refused write leaves dcmd_word alone, since a pending command may
+  // still be reading it.
+  logic        dcmd_accept;
+  logic [13:0] dcmd_address;
+  logic [2:0]  dcmd_bank;
+  logic [3:0]  dcmd_code;
+
+  assign dcmd_accept = write & (reg_addr == ADDR_DCMD) & ~cfg_sched_en & ~dcmd_busy0 & ~dcmd_busy1;
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      dcmd_address <= '0;
+      dcmd_bank    <= '0;
+      dcmd_code    <= '0;
+      dcmd_valid0  <= 1'b0;
+      dcmd_valid1  <= 1'b0;
+    end else begin
+      if (dcmd_accept) begin
+        dcmd_address <= reg_wdata[13:0];
+        dcmd_bank    <= reg_wdata[18:16];
+        dcmd_code    <= reg_wdata[23:20];
+      end
+
+      dcmd_valid0 <= dcmd_accept & reg_wdata[24];
+      dcmd_valid1 <= dcmd_accept & reg_wdata[25];
+    end
+  end
+
+  assign dcmd_word = {dcmd_code, 1'b0, dcmd_bank, 2'b00, dcmd_address};
+
+  // ------------------------------------------------------------------------
+  // Status inputs
+  // ------------------------------------------------------------------------
+  logic [1:0]  init_complete_q;
+  logic [15:0] drops_gray_sync;
+  logic [15:0] refused_gray_sync;
+  logic [31:0] status;
+
+  // init_complete comes from the PHY on mclk: one register, no synchroniser
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      init_complete_q <= '0;
+    end else begin
+      init_complete_q <= init_complete;
+    end
+  end
+
+  // Counter synchronisers
+  amc_sync #(.WIDTH(16)) u_sync_drops (
+    .clk   (mclk),
+    .rst_n (rst_mn),
+    .d     (drops_gray),
+    .q     (drops_gray_sync)
+  );
+
+  amc_sync #(.WIDTH(16)) u_sync_refused (
+    .clk   (mclk),
+    .rst_n (rst_mn),
+    .d     (refused_gray),
+    .q     (refused_gray_sync)
+  );
+
+  // Gray to binary
+  function automatic logic [15:0] from_gray(input logic [15:0] gray);
+    logic [15:0] count;
+    count[15] = gray[15];
+    for (int i = 14; i >= 0; i--) begin
+      count[i] = count[i + 1] ^ gray[i];
+    end
+    return count;
+  endfunction
+
+  // STATUS word
+  assign status = {22'b0,
+                   dcmd_busy0 | dcmd_busy1,
+                   init_complete_q,
+                   st_rb_uncaptured,
+                   st_rb_refused,
+                   st_rb_held,
+                   st_rb_busy,
+                   st_clearing,
+                   st_running,
+                   st_stopped};
+
+  // ------------------------------------------------------------------------
+  // Read data
+  // ------------------------------------------------------------------------
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (reg_addr)
+      ADDR_ID:       read_value = ID_VALUE;
+      ADDR_CTRL:     read_value = {31'b0, cfg_run};
+      ADDR_STATUS:   read_value = status;
+      ADDR_REC_GEOM: read_value = {19'b0, cfg_seg_log2, cfg_seg_last};
+      ADDR_REC_PRE:  read_value = {8'b0, cfg_pre};
+      ADDR_REC_POST: read_value = {8'b0, cfg_post};
+      ADDR_RB_CTRL:  read_value = {24'b0, rb_seg};
+      ADDR_DROPS:    read_value = {16'b0, from_gray(drops_gray_sync)};
+      ADDR_REFUSED:  read_value = {16'b0, from_gray(refused_gray_sync)};
+      ADDR_LAST_SEG: read_value = {23'b0, st_last_seg};
+      ADDR_DRAM_T0:  read_value = cfg_t0;
+      ADDR_DRAM_T1:  read_value = cfg_t1;
+      ADDR_DRAM_T2:  read_value = cfg_t2;
+      ADDR_DFI_T:    read_value = cfg_dfi_t;
+      ADDR_DFI_CTRL: read_value = {27'b0, cfg_odt_en, cfg_sched_en, cfg_init_start, cfg_cke, cfg_reset_n};
+      default:       read_value = 32'h0000_0000;
+    endcase
+  end
+
+  // ------------------------------------------------------------------------
+  // Acknowledgement
+  // ------------------------------------------------------------------------
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= take;
+      reg_rdata <= read ? read_value : 32'h0000_0000;
+    end
+  end
+
+endmodule

@@ -1,0 +1,338 @@
+# ==========================================================================
+# 1_floorplan.tcl : outline, macro field, keep-outs and pins
+# ==========================================================================
+# Reads the synthesised netlist, the constraints, the kit's cell views and
+# the SRAM views of build/kit.
+# Writes 1_floorplan.odb/.def and 1_floorplan.bands.rpt, the area of each
+# logic band's units against the depth the band has.
+
+source [file join [file dirname [info script]] common.tcl]
+set STAGE_START [clock seconds]
+set_thread_count $THREADS
+file mkdir $OUT
+
+# Design
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach cell $SRAM_CELLS {
+  read_lef [sram_view $cell .lef]
+}
+read_libraries
+read_verilog $NETLIST
+link_design $TOP
+read_constraints
+
+# Outline
+set die_width  [expr {($CORE_SITES + 2 * $DIE_MARGIN_SITES) * $SITE_WIDTH}]
+set die_height [expr {($CORE_ROWS + 2 * $DIE_MARGIN_ROWS) * $ROW_HEIGHT}]
+set core_x0    [expr {$DIE_MARGIN_SITES * $SITE_WIDTH}]
+set core_y0    [expr {$DIE_MARGIN_ROWS * $ROW_HEIGHT}]
+set core_x1    [expr {$core_x0 + $CORE_SITES * $SITE_WIDTH}]
+set core_y1    [expr {$core_y0 + $CORE_ROWS * $ROW_HEIGHT}]
+initialize_floorplan -site $SITE \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $PLATFORM/make_tracks.tcl
+set_signal_layers
+
+# ==========================================================================
+# Macro field
+# ==========================================================================
+
+# All SRAM instances, by master, sorted by name
+proc find_macros {} {
+  global SRAM_CELLS
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $SRAM_CELLS [[$inst getMaster] getName]] >= 0} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+
+# Slot {column row} of one macro from the slot table
+proc macro_slot {name} {
+  global MACRO_SLOTS
+  set plain [string map {\\ ""} $name]
+  foreach entry $MACRO_SLOTS {
+    lassign $entry pattern column row
+    if {[string match $pattern $plain]} {
+      return [list $column $row]
+    }
+  }
+  error "macro $name matches no slot"
+}
+
+proc master_size {name} {
+  set master [[[block] findInst $name] getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# Nearest y that puts a top edge on the macro grid
+proc snap_top {top} {
+  global MACRO_TOP_GRID MACRO_TOP_OFFSET
+  set steps [expr {round(($top - $MACRO_TOP_OFFSET) / $MACRO_TOP_GRID)}]
+  return [expr {$steps * $MACRO_TOP_GRID + $MACRO_TOP_OFFSET}]
+}
+
+proc snap_site {x} {
+  global SITE_WIDTH
+  return [expr {floor($x / $SITE_WIDTH + 1e-6) * $SITE_WIDTH}]
+}
+
+set macros [find_macros]
+if {[llength $macros] != [llength $MACRO_SLOTS]} {
+  error "found [llength $macros] SRAMs, expected [llength $MACRO_SLOTS]: $macros"
+}
+
+# Column widths and row heights from the macros in them
+array set column_width {}
+array set row_height {}
+array set slot_of {}
+foreach name $macros {
+  set slot [macro_slot $name]
+  if {[info exists taken($slot)]} {
+    error "slot $slot holds both $taken($slot) and $name"
+  }
+  set taken($slot) $name
+  set slot_of($name) $slot
+  lassign $slot column row
+  lassign [master_size $name] width height
+  if {![info exists column_width($column)] || $width > $column_width($column)} {
+    set column_width($column) $width
+  }
+  if {![info exists row_height($row)] || $height > $row_height($row)} {
+    set row_height($row) $height
+  }
+}
+set columns [lsort -integer [array names column_width]]
+set rows    [lsort -integer [array names row_height]]
+
+# Columns packed from the east gap westward, channels between them
+set right [expr {$core_x1 - $FIELD_EAST_GAP}]
+foreach column [lreverse $columns] {
+  set column_x($column) [snap_site [expr {$right - $column_width($column)}]]
+  set right [expr {$column_x($column) - $FIELD_CHANNEL}]
+}
+
+# Rows stacked from the south band up, each top edge on the macro grid
+set bottom [expr {$core_y0 + $FIELD_SOUTH_BAND + $MACRO_HALO}]
+foreach row $rows {
+  set row_top($row) [snap_top [expr {$bottom + $row_height($row)}]]
+  set bottom [expr {$row_top($row) + $FIELD_CHANNEL}]
+}
+
+# Place: centred in the column, top edge on the row's top edge
+foreach name $macros {
+  lassign $slot_of($name) column row
+  lassign [master_size $name] width height
+  set x [snap_site [expr {$column_x($column) + ($column_width($column) - $width) / 2.0}]]
+  set y [expr {$row_top($row) - $height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $MACRO_ORIENT -exact
+  set inst [[block] findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "MACRO %-40s slot %d,%d at (%.2f %.2f) to (%.2f %.2f) %s" $name $column $row \
+          [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
+          [$inst getOrient]]
+}
+
+# ==========================================================================
+# Keep-outs
+# ==========================================================================
+# No rows within the halo, so no cell (taps included) can stand there
+cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO -row_min_width $ROW_MIN_WIDTH
+
+# Cut the rows that overlap a box, keeping the pieces either side of it
+proc cut_rows_in {x0 y0 x1 y1} {
+  global ROW_MIN_WIDTH
+  set box_x0 [dbu $x0]
+  set box_x1 [dbu $x1]
+  set least [dbu $ROW_MIN_WIDTH]
+  foreach row [[block] getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMax] <= [dbu $y0] || [$bbox yMin] >= [dbu $y1]} {
+      continue
+    }
+    if {[$bbox xMax] <= $box_x0 || [$bbox xMin] >= $box_x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$bbox xMin]
+    set row_x1 [$bbox xMax]
+    set y [$bbox yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($box_x0 - $row_x0) / $pitch}]
+    if {$left_sites * $pitch >= $least} {
+      odb::dbRow_create [block] ${name}_west $site $row_x0 $y $orient HORIZONTAL $left_sites $pitch
+    }
+    set right_start [expr {$row_x0 + int(ceil(double($box_x1 - $row_x0) / $pitch)) * $pitch}]
+    set right_sites [expr {($row_x1 - $right_start) / $pitch}]
+    if {$right_sites * $pitch >= $least} {
+      odb::dbRow_create [block] ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $pitch
+    }
+  }
+}
+
+# A macro narrower or lower than its slot keeps the whole slot free: the
+# channels then run straight past it, with room for the wires that cross
+# the field there, and no logic is stranded in the middle of the field
+foreach name $macros {
+  lassign $slot_of($name) column row
+  set x0 [expr {$column_x($column) - $MACRO_HALO}]
+  set x1 [expr {$column_x($column) + $column_width($column) + $MACRO_HALO}]
+  set y0 [expr {$row_top($row) - $row_height($row) - $MACRO_HALO}]
+  set y1 [expr {$row_top($row) + $MACRO_HALO}]
+  cut_rows_in $x0 $y0 $x1 $y1
+}
+
+# Field outline with halos
+set field_x0 [expr {$column_x([lindex $columns 0]) - $MACRO_HALO}]
+set field_x1 [expr {$column_x([lindex $columns end]) + $column_width([lindex $columns end]) + $MACRO_HALO}]
+set field_y0 [expr {$row_top([lindex $rows 0]) - $row_height([lindex $rows 0]) - $MACRO_HALO}]
+set field_y1 [expr {$row_top([lindex $rows end]) + $MACRO_HALO}]
+
+# Hard blockage over the whole field, channels and east margin included.
+# The rows there are cut already; the blockage also keeps the global
+# placer from parking cells in the channels, which legalisation would
+# then throw hundreds of um into the bands.
+create_blockage -region [list $field_x0 $field_y0 $core_x1 $field_y1]
+
+# Soft blockages in the mouths of the channels. Vertical channels open
+# into the south and north bands, horizontal ones into the west strip.
+proc soft_blockage {x0 y0 x1 y1} {
+  global core_x0 core_y0 core_x1 core_y1
+  set x0 [expr {max($x0, $core_x0)}]
+  set y0 [expr {max($y0, $core_y0)}]
+  set x1 [expr {min($x1, $core_x1)}]
+  set y1 [expr {min($y1, $core_y1)}]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+}
+
+foreach column [lrange $columns 1 end] {
+  set channel_x1 $column_x($column)
+  set channel_x0 [expr {$channel_x1 - $FIELD_CHANNEL}]
+  set x0 [expr {$channel_x0 - $MOUTH_WIDEN}]
+  set x1 [expr {$channel_x1 + $MOUTH_WIDEN}]
+  soft_blockage $x0 [expr {$field_y0 - $MOUTH_DEPTH}] $x1 $field_y0
+  soft_blockage $x0 $field_y1 $x1 [expr {$field_y1 + $MOUTH_DEPTH}]
+}
+foreach row [lrange $rows 0 end-1] {
+  set channel_y0 $row_top($row)
+  set channel_y1 [expr {$channel_y0 + $FIELD_CHANNEL}]
+  set y0 [expr {$channel_y0 - $MOUTH_WIDEN}]
+  set y1 [expr {$channel_y1 + $MOUTH_WIDEN}]
+  soft_blockage [expr {$field_x0 - $MOUTH_DEPTH}] $y0 $field_x0 $y1
+}
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+# Ports by edge from their names; spans are fractions of the core's side
+proc edge_span {edge from to} {
+  global core_x0 core_y0 core_x1 core_y1 PIN_CORNER_KEEP
+  if {$edge eq "left" || $edge eq "right"} {
+    set low $core_y0
+    set high $core_y1
+  } else {
+    set low $core_x0
+    set high $core_x1
+  }
+  set begin [expr {$low + $from * ($high - $low)}]
+  set end   [expr {$low + $to * ($high - $low)}]
+  set begin [expr {max($begin, $low + $PIN_CORNER_KEEP)}]
+  set end   [expr {min($end, $high - $PIN_CORNER_KEEP)}]
+  return [format "%s:%.2f-%.2f" $edge $begin $end]
+}
+
+set placed_ports {}
+foreach entry $PIN_EDGES {
+  lassign $entry edge from to patterns
+  set ports [get_ports $patterns]
+  if {[llength $ports] == 0} {
+    error "no port matches $patterns"
+  }
+  set_io_pin_constraint -pin_names $ports -region [edge_span $edge $from $to]
+  foreach port $ports {
+    lappend placed_ports [get_full_name $port]
+  }
+}
+foreach port [get_ports *] {
+  if {[lsearch -exact $placed_ports [get_full_name $port]] < 0} {
+    error "port [get_full_name $port] has no edge"
+  }
+}
+place_pins -hor_layers $PIN_HOR_LAYER -ver_layers $PIN_VER_LAYER \
+  -corner_avoidance $PIN_CORNER_KEEP -min_distance $PIN_MIN_DISTANCE
+
+# ==========================================================================
+# Band report
+# ==========================================================================
+# Standard-cell area of each band's units, the depth it needs at the target
+# utilisation, and the depth it has. The west strip is measured across,
+# the bands from the core edge to the field's halo.
+proc unit_area {prefixes} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string match "${prefix}*" $name]} {
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  return $area
+}
+
+set band_length(south) [expr {$core_x1 - $core_x0}]
+set band_length(north) [expr {$core_x1 - $core_x0}]
+set band_length(west)  [expr {$field_y1 - $field_y0}]
+set band_depth(south)  [expr {$field_y0 - $core_y0}]
+set band_depth(north)  [expr {$core_y1 - $field_y1}]
+set band_depth(west)   [expr {$field_x0 - $core_x0}]
+
+set report [open $OUT/1_floorplan.bands.rpt w]
+set total_units 0.0
+foreach entry $BAND_UNITS {
+  lassign $entry band prefixes
+  set area [unit_area $prefixes]
+  set total_units [expr {$total_units + $area}]
+  set needed [expr {$area / ($TARGET_UTIL / 100.0) / $band_length($band)}]
+  set line [format "BAND %-6s units %10.0f um2  depth needed %7.1f um  has %7.1f um" \
+              $band $area $needed $band_depth($band)]
+  puts $line
+  puts $report $line
+}
+
+# Utilisation: standard-cell area over the core less macros and halos
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set row_area 0.0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set line [format "UTIL cells %.0f um2 outside the bands' units %.0f um2 rows %.0f um2 utilisation %.1f %%" \
+            $cell_area [expr {$cell_area - $total_units}] $row_area [expr {100.0 * $cell_area / $row_area}]]
+puts $line
+puts $report $line
+puts $report [format "CORE %.2f x %.2f um  DIE %.2f x %.2f um  FIELD (%.2f %.2f) (%.2f %.2f)" \
+                [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $die_width $die_height \
+                $field_x0 $field_y0 $field_x1 $field_y1]
+close $report
+
+save_stage 1_floorplan

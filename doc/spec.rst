@@ -220,7 +220,8 @@ Write data: for a WR at DRAM clock ``c`` (``c`` = 4 x slot + phase),
 ``c + tphy_wrlat + 3``, and those phases carry the word's 32-bit chunks 0 to
 3 in order (chunk ``j`` is ``word[32j +: 32]``). ``wrdata_mask`` is 0.
 ``tphy_wrlat`` is 4 to 16, so write data leaves within 4 ``mclk`` of its
-command.
+command; ``trddata_en`` is 3 to 31. Values outside these ranges act as the
+nearest end of the range.
 
 Read data: for a RD at ``c``, ``rddata_en`` is 1 on phases
 ``c + trddata_en`` to ``c + trddata_en + 3``. The PHY returns the bursts in
@@ -281,8 +282,9 @@ written, with bit 8 = 0.
   during a record act at the next record.
 * DRAM_T0 to DFI_T act at once. They are to be changed only while
   DFI_CTRL.sched_en = 0; with sched_en = 1 a change can break DRAM timing.
-* DCMD issues one command on each selected channel at phase 0 within two
-  slots, and only while DFI_CTRL.sched_en = 0. With sched_en = 1 it is
+* DCMD issues one command on each selected channel at phase 0, two slots
+  after the write once no run is in flight, and only while
+  DFI_CTRL.sched_en = 0. With sched_en = 1 it is
   ignored. A DCMD write while the previous one is pending (dcmd_busy = 1)
   is ignored.
 * Writing CTRL.run = 1 while the block is not stopped, or while a readback
@@ -293,7 +295,10 @@ written, with bit 8 = 0.
   rb_uncaptured = 0) and the running readback goes on.
 * DROPS and REFUSED count in the ``aclk`` domain and cross as Gray codes.
   They clear when a record starts and saturate at 0xFFFF. A read shows a
-  value at most three ``mclk`` cycles old.
+  value at most three ``mclk`` cycles old. The clear changes several bits
+  at once, so a read in the four ``mclk`` cycles after STATUS.running rises
+  can show neither the old nor the new count.
+* LAST_SEG clears when a record starts.
 * STATUS.rb_refused and rb_uncaptured are updated by each readback start
   request and hold until the next one.
 
@@ -364,7 +369,9 @@ and the event for that word, if any, is then visible too. An event leaves
 the FIFO, and the segment table is written, when both channels have passed
 its word.
 
-Event FIFO room: a trigger is refused while the FIFO holds 8 events. Each
+Event FIFO room: a trigger is refused while the FIFO holds 7 or more
+events, since one more event may still be on its way from the ingress's
+output register. Each
 event stands for at least ``pre + post + 1`` words. The largest backlog of
 words waiting in a write FIFO at full rate with readback running is about
 40 words (a refresh behind a read group, section 7.4), so ``pre + post`` of 7
@@ -409,7 +416,12 @@ Writing RB_CTRL with start = 1 asks for segment ``n``. The record manager
 reads entry ``n``. If it is not valid, the request is refused with
 rb_uncaptured = 1. Otherwise the hold handshake (section 6.3) asks the
 ingress to hold segment ``n``; a refused hold ends the request with
-rb_uncaptured = 0. After a grant, STATUS.rb_held = 1 and the reads start.
+rb_uncaptured = 0. The entry read before the handshake can be older than
+the events still waiting in the event FIFO. After a grant the record
+manager therefore waits until every event visible at the grant has left the
+FIFO and reads entry ``n`` again; that second value gives the reads (and a
+now invalid entry ends the request with rb_uncaptured = 1). STATUS.rb_held
+is 1 from the grant until the hold is released.
 
 6.2 Reads and rotation
 ----------------------
@@ -471,7 +483,7 @@ limits are registered one cycle ahead of the decision. The decision picks
 at most one run or one refresh a cycle, in this order: a forced refresh,
 a read group when its credit, its return-FIFO room and its banks allow, a
 write run, a refresh that is due. A run's commands are then fixed: its ACT
-goes out on phase 3 of the decision slot or later, as tRRD and tFAW allow,
+goes out on phase 3 of the slot after the decision or later, as tRRD and tFAW allow,
 and its column commands follow in consecutive slots from the first slot
 that tRCD and the bus turnaround allow.
 
@@ -480,9 +492,11 @@ that tRCD and the bus turnaround allow.
 
 Every command meets tRCD, tRP, tRAS, tRC, tWR (write recovery before the
 auto-precharge), tWTR, tRTP, tRRD, tFAW, tRFC, tCCD = 4, and the CL and CWL
-bus turnarounds, all from the registers. Refresh is due every tREFI; up to
-eight refreshes may be postponed, and the ninth is forced before any other
-command.
+bus turnarounds, all from the registers. Refresh is due every tREFI from
+the first slot with DFI_CTRL.sched_en = 1; the count holds while sched_en
+is 0. Up to eight refreshes may be owed (JEDEC postponement). With four
+owed, no new write run is claimed; with seven owed, refresh goes before any
+other run.
 
 7.4 Frame
 ---------
@@ -490,9 +504,9 @@ command.
 One burst fills one slot of the data bus. Writes need 0.75 of the slots
 (62.5 MHz / 83.33 MHz). With reads on phase 1, a write-to-read turnaround
 costs two idle slots (CWL + 4 + tWTR = 13 tCK from WR to RD) and a
-read-to-write turnaround one (CL + 6 - CWL = 6 tCK). Refresh costs about
-tRFC plus a drain of two to three slots per tREFI, 3.2% of the slots at
-tREFI = 7.8 us. A read group of ``G`` words paced at ``8G - 1`` slots then
+read-to-write turnaround one (CL + 6 - CWL = 6 tCK). One refresh costs about
+20 slots: four for write recovery and tRP, 14 for tRFC and two for the next
+tRCD, that is 3.1% of the slots at tREFI = 7.8 us (650 slots). A read group of ``G`` words paced at ``8G - 1`` slots then
 leaves:
 
 ======== ====== ====== ====== ====== ====== ==========================
@@ -575,10 +589,13 @@ DRAM_T0, DRAM_T1, DRAM_T2 and DFI_T registers as laid out in section 4.1.
 ``dcmd_word`` is DCMD[23:0].
 
 Ingress to FIFOs. ``wr_en`` writes ``wr_data[127:0]`` into channel 0 and
-``wr_data[255:128]`` into channel 1 at the same ``aclk_g`` edge; the ingress
-never raises it while ``full0`` or ``full1`` is 1. In that same cycle it may
-raise ``ev_wr`` with the event of the word (section 5.4), never while
-``ev_full`` = 1. The write FIFO's SRAMs capture the word at that edge; the
+``wr_data[255:128]`` into channel 1 at the same ``aclk_g`` edge. ``full`` is 1
+when at most one entry is free, because the ingress decides a word one cycle
+before its write; no word is taken into the output register while
+``full0`` or ``full1`` is 1. In that same cycle it may
+raise ``ev_wr`` with the event of the word (section 5.4). ``ev_full`` is 1
+with 7 or more events stored; room for an event is checked when its trigger
+is accepted. The write FIFO's SRAMs capture the word at that edge; the
 FIFO publishes its Gray write pointer two ``aclk_g`` edges later. The event
 FIFO captures the event at the same edge and publishes its pointer one edge
 later. Event layout: [15:0] word index, [23:16] segment, [47:24] trigger

@@ -64,29 +64,50 @@ module amc_xcheck_tb;
 
   int errors = 0;
   int checks = 0;
+  int commands = 0;
 
-  // Reset sequence
+  // Register write
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    @(posedge mclk);
+    reg_req   <= 1'b1;
+    reg_we    <= 1'b1;
+    reg_addr  <= addr;
+    reg_wdata <= data;
+    do @(posedge mclk); while (!reg_ack);
+    reg_req <= 1'b0;
+    reg_we  <= 1'b0;
+  endtask
+
+  // Reset, then start the scheduler and a record with frequent refresh
   initial begin
     #100.0;
     rst_n = 1'b1;
+    #400.0;
+    reg_write(8'h38, {16'd200, 16'd54});
+    reg_write(8'h40, 32'h0000_001B);
+    reg_write(8'h04, 32'h0000_0001);
+    @(posedge aclk);
+    samp_valid <= 1'b1;
   end
 
   // Sample after every domain has left reset
   initial begin
     #160.0;
-    repeat (400) begin
+    repeat (3000) begin
       @(negedge mclk);
       checks++;
+      if (dfi0_cs_n !== 4'hf && dfi1_cs_n !== 4'hf) commands++;
       if ($isunknown(control)) begin
         errors++;
         if (errors < 10) $display("XCHECK unknown control output at %0t: %b", $time, control);
       end
     end
-    if (errors == 0 && checks == 400) begin
+    $display("XCHECK %0d slots with commands on both channels", commands);
+    if (errors == 0 && checks == 3000 && commands >= 100) begin
       $display("XCHECK %0d samples, no unknown control output", checks);
       $display("BENCH PASS");
     end else begin
-      $display("XCHECK %0d of %0d samples unknown", errors, checks);
+      $display("XCHECK %0d of %0d samples unknown, or too few commands", errors, checks);
       $display("BENCH FAIL");
       $error("unknown control output after reset");
     end

@@ -28,7 +28,17 @@ KIT_LEFS    := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
 
 SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 
-.PHONY: kit-views synth equiv
+# Stamps change only with their inputs' content (scripts/content_stamp.py),
+# so a fresh checkout redoes no step whose inputs are unchanged.
+STAMP_DIR   := $(BUILD_DIR)/stamps
+
+.PHONY: kit-views synth equiv FORCE
+
+$(STAMP_DIR)/kit.stamp: FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ scripts/kit_views.py
+
+$(STAMP_DIR)/synth.stamp: FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 
 # ==========================================================================
 # SRAM views
@@ -36,7 +46,7 @@ SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 
 kit-views: $(KIT_LIBS) $(KIT_LEFS)
 
-$(KIT_LIBS) $(KIT_LEFS) &: scripts/kit_views.py
+$(KIT_LIBS) $(KIT_LEFS) &: $(STAMP_DIR)/kit.stamp
 	$(PYTHON) scripts/kit_views.py --out $(KIT_DIR)
 
 # ==========================================================================
@@ -45,7 +55,7 @@ $(KIT_LIBS) $(KIT_LEFS) &: scripts/kit_views.py
 
 synth: $(SYN_NETLIST) $(SYN_DIR)/cells_by_unit.txt
 
-$(SYN_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT_LIBS)
+$(SYN_NETLIST): $(STAMP_DIR)/synth.stamp $(KIT_LIBS)
 	mkdir -p $(SYN_DIR)
 	SYN_TOP=$(TOP) SYN_RTL="$(RTL_FILES)" SYN_SDC=$(SYN_SDC) SYN_KIT=$(KIT_DIR) SYN_DIR=$(SYN_DIR) \
 	  $(GATESYN) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 \

@@ -247,7 +247,7 @@ DDR3-800 set at tCK 3 ns.
 Addr   Name         Acc  Fields (reset)
 ====== ============ ==== =====================================================
 0x00   ID           RO   [31:0] 0x414D4301
-0x04   CTRL         RW   [0] run (0)
+0x04   CTRL         RW   [0] run (0), [1] single (0)
 0x08   STATUS       RO   [0] stopped, [1] running, [2] clearing, [3] rb_busy,
                          [4] rb_held, [5] rb_refused, [6] rb_uncaptured,
                          [8:7] init_complete, [9] dcmd_busy
@@ -383,7 +383,10 @@ or more is served without refusals.
 ``u_rec.u_segtab`` (256 x 32) holds one entry a segment: [23:0] trigger word
 address, [28:24] trigger byte, [31] valid. When an event leaves the FIFO,
 entry ``n`` of its segment is written valid, and entry ``(n + 1) mod S`` is
-written invalid, since writing has entered that segment.
+written invalid, since writing has entered that segment. With ``S`` = 1 in
+a continuous record this is entry ``n`` itself: writing goes on in the
+only segment, so its entry ends invalid and cannot be read back. The last
+segment of a single record is the exception (section 5.7).
 
 5.6 Segment-table clear
 -----------------------
@@ -405,6 +408,22 @@ STATUS.stopped becomes 1 once the ingress has acknowledged, both write FIFOs
 and the event FIFO are empty, and no claimed run or DFI transfer is in
 flight. A segment whose ``post`` count has not finished at the stop is not
 marked valid. A new record starts only from the stopped state.
+
+A record started with CTRL.single = 1 is a single record. CTRL.single is
+copied at the record start, as REC_GEOM is. A single record ends by itself
+after segment ``S - 1``:
+
+* The ingress takes no word after the word that ends segment ``S - 1``,
+  and finishes the writes and events already accepted, as for a stop.
+* When the event of segment ``S - 1`` leaves the FIFO, entry ``S - 1`` is
+  written valid and entry 0 is not invalidated, since no writing follows.
+  All ``S`` entries are then valid, also for ``S`` = 1.
+* In segment ``S - 1`` the hold and trigger rules of sections 5.3 and 6.3
+  treat no segment as the next one.
+* STATUS.stopped rises after the drain, as for a stop. CTRL.run stays 1.
+  No record starts until CTRL.run has been written 0; a readback request
+  is served meanwhile. Writing CTRL.run = 0 before the end stops the record
+  as above.
 
 6. Readback
 ===========

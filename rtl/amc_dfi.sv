@@ -160,10 +160,17 @@ module amc_dfi
   assign word_pair  = {word_late, word_early};
   assign valid_pair = {{4{valid_late}}, {4{valid_early}}};
 
-  // Phase shift; idle phases carry zero
+  // Phase shift; idle phases carry zero. Each shift is a constant
+  // part-select chosen by the phase, so no index can leave the window.
   always_comb begin
-    wrdata_en_next = valid_pair[(3'd4 - {1'b0, wr_phase}) +: 4];
-    wrdata_next    = word_pair[(8'd128 - {1'b0, wr_phase, 5'b0}) +: 128];
+    wrdata_en_next = valid_pair[7:4];
+    wrdata_next    = word_pair[255:128];
+    for (int s = 1; s < 4; s++) begin
+      if (wr_phase == 2'(s)) begin
+        wrdata_en_next = valid_pair[(4 - s) +: 4];
+        wrdata_next    = word_pair[(128 - 32 * s) +: 128];
+      end
+    end
     for (int p = 0; p < 4; p++) begin
       if (!wrdata_en_next[p]) begin
         wrdata_next[32*p +: 32] = '0;
@@ -204,14 +211,26 @@ module amc_dfi
     end
   end
 
-  // Same late and early split as the write data
+  // Same late and early split as the write data, and the same constant
+  // part-selects for the phase shift
+  logic [3:0] rddata_en_next;
+
   assign rd_pair = {{4{rd_line[rd_cycles - 4'd1]}}, {4{rd_line[rd_cycles]}}};
+
+  always_comb begin
+    rddata_en_next = rd_pair[7:4];
+    for (int s = 1; s < 4; s++) begin
+      if (rd_phase == 2'(s)) begin
+        rddata_en_next = rd_pair[(4 - s) +: 4];
+      end
+    end
+  end
 
   always_ff @(posedge mclk_g or negedge rst_mn) begin
     if (!rst_mn) begin
       dfi_rddata_en <= '0;
     end else begin
-      dfi_rddata_en <= rd_pair[(3'd4 - {1'b0, rd_phase}) +: 4];
+      dfi_rddata_en <= rddata_en_next;
     end
   end
 
@@ -245,25 +264,40 @@ module amc_dfi
 
   // Aligner: each valid chunk takes the next free place, first in the
   // word being built, then in the next word. At most 3 + 4 chunks meet
-  // in a cycle, so at most one word completes.
+  // in a cycle, so at most one word completes. The place of phase p is
+  // the held count plus the valid phases below p; every select is a
+  // function of these six flag bits, so it is a few gates deep.
+  logic [2:0] place [4];
+
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      word_chunk[i] = held_chunk[i];
-      next_chunk[i] = '0;
+    place[0] = {1'b0, held_count};
+    for (int p = 1; p < 4; p++) begin
+      place[p] = place[p-1] + {2'b00, rddata_valid_q[p-1]};
     end
-    word_chunk[3] = '0;
-    chunk_rank    = {1'b0, held_count};
-    for (int p = 0; p < 4; p++) begin
-      if (rddata_valid_q[p]) begin
-        if (!chunk_rank[2]) begin
-          word_chunk[chunk_rank[1:0]] = rddata_q[32*p +: 32];
-        end else begin
-          next_chunk[chunk_rank[1:0]] = rddata_q[32*p +: 32];
+    chunk_rank = place[3] + {2'b00, rddata_valid_q[3]};
+    word_done  = chunk_rank[2];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      word_chunk[i] = '0;
+      if (i < 3 && 2'(i) < held_count) begin
+        word_chunk[i] = held_chunk[i % 3];
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (rddata_valid_q[p] && place[p] == 3'(i)) begin
+          word_chunk[i] = word_chunk[i] | rddata_q[32*p +: 32];
         end
-        chunk_rank = chunk_rank + 3'd1;
       end
     end
-    word_done = chunk_rank[2];
+    for (int i = 0; i < 3; i++) begin
+      next_chunk[i] = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (rddata_valid_q[p] && place[p] == 3'(i + 4)) begin
+          next_chunk[i] = next_chunk[i] | rddata_q[32*p +: 32];
+        end
+      end
+    end
   end
 
   // Chunk count of the word being built

@@ -22,6 +22,7 @@ module amc_ingress
   input  logic [4:0]      rec_seg_log2,
   input  logic [23:0]     rec_pre,
   input  logic [23:0]     rec_post,
+  input  logic            rec_single,
 
   // record manager: hold handshake
   input  logic            hold_req,
@@ -88,6 +89,8 @@ module amc_ingress
   logic [ADDR_W-1:0] pre_left;
   logic [ADDR_W-1:0] post_left;
   logic              trig_done;
+  logic              single_end;
+  logic              seg_wraps;
   logic [ADDR_W-1:0] trig_addr;
   logic [4:0]        trig_byte;
   logic [15:0]       drops;
@@ -129,12 +132,14 @@ module amc_ingress
   // The answer is taken from the gated datapath's state at the edge where
   // the synchronised request is first seen. From that edge on, the trigger
   // rule below already blocks the held segment, so a trigger accepted at the
-  // same edge cannot end its segment into a just-granted segment.
+  // same edge cannot end its segment into a just-granted segment. A single
+  // record that has ended writes nothing more, and the end of its last
+  // segment enters no segment.
   logic rec_live;
   logic hold_conflict;
 
-  assign rec_live      = run_sync | run_g;
-  assign hold_conflict = (hold_seg == seg) | (trig_done & (hold_seg == seg_next));
+  assign rec_live      = (run_sync | run_g) & ~single_end;
+  assign hold_conflict = (hold_seg == seg) | (trig_done & seg_wraps & (hold_seg == seg_next));
 
   always_ff @(posedge aclk or negedge rst_an) begin
     if (!rst_an) begin
@@ -162,9 +167,12 @@ module amc_ingress
     end
   end
 
+  // Data without reset, loaded only with a word; read only behind in_valid
   always_ff @(posedge aclk_g) begin
-    in_data   <= samp_data;
-    in_offset <= trig_offset;
+    if (samp_valid) begin
+      in_data   <= samp_data;
+      in_offset <= trig_offset;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -181,18 +189,35 @@ module amc_ingress
   logic trig_accept;
   logic seg_end;
 
+  // After the last segment of a single record no word is taken
   assign rec_start      = run_sync & ~run_g;
-  assign recording      = run_sync & run_g;
+  assign recording      = run_sync & run_g & ~single_end;
   assign take           = recording & in_valid & ~(full0 | full1);
   assign drop           = recording & in_valid & (full0 | full1);
   assign prefilled      = (pre_left == '0);
   assign trig_candidate = take & in_trig & prefilled & ~trig_done;
-  assign held_block     = hold_req_sync & ~hold_refuse & (hold_seg == seg_next);
+  assign held_block     = hold_req_sync & ~hold_refuse & seg_wraps & (hold_seg == seg_next);
   assign trig_refuse    = trig_candidate & (ev_full | held_block);
   assign trig_accept    = trig_candidate & ~ev_full & ~held_block;
   assign seg_end        = take & trig_done & (post_left == 24'd1);
 
   assign seg_next  = (seg == rec_seg_last) ? 8'd0 : seg + 8'd1;
+
+  // Next segment's base: the segment number + 1 shifted to the segment
+  // size, without a 24-bit adder on the word decision
+  logic [7:0]        seg_inc;
+  logic [ADDR_W-1:0] base_inc;
+
+  always_comb begin
+    seg_inc  = seg + 8'd1;
+    base_inc = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (seg_inc[b]) begin
+        base_inc = base_inc | (seg_step << b);
+      end
+    end
+  end
+  assign seg_wraps = ~(rec_single & (seg == rec_seg_last));
   assign word_addr = seg_base | (pos & pos_mask);
 
   // ------------------------------------------------------------------------
@@ -223,10 +248,17 @@ module amc_ingress
       pre_left   <= '0;
       post_left  <= '0;
       trig_done  <= 1'b0;
+      single_end <= 1'b0;
       trig_addr  <= '0;
       trig_byte  <= '0;
     end else begin
       run_g <= run_sync;
+
+      if (rec_start) begin
+        single_end <= 1'b0;
+      end else if (seg_end && !seg_wraps) begin
+        single_end <= 1'b1;
+      end
 
       if (rec_start) begin
         word_index <= '0;
@@ -243,7 +275,7 @@ module amc_ingress
         // segment end: next segment, next bank boundary
         if (seg_end) begin
           seg       <= seg_next;
-          seg_base  <= (seg == rec_seg_last) ? '0 : seg_base + seg_step;
+          seg_base  <= (seg == rec_seg_last) ? '0 : base_inc;
           pos       <= {pos[ADDR_W-1:2] + 22'd1, 2'b00};
           pre_left  <= rec_pre;
           trig_done <= 1'b0;

@@ -1,5 +1,5 @@
 // ==========================================================================
-// amc_pkg.sv : block-wide sizes and DRAM command codes
+// amc_pkg.sv : block-wide sizes, command codes, fast counters
 // ==========================================================================
 
 package amc_pkg;
@@ -27,5 +27,48 @@ package amc_pkg;
   localparam int PH_RD  = 1;
   localparam int PH_REF = 2;
   localparam int PH_ACT = 3;
+
+  // Count + 1 with carry lookahead. Synthesis maps '+' on a wide counter
+  // to a ripple chain of about 0.5 ns a bit, which misses the 12 ns mclk
+  // at 20 bits or more. Here each carry is the AND of all-ones flags of
+  // 4-bit groups and of the lower bits of its own group, a few gates deep.
+  function automatic logic [24:0] count_up(input logic [24:0] value);
+    logic [27:0] padded;
+    logic [6:0]  group_ones;
+    logic [6:0]  group_carry;
+    logic [27:0] carry;
+
+    padded = {3'b000, value};
+
+    // all-ones flag of each group
+    for (int g = 0; g < 7; g++) begin
+      group_ones[g] = &padded[4*g +: 4];
+    end
+
+    // carry into each group
+    for (int g = 0; g < 7; g++) begin
+      group_carry[g] = 1'b1;
+      for (int h = 0; h < g; h++) begin
+        group_carry[g] = group_carry[g] & group_ones[h];
+      end
+    end
+
+    // carry into each bit
+    for (int g = 0; g < 7; g++) begin
+      for (int b = 0; b < 4; b++) begin
+        carry[4*g + b] = group_carry[g];
+        for (int c = 0; c < b; c++) begin
+          carry[4*g + b] = carry[4*g + b] & padded[4*g + c];
+        end
+      end
+    end
+
+    return value ^ carry[24:0];
+  endfunction
+
+  // Count - 1, by the same lookahead on the complement
+  function automatic logic [24:0] count_down(input logic [24:0] value);
+    return ~count_up(~value);
+  endfunction
 
 endpackage

@@ -54,6 +54,8 @@ module amc_readback
   // ------------------------------------------------------------------------
   logic [4:0]    offset;
   logic [24:0]   words_left;
+  logic [24:0]   words_less;
+  logic          more;
   logic          prime;
   logic          pair_valid;
   logic          room;
@@ -70,15 +72,18 @@ module amc_readback
 
   // The first pop of a readback only primes word_new; every later pop
   // completes the pair for one output word. A start while busy is ignored,
-  // since the record manager refuses such requests.
+  // since the record manager refuses such requests. The flag 'more'
+  // (prime, or words left) is a register, so that ret_pop depends on
+  // flops and the return FIFOs' counts only.
   assign start      = rb_go & ~rb_busy;
   assign write_word = pair_valid & room;
-  assign pop        = (prime | (words_left != '0)) & (~pair_valid | room) & ret_valid0 & ret_valid1;
+  assign pop        = more & (~pair_valid | room) & ret_valid0 & ret_valid1;
   assign ret_pop0   = pop;
   assign ret_pop1   = pop;
+  assign words_less = count_down(words_left);
 
   // The readback ends only when the display side has freed every word
-  assign finished = ~prime & (words_left == '0) & ~pair_valid & (read_gray_sync == write_gray);
+  assign finished = ~more & ~pair_valid & (read_gray_sync == write_gray);
 
   // Start, pop and pair state
   always_ff @(posedge mclk_g or negedge rst_mn) begin
@@ -86,6 +91,7 @@ module amc_readback
       rb_busy    <= 1'b0;
       offset     <= '0;
       words_left <= '0;
+      more       <= 1'b0;
       prime      <= 1'b0;
       pair_valid <= 1'b0;
     end else begin
@@ -93,6 +99,7 @@ module amc_readback
         rb_busy    <= 1'b1;
         offset     <= rb_offset;
         words_left <= rb_words;
+        more       <= 1'b1;
         prime      <= 1'b1;
       end else if (rb_busy && finished) begin
         rb_busy <= 1'b0;
@@ -105,8 +112,13 @@ module amc_readback
         pair_valid <= 1'b0;
       end
 
-      if (pop && !prime) begin
-        words_left <= words_left - 25'd1;
+      // words left after this pop: all of them after the priming pop,
+      // one fewer after any other
+      if (pop && prime) begin
+        more <= (words_left != '0);
+      end else if (pop) begin
+        more       <= (words_left != 25'd1);
+        words_left <= words_less;
       end
     end
   end

@@ -10,6 +10,7 @@ module amc_recmgr
 
   // registers: settings
   input  logic              cfg_run,
+  input  logic              cfg_single,
   input  logic [7:0]        cfg_seg_last,
   input  logic [4:0]        cfg_seg_log2,
   input  logic [23:0]       cfg_pre,
@@ -20,6 +21,7 @@ module amc_recmgr
   output logic [4:0]        rec_seg_log2,
   output logic [23:0]       rec_pre,
   output logic [23:0]       rec_post,
+  output logic              rec_single,
   output logic              acq_run,
   input  logic              stop_ack,
 
@@ -139,6 +141,7 @@ module amc_recmgr
     RB_HOLD,
     RB_SETTLE,
     RB_EVENTS,
+    RB_POS,
     RB_GO,
     RB_READS,
     RB_FINISH,
@@ -168,6 +171,9 @@ module amc_recmgr
   logic              start_wait;
   logic              stopped_now;
   logic              start_ready;
+  logic              single_hold;
+  logic              rel_final;
+  logic              rel_last;
 
   // ------------------------------------------------------------------------
   // Write-run address generators
@@ -253,15 +259,21 @@ module amc_recmgr
   assign rel_byte    = rel_from0 ? applied_byte0 : applied_byte1;
   assign ev_rel_ptr  = rel_ptr;
 
+  // The last segment of a single record is followed by no writing, so its
+  // release ends the record and invalidates no entry (section 5.7).
+  assign rel_final = rec_single & (rel_seg == rec_seg_last);
+
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
       rel_ptr     <= '0;
       inv_addr    <= '0;
+      rel_last    <= 1'b0;
       st_last_seg <= '0;
     end else begin
       if (release_now) begin
         rel_ptr     <= rel_ptr + 4'd1;
         inv_addr    <= (rel_seg == rec_seg_last) ? 8'd0 : rel_seg + 8'd1;
+        rel_last    <= rel_final;
         st_last_seg <= {1'b1, rel_seg};
       end else if (rec_start) begin
         st_last_seg <= '0;
@@ -290,7 +302,7 @@ module amc_recmgr
         tab_csb0  <= 1'b0;
         tab_addr0 <= rel_seg;
         tab_din0  <= {1'b1, 2'b00, rel_byte, rel_addr};
-      end else if (rel_stage[0]) begin
+      end else if (rel_stage[0] && !rel_last) begin
         tab_csb0  <= 1'b0;
         tab_addr0 <= inv_addr;
         tab_din0  <= '0;
@@ -340,7 +352,7 @@ module amc_recmgr
 
   assign rb_idle     = (rb_state == RB_IDLE) & ~rb_busy;
   assign tab_quiet   = (rel_stage == 2'b00) & ~release_now;
-  assign start_wait  = cfg_run & ~acq_run;
+  assign start_wait  = cfg_run & ~acq_run & ~single_hold;
   assign stopped_now = stop_ack_sync & ~acq_run & fifo_empty0 & fifo_empty1
                      & (ev_wptr_m == rel_ptr) & ~ch_busy0 & ~ch_busy1
                      & ~wr_run_valid0 & ~wr_run_valid1;
@@ -368,10 +380,17 @@ module amc_recmgr
       rec_seg_log2 <= '0;
       rec_pre      <= '0;
       rec_post     <= '0;
+      rec_single   <= 1'b0;
+      single_hold  <= 1'b0;
       pos_mask     <= '0;
       seg_step     <= '0;
     end else begin
       rec_start <= 1'b0;
+
+      // a single record that ended by itself waits for CTRL.run = 0
+      if (!cfg_run) begin
+        single_hold <= 1'b0;
+      end
 
       case (run_state)
         RUN_CLEAR: begin
@@ -384,11 +403,12 @@ module amc_recmgr
 
         // settings are latched while stopped, so they are static in aclk
         RUN_IDLE: begin
-          if (cfg_run && start_ready) begin
+          if (cfg_run && !single_hold && start_ready) begin
             rec_seg_last <= cfg_seg_last;
             rec_seg_log2 <= cfg_seg_log2;
             rec_pre      <= cfg_pre;
             rec_post     <= cfg_post;
+            rec_single   <= cfg_single;
             pos_mask     <= mask_cfg;
             seg_step     <= step_cfg;
             if (clean) begin
@@ -407,6 +427,10 @@ module amc_recmgr
           if (!cfg_run) begin
             acq_run   <= 1'b0;
             run_state <= RUN_IDLE;
+          end else if (release_now && rel_final) begin
+            acq_run     <= 1'b0;
+            single_hold <= 1'b1;
+            run_state   <= RUN_IDLE;
           end
         end
 
@@ -436,11 +460,42 @@ module amc_recmgr
   logic              rd_load;
   logic              rd_done0;
   logic              rd_done1;
+  logic [12:0]       start_low;
+  logic [11:0]       trig_high;
 
   assign ev_backlog = ev_wptr_m - rel_ptr - {3'd0, release_now};
   assign trig_pos   = entry_addr & pos_mask;
   assign rd_load    = (rb_state == RB_GO);
   assign hold_seg   = rb_seg_q;
+
+  // Word counts of a readback: pre + post output words and one more read.
+  // The settings are static during and after a record, so the sums are
+  // formed in two registered halves of 12 bits, each a short carry chain;
+  // they settle two cycles after a record start, long before a readback
+  // can reach RB_CHECK.
+  logic [12:0] words_low;
+  logic [12:0] reads_low;
+  logic [12:0] words_high;
+  logic [12:0] reads_high;
+  logic [24:0] rec_words;
+  logic [24:0] rec_reads;
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      words_low  <= '0;
+      reads_low  <= '0;
+      words_high <= '0;
+      reads_high <= '0;
+    end else begin
+      words_low  <= {1'b0, rec_pre[11:0]} + {1'b0, rec_post[11:0]};
+      reads_low  <= {1'b0, rec_pre[11:0]} + {1'b0, rec_post[11:0]} + 13'd1;
+      words_high <= {1'b0, rec_pre[23:12]} + {1'b0, rec_post[23:12]} + {12'd0, words_low[12]};
+      reads_high <= {1'b0, rec_pre[23:12]} + {1'b0, rec_post[23:12]} + {12'd0, reads_low[12]};
+    end
+  end
+
+  assign rec_words = {words_high, words_low[11:0]};
+  assign rec_reads = {reads_high, reads_low[11:0]};
 
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
@@ -459,6 +514,8 @@ module amc_recmgr
       rb_words         <= '0;
       rd_base          <= '0;
       rd_start_pos     <= '0;
+      start_low        <= '0;
+      trig_high        <= '0;
       rd_count         <= '0;
       st_rb_held       <= 1'b0;
       st_rb_refused    <= 1'b0;
@@ -486,13 +543,22 @@ module amc_recmgr
             hold_req <= 1'b1;
             rb_state <= RB_HOLD;
           end else begin
-            rb_offset    <= entry_byte;
-            rb_words     <= {1'b0, rec_pre} + {1'b0, rec_post};
-            rd_count     <= {1'b0, rec_pre} + {1'b0, rec_post} + 25'd1;
-            rd_base      <= entry_addr & ~pos_mask;
-            rd_start_pos <= (trig_pos - rec_pre) & pos_mask;
-            rb_state     <= RB_GO;
+            rb_offset <= entry_byte;
+            rb_words  <= rec_words;
+            rd_count  <= rec_reads;
+            rd_base   <= entry_addr & ~pos_mask;
+            start_low <= {1'b0, trig_pos[11:0]} - {1'b0, rec_pre[11:0]};
+            trig_high <= trig_pos[ADDR_W-1:12];
+            rb_state  <= RB_POS;
           end
+        end
+
+        // first read position: trigger position - pre, modulo 2^k; the
+        // high half takes the borrow of the low half
+        RB_POS: begin
+          rd_start_pos <= {trig_high - rec_pre[23:12] - {11'd0, start_low[12]}, start_low[11:0]}
+                        & pos_mask;
+          rb_state     <= RB_GO;
         end
 
         RB_HOLD: begin
@@ -620,7 +686,7 @@ module amc_recmgr
   // ------------------------------------------------------------------------
   logic mdp_next;
 
-  assign mdp_next = cfg_run | acq_run | ~stop_ack_sync
+  assign mdp_next = start_wait | acq_run | ~stop_ack_sync
                   | ~fifo_empty0 | ~fifo_empty1 | (ev_wptr_m != rel_ptr)
                   | ch_busy0 | ch_busy1
                   | (rb_state != RB_IDLE) | rb_busy

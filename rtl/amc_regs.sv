@@ -17,6 +17,7 @@ module amc_regs (
 
   // record settings
   output logic        cfg_run,
+  output logic        cfg_single,
   output logic [7:0]  cfg_seg_last,
   output logic [4:0]  cfg_seg_log2,
   output logic [23:0] cfg_pre,
@@ -101,6 +102,7 @@ module amc_regs (
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
       cfg_run      <= 1'b0;
+      cfg_single   <= 1'b0;
       cfg_seg_last <= 8'd0;
       cfg_seg_log2 <= 5'd10;
       cfg_pre      <= 24'd16;
@@ -109,7 +111,8 @@ module amc_regs (
       rb_start     <= 1'b0;
     end else begin
       if (write && reg_addr == ADDR_CTRL) begin
-        cfg_run <= reg_wdata[0];
+        cfg_run    <= reg_wdata[0];
+        cfg_single <= reg_wdata[1];
       end
 
       if (write && reg_addr == ADDR_REC_GEOM) begin
@@ -326,7 +329,7 @@ module amc_regs (
   always_comb begin
     case (reg_addr)
       ADDR_ID:       read_value = ID_VALUE;
-      ADDR_CTRL:     read_value = {31'b0, cfg_run};
+      ADDR_CTRL:     read_value = {30'b0, cfg_single, cfg_run};
       ADDR_STATUS:   read_value = status;
       ADDR_REC_GEOM: read_value = {19'b0, cfg_seg_log2, cfg_seg_last};
       ADDR_REC_PRE:  read_value = {8'b0, cfg_pre};

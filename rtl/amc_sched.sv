@@ -157,10 +157,11 @@ module amc_sched
   // Timer load values, registered from the settings
   // ------------------------------------------------------------------------
   // The settings change only while sched_en = 0 (section 4.2), so a delay
-  // of two cycles is harmless and keeps the adders off the issue paths.
+  // of up to four cycles is harmless and keeps the adders off the issue
+  // paths.
 
-  logic [6:0] ras_rp;         // tRAS + tRP
-  logic [6:0] rc_span;        // max(tRAS + tRP, tRC)
+  logic [6:0] ras_rp_q;       // tRAS + tRP
+  logic [6:0] rc_span_q;      // max(tRAS + tRP, tRC)
   logic [4:0] rtw_sum;        // CL + 3, read-to-write before CWL
   logic [5:0] rpre_sum;       // tRTP + tRP
 
@@ -174,6 +175,7 @@ module amc_sched
   logic [4:0] ld_rtw_q;       // RD on phase 1 to WR: CL + 6 - CWL - 3
   logic [8:0] ld_rfc_q;       // REF on phase 2 to next command: tRFC - 2
   logic [15:0] refi_q;        // tREFI
+  logic [15:0] refi_step_q;   // tREFI - 4, the reload after a slot
 
   logic       rcd_le0_q;      // a loaded tRCD timer allows WR at once
   logic       rcd_le1_q;      // a loaded tRCD timer allows RD at once
@@ -184,14 +186,15 @@ module amc_sched
   logic       rfc_le2_q;
 
   always_comb begin
-    ras_rp   = {1'b0, t_ras} + {3'b000, t_rp};
-    rc_span  = (ras_rp > {1'b0, t_rc}) ? ras_rp : {1'b0, t_rc};
     rtw_sum  = {1'b0, t_cl} + 5'd3;
     rpre_sum = {3'b000, t_rtp} + {2'b00, t_rp};
   end
 
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
+      ras_rp_q    <= '0;
+      rc_span_q   <= '0;
+      refi_step_q <= '0;
       ld_rcd_q   <= '0;
       ld_rc_q    <= '0;
       ld_rrd_q   <= '0;
@@ -210,9 +213,14 @@ module amc_sched
       rfc_le3_q  <= 1'b1;
       rfc_le2_q  <= 1'b1;
     end else begin
+      // sums formed a cycle ahead of the load values that use them
+      ras_rp_q    <= {1'b0, t_ras} + {3'b000, t_rp};
+      rc_span_q   <= (ras_rp_q > {1'b0, t_rc}) ? ras_rp_q : {1'b0, t_rc};
+      refi_step_q <= refi_q - 16'd4;
+
       // load values
       ld_rcd_q  <= (t_rcd != 4'd0) ? t_rcd - 4'd1 : 4'd0;
-      ld_rc_q   <= (rc_span != 7'd0) ? rc_span - 7'd1 : 7'd0;
+      ld_rc_q   <= (rc_span_q != 7'd0) ? rc_span_q - 7'd1 : 7'd0;
       ld_rrd_q  <= (t_rrd != 3'd0) ? t_rrd - 3'd1 : 3'd0;
       ld_faw_q  <= (t_faw != 6'd0) ? t_faw - 6'd1 : 6'd0;
       ld_wpre_q <= {3'b000, t_cwl} + {2'b00, t_wr} + {3'b000, t_rp};
@@ -591,7 +599,7 @@ module amc_sched
     if (!cfg_sched_en) begin
       refi_cnt_d = refi_cnt_q;
     end else if (refi_hit) begin
-      refi_cnt_d = refi_cnt_q + refi_q - 16'd4;
+      refi_cnt_d = refi_cnt_q + refi_step_q;
     end else begin
       refi_cnt_d = refi_cnt_q - 16'd4;
     end

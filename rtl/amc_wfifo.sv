@@ -110,10 +110,32 @@ module amc_wfifo
     .q     (rptr_gray_a)
   );
 
-  assign rptr_a = from_gray(rptr_gray_a);
+  // The read pointer is converted from Gray into a register, off the path
+  // of the full flag
+  always_ff @(posedge aclk_g or negedge rst_an) begin
+    if (!rst_an) begin
+      rptr_a <= '0;
+    end else begin
+      rptr_a <= from_gray(rptr_gray_a);
+    end
+  end
 
-  // Full level
-  assign full = (wptr - rptr_a) >= FULL_LEVEL;
+  // Full level, registered: the flag after each edge is the level of the
+  // pointers after that edge, with the read pointer of the edge before.
+  // A read pointer two edges older than the synchroniser's only makes
+  // full more cautious, so the contract holds, and the ingress's word
+  // decision starts at a flop.
+  logic [PTR_W-1:0] wptr_next;
+
+  assign wptr_next = wptr + PTR_W'(wr_en);
+
+  always_ff @(posedge aclk_g or negedge rst_an) begin
+    if (!rst_an) begin
+      full <= 1'b0;
+    end else begin
+      full <= (wptr_next - rptr_a) >= FULL_LEVEL;
+    end
+  end
 
   // --------------------------------------------------------------------
   // Read side
@@ -138,7 +160,18 @@ module amc_wfifo
     .q     (wptr_gray_m)
   );
 
-  assign wptr_m = from_gray(wptr_gray_m);
-  assign empty  = (wptr_m == rptr);
+  // The write pointer is converted from Gray into a register, so the
+  // record manager's run offer and the empty flag start at flops. The
+  // words appear one cycle later; their events are not delayed, so an
+  // event is still seen no later than its word.
+  always_ff @(posedge mclk_g or negedge rst_mn) begin
+    if (!rst_mn) begin
+      wptr_m <= '0;
+    end else begin
+      wptr_m <= from_gray(wptr_gray_m);
+    end
+  end
+
+  assign empty = (wptr_m == rptr);
 
 endmodule

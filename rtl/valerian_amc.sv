@@ -98,6 +98,7 @@ module valerian_amc
   // Registers
   // --------------------------------------------------------------------
   logic        cfg_run;
+  logic        cfg_single;
   logic [7:0]  cfg_seg_last;
   logic [4:0]  cfg_seg_log2;
   logic [23:0] cfg_pre;
@@ -139,6 +140,7 @@ module valerian_amc
     .reg_rdata        (reg_rdata),
     .reg_ack          (reg_ack),
     .cfg_run          (cfg_run),
+    .cfg_single       (cfg_single),
     .cfg_seg_last     (cfg_seg_last),
     .cfg_seg_log2     (cfg_seg_log2),
     .cfg_pre          (cfg_pre),
@@ -187,6 +189,7 @@ module valerian_amc
   logic [4:0]   rec_seg_log2;
   logic [23:0]  rec_pre;
   logic [23:0]  rec_post;
+  logic         rec_single;
   logic         hold_req;
   logic [7:0]   hold_seg;
   logic         hold_grant;
@@ -213,6 +216,7 @@ module valerian_amc
     .rec_seg_log2  (rec_seg_log2),
     .rec_pre       (rec_pre),
     .rec_post      (rec_post),
+    .rec_single    (rec_single),
     .hold_req      (hold_req),
     .hold_seg      (hold_seg),
     .hold_grant    (hold_grant),
@@ -292,6 +296,7 @@ module valerian_amc
     .mclk             (mclk),
     .rst_mn           (rst_mn),
     .cfg_run          (cfg_run),
+    .cfg_single       (cfg_single),
     .cfg_seg_last     (cfg_seg_last),
     .cfg_seg_log2     (cfg_seg_log2),
     .cfg_pre          (cfg_pre),
@@ -300,6 +305,7 @@ module valerian_amc
     .rec_seg_log2     (rec_seg_log2),
     .rec_pre          (rec_pre),
     .rec_post         (rec_post),
+    .rec_single       (rec_single),
     .acq_run          (acq_run),
     .stop_ack         (stop_ack),
     .rb_start         (rb_start),

@@ -298,6 +298,7 @@ module amc_rb_tb;
   logic [31:0] reg_rdata;
   logic        reg_ack;
   logic        cfg_run;
+  logic        cfg_single;
   logic [7:0]  cfg_seg_last;
   logic [4:0]  cfg_seg_log2;
   logic [23:0] cfg_pre;
@@ -340,6 +341,7 @@ module amc_rb_tb;
     .reg_rdata        (reg_rdata),
     .reg_ack          (reg_ack),
     .cfg_run          (cfg_run),
+    .cfg_single       (cfg_single),
     .cfg_seg_last     (cfg_seg_last),
     .cfg_seg_log2     (cfg_seg_log2),
     .cfg_pre          (cfg_pre),
@@ -397,7 +399,7 @@ module amc_rb_tb;
       rw_mask[a]  = '0;
       rw_value[a] = '0;
     end
-    rw_mask[8'h04] = 32'h0000_0001;
+    rw_mask[8'h04] = 32'h0000_0003;
     rw_mask[8'h0C] = 32'h0000_1FFF;
     rw_mask[8'h10] = 32'h00FF_FFFF;
     rw_mask[8'h14] = 32'h00FF_FFFF;
@@ -437,6 +439,7 @@ module amc_rb_tb;
 
   task automatic check_outputs(input string where);
     check(cfg_run == rw_value[8'h04][0], {where, ": cfg_run"});
+    check(cfg_single == rw_value[8'h04][1], {where, ": cfg_single"});
     check(cfg_seg_last == rw_value[8'h0C][7:0], {where, ": cfg_seg_last"});
     check(cfg_seg_log2 == rw_value[8'h0C][12:8], {where, ": cfg_seg_log2"});
     check(cfg_pre == rw_value[8'h10][23:0], {where, ": cfg_pre"});

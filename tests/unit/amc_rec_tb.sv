@@ -52,10 +52,12 @@ module amc_rec_tb;
   logic [4:0]        cfg_seg_log2;
   logic [23:0]       cfg_pre;
   logic [23:0]       cfg_post;
+  logic              cfg_single;
   logic [7:0]        rec_seg_last;
   logic [4:0]        rec_seg_log2;
   logic [23:0]       rec_pre;
   logic [23:0]       rec_post;
+  logic              rec_single;
   logic              acq_run;
   logic              stop_ack;
   logic              hold_req;
@@ -122,6 +124,7 @@ module amc_rec_tb;
     .rec_seg_log2 (rec_seg_log2),
     .rec_pre      (rec_pre),
     .rec_post     (rec_post),
+    .rec_single   (rec_single),
     .hold_req     (hold_req),
     .hold_seg     (hold_seg),
     .hold_grant   (hold_grant),
@@ -159,6 +162,7 @@ module amc_rec_tb;
     .mclk             (mclk),
     .rst_mn           (rst_mn),
     .cfg_run          (cfg_run),
+    .cfg_single       (cfg_single),
     .cfg_seg_last     (cfg_seg_last),
     .cfg_seg_log2     (cfg_seg_log2),
     .cfg_pre          (cfg_pre),
@@ -167,6 +171,7 @@ module amc_rec_tb;
     .rec_seg_log2     (rec_seg_log2),
     .rec_pre          (rec_pre),
     .rec_post         (rec_post),
+    .rec_single       (rec_single),
     .acq_run          (acq_run),
     .stop_ack         (stop_ack),
     .rb_start         (rb_start),
@@ -269,6 +274,8 @@ module amc_rec_tb;
   int          ref_refused;
   int unsigned ref_last_tag;
   bit          ref_fresh;
+  bit          ref_single;
+  bit          ref_single_done;
   bit          record_pending;
   logic [31:0] ref_tab [256];
   logic [31:0] shadow_tab [256];
@@ -604,6 +611,8 @@ module amc_rec_tb;
 
   task automatic ref_start_record();
     ref_seg_count = int'(cfg_seg_last) + 1;
+    ref_single    = cfg_single;
+    ref_single_done = 1'b0;
     ref_k         = int'(cfg_seg_log2);
     ref_pre       = int'(cfg_pre);
     ref_post      = int'(cfg_post);
@@ -635,8 +644,16 @@ module amc_rec_tb;
     ref_fresh    = 1'b0;
     ref_last_tag = tag;
 
+    // a single record takes no word after its last segment (section 5.7)
+    if (ref_single_done) begin
+      fail($sformatf("word %0d taken after the end of a single record", tag));
+    end
+
     addr   = (ref_c << ref_k) + (ref_q % (1 << ref_k));
     next_c = (ref_c + 1) % ref_seg_count;
+    if (ref_single && ref_c == ref_seg_count - 1) begin
+      next_c = -1;
+    end
     addr_of[tag] = addr;
     seg_end = ref_trig_done && ref_post_left == 1;
     seg_end_of[tag] = seg_end;
@@ -651,7 +668,12 @@ module amc_rec_tb;
         fail($sformatf("event of segment %0d missing or wrong at word %0d", ref_c, tag));
       end
       ref_tab[ref_c]  = {1'b1, 2'b00, 5'(ref_trig_byte), 24'(ref_trig_addr)};
-      ref_tab[next_c] = '0;
+      if (next_c >= 0) begin
+        ref_tab[next_c] = '0;
+      end else begin
+        ref_single_done = 1'b1;
+        next_c          = 0;
+      end
       ref_last_seg    = ref_c;
       ref_events++;
       ref_c         = next_c;
@@ -730,9 +752,10 @@ module amc_rec_tb;
       // hold answer due at the coming edge
       if (hold_sync && !hold_grant && !hold_refuse) begin
         hold_expect_valid  = 1'b1;
-        hold_expect_refuse = (run_sync | run_gated)
+        hold_expect_refuse = (run_sync | run_gated) & !ref_single_done
                            & ((int'(hold_seg) == ref_c)
-                           | (ref_trig_done & int'(hold_seg) == (ref_c + 1) % ref_seg_count));
+                           | (ref_trig_done & !(ref_single && ref_c == ref_seg_count - 1)
+                              & int'(hold_seg) == (ref_c + 1) % ref_seg_count));
       end
       if (!hold_sync) begin
         held_seg = -1;
@@ -895,6 +918,58 @@ module amc_rec_tb;
     end
   endtask
 
+  // A single record ends by itself after segment S-1 (section 5.7): every
+  // entry of the table stays valid, no word is taken after the last one,
+  // the block stops with CTRL.run still 1, the segments read back, and no
+  // record starts until run is written 0.
+  int cover_single;
+
+  task automatic single_record(input int seg_last, input int k, input int pre, input int post);
+    logic [FIFO_AW:0] words_at_stop;
+    int               words_ref;
+    bit               restarted;
+
+    cfg_single = 1'b1;
+    start_record(seg_last, k, pre, post);
+    p_trig = 30;
+    wait_until_stopped(40000);
+    if (!ref_single_done) begin
+      fail("single record stopped before the end of its last segment");
+    end
+    if (acq_run) begin
+      fail("acq_run is 1 after a single record ended");
+    end
+    check_after_stop();
+    for (int n = 0; n <= seg_last; n++) begin
+      if (!shadow_tab[n][31]) begin
+        fail($sformatf("entry %0d invalid after a single record", n));
+      end
+    end
+
+    // no word and no new record while run stays 1
+    words_at_stop = wptr_a;
+    words_ref     = ref_words;
+    restarted     = 1'b0;
+    repeat (600) begin
+      @(negedge mclk);
+      restarted |= st_running | st_clearing | acq_run;
+    end
+    if (wptr_a != words_at_stop || ref_words != words_ref) begin
+      fail("words taken after a single record ended");
+    end
+    if (restarted) begin
+      fail("a record started while CTRL.run stayed 1 after a single record");
+    end
+    readback_all_after_stop();
+
+    // run written 0; the caller's next start writes it 1
+    @(negedge mclk);
+    cfg_run    = 1'b0;
+    cfg_single = 1'b0;
+    wait_m(4);
+    cover_single++;
+  endtask
+
   // ------------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------------
@@ -903,6 +978,7 @@ module amc_rec_tb;
     int seg_ask;
 
     cfg_run      = 1'b0;
+    cfg_single   = 1'b0;
     cfg_seg_last = '0;
     cfg_seg_log2 = 5'd10;
     cfg_pre      = 24'd16;
@@ -1064,6 +1140,25 @@ module amc_rec_tb;
     stop_record();
     check_after_stop();
 
+    // Records 5 and 6: single records of one and of three segments; each
+    // start also shows that a record starts again after run = 0
+    p_claim = '{70, 45};
+    p_valid = 90;
+    single_record(0, 5, 2, 3);
+    single_record(2, 5, 3, 4);
+
+    // Record 7: continuous record of one segment; writing goes on in the
+    // segment, so its entry ends invalid (section 5.5)
+    start_record(0, 5, 2, 3);
+    p_trig = 30;
+    wait_m(600);
+    stop_record();
+    check_after_stop();
+    readback(0, outcome);
+    if (outcome != 1) begin
+      fail($sformatf("readback of a continuous one-segment record ended with %0d", outcome));
+    end
+
     // coverage of the directed cases
     $display("cover: prefill_ignored %0d, back_to_back %0d, held_refusal %0d, evfull_refusal %0d",
              cover_prefill_ignored, cover_back_to_back, cover_held_refusal, cover_evfull_refusal);
@@ -1071,10 +1166,11 @@ module amc_rec_tb;
              cover_hold_grant, cover_hold_refuse_current, cover_hold_refuse_next);
     $display("cover: readbacks %0d, uncaptured %0d, stale entry %0d, partial_runs %0d, channel lag max %0d words",
              cover_readbacks, cover_uncaptured, cover_stale_entry, cover_partial_runs, cover_lag_max);
+    $display("cover: single records %0d", cover_single);
     if (cover_prefill_ignored == 0 || cover_back_to_back == 0 || cover_held_refusal == 0
         || cover_evfull_refusal == 0 || cover_hold_grant == 0 || cover_hold_refuse_current == 0
         || cover_hold_refuse_next == 0 || cover_readbacks == 0 || cover_uncaptured == 0
-        || cover_partial_runs == 0 || cover_stale_entry == 0) begin
+        || cover_partial_runs == 0 || cover_stale_entry == 0 || cover_single != 2) begin
       fail("a directed case was not reached");
     end
 

@@ -149,6 +149,7 @@ module amc_recmgr
   } rb_state_t;
 
   run_state_t        run_state;
+  logic              ack_seen;
   rb_state_t         rb_state;
   logic              rec_start;
   logic              clean;
@@ -382,6 +383,7 @@ module amc_recmgr
       rec_post     <= '0;
       rec_single   <= 1'b0;
       single_hold  <= 1'b0;
+      ack_seen     <= 1'b0;
       pos_mask     <= '0;
       seg_step     <= '0;
     end else begin
@@ -415,6 +417,7 @@ module amc_recmgr
               clean     <= 1'b0;
               acq_run   <= 1'b1;
               rec_start <= 1'b1;
+              ack_seen  <= 1'b0;
               run_state <= RUN_ACTIVE;
             end else begin
               sweep_addr <= '0;
@@ -423,8 +426,14 @@ module amc_recmgr
           end
         end
 
+        // The stop acknowledgement of the last record is still 1 until the
+        // ingress sees the run; a stop before that would read as stopped
+        // while the ingress starts taking words, so it waits for the ack.
         RUN_ACTIVE: begin
-          if (!cfg_run) begin
+          if (!stop_ack_sync) begin
+            ack_seen <= 1'b1;
+          end
+          if (!cfg_run && ack_seen) begin
             acq_run   <= 1'b0;
             run_state <= RUN_IDLE;
           end else if (release_now && rel_final) begin

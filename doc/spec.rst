@@ -101,206 +101,14 @@ readback can start.
 3. Ports
 ========
 
-3.1 Port list
--------------
-
-Phase ``p`` (0 to 3) of a DFI vector is bit field ``[p*W +: W]``; phase 0 is
-the earliest DRAM clock of the ``mclk`` cycle.
-
-=================== ===== ===== ====== ==========================================
-Port                Dir   Width Clock  Function
-=================== ===== ===== ====== ==========================================
-aclk                in    1     .      sample clock, 62.5 MHz
-samp_data           in    256   aclk   sample word; byte i is sample i, byte 0 oldest
-samp_valid          in    1     aclk   samp_data holds a word
-trig_strobe         in    1     aclk   the word of this cycle holds the trigger
-trig_offset         in    5     aclk   byte of the trigger sample in that word
-mclk                in    1     .      memory clock, 83.33 MHz
-dfiN_address        out   56    mclk   4 phases x 14 bits (A13:A0)
-dfiN_bank           out   12    mclk   4 phases x 3 bits
-dfiN_ras_n          out   4     mclk   one bit a phase
-dfiN_cas_n          out   4     mclk   one bit a phase
-dfiN_we_n           out   4     mclk   one bit a phase
-dfiN_cs_n           out   4     mclk   one bit a phase
-dfiN_cke            out   4     mclk   one bit a phase
-dfiN_odt            out   4     mclk   one bit a phase
-dfiN_reset_n        out   4     mclk   one bit a phase
-dfiN_wrdata_en      out   4     mclk   one bit a phase
-dfiN_wrdata         out   128   mclk   4 phases x 32 bits (two 16-bit beats)
-dfiN_wrdata_mask    out   16    mclk   4 phases x 4 bits, 1 = byte masked
-dfiN_rddata_en      out   4     mclk   one bit a phase
-dfiN_rddata         in    128   mclk   4 phases x 32 bits
-dfiN_rddata_valid   in    4     mclk   one bit a phase
-dfiN_init_start     out   1     mclk   DFI initialisation request
-dfiN_init_complete  in    1     mclk   DFI initialisation done
-dclk                in    1     .      display clock, 50 MHz
-rb_data             out   64    dclk   readback beat
-rb_valid            out   1     dclk   rb_data holds a beat
-rb_ready            in    1     dclk   the display takes the beat
-reg_req             in    1     mclk   register request
-reg_we              in    1     mclk   1 = write
-reg_addr            in    8     mclk   byte address, multiple of 4
-reg_wdata           in    32    mclk   write data
-reg_rdata           out   32    mclk   read data, valid with reg_ack
-reg_ack             out   1     mclk   one-cycle acknowledgement
-rst_n               in    1     async  reset, active low
-scan_en             in    1     .      scan shift enable
-test_mode           in    1     .      test mode (reset bypass)
-scan_in             in    8     .      scan chain inputs
-scan_out            out   8     .      scan chain outputs
-=================== ===== ===== ====== ==========================================
-
-N is 0 or 1. The scan outputs are 0 in the RTL; scan insertion stitches
-them.
-
-3.2 Sample port
----------------
-
-A word is taken at each rising ``aclk`` edge where ``samp_valid`` = 1 and a
-record is running. Word bytes 0 to 15 (``samp_data[127:0]``) go to channel 0
-and bytes 16 to 31 to channel 1. ``trig_strobe`` counts only with
-``samp_valid`` = 1; it marks byte ``trig_offset`` of that word as the trigger
-sample. The trigger rules are in section 5.
-
-A word that cannot be stored because either write FIFO is full is dropped
-whole from both channels and counted in DROPS. The record then continues
-with the next stored word: a dropped word takes no address.
-
-3.3 Register port
------------------
-
-A request is taken at a rising ``mclk`` edge where ``reg_req`` = 1 and
-``reg_ack`` = 0. ``reg_ack`` is 1 for exactly the next cycle; for a read
-``reg_rdata`` is valid in that cycle and 0 otherwise. The master holds
-``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it sees
-``reg_ack`` and may present the next request in the cycle after. A request
-is therefore served every two cycles at most. Every address is
-acknowledged: reserved addresses read 0 and ignore writes, and writes to
-read-only registers are ignored.
-
-3.4 Readback port
------------------
-
-``rb_valid`` and ``rb_data`` come from registers. A beat is transferred at a
-rising ``dclk`` edge where ``rb_valid`` = 1 and ``rb_ready`` = 1. While
-``rb_valid`` = 1 and ``rb_ready`` = 0, ``rb_data`` holds. Beat ``b`` (0 to 3)
-of an output word carries its bytes ``8b`` to ``8b+7`` (byte ``8b`` in
-``rb_data[7:0]``).
-
-3.5 DFI ports
--------------
-
-The command bus carries at most one command a phase. Within an ``mclk``
-cycle (a slot) the commands use fixed phases:
-
-========== ======= =========================================
-Command    Phase   Encoding cs_n ras_n cas_n we_n
-========== ======= =========================================
-WR, WRA    0       0 1 0 0 (A10 = 1 for WRA)
-RD, RDA    1       0 1 0 1 (A10 = 1 for RDA)
-REF        2       0 0 0 1
-ACT        3       0 0 1 1
-direct     0       as written in DCMD
-deselect   any     1 1 1 1
-========== ======= =========================================
-
-Address mapping of a 24-bit word address ``a`` (one word is one BL8 burst
-of 128 bits):
-
-======== ======================= =========================================
-Field    Bits of a               DRAM pins
-======== ======================= =========================================
-bank     a[4:2]                  BA2:BA0
-column   {a[9:5], a[1:0], 3'b0}  A9:A0 of WR and RD; A12 = 1, A10 = AP
-row      a[23:10]                A13:A0 of ACT
-======== ======================= =========================================
-
-Write data: for a WR at DRAM clock ``c`` (``c`` = 4 x slot + phase),
-``wrdata_en`` is 1 on the four phases ``c + tphy_wrlat`` to
-``c + tphy_wrlat + 3``, and those phases carry the word's 32-bit chunks 0 to
-3 in order (chunk ``j`` is ``word[32j +: 32]``). ``wrdata_mask`` is 0.
-``tphy_wrlat`` is 4 to 16, so write data leaves within 4 ``mclk`` of its
-command; ``trddata_en`` is 3 to 31. Values outside these ranges act as the
-nearest end of the range.
-
-Read data: for a RD at ``c``, ``rddata_en`` is 1 on phases
-``c + trddata_en`` to ``c + trddata_en + 3``. The PHY returns the bursts in
-command order on the phases where ``rddata_valid`` = 1, 32 bits a phase,
-chunk 0 first, at most ``tphy_rdlat`` DRAM clocks after ``rddata_en``.
-Valid phases need not be contiguous.
-
-``cke``, ``reset_n`` and ``init_start`` follow the DFI_CTRL register on all
-phases. ``odt`` is 1 on all phases of every slot from a write run's first WR
-to two slots after its last WR, when DFI_CTRL.odt_en = 1.
+The ports, their timing and the DFI conventions are given in the
+Valerian-AMC ports and registers document (sections 1 to 5).
 
 4. Registers
 ============
 
-4.1 Map
--------
-
-The following table lists every register; addresses not listed are
-reserved. Timing fields are in DRAM clocks (tCK = 3 ns) and reset to the
-DDR3-800 set at tCK 3 ns.
-
-====== ============ ==== =====================================================
-Addr   Name         Acc  Fields (reset)
-====== ============ ==== =====================================================
-0x00   ID           RO   [31:0] 0x414D4301
-0x04   CTRL         RW   [0] run (0), [1] single (0)
-0x08   STATUS       RO   [0] stopped, [1] running, [2] clearing, [3] rb_busy,
-                         [4] rb_held, [5] rb_refused, [6] rb_uncaptured,
-                         [8:7] init_complete, [9] dcmd_busy
-0x0C   REC_GEOM     RW   [7:0] segments - 1 (0), [12:8] segment log2 k (10)
-0x10   REC_PRE      RW   [23:0] pre-trigger words (16)
-0x14   REC_POST     RW   [23:0] post-trigger words, trigger word included (16)
-0x18   RB_CTRL      RW   [7:0] segment; write with [8] = 1 starts a readback
-0x1C   DROPS        RO   [15:0] words dropped in the current record
-0x20   REFUSED      RO   [15:0] triggers refused in the current record
-0x24   LAST_SEG     RO   [7:0] last completed segment, [8] any completed
-0x30   DRAM_T0      RW   [3:0] CL (5), [7:4] CWL (5), [11:8] tRCD (5),
-                         [15:12] tRP (5), [21:16] tRAS (13), [29:24] tRC (18)
-0x34   DRAM_T1      RW   [4:0] tWR (5), [10:8] tWTR (4), [14:12] tRTP (4),
-                         [18:16] tRRD (4), [29:24] tFAW (17)
-0x38   DRAM_T2      RW   [8:0] tRFC (54), [31:16] tREFI (2600)
-0x3C   DFI_T        RW   [4:0] tphy_wrlat (8), [12:8] trddata_en (8),
-                         [20:16] tphy_rdlat (24)
-0x40   DFI_CTRL     RW   [0] reset_n (0), [1] cke (0), [2] init_start (0),
-                         [3] sched_en (0), [4] odt_en (0)
-0x44   DCMD         WO   [13:0] address, [18:16] bank,
-                         [23:20] {cs_n, ras_n, cas_n, we_n}, [24] channel 0,
-                         [25] channel 1
-====== ============ ==== =====================================================
-
-Reading a WO register returns 0. RB_CTRL reads back the last segment
-written, with bit 8 = 0.
-
-4.2 Rules where requests meet
------------------------------
-
-* REC_GEOM, REC_PRE and REC_POST are copied when a record starts; writes
-  during a record act at the next record.
-* DRAM_T0 to DFI_T act at once. They are to be changed only while
-  DFI_CTRL.sched_en = 0; with sched_en = 1 a change can break DRAM timing.
-* DCMD issues one command on each selected channel at phase 0, two slots
-  after the write once no run is in flight, and only while
-  DFI_CTRL.sched_en = 0. With sched_en = 1 it is
-  ignored. A DCMD write while the previous one is pending (dcmd_busy = 1)
-  is ignored.
-* Writing CTRL.run = 1 while the block is not stopped, or while a readback
-  or the segment-table clear runs, is remembered: the record starts once
-  all three have ended. Writing run = 0 before the record starts cancels it.
-* Writing RB_CTRL with start = 1 while rb_busy = 1, while clearing = 1, or
-  while a record start is waiting is refused (rb_refused = 1,
-  rb_uncaptured = 0) and the running readback goes on.
-* DROPS and REFUSED count in the ``aclk`` domain and cross as Gray codes.
-  They clear when a record starts and saturate at 0xFFFF. A read shows a
-  value at most three ``mclk`` cycles old. The clear changes several bits
-  at once, so a read in the four ``mclk`` cycles after STATUS.running rises
-  can show neither the old nor the new count.
-* LAST_SEG clears when a record starts.
-* STATUS.rb_refused and rb_uncaptured are updated by each readback start
-  request and hold until the next one.
+The register map and the rules where register requests meet are given in
+the Valerian-AMC ports and registers document (section 6).
 
 5. Records
 ==========
@@ -465,10 +273,19 @@ The hold request and the held segment number cross to ``aclk`` by a
 four-phase handshake on free ``aclk``. The ingress refuses the hold when
 segment ``n`` is the segment being written, or when a trigger has been
 accepted in the current segment and ``n`` is the next segment (second
-review, case 3). While no record runs, every hold is granted. While a
-segment is held, a trigger whose segment end would enter the held segment
-is refused (DR-05); the current segment stays circular and no word is
-dropped.
+review, case 3). While no record runs, every hold is granted. From the
+``aclk`` edge at which the ingress first sees the synchronised request, a
+trigger whose segment end would enter the requested segment is refused
+(DR-05); the current segment stays circular and no word is dropped. A
+trigger accepted before that edge makes the hold refused, so a grant and an
+accepted trigger into the held segment never meet (the hold protocol
+model's counterexample).
+
+A record start is acknowledged by the ingress (its stop acknowledgement
+falls). The record manager keeps the record running until it has seen that
+acknowledgement, so a stop written in the first cycles of a record never
+reads the previous record's acknowledgement as stopped (the event protocol
+model's counterexample).
 
 6.4 Rate
 --------
@@ -604,8 +421,8 @@ u_rb                 amc_readback         mclk gated, dclk
 ----------------------------
 
 Register words. ``cfg_t0``, ``cfg_t1``, ``cfg_t2`` and ``cfg_dfi_t`` are the
-DRAM_T0, DRAM_T1, DRAM_T2 and DFI_T registers as laid out in section 4.1.
-``dcmd_word`` is DCMD[23:0].
+DRAM_T0, DRAM_T1, DRAM_T2 and DFI_T registers as laid out in the ports
+and registers document, section 6.1. ``dcmd_word`` is DCMD[23:0].
 
 Ingress to FIFOs. ``wr_en`` writes ``wr_data[127:0]`` into channel 0 and
 ``wr_data[255:128]`` into channel 1 at the same ``aclk_g`` edge. ``full`` is 1
@@ -635,7 +452,9 @@ fall after ``hold_req`` falls. While ``hold_grant`` = 1 the trigger rule of
 section 6.3 applies.
 
 Write runs. ``wptr_m`` is the channel's write-FIFO write pointer (10 bits,
-binary) after its synchroniser. The record manager keeps a claim pointer
+binary) after its synchroniser and one more register. The write FIFO's
+``full`` is a register computed from the pointers as they will be after the
+edge, with the synchronised read pointer. The record manager keeps a claim pointer
 for each channel and offers ``wr_run_valid``, ``wr_run_addr`` (address of
 the first unclaimed word) and ``wr_run_len`` (1 to 4 words, the run up to
 address bits [1:0] = 3 or to the segment's last word). ``wr_run_valid`` is 1

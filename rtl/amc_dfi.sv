@@ -3,7 +3,7 @@
 // ==========================================================================
 
 // Cycle s is the mclk cycle whose phase 0 carries the WR; a DRAM clock
-// (tCK) c lies in cycle c / 4, phase c mod 4 (specification, section 3.5).
+// (tCK) c lies in cycle c / 4, phase c mod 4 (ports and registers document, section 5).
 // - Write data: fetch in cycle s-2, SRAM data after the falling edge of
 //   s-1, captured at the edge that ends s-1, WR in cycle s; chunks 0 to 3
 //   on tCK 4s + tphy_wrlat to 4s + tphy_wrlat + 3.

@@ -4,7 +4,7 @@
 //
 // Time base. One mclk cycle is one slot of four DRAM clocks (tCK). Slot m
 // phase p is tCK 4m+p. Fixed phases: WR 0, RD 1, REF 2, ACT 3, direct
-// command 0 (Valerian-AMC specification, section 3.5).
+// command 0 (Valerian-AMC ports and registers document, section 5).
 //
 // Plan frame. The commands of a slot are fixed in the plan cycle and reach
 // the DFI outputs three cycles later (plan, stage 1, stage 2, outputs). All
@@ -122,7 +122,7 @@ module amc_sched
   endfunction
 
   // ------------------------------------------------------------------------
-  // Timing fields (section 4.1)
+  // Timing fields (ports and registers document, section 6.1)
   // ------------------------------------------------------------------------
 
   logic [3:0]  t_cl;
@@ -156,9 +156,9 @@ module amc_sched
   // ------------------------------------------------------------------------
   // Timer load values, registered from the settings
   // ------------------------------------------------------------------------
-  // The settings change only while sched_en = 0 (section 4.2), so a delay
-  // of up to four cycles is harmless and keeps the adders off the issue
-  // paths.
+  // The settings change only while sched_en = 0 (ports and registers
+  // document, section 6.2), so a delay of up to four cycles is harmless
+  // and keeps the adders off the issue paths.
 
   logic [6:0] ras_rp_q;       // tRAS + tRP
   logic [6:0] rc_span_q;      // max(tRAS + tRP, tRC)

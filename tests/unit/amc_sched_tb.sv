@@ -671,7 +671,7 @@ module amc_sched_tb;
     return tm;
   endfunction
 
-  // Register words of section 4.1
+  // Register words of the ports and registers document, section 6.1
   task automatic program_timing(input timing_t tm);
     cfg_t0 = '0;
     cfg_t1 = '0;

@@ -544,6 +544,7 @@ module amc_recmgr
 
         RB_CHECK: begin
           if (!entry_valid) begin
+            st_rb_refused    <= 1'b1;
             st_rb_uncaptured <= 1'b1;
             hold_req         <= 1'b0;
             st_rb_held       <= 1'b0;

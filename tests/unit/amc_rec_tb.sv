@@ -889,6 +889,9 @@ module amc_rec_tb;
       fail("readback did not end");
     end
     outcome = st_rb_uncaptured ? 1 : (st_rb_refused ? 2 : 0);
+    if (st_rb_uncaptured && !st_rb_refused) begin
+      fail("rb_uncaptured without rb_refused");
+    end
     if (outcome == 1) begin
       cover_uncaptured++;
     end

@@ -78,3 +78,22 @@ equiv: $(SYN_NETLIST)
 	sed 's|@PDK_ROOT@|$(PDK_ROOT)|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(realpath $(BUILD_DIR)) && $(EQCHECK) --config syn/eq/job.yaml > syn/eq/eqcheck.out 2>&1; \
 	  status=$$?; tail -3 syn/eq/eqcheck.out; exit $$status
+
+# ==========================================================================
+# Equivalence of the placed netlist (with scan) with the RTL
+# ==========================================================================
+
+EQP_DIR     := $(BUILD_DIR)/eqplace
+PLACED_NETLIST ?= $(BUILD_DIR)/pnr/6_place_detail.v
+
+.PHONY: equiv-place
+
+equiv-place: $(PLACED_NETLIST) $(KIT_LIBS)
+	mkdir -p $(EQP_DIR)/in
+	$(PYTHON) scripts/strip_scan_outputs.py $(PLACED_NETLIST) $(EQP_DIR)/in/placed.v
+	$(GATESYN) ref --top $(TOP) --lib $(CELL_LIB) $(addprefix --lib ,$(KIT_LIBS)) \
+	  --remove-port scan_out -o $(EQP_DIR)/in/ref.v --findings $(EQP_DIR)/in/ref.found \
+	  $(RTL_FILES) > $(EQP_DIR)/ref.log 2>&1
+	sed 's|@PDK_ROOT@|$(PDK_ROOT)|g' tools/eqcheck_place.yaml > $(EQP_DIR)/job.yaml
+	cd $(realpath $(BUILD_DIR)) && $(EQCHECK) --config eqplace/job.yaml > eqplace/eqcheck.out 2>&1; \
+	  status=$$?; tail -2 eqplace/eqcheck.out; exit $$status

@@ -46,6 +46,12 @@
   "bench": {
     "top": "valerian_amc_tb",
     "files": [
+      "tb/amc_tb_pkg.sv",
+      "tb/amc_tb_sb.sv",
+      "tb/amc_tb_src.sv",
+      "tb/amc_tb_regs.sv",
+      "tb/amc_tb_sink.sv",
+      "tb/amc_tb_dfi.sv",
       "tb/valerian_amc_tb.sv"
     ],
     "inc": [],
@@ -54,7 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=triggers",
+      "+test=refusals",
+      "+test=hold",
+      "+test=backpressure",
+      "+test=restart",
+      "+test=overflow",
+      "+test=registers",
+      "+test=reset",
+      "+test=dclk_stop",
+      "+test=model +case=model_a,model_b",
+      "+test=model +case=model_c,model_d"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,134 @@
+// ==========================================================================
+// amc_tb_regs.sv : register port driver and protocol checker
+// ==========================================================================
+
+module amc_tb_regs
+  import amc_tb_pkg::*;
+(
+  input  logic        mclk,
+  input  logic        rst_n,
+  output logic        reg_req,
+  output logic        reg_we,
+  output logic [7:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_ack
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int          since_rise;
+  bit          judge;
+  bit          armed;
+  bit          expect_ack;
+  bit          taken_we;
+  logic [31:0] ack_data;
+  int unsigned acks;
+  int          ack_rise;
+
+  initial begin
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'h00;
+    reg_wdata = 32'h0;
+    since_rise = 0;
+    judge = 0;
+    expect_ack = 0;
+    acks = 0;
+  end
+
+  // ------------------------------------------------------------------
+  // Protocol: ack exactly one cycle after a taken request, rdata 0 else
+  // ------------------------------------------------------------------
+  // A reset seen with the clock stopped still counts
+  always @(negedge rst_n) begin
+    since_rise = 0;
+  end
+
+  always @(posedge mclk) begin
+    bit out_reset;
+    bit take_reset;
+    if (!rst_n) begin
+      since_rise = 0;
+      judge = armed;
+      armed = 1;
+    end else if (since_rise < 1000) begin
+      since_rise++;
+    end
+
+    // Outputs show reset through the third edge; requests count from it
+    out_reset = !rst_n || (since_rise <= 3);
+    take_reset = !rst_n || (since_rise <= 2);
+
+    if (judge) begin
+      if (out_reset) begin
+        check(reg_ack === 1'b0, "reg_ack high in reset");
+        check(reg_rdata === 32'h0, $sformatf("reg_rdata %h in reset", reg_rdata));
+        expect_ack = 0;
+      end else if (expect_ack) begin
+        check(reg_ack === 1'b1, "no reg_ack in the cycle after a request was taken");
+        if (taken_we) begin
+          check(reg_rdata === 32'h0, $sformatf("reg_rdata %h with a write acknowledgement", reg_rdata));
+        end
+        ack_data = reg_rdata;
+        ack_rise = since_rise;
+        acks++;
+        expect_ack = 0;
+      end else begin
+        check(reg_ack === 1'b0, "reg_ack without a request");
+        check(reg_rdata === 32'h0, $sformatf("reg_rdata %h outside a read acknowledgement", reg_rdata));
+      end
+      if (!take_reset && reg_req === 1'b1 && reg_ack !== 1'b1) begin
+        expect_ack = 1;
+        taken_we = reg_we;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Port server: accesses queued together go out back to back
+  // ------------------------------------------------------------------
+  task automatic serve(input reg_access_t r);
+    int unsigned acks_then;
+    int wait_cycles;
+    logic [31:0] data;
+    acks_then = acks;
+    if (r.we && r.addr == R_DFICTRL) begin
+      m_dfictrl_time = $realtime + 1.0e6;
+    end
+    reg_req = 1'b1;
+    reg_we = r.we;
+    reg_addr = r.addr;
+    reg_wdata = r.wdata;
+    wait_cycles = 0;
+    do begin
+      @(posedge mclk);
+      #0.1;
+      wait_cycles++;
+      if (wait_cycles > 20000) begin
+        fail($sformatf("register access to %h never acknowledged", r.addr));
+        break;
+      end
+    end while (acks == acks_then);
+    data = ack_data;
+    if (r.we && acks != acks_then) begin
+      mirror_write(r.addr, r.wdata);
+    end
+    reg_result[reg_done + 1] = data;
+    reg_done++;
+    #0.9;
+    reg_req = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge mclk);
+      #1;
+      while (reg_q.size() > 0) begin
+        serve(reg_q.pop_front());
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1531 @@
+// ==========================================================================
+// valerian_amc_tb.sv : top-level self-checking testbench
+// ==========================================================================
+
+module valerian_amc_tb;
+
+  import amc_tb_pkg::*;
+  import amc_tb_sb::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Readback outcomes
+  localparam int RB_GRANT   = 0;
+  localparam int RB_UNCAPT  = 1;
+  localparam int RB_HOLD    = 2;
+  localparam int RB_BUSY    = 3;
+
+  // ------------------------------------------------------------------
+  // Clocks and reset
+  // ------------------------------------------------------------------
+  logic    mclk = 1'b0;
+  logic    aclk = 1'b0;
+  logic    dclk = 1'b0;
+  logic    rst_n = 1'b1;
+  real     a_period = 16.0;
+  real     d_period = 20.0;
+  bit      dclk_run = 1;
+  realtime m_edge;
+  realtime a_edge;
+  realtime d_edge;
+
+  // ------------------------------------------------------------------
+  // Ports of the design
+  // ------------------------------------------------------------------
+  logic [255:0] samp_data;
+  logic         samp_valid;
+  logic         trig_strobe;
+  logic [4:0]   trig_offset;
+  logic [55:0]  dfi0_address;
+  logic [11:0]  dfi0_bank;
+  logic [3:0]   dfi0_ras_n;
+  logic [3:0]   dfi0_cas_n;
+  logic [3:0]   dfi0_we_n;
+  logic [3:0]   dfi0_cs_n;
+  logic [3:0]   dfi0_cke;
+  logic [3:0]   dfi0_odt;
+  logic [3:0]   dfi0_reset_n;
+  logic [3:0]   dfi0_wrdata_en;
+  logic [127:0] dfi0_wrdata;
+  logic [15:0]  dfi0_wrdata_mask;
+  logic [3:0]   dfi0_rddata_en;
+  logic [127:0] dfi0_rddata;
+  logic [3:0]   dfi0_rddata_valid;
+  logic         dfi0_init_start;
+  logic         dfi0_init_complete;
+  logic [55:0]  dfi1_address;
+  logic [11:0]  dfi1_bank;
+  logic [3:0]   dfi1_ras_n;
+  logic [3:0]   dfi1_cas_n;
+  logic [3:0]   dfi1_we_n;
+  logic [3:0]   dfi1_cs_n;
+  logic [3:0]   dfi1_cke;
+  logic [3:0]   dfi1_odt;
+  logic [3:0]   dfi1_reset_n;
+  logic [3:0]   dfi1_wrdata_en;
+  logic [127:0] dfi1_wrdata;
+  logic [15:0]  dfi1_wrdata_mask;
+  logic [3:0]   dfi1_rddata_en;
+  logic [127:0] dfi1_rddata;
+  logic [3:0]   dfi1_rddata_valid;
+  logic         dfi1_init_start;
+  logic         dfi1_init_complete;
+  logic [63:0]  rb_data;
+  logic         rb_valid;
+  logic         rb_ready;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         reg_ack;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = 8'h00;
+  logic [7:0]   scan_out;
+
+  valerian_amc dut (
+    .aclk               (aclk),
+    .samp_data          (samp_data),
+    .samp_valid         (samp_valid),
+    .trig_strobe        (trig_strobe),
+    .trig_offset        (trig_offset),
+    .mclk               (mclk),
+    .dfi0_address       (dfi0_address),
+    .dfi0_bank          (dfi0_bank),
+    .dfi0_ras_n         (dfi0_ras_n),
+    .dfi0_cas_n         (dfi0_cas_n),
+    .dfi0_we_n          (dfi0_we_n),
+    .dfi0_cs_n          (dfi0_cs_n),
+    .dfi0_cke           (dfi0_cke),
+    .dfi0_odt           (dfi0_odt),
+    .dfi0_reset_n       (dfi0_reset_n),
+    .dfi0_wrdata_en     (dfi0_wrdata_en),
+    .dfi0_wrdata        (dfi0_wrdata),
+    .dfi0_wrdata_mask   (dfi0_wrdata_mask),
+    .dfi0_rddata_en     (dfi0_rddata_en),
+    .dfi0_rddata        (dfi0_rddata),
+    .dfi0_rddata_valid  (dfi0_rddata_valid),
+    .dfi0_init_start    (dfi0_init_start),
+    .dfi0_init_complete (dfi0_init_complete),
+    .dfi1_address       (dfi1_address),
+    .dfi1_bank          (dfi1_bank),
+    .dfi1_ras_n         (dfi1_ras_n),
+    .dfi1_cas_n         (dfi1_cas_n),
+    .dfi1_we_n          (dfi1_we_n),
+    .dfi1_cs_n          (dfi1_cs_n),
+    .dfi1_cke           (dfi1_cke),
+    .dfi1_odt           (dfi1_odt),
+    .dfi1_reset_n       (dfi1_reset_n),
+    .dfi1_wrdata_en     (dfi1_wrdata_en),
+    .dfi1_wrdata        (dfi1_wrdata),
+    .dfi1_wrdata_mask   (dfi1_wrdata_mask),
+    .dfi1_rddata_en     (dfi1_rddata_en),
+    .dfi1_rddata        (dfi1_rddata),
+    .dfi1_rddata_valid  (dfi1_rddata_valid),
+    .dfi1_init_start    (dfi1_init_start),
+    .dfi1_init_complete (dfi1_init_complete),
+    .dclk               (dclk),
+    .rb_data            (rb_data),
+    .rb_valid           (rb_valid),
+    .rb_ready           (rb_ready),
+    .reg_req            (reg_req),
+    .reg_we             (reg_we),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .reg_ack            (reg_ack),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Bench units
+  // ------------------------------------------------------------------
+  amc_tb_src u_src (
+    .aclk        (aclk),
+    .samp_data   (samp_data),
+    .samp_valid  (samp_valid),
+    .trig_strobe (trig_strobe),
+    .trig_offset (trig_offset)
+  );
+
+  amc_tb_regs u_regs (
+    .mclk      (mclk),
+    .rst_n     (rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata),
+    .reg_ack   (reg_ack)
+  );
+
+  amc_tb_sink u_sink (
+    .dclk     (dclk),
+    .rst_n    (rst_n),
+    .rb_data  (rb_data),
+    .rb_valid (rb_valid),
+    .rb_ready (rb_ready)
+  );
+
+  amc_tb_dfi #(.CH(0)) u_dfi0 (
+    .mclk              (mclk),
+    .rst_n             (rst_n),
+    .dfi_address       (dfi0_address),
+    .dfi_bank          (dfi0_bank),
+    .dfi_ras_n         (dfi0_ras_n),
+    .dfi_cas_n         (dfi0_cas_n),
+    .dfi_we_n          (dfi0_we_n),
+    .dfi_cs_n          (dfi0_cs_n),
+    .dfi_cke           (dfi0_cke),
+    .dfi_odt           (dfi0_odt),
+    .dfi_reset_n       (dfi0_reset_n),
+    .dfi_wrdata_en     (dfi0_wrdata_en),
+    .dfi_wrdata        (dfi0_wrdata),
+    .dfi_wrdata_mask   (dfi0_wrdata_mask),
+    .dfi_rddata_en     (dfi0_rddata_en),
+    .dfi_rddata        (dfi0_rddata),
+    .dfi_rddata_valid  (dfi0_rddata_valid),
+    .dfi_init_start    (dfi0_init_start),
+    .dfi_init_complete (dfi0_init_complete)
+  );
+
+  amc_tb_dfi #(.CH(1)) u_dfi1 (
+    .mclk              (mclk),
+    .rst_n             (rst_n),
+    .dfi_address       (dfi1_address),
+    .dfi_bank          (dfi1_bank),
+    .dfi_ras_n         (dfi1_ras_n),
+    .dfi_cas_n         (dfi1_cas_n),
+    .dfi_we_n          (dfi1_we_n),
+    .dfi_cs_n          (dfi1_cs_n),
+    .dfi_cke           (dfi1_cke),
+    .dfi_odt           (dfi1_odt),
+    .dfi_reset_n       (dfi1_reset_n),
+    .dfi_wrdata_en     (dfi1_wrdata_en),
+    .dfi_wrdata        (dfi1_wrdata),
+    .dfi_wrdata_mask   (dfi1_wrdata_mask),
+    .dfi_rddata_en     (dfi1_rddata_en),
+    .dfi_rddata        (dfi1_rddata),
+    .dfi_rddata_valid  (dfi1_rddata_valid),
+    .dfi_init_start    (dfi1_init_start),
+    .dfi_init_complete (dfi1_init_complete)
+  );
+
+  // ------------------------------------------------------------------
+  // Clock generators with independent start phases
+  // ------------------------------------------------------------------
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      mclk_period = text.atoreal();
+    end
+    #(1.3);
+    forever begin
+      #(mclk_period / 2.0);
+      mclk = ~mclk;
+      if (mclk) m_edge = $realtime;
+    end
+  end
+
+  initial begin
+    #(5.7);
+    forever begin
+      #(a_period / 2.0);
+      aclk = ~aclk;
+      if (aclk) a_edge = $realtime;
+    end
+  end
+
+  // dclk can be stopped low
+  initial begin
+    #(9.1);
+    forever begin
+      #(d_period / 2.0);
+      if (dclk_run || dclk) begin
+        dclk = ~dclk;
+        if (dclk) d_edge = $realtime;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Run state
+  // ------------------------------------------------------------------
+  string       test_name;
+  int          reset_gen;
+  bit          rec_running;
+  bit          trk_valid;
+  int          rb_gen;
+
+  // ------------------------------------------------------------------
+  // Small helpers
+  // ------------------------------------------------------------------
+  task automatic wait_m(input int n);
+    repeat (n) @(posedge mclk);
+  endtask
+
+  task automatic wait_a(input int n);
+    repeat (n) @(posedge aclk);
+  endtask
+
+  task automatic reg_wr(input logic [7:0] addr, input logic [31:0] data);
+    int unsigned ticket;
+    ticket = reg_post(1'b1, addr, data);
+    wait (reg_done >= ticket);
+  endtask
+
+  task automatic reg_rd(input logic [7:0] addr, output logic [31:0] data);
+    int unsigned ticket;
+    ticket = reg_post(1'b0, addr, 32'h0);
+    wait (reg_done >= ticket);
+    data = reg_result[ticket];
+    reg_result.delete(ticket);
+  endtask
+
+  // Poll a register until (value & mask) == want
+  task automatic poll(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] want,
+                      input real limit_ns, input string what, output logic [31:0] last);
+    realtime t0;
+    t0 = $realtime;
+    last = 32'h0;
+    forever begin
+      reg_rd(addr, last);
+      if ((last & mask) == want) break;
+      if ($realtime - t0 > limit_ns) begin
+        fail($sformatf("timeout after %0.0f ns waiting for %s (register %h = %h)", limit_ns, what, addr, last));
+        break;
+      end
+      wait_m(8);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset: asserted at any time, released away from every clock edge
+  // ------------------------------------------------------------------
+  function automatic bit edge_clear(realtime last, real period, bit running);
+    realtime since;
+    if (!running) return 1;
+    since = $realtime - last;
+    while (since >= period) since -= period;
+    return (since > 1.5) && (period - since > 1.5);
+  endfunction
+
+  function automatic void reset_state();
+    reset_gen++;
+    mirror_reset();
+    src_enable = 0;
+    src_junk_valid = 0;
+    rb_exp.delete();
+    rd_exp0.delete();
+    rd_exp1.delete();
+    rd_active = 0;
+    held_lo = 0;
+    held_hi = 0;
+    hold_code = HOLD_NONE;
+    idle_mode = 0;
+    after_stop = 0;
+    trk[0].active = 0;
+    trk[1].active = 0;
+    trk_valid = 0;
+    rec_running = 0;
+  endfunction
+
+  task automatic reset_assert();
+    rst_n = 1'b0;
+    reset_state();
+  endtask
+
+  task automatic reset_release();
+    while (!(edge_clear(m_edge, mclk_period, 1) && edge_clear(a_edge, a_period, 1) &&
+             edge_clear(d_edge, d_period, dclk_run))) begin
+      #(0.25);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // Reset with a register read held from inside it: the read must be
+  // acknowledged in the cycle after the first mclk edge out of reset.
+  task automatic reset_with_probe(input real low_ns);
+    reset_assert();
+    #(low_ns);
+    reset_with_probe_release();
+    wait_a(4);
+  endtask
+
+  // ------------------------------------------------------------------
+  // DRAM initialisation over the register port
+  // ------------------------------------------------------------------
+  task automatic dcmd(input logic [3:0] cmd, input logic [2:0] bank, input logic [13:0] addr,
+                      input bit ch0, input bit ch1);
+    logic [31:0] st;
+    poll(R_STATUS, 32'h200, 32'h0, 2000.0, "dcmd_busy = 0", st);
+    reg_wr(R_DCMD, {6'b0, ch1, ch0, cmd, 1'b0, bank, 2'b00, addr});
+    wait_m(6);
+  endtask
+
+  function automatic logic [13:0] mr0_value();
+    logic [13:0] v;
+    int cl_code;
+    int wr_code;
+    cl_code = 2 * (t_cl() - 4);
+    wr_code = (t_wr() <= 8) ? t_wr() - 4 : t_wr() / 2;
+    v = '0;
+    v[6:4] = 3'(cl_code >> 1);
+    v[2] = cl_code[0];
+    v[8] = 1'b1;
+    v[11:9] = 3'(wr_code);
+    return v;
+  endfunction
+
+  task automatic init_dram(input logic [31:0] t0, input logic [31:0] t1, input logic [31:0] t2,
+                           input logic [31:0] dfit, input bit odt);
+    logic [31:0] st;
+    poll(R_STATUS, 32'h5, 32'h1, 20000.0, "stopped after the table clear", st);
+    reg_wr(R_T0, t0);
+    reg_wr(R_T1, t1);
+    reg_wr(R_T2, t2);
+    reg_wr(R_DFIT, dfit);
+    reg_wr(R_DFICTRL, 32'h3);
+    wait_m(20);
+    reg_wr(R_DFICTRL, 32'h7);
+    poll(R_STATUS, 32'h180, 32'h180, 5000.0, "init_complete on both channels", st);
+    reg_wr(R_DFICTRL, 32'h3);
+    dcmd(C_MRS, 3'd2, 14'((t_cwl() - 5) << 3), 1, 1);
+    dcmd(C_MRS, 3'd3, 14'h0, 1, 1);
+    dcmd(C_MRS, 3'd1, 14'h0004, 1, 1);
+    dcmd(C_MRS, 3'd0, mr0_value(), 1, 1);
+    dcmd(C_ZQ, 3'd0, 14'h0400, 1, 1);
+    poll(R_STATUS, 32'h200, 32'h0, 2000.0, "dcmd_busy = 0", st);
+    wait_m(40);
+    reg_wr(R_DFICTRL, odt ? 32'h1B : 32'h0B);
+    wait_m(4);
+  endtask
+
+  task automatic init_default();
+    init_dram(T0_RESET, T1_RESET, T2_RESET, DFIT_RESET, 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Records
+  // ------------------------------------------------------------------
+  task automatic start_record(input int segs, input int k, input int pre, input int post,
+                              input int unsigned base, input bit drops_ok, input bit refuse_fifo);
+    start_record_mode(segs, k, pre, post, base, drops_ok, refuse_fifo, 0);
+  endtask
+
+  task automatic start_record_mode(input int segs, input int k, input int pre, input int post,
+                                   input int unsigned base, input bit drops_ok, input bit refuse_fifo,
+                                   input bit single);
+    logic [31:0] st;
+    logic [31:0] value;
+    reg_wr(R_GEOM, 32'((k << 8) | (segs - 1)));
+    reg_wr(R_PRE, 32'(pre));
+    reg_wr(R_POST, 32'(post));
+    trk[0].start(segs, k, pre, post, base, drops_ok, refuse_fifo, single);
+    trk[1].start(segs, k, pre, post, base, drops_ok, refuse_fifo, single);
+    trk_valid = 1;
+    src_enable = 0;
+    src_junk_valid = 0;
+    src_base = base;
+    src_count = 0;
+    src_limit = 32'hFFFF_FFFF;
+    src_sched.delete();
+    after_stop = 0;
+    reg_wr(R_CTRL, single ? 32'h3 : 32'h1);
+    poll(R_STATUS, 32'h2, 32'h2, 20000.0, "STATUS.running", st);
+    rec_running = 1;
+    wait_a(12);
+    reg_rd(R_LAST, value);
+    check(value == 0, $sformatf("LAST_SEG %h at record start", value));
+    reg_rd(R_DROPS, value);
+    check(value == 0, $sformatf("DROPS %0d at record start", value));
+    reg_rd(R_REFUSED, value);
+    check(value == 0, $sformatf("REFUSED %0d at record start", value));
+  endtask
+
+  // Wait until both channels have written every word sent so far
+  task automatic wait_caught_up(input real limit_ns);
+    realtime t0;
+    t0 = $realtime;
+    while (trk[0].next_rel + 3 < src_count || trk[1].next_rel + 3 < src_count) begin
+      #(50);
+      if ($realtime - t0 > limit_ns) begin
+        fail($sformatf("DRAM writes behind the sample stream after %0.0f ns (%0d and %0d of %0d)",
+                       limit_ns, trk[0].next_rel, trk[1].next_rel, src_count));
+        break;
+      end
+    end
+    wait_m(100);
+    trk[0].check_tail();
+    trk[1].check_tail();
+  endtask
+
+  task automatic wait_sent(input int unsigned n, input real limit_ns);
+    realtime t0;
+    t0 = $realtime;
+    while (src_count < n) begin
+      @(posedge aclk);
+      if ($realtime - t0 > limit_ns) begin
+        fail($sformatf("sample source stuck at word %0d of %0d", src_count, n));
+        break;
+      end
+    end
+    wait_a(2);
+  endtask
+
+  function automatic bit hyps_agree();
+    amc_tb_hyp h0;
+    amc_tb_hyp h1;
+    h0 = trk[0].hyps[0];
+    h1 = trk[1].hyps[0];
+    if (trk[0].stored.size() != trk[1].stored.size()) return 0;
+    if (h0.ev.size() != h1.ev.size()) return 0;
+    foreach (trk[0].stored[i]) begin
+      if (trk[0].stored[i] != trk[1].stored[i]) return 0;
+    end
+    foreach (h0.ev[i]) begin
+      if (h0.ev[i] != h1.ev[i]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Stop, wait for STATUS.stopped and check the record
+  task automatic stop_record(input bit clean);
+    logic [31:0] st;
+    logic [31:0] value;
+    int unsigned n_ack;
+    int unsigned n_stored;
+    int unsigned n_stored1;
+    realtime stop_time;
+    bit refused_match;
+    if (clean) begin
+      src_enable = 0;
+      wait_a(4);
+    end
+    reg_wr(R_CTRL, 32'h0);
+    n_ack = src_count;
+    stop_time = $realtime;
+    if (!clean) begin
+      wait_a(40);
+      src_enable = 0;
+    end
+    st = 32'h0;
+    while (st[ST_STOPPED] == 1'b0 && $realtime - stop_time < 300000.0) begin
+      reg_rd(R_STATUS, st);
+    end
+    check(st[ST_STOPPED] == 1'b1, "timeout waiting for STATUS.stopped");
+    check(u_dfi0.wr_exp.size() == 0 && u_dfi1.wr_exp.size() == 0,
+          "STATUS.stopped with write data still owed to the DFI");
+    rec_running = 0;
+    after_stop = 1;
+    n_stored = trk[0].next_rel;
+    n_stored1 = trk[1].next_rel;
+    wait_m(40);
+
+    // Both channels hold the same record
+    check(hyps_agree(), $sformatf("channels disagree: %0d and %0d words stored, %0d and %0d segment events",
+                                  trk[0].stored.size(), trk[1].stored.size(),
+                                  trk[0].hyps[0].ev.size(), trk[1].hyps[0].ev.size()));
+    check(trk[0].next_rel == n_stored && trk[1].next_rel == n_stored1, "words reached the DRAM after STATUS.stopped");
+    check(trk[0].drops == trk[1].drops, $sformatf("channels dropped %0d and %0d words", trk[0].drops, trk[1].drops));
+    // Counters and last segment: a clean stop may end on dropped words
+    reg_rd(R_DROPS, value);
+    if (clean) begin
+      check(value == 32'(trk[0].drops) + src_count - trk[0].next_rel,
+            $sformatf("DROPS %0d, bench counted %0d lost words and %0d unwritten at the end",
+                      value, trk[0].drops, src_count - trk[0].next_rel));
+      check(trk[0].drops_ok || trk[0].next_rel == src_count,
+            $sformatf("stop drained %0d of %0d sent words", trk[0].next_rel, src_count));
+    end else begin
+      check(value == 32'(trk[0].drops), $sformatf("DROPS %0d, bench counted %0d lost words", value, trk[0].drops));
+      check(trk[0].next_rel + 1 >= n_ack && trk[0].next_rel <= n_ack + 10,
+            $sformatf("stop in traffic kept %0d words, %0d were sent before the stop was acknowledged",
+                      trk[0].next_rel, n_ack));
+    end
+    reg_rd(R_REFUSED, value);
+    refused_match = 0;
+    foreach (trk[0].hyps[i]) begin
+      if (value == 32'(trk[0].hyps[i].refused)) refused_match = 1;
+    end
+    check(refused_match, $sformatf("REFUSED %0d, bench counted %0d refused triggers", value, trk[0].hyps[0].refused));
+    reg_rd(R_LAST, value);
+    if (trk[0].hyps[0].ev.size() > 0) begin
+      check(value == (32'h100 | 32'(trk[0].hyps[0].ev[$].seg)),
+            $sformatf("LAST_SEG %h, last completed segment %0d", value, trk[0].hyps[0].ev[$].seg));
+    end else begin
+      check(value[8] == 1'b0, $sformatf("LAST_SEG %h with no segment completed", value));
+    end
+    $display("[%0t] record stopped: %0d words sent, %0d stored, %0d dropped, %0d segments completed, %0d triggers refused",
+             $realtime, src_count, trk[0].stored.size(), trk[0].drops, trk[0].hyps[0].ev.size(),
+             trk[0].hyps[0].refused);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Readback
+  // ------------------------------------------------------------------
+  function automatic int rb_predict(input int n, output event_t e);
+    amc_tb_hyp h;
+    e = '{default: 0};
+    if (!trk_valid || !trk[0].event_of(n, e)) return RB_UNCAPT;
+    if (rec_running) begin
+      h = trk[0].hyps[0];
+      if (n == h.c && !h.ended) return RB_HOLD;
+      if (h.acc && n == (h.c + 1) % trk[0].segs && !(trk[0].single && h.c == trk[0].segs - 1)) return RB_HOLD;
+    end
+    return RB_GRANT;
+  endfunction
+
+  task automatic status_bits(input bit refused, input bit uncapt, input string what);
+    logic [31:0] st;
+    reg_rd(R_STATUS, st);
+    check(st[ST_RB_REFUSED] == refused && st[ST_RB_UNCAPT] == uncapt,
+          $sformatf("%s: STATUS %h, expected rb_refused %0d rb_uncaptured %0d", what, st, refused, uncapt));
+  endtask
+
+  // Expected output words and DRAM reads of a granted readback
+  task automatic rb_expect(input int n, input event_t e, input logic [255:0] words[$]);
+    int size;
+    int total;
+    int pos;
+    int addr;
+    size = 1 << trk[0].k;
+    total = trk[0].pre + trk[0].post;
+    u_sink.restart();
+    rb_exp.delete();
+    rb_word_time.delete();
+    rb_got = 0;
+    if (words.size() > 0) begin
+      rb_exp = words;
+    end else begin
+      for (int i = 0; i < total; i++) begin
+        rb_exp.push_back(trk[0].rb_word(e, i));
+      end
+    end
+    rd_exp0.delete();
+    rd_exp1.delete();
+    for (int j = 0; j <= total; j++) begin
+      pos = ((e.addr % size) - trk[0].pre + j) % size;
+      if (pos < 0) pos += size;
+      addr = n * size + pos;
+      if (rd_exp0.exists(addr)) rd_exp0[addr]++;
+      else rd_exp0[addr] = 1;
+      if (rd_exp1.exists(addr)) rd_exp1[addr]++;
+      else rd_exp1[addr] = 1;
+    end
+    rd_seen[0] = 0;
+    rd_seen[1] = 0;
+    rd_total = total + 1;
+    held_lo = n * size;
+    held_hi = (n + 1) * size;
+    rd_active = 1;
+  endtask
+
+  task automatic hold_clear_later(input int gen);
+    fork
+      begin
+        #(1000);
+        if (rb_gen == gen) hold_code = HOLD_NONE;
+      end
+    join_none
+  endtask
+
+  // Request segment n and check the outcome; words overrides the bench's
+  // own expectation (reference-model vectors). after_refused is the
+  // STATUS.rb_refused expected once it ends (a later refused request).
+  task automatic readback(input int n, input int want, input logic [255:0] words[$],
+                          input bit after_refused, input string what);
+    event_t e;
+    int kind;
+    int gen;
+    kind = rb_predict(n, e);
+    if (want == RB_BUSY) begin
+      kind = want;
+    end else if (want >= 0) begin
+      check(kind == want, $sformatf("%s: bench predicts outcome %0d for segment %0d, scenario wants %0d",
+                                    what, kind, n, want));
+      kind = want;
+    end
+    gen = reset_gen;
+    rb_gen++;
+    $display("[%0t] readback of segment %0d (%s): expected outcome %s", $realtime, n, what,
+             kind == RB_GRANT ? "granted" : kind == RB_UNCAPT ? "uncaptured" : kind == RB_HOLD ? "hold refused" : "busy");
+
+    // Refused: only the status bits answer
+    if (kind != RB_GRANT) begin
+      if (kind == RB_HOLD) begin
+        hold_seg = n;
+        hold_code = HOLD_UNSURE;
+      end
+      reg_wr(R_RB, 32'h100 | 32'(n));
+      #(1500);
+      if (reset_gen != gen) return;
+      status_bits(1, kind == RB_UNCAPT, what);
+      if (kind == RB_HOLD) hold_clear_later(rb_gen);
+      return;
+    end
+
+    // Granted: the readback unit of the bench runs it
+    srv_n = n;
+    srv_e = e;
+    srv_words = words;
+    srv_after_refused = after_refused;
+    srv_what = what;
+    srv_posted++;
+    wait (srv_done == srv_posted);
+  endtask
+
+  // One granted readback, from the request to the last beat
+  task automatic readback_granted(input int n, input event_t e, input logic [255:0] words[$],
+                                  input bit after_refused, input string what);
+    int gen;
+    int total;
+    realtime t0;
+    real limit;
+    logic [31:0] st;
+    gen = reset_gen;
+    total = trk[0].pre + trk[0].post;
+    rb_expect(n, e, words);
+    hold_seg = n;
+    hold_code = HOLD_UNSURE;
+    rb_req_time = $realtime;
+    reg_wr(R_RB, 32'h100 | 32'(n));
+    t0 = $realtime;
+    limit = 30000.0 + total * 8.0 * mclk_period * ((ready_pct < 100) ? 400.0 / ready_pct : 2.0);
+    while ((rd_seen[0] == 0 || rd_seen[1] == 0) && reset_gen == gen && $realtime - t0 < limit) begin
+      @(posedge mclk);
+    end
+    if (reset_gen != gen) return;
+    if (rec_running) hold_code = HOLD_SURE;
+    while (rd_seen[0] + 8 < rd_total && rd_seen[1] + 8 < rd_total && reset_gen == gen && $realtime - t0 < limit) begin
+      @(posedge mclk);
+    end
+    if (reset_gen != gen) return;
+    hold_code = HOLD_UNSURE;
+    while ((rd_seen[0] < rd_total || rd_seen[1] < rd_total) && reset_gen == gen && $realtime - t0 < limit) begin
+      @(posedge mclk);
+    end
+    if (reset_gen != gen) return;
+    hold_clear_later(rb_gen);
+    check(rd_seen[0] == rd_total && rd_seen[1] == rd_total,
+          $sformatf("%s: %0d and %0d of %0d DRAM reads", what, rd_seen[0], rd_seen[1], rd_total));
+    while (rb_got < total && reset_gen == gen && $realtime - t0 < limit) begin
+      @(posedge mclk);
+    end
+    if (reset_gen != gen) return;
+    check(rb_got == total, $sformatf("%s: %0d of %0d output words after %0.0f ns", what, rb_got, total, limit));
+    #(600);
+    if (reset_gen != gen) return;
+    check(rb_exp.size() == 0 && rb_got == total, $sformatf("%s: %0d words delivered, %0d expected", what, rb_got, total));
+    poll(R_STATUS, 32'h18, 32'h0, 3000.0, "rb_busy and rb_held clear after the readback", st);
+    status_bits(after_refused, 0, what);
+    if (!after_refused) begin
+      reg_rd(R_RB, st);
+      check(st == 32'(n), $sformatf("RB_CTRL reads %h after a request for segment %0d", st, n));
+    end
+    rd_active = 0;
+    held_hi = 0;
+    held_lo = 0;
+  endtask
+
+  int           srv_n;
+  event_t       srv_e;
+  logic [255:0] srv_words[$];
+  bit           srv_after_refused;
+  string        srv_what;
+  int unsigned  srv_posted;
+  int unsigned  srv_done;
+
+  initial begin
+    forever begin
+      wait (srv_posted > srv_done);
+      readback_granted(srv_n, srv_e, srv_words, srv_after_refused, srv_what);
+      srv_done++;
+    end
+  end
+
+  task automatic readback_auto(input int n, input string what);
+    logic [255:0] none[$];
+    readback(n, -1, none, 0, what);
+  endtask
+
+  task automatic readback_want(input int n, input int want, input string what);
+    logic [255:0] none[$];
+    readback(n, want, none, 0, what);
+  endtask
+
+  // Read back every segment of the stopped record
+  task automatic readback_all(input int limit);
+    for (int n = 0; n < trk[0].segs && n < limit; n++) begin
+      readback_auto(n, "after stop");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: workload
+  // ------------------------------------------------------------------
+  task automatic run_workload();
+    logic [31:0] value;
+    realtime idle_start;
+    realtime idle_end;
+    real per_word;
+    int m0;
+    int offsets[5] = '{7, 19, 31, 0, 13};
+    init_default();
+    start_record(4, 10, 100, 500, 0, 1, 0);
+    for (int i = 0; i < 9; i++) begin
+      src_sched[150 + 650 * i] = offsets[i % 5];
+    end
+    src_limit = 5400;
+    src_valid_pct = 100;
+    src_enable = 1;
+
+    // Readback of segment 0 while segment 1 is written
+    wait_sent(900, 40000.0);
+    check(trk[0].hyps[0].ev.size() >= 1, "segment 0 not complete at word 900");
+    readback_want(0, RB_GRANT, "held segment during full-rate acquisition");
+    check(src_count < src_limit, "acquisition ended before the readback did");
+
+    // Rate over 512 words while acquiring
+    m0 = 8;
+    if (rb_word_time.size() >= m0 + 513) begin
+      per_word = (rb_word_time[m0 + 512] - rb_word_time[m0]) / 512.0 / mclk_period;
+      $display("FIGURE readback_mclk_per_word %0.2f", per_word);
+      $display("FIGURE full_start_ns %0.0f", rb_word_time[m0]);
+      $display("FIGURE full_end_ns %0.0f", rb_word_time[m0 + 512]);
+    end else begin
+      fail($sformatf("readback delivered %0d words, 521 needed for the rate", rb_word_time.size()));
+    end
+
+    // Stop and figures of the record
+    wait_sent(src_limit, 60000.0);
+    stop_record(1);
+    reg_rd(R_DROPS, value);
+    $display("FIGURE ingress_drops %0d", value);
+    check(trk[0].hyps[0].refused >= 4, $sformatf("%0d triggers refused while segment 0 was held, 4 expected",
+                                                  trk[0].hyps[0].refused));
+    readback_want(0, RB_UNCAPT, "segment overwritten by the next pass");
+
+    // Idle: refresh and register reads only
+    wait_m(100);
+    idle_mode = 1;
+    idle_start = $realtime;
+    while ($realtime - idle_start < 24000.0) begin
+      reg_rd(R_STATUS, value);
+      check(value[1:0] == 2'b01, $sformatf("STATUS %h in the idle window", value));
+      #(1000);
+    end
+    idle_end = $realtime;
+    idle_mode = 0;
+    $display("FIGURE idle_start_ns %0.0f", idle_start);
+    $display("FIGURE idle_end_ns %0.0f", idle_end);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: trigger rules
+  // ------------------------------------------------------------------
+  task automatic run_triggers();
+    init_default();
+    start_record(16, 5, 4, 8, 0, 0, 0);
+    src_noise = 1;
+
+    // Pre-fill, offset 0, a second strobe in the segment
+    src_sched[2] = 5;
+    src_sched[4] = 0;
+    src_sched[6] = 9;
+
+    // Exactly at the pre-fill with offset 31
+    src_sched[16] = 3;
+    src_sched[17] = 31;
+
+    // Back to back: a strobe on every word
+    for (int i = 26; i <= 250; i++) begin
+      src_sched[i] = i % 32;
+    end
+
+    // A long segment wraps before its trigger
+    src_sched[331] = 31;
+    src_sched[340] = 0;
+    for (int i = 360; i < 560; i += 20) begin
+      src_sched[i] = (i / 20) % 32;
+    end
+    src_limit = 600;
+    src_valid_pct = 100;
+    src_enable = 1;
+    wait_sent(331, 20000.0);
+    src_valid_pct = 65;
+    wait_sent(600, 40000.0);
+    stop_record(1);
+    readback_all(16);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: refusals for event FIFO room (pre 0, post 1, slow refresh)
+  // ------------------------------------------------------------------
+  task automatic run_refusals();
+    logic [31:0] value;
+    init_dram(T0_RESET, T1_RESET, {T2_RESET[31:16], 16'd511}, DFIT_RESET, 0);
+    start_record(256, 16, 0, 1, 0, 1, 1);
+    for (int i = 0; i < 3000; i++) begin
+      src_sched[i] = $urandom_range(31);
+    end
+    src_limit = 3064;
+    src_enable = 1;
+    wait_sent(src_limit, 80000.0);
+    stop_record(1);
+    reg_rd(R_REFUSED, value);
+    check(value > 0, "no trigger refused with pre 0, post 1 and tRFC 511");
+    readback_auto(0, "lowest segment");
+    readback_auto(1, "after stop");
+    readback_auto(127, "middle segment");
+    readback_auto(128, "middle segment");
+    readback_auto(254, "high segment");
+    readback_auto(255, "highest segment");
+    readback_auto(trk[0].hyps[0].ev[$].seg, "last completed segment");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: held segment, hold refusals, segment wrap
+  // ------------------------------------------------------------------
+  task automatic run_hold();
+    logic [255:0] none[$];
+    realtime t0;
+    bit found;
+    int n;
+    init_dram(T0_RESET, T1_RESET, {T2_RESET[31:16], 16'd240}, DFIT_RESET, 0);
+    start_record(4, 6, 8, 20, 0, 1, 0);
+
+    // Segments of 31 words: trigger 10 words in, 20 after
+    for (int i = 0; i < 5; i++) begin
+      src_sched[31 * i + 10] = (7 * i) % 32;
+    end
+    src_limit = 140;
+    src_enable = 1;
+    wait_sent(140, 20000.0);
+    wait_caught_up(20000.0);
+
+    // Second pass in segment 0 with its trigger accepted
+    readback_want(1, RB_HOLD, "next segment after an accepted trigger");
+    readback_want(0, RB_UNCAPT, "segment being written, entry invalid");
+    readback_want(2, RB_GRANT, "complete segment while paused");
+
+    // Cross into segment 1 while both channels refresh
+    src_limit = 152;
+    wait_sent(152, 20000.0);
+    wait_caught_up(20000.0);
+    t0 = $realtime;
+    found = 0;
+    while (!found && $realtime - t0 < 30000.0) begin
+      @(posedge mclk);
+      found = ($realtime - ref_time[0] < 40.0) && ($realtime - ref_time[1] < 40.0);
+    end
+    check(found, "no refresh on both channels together within 30 us");
+    src_limit = 160;
+    wait_sent(160, 2000.0);
+    readback_want(1, RB_HOLD, "segment being written, entry still valid");
+    wait_caught_up(20000.0);
+
+    // Hold a segment two ahead and strobe every word
+    n = (trk[0].hyps[0].c + 2) % 4;
+    for (int i = 160; i < 900; i++) begin
+      src_sched[i] = i % 32;
+    end
+    src_limit = 900;
+    fork
+      readback(n, RB_GRANT, none, 1, "held segment with triggers on every word");
+      begin
+        #(400);
+        src_enable = 1;
+        #(400);
+        readback_want((n + 1) % 4, RB_BUSY, "request while a readback runs");
+      end
+    join
+    wait_sent(900, 40000.0);
+    stop_record(1);
+    check(trk[0].hyps[0].refused > 0, "no trigger refused while its segment end would enter the held segment");
+    readback_auto((n + 3) % 4, "after stop");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: display back-pressure, read-data gaps, other DRAM timings
+  // ------------------------------------------------------------------
+  task automatic run_backpressure();
+    logic [31:0] t0;
+    logic [31:0] t1;
+    logic [31:0] dfit;
+    // CL 8, CWL 6, tRCD 7, tRP 7, tRAS 20, tRC 27
+    t0 = {2'b0, 6'd27, 2'b0, 6'd20, 4'd7, 4'd7, 4'd6, 4'd8};
+    // tWR 8, tWTR 6, tRTP 5, tRRD 5, tFAW 24
+    t1 = {2'b0, 6'd24, 5'b0, 3'd5, 1'b0, 3'd5, 1'b0, 3'd6, 3'b0, 5'd8};
+    // tphy_wrlat 13, trddata_en 5, tphy_rdlat 20
+    dfit = {11'b0, 5'd20, 3'b0, 5'd5, 3'b0, 5'd13};
+    init_dram(t0, t1, T2_RESET, dfit, 1);
+    gap_pct = 40;
+    rd_lat = 9;
+    ready_pct = 45;
+    start_record(8, 7, 30, 60, 0, 1, 0);
+    for (int i = 0; i < 30; i++) begin
+      src_sched[100 + 130 * i] = (11 * i) % 32;
+    end
+    src_valid_pct = 80;
+    src_limit = 400;
+    src_enable = 1;
+    wait_sent(400, 20000.0);
+    wait_caught_up(20000.0);
+    src_limit = 1400;
+    fork
+      readback_want(1, RB_GRANT, "random ready during acquisition");
+      begin
+        #(300);
+        src_enable = 1;
+      end
+    join
+    wait_sent(1400, 60000.0);
+    stop_record(1);
+    readback_auto(3, "random ready after stop");
+    readback_auto(5, "random ready after stop");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: stop in traffic, remembered and cancelled starts, second record
+  // ------------------------------------------------------------------
+  task automatic run_restart();
+    logic [31:0] st;
+    logic [255:0] none[$];
+    init_default();
+    start_record(4, 6, 5, 40, 0, 0, 0);
+    for (int i = 0; i < 12; i++) begin
+      src_sched[20 + 50 * i] = (5 * i) % 32;
+    end
+    src_enable = 1;
+    wait_sent(470, 20000.0);
+    stop_record(0);
+
+    // Settings written now act at the next record only
+    reg_wr(R_GEOM, 32'((5 << 8) | 7));
+    reg_wr(R_PRE, 32'd3);
+    reg_wr(R_POST, 32'd6);
+
+    // Start cancelled during a readback
+    fork
+      readback_want(2, RB_GRANT, "old record while a start is cancelled");
+      begin
+        wait_m(60);
+        reg_wr(R_CTRL, 32'h1);
+        reg_rd(R_STATUS, st);
+        check(st[ST_RUNNING] == 1'b0, "record started while a readback ran");
+        reg_wr(R_CTRL, 32'h0);
+      end
+    join
+    wait_m(400);
+    reg_rd(R_STATUS, st);
+    check(st[1:0] == 2'b01, $sformatf("cancelled start: STATUS %h", st));
+
+    // Start remembered during a readback; a request while it waits
+    fork
+      readback(3, RB_GRANT, none, 1, "old record while a start waits");
+      begin
+        wait_m(60);
+        reg_wr(R_CTRL, 32'h1);
+        reg_rd(R_STATUS, st);
+        check(st[ST_RUNNING] == 1'b0, "record started while a readback ran");
+        readback_want(0, RB_BUSY, "request while a start waits");
+      end
+    join
+    poll(R_STATUS, 32'h2, 32'h2, 20000.0, "remembered start", st);
+
+    // Second record: the table holds only its own segments
+    trk[0].start(8, 5, 3, 6, 32'h10_0000, 0, 0, 0);
+    trk[1].start(8, 5, 3, 6, 32'h10_0000, 0, 0, 0);
+    rec_running = 1;
+    after_stop = 0;
+    src_base = 32'h10_0000;
+    src_count = 0;
+    src_sched.delete();
+    for (int i = 0; i < 20; i++) begin
+      src_sched[5 + 12 * i] = (3 * i) % 32;
+    end
+    src_limit = 30;
+    wait_a(12);
+    src_enable = 1;
+    wait_sent(30, 10000.0);
+    wait_caught_up(10000.0);
+    readback_want(3, RB_UNCAPT, "segment valid only in the earlier record");
+    src_limit = 200;
+    wait_sent(200, 20000.0);
+    stop_record(1);
+    readback_all(8);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: overflow by slow refresh
+  // ------------------------------------------------------------------
+  task automatic run_overflow();
+    logic [31:0] value;
+    init_dram(T0_RESET, T1_RESET, {16'd1000, 16'd511}, DFIT_RESET, 0);
+    start_record(8, 8, 20, 100, 0, 1, 1);
+    for (int i = 0; i < 20; i++) begin
+      src_sched[60 + 150 * i] = (9 * i) % 32;
+    end
+    src_limit = 2400;
+    src_enable = 1;
+    wait_sent(src_limit, 60000.0);
+    stop_record(1);
+    reg_rd(R_DROPS, value);
+    check(value > 0, "no word dropped with refresh taking half the slots");
+    readback_auto(trk[0].hyps[0].ev.size() > 0 ? trk[0].hyps[0].ev[0].seg : 0, "after overflow");
+    readback_auto(trk[0].hyps[0].ev.size() > 1 ? trk[0].hyps[0].ev[$].seg : 1, "after overflow");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: every register, reserved addresses, direct commands
+  // ------------------------------------------------------------------
+  task automatic check_rw(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] reset_value);
+    logic [31:0] value;
+    logic [31:0] pattern;
+    reg_rd(addr, value);
+    check(value == reset_value, $sformatf("register %h resets to %h, expected %h", addr, value, reset_value));
+    pattern = $urandom();
+    reg_wr(addr, pattern);
+    reg_rd(addr, value);
+    check(value == (pattern & mask), $sformatf("register %h reads %h after writing %h", addr, value, pattern));
+    reg_wr(addr, ~pattern);
+    reg_rd(addr, value);
+    check(value == (~pattern & mask), $sformatf("register %h reads %h after writing %h", addr, value, ~pattern));
+    reg_wr(addr, reset_value);
+  endtask
+
+  task automatic check_ro(input logic [7:0] addr);
+    logic [31:0] first;
+    logic [31:0] second;
+    reg_rd(addr, first);
+    reg_wr(addr, $urandom());
+    reg_rd(addr, second);
+    check(first == second, $sformatf("read-only register %h changed from %h to %h by a write", addr, first, second));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] st;
+    int unsigned tickets[16];
+    poll(R_STATUS, 32'h5, 32'h1, 20000.0, "table clear after reset", st);
+
+    // Reset values and read-only registers
+    reg_rd(R_ID, value);
+    check(value == ID_VALUE, $sformatf("ID %h", value));
+    reg_rd(R_STATUS, value);
+    check(value == 32'h1, $sformatf("STATUS %h after reset", value));
+    reg_rd(R_DROPS, value);
+    check(value == 0, $sformatf("DROPS %h after reset", value));
+    reg_rd(R_REFUSED, value);
+    check(value == 0, $sformatf("REFUSED %h after reset", value));
+    reg_rd(R_LAST, value);
+    check(value == 0, $sformatf("LAST_SEG %h after reset", value));
+    reg_rd(R_DCMD, value);
+    check(value == 0, $sformatf("DCMD reads %h", value));
+    check_ro(R_ID);
+    check_ro(R_STATUS);
+    check_ro(R_DROPS);
+    check_ro(R_REFUSED);
+    check_ro(R_LAST);
+
+    // Read-write registers
+    check_rw(R_GEOM, GEOM_MASK, GEOM_RESET);
+    check_rw(R_PRE, COUNT_MASK, 32'd16);
+    check_rw(R_POST, COUNT_MASK, 32'd16);
+    check_rw(R_T0, T0_MASK, T0_RESET);
+    check_rw(R_T1, T1_MASK, T1_RESET);
+    check_rw(R_T2, T2_MASK, T2_RESET);
+    check_rw(R_DFIT, DFIT_MASK, DFIT_RESET);
+    reg_rd(R_CTRL, value);
+    check(value == 0, $sformatf("CTRL %h after reset", value));
+    reg_rd(R_DFICTRL, value);
+    check(value == 0, $sformatf("DFI_CTRL %h after reset", value));
+    reg_wr(R_DFICTRL, 32'hFFFF_FFE3);
+    reg_rd(R_DFICTRL, value);
+    check(value == 32'h3, $sformatf("DFI_CTRL reads %h after writing FFFFFFE3", value));
+    reg_wr(R_DFICTRL, 32'h0);
+
+    // RB_CTRL: segment read back, start bit reads 0
+    reg_rd(R_RB, value);
+    check(value == 0, $sformatf("RB_CTRL %h after reset", value));
+    reg_wr(R_RB, 32'h0000_00A5);
+    reg_rd(R_RB, value);
+    check(value == 32'hA5, $sformatf("RB_CTRL reads %h after writing A5", value));
+    readback_want(8'h3C, RB_UNCAPT, "empty table after reset");
+    reg_rd(R_RB, value);
+    check(value == 32'h3C, $sformatf("RB_CTRL reads %h after a start for 3C", value));
+
+    // Reserved addresses
+    for (int a = 8'h28; a <= 8'hFC; a += 4) begin
+      if (a >= 8'h30 && a <= 8'h44) continue;
+      reg_wr(8'(a), $urandom());
+      reg_rd(8'(a), value);
+      check(value == 0, $sformatf("reserved address %h reads %h", a, value));
+    end
+
+    // Back-to-back requests, one every two cycles
+    reg_rd(R_ID, value);
+    for (int i = 0; i < 16; i++) begin
+      void'(reg_post(1'b1, R_PRE, 32'(i + 1)));
+      tickets[i] = reg_post(1'b0, R_PRE, 32'h0);
+    end
+    wait (reg_done >= tickets[15]);
+    for (int i = 0; i < 16; i++) begin
+      check(reg_result[tickets[i]] == 32'(i + 1),
+            $sformatf("back-to-back: REC_PRE %0d, wrote %0d", reg_result[tickets[i]], i + 1));
+    end
+
+    // Direct commands on one channel, then both, then back to back
+    init_default();
+    reg_wr(R_DFICTRL, 32'h3);
+    wait_m(20);
+    dcmd(C_PRE, 3'd0, 14'h0400, 1, 0);
+    dcmd(C_NOP, 3'd5, 14'h1234, 0, 1);
+    dcmd(C_MRS, 3'd1, 14'h0044, 1, 1);
+    poll(R_STATUS, 32'h200, 32'h0, 2000.0, "dcmd_busy = 0", st);
+    void'(reg_post(1'b1, R_DCMD, {6'b0, 2'b11, C_PRE, 1'b0, 3'd0, 2'b00, 14'h0400}));
+    reg_wr(R_DCMD, {6'b0, 2'b11, C_MRS, 1'b0, 3'd3, 2'b00, 14'h0000});
+    wait_m(20);
+    poll(R_STATUS, 32'h200, 32'h0, 2000.0, "dcmd_busy = 0", st);
+
+    // DCMD ignored with the scheduler on
+    reg_wr(R_DFICTRL, 32'h0B);
+    wait_m(10);
+    reg_wr(R_DCMD, {6'b0, 2'b11, C_PRE, 1'b0, 3'd0, 2'b00, 14'h0400});
+    reg_rd(R_STATUS, st);
+    check(st[ST_DCMD_BUSY] == 1'b0, "dcmd_busy set by a DCMD with sched_en = 1");
+    wait_m(200);
+
+    // A single record ends by itself after its last segment
+    start_record_mode(2, 5, 2, 5, 0, 0, 0, 1);
+    src_sched[4] = 17;
+    src_sched[20] = 2;
+    src_sched[30] = 9;
+    src_limit = 60;
+    src_enable = 1;
+    wait_sent(60, 5000.0);
+    poll(R_STATUS, 32'h3, 32'h1, 20000.0, "STATUS.stopped after the single record", st);
+    rec_running = 0;
+    after_stop = 1;
+    wait_m(40);
+    check(hyps_agree(), "channels disagree on the single record");
+    check(trk[0].hyps[0].ended && trk[0].next_rel == 26,
+          $sformatf("single record stored %0d words, 26 expected", trk[0].next_rel));
+    reg_rd(R_CTRL, value);
+    check(value == 32'h3, $sformatf("CTRL %h after the single record ended", value));
+    reg_rd(R_LAST, value);
+    check(value == 32'h101, $sformatf("LAST_SEG %h after the single record", value));
+    reg_rd(R_DROPS, value);
+    check(value == 0, $sformatf("DROPS %h after the single record", value));
+    readback_all(2);
+    reg_wr(R_CTRL, 32'h0);
+    wait_m(400);
+    reg_rd(R_STATUS, st);
+    check(st[1:0] == 2'b01, $sformatf("STATUS %h after run = 0 ends the single record", st));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reset in mid-traffic
+  // ------------------------------------------------------------------
+  task automatic run_reset();
+    logic [31:0] st;
+    logic [255:0] none[$];
+    init_default();
+    start_record(8, 6, 10, 30, 0, 0, 0);
+    for (int i = 0; i < 30; i++) begin
+      src_sched[15 + 45 * i] = (13 * i) % 32;
+    end
+    src_limit = 200;
+    src_enable = 1;
+    wait_sent(200, 20000.0);
+    wait_caught_up(20000.0);
+    src_limit = 2000;
+
+    // Reset while a readback and acquisition run
+    fork
+      readback(1, RB_GRANT, none, 0, "cut by reset");
+      begin
+        #(200);
+        src_enable = 1;
+        while (rb_got < 5) @(posedge dclk);
+        #($urandom_range(40) * 0.37);
+        reset_assert();
+        src_junk_valid = 1;
+        src_noise = 1;
+        #(150);
+        reset_with_probe_release();
+      end
+    join
+
+    // Nothing may come out of the old record or readback
+    src_noise = 1;
+    wait_m(400);
+    reg_rd(R_STATUS, st);
+    check(st[ST_RUNNING] == 1'b0 && st[ST_RB_BUSY] == 1'b0, $sformatf("STATUS %h after reset", st));
+    reg_rd(R_T0, st);
+    check(st == T0_RESET, "DRAM_T0 not back to its reset value");
+
+    // Everything works again
+    init_default();
+    start_record(4, 5, 4, 10, 32'h10_0000, 0, 0);
+    for (int i = 0; i < 10; i++) begin
+      src_sched[6 + 17 * i] = (7 * i + 1) % 32;
+    end
+    src_limit = 150;
+    src_enable = 1;
+    wait_sent(150, 10000.0);
+    stop_record(1);
+    readback_all(4);
+  endtask
+
+  // Release part of a reset with the register probe
+  task automatic reset_with_probe_release();
+    logic [31:0] id;
+    fork
+      begin
+        @(posedge mclk);
+        #1;
+        reg_rd(R_ID, id);
+      end
+      begin
+        wait_m(2);
+        reset_release();
+      end
+    join
+    check(id == ID_VALUE, $sformatf("first read after reset: ID %h", id));
+    check(u_regs.ack_rise == 4,
+          $sformatf("request held over the reset release acknowledged at edge %0d after release, expected edge 4",
+                    u_regs.ack_rise));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: dclk stopped across the reset
+  // ------------------------------------------------------------------
+  task automatic run_dclk_stop();
+    logic [31:0] st;
+    logic [255:0] none[$];
+    init_default();
+    start_record(4, 5, 4, 10, 0, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      src_sched[5 + 16 * i] = (9 * i) % 32;
+    end
+    src_limit = 100;
+    src_enable = 1;
+    wait_sent(100, 10000.0);
+    stop_record(1);
+
+    // Reset with dclk stopped; mclk and aclk leave reset alone
+    dclk_run = 0;
+    #(100);
+    reset_assert();
+    #(200);
+    reset_with_probe_release();
+    init_default();
+    start_record(4, 5, 4, 10, 32'h10_0000, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      src_sched[5 + 16 * i] = (5 * i + 3) % 32;
+    end
+    src_limit = 100;
+    src_enable = 1;
+    wait_sent(100, 10000.0);
+    stop_record(1);
+
+    // A readback asked while the display domain is still in reset
+    fork
+      readback(1, RB_GRANT, none, 0, "dclk stopped across reset");
+      begin
+        wait_m(400);
+        reg_rd(R_STATUS, st);
+        check(st[ST_RB_BUSY] == 1'b1, $sformatf("STATUS %h: readback not busy while dclk is stopped", st));
+        #(3.3);
+        dclk_run = 1;
+      end
+    join
+    readback_auto(2, "after dclk restart");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reference-model cases
+  // ------------------------------------------------------------------
+  logic [31:0] case_mem[65536];
+
+  task automatic run_case(input string name);
+    string path;
+    int p;
+    int segs;
+    int k;
+    int pre;
+    int post;
+    int words;
+    int nt;
+    int nr;
+    int n;
+    int m;
+    logic [31:0] tab[256];
+    logic [31:0] mine[256];
+    logic [255:0] vec[$];
+    logic [255:0] own;
+    event_t e;
+    for (int i = 0; i < 65536; i++) begin
+      case_mem[i] = 32'h0;
+    end
+    path = {"tests/cases/", name, ".hex"};
+    $readmemh(path, case_mem);
+    if (case_mem[0] != 32'h414D_4331) begin
+      fail($sformatf("case file %s missing or without its header", path));
+      return;
+    end
+    segs = int'(case_mem[1]) + 1;
+    k = int'(case_mem[2]);
+    pre = int'(case_mem[3]);
+    post = int'(case_mem[4]);
+    words = int'(case_mem[5]);
+    nt = int'(case_mem[6]);
+    $display("[%0t] case %s: %0d segments of 2^%0d, pre %0d, post %0d, %0d words, %0d strobes",
+             $realtime, name, segs, k, pre, post, words, nt);
+
+    // Record with the case's strobes
+    init_default();
+    start_record(segs, k, pre, post, 0, 0, 0);
+    p = 7;
+    for (int i = 0; i < nt; i++) begin
+      src_sched[int'(case_mem[p])] = int'(case_mem[p + 1]);
+      p += 2;
+    end
+    src_limit = words;
+    src_enable = 1;
+    wait_sent(words, 40000.0);
+    stop_record(1);
+
+    // Segment table against the bench's own reference
+    for (int i = 0; i < 256; i++) begin
+      tab[i] = case_mem[p + i];
+    end
+    p += 256;
+    trk[0].table_of(trk[0].hyps[0], mine);
+    for (int i = 0; i < 256; i++) begin
+      check(tab[i] == mine[i], $sformatf("case %s: model table entry %0d = %h, bench reference %h",
+                                         name, i, tab[i], mine[i]));
+    end
+
+    // Readbacks with the model's words
+    nr = int'(case_mem[p]);
+    p++;
+    for (int r = 0; r < nr; r++) begin
+      n = int'(case_mem[p]);
+      m = int'(case_mem[p + 1]);
+      p += 2;
+      vec.delete();
+      for (int i = 0; i < m; i++) begin
+        logic [255:0] w;
+        for (int j = 0; j < 8; j++) begin
+          w[32*j +: 32] = case_mem[p + 8 * i + j];
+        end
+        vec.push_back(w);
+      end
+      p += 8 * m;
+      if (m == 0) begin
+        check(n > 255 || !tab[n][31], $sformatf("case %s: segment %0d valid but no words", name, n));
+        readback(n, RB_UNCAPT, vec, 0, {"case ", name});
+      end else begin
+        check(m == pre + post, $sformatf("case %s: %0d words for segment %0d", name, m, n));
+        if (trk[0].event_of(n, e)) begin
+          for (int i = 0; i < m; i++) begin
+            own = trk[0].rb_word(e, i);
+            check(own == vec[i], $sformatf("case %s: segment %0d word %0d, model %h, bench reference %h",
+                                           name, n, i, vec[i], own));
+          end
+        end
+        readback(n, RB_GRANT, vec, 0, {"case ", name});
+      end
+    end
+    check(case_mem[p] == 32'h454E_4421, $sformatf("case %s: end marker %h at word %0d", name, case_mem[p], p));
+  endtask
+
+  task automatic run_model();
+    string list;
+    string name;
+    int first;
+    int start;
+    if (!$value$plusargs("case=%s", list)) begin
+      fail("model run without +case=NAME");
+      return;
+    end
+    first = 1;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        if (!first) begin
+          reset_assert();
+          #(100);
+          reset_release();
+          wait_m(10);
+        end
+        run_case(name);
+        first = 0;
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Watchdog and sequencer
+  // ------------------------------------------------------------------
+  task automatic finish_bench();
+    $display("[%0t] %s: %0d checks, %0d failed", $realtime, test_name, checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    real limit_us;
+    limit_us = 400.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
+    finish_bench();
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    trk[0] = new(0);
+    trk[1] = new(1);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("[%0t] run %s, mclk %0.2f ns, aclk %0.2f ns, dclk %0.2f ns", $realtime, test_name,
+             mclk_period, a_period, d_period);
+
+    // Power-on reset, with a register read waiting through its release
+    #(2);
+    reset_with_probe(200.0);
+
+    case (test_name)
+      "workload":     run_workload();
+      "triggers":     run_triggers();
+      "refusals":     run_refusals();
+      "hold":         run_hold();
+      "backpressure": run_backpressure();
+      "restart":      run_restart();
+      "overflow":     run_overflow();
+      "registers":    run_registers();
+      "reset":        run_reset();
+      "dclk_stop":    run_dclk_stop();
+      "model":        run_model();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_m(50);
+    finish_bench();
+  end
+
+endmodule

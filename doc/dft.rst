@@ -1,0 +1,166 @@
+.. ==========================================================================
+.. dft.rst : scan chains and the chain-flush test
+.. ==========================================================================
+
+==================
+Valerian-AMC DFT
+==================
+
+The block has full scan (specification, section 9). The layout stages
+swap every flop to its scan twin after the floorplan
+(``flow/3_scan_swap.tcl``) and stitch the chains by location after the
+first global placement (``flow/5_scan_stitch.tcl``). The stitch stage
+writes the shift order of every chain to ``build/pnr/scan_chains.txt``.
+The sign-off run traces no chain, so the project flushes them itself.
+
+1. Chains
+=========
+
+The following table lists the chains of the routed netlist.
+
+===== ====== ============ ============= ======== ===================================
+Chain Domain Input        Output        Length   Last flop (drives the output)
+===== ====== ============ ============= ======== ===================================
+0     aclk   scan_in[0]   scan_out[0]   706      ``u_ingress.wr_data[142]``
+1     aclk   scan_in[1]   scan_out[1]   706      ``u_evfifo.entry[6][11]``
+2     mclk   scan_in[2]   scan_out[2]   1,723    ``u_ch0.u_sched.pre_q[5][5]``
+3     mclk   scan_in[3]   scan_out[3]   1,723    ``u_rb.word_old[133]``
+4     mclk   scan_in[4]   scan_out[4]   1,723    ``u_ch1.u_dfi.ret_word[5][4]``
+5     mclk   scan_in[5]   scan_out[5]   1,723    ``u_ch1.u_dfi.ret_word[2][4]``
+6     mclk   scan_in[6]   scan_out[6]   1,724    ``u_rb.slot[1][44]``
+7     dclk   scan_in[7]   scan_out[7]   93       ``u_rb.u_sync_write.sync_out[3]``
+===== ====== ============ ============= ======== ===================================
+
+* 10,121 scan flops in all, every one on the rising edge of its clock.
+* A chain holds the flops of one domain: the clock port that the flop's
+  clock pin traces back to, through buffers, inverters and clock gates.
+* A domain's flops are ordered in a serpentine over 40 um stripes and cut
+  into equal chains, so lengths within a domain differ by one flop at
+  most. A chain starts at the end nearer its input pin.
+* No chain ends on a synchroniser's first stage.
+* A buffer at the last flop drives each scan output. In the routed
+  netlist the repair stage's buffering drives outputs 0, 4, 5 and 6
+  through inverters.
+* Every clock gate takes ``scan_en`` on its test enable: the two root
+  gates and the gates that synthesis inferred, 147 gate cells in the
+  routed netlist with the tree builder's copies.
+* ``test_mode`` = 1 takes ``rst_n`` straight to the domain resets
+  (specification, section 2.3).
+* Shift runs all three clocks at 40.0 ns (specification, section 2.1), so
+  a load of the longest chain takes 1,724 x 40 ns = 69.0 us.
+
+2. Chain-flush test
+===================
+
+``make scan-flush`` runs ``tests/scan/run_scan_flush.sh`` on the routed
+netlist ``build/pnr/final.v`` (``SCAN_NETLIST`` names another). It writes
+into ``build/scan/`` (the log ``flush.log``, the table ``result.txt``)
+and passes only on BENCH PASS.
+
+2.1 Chain list check
+--------------------
+
+``tests/scan/scan_chains.py`` checks the chain list before the run:
+
+* 8 chains on ``scan_in[i]`` -> ``scan_out[i]``, in the domains of the
+  specification's section 9 in port order: aclk 0-1, mclk 2-6, dclk 7;
+* each header length equals the number of flops listed under it;
+* the listed flops are exactly the scan flops of the netlist, by instance
+  name, none twice.
+
+2.2 Bench
+---------
+
+``tests/scan/amc_scan_flush_tb.sv`` instantiates the netlist with the
+kit's functional cell models (no timing) and the macro models of
+``tb/models``, in four states from an unknown start.
+
+1. Reset. ``test_mode`` = 1, ``scan_en`` = 0, ``rst_n`` low for one clock,
+   then high for the rest of the test.
+2. Table clear. 264 clocks in the functional mode: the segment-table
+   clear that follows reset takes 256 ``mclk`` cycles (specification,
+   section 5.6). See section 4.
+3. Flush. ``scan_en`` = 1, 6,900 shift clocks (4 x 1,724 + 4). Chain
+   ``i`` of length ``L`` receives ``L`` zeros, a walking 1, ``L - 1``
+   zeros, then 0110 repeated. From clock ``L`` on, every ``scan_out``
+   sample must equal the bit sent ``L`` clocks before; the walking 1 must
+   leave after exactly ``L`` clocks.
+4. Capture. One clock with ``scan_en`` = 0.
+5. Shift-out. 1,724 shift clocks; no captured bit may be unknown.
+
+The shift clock lasts 40 ns: ``scan_out`` is sampled and ``scan_in``
+driven at 10 ns, the three clocks rise together at 20 ns and fall at
+40 ns. A watchdog ends the run at 2.6 ms of simulated time. The bench
+prints one line per chain and BENCH PASS or BENCH FAIL.
+
+3. Result
+=========
+
+Run of ``make scan-flush`` on ``build/pnr/final.v``, after the finish
+stage: BENCH PASS, in 1.6 s of simulation (2.2 s for the target).
+
+===== ====== ======== ============ ========== ============= ===============
+Chain Domain Length   Bits checked Mismatches Walking 1     Unknown after
+                                              after (clk)   capture
+===== ====== ======== ============ ========== ============= ===============
+0     aclk   706      6,194        0          706           0
+1     aclk   706      6,194        0          706           0
+2     mclk   1,723    5,177        0          1,723         0
+3     mclk   1,723    5,177        0          1,723         0
+4     mclk   1,723    5,177        0          1,723         0
+5     mclk   1,723    5,177        0          1,723         0
+6     mclk   1,724    5,176        0          1,724         0
+7     dclk   93       6,807        0          93            0
+===== ====== ======== ============ ========== ============= ===============
+
+The placed netlist ``build/pnr/6_place_detail.v`` passes the same way
+(1.5 s).
+
+The test fails on broken copies of the routed netlist, kept outside the
+repository:
+
+* Scan inputs of chain 3's flops 100 and 900 swapped: the walking 1 leaves
+  after 923 clocks (1,723 - 800), with 402 mismatches. The 800 flops cut
+  off form a loop of unknown state, and the capture spreads it to 100
+  bits of chains 2 to 6. BENCH FAIL.
+* Scan input of chain 7's flop 40 tied low: no walking 1, 3,311
+  mismatches. BENCH FAIL.
+* The chain list with one flop line removed, or one name changed: the
+  chain list check fails before the run.
+
+4. Open points
+==============
+
+* The segment-table macro is an unknown source in capture. Its read data
+  go straight into the 30 flops ``u_rec.entry_valid``, ``entry_byte`` and
+  ``entry_addr``, and a word never written is unknown. Without the table
+  clear (``make scan-flush SCAN_PLUSARGS=+no_table_clear``) the flush
+  passes but the capture leaves 30 unknown bits, in chains 2, 5 and 6:
+  BENCH FAIL. Pattern generation must clear the table first, as the bench
+  does, or mask these flops.
+* The test runs without delays. It proves the order and the connection of
+  every chain and the clock gates' test enable, not the shift timing:
+  hold in the shift mode belongs to static timing with the shift-mode
+  constraints.
+* The order of evaluation at one clock edge matters without delays. The
+  four-state simulator samples every flop before any of them changes.
+  The two-state simulator of the top-level bench, on the same bench and
+  netlist, evaluates first the flops that feed a clock gate's enable or
+  a reset, and the next flop then takes the new value: chains 0 and 6
+  come out two clocks short. A probe of every link of both chains finds
+  exactly four such links, each behind such a flop, and none in the
+  four-state run:
+
+  ===== ========================================= =========================================
+  Chain Upstream flop (feeds)                     Downstream flop
+  ===== ========================================= =========================================
+  0     ``u_ingress.cg_en`` (``u_cg_acq`` enable) ``u_ingress.refused[0]``
+  0     ``u_rst_sync_a.rst_out_n`` (aclk reset)   ``u_ch0.u_wfifo.u_sync_rptr.sync_meta[9]``
+  6     ``u_rec.mdp_en`` (``u_cg_mdp`` enable)    ``u_ch1.u_wfifo.rptr[0]``
+  6     ``u_rst_sync_m.rst_out_n`` (mclk reset)   ``u_regs.cfg_pre[11]``
+  ===== ========================================= =========================================
+
+  So the stitch is right. The four links, each from a free clock to a
+  gated one, are worth a look in the shift-mode hold report.
+* The three clocks run in phase, so the test does not prove that every
+  flop of a chain sits on that chain's clock.

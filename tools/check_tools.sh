@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# check_tools.sh : the machine's tools that the build uses are present
+# ==========================================================================
+set -u
+status=0
+for tool in verilator signoff gatesyn laypnr poppy eqcheck; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "missing tool: $tool"
+        status=1
+    fi
+done
+exit $status

@@ -70,9 +70,15 @@ module amc_tb_dfi
   int           rd_next;
   chunk_t       ret_q[$];
 
-  // Refresh account: clocks with sched_en = 1, refreshes issued
+  // Refresh account: clocks with sched_en = 1, refreshes issued, and the
+  // next due clock; each due sets the next one tREFI later, so a changed
+  // tREFI counts from the due after the change, as in the scheduler
   longint       ref_clk;
   longint       ref_n;
+  longint       ref_next;
+  longint       ref_due_n;
+  longint       ref_dues[$];
+  longint       ref_log[$];
 
   // Slot bookkeeping
   longint       slot;
@@ -121,8 +127,30 @@ module amc_tb_dfi
   // Refreshes owed at the current clock plus an allowance; the first is
   // due in the first slot with sched_en = 1
   function automatic longint owed(longint allowance);
-    if (ref_clk + allowance < 0) return -ref_n;
-    return (ref_clk + allowance) / t_refi() + 1 - ref_n;
+    longint x;
+    longint n;
+    x = ref_clk + allowance;
+    n = ref_due_n;
+    foreach (ref_dues[i]) begin
+      if (ref_dues[i] > x) n--;
+    end
+    if (x >= ref_next) begin
+      n += (x - ref_next) / t_refi() + 1;
+    end
+    return n - ref_n;
+  endfunction
+
+  // Dues passed by the current clock; the last sixteen are kept for
+  // allowances that look back
+  function automatic void ref_advance();
+    while (ref_next <= ref_clk) begin
+      ref_due_n++;
+      ref_dues.push_back(ref_next);
+      if (ref_dues.size() > 16) begin
+        void'(ref_dues.pop_front());
+      end
+      ref_next += t_refi();
+    end
   endfunction
 
   function automatic void datapath_clear();
@@ -272,9 +300,13 @@ module amc_tb_dfi
 
   function automatic void do_ref(longint c);
     need(banks_idle(c), "REF with a bank open or inside tRP", c);
+    for (int b = 0; b < 8; b++) begin
+      need(c >= t_act[b] + t_rc(), $sformatf("tRC: REF %0d after ACT bank %0d", c - t_act[b], b), c);
+    end
     need(c >= t_ref + t_rfc(), $sformatf("tRFC: REF %0d after REF", c - t_ref), c);
     t_ref = c;
     ref_time[CH] = $realtime;
+    ref_log.push_back(c);
     if (sched_en()) begin
       need(owed(8) >= 1, "REF with no refresh due", c);
       ref_n++;
@@ -440,6 +472,7 @@ module amc_tb_dfi
     sched_prev = sched_en();
     if (sched_en()) begin
       ref_clk += 4;
+      ref_advance();
     end
     if (owed(0) > 8) begin
       fail($sformatf("%s: refresh overdue: %0d owed at tREFI %0d", tag(), owed(0), t_refi()));
@@ -490,6 +523,9 @@ module amc_tb_dfi
       sched_prev = 0;
       ref_clk = 0;
       ref_n = 0;
+      ref_next = 0;
+      ref_due_n = 0;
+      ref_dues.delete();
     end else if (judge) begin
       if (dfi_reset_n[0] !== 1'b1) begin
         device_reset();
@@ -513,6 +549,9 @@ module amc_tb_dfi
       static_checks(wr_now);
       refresh_account(c0);
       dcmd_timeouts();
+      if (wr_exp.size() > 0 || rd_exp.size() > 0 || ret_q.size() > 0) begin
+        dfi_owed_until[CH] = $realtime;
+      end
     end
 
     // Read data of the next slot
@@ -522,7 +561,8 @@ module amc_tb_dfi
       longint x;
       x = c0 + 4 + p;
       if (ret_q.size() > 0 && ret_q[0].earliest <= x) begin
-        if (ret_q[0].deadline <= x || gap_pct == 0 || $urandom_range(99) >= gap_pct) begin
+        if (ret_q[0].deadline <= x ||
+            (!ret_slow[CH] && (gap_pct == 0 || $urandom_range(99) >= gap_pct))) begin
           chunk_t ch;
           ch = ret_q.pop_front();
           rdata[32*p +: 32] = ch.data;

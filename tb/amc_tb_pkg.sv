@@ -263,6 +263,11 @@ package amc_tb_pkg;
   bit           after_stop;
   int           gap_pct;
   int           rd_lat = 12;
+  bit           ret_slow[2];            // channel returns read data at tphy_rdlat only
   realtime      ref_time[2];
+
+  // Last mclk edge at which a DFI model still owed write data, read
+  // enables or read data
+  realtime      dfi_owed_until[2] = '{-1.0e9, -1.0e9};
 
 endpackage

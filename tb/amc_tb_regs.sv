@@ -23,6 +23,7 @@ module amc_tb_regs
   bit          armed;
   bit          expect_ack;
   bit          taken_we;
+  logic [7:0]  taken_addr;
   logic [31:0] ack_data;
   int unsigned acks;
   int          ack_rise;
@@ -75,6 +76,9 @@ module amc_tb_regs
         ack_rise = since_rise;
         acks++;
         expect_ack = 0;
+        if (!taken_we && taken_addr == R_STATUS && reg_rdata[ST_STOPPED] === 1'b1) begin
+          stopped_idle_check();
+        end
       end else begin
         check(reg_ack === 1'b0, "reg_ack without a request");
         check(reg_rdata === 32'h0, $sformatf("reg_rdata %h outside a read acknowledgement", reg_rdata));
@@ -82,9 +86,24 @@ module amc_tb_regs
       if (!take_reset && reg_req === 1'b1 && reg_ack !== 1'b1) begin
         expect_ack = 1;
         taken_we = reg_we;
+        taken_addr = reg_addr;
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // STATUS.stopped = 1 means no DFI transfer in flight (specification,
+  // section 5.7). The value read shows the cycle two edges before its
+  // acknowledgement: from that cycle's first edge on, neither DFI model
+  // may owe a transfer.
+  // ------------------------------------------------------------------
+  function automatic void stopped_idle_check();
+    for (int ch = 0; ch < 2; ch++) begin
+      check($realtime - dfi_owed_until[ch] > 2.5 * mclk_period,
+            $sformatf("STATUS.stopped read as 1 with a DFI transfer of channel %0d in flight %0.1f ns before",
+                      ch, $realtime - dfi_owed_until[ch]));
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // Port server: accesses queued together go out back to back

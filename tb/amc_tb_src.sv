@@ -31,11 +31,31 @@ module amc_tb_src
     return v;
   endfunction
 
+  // Input budgets: samp_data and samp_valid arrive 6.4 ns (40%) after the
+  // rising edge, trig_strobe and trig_offset 8.0 ns (50%) after it. Until
+  // then each input carries changing garbage, from a 0.5 ns hold on, so a
+  // capture on any other edge than the rising one sees wrong words.
+  localparam real HOLD_NS = 0.5;
+  localparam real SAMP_NS = 6.4;
+  localparam real TRIG_NS = 8.0;
+
+  // Garbage on every input in the arrival window
+  task automatic garbage();
+    samp_data   <= #(HOLD_NS) junk();
+    samp_valid  <= #(HOLD_NS) 1'($urandom_range(1));
+    trig_strobe <= #(HOLD_NS) 1'($urandom_range(1));
+    trig_offset <= #(HOLD_NS) 5'($urandom_range(31));
+    samp_data   <= #(HOLD_NS + 2.0) junk();
+    trig_strobe <= #(HOLD_NS + 4.0) 1'($urandom_range(1));
+    trig_offset <= #(HOLD_NS + 4.0) 5'($urandom_range(31));
+  endtask
+
   // Each edge decides the word of the next cycle and logs it
   always @(posedge aclk) begin
     int unsigned pat;
     bit strobe;
     logic [4:0] off;
+    garbage();
     if (src_enable && src_count < src_limit &&
         (src_valid_pct >= 100 || $urandom_range(99) < src_valid_pct)) begin
       pat = src_base + src_count;
@@ -46,15 +66,15 @@ module amc_tb_src
       log_hold[pat] = byte'(hold_code);
       log_hold_seg[pat] = byte'(hold_seg);
       src_count++;
-      samp_data <= #1 sample_word(pat);
-      samp_valid <= #1 1'b1;
-      trig_strobe <= #1 strobe;
-      trig_offset <= #1 off;
+      samp_data <= #(SAMP_NS) sample_word(pat);
+      samp_valid <= #(SAMP_NS) 1'b1;
+      trig_strobe <= #(TRIG_NS) strobe;
+      trig_offset <= #(TRIG_NS) off;
     end else begin
-      samp_data <= #1 junk();
-      samp_valid <= #1 src_junk_valid;
-      trig_strobe <= #1 src_noise ? 1'($urandom_range(1)) : 1'b0;
-      trig_offset <= #1 5'($urandom_range(31));
+      samp_data <= #(SAMP_NS) junk();
+      samp_valid <= #(SAMP_NS) src_junk_valid;
+      trig_strobe <= #(TRIG_NS) src_noise ? 1'($urandom_range(1)) : 1'b0;
+      trig_offset <= #(TRIG_NS) 5'($urandom_range(31));
     end
   end
 

@@ -767,6 +767,71 @@ module valerian_amc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Refresh spacing from reset, with no traffic
+  // ------------------------------------------------------------------
+  // The first refresh falls due in the first slot with sched_en = 1 and
+  // refresh n at n x tREFI tCK from it (specification, section 7.3). It
+  // is counted in the slot that ends at or after its due clock and goes
+  // out a fixed number of slots later, so with nothing else to do REF n
+  // follows REF 0 by 4 x (ceil(n x tREFI / 4) - 1) tCK. tREFI = 61 tCK
+  // is odd, so the due clocks take every phase, and tREFI - 4 has bit 2
+  // clear.
+  localparam int PROBE_REFI = 61;
+  localparam int PROBE_REFS = 9;
+
+  task automatic refresh_probe();
+    realtime t0;
+    longint expected;
+    longint got;
+    u_dfi0.ref_log.delete();
+    u_dfi1.ref_log.delete();
+    init_dram(T0_RESET, T1_RESET, {16'(PROBE_REFI), T2_RESET[15:0]}, DFIT_RESET, 0);
+    t0 = $realtime;
+    while ((u_dfi0.ref_log.size() < PROBE_REFS || u_dfi1.ref_log.size() < PROBE_REFS) &&
+           $realtime - t0 < 5000.0) begin
+      @(posedge mclk);
+    end
+    check(u_dfi0.ref_log.size() >= PROBE_REFS && u_dfi1.ref_log.size() >= PROBE_REFS,
+          $sformatf("refresh probe: %0d and %0d REF in 5 us at tREFI %0d tCK",
+                    u_dfi0.ref_log.size(), u_dfi1.ref_log.size(), PROBE_REFI));
+    for (int n = 1; n < PROBE_REFS && n < u_dfi0.ref_log.size() && n < u_dfi1.ref_log.size(); n++) begin
+      expected = 4 * ((longint'(n) * PROBE_REFI + 3) / 4 - 1);
+      got = u_dfi0.ref_log[n] - u_dfi0.ref_log[0];
+      check(got == expected, $sformatf("ch0: REF %0d at %0d tCK after the first, expected %0d (tREFI %0d)",
+                                       n, got, expected, PROBE_REFI));
+      got = u_dfi1.ref_log[n] - u_dfi1.ref_log[0];
+      check(got == expected, $sformatf("ch1: REF %0d at %0d tCK after the first, expected %0d (tREFI %0d)",
+                                       n, got, expected, PROBE_REFI));
+    end
+
+    // Scheduler off just after a refresh, so none is owed while it holds
+    while (u_dfi0.ref_log.size() <= PROBE_REFS && $realtime - t0 < 10000.0) begin
+      @(posedge mclk);
+    end
+    reg_wr(R_DFICTRL, 32'h0);
+    wait_m(8);
+  endtask
+
+  // STATUS reads back to back until the readback server has finished one
+  // more readback; each read with stopped = 1 is checked against the DFI
+  // transfers in flight
+  task automatic status_watch(input int unsigned done_target);
+    logic [31:0] st;
+    while (srv_done < done_target) begin
+      reg_rd(R_STATUS, st);
+    end
+  endtask
+
+  task automatic readback_watched(input int n, input string what);
+    int unsigned target;
+    target = srv_done + 1;
+    fork
+      readback_auto(n, what);
+      status_watch(target);
+    join
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: workload
   // ------------------------------------------------------------------
   task automatic run_workload();
@@ -862,6 +927,33 @@ module valerian_amc_tb;
     wait_sent(600, 40000.0);
     stop_record(1);
     readback_all(16);
+    wrap_phase();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Readback that wraps in its segment, high in the address space
+  // ------------------------------------------------------------------
+  // 256 segments of 2^10 words, pre 8, post 1; a trigger on the ninth
+  // word of each segment ends it after 10 stored words, and the next
+  // starts 12 positions on (section 5.2). Segments 169 and 170 have
+  // address bit 17 set in their bases (0x2A400, 0x2A800). Segment 170
+  // starts at position 1016 and its trigger falls on position 0, so its
+  // first read position, 8 words before the trigger, wraps to 1016.
+  task automatic wrap_phase();
+    src_noise = 0;
+    src_valid_pct = 100;
+    start_record(256, 10, 8, 1, 32'h40_0000, 0, 0);
+    for (int n = 0; n <= 170; n++) begin
+      src_sched[10 * n + 8] = (5 * n) % 32;
+    end
+    src_limit = 10 * 170 + 10;
+    src_enable = 1;
+    wait_sent(src_limit, 60000.0);
+    stop_record(1);
+    check(trk[0].hyps[0].ev.size() == 171, $sformatf("wrap record completed %0d segments, 171 expected",
+                                                     trk[0].hyps[0].ev.size()));
+    readback_want(170, RB_GRANT, "segment 170, reads wrapping in the segment");
+    readback_want(169, RB_GRANT, "segment 169, no wrap");
   endtask
 
   // ------------------------------------------------------------------
@@ -882,6 +974,8 @@ module valerian_amc_tb;
     check(value > 0, "no trigger refused with pre 0, post 1 and tRFC 511");
     readback_auto(0, "lowest segment");
     readback_auto(1, "after stop");
+    readback_auto(2, "segment base with address bit 17");
+    readback_auto(3, "segment base with address bits 17 and 16");
     readback_auto(127, "middle segment");
     readback_auto(128, "middle segment");
     readback_auto(254, "high segment");
@@ -894,6 +988,7 @@ module valerian_amc_tb;
   // ------------------------------------------------------------------
   task automatic run_hold();
     logic [255:0] none[$];
+    logic [31:0] timings;
     realtime t0;
     bit found;
     int n;
@@ -949,6 +1044,15 @@ module valerian_amc_tb;
     stop_record(1);
     check(trk[0].hyps[0].refused > 0, "no trigger refused while its segment end would enter the held segment");
     readback_auto((n + 3) % 4, "after stop");
+
+    // A long tRCD keeps each bank open for at least four slots after its
+    // ACT, and tRC = tRAS + tRP = 8 tCK lets the next ACT follow after
+    // two: a run queued behind another on the same bank (a write after
+    // the last read of a group, or a group that starts on the bank being
+    // written) must wait for the auto-precharge and tRP, not for tRC.
+    // CL 5, CWL 5, tRCD 13, tRP 3, tRAS 5, tRC 8
+    timings = {2'b0, 6'd8, 2'b0, 6'd5, 4'd3, 4'd13, 4'd5, 4'd5};
+    timing_phase(timings, T2_RESET, DFIT_RESET, 32'h30_0000, "tRCD 13, tRC 8");
   endtask
 
   // ------------------------------------------------------------------
@@ -989,6 +1093,58 @@ module valerian_amc_tb;
     stop_record(1);
     readback_auto(3, "random ready after stop");
     readback_auto(5, "random ready after stop");
+
+    // tRAS + tRP = tRC = 40 tCK, a multiple of 4, so a REF behind a run
+    // waits exactly for that span; CL 11 with CWL 5 gives a read-to-write
+    // turnaround of 12 tCK; tREFI = 600 tCK puts many REFs behind runs.
+    // CL 11, CWL 5, tRCD 5, tRP 5, tRAS 35, tRC 40
+    t0 = {2'b0, 6'd40, 2'b0, 6'd35, 4'd5, 4'd5, 4'd5, 4'd11};
+    // tphy_wrlat 16, trddata_en 8, tphy_rdlat 31
+    dfit = {11'b0, 5'd31, 3'b0, 5'd8, 3'b0, 5'd16};
+    timing_phase(t0, {16'd600, T2_RESET[15:0]}, dfit, 32'h20_0000, "tRAS + tRP and CL 11");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Other DRAM timings while reads and writes interleave
+  // ------------------------------------------------------------------
+  // The scheduler goes off (and the DRAM into reset) before the timings
+  // change, as the specification asks. A record at 85% input rate runs
+  // with a readback of segment 1, then a readback of segment 2 after the
+  // stop has STATUS read back to back. Channel 1 returns read data only
+  // at tphy_rdlat, channel 0 after 9 tCK, so STATUS.stopped is read while
+  // only channel 1 still waits for data.
+  task automatic timing_phase(input logic [31:0] t0, input logic [31:0] t2, input logic [31:0] dfit,
+                              input int unsigned base, input string what);
+    reg_wr(R_DFICTRL, 32'h0);
+    wait_m(8);
+    gap_pct = 0;
+    rd_lat = 9;
+    ready_pct = 100;
+    ret_slow[1] = 1;
+    init_dram(t0, T1_RESET, t2, dfit, 0);
+    start_record(8, 7, 30, 60, base, 1, 0);
+    for (int i = 0; i < 12; i++) begin
+      src_sched[100 + 130 * i] = (7 * i + 3) % 32;
+    end
+    src_valid_pct = 85;
+    src_limit = 400;
+    src_enable = 1;
+    wait_sent(400, 20000.0);
+    wait_caught_up(20000.0);
+
+    // Reads and writes interleaved
+    src_limit = 1200;
+    fork
+      readback_want(1, RB_GRANT, {what, " during acquisition"});
+      begin
+        #(300);
+        src_enable = 1;
+      end
+    join
+    wait_sent(1200, 60000.0);
+    stop_record(1);
+    readback_watched(2, {what, ", STATUS watched, channel 1 slow"});
+    ret_slow[1] = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1067,6 +1223,7 @@ module valerian_amc_tb;
   // ------------------------------------------------------------------
   task automatic run_overflow();
     logic [31:0] value;
+    refresh_probe();
     init_dram(T0_RESET, T1_RESET, {16'd1000, 16'd511}, DFIT_RESET, 0);
     start_record(8, 8, 20, 100, 0, 1, 1);
     for (int i = 0; i < 20; i++) begin

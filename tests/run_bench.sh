@@ -4,14 +4,15 @@
 # ==========================================================================
 #
 # Reads tb/bench.f and the RTL it names; writes build/bench/obj (the
-# simulator build) and build/bench/<run>.log. Run from anywhere; the runs
+# simulator build) and build/bench/<run>.log, or the same under
+# $BENCH_OUT when it is set. Run from anywhere; the runs
 # start in the project's root, as sign-off starts them. Exits 1 when a run
 # fails or the build fails.
 
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-out="$root/build/bench"
+out="${BENCH_OUT:-$root/build/bench}"
 period_ns=12
 
 # Plusargs of each run, as design.json lists them

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. floorplan.rst : floorplan derivation, outline to first placement
+.. floorplan.rst : floorplan derivation, outline to routed layout
 .. ==========================================================================
 
 ==========================
@@ -9,8 +9,10 @@ Valerian-AMC floorplan
 The block is a rectangle with its long side south. Nine SRAMs stand in a
 3 x 3 field in the middle. The logic lies in three bands around the field:
 the south band holds both channels' schedulers and DFI data paths under
-their DFI pins, the west strip holds the ingress, the event FIFO, the
-record manager and the registers, and the north band holds the readback.
+their DFI pins, with the readback's mclk side between them, the west strip
+holds the ingress, the event FIFO, the record manager and the registers,
+and the north band holds the readback's dclk output registers under the
+``rb_*`` pins and serves as a routing band.
 The settings of every figure below are in ``flow/settings.tcl``, and the
 layout stages that apply them are listed in ``flow/README.rst``.
 
@@ -29,12 +31,12 @@ the pins. Sizes snap to the placement site (0.46 um) and the row
 =================== ======================= ===================================
 Item                Value                   Source
 =================== ======================= ===================================
-Die                 2,406.26 x 1,716.32 um  core plus 22 sites and 4 rows a side
-Core                2,386.02 x 1,694.56 um  5,187 sites x 623 rows
+Die                 2,414.08 x 1,757.12 um  core plus 22 sites and 4 rows a side
+Core                2,393.84 x 1,735.36 um  5,204 sites x 638 rows
 Core origin         (10.12, 10.88) um
-Aspect              1.41 : 1                long side south
-Field with halos    (160.90, 182.16) to     section 3
-                    (2,390.72, 1,610.90) um
+Aspect              1.38 : 1                long side south
+Field with halos    (168.72, 264.96) to     section 3
+                    (2,398.54, 1,693.70) um
 =================== ======================= ===================================
 
 2. Logic bands
@@ -45,23 +47,32 @@ Field with halos    (160.90, 182.16) to     section 3
 
 Each band's depth is its units' synthesised standard-cell area divided by
 the target utilisation (46 %) and by the band's length. The south and north
-bands run the full core width (2,386.02 um); the west strip runs the height
+bands run the full core width (2,393.84 um); the west strip runs the height
 of the field with its halos (1,428.74 um). The layout's first stage prints
 these figures for the netlist it reads (``1_floorplan.bands.rpt``), so a
-new netlist shows at once whether a band has become too thin.
+new netlist shows at once whether a band has become too thin. The
+readback's mclk side counts in the south band and its dclk side, every
+flop on ``dclk``, in the north band (section 2.3).
 
 ============ ============================================ ============ ========== ==========
 Band         Units                                        Area (um2)   Needed     Given
 ============ ============================================ ============ ========== ==========
-South        u_ch0, u_ch1: sched, dfi, wfifo logic        189,220      172.4 um   171.3 um
-West strip   u_ingress, u_evfifo, u_rec, u_regs,          99,160       150.9 um   150.8 um
+South        u_ch0, u_ch1: sched, dfi, wfifo logic;       285,392      259.2 um   254.1 um
+             u_rb's mclk side
+West strip   u_ingress, u_evfifo, u_rec, u_regs,          103,761      157.9 um   158.6 um
              reset synchronisers, clock gates
-North        u_rb                                         98,293       89.6 um    94.5 um
+North        dclk flops (u_rb's output side,              2,327        2.1 um     52.5 um
+             u_rst_sync_d)
 ============ ============================================ ============ ========== ==========
 
-The south band is 1.1 um short of its figure because each SRAM row's top
-edge must lie on the 6.9 um grid (section 3.2). The next step would make it
-6.9 um deeper. The north band has the spare rows instead.
+The south band is 5.1 um (2 %) short of its figure because each SRAM
+row's top edge must lie on the 6.9 um grid (section 3.2); the netlist of
+this revision grew by 4,350 um2 there, and the next grid step would make
+the band 6.9 um deeper. The north band is deeper
+than its cells need: it is sized for routing. The write buses of the north
+row's SRAMs and the segment table's buses leave the west strip along it,
+and at 10.3 um (three rows) global routing overflowed at 381 % there and
+its rows filled with repair buffers (run record 001).
 
 2.2 Utilisation
 ---------------
@@ -73,17 +84,48 @@ free area is the area of the rows that remain.
 =================================== =============== =====================================
 Figure                              Value           Note
 =================================== =============== =====================================
-Free area (rows)                    838,656 um2
-Synthesised cells                   386,934 um2     46.1 % (target 46 %, check 44 to 48)
-After scan, taps and repair         595,639 um2     71.0 % at placement (check at most 60)
+Free area (rows)                    955,657 um2
+Synthesised cells                   391,692 um2     41.0 % (target 46 %, check 44 to 48)
+After scan, taps and repair         512,405 um2     53.6 % at placement (check at most 60)
 =================================== =============== =====================================
 
-The scan flops add about 61,000 um2 (6.25 um2 a flop) and the taps about
-16,000 um2. The placement repair adds about 130,000 um2, most of it
-(109,000 um2 in global placement) to hold every net to the constraints'
-0.5 ns slew limit at the slow corner. The placed figure is over its bound,
-and over the 68 % that routed clean on met1 to met4 in this kit before the
-clock tree and timing repair; this is open (section 8.3).
+The scan flops add about 61,000 um2 and the taps about 16,000 um2. With
+the constraints' slew limit at the kit's 1.5 ns, the placement repair adds
+far less than at 0.5 ns, when the placed figure was 71.0 %. The floorplan
+figure is under its bound only because of the north band's routing depth:
+without it the block would sit at 46 %.
+
+2.3 Readback regions
+--------------------
+
+The readback's mclk side (return pair, funnel shift and buffer) is held
+by a placement region in the south band, and its dclk side by a region in
+the north band. Both regions are found by query: the dclk side is every
+flop whose clock traces to ``dclk``, the mclk side every other cell of
+``u_rb``. The regions let other cells in, so the SRAM capture flops and
+repair buffers may stand there.
+
+=================== ============================= ======================= ======================================
+Region              Cells                         Box (um)                Rule
+=================== ============================= ======================= ======================================
+readback_mclk       5,742, 94,335 um2             (617.78, 90.88) to      46 % over the band's depth less the
+                                                  (1,795.84, 264.96)      pin strip, centred on the core
+readback_dclk       93, 2,327 um2                 (728.27, 1,693.70) to   north band from 0.30 of its width,
+                                                  (2,403.96, 1,746.24)    under the ``rb_*`` pins
+=================== ============================= ======================= ======================================
+
+The mclk region leaves an 80 um strip along the south edge free of the
+readback. The DFI pins fill the whole edge, so each channel's port logic
+stands in that strip under its own pins, and its wires do not cross the
+readback's. With the region down to the edge, global routing overflowed
+36,395 tracks, most of them over the readback (run record 003).
+
+Only the 64-bit beat, its select and the Gray counters cross the field to
+the north band, in place of the 2 x 128 bits of return data.
+
+North of the field, west of the readback's registers, a soft blockage
+keeps the global placer's cells out of the north band, where the west
+strip's buses leave it.
 
 3. Macro field
 ==============
@@ -101,24 +143,24 @@ lists the slots (column 0 is west, row 0 is south).
 Instance                            Slot   Lower left to upper right    Orientation
                                            (um)
 =================================== ====== ============================ ==============
-u_ch0.u_wfifo.u_ram[0].u_macro      0, 0   (190.90, 212.16)             MX
-                                           (874.00, 628.70)
-u_ch0.u_wfifo.u_ram[1].u_macro      0, 1   (190.90, 688.26)             MX
-                                           (874.00, 1,104.80)
-u_ch0.u_wfifo.u_ram[2].u_macro      0, 2   (190.90, 1,164.36)           MX
-                                           (874.00, 1,580.90)
-u_ch0.u_wfifo.u_ram[3].u_macro      1, 1   (934.26, 688.26)             MX
-                                           (1,617.36, 1,104.80)
-u_ch1.u_wfifo.u_ram[3].u_macro      1, 0   (934.26, 212.16)             MX
-                                           (1,617.36, 628.70)
-u_rec.u_segtab.u_macro              1, 2   (1,035.92, 1,183.40)         MX
-                                           (1,515.70, 1,580.90)
-u_ch1.u_wfifo.u_ram[0].u_macro      2, 0   (1,677.62, 212.16)           MX
-                                           (2,360.72, 628.70)
-u_ch1.u_wfifo.u_ram[1].u_macro      2, 1   (1,677.62, 688.26)           MX
-                                           (2,360.72, 1,104.80)
-u_ch1.u_wfifo.u_ram[2].u_macro      2, 2   (1,677.62, 1,164.36)         MX
-                                           (2,360.72, 1,580.90)
+u_ch0.u_wfifo.u_ram[0].u_macro      0, 0   (198.72, 294.96)             MX
+                                           (881.82, 711.50)
+u_ch0.u_wfifo.u_ram[1].u_macro      0, 1   (198.72, 771.06)             MX
+                                           (881.82, 1,187.60)
+u_ch0.u_wfifo.u_ram[2].u_macro      0, 2   (198.72, 1,247.16)           MX
+                                           (881.82, 1,663.70)
+u_ch0.u_wfifo.u_ram[3].u_macro      1, 1   (942.08, 771.06)             MX
+                                           (1,625.18, 1,187.60)
+u_ch1.u_wfifo.u_ram[3].u_macro      1, 0   (942.08, 294.96)             MX
+                                           (1,625.18, 711.50)
+u_rec.u_segtab.u_macro              1, 2   (1,043.74, 1,266.20)         MX
+                                           (1,523.52, 1,663.70)
+u_ch1.u_wfifo.u_ram[0].u_macro      2, 0   (1,685.44, 294.96)           MX
+                                           (2,368.54, 711.50)
+u_ch1.u_wfifo.u_ram[1].u_macro      2, 1   (1,685.44, 771.06)           MX
+                                           (2,368.54, 1,187.60)
+u_ch1.u_wfifo.u_ram[2].u_macro      2, 2   (1,685.44, 1,247.16)         MX
+                                           (2,368.54, 1,663.70)
 =================================== ====== ============================ ==============
 
 Each channel's fourth SRAM sits in the middle column. Channel 1's is in the
@@ -136,8 +178,8 @@ so it takes the slot furthest from the south band.
 * Orientation: all nine are mirrored about the x axis (MX), so port 1
   (dout1, clk1) faces south and port 0 (din0) north. The south faces of the
   south row open straight into the south band.
-* Top edges lie 0.8 um above a multiple of 6.9 um (628.70, 1,104.80 and
-  1,580.90 um), the offset that routed in this kit; 2.5 and 3.6 um
+* Top edges lie 0.8 um above a multiple of 6.9 um (711.50, 1,187.60 and
+  1,663.70 um), the offset that routed in this kit; 2.5 and 3.6 um
   overflowed.
 * Channels: 60.26 um between columns and 59.56 um between rows. The rows'
   channels are 0.44 um under 60 um because of the 6.9 um grid.
@@ -191,8 +233,9 @@ rest on the west face. Its read bus is dout1 (32), addr1 (9) and csb1: 42
 signals, 34 of them on the south face and 6 on the east face. wmask0 is
 tied at each SRAM. The write buses come from the ingress in the west strip.
 The read buses go to each channel's DFI data path in the south band. The
-return data of both channels (2 x 128 bits and their handshakes) go from
-the south band to the readback in the north band.
+return data of both channels (2 x 128 bits and their handshakes) stay in
+the south band, and only the readback's 64-bit beat, its select and the
+Gray counters (about 75 signals) go north to the output registers.
 
 The following table gives the demand at each channel's fullest cut, with
 each read bus taking the nearest way down to the south band: the west
@@ -204,9 +247,8 @@ its north-row SRAM by the east gap.
 Channel, cut             Buses across the cut                                    Signals    Use
 ======================== ======================================================= ========== ===========
 West-middle, south row   ch0 ram[3] read 42, control faces 16                    58         30 %
-                         with channel 0's return data (130)                      188        98 %
+                         with the readback beat and counters (75)                133        69 %
 Middle-east, south row   ch1 ram[1] read 42, control faces 16                    58         30 %
-                         with channel 1's return data (130)                      188        98 %
 East gap, south row      ch1 ram[2] read 42, ch1 ram[0] east face 6              48         43 %
 South-middle, x = 500    ch1 ram[3] and ram[0] write 68, ch0 ram[0] write 34,    136        52 %
                          ch0 ram[1] read 34
@@ -215,14 +257,9 @@ Middle-north, x = 500    ch0 ram[3] and ch1 ram[1] write 68, ch0 ram[1] write   
 ======================== ======================================================= ========== ===========
 
 The horizontal channels need met1 as well as met3: met3 alone holds 87
-tracks. The vertical channels hold the read buses with room to spare, but
-not the return data as well. The 256 bits of return data must therefore
-cross the field mostly through the west strip (327 met2 and 163 met4
-tracks over its logic) and beside the segment table. This is the floorplan's
-tightest point. Placing the readback's mclk side in the south band and only
-its dclk side in the north band would cut the crossing to the 64-bit
-readback word and the Gray counters. That changes the plan of the bands and
-needs a review of its own.
+tracks. With the return data in the south band, the vertical channels
+hold the read buses and the readback beat with room to spare; the beat may
+take either middle channel. The table counts it in the west-middle one.
 
 5. Pins
 =======
@@ -232,14 +269,16 @@ and on met2 on the north and south edges, at least 2.5 um apart and 20 um
 from the corners. At two tracks apart the pins bunched near their logic
 and global routing overflowed along the die margin (141 % at the north
 edge); at 2.5 um the worst spot fell to 117 %, and the overflow from 6,635
-to 2,825 tracks. The following table lists
-the edges.
+to 2,825 tracks. The ``mclk`` pin stands in the middle of the south edge,
+with its root clock gate in the first row beside it, so that the tree
+reaches both ends of the south band in the same distance. The following
+table lists the edges.
 
 ======== ============================= =========================================== ======
 Edge     Span of the core's side       Ports                                       Pins
 ======== ============================= =========================================== ======
 West     whole side                    aclk, samp_*, trig_*                        264
-South    0.40 to 0.60                  mclk                                        1
+South    0.49 to 0.51                  mclk                                        1
 South    west half                     dfi0_*                                      382
 South    east half                     dfi1_*                                      382
 North    0.00 to 0.30 (west strip)     reg_*, rst_n, scan_*, test_mode             94
@@ -247,7 +286,11 @@ North    0.30 to 1.00                  dclk, rb_*                               
 ======== ============================= =========================================== ======
 
 The east edge has no pins. The register pins stand over the north end of
-the west strip, where the registers are placed.
+the west strip, where the registers are placed. Every port that switches
+meets a buffer first: the placement stage buffers the ports (buf_1, which
+the repair resizes), and by hand ``test_mode`` and ``rst_n``, which the
+port buffering leaves out. The scan inputs and outputs are buffered where
+the chains are stitched.
 
 6. Power grid
 =============
@@ -301,11 +344,11 @@ mclk and one dclk chain would shorten it to 1,389.
 The scan enable reaches all 9,787 flops. The placement repair builds its
 tree (section 8.3).
 
-8. First placement
-==================
+8. Placement and routing
+========================
 
-8.1 Timing
-----------
+8.1 Timing at placement
+-----------------------
 
 Setup slack is taken at the slow corner (ss, 100 C, 1.60 V) with wires
 estimated from the placement, ideal clocks and the functional constraints.
@@ -315,18 +358,46 @@ The target at placement is the worst slack within 5 % of the period.
 Clock    Target     After global placement After detailed         Worst path after detailed placement
                                            placement
 ======== ========== ====================== ====================== =============================================
-mclk     -0.60 ns   +0.07 ns               +0.07 ns               u_ch1.u_dfi.rd_pending[0] to u_rec.pos_mask
-aclk     -0.80 ns   +1.27 ns               +1.13 ns
-dclk     -1.00 ns   +3.41 ns               +2.14 ns
+mclk     -0.60 ns   +0.49 ns               +0.61 ns               reg_addr[7] to u_regs.reg_rdata[2]
+aclk     -0.80 ns   +4.61 ns               +3.91 ns
+dclk     -1.00 ns   -1.92 ns               +1.24 ns
 ======== ========== ====================== ====================== =============================================
 
-The worst mclk path runs from channel 1's DFI data path in the east half of
-the south band, through the channel's busy flag, to the record manager in
-the west strip: about 2.2 mm, which costs some 4 ns of buffers. Channel 1's
-busy flag is the longest control path of the floorplan; a register at the
-record manager's end would take it off the critical path.
+From the clock tree on, timing is repaired and reported at both corners
+(clocking document). After the post-tree repair every clock meets setup
+and hold at both corners. On the global routes one crossing path, from
+``u_rb.read_gray`` in the north band to its synchroniser in the south
+band, misses its 12 ns bound by 1.67 ns at ss, through a small inverter
+that the estimate puts on a 0.46 pF route; on the extracted wires of the
+finished layout every clock meets setup and hold at both corners (section
+8.2).
 
-8.2 Run time
+8.2 Routing
+-----------
+
+Signals use met1 to met4, clocks met3 and met4. The global router holds
+back 20 % of each layer's tracks for the detailed router. Timing is not
+repaired on the global routes (run record 003); antenna diodes are added
+after them, and the detailed router mends the rest.
+
+=================================== ==================================================
+Figure                              Value
+=================================== ==================================================
+Global route                        no overflow; 2,366 tracks over the adjusted
+                                    capacity on 1,234 gcell edges, all with free tracks
+Wire length (global route)          4.96 M um
+Antenna repair                      615 violations after global route, 217 diodes;
+                                    then about 400 diodes and 175 jumpers in detailed
+                                    route
+Detailed route                      0 violations, 139 s
+Setup, hold (finished layout)       mclk +0.76 / +0.20 ns at ss, +3.41 / +0.02 ns at
+                                    ff; every clock meets both at both corners
+Utilisation, floorplan              41.0 % (check 44 to 48)
+Utilisation, placed                 53.6 % (check at most 60)
+Standard-cell area, finished        524,917 um2 (no fill, decap or tap)
+=================================== ==================================================
+
+8.3 Run time
 ------------
 
 The following table lists the run time of each stage at four threads.
@@ -334,24 +405,45 @@ The following table lists the run time of each stage at four threads.
 ==================== ==========
 Stage                Run time
 ==================== ==========
-1_floorplan          2 s
+1_floorplan          6 s
 2_pdn                1 s
 3_scan_swap          1 s
-4_place_global       17 s
-5_scan_stitch        2 s
-6_place_detail       13 s
+4_place_global       16 s
+5_scan_stitch        3 s
+6_place_detail       6 s
+7_cts                30 s
+8_repair             25 s
+9_route_global       20 s
+10_route_detail      139 s
+11_finish            about 60 s (3 s to the database, then GDS and extraction)
 ==================== ==========
 
-8.3 Open points
+The machine was shared: the same stages took up to half as long when it
+was less loaded. The ECO stage took 30 to 80 s to the database on earlier
+layouts; on this one its detailed route did not close (section 8.4).
+
+8.4 Open points
 ---------------
 
-* Utilisation at placement is 71.0 %, over the 60 % bound, because of the
-  buffers for the 0.5 ns slew limit (section 2.2).
-* A trial global route of the placed design, with every layer's capacity
-  cut by 20 %, overflowed 15,181 tracks, and 10.6 % of the die asked for
-  more than detailed routing can fill. The fullest areas are the
-  south-west corner, where the sample pins, the ingress and channel 0's
-  DFI pins meet, and the west half of the north band, where the readback
-  and the return data meet (section 4.2).
-* The scan enable tree has 915 buffers and inverters in 20 levels, at
-  most 23 loads on a net.
+* Utilisation at the floorplan is 41.0 %, under the rule's 46 % and the
+  check's 44 %, because the north band is 52.5 um deep for routing
+  (section 2.1). Keeping 46 % needs the write buses and the segment
+  table's buses to leave the west strip by another way.
+* The SRAMs' ``dout1`` pins are limited to 27.56 fF by the kit's Liberty,
+  about 100 um of wire. The middle and north rows face the horizontal
+  channels, which have no rows, so no buffer can stand near those pins:
+  222 pins miss the limit on the routed layout. A row of buffers in each
+  horizontal channel would need the halo on those faces under the 30 um
+  routing margin.
+* SRAM inputs in the field (``addr1``, ``csb0``, ``web0``, ``clk1``) are
+  reached by long wires from the bands; some break the 1.5 ns slew limit.
+* The ECO stage's detailed route did not close on the layout before this
+  one: with 1,076 to 1,717 cells changed, 70 to 400 violations remained
+  after 38 to 49 iterations (run record 004). It was not run on this
+  layout, whose stage 11 meets setup and hold without it.
+* The scan enable tree has 354 buffers and inverters in 16 levels, at
+  most 53 loads on a net. After routing some of its leaves in the north
+  band reached 3.5 ns of slew at ss.
+* The flow times on placement and global-route estimates until stage 11;
+  the slew misses of the routed layout only show after extraction, where
+  only the ECO stage can mend them.

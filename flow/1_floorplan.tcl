@@ -141,9 +141,6 @@ foreach name $macros {
 # ==========================================================================
 # Keep-outs
 # ==========================================================================
-# No rows within the halo, so no cell (taps included) can stand there
-cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO -row_min_width $ROW_MIN_WIDTH
-
 # Cut the rows that overlap a box, keeping the pieces either side of it
 proc cut_rows_in {x0 y0 x1 y1} {
   global ROW_MIN_WIDTH
@@ -178,9 +175,12 @@ proc cut_rows_in {x0 y0 x1 y1} {
   }
 }
 
-# A macro narrower or lower than its slot keeps the whole slot free: the
-# channels then run straight past it, with room for the wires that cross
-# the field there, and no logic is stranded in the middle of the field
+# No rows within the halo of a slot, so no cell (taps included) can stand
+# there. A macro narrower or lower than its slot keeps the whole slot free:
+# the channels then run straight past it, with room for the wires that
+# cross the field there, and no logic is stranded in the middle of the
+# field. The router's own cut_rows is not used: it also took the three
+# rows between the north halo and the core edge.
 foreach name $macros {
   lassign $slot_of($name) column row
   set x0 [expr {$column_x($column) - $MACRO_HALO}]
@@ -229,6 +229,84 @@ foreach row [lrange $rows 0 end-1] {
   soft_blockage [expr {$field_x0 - $MOUTH_DEPTH}] $y0 $field_x0 $y1
 }
 
+
+# ==========================================================================
+# Readback regions
+# ==========================================================================
+# The readback's mclk side (buffer, funnel shift, return pair) stands in
+# the south band between the two channels' DFI logic, so the 2 x 128 bits
+# of return data stay in the band. Only its dclk output registers stand in
+# the north band under the rb_* pins, and only the 64-bit beat and the
+# handshake cross the field.
+
+# Readback cells by side: {mclk_side dclk_side}. The dclk side holds every
+# flop on dclk, the reset synchroniser's too, so that the dclk tree stays
+# in the north band.
+proc readback_sides {} {
+  global READBACK_UNIT READBACK_OUT_CLOCK
+  set mclk_side {}
+  set dclk_side {}
+  foreach inst [[block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [lindex [clock_root $pin] 0] eq $READBACK_OUT_CLOCK} {
+      lappend dclk_side $inst
+    } elseif {[string match "${READBACK_UNIT}.*" $name]} {
+      lappend mclk_side $inst
+    }
+  }
+  return [list $mclk_side $dclk_side]
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# A region whose cells must stay inside its box; other cells may enter
+proc readback_region {name insts x0 y0 x1 y1} {
+  global READBACK_REGION_TYPE
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType $READBACK_REGION_TYPE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "REGION %-16s %5d cells %8.0f um2 in (%.2f %.2f) to (%.2f %.2f)" \
+          $name [llength $insts] [cell_area $insts] $x0 $y0 $x1 $y1]
+}
+
+lassign [readback_sides] readback_mclk readback_dclk
+
+# South: the mclk side's area at its utilisation, centred where the two
+# channels' DFI pin spans meet, above a strip along the south edge. The
+# DFI pins fill the whole edge, so the channels' port logic stands in that
+# strip under its own pins and its wires do not cross the readback.
+set readback_y0 [expr {$core_y0 + $READBACK_PIN_STRIP}]
+set readback_depth [expr {$field_y0 - $readback_y0}]
+set readback_width [expr {[cell_area $readback_mclk] / ($READBACK_UTIL / 100.0) / $readback_depth}]
+set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
+set readback_x0 [snap_site [expr {$core_middle - $readback_width / 2.0}]]
+set readback_x1 [snap_site [expr {$core_middle + $readback_width / 2.0}]]
+readback_region readback_mclk $readback_mclk $readback_x0 $readback_y0 $readback_x1 $field_y0
+
+# North: the output registers under the span of the rb_* pins
+set rb_span_x0 [expr {$core_x0 + $READBACK_PIN_SPAN_FROM * ($core_x1 - $core_x0)}]
+readback_region readback_dclk $readback_dclk $rb_span_x0 $field_y1 $core_x1 $core_y1
+
+# West of the readback's registers the north band is a routing band: the
+# write buses of the north row's SRAMs and the segment table's buses leave
+# the west strip there, and global routing overflowed at 186 % above the
+# west column. A soft blockage keeps the global placer's cells out; the
+# legaliser may still put buffers there. A density limit (-max_density 40)
+# over the band stopped the legaliser on 344 cells.
+create_blockage -region [list $field_x0 $field_y1 $rb_span_x0 $core_y1] -soft
+
 # ==========================================================================
 # Pins
 # ==========================================================================
@@ -270,16 +348,53 @@ place_pins -hor_layers $PIN_HOR_LAYER -ver_layers $PIN_VER_LAYER \
   -corner_avoidance $PIN_CORNER_KEEP -min_distance $PIN_MIN_DISTANCE
 
 # ==========================================================================
+# Root clock gates
+# ==========================================================================
+# Each root gate stands in the first row next to its clock pin, so the
+# whole tree hangs behind it and the ungated root net stays short.
+proc nearest_row_site {x y} {
+  set best {}
+  set best_distance 1e30
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [microns [$box xMin]]), [microns [$box xMax]] - 10.0)}]
+    set row_y [microns [$box yMin]]
+    set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list [snap_site $row_x] $row_y [$row getOrient]]
+    }
+  }
+  return $best
+}
+
+foreach entry $ROOT_GATES {
+  lassign $entry gate_name port_name
+  set gate [find_instance $gate_name]
+  set pin_box [[[block] findBTerm $port_name] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  lassign [nearest_row_site $pin_x $pin_y] x y orient
+  $gate setOrient $orient
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus FIRM
+  puts [format "ROOT GATE %-16s at (%.2f %.2f) next to %s at (%.2f %.2f)" $gate_name $x $y \
+          $port_name $pin_x $pin_y]
+}
+
+# ==========================================================================
 # Band report
 # ==========================================================================
 # Standard-cell area of each band's units, the depth it needs at the target
 # utilisation, and the depth it has. The west strip is measured across,
-# the bands from the core edge to the field's halo.
+# the bands from the core edge to the field's halo. The readback's dclk
+# side counts in the north band, the rest of it in the south band.
 proc unit_area {prefixes} {
+  global readback_dclk
   set area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [lsearch -exact $readback_dclk $inst] >= 0} {
       continue
     }
     set name [string map {\\ ""} [$inst getName]]
@@ -305,6 +420,9 @@ set total_units 0.0
 foreach entry $BAND_UNITS {
   lassign $entry band prefixes
   set area [unit_area $prefixes]
+  if {$band eq "north"} {
+    set area [expr {$area + [cell_area $readback_dclk]}]
+  }
   set total_units [expr {$total_units + $area}]
   set needed [expr {$area / ($TARGET_UTIL / 100.0) / $band_length($band)}]
   set line [format "BAND %-6s units %10.0f um2  depth needed %7.1f um  has %7.1f um" \

@@ -18,9 +18,11 @@ add_global_connection -net $GROUND_NET -inst_pattern .* -pin_pattern {^VNB$}
 add_global_connection -net $GROUND_NET -inst_pattern .* -pin_pattern {^vssd1$}
 set_voltage_domain -name CORE -power $POWER_NET -ground $GROUND_NET
 
-# Taps; rows were cut at the macro halos in the floorplan
+# Taps. The rows were cut at the macro halos in the floorplan, so no halo
+# is given here: with one, the rows between the north halo and the core
+# edge were cut again.
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL \
-  -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+  -halo_width_x 0 -halo_width_y 0
 global_connect
 
 # Core grid; its met5 straps are the block's supply pins

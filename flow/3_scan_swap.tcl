@@ -12,9 +12,11 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 2_pdn
 
-# Make an instance again from another master, with the same name and nets
+# Make an instance again from another master, with the same name, nets
+# and placement group (the readback's regions)
 proc remake_instance {inst master} {
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -30,6 +32,9 @@ proc remake_instance {inst master} {
       error "[$master getName] has no pin $pin for $name"
     }
     $iterm connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $new
   }
   return $new
 }

@@ -11,61 +11,6 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 4_place_global
 
 # ==========================================================================
-# Clock roots
-# ==========================================================================
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc first_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Root port of a clock pin and whether the path inverts: {port inverted}
-proc clock_root {iterm} {
-  global CLOCK_GATE_CELLS CLOCK_BUF_CELLS
-  set inverted 0
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return {}
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inverted]
-      }
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[matches_any $master $CLOCK_GATE_CELLS]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[matches_any $master $CLOCK_BUF_CELLS]} {
-      if {[string match *inv* $master]} {
-        set inverted [expr {!$inverted}]
-      }
-      set net [[first_input $inst] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
-# ==========================================================================
 # Scan flops by domain
 # ==========================================================================
 proc scan_flops {} {
@@ -281,10 +226,25 @@ proc remove_if_idle {inst} {
   odb::dbInst_destroy $inst
 }
 
+# The scan input port drives a buffer at the chain's first flop, so that
+# no port meets logic directly
+proc scan_in_net {name near} {
+  global SCAN_OUT_BUFFER
+  set master [[ord::get_db] findMaster $SCAN_OUT_BUFFER]
+  set buffer [odb::dbInst_create [block] $master "scan_in_buffer_[string map {[ _ ] {}} $name]"]
+  set net [odb::dbNet_create [block] "${name}_scan"]
+  [$buffer findITerm A] connect [port_net $name]
+  [$buffer findITerm X] connect $net
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 proc stitch {chain index} {
   global SCAN_IN SCAN_OUT SCAN_ENABLE
   set enable [port_net $SCAN_ENABLE]
-  set previous [port_net "$SCAN_IN\[$index\]"]
+  set previous [scan_in_net "$SCAN_IN\[$index\]" [lindex $chain 0]]
   foreach inst $chain {
     connect_pin $inst SCD $previous
     connect_pin $inst SCE $enable
@@ -333,6 +293,46 @@ close $list_file
 if {$index != $chain_total} {
   error "stitched $index chains, expected $chain_total"
 }
+
+# ==========================================================================
+# Clock gates
+# ==========================================================================
+# Synthesis ties the test enable of the gates it infers low. In shift every
+# gate must pass the clock, so each tied SCE joins scan_en.
+proc tied_low {net} {
+  global TIE_CELL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[[[$iterm getInst] getMaster] getName] eq $TIE_CELL
+                    && [[$iterm getMTerm] getName] eq "LO"}]
+    }
+  }
+  return 0
+}
+
+proc join_gate_enables {} {
+  global CLOCK_GATE_CELLS SCAN_ENABLE
+  set enable [port_net $SCAN_ENABLE]
+  set joined 0
+  foreach inst [[block] getInsts] {
+    if {![matches_any [[$inst getMaster] getName] $CLOCK_GATE_CELLS]} {
+      continue
+    }
+    set pin [$inst findITerm SCE]
+    if {$pin eq "NULL" || [$pin getNet] eq $enable} {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![tied_low $net]} {
+      error "clock gate [$inst getName]: SCE on [$net getName], neither tied low nor $SCAN_ENABLE"
+    }
+    connect_pin $inst SCE $enable
+    incr joined
+  }
+  puts "SCAN clock gates joined to $SCAN_ENABLE: $joined"
+}
+
+join_gate_enables
 
 global_connect
 write_verilog $OUT/5_scan_stitch.v

@@ -47,6 +47,104 @@ proc open_stage {previous} {
   set_signal_layers
 }
 
+# ==========================================================================
+# Two corners, from the clock tree on
+# ==========================================================================
+# ss with max RC for setup, ff with min RC for hold; both are checked for
+# both. The SRAMs have a typical view only, read at both corners.
+proc read_corner_libraries {} {
+  global CORNERS SRAM_CELLS
+  define_corners {*}[dict keys $CORNERS]
+  dict for {corner lib} $CORNERS {
+    read_liberty -corner $corner $lib
+    foreach cell $SRAM_CELLS {
+      read_liberty -corner $corner [sram_view $cell _TT_1p8V_25C.lib]
+    }
+  }
+}
+
+# Placement and global-route estimates: the platform's layer values scaled
+# to each corner's extraction rules
+proc set_corner_rc {} {
+  global PLATFORM CORNER_CAP_SCALE CORNER_RES_SCALE
+  source $PLATFORM/setRC.tcl
+  dict for {corner cap_scale} $CORNER_CAP_SCALE {
+    set res_scale [dict get $CORNER_RES_SCALE $corner]
+    foreach layer {li1 met1 met2 met3 met4 met5} {
+      set_layer_rc -layer $layer -corner $corner \
+        -capacitance [expr {$cap_scale * [layer_value $layer capacitance]}] \
+        -resistance [expr {$res_scale * [layer_value $layer resistance]}]
+    }
+    set_wire_rc -signal -layer met1 -corner $corner
+    set_wire_rc -clock -layer met3 -corner $corner
+  }
+}
+
+# Per-um values of the platform's RC script, read back from its text
+proc layer_value {layer kind} {
+  global PLATFORM
+  set file [open $PLATFORM/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[regexp "^set_layer_rc -layer $layer -capacitance (\\S+) -resistance (\\S+)" $line -> cap res]} {
+      return [expr {$kind eq "capacitance" ? double($cap) : double($res)}]
+    }
+  }
+  error "no $kind for $layer in the platform's RC script"
+}
+
+proc open_stage_corners {previous} {
+  global OUT THREADS STAGE_START SDC_FILE DONT_USE
+  set STAGE_START [clock seconds]
+  set_thread_count $THREADS
+  read_corner_libraries
+  read_db $OUT/$previous.odb
+  set ::clock_tree_built 1
+  read_sdc $SDC_FILE
+  set_corner_rc
+  set_dont_use $DONT_USE
+  set_signal_layers
+}
+
+# Routed parasitics: each corner's extraction rules, one extraction each
+proc extract_corners {name} {
+  global OUT CORNER_RULES
+  dict for {corner rules} $CORNER_RULES {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $OUT/$name.$corner.spef
+  }
+  dict for {corner rules} $CORNER_RULES {
+    read_spef -corner $corner $OUT/$name.$corner.spef
+  }
+}
+
+# Worst setup and hold slack of each clock at each corner
+proc report_corner_slacks {name} {
+  global OUT CORNERS
+  set report [open $OUT/$name.slack.rpt w]
+  foreach corner [dict keys $CORNERS] {
+    foreach clock {mclk aclk dclk} {
+      foreach check {max min} {
+        set paths [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack \
+                     -to [get_clocks $clock] -corner $corner]
+        set slack none
+        if {[llength $paths] > 0} {
+          set slack [format %.3f [get_property [lindex $paths 0] slack]]
+        }
+        set kind [expr {$check eq "max" ? "setup" : "hold"}]
+        set line [format "SLACK %-5s %-4s %-5s worst %s" $corner $clock $kind $slack]
+        puts $line
+        puts $report $line
+      }
+    }
+  }
+  close $report
+  report_tns
+  report_design_area
+}
+
 # Signals on met1 to met4; met5 is the grid's alone
 proc set_signal_layers {} {
   global SIGNAL_BOTTOM SIGNAL_TOP
@@ -72,6 +170,24 @@ proc matches_any {name patterns} {
     }
   }
   return 0
+}
+
+# Instance by its plain name, with or without the database's escapes
+proc find_instance {name} {
+  foreach inst [[block] getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "instance $name not found"
+}
+
+# Options of the router's own, from the make include (PNR_name_ARGS)
+proc router_args {name} {
+  if {[info exists ::env(PNR_${name}_ARGS)]} {
+    return $::env(PNR_${name}_ARGS)
+  }
+  return {}
 }
 
 proc block {} {
@@ -112,4 +228,261 @@ proc report_clock_slacks {name} {
   }
   report_tns >> $report
   report_design_area
+}
+
+# ==========================================================================
+# Clock roots
+# ==========================================================================
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc first_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Root port of a clock pin and whether the path inverts: {port inverted}
+proc clock_root {iterm} {
+  global CLOCK_GATE_CELLS CLOCK_BUF_CELLS
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[matches_any $master $CLOCK_GATE_CELLS]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[matches_any $master $CLOCK_BUF_CELLS]} {
+      if {[string match *inv* $master]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[first_input $inst] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# ==========================================================================
+# Hold repair with its cells listed
+# ==========================================================================
+# The hold-buffer share counts the cells named in the stages' lists.
+proc instance_names {} {
+  set names {}
+  foreach inst [[block] getInsts] {
+    lappend names [$inst getName]
+  }
+  return $names
+}
+
+proc repair_hold_listed {name margin} {
+  global OUT HOLD_BUFFER_PERCENT
+  array set before {}
+  foreach inst_name [instance_names] {
+    set before($inst_name) 1
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $HOLD_BUFFER_PERCENT
+  set added {}
+  foreach inst_name [instance_names] {
+    if {![info exists before($inst_name)]} {
+      lappend added $inst_name
+    }
+  }
+  set list_file [open $OUT/$name.hold_cells.txt w]
+  foreach inst_name $added {
+    puts $list_file [string map {\\ ""} $inst_name]
+  }
+  close $list_file
+  puts "HOLD cells added [llength $added]"
+}
+
+# ==========================================================================
+# Skew schedule: pins and arrivals
+# ==========================================================================
+# Shared by the tree stage, which makes the offsets, and the clock report,
+# which measures them.
+proc clock_of_pin {pin_name} {
+  set clocks [get_property [get_pins $pin_name] clocks]
+  if {[llength $clocks] == 0} {
+    return ""
+  }
+  return [get_full_name [lindex $clocks 0]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL"
+                && [$master findMTerm Q] ne "NULL"}]
+}
+
+# Macro clock pins whose plain names match the patterns
+proc macro_clock_pins {patterns} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set plain [string map {\\ ""} [pin_name $iterm]]
+      if {[matches_any $plain $patterns] && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Flops that capture the given macro outputs, through at most CAPTURE_DEPTH
+# cells: their clock pins
+proc capture_clock_pins {patterns} {
+  global CAPTURE_DEPTH
+  set frontier {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set plain [string map {\\ ""} [pin_name $iterm]]
+      if {[matches_any $plain $patterns] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  array set found {}
+  for {set level 0} {$level <= $CAPTURE_DEPTH && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+          set found([$inst getName]) [$inst findITerm CLK]
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set pins {}
+  foreach name [lsort [array names found]] {
+    lappend pins $found($name)
+  }
+  return $pins
+}
+
+proc schedule_pins {kind patterns} {
+  if {$kind eq "macro"} {
+    return [macro_clock_pins $patterns]
+  }
+  return [capture_clock_pins $patterns]
+}
+
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Mean arrival at the flops of a clock, scheduled pins left out
+proc mean_arrival {clock skip_names} {
+  array set skip {}
+  foreach name $skip_names {
+    set skip($name) 1
+  }
+  set total 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set name [pin_name [$inst findITerm CLK]]
+    if {[info exists skip($name)] || [clock_of_pin $name] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [arrival $name]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no flop on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# ==========================================================================
+# Final views
+# ==========================================================================
+# final.def; final.v without fill and tap cells, which have no function;
+# and final.gds: the cell and SRAM GDS merged into the DEF in KLayout, with
+# the top's pin shapes copied from datatype 16 to 20, where the kit's rules
+# look for them.
+proc write_final_views {} {
+  global OUT TOP PLATFORM TECH_LEF SC_LEF SRAM_CELLS FILL_CELLS TAP_CELL
+  write_def $OUT/final.def
+  write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL]] $OUT/final.v
+
+  set lyt $OUT/klayout.lyt
+  set sram_lefs {}
+  set sram_gds {}
+  foreach cell $SRAM_CELLS {
+    lappend sram_lefs [sram_view $cell .lef]
+    lappend sram_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$cell.gds
+  }
+
+  # The technology names its LEFs by absolute path: relative ones count
+  # from the DEF's folder, and a missed LEF loses the vias with a warning
+  exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $PLATFORM/sky130hd.lyt --output $lyt \
+    --lef-files $TECH_LEF $SC_LEF {*}$sram_lefs --reference-dir $OUT
+
+  exec klayout -zz -rd design_name=$TOP -rd in_def=$OUT/final.def \
+    -rd "in_files=$PLATFORM/gds/sky130_fd_sc_hd.gds $sram_gds" \
+    -rd seal_file= -rd out_file=$OUT/final.merged.gds -rd tech_file=$lyt \
+    -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+  set pin_script [open $OUT/gds_pins.py w]
+  puts $pin_script {import pya
+layout = pya.Layout()
+layout.read(source)
+top = layout.top_cell()
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype == 16:
+        target = layout.layer(info.layer, 20)
+        top.shapes(target).insert(top.shapes(index))
+layout.write(target_file)
+print("pins copied to datatype 20")}
+  close $pin_script
+  exec klayout -zz -rd source=$OUT/final.merged.gds -rd target_file=$OUT/final.gds \
+    -r $OUT/gds_pins.py >@ stdout 2>@ stderr
 }

@@ -1,5 +1,5 @@
 # ==========================================================================
-# settings.tcl : layout stage settings, floorplan to detailed placement
+# settings.tcl : layout stage settings, floorplan to final views
 # ==========================================================================
 # Read by every stage and by scripts/check_floorplan.py, which parses the
 # plain "set NAME VALUE" lines below. Lengths are in um, times in ns.
@@ -43,15 +43,15 @@ set SRAM_CELLS  [list $SRAM_FIFO $SRAM_SEGTAB]
 set SITE              unithd
 set SITE_WIDTH        0.46
 set ROW_HEIGHT        2.72
-set CORE_SITES        5187
-set CORE_ROWS         623
+set CORE_SITES        5204
+set CORE_ROWS         638
 set DIE_MARGIN_SITES  22
 set DIE_MARGIN_ROWS   4
 
 # Macro field: 3 x 3 slots, columns west to east, rows south to north
 set FIELD_CHANNEL     60.0
 set FIELD_EAST_GAP    35.0
-set FIELD_SOUTH_BAND  169.0
+set FIELD_SOUTH_BAND  251.1
 set MACRO_TOP_GRID    6.9
 set MACRO_TOP_OFFSET  0.8
 set MACRO_ORIENT      MX
@@ -84,9 +84,27 @@ set MOUTH_DEPTH       40.0
 # Band sizing: units by instance prefix, and the utilisation they are sized at
 set TARGET_UTIL       46.0
 set BAND_UNITS {
-  {south  {u_ch0.u_sched u_ch0.u_dfi u_ch0.u_wfifo u_ch1.u_sched u_ch1.u_dfi u_ch1.u_wfifo}}
+  {south  {u_ch0.u_sched u_ch0.u_dfi u_ch0.u_wfifo u_ch1.u_sched u_ch1.u_dfi u_ch1.u_wfifo u_rb}}
   {west   {u_ingress u_evfifo u_rec u_regs u_rst_sync u_cg_}}
-  {north  {u_rb}}
+  {north  {}}
+}
+
+# Readback: its mclk side in a region of the south band between the two
+# channels, its dclk output registers in the north band under the rb_*
+# pins (from 0.30 of the north edge, as in PIN_EDGES). INCLUSIVE keeps the
+# readback's cells in their box and lets the channels' SRAM capture flops
+# and buffers stand there too.
+set READBACK_UNIT          u_rb
+set READBACK_OUT_CLOCK     dclk
+set READBACK_REGION_TYPE   INCLUSIVE
+set READBACK_PIN_SPAN_FROM 0.30
+set READBACK_UTIL          46.0
+set READBACK_PIN_STRIP     80.0
+
+# Root clock gates, each placed next to its clock pin
+set ROOT_GATES {
+  {u_cg_mdp.u_icg  mclk}
+  {u_cg_acq.u_icg  aclk}
 }
 
 # Pins: met3 on the west edge, met2 on the north and south edges
@@ -103,7 +121,7 @@ set PIN_MIN_DISTANCE  2.5
 # Edge, span along the edge as fractions of the core's side, port patterns
 set PIN_EDGES {
   {left    0.00 1.00  {aclk samp_* trig_*}}
-  {bottom  0.40 0.60  {mclk}}
+  {bottom  0.49 0.51  {mclk}}
   {bottom  0.00 0.50  {dfi0_*}}
   {bottom  0.50 1.00  {dfi1_*}}
   {top     0.00 0.30  {reg_* rst_n scan_* test_mode}}
@@ -186,9 +204,111 @@ set PLACE_OVERFLOW    0.05
 set PLACE_SEED        1
 set DONT_USE          {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
+# Inputs that the port buffering leaves out: test_mode under case
+# analysis and the asynchronous rst_n; scan_en gets its buffer tree in the
+# detailed placement stage
+set CASE_PORTS        {test_mode rst_n}
+set PORT_BUFFER       sky130_fd_sc_hd__buf_4
+
 # conb_1 beside some cells breaks the npc.2 rule: one site each side
 set TIE_CELL          sky130_fd_sc_hd__conb_1
 set TIE_PADDING       1
+
+# ==========================================================================
+# 7 Clock trees to 12 ECO: corners
+# ==========================================================================
+# Setup and hold are repaired at both corners: ss with the max RC rules,
+# ff with the min RC rules. Estimates before routing scale the platform's
+# layer values by the rules' spread about nominal: capacitance +11 % and
+# -10 %, resistance +35 % and -24 % (met3 wire over substrate, max and min
+# rules against nom).
+set CORNERS [dict create \
+  ss $SC_LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  ff $SC_LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set RC_RULES_DIR     $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set CORNER_RULES [dict create \
+  ss $RC_RULES_DIR/rules.openrcx.sky130A.max.calibre \
+  ff $RC_RULES_DIR/rules.openrcx.sky130A.min.calibre]
+set CORNER_CAP_SCALE [dict create ss 1.11 ff 0.90]
+set CORNER_RES_SCALE [dict create ss 1.35 ff 0.76]
+
+# ==========================================================================
+# 7 Clock trees
+# ==========================================================================
+# clkbuf_8 and _16 only: left to itself the tree builder chose buf_1 and
+# inv_1 for their lower cost, and latency reached 4.9 ns. The bound on
+# skew is the tree's own; the schedule's offsets come after it.
+set CTS_MAX_SKEW      0.30
+set CTS_NDR           root_only
+set CTS_BUFFERS       {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CTS_ROOT_BUFFER   sky130_fd_sc_hd__clkbuf_16
+
+# Leaves earlier than their clock's late leaves by more than the window
+# get delay buffers, one a step of about 0.25 ns at ss. Only dclk needs it:
+# mclk and aclk came within 0.52 and 0.16 ns on the routed layout.
+set BALANCE_CLOCKS    {dclk}
+set BALANCE_WINDOW    0.30
+set BALANCE_STEP      0.25
+set BALANCE_BUFFER    sky130_fd_sc_hd__clkbuf_4
+
+# Skew schedule (clocking document): name, clock, kind of pins, plain pin
+# patterns, target offset from the mean flop arrival in ns. "macro" names
+# SRAM clock pins, "capture" the flops within CAPTURE_DEPTH cells of the
+# SRAM outputs named. Each target is aimed at ss as target / 0.685: tree
+# delays at ss are about 2.7 times those at ff (mean mclk arrival 3.59 ns
+# at ss, 1.32 ns at ff), so the target then lies midway between corners.
+set SKEW_SCHEDULE {
+  {fifo_read       mclk  macro    {*u_wfifo.u_ram*.u_macro/clk1}                      -0.30}
+  {segtab_clock    mclk  macro    {*u_segtab.u_macro/clk0 *u_segtab.u_macro/clk1}      -0.30}
+  {fifo_capture    mclk  capture  {*u_wfifo.u_ram*.u_macro/dout1*}                     +0.15}
+  {segtab_capture  mclk  capture  {*u_segtab.u_macro/dout1*}                           +0.15}
+  {fifo_write      aclk  macro    {*u_wfifo.u_ram*.u_macro/clk0}                       0.00}
+}
+set CAPTURE_DEPTH           2
+set SCHEDULE_CORNER_SHARE   0.685
+set SCHEDULE_SIZES          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set SCHEDULE_BUFFER_DELAY   0.30
+set SCHEDULE_WIRE_DELAY     0.0006
+set SCHEDULE_ROUNDS         12
+set SCHEDULE_TOLERANCE      0.05
+
+# ==========================================================================
+# 8 Repair after the tree
+# ==========================================================================
+# Hold repair adds buffers only up to the budget of the clocking document
+# (8 % of the standard-cell area); the margin covers the difference
+# between placement estimates and extracted wires.
+set SETUP_MARGIN         0.0
+set HOLD_MARGIN          0.05
+set HOLD_BUFFER_PERCENT  8
+
+# On extracted wires the ECO round repairs hold to zero slack: at 0.05 ns
+# it added 400 cells, and the detailed route of the changes did not close
+set ECO_HOLD_MARGIN      0.0
+
+# Slew and load limits held with margin: wires to SRAM pins in the field
+# run long, and on the routed layout 134 pins broke the 1.5 ns limit
+set REPAIR_SLEW_MARGIN   30
+set REPAIR_CAP_MARGIN    20
+
+# ECO: nets still over the slew limit whose loads lie further than this
+# from their driver get a buffer halfway
+set SLEW_SPLIT_LENGTH    400.0
+set SLEW_BUFFER          sky130_fd_sc_hd__buf_8
+set SLEW_DRIVER          sky130_fd_sc_hd__buf_16
+
+# ==========================================================================
+# 9 Global route to 11 finish
+# ==========================================================================
+# Clocks on met3 and met4, away from the cells' pins. The adjustments hold
+# back capacity for the detailed router, most on met1, which the cells'
+# pins and rails crowd.
+set CLOCK_BOTTOM        met3
+set ROUTE_ADJUSTMENT    {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
+set ANTENNA_MARGIN      30
+set ANTENNA_ITERATIONS  5
+set ROUTE_END_ITERATION 64
+set FILL_CELLS          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # ==========================================================================
 # Targets held by scripts/check_floorplan.py

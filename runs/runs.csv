@@ -1,0 +1,22 @@
+run,netlist,change,stage_reached,setup_wns_ss_ns,hold_wns_ns,overflow_tracks,drc,placed_util_pct,note
+r01,05:31,predecessor floorplan; slew limit 1.5 ns,6_place_detail,mclk +0.63 aclk +1.25 dclk +3.60,,,,59.0,placement estimates at ss; utilisation was 71.0 at the 0.5 ns slew limit
+r02,05:47,readback mclk side in the south band; north band 10.3 um,9_route_global,mclk +0.47 aclk +2.44 dclk +0.08,+0.05,55368,,,global route failed; 21 % of the die over capacity; north band and readback region
+r03,05:47,r02 with layer adjustments 0.45/0.30/0.15/0.15,9_route_global,,,84306,,,global route failed; adjustments back to 0.20 on every layer
+r04,05:47,north band 52.5 um with rows,9_route_global,mclk +0.24 aclk +2.83 dclk +2.77,+0.19,18151,,,global route failed; utilisation at floorplan 40.6 %
+r05,05:47,r04 with routability-driven global placement,9_route_global,mclk +0.84 aclk +3.27 dclk +2.02,+0.18,13592,,,global route failed
+r06,05:47,row-free north routing band 40 um; south band +6.9 um,9_route_global,mclk -0.11 aclk +3.25 dclk -2.26,+0.05,32022,,,global route failed; dclk tree legalised far from its sinks
+r07,06:17,r05 on the new netlist,9_route_global,mclk +0.07 aclk +1.63 dclk -1.78,+0.08,36395,,53.1,global route failed; readback region and north band above the west column
+r08,06:17,readback region above an 80 um pin strip; mclk pin centred; SRAM clock pins out of the tree,9_route_global,mclk -0.31 aclk +3.68 dclk +1.05,+0.05,0 (3140 over the adjusted capacity),,,global route passed; mean mclk arrival 4.1 ns instead of 6.3 ns
+r09,06:17,r08 flow in build/pnr,9_route_global,mclk +0.66 aclk +4.29 dclk +1.35,+0.05,6124,,53.1,first route passed; the route after repair on its wires overflowed above the west column
+r10,06:17,density limit 40 % over the north band,6_place_detail,,,,,,legaliser failed on 344 cells
+r11,06:17,soft blockage over the whole north band,4_place_global,,,,,,placer: no free row area for the readback output registers
+r12,06:17,soft blockage over the north band west of the rb_* pins,9_route_global,mclk ss +0.00 (8_repair),+0.05,6984,,53.1,first route passed (2486 over the adjusted capacity); second route after repair failed
+r13,06:17,r12 with no repair on the global routes,11_finish,setup -1.535 (sign-off),-0.068 (sign-off),0 (2486 over adjusted),0,53.1,first routed layout; sign-off electrical 194 slew and 258 capacitance pins over at ss
+r14,06:17,dclk flops all in the north band region,11_finish,+0.784 (sign-off),-0.0005 (sign-off),0,0,52.9,detailed route 49 s; ECO round r14e: setup -0.269 and 199 port buffers removed
+r15,06:17,dclk balance; schedule sizes clkbuf_4 to 16; repair margins 30/20 %,12_eco,+0.413 (sign-off),+0.104 (sign-off),0 (679 over adjusted),0,52.9,sign-off slack passes after the ECO round; electrical 122 slew and 224 capacitance pins over; port_buffers 206
+r16,06:17,buffers on every port; scan inputs buffered; ECO splits long nets,12_eco,+0.734 (sign-off),+0.069 (sign-off),0 (2454 over adjusted),0,53.3,sign-off slack: every item passes; electrical 311 slew and 234 capacitance pins over at ss; port_buffers: rst_n only
+r17,06:17,rst_n buffered by hand; estimates scaled by the RC rules' own R and C spread,11_finish,+0.080 (sign-off),+0.026 (sign-off),0 (2086 over adjusted),0,53.3,final layout in build/pnr; sign-off slack passes; electrical 133 slew and 222 capacitance pins over at ss; port_buffers passes
+r18,06:17,ECO stage on r17,12_eco (stopped),,,,300 to 400,,1717 cells changed and 2700 nets rerouted; detailed route did not close in 38 iterations and was stopped
+r19,06:17,ECO on r17 with SRAM output nets left alone,12_eco (stopped),,,,86,,1442 cells changed (400 hold cells) and 2252 nets rerouted; 49 detailed-route iterations; stopped for the new netlist
+r20,06:17,r19 with hold repaired to zero slack in the ECO,12_eco (stopped),,,,70,,1076 cells changed (178 hold cells) and 1613 nets rerouted; 44 iterations; stopped for the new netlist
+r21,08:06,netlist of 08:06 (new RTL); flow of r17,11_finish,+0.653 (sign-off),+0.010 (sign-off),0 (2366 over adjusted),0,53.6,final layout in build/pnr; sign-off slack passes; electrical 204 slew and 253 capacitance pins over at ss; port_buffers passes

@@ -1,0 +1,77 @@
+# ==========================================================================
+# flow.mk : layout stages run with laypnr
+# ==========================================================================
+# Included by the Makefile at the project's root; paths count from there.
+# Targets: place (stages 1 to 6), route (7 to 11), eco (12), and the
+# project's own measures: clock-report, hold-buffers, floorplan-check.
+# Each stage is a rule whose output is build/pnr/N_name.odb; its log is
+# build/pnr/N_name.log.
+
+LAYPNR      ?= laypnr
+PNR_THREADS := 4
+PNR_DIR     := build/pnr
+PYTHON      ?= python3
+KLAYOUT_PY  ?= $(PYTHON_EXE)
+
+# laypnr's own options, passed to the stages by name. Gate copies let
+# the tree builder clone an integrated clock gate next to each far group
+# of its registers (clock_tree_synthesis -clone_clock_gates).
+export PNR_CTS_ARGS := -clone_clock_gates
+
+PLACE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
+ROUTE_STAGES := 7_cts 8_repair 9_route_global 10_route_detail 11_finish
+ECO_STAGES   := 12_eco
+
+FLOW_COMMON  := flow/common.tcl flow/settings.tcl
+
+.PHONY: place route eco clock-report hold-buffers floorplan-check
+
+place: $(PNR_DIR)/6_place_detail.odb
+route: $(PNR_DIR)/11_finish.odb
+eco:   $(PNR_DIR)/12_eco.odb
+
+# One rule a stage: each reads the stage before it
+define pnr_stage
+$(PNR_DIR)/$(1).odb: flow/$(1).tcl $(FLOW_COMMON) $(2)
+	mkdir -p $(PNR_DIR)
+	$(LAYPNR) -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OFFSET\|^ROUTE\|^HOLD' $(PNR_DIR)/$(1).log
+endef
+
+$(eval $(call pnr_stage,1_floorplan,$(SYN_NETLIST) $(KIT_LIBS) $(KIT_LEFS) $(SDC_FILES)))
+$(eval $(call pnr_stage,2_pdn,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_scan_swap,$(PNR_DIR)/2_pdn.odb))
+$(eval $(call pnr_stage,4_place_global,$(PNR_DIR)/3_scan_swap.odb))
+$(eval $(call pnr_stage,5_scan_stitch,$(PNR_DIR)/4_place_global.odb))
+$(eval $(call pnr_stage,6_place_detail,$(PNR_DIR)/5_scan_stitch.odb))
+$(eval $(call pnr_stage,7_cts,$(PNR_DIR)/6_place_detail.odb))
+$(eval $(call pnr_stage,8_repair,$(PNR_DIR)/7_cts.odb))
+$(eval $(call pnr_stage,9_route_global,$(PNR_DIR)/8_repair.odb))
+$(eval $(call pnr_stage,10_route_detail,$(PNR_DIR)/9_route_global.odb))
+$(eval $(call pnr_stage,11_finish,$(PNR_DIR)/10_route_detail.odb))
+$(eval $(call pnr_stage,12_eco,$(PNR_DIR)/11_finish.odb))
+
+# ==========================================================================
+# Measures
+# ==========================================================================
+# The clock report runs once a corner, on the finished layout's parasitics;
+# after the ECO round: CLOCK_DB=build/pnr/12_eco.odb CLOCK_SPEF_STEM=build/pnr/12_eco
+CLOCK_DB ?= $(PNR_DIR)/11_finish.odb
+CLOCK_SPEF_STEM ?= $(PNR_DIR)/11_finish
+
+clock-report:
+	for corner in ss ff; do \
+	  CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_CORNER=$$corner \
+	  CLOCK_REPORT_SPEF=$(CLOCK_SPEF_STEM).$$corner.spef \
+	  $(LAYPNR) -threads $(PNR_THREADS) -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/clock_report.$$corner.txt 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^CLOCK' $(PNR_DIR)/clock_report.$$corner.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+hold-buffers:
+	$(PYTHON) scripts/hold_buffers.py $(PNR_DIR)/final.def $(wildcard $(PNR_DIR)/*.hold_cells.txt)
+
+floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py

@@ -38,13 +38,46 @@ ORIENT_DEF = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 
 class Report:
-    def __init__(self):
+    """Counts failed checks. A miss listed in signoff/pending under the key
+    floorplan_<check name> is printed as MISS with its reason and does not
+    fail the run; a listed key whose check passes fails, so the list
+    cannot go stale."""
+
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
+        self.seen = set()
 
     def check(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if not ok:
+        key = pending_key(name)
+        if ok and key in self.pending:
+            print(f"FAIL {name}: passes, but signoff/pending still lists {key}")
             self.failures += 1
+        elif ok:
+            print(f"PASS {name}: {detail}")
+        elif key in self.pending:
+            print(f"MISS {name}: {detail} (pending: {self.pending[key]})")
+        else:
+            print(f"FAIL {name}: {detail}")
+            self.failures += 1
+        self.seen.add(key)
+
+
+def pending_key(name):
+    return "floorplan_" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+
+
+def read_pending(path):
+    """The project's own rows of signoff/pending: keys without a colon."""
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split(None, 1)
+            if len(parts) == 2 and parts[0].startswith("floorplan_"):
+                rows[parts[0]] = parts[1].strip()
+    return rows
 
 
 # ==========================================================================
@@ -578,6 +611,7 @@ def main():
     parser.add_argument("--placed", default=os.path.join(ROOT, "build/pnr/6_place_detail.def"))
     parser.add_argument("--floorplan", default=os.path.join(ROOT, "build/pnr/1_floorplan.def"))
     parser.add_argument("--chains", default=os.path.join(ROOT, "build/pnr/scan_chains.txt"))
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff/pending"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -589,7 +623,7 @@ def main():
     if not os.path.exists(args.chains):
         sys.exit(f"check_floorplan: missing {args.chains}")
 
-    report = Report()
+    report = Report(read_pending(args.pending))
     check_settings(settings, report)
     placed = read_def(args.placed)
     floorplan = read_def(args.floorplan)
@@ -600,6 +634,9 @@ def main():
     check_layers(placed, settings, report)
     check_scan(placed, lef, settings, args.chains, report)
 
+    for key in sorted(set(report.pending) - report.seen):
+        print(f"FAIL signoff/pending lists {key}, which names no check")
+        report.failures += 1
     verdict = "FLOORPLAN CHECK FAIL" if report.failures else "FLOORPLAN CHECK PASS"
     print(f"{verdict} ({report.failures} failed)")
     return 1 if report.failures else 0

@@ -30,16 +30,20 @@ place: $(PNR_DIR)/6_place_detail.odb
 route: $(PNR_DIR)/11_finish.odb
 eco:   $(PNR_DIR)/12_eco.odb
 
-# One rule a stage: each reads the stage before it
+# One rule a stage: each reads the stage before it. The stamp changes only
+# with the content of the stage's scripts (scripts/content_stamp.py).
 define pnr_stage
-$(PNR_DIR)/$(1).odb: flow/$(1).tcl $(FLOW_COMMON) $(2)
+$(STAMP_DIR)/flow_$(1).stamp: FORCE
+	@$(PYTHON) scripts/content_stamp.py $$@ flow/$(1).tcl $(FLOW_COMMON)
+
+$(PNR_DIR)/$(1).odb: $(STAMP_DIR)/flow_$(1).stamp $(2)
 	mkdir -p $(PNR_DIR)
 	$(LAYPNR) -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OFFSET\|^ROUTE\|^HOLD' $(PNR_DIR)/$(1).log
 endef
 
-$(eval $(call pnr_stage,1_floorplan,$(SYN_NETLIST) $(KIT_LIBS) $(KIT_LEFS) $(SDC_FILES)))
+$(eval $(call pnr_stage,1_floorplan,$(SYN_NETLIST) $(KIT_LIBS) $(KIT_LEFS)))
 $(eval $(call pnr_stage,2_pdn,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_scan_swap,$(PNR_DIR)/2_pdn.odb))
 $(eval $(call pnr_stage,4_place_global,$(PNR_DIR)/3_scan_swap.odb))

@@ -14,9 +14,11 @@ SIGNOFF_CFG := signoff/valerian_amc.toml
 
 include tools/tools.mk
 include tools/sim.mk
--include tools/flow.mk
+include tools/checks.mk
+include tools/scan.mk
+include tools/flow.mk
 
-.PHONY: test ci model signoff unit
+.PHONY: test ci model signoff unit power-ratio
 
 # ==========================================================================
 # Checks on every landing
@@ -30,13 +32,52 @@ UNIT_CHECKS := unit_sched=tests/unit/run_sched.sh \
 FUNCTION_CHECKS := model_tests="$(PYTHON) -m pytest -q -p no:cacheprovider model" \
                    model_cases="$(PYTHON) model/gen_cases.py --check" \
                    reset_xcheck="$(MAKE) --no-print-directory xcheck" \
-                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/function"
+                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function"
 
 test:
 	scripts/run_checks.sh $(UNIT_CHECKS) $(FUNCTION_CHECKS)
 
 unit:
 	scripts/run_checks.sh $(UNIT_CHECKS)
+
+# ==========================================================================
+# CI: the checks above, then synthesis and placement
+# ==========================================================================
+
+PLACED_DEF := build/pnr/6_place_detail.def
+
+LAYOUT_CHECKS := synthesis="$(MAKE) --no-print-directory synth" \
+                 equiv_synth="$(MAKE) --no-print-directory equiv" \
+                 placement="$(MAKE) --no-print-directory place" \
+                 placed_checks="$(MAKE) --no-print-directory check-placed" \
+                 floorplan="$(PYTHON) scripts/check_floorplan.py" \
+                 equiv_placed="$(MAKE) --no-print-directory equiv-place" \
+                 scan_flush="$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/pnr/6_place_detail.v" \
+                 signoff_early="$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out build/signoff/early"
+
+ci:
+	scripts/run_checks.sh $(UNIT_CHECKS) $(FUNCTION_CHECKS) $(LAYOUT_CHECKS)
+
+# ==========================================================================
+# Sign-off: every stage to GDS, the whole run, and the project's own
+# measures of the targets that the run does not judge
+# ==========================================================================
+
+OWN_MEASURES := clock_report="$(MAKE) --no-print-directory clock-report" \
+                hold_buffers="$(MAKE) --no-print-directory hold-buffers" \
+                idle_power="$(MAKE) --no-print-directory power-ratio" \
+                floorplan="$(PYTHON) scripts/check_floorplan.py" \
+                scan_flush="$(MAKE) --no-print-directory scan-flush" \
+                reset_xcheck="$(MAKE) --no-print-directory xcheck"
+
+signoff: route
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) --out build/signoff/valerian_amc || status=1; \
+	scripts/run_checks.sh $(OWN_MEASURES) || status=1; \
+	exit $$status
+
+power-ratio:
+	$(PYTHON) scripts/power_ratio.py
 
 # ==========================================================================
 # Reference model and protocol models

@@ -13,8 +13,8 @@ design  = "design.json"
 
 [files]
 synth = "build/syn/valerian_amc.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
 
 # ==========================================================================
 # Modes
@@ -150,14 +150,5 @@ to_ns    = "full_end_ns"
 [[allow]]
 what   = "constant_output"
 names  = ["dfi0_wrdata_mask", "dfi1_wrdata_mask"]
-reason = "no byte is ever masked: every burst writes a whole word (specification, section 3.5)"
+reason = "no byte is ever masked: every burst writes a whole word (ports and registers document, section 5)"
 
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "the RTL ties the scan outputs low; the chains are stitched after placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in"]
-reason = "the scan inputs are read only once the chains are stitched after placement"

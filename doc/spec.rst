@@ -57,11 +57,23 @@ hold handshake sit on free ``aclk``, so the gate never holds the logic that
 opens it (DR-07).
 
 ``u_cg_mdp`` gates ``mclk`` for the write FIFOs' read side, the DFI data
-paths and the readback write side. Its enable is the OR of: the run bit,
-ingress not yet acknowledged stopped, either write FIFO not empty, the event
-FIFO not empty, any claimed run or DFI transfer in flight, and readback
-busy (DR-08). The schedulers, the refresh timers, the record manager and the
-registers run on free ``mclk``.
+paths, the readback write side and the record manager's address generators
+(``u_rec.u_chan0``, ``u_rec.u_chan1``, ``u_rec.u_rd0``, ``u_rec.u_rd1``). Its
+enable is the OR of: the run bit, a record start waiting, ingress not yet
+acknowledged stopped, either write FIFO not empty, the event FIFO not empty,
+any claimed run or DFI transfer in flight, any write or read run offered,
+and readback busy or its request in progress (DR-08).
+
+Free ``mclk`` keeps the logic that must act while the gate is shut: the
+schedulers with their refresh timers, the registers, the event FIFO's
+pointer synchroniser, and the record manager's run state, clear sweep,
+readback request and hold handshake, status, segment-table ports and the
+``mdp_en`` register itself. The address generators act only at a record
+start, a claim, a visible event and a readback start. Each follows a cycle
+in which a cause of the enable holds (a start waiting, a run offered, an
+event not released, the readback state not idle), so the gate is open at
+the edge where they act, and an offer never stands for more than one cycle
+with the gate shut.
 
 2.3 Reset
 ---------
@@ -407,7 +419,7 @@ u_cg_acq, u_cg_mdp   amc_cg               aclk, mclk roots
 u_regs               amc_regs             mclk
 u_ingress            amc_ingress          aclk (control free, datapath gated)
 u_evfifo             amc_evfifo           aclk gated write, mclk read
-u_rec                amc_recmgr           mclk
+u_rec                amc_recmgr           mclk; address generators gated
 u_rec.u_segtab       amc_sram_256x32      mclk
 u_ch0, u_ch1         amc_channel          .
 u_chN.u_wfifo        amc_wfifo            aclk gated write, mclk gated read

@@ -6,6 +6,7 @@ module amc_recmgr
   import amc_pkg::*;
 (
   input  logic              mclk,
+  input  logic              mclk_g,
   input  logic              rst_mn,
 
   // registers: settings
@@ -179,6 +180,15 @@ module amc_recmgr
   // ------------------------------------------------------------------------
   // Write-run address generators
   // ------------------------------------------------------------------------
+  // The address generators run on the gated clock. Every cycle in which
+  // they act is covered by mdp_en, which rises one cycle after its cause:
+  // - rec_start follows a cycle of start_wait;
+  // - a claim follows a cycle with its offer valid;
+  // - an event is sampled while visible, and a visible event keeps the
+  //   event FIFO pointers apart, which holds the gate open;
+  // - rd_load (RB_GO) follows a cycle with the readback state not idle.
+  // A valid offer keeps the gate open, so it is never left standing while
+  // the gate is shut for more than the one cycle of the enable's register.
   logic              applied0;
   logic              applied1;
   logic [7:0]        applied_seg0;
@@ -191,7 +201,7 @@ module amc_recmgr
   assign flush = stop_ack_sync & ~acq_run;
 
   amc_rec_chan u_chan0 (
-    .mclk         (mclk),
+    .mclk         (mclk_g),
     .rst_mn       (rst_mn),
     .rec_start    (rec_start),
     .flush        (flush),
@@ -214,7 +224,7 @@ module amc_recmgr
   );
 
   amc_rec_chan u_chan1 (
-    .mclk         (mclk),
+    .mclk         (mclk_g),
     .rst_mn       (rst_mn),
     .rec_start    (rec_start),
     .flush        (flush),
@@ -660,7 +670,7 @@ module amc_recmgr
   // Read-run address generators
   // ------------------------------------------------------------------------
   amc_rec_rd u_rd0 (
-    .mclk      (mclk),
+    .mclk      (mclk_g),
     .rst_mn    (rst_mn),
     .load      (rd_load),
     .seg_base  (rd_base),
@@ -676,7 +686,7 @@ module amc_recmgr
   );
 
   amc_rec_rd u_rd1 (
-    .mclk      (mclk),
+    .mclk      (mclk_g),
     .rst_mn    (rst_mn),
     .load      (rd_load),
     .seg_base  (rd_base),

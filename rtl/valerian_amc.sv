@@ -294,6 +294,7 @@ module valerian_amc
 
   amc_recmgr u_rec (
     .mclk             (mclk),
+    .mclk_g           (mclk_g),
     .rst_mn           (rst_mn),
     .cfg_run          (cfg_run),
     .cfg_single       (cfg_single),

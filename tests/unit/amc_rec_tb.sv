@@ -42,6 +42,7 @@ module amc_rec_tb;
   // Units under test and their wiring
   // ------------------------------------------------------------------------
   logic              aclk_g;
+  logic              mclk_g;
   logic              acq_cg_en;
   logic [255:0]      samp_data;
   logic              samp_valid;
@@ -110,6 +111,7 @@ module amc_rec_tb;
   logic [8:0]        st_last_seg;
 
   amc_cg u_cg_acq (.clk(aclk), .en(acq_cg_en), .scan_en(1'b0), .gclk(aclk_g));
+  amc_cg u_cg_mdp (.clk(mclk), .en(mdp_en), .scan_en(1'b0), .gclk(mclk_g));
 
   amc_ingress u_ingress (
     .aclk         (aclk),
@@ -160,6 +162,7 @@ module amc_rec_tb;
 
   amc_recmgr u_rec (
     .mclk             (mclk),
+    .mclk_g           (mclk_g),
     .rst_mn           (rst_mn),
     .cfg_run          (cfg_run),
     .cfg_single       (cfg_single),

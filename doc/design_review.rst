@@ -53,7 +53,7 @@ The following table gives each finding, its fix and its answer.
      - high
      - Event pointer published one aclk before the data pointer; a run is
        claimed only with all its words and their events visible (spec 5.4).
-     - bench ``model_*`` runs, DRAM scoreboard; Murphi model amc_events
+     - bench ``model`` runs, DRAM scoreboard; Murphi model amc_events
    * - DR-04
      - A segment written from its base restarts the bank rotation and stalls
        writes at each boundary.
@@ -80,14 +80,14 @@ The following table gives each finding, its fix and its answer.
      - high
      - Reset, run and handshake logic on free aclk ahead of the gate
        (spec 2.2, 2.3).
-     - bench ``reset``
+     - bench ``reset``, ``dclk_stop``
    * - DR-08
      - Clearing run closes u_cg_mdp while write data and FIFO words are
        still owed.
      - high
      - The gate enable includes every FIFO, event and transfer in flight;
        'stopped' only after all clear (spec 2.2, 5.7).
-     - bench ``stop_restart``
+     - bench ``restart``
    * - DR-09
      - With pre = 0 and post = 1 the event FIFO overflows behind a refresh.
      - medium
@@ -136,7 +136,7 @@ The following table gives each finding, its fix and its answer.
      - high
      - Each channel has its own address state and event read position; an
        event is released only when both have passed it (spec 5.4).
-     - bench ``model_*`` with channel skew from the DFI model; Murphi model
+     - rec unit bench (channels up to 510 words apart); Murphi model amc_events
    * - R2-2
      - A segment boundary inside a four-word run needs a second row in the
        same bank.
@@ -158,16 +158,16 @@ The following table gives each finding, its fix and its answer.
      - high
      - The ingress acknowledges the stop on free aclk after its last write
        and event; the gate closes only then (spec 5.7).
-     - bench ``stop_restart``; Murphi model amc_events
+     - bench ``restart``; Murphi model amc_events
    * - R2-5
      - The last rotated output word needs bytes of word T + post, which went
        to the next segment.
      - high
      - The segment stores T + post as well; readback returns exactly
        pre + post words (spec 5.3, 6.2).
-     - model tests; bench ``model_*`` (offset 31)
+     - model tests; bench ``model`` (offset 31)
    * - R2-6
      - Segment valid bits in the SRAM survive a new record and power-up.
      - high
      - A 256-cycle clear sweep after reset and before each record (spec 5.6).
-     - bench ``stop_restart`` (readback of an old segment refused)
+     - bench ``restart`` (readback of an old segment refused)

@@ -130,7 +130,7 @@ reason = "the held segment is stable from one cycle before the hold request rise
 # Record settings, copied at record start
 [[crossing]]
 scheme = "static"
-from   = ["u_rec.rec_seg_last", "u_rec.rec_seg_log2", "u_rec.rec_pre", "u_rec.rec_post"]
+from   = ["u_rec.rec_seg_last", "u_rec.rec_seg_log2", "u_rec.rec_pre", "u_rec.rec_post", "u_rec.rec_single"]
 reason = "record settings change only while acq_run is 0 and the ingress has acknowledged the stop"
 
 # ==========================================================================

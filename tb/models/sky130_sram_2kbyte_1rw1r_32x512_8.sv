@@ -26,6 +26,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   logic [31:0] mem [512];
 
+  // A scan test has no use for the stored words: +sram_zero starts them at
+  // zero, so that a capture from an unwritten word is not unknown
+  initial begin
+    if ($test$plusargs("sram_zero")) begin
+      for (int word = 0; word < 512; word++) begin
+        mem[word] = '0;
+      end
+    end
+  end
+
   logic        csb0_q;
   logic        web0_q;
   logic [3:0]  wmask0_q;

@@ -18,7 +18,10 @@
 // the bench first resets the design with scan_en = 0 and lets the clear
 // sweep that follows reset (specification, section 5.6) write every word.
 // The plusarg +no_table_clear leaves it out, and shows the unknown words
-// in the capture.
+// in the capture. The write FIFOs' SRAMs cannot be cleared that way, and
+// their read data load the DFI path's capture flops when a shifted-in
+// state enables them, so the run script starts the SRAM models at zero
+// (+sram_zero); a tester masks those flops instead.
 //
 // Flush, per chain of length L, over 4 * (longest L) + 4 shift clocks:
 //   0 .. L-1      zeros, which push out the start state

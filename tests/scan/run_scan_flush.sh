@@ -64,7 +64,7 @@ read -r -a simulator <<< "$SCAN_SIM"
 read -r -a plusargs <<< "${SCAN_PLUSARGS:-}"
 start=$(date +%s.%N)
 status=0
-timeout "$limit_s" "${simulator[@]}" -f "$out/files.f" -f "$out/lengths.f" "${plusargs[@]}" \
+timeout "$limit_s" "${simulator[@]}" -f "$out/files.f" -f "$out/lengths.f" +sram_zero "${plusargs[@]}" \
   > "$out/flush.log" 2>&1 || status=$?
 end=$(date +%s.%N)
 seconds=$(echo "$end - $start" | bc)

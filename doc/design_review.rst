@@ -171,3 +171,58 @@ The following table gives each finding, its fix and its answer.
      - high
      - A 256-cycle clear sweep after reset and before each record (spec 5.6).
      - bench ``restart`` (readback of an old segment refused)
+   * - P-1
+     - A stop written in the first mclk cycles of a record sees the previous
+       record's stop acknowledgement and empty FIFOs, shows stopped and
+       shuts the datapath gate while the ingress starts the record (event
+       protocol model, counterexample 1).
+     - high
+     - The record manager keeps the record running until the ingress has
+       acknowledged its start (spec 6.3).
+     - Murphi model amc_events (``make model``: the literal rule still
+       fails); a directed bench sweep of the stop delay is not written yet
+   * - P-2
+     - A hold granted at the same aclk edge as an accepted trigger lets
+       writing enter the held segment (hold protocol model, counterexample 2).
+     - high
+     - The held-segment trigger rule applies from the edge at which the
+       ingress first sees the request; a trigger accepted before that edge
+       refuses the hold (spec 6.3).
+     - Murphi model amc_hold; record unit bench (held-segment refusals); a
+       directed bench sweep of the trigger is not written yet
+   * - P-3
+     - With one segment the table entry is written valid and then invalid
+       by the same event, so a one-segment record can never be read back.
+     - medium
+     - CTRL.single: a record ends by itself after its last segment and keeps
+       that entry (spec 5.7).
+     - record unit bench (single records of 1 and 3 segments)
+   * - P-4
+     - A readback of an uncaptured segment set rb_uncaptured but not
+       rb_refused.
+     - low
+     - Both bits are set.
+     - bench ``registers``, ``model``, ``restart``; record unit bench
+   * - P-5
+     - The SRAM read outputs (dout1) are limited to 27.56 fF, about 100 um of
+       wire, but six of nine macros face channels without rows, so their
+       capture flops stand far away (253 pins over at ss).
+     - medium
+     - Capture-flop rows at the dout1 faces; open.
+     - sign-off electrical (open)
+   * - P-6
+     - Idle standard-cell power is 25.8% of full load: the schedulers, the
+       record manager and the registers on free mclk clock their flops in
+       idle.
+     - medium
+     - The record manager's address generators moved behind u_cg_mdp;
+       synthesis does not yet gate the schedulers' timers behind the reset
+       bypass; open.
+     - own power script (``make power-ratio``; open)
+   * - P-7
+     - Clock-tree delay at ss is about 2.7 times that at ff, not 2 times as
+       DR-12 assumed, so a -0.30 ns SRAM offset cannot lie within 150 ps at
+       both corners.
+     - medium
+     - Retarget the offsets (about -0.20 ns); open.
+     - own clock report (``make clock-report``; open)

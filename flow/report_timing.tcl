@@ -50,6 +50,12 @@ foreach clock {mclk aclk dclk} {
 }
 close $file
 
+# Worst setup path of each clock at ss
+foreach clock {mclk aclk dclk} {
+  report_checks -path_delay max -corner ss -group_path_count 1 \
+    -sort_by_slack -to [get_clocks $clock] -digits 3 >> $report
+}
+
 foreach corner {ss ff} {
   report_checks -path_delay max -corner $corner -group_path_count 1 \
     -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report

@@ -20,3 +20,4 @@ r18,06:17,ECO stage on r17,12_eco (stopped),,,,300 to 400,,1717 cells changed an
 r19,06:17,ECO on r17 with SRAM output nets left alone,12_eco (stopped),,,,86,,1442 cells changed (400 hold cells) and 2252 nets rerouted; 49 detailed-route iterations; stopped for the new netlist
 r20,06:17,r19 with hold repaired to zero slack in the ECO,12_eco (stopped),,,,70,,1076 cells changed (178 hold cells) and 1613 nets rerouted; 44 iterations; stopped for the new netlist
 r21,08:06,netlist of 08:06 (new RTL); flow of r17,11_finish,+0.653 (sign-off),+0.010 (sign-off),0 (2366 over adjusted),0,53.6,final layout in build/pnr; sign-off slack passes; electrical 204 slew and 253 capacitance pins over at ss; port_buffers passes
+r22,08:20,RTL of 61d41fe (address generators on gated mclk); flow of r21 (make route),11_finish,+0.518 (flow extracted),+0.029 (flow ff),0 (3315 over adjusted),0,53.6,whole sign-off run whole2 on this layout; clock report: mclk insertion 3.94 ns and dclk skew 0.78 ns at ss over; idle power 20.3 %

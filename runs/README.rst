@@ -1,0 +1,27 @@
+.. ==========================================================================
+.. README.rst : layout runs and their records
+.. ==========================================================================
+
+=================
+Valerian-AMC runs
+=================
+
+``runs.csv`` holds one row a layout run: the netlist's time, the change,
+the stage reached, the worst setup slack at ss, the worst hold slack, the
+global-route overflow (tracks over the real capacity, and in brackets over
+the capacity less the router's reserve), the detailed-route violations and
+the placed utilisation. Slack figures say whether they come from the flow's
+own extraction or from the sign-off command. Total negative slack was not
+recorded for runs r01 to r21; from r21 on it is 0 wherever the worst slack
+is positive. Cell area is in the run records where it decided something
+(r21: 524,917 um2 of standard cells; r22: the cell area in signoff.csv).
+
+Each ``NNN_name.rst`` is the record of a run that decided something: the
+failing paths or report lines, the cause, the fix and the figures before
+and after. ``signoff.csv`` is written by the sign-off command's
+``--record`` and holds the main figures of the recorded whole run.
+
+``r22/`` holds short excerpts of the reports of run r22, the layout of the
+recorded sign-off run: the placed slack per clock, mode and corner, the
+worst paths, the clock report, the hold-buffer share, the idle power
+ratio and the sign-off verdict.

@@ -116,43 +116,48 @@ loads on the trunk raised the mean mclk arrival by 2.7 ns.
 3.1 Trees
 ---------
 
-The following table gives the figures of the finished layout
-(``11_finish``), on each corner's extracted parasitics. Skew is over the
-flops outside the schedule; insertion is the latest arrival at any sink,
-the scheduled pins included.
+The following table gives the figures of the finished layout of run r22
+(``11_finish``), on each corner's extracted parasitics
+(``make clock-report``; the ff session by hand, since the make target
+stops at the first failing corner). Skew is over the flops outside the
+schedule; insertion is the latest arrival at any sink, the scheduled pins
+included.
 
 ======== ========== ============ ============ ============ ============ ============
 Clock    Flops      Mean at ss   Skew at ss   Insertion    Skew at ff   Insertion
                                               at ss                     at ff
 ======== ========== ============ ============ ============ ============ ============
-mclk     8,421      3.62 ns      0.62 ns      4.35 ns      0.22 ns      1.55 ns
-aclk     1,412      2.33 ns      0.20 ns      2.46 ns      0.11 ns      0.90 ns
-dclk     93         3.51 ns      0.89 ns      3.90 ns      0.32 ns      1.38 ns
+mclk     8,402      3.51 ns      0.51 ns      3.94 ns      0.18 ns      1.45 ns
+aclk     1,412      2.73 ns      0.25 ns      2.86 ns      0.08 ns      1.03 ns
+dclk     93         3.57 ns      0.78 ns      3.97 ns      0.26 ns      1.37 ns
 ======== ========== ============ ============ ============ ============ ============
 
-At ff every figure is within its limit. At ss, aclk meets both limits;
-mclk's skew misses by 15 ps and dclk's by 0.29 ns, and insertion misses
-3.5 ns on mclk, where the late capture flops stand on a mean of 3.62 ns,
-and on dclk, whose early leaves are delayed to its late ones (section
-1.1). The same flow gave 0.34 to 0.47 ns of mclk skew and 0.45 to 0.82 ns
-of dclk skew at ss on the earlier layouts (runs r15, r16): the balance
-and the schedule work on placement estimates, and routing moves their
-result by about 0.3 ns.
+At ff every figure is within its limit. At ss, mclk and aclk meet the skew
+limit; dclk's skew misses by 0.18 ns, and insertion misses 3.5 ns on mclk
+(by 0.44 ns), where the late capture flops stand on a mean of 3.51 ns,
+and on dclk (by 0.47 ns), whose early leaves are delayed to its late ones
+(section 1.1). On r21 the same flow gave 0.62 ns of mclk skew and 4.35 ns
+of mclk insertion at ss: the balance and the schedule work on placement
+estimates, and routing moves their result by about 0.3 ns.
+
+No change to the trees was tried in this pass: the capture strips of the
+floorplan document (section 8.5) come first, since they move every
+capture flop and the SRAM clock pins' buffers, and so the mclk figures.
 
 3.2 Offsets
 -----------
 
 The following table gives each group's offsets from the mean, as the
-range over its pins, on the same layout.
+range over its pins, on the same layout (r22).
 
 =================== ========= ======================= ======================= =========
 Group               Target    At ss                   At ff                   Met
 =================== ========= ======================= ======================= =========
-fifo_read           -0.30 ns  -0.78 to -0.42 ns       -0.26 to -0.18 ns       ff only
-segtab_clock        -0.30 ns  -1.03 to -0.73 ns       -0.33 to -0.24 ns       ff only
-fifo_capture        +0.15 ns  +0.17 to +0.73 ns       +0.05 to +0.23 ns       ff only
-segtab_capture      +0.15 ns  +0.21 to +0.36 ns       +0.06 to +0.15 ns       ff only
-fifo_write           0.00 ns  -0.73 to +0.02 ns       -0.24 to -0.00 ns       no
+fifo_read           -0.30 ns  -0.87 to -0.25 ns       -0.31 to -0.09 ns       no
+segtab_clock        -0.30 ns  -0.71 to -0.60 ns       -0.22 to -0.18 ns       ff only
+fifo_capture        +0.15 ns  +0.11 to +0.38 ns       +0.03 to +0.12 ns       ff only
+segtab_capture      +0.15 ns  +0.33 to +0.43 ns       +0.12 to +0.17 ns       ff only
+fifo_write           0.00 ns  -0.43 to +0.10 ns       -0.14 to +0.04 ns       ff only
 =================== ========= ======================= ======================= =========
 
 The offsets are trimmed on placement estimates, and routing moves them:
@@ -170,8 +175,9 @@ would leave 60 ps each way.
 3.3 Hold buffers
 ----------------
 
-Hold repair adds 150 cells, 601 um2: 0.11 % of the 524,917 um2 of
-standard cells, against the budget of 8 % (``scripts/hold_buffers.py``).
+Hold repair adds 246 cells, 988 um2: 0.19 % of the 525,026 um2 of
+standard cells on r22, against the budget of 8 %
+(``scripts/hold_buffers.py``).
 The lists count every cell that a hold repair call adds, so the share is
 an upper bound. The ECO stage, where it ran (run r16), added 363 more, and
 the share stayed at 0.34 %.
@@ -179,10 +185,10 @@ the share stayed at 0.34 %.
 4. Open points
 ==============
 
-* Insertion at ss exceeds 3.5 ns on mclk (4.35 ns) and dclk (3.90 ns), and
-  skew at ss exceeds 0.6 ns on mclk (0.62 ns) and dclk (0.89 ns).
-* No group meets its window at both corners on this layout; at ff four of
-  five do. The early SRAM offsets cannot, as targeted, with the corners'
+* Insertion at ss exceeds 3.5 ns on mclk (3.94 ns) and dclk (3.97 ns),
+  and skew at ss exceeds 0.6 ns on dclk (0.78 ns), on r22.
+* No group meets its window at both corners on r22; at ff four of five
+  do. The early SRAM offsets cannot, as targeted, with the corners'
   ratio of 2.7.
 * The SRAM clock pins in the field are driven over long wires from the
   bands, so their slew is far above that of the flops' clock pins.

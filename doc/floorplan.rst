@@ -102,8 +102,10 @@ The readback's mclk side (return pair, funnel shift and buffer) is held
 by a placement region in the south band, and its dclk side by a region in
 the north band. Both regions are found by query: the dclk side is every
 flop whose clock traces to ``dclk``, the mclk side every other cell of
-``u_rb``. The regions let other cells in, so the SRAM capture flops and
-repair buffers may stand there.
+``u_rb``. The regions are INCLUSIVE, but the legaliser keeps every cell
+outside a region's group out of its box all the same: the ``rb_*`` port
+buffers and the repair buffers near the north region stand west of it
+(at x = 600 to 728 um), up to 1,700 um from their pins (run record 005).
 
 =================== ============================= ======================= ======================================
 Region              Cells                         Box (um)                Rule
@@ -431,12 +433,20 @@ layouts; on this one its detailed route did not close (section 8.4).
   table's buses to leave the west strip by another way.
 * The SRAMs' ``dout1`` pins are limited to 27.56 fF by the kit's Liberty,
   about 100 um of wire. The middle and north rows face the horizontal
-  channels, which have no rows, so no buffer can stand near those pins:
-  222 pins miss the limit on the routed layout. A row of buffers in each
-  horizontal channel would need the halo on those faces under the 30 um
-  routing margin.
-* SRAM inputs in the field (``addr1``, ``csb0``, ``web0``, ``clk1``) are
-  reached by long wires from the bands; some break the 1.5 ns slew limit.
+  channels, which have no rows, so their capture flops stand in the bands:
+  222 ``dout1`` pins miss the limit on the routed layout of r22, in the
+  router's own report at ss (section 8.5).
+* SRAM inputs in the field (``addr1``, ``csb0``, ``web0``, ``din0``) are
+  reached by long wires from the bands: 71 break the 1.5 ns slew limit on
+  r22 (same report). The run-time SRAM Liberty copies give these pins no limit of their
+  own: their ``default_max_transition`` of 0.5 ns binds output pins only,
+  so the timer and the repair hold the inputs to the constraints' 1.5 ns.
+  Each input pin needs ``max_transition : 0.5`` in the copies.
+* The ``rb_*`` port buffers are kept out of the readback's north region
+  (section 2.3); 5 ``rb_*`` ports break the slew limit on r22, and the
+  global route's hot spot of the north band (x = 600 to 1,000 um) is
+  theirs. Joined to the region's group they stand under their pins, and
+  the hot spot went (run r29).
 * The ECO stage's detailed route did not close on the layout before this
   one: with 1,076 to 1,717 cells changed, 70 to 400 violations remained
   after 38 to 49 iterations (run record 004). It was not run on this
@@ -447,3 +457,32 @@ layouts; on this one its detailed route did not close (section 8.4).
 * The flow times on placement and global-route estimates until stage 11;
   the slew misses of the routed layout only show after extraction, where
   only the ECO stage can mend them.
+
+8.5 Capture strips (tried, not adopted)
+---------------------------------------
+
+The plan puts each capture flop at its SRAM. Strips of rows were tried in
+the horizontal channels (runs r23 to r30, run record 005):
+
+* Three rows (8.16 um) under the south face of each SRAM above the south
+  row, as wide as the SRAM, 4 to 7 um from it; the remaining 43 um of each
+  channel stay routing only. Each strip starts on an unmirrored row: the
+  legaliser found no place in strips that started on a mirrored one.
+* The field's hard blockage leaves the strips out. The rows add 31,785
+  um2, so the floorplan utilisation falls from 41.0 % to 39.2 %.
+* Each SRAM's 30 to 32 capture flops are held in its strip by a region;
+  with two rows the strips overflowed with the global placer's buffers.
+
+On the one routed trial (r26) the ``dout1`` load misses fell from 222 to
+40 and the SRAM input slew misses from 71 to 14, but all slew misses rose
+from 186 to 522 and setup at ss fell to -3.44 ns (mclk) and -7.32 ns
+(dclk). The long wire moves from behind the SRAM to behind the capture
+flop, and no buffer can stand along it: the field has no other rows, and
+the legaliser keeps cells outside the strips' groups out of the strips.
+Without regions (r30) setup at ss stayed 3.08 ns short after repair.
+
+The outline is therefore unchanged. A working form needs rows open to
+every cell along the way from each strip to the bands (for example a
+second strip on the bands' side of each horizontal channel, at the cost of
+about 1.8 points of utilisation), and the ``rb_*`` port buffers in the
+north region.

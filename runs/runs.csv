@@ -21,3 +21,11 @@ r19,06:17,ECO on r17 with SRAM output nets left alone,12_eco (stopped),,,,86,,14
 r20,06:17,r19 with hold repaired to zero slack in the ECO,12_eco (stopped),,,,70,,1076 cells changed (178 hold cells) and 1613 nets rerouted; 44 iterations; stopped for the new netlist
 r21,08:06,netlist of 08:06 (new RTL); flow of r17,11_finish,+0.653 (sign-off),+0.010 (sign-off),0 (2366 over adjusted),0,53.6,final layout in build/pnr; sign-off slack passes; electrical 204 slew and 253 capacitance pins over at ss; port_buffers passes
 r22,08:20,RTL of 61d41fe (address generators on gated mclk); flow of r21 (make route),11_finish,+0.518 (flow extracted),+0.029 (flow ff),0 (3315 over adjusted),0,53.6,whole sign-off run whole2 on this layout; clock report: mclk insertion 3.94 ns and dclk skew 0.78 ns at ss over; idle power 20.3 %
+r23,08:21,capture strips of 2 rows under the dout1 faces; capture flops in INCLUSIVE regions,6_place_detail (failed),,,,,,legaliser: 51 capture flops of the north FIFO strips found no place; floorplan utilisation 39.7 %
+r24,08:21,strips EXCLUSIVE; then each strip started on an unmirrored row,6_place_detail,mclk -7.80 (placement),,,,,EXCLUSIVE alone: 49 flops unplaced; with the row rule legal but the buffers on dout1 thrown out of the field by the legaliser
+r25,08:21,strips INCLUSIVE with 2 rows,6_place_detail (failed),,,,,,legaliser: one capture flop (38 um2) found no place
+r26,08:21,strips of 3 rows; cells beside the strips' flops join their groups (one pass) and the readback's output region,11_finish,mclk -3.441 dclk -7.317 (stage 11),+0.111,0 (4696 over adjusted),0,,dout1 load misses 222 to 40 and SRAM input slew misses 71 to 14 (router's report at ss); slew misses 186 to 522; floorplan utilisation 39.2 %
+r27,08:21,r26 with the global placement's buffers on dout1 removed before repair,8_repair,mclk -1.169 dclk -8.476 (stage 8),+0.211,,,,
+r28,08:21,r27 with the readback's output region left alone,9_route_global (failed),mclk +0.512 dclk +0.674 (stage 8),+0.179,9814,,,global route overflowed: north band x 600 to 1000 um and south band x 1600 to 1800 um
+r29,08:21,r28 with the rb_* port buffers joined to the readback's output region,10_route_detail (stopped),mclk -3.538 dclk -2.724 (global route),+0.135,0 (6330 over adjusted),,,north hot spot cleared; detailed route stopped for time
+r30,08:21,strips as plain rows with no region; capture flops moved into them after global placement,8_repair,mclk -3.081 (stage 8),+0.250,,,,816 hold cells; not routed

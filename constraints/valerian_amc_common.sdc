@@ -59,9 +59,10 @@ set_timing_derate -cell_delay -late 1.10 $sram_masters
 
 # The kit's Liberty gives the SRAMs' address and mask pins a 0.04 ns slew
 # limit that no cell meets. The timer takes limits on the design, not on
-# pins, so the design limit is the cell library's own 1.5 ns. The layout
-# tools read run-time copies of the SRAM Liberty that hold those pins to
-# 0.5 ns, the macros' limit on their other inputs.
+# pins, so the design limit is the cell library's own 1.5 ns, and the SRAM
+# inputs are held to it too: the run-time copies of the SRAM Liberty drop
+# the 0.04 ns pin limit and set 0.5 ns only as a library default, which
+# the timer applies to output pins alone.
 set_max_transition 1.5 [current_design]
 
 # ==========================================================================

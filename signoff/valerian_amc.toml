@@ -47,7 +47,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the kit's Liberty limits these pins to 0.04 ns of slew, which no cell drives; the layout is repaired to 0.5 ns there (the macros' limit on their other inputs) and sign-off holds them to the constraints' 1.5 ns"
+reason = "the kit's Liberty limits these pins to 0.04 ns of slew, which no cell drives; they are held to the constraints' 1.5 ns design limit"
 
 # ==========================================================================
 # Scan

@@ -225,7 +225,7 @@ module amc_tb_dfi
     addr = column_addr(c, b, a, a[10] ? "WRA" : "WR");
     need(c >= t_last_rd + t_cl() + 6 - t_cwl(),
          $sformatf("read-to-write turnaround: WR %0d after RD (CL %0d, CWL %0d)", c - t_last_rd, t_cl(), t_cwl()), c);
-    if (held_hi > held_lo && rd_seen[CH] > 0 && rd_seen[CH] < rd_total) begin
+    if (held_hi > held_lo && (rd_seen[CH] > 0 || held_watch) && rd_seen[CH] < rd_total) begin
       need(addr < held_lo || addr >= held_hi,
            $sformatf("WR into the held segment at 0x%06h", addr), c);
     end

@@ -257,6 +257,7 @@ package amc_tb_pkg;
   bit           rd_active;
   int           held_lo;
   int           held_hi;
+  bit           held_watch;             // STATUS.rb_held seen: the held range is closed to writes
 
   // Run phase flags the DRAM models read
   bit           idle_mode;

@@ -72,6 +72,7 @@ package amc_tb_sb;
     bit          drops_ok;
     bit          refuse_fifo;
     bit          single;
+    bit          free_start;
     int unsigned next_rel;
     int unsigned stored[$];
     int          drops;
@@ -86,6 +87,7 @@ package amc_tb_sb;
                         bit dok, bit rfifo, bit one);
       amc_tb_hyp h;
       single = one;
+      free_start = 0;
       segs = s;
       k = log2k;
       pre = p;
@@ -203,6 +205,10 @@ package amc_tb_sb;
         fail($sformatf("ch%0d: DRAM write at 0x%06h carries %h, expected word %0d (%h) or a later sent word",
                        ch, addr, data, next_rel, sample_half(base + next_rel, ch)));
         return;
+      end
+      // Words sent before the ingress started are not taken
+      if (free_start && stored.size() == 0) begin
+        next_rel = rel;
       end
       if (rel > next_rel) begin
         drops += int'(rel - next_rel);

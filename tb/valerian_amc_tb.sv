@@ -274,6 +274,19 @@ module valerian_amc_tb;
     repeat (n) @(posedge aclk);
   endtask
 
+  // The mclk edge 0 to 4 ns after an aclk edge: a request posted here goes
+  // out at the same phase of the two clocks in every repeat. At 12 ns and
+  // 16 ns the phases repeat every 48 ns, so the search ends within four
+  // edges; other periods take the sixteenth edge.
+  task automatic align_to_aclk();
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge mclk);
+      edges++;
+    end while ($realtime - a_edge >= 4.0 && edges < 16);
+  endtask
+
   task automatic reg_wr(input logic [7:0] addr, input logic [31:0] data);
     int unsigned ticket;
     ticket = reg_post(1'b1, addr, data);
@@ -327,6 +340,7 @@ module valerian_amc_tb;
     rd_active = 0;
     held_lo = 0;
     held_hi = 0;
+    held_watch = 0;
     hold_code = HOLD_NONE;
     idle_mode = 0;
     after_stop = 0;
@@ -1053,6 +1067,137 @@ module valerian_amc_tb;
     // CL 5, CWL 5, tRCD 13, tRP 3, tRAS 5, tRC 8
     timings = {2'b0, 6'd8, 2'b0, 6'd5, 4'd3, 4'd13, 4'd5, 4'd5};
     timing_phase(timings, T2_RESET, DFIT_RESET, 32'h30_0000, "tRCD 13, tRC 8");
+    hold_edge_phase();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Hold at the edge of an accepted trigger
+  // ------------------------------------------------------------------
+  // The hold protocol model's counterexample (specification, section
+  // 6.3): a trigger accepted at the edge where the ingress first sees a
+  // hold request must make the hold refused, and a trigger after it is
+  // refused. Three segments of 2^5 words, pre 4, post 4: segments 0 and 1
+  // complete, segment 2 fills circularly past its pre-fill, and a request
+  // for segment 0 meets one trigger strobe 0 to 9 aclk cycles after the
+  // request's acknowledgement, one record a delay. A grant and writing
+  // that enters segment 0 must never both happen.
+  task automatic hold_edge_phase();
+    int granted;
+    int refused;
+    bit held;
+    granted = 0;
+    refused = 0;
+    for (int d = 0; d <= 9; d++) begin
+      hold_edge_record(d, held);
+      if (held) granted++;
+      else refused++;
+    end
+    check(granted > 0 && refused > 0,
+          $sformatf("trigger-edge sweep: %0d holds granted, %0d refused; the sweep missed the request edge",
+                    granted, refused));
+  endtask
+
+  // One record, one request for segment 0, one strobe d cycles after it
+  task automatic hold_edge_record(input int d, output bit held);
+    logic [255:0] none[$];
+    logic [31:0] st;
+    logic [31:0] value;
+    event_t e;
+    int total;
+    int events_before;
+    bit busy;
+    bit ended;
+    bit entered;
+    string hold_text;
+    string seg_text;
+    realtime t0;
+    start_record(3, 5, 4, 4, 32'h50_0000 + 32'(d) * 32'h1_0000, 0, 0);
+
+    // Segments 0 and 1 end at words 8 and 17; segment 2 is pre-filled
+    src_sched[4] = (3 * d + 1) % 32;
+    src_sched[13] = (5 * d + 7) % 32;
+    src_valid_pct = 100;
+    src_noise = 0;
+    src_enable = 1;
+    wait_sent(40, 5000.0);
+    wait_m(40);
+    events_before = trk[0].hyps[0].ev.size();
+    check(events_before == 2 && trk[0].hyps[0].c == 2,
+          $sformatf("trigger edge %0d: %0d segments complete before the request, 2 expected", d, events_before));
+    check(rb_predict(0, e) == RB_GRANT, $sformatf("trigger edge %0d: segment 0 not ready for a readback", d));
+
+    // Expected reads and words if granted; each word may see the hold
+    total = trk[0].pre + trk[0].post;
+    rb_expect(0, e, none);
+    hold_seg = 0;
+    hold_code = HOLD_UNSURE;
+    held_watch = 0;
+    rb_gen++;
+
+    // Request at a fixed clock phase, strobe d aclk cycles after its
+    // acknowledgement, STATUS read back to back meanwhile
+    held = 0;
+    busy = 0;
+    ended = 0;
+    align_to_aclk();
+    reg_wr(R_RB, 32'h100);
+    fork
+      begin
+        wait_a(d);
+        #(1.0);
+        src_sched[int'(src_count)] = (7 * d + 3) % 32;
+      end
+      begin
+        t0 = $realtime;
+        while (!ended && $realtime - t0 < 30000.0) begin
+          reg_rd(R_STATUS, st);
+          if (st[ST_RB_HELD]) begin
+            held = 1;
+            held_watch = 1;
+          end
+          if (st[ST_RB_BUSY]) busy = 1;
+          ended = busy && !st[ST_RB_BUSY];
+        end
+      end
+    join
+    check(ended, $sformatf("trigger edge %0d: readback request not over after 30 us", d));
+    held_watch = 0;
+    wait_m(40);
+    entered = trk[0].hyps[0].ev.size() > events_before;
+
+    // Never both: a grant and writing that entered segment 0
+    check(!(held && entered),
+          $sformatf("trigger edge %0d: segment 0 held (STATUS.rb_held = 1) and writing entered it", d));
+    if (held) begin
+      check(rd_seen[0] == rd_total && rd_seen[1] == rd_total,
+            $sformatf("trigger edge %0d: %0d and %0d of %0d DRAM reads", d, rd_seen[0], rd_seen[1], rd_total));
+      check(rb_got == total && rb_exp.size() == 0,
+            $sformatf("trigger edge %0d: %0d of %0d readback words", d, rb_got, total));
+      status_bits(0, 0, $sformatf("trigger edge %0d, hold granted", d));
+      reg_rd(R_REFUSED, value);
+      check(value == 1, $sformatf("trigger edge %0d: REFUSED %0d with the hold granted, 1 expected", d, value));
+    end else begin
+      check(rd_seen[0] == 0 && rd_seen[1] == 0 && rb_got == 0,
+            $sformatf("trigger edge %0d: hold refused but %0d reads and %0d words", d, rd_seen[0], rb_got));
+      check(entered, $sformatf("trigger edge %0d: hold refused but no trigger ended segment 2", d));
+      status_bits(1, 0, $sformatf("trigger edge %0d, hold refused", d));
+      reg_rd(R_REFUSED, value);
+      check(value == 0, $sformatf("trigger edge %0d: REFUSED %0d with the hold refused, 0 expected", d, value));
+    end
+    if (held) hold_text = "granted";
+    else hold_text = "refused";
+    if (entered) seg_text = "ended into segment 0";
+    else seg_text = "still written";
+    $display("[%0t] trigger %0d aclk cycles after the request: hold %s, segment 2 %s",
+             $realtime, d, hold_text, seg_text);
+
+    // Bench state back to idle, then a clean stop
+    rd_active = 0;
+    held_lo = 0;
+    held_hi = 0;
+    rb_exp.delete();
+    hold_code = HOLD_NONE;
+    stop_record(1);
   endtask
 
   // ------------------------------------------------------------------
@@ -1216,6 +1361,130 @@ module valerian_amc_tb;
     wait_sent(200, 20000.0);
     stop_record(1);
     readback_all(8);
+    early_stop_phase();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stop in the first cycles of a record
+  // ------------------------------------------------------------------
+  // The event protocol model's counterexample (specification, section
+  // 6.3): the previous record's stop acknowledgement is still 1 when a
+  // record starts, and a stop written then must not read as stopped.
+  // CTRL.run = 0 follows the run write's acknowledgement by 0 to 6 mclk
+  // cycles, one record a delay, with samples at full rate throughout.
+  // The record after the last one is an ordinary record.
+  task automatic early_stop_phase();
+    for (int d = 0; d <= 6; d++) begin
+      early_stop_record(d);
+    end
+    start_record(4, 5, 4, 8, 32'h28_0000, 0, 0);
+    for (int i = 0; i < 6; i++) begin
+      src_sched[6 + 16 * i] = (11 * i + 2) % 32;
+    end
+    src_limit = 100;
+    src_enable = 1;
+    wait_sent(100, 10000.0);
+    stop_record(1);
+    readback_all(4);
+  endtask
+
+  // One record stopped d cycles after its run write was acknowledged.
+  // The words taken show only in the DRAM: the samples come on every
+  // aclk cycle, so the ingress takes one unbroken run of them, and a word
+  // taken and lost shows as a gap, as a write after STATUS.stopped, as a
+  // stale word at the next record's start, or as a run that ends before
+  // the stop.
+  task automatic early_stop_record(input int d);
+    logic [31:0] st;
+    logic [31:0] value;
+    int unsigned base;
+    int unsigned n_ack;
+    int unsigned n_stored;
+    int unsigned first;
+    realtime t0;
+    bit stopped;
+    base = 32'h20_0000 + 32'(d) * 32'h1_0000;
+
+    // Four segments of 2^5 words, pre 4, post 8, no trigger
+    reg_wr(R_GEOM, 32'((5 << 8) | 3));
+    reg_wr(R_PRE, 32'd4);
+    reg_wr(R_POST, 32'd8);
+
+    // A cancelled start runs the table clear now, so the next run write
+    // starts the record in its own cycle
+    reg_wr(R_CTRL, 32'h1);
+    reg_wr(R_CTRL, 32'h0);
+    reg_rd(R_STATUS, st);
+    check(st[ST_CLEARING] == 1'b1, $sformatf("early stop %0d: STATUS %h, no clear after a cancelled start", d, st));
+    poll(R_STATUS, 32'h5, 32'h1, 20000.0, "table clear before an early stop", st);
+
+    // Samples at full rate before and through the record
+    trk[0].start(4, 5, 4, 8, base, 0, 0, 0);
+    trk[1].start(4, 5, 4, 8, base, 0, 0, 0);
+    trk[0].free_start = 1;
+    trk[1].free_start = 1;
+    trk_valid = 1;
+    src_sched.delete();
+    src_base = base;
+    src_count = 0;
+    src_limit = 32'hFFFF_FFFF;
+    src_valid_pct = 100;
+    src_noise = 0;
+    after_stop = 0;
+    src_enable = 1;
+    wait_a(4);
+
+    // Run, then stop after d cycles
+    reg_wr(R_CTRL, 32'h1);
+    wait_m(d);
+    reg_wr(R_CTRL, 32'h0);
+    n_ack = src_count;
+
+    // STATUS back to back until stopped
+    t0 = $realtime;
+    stopped = 0;
+    while (!stopped && $realtime - t0 < 20000.0) begin
+      reg_rd(R_STATUS, st);
+      check(st[ST_CLEARING] == 1'b0, $sformatf("early stop %0d: STATUS %h, the start waited for a clear", d, st));
+      stopped = st[ST_STOPPED];
+    end
+    check(stopped, $sformatf("early stop %0d: STATUS.stopped not seen within 20 us", d));
+    check(u_dfi0.wr_exp.size() == 0 && u_dfi1.wr_exp.size() == 0,
+          $sformatf("early stop %0d: STATUS.stopped with write data still owed to the DFI", d));
+    after_stop = 1;
+    n_stored = trk[0].stored.size();
+
+    // Stopped stays 1 and no word reaches the DRAM after it
+    repeat (40) begin
+      reg_rd(R_STATUS, st);
+      check(st[ST_STOPPED] == 1'b1, $sformatf("early stop %0d: STATUS %h, stopped fell again", d, st));
+    end
+    src_enable = 0;
+    wait_m(20);
+    check(trk[0].stored.size() == n_stored && trk[1].stored.size() == n_stored,
+          $sformatf("early stop %0d: words reached the DRAM after STATUS.stopped", d));
+    check(hyps_agree(), $sformatf("early stop %0d: channels stored %0d and %0d words",
+                                  d, trk[0].stored.size(), trk[1].stored.size()));
+
+    // One unbroken run of words, up to the stop if it began before it
+    reg_rd(R_DROPS, value);
+    check(value == 0 && trk[0].drops == 0 && trk[1].drops == 0,
+          $sformatf("early stop %0d: DROPS %0d, bench counted %0d and %0d lost words",
+                    d, value, trk[0].drops, trk[1].drops));
+    first = (n_stored > 0) ? trk[0].stored[0] - base : 0;
+    if (n_stored > 0 && first < n_ack) begin
+      check(trk[0].next_rel + 1 >= n_ack,
+            $sformatf("early stop %0d: words %0d to %0d stored, %0d were sent before the stop was acknowledged",
+                      d, first, trk[0].next_rel - 1, n_ack));
+    end
+
+    // Counters of the short record
+    reg_rd(R_LAST, value);
+    check(value == 0, $sformatf("early stop %0d: LAST_SEG %h after a record without a segment", d, value));
+    reg_rd(R_CTRL, value);
+    check(value == 0, $sformatf("early stop %0d: CTRL %h", d, value));
+    $display("[%0t] early stop %0d cycles after the run acknowledgement: %0d words stored, %0d sent before the stop",
+             $realtime, d, n_stored, n_ack);
   endtask
 
   // ------------------------------------------------------------------

@@ -180,7 +180,8 @@ The following table gives each finding, its fix and its answer.
      - The record manager keeps the record running until the ingress has
        acknowledged its start (spec 6.3).
      - Murphi model amc_events (``make model``: the literal rule still
-       fails); a directed bench sweep of the stop delay is not written yet
+       fails); bench ``restart`` (stop swept 0 to 6 mclk after the start;
+       fails on the design without the fix)
    * - P-2
      - A hold granted at the same aclk edge as an accepted trigger lets
        writing enter the held segment (hold protocol model, counterexample 2).
@@ -188,8 +189,8 @@ The following table gives each finding, its fix and its answer.
      - The held-segment trigger rule applies from the edge at which the
        ingress first sees the request; a trigger accepted before that edge
        refuses the hold (spec 6.3).
-     - Murphi model amc_hold; record unit bench (held-segment refusals); a
-       directed bench sweep of the trigger is not written yet
+     - Murphi model amc_hold; bench ``hold`` (one trigger swept over 10
+       aclk after the request; fails on the design without the rule)
    * - P-3
      - With one segment the table entry is written valid and then invalid
        by the same event, so a one-segment record can never be read back.

@@ -1,0 +1,20 @@
+name,figure,value
+valerian_amc,bench_full_end_ns,69839
+valerian_amc,bench_full_start_ns,21539
+valerian_amc,bench_idle_end_ns,120587
+valerian_amc,bench_idle_start_ns,95827
+valerian_amc,bench_ingress_drops,0
+valerian_amc,bench_readback_mclk_per_word,7.86
+valerian_amc,cell_area_um2,525026
+valerian_amc,core_area_um2,4.15417e+06
+valerian_amc,die_area_um2,4.24183e+06
+valerian_amc,excepted_endpoints,8914
+valerian_amc,exceptions,6
+valerian_amc,hold_slack_ns,0.001547
+valerian_amc,max_delays_ns,52
+valerian_amc,period_ns,12
+valerian_amc,power_mw,181.624
+valerian_amc,setup_slack_ns,-0.027377
+valerian_amc,synth_cells,29493
+valerian_amc,timed_endpoints,57111
+valerian_amc,wire_length_um,4.0976e+06

@@ -504,3 +504,32 @@ is 1 from ``rb_go`` until the ``dclk`` side has taken the last beat.
 
 Clock-gate enable. ``mdp_en`` comes from a register in the record manager on
 free ``mclk``, so it changes one cycle after its causes.
+
+11. Floorplan
+=============
+
+The floorplan is derived in the Valerian-AMC floorplan document from the
+data flow: a 3 x 3 field of the nine SRAMs with 60 um channels, the
+channels' logic in a south band under the DFI pins (channel 0 west,
+channel 1 east, the readback's mclk side between them), the ingress, event
+FIFO, record manager and registers in a west strip under the sample pins,
+and the readback's dclk output registers in a north band under the
+``rb_*`` pins.
+
+Utilisation is the standard-cell area over the core less the macros and
+their keep-outs (the area of the rows that remain after the rows are cut
+at every keep-out). The requirements start it at 46%; each band's depth is
+its units' synthesised area over 46% and over the band's length.
+
+12. Clocking
+============
+
+The clock trees and the skew schedule are given in the Valerian-AMC
+clocking document, with each offset's reason, its target and its achieved
+arrival at ss and ff. Outside the scheduled offsets, each domain's skew is
+at most 0.6 ns and its insertion delay at most 3.5 ns at both corners,
+clock gates included. No offset exceeds 0.45 ns at ss, and each target lies
+midway between the corners' figures (DR-12). The scheduled groups are the
+FIFO SRAMs' read clocks and the segment table's clocks (early), the
+capture flops of their read data (late), and the FIFO SRAMs' write clocks
+(at the mean). Port registers stay at the mean arrival.

@@ -1,0 +1,107 @@
+.. ==========================================================================
+.. integration.rst : notes for the chip's integration of the block
+.. ==========================================================================
+
+=================================
+Valerian-AMC integration notes
+=================================
+
+``valerian_amc`` is a flat hard block with nine SRAM macros inside. These
+notes give what the chip needs to place, connect, time and bring up the
+block. Ports and registers are specified in the ports and registers
+document; the plan is in the block specification.
+
+1. Placement and pins
+=====================
+
+The block is a rectangle of 2,414.08 x 1,757.12 um (layout r22) with its
+long side south. Its pins lie by function on three edges:
+
+=========== ================================================================
+Edge        Pins
+=========== ================================================================
+West        ``aclk``, ``samp_*``, ``trig_*``: the ADC deserialiser and the
+            trigger block
+South       ``mclk`` (middle of the edge), ``dfi0_*`` (west half),
+            ``dfi1_*`` (east half): the two DDR3 PHYs
+North       ``dclk``, ``rb_*``: the display processor; ``reg_*``,
+            ``rst_n``, ``scan_*``, ``test_mode``: chip control
+=========== ================================================================
+
+The outline is not fixed yet (see the README).
+
+2. Supplies
+===========
+
+The block has one supply pair, VDD and VSS (the SRAMs' vccd1 and vssd1 are
+joined to them). Standard cells have met1 rails; the block's grid has met4
+and met5 straps, with met5 over the macros. The chip's grid on met4 and
+met5 joins the block's met5 straps. The static drop inside the block was
+0.06% (1.06 mV) with every met5 strap fed ideally, the SRAMs at 7 mW each
+(sign-off run whole2); the chip's share of the 3% limit is what remains
+after its own grid to the block's straps.
+
+3. Clocks and resets
+====================
+
+``mclk`` comes from the PHY (83.33 MHz, DDR3 at 667 MT/s and 1:4),
+``aclk`` from the ADC deserialiser (62.5 MHz) and ``dclk`` from the display
+processor (50 MHz). They are mutually asynchronous. Every crossing inside
+the block is synchronised; the chip needs no timing between them.
+
+The insertion delay at ss is 3.94 ns on ``mclk``, 2.86 ns on ``aclk`` and
+3.97 ns on ``dclk`` (r22; the limit of 3.5 ns is not yet met on ``mclk``
+and ``dclk``). The PHY and display neighbours balance against these
+figures; port budgets count from the mean arrival at the port registers.
+
+``rst_n`` is asynchronous and active low. It may be asserted at any time;
+each domain leaves reset two of its own clock edges after release. Test
+mode (``test_mode`` = 1) takes ``rst_n`` straight to every register.
+
+4. Port budgets
+===============
+
+The block uses these shares of each port's clock period for its logic, in
+both modes (inputs driven by sky130_fd_sc_hd__buf_4, outputs loaded with
+10 fF):
+
+=================== =========== =========================================
+Ports               Clock       Budget outside the block
+=================== =========== =========================================
+``samp_*``          aclk        input 6.4 ns (40%)
+``trig_*``          aclk        input 8.0 ns (50%), the trigger block is far
+``dfi0_*, dfi1_*``  mclk        5.4 ns in and out (45%)
+``rb_*``            dclk        7.0 ns in and out (35%)
+``reg_*``           mclk        6.6 ns in and out (55%)
+``scan_*``          shift       55% of the 40 ns shift period
+=================== =========== =========================================
+
+5. DFI and PHY
+==============
+
+Each DFI port is DFI 3.1 at 1:4 with four phases packed in each vector,
+phase 0 first. The PHY's write latency ``tphy_wrlat`` may be 4 to 16 DRAM
+clocks and ``trddata_en`` 3 to 31; both are registers (DFI_T). Read data
+are taken on any phases where ``rddata_valid`` is 1, in command order.
+The DRAM is initialised by software through DFI_CTRL (reset, cke,
+``init_start``) and direct commands (DCMD) while the scheduler is off;
+then DFI_CTRL.sched_en = 1 starts refresh and traffic.
+
+6. Test
+=======
+
+Full scan with eight chains by clock domain: ``scan_in[1:0]`` to
+``scan_out[1:0]`` on aclk (706 flops each), ``[6:2]`` on mclk (about 1,723
+each) and ``[7]`` on dclk (93). Shift at 40 ns with ``scan_en`` = 1 and
+``test_mode`` = 1. The SRAMs are not in the chains; their read data reach
+capture flops, so a pattern generator masks those flops or writes the
+memories first. The segment table is cleared by the 256-cycle sweep after
+reset.
+
+7. Views
+========
+
+The layout flow writes the DEF, the GDS with the SRAM GDS merged, the
+netlist and the parasitics (SPEF) at each corner in ``build/pnr``. The
+abstract (LEF) and the timing model (Liberty) for the chip are not yet
+written by the build; they are open.

@@ -118,6 +118,7 @@ Open, each in `signoff/pending` with its figure and cause:
 | `doc/model.rst` | the reference model, its tests, case files and protocol models |
 | `doc/dft.rst` | scan chains and the chain-flush test |
 | `doc/power.rst` | idle-to-full power measurement |
+| `doc/integration.rst` | notes for the chip's integration: pins, supplies, clocks, budgets, DFI, test, views |
 | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22 and the sign-off record |
 | `tools/README.rst` | the tools, their versions and the step each runs |
 

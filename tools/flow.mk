@@ -64,15 +64,17 @@ $(eval $(call pnr_stage,12_eco,$(PNR_DIR)/11_finish.odb))
 CLOCK_DB ?= $(PNR_DIR)/11_finish.odb
 CLOCK_SPEF_STEM ?= $(PNR_DIR)/11_finish
 
+# Both corners are reported even when the first misses
 clock-report:
+	failed=0; \
 	for corner in ss ff; do \
 	  CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_CORNER=$$corner \
 	  CLOCK_REPORT_SPEF=$(CLOCK_SPEF_STEM).$$corner.spef \
 	  $(LAYPNR) -threads $(PNR_THREADS) -exit scripts/clock_report.tcl \
-	    > $(PNR_DIR)/clock_report.$$corner.txt 2>&1; \
-	  status=$$?; grep '^PASS\|^FAIL\|^CLOCK' $(PNR_DIR)/clock_report.$$corner.txt; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	    > $(PNR_DIR)/clock_report.$$corner.txt 2>&1 || failed=1; \
+	  grep '^PASS\|^FAIL\|^CLOCK' $(PNR_DIR)/clock_report.$$corner.txt; \
+	done; \
+	exit $$failed
 
 hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py $(PNR_DIR)/final.def $(wildcard $(PNR_DIR)/*.hold_cells.txt)

@@ -110,15 +110,6 @@ estimate_parasitics -placement
 # ==========================================================================
 # Schedule: taps
 # ==========================================================================
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc buffer_output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -137,7 +128,7 @@ proc is_tree_buffer {inst} {
 proc tree_root {iterm} {
   set net [$iterm getNet]
   while {1} {
-    set driver [driver_pin $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
       return $net
     }
@@ -146,7 +137,7 @@ proc tree_root {iterm} {
 }
 
 proc tap_entry {net} {
-  set driver [driver_pin $net]
+  set driver [net_driver $net]
   lassign [[$driver getInst] getLocation] x y
   return [list $net [arrival [pin_name $driver]] [microns $x] [microns $y]]
 }
@@ -156,7 +147,7 @@ proc chain_taps {leaf} {
   set taps {}
   set net $leaf
   while {1} {
-    set driver [driver_pin $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return $taps
     }

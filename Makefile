@@ -7,6 +7,7 @@
 # make route     clock trees, repair, routing and the final views
 # make model     reference-model tests and protocol models (outside CI)
 # make signoff   every level from a clean checkout, then the sign-off run
+# make handoff   the hand-off views from the routed layout
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
@@ -16,6 +17,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/scan.mk
+include tools/handoff.mk
 include tools/flow.mk
 
 .PHONY: test ci model signoff unit power-ratio

@@ -101,7 +101,74 @@ reset.
 7. Views
 ========
 
-The layout flow writes the DEF, the GDS with the SRAM GDS merged, the
-netlist and the parasitics (SPEF) at each corner in ``build/pnr``. The
-abstract (LEF) and the timing model (Liberty) for the chip are not yet
-written by the build; they are open.
+``make handoff`` writes the block's views for the chip into
+``build/handoff``, from the routed layout as it stands in ``build/pnr``.
+It does not rebuild the layout: run ``make route`` first. Old views are
+removed first, so a failed run leaves none behind.
+
+============================== ============================================
+File                           Content
+============================== ============================================
+``valerian_amc.lef``           Abstract: the die outline, every port's
+                               pin shapes with antenna values, ``VDD`` and
+                               ``VSS`` on met5, and an obstruction over the
+                               whole die on li1 to met5
+``valerian_amc_ss_100C_1v60``  Timing model at ss, 100 C, 1.60 V, on the
+``.lib``                       max-rule parasitics
+``valerian_amc_tt_025C_1v80``  Timing model at tt, 25 C, 1.80 V, on the
+``.lib``                       nominal-rule parasitics
+``valerian_amc_ff_n40C_1v95``  Timing model at ff, -40 C, 1.95 V, on the
+``.lib``                       min-rule parasitics
+``valerian_amc.gds``           Layout, SRAM GDS merged, pin shapes on
+                               datatypes 16 and 20
+``valerian_amc.v``             Routed netlist, without fill and tap cells
+``valerian_amc.ss.spef``       Parasitics, max rules (from the layout flow)
+``valerian_amc.tt.spef``       Parasitics, nominal rules (extracted for the
+                               hand-off; the layout flow extracts ss and ff
+                               only)
+``valerian_amc.ff.spef``       Parasitics, min rules (from the layout flow)
+``sdc/*.sdc``                  Constraints: functional, shift, their common
+                               file and the views file
+============================== ============================================
+
+How the timing models are made:
+
+- One corner a session. With several corners loaded, the fast model takes
+  the slow corner's clock-to-output delays and hides hold at the chip.
+- The cells' Liberty is the kit's at each corner. The SRAMs have a typical
+  view only, read at every corner, with the 10 % derate of the
+  constraints.
+- The constraints are the functional ones without the boundary's driving
+  cells (the views file). The chip brings its own drivers.
+- The models hold each port's checks and arcs, the clock tree delay of
+  each clock port, pin loads and limits. The timer leaves out the
+  clock-to-clock exceptions (``-to`` a clock) of the constraints, so paths
+  across clocks inside the block are not in the models; they are
+  internal.
+- The 32 mask outputs ``dfi0_wrdata_mask`` and ``dfi1_wrdata_mask`` are
+  constant 0 (the DFI adapter drives them so) and have no arc.
+
+Clock tree delays in the models (latest value of each table, layout r22):
+
+======== ========= ========= =========
+Clock    ss (ns)   tt (ns)   ff (ns)
+======== ========= ========= =========
+``mclk`` 4.177     2.274     1.418
+``aclk`` 3.145     1.662     1.018
+``dclk`` 3.332     1.813     1.082
+======== ========= ========= =========
+
+Checks, run by ``make handoff`` and alone by ``make handoff-check``; any
+failure ends the target non-zero:
+
+- Each file above exists and is not empty.
+- The abstract, read in a fresh session: its size equals the die of the
+  routed layout and 2,414.08 x 1,757.12 um; its 1,192 pins equal the
+  layout's ports (1,190 signals, ``VDD``, ``VSS``).
+- Each timing model, read in the same session: one cell whose 1,190 pins
+  equal the layout's signal ports.
+- Each clock's tree delay falls from ss to tt to ff, so no model holds
+  another corner's delays.
+
+The common constraints source the sign-off tool's port-budget script
+from its installed place; a chip that reads them needs it too.

@@ -136,5 +136,6 @@ kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 | `make place`, `make route`, `make eco` | the layout stages (`flow/`) |
 | `make model` | reference-model tests and the protocol models (outside CI) |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own measures |
+| `make handoff` | the hand-off views of the routed layout: abstract LEF, Liberty at ss, tt and ff (one corner a session), GDS, netlist, SPEF and SDC, each checked |
 
 CI runs `.ci/run`, which installs pytest and runs `make ci`.

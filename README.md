@@ -88,7 +88,8 @@ Closed, with the run or test that shows it:
   the placed netlist with scan; eight scan chains by domain with a passing
   chain flush; a four-state reset check; sign-off's early check; routing
   with no violation; equiv, rtl, crossings, structure, LVS, antenna, grid,
-  power and IR pass in the whole run.
+  power and IR pass in the whole run; the hand-off views (`make handoff`)
+  are written and checked.
 
 Open, each in `signoff/pending` with its figure and cause:
 

@@ -6,7 +6,8 @@
 # make place     layout stages to detailed placement
 # make route     clock trees, repair, routing and the final views
 # make model     reference-model tests and protocol models (outside CI)
-# make signoff   every level from a clean checkout, then the sign-off run
+# make signoff   every stage from a clean checkout, the sign-off run, the
+#                project's own measures and the hand-off views
 # make handoff   the hand-off views from the routed layout
 
 PYTHON      ?= python3
@@ -76,6 +77,7 @@ signoff: route
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) --out build/signoff/valerian_amc || status=1; \
 	scripts/run_checks.sh $(OWN_MEASURES) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 power-ratio:

@@ -15,9 +15,10 @@ the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 
 **Status: not signed off.** The last whole sign-off run (`whole2`, layout
 r22) ends SIGNOFF FAIL: 25 checks pass, `slack` fails by 27 ps, and `drc`,
-`clocks` and `electrical` are open on the pending list. With the slack
-miss now listed too, the same run would end SIGNOFF OPEN. The RTL is not frozen: the open items below
-may still call for RTL changes (idle power). The outline is not fixed.
+`clocks` and `electrical` are open on the pending list. The slack miss has
+been added to the pending list since that run. The RTL is not frozen: the
+open items below may still call for RTL changes (idle power). The outline
+is not fixed.
 
 ## Targets and results
 

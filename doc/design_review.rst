@@ -9,7 +9,7 @@ Valerian-AMC design review findings
 1. Scope
 ========
 
-Two reviews read the requirements and the plan before any RTL existed. Each
+Two reviews read the requirements and the plan, the first before any RTL existed. Each
 finding below has a failing case, a severity, the fix now in the plan (or the
 reason for none) and the test or run that answers it. The first review's
 findings carry the identifiers DR-01 to DR-15; the second review's cases are

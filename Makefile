@@ -53,7 +53,7 @@ LAYOUT_CHECKS := synthesis="$(MAKE) --no-print-directory synth" \
                  equiv_synth="$(MAKE) --no-print-directory equiv" \
                  placement="$(MAKE) --no-print-directory place" \
                  placed_checks="$(MAKE) --no-print-directory check-placed" \
-                 floorplan="$(PYTHON) scripts/check_floorplan.py" \
+                 floorplan="$(MAKE) --no-print-directory floorplan-check" \
                  equiv_placed="$(MAKE) --no-print-directory equiv-place" \
                  scan_flush="$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/pnr/6_place_detail.v" \
                  signoff_early="$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out build/signoff/early"
@@ -69,7 +69,7 @@ ci:
 OWN_MEASURES := clock_report="$(MAKE) --no-print-directory clock-report" \
                 hold_buffers="$(MAKE) --no-print-directory hold-buffers" \
                 idle_power="$(MAKE) --no-print-directory power-ratio" \
-                floorplan="$(PYTHON) scripts/check_floorplan.py" \
+                floorplan="$(MAKE) --no-print-directory floorplan-check" \
                 scan_flush="$(MAKE) --no-print-directory scan-flush" \
                 reset_xcheck="$(MAKE) --no-print-directory xcheck"
 

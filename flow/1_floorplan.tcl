@@ -196,11 +196,70 @@ set field_x1 [expr {$column_x([lindex $columns end]) + $column_width([lindex $co
 set field_y0 [expr {$row_top([lindex $rows 0]) - $row_height([lindex $rows 0]) - $MACRO_HALO}]
 set field_y1 [expr {$row_top([lindex $rows end]) + $MACRO_HALO}]
 
-# Hard blockage over the whole field, channels and east margin included.
-# The rows there are cut already; the blockage also keeps the global
-# placer from parking cells in the channels, which legalisation would
-# then throw hundreds of um into the bands.
-create_blockage -region [list $field_x0 $field_y0 $core_x1 $field_y1]
+# ==========================================================================
+# Buffer strips
+# ==========================================================================
+# A few rows across the field in the middle of each horizontal channel.
+# They hold the buffers that the repair puts on the SRAM pins: a dout1 pin
+# drives at most 27.56 fF (about 100 um of wire), and the SRAM inputs far
+# out in the field need a driver near them for the slew limit. A soft
+# blockage keeps the global placer's logic out of the strips, so that only
+# repair and tree buffers are legalised into them. The first row of a
+# strip is unmirrored: the legaliser found no place in strips that started
+# on a mirrored row (run record 005).
+proc row_at {y} {
+  foreach row [[block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return $row
+    }
+  }
+  error "no row at y = [microns $y] um to copy a strip row from"
+}
+
+proc add_strip {name y0 x0 x1} {
+  global STRIP_ROWS ROW_HEIGHT
+  set y [dbu $y0]
+  while {[[row_at $y] getOrient] ne "R0"} {
+    set y [expr {$y + [dbu $ROW_HEIGHT]}]
+  }
+  set first_y [microns $y]
+  set x [dbu [snap_site $x0]]
+  for {set index 0} {$index < $STRIP_ROWS} {incr index} {
+    set model [row_at $y]
+    set pitch [$model getSpacing]
+    set sites [expr {([dbu $x1] - $x) / $pitch}]
+    odb::dbRow_create [block] ${name}_$index [$model getSite] $x $y [$model getOrient] \
+      HORIZONTAL $sites $pitch
+    set y [expr {$y + [dbu $ROW_HEIGHT]}]
+  }
+  set last_y [microns $y]
+  puts [format "STRIP %-10s %d rows (%.2f %.2f) to (%.2f %.2f)" $name $STRIP_ROWS \
+          [microns $x] $first_y $x1 $last_y]
+  return [list $first_y $last_y]
+}
+
+# Strip bottoms on the row grid, near the middle of each channel
+set strips {}
+foreach row [lrange $rows 0 end-1] {
+  set channel_mid [expr {$row_top($row) + $FIELD_CHANNEL / 2.0}]
+  set strip_depth [expr {$STRIP_ROWS * $ROW_HEIGHT}]
+  set steps [expr {round(($channel_mid - $strip_depth / 2.0 - $core_y0) / $ROW_HEIGHT)}]
+  set strip_y0 [expr {$core_y0 + $steps * $ROW_HEIGHT}]
+  lappend strips [add_strip strip_$row $strip_y0 $field_x0 $core_x1]
+}
+
+# Hard blockage over the field, channels and east margin included, but
+# for the strips. The rows there are cut already; the blockage also keeps
+# the global placer from parking cells in the channels, which legalisation
+# would then throw hundreds of um into the bands.
+set slice_y0 $field_y0
+foreach strip $strips {
+  lassign $strip strip_y0 strip_y1
+  create_blockage -region [list $field_x0 $slice_y0 $core_x1 $strip_y0]
+  create_blockage -region [list $field_x0 $strip_y0 $core_x1 $strip_y1] -soft
+  set slice_y0 $strip_y1
+}
+create_blockage -region [list $field_x0 $slice_y0 $core_x1 $field_y1]
 
 # Soft blockages in the mouths of the channels. Vertical channels open
 # into the south and north bands, horizontal ones into the west strip.

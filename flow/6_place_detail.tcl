@@ -8,6 +8,78 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 5_scan_stitch
 
+# ==========================================================================
+# Regions off, port buffers to their pins
+# ==========================================================================
+# The readback's regions hold its cells during global placement only. The
+# legaliser keeps every cell outside a region's group out of the region's
+# box, so the tree, repair and hold buffers of the readback's cells stood
+# outside it, up to 1,700 um away: dclk leaf buffers in the south band,
+# 1.2 ns of clock slew, and rb_* ports behind long wires (run record 006).
+# The cells now stand where global placement put them; the legaliser only
+# moves them locally.
+set removed_regions 0
+foreach region [[block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr removed_regions
+}
+puts "REGIONS removed $removed_regions"
+
+# A port buffer that global placement pulled away from its pin goes back
+# to the pin; its inner wire is then repaired like any other.
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clamp {value low high} {
+  return [expr {max($low, min($high, $value))}]
+}
+
+proc port_buffer {bterm} {
+  global PORT_BUFFER_CELLS
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return NULL
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return NULL
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![matches_any [[$inst getMaster] getName] $PORT_BUFFER_CELLS]} {
+    return NULL
+  }
+  return $inst
+}
+
+set core [[block] getCoreArea]
+set moved_buffers 0
+foreach bterm [[block] getBTerms] {
+  set inst [port_buffer $bterm]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign [pin_centre $bterm] pin_x pin_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $PORT_BUFFER_REACH]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [clamp $pin_x [$core xMin] [expr {[$core xMax] - [$master getWidth]}]]
+  set y [clamp $pin_y [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_buffers
+}
+puts "PORT buffers moved to their pins $moved_buffers"
+
 # Slew, load and fanout repair. scan_en reaches every flop, so this builds
 # its buffer tree; -case_ports buffers it also where the constraints hold it
 # by case analysis.

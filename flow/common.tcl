@@ -358,8 +358,37 @@ proc macro_clock_pins {patterns} {
   return $pins
 }
 
+# Input pins reached from a net, through repair buffers and inverters
+proc loads_through_buffers {net} {
+  global REPAIR_BUFFER_CELLS
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![matches_any [[$inst getMaster] getName] $REPAIR_BUFFER_CELLS]} {
+          lappend loads $iterm
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
 # Flops that capture the given macro outputs, through at most CAPTURE_DEPTH
-# cells: their clock pins
+# logic cells (buffers and inverters not counted): their clock pins
 proc capture_clock_pins {patterns} {
   global CAPTURE_DEPTH
   set frontier {}
@@ -378,10 +407,7 @@ proc capture_clock_pins {patterns} {
   for {set level 0} {$level <= $CAPTURE_DEPTH && [llength $frontier] > 0} {incr level} {
     set next {}
     foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
+      foreach iterm [loads_through_buffers $net] {
         set inst [$iterm getInst]
         if {[is_flop $inst]} {
           set found([$inst getName]) [$inst findITerm CLK]

@@ -73,6 +73,9 @@ set MACRO_SLOTS {
 # margin on a face with pins, so a 60 um channel is routing only.
 set MACRO_HALO        30.0
 
+# Buffer strips: rows in the middle of each horizontal channel of the field
+set STRIP_ROWS        2
+
 # Row pieces narrower than the tap distance get no tap: drop them
 set ROW_MIN_WIDTH     14.0
 
@@ -210,6 +213,10 @@ set DONT_USE          {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sk
 set CASE_PORTS        {test_mode rst_n}
 set PORT_BUFFER       sky130_fd_sc_hd__buf_4
 
+# A port buffer further than this from its pin is moved back to it (um)
+set PORT_BUFFER_CELLS {sky130_fd_sc_hd__buf_*}
+set PORT_BUFFER_REACH 100.0
+
 # conb_1 beside some cells breaks the npc.2 rule: one site each side
 set TIE_CELL          sky130_fd_sc_hd__conb_1
 set TIE_PADDING       1
@@ -265,6 +272,7 @@ set SKEW_SCHEDULE {
   {fifo_write      aclk  macro    {*u_wfifo.u_ram*.u_macro/clk0}                       0.00}
 }
 set CAPTURE_DEPTH           2
+set REPAIR_BUFFER_CELLS     {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkbuf_*}
 set SCHEDULE_CORNER_SHARE   0.685
 set SCHEDULE_SIZES          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set SCHEDULE_BUFFER_DELAY   0.30

@@ -466,6 +466,52 @@ proc mean_arrival {clock skip_names} {
 }
 
 # ==========================================================================
+# Pin cuts missing from the cell LEF
+# ==========================================================================
+# Each mcon of PIN_CUTS becomes an obstruction of its master, so that the
+# router keeps its own vias off it (the router's database takes no new
+# shape on a pin port). Masters not in the design are passed over; a
+# listed port that is not found stops the stage.
+proc li1_port {mterm li1} {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$layer eq "li1" && $rect eq $li1} {
+        return $mpin
+      }
+    }
+  }
+  return NULL
+}
+
+proc add_pin_cuts {} {
+  global PIN_CUTS
+  set db [ord::get_db]
+  set mcon [[$db getTech] findLayer mcon]
+  set added 0
+  foreach entry $PIN_CUTS {
+    lassign $entry master_name pin_name li1 cut
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set li1_dbu {}
+    foreach value $li1 {
+      lappend li1_dbu [dbu $value]
+    }
+    set mpin [li1_port [$master findMTerm $pin_name] $li1_dbu]
+    if {$mpin eq "NULL"} {
+      error "PIN_CUTS: no li1 port $li1 on $master_name/$pin_name"
+    }
+    lassign $cut x1 y1 x2 y2
+    odb::dbBox_create $master $mcon [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    incr added
+  }
+  puts "PIN_CUTS added $added"
+}
+
+# ==========================================================================
 # Final views
 # ==========================================================================
 # final.def; final.v without fill and tap cells, which have no function;

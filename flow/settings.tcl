@@ -318,6 +318,22 @@ set ANTENNA_ITERATIONS  5
 set ROUTE_END_ITERATION 64
 set FILL_CELLS          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
+# li1 pin ports that the platform's cell LEF gives without the mcon that
+# the cell's GDS draws in them, joining them to the pin's met1 strap:
+# master, pin, li1 port rectangle, mcon (um). The detailed route stage
+# adds each mcon to its master as an obstruction. Without it the router
+# put its own li1-to-met1 via on that port of 10 set flops, 0.04 to
+# 0.045 um over the cell's mcon, and each pair merged into one cut 0.295
+# to 0.30 um long (the kit's rule ct.1_b: mcon at most 0.17 um long).
+set PIN_CUTS {
+  {sky130_fd_sc_hd__sdfstp_1  SET_B  {6.640 1.445 7.065 1.765}  {6.640 1.445 6.810 1.615}}
+  {sky130_fd_sc_hd__sdfstp_2  SET_B  {6.640 1.445 7.065 1.765}  {6.640 1.445 6.810 1.615}}
+  {sky130_fd_sc_hd__sdfstp_4  SET_B  {6.640 1.445 7.065 1.765}  {6.640 1.445 6.810 1.615}}
+  {sky130_fd_sc_hd__sdfsbp_1  SET_B  {6.640 1.445 7.015 1.765}  {6.640 1.445 6.810 1.615}}
+  {sky130_fd_sc_hd__sdfsbp_2  SET_B  {6.640 1.445 7.065 1.765}  {6.640 1.445 6.810 1.615}}
+  {sky130_fd_sc_hd__dlclkp_2  CLK    {5.210 1.105 5.485 1.435}  {5.210 1.105 5.380 1.275}}
+}
+
 # ==========================================================================
 # Targets held by scripts/check_floorplan.py
 # ==========================================================================

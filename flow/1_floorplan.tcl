@@ -120,7 +120,7 @@ foreach column [lreverse $columns] {
 set bottom [expr {$core_y0 + $FIELD_SOUTH_BAND + $MACRO_HALO}]
 foreach row $rows {
   set row_top($row) [snap_top [expr {$bottom + $row_height($row)}]]
-  set bottom [expr {$row_top($row) + $FIELD_CHANNEL}]
+  set bottom [expr {$row_top($row) + $FIELD_ROW_CHANNEL}]
 }
 
 # Place: centred in the column, top edge on the row's top edge
@@ -238,14 +238,20 @@ proc add_strip {name y0 x0 x1} {
   return [list $first_y $last_y]
 }
 
-# Strip bottoms on the row grid, near the middle of each channel
+# Each strip starts on the first unmirrored row a halo above the macro
+# row below it, and must end a halo below the macro row above it. The
+# rest of the channel keeps no rows.
 set strips {}
-foreach row [lrange $rows 0 end-1] {
-  set channel_mid [expr {$row_top($row) + $FIELD_CHANNEL / 2.0}]
-  set strip_depth [expr {$STRIP_ROWS * $ROW_HEIGHT}]
-  set steps [expr {round(($channel_mid - $strip_depth / 2.0 - $core_y0) / $ROW_HEIGHT)}]
-  set strip_y0 [expr {$core_y0 + $steps * $ROW_HEIGHT}]
-  lappend strips [add_strip strip_$row $strip_y0 $field_x0 $core_x1]
+foreach row [lrange $rows 0 end-1] next_row [lrange $rows 1 end] {
+  set low_face $row_top($row)
+  set high_face [expr {$row_top($next_row) - $row_height($next_row)}]
+  cut_rows_in $field_x0 $low_face $core_x1 $high_face
+  set steps [expr {int(ceil(($low_face + $MACRO_HALO - $core_y0) / $ROW_HEIGHT - 1e-6))}]
+  set strip [add_strip strip_$row [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $core_x1]
+  if {$high_face - [lindex $strip 1] < $MACRO_HALO - 1e-6} {
+    error "strip_$row ends [format %.2f [expr {$high_face - [lindex $strip 1]}]] um below the macros above it"
+  }
+  lappend strips $strip
 }
 
 # Hard blockage over the field, channels and east margin included, but
@@ -282,7 +288,7 @@ foreach column [lrange $columns 1 end] {
 }
 foreach row [lrange $rows 0 end-1] {
   set channel_y0 $row_top($row)
-  set channel_y1 [expr {$channel_y0 + $FIELD_CHANNEL}]
+  set channel_y1 [expr {$channel_y0 + $FIELD_ROW_CHANNEL}]
   set y0 [expr {$channel_y0 - $MOUTH_WIDEN}]
   set y1 [expr {$channel_y1 + $MOUTH_WIDEN}]
   soft_blockage [expr {$field_x0 - $MOUTH_DEPTH}] $y0 $field_x0 $y1

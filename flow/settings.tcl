@@ -37,19 +37,25 @@ set SRAM_CELLS  [list $SRAM_FIFO $SRAM_SEGTAB]
 # ==========================================================================
 # 1 Floorplan
 # ==========================================================================
-# Core 2,386.02 x 1,694.56 um, long side south: the macro field plus each
+# Core 2,393.84 x 1,721.76 um, long side south: the macro field plus each
 # band's depth from its units' synthesised area at 46 % (see the floorplan
-# document). The die adds a margin of about 10 um for the pins.
+# document), and a north band of 11.3 um. The die adds a margin of about
+# 10 um for the pins: 2,414.08 x 1,743.52 um.
 set SITE              unithd
 set SITE_WIDTH        0.46
 set ROW_HEIGHT        2.72
 set CORE_SITES        5204
-set CORE_ROWS         638
+set CORE_ROWS         633
 set DIE_MARGIN_SITES  22
 set DIE_MARGIN_ROWS   4
 
 # Macro field: 3 x 3 slots, columns west to east, rows south to north
 set FIELD_CHANNEL     60.0
+
+# Channels between the macro rows hold a buffer strip (STRIP_ROWS) with a
+# halo on either side, and up to one row more to start it unmirrored:
+# 30 + 2 x 2.72 + 2.72 + 30 um, rounded up
+set FIELD_ROW_CHANNEL 71.0
 set FIELD_EAST_GAP    35.0
 set FIELD_SOUTH_BAND  251.1
 set MACRO_TOP_GRID    6.9
@@ -285,9 +291,11 @@ set SCHEDULE_TOLERANCE      0.05
 # ==========================================================================
 # Hold repair adds buffers only up to the budget of the clocking document
 # (8 % of the standard-cell area); the margin covers the difference
-# between placement estimates and extracted wires.
+# between placement estimates and sign-off's extracted wires. At 0.05 ns,
+# 45 input paths from dfi0_rddata missed hold at ff in sign-off by up to
+# 17 ps (run r35), where the flow's own extraction showed +30 ps.
 set SETUP_MARGIN         0.0
-set HOLD_MARGIN          0.05
+set HOLD_MARGIN          0.10
 set HOLD_BUFFER_PERCENT  8
 
 # On extracted wires the ECO round repairs hold to zero slack: at 0.05 ns

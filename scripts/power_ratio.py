@@ -6,8 +6,9 @@
 #
 # Reads the netlist and DEF of the layout (build/pnr/final.v and final.def,
 # else the placed 6_place_detail.v and .def), the bench's files, the kit's
-# cell models and Liberty, the SRAM and clock-gate models of tb/models and
-# the dump wrapper tests/power/amc_power_trace.sv. Writes into build/power/:
+# cell models and Liberty, the SRAM, clock-gate and flip-flop storage models
+# of tb/models and the dump wrapper tests/power/amc_power_trace.sv. Writes
+# into build/power/:
 #   sim/              copies of the simulated netlist and DEF, simulator
 #                     build, bench log (workload.log), dump (workload.vcd)
 #   full.vcd          the dump cut to the full-load window, by driver pin
@@ -44,8 +45,31 @@ DUT_SCOPE = ("amc_power_trace", "tb", "dut")
 BENCH_FILES = ("tb/amc_tb_pkg.sv", "tb/amc_tb_sb.sv", "tb/amc_tb_src.sv", "tb/amc_tb_regs.sv",
                "tb/amc_tb_sink.sv", "tb/amc_tb_dfi.sv", "tb/valerian_amc_tb.sv")
 MODEL_FILES = ("tb/models/sky130_fd_sc_hd__sdlclkp_4.sv",
+               "tb/models/sky130_fd_sc_hd__udp_dff_p.sv",
+               "tb/models/sky130_fd_sc_hd__udp_dff_pr.sv",
+               "tb/models/sky130_fd_sc_hd__udp_dff_ps.sv",
+               "tb/models/sky130_fd_sc_hd__udp_dlatch_p.sv",
                "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
                "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv")
+
+# The kit's models that the files above replace, each skipped by its include
+# guard. The simulator evaluates a kit flip-flop's primitive as soon as its
+# clock net changes, so a flip-flop behind more clock buffers could take data
+# that another one has already changed on the same edge; the project's
+# storage models update nonblocking, in the order of a real clock edge. They
+# also apply a reset that is active from time 0, which makes no edge in a
+# two-state simulator, to flip-flops whose clock is stopped.
+# Every storage primitive in the netlist's cells must have such a model. The
+# latch model is sound only inside a clock gate, where the clock's rising
+# edge closes it before any flip-flop changes its data.
+REPLACED_GUARDS = ("SKY130_FD_SC_HD__SDLCLKP_4_V", "SKY130_FD_SC_HD__UDP_DFF_P_V",
+                   "SKY130_FD_SC_HD__UDP_DFF_PR_V", "SKY130_FD_SC_HD__UDP_DFF_PS_V",
+                   "SKY130_FD_SC_HD__UDP_DLATCH_P_V")
+MODELLED_CELLS = ("sky130_fd_sc_hd__sdlclkp_4",)
+ORDERED_PRIMITIVES = ("sky130_fd_sc_hd__udp_dff$P", "sky130_fd_sc_hd__udp_dff$PR",
+                      "sky130_fd_sc_hd__udp_dff$PS")
+GATE_LATCH = "sky130_fd_sc_hd__udp_dlatch$P"
+CLOCK_GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 MACRO_PREFIX = "sky130_sram_"
 PHYSICAL_ONLY = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_",
                  "sky130_fd_sc_hd__tapvpwrvgnd_", "sky130_fd_sc_hd__diode_")
@@ -132,21 +156,87 @@ def write_file_list(path, netlist):
         handle.write("\n".join(files) + "\n")
 
 
+def kit_instances(model_path):
+    """Modules and primitives that each module of the kit's cell models instantiates."""
+    module_line = re.compile(r"^\s*module\s+(sky130_fd_sc_hd__\w+)")
+    instance_line = re.compile(r"^\s*(sky130_fd_sc_hd__[\w$]+)\s")
+    used = collections.defaultdict(set)
+    module = None
+    with open(model_path) as handle:
+        for line in handle:
+            found = module_line.match(line)
+            if found:
+                module = found.group(1)
+                used[module] |= set()
+            elif line.strip().startswith("endmodule"):
+                module = None
+            elif module:
+                found = instance_line.match(line)
+                if found:
+                    # the power-pin variants name the same primitive with a suffix
+                    used[module].add(re.sub(r"_pp\$[\w$]*$", "", found.group(1)))
+    return used
+
+
+def storage_primitives(cell, used):
+    """The kit's flip-flop and latch primitives inside a cell, through its submodules."""
+    found = set()
+    pending = [cell]
+    seen = set()
+    while pending:
+        module = pending.pop()
+        if module in seen:
+            continue
+        seen.add(module)
+        for name in used.get(module, ()):
+            if re.match(r"^sky130_fd_sc_hd__udp_(dff|dlatch)", name):
+                found.add(name)
+            else:
+                pending.append(name)
+    return found
+
+
+def check_storage_models(netlist):
+    """Fails when a netlist cell stores through a kit primitive with no ordered model.
+
+    Such a cell would sample in the simulator's evaluation order, not in
+    the order of a clock edge, and its activity could not be trusted.
+    """
+    with open(os.path.join(ROOT, netlist)) as handle:
+        cells = set(re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s", handle.read(), re.M))
+    used = kit_instances(kit_models()[1])
+    unordered = []
+    for cell in sorted(cells):
+        if cell in MODELLED_CELLS:
+            continue
+        if cell not in used and not cell.startswith(PHYSICAL_ONLY):
+            raise MeasureError(f"no kit model of cell {cell}")
+        allowed = set(ORDERED_PRIMITIVES)
+        if CLOCK_GATE_CELL.match(cell):
+            allowed.add(GATE_LATCH)
+        for primitive in sorted(storage_primitives(cell, used) - allowed):
+            unordered.append(f"{cell} ({primitive})")
+    if unordered:
+        raise MeasureError("cells that store through a kit primitive with no ordered model: "
+                           + ", ".join(unordered))
+
+
 def build_simulation(sim_dir, netlist):
+    check_storage_models(netlist)
     file_list = os.path.join(sim_dir, "files.f")
     write_file_list(file_list, netlist)
 
-    # The kit's own clock-gate model is skipped by its include guard, so that
-    # the project's model of the same cell stands in for it.
+    # The kit's models of the cells and primitives that tb/models replaces are
+    # skipped by their include guards (REPLACED_GUARDS).
     # Nets whose names start with '_' are traced only with --trace-underscore;
     # depth 3 keeps the design's nets and leaves the cells' insides out.
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore",
                "--trace-depth", "3", "-j", str(THREADS),
                "--x-assign", "unique", "--x-initial", "unique",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-DFUNCTIONAL", "-DUNIT_DELAY=", "-DSKY130_FD_SC_HD__SDLCLKP_4_V",
-               "--top-module", "amc_power_trace", "-f", file_list,
-               "--Mdir", os.path.join(sim_dir, "obj"), "-o", "amc_power_trace"]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY="]
+    command += [f"-D{guard}" for guard in REPLACED_GUARDS]
+    command += ["--top-module", "amc_power_trace", "-f", file_list,
+                "--Mdir", os.path.join(sim_dir, "obj"), "-o", "amc_power_trace"]
     build_log = os.path.join(sim_dir, "build.log")
     with open(build_log, "w") as handle:
         status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode

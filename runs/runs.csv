@@ -29,3 +29,13 @@ r27,08:21,r26 with the global placement's buffers on dout1 removed before repair
 r28,08:21,r27 with the readback's output region left alone,9_route_global (failed),mclk +0.512 dclk +0.674 (stage 8),+0.179,9814,,,global route overflowed: north band x 600 to 1000 um and south band x 1600 to 1800 um
 r29,08:21,r28 with the rb_* port buffers joined to the readback's output region,10_route_detail (stopped),mclk -3.538 dclk -2.724 (global route),+0.135,0 (6330 over adjusted),,,north hot spot cleared; detailed route stopped for time
 r30,08:21,strips as plain rows with no region; capture flops moved into them after global placement,8_repair,mclk -3.081 (stage 8),+0.250,,,,816 hold cells; not routed
+r31,RTL 61d41fe,r22 rebuilt from the committed flow (same final DEF),11_finish,mclk +0.518 aclk +4.627 dclk +0.368 (stage 11),+0.029,4138 (388 edges short),0,,sign-off as whole2: setup -0.027 dclk; dclk leaf buffers in the south band
+r32,RTL 61d41fe,readback regions end after global placement; port buffers back to their pins,11_finish,+0.657 (sign-off),+0.023 (sign-off),207,0,,sign-off slack and clocks pass; slew pins over 20; capacitance pins over 190
+r33,RTL 61d41fe,r32 with two-row buffer strips in the horizontal channels (no gate copies: stages run by hand),11_finish,+0.540 (sign-off),+0.015 (sign-off),51,0,,sign-off slack electrical and clocks pass; floorplan utilisation 39.5 %
+r34,RTL 61d41fe,r33 built by make (gate copies on),11_finish,mclk +0.592 aclk +3.781 dclk +3.029 (stage 11),+0.034,74,0,,
+r35,RTL 61d41fe,r34 with the missing SET_B mcons as obstructions before detailed routing,11_finish,+0.694 (sign-off),-0.017 (sign-off; ff; 45 input ends),74,0,,whole run whole3: drc passes (0 ct.1_b); slack open on hold; record differs
+r36a,RTL 61d41fe,71 um channels between macro rows; north band 24.9 um (stages by hand),11_finish,mclk +0.632 aclk +4.184 dclk +2.564 (stage 11),+0.018,45,0,,floorplan utilisation 42.1 %
+r36b,RTL 61d41fe,r36a with the north band at 11.3 um (stages by hand),11_finish,mclk +0.572 aclk +4.183 dclk +2.622 (stage 11),+0.030,328,0,,floorplan utilisation 43.7 %
+r37,RTL 61d41fe,r36b by make with the hold margin at 0.10 ns,11_finish,+0.562 (sign-off),+0.070 (sign-off),101,0,57.2,sign-off slack electrical and clocks pass; mclk insertion 3.947 ns at ss
+r38,RTL 61d41fe,r37 with SRAM offsets of -0.15 and capture +0.10 ns (trial from stage 7),11_finish,mclk +0.294 (stage 11),+0.063,59,0,,offsets worse: 5 groups miss at ss; not adopted
+r39,RTL 61d41fe,r37 with the strongest buffer on each SRAM pin and its tap tried (trial from stage 7),11_finish,mclk +0.907 (stage 11),+0.076,not read,0,,fifo_read -0.95 to -0.32 ns at ss after routing; not adopted

@@ -111,13 +111,24 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Enable gates on registers of eight bits or more, with the scan-ready gate.
-# Registers whose clear comes through the test-mode reset bypass keep their
-# enable multiplexers: gatesyn gates no enable behind such a clear.
+# Enable gates on registers of eight bits or more, with the scan-ready gate
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8
 
 # Main mode constraints; the sign-off helper lies in /opt/signoff
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# rst_n reaches every register's clear through the test-mode bypass of the
+# reset synchronisers; case analysis does not remove that logic. gatesyn
+# gates no enable, and keeps every enable multiplexer, behind a clear that
+# an untimed input or a path exception reaches: under the SDC's own rst_n
+# lines (a delay bound and a hold false path, no input delay) it gated 695
+# bits of 10,121. For synthesis alone rst_n is timed as an mclk input, so
+# the mclk domain's enables get gates. Layout and sign-off keep the SDC's
+# lines. aclk and dclk stay ungated: their clears would see rst_n across a
+# clock crossing, which is itself an exception.
+unset_path_exceptions -from [get_ports rst_n]
+set mclk_period [get_property [get_clocks mclk] period]
+set_input_delay -clock mclk -max [expr {0.5 * $mclk_period}] [get_ports rst_n]
 
 # The root clock gates are instantiated; keep them even where always open
 set root_gates [get_cells -quiet {u_cg_acq u_cg_mdp}]

@@ -27,6 +27,7 @@ module amc_regs (
   output logic [31:0] cfg_t0,
   output logic [31:0] cfg_t1,
   output logic [31:0] cfg_t2,
+  output logic        cfg_t_chg,      // cfg_t0 to cfg_t2 changed this cycle
   output logic [31:0] cfg_dfi_t,
   output logic        cfg_reset_n,
   output logic        cfg_cke,
@@ -169,7 +170,12 @@ module amc_regs (
       dram_tfaw  <= 6'd17;
       dram_trfc  <= 9'd54;
       dram_trefi <= 16'd2600;
+      cfg_t_chg  <= 1'b0;
     end else begin
+      // the words below change only in the cycle after their write
+      cfg_t_chg <= write & ((reg_addr == ADDR_DRAM_T0) | (reg_addr == ADDR_DRAM_T1)
+                          | (reg_addr == ADDR_DRAM_T2));
+
       if (write && reg_addr == ADDR_DRAM_T0) begin
         dram_cl   <= reg_wdata[3:0];
         dram_cwl  <= reg_wdata[7:4];

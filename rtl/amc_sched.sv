@@ -30,6 +30,7 @@ module amc_sched
   input  logic [31:0]       cfg_t0,
   input  logic [31:0]       cfg_t1,
   input  logic [31:0]       cfg_t2,
+  input  logic              cfg_t_chg,    // cfg_t0 to cfg_t2 changed this cycle
 
   // direct commands
   input  logic              dcmd_valid,
@@ -159,6 +160,11 @@ module amc_sched
   // The settings change only while sched_en = 0 (ports and registers
   // document, section 6.2), so a delay of up to four cycles is harmless
   // and keeps the adders off the issue paths.
+  //
+  // The registers below are three deep (ras_rp_q, rc_span_q, ld_rc_q), so
+  // they settle three cycles after the settings. They load only in the
+  // cycles after a reset or a change of the settings, and hold otherwise:
+  // what they would load then equals what they hold.
 
   logic [6:0] ras_rp_q;       // tRAS + tRP
   logic [6:0] rc_span_q;      // max(tRAS + tRP, tRC)
@@ -185,9 +191,25 @@ module amc_sched
   logic       rfc_le3_q;
   logic       rfc_le2_q;
 
+  localparam logic [1:0] CFG_SETTLE = 2'd3;
+
+  logic [1:0] cfg_settle_q;   // cycles left to settle
+  logic       cfg_en;         // timer load values may change
+
   always_comb begin
     rtw_sum  = {1'b0, t_cl} + 5'd3;
     rpre_sum = {3'b000, t_rtp} + {2'b00, t_rp};
+    cfg_en   = cfg_t_chg | (cfg_settle_q != 2'd0);
+  end
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      cfg_settle_q <= CFG_SETTLE;
+    end else if (cfg_t_chg) begin
+      cfg_settle_q <= CFG_SETTLE;
+    end else if (cfg_settle_q != 2'd0) begin
+      cfg_settle_q <= cfg_settle_q - 2'd1;
+    end
   end
 
   always_ff @(posedge mclk or negedge rst_mn) begin
@@ -212,7 +234,7 @@ module amc_sched
       rtw_le0_q  <= 1'b1;
       rfc_le3_q  <= 1'b1;
       rfc_le2_q  <= 1'b1;
-    end else begin
+    end else if (cfg_en) begin
       // sums formed a cycle ahead of the load values that use them
       ras_rp_q    <= {1'b0, t_ras} + {3'b000, t_rp};
       rc_span_q   <= (ras_rp_q > {1'b0, t_rc}) ? ras_rp_q : {1'b0, t_rc};
@@ -402,8 +424,17 @@ module amc_sched
   // ------------------------------------------------------------------------
 
   logic        claim_go;
+  logic [1:0]  run_busy;
 
-  assign claim_go = rd_go | wr_go;
+  // An entry's counts change only on its ACT or column command, or while
+  // tRCD counts down or is not yet seen met
+  always_comb begin
+    claim_go = rd_go | wr_go;
+    for (int e = 0; e < 2; e++) begin
+      run_busy[e] = (act_go & (act_idx == 1'(e))) | (col_go & (head_q == 1'(e)))
+                  | (run_q[e].rcd != 4'd0) | (run_q[e].act_done & !run_q[e].rcd_ok);
+    end
+  end
 
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
@@ -416,7 +447,7 @@ module amc_sched
         if (claim_go && (tail == 1'(e))) begin
           // new run at the tail
           run_q[e] <= run_new;
-        end else begin
+        end else if (run_busy[e]) begin
           // ACT taken: start tRCD
           if (act_go && (act_idx == 1'(e))) begin
             run_q[e].act_done <= 1'b1;
@@ -457,6 +488,9 @@ module amc_sched
   logic [7:0]  ap_hit;
   logic [7:0]  act_ok_d;
   logic [7:0]  ref_ok_d;
+  logic [7:0]  bank_en;
+  logic        open_en;
+  logic        act_ok_en;
 
   // Ready flags for the next slot. A bank that takes its auto-precharge in
   // this slot is not ready in the next: that would need tWR + tRP or
@@ -468,7 +502,13 @@ module amc_sched
       ap_hit[b]   = col_last & (run_a.bank == 3'(b));
       act_ok_d[b] = !open_q[b] & !act_hit[b] & (pre_q[b] <= 7'd7) & (rc_q[b] <= 7'd7);
       ref_ok_d[b] = !open_q[b] & (pre_q[b] <= 7'd6) & (rc_q[b] <= 7'd6);
+
+      // a bank's timers change only on its ACT or auto-precharge, or
+      // while one of them still counts
+      bank_en[b] = act_hit[b] | ap_hit[b] | (pre_q[b] != 7'd0) | (rc_q[b] != 7'd0);
     end
+    open_en   = act_go | col_last;
+    act_ok_en = (act_ok_d != act_ok_q);
   end
 
   always_ff @(posedge mclk or negedge rst_mn) begin
@@ -481,22 +521,28 @@ module amc_sched
         rc_q[b]  <= '0;
       end
     end else begin
-      open_q         <= (open_q | act_hit) & ~ap_hit;
-      act_ok_q       <= act_ok_d;
+      if (open_en) begin
+        open_q <= (open_q | act_hit) & ~ap_hit;
+      end
+      if (act_ok_en) begin
+        act_ok_q <= act_ok_d;
+      end
       ref_banks_ok_q <= &ref_ok_d;
       for (int b = 0; b < 8; b++) begin
-        // auto-precharge: tWR after the write burst, or tRTP, then tRP
-        if (ap_hit[b]) begin
-          pre_q[b] <= run_a.rd ? {2'b00, ld_rpre_q} : ld_wpre_q;
-        end else begin
-          pre_q[b] <= 7'(step_down({2'b00, pre_q[b]}));
-        end
+        if (bank_en[b]) begin
+          // auto-precharge: tWR after the write burst, or tRTP, then tRP
+          if (ap_hit[b]) begin
+            pre_q[b] <= run_a.rd ? {2'b00, ld_rpre_q} : ld_wpre_q;
+          end else begin
+            pre_q[b] <= 7'(step_down({2'b00, pre_q[b]}));
+          end
 
-        // ACT: tRC and tRAS + tRP to the next ACT
-        if (act_hit[b]) begin
-          rc_q[b] <= ld_rc_q;
-        end else begin
-          rc_q[b] <= 7'(step_down({2'b00, rc_q[b]}));
+          // ACT: tRC and tRAS + tRP to the next ACT
+          if (act_hit[b]) begin
+            rc_q[b] <= ld_rc_q;
+          end else begin
+            rc_q[b] <= 7'(step_down({2'b00, rc_q[b]}));
+          end
         end
       end
     end
@@ -508,24 +554,26 @@ module amc_sched
 
   logic        col_wr;
   logic        col_rd;
+  logic        faw_en;
+  logic        turn_en;
 
   assign col_wr = col_go & !run_a.rd;
   assign col_rd = col_go & run_a.rd;
 
+  // The timers change only on their event or while they still count
+  assign faw_en  = act_go | (faw_q[0] != 6'd0) | (faw_q[1] != 6'd0)
+                 | (faw_q[2] != 6'd0) | (faw_q[3] != 6'd0);
+  assign turn_en = col_go | ref_go | (wtr_q != 5'd0) | (rtw_q != 5'd0) | (rfc_q != 9'd0);
+
+  // Ready flags
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
       rrd_ok_q     <= 1'b1;
       faw_ok_q     <= 1'b1;
-      wtr_q        <= '0;
       wtr_ok_q     <= 1'b1;
-      rtw_q        <= '0;
       rtw_ok_q     <= 1'b1;
-      rfc_q        <= '0;
       rfc_act_ok_q <= 1'b1;
       rfc_ref_ok_q <= 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        faw_q[i] <= '0;
-      end
     end else begin
       // ACT to ACT: tRRD is at most 7 tCK, so one slot without an ACT
       // always clears it and the flag needs no timer
@@ -537,45 +585,79 @@ module amc_sched
 
       // four-activate window: the oldest of the last four ACTs
       if (act_go) begin
-        faw_q[0] <= ld_faw_q;
-        for (int i = 1; i < 4; i++) begin
-          faw_q[i] <= 6'(step_down({3'd0, faw_q[i-1]}));
-        end
         faw_ok_q <= (faw_q[2] <= 6'd7);
       end else begin
-        for (int i = 0; i < 4; i++) begin
-          faw_q[i] <= 6'(step_down({3'd0, faw_q[i]}));
-        end
         faw_ok_q <= (faw_q[3] <= 6'd7);
       end
 
       // write to read: RD on phase 1
       if (col_wr) begin
-        wtr_q    <= ld_wtr_q;
         wtr_ok_q <= wtr_le1_q;
       end else begin
-        wtr_q    <= 5'(step_down({4'd0, wtr_q}));
         wtr_ok_q <= (wtr_q <= 5'd5);
       end
 
       // read to write: WR on phase 0
       if (col_rd) begin
-        rtw_q    <= ld_rtw_q;
         rtw_ok_q <= rtw_le0_q;
       end else begin
-        rtw_q    <= 5'(step_down({4'd0, rtw_q}));
         rtw_ok_q <= (rtw_q <= 5'd4);
       end
 
       // refresh cycle: ACT on phase 3, REF on phase 2
       if (ref_go) begin
-        rfc_q        <= ld_rfc_q;
         rfc_act_ok_q <= rfc_le3_q;
         rfc_ref_ok_q <= rfc_le2_q;
       end else begin
-        rfc_q        <= step_down(rfc_q);
         rfc_act_ok_q <= (rfc_q <= 9'd7);
         rfc_ref_ok_q <= (rfc_q <= 9'd6);
+      end
+    end
+  end
+
+  // Four-activate window: the last four ACTs, newest first
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      for (int i = 0; i < 4; i++) begin
+        faw_q[i] <= '0;
+      end
+    end else if (faw_en) begin
+      if (act_go) begin
+        faw_q[0] <= ld_faw_q;
+        for (int i = 1; i < 4; i++) begin
+          faw_q[i] <= 6'(step_down({3'd0, faw_q[i-1]}));
+        end
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          faw_q[i] <= 6'(step_down({3'd0, faw_q[i]}));
+        end
+      end
+    end
+  end
+
+  // Turnaround and refresh-cycle timers
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      wtr_q <= '0;
+      rtw_q <= '0;
+      rfc_q <= '0;
+    end else if (turn_en) begin
+      if (col_wr) begin
+        wtr_q <= ld_wtr_q;
+      end else begin
+        wtr_q <= 5'(step_down({4'd0, wtr_q}));
+      end
+
+      if (col_rd) begin
+        rtw_q <= ld_rtw_q;
+      end else begin
+        rtw_q <= 5'(step_down({4'd0, rtw_q}));
+      end
+
+      if (ref_go) begin
+        rfc_q <= ld_rfc_q;
+      end else begin
+        rfc_q <= step_down(rfc_q);
       end
     end
   end
@@ -648,12 +730,14 @@ module amc_sched
   logic [7:0]  spend;
   logic [7:0]  credit_up;
   logic [7:0]  credit_d;
+  logic        credit_en;
 
   always_comb begin
     group_words = GROUP_WORDS - group_left_q;
     spend       = spend_q ? {1'b0, group_words - 4'd1, 3'b111} : 8'd0;
     credit_up   = (credit_q < CREDIT_MAX) ? credit_q + 8'd1 : credit_q;
     credit_d    = rb_active ? credit_up - spend : CREDIT_START;
+    credit_en   = rb_active | (credit_q != CREDIT_START);
 
     // reads in the queue, the pipeline or on the bus
     rd_inflight_d = (run_valid[0] & run_q[0].rd)
@@ -681,7 +765,9 @@ module amc_sched
       end
       spend_q       <= group_end;
       rd_inflight_q <= rd_inflight_d;
-      credit_q      <= credit_d;
+      if (credit_en) begin
+        credit_q <= credit_d;
+      end
       credit_ok_q   <= (credit_d >= CREDIT_NEED);
     end
   end
@@ -751,6 +837,8 @@ module amc_sched
   // ------------------------------------------------------------------------
 
   slot_t       plan;
+  logic        stage1_en;
+  logic        stage2_en;
 
   always_comb begin
     plan.col      = col_go;
@@ -763,6 +851,10 @@ module amc_sched
     plan.act_bank = act_run.bank;
     plan.act_row  = act_run.row;
     plan.refresh  = ref_go;
+
+    // a stage loads only a slot that differs from the one it holds
+    stage1_en = (plan != stage1_q);
+    stage2_en = (stage1_q != stage2_q);
   end
 
   always_ff @(posedge mclk or negedge rst_mn) begin
@@ -771,8 +863,12 @@ module amc_sched
       stage2_q <= '0;
       fetch_q  <= 1'b0;
     end else begin
-      stage1_q <= plan;
-      stage2_q <= stage1_q;
+      if (stage1_en) begin
+        stage1_q <= plan;
+      end
+      if (stage2_en) begin
+        stage2_q <= stage1_q;
+      end
       fetch_q  <= col_wr;
     end
   end
@@ -797,8 +893,13 @@ module amc_sched
   logic [3:0]  enc_ras_n;
   logic [3:0]  enc_cas_n;
   logic [3:0]  enc_we_n;
+  logic        cmd_now;
+  logic        cmd_out_q;     // the command bus holds a command, not NOP
 
   always_comb begin
+    // the bus leaves NOP on a command and returns to it the cycle after
+    cmd_now = dcmd_fire | stage2_q.col | stage2_q.act | stage2_q.refresh;
+
     out_wr = stage2_q.col & !stage2_q.col_rd;
     out_rd = stage2_q.col & stage2_q.col_rd;
 
@@ -865,13 +966,17 @@ module amc_sched
       odt_hold_q  <= 2'd0;
       wr_issue    <= 1'b0;
       rd_issue    <= 1'b0;
+      cmd_out_q   <= 1'b0;
     end else begin
-      dfi_address <= enc_address;
-      dfi_bank    <= enc_bank;
-      dfi_cs_n    <= enc_cs_n;
-      dfi_ras_n   <= enc_ras_n;
-      dfi_cas_n   <= enc_cas_n;
-      dfi_we_n    <= enc_we_n;
+      if (cmd_now || cmd_out_q) begin
+        dfi_address <= enc_address;
+        dfi_bank    <= enc_bank;
+        dfi_cs_n    <= enc_cs_n;
+        dfi_ras_n   <= enc_ras_n;
+        dfi_cas_n   <= enc_cas_n;
+        dfi_we_n    <= enc_we_n;
+      end
+      cmd_out_q   <= cmd_now;
       wr_issue    <= out_wr;
       rd_issue    <= out_rd;
 

@@ -106,6 +106,7 @@ module valerian_amc
   logic [31:0] cfg_t0;
   logic [31:0] cfg_t1;
   logic [31:0] cfg_t2;
+  logic        cfg_t_chg;
   logic [31:0] cfg_dfi_t;
   logic        cfg_reset_n;
   logic        cfg_cke;
@@ -148,6 +149,7 @@ module valerian_amc
     .cfg_t0           (cfg_t0),
     .cfg_t1           (cfg_t1),
     .cfg_t2           (cfg_t2),
+    .cfg_t_chg        (cfg_t_chg),
     .cfg_dfi_t        (cfg_dfi_t),
     .cfg_reset_n      (cfg_reset_n),
     .cfg_cke          (cfg_cke),
@@ -387,6 +389,7 @@ module valerian_amc
     .cfg_t0           (cfg_t0),
     .cfg_t1           (cfg_t1),
     .cfg_t2           (cfg_t2),
+    .cfg_t_chg        (cfg_t_chg),
     .cfg_dfi_t        (cfg_dfi_t),
     .dcmd_valid       (dcmd_valid0),
     .dcmd_word        (dcmd_word),
@@ -437,6 +440,7 @@ module valerian_amc
     .cfg_t0           (cfg_t0),
     .cfg_t1           (cfg_t1),
     .cfg_t2           (cfg_t2),
+    .cfg_t_chg        (cfg_t_chg),
     .cfg_dfi_t        (cfg_dfi_t),
     .dcmd_valid       (dcmd_valid1),
     .dcmd_word        (dcmd_word),

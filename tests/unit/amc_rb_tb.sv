@@ -306,6 +306,7 @@ module amc_rb_tb;
   logic [31:0] cfg_t0;
   logic [31:0] cfg_t1;
   logic [31:0] cfg_t2;
+  logic        cfg_t_chg;
   logic [31:0] cfg_dfi_t;
   logic        cfg_reset_n;
   logic        cfg_cke;
@@ -349,6 +350,7 @@ module amc_rb_tb;
     .cfg_t0           (cfg_t0),
     .cfg_t1           (cfg_t1),
     .cfg_t2           (cfg_t2),
+    .cfg_t_chg        (cfg_t_chg),
     .cfg_dfi_t        (cfg_dfi_t),
     .cfg_reset_n      (cfg_reset_n),
     .cfg_cke          (cfg_cke),
@@ -549,11 +551,21 @@ module amc_rb_tb;
   int rb_starts_seen = 0;
   int dcmd0_seen     = 0;
   int dcmd1_seen     = 0;
+  int t_changes_seen = 0;
+  logic [95:0] t_words_before = '0;
+  logic        rst_before     = 1'b0;
 
   always @(posedge mclk) begin
     if (!reg_ack) begin
       check(reg_rdata == '0, "reg_rdata not 0 outside an acknowledgement");
     end
+    // the schedulers reload their timer settings only on cfg_t_chg
+    if (rst_mn && rst_before && {cfg_t0, cfg_t1, cfg_t2} != t_words_before) begin
+      check(cfg_t_chg, "DRAM timing words changed without cfg_t_chg");
+      t_changes_seen++;
+    end
+    t_words_before = {cfg_t0, cfg_t1, cfg_t2};
+    rst_before     = rst_mn;
     check(!(reg_ack && ack_before), "reg_ack longer than one cycle");
     ack_before = reg_ack;
     rb_starts_seen += int'(rb_start);
@@ -706,6 +718,7 @@ module amc_rb_tb;
           $sformatf("dcmd_valid1 pulsed %0d times, expected %0d", dcmd1_seen, dcmd1_expected));
     check(dcmd0_expected >= 3 && dcmd1_expected >= 3 && rb_starts_expected >= 2,
           "too few command pulses exercised");
+    check(t_changes_seen >= 3, $sformatf("DRAM timing words changed only %0d times", t_changes_seen));
   endtask
 
   // ------------------------------------------------------------------------

@@ -56,6 +56,8 @@ module amc_sched_tb;
   logic [31:0]       cfg_t0;
   logic [31:0]       cfg_t1;
   logic [31:0]       cfg_t2;
+  logic              cfg_t_chg;
+  logic [95:0]       cfg_t_last;
   logic              dcmd_valid;
   logic [23:0]       dcmd_word;
   logic              dcmd_busy;
@@ -83,6 +85,14 @@ module amc_sched_tb;
   logic [3:0]        dfi_cs_n;
   logic [3:0]        dfi_odt;
 
+  // The register file flags a change of the timing words in the cycle in
+  // which the new words show; here any change of them is flagged so
+  assign cfg_t_chg = ({cfg_t0, cfg_t1, cfg_t2} != cfg_t_last);
+
+  always_ff @(posedge mclk) begin
+    cfg_t_last <= {cfg_t0, cfg_t1, cfg_t2};
+  end
+
   amc_sched u_dut (
     .mclk         (mclk),
     .rst_mn       (rst_mn),
@@ -91,6 +101,7 @@ module amc_sched_tb;
     .cfg_t0       (cfg_t0),
     .cfg_t1       (cfg_t1),
     .cfg_t2       (cfg_t2),
+    .cfg_t_chg    (cfg_t_chg),
     .dcmd_valid   (dcmd_valid),
     .dcmd_word    (dcmd_word),
     .dcmd_busy    (dcmd_busy),

@@ -356,13 +356,17 @@ module amc_regs (
   // ------------------------------------------------------------------------
   // Acknowledgement
   // ------------------------------------------------------------------------
+  // reg_rdata is 0 but in the cycle after a read, which is also a cycle of
+  // reg_ack; outside a read and the cycle after it, it holds its 0.
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= take;
-      reg_rdata <= read ? read_value : 32'h0000_0000;
+      reg_ack <= take;
+      if (read || reg_ack) begin
+        reg_rdata <= read ? read_value : 32'h0000_0000;
+      end
     end
   end
 

@@ -360,6 +360,7 @@ module amc_recmgr
   // ------------------------------------------------------------------------
   logic rb_idle;
   logic tab_quiet;
+  logic rec_latch;
 
   assign rb_idle     = (rb_state == RB_IDLE) & ~rb_busy;
   assign tab_quiet   = (rel_stage == 2'b00) & ~release_now;
@@ -368,6 +369,9 @@ module amc_recmgr
                      & (ev_wptr_m == rel_ptr) & ~ch_busy0 & ~ch_busy1
                      & ~wr_run_valid0 & ~wr_run_valid1;
   assign start_ready = stopped_now & tab_quiet & rb_idle;
+
+  // the record's settings are latched in this cycle
+  assign rec_latch = (run_state == RUN_IDLE) & cfg_run & ~single_hold & start_ready;
 
   // segment geometry for the address generators
   logic [ADDR_W-1:0] mask_cfg;
@@ -415,7 +419,7 @@ module amc_recmgr
 
         // settings are latched while stopped, so they are static in aclk
         RUN_IDLE: begin
-          if (cfg_run && !single_hold && start_ready) begin
+          if (rec_latch) begin
             rec_seg_last <= cfg_seg_last;
             rec_seg_log2 <= cfg_seg_log2;
             rec_pre      <= cfg_pre;
@@ -491,7 +495,12 @@ module amc_recmgr
   // The settings are static during and after a record, so the sums are
   // formed in two registered halves of 12 bits, each a short carry chain;
   // they settle two cycles after a record start, long before a readback
-  // can reach RB_CHECK.
+  // can reach RB_CHECK. They load only in the cycles after a reset or a
+  // latch of the settings, and hold otherwise: what they would load then
+  // equals what they hold.
+  localparam logic [1:0] SUM_SETTLE = 2'd3;
+
+  logic [1:0]  sum_settle_q;  // cycles left to settle
   logic [12:0] words_low;
   logic [12:0] reads_low;
   logic [12:0] words_high;
@@ -501,11 +510,21 @@ module amc_recmgr
 
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
+      sum_settle_q <= SUM_SETTLE;
+    end else if (rec_latch) begin
+      sum_settle_q <= SUM_SETTLE;
+    end else if (sum_settle_q != 2'd0) begin
+      sum_settle_q <= sum_settle_q - 2'd1;
+    end
+  end
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
       words_low  <= '0;
       reads_low  <= '0;
       words_high <= '0;
       reads_high <= '0;
-    end else begin
+    end else if (sum_settle_q != 2'd0) begin
       words_low  <= {1'b0, rec_pre[11:0]} + {1'b0, rec_post[11:0]};
       reads_low  <= {1'b0, rec_pre[11:0]} + {1'b0, rec_post[11:0]} + 13'd1;
       words_high <= {1'b0, rec_pre[23:12]} + {1'b0, rec_post[23:12]} + {12'd0, words_low[12]};

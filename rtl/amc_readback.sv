@@ -10,7 +10,6 @@ module amc_readback
   input  logic         rst_mn,
   input  logic         dclk,
   input  logic         rst_dn,
-  input  logic         scan_en,
 
   // start, from the record manager
   input  logic         rb_go,
@@ -257,26 +256,12 @@ module amc_readback
   // ------------------------------------------------------------------------
   // Output register and read counters
   // ------------------------------------------------------------------------
-  // rb_data loads only on load. Its enable is instantiated as a clock gate:
-  // synthesis gates no enable in the dclk domain, whose clears the raw
-  // reset reaches, untimed, through the test-mode bypass.
-  logic dclk_data;
-
-  amc_cg u_cg_data (.clk(dclk), .en(load), .scan_en(scan_en), .gclk(dclk_data));
-
-  always_ff @(posedge dclk_data or negedge rst_dn) begin
-    if (!rst_dn) begin
-      rb_data <= '0;
-    end else begin
-      rb_data <= beat_data;
-    end
-  end
-
   // A word is freed when the display takes its last beat, so rb_busy
   // cannot fall before the end of the transfer.
   always_ff @(posedge dclk or negedge rst_dn) begin
     if (!rst_dn) begin
       rb_valid   <= 1'b0;
+      rb_data    <= '0;
       beat_last  <= 1'b0;
       beat       <= '0;
       read_slot  <= '0;
@@ -286,6 +271,7 @@ module amc_readback
     end else begin
       if (load) begin
         rb_valid  <= 1'b1;
+        rb_data   <= beat_data;
         beat_last <= (beat == 2'd3);
         beat      <= beat + 2'd1;
         if (beat == 2'd3) begin

@@ -485,7 +485,6 @@ module valerian_amc
     .rst_mn     (rst_mn),
     .dclk       (dclk),
     .rst_dn     (rst_dn),
-    .scan_en    (scan_en),
     .rb_go      (rb_go),
     .rb_offset  (rb_offset),
     .rb_words   (rb_words),

@@ -65,7 +65,6 @@ module amc_rb_tb;
     .rst_mn     (rst_mn),
     .dclk       (dclk),
     .rst_dn     (rst_dn),
-    .scan_en    (1'b0),
     .rb_go      (rb_go),
     .rb_offset  (rb_offset),
     .rb_words   (rb_words),

@@ -2,10 +2,9 @@
 # ==========================================================================
 # run_rb.sh : build and run the readback and register bench
 # ==========================================================================
-# Reads the RTL in rtl/, the clock-gate model in tb/models/ and
-# tests/unit/amc_rb_tb.sv. Writes the simulator build and bench.log to
-# build/rb/. Exits 0 only when the bench prints BENCH PASS. SEED selects
-# the random seed (default 1).
+# Reads the RTL in rtl/ and tests/unit/amc_rb_tb.sv. Writes the simulator
+# build and bench.log to build/rb/. Exits 0 only when the bench prints
+# BENCH PASS. SEED selects the random seed (default 1).
 
 set -euo pipefail
 
@@ -16,8 +15,6 @@ seed="${SEED:-1}"
 sources=(
   "${root}/rtl/amc_pkg.sv"
   "${root}/rtl/amc_sync.sv"
-  "${root}/rtl/amc_cg.sv"
-  "${root}/tb/models/sky130_fd_sc_hd__sdlclkp_4.sv"
   "${root}/rtl/amc_readback.sv"
   "${root}/rtl/amc_regs.sv"
   "${root}/tests/unit/amc_rb_tb.sv"

@@ -27,6 +27,7 @@ module amc_regs (
   output logic [31:0] cfg_t0,
   output logic [31:0] cfg_t1,
   output logic [31:0] cfg_t2,
+  output logic        cfg_t_chg,      // cfg_t0 to cfg_t2 changed this cycle
   output logic [31:0] cfg_dfi_t,
   output logic        cfg_reset_n,
   output logic        cfg_cke,
@@ -169,7 +170,12 @@ module amc_regs (
       dram_tfaw  <= 6'd17;
       dram_trfc  <= 9'd54;
       dram_trefi <= 16'd2600;
+      cfg_t_chg  <= 1'b0;
     end else begin
+      // the words below change only in the cycle after their write
+      cfg_t_chg <= write & ((reg_addr == ADDR_DRAM_T0) | (reg_addr == ADDR_DRAM_T1)
+                          | (reg_addr == ADDR_DRAM_T2));
+
       if (write && reg_addr == ADDR_DRAM_T0) begin
         dram_cl   <= reg_wdata[3:0];
         dram_cwl  <= reg_wdata[7:4];
@@ -350,13 +356,17 @@ module amc_regs (
   // ------------------------------------------------------------------------
   // Acknowledgement
   // ------------------------------------------------------------------------
+  // reg_rdata is 0 but in the cycle after a read, which is also a cycle of
+  // reg_ack; outside a read and the cycle after it, it holds its 0.
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= take;
-      reg_rdata <= read ? read_value : 32'h0000_0000;
+      reg_ack <= take;
+      if (read || reg_ack) begin
+        reg_rdata <= read ? read_value : 32'h0000_0000;
+      end
     end
   end
 

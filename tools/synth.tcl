@@ -111,8 +111,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Enable gates on registers of eight bits or more, with the scan-ready gate
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8
+# Enable gates on registers of eight bits or more, with the scan-ready gate.
+# Units on the root gates' clocks (mclk_g, aclk_g) get none: their gate
+# already stops them when idle, a second gate only deepened their trees
+# (mclk 8 to 13 levels, 1,269 gate copies, insertion 4.79 ns at ss on
+# layout r41), and it lowered full-load power alone.
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8 \
+  -except {u_ch0/u_dfi u_ch1/u_dfi u_ch0/u_wfifo u_ch1/u_wfifo u_rb
+           u_rec/u_chan0 u_rec/u_chan1 u_rec/u_rd0 u_rec/u_rd1 u_evfifo u_ingress}
 
 # Main mode constraints; the sign-off helper lies in /opt/signoff
 read_sdc -read_dir /opt/signoff $sdc_file

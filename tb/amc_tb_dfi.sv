@@ -189,6 +189,10 @@ module amc_tb_dfi
     if (act_hist.size() >= 4) begin
       need(c >= act_hist[act_hist.size() - 4] + t_faw(),
            $sformatf("tFAW: fifth ACT %0d after the first of four", c - act_hist[act_hist.size() - 4]), c);
+      // an ACT less than a slot after its window closed: the window was reached
+      if (c < act_hist[act_hist.size() - 4] + t_faw() + 4) begin
+        faw_bound[CH]++;
+      end
     end
     need(c >= t_ref + t_rfc(), $sformatf("tRFC: ACT %0d after REF", c - t_ref), c);
     need(!sched_en() || owed(-16) < 7, $sformatf("ACT with %0d refreshes owed", owed(-16)), c);

@@ -266,6 +266,7 @@ package amc_tb_pkg;
   int           rd_lat = 12;
   bit           ret_slow[2];            // channel returns read data at tphy_rdlat only
   realtime      ref_time[2];
+  int           faw_bound[2];           // ACTs less than a slot after their tFAW window closed
 
   // Last mclk edge at which a DFI model still owed write data, read
   // enables or read data

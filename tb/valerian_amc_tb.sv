@@ -1247,6 +1247,7 @@ module valerian_amc_tb;
     // tphy_wrlat 16, trddata_en 8, tphy_rdlat 31
     dfit = {11'b0, 5'd31, 3'b0, 5'd8, 3'b0, 5'd16};
     timing_phase(t0, {16'd600, T2_RESET[15:0]}, dfit, 32'h20_0000, "tRAS + tRP and CL 11");
+    faw_phase();
   endtask
 
   // ------------------------------------------------------------------
@@ -1290,6 +1291,47 @@ module valerian_amc_tb;
     stop_record(1);
     readback_watched(2, {what, ", STATUS watched, channel 1 slow"});
     ret_slow[1] = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Four-activate window at its largest setting
+  // ------------------------------------------------------------------
+  // tFAW = 63 tCK, the largest value DRAM_T1 holds, with the other
+  // timings at reset. At full rate a word comes every 1.33 slots. Runs of
+  // four words put an ACT every 5.3 slots, five in about 21 slots (85 tCK),
+  // and a backlog is held to one run in four data slots, five ACTs in about
+  // 16 slots: the window is hardly met. Segments of pre 0 and post 1 store
+  // two words, and the next segment starts on the next bank (specification,
+  // sections 5.2 and 5.3): an ACT is then due every 2.7 slots, five in
+  // about 11 slots (43 tCK), so the window holds ACTs back. tRRD stays
+  // 4 tCK, which lets an ACT follow one in the next slot: the window alone
+  // decides there. The DRAM models hold every ACT to the programmed tFAW.
+  // The timings change with the scheduler off (ports and registers
+  // document, section 6.2); this is the run's last phase. The last 40 words
+  // carry no strobe, so their addresses settle which triggers were refused.
+  task automatic faw_phase();
+    logic [31:0] t1;
+    t1 = {2'b0, 6'd63, T1_RESET[23:0]};
+    reg_wr(R_DFICTRL, 32'h0);
+    wait_m(8);
+    init_dram(T0_RESET, t1, T2_RESET, DFIT_RESET, 0);
+    faw_bound = '{0, 0};
+    start_record(64, 5, 0, 1, 32'h30_0000, 1, 1);
+    for (int i = 0; i < 360; i++) begin
+      src_sched[i] = (3 * i) % 32;
+    end
+    src_valid_pct = 100;
+    src_limit = 400;
+    src_enable = 1;
+    wait_sent(400, 40000.0);
+    stop_record(1);
+    $display("[%0t] tFAW %0d: %0d and %0d ACTs within a slot of the window's end", $realtime,
+             t_faw(), faw_bound[0], faw_bound[1]);
+    // without ACTs at the window's end the phase would test nothing
+    check(faw_bound[0] >= 10 && faw_bound[1] >= 10,
+          $sformatf("tFAW %0d reached by %0d and %0d ACTs, 10 on each channel expected",
+                    t_faw(), faw_bound[0], faw_bound[1]));
+    readback_auto(trk[0].hyps[0].ev[$].seg, "last segment written under tFAW 63");
   endtask
 
   // ------------------------------------------------------------------

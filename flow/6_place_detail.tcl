@@ -82,9 +82,12 @@ puts "PORT buffers moved to their pins $moved_buffers"
 
 # Slew, load and fanout repair. scan_en reaches every flop, so this builds
 # its buffer tree; -case_ports buffers it also where the constraints hold it
-# by case analysis.
+# by case analysis, which is lifted meanwhile (free_case_ports).
 estimate_parasitics -placement
+free_case_ports
+set_max_fanout $REPAIR_MAX_FANOUT [current_design]
 repair_design -case_ports
+read_constraints
 
 # Legal placement
 set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING

@@ -26,6 +26,18 @@ proc read_libraries {} {
   }
 }
 
+# The router's timer gives no slew to a net that case analysis holds
+# constant, so the scan_en and test_mode trees looked clean to the repair
+# while sign-off read up to 2.37 ns of slew on them at ss (layouts r43 and
+# r45). Their case analysis is lifted for the slew repair alone, and the
+# constraints are read again after it.
+proc free_case_ports {} {
+  global CASE_ANALYSIS_PORTS
+  foreach name $CASE_ANALYSIS_PORTS {
+    unset_case_analysis [get_ports $name]
+  }
+}
+
 proc read_constraints {} {
   global SDC_FILE PLATFORM DONT_USE
   if {![file exists $SDC_FILE]} {

@@ -217,7 +217,13 @@ set DONT_USE          {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sk
 # analysis and the asynchronous rst_n; scan_en gets its buffer tree in the
 # detailed placement stage
 set CASE_PORTS        {test_mode rst_n}
-set PORT_BUFFER       sky130_fd_sc_hd__buf_4
+
+# Ports that the constraints hold by case analysis in every mode
+set CASE_ANALYSIS_PORTS {scan_en test_mode}
+# The one buffer of each such port drives every load of the port: test_mode
+# reaches the three reset bypass muxes along the west strip, 1.6 mm from
+# its pin, and a buf_4 there gave 1.60 ns of slew at ss in sign-off (r44)
+set PORT_BUFFER       sky130_fd_sc_hd__buf_16
 
 # A port buffer further than this from its pin is moved back to it (um)
 set PORT_BUFFER_CELLS {sky130_fd_sc_hd__buf_*}
@@ -280,7 +286,9 @@ set SKEW_SCHEDULE {
 set CAPTURE_DEPTH           2
 set REPAIR_BUFFER_CELLS     {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkbuf_*}
 set SCHEDULE_CORNER_SHARE   0.685
-set SCHEDULE_SIZES          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# No clkbuf_4: on the long wire to an SRAM clock pin out in the field it gave
+# 1.74 ns of slew at ss in sign-off (r44)
+set SCHEDULE_SIZES          {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set SCHEDULE_BUFFER_DELAY   0.30
 set SCHEDULE_WIRE_DELAY     0.0006
 set SCHEDULE_ROUNDS         12
@@ -306,6 +314,11 @@ set ECO_HOLD_MARGIN      0.0
 # run long, and on the routed layout 134 pins broke the 1.5 ns limit
 set REPAIR_SLEW_MARGIN   30
 set REPAIR_CAP_MARGIN    20
+
+# Loads a net may drive after repair. Without a bound one scan_en buffer
+# drove 200 scan-enable pins (1.25 pF), which sign-off read at 2.37 ns of
+# slew at ss (layout r43); the constraints set no fanout limit of their own.
+set REPAIR_MAX_FANOUT    40
 
 # ECO: nets still over the slew limit whose loads lie further than this
 # from their driver get a buffer halfway

@@ -41,10 +41,10 @@ set HANDOFF_CORNERS [dict create \
 # Nominal extraction rules for the typical corner
 set HANDOFF_TT_RULES $RC_RULES_DIR/rules.openrcx.sky130A.nom.calibre
 
-# Die of the floorplan in um (integration notes, section 1); the abstract
+# Die of the fixed outline in um (integration notes, section 1); the abstract
 # must match it and the routed layout's die
 set HANDOFF_DIE_WIDTH  2414.08
-set HANDOFF_DIE_HEIGHT 1757.12
+set HANDOFF_DIE_HEIGHT 1743.52
 
 # ==========================================================================
 # Writing one corner

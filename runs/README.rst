@@ -22,6 +22,9 @@ and after. ``signoff.csv`` is written by the sign-off command's
 ``--record`` and holds the main figures of the recorded whole run.
 
 ``r22/`` holds short excerpts of the reports of run r22, the layout of the
-recorded sign-off run: the placed slack per clock, mode and corner, the
-worst paths, the clock report, the hold-buffer share, the idle power
-ratio and the sign-off verdict.
+whole run whole2. ``r46/`` holds the same for run r46, the layout of the
+recorded whole run whole4 (SIGNOFF PASS): the placed slack per clock,
+mode and corner, the worst paths of the sign-off run
+(``scripts/worst_paths.py``), the clock report, the hold-buffer share,
+the idle power ratio, the cells by unit, sign-off's early check from CI
+and the whole run's verdict lines.

@@ -39,3 +39,10 @@ r36b,RTL 61d41fe,r36a with the north band at 11.3 um (stages by hand),11_finish,
 r37,RTL 61d41fe,r36b by make with the hold margin at 0.10 ns,11_finish,+0.562 (sign-off),+0.070 (sign-off),101,0,57.2,sign-off slack electrical and clocks pass; mclk insertion 3.947 ns at ss
 r38,RTL 61d41fe,r37 with SRAM offsets of -0.15 and capture +0.10 ns (trial from stage 7),11_finish,mclk +0.294 (stage 11),+0.063,59,0,,offsets worse: 5 groups miss at ss; not adopted
 r39,RTL 61d41fe,r37 with the strongest buffer on each SRAM pin and its tap tried (trial from stage 7),11_finish,mclk +0.907 (stage 11),+0.076,not read,0,,fifo_read -0.95 to -0.32 ns at ss after routing; not adopted
+r40,RTL 5ee9d1d,clock gates on the free mclk units (rst_n timed for synthesis: 509 gates); outline shrunk to 46.5 %,9_route_global (failed),mclk +0.655 (stage 8),+0.100,19479 (2137 edges short),,,global route failed at the readback in the south band (GRT-0116)
+r41,RTL 5ee9d1d,r40 with the south band at 219.6 um (44.5 %),11_finish,mclk +0.333 aclk +3.691 dclk +1.261 (stage 11),+0.035,12763 (448 edges short),0,59.6,1269 gate copies; mclk insertion 4.79 and aclk 4.25 ns at ss; mclk skew 0.663 ns
+r42,RTL 5ee9d1d,no inferred gates behind the root gates (117 gates); r41's outline,11_finish,mclk +0.414 aclk +4.356 dclk +1.885 (stage 11),+0.059,217,0,66.0,utilisation 50.9 % at the floorplan: the datapath's enable muxes came back
+r43,RTL 5ee9d1d,r42's netlist on r37's outline,11_finish,mclk +0.515 aclk +3.441 dclk +2.380 (stage 11),+0.058,324,0,57.8,sign-off: 308 scan-enable slew pins over at ss; idle power 11.4 %
+r44,RTL 5ee9d1d,r43 with at most 40 loads a net in the slew repair,11_finish,mclk +0.245 (stage 11),+0.086,110,0,,sign-off: 5 slew pins over (SRAM clock pin and test_mode)
+r45,RTL 5ee9d1d,r44 with buf_16 case-port buffers and no clkbuf_4 in the schedule,11_finish,mclk +0.670 (stage 11),+0.080,178,0,57.8,sign-off: 35 scan-enable slew pins over; the router's timer gives no slew on case-held nets
+r46,RTL 5ee9d1d,r45 with the slew repair run with case analysis lifted,11_finish,+0.417 (sign-off),+0.054 (sign-off),180,0,57.8,sign-off slack electrical and clocks pass; whole run whole4

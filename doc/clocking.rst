@@ -41,11 +41,12 @@ SRAM clock pins                  held out of the tree     balanced with the flop
                                                           4.1 to 6.3 ns at ss
 Root gates                       next to their ports      first row at the pin (floorplan stage)
 ``mclk`` pin                     middle of the south edge least distance to both ends of the band
-dclk flops                       north band region        the reset synchroniser's flops too, so
-                                                          the tree stays in the band
-dclk balance                     delay buffers on early   the builder left the tree 1.3 ns later at
-                                 leaves (clkbuf_4)        its east end; leaves more than 0.3 ns
-                                                          before the 90th percentile are delayed
+dclk flops                       north band region during the reset synchroniser's flops too; the
+                                 global placement         region ends before the tree, whose
+                                                          buffers it kept up to 1,700 um away
+dclk balance                     delay buffers on early   leaves more than 0.3 ns before the 90th
+                                 leaves (clkbuf_4)        percentile are delayed; none needed
+                                                          since the region ends before the tree
 ================================ ======================== ==========================================
 
 The constraints are read again after the tree with ``clock_tree_built``
@@ -102,9 +103,10 @@ it. The net is the one whose arrival, plus the buffer and an estimate of
 the wire, comes nearest the aim at ss. An SRAM pin's buffer stands beside
 the tap's driver and drives the long wire into the field alone, so the
 tap's other sinks keep their arrival. Up to twelve rounds then step each
-group's buffer one size (clkbuf_4, clkbuf_8, clkbuf_16) towards its aim,
+group's buffer one size (clkbuf_8, clkbuf_16) towards its aim,
 and past the last size move an SRAM pin's buffer to the next tap up or
-down its branch. This runs ahead of timing repair, which would otherwise
+down its branch. Since r45 the sizes are clkbuf_8 and clkbuf_16 only: a
+clkbuf_4 on an SRAM pin's field wire gave 1.74 ns of slew in sign-off. This runs ahead of timing repair, which would otherwise
 spend the offsets.
 
 Moving capture groups to higher nets was tried and dropped: the extra
@@ -116,82 +118,81 @@ loads on the trunk raised the mean mclk arrival by 2.7 ns.
 3.1 Trees
 ---------
 
-The following table gives the figures of the finished layout of run r22
-(``11_finish``), on each corner's extracted parasitics
-(``make clock-report``; the ff session by hand, since the make target
-stops at the first failing corner). Skew is over the flops outside the
-schedule; insertion is the latest arrival at any sink, the scheduled pins
-included.
+The following table gives the figures of the finished layout of run r46
+(``11_finish``, commit 988cded), on each corner's extracted parasitics
+(``make clock-report``). Skew is over the flops outside the schedule;
+insertion is the latest arrival at any sink, the scheduled pins included.
 
 ======== ========== ============ ============ ============ ============ ============
 Clock    Flops      Mean at ss   Skew at ss   Insertion    Skew at ff   Insertion
                                               at ss                     at ff
 ======== ========== ============ ============ ============ ============ ============
-mclk     8,402      3.51 ns      0.51 ns      3.94 ns      0.18 ns      1.45 ns
-aclk     1,412      2.73 ns      0.25 ns      2.86 ns      0.08 ns      1.03 ns
-dclk     93         3.57 ns      0.78 ns      3.97 ns      0.26 ns      1.37 ns
+mclk     8,343      3.71 ns      0.43 ns      4.10 ns      0.15 ns      1.50 ns
+aclk     1,412      2.48 ns      0.17 ns      2.52 ns      0.06 ns      0.90 ns
+dclk     93         1.33 ns      0.02 ns      1.34 ns      0.02 ns      0.50 ns
 ======== ========== ============ ============ ============ ============ ============
 
-At ff every figure is within its limit. At ss, mclk and aclk meet the skew
-limit; dclk's skew misses by 0.18 ns, and insertion misses 3.5 ns on mclk
-(by 0.44 ns), where the late capture flops stand on a mean of 3.51 ns,
-and on dclk (by 0.47 ns), whose early leaves are delayed to its late ones
-(section 1.1). On r21 the same flow gave 0.62 ns of mclk skew and 4.35 ns
-of mclk insertion at ss: the balance and the schedule work on placement
-estimates, and routing moves their result by about 0.3 ns.
+Every figure meets its limit but mclk's insertion at ss, 0.60 ns over
+3.5 ns. The latest mclk sink is a segment-table capture flop, 0.39 ns
+after the mean, behind a gated datapath tree of eight levels under
+``u_cg_mdp``, which the builder joins in twos to fours across the
+2,400 um south band (run record 007). Six settings of the builder were
+tried; the best reached 3.64 ns on placement estimates, to which routing
+adds. On r22 dclk had 0.78 ns of
+skew and 3.97 ns of insertion at ss; with the readback's regions ending
+before the tree (run record 006) it has 0.02 and 1.34 ns.
 
-No change to the trees was tried in this pass: the capture strips of the
-floorplan document (section 8.5) come first, since they move every
-capture flop and the SRAM clock pins' buffers, and so the mclk figures.
+Inferred clock gates behind the root gates (layout r41: 1,269 gate copies)
+raised mclk insertion at ss to 4.79 ns and aclk's to 4.25 ns; synthesis
+now gives the units behind a root gate no gate of their own (run record
+008).
 
 3.2 Offsets
 -----------
 
 The following table gives each group's offsets from the mean, as the
-range over its pins, on the same layout (r22).
+range over its pins, on the same layout (r46).
 
 =================== ========= ======================= ======================= =========
 Group               Target    At ss                   At ff                   Met
 =================== ========= ======================= ======================= =========
-fifo_read           -0.30 ns  -0.87 to -0.25 ns       -0.31 to -0.09 ns       no
-segtab_clock        -0.30 ns  -0.71 to -0.60 ns       -0.22 to -0.18 ns       ff only
-fifo_capture        +0.15 ns  +0.11 to +0.38 ns       +0.03 to +0.12 ns       ff only
-segtab_capture      +0.15 ns  +0.33 to +0.43 ns       +0.12 to +0.17 ns       ff only
-fifo_write           0.00 ns  -0.43 to +0.10 ns       -0.14 to +0.04 ns       ff only
+fifo_read           -0.30 ns  -0.758 to -0.506 ns     -0.279 to -0.190 ns     ff only
+segtab_clock        -0.30 ns  -1.042 to -0.722 ns     -0.340 to -0.237 ns     ff only
+fifo_capture        +0.15 ns  +0.193 to +0.292 ns     +0.060 to +0.112 ns     yes
+segtab_capture      +0.15 ns  +0.065 to +0.390 ns     +0.025 to +0.149 ns     ff only
+fifo_write           0.00 ns  -0.447 to +0.020 ns     -0.147 to +0.003 ns     ff only
 =================== ========= ======================= ======================= =========
 
 The offsets are trimmed on placement estimates, and routing moves them:
-the SRAM pins stand 300 to 700 um from the nearest row, and their wires
-are longer routed than estimated. On the layout of run r16 fifo_write met
-its window at both corners and the capture groups missed at ss by 20 ps
-at most.
+the SRAM pins stand 300 to 700 um from the nearest band, and their wires
+load the schedule buffer with up to 0.40 pF after routing. Two trials did
+not help (run record 007): smaller targets (-0.15 and +0.10 ns, r38) and
+the strongest buffer on every SRAM pin with each tap of its branch tried
+(r39). The SRAM read path has 2.79 ns of setup slack at ss with the
+offsets as built (r37), so the misses cost no timing; they are misses of
+the schedule as such.
 
 Tree delays at ss are about 2.7 times those at ff here, not the 2 times
-that the targets assume. An offset of -0.30 ns then falls within 150 ps
-of its target at both corners only at -0.44 ns at ss and -0.16 ns at ff,
-with no margin. A target of -0.20 ns (-0.29 ns at ss, -0.11 ns at ff)
-would leave 60 ps each way.
+that the first targets assumed. An offset of -0.30 ns then falls within
+150 ps of its target at both corners only at -0.44 ns at ss and -0.16 ns
+at ff, with no margin.
 
 3.3 Hold buffers
 ----------------
 
-Hold repair adds 246 cells, 988 um2: 0.19 % of the 525,026 um2 of
-standard cells on r22, against the budget of 8 %
-(``scripts/hold_buffers.py``).
-The lists count every cell that a hold repair call adds, so the share is
-an upper bound. The ECO stage, where it ran (run r16), added 363 more, and
-the share stayed at 0.34 %.
+Hold repair adds 193 cells, 807 um2: 0.15 % of the 522,820 um2 of
+standard cells on r46, against the budget of 8 %
+(``scripts/hold_buffers.py``). The repair's hold margin is 0.10 ns: at
+0.05 ns, 45 input paths from ``dfi0_rddata`` missed hold at ff in sign-off
+by up to 17 ps (r35).
 
 4. Open points
 ==============
 
-* Insertion at ss exceeds 3.5 ns on mclk (3.94 ns) and dclk (3.97 ns),
-  and skew at ss exceeds 0.6 ns on dclk (0.78 ns), on r22.
-* No group meets its window at both corners on r22; at ff four of five
-  do. The early SRAM offsets cannot, as targeted, with the corners'
-  ratio of 2.7.
+* Insertion at ss exceeds 3.5 ns on mclk (4.10 ns, r46).
+* Four of five groups miss their window at ss on r46; at ff all meet it.
+  A trim of the offsets on the routed parasitics, in the ECO stage, would
+  be the next step.
 * The SRAM clock pins in the field are driven over long wires from the
-  bands, so their slew is far above that of the flops' clock pins.
-* The trees are built by the router's own builder. It reports skews of 1.0
-  to 1.5 ns, which it counts as passing its bound, and it left the dclk
-  tree 1.3 ns later at one end; the balance step mends most of that.
+  bands, so their slew is far above that of the flops' clock pins (within
+  the 1.5 ns limit since r45).

@@ -105,25 +105,28 @@ The following table gives each finding, its fix and its answer.
      - medium
      - Band depths from each unit's synthesised area; core estimate
        2,460 x 1,640 um.
-     - floorplan check script, placement run
+     - floorplan check script (layout r46: bands at 46 %, 44.2 % in all
+       with the north band and the strips; placed 57.8 %)
    * - DR-12
      - A skew offset of -1.0 ns at ss is -0.5 ns at ff, a 500 ps miss.
      - medium
      - No offset over 0.45 ns at ss; targets midway between the corners.
-     - open: clock tree not built yet
+     - own clock report, layout r46: all five groups meet their windows at
+       ff, four miss at ss (see P-7); open
    * - DR-13
      - A one-register loop gains nothing from skew.
      - medium
      - Ready flags, refresh due and the activate window are registered one
        cycle ahead; the decision is select, priority and reload only
        (spec 7.2).
-     - synthesis and placement timing reports (mclk)
+     - sign-off slack, run whole4 (mclk setup met at both corners)
    * - DR-14
      - Macros flush with the east edge leave no room for their pins.
      - medium
      - 30 to 40 um of margin on every pin face; channel tracks counted per
-       bus.
-     - floorplan check script
+       bus. The row channels are 73 um so that a buffer strip keeps 30 um
+       to either face.
+     - floorplan check script (macro margins, halo keep-out)
    * - DR-15
      - At G = 4 a doubled refresh rate leaves no slack.
      - medium
@@ -209,21 +212,25 @@ The following table gives each finding, its fix and its answer.
        wire, but six of nine macros face channels without rows, so their
        capture flops stand far away (253 pins over at ss).
      - medium
-     - Capture-flop rows at the dout1 faces; open.
-     - sign-off electrical (open)
+     - A strip of two rows in each row channel, under a soft blockage, for
+       the repair's buffers (run record 006).
+     - sign-off electrical, runs r33 to r46 and whole4 (no pin over)
    * - P-6
-     - Idle standard-cell power is 25.8% of full load: the schedulers, the
+     - Idle standard-cell power was 19.7 % of full load (r31): the schedulers, the
        record manager and the registers on free mclk clock their flops in
        idle.
      - medium
      - The record manager's address generators moved behind u_cg_mdp;
-       synthesis does not yet gate the schedulers' timers behind the reset
-       bypass; open.
-     - own power script (``make power-ratio``; open)
+       enables on the registers that reload an unchanged value; rst_n timed
+       for synthesis so that the free mclk units' enables get clock gates
+       (run record 008).
+     - own power script, layout r46 (netlist run passing)
    * - P-7
      - Clock-tree delay at ss is about 2.7 times that at ff, not 2 times as
        DR-12 assumed, so a -0.30 ns SRAM offset cannot lie within 150 ps at
        both corners.
      - medium
-     - Retarget the offsets (about -0.20 ns); open.
-     - own clock report (``make clock-report``; open)
+     - Smaller targets and a stronger SRAM pin buffer were tried (r38,
+       r39) and dropped; the misses at ss come from the field wires'
+       routed delays (run record 007); open.
+     - own clock report (``make clock-report``, r46; open)

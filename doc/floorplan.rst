@@ -31,13 +31,18 @@ the pins. Sizes snap to the placement site (0.46 um) and the row
 =================== ======================= ===================================
 Item                Value                   Source
 =================== ======================= ===================================
-Die                 2,414.08 x 1,757.12 um  core plus 22 sites and 4 rows a side
-Core                2,393.84 x 1,735.36 um  5,204 sites x 638 rows
+Die                 2,414.08 x 1,743.52 um  core plus 22 sites and 4 rows a side
+                    (4.209 mm2)
+Core                2,393.84 x 1,721.76 um  5,204 sites x 633 rows
 Core origin         (10.12, 10.88) um
 Aspect              1.38 : 1                long side south
 Field with halos    (168.72, 264.96) to     section 3
-                    (2,398.54, 1,693.70) um
+                    (2,398.54, 1,721.30) um
 =================== ======================= ===================================
+
+The outline is fixed at the RTL freeze (README). It was set on the
+synthesised netlist of the frozen RTL: run r46, whose floorplan
+utilisation is 44.2 % (section 2.2).
 
 2. Logic bands
 ==============
@@ -57,22 +62,20 @@ flop on ``dclk``, in the north band (section 2.3).
 ============ ============================================ ============ ========== ==========
 Band         Units                                        Area (um2)   Needed     Given
 ============ ============================================ ============ ========== ==========
-South        u_ch0, u_ch1: sched, dfi, wfifo logic;       285,392      259.2 um   254.1 um
+South        u_ch0, u_ch1: sched, dfi, wfifo logic;       286,579      260.3 um   254.1 um
              u_rb's mclk side
-West strip   u_ingress, u_evfifo, u_rec, u_regs,          103,761      157.9 um   158.6 um
+West strip   u_ingress, u_evfifo, u_rec, u_regs,          102,745      153.4 um   158.6 um
              reset synchronisers, clock gates
-North        dclk flops (u_rb's output side,              2,327        2.1 um     52.5 um
+North        dclk flops (u_rb's output side,              2,327        2.1 um     11.3 um
              u_rst_sync_d)
 ============ ============================================ ============ ========== ==========
 
-The south band is 5.1 um (2 %) short of its figure because each SRAM
-row's top edge must lie on the 6.9 um grid (section 3.2); the netlist of
-this revision grew by 4,350 um2 there, and the next grid step would make
-the band 6.9 um deeper. The north band is deeper
-than its cells need: it is sized for routing. The write buses of the north
-row's SRAMs and the segment table's buses leave the west strip along it,
-and at 10.3 um (three rows) global routing overflowed at 381 % there and
-its rows filled with repair buffers (run record 001).
+The south band is 6.2 um (2 %) short of its figure because each SRAM
+row's top edge must lie on the 6.9 um grid (section 3.2). The north band
+holds the dclk output registers and the port buffers of the north pins.
+It was 52.5 um deep while the ``rb_*`` port buffers stood away from their
+pins (section 2.3); with the buffers at their pins 11.3 um routes with
+no violation (runs r36b to r46, run record 006).
 
 2.2 Utilisation
 ---------------
@@ -84,36 +87,38 @@ free area is the area of the rows that remain.
 =================================== =============== =====================================
 Figure                              Value           Note
 =================================== =============== =====================================
-Free area (rows)                    955,657 um2
-Synthesised cells                   391,692 um2     41.0 % (target 46 %, check 44 to 48)
-After scan, taps and repair         512,405 um2     53.6 % at placement (check at most 60)
+Free area (rows)                    886,615 um2     bands, north band and the two strips
+Synthesised cells                   391,870 um2     44.2 % (target 46 %, check 44 to 48)
+After scan, taps and repair         512,380 um2     57.8 % at placement (check at most 60)
 =================================== =============== =====================================
 
-The scan flops add about 61,000 um2 and the taps about 16,000 um2. With
-the constraints' slew limit at the kit's 1.5 ns, the placement repair adds
-far less than at 0.5 ns, when the placed figure was 71.0 %. The floorplan
-figure is under its bound only because of the north band's routing depth:
-without it the block would sit at 46 %.
+The bands are sized at 46 % each, and the north band and the strips of
+the field (section 3.3) add rows, so the whole floorplan starts at
+44.2 %. A smaller outline (bands at 49 %, 46.5 % in all) failed global
+routing at the readback in the south band (run r40); at 44.5 % it routed
+with 12,763 tracks over the adjusted capacity (r41).
 
 2.3 Readback regions
 --------------------
 
-The readback's mclk side (return pair, funnel shift and buffer) is held
-by a placement region in the south band, and its dclk side by a region in
-the north band. Both regions are found by query: the dclk side is every
-flop whose clock traces to ``dclk``, the mclk side every other cell of
-``u_rb``. The regions are INCLUSIVE, but the legaliser keeps every cell
-outside a region's group out of its box all the same: the ``rb_*`` port
-buffers and the repair buffers near the north region stand west of it
-(at x = 600 to 728 um), up to 1,700 um from their pins (run record 005).
+During global placement the readback's mclk side (return pair, funnel
+shift and buffer) is held by a placement region in the south band, and
+its dclk side by a region in the north band. Both regions are found by
+query: the dclk side is every flop whose clock traces to ``dclk``, the
+mclk side every other cell of ``u_rb``. The legaliser keeps every cell
+outside a region's group out of its box, so the regions end with global
+placement: kept on, they threw the tree, repair and port buffers of the
+readback's cells up to 1,700 um away (dclk leaf buffers in the south band,
+1.2 ns of clock slew, run record 006). The cells then stay where global
+placement put them.
 
 =================== ============================= ======================= ======================================
 Region              Cells                         Box (um)                Rule
 =================== ============================= ======================= ======================================
-readback_mclk       5,742, 94,335 um2             (617.78, 90.88) to      46 % over the band's depth less the
-                                                  (1,795.84, 264.96)      pin strip, centred on the core
-readback_dclk       93, 2,327 um2                 (728.27, 1,693.70) to   north band from 0.30 of its width,
-                                                  (2,403.96, 1,746.24)    under the ``rb_*`` pins
+readback_mclk       5,727, 94,223 um2             (618.70, 90.88) to      46 % over the band's depth less the
+                                                  (1,794.92, 264.96)      pin strip, centred on the core
+readback_dclk       93, 2,327 um2                 (728.27, 1,721.30) to   north band from 0.30 of its width,
+                                                  (2,403.96, 1,732.64)    under the ``rb_*`` pins
 =================== ============================= ======================= ======================================
 
 The mclk region leaves an 80 um strip along the south edge free of the
@@ -147,22 +152,22 @@ Instance                            Slot   Lower left to upper right    Orientat
 =================================== ====== ============================ ==============
 u_ch0.u_wfifo.u_ram[0].u_macro      0, 0   (198.72, 294.96)             MX
                                            (881.82, 711.50)
-u_ch0.u_wfifo.u_ram[1].u_macro      0, 1   (198.72, 771.06)             MX
-                                           (881.82, 1,187.60)
-u_ch0.u_wfifo.u_ram[2].u_macro      0, 2   (198.72, 1,247.16)           MX
-                                           (881.82, 1,663.70)
-u_ch0.u_wfifo.u_ram[3].u_macro      1, 1   (942.08, 771.06)             MX
-                                           (1,625.18, 1,187.60)
+u_ch0.u_wfifo.u_ram[1].u_macro      0, 1   (198.72, 784.86)             MX
+                                           (881.82, 1,201.40)
+u_ch0.u_wfifo.u_ram[2].u_macro      0, 2   (198.72, 1,274.76)           MX
+                                           (881.82, 1,691.30)
+u_ch0.u_wfifo.u_ram[3].u_macro      1, 1   (942.08, 784.86)             MX
+                                           (1,625.18, 1,201.40)
 u_ch1.u_wfifo.u_ram[3].u_macro      1, 0   (942.08, 294.96)             MX
                                            (1,625.18, 711.50)
-u_rec.u_segtab.u_macro              1, 2   (1,043.74, 1,266.20)         MX
-                                           (1,523.52, 1,663.70)
+u_rec.u_segtab.u_macro              1, 2   (1,043.74, 1,293.80)         MX
+                                           (1,523.52, 1,691.30)
 u_ch1.u_wfifo.u_ram[0].u_macro      2, 0   (1,685.44, 294.96)           MX
                                            (2,368.54, 711.50)
-u_ch1.u_wfifo.u_ram[1].u_macro      2, 1   (1,685.44, 771.06)           MX
-                                           (2,368.54, 1,187.60)
-u_ch1.u_wfifo.u_ram[2].u_macro      2, 2   (1,685.44, 1,247.16)         MX
-                                           (2,368.54, 1,663.70)
+u_ch1.u_wfifo.u_ram[1].u_macro      2, 1   (1,685.44, 784.86)           MX
+                                           (2,368.54, 1,201.40)
+u_ch1.u_wfifo.u_ram[2].u_macro      2, 2   (1,685.44, 1,274.76)         MX
+                                           (2,368.54, 1,691.30)
 =================================== ====== ============================ ==============
 
 Each channel's fourth SRAM sits in the middle column. Channel 1's is in the
@@ -176,19 +181,23 @@ so it takes the slot furthest from the south band.
 
 * Size: the FIFO SRAM (sky130_sram_2kbyte_1rw1r_32x512_8) is
   683.10 x 416.54 um, the segment table (sky130_sram_1kbyte_1rw1r_32x256_8)
-  479.78 x 397.50 um. The field is 2,169.62 x 1,368.74 um.
+  479.78 x 397.50 um. The field is 2,169.62 x 1,396.34 um.
 * Orientation: all nine are mirrored about the x axis (MX), so port 1
   (dout1, clk1) faces south and port 0 (din0) north. The south faces of the
   south row open straight into the south band.
-* Top edges lie 0.8 um above a multiple of 6.9 um (711.50, 1,187.60 and
-  1,663.70 um), the offset that routed in this kit; 2.5 and 3.6 um
+* Top edges lie 0.8 um above a multiple of 6.9 um (711.50, 1,201.40 and
+  1,691.30 um), the offset that routed in this kit; 2.5 and 3.6 um
   overflowed.
-* Channels: 60.26 um between columns and 59.56 um between rows. The rows'
-  channels are 0.44 um under 60 um because of the 6.9 um grid.
+* Channels: 60.26 um between columns and 73.36 um between rows. A row
+  channel holds a strip of two rows (5.44 um) with a halo on either side:
+  30 + 5.44 + 30 um, one row more so that the strip starts on an
+  unmirrored row, and the 6.9 um grid (71 um asked, 73.36 um given).
 * East gap: 35.42 um from the east column to the core's east edge, for the
   east faces' pins (addr1, csb1).
 * Halo: no row within 30 um of an SRAM on any side, since every face has
-  pins. The channels are routing only.
+  pins. The vertical channels are routing only; each row channel holds
+  one strip (section 3.3), 33.78 um from the face below and 34.14 um from
+  the face above.
 * The segment table is narrower and lower than its slot. Its slot is kept
   free of rows as a whole, so the channels run straight past it with
   161.92 um of routing room on each side.
@@ -196,13 +205,22 @@ so it takes the slot furthest from the south band.
 3.3 Blockages
 -------------
 
-A hard placement blockage covers the field, channels and east gap. The
-rows there are already cut; the blockage also keeps the global placer from
-leaving cells in the channels. Soft blockages, 40 um deep and 20 um wider
-than the channel on each side, stand in the six mouths where the channels
-open into the bands: the two vertical channels at the south and north
-bands, and the two horizontal channels at the west strip. Buffers may
-still stand there.
+A hard placement blockage covers the field, channels and east gap, but
+for the two strips. The rows there are already cut; the blockage also
+keeps the global placer from leaving cells in the channels. Soft
+blockages, 40 um deep and 20 um wider than the channel on each side, stand
+in the six mouths where the channels open into the bands: the two
+vertical channels at the south and north bands, and the two horizontal
+channels at the west strip. Buffers may still stand there.
+
+Each row channel holds a strip of two rows across the whole field
+(y = 745.28 to 750.72 um and 1,234.88 to 1,240.32 um), under a soft
+blockage, so that global placement leaves it empty and only the repair's
+and the tree's buffers are legalised into it. A ``dout1`` pin of the kit's
+SRAM may drive 27.56 fF, about 100 um of wire, and the SRAM inputs need a
+driver near them for the 1.5 ns slew limit: before the strips, 222
+``dout1`` pins and 71 SRAM inputs of the middle and north rows missed
+these limits (layout r22); with them none does (run record 006).
 
 4. Channel tracks
 =================
@@ -222,8 +240,8 @@ West-middle (vertical)   60.26 um  131 met2, 61 met4                 192
 Middle-east (vertical)   60.26 um  131 met2, 61 met4                 192
 East gap (vertical)      35.42 um  77 met2, 34 met4                  111
 Beside segment table     161.92 um 352 met2, 176 met4                528
-South-middle (horiz.)    59.56 um  87 met3, 175 met1                 262
-Middle-north (horiz.)    59.56 um  87 met3, 175 met1                 262
+South-middle (horiz.)    73.36 um  107 met3, 199 met1                306
+Middle-north (horiz.)    73.36 um  107 met3, 199 met1                306
 ======================== ========= ================================= ==============
 
 4.2 Buses
@@ -252,14 +270,14 @@ West-middle, south row   ch0 ram[3] read 42, control faces 16                   
                          with the readback beat and counters (75)                133        69 %
 Middle-east, south row   ch1 ram[1] read 42, control faces 16                    58         30 %
 East gap, south row      ch1 ram[2] read 42, ch1 ram[0] east face 6              48         43 %
-South-middle, x = 500    ch1 ram[3] and ram[0] write 68, ch0 ram[0] write 34,    136        52 %
+South-middle, x = 500    ch1 ram[3] and ram[0] write 68, ch0 ram[0] write 34,    136        44 %
                          ch0 ram[1] read 34
-Middle-north, x = 500    ch0 ram[3] and ch1 ram[1] write 68, ch0 ram[1] write    170        65 %
+Middle-north, x = 500    ch0 ram[3] and ch1 ram[1] write 68, ch0 ram[1] write    170        56 %
                          34, segment table read 34, ch0 ram[2] read 34
 ======================== ======================================================= ========== ===========
 
-The horizontal channels need met1 as well as met3: met3 alone holds 87
-tracks. With the return data in the south band, the vertical channels
+The horizontal channels need met1 as well as met3: met3 alone holds 107
+tracks. A strip's rows take the 16 met1 tracks over them. With the return data in the south band, the vertical channels
 hold the read buses and the readback beat with room to spare; the beat may
 take either middle channel. The table counts it in the west-middle one.
 
@@ -292,7 +310,11 @@ the west strip, where the registers are placed. Every port that switches
 meets a buffer first: the placement stage buffers the ports (buf_1, which
 the repair resizes), and by hand ``test_mode`` and ``rst_n``, which the
 port buffering leaves out. The scan inputs and outputs are buffered where
-the chains are stitched.
+the chains are stitched. Before the slew repair every port buffer that
+global placement left more than 100 um from its pin goes back to the pin
+(178 on layout r32). The two buffers of ``test_mode`` and ``rst_n`` are
+buf_16: one buffer drives every load of such a port, and ``test_mode``
+reaches the three reset bypass muxes 1.6 mm away along the west strip.
 
 6. Power grid
 =============
@@ -320,9 +342,9 @@ would get no tap.
 7. Scan
 =======
 
-Every flop is remade as its scan twin after the floorplan (3,584
-edfxtp_1 to sedfxtp_1, 3,151 dfrtp to sdfrtp, 2,925 dfxtp_1 to sdfxtp_1,
-127 dfstp to sdfstp). After the first global placement each flop's clock
+Every flop is remade as its scan twin after the floorplan (4,101 edfxtp
+to sedfxtp, 3,492 dfrtp to sdfrtp, 2,408 dfxtp to sdfxtp, 133 dfstp to
+sdfstp; layout r46). After the first global placement each flop's clock
 pin is traced back to its clock port, through buffers, inverters and
 clock gates, and each domain's flops are ordered in a serpentine over
 40 um stripes and cut into equal chains. No chain ends on a synchroniser's
@@ -333,18 +355,22 @@ chain is written to ``build/pnr/scan_chains.txt``.
 ======== =========== ============ ============= ============
 Domain   Chains      Scan ports   Flops         Length
 ======== =========== ============ ============= ============
-aclk     2           0, 1         1,389         694, 695
-mclk     5           2 to 6       8,305         1,661 each
+aclk     2           0, 1         1,412         706 each
+mclk     5           2 to 6       8,629         1,725 to 1,726
 dclk     1           7            93            93
 ======== =========== ============ ============= ============
 
 The split by domain is the specification's (section 9). The dclk domain
 holds only the readback's output side, so its chain is short and the
-longest chain, 1,661 flops, sets the shift time. A split of one aclk, six
-mclk and one dclk chain would shorten it to 1,389.
+longest chain, 1,726 flops, sets the shift time. A split of one aclk, six
+mclk and one dclk chain would shorten it to 1,438.
 
-The scan enable reaches all 9,787 flops. The placement repair builds its
-tree (section 8.3).
+The scan enable reaches all 10,134 flops and the clock gates. The slew
+repair of the placement and repair stages builds its tree, with at most
+40 loads a net, and with the case analysis on ``scan_en`` and
+``test_mode`` lifted: the router's timer gives no slew to a net that case
+analysis holds constant, and sign-off read up to 2.37 ns on the tree's
+leaves while the repair saw none (run record 008).
 
 8. Placement and routing
 ========================
@@ -356,23 +382,19 @@ Setup slack is taken at the slow corner (ss, 100 C, 1.60 V) with wires
 estimated from the placement, ideal clocks and the functional constraints.
 The target at placement is the worst slack within 5 % of the period.
 
-======== ========== ====================== ====================== =============================================
-Clock    Target     After global placement After detailed         Worst path after detailed placement
+======== ========== ====================== ======================
+Clock    Target     After global placement After detailed
                                            placement
-======== ========== ====================== ====================== =============================================
-mclk     -0.60 ns   +0.49 ns               +0.61 ns               reg_addr[7] to u_regs.reg_rdata[2]
-aclk     -0.80 ns   +4.61 ns               +3.91 ns
-dclk     -1.00 ns   -1.92 ns               +1.24 ns
-======== ========== ====================== ====================== =============================================
+======== ========== ====================== ======================
+mclk     -0.60 ns   +0.15 ns               +0.41 ns
+aclk     -0.80 ns   +4.87 ns               +4.24 ns
+dclk     -1.00 ns   +0.90 ns               +2.78 ns
+======== ========== ====================== ======================
 
-From the clock tree on, timing is repaired and reported at both corners
-(clocking document). After the post-tree repair every clock meets setup
-and hold at both corners. On the global routes one crossing path, from
-``u_rb.read_gray`` in the north band to its synchroniser in the south
-band, misses its 12 ns bound by 1.67 ns at ss, through a small inverter
-that the estimate puts on a 0.46 pF route; on the extracted wires of the
-finished layout every clock meets setup and hold at both corners (section
-8.2).
+(Layout r46.) From the clock tree on, timing is repaired and reported at
+both corners (clocking document). On the finished layout every clock
+meets setup and hold at both corners in both modes, in sign-off's own
+extraction (section 8.2).
 
 8.2 Routing
 -----------
@@ -385,104 +407,32 @@ after them, and the detailed router mends the rest.
 =================================== ==================================================
 Figure                              Value
 =================================== ==================================================
-Global route                        no overflow; 2,366 tracks over the adjusted
-                                    capacity on 1,234 gcell edges, all with free tracks
-Wire length (global route)          4.96 M um
-Antenna repair                      615 violations after global route, 217 diodes;
-                                    then about 400 diodes and 175 jumpers in detailed
-                                    route
-Detailed route                      0 violations, 139 s
-Setup, hold (finished layout)       mclk +0.76 / +0.20 ns at ss, +3.41 / +0.02 ns at
-                                    ff; every clock meets both at both corners
-Utilisation, floorplan              41.0 % (check 44 to 48)
-Utilisation, placed                 53.6 % (check at most 60)
-Standard-cell area, finished        524,917 um2 (no fill, decap or tap)
+Global route                        no overflow; 180 tracks over the adjusted capacity
+                                    on 180 gcell edges, all with free tracks
+Antenna repair                      497 violations after global route, 263 diodes and
+                                    177 repeaters; 0 left
+Detailed route                      0 violations
+Setup, hold (sign-off)              worst setup +0.417 ns, worst hold +0.054 ns over
+                                    both modes and corners (run whole4)
+Utilisation, floorplan              44.2 % (check 44 to 48)
+Utilisation, placed                 57.8 % (check at most 60)
+Standard-cell area, finished        522,820 um2 (no fill, decap or tap)
 =================================== ==================================================
 
 8.3 Run time
 ------------
 
-The following table lists the run time of each stage at four threads.
-
-==================== ==========
-Stage                Run time
-==================== ==========
-1_floorplan          6 s
-2_pdn                1 s
-3_scan_swap          1 s
-4_place_global       16 s
-5_scan_stitch        3 s
-6_place_detail       6 s
-7_cts                30 s
-8_repair             25 s
-9_route_global       20 s
-10_route_detail      139 s
-11_finish            about 60 s (3 s to the database, then GDS and extraction)
-==================== ==========
-
-The machine was shared: the same stages took up to half as long when it
-was less loaded. The ECO stage took 30 to 80 s to the database on earlier
-layouts; on this one its detailed route did not close (section 8.4).
+The whole flow, stages 1 to 11, takes about 4 minutes at four threads
+(``make route`` on layout r46: 1 minute 36 s from the placed database of
+the same netlist); the detailed route takes about 15 s. The ECO stage is
+not needed on this layout.
 
 8.4 Open points
 ---------------
 
-* Utilisation at the floorplan is 41.0 %, under the rule's 46 % and the
-  check's 44 %, because the north band is 52.5 um deep for routing
-  (section 2.1). Keeping 46 % needs the write buses and the segment
-  table's buses to leave the west strip by another way.
-* The SRAMs' ``dout1`` pins are limited to 27.56 fF by the kit's Liberty,
-  about 100 um of wire. The middle and north rows face the horizontal
-  channels, which have no rows, so their capture flops stand in the bands:
-  222 ``dout1`` pins miss the limit on the routed layout of r22, in the
-  router's own report at ss (section 8.5).
-* SRAM inputs in the field (``addr1``, ``csb0``, ``web0``, ``din0``) are
-  reached by long wires from the bands: 71 break the 1.5 ns slew limit on
-  r22 (same report). The run-time SRAM Liberty copies give these pins no limit of their
-  own: their ``default_max_transition`` of 0.5 ns binds output pins only,
-  so the timer and the repair hold the inputs to the constraints' 1.5 ns.
-  Each input pin needs ``max_transition : 0.5`` in the copies.
-* The ``rb_*`` port buffers are kept out of the readback's north region
-  (section 2.3); 5 ``rb_*`` ports break the slew limit on r22, and the
-  global route's hot spot of the north band (x = 600 to 1,000 um) is
-  theirs. Joined to the region's group they stand under their pins, and
-  the hot spot went (run r29).
-* The ECO stage's detailed route did not close on the layout before this
-  one: with 1,076 to 1,717 cells changed, 70 to 400 violations remained
-  after 38 to 49 iterations (run record 004). It was not run on this
-  layout, whose stage 11 meets setup and hold without it.
-* The scan enable tree has 354 buffers and inverters in 16 levels, at
-  most 53 loads on a net. After routing some of its leaves in the north
-  band reached 3.5 ns of slew at ss.
+* The readback's mclk side is the most crowded part of the south band:
+  with the bands at 49 % its global route failed there (run r40).
 * The flow times on placement and global-route estimates until stage 11;
-  the slew misses of the routed layout only show after extraction, where
-  only the ECO stage can mend them.
-
-8.5 Capture strips (tried, not adopted)
----------------------------------------
-
-The plan puts each capture flop at its SRAM. Strips of rows were tried in
-the horizontal channels (runs r23 to r30, run record 005):
-
-* Three rows (8.16 um) under the south face of each SRAM above the south
-  row, as wide as the SRAM, 4 to 7 um from it; the remaining 43 um of each
-  channel stay routing only. Each strip starts on an unmirrored row: the
-  legaliser found no place in strips that started on a mirrored one.
-* The field's hard blockage leaves the strips out. The rows add 31,785
-  um2, so the floorplan utilisation falls from 41.0 % to 39.2 %.
-* Each SRAM's 30 to 32 capture flops are held in its strip by a region;
-  with two rows the strips overflowed with the global placer's buffers.
-
-On the one routed trial (r26) the ``dout1`` load misses fell from 222 to
-40 and the SRAM input slew misses from 71 to 14, but all slew misses rose
-from 186 to 522 and setup at ss fell to -3.44 ns (mclk) and -7.32 ns
-(dclk). The long wire moves from behind the SRAM to behind the capture
-flop, and no buffer can stand along it: the field has no other rows, and
-the legaliser keeps cells outside the strips' groups out of the strips.
-Without regions (r30) setup at ss stayed 3.08 ns short after repair.
-
-The outline is therefore unchanged. A working form needs rows open to
-every cell along the way from each strip to the bands (for example a
-second strip on the bands' side of each horizontal channel, at the cost of
-about 1.8 points of utilisation), and the ``rb_*`` port buffers in the
-north region.
+  the router's timer and sign-off's agree on the extracted layout within
+  0.1 ns of setup and 0.05 ns of hold (layouts r32 to r46), but not on
+  the slew of nets held by case analysis (section 7).

@@ -14,8 +14,9 @@ document; the plan is in the block specification.
 1. Placement and pins
 =====================
 
-The block is a rectangle of 2,414.08 x 1,757.12 um (layout r22) with its
-long side south. Its pins lie by function on three edges:
+The block is a rectangle of 2,414.08 x 1,743.52 um (4.209 mm2) with its
+long side south. The outline is fixed at the RTL freeze. Its pins lie by
+function on three edges:
 
 =========== ================================================================
 Edge        Pins
@@ -28,8 +29,6 @@ North       ``dclk``, ``rb_*``: the display processor; ``reg_*``,
             ``rst_n``, ``scan_*``, ``test_mode``: chip control
 =========== ================================================================
 
-The outline is not fixed yet (see the README).
-
 2. Supplies
 ===========
 
@@ -37,9 +36,10 @@ The block has one supply pair, VDD and VSS (the SRAMs' vccd1 and vssd1 are
 joined to them). Standard cells have met1 rails; the block's grid has met4
 and met5 straps, with met5 over the macros. The chip's grid on met4 and
 met5 joins the block's met5 straps. The static drop inside the block was
-0.06% (1.06 mV) with every met5 strap fed ideally, the SRAMs at 7 mW each
-(sign-off run whole2); the chip's share of the 3% limit is what remains
-after its own grid to the block's straps.
+0.06 % (1.06 mV) on VDD and 0.04 % (0.79 mV) on VSS with every met5 strap
+fed ideally, the SRAMs at 7 mW each (sign-off run whole4, layout r46);
+the chip's share of the 3 % limit is what remains after its own grid to
+the block's straps.
 
 3. Clocks and resets
 ====================
@@ -49,9 +49,9 @@ after its own grid to the block's straps.
 processor (50 MHz). They are mutually asynchronous. Every crossing inside
 the block is synchronised; the chip needs no timing between them.
 
-The insertion delay at ss is 3.94 ns on ``mclk``, 2.86 ns on ``aclk`` and
-3.97 ns on ``dclk`` (r22; the limit of 3.5 ns is not yet met on ``mclk``
-and ``dclk``). The PHY and display neighbours balance against these
+The insertion delay at ss is 4.10 ns on ``mclk``, 2.52 ns on ``aclk`` and
+1.34 ns on ``dclk``, and 1.50, 0.90 and 0.50 ns at ff (layout r46; the
+limit of 3.5 ns is not met on ``mclk`` at ss). The PHY and display neighbours balance against these
 figures; port budgets count from the mean arrival at the port registers.
 
 ``rst_n`` is asynchronous and active low. It may be asserted at any time;
@@ -148,14 +148,14 @@ How the timing models are made:
 - The 32 mask outputs ``dfi0_wrdata_mask`` and ``dfi1_wrdata_mask`` are
   constant 0 (the DFI adapter drives them so) and have no arc.
 
-Clock tree delays in the models (latest value of each table, layout r22):
+Clock tree delays in the models (latest value of each table, layout r46):
 
 ======== ========= ========= =========
 Clock    ss (ns)   tt (ns)   ff (ns)
 ======== ========= ========= =========
-``mclk`` 4.177     2.274     1.418
-``aclk`` 3.145     1.662     1.018
-``dclk`` 3.332     1.813     1.082
+``mclk`` 4.271     2.336     1.454
+``aclk`` 2.828     1.493     0.898
+``dclk`` 1.656     0.896     0.502
 ======== ========= ========= =========
 
 Checks, run by ``make handoff`` and alone by ``make handoff-check``; any
@@ -163,7 +163,7 @@ failure ends the target non-zero:
 
 - Each file above exists and is not empty.
 - The abstract, read in a fresh session: its size equals the die of the
-  routed layout and 2,414.08 x 1,757.12 um; its 1,192 pins equal the
+  routed layout and 2,414.08 x 1,743.52 um; its 1,192 pins equal the
   layout's ports (1,190 signals, ``VDD``, ``VSS``).
 - Each timing model, read in the same session: one cell whose 1,190 pins
   equal the layout's signal ports.

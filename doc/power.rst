@@ -89,73 +89,65 @@ the netlist run's own log.
 3. Result
 =========
 
-Run of 20 December 2026 on ``final.v`` and ``final.def`` of 10:39:57 UTC
-(layout stages 1 to 11). Typical corner tt_025C_1v80. The SRAMs have a
-typical view only. Parasitics were extracted from the routed DEF with the
-nominal rules.
+Run of 20 December 2026 on ``final.v`` and ``final.def`` of layout r46
+(commit 988cded, the frozen RTL). Typical corner tt_025C_1v80. The SRAMs
+have a typical view only. Parasitics were extracted from the routed DEF
+with the nominal rules. The following table gives the figures.
 
 ================================= ==========================================
 Figure                            Value
 ================================= ==========================================
-Full-load standard-cell power     57.79 mW
-Idle standard-cell power          11.38 mW
-Idle / full load                  19.7 % (limit 15 %): fails
+Full-load standard-cell power     55.39 mW
+Idle standard-cell power          6.12 mW
+Idle / full load                  11.1 % (limit 15 %): passes
 SRAM macros, full load (left out) 35.57 mW
 SRAM macros, idle (left out)      3.35 mW
-Driver pins with dump activity    36,796 of 38,161; 127 estimated (0.3 %)
-Nets left out of the dump         0 of 38,618 (nets and input bits)
+Driver pins with dump activity    37,036 of 38,631; 77 estimated (0.2 %)
+Nets left out of the dump         0 of 39,138 (nets and input bits)
 ================================= ==========================================
 
-The workload run passes on the netlist: 444,505 checks, none failed, and
-all 5,400 sent words stored, as on the RTL.
+The workload run passes on the netlist: 444,505 checks, none failed.
 
-Run times: simulator build and run 18.8 min, on four cores shared with a
-second run of the script (7.6 min alone, in the run before the storage
-models); cutting the windows 2.4 min; router 1.6 min (two windows side by
-side, two threads each).
+Run times: simulator build and run 8.4 min, cutting the windows 1.8 min,
+router 1.1 min (four threads).
+
+On layout r31, with the RTL before the clock-gate work, the same script
+gave 11.38 mW idle against 57.79 mW (19.7 %, run record 008).
 
 4. Idle power by unit
 =====================
 
 Clock trees are apart from the units, with the clock gates in the tree.
+The following table gives each unit's share on r46.
 
 =============== ======== ======= ========== =========
 Unit            Idle     Share   Full load  Registers
 =============== ======== ======= ========== =========
-mclk tree       3.26 mW  28.7 %  12.02 mW   --
-u_ch1.u_sched   2.27 mW  19.9 %  2.51 mW    577
-u_ch0.u_sched   2.27 mW  19.9 %  2.51 mW    577
-u_rec           1.76 mW  15.4 %  4.44 mW    1,105
-u_ingress       0.69 mW  6.1 %   3.76 mW    848
-u_regs          0.43 mW  3.8 %   0.43 mW    287
-u_rb (dclk)     0.22 mW  1.9 %   11.09 mW   2,449
-aclk tree       0.21 mW  1.9 %   2.18 mW    --
-dclk tree       0.19 mW  1.6 %   0.19 mW    --
-all others      0.08 mW  0.7 %   18.65 mW   4,278
+mclk tree       2.86 mW  46.6 %  12.20 mW   --
+u_ingress       1.04 mW  16.9 %  4.27 mW    848
+u_ch1.u_sched   0.55 mW  9.1 %   1.64 mW    582
+u_ch0.u_sched   0.55 mW  9.0 %   1.64 mW    582
+u_regs          0.31 mW  5.1 %   0.31 mW    288
+u_rec           0.28 mW  4.6 %   2.97 mW    1,107
+u_rb (dclk)     0.22 mW  3.5 %   11.00 mW   2,449
+dclk tree       0.14 mW  2.3 %   0.14 mW    --
+aclk tree       0.09 mW  1.5 %   1.76 mW    --
+all others      0.08 mW  1.3 %   19.46 mW   4,278
 =============== ======== ======= ========== =========
 
-* Registers and latches take 7.14 mW of idle (63 %), clock buffers and
-  gates 3.87 mW (34 %), other logic 0.37 mW (3 %).
-* Almost all idle power is on free mclk: the record manager, both
-  schedulers, the register file and the mclk tree below the root, 9.99 mW.
-  The clock-gates section of the specification (2.2) puts these units on
-  free mclk.
-* A register on free mclk draws about 3.9 uW at the typical corner,
-  almost all of it clock-pin power: its data do not change in idle.
-* The largest banks on free mclk: each scheduler's run_q (68 bits),
-  dfi_address, pre_q and rc_q (56 bits each), stage1_q and stage2_q (32
-  bits each); the record manager's tab_din0 (32 bits) and its 24- and
-  25-bit address and count registers.
-* u_rb's mclk side is quiet in idle behind ``u_cg_mdp``. Its dclk side
-  draws 0.22 mW, 0.15 mW of it in the 64-bit rb_data register.
-* The gated branches work: the DFI data paths, the write FIFOs, the event
-  FIFO and u_rb draw 0.28 mW together in idle, against 29.4 mW at full
-  load.
-
-To meet the limit at the full-load figure above, idle must fall by about
-2.7 mW, to 8.67 mW. That needs clock gates on the record manager's and the
-schedulers' wide registers (outside refresh and command issue), near the
-roots of their mclk branches, so that their tree leaves stop too.
+* Clock buffers and gates take 3.22 mW of idle (53 %), registers and
+  latches 2.40 mW (39 %), other logic 0.50 mW (8 %).
+* The schedulers, the record manager and the register file stay on free
+  mclk, as the clock-gates section of the specification (2.2) puts them,
+  but their registers now load only when their value changes, and
+  synthesis gates those enables (117 gates for 1,503 bits on these units).
+  Each scheduler fell from 2.27 to 0.55 mW idle, the record manager from
+  1.76 to 0.28 mW.
+* The units behind the root gates get no inferred gate of their own: they
+  stop with their root gate when idle, and a second gate deepened their
+  clock trees (run record 008).
+* The largest part left is the free mclk tree (2.86 mW), then the
+  ingress's free aclk side (1.04 mW).
 
 5. Checks of the script
 =======================

@@ -11,68 +11,79 @@ in a ninth SRAM. Readback merges both channels, rotates the bytes so that
 the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 (50 MHz).
 
-![Routed layout, run r22](doc/images/layout.png)
+![Routed layout, run r46](doc/images/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (`whole2`, layout
-r22) ends SIGNOFF FAIL: 25 checks pass, `slack` fails by 27 ps, and `drc`,
-`clocks` and `electrical` are open on the pending list. The slack miss has
-been added to the pending list since that run. The RTL is not frozen: the
-open items below may still call for RTL changes (idle power). The outline
-is not fixed.
+**Status: not signed off.** The whole sign-off run `whole4` (commit
+988cded, layout r46, recorded in `runs/signoff.csv`) ends SIGNOFF PASS:
+29 checks pass, none fails, none is pending. The project's own clock
+report still misses two targets at the slow corner: mclk insertion delay
+(4.10 ns against 3.5 ns) and the scheduled offsets (four of five groups
+outside their 150 ps windows at ss; all meet them at ff). Both stand in
+`signoff/pending`. The design counts as signed off only when the sign-off
+run passes and the project's own measures pass too.
+
+**RTL freeze** at commit 5ee9d1d: `rtl/` has not changed since. A later
+RTL change needs a reason from a report, a review or a failing test.
+
+**Fixed outline** (from the floorplan of the frozen RTL, layout r46):
+
+| Item | Value |
+|---|---|
+| Die | 2,414.08 x 1,743.52 um, 4.209 mm2 |
+| Core | 2,393.84 x 1,721.76 um, 4.122 mm2 |
+| Utilisation at the floorplan | 44.2 %: 391,870 um2 of synthesised cells over 886,615 um2 of rows, the core less the macros and their 30 um halos |
+| Utilisation placed | 57.8 %: 512,380 um2 with scan, taps and repair |
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure. RTL of commit 61d41fe; layout r22, built by `make route`
-from the flow of commit 3d39cf4 (the committed flow rebuilds it); the
-whole sign-off run `whole2` was made from commit 1b5e68b on that layout.
-Figures marked *estimate* rest on the SRAMs' typical-only timing view or
-on a zero-delay activity.
+measured figure. Unless noted, the figures come from layout r46, built by
+`make route` at commit 988cded from the frozen RTL, and from the whole
+sign-off run `whole4` on it. Figures marked *estimate* rest on the SRAMs'
+typical-only timing view or power model.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sample words lost at full rate | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
-| Readback rate | at most 8.00 mclk a word | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
-| Setup, both modes, ss and ff | slack at least 0 | worst -0.027 ns (func, ss, 1 of 24,373 endpoints: u_rb.u_sync_write.sync_out[3] to u_rb.rb_data[58]) | sign-off `slack`, whole2 | missed by 27 ps |
-| Hold, both modes, ss and ff | slack at least 0 | passes | sign-off `slack`, whole2 | met |
-| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.51, aclk 0.25, dclk 0.78 ns; ff: 0.22, 0.11, 0.32 ns | `make clock-report`, r22 | dclk at ss missed |
-| Scheduled offsets | within 150 ps at ss and ff | ss: all 5 groups outside; ff: 4 of 5 inside | `make clock-report`, r22 | missed |
-| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.94, aclk 2.86, dclk 3.97 ns; ff: 1.55, 0.90, 1.38 ns | `make clock-report`, r22 | mclk, dclk at ss missed |
-| Hold buffers | under 8% of cell area | 0.19% (246 cells, 988 um2) | `make hold-buffers`, r22 | met |
-| Idle power | at most 15% of full load | 20.3% (12.07 of 59.51 mW, tt) *estimate* | `make power-ratio`, r22 | missed |
-| Static IR drop | at most 3% a rail | 0.06% (1.06 mV), fed at every met5 strap *estimate* | sign-off `ir`, whole2 | met; the chip's bump map is not known, so the feed is ideal |
-| Slew, capacitance, fanout | kit and constraint limits | at ss: 243 pins over capacitance (SRAM dout1 pins), 260 over slew; fanout passes | sign-off `electrical`, whole2 | missed |
-| Utilisation at the first floorplan | 46% | 41.0% (53.6% placed) | `scripts/check_floorplan.py`, r22 | missed |
-| Planned size | 36,000 cells (ceiling 72,000) | 29,502 synthesised at RB_DEPTH 28, the largest allowed | `make synth`, cells by unit in `runs/r22/` | planned size corrected to 29,500 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.1% branches | sign-off `coverage`, whole2 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off `mutants`, whole2 | met |
-| DRC and LVS | clean | DRC: 20 ct.1_b (mcon length) errors; LVS clean | sign-off `drc`, `lvs`, whole2 | DRC missed |
+| Sample words lost at full rate | 0 | 0 | bench `workload` (FIGURE ingress_drops), whole4 | met |
+| Readback rate | at most 8.00 mclk a word | 7.86 | bench `workload`, 512+ words, rb_ready high, whole4 | met |
+| Setup, func, ss | slack at least 0 | mclk +0.417, aclk +4.729, dclk +2.734 ns | sign-off `slack`, whole4 (`runs/r46/worst_paths.txt`) | met |
+| Setup, func, ff | slack at least 0 | mclk +3.604, aclk +6.094, dclk +7.233 ns | as above | met |
+| Setup, shift, ss and ff | slack at least 0 | worst mclk +12.539 ns (ss) | as above | met |
+| Hold, func and shift, ss | slack at least 0 | mclk +0.139, aclk +0.473, dclk +0.528 ns | as above | met |
+| Hold, func and shift, ff | slack at least 0 | mclk +0.054, aclk +0.083, dclk +0.123 ns | as above | met |
+| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.43, aclk 0.17, dclk 0.02 ns; ff: 0.15, 0.06, 0.02 ns | `make clock-report` (`runs/r46/clock_report.txt`) | met |
+| Insertion delay | at most 3.5 ns a domain | ss: mclk 4.10, aclk 2.52, dclk 1.34 ns; ff: 1.50, 0.90, 0.50 ns | `make clock-report` | mclk at ss missed |
+| Scheduled offsets | within 150 ps of target at ss and ff | ff: all 5 groups; ss: fifo_capture only | `make clock-report`, `doc/clocking.rst` | missed at ss |
+| Hold buffers | under 8 % of cell area | 0.15 % (193 cells, 807 um2) | `make hold-buffers` | met |
+| Idle power | at most 15 % of full load | 11.1 % (6.12 of 55.39 mW, tt, netlist run of the workload passing) | `make power-ratio` (`runs/r46/power_ratio.txt`) | met |
+| Static IR drop | at most 3 % a rail | VDD 0.06 % (1.06 mV), VSS 0.04 % (0.79 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | sign-off `ir`, whole4 | met; the chip's bump map is not known, so the feed is ideal |
+| Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | sign-off `electrical`, whole4 | met |
+| Clock-pin slew at tt | at most 150 ps | passes | sign-off `clocks`, whole4 | met |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs`, whole4 | met |
+| Utilisation at the first floorplan | 46 % (check 44 to 48 %) | 44.2 % | `make floorplan-check` | met within the check |
+| Planned size | 36,000 cells (ceiling 72,000) | 29,678 synthesised at RB_DEPTH 28, the largest allowed | `make synth` (`runs/r46/cells_by_unit.txt`) | planned size corrected to 29,700 |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | sign-off `coverage`, whole4 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, whole4 | met |
 
-Placed timing (run r22, placement parasitics, ideal clocks, worst setup
-slack; targets within 5% of the period): func mclk -0.453 ns at ss
-(a crossing bound; target -0.60), aclk +3.655 ns, dclk -0.275 ns (target
--1.00); every clock positive at ff and in shift mode. `runs/r22/` holds
-the placed slack per clock, mode and corner and the worst paths.
+Total power in sign-off's `power` check is 172.81 mW, SRAMs included
+(whole4, full-load window of the workload, *estimate*).
 
-Cells by unit (first synthesis of the final RTL, `make synth`, run r22;
-RB_DEPTH = 28, the largest of 16 to 28, since the block falls short of the
-planned 36,000 at every depth):
+Cells by unit (synthesis of the frozen RTL, `make synth`; RB_DEPTH = 28,
+the largest of 16 to 28, since the block falls short of the planned 36,000
+at every depth):
 
-| Unit | Cells | Registers |
-|---|---|---|
-| u_ch0 / u_ch1: DFI data path | 5,538 / 5,464 | 1,797 each |
-| u_ch0 / u_ch1: scheduler | 1,869 / 1,886 | 577 each |
-| u_ch0 / u_ch1: write FIFO logic (4 SRAMs each) | 274 / 276 | 111 each |
-| u_rb: readback | 5,810 | 2,449 |
-| u_rec: record manager with four address generators (1 SRAM) | 3,895 | 1,105 |
-| u_ingress | 1,935 | 848 |
-| u_evfifo | 1,541 | 456 |
-| u_regs | 969 | 287 |
-| reset synchronisers and top | 43 | 6 |
-| Total | 29,502 | 10,121 |
-
-Outline (not yet fixed): die 2,414.08 x 1,757.12 um (4.242 mm2), core
-2,393.84 x 1,735.36 um, 3 x 3 SRAM field; see `doc/floorplan.rst`.
+| Unit | Cells | Registers | Clock gates |
+|---|---|---|---|
+| u_ch0 / u_ch1: DFI data path | 5,730 / 5,799 | 1,797 each | 0 |
+| u_ch0 / u_ch1: scheduler | 2,020 / 2,030 | 582 each | 36 each |
+| u_ch0 / u_ch1: write FIFO logic (4 SRAMs each) | 274 / 269 | 111 each | 0 |
+| u_rb: readback | 5,818 | 2,449 | 0 |
+| u_rec: record manager with four address generators (1 SRAM) | 3,672 | 1,107 | 28 |
+| u_ingress | 1,901 | 848 | 0 |
+| u_evfifo | 1,512 | 456 | 0 |
+| u_regs | 605 | 288 | 17 |
+| reset synchronisers and top | 46 | 6 | 2 |
+| Total | 29,678 | 10,134 | 119 |
 
 ## What is closed and what is open
 
@@ -87,26 +98,35 @@ Closed, with the run or test that shows it:
   (`make model`) and their two counterexamples as directed bench phases.
 - Synthesis with equivalence to the RTL; placement with the equivalence of
   the placed netlist with scan; eight scan chains by domain with a passing
-  chain flush; a four-state reset check; sign-off's early check; routing
-  with no violation; equiv, rtl, crossings, structure, LVS, antenna, grid,
-  power and IR pass in the whole run; the hand-off views (`make handoff`)
-  are written and checked.
+  chain flush; a four-state reset check; sign-off's early check in CI.
+- The routed layout r46: every check of the whole sign-off run passes
+  (slack, electrical, clocks, DRC, LVS, antenna, grid, IR, power, equiv,
+  rtl, crossings and the rest). Run records 006 and 008 give the fixes of
+  this pass: the readback's regions end with global placement, buffer
+  strips in the field's row channels, the cell LEF's missing mcons as
+  router obstructions, clock gates on the free mclk units, and the slew
+  repair with the case analysis lifted.
+- Idle power 11.1 % of full load, from a netlist run of the workload that
+  passes.
+- The hand-off views (`make handoff`: abstract LEF, Liberty at ss, tt and
+  ff, GDS, netlist, SPEF, SDC) of r46 are written and checked.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `slack`: one setup endpoint 27 ps short at ss (dclk beat select).
-- `electrical`: SRAM dout1 pins over their 27.56 fF limit and long wires
-  to SRAM inputs in the field; six of nine SRAMs face channels without
-  rows. Capture-flop strips were tried (runs r23 to r30) and not adopted.
-- `clocks`: dclk clock-pin slew at typical, 817 ps against 150 ps.
-- `drc`: 20 mcon-length (ct.1_b) errors in standard-cell areas, not yet
-  traced to the cell or via that draws them.
-- Floorplan utilisation 41.0% against 46% (north routing band).
-- The project's own measures: mclk and dclk insertion and dclk skew at ss,
-  the scheduled offsets at ss (tree delay at ss is about 2.7 times that at
-  ff, not 2 times as planned), and idle power 20.3% (the schedulers on free
-  mclk; synthesis does not gate their timers behind the test-mode reset
-  bypass).
+- `clock_insertion_mclk`: 4.10 ns at ss against 3.5 ns. The gated
+  datapath tree spans the 2,400 um south band in eight levels; six tree
+  settings were tried (run record 007). A trunk of the project's own is
+  the next step.
+- `clock_offsets`: at ss four of five groups miss their window. The SRAM
+  pins stand 300 to 700 um out in the field and routing moves the trimmed
+  offsets by up to 0.45 ns; two trials did no better (run record 007). A
+  trim on the routed parasitics in the ECO stage is the next step.
+
+Noted and left alone: three mutants of 30 and two control mutants survive
+(run record 008). The three need readbacks of 8,192 words or more, beyond
+the bench's 40 s budget; the two control ones change only power, or the
+cycle at which new DRAM timings take effect after a write that the
+interface allows only while the scheduler is off.
 
 ## Documents
 
@@ -121,7 +141,7 @@ Open, each in `signoff/pending` with its figure and cause:
 | `doc/dft.rst` | scan chains and the chain-flush test |
 | `doc/power.rst` | idle-to-full power measurement |
 | `doc/integration.rst` | notes for the chip's integration: pins, supplies, clocks, budgets, DFI, test, views |
-| `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22 and the sign-off record |
+| `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22 and r46 and the sign-off record |
 | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing

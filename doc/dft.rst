@@ -16,22 +16,22 @@ The sign-off run traces no chain, so the project flushes them itself.
 1. Chains
 =========
 
-The following table lists the chains of the routed netlist.
+The following table lists the chains of the routed netlist (layout r46).
 
 ===== ====== ============ ============= ======== ===================================
 Chain Domain Input        Output        Length   Last flop (drives the output)
 ===== ====== ============ ============= ======== ===================================
-0     aclk   scan_in[0]   scan_out[0]   706      ``u_ingress.wr_data[142]``
-1     aclk   scan_in[1]   scan_out[1]   706      ``u_evfifo.entry[6][11]``
-2     mclk   scan_in[2]   scan_out[2]   1,723    ``u_ch0.u_sched.pre_q[5][5]``
-3     mclk   scan_in[3]   scan_out[3]   1,723    ``u_rb.word_old[133]``
-4     mclk   scan_in[4]   scan_out[4]   1,723    ``u_ch1.u_dfi.ret_word[5][4]``
-5     mclk   scan_in[5]   scan_out[5]   1,723    ``u_ch1.u_dfi.ret_word[2][4]``
-6     mclk   scan_in[6]   scan_out[6]   1,724    ``u_rb.slot[1][44]``
-7     dclk   scan_in[7]   scan_out[7]   93       ``u_rb.u_sync_write.sync_out[3]``
+0     aclk   scan_in[0]   scan_out[0]   706      ``u_ingress.pre_left[13]``
+1     aclk   scan_in[1]   scan_out[1]   706      ``u_evfifo.wptr[0]``
+2     mclk   scan_in[2]   scan_out[2]   1,725    ``u_ch0.u_sched.rc_q[7][0]``
+3     mclk   scan_in[3]   scan_out[3]   1,726    ``u_ch0.u_dfi.word_line[2][101]``
+4     mclk   scan_in[4]   scan_out[4]   1,726    ``u_ch1.u_dfi.ret_rd_idx[2]``
+5     mclk   scan_in[5]   scan_out[5]   1,726    ``u_ch1.u_dfi.ret_word[6][127]``
+6     mclk   scan_in[6]   scan_out[6]   1,726    ``u_rb.slot[2][6]``
+7     dclk   scan_in[7]   scan_out[7]   93       ``u_rb.rb_data[45]``
 ===== ====== ============ ============= ======== ===================================
 
-* 10,121 scan flops in all, every one on the rising edge of its clock.
+* 10,134 scan flops in all, every one on the rising edge of its clock.
 * A chain holds the flops of one domain: the clock port that the flop's
   clock pin traces back to, through buffers, inverters and clock gates.
 * A domain's flops are ordered in a serpentine over 40 um stripes and cut

@@ -113,14 +113,18 @@ Closed, with the run or test that shows it:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- `clock_insertion_mclk`: 4.10 ns at ss against 3.5 ns. The gated
-  datapath tree spans the 2,400 um south band in eight levels; six tree
-  settings were tried (run record 007). A trunk of the project's own is
-  the next step.
-- `clock_offsets`: at ss four of five groups miss their window. The SRAM
-  pins stand 300 to 700 um out in the field and routing moves the trimmed
-  offsets by up to 0.45 ns; two trials did no better (run record 007). A
-  trim on the routed parasitics in the ECO stage is the next step.
+- `clock_insertion_mclk`: 4.10 ns at ss against 3.5 ns (best routed
+  figure 3.95 ns, r37). The gated datapath tree spans the 2,400 um south
+  band in eight levels. Three attempts missed: six tree settings (run
+  record 007), no inferred gates behind the root gates (r42, r43), no
+  clkbuf_4 in the schedule (r45). A trunk of the project's own is the
+  next step.
+- `clock_offsets`: at ss four of five groups miss their window; at ff
+  all meet it. The SRAM pins stand 300 to 700 um out in the field and
+  routing moves the trimmed offsets by up to 0.45 ns. Three attempts
+  missed: the trim on placement estimates, smaller targets (r38), the
+  strongest buffer with every tap tried (r39) (run record 007). A trim on
+  the routed parasitics in the ECO stage is the next step.
 
 Noted and left alone: three mutants of 30 and two control mutants survive
 (run record 008). The three need readbacks of 8,192 words or more, beyond

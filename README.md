@@ -31,7 +31,7 @@ RTL change needs a reason from a report, a review or a failing test.
 |---|---|
 | Die | 2,414.08 x 1,743.52 um, 4.209 mm2 |
 | Core | 2,393.84 x 1,721.76 um, 4.122 mm2 |
-| Utilisation at the floorplan | 44.2 %: 391,870 um2 of synthesised cells over 886,615 um2 of rows, the core less the macros and their 30 um halos |
+| Utilisation at the floorplan | 44.2 %: 391,870 um2 of synthesised cells over 886,615 um2 of rows, the core less the macros, their 30 um halos and the field's routing channels |
 | Utilisation placed | 57.8 %: 512,380 um2 with scan, taps and repair |
 
 ## Targets and results

@@ -509,7 +509,9 @@ free ``mclk``, so it changes one cycle after its causes.
 =============
 
 The floorplan is derived in the Valerian-AMC floorplan document from the
-data flow: a 3 x 3 field of the nine SRAMs with 60 um channels, the
+data flow: a 3 x 3 field of the nine SRAMs with 60 um channels between
+columns and 73 um channels between rows, each of these holding a strip of
+rows for the buffers of the SRAM pins, the
 channels' logic in a south band under the DFI pins (channel 0 west,
 channel 1 east, the readback's mclk side between them), the ingress, event
 FIFO, record manager and registers in a west strip under the sample pins,

@@ -60,7 +60,7 @@ typical-only timing view or power model.
 | Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | sign-off `electrical`, whole4 | met |
 | Clock-pin slew at tt | at most 150 ps | passes | sign-off `clocks`, whole4 | met |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs`, whole4 | met |
-| Utilisation at the first floorplan | 46 % (check 44 to 48 %) | 44.2 % | `make floorplan-check` | met within the check |
+| Utilisation at the first floorplan | 46 % | 44.2 % (bands at 46 %; the north band and the strips add rows) | `make floorplan-check` (its bounds: 44 to 48 %) | 1.8 points under 46 %, inside the check's bounds |
 | Planned size | 36,000 cells (ceiling 72,000) | 29,678 synthesised at RB_DEPTH 28, the largest allowed | `make synth` (`runs/r46/cells_by_unit.txt`) | planned size corrected to 29,700 |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | sign-off `coverage`, whole4 | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, whole4 | met |

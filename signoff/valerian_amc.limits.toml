@@ -87,3 +87,7 @@ max = 0
 [[goal]]
 figure = "bench_readback_mclk_per_word"   # one 256-bit readback word every 8 mclk
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"                   # outline fixed at RTL freeze: 2,414.08 x 1,743.52 um
+max = 4209000

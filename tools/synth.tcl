@@ -111,14 +111,71 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The root clock gates, instantiated in the RTL (u_cg_mdp on mclk, u_cg_acq
+# on aclk)
+set root_gate_names {u_cg_acq u_cg_mdp}
+
+# Units behind the root gates: the instances that hold a register whose
+# clock comes from a root gate's output. An instance inside another one
+# of them (a synchroniser in its unit) is covered by the outer one. A
+# register at the top has no unit to name, and stops the run.
+proc root_gated_units {gate_names} {
+    array set is_clock_pin {}
+    foreach pin [all_registers -clock_pins] {
+        set is_clock_pin([get_full_name $pin]) 1
+    }
+    array set found {}
+    foreach gate_name $gate_names {
+        set gate [get_cells -quiet $gate_name]
+        if {![llength $gate]} {
+            error "synth.tcl: root clock gate $gate_name not found"
+        }
+        set outputs [get_pins -of_objects $gate -filter {direction == output}]
+        foreach pin [get_fanout -from $outputs -endpoints_only] {
+            if {![info exists is_clock_pin([get_full_name $pin])]} {
+                continue
+            }
+            set register [get_full_name [get_cells -of_objects $pin]]
+            set path [split $register /]
+            if {[llength $path] < 2} {
+                error "synth.tcl: register $register at the top is behind $gate_name"
+            }
+            set found([join [lrange $path 0 end-1] /]) 1
+        }
+    }
+    return [outermost [lsort [array names found]]]
+}
+
+# Instance paths less those that lie inside another path of the list
+proc outermost {paths} {
+    set kept {}
+    foreach path $paths {
+        set inside 0
+        foreach other $paths {
+            if {[string first $other/ $path] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend kept $path
+        }
+    }
+    return $kept
+}
+
 # Enable gates on registers of eight bits or more, with the scan-ready gate.
 # Units on the root gates' clocks (mclk_g, aclk_g) get none: their gate
 # already stops them when idle, a second gate only deepened their trees
 # (mclk 8 to 13 levels, 1,269 gate copies, insertion 4.79 ns at ss on
-# layout r41), and it lowered full-load power alone.
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8 \
-  -except {u_ch0/u_dfi u_ch1/u_dfi u_ch0/u_wfifo u_ch1/u_wfifo u_rb
-           u_rec/u_chan0 u_rec/u_chan1 u_rec/u_rd0 u_rec/u_rd1 u_evfifo u_ingress}
+# layout r41), and it lowered full-load power alone. The units are found
+# from the RTL's clock nets, so they follow a change of the RTL.
+set root_gated [root_gated_units $root_gate_names]
+if {![llength $root_gated]} {
+    error "synth.tcl: no register found behind the root clock gates $root_gate_names"
+}
+puts "synth.tcl: units behind the root clock gates, without inferred gates: $root_gated"
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8 -except $root_gated
 
 # Main mode constraints; the sign-off helper lies in /opt/signoff
 read_sdc -read_dir /opt/signoff $sdc_file
@@ -137,7 +194,7 @@ set mclk_period [get_property [get_clocks mclk] period]
 set_input_delay -clock mclk -max [expr {0.5 * $mclk_period}] [get_ports rst_n]
 
 # The root clock gates are instantiated; keep them even where always open
-set root_gates [get_cells -quiet {u_cg_acq u_cg_mdp}]
+set root_gates [get_cells -quiet $root_gate_names]
 if {[llength $root_gates]} {
     set_dont_touch $root_gates
 }

@@ -138,6 +138,40 @@ foreach name $macros {
           [$inst getOrient]]
 }
 
+# Row channels of the field, south to north, from the placed SRAMs' faces:
+# {y0 y1} from the top face of one macro row to the bottom face of the row
+# above. The rows are stacked FIELD_ROW_CHANNEL apart and their top edges
+# then snapped to the macro grid, so a channel comes out wider than asked
+# (73.36 um for 71 um). The buffer strips and the mouth blockages both
+# take the channels from here; the mouths take only the south face.
+proc row_channels {} {
+  global macros slot_of rows
+  foreach name $macros {
+    set row [lindex $slot_of($name) 1]
+    set box [[[block] findInst $name] getBBox]
+    set top [microns [$box yMax]]
+    set bottom [microns [$box yMin]]
+    if {![info exists face_top($row)] || $top > $face_top($row)} {
+      set face_top($row) $top
+    }
+    if {![info exists face_bottom($row)] || $bottom < $face_bottom($row)} {
+      set face_bottom($row) $bottom
+    }
+  }
+  set channels {}
+  foreach row [lrange $rows 0 end-1] next_row [lrange $rows 1 end] {
+    lappend channels [list $face_top($row) $face_bottom($next_row)]
+  }
+  return $channels
+}
+
+set channels [row_channels]
+foreach row [lrange $rows 0 end-1] channel $channels {
+  lassign $channel y0 y1
+  puts [format "CHANNEL above macro row %d from %.2f to %.2f um, %.2f um wide" $row $y0 $y1 \
+          [expr {$y1 - $y0}]]
+}
+
 # ==========================================================================
 # Keep-outs
 # ==========================================================================
@@ -242,9 +276,8 @@ proc add_strip {name y0 x0 x1} {
 # row below it, and must end a halo below the macro row above it. The
 # rest of the channel keeps no rows.
 set strips {}
-foreach row [lrange $rows 0 end-1] next_row [lrange $rows 1 end] {
-  set low_face $row_top($row)
-  set high_face [expr {$row_top($next_row) - $row_height($next_row)}]
+foreach row [lrange $rows 0 end-1] channel $channels {
+  lassign $channel low_face high_face
   cut_rows_in $field_x0 $low_face $core_x1 $high_face
   set steps [expr {int(ceil(($low_face + $MACRO_HALO - $core_y0) / $ROW_HEIGHT - 1e-6))}]
   set strip [add_strip strip_$row [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $core_x1]
@@ -286,8 +319,15 @@ foreach column [lrange $columns 1 end] {
   soft_blockage $x0 [expr {$field_y0 - $MOUTH_DEPTH}] $x1 $field_y0
   soft_blockage $x0 $field_y1 $x1 [expr {$field_y1 + $MOUTH_DEPTH}]
 }
-foreach row [lrange $rows 0 end-1] {
-  set channel_y0 $row_top($row)
+
+# A row channel's mouth starts MOUTH_WIDEN below its south face and spans
+# the width that the rows' stacking asks (FIELD_ROW_CHANNEL), so it ends
+# MOUTH_WIDEN less 2.36 um above the 73.36 um channel, as on layout r46.
+# Over the whole channel the two mouths would each reach 2.36 um higher,
+# and the pin placer then places the ports anew: that is a layout change
+# of its own, not made here.
+foreach channel $channels {
+  set channel_y0 [lindex $channel 0]
   set channel_y1 [expr {$channel_y0 + $FIELD_ROW_CHANNEL}]
   set y0 [expr {$channel_y0 - $MOUTH_WIDEN}]
   set y1 [expr {$channel_y1 + $MOUTH_WIDEN}]

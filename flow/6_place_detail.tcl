@@ -82,12 +82,13 @@ puts "PORT buffers moved to their pins $moved_buffers"
 
 # Slew, load and fanout repair. scan_en reaches every flop, so this builds
 # its buffer tree; -case_ports buffers it also where the constraints hold it
-# by case analysis, which is lifted meanwhile (free_case_ports).
+# by case analysis, which is lifted meanwhile (free_case_ports, then
+# restore_case_ports).
 estimate_parasitics -placement
 free_case_ports
 set_max_fanout $REPAIR_MAX_FANOUT [current_design]
 repair_design -case_ports
-read_constraints
+restore_case_ports
 
 # Legal placement
 set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING

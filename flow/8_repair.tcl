@@ -13,11 +13,12 @@ set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING
 estimate_parasitics -placement
 
 # Slew, load and fanout; -case_ports takes in the scan_en tree, which the
-# constraints hold by case analysis, lifted meanwhile (free_case_ports)
+# constraints hold by case analysis, lifted meanwhile (free_case_ports,
+# then restore_case_ports)
 free_case_ports
 set_max_fanout $REPAIR_MAX_FANOUT [current_design]
 repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_CAP_MARGIN -case_ports
-read_sdc $SDC_FILE
+restore_case_ports
 estimate_parasitics -placement
 
 # Setup

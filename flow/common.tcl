@@ -38,6 +38,14 @@ proc free_case_ports {} {
   }
 }
 
+# The case analysis back after that repair: the constraints read again.
+# They set no wire RC and no dont-use list, so a stage keeps its own (one
+# corner or two) and nothing else needs restoring.
+proc restore_case_ports {} {
+  global SDC_FILE
+  read_sdc $SDC_FILE
+}
+
 proc read_constraints {} {
   global SDC_FILE PLATFORM DONT_USE
   if {![file exists $SDC_FILE]} {

@@ -6,149 +6,480 @@
 Valerian-AMC integration notes
 =================================
 
-``valerian_amc`` is a flat hard block with nine SRAM macros inside. These
-notes give what the chip needs to place, connect, time and bring up the
-block. Ports and registers are specified in the ports and registers
-document; the plan is in the block specification.
+1. Outline
+==========
 
-1. Placement and pins
-=====================
+``valerian_amc`` is a flat hard block with nine SRAM macros inside. The
+following table gives its outline, which is fixed at the RTL freeze.
 
-The block is a rectangle of 2,414.08 x 1,743.52 um (4.209 mm2) with its
-long side south. The outline is fixed at the RTL freeze. Its pins lie by
-function on three edges:
+=================== ============================ ==============================
+Item                Value                        Note
+=================== ============================ ==============================
+Die                 2,414.08 x 1,743.52 um       4.209 mm2, long side south
+Aspect              1.38 : 1                     a known deviation from the
+                                                 specification's 3:2 (floorplan
+                                                 document, section 1.2)
+Core                2,393.84 x 1,721.76 um       origin (10.12, 10.88) um
+Layers used         li1 to met5                  signals on met1 to met4;
+                                                 met5 carries supply only
+=================== ============================ ==============================
 
-=========== ================================================================
-Edge        Pins
-=========== ================================================================
-West        ``aclk``, ``samp_*``, ``trig_*``: the ADC deserialiser and the
-            trigger block
-South       ``mclk`` (middle of the edge), ``dfi0_*`` (west half),
-            ``dfi1_*`` (east half): the two DDR3 PHYs
-North       ``dclk``, ``rb_*``: the display processor; ``reg_*``,
-            ``rst_n``, ``scan_*``, ``test_mode``: chip control
-=========== ================================================================
+All positions in these notes count from the die's lower-left corner with
+the block unrotated (R0). The abstract view obstructs li1 to met5 over
+the whole die, so the chip routes no wire across the block: it meets the
+block only at the signal pins on the die edge and at the met5 supply
+pins (section 3).
 
-2. Supplies
-===========
-
-The block has one supply pair, VDD and VSS (the SRAMs' vccd1 and vssd1 are
-joined to them). Standard cells have met1 rails; the block's grid has met4
-and met5 straps, with met5 over the macros. The chip's grid on met4 and
-met5 joins the block's met5 straps. The static drop inside the block was
-0.06 % (1.06 mV) on VDD and 0.04 % (0.79 mV) on VSS with every met5 strap
-fed ideally, the SRAMs at 7 mW each (sign-off run whole4, layout r46);
-the chip's share of the 3 % limit is what remains after its own grid to
-the block's straps.
-
-3. Clocks and resets
-====================
-
-``mclk`` comes from the PHY (83.33 MHz, DDR3 at 667 MT/s and 1:4),
-``aclk`` from the ADC deserialiser (62.5 MHz) and ``dclk`` from the display
-processor (50 MHz). They are mutually asynchronous. Every crossing inside
-the block is synchronised; the chip needs no timing between them.
-
-The insertion delay at ss is 4.10 ns on ``mclk``, 2.52 ns on ``aclk`` and
-1.34 ns on ``dclk``, and 1.50, 0.90 and 0.50 ns at ff (layout r46; the
-limit of 3.5 ns is not met on ``mclk`` at ss). The PHY and display neighbours balance against these
-figures; port budgets count from the mean arrival at the port registers.
-
-``rst_n`` is asynchronous and active low. It may be asserted at any time;
-each domain leaves reset two of its own clock edges after release. Test
-mode (``test_mode`` = 1) takes ``rst_n`` straight to every register.
-
-4. Port budgets
-===============
-
-The block uses these shares of each port's clock period for its logic, in
-both modes (inputs driven by sky130_fd_sc_hd__buf_4, outputs loaded with
-10 fF):
-
-=================== =========== =========================================
-Ports               Clock       Budget outside the block
-=================== =========== =========================================
-``samp_*``          aclk        input 6.4 ns (40%)
-``trig_*``          aclk        input 8.0 ns (50%), the trigger block is far
-``dfi0_*, dfi1_*``  mclk        5.4 ns in and out (45%)
-``rb_*``            dclk        7.0 ns in and out (35%)
-``reg_*``           mclk        6.6 ns in and out (55%)
-``scan_*``          shift       55% of the 40 ns shift period
-=================== =========== =========================================
-
-5. DFI and PHY
-==============
-
-Each DFI port is DFI 3.1 at 1:4 with four phases packed in each vector,
-phase 0 first. The PHY's write latency ``tphy_wrlat`` may be 4 to 16 DRAM
-clocks and ``trddata_en`` 3 to 31; both are registers (DFI_T). Read data
-are taken on any phases where ``rddata_valid`` is 1, in command order.
-The DRAM is initialised by software through DFI_CTRL (reset, cke,
-``init_start``) and direct commands (DCMD) while the scheduler is off;
-then DFI_CTRL.sched_en = 1 starts refresh and traffic.
-
-6. Test
+2. Pins
 =======
 
-Full scan with eight chains by clock domain: ``scan_in[1:0]`` to
-``scan_out[1:0]`` on aclk (706 flops each), ``[6:2]`` on mclk (about 1,723
-each) and ``[7]`` on dclk (93). Shift at 40 ns with ``scan_en`` = 1 and
-``test_mode`` = 1. The SRAMs are not in the chains; their read data reach
-capture flops, so a pattern generator masks those flops or writes the
-memories first. The segment table is cleared by the 256-cycle sweep after
-reset.
+2.1 Rule
+--------
 
-7. Views
+The floorplan stage places the pins by edge from their port names
+(floorplan document, section 5): met3 on the west edge, met2 on the north
+and south edges, at least 2.5 um apart and at least 20 um from the core's
+corners, each port group inside a span of its edge. The east edge has no
+pins.
+
+The following table gives each port group's edge and layer, the span
+that the rule allows, and the span that the pins take on layout r46.
+Positions are pin centres along the edge: x on the north and south
+edges, y on the west edge. The allowed spans follow from the rule and
+the fixed core, so they hold for every layout of this outline. The pin
+placer chooses each pin's place inside its span, so the last column is
+read from the routed DEF of layout r46 and changes with the final
+layout; the abstract view of the final layout gives every pin's exact
+place.
+
+============================ ===== ====== ===== ========================= =========================
+Ports                        Pins  Edge   Layer Span allowed (um)         Span on r46 (um)
+============================ ===== ====== ===== ========================= =========================
+``aclk``                     1     West   met3  30.88 to 1,712.64         1,005.38
+``samp_*``                   257   West   met3  30.88 to 1,712.64         610.98 to 1,712.58
+``trig_*``                   6     West   met3  30.88 to 1,712.64         863.94 to 1,440.58
+``mclk``                     1     South  met2  1,183.10 to 1,230.98      1,229.35
+``dfi0_*``                   382   South  met2  30.12 to 1,207.04         31.51 to 1,204.51
+``dfi1_*``                   382   South  met2  1,207.04 to 2,383.96      1,207.27 to 2,383.03
+``reg_*``                    75    North  met2  30.12 to 728.27           31.51 to 238.51
+``rst_n``                    1     North  met2  30.12 to 728.27           508.99
+``test_mode``                1     North  met2  30.12 to 728.27           517.27
+``scan_*`` (in, out, en)     17    North  met2  30.12 to 728.27           56.35 to 727.03
+``dclk``                     1     North  met2  728.27 to 2,383.96        1,571.59
+``rb_*``                     66    North  met2  728.27 to 2,383.96        831.91 to 1,922.11
+============================ ===== ====== ===== ========================= =========================
+
+The 1,190 signal pins are, on layout r46, met3 rectangles of
+0.80 x 0.30 um that touch the west edge, and met2 rectangles of
+0.14 x 0.485 um that touch the north or south edge. The closest pins
+stand 2.72 um apart on met3 and 2.76 um apart on met2 (r46). The
+abstract view gives each pin's antenna figures.
+
+2.2 Drivers and loads
+---------------------
+
+The block is timed with every input, clock ports included, driven by a
+sky130_fd_sc_hd__buf_4 and every output loaded with 10 fF. Each input
+that switches meets a buffer inside the block first; ``test_mode`` and
+``rst_n`` each drive a single buf_16 (floorplan document, section 5).
+
+3. Supplies
+===========
+
+3.1 Grid
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.80 V nominal
+(1.60 V at ss, 1.95 V at ff). The SRAMs' ``vccd1`` and ``vssd1`` are joined
+to them inside the block. The following table gives the block's grid
+(floorplan document, section 6).
+
+======== ============ ========= ========================== =================================
+Layer    Direction    Width     Pitch                      Extent
+======== ============ ========= ========================== =================================
+met1     east-west    0.48 um   2.72 um (rows)             rails of the cell rows
+met4     north-south  1.60 um   54.40 um a net; VDD and    bands and channels; none over
+                                VSS 27.20 um apart         the SRAMs
+met5     east-west    3.20 um   27.20 um a net; VDD and    the whole core width, SRAMs
+                                VSS 13.60 um apart         included; these straps are the
+                                                           supply pins
+======== ============ ========= ========================== =================================
+
+The supply pins are the met5 straps, 63 of ``VDD`` and 63 of ``VSS``, each
+from x = 10.12 to 2,403.96 um. Their centres lie at
+y = 24.48 + 27.20 k um for ``VSS`` and y = 38.08 + 27.20 k um for ``VDD``,
+k = 0 to 62 (layout r46, read from its DEF; the rule of the floorplan
+document, section 6, sets them).
+
+3.2 How the chip feeds the straps
+---------------------------------
+
+* The chip connects to the block's supply on met5 only, on the pin shapes
+  of the straps. The abstract obstructs every other place on met5 over
+  the die, so the chip's met5 straps over the block lie on the block's
+  strap tracks: the same y and net, within the pin's 3.20 um width.
+* The block's met4 straps and met1 rails take their current from the met5
+  straps through the block's own vias. The chip makes no connection to
+  them, and its met4 does not enter the block, where met4 carries the
+  block's signals.
+* The straps end 10.12 um inside the die's west and east edges. The
+  layout holds no met5 in that margin (r46), but the abstract obstructs
+  it, so a chip that places the block by its abstract cannot join the
+  straps from the side.
+
+3.3 IR drop and the feed it assumes
+-----------------------------------
+
+The chip's bump map is not known. The block's IR figure therefore rests
+on an assumed feed, and holds only for a chip that gives the block that
+feed.
+
+* Sign-off's IR check (run whole4, layout r46) found a static drop of
+  0.06 % (1.06 mV) on ``VDD`` and 0.04 % (0.79 mV) on ``VSS``, against the
+  limit of 3 % a rail.
+* Assumed feed: each net held at an ideal supply over all 63 of its met5
+  pin shapes, that is every met5 strap at the supply along its whole
+  length.
+* Load: the full-load window of the workload at tt, 172.81 mW, with each
+  SRAM at 7 mW. The SRAMs' power is only what their Liberty and those
+  7 mW state, so the figure is an estimate.
+* A chip that feeds fewer straps, or feeds them only at some points, adds
+  the drop along the straps, and the drop in its own grid, to these
+  figures. Once the bump map is known, the block's drop is to be measured
+  again with the chip's feed points.
+
+The full-load power of 172.81 mW draws about 96 mA at 1.80 V (run whole4,
+tt; glitch power is left out, since the activity comes from a run
+without cell delays).
+
+4. Clocks
+=========
+
+4.1 Clock ports
+---------------
+
+The following table lists the block's clocks. They are mutually
+asynchronous. Every crossing inside the block is synchronised, and no
+arc from a port crosses from one clock to another, so the chip declares
+the three clocks asynchronous to each other and times no path between
+them at the block's boundary.
+
+======= ========= ========== ====== =====================================
+Clock   Period    Frequency  Edge   Source
+======= ========= ========== ====== =====================================
+mclk    12.0 ns   83.33 MHz  South  the two DDR3 PHYs (DDR3 at 667 MT/s,
+                                    1:4)
+aclk    16.0 ns   62.5 MHz   West   the ADC deserialiser
+dclk    20.0 ns   50.0 MHz   North  the display processor
+======= ========= ========== ====== =====================================
+
+In the scan shift mode all three run at 40.0 ns (25 MHz), in phase
+(section 9).
+
+The block's constraints take 3 % of each period as setup uncertainty and
+50 ps as hold uncertainty, with an on-chip variation of 5 % early and
+late on cells and nets and 10 % on the SRAMs. A clock whose jitter at
+the block's pin exceeds that uncertainty lies outside what the block was
+timed for.
+
+4.2 Arrival at the registers
+----------------------------
+
+The following table gives each clock's arrival inside the block on
+layout r46 (``make clock-report`` on the routed parasitics, excerpt in
+``runs/r46/clock_report.txt``). The mean is over the flops outside the skew
+schedule; the latest is over every sink.
+
+======== ============ ============ ============ ============
+Clock    Mean at ss   Latest at ss Mean at ff   Latest at ff
+======== ============ ============ ============ ============
+mclk     3.71 ns      4.10 ns      1.35 ns      1.50 ns
+aclk     2.48 ns      2.52 ns      0.89 ns      0.90 ns
+dclk     1.33 ns      1.34 ns      0.50 ns      0.50 ns
+======== ============ ============ ============ ============
+
+* The port budgets (section 5) count from the mean arrival at the
+  registers. The chip balances the registers that talk to the block (the
+  PHYs, the display processor, the trigger block, the ADC deserialiser)
+  against the mean arrival of each clock.
+* The limit of 3.5 ns of insertion delay is not met on ``mclk`` at ss
+  (4.10 ns, r46); it stands as an open item of the project.
+* These figures are of layout r46; the final layout replaces them.
+
+4.3 Skew schedule
+-----------------
+
+Inside the block a skew schedule moves the clock arrival of a few groups
+of pins away from the mean: the SRAM clock pins and the flops that
+capture the SRAMs' read data. The groups, their targets and their
+measured offsets are in the clocking document, section 2, in the table
+of scheduled groups. For the chip:
+
+* No port register is in a scheduled group. Port registers stay in the
+  balanced tree at the mean arrival, so the schedule changes neither the
+  port budgets nor the arcs of the timing models.
+* The scheduled offsets are internal paths, timed in the block's own
+  sign-off. The chip takes no action for them.
+* The chip balances against the mean arrival (section 4.2) or the
+  models' clock tree delays (section 10.3), not against a scheduled pin.
+
+5. Port budgets
+===============
+
+Each port's budget is the share of its clock's period that the chip may
+use outside the block, in both modes, counted from the mean clock arrival
+at the block's registers. The block meets its own paths in the rest of
+the period. The smallest outside delay is 0 ns for hold. The following
+table gives the budgets.
+
+=============================== ====== ======= ================ ================
+Ports                           Clock  Share   Function (ns)    Shift, 40 ns (ns)
+=============================== ====== ======= ================ ================
+``samp_*`` in                   aclk   40 %    6.4              16.0
+``trig_*`` in                   aclk   50 %    8.0              20.0
+``dfi0_*``, ``dfi1_*`` in, out  mclk   45 %    5.4              18.0
+``rb_*`` in, out                dclk   35 %    7.0              14.0
+``reg_*`` in, out               mclk   55 %    6.6              22.0
+``scan_in``, ``scan_out`` [0:1] aclk   55 %    8.8              22.0
+``scan_in``, ``scan_out`` [2:6] mclk   55 %    6.6              22.0
+``scan_in``, ``scan_out`` [7]   dclk   55 %    11.0             22.0
+=============================== ====== ======= ================ ================
+
+``scan_en`` and ``test_mode`` carry a budget of 55 % of ``mclk`` in the
+constraints, but case analysis holds both constant in each mode, so no
+path from them is timed, in the block or in the models (section 9).
+``rst_n`` is asynchronous (section 6).
+
+6. Reset
 ========
 
+``rst_n`` is asynchronous and active low, and is the block's only reset
+input. Each domain has a two-stage synchroniser on its free-running
+clock. The sequence from power-up is:
+
+1. Run ``aclk``, ``mclk`` and ``dclk``. Hold ``scan_en`` = 0 and
+   ``test_mode`` = 0.
+2. Drive ``rst_n`` low. Assertion reaches every domain at once.
+3. Release ``rst_n``. Each domain leaves reset two of its own clock edges
+   later. A domain whose clock is stopped stays in reset until its clock
+   runs.
+4. The segment table is cleared in 256 ``mclk`` cycles (STATUS.clearing
+   = 1). STATUS.stopped then reads 1.
+5. Bring up the DRAM over the register port (section 7.3).
+6. Start records and readbacks (ports and registers document, section 6).
+
+The ports and registers document, section 7, gives the outputs while a
+domain is in reset: in ``mclk`` every DFI command is a deselect and
+``dfiN_reset_n``, ``dfiN_cke`` and ``reg_ack`` are 0; in ``dclk``
+``rb_valid`` is 0.
+
+The block's constraints bound every path from ``rst_n`` to 12.0 ns, the
+shortest period, and check no removal. The timing models carry
+setup arcs from ``rst_n`` to each clock, from the synchronisers' clears;
+a release that misses them is taken up by the synchronisers, so the chip
+may leave the release of ``rst_n`` untimed, as the block's constraints do.
+
+With ``test_mode`` = 1, ``rst_n`` drives every register's reset directly;
+the tester holds it high while shifting.
+
+7. DFI and PHY
+==============
+
+7.1 Conventions
+---------------
+
+Each channel's DFI port is DFI 3.1 at a 1:4 frequency ratio. Each vector
+packs the four phases of one ``mclk`` cycle, phase 0 first, where phase
+0 is the earliest DRAM clock (tCK = 3 ns). Commands use fixed phases,
+write data go out on the same phases as ``wrdata_en`` (tphy_wrdata = 0),
+``wrdata_mask`` is constant 0, and read data are taken on any phases
+where ``rddata_valid`` is 1, in command order. The ports and registers
+document, section 5, gives the commands, the address mapping and the
+data order.
+
+7.2 Timing parameters
+---------------------
+
+The following table gives the DFI timing parameters and their register
+fields. All count DRAM clocks (phases) and are set from the PHY's data
+sheet while DFI_CTRL.sched_en = 0.
+
+============= ============== ====== ================== =========================================
+Parameter     Field          Reset  Range in use       Meaning in the block
+============= ============== ====== ================== =========================================
+tphy_wrlat    DFI_T[4:0]     8      4 to 16            WR command to the first ``wrdata_en``
+                                                       phase; values outside act as the nearest
+                                                       end
+trddata_en    DFI_T[12:8]    8      3 to 31            RD command to the first ``rddata_en``
+                                                       phase; values under 3 act as 3
+tphy_rdlat    DFI_T[20:16]   24     0 to 31            the longest the PHY takes from
+                                                       ``rddata_en`` to ``rddata_valid``; held
+                                                       for software, the block does not use it
+                                                       and takes read data whenever
+                                                       ``rddata_valid`` is 1
+tphy_wrdata   none           0      0                  write data on the ``wrdata_en`` phases
+============= ============== ====== ================== =========================================
+
+The DRAM timing parameters (CL, CWL, tRCD, tRP, tRAS, tRC, tWR, tWTR,
+tRTP, tRRD, tFAW, tRFC, tREFI) are fields of DRAM_T0 to DRAM_T2, also in
+DRAM clocks, with reset values of the DDR3-800 set at tCK = 3 ns. The
+ports and registers document, section 6.1, gives their fields.
+
+7.3 DRAM bring-up
+-----------------
+
+Software brings the DRAM up over the register port while
+DFI_CTRL.sched_en = 0. The top-level bench runs these steps, in this
+order, on both channels at once:
+
+1. Wait for STATUS.stopped = 1 and STATUS.clearing = 0.
+2. Write DRAM_T0, DRAM_T1, DRAM_T2 and DFI_T.
+3. Set DFI_CTRL.reset_n and DFI_CTRL.cke. The bits drive
+   ``dfiN_reset_n`` and ``dfiN_cke`` on all phases; the block times none
+   of the JEDEC power-up waits between them, which software keeps.
+4. Set DFI_CTRL.init_start, wait until both bits of
+   STATUS.init_complete (one a channel) are 1, then clear init_start.
+5. Issue the mode-register writes (MR2, MR3, MR1, MR0) and the ZQ
+   calibration through DCMD, each once STATUS.dcmd_busy = 0.
+6. Set DFI_CTRL.sched_en (and odt_en where the board needs ODT). Refresh
+   and traffic start.
+
+DRAM_T0 to DFI_T and DCMD act only while sched_en = 0 (ports and
+registers document, section 6.2).
+
+8. Registers
+============
+
+The register port runs on ``mclk``: a request is held until its one-cycle
+``reg_ack``, so at most one access is served every two cycles. The ports
+and registers document gives the protocol in section 3, the register map
+in section 6.1 and the rules where requests meet in section 6.2.
+
+9. Test
+=======
+
+The block has full scan, with eight chains by clock domain. The following
+table gives the chains of layout r46 (DFT document, section 1).
+
+====== ======== ============== ============== ==========
+Chain  Domain   Input          Output         Length
+====== ======== ============== ============== ==========
+0, 1   aclk     scan_in[0:1]   scan_out[0:1]  706 each
+2      mclk     scan_in[2]     scan_out[2]    1,725
+3 to 6 mclk     scan_in[3:6]   scan_out[3:6]  1,726 each
+7      dclk     scan_in[7]     scan_out[7]    93
+====== ======== ============== ============== ==========
+
+* 10,134 scan flops in all, each on the rising edge of its clock.
+* Shift: ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high, and all
+  three clocks at 40.0 ns (25 MHz), in phase. A load of the longest chain
+  takes 1,726 x 40 ns = 69.04 us (r46).
+* Capture: ``scan_en`` = 0 with ``test_mode`` = 1.
+* ``scan_en`` also drives the test enable of every clock gate (321 gate
+  cells in the routed netlist of r46), so every gate passes its clock in
+  shift. ``test_mode`` = 1 passes ``rst_n`` straight to the registers.
+* The block times no path from ``scan_en`` or ``test_mode``: its
+  constraints hold both by case analysis. The chip changes them while the
+  clocks are stopped, or times their paths to the block's loads itself.
+* The crossings keep their exceptions in the shift mode: no hold check
+  from one clock to another. Pattern generation captures one domain at a
+  time, or masks the flops that capture across domains.
+* The SRAMs are not in the chains, and their read data reach capture
+  flops. The segment table's 30 capture flops are known only after the
+  table clear that follows a reset (256 ``mclk`` cycles with ``scan_en``
+  = 0); the write FIFOs' capture flops are known only after the memories
+  are written. Pattern generation clears or writes them first, or masks
+  those flops (DFT document, section 4).
+* The chain-flush test passes on the routed netlist of r46 (DFT document,
+  section 3).
+
+10. Hand-off views
+==================
+
+10.1 Files
+----------
+
 ``make handoff`` writes the block's views for the chip into
-``build/handoff``, from the routed layout as it stands in ``build/pnr``.
-It does not rebuild the layout: run ``make route`` first. Old views are
-removed first, so a failed run leaves none behind.
+``build/handoff`` from the routed layout in ``build/pnr``, and then checks
+them (section 10.4). It does not rebuild the layout: ``make route`` comes
+first. It removes old views first, so a failed run leaves none behind.
+The following table lists the views.
 
-============================== ============================================
-File                           Content
-============================== ============================================
-``valerian_amc.lef``           Abstract: the die outline, every port's
-                               pin shapes with antenna values, ``VDD`` and
-                               ``VSS`` on met5, and an obstruction over the
-                               whole die on li1 to met5
-``valerian_amc_ss_100C_1v60``  Timing model at ss, 100 C, 1.60 V, on the
-``.lib``                       max-rule parasitics
-``valerian_amc_tt_025C_1v80``  Timing model at tt, 25 C, 1.80 V, on the
-``.lib``                       nominal-rule parasitics
-``valerian_amc_ff_n40C_1v95``  Timing model at ff, -40 C, 1.95 V, on the
-``.lib``                       min-rule parasitics
-``valerian_amc.gds``           Layout, SRAM GDS merged, pin shapes on
-                               datatypes 16 and 20
-``valerian_amc.v``             Routed netlist, without fill and tap cells
-``valerian_amc.ss.spef``       Parasitics, max rules (from the layout flow)
-``valerian_amc.tt.spef``       Parasitics, nominal rules (extracted for the
-                               hand-off; the layout flow extracts ss and ff
-                               only)
-``valerian_amc.ff.spef``       Parasitics, min rules (from the layout flow)
-``sdc/*.sdc``                  Constraints: functional, shift, their common
-                               file and the views file
-============================== ============================================
+=================================== ============================================
+File                                Content
+=================================== ============================================
+``valerian_amc.gds``                Layout, SRAM GDS merged, pin shapes on
+                                    datatypes 16 and 20
+``valerian_amc.lef``                Abstract: the die outline, every port's
+                                    pin shapes with antenna figures, ``VDD``
+                                    and ``VSS`` on met5, and an obstruction
+                                    over the whole die on li1 to met5
+``valerian_amc_ss_100C_1v60.lib``   Timing model at ss, 100 C, 1.60 V, on the
+                                    max-rule parasitics
+``valerian_amc_tt_025C_1v80.lib``   Timing model at tt, 25 C, 1.80 V, on the
+                                    nominal-rule parasitics
+``valerian_amc_ff_n40C_1v95.lib``   Timing model at ff, -40 C, 1.95 V, on the
+                                    min-rule parasitics
+``valerian_amc.v``                  Routed netlist, without fill and tap cells
+``valerian_amc.ss.spef``            Parasitics, max rules (from the layout
+                                    stages)
+``valerian_amc.tt.spef``            Parasitics, nominal rules (extracted for
+                                    the hand-off; the layout stages extract ss
+                                    and ff only)
+``valerian_amc.ff.spef``            Parasitics, min rules (from the layout
+                                    stages)
+``sdc/*.sdc``                       Constraints: the functional mode, the
+                                    shift mode, their common file and the
+                                    views file
+=================================== ============================================
 
-How the timing models are made:
+10.2 Timing models
+------------------
 
-- One corner a session. With several corners loaded, the fast model takes
-  the slow corner's clock-to-output delays and hides hold at the chip.
-- The cells' Liberty is the kit's at each corner. The SRAMs have a typical
-  view only, read at every corner, with the 10 % derate of the
-  constraints.
-- The constraints are the functional ones without the boundary's driving
-  cells (the views file). The chip brings its own drivers.
-- The models hold each port's checks and arcs, the clock tree delay of
-  each clock port, pin loads and limits. The timer leaves out the
-  clock-to-clock exceptions (``-to`` a clock) of the constraints, so paths
-  across clocks inside the block are not in the models; they are
-  internal.
-- The 32 mask outputs ``dfi0_wrdata_mask`` and ``dfi1_wrdata_mask`` are
-  constant 0 (the DFI adapter drives them so) and have no arc.
+Each timing model is written in a session of its own corner: the kit's
+cell Liberty of that corner, the SRAMs' typical Liberty, that corner's
+parasitics and the views constraints. With several corners loaded in one
+session, the fast model took the slow corner's clock-to-output delays.
 
-Clock tree delays in the models (latest value of each table, layout r46):
+A model holds, for each port, its setup and hold checks or its
+clock-to-output arcs; for each clock port, its clock tree delay, its
+minimum period and its minimum pulse width; and the pin capacitances and
+limits. It leaves out:
+
+* The crossings' exceptions. The constraints' bounds and false paths
+  from one clock to another are not in the models, so the paths across
+  clocks inside the block are not in them either; the block's own
+  sign-off times them.
+* Timing of the SRAMs at ss and ff. The kit has a typical Liberty only
+  for the SRAMs; every model reads it, with the constraints' 10 % derate.
+  Figures that rest on an SRAM path, such as the minimum period where an
+  SRAM path sets it, are estimates at every corner.
+* The boundary's driving cells. The views constraints are the functional
+  ones without the ``set_driving_cell`` lines, since the chip brings its
+  own drivers.
+* The shift mode. The models are written in the functional mode; the
+  scan ports' arcs in them are those of the functional constraints.
+  ``scan_en`` and ``test_mode`` have no arcs (section 9).
+* The 32 outputs ``dfi0_wrdata_mask`` and ``dfi1_wrdata_mask``, which are
+  constant 0 and have no arc.
+
+10.3 Use at the chip
+--------------------
+
+* Load each model only in its own corner of the chip's analysis: the ss
+  model with the chip's ss cells and max-rule parasitics, the tt model
+  with tt, the ff model with ff and min rules. One corner's model is
+  never used at another corner, for hold least of all.
+* Where the chip times the block flat instead, it reads the routed
+  netlist, the SPEF of the same corner, the kit's cell Liberty of that
+  corner, the SRAMs' typical Liberty, and the block's functional and
+  shift constraints. The common constraints source the sign-off
+  command's port-budget script from its installed place
+  (``/opt/signoff/sdc.tcl``); a chip that reads them needs it too.
+
+The clock tree delay of each clock port is a table over the slew at the
+clock pin. The following table gives the largest value of each table
+(hand-off of layout r46).
 
 ======== ========= ========= =========
 Clock    ss (ns)   tt (ns)   ff (ns)
@@ -158,10 +489,15 @@ Clock    ss (ns)   tt (ns)   ff (ns)
 ``dclk`` 1.656     0.896     0.502
 ======== ========= ========= =========
 
-Checks, run by ``make handoff`` and alone by ``make handoff-check``; any
-failure ends the target non-zero:
+10.4 Checks
+-----------
 
-- Each file above exists and is not empty.
+``make handoff`` runs these checks after writing the views, and
+``make handoff-check`` runs them alone. Any failure ends the target
+non-zero. On layout r46 every check passes (the log of ``make handoff``
+on r46).
+
+- Each file of section 10.1 exists and is not empty.
 - The abstract, read in a fresh session: its size equals the die of the
   routed layout and 2,414.08 x 1,743.52 um; its 1,192 pins equal the
   layout's ports (1,190 signals, ``VDD``, ``VSS``).
@@ -170,5 +506,13 @@ failure ends the target non-zero:
 - Each clock's tree delay falls from ss to tt to ff, so no model holds
   another corner's delays.
 
-The common constraints source the sign-off tool's port-budget script
-from its installed place; a chip that reads them needs it too.
+11. Open points
+===============
+
+* The chip's bump map is not known; the IR figure assumes a feed on every
+  met5 strap (section 3.3).
+* ``mclk``'s insertion delay at ss misses 3.5 ns, and the skew schedule's
+  offsets miss their windows at ss (clocking document, section 4).
+* Every figure marked r46 is of the present layout. The final layout
+  replaces them; the allowed pin spans, the grid's rule and the port
+  budgets stay.

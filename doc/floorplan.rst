@@ -6,27 +6,26 @@
 Valerian-AMC floorplan
 ==========================
 
-The block is a rectangle with its long side south. Nine SRAMs stand in a
-3 x 3 field in the middle. The logic lies in three bands around the field:
-the south band holds both channels' schedulers and DFI data paths under
-their DFI pins, with the readback's mclk side between them, the west strip
-holds the ingress, the event FIFO, the record manager and the registers,
-and the north band holds the readback's dclk output registers under the
-``rb_*`` pins and serves as a routing band.
-The settings of every figure below are in ``flow/settings.tcl``, and the
-layout stages that apply them are listed in ``flow/README.rst``.
-
-Figures are from the synthesised netlist of this revision. Timing figures
-rest on the SRAMs' typical-only Liberty and on placement estimates of the
-wires, so they are estimates.
+The settings behind every figure below are in ``flow/settings.tcl``; the
+layout stages document lists the stages that apply them. Figures are from
+the synthesised netlist of the frozen RTL and from layout r46 where
+marked. Timing figures rest on the SRAMs' typical-only Liberty, so they
+are estimates.
 
 1. Outline
 ==========
 
-The outline is the macro field plus the depth of each logic band, plus a
-routing margin east of the field. The die adds a margin of about 10 um for
-the pins. Sizes snap to the placement site (0.46 um) and the row
-(2.72 um).
+1.1 Size
+--------
+
+The block is a rectangle with its long side south. Nine SRAMs stand in a
+3 x 3 field. The logic lies in three bands around the field: the south
+band under the DFI pins, the west strip under the sample pins and the
+north band under the ``rb_*`` pins (section 2). The outline is the macro
+field with its halos, plus the depth of each logic band, plus a routing
+margin east of the field. The die adds a margin of about 10 um for the
+pins. Sizes snap to the placement site (0.46 um) and the row (2.72 um).
+The following table gives the outline.
 
 =================== ======================= ===================================
 Item                Value                   Source
@@ -40,9 +39,44 @@ Field with halos    (168.72, 264.96) to     section 3
                     (2,398.54, 1,721.30) um
 =================== ======================= ===================================
 
-The outline is fixed at the RTL freeze (README). It was set on the
-synthesised netlist of the frozen RTL: run r46, whose floorplan
-utilisation is 44.2 % (section 2.2).
+The outline is fixed at the RTL freeze. It was set on the synthesised
+netlist of the frozen RTL: run r46, whose floorplan utilisation is
+44.2 % (section 2.2).
+
+1.2 Aspect ratio: a known deviation
+-----------------------------------
+
+The outline is 1.38 : 1 (2,414.08 x 1,743.52 um). The requirements'
+specification asks for a rectangle of about 3:2 (1.5 : 1). This is a known deviation. Its
+cause is the macro field and the band depths, as the following table
+shows from the core's sides.
+
+=============================== ============= =============
+Part                            Width (um)    Height (um)
+=============================== ============= =============
+Macro field, 3 x 3 SRAMs        2,169.82      1,396.34
+Halos, 30 um a side             30.00 (west)  60.00
+West strip                      158.60
+East gap (halo included)        35.42
+South band                                    254.08
+North band                                    11.34
+Core                            2,393.84      1,721.76
+=============================== ============= =============
+
+* The field alone is 1.55 : 1. Each FIFO SRAM is 683.10 x 416.54 um
+  (1.64 : 1), and three columns of them with two 60.26 um channels are
+  wider than three rows with two 73.36 um channels are high.
+* The bands and halos add 325.42 um to the field's height (23 %) and
+  224.02 um to its width (10 %), so the core is 1.39 : 1 and the die
+  1.38 : 1. The south band is the deepest: it holds both channels'
+  schedulers, DFI data paths and write-FIFO logic and the readback's mclk
+  side under the DFI pins, which fill the south edge, and needs 260.3 um
+  at 46 % over the core's width (section 2.1).
+* A 3:2 die of the same height (2,615.28 x 1,743.52 um) would take
+  4,559,793 um2, 8.3 % over the die-area goal of 4,209,000 um2, with the
+  added width as empty rows. A 3:2 die of the same area
+  (2,512.67 x 1,675.11 um) would leave the south band 185.7 um deep,
+  that is 62 % utilisation in the band against the target of 46 %.
 
 2. Logic bands
 ==============
@@ -50,14 +84,21 @@ utilisation is 44.2 % (section 2.2).
 2.1 Band depths
 ---------------
 
+The south band holds both channels' schedulers and DFI data paths under
+their DFI pins, with the readback's mclk side between them. The west
+strip holds the ingress, the event FIFO, the record manager and the
+registers. The north band holds the readback's dclk output registers
+under the ``rb_*`` pins and is a routing band west of them.
+
 Each band's depth is its units' synthesised standard-cell area divided by
 the target utilisation (46 %) and by the band's length. The south and north
 bands run the full core width (2,393.84 um); the west strip runs the height
-of the field with its halos (1,428.74 um). The layout's first stage prints
+of the field with its halos (1,456.34 um). The layout's first stage prints
 these figures for the netlist it reads (``1_floorplan.bands.rpt``), so a
 new netlist shows at once whether a band has become too thin. The
 readback's mclk side counts in the south band and its dclk side, every
-flop on ``dclk``, in the north band (section 2.3).
+flop on ``dclk``, in the north band (section 2.3). The following table
+gives each band's figures for the netlist of run r46.
 
 ============ ============================================ ============ ========== ==========
 Band         Units                                        Area (um2)   Needed     Given
@@ -82,7 +123,8 @@ no violation (runs r36b to r46, run record 006).
 
 Utilisation is the standard-cell area over the core less the macros and
 their keep-outs. The floorplan cuts the rows at every keep-out, so the
-free area is the area of the rows that remain.
+free area is the area of the rows that remain. The following table gives
+the figures of run r46.
 
 =================================== =============== =====================================
 Figure                              Value           Note
@@ -107,10 +149,10 @@ its dclk side by a region in the north band. Both regions are found by
 query: the dclk side is every flop whose clock traces to ``dclk``, the
 mclk side every other cell of ``u_rb``. The legaliser keeps every cell
 outside a region's group out of its box, so the regions end with global
-placement: kept on, they threw the tree, repair and port buffers of the
+placement: kept on, they moved the tree, repair and port buffers of the
 readback's cells up to 1,700 um away (dclk leaf buffers in the south band,
 1.2 ns of clock slew, run record 006). The cells then stay where global
-placement put them.
+placement put them. The following table gives the regions of run r46.
 
 =================== ============================= ======================= ======================================
 Region              Cells                         Box (um)                Rule
@@ -181,7 +223,7 @@ so it takes the slot furthest from the south band.
 
 * Size: the FIFO SRAM (sky130_sram_2kbyte_1rw1r_32x512_8) is
   683.10 x 416.54 um, the segment table (sky130_sram_1kbyte_1rw1r_32x256_8)
-  479.78 x 397.50 um. The field is 2,169.62 x 1,396.34 um.
+  479.78 x 397.50 um. The field is 2,169.82 x 1,396.34 um.
 * Orientation: all nine are mirrored about the x axis (MX), so port 1
   (dout1, clk1) faces south and port 0 (din0) north. The south faces of the
   south row open straight into the south band.
@@ -209,9 +251,9 @@ A hard placement blockage covers the field, channels and east gap, but
 for the two strips. The rows there are already cut; the blockage also
 keeps the global placer from leaving cells in the channels. Soft
 blockages, 40 um deep and 20 um wider than the channel on each side, stand
-in the six mouths where the channels open into the bands: the two
-vertical channels at the south and north bands, and the two horizontal
-channels at the west strip. Buffers may still stand there.
+at the six ends where the channels meet the bands: the two vertical
+channels at the south and north bands, and the two horizontal channels at
+the west strip. Buffers may still stand there.
 
 Each row channel holds a strip of two rows across the whole field
 (y = 745.28 to 750.72 um and 1,234.88 to 1,240.32 um), under a soft
@@ -231,7 +273,8 @@ these limits (layout r22); with them none does (run record 006).
 Signals use met1 to met4; met2 and met4 run north-south, met1 and met3
 east-west. Track pitches are 0.34, 0.46, 0.68 and 0.92 um. One pair of
 met4 supply straps crosses each vertical channel and the east gap, and
-costs about four met4 tracks.
+takes about four met4 tracks. The following table gives each channel's
+tracks.
 
 ======================== ========= ================================= ==============
 Channel                  Width     Tracks                            Total
@@ -277,22 +320,24 @@ Middle-north, x = 500    ch0 ram[3] and ch1 ram[1] write 68, ch0 ram[1] write   
 ======================== ======================================================= ========== ===========
 
 The horizontal channels need met1 as well as met3: met3 alone holds 107
-tracks. A strip's rows take the 16 met1 tracks over them. With the return data in the south band, the vertical channels
-hold the read buses and the readback beat with room to spare; the beat may
-take either middle channel. The table counts it in the west-middle one.
+tracks. A strip's rows take the 16 met1 tracks over them. With the return
+data in the south band, the vertical channels hold the read buses and the
+readback beat with room to spare; the beat may take either middle
+channel. The table counts it in the west-middle one.
 
 5. Pins
 =======
 
 Pins are placed by edge from their port names, on met3 on the west edge
 and on met2 on the north and south edges, at least 2.5 um apart and 20 um
-from the corners. At two tracks apart the pins bunched near their logic
+from the corners. At two tracks apart the pins clustered near their logic
 and global routing overflowed along the die margin (141 % at the north
 edge); at 2.5 um the worst spot fell to 117 %, and the overflow from 6,635
-to 2,825 tracks. The ``mclk`` pin stands in the middle of the south edge,
-with its root clock gate in the first row beside it, so that the tree
-reaches both ends of the south band in the same distance. The following
-table lists the edges.
+to 2,825 tracks. The ``mclk`` pin stands in the middle 2 % of the south
+edge (1,229.35 um on r46, 22.31 um east of the middle), with its root
+clock gate in the first row beside it, so that the tree reaches both ends
+of the south band in about the same distance. The following table lists
+the edges; the integration notes, section 2, give the spans in um.
 
 ======== ============================= =========================================== ======
 Edge     Span of the core's side       Ports                                       Pins
@@ -332,8 +377,8 @@ met4     1.60 um   54.40 um  13.60 um  straps between the SRAMs; sparse, since m
 met5     3.20 um   27.20 um  13.60 um  straps over the whole core, SRAMs included
 ======== ========= ========= ========= =====================================================
 
-The SRAMs have no met5, so the met5 straps cross them and land by vias on
-the met4 sides of each SRAM's supply ring (vccd1, vssd1). A separate set
+The SRAMs have no met5, so the met5 straps cross them and connect by vias
+to the met4 sides of each SRAM's supply ring (vccd1, vssd1). A separate set
 of met5 straps per SRAM, tried first, was left cut off from the core's
 grid. Taps (sky130_fd_sc_hd__tapvpwrvgnd_1) stand every 14 um in every
 row; row pieces narrower than 14 um beside an SRAM are dropped, since they
@@ -342,7 +387,7 @@ would get no tap.
 7. Scan
 =======
 
-Every flop is remade as its scan twin after the floorplan (4,101 edfxtp
+Every flop is replaced by its scan equivalent after the floorplan (4,101 edfxtp
 to sedfxtp, 3,492 dfrtp to sdfrtp, 2,408 dfxtp to sdfxtp, 133 dfstp to
 sdfstp; layout r46). After the first global placement each flop's clock
 pin is traced back to its clock port, through buffers, inverters and
@@ -350,7 +395,8 @@ clock gates, and each domain's flops are ordered in a serpentine over
 40 um stripes and cut into equal chains. No chain ends on a synchroniser's
 first stage (sync_meta, or rst_meta_n of a reset synchroniser). Each scan
 output is driven by a buffer at its chain's last flop. The order of every
-chain is written to ``build/pnr/scan_chains.txt``.
+chain is written to ``build/pnr/scan_chains.txt``. The following table
+gives the chains of layout r46.
 
 ======== =========== ============ ============= ============
 Domain   Chains      Scan ports   Flops         Length
@@ -363,7 +409,7 @@ dclk     1           7            93            93
 The split by domain is the specification's (section 9). The dclk domain
 holds only the readback's output side, so its chain is short and the
 longest chain, 1,726 flops, sets the shift time. A split of one aclk, six
-mclk and one dclk chain would shorten it to 1,438.
+mclk and one dclk chain would shorten it to 1,439.
 
 The scan enable reaches all 10,134 flops and the clock gates. The slew
 repair of the placement and repair stages builds its tree, with at most
@@ -380,7 +426,9 @@ leaves while the repair saw none (run record 008).
 
 Setup slack is taken at the slow corner (ss, 100 C, 1.60 V) with wires
 estimated from the placement, ideal clocks and the functional constraints.
-The target at placement is the worst slack within 5 % of the period.
+The target at placement is the worst slack within 5 % of the period. The
+following table gives the worst slack of layout r46 after each placement
+stage.
 
 ======== ========== ====================== ======================
 Clock    Target     After global placement After detailed
@@ -391,7 +439,7 @@ aclk     -0.80 ns   +4.87 ns               +4.24 ns
 dclk     -1.00 ns   +0.90 ns               +2.78 ns
 ======== ========== ====================== ======================
 
-(Layout r46.) From the clock tree on, timing is repaired and reported at
+From the clock tree on, timing is repaired and reported at
 both corners (clocking document). On the finished layout every clock
 meets setup and hold at both corners in both modes, in sign-off's own
 extraction (section 8.2).
@@ -402,7 +450,8 @@ extraction (section 8.2).
 Signals use met1 to met4, clocks met3 and met4. The global router holds
 back 20 % of each layer's tracks for the detailed router. Timing is not
 repaired on the global routes (run record 003); antenna diodes are added
-after them, and the detailed router mends the rest.
+after them, and the detailed router mends the rest. The following table
+gives the figures of layout r46.
 
 =================================== ==================================================
 Figure                              Value
@@ -422,15 +471,15 @@ Standard-cell area, finished        522,820 um2 (no fill, decap or tap)
 8.3 Run time
 ------------
 
-The whole flow, stages 1 to 11, takes about 4 minutes at four threads
-(``make route`` on layout r46: 1 minute 36 s from the placed database of
-the same netlist); the detailed route takes about 15 s. The ECO stage is
+In the log of ``make route`` for layout r46, at four threads, stages 1 to
+11 report 68 s in all, the clock-tree stage 16 s and the detailed route
+14 s; the start-up of each stage's session comes on top. The ECO stage is
 not needed on this layout.
 
 8.4 Open points
 ---------------
 
-* The readback's mclk side is the most crowded part of the south band:
+* The readback's mclk side is the most congested part of the south band:
   with the bands at 49 % its global route failed there (run r40).
 * The flow times on placement and global-route estimates until stage 11;
   the router's timer and sign-off's agree on the extracted layout within

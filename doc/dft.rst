@@ -6,15 +6,16 @@
 Valerian-AMC DFT
 ==================
 
-The block has full scan (specification, section 9). The layout stages
-swap every flop to its scan twin after the floorplan
+1. Chains
+=========
+
+The block has full scan (block specification, section 9). The layout
+stages replace every flop by its scan equivalent after the floorplan
 (``flow/3_scan_swap.tcl``) and stitch the chains by location after the
 first global placement (``flow/5_scan_stitch.tcl``). The stitch stage
 writes the shift order of every chain to ``build/pnr/scan_chains.txt``.
-The sign-off run traces no chain, so the project flushes them itself.
-
-1. Chains
-=========
+The sign-off run traces no chain, so the project flushes them itself
+(section 2).
 
 The following table lists the chains of the routed netlist (layout r46).
 
@@ -39,15 +40,17 @@ Chain Domain Input        Output        Length   Last flop (drives the output)
   most. A chain starts at the end nearer its input pin.
 * No chain ends on a synchroniser's first stage.
 * A buffer at the last flop drives each scan output. In the routed
-  netlist the repair stage's buffering drives outputs 0, 4, 5 and 6
-  through inverters.
+  netlist of r46 the repair stage's buffers or inverter pairs stand
+  between the last flop and that buffer on every chain; the chain-flush
+  test shows each output in phase with its chain (section 3).
 * Every clock gate takes ``scan_en`` on its test enable: the two root
-  gates and the gates that synthesis inferred, 147 gate cells in the
-  routed netlist with the tree builder's copies.
+  gates and the gates that synthesis inferred, 321 gate cells in the
+  routed netlist of r46 with the tree builder's copies.
 * ``test_mode`` = 1 takes ``rst_n`` straight to the domain resets
   (specification, section 2.3).
-* Shift runs all three clocks at 40.0 ns (specification, section 2.1), so
-  a load of the longest chain takes 1,724 x 40 ns = 69.0 us.
+* Shift runs all three clocks at 40.0 ns (block specification, section
+  2.1), so a load of the longest chain takes 1,726 x 40 ns = 69.04 us
+  (r46).
 
 2. Chain-flush test
 ===================
@@ -55,7 +58,8 @@ Chain Domain Input        Output        Length   Last flop (drives the output)
 ``make scan-flush`` runs ``tests/scan/run_scan_flush.sh`` on the routed
 netlist ``build/pnr/final.v`` (``SCAN_NETLIST`` names another). It writes
 into ``build/scan/`` (the log ``flush.log``, the table ``result.txt``)
-and passes only on BENCH PASS.
+and passes only on BENCH PASS. The chain lengths come from the chain
+list; below, ``Lmax`` is the longest chain (1,726 flops on r46).
 
 2.1 Chain list check
 --------------------
@@ -63,7 +67,8 @@ and passes only on BENCH PASS.
 ``tests/scan/scan_chains.py`` checks the chain list before the run:
 
 * 8 chains on ``scan_in[i]`` -> ``scan_out[i]``, in the domains of the
-  specification's section 9 in port order: aclk 0-1, mclk 2-6, dclk 7;
+  block specification's section 9 in port order: aclk 0-1, mclk 2-6,
+  dclk 7;
 * each header length equals the number of flops listed under it;
 * the listed flops are exactly the scan flops of the netlist, by instance
   name, none twice.
@@ -78,15 +83,15 @@ kit's functional cell models (no timing) and the macro models of
 1. Reset. ``test_mode`` = 1, ``scan_en`` = 0, ``rst_n`` low for one clock,
    then high for the rest of the test.
 2. Table clear. 264 clocks in the functional mode: the segment-table
-   clear that follows reset takes 256 ``mclk`` cycles (specification,
-   section 5.6). See section 4.
-3. Flush. ``scan_en`` = 1, 6,900 shift clocks (4 x 1,724 + 4). Chain
-   ``i`` of length ``L`` receives ``L`` zeros, a walking 1, ``L - 1``
-   zeros, then 0110 repeated. From clock ``L`` on, every ``scan_out``
+   clear that follows reset takes 256 ``mclk`` cycles (block
+   specification, section 5.6). See section 4.
+3. Flush. ``scan_en`` = 1, 4 x ``Lmax`` + 4 shift clocks (6,908 on
+   r46). Chain ``i`` of length ``L`` receives ``L`` zeros, a walking 1,
+   ``L - 1`` zeros, then 0110 repeated. From clock ``L`` on, every ``scan_out``
    sample must equal the bit sent ``L`` clocks before; the walking 1 must
    leave after exactly ``L`` clocks.
 4. Capture. One clock with ``scan_en`` = 0.
-5. Shift-out. 1,724 shift clocks; no captured bit may be unknown.
+5. Shift-out. ``Lmax`` shift clocks; no captured bit may be unknown.
 
 The shift clock lasts 40 ns: ``scan_out`` is sampled and ``scan_in``
 driven at 10 ns, the three clocks rise together at 20 ns and fall at
@@ -96,28 +101,33 @@ prints one line per chain and BENCH PASS or BENCH FAIL.
 3. Result
 =========
 
-Run of ``make scan-flush`` on ``build/pnr/final.v``, after the finish
-stage: BENCH PASS, in 1.6 s of simulation (2.2 s for the target).
+The run script of ``make scan-flush`` was run on the routed netlist of
+layout r46 (``final.v`` with its chain list), at commit ca8caa7 on
+20 December 2026, with the simulator at two threads where the make
+target gives four. It ends with BENCH PASS: 8,634 shift clocks, 1.3 s in
+the simulator and 1.7 s for the script. The following table gives the
+result per chain.
 
 ===== ====== ======== ============ ========== ============= ===============
 Chain Domain Length   Bits checked Mismatches Walking 1     Unknown after
                                               after (clk)   capture
 ===== ====== ======== ============ ========== ============= ===============
-0     aclk   706      6,194        0          706           0
-1     aclk   706      6,194        0          706           0
-2     mclk   1,723    5,177        0          1,723         0
-3     mclk   1,723    5,177        0          1,723         0
-4     mclk   1,723    5,177        0          1,723         0
-5     mclk   1,723    5,177        0          1,723         0
-6     mclk   1,724    5,176        0          1,724         0
-7     dclk   93       6,807        0          93            0
+0     aclk   706      6,202        0          706           0
+1     aclk   706      6,202        0          706           0
+2     mclk   1,725    5,183        0          1,725         0
+3     mclk   1,726    5,182        0          1,726         0
+4     mclk   1,726    5,182        0          1,726         0
+5     mclk   1,726    5,182        0          1,726         0
+6     mclk   1,726    5,182        0          1,726         0
+7     dclk   93       6,815        0          93            0
 ===== ====== ======== ============ ========== ============= ===============
 
-The placed netlist ``build/pnr/6_place_detail.v`` passes the same way
-(1.5 s).
+The placed netlist of r46 (``6_place_detail.v``) passes the same way, in
+the same run conditions (1.3 s in the simulator).
 
-The test fails on broken copies of the routed netlist, kept outside the
-repository:
+The test failed on broken copies of the routed netlist of an earlier
+layout (10,121 scan flops, chain 3 of 1,723 flops), kept outside the
+repository; these copies were not made again on r46:
 
 * Scan inputs of chain 3's flops 100 and 900 swapped: the walking 1 leaves
   after 923 clocks (1,723 - 800), with 402 mismatches. The 800 flops cut
@@ -135,7 +145,8 @@ repository:
   go straight into the 30 flops ``u_rec.entry_valid``, ``entry_byte`` and
   ``entry_addr``, and a word never written is unknown. Without the table
   clear (``make scan-flush SCAN_PLUSARGS=+no_table_clear``) the flush
-  passes but the capture leaves 30 unknown bits, in chains 2, 5 and 6:
+  passes but the capture leaves 30 unknown bits: 5 in chain 2, 19 in
+  chain 5 and 6 in chain 6 (run of section 3's conditions on r46):
   BENCH FAIL. Pattern generation must clear the table first, as the bench
   does, or mask these flops.
 * The test runs without delays. It proves the order and the connection of
@@ -147,9 +158,10 @@ repository:
   The two-state simulator of the top-level bench, on the same bench and
   netlist, evaluates first the flops that feed a clock gate's enable or
   a reset, and the next flop then takes the new value: chains 0 and 6
-  come out two clocks short. A probe of every link of both chains finds
-  exactly four such links, each behind such a flop, and none in the
-  four-state run:
+  came out two clocks short on the earlier layout of the broken copies
+  above. A probe of every link of both chains found exactly four such
+  links, each behind such a flop, and none in the four-state run. The
+  following table gives them; the probe was not repeated on r46.
 
   ===== ========================================= =========================================
   Chain Upstream flop (feeds)                     Downstream flop
@@ -160,7 +172,7 @@ repository:
   6     ``u_rst_sync_m.rst_out_n`` (mclk reset)   ``u_regs.cfg_pre[11]``
   ===== ========================================= =========================================
 
-  So the stitch is right. The four links, each from a free clock to a
-  gated one, are worth a look in the shift-mode hold report.
+  So the stitch was right. The four links, each from a free clock to a
+  gated one, are to be checked in the shift-mode hold report.
 * The three clocks run in phase, so the test does not prove that every
   flop of a chain sits on that chain's clock.

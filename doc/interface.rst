@@ -6,29 +6,22 @@
 Valerian-AMC ports and registers
 ==========================================
 
-``valerian_amc`` is seen through its sample port on ``aclk``, two DFI 3.1
-ports and the register port on ``mclk``, and the readback port on
-``dclk``. This document gives every port and register, the timing of each
-transfer and the outcome wherever requests meet on one address or
-resource. The block's internal plan is in the Valerian-AMC block
-specification; section numbers below are this document's own.
-
-
 1. Ports
 ========
 
 Phase ``p`` (0 to 3) of a DFI vector is bit field ``[p*W +: W]``; phase 0 is
-the earliest DRAM clock of the ``mclk`` cycle.
+the earliest DRAM clock of the ``mclk`` cycle. The following table lists
+every port.
 
 =================== ===== ===== ====== ==========================================
 Port                Dir   Width Clock  Function
 =================== ===== ===== ====== ==========================================
-aclk                in    1     .      sample clock, 62.5 MHz
+aclk                in    1     clock  sample clock, 62.5 MHz
 samp_data           in    256   aclk   sample word; byte i is sample i, byte 0 oldest
 samp_valid          in    1     aclk   samp_data holds a word
 trig_strobe         in    1     aclk   the word of this cycle holds the trigger
 trig_offset         in    5     aclk   byte of the trigger sample in that word
-mclk                in    1     .      memory clock, 83.33 MHz
+mclk                in    1     clock  memory clock, 83.33 MHz
 dfiN_address        out   56    mclk   4 phases x 14 bits (A13:A0)
 dfiN_bank           out   12    mclk   4 phases x 3 bits
 dfiN_ras_n          out   4     mclk   one bit a phase
@@ -46,7 +39,7 @@ dfiN_rddata         in    128   mclk   4 phases x 32 bits
 dfiN_rddata_valid   in    4     mclk   one bit a phase
 dfiN_init_start     out   1     mclk   DFI initialisation request
 dfiN_init_complete  in    1     mclk   DFI initialisation done
-dclk                in    1     .      display clock, 50 MHz
+dclk                in    1     clock  display clock, 50 MHz
 rb_data             out   64    dclk   readback beat
 rb_valid            out   1     dclk   rb_data holds a beat
 rb_ready            in    1     dclk   the display takes the beat
@@ -57,14 +50,15 @@ reg_wdata           in    32    mclk   write data
 reg_rdata           out   32    mclk   read data, valid with reg_ack
 reg_ack             out   1     mclk   one-cycle acknowledgement
 rst_n               in    1     async  reset, active low
-scan_en             in    1     .      scan shift enable
-test_mode           in    1     .      test mode (reset bypass)
-scan_in             in    8     .      scan chain inputs
-scan_out            out   8     .      scan chain outputs
+scan_en             in    1     none   scan shift enable
+test_mode           in    1     none   test mode (reset bypass)
+scan_in             in    8     chain  chain inputs, each on its chain's clock
+scan_out            out   8     chain  chain outputs, each on its chain's clock
 =================== ===== ===== ====== ==========================================
 
 N is 0 or 1. The scan outputs are 0 in the RTL; scan insertion stitches
-them.
+them. Chains 0 and 1 shift on ``aclk``, chains 2 to 6 on ``mclk`` and
+chain 7 on ``dclk`` (block specification, section 9).
 
 2. Sample port
 ==============
@@ -104,7 +98,8 @@ of an output word carries its bytes ``8b`` to ``8b+7`` (byte ``8b`` in
 ============
 
 The command bus carries at most one command a phase. Within an ``mclk``
-cycle (a slot) the commands use fixed phases:
+cycle (a slot) the commands use fixed phases, as the following table
+gives.
 
 ========== ======= =========================================
 Command    Phase   Encoding cs_n ras_n cas_n we_n
@@ -117,8 +112,8 @@ direct     0       as written in DCMD
 deselect   any     1 1 1 1
 ========== ======= =========================================
 
-Address mapping of a 24-bit word address ``a`` (one word is one BL8 burst
-of 128 bits):
+The following table maps a 24-bit word address ``a`` onto the DRAM
+pins; one word is one BL8 burst of 128 bits.
 
 ======== ======================= =========================================
 Field    Bits of a               DRAM pins

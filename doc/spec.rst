@@ -29,7 +29,8 @@ datapath (scheduler, DFI data path and write FIFO).
 2.1 Clocks
 ----------
 
-The three clocks are mutually asynchronous. Each is an input port.
+The three clocks are mutually asynchronous. Each is an input port. The
+following table lists them.
 
 ======= ========= ======== =============================================
 Clock   Period    Source   Logic
@@ -51,10 +52,9 @@ Two gates stand near the roots (``sky130_fd_sc_hd__sdlclkp``, test enable on
 
 ``u_cg_acq`` gates ``aclk`` for the ingress datapath. Its enable is held
 high by the free-running ingress control while a record runs and while a
-stop is draining. The
-reset synchroniser, the run synchroniser, the stop acknowledgement and the
-hold handshake sit on free ``aclk``, so the gate never holds the logic that
-opens it (DR-07).
+stop is draining. The reset synchroniser, the run synchroniser, the stop
+acknowledgement and the hold handshake are on free ``aclk``, so the gate
+never stops the logic that opens it (DR-07).
 
 ``u_cg_mdp`` gates ``mclk`` for the write FIFOs' read side, the DFI data
 paths, the readback write side and the record manager's address generators
@@ -86,7 +86,8 @@ clock is stopped stays in reset until its clock runs. With ``test_mode`` = 1
 the synchronisers are bypassed and ``rst_n`` drives the domain resets
 directly.
 
-Behaviour while a domain is in reset:
+The following table gives the behaviour of each domain while it is in
+reset.
 
 =========== ===============================================================
 Domain      While in reset
@@ -191,8 +192,7 @@ its word.
 
 Event FIFO room: a trigger is refused while the FIFO holds 7 or more
 events, since one more event may still be on its way from the ingress's
-output register. Each
-event stands for at least ``pre + post + 1`` words. The largest backlog of
+output register. Each event stands for at least ``pre + post + 1`` words. The largest backlog of
 words waiting in a write FIFO at full rate with readback running is about
 40 words (a refresh behind a read group, section 7.4), so ``pre + post`` of 7
 or more is served without refusals.
@@ -331,9 +331,9 @@ limits are registered one cycle ahead of the decision. The decision picks
 at most one run or one refresh a cycle, in this order: a forced refresh,
 a read group when its credit, its return-FIFO room and its banks allow, a
 write run, a refresh that is due. A run's commands are then fixed: its ACT
-goes out on phase 3 of the slot after the decision or later, as tRRD and tFAW allow,
-and its column commands follow in consecutive slots from the first slot
-that tRCD and the bus turnaround allow.
+goes out on phase 3 of the slot after the decision or later, as tRRD and
+tFAW allow, and its column commands follow in consecutive slots from the
+first slot that tRCD and the bus turnaround allow.
 
 7.3 Timing checked
 ------------------
@@ -354,13 +354,15 @@ One burst fills one slot of the data bus. Writes need 0.75 of the slots
 costs two idle slots (CWL + 4 + tWTR = 13 tCK from WR to RD) and a
 read-to-write turnaround one (CL + 6 - CWL = 6 tCK). One refresh costs about
 20 slots: four for write recovery and tRP, 14 for tRFC and two for the next
-tRCD, that is 3.1% of the slots at tREFI = 7.8 us (650 slots). A read group of ``G`` words paced at ``8G - 1`` slots then
-leaves:
+tRCD, that is 3.1% of the slots at tREFI = 7.8 us (650 slots); the table
+below rounds it up to 3.2%. A read group of ``G`` words paced at ``8G - 1``
+slots makes a frame of ``8G - 1`` slots. The following table gives each
+frame's slots for writes, reads and turnarounds, and the slots to spare.
 
 ======== ====== ====== ====== ====== ====== ==========================
 RB_DEPTH G      Frame  Writes Reads  Turn   Spare (refresh 3.2%)
 ======== ====== ====== ====== ====== ====== ==========================
-16       4      31     23.25  4      3      0.76 - 0.99 = -0.23
+16       4      31     23.25  4      3      0.75 - 0.99 = -0.24
 20       5      39     29.25  5      3      1.75 - 1.25 = 0.50
 24       6      47     35.25  6      3      2.75 - 1.50 = 1.25
 28       7      55     41.25  7      3      3.75 - 1.76 = 1.99
@@ -421,7 +423,7 @@ u_ingress            amc_ingress          aclk (control free, datapath gated)
 u_evfifo             amc_evfifo           aclk gated write, mclk read
 u_rec                amc_recmgr           mclk; address generators gated
 u_rec.u_segtab       amc_sram_256x32      mclk
-u_ch0, u_ch1         amc_channel          .
+u_ch0, u_ch1         amc_channel          as its units below
 u_chN.u_wfifo        amc_wfifo            aclk gated write, mclk gated read
 u_chN.u_wfifo.u_ram  amc_sram_512x32 (x4) aclk port 0, mclk port 1
 u_chN.u_sched        amc_sched            mclk
@@ -440,8 +442,8 @@ Ingress to FIFOs. ``wr_en`` writes ``wr_data[127:0]`` into channel 0 and
 ``wr_data[255:128]`` into channel 1 at the same ``aclk_g`` edge. ``full`` is 1
 when at most one entry is free, because the ingress decides a word one cycle
 before its write; no word is taken into the output register while
-``full0`` or ``full1`` is 1. In that same cycle it may
-raise ``ev_wr`` with the event of the word (section 5.4). ``ev_full`` is 1
+``full0`` or ``full1`` is 1. In that same cycle it may raise ``ev_wr``
+with the event of the word (section 5.4). ``ev_full`` is 1
 with 7 or more events stored; room for an event is checked when its trigger
 is accepted. The write FIFO's SRAMs capture the word at that edge; the
 FIFO publishes its Gray write pointer two ``aclk_g`` edges later. The event
@@ -466,8 +468,8 @@ section 6.3 applies.
 Write runs. ``wptr_m`` is the channel's write-FIFO write pointer (10 bits,
 binary) after its synchroniser and one more register. The write FIFO's
 ``full`` is a register computed from the pointers as they will be after the
-edge, with the synchronised read pointer. The record manager keeps a claim pointer
-for each channel and offers ``wr_run_valid``, ``wr_run_addr`` (address of
+edge, with the synchronised read pointer. The record manager keeps a claim
+pointer for each channel and offers ``wr_run_valid``, ``wr_run_addr`` (address of
 the first unclaimed word) and ``wr_run_len`` (1 to 4 words, the run up to
 address bits [1:0] = 3 or to the segment's last word). ``wr_run_valid`` is 1
 when all ``wr_run_len`` words are visible, or, once the ingress has
@@ -510,13 +512,14 @@ free ``mclk``, so it changes one cycle after its causes.
 
 The floorplan is derived in the Valerian-AMC floorplan document from the
 data flow: a 3 x 3 field of the nine SRAMs with 60 um channels between
-columns and 73 um channels between rows, each of these holding a strip of
-rows for the buffers of the SRAM pins, the
-channels' logic in a south band under the DFI pins (channel 0 west,
-channel 1 east, the readback's mclk side between them), the ingress, event
-FIFO, record manager and registers in a west strip under the sample pins,
-and the readback's dclk output registers in a north band under the
-``rb_*`` pins.
+columns and 73 um channels between rows, each row channel holding a strip
+of rows for the buffers of the SRAM pins; the channels' logic in a south
+band under the DFI pins (channel 0 west, channel 1 east, the readback's
+mclk side between them); the ingress, event FIFO, record manager and
+registers in a west strip under the sample pins; and the readback's dclk
+output registers in a north band under the ``rb_*`` pins. The outline is
+1.38 : 1 (2,414.08 x 1,743.52 um), not the 3:2 of the requirements: the
+floorplan document, section 1.2, gives the cause.
 
 Utilisation is the standard-cell area over the core less the macros and
 their keep-outs (the area of the rows that remain after the rows are cut

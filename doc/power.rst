@@ -47,13 +47,13 @@ own script ``scripts/power_ratio.py`` does.
 * The simulated netlist and its DEF are copied into ``build/power/sim``, so
   that the dump, the netlist and the parasitics stay of one layout while
   the layout is rebuilt.
-* The script cuts the dump into the two windows. Each window starts with
+* The script splits the dump into the two windows. Each window starts with
   the state at its start, with times counted from it. Each net is written
   under the pin that drives it, since the router reads activity onto pins.
 * The simulator leaves out a net that a zero-delay buffer or inverter
-  makes equal to another, and the output of a cell with a twin (same
+  makes equal to another, and the output of a cell with a duplicate (same
   function, same inputs). Such a net takes the value across the buffer,
-  inverted across an inverter, or the twin's value.
+  inverted across an inverter, or the duplicate's value.
 * ``flow/power_ratio.tcl`` runs once for each window in the router. It
   reads the DEF, extracts the routed wires with the kit's nominal rules,
   reads the functional constraints with propagated clocks and the window's
@@ -108,7 +108,7 @@ Nets left out of the dump         0 of 39,138 (nets and input bits)
 
 The workload run passes on the netlist: 444,505 checks, none failed.
 
-Run times: simulator build and run 8.4 min, cutting the windows 1.8 min,
+Run times: simulator build and run 8.4 min, splitting the windows 1.8 min,
 router 1.1 min (four threads).
 
 On layout r31, with the RTL before the clock-gate work, the same script
@@ -117,21 +117,21 @@ gave 11.38 mW idle against 57.79 mW (19.7 %, run record 008).
 4. Idle power by unit
 =====================
 
-Clock trees are apart from the units, with the clock gates in the tree.
-The following table gives each unit's share on r46.
+Clock trees are counted apart from the units, with the clock gates in the
+trees. The following table gives each unit's share on r46.
 
 =============== ======== ======= ========== =========
 Unit            Idle     Share   Full load  Registers
 =============== ======== ======= ========== =========
-mclk tree       2.86 mW  46.6 %  12.20 mW   --
+mclk tree       2.86 mW  46.6 %  12.20 mW   none
 u_ingress       1.04 mW  16.9 %  4.27 mW    848
 u_ch1.u_sched   0.55 mW  9.1 %   1.64 mW    582
 u_ch0.u_sched   0.55 mW  9.0 %   1.64 mW    582
 u_regs          0.31 mW  5.1 %   0.31 mW    288
 u_rec           0.28 mW  4.6 %   2.97 mW    1,107
 u_rb (dclk)     0.22 mW  3.5 %   11.00 mW   2,449
-dclk tree       0.14 mW  2.3 %   0.14 mW    --
-aclk tree       0.09 mW  1.5 %   1.76 mW    --
+dclk tree       0.14 mW  2.3 %   0.14 mW    none
+aclk tree       0.09 mW  1.5 %   1.76 mW    none
 all others      0.08 mW  1.3 %   19.46 mW   4,278
 =============== ======== ======= ========== =========
 

@@ -64,7 +64,8 @@ pattern that the testbench drives.
 1.3 Unit tests
 --------------
 
-``model/test_amc_model.py`` holds 32 pytest checks. Each expected figure is
+``model/test_amc_model.py`` holds 32 pytest checks; all 32 pass (run of
+section 4). Each expected figure is
 worked out by hand in the test from the specification. They cover the
 address rule with and without rounding, circular pre-fill, triggers
 ignored before the pre-fill and after the first trigger, refusals by a
@@ -165,7 +166,8 @@ records              2       restart after a stop
 pre, post            0, 1    shortest segment
 ==================== ======= ===============================================
 
-The check explores 330,965 states in about 40 s on 4 threads.
+The check explored 330,965 states in 29 s on two threads (run of
+section 4).
 
 It leaves out the DRAM, the scheduler's timing and the stale-offer cycle
 (a claim takes its words in one step), the readback, drops counted in
@@ -185,8 +187,8 @@ segment. A readback asks only for a segment whose entry is valid, waits for
 the answers to fall before the next request, and a record starts only with
 no readback running. It checks that no word is stored into a segment while
 it is read back, that grant and refusal are never both 1, and that every
-request ends. With 3 segments and 2 pending events it explores 15,509
-states in about 1 s. It leaves out the words' addresses, the pre-fill and
+request ends. With 3 segments and 2 pending events it explored 15,509
+states in under 1 s (run of section 4). It leaves out the words' addresses, the pre-fill and
 post counts beyond post = 1, and the stop acknowledgement, which the first
 model checks.
 
@@ -220,4 +222,10 @@ both are still found.
 ``make -C model all`` runs the unit tests, the case check, both protocol
 models (each must print "No error found" within 300 s) and the
 counterexample check. It needs pytest, the Debian package rumur and a C
-compiler, and writes its files to ``build/model/``.
+compiler, and writes its files to ``build/model/``. The model checker
+runs on four threads unless ``THREADS`` names another count.
+
+The figures of sections 1.3 and 3 come from one run of
+``make -C model all THREADS=2`` at commit ca8caa7 on 20 December 2026,
+with rumur 2025.02.02 from Debian: every step passed, both counterexamples
+were found, and the whole target took 39 s.

@@ -6,6 +6,9 @@
 Valerian-AMC runs
 =================
 
+1. Run table
+============
+
 ``runs.csv`` holds one row a layout run: the netlist's time, the change,
 the stage reached, the worst setup slack at ss, the worst hold slack, the
 global-route overflow (tracks over the real capacity, and in brackets over
@@ -14,12 +17,20 @@ the placed utilisation. Slack figures say whether they come from the flow's
 own extraction or from the sign-off command. Total negative slack was not
 recorded for runs r01 to r21; from r21 on it is 0 wherever the worst slack
 is positive. Cell area is in the run records where it decided something
-(r21: 524,917 um2 of standard cells; r22: the cell area in signoff.csv).
+(r21: 524,917 um2 of standard cells) and, for the recorded whole run, in
+``signoff.csv`` (r46: 522,820 um2).
+
+2. Run records
+==============
 
 Each ``NNN_name.rst`` is the record of a run that decided something: the
 failing paths or report lines, the cause, the fix and the figures before
 and after. ``signoff.csv`` is written by the sign-off command's
-``--record`` and holds the main figures of the recorded whole run.
+``--record`` and holds the main figures of the recorded whole run, whole4
+on layout r46.
+
+3. Report excerpts
+==================
 
 ``r22/`` holds short excerpts of the reports of run r22, the layout of the
 whole run whole2. ``r46/`` holds the same for run r46, the layout of the

@@ -175,4 +175,4 @@ repository; these copies were not made again on r46:
   So the stitch was right. The four links, each from a free clock to a
   gated one, are to be checked in the shift-mode hold report.
 * The three clocks run in phase, so the test does not prove that every
-  flop of a chain sits on that chain's clock.
+  flop of a chain is on that chain's clock.

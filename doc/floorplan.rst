@@ -47,9 +47,9 @@ netlist of the frozen RTL: run r46, whose floorplan utilisation is
 -----------------------------------
 
 The outline is 1.38 : 1 (2,414.08 x 1,743.52 um). The requirements'
-specification asks for a rectangle of about 3:2 (1.5 : 1). This is a known deviation. Its
-cause is the macro field and the band depths, as the following table
-shows from the core's sides.
+specification asks for a rectangle of about 3:2 (1.5 : 1). This is a
+known deviation. Its cause is the macro field and the band depths, as the
+following table shows from the core's sides.
 
 =============================== ============= =============
 Part                            Width (um)    Height (um)
@@ -212,7 +212,7 @@ u_ch1.u_wfifo.u_ram[2].u_macro      2, 2   (1,685.44, 1,274.76)         MX
                                            (2,368.54, 1,691.30)
 =================================== ====== ============================ ==============
 
-Each channel's fourth SRAM sits in the middle column. Channel 1's is in the
+Each channel's fourth SRAM stands in the middle column. Channel 1's is in the
 south row, next to its DFI logic in the east half of the south band, since
 its write data already crosses the field. The segment table is read and
 written by the record manager alone, at no more than one access a cycle,

@@ -199,9 +199,9 @@ dclk     1.33 ns      1.34 ns      0.50 ns      0.50 ns
 ======== ============ ============ ============ ============
 
 * The port budgets (section 5) count from the mean arrival at the
-  registers. The chip balances the registers that talk to the block (the
-  PHYs, the display processor, the trigger block, the ADC deserialiser)
-  against the mean arrival of each clock.
+  registers. The chip balances the registers that exchange data with the
+  block (the PHYs, the display processor, the trigger block, the ADC
+  deserialiser) against the mean arrival of each clock.
 * The limit of 3.5 ns of insertion delay is not met on ``mclk`` at ss
   (4.10 ns, r46); it stands as an open item of the project.
 * These figures are of layout r46; the final layout replaces them.

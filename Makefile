@@ -9,6 +9,8 @@
 # make signoff   every stage from a clean checkout, the sign-off run, the
 #                project's own measures and the hand-off views
 # make handoff   the hand-off views from the routed layout
+# make layout-picture
+#                the README's layout picture from the routed DEF
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
@@ -21,7 +23,7 @@ include tools/scan.mk
 include tools/handoff.mk
 include tools/flow.mk
 
-.PHONY: test ci model signoff unit power-ratio
+.PHONY: test ci model signoff unit power-ratio layout-picture
 
 # ==========================================================================
 # Checks on every landing
@@ -82,6 +84,21 @@ signoff: route
 
 power-ratio:
 	$(PYTHON) scripts/power_ratio.py
+
+# ==========================================================================
+# Pictures
+# ==========================================================================
+# The README's layout picture: cells coloured by unit, the SRAMs named, the
+# clock trunk's buffers and nets (scripts/layout_units.py, under the Python
+# that has the klayout module). It fails when no cell matches a trunk
+# pattern. The picture is generated: commit it with the layout it shows.
+LAYOUT_DEF   ?= $(PNR_DIR)/final.def
+LAYOUT_PNG   ?= doc/images/layout.png
+LAYOUT_TRUNK ?= trunk_*
+
+layout-picture:
+	$(KLAYOUT_PY) scripts/layout_units.py $(LAYOUT_DEF) $(LAYOUT_PNG) \
+	  $(foreach pattern,$(LAYOUT_TRUNK),--trunk '$(pattern)')
 
 # ==========================================================================
 # Reference model and protocol models

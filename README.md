@@ -163,5 +163,6 @@ kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 | `make model` | reference-model tests and the protocol models (outside CI) |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own measures |
 | `make handoff` | the hand-off views of the routed layout: abstract LEF, Liberty at ss, tt and ff (one corner a session), GDS, netlist, SPEF and SDC, each checked |
+| `make layout-picture` | the layout picture at the top of this file (`doc/images/layout.png`) from `build/pnr/final.def`: cells coloured by unit, the SRAMs outlined and named, the clock trunk's `trunk_*` buffers and their nets (`LAYOUT_TRUNK` names other buffer patterns); it fails when a unit or a trunk pattern matches no cell |
 
 CI runs `.ci/run`, which installs pytest and runs `make ci`.

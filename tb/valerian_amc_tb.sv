@@ -397,6 +397,7 @@ module valerian_amc_tb;
     return v;
   endfunction
 
+  // Timing registers written, then the DRAM brought up
   task automatic init_dram(input logic [31:0] t0, input logic [31:0] t1, input logic [31:0] t2,
                            input logic [31:0] dfit, input bit odt);
     logic [31:0] st;
@@ -405,6 +406,13 @@ module valerian_amc_tb;
     reg_wr(R_T1, t1);
     reg_wr(R_T2, t2);
     reg_wr(R_DFIT, dfit);
+    dram_bringup(odt);
+  endtask
+
+  // DFI initialisation, mode registers and ZQ calibration from the
+  // register mirror, then the scheduler on
+  task automatic dram_bringup(input bit odt);
+    logic [31:0] st;
     reg_wr(R_DFICTRL, 32'h3);
     wait_m(20);
     reg_wr(R_DFICTRL, 32'h7);
@@ -421,8 +429,23 @@ module valerian_amc_tb;
     wait_m(4);
   endtask
 
+  // DRAM initialisation on the reset timings. DRAM_T0 to DFI_T reset to
+  // the DDR3-800 set (ports and registers document, section 6.1), so a
+  // driver may leave them unwritten; the scheduler's timer load values
+  // must then come from the reset alone. The four registers are read
+  // back, not written, and must hold their reset values.
   task automatic init_default();
-    init_dram(T0_RESET, T1_RESET, T2_RESET, DFIT_RESET, 0);
+    logic [31:0] st;
+    logic [31:0] value;
+    logic [7:0]  addrs[4] = '{R_T0, R_T1, R_T2, R_DFIT};
+    logic [31:0] resets[4] = '{T0_RESET, T1_RESET, T2_RESET, DFIT_RESET};
+    poll(R_STATUS, 32'h5, 32'h1, 20000.0, "stopped after the table clear", st);
+    for (int i = 0; i < 4; i++) begin
+      reg_rd(addrs[i], value);
+      check(value == resets[i], $sformatf("register %h reads %h before the DRAM initialisation, reset value %h",
+                                          addrs[i], value, resets[i]));
+    end
+    dram_bringup(0);
   endtask
 
   // ------------------------------------------------------------------

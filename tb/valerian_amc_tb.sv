@@ -1773,6 +1773,73 @@ module valerian_amc_tb;
     wait_sent(150, 10000.0);
     stop_record(1);
     readback_all(4);
+    long_readback_phase();
+  endtask
+
+  // ------------------------------------------------------------------
+  // A readback of 8,200 words, cut by reset
+  // ------------------------------------------------------------------
+  // The output word count pre + post is 8,200 (0x2008), so bit 13 of the
+  // count is set. A single record of one segment of 2^14 words, pre 16
+  // and post 8,184, with its trigger on word 20, stores 8,205 words, about
+  // 131 us at full rate. Reading all 8,200 output words would take about
+  // 780 us of simulated time, beyond the bench's budget, so the readback
+  // is cut by reset once 64 words have been checked: more than the 8 that
+  // the count has without bit 13, and more than the read buffer holds.
+  // At that point STATUS must still show rb_busy and rb_held, since 8,201
+  // words are to be read (block specification, section 6.2). A reset ends
+  // a readback at any time (ports and registers document, section 7).
+  localparam int LONG_PRE   = 16;
+  localparam int LONG_POST  = 8184;
+  localparam int LONG_TRIG  = 20;
+  localparam int LONG_WORDS = 64;
+
+  task automatic long_readback_phase();
+    logic [31:0] st;
+    logic [255:0] none[$];
+    realtime t0;
+    int unsigned stored;
+    stored = LONG_TRIG + LONG_POST + 1;
+    start_record_mode(1, 14, LONG_PRE, LONG_POST, 32'h30_0000, 0, 0, 1);
+    src_sched[LONG_TRIG] = 11;
+    src_limit = stored + 5;
+    src_valid_pct = 100;
+    src_enable = 1;
+    wait_sent(src_limit, 200000.0);
+    poll(R_STATUS, 32'h3, 32'h1, 20000.0, "STATUS.stopped after the long single record", st);
+    rec_running = 0;
+    after_stop = 1;
+    wait_m(40);
+    check(hyps_agree(), "channels disagree on the long single record");
+    check(trk[0].hyps[0].ended && trk[0].next_rel == stored,
+          $sformatf("long single record stored %0d words, %0d expected", trk[0].next_rel, stored));
+
+    // Readback of the whole segment, cut once 64 words are checked
+    fork
+      readback(0, RB_GRANT, none, 0, "8,200 words, cut by reset");
+      begin
+        wait (rd_active == 1'b1);
+        t0 = $realtime;
+        while (rb_got < LONG_WORDS && $realtime - t0 < 40000.0) begin
+          @(posedge dclk);
+        end
+        check(rb_got >= LONG_WORDS,
+              $sformatf("readback of %0d words ended after %0d", LONG_PRE + LONG_POST, rb_got));
+        reg_rd(R_STATUS, st);
+        check(st[ST_RB_BUSY] == 1'b1 && st[ST_RB_HELD] == 1'b1,
+              $sformatf("STATUS %h after %0d of %0d readback words, rb_busy and rb_held expected",
+                        st, rb_got, LONG_PRE + LONG_POST));
+        $display("[%0t] readback of %0d words cut by reset after %0d words", $realtime,
+                 LONG_PRE + LONG_POST, rb_got);
+        reset_assert();
+        #(150);
+        reset_with_probe_release();
+      end
+    join
+    wait_m(400);
+    reg_rd(R_STATUS, st);
+    check(st[ST_RUNNING] == 1'b0 && st[ST_RB_BUSY] == 1'b0 && st[ST_RB_HELD] == 1'b0,
+          $sformatf("STATUS %h after the reset that cut the long readback", st));
   endtask
 
   // Release part of a reset with the register probe

@@ -6,6 +6,7 @@
 # make place     layout stages to detailed placement
 # make route     clock trees, repair, routing and the final views
 # make model     reference-model tests and protocol models (outside CI)
+# make proof     scheduler proofs against changed copies (also in test)
 # make signoff   every stage from a clean checkout, the sign-off run, the
 #                project's own measures and the hand-off views
 # make handoff   the hand-off views from the routed layout
@@ -21,7 +22,7 @@ include tools/scan.mk
 include tools/handoff.mk
 include tools/flow.mk
 
-.PHONY: test ci model signoff unit power-ratio
+.PHONY: test ci model signoff unit power-ratio proof
 
 # ==========================================================================
 # Checks on every landing
@@ -34,6 +35,7 @@ UNIT_CHECKS := unit_sched=tests/unit/run_sched.sh \
 
 FUNCTION_CHECKS := model_tests="$(PYTHON) -m pytest -q -p no:cacheprovider model" \
                    model_cases="$(PYTHON) model/gen_cases.py --check" \
+                   sched_proof="$(PYTHON) tests/formal/sched_proof.py" \
                    reset_xcheck="$(MAKE) --no-print-directory xcheck" \
                    signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function"
 
@@ -42,6 +44,11 @@ test:
 
 unit:
 	scripts/run_checks.sh $(UNIT_CHECKS)
+
+# Scheduler against changed copies of itself: the proofs that answer a
+# mutant no legal use of the ports can tell apart, and their controls
+proof:
+	$(PYTHON) tests/formal/sched_proof.py
 
 # ==========================================================================
 # CI: the checks above, then synthesis and placement

@@ -535,3 +535,124 @@ midway between the corners' figures (DR-12). The scheduled groups are the
 FIFO SRAMs' read clocks and the segment table's clocks (early), the
 capture flops of their read data (late), and the FIFO SRAMs' write clocks
 (at the mean). Port registers stay at the mean arrival.
+
+13. Verification plan
+=====================
+
+13.1 Top-level bench
+--------------------
+
+The top-level bench is self-checking: a DRAM model with a DDR3 timing
+checker on each DFI port, a scoreboard of the stored words and of the
+segment table, a display sink that compares every readback word, and a
+watchdog of 400 us a run. Each run ends on one BENCH PASS or BENCH FAIL
+line. The sign-off command runs twelve runs, its largest number, within a
+budget of 40 s together. The runs at commit 6b904ca took 15.0 s (sign-off
+``bench`` check, run mut-bench).
+
+============ ==============================================================
+Run          What it exercises
+============ ==============================================================
+workload     full-rate record with a held readback, readback rate, idle
+triggers     trigger rules, short segments, a readback that wraps high
+refusals     event-FIFO room, pre 0 and post 1, segments across the space
+hold         held segment, hold refusals, tRCD 13, hold at a trigger edge
+backpressure display back-pressure, read-data gaps, CL 11, tFAW 63
+restart      stop in traffic, remembered and cancelled starts, early stop
+overflow     refresh spacing, drops under slow refresh
+registers    every register, direct commands, a single record
+reset        reset during a readback; a readback of 8,200 words cut by
+             reset
+dclk_stop    dclk stopped across a reset
+model (x2)   the reference model's four cases
+============ ==============================================================
+
+The runs that keep the DDR3-800 timings (workload, triggers, restart,
+registers, reset, dclk_stop, model) bring the DRAM up without writing
+DRAM_T0 to DFI_T: they read the four registers back and check their
+reset values. The scheduler's timer load values then come from the reset
+alone. The other runs write their timings with the scheduler off.
+
+13.2 Mutants
+------------
+
+The sign-off command's mutant check draws 30 mutants over all modules
+and 20 in control logic and runs the bench against each. Run whole4 left
+three survivors of 30 and two of 20. Each is answered below. At commit
+6b904ca the same draw gives 28 of 30 and 19 of 20 caught (sign-off
+``mutants`` check, run mut-mutants); coverage is unchanged at 99.7 % of
+lines and 98.1 % of branches (run mut-coverage).
+
+===== ============================================= ===========================
+No.   Change                                        Answer
+===== ============================================= ===========================
+3     bit 13 of the readback's output word count    caught: run reset, the
+      (``rb_words``) stuck at 0                     readback of 8,200 words
+5     group carry into bits 22:20 of the words-left caught by no run within
+      count of channel 0's read generator           the budget (below)
+30    carry into bit 22 of the readback's           caught by no run within
+      output-word count stuck at 0                  the budget (below)
+99    ``dfi_cs_n`` of channel 0 loads in every      no legal use tells it
+      cycle                                         apart; proved (below)
+107   settle enable of the tWTR load value          caught: run workload
+      inverted, channel 0
+===== ============================================= ===========================
+
+Mutant 3. The readback's word count ``pre + post`` is 0x2008 in the reset
+run's last phase: a single record of one segment of 2^14 words, pre 16
+and post 8,184. The count without bit 13 is 8, so the readback ends after
+8 words. The phase checks 64 words and STATUS.rb_busy and rb_held, then
+resets. Reading all 8,200 words would take about 780 us of simulated
+time, twice the watchdog.
+
+Mutant 107. The inverted enable holds the tWTR load value through the
+settle window after a reset or a timing write, and loads it after. The
+flag that tells whether a freshly loaded tWTR timer is already met loads
+in the window from the held value. After a reset that value is 0, so the
+flag says met: a RD can follow a WR in the next slot, 5 tCK after it
+instead of CWL + 4 + tWTR = 13. A timing write hides it, since the held
+value is then the previous setting's. The runs on the reset timings
+show it; the DDR3 checker fails on tWTR.
+
+Mutants 5 and 30. Both change a lookahead carry of a 25-bit count (the
+count-down function of the block's package) that only high counts reach:
+
+* Mutant 5 changes channel 0's words-left count only where the count
+  before a claim is at least 2^18 = 262,144 words, with its bits [17:2]
+  zero. The count is then wrong by 2^22 words, so channel 0's reads end
+  at the wrong word, which shows at the ports at the earliest after
+  262,144 reads. The readback then needs ``pre + post + 1`` of at least
+  262,144, so a record of as many stored words.
+* Mutant 30 changes the readback's output-word count only where the count
+  before a pop is a non-zero multiple of 2^22 = 4,194,304 words. The count
+  is then wrong by 2^22 words, which shows only at the end of the output.
+  The readback then needs ``pre + post`` of at least 4,194,304.
+
+One stored word takes one ``aclk`` cycle, so the records alone take
+4.19 ms and 67.1 ms of simulated time; the reads take 7.86 ``mclk`` a
+word, 24.7 ms for 262,144 words. The bench simulates about 75 us a second
+(the reset run: 179 us in 2.4 s), so mutant 5 needs about 6 minutes and
+mutant 30 over an hour, against 40 s for all runs. The words-left counts
+are internal, and no register shows them. These two stay survivors; the
+bar of 26 of 30 allows for such counters.
+
+Mutant 99. The DFI command registers load on a command and in the cycle
+after it; the mutant loads ``dfi_cs_n`` in every cycle. Once the reset
+has acted, ``dfi_cs_n`` is 1111 in every cycle where the registered
+command flag is 0: the reset sets both, the cycle after a command loads
+deselect, and the registers hold otherwise. In a cycle without a command
+the encoder gives deselect on all phases. The mutant's extra loads
+therefore load the value held, and no output differs. It differs only
+from a state that no reset has set (all zeros, ``dfi_cs_n`` = 0000, as
+the sign-off command's own proof starts), and the ports and registers
+document (section 7) gives the outputs only in and after reset.
+
+``make proof`` (tests/formal/sched_proof.py) proves it: a miter holds the
+scheduler and a changed copy, every input free in every cycle, the reset
+forced in the first cycle, and asserts that all outputs agree. The
+changed copy loading ``dfi_cs_n`` in every cycle, and one loading all six
+command registers in every cycle, are proved equal. Three controls must
+end in a counterexample, and do: the same change without the first-cycle
+reset, a bus that keeps its last command, and mutant 107's inverted
+enable. An undecided proof, a tool error or a changed RTL text fails the
+script. ``make test`` runs it.

@@ -63,7 +63,7 @@ typical-only timing view or power model.
 | Utilisation at the first floorplan | 46 % | 44.2 % (bands at 46 %; the north band and the strips add rows) | `make floorplan-check` (its bounds: 44 to 48 %) | 1.8 points under 46 %, inside the check's bounds |
 | Planned size | 36,000 cells (ceiling 72,000) | 29,678 synthesised at RB_DEPTH 28, the largest allowed | `make synth` (`runs/r46/cells_by_unit.txt`) | planned size corrected to 29,700 |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | sign-off `coverage`, whole4 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, whole4 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (whole4: 27, 18) | sign-off `mutants` at commit 6b904ca, run mut-mutants; `doc/spec.rst` section 13.2 | met |
 
 Total power in sign-off's `power` check is 172.81 mW, SRAMs included
 (whole4, full-load window of the workload, *estimate*).
@@ -126,11 +126,13 @@ Open, each in `signoff/pending` with its figure and cause:
   strongest buffer with every tap tried (r39) (run record 007). A trim on
   the routed parasitics in the ECO stage is the next step.
 
-Noted and left alone: three mutants of 30 and two control mutants survive
-(run record 008). The three need readbacks of 8,192 words or more, beyond
-the bench's 40 s budget; the two control ones change only power, or the
-cycle at which new DRAM timings take effect after a write that the
-interface allows only while the scheduler is off.
+Noted and left alone: two mutants of 30 and one control mutant survive
+(run mut-mutants, commit 6b904ca; `doc/spec.rst` section 13.2). The two
+change carries of long counts that only readbacks of 262,144 and
+4,194,304 words reach, minutes to hours of simulation against the bench's
+40 s budget. The control one loads a DFI command register in cycles where
+it holds the value it would load; `make proof` proves it changes no
+output once reset has acted.
 
 ## Documents
 
@@ -157,10 +159,11 @@ kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: unit benches, model tests and case check, four-state reset check, and sign-off's lock, design, bench, coverage and mutant checks |
+| `make test` | the test command: unit benches, model tests and case check, scheduler proofs, four-state reset check, and sign-off's lock, design, bench, coverage and mutant checks |
 | `make ci` | `make test`, then synthesis and its equivalence, placement, the placed-design checks (constraints, macros, supplies, floorplan and scan targets), the equivalence of the placed netlist with scan, the chain flush and sign-off's early check |
 | `make place`, `make route`, `make eco` | the layout stages (`flow/`) |
 | `make model` | reference-model tests and the protocol models (outside CI) |
+| `make proof` | the scheduler against changed copies of itself: the proof that answers a surviving mutant, and controls that must fail |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own measures |
 | `make handoff` | the hand-off views of the routed layout: abstract LEF, Liberty at ss, tt and ff (one corner a session), GDS, netlist, SPEF and SDC, each checked |
 

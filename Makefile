@@ -82,9 +82,14 @@ OWN_MEASURES := clock_report="$(MAKE) --no-print-directory clock-report" \
                 scan_flush="$(MAKE) --no-print-directory scan-flush" \
                 reset_xcheck="$(MAKE) --no-print-directory xcheck"
 
-signoff: route
+# The skew-schedule trim, the last layout stage, writes the layout and its
+# views before it fails on a missed window; the run then goes on, and the
+# miss stays in the status and in the clock report.
+signoff:
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) --out build/signoff/valerian_amc || status=1; \
+	$(MAKE) --no-print-directory route || status=1; \
+	[ -s build/pnr/final.def ] || { echo "SIGNOFF not run: no final layout"; exit 1; }; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) --record --out build/signoff/valerian_amc || status=1; \
 	scripts/run_checks.sh $(OWN_MEASURES) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -456,6 +456,20 @@ proc schedule_pins {kind patterns} {
   return [capture_clock_pins $patterns]
 }
 
+# Aim at ss for a target: the middle of the range of offsets at ss that
+# meet the target within the window at both corners, where an offset made
+# of delay is SCHEDULE_CORNER_RATIO times smaller at ff (clocking
+# document, section 2.1)
+proc aim_at_ss {target} {
+  global SCHEDULE_WINDOW SCHEDULE_CORNER_RATIO
+  set low  [expr {max($target - $SCHEDULE_WINDOW, $SCHEDULE_CORNER_RATIO * ($target - $SCHEDULE_WINDOW))}]
+  set high [expr {min($target + $SCHEDULE_WINDOW, $SCHEDULE_CORNER_RATIO * ($target + $SCHEDULE_WINDOW))}]
+  if {$low > $high} {
+    error "target $target ns cannot be met at both corners"
+  }
+  return [expr {($low + $high) / 2.0}]
+}
+
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }

@@ -1,7 +1,7 @@
 # ==========================================================================
 # handoff.tcl : hand-off views of the routed layout
 # ==========================================================================
-# Reads 11_finish.odb of the layout folder, the kit's cell Liberty of one
+# Reads 12_trim.odb of the layout folder, the kit's cell Liberty of one
 # corner, the SRAM views of build/kit and the views constraints. Writes to
 # HANDOFF_OUT, one session a step (HANDOFF_STEP):
 #   ss, tt, ff  the timing model valerian_amc_<corner>.lib; ss also the
@@ -12,11 +12,11 @@
 #               CHECK line each; any failed check stops with an error
 # One corner a session: with several corners loaded, the fast view takes
 # the slow corner's clock-to-output delays. HANDOFF_DB names another
-# routed database in place of 11_finish.odb; PNR_OUT another layout folder.
+# routed database in place of 12_trim.odb; PNR_OUT another layout folder.
 
 source [file join [file dirname [info script]] common.tcl]
 
-set HANDOFF_DB    $OUT/11_finish.odb
+set HANDOFF_DB    $OUT/12_trim.odb
 set HANDOFF_OUT   $ROOT/build/handoff
 set HANDOFF_SDC   $ROOT/constraints/valerian_amc_views.sdc
 if {[info exists ::env(HANDOFF_DB)]}  { set HANDOFF_DB  $::env(HANDOFF_DB) }
@@ -27,7 +27,7 @@ set HANDOFF_STEP  $::env(HANDOFF_STEP)
 set HANDOFF_CORNERS [dict create \
   ss [dict create \
        lib   $SC_LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib \
-       spef  $OUT/11_finish.ss.spef \
+       spef  $OUT/12_trim.ss.spef \
        view  valerian_amc_ss_100C_1v60] \
   tt [dict create \
        lib   $SC_LIB_DIR/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -35,7 +35,7 @@ set HANDOFF_CORNERS [dict create \
        view  valerian_amc_tt_025C_1v80] \
   ff [dict create \
        lib   $SC_LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-       spef  $OUT/11_finish.ff.spef \
+       spef  $OUT/12_trim.ff.spef \
        view  valerian_amc_ff_n40C_1v95]]
 
 # Nominal extraction rules for the typical corner

@@ -262,6 +262,39 @@ set CTS_NDR           root_only
 set CTS_BUFFERS       {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_ROOT_BUFFER   sky130_fd_sc_hd__clkbuf_16
 
+# Trunk (clocking document, section 1.2): the registers behind these gates
+# get the project's own trunk. Taps over at most 250 registers within
+# 500 um (half the box's perimeter), so that the builder's tree under each
+# is two levels deep; drivers over at most four buffers within 700 um at
+# the first level, twice that at each next, until at most four are left,
+# which stand beside the gate.
+set TRUNK_GATES             {u_cg_mdp.u_icg}
+set TRUNK_CELL              sky130_fd_sc_hd__clkbuf_16
+set TRUNK_TAP_SINKS         250
+set TRUNK_TAP_SPAN          500.0
+set TRUNK_FANOUT            4
+set TRUNK_DRIVER_SPAN       700.0
+# Registers of a trunk gate outside the south band: one copy of the gate
+# for each group of at most 64 within 300 um
+set TRUNK_COPY_SINKS        64
+set TRUNK_COPY_SPAN         300.0
+# The builder's tree of the gate's own clock is grafted at its first level
+# of at least this many buffers
+set TRUNK_GRAFT_WIDTH       16
+# Rounds of the subtrees' balance after the graft, and the window below
+# the latest subtrees within which a subtree needs no delay buffer
+set TRUNK_GRAFT_ROUNDS      2
+set TRUNK_GRAFT_WINDOW      0.20
+# The trunk's and the graft's nets above their taps: twice the spacing on
+# met3 and met4. Twice the width as well made the routed trunk 0.2 ns later
+# (run record 009).
+set TRUNK_NDR_SPACING       {met3:met4 *2}
+# The trunk's registers and the rest of their clock are brought within
+# 0.10 ns of each other by at most three delay buffers on the earlier side
+set TRUNK_BALANCE_TOLERANCE 0.10
+set TRUNK_PAD_LIMIT         3
+set TRUNK_PAD_CELLS         {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+
 # Leaves earlier than their clock's late leaves by more than the window
 # get delay buffers, one a step of about 0.25 ns at ss. Only dclk needs it:
 # mclk and aclk came within 0.52 and 0.16 ns on the routed layout.
@@ -270,28 +303,43 @@ set BALANCE_WINDOW    0.30
 set BALANCE_STEP      0.25
 set BALANCE_BUFFER    sky130_fd_sc_hd__clkbuf_4
 
-# Skew schedule (clocking document): name, clock, kind of pins, plain pin
-# patterns, target offset from the mean flop arrival in ns. "macro" names
-# SRAM clock pins, "capture" the flops within CAPTURE_DEPTH cells of the
-# SRAM outputs named. Each target is aimed at ss as target / 0.685: tree
-# delays at ss are about 2.7 times those at ff (mean mclk arrival 3.59 ns
-# at ss, 1.32 ns at ff), so the target then lies midway between corners.
+# Skew schedule (clocking document, section 2): name, clock, kind of pins,
+# plain pin patterns, target offset from the mean flop arrival in ns.
+# "macro" names SRAM clock pins, "capture" the flops within CAPTURE_DEPTH
+# cells of the SRAM outputs named.
 set SKEW_SCHEDULE {
-  {fifo_read       mclk  macro    {*u_wfifo.u_ram*.u_macro/clk1}                      -0.30}
-  {segtab_clock    mclk  macro    {*u_segtab.u_macro/clk0 *u_segtab.u_macro/clk1}      -0.30}
-  {fifo_capture    mclk  capture  {*u_wfifo.u_ram*.u_macro/dout1*}                     +0.15}
-  {segtab_capture  mclk  capture  {*u_segtab.u_macro/dout1*}                           +0.15}
+  {fifo_read       mclk  macro    {*u_wfifo.u_ram*.u_macro/clk1}                      -0.15}
+  {segtab_clock    mclk  macro    {*u_segtab.u_macro/clk0 *u_segtab.u_macro/clk1}      -0.15}
+  {fifo_capture    mclk  capture  {*u_wfifo.u_ram*.u_macro/dout1*}                     +0.10}
+  {segtab_capture  mclk  capture  {*u_segtab.u_macro/dout1*}                           +0.10}
   {fifo_write      aclk  macro    {*u_wfifo.u_ram*.u_macro/clk0}                       0.00}
 }
 set CAPTURE_DEPTH           2
 set REPAIR_BUFFER_CELLS     {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkbuf_*}
-set SCHEDULE_CORNER_SHARE   0.685
-# No clkbuf_4: on the long wire to an SRAM clock pin out in the field it gave
-# 1.74 ns of slew at ss in sign-off (r44)
-set SCHEDULE_SIZES          {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Each offset is aimed at ss at the middle of the range that meets its
+# target within 0.15 ns at both corners, with tree delays 2.7 times larger
+# at ss than at ff (layout r46: mean mclk arrival 3.707 ns at ss, 1.353 ns
+# at ff)
+set SCHEDULE_WINDOW         0.15
+set SCHEDULE_CORNER_RATIO   2.7
+# Sizes from the latest to the earliest. An SRAM pin's own buffer drives
+# only the short wire from the halo's edge to the pin, so the smallest
+# sizes and the kit's clock delay cells serve; the step from
+# clkdlybuf4s50_1 to clkdlybuf4s25_1 is 0.35 ns at ss (r65), the others
+# 0.02 to 0.15 ns. The branch buffer drives the long wire into the field:
+# no clkbuf_4 there, which gave 1.74 ns of slew at ss in sign-off (r44).
+set SCHEDULE_PIN_SIZES      {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set SCHEDULE_CAPTURE_SIZES  {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set SCHEDULE_BRANCH_CELL    sky130_fd_sc_hd__clkbuf_16
 set SCHEDULE_BUFFER_DELAY   0.30
 set SCHEDULE_WIRE_DELAY     0.0006
-set SCHEDULE_ROUNDS         12
+set SCHEDULE_ROUNDS         20
+set SCHEDULE_MOVES          3
+# A capture group hangs on its own leaf net or the net above it (the trim
+# on the routed layout may move it up once more); higher up, the capture
+# groups' loads slowed the trunk (the mean mclk arrival rose by 2.7 ns,
+# run record 007)
+set SCHEDULE_CAPTURE_LEVELS 2
 set SCHEDULE_TOLERANCE      0.05
 
 # ==========================================================================
@@ -337,6 +385,18 @@ set ROUTE_ADJUSTMENT    {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
 set ANTENNA_MARGIN      30
 set ANTENNA_ITERATIONS  5
 set ROUTE_END_ITERATION 64
+
+# ==========================================================================
+# 12 Skew-schedule trim on the routed parasitics
+# ==========================================================================
+# Each round times all scheduled groups at both corners (about 20 s) and
+# steps each missing group's buffer by one size; five sizes bound a group
+# to four steps, so eight rounds leave room for a step back.
+set TRIM_ROUNDS         8
+# The kit's clock delay cells leave a 0.35 ns step between clkdlybuf4s25_1
+# and clkdlybuf4s50_1 at ss; an SRAM pin's unit that swings across it gets
+# this cell ahead of its own buffer, about 0.27 ns at ss
+set SCHEDULE_PIN_EXTRA  sky130_fd_sc_hd__clkbuf_1
 set FILL_CELLS          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # li1 pin ports that the platform's cell LEF gives without the mcon that

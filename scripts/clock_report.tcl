@@ -4,8 +4,8 @@
 # Run in the router, one corner a session, since a session with several
 # corners mixes their latencies:
 #
-#   CLOCK_REPORT_DB=build/pnr/11_finish.odb CLOCK_REPORT_CORNER=ss \
-#   [CLOCK_REPORT_SPEF=build/pnr/11_finish.ss.spef] ROUTER -exit scripts/clock_report.tcl
+#   CLOCK_REPORT_DB=build/pnr/12_trim.odb CLOCK_REPORT_CORNER=ss \
+#   [CLOCK_REPORT_SPEF=build/pnr/12_trim.ss.spef] ROUTER -exit scripts/clock_report.tcl
 #
 # Reads the database, that corner's Liberty, the functional constraints and,
 # if given, that corner's extracted parasitics (else placement estimates).

@@ -1,19 +1,19 @@
 # ==========================================================================
-# 12_eco.tcl : repair round on the routed layout
+# 13_eco.tcl : repair round on the routed layout
 # ==========================================================================
-# Reads 11_finish.odb and its extracted parasitics (11_finish.ss.spef,
-# 11_finish.ff.spef). Writes 12_eco.odb/.def, 12_eco.hold_cells.txt, the
+# Reads 12_trim.odb and its extracted parasitics (12_trim.ss.spef,
+# 12_trim.ff.spef). Writes 13_eco.odb/.def, 13_eco.hold_cells.txt, the
 # final views again (final.def, final.v, final.gds), each corner's new
-# parasitics and 12_eco.slack.rpt. Slew, load, setup and hold are repaired
+# parasitics and 13_eco.slack.rpt. Slew, load, setup and hold are repaired
 # on the extracted wires; only the cells that the repair adds or changes
 # move, and only the nets at their pins are routed again.
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage_corners 11_finish
+open_stage_corners 12_trim
 
 set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING
 dict for {corner rules} $CORNER_RULES {
-  read_spef -corner $corner $OUT/11_finish.$corner.spef
+  read_spef -corner $corner $OUT/12_trim.$corner.spef
 }
 remove_fillers
 
@@ -57,8 +57,8 @@ repair_design -case_ports
 # a buffer halfway between its driver and its loads.
 proc slew_nets {} {
   global OUT
-  report_check_types -max_slew -violators > $OUT/12_eco.slew.rpt
-  set file [open $OUT/12_eco.slew.rpt]
+  report_check_types -max_slew -violators > $OUT/13_eco.slew.rpt
+  set file [open $OUT/13_eco.slew.rpt]
   set nets {}
   foreach line [split [read $file] "\n"] {
     if {![string match "*VIOLATED*" $line]} {
@@ -165,7 +165,7 @@ puts "ECO slew nets split $split, drivers strengthened $strengthened"
 # Port buffers stay: without -skip_buffer_removal the repair took 199 of
 # them out
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_buffer_removal
-repair_hold_listed 12_eco $ECO_HOLD_MARGIN
+repair_hold_listed 13_eco $ECO_HOLD_MARGIN
 
 foreach inst [[block] getInsts] {
   if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -208,15 +208,15 @@ puts "ECO cells changed $changed nets rerouted [llength [array names touched]]"
 global_route -end_incremental
 
 # Detailed route of the open nets, fill and views
-detailed_route -output_drc $OUT/12_eco.drc.rpt \
+detailed_route -output_drc $OUT/13_eco.drc.rpt \
   -bottom_routing_layer $SIGNAL_BOTTOM -top_routing_layer $SIGNAL_TOP \
   -droute_end_iter $ROUTE_END_ITERATION -verbose 1
 filler_placement $FILL_CELLS
 global_connect
 check_placement
 
-save_stage 12_eco
+save_stage 13_eco
 write_final_views
 
-extract_corners 12_eco
-report_corner_slacks 12_eco
+extract_corners 13_eco
+report_corner_slacks 13_eco

@@ -1,0 +1,494 @@
+# ==========================================================================
+# 12_trim.tcl : skew-schedule trim on the routed parasitics
+# ==========================================================================
+# Reads 11_finish.odb and its extracted parasitics (11_finish.ss.spef,
+# 11_finish.ff.spef). Writes 12_trim.odb/.def, each corner's parasitics
+# (12_trim.ss.spef, 12_trim.ff.spef), the final views (final.def, final.v,
+# final.gds), 12_trim.slack.rpt and 12_trim.schedule.rpt, the offsets of
+# each scheduled group before and after the trim at both corners.
+# The clock-tree stage sets the offsets on placement estimates; routing
+# moves them by up to 0.45 ns. Each round here times every scheduled group
+# at ss and ff on the extracted wires, and steps the own buffer of each
+# group that misses its window at either corner by one size
+# (SCHEDULE_PIN_SIZES or SCHEDULE_CAPTURE_SIZES): stronger if the group is
+# late, weaker if early. A size step keeps the buffer's nets and their
+# extracted wires, so the rounds time again without routing. Once every
+# group meets its window, only the changed cells move, only the nets at
+# their pins are routed again, the layout is saved and then extracted (the
+# extraction drops the router's patches, so it comes last), and the groups
+# are measured once more. The layout and views are written in any case;
+# the stage then fails if any group misses its window on the new
+# extraction, which is the case when the rounds did not converge within
+# TRIM_ROUNDS or a group had no size left.
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage_corners 11_finish
+
+dict for {corner rules} $CORNER_RULES {
+  read_spef -corner $corner $OUT/11_finish.$corner.spef
+}
+
+# ==========================================================================
+# Measure
+# ==========================================================================
+# Late arrival of the rising clock at a pin in one corner, from the
+# timer's arrival report; a report that does not parse is an error
+proc corner_arrival {pin_name clock corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 4 [get_pins $pin_name]
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r \\S+:(\[-0-9.\]+)" $text -> late]} {
+    error "no rising $clock arrival at $pin_name in corner $corner: $text"
+  }
+  return $late
+}
+
+# Mean late arrival at the clock's flops that are not scheduled
+proc corner_mean {clock corner scheduled} {
+  set total 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set name [pin_name [$inst findITerm CLK]]
+    if {[info exists scheduled($name)] || [clock_of_pin $name] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [corner_arrival $name $clock $corner]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no unscheduled flop on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# Scheduled groups by their own buffer: {buffer entry pins}. Each pin's
+# own buffer is the driver of its net, placed there by the clock-tree
+# stage; a pin without one is an error.
+proc schedule_units {} {
+  global SKEW_SCHEDULE
+  array set units {}
+  foreach entry $SKEW_SCHEDULE {
+    lassign $entry name clock kind patterns target
+    set pins [schedule_pins $kind $patterns]
+    if {[llength $pins] == 0} {
+      error "skew schedule $name: no pin found"
+    }
+    foreach iterm $pins {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL" || ![string match sched_* [[$driver getInst] getName]]} {
+        error "skew schedule $name: [pin_name $iterm] has no buffer of its own"
+      }
+      set buffer [[$driver getInst] getName]
+      lappend units($buffer) [pin_name $iterm]
+      set entry_of($buffer) $name
+    }
+  }
+  set result {}
+  foreach buffer [lsort [array names units]] {
+    lappend result [list $buffer $entry_of($buffer) $units($buffer)]
+  }
+  return $result
+}
+
+proc entry_named {name} {
+  global SKEW_SCHEDULE
+  foreach entry $SKEW_SCHEDULE {
+    if {[lindex $entry 0] eq $name} {
+      return $entry
+    }
+  }
+  error "no schedule entry $name"
+}
+
+# Offsets of every scheduled pin at both corners: a dict pin -> {ss ff}
+proc measure_offsets {units} {
+  global SKEW_SCHEDULE CORNERS
+  array set scheduled {}
+  foreach unit $units {
+    foreach name [lindex $unit 2] {
+      set scheduled($name) 1
+    }
+  }
+  set offsets [dict create]
+  foreach corner [dict keys $CORNERS] {
+    foreach clock {mclk aclk} {
+      set mean($clock,$corner) [corner_mean $clock $corner [array get scheduled]]
+    }
+  }
+  foreach unit $units {
+    lassign $unit buffer entry_name names
+    set clock [lindex [entry_named $entry_name] 1]
+    foreach name $names {
+      foreach corner [dict keys $CORNERS] {
+        dict set offsets $name $corner \
+          [expr {[corner_arrival $name $clock $corner] - $mean($clock,$corner)}]
+      }
+    }
+  }
+  return $offsets
+}
+
+# Direction in which a unit must move: -1 earlier, +1 later, 0 none. A
+# unit late at either corner moves earlier, one early moves later. One
+# with pins on both sides of its window moves its mean offset at ss
+# towards the aim at ss (clocking document, section 2.1), which brings ff
+# along at a third of the step.
+proc unit_direction {names offsets target} {
+  global SCHEDULE_WINDOW SCHEDULE_TOLERANCE CORNERS
+  set early 0
+  set late 0
+  set total 0.0
+  foreach name $names {
+    foreach corner [dict keys $CORNERS] {
+      set offset [dict get $offsets $name $corner]
+      if {$offset > $target + $SCHEDULE_WINDOW} {
+        set late 1
+      }
+      if {$offset < $target - $SCHEDULE_WINDOW} {
+        set early 1
+      }
+    }
+    set total [expr {$total + [dict get $offsets $name ss]}]
+  }
+  if {$late && !$early} {
+    return -1
+  }
+  if {$early && !$late} {
+    return 1
+  }
+  set error [expr {$total / [llength $names] - [aim_at_ss $target]}]
+  if {!$late || abs($error) <= $SCHEDULE_TOLERANCE} {
+    return 0
+  }
+  return [expr {$error > 0 ? -1 : 1}]
+}
+
+# How far a unit's pins lie outside their window, worst pin and corner
+proc unit_violation {names offsets target} {
+  global SCHEDULE_WINDOW CORNERS
+  set worst 0.0
+  foreach name $names {
+    foreach corner [dict keys $CORNERS] {
+      set outside [expr {abs([dict get $offsets $name $corner] - $target) - $SCHEDULE_WINDOW}]
+      set worst [expr {max($worst, $outside)}]
+    }
+  }
+  return $worst
+}
+
+# The branch buffer of an SRAM pin's unit, or "" for a capture group
+proc unit_branch {buffer_name entry_name} {
+  if {[lindex [entry_named $entry_name] 2] ne "macro"} {
+    return ""
+  }
+  set input [first_input [[block] findInst $buffer_name]]
+  return [[[net_driver [$input getNet]] getInst] getName]
+}
+
+proc unit_masters {buffer_name entry_name} {
+  set masters [list [[[[block] findInst $buffer_name] getMaster] getName]]
+  set branch [unit_branch $buffer_name $entry_name]
+  if {$branch ne ""} {
+    lappend masters [[[[block] findInst $branch] getMaster] getName]
+  }
+  return $masters
+}
+
+# An extra buffer ahead of an SRAM pin's own buffer, beside it, for a
+# delay between two sizes of the ladder
+proc add_extra {buffer_name} {
+  global SCHEDULE_PIN_EXTRA
+  set inst [[block] findInst $buffer_name]
+  lassign [$inst getLocation] x y
+  set extra [insert_buffer -buffer_cell $SCHEDULE_PIN_EXTRA \
+               -load_pins [get_pins [pin_name [first_input $inst]]] \
+               -location [list [microns $x] [microns $y]] \
+               -buffer_name trim_extra -net_name trim_extra]
+  return [get_full_name $extra]
+}
+
+# Range of a unit's offsets at one corner, for the log
+proc unit_range {names offsets corner} {
+  set values [lsort -real [lmap name $names {dict get $offsets $name $corner}]]
+  return [format "%+.3f to %+.3f" [lindex $values 0] [lindex $values end]]
+}
+
+# One line a group: the range of its pins' offsets at each corner
+proc offset_table {units offsets} {
+  global SKEW_SCHEDULE CORNERS SCHEDULE_WINDOW
+  set lines {}
+  foreach entry $SKEW_SCHEDULE {
+    lassign $entry name clock kind patterns target
+    set ranges {}
+    set met 1
+    foreach corner [dict keys $CORNERS] {
+      set values {}
+      foreach unit $units {
+        if {[lindex $unit 1] ne $name} {
+          continue
+        }
+        foreach pin [lindex $unit 2] {
+          lappend values [dict get $offsets $pin $corner]
+        }
+      }
+      set values [lsort -real $values]
+      set low [lindex $values 0]
+      set high [lindex $values end]
+      if {$low < $target - $SCHEDULE_WINDOW || $high > $target + $SCHEDULE_WINDOW} {
+        set met 0
+      }
+      lappend ranges [format "%s %+.3f to %+.3f" $corner $low $high]
+    }
+    lappend lines [format "%-16s %-5s target %+.2f  %s  %s" $name $clock $target \
+                     [join $ranges "  "] [expr {$met ? "met" : "MISSED"}]]
+  }
+  return $lines
+}
+
+# ==========================================================================
+# Step and route again
+# ==========================================================================
+proc size_list_of {entry_name} {
+  global SCHEDULE_PIN_SIZES SCHEDULE_CAPTURE_SIZES
+  set kind [lindex [entry_named $entry_name] 2]
+  return [expr {$kind eq "macro" ? $SCHEDULE_PIN_SIZES : $SCHEDULE_CAPTURE_SIZES}]
+}
+
+# The sizes run from the latest to the earliest: a step earlier is one up
+proc step_unit {buffer_name entry_name direction} {
+  set sizes [size_list_of $entry_name]
+  set inst [[block] findInst $buffer_name]
+  set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if {$index < 0} {
+    error "$buffer_name is a [[$inst getMaster] getName], not one of the schedule's sizes"
+  }
+  set next [expr {$index - $direction}]
+  if {$next < 0 || $next >= [llength $sizes]} {
+    return 0
+  }
+  # The timer's own replacement, so that the next round sees the new size
+  replace_cell $buffer_name [lindex $sizes $next]
+  return 1
+}
+
+# A capture group's buffer that is late with no size left moves to the
+# net above its own, and takes the middle size again. Returns 1 if moved.
+# An SRAM pin's branch stays: moved up, its long wire would load the
+# trunk.
+proc move_unit_up {buffer_name entry_name} {
+  global moved_cells moved_nets
+  if {[lindex [entry_named $entry_name] 2] ne "capture"} {
+    return 0
+  }
+  set inst [[block] findInst $buffer_name]
+  set input [first_input $inst]
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set parent [[first_input [$driver getInst]] getNet]
+  lappend moved_nets [[$input getNet] getName]
+  $input disconnect
+  $input connect $parent
+  set sizes [size_list_of $entry_name]
+  replace_cell $buffer_name [lindex $sizes [expr {[llength $sizes] / 2}]]
+  lappend moved_cells $buffer_name
+  return 1
+}
+
+# Units that miss, with their direction: {buffer entry direction}
+proc missing_units {units offsets} {
+  set misses {}
+  foreach unit $units {
+    lassign $unit buffer entry_name names
+    set target [lindex [entry_named $entry_name] 4]
+    set direction [unit_direction $names $offsets $target]
+    if {$direction != 0} {
+      lappend misses [list $buffer $entry_name $direction]
+    }
+  }
+  return $misses
+}
+
+proc cell_states {} {
+  array set states {}
+  foreach inst [[block] getInsts] {
+    lassign [$inst getLocation] x y
+    set states([$inst getName]) [list [[$inst getMaster] getName] $x $y]
+  }
+  return [array get states]
+}
+
+# Legalise with the unchanged cells held (a resized cell is a changed one),
+# then route the nets at the pins of every cell that changed or moved
+proc route_changes {before_states} {
+  global OUT SIGNAL_BOTTOM SIGNAL_TOP ROUTE_END_ITERATION TIE_CELL TIE_PADDING
+  array set before $before_states
+  global_route -start_incremental
+  set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING
+  array set now [cell_states]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq $now($name) \
+          && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set_placement_padding -masters $TIE_CELL -left 0 -right 0
+  global moved_cells moved_nets
+  array set after [cell_states]
+  array set touched {}
+  foreach name $moved_nets {
+    set touched($name) [[block] findNet $name]
+  }
+  foreach name [array names after] {
+    if {[info exists before($name)] && $before($name) eq $after($name) \
+          && [lsearch -exact $moved_cells $name] < 0} {
+      continue
+    }
+    foreach iterm [[[block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set touched([$net getName]) $net
+      }
+    }
+  }
+  foreach name [array names touched] {
+    set wire [$touched($name) getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "TRIM nets routed again [llength [array names touched]]"
+  global_route -end_incremental
+  detailed_route -output_drc $OUT/12_trim.drc.rpt \
+    -bottom_routing_layer $SIGNAL_BOTTOM -top_routing_layer $SIGNAL_TOP \
+    -droute_end_iter $ROUTE_END_ITERATION -verbose 0
+}
+
+proc write_table {units offsets when report} {
+  foreach line [offset_table $units $offsets] {
+    puts "TRIM $when $line"
+    puts $report "$when $line"
+  }
+}
+
+# ==========================================================================
+# Rounds on the extracted wires
+# ==========================================================================
+set units [schedule_units]
+set offsets [measure_offsets $units]
+set report [open $OUT/12_trim.schedule.rpt w]
+write_table $units $offsets before $report
+
+remove_fillers
+set states [cell_states]
+set moved_cells {}
+set moved_nets {}
+set stepped_total 0
+for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
+  set misses [missing_units $units $offsets]
+  if {[llength $misses] == 0} {
+    break
+  }
+  set stepped 0
+  foreach miss $misses {
+    lassign $miss buffer entry_name direction
+    set from [[[[block] findInst $buffer] getMaster] getName]
+    set action ""
+    set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
+    set target [lindex [entry_named $entry_name] 4]
+    set violation [unit_violation $names $offsets $target]
+    if {![info exists best($buffer)] || $violation < [lindex $best($buffer) 0]} {
+      set best($buffer) [list $violation [unit_masters $buffer $entry_name]]
+    }
+    if {[info exists last_direction($buffer)] && $last_direction($buffer) == -$direction} {
+      # A swing between two sizes, each outside the window: the step
+      # between them is too coarse. An SRAM pin's unit takes the faster of
+      # the two with an extra clkbuf_1 ahead of it, once; else it stays.
+      if {![info exists extra($buffer)] && [lindex [entry_named $entry_name] 2] eq "macro"} {
+        if {$direction < 0} {
+          step_unit $buffer $entry_name $direction
+        }
+        set extra($buffer) [add_extra $buffer]
+        set action "to [[[[block] findInst $buffer] getMaster] getName] after an extra $SCHEDULE_PIN_EXTRA"
+        unset last_direction($buffer)
+      }
+    } elseif {[step_unit $buffer $entry_name $direction]} {
+      set action "to [[[[block] findInst $buffer] getMaster] getName]"
+    } elseif {$direction < 0 && [move_unit_up $buffer $entry_name]} {
+      set action "up a level"
+    }
+    puts [format "TRIM round %d %s %s %s (ss %s, ff %s)" $round $buffer $from \
+            [expr {$action eq "" ? "has no step left" : $action}] \
+            [unit_range $names $offsets ss] [unit_range $names $offsets ff]]
+    if {$action ne ""} {
+      set last_direction($buffer) $direction
+      incr stepped
+    }
+  }
+  puts "TRIM round $round: [llength $misses] groups miss, $stepped buffers stepped"
+  if {$stepped == 0} {
+    break
+  }
+  incr stepped_total $stepped
+  set offsets [measure_offsets $units]
+}
+# A unit still outside its window takes the sizes with which it came
+# nearest
+set restored 0
+foreach miss [missing_units $units $offsets] {
+  lassign $miss buffer entry_name direction
+  set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
+  set target [lindex [entry_named $entry_name] 4]
+  if {![info exists best($buffer)] || [unit_violation $names $offsets $target] <= [lindex $best($buffer) 0]} {
+    continue
+  }
+  lassign [lindex $best($buffer) 1] pin_master branch_master
+  replace_cell $buffer $pin_master
+  if {$branch_master ne ""} {
+    replace_cell [unit_branch $buffer $entry_name] $branch_master
+  }
+  incr restored
+}
+if {$restored > 0} {
+  puts "TRIM $restored groups back to the sizes that came nearest"
+  set offsets [measure_offsets $units]
+}
+write_table $units $offsets "trimmed" $report
+if {[llength [missing_units $units $offsets]] > 0} {
+  puts "TRIM rounds ended with groups outside their windows (no size left, or $TRIM_ROUNDS rounds)"
+}
+
+# ==========================================================================
+# Route, save, extract, measure
+# ==========================================================================
+if {$stepped_total > 0} {
+  route_changes $states
+}
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+save_stage 12_trim
+write_final_views
+extract_corners 12_trim
+
+set offsets [measure_offsets $units]
+write_table $units $offsets after $report
+close $report
+report_corner_slacks 12_trim
+
+if {[llength [missing_units $units $offsets]] > 0} {
+  puts "TRIM FAIL: groups outside their windows on the new extraction"
+  exit 1
+}
+puts "TRIM PASS"

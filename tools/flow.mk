@@ -2,7 +2,7 @@
 # flow.mk : layout stages run with laypnr
 # ==========================================================================
 # Included by the Makefile at the project's root; paths count from there.
-# Targets: place (stages 1 to 6), route (7 to 11), eco (12), and the
+# Targets: place (stages 1 to 6), route (7 to 12), eco (13), and the
 # project's own measures: clock-report, hold-buffers, floorplan-check.
 # Each stage is a rule whose output is build/pnr/N_name.odb; its log is
 # build/pnr/N_name.log.
@@ -16,19 +16,19 @@ KLAYOUT_PY  ?= $(PYTHON_EXE)
 # laypnr's own options, passed to the stages by name. Gate copies let
 # the tree builder clone an integrated clock gate next to each far group
 # of its registers (clock_tree_synthesis -clone_clock_gates).
-export PNR_CTS_ARGS := -clone_clock_gates
+export PNR_CTS_ARGS := -clone_clock_gates -sink_clustering_size 40
 
 PLACE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
-ROUTE_STAGES := 7_cts 8_repair 9_route_global 10_route_detail 11_finish
-ECO_STAGES   := 12_eco
+ROUTE_STAGES := 7_cts 8_repair 9_route_global 10_route_detail 11_finish 12_trim
+ECO_STAGES   := 13_eco
 
 FLOW_COMMON  := flow/common.tcl flow/settings.tcl
 
 .PHONY: place route eco clock-report hold-buffers floorplan-check
 
 place: $(PNR_DIR)/6_place_detail.odb
-route: $(PNR_DIR)/11_finish.odb
-eco:   $(PNR_DIR)/12_eco.odb
+route: $(PNR_DIR)/12_trim.odb
+eco:   $(PNR_DIR)/13_eco.odb
 
 # One rule a stage: each reads the stage before it. The stamp changes only
 # with the content of the stage's scripts (scripts/content_stamp.py).
@@ -40,7 +40,7 @@ $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/flow_$(1).stamp $(2)
 	mkdir -p $(PNR_DIR)
 	$(LAYPNR) -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
-	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OFFSET\|^ROUTE\|^HOLD' $(PNR_DIR)/$(1).log
+	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OFFSET\|^ROUTE\|^HOLD\|^TRUNK\|^TRIM' $(PNR_DIR)/$(1).log
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(SYN_NETLIST) $(KIT_LIBS) $(KIT_LEFS)))
@@ -54,15 +54,16 @@ $(eval $(call pnr_stage,8_repair,$(PNR_DIR)/7_cts.odb))
 $(eval $(call pnr_stage,9_route_global,$(PNR_DIR)/8_repair.odb))
 $(eval $(call pnr_stage,10_route_detail,$(PNR_DIR)/9_route_global.odb))
 $(eval $(call pnr_stage,11_finish,$(PNR_DIR)/10_route_detail.odb))
-$(eval $(call pnr_stage,12_eco,$(PNR_DIR)/11_finish.odb))
+$(eval $(call pnr_stage,12_trim,$(PNR_DIR)/11_finish.odb))
+$(eval $(call pnr_stage,13_eco,$(PNR_DIR)/12_trim.odb))
 
 # ==========================================================================
 # Measures
 # ==========================================================================
 # The clock report runs once a corner, on the finished layout's parasitics;
-# after the ECO round: CLOCK_DB=build/pnr/12_eco.odb CLOCK_SPEF_STEM=build/pnr/12_eco
-CLOCK_DB ?= $(PNR_DIR)/11_finish.odb
-CLOCK_SPEF_STEM ?= $(PNR_DIR)/11_finish
+# after the ECO round: CLOCK_DB=build/pnr/13_eco.odb CLOCK_SPEF_STEM=build/pnr/13_eco
+CLOCK_DB ?= $(PNR_DIR)/12_trim.odb
+CLOCK_SPEF_STEM ?= $(PNR_DIR)/12_trim
 
 # Both corners are reported even when the first misses
 clock-report:

@@ -18,8 +18,8 @@ HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := ss tt ff
 
 # Routed layout and its final views
-HANDOFF_INPUTS  := $(PNR_DIR)/11_finish.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
-                   $(PNR_DIR)/11_finish.ss.spef $(PNR_DIR)/11_finish.ff.spef
+HANDOFF_INPUTS  := $(PNR_DIR)/12_trim.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
+                   $(PNR_DIR)/12_trim.ss.spef $(PNR_DIR)/12_trim.ff.spef
 
 # Every view the target writes; each must exist and hold data
 HANDOFF_SDC     := $(notdir $(wildcard constraints/*.sdc))
@@ -57,8 +57,8 @@ handoff:
 	done
 	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/valerian_amc.gds
 	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/valerian_amc.v
-	cp $(PNR_DIR)/11_finish.ss.spef $(HANDOFF_DIR)/valerian_amc.ss.spef
-	cp $(PNR_DIR)/11_finish.ff.spef $(HANDOFF_DIR)/valerian_amc.ff.spef
+	cp $(PNR_DIR)/12_trim.ss.spef $(HANDOFF_DIR)/valerian_amc.ss.spef
+	cp $(PNR_DIR)/12_trim.ff.spef $(HANDOFF_DIR)/valerian_amc.ff.spef
 	cp $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/sdc/
 	$(handoff_checks)
 

@@ -432,7 +432,8 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
             [expr {$action eq "" ? "has no step left" : $action}] \
             [unit_range $names $offsets ss] [unit_range $names $offsets ff]]
     if {$action ne ""} {
-      set last_direction($buffer) $direction
+      # After a move the ladder starts again from its middle
+      set last_direction($buffer) [expr {$action eq "up a level" ? 0 : $direction}]
       incr stepped
     }
   }

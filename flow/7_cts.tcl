@@ -194,17 +194,24 @@ set held_macros [hold_out $macro_pins]
 # balances them.
 set band_top [expr {[microns [[[block] getCoreArea] yMin]] + $FIELD_SOUTH_BAND}]
 
+# A copy takes the gate's enable and clock nets; its test enable comes
+# from the scan-enable net of its own registers, which runs beside them,
+# not from the gate's, 1,000 um and more away
 proc copy_gate {gate name sinks} {
   set copy [odb::dbInst_create [block] [$gate getMaster] $name]
-  set output [odb::dbNet_create [block] $name]
+  set output [odb::dbNet_create [block] ${name}_gclk]
+  set local_sce [[[lindex $sinks 0 0] getInst] findITerm SCE]
   foreach iterm [$gate getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    set pin_name [[$iterm getMTerm] getName]
+    set pin [$copy findITerm $pin_name]
     if {[$iterm isOutputSignal]} {
       $pin connect $output
+    } elseif {$pin_name eq "SCE" && $local_sce ne "NULL" && [$local_sce getNet] ne "NULL"} {
+      $pin connect [$local_sce getNet]
     } else {
       $pin connect $net
     }

@@ -16,7 +16,9 @@
 # group meets its window, only the changed cells move, only the nets at
 # their pins are routed again, the layout is saved and then extracted (the
 # extraction drops the router's patches, so it comes last), and the groups
-# are measured once more. The layout and views are written in any case;
+# are measured once more. Before the route, slew and load are repaired on
+# the extracted wires with the scan-enable tree's case analysis lifted.
+# The layout and views are written in any case;
 # the stage then fails if any group misses its window on the new
 # extraction, which is the case when the rounds did not converge within
 # TRIM_ROUNDS or a group had no size left.
@@ -179,31 +181,19 @@ proc unit_violation {names offsets target} {
   return $worst
 }
 
-# The branch buffer of an SRAM pin's unit, or "" for a capture group
-proc unit_branch {buffer_name entry_name} {
-  if {[lindex [entry_named $entry_name] 2] ne "macro"} {
-    return ""
-  }
-  set input [first_input [[block] findInst $buffer_name]]
-  return [[[net_driver [$input getNet]] getInst] getName]
+# The size that a unit's own buffer has now
+proc unit_master {buffer_name} {
+  return [[[[block] findInst $buffer_name] getMaster] getName]
 }
 
-proc unit_masters {buffer_name entry_name} {
-  set masters [list [[[[block] findInst $buffer_name] getMaster] getName]]
-  set branch [unit_branch $buffer_name $entry_name]
-  if {$branch ne ""} {
-    lappend masters [[[[block] findInst $branch] getMaster] getName]
-  }
-  return $masters
-}
-
-# An extra buffer ahead of an SRAM pin's own buffer, beside it, for a
-# delay between two sizes of the ladder
-proc add_extra {buffer_name} {
-  global SCHEDULE_PIN_EXTRA
+# An extra cell ahead of a group's own buffer, beside it, for a delay that
+# the group's ladder lacks
+proc add_extra {buffer_name entry_name} {
+  global SCHEDULE_PIN_EXTRA SCHEDULE_CAPTURE_EXTRA
+  set cell [expr {[lindex [entry_named $entry_name] 2] eq "macro" ? $SCHEDULE_PIN_EXTRA : $SCHEDULE_CAPTURE_EXTRA}]
   set inst [[block] findInst $buffer_name]
   lassign [$inst getLocation] x y
-  set extra [insert_buffer -buffer_cell $SCHEDULE_PIN_EXTRA \
+  set extra [insert_buffer -buffer_cell $cell \
                -load_pins [get_pins [pin_name [first_input $inst]]] \
                -location [list [microns $x] [microns $y]] \
                -buffer_name trim_extra -net_name trim_extra]
@@ -409,31 +399,41 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
     set target [lindex [entry_named $entry_name] 4]
     set violation [unit_violation $names $offsets $target]
     if {![info exists best($buffer)] || $violation < [lindex $best($buffer) 0]} {
-      set best($buffer) [list $violation [unit_masters $buffer $entry_name]]
+      set best($buffer) [list $violation [unit_master $buffer]]
     }
+    set kind [lindex [entry_named $entry_name] 2]
     if {[info exists last_direction($buffer)] && $last_direction($buffer) == -$direction} {
       # A swing between two sizes, each outside the window: the step
       # between them is too coarse. An SRAM pin's unit takes the faster of
-      # the two with an extra clkbuf_1 ahead of it, once; else it stays.
-      if {![info exists extra($buffer)] && [lindex [entry_named $entry_name] 2] eq "macro"} {
+      # the two with an extra cell ahead of it, once; else it stays.
+      if {![info exists extra($buffer)] && $kind eq "macro"} {
         if {$direction < 0} {
           step_unit $buffer $entry_name $direction
         }
-        set extra($buffer) [add_extra $buffer]
-        set action "to [[[[block] findInst $buffer] getMaster] getName] after an extra $SCHEDULE_PIN_EXTRA"
-        unset last_direction($buffer)
+        set extra($buffer) [add_extra $buffer $entry_name]
+        set action "to [[[[block] findInst $buffer] getMaster] getName] after an extra cell"
+        set last_direction($buffer) 0
       }
     } elseif {[step_unit $buffer $entry_name $direction]} {
       set action "to [[[[block] findInst $buffer] getMaster] getName]"
     } elseif {$direction < 0 && [move_unit_up $buffer $entry_name]} {
       set action "up a level"
+    } elseif {$direction > 0 && ![info exists extra($buffer)] && $kind eq "capture"} {
+      # Early at its weakest size: an extra cell ahead of its buffer
+      set extra($buffer) [add_extra $buffer $entry_name]
+      set action "after an extra cell"
     }
     puts [format "TRIM round %d %s %s %s (ss %s, ff %s)" $round $buffer $from \
             [expr {$action eq "" ? "has no step left" : $action}] \
             [unit_range $names $offsets ss] [unit_range $names $offsets ff]]
     if {$action ne ""} {
-      # After a move the ladder starts again from its middle
-      set last_direction($buffer) [expr {$action eq "up a level" ? 0 : $direction}]
+      # After a move or an extra cell the ladder starts again, and the
+      # sizes seen before no longer compare
+      set fresh [expr {$action eq "up a level" || [string match *extra* $action]}]
+      set last_direction($buffer) [expr {$fresh ? 0 : $direction}]
+      if {$fresh} {
+        unset -nocomplain best($buffer)
+      }
       incr stepped
     }
   }
@@ -454,11 +454,7 @@ foreach miss [missing_units $units $offsets] {
   if {![info exists best($buffer)] || [unit_violation $names $offsets $target] <= [lindex $best($buffer) 0]} {
     continue
   }
-  lassign [lindex $best($buffer) 1] pin_master branch_master
-  replace_cell $buffer $pin_master
-  if {$branch_master ne ""} {
-    replace_cell [unit_branch $buffer $entry_name] $branch_master
-  }
+  replace_cell $buffer [lindex $best($buffer) 1]
   incr restored
 }
 if {$restored > 0} {
@@ -471,11 +467,33 @@ if {[llength [missing_units $units $offsets]] > 0} {
 }
 
 # ==========================================================================
+# Electrical repair on the extracted wires
+# ==========================================================================
+# The scan-enable tree, held by case analysis, is repaired on placement
+# estimates in stages 6 and 8; on the routed wires with their antenna
+# diodes its leaves reached 1.69 ns of slew (r68). Slew and load are
+# repaired here on the extracted parasitics, with the case analysis
+# lifted. The SRAM outputs stay: no buffer mends their pin limit, and
+# buffers far off only cost routes (run record 006).
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+free_case_ports
+set_max_fanout $REPAIR_MAX_FANOUT [current_design]
+repair_design -case_ports
+restore_case_ports
+
+# ==========================================================================
 # Route, save, extract, measure
 # ==========================================================================
-if {$stepped_total > 0} {
-  route_changes $states
-}
+route_changes $states
 filler_placement $FILL_CELLS
 global_connect
 check_placement

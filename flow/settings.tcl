@@ -329,7 +329,10 @@ set SCHEDULE_CORNER_RATIO   2.7
 # 0.02 to 0.15 ns. The branch buffer drives the long wire into the field:
 # no clkbuf_4 there, which gave 1.74 ns of slew at ss in sign-off (r44).
 set SCHEDULE_PIN_SIZES      {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set SCHEDULE_CAPTURE_SIZES  {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# A capture group's buffer drives up to a dozen flops, whose clock pins may
+# see at most 150 ps of slew at tt: clkbuf_4 is the weakest that keeps it
+# (the weakest sizes gave up to 315 ps on r68)
+set SCHEDULE_CAPTURE_SIZES  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set SCHEDULE_BRANCH_CELL    sky130_fd_sc_hd__clkbuf_16
 set SCHEDULE_BUFFER_DELAY   0.30
 set SCHEDULE_WIRE_DELAY     0.0006
@@ -393,10 +396,12 @@ set ROUTE_END_ITERATION 64
 # steps each missing group's buffer by one size; five sizes bound a group
 # to four steps, so eight rounds leave room for a step back.
 set TRIM_ROUNDS         8
-# The kit's clock delay cells leave a 0.35 ns step between clkdlybuf4s25_1
-# and clkdlybuf4s50_1 at ss; an SRAM pin's unit that swings across it gets
-# this cell ahead of its own buffer, about 0.27 ns at ss
-set SCHEDULE_PIN_EXTRA  sky130_fd_sc_hd__clkbuf_1
+# An extra cell ahead of a group's own buffer: for an SRAM pin that swings
+# across the 0.35 ns step between clkdlybuf4s25_1 and clkdlybuf4s50_1
+# (clkbuf_1, about 0.27 ns at ss), and for a capture group still early at
+# clkbuf_4 (clkbuf_2, which drives only the group's buffer)
+set SCHEDULE_PIN_EXTRA      sky130_fd_sc_hd__clkbuf_1
+set SCHEDULE_CAPTURE_EXTRA  sky130_fd_sc_hd__clkbuf_2
 set FILL_CELLS          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # li1 pin ports that the platform's cell LEF gives without the mcon that

@@ -13,7 +13,10 @@ Two reviews read the requirements and the plan, the first before any RTL existed
 finding below has a failing case, a severity, the fix now in the plan (or the
 reason for none) and the test or run that answers it. The first review's
 findings carry the identifiers DR-01 to DR-15; the second review's cases are
-R2-1 to R2-6. Findings that the project raised itself carry P- numbers.
+R2-1 to R2-6. A third review read the requirements, the clocking document
+and the floorplan document once the clock plan changed (own trunk, new
+targets, trim on the routed layout); its findings are R3-1 to R3-8.
+Findings that the project raised itself carry P- numbers.
 
 Severity: high (data loss, wrong data or a hang), medium (a missed target),
 low (a margin).
@@ -174,6 +177,78 @@ The following table gives each finding, its fix and its answer.
      - high
      - A 256-cycle clear sweep after reset and before each record (spec 5.6).
      - bench ``restart`` (readback of an old segment refused)
+   * - R3-1
+     - The insertion limit and the capture windows: at r46's mean mclk
+       arrival at ss (3.71 ns), a capture flop at the top of a +0.15 ns
+       target's window (+0.30 ns) arrives at 4.01 ns; both hold only for a
+       mean at ss of at most 3.20 ns.
+     - medium
+     - Capture target +0.10 ns (window top +0.25 ns); the trunk, the gate
+       copies and the graft bring the mean at ss to about 3.1 ns
+       (clocking document, sections 1 and 2.2).
+     - own clock report on the release layout
+   * - R3-2
+     - Group spread against the window: at -0.20 ns the two-corner range
+       is 0.215 ns, and r46's groups spread 0.25 to 0.47 ns; a trim that
+       shifts whole groups cannot bring them in, and a trim with sizes
+       alone cannot reach the 0.37 to 0.69 ns that segtab_clock needed.
+     - medium
+     - Targets -0.15 ns (range 0.30 ns); each SRAM pin and each capture
+       leaf group has a buffer of its own, timed and stepped one by one on
+       the routed parasitics, with the clock delay cells in the ladder and
+       a capture group's move to the net above (clocking document, 2.3 and
+       2.4).
+     - trim stage report and own clock report on the release layout
+   * - R3-3
+     - The clocking document mixed r46's targets (-0.30 ns), its
+       placement-estimate trim and its eight-level tree with the new plan,
+       and its introduction gave gates that synthesis no longer infers.
+     - low
+     - Sections 3 and 4 rewritten from the release layout; the
+       introduction refers to the specification.
+     - this document and the clocking document
+   * - R3-4
+     - The SRAM clock pins stand 770 to 1,520 um from the band or the west
+       strip, not 300 to 700 um; by 0.6 ps a micron that is 0.46 to
+       0.91 ns of wire.
+     - low
+     - Text corrected; the branch buffer (clkbuf_16) drives the field wire
+       and moves with its net; the trim works on the routed wires.
+     - trim stage report on the release layout
+   * - R3-5
+     - clkbuf_1 or clkbuf_2 driving a 0.40 pF field wire would give 1.7 to
+       5 ns of slew at ss (estimate), and the trim steps sizes down.
+     - medium
+     - The stepped buffer drives only the wire from the halo's edge to the
+       pin; the field wire stays on the clkbuf_16 branch buffer.
+     - sign-off electrical and clocks on the release layout
+   * - R3-6
+     - The gate copies: "at most 64 within 300 um" needs about 6 to 8
+       copies, the plan gives 48.
+     - low
+     - The 300 um is half the box's perimeter: in the 158 um wide strip a
+       part is at most about 140 um tall, hence 48 copies of about seven
+       registers; 500 um parts (12 copies) changed the builder's tree and
+       raised the skew to 0.93 ns (r62). Text corrected.
+     - run record 009
+   * - R3-7
+     - Counts and names: 17 SRAM clock pins for 18; the 324 registers
+       named as read-pointer synchronisers; insertion read as if scheduled
+       pins were exempt.
+     - low
+     - Corrected: 18 pins; the registers are the record channels' and read
+       units' addresses, the write FIFOs' read pointers and write-pointer
+       synchronisers; insertion counts every sink.
+     - clocking document, section 1
+   * - R3-8
+     - Floorplan figures: the second row strip's distances to the faces,
+       the read bus's signal count, and the die-area goal's source.
+     - low
+     - The die area is a goal of the locked limits, fixed with the outline
+       at the RTL freeze. The strips' distances (33.78 and 34.14 um south,
+       33.48 and 34.44 um north) and the read bus (34 pins south, 6 east,
+       2 north, from the SRAM's abstract) are corrected.
+     - floorplan document
    * - P-1
      - A stop written in the first mclk cycles of a record sees the previous
        record's stop acknowledgement and empty FIFOs, shows stopped and

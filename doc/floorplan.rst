@@ -238,8 +238,9 @@ so it takes the slot furthest from the south band.
   east faces' pins (addr1, csb1).
 * Halo: no row within 30 um of an SRAM on any side, since every face has
   pins. The vertical channels are routing only; each row channel holds
-  one strip (section 3.3), 33.78 um from the face below and 34.14 um from
-  the face above.
+  one strip (section 3.3): 33.78 um from the face below and 34.14 um from
+  the face above in the south channel, 33.48 and 34.44 um in the north one
+  (the floorplan stage's STRIP lines).
 * The segment table is narrower and lower than its slot. Its slot is kept
   free of rows as a whole, so the channels run straight past it with
   161.92 um of routing room on each side.
@@ -293,7 +294,8 @@ Middle-north (horiz.)    73.36 um  107 met3, 199 met1                306
 A FIFO SRAM's write bus is din0 (32), addr0 (9), csb0 and web0: 43
 signals, 34 of them on the north face (din0 and two address bits) and the
 rest on the west face. Its read bus is dout1 (32), addr1 (9) and csb1: 42
-signals, 34 of them on the south face and 6 on the east face. wmask0 is
+signals, 34 of them on the south face (dout1 and two address bits), 6 on
+the east face and 2 (addr1[8:7]) on the north face. wmask0 is
 tied at each SRAM. The write buses come from the ingress in the west strip.
 The read buses go to each channel's DFI data path in the south band. The
 return data of both channels (2 x 128 bits and their handshakes) stay in

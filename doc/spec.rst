@@ -532,9 +532,12 @@ its units' synthesised area over 46% and over the band's length.
 The clock trees and the skew schedule are given in the Valerian-AMC
 clocking document, with each offset's reason, its target and its achieved
 arrival at ss and ff. Outside the scheduled offsets, each domain's skew is
-at most 0.6 ns and its insertion delay at most 3.5 ns at both corners,
-clock gates included. No offset exceeds 0.45 ns at ss, and each target lies
-midway between the corners' figures (DR-12). The scheduled groups are the
+at most 0.6 ns; its insertion delay is at most 3.5 ns at both corners,
+clock gates and scheduled pins included. An offset made of tree delay is
+about 2.7 times larger at ss than at ff, so each target lies within
+0.33 ns of the mean and each group is aimed at ss at the middle of the
+range that meets its target at both corners (DR-12, P-7). The scheduled
+groups are the
 FIFO SRAMs' read clocks and the segment table's clocks (early), the
 capture flops of their read data (late), and the FIFO SRAMs' write clocks
 (at the mean). Port registers stay at the mean arrival.

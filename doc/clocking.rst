@@ -6,24 +6,47 @@
 Valerian-AMC clocking
 =======================
 
-The block has three mutually asynchronous clocks, each on its own input
-port: ``mclk`` (12.0 ns) on the south edge, ``aclk`` (16.0 ns) on the west
-edge and ``dclk`` (20.0 ns) on the north edge. Two root clock gates stand
-next to their ports: ``u_cg_mdp`` gates the write-data path, FIFO read
-side and readback on ``mclk``, and ``u_cg_acq`` gates the acquisition side
-on ``aclk``. Synthesis adds enable gates on wide registers behind both.
-The settings named below are in ``flow/settings.tcl``; the stage that
-builds the trees is ``flow/7_cts.tcl``.
+This document gives the clock trees, the skew schedule and their
+measured figures. The clocks and their root gates are specified in the
+specification, sections 2.1 and 2.2. The settings named below are in
+``flow/settings.tcl``; the stages are ``flow/7_cts.tcl`` (trees and
+schedule) and ``flow/12_trim.tcl`` (trim on the routed layout).
 
 1. Trees
 ========
 
-1.1 Construction
-----------------
+1.1 Structure
+-------------
 
-The tree builder builds one tree per clock for the flops, with the SRAM
-clock pins held out, and the skew schedule then hangs the SRAM pins and
-the capture flops on the trees (section 2).
+Each clock has a tree of its own; the following table gives who builds
+each part. The tree builder builds the trees of aclk and dclk and of the
+free mclk units; the registers behind the root gate ``u_cg_mdp`` in the
+south band hang on a trunk of the project's own (section 1.2), since the
+builder's tree for them spanned the 2,400 um band in eight levels and set
+the whole domain's latency (run record 007).
+
+=============================== ============================== ==============================
+Part                            Sinks                          Built by
+=============================== ============================== ==============================
+aclk, dclk                      all their registers            the builder
+mclk, free units                scheduler, register file,      the builder, then grafted
+                                record manager, event FIFO     (section 1.3)
+                                read side, synchronisers, with
+                                their inferred gates' copies
+mclk, behind ``u_cg_mdp``,      6,386 registers of the DFI     the trunk (section 1.2) with
+in the south band               paths, write FIFOs' read side  the builder's local trees
+                                and readback                   under its taps
+mclk, behind ``u_cg_mdp``,      324 registers in the west      copies of ``u_cg_mdp`` among
+outside the band                strip: the record channels'    them, each on the builder's
+                                and read units' addresses,     tree like an inferred gate
+                                the write FIFOs' read pointers
+                                and write-pointer
+                                synchronisers
+SRAM clock pins                 18 pins (nine SRAMs, two       the skew schedule (section 2)
+                                ports each)
+=============================== ============================== ==============================
+
+The builder's settings are given in the following table.
 
 ================================ ======================== ==========================================
 Setting                          Value                    Reason
@@ -32,85 +55,207 @@ Cells                            clkbuf_8, clkbuf_16      with no list the build
                                                           inv_1 for their lower cost
 Root cell                        clkbuf_16
 Skew bound                       0.30 ns                  the tree's own, ahead of the offsets
-Non-default rule                 root nets only
+Sinks per leaf cluster           at most 40               fewer levels on the free mclk tree
 Gate copies                      on                       one inferred gate clocked registers
                                                           across a band; its deep subtree set the
                                                           latency of the whole domain
-SRAM clock pins                  held out of the tree     balanced with the flops, the pins in the
-                                                          field raised the mean mclk arrival from
-                                                          4.1 to 6.3 ns at ss
 Root gates                       next to their ports      first row at the pin (floorplan stage)
-``mclk`` pin                     middle of the south edge least distance to both ends of the band
-dclk flops                       north band region during the reset synchroniser's flops too; the
-                                 global placement         region ends before the tree, whose
-                                                          buffers it kept up to 1,700 um away
-dclk balance                     delay buffers on early   leaves more than 0.3 ns before the 90th
-                                 leaves (clkbuf_4)        percentile are delayed; none needed
-                                                          since the region ends before the tree
+``mclk`` pin                     middle of the south edge the trunk reaches both ends of the band;
+                                                          pins at 0.25 and 0.35 of the edge gave
+                                                          no earlier free tree (run record 009)
 ================================ ======================== ==========================================
 
-The constraints are read again after the tree with ``clock_tree_built``
+1.2 Trunk
+---------
+
+The trunk is built under each gate named in ``TRUNK_GATES`` by
+``flow/7_cts.tcl``, which finds every object by query:
+
+* The gate's registers inside the south band are split in halves along
+  the longer side of their box until each part holds at most 250
+  registers within 500 um (half the box's perimeter). Each part gets a
+  tap: 32 taps of 199 or 200 registers.
+* Drivers are built over the taps in the same way, at most four within
+  700 um, and twice that span at each next level, until at most four
+  remain; those stand beside the gate. With 32 taps this gives eight
+  drivers, then two beside the gate: the gate, a driver, a driver and the
+  tap's local tree.
+* The nets above the taps get a rule of twice the spacing on met3 and
+  met4. A rule of twice the width as well made the trunk 0.2 ns later on
+  the routed layout, from its larger capacitance (run record 009).
+* The builder builds the local tree under each tap (it is given the tap
+  nets only). It puts its own root buffer beside each tap, so the tap
+  buffer is then removed: two levels under the driver, root and leaf.
+* The gate's registers outside the band (324, in the west strip up to
+  1,700 um from the south edge and 1,000 to 2,700 um from the gate) get
+  copies of the gate, connected as the gate is. They are split in halves
+  as the taps are, until each part holds at most 64 registers within
+  300 um (half the box's perimeter); in the strip, 158 um wide, that
+  gives 48 copies of about seven registers. Each copy hangs on the
+  builder's tree of the free units, which balances it as it balances the
+  inferred gates' copies. With these registers on the first trunk they
+  arrived 0.5 to 0.7 ns after the band's (r47); with 500 um parts (12
+  copies) the builder's tree changed and the mclk skew rose to 0.93 ns
+  (r62, run record 009).
+
+1.3 Graft of the free mclk tree
+-------------------------------
+
+The builder's tree of the free mclk units carried the clock from the
+port to the west strip in levels of fanout one to five: seven levels to
+the registers, 3.2 ns on the routed layout, which set the floor of the
+domain's mean. Its upper levels are replaced:
+
+* The first level of the builder's tree with at least 16 buffers is the
+  cut (36 buffers, the fifth level). The 23 buffers above it are removed.
+* Drivers are built over the cut's buffers as over the trunk's taps, and
+  the top ones stand beside the builder's root at the port.
+* Below the cut the builder had balanced its subtrees against its own
+  upper levels. Each subtree's registers are measured on placement
+  estimates against the 90th percentile of all subtrees; one earlier by
+  more than 0.25 ns gets a delay buffer at its input (clkbuf_4 for more
+  than 0.4 ns, else clkbuf_16). Two rounds.
+
+1.4 Balance
+-----------
+
+The trunk's registers and the rest of the domain are brought to the same
+mean on placement estimates: up to three delay buffers on the earlier
+side (behind the gate, or ahead of the builder's root), each of the size
+that comes nearest. The trunk arrives 0.66 ns before the grafted free
+tree and takes three. The dclk tree keeps its leaf balance (delay buffers
+on leaves more than 0.3 ns before the 90th percentile).
+
+The constraints are read again after the trees with ``clock_tree_built``
 set, so that the clocks are propagated and the port budgets count from
 the mean arrival at the registers.
 
-1.2 Limits
+1.5 Limits
 ----------
 
-Outside the scheduled offsets, each domain's skew must be at most 0.6 ns
-and its insertion delay at most 3.5 ns, clock gates included, at both
-corners (ss_100C_1v60 with the max RC rules, ff_n40C_1v95 with the min
+Each domain's skew outside the scheduled offsets must be at most 0.6 ns,
+and its insertion delay at most 3.5 ns at its latest sink, scheduled pins
+and clock gates included, at both corners (ss_100C_1v60 with the max RC rules, ff_n40C_1v95 with the min
 RC rules). ``scripts/clock_report.tcl`` measures them, one corner a
-session, and exits 1 on a miss.
+session, on the late arrival (the constraints' 5 % late derate
+included), and exits 1 on a miss.
 
 2. Skew schedule
 ================
 
-2.1 Targets
------------
+2.1 Corner bound
+----------------
 
 Each offset is measured from the mean arrival at the domain's flops that
-are not in the schedule. Tree delays at ff are about 1 / 2.7 of those at
-ss (mean mclk arrival 3.59 ns at ss, 1.32 ns at ff), so each offset is
-aimed at ss at its target divided by 0.685: the target then lies midway
-between the corners' figures, and no aim at ss exceeds 0.45 ns.
+are not in the schedule. An offset made of clock-tree delay scales with
+the corner: tree delays at ff are about 1 / r of those at ss, with
+r = 2.7 (layout r46: mean mclk arrival 3.707 ns at ss, 1.353 ns at ff).
+An offset o at ss is then o / r at ff. It meets a target T within
+w = 0.15 ns at both corners only if::
 
-The following table lists the scheduled groups. The capture flops are
-found by query as the flops within two cells of the SRAM outputs named.
+    max(T - w, r (T - w))  <=  o  <=  min(T + w, r (T + w))
 
-=================== ====== ============================== ========= ========= ===============================================
-Group               Clock  Pins                           Target    Aim at ss Reason
-=================== ====== ============================== ========= ========= ===============================================
-fifo_read           mclk   FIFO SRAM clk1 (8)             -0.30 ns  -0.44 ns  read data come after the falling edge; an
-                                                                              earlier clock gives the read more of the cycle
-segtab_clock        mclk   segment table clk0, clk1       -0.30 ns  -0.44 ns  as above, for the segment table's read
-fifo_capture        mclk   flops capturing FIFO dout1     +0.15 ns  +0.22 ns  a later capture edge keeps the capture flops
-                                                                              at the SRAM pins
-segtab_capture      mclk   flops capturing segment        +0.15 ns  +0.22 ns  as above
+This range is empty for |T| above w (r + 1) / (r - 1) = 0.33 ns, and
+narrow near it: at T = -0.30 ns it is 0.045 ns wide, less than one
+group's own spread. At T = -0.20 ns it is -0.35 to -0.135 ns (0.215 ns);
+at T = -0.15 ns it is -0.30 to 0 ns; at T = +0.10 ns it is -0.05 to
++0.25 ns; at T = 0 it is -0.15 to +0.15 ns.
+Each group is aimed at ss at the middle of its range.
+
+2.2 Targets
+-----------
+
+Each target comes from the paths that its pins serve, within two
+bounds: the corner bound of section 2.1 with room for a group's own
+spread, and the insertion limit, which a capture flop at its window's top
+must meet. With a mean at ss of about 3.1 ns, a capture window's top must
+lie at most about +0.3 ns above the mean. The following table gives each
+target and its reason, with the path figures of trial layout r57 (routed,
+SRAM read clocks 0.1 to 0.9 ns early, capture flops 0 to 0.35 ns late);
+the SRAM timing is typical-only with a 10 % derate, so these are
+estimates.
+
+=================== ====== ============================== ========= ===============================================
+Group               Clock  Pins                           Target    Reason
+=================== ====== ============================== ========= ===============================================
+fifo_read           mclk   FIFO SRAM clk1 (8)             -0.15 ns  read data come after the falling edge: the
+                                                                    read to the capture flops has half a period;
+                                                                    its setup slack at ss was 1.96 ns, the paths
+                                                                    into port 1 had 5.17 ns, so an early read
+                                                                    clock moves time to the read. -0.15 ns has
+                                                                    the widest two-corner range (-0.30 to 0 ns);
+                                                                    -0.20 ns leaves 0.215 ns, less than the
+                                                                    groups' spread on r46 (0.25 to 0.47 ns)
+segtab_clock        mclk   segment table clk0, clk1       -0.15 ns  as above: the table read had 2.69 ns at ss
+fifo_capture        mclk   flops capturing FIFO dout1     +0.10 ns  a later capture edge gives the read more of
+                                                                    the period; their hold at ff had 6.15 ns (the
+                                                                    SRAM data change half a period after the
+                                                                    edge), so hold does not bound it; the window's
+                                                                    top, +0.25 ns, keeps the latest capture flop
+                                                                    within the insertion limit
+segtab_capture      mclk   flops capturing segment        +0.10 ns  as above
                            table dout1
-fifo_write          aclk   FIFO SRAM clk0 (8)              0.00 ns   0.00 ns  write side at the mean
-=================== ====== ============================== ========= ========= ===============================================
+fifo_write          aclk   FIFO SRAM clk0 (8)              0.00 ns  the write pins' hold at ff had 0.25 ns and
+                                                                    their setup at ss 9.94 ns: a late clock would
+                                                                    take the hold, an early one gains nothing
+=================== ====== ============================== ========= ===============================================
 
-Port registers stay in the balanced tree, at the mean arrival.
+The read gains 0.25 ns at ss from the two offsets together. The capture
+flops are found by query as the flops within two cells of the SRAM
+outputs named. Port registers stay in the balanced tree, at the mean
+arrival.
 
-2.2 How the offsets are made
+2.3 How the offsets are made
 ----------------------------
 
-Each group (one SRAM pin, or the capture flops of one leaf net) is hung
-through a buffer of its own (``insert_buffer -load_pins``) on a tree net
-of its own leaf's branch: the leaf itself for a late offset, a net higher
-up for an early one. An SRAM pin takes the branch of the leaf nearest to
-it. The net is the one whose arrival, plus the buffer and an estimate of
-the wire, comes nearest the aim at ss. An SRAM pin's buffer stands beside
-the tap's driver and drives the long wire into the field alone, so the
-tap's other sinks keep their arrival. Up to twelve rounds then step each
-group's buffer one size (clkbuf_8, clkbuf_16) towards its aim,
-and past the last size move an SRAM pin's buffer to the next tap up or
-down its branch. Since r45 the sizes are clkbuf_8 and clkbuf_16 only: a
-clkbuf_4 on an SRAM pin's field wire gave 1.74 ns of slew in sign-off. This runs ahead of timing repair, which would otherwise
-spend the offsets.
+* Each SRAM clock pin gets a buffer of its own next to the pin, just
+  outside the macro's halo off its nearest face (the rows of the row
+  channel or the band), and a branch buffer (clkbuf_16) at the driver of
+  a tree net: the branch drives the long wire into the field alone (the
+  pins stand 770 to 1,520 um from the band or the west strip where the
+  trees are), so the net's other sinks keep their arrival, and the pin's
+  own buffer drives only the wire from the halo's edge to the pin. The
+  net is first chosen on the branch of the tree leaf nearest the pin, by
+  an estimate of 0.3 ns a buffer and 0.6 ps a micron.
+* The capture flops of each leaf net get a buffer of their own on that
+  net, at their centre.
+* After placement each group's delay from its net is measured, and the
+  net of its branch whose arrival plus that delay comes nearest the aim
+  is taken. Capture groups stay on their own leaf net: moved up, they
+  loaded the trunk.
+* Up to 20 rounds then step each group's own buffer one size towards its
+  aim, and move the group to the next net up or down its branch, at most
+  three times, where the sizes run out (a capture group at most to the
+  net above its leaf). An SRAM pin's branch buffer moves with its net,
+  beside the net's driver: left in place, its long wire loaded the trunk
+  and the mean mclk arrival rose by 0.87 ns (r59). This runs ahead of
+  timing repair, which would otherwise use the offsets.
+* The sizes, from the latest: for SRAM pins the clock delay cells
+  clkdlybuf4s50_1, s25_1, s25_2, s18_1, s15_1, then clkbuf_1 to _16; for
+  capture groups clkdlybuf4s15_1, then clkbuf_1 to _16.
 
-Moving capture groups to higher nets was tried and dropped: the extra
-loads on the trunk raised the mean mclk arrival by 2.7 ns.
+2.4 Trim on the routed parasitics
+---------------------------------
+
+Routing moves the offsets by up to 0.45 ns (run record 007). The stage
+``flow/12_trim.tcl`` runs after the finished layout, in ``make route``:
+
+* It times every scheduled pin at ss and ff on the extracted parasitics
+  (late arrival, as the clock report does) against the mean of the
+  domain's unscheduled flops at the same corner.
+* Each group that misses its window at either corner steps its own
+  buffer one size: earlier if a pin is late, later if a pin is early, and
+  towards its aim at ss if both. The timer's own cell replacement keeps
+  the extracted wires, and every group is timed again. A capture group
+  late with no size left moves to the net above its own. A group that
+  swings between two sizes, each outside the window, stays, and a group
+  still outside its window at the end takes the sizes with which it came
+  nearest. At most eight rounds.
+* The changed cells alone are then legalised, the nets at their pins
+  routed again, the layout saved and extracted, and every group measured
+  once more. The stage prints the table before the rounds, after them and
+  on the new extraction, writes it to ``12_trim.schedule.rpt``, and exits
+  1 if any group misses its window on the new extraction.
 
 3. Measured figures
 ===================

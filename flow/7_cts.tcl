@@ -262,6 +262,23 @@ clock_tree_synthesis -max_skew $CTS_MAX_SKEW -apply_ndr $CTS_NDR \
   -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER {*}[router_args CTS]
 
 # ==========================================================================
+# Clock gates' drive
+# ==========================================================================
+# Synthesis gave the gates of small enables sdlclkp_1, and the builder's
+# copies keep the size; driving four or five flops, they gave up to 176 ps
+# of slew at the flops' clock pins at tt (r69, limit 150 ps). Each such
+# gate takes the next size.
+set upsized 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $CLOCK_GATE_UPSIZE $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $CLOCK_GATE_UPSIZE $master]]
+    incr upsized
+  }
+}
+puts "CLOCK GATES upsized $upsized"
+
+# ==========================================================================
 # Graft
 # ==========================================================================
 # The builder's tree of the trunk gate's own clock (the free mclk units,

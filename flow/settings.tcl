@@ -261,6 +261,8 @@ set CTS_MAX_SKEW      0.30
 set CTS_NDR           root_only
 set CTS_BUFFERS       {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_ROOT_BUFFER   sky130_fd_sc_hd__clkbuf_16
+# Clock gates too weak for the flops behind them, and the size they take
+set CLOCK_GATE_UPSIZE {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 
 # Trunk (clocking document, section 1.2): the registers behind these gates
 # get the project's own trunk. Taps over at most 250 registers within

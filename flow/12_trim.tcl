@@ -249,6 +249,7 @@ proc size_list_of {entry_name} {
 
 # The sizes run from the latest to the earliest: a step earlier is one up
 proc step_unit {buffer_name entry_name direction} {
+  global slew_floor
   set sizes [size_list_of $entry_name]
   set inst [[block] findInst $buffer_name]
   set index [lsearch -exact $sizes [[$inst getMaster] getName]]
@@ -257,6 +258,9 @@ proc step_unit {buffer_name entry_name direction} {
   }
   set next [expr {$index - $direction}]
   if {$next < 0 || $next >= [llength $sizes]} {
+    return 0
+  }
+  if {[info exists slew_floor($buffer_name)] && $next < [lsearch -exact $sizes $slew_floor($buffer_name)]} {
     return 0
   }
   # The timer's own replacement, so that the next round sees the new size
@@ -384,6 +388,73 @@ remove_fillers
 set states [cell_states]
 set moved_cells {}
 set moved_nets {}
+# ==========================================================================
+# Clock-pin slew on the extracted wires
+# ==========================================================================
+# Sign-off holds the flops' clock pins to 150 ps of slew at tt, which is
+# about 0.26 ns at ss here (r70: 0.289 ns at ss where tt gave 0.167 ns). A
+# clock driver whose flops see more than CLOCK_PIN_SLEW at ss takes the
+# next size in CLOCK_DRIVER_SIZES; one at its largest size gets a copy
+# beside the farther half of its flops. This comes ahead of the rounds,
+# and a group's buffer resized here is not stepped below that size.
+proc slow_clock_drivers {limit} {
+  array set sinks {}
+  array set slow {}
+  foreach inst [[block] getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    lappend sinks($name) $iterm
+    if {[get_property [get_pins [pin_name $iterm]] slew_max_rise] > $limit} {
+      set slow($name) 1
+    }
+  }
+  set result {}
+  foreach name [lsort [array names slow]] {
+    lappend result [list $name $sinks($name)]
+  }
+  return $result
+}
+
+# The farther half of a driver's sinks, by distance from the driver
+proc farther_half {driver sinks} {
+  lassign [$driver getLocation] dx dy
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  return [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+}
+
+set resized 0
+set copied 0
+foreach entry [slow_clock_drivers $CLOCK_PIN_SLEW] {
+  lassign $entry name sinks
+  set driver [[block] findInst $name]
+  set master [[$driver getMaster] getName]
+  if {[dict exists $CLOCK_DRIVER_SIZES $master]} {
+    replace_cell $name [dict get $CLOCK_DRIVER_SIZES $master]
+    set slew_floor($name) [dict get $CLOCK_DRIVER_SIZES $master]
+    incr resized
+  } elseif {[llength $sinks] > 1} {
+    copy_driver $driver trim_copy_$copied [farther_half $driver $sinks]
+    incr copied
+  }
+  lappend moved_cells $name
+}
+puts "TRIM clock-pin slew: $resized drivers resized, $copied copied"
+if {$resized + $copied > 0} {
+  set offsets [measure_offsets $units]
+}
+
 set stepped_total 0
 for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set misses [missing_units $units $offsets]

@@ -198,33 +198,12 @@ set band_top [expr {[microns [[[block] getCoreArea] yMin]] + $FIELD_SOUTH_BAND}]
 # from the scan-enable net of its own registers, which runs beside them,
 # not from the gate's, 1,000 um and more away
 proc copy_gate {gate name sinks} {
-  set copy [odb::dbInst_create [block] [$gate getMaster] $name]
-  set output [odb::dbNet_create [block] ${name}_gclk]
   set local_sce [[[lindex $sinks 0 0] getInst] findITerm SCE]
-  foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set pin_name [[$iterm getMTerm] getName]
-    set pin [$copy findITerm $pin_name]
-    if {[$iterm isOutputSignal]} {
-      $pin connect $output
-    } elseif {$pin_name eq "SCE" && $local_sce ne "NULL" && [$local_sce getNet] ne "NULL"} {
-      $pin connect [$local_sce getNet]
-    } else {
-      $pin connect $net
-    }
+  set sce_net NULL
+  if {$local_sce ne "NULL"} {
+    set sce_net [$local_sce getNet]
   }
-  lassign [centre $sinks] x y
-  $copy setLocation [dbu $x] [dbu $y]
-  $copy setPlacementStatus PLACED
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  return $copy
+  return [copy_driver $gate $name [lmap sink $sinks {lindex $sink 0}] $sce_net]
 }
 
 set trunks {}

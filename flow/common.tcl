@@ -456,6 +456,43 @@ proc schedule_pins {kind patterns} {
   return [capture_clock_pins $patterns]
 }
 
+# A copy of a clock driver (buffer or gate) beside the given sinks: the
+# copy takes the driver's inputs and a new output net, and the sinks move
+# to it. The test enable may come from another net (its own registers').
+proc copy_driver {driver name sinks {sce_net NULL}} {
+  set copy [odb::dbInst_create [block] [$driver getMaster] $name]
+  set output [odb::dbNet_create [block] ${name}_out]
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    set pin [$copy findITerm $pin_name]
+    if {[$iterm isOutputSignal]} {
+      $pin connect $output
+    } elseif {$pin_name eq "SCE" && $sce_net ne "NULL"} {
+      $pin connect $sce_net
+    } else {
+      $pin connect $net
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  $copy setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+  $copy setPlacementStatus PLACED
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $copy
+}
+
 # Aim at ss for a target: the middle of the range of offsets at ss that
 # meet the target within the window at both corners, where an offset made
 # of delay is SCHEDULE_CORNER_RATIO times smaller at ff (clocking

@@ -403,6 +403,16 @@ set TRIM_ROUNDS         8
 # (clkbuf_1, about 0.27 ns at ss), and for a capture group still early at
 # clkbuf_4 (clkbuf_2, which drives only the group's buffer)
 set SCHEDULE_PIN_EXTRA      sky130_fd_sc_hd__clkbuf_1
+# Flops' clock-pin slew at ss above which their driver takes the next size
+# (sign-off's 150 ps at tt is about 0.26 ns at ss, r70), and the sizes
+set CLOCK_PIN_SLEW          0.24
+set CLOCK_DRIVER_SIZES [dict create \
+  sky130_fd_sc_hd__clkbuf_1   sky130_fd_sc_hd__clkbuf_2 \
+  sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_4   sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_8   sky130_fd_sc_hd__clkbuf_16 \
+  sky130_fd_sc_hd__sdlclkp_1  sky130_fd_sc_hd__sdlclkp_2 \
+  sky130_fd_sc_hd__sdlclkp_2  sky130_fd_sc_hd__sdlclkp_4]
 set SCHEDULE_CAPTURE_EXTRA  sky130_fd_sc_hd__clkbuf_2
 set FILL_CELLS          {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 

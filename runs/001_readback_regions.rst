@@ -2,19 +2,20 @@
 .. 001_readback_regions.rst : readback moved into the south band
 .. ==========================================================================
 
+==================================
 Readback moved into the south band
 ==================================
 
-Cause
------
+1. Cause
+========
 
 The first floorplan placed the whole readback in the north band. Its 2 x
 128 bits of return data then ran from the DFI data paths in the south band
 through the field's vertical channels, about 98 % of a channel at its
 fullest cut, and the trial global route overflowed 15,181 tracks.
 
-Fix
----
+2. Fix
+======
 
 The readback's mclk side (return pair, funnel shift and buffer, 5,719
 cells, 94,327 um2) is held by a placement region in the south band between
@@ -29,24 +30,28 @@ The band depths were derived again: the south band holds both channels
 and the readback's mclk side (281,040 um2, 255.2 um needed at 46 %), the
 north band only 2,277 um2.
 
-Runs
-----
+3. Runs
+=======
 
 The following table lists the runs that decided the band depths, at
 global route (layer adjustment 0.20 on met1 to met4 unless noted).
 
-===== ========================================= ============= ============ ============================
-Run   Change                                    Overflow      Die over     Fullest place
-                                                (tracks)      100 %
-===== ========================================= ============= ============ ============================
-r02   north band 10.3 um (3 rows)               55,368        21 %         north band, 381 %
-r03   r02, adjustments 0.45, 0.30, 0.15, 0.15   84,306        21 %         north band, 375 %
-r04   north band 52.5 um with rows              18,151        8.6 %        readback region, middle-east
-                                                                           channel
-r05   r04, routability-driven placement         13,592        7.7 %        readback region
-r06   north band: 40 um row-free, 11 um rows    32,022        10.2 %       readback region, south-east
-r07   r05 on the netlist of 06:17               36,395        12.2 %       readback region, north-west
-===== ========================================= ============= ============ ============================
+===== ============================= ======== ======== =====================
+Run   Change                        Overflow Die over Fullest place
+                                    (tracks) 100 %
+===== ============================= ======== ======== =====================
+r02   north band 10.3 um (3 rows)   55,368   21 %     north band, 381 %
+r03   r02, adjustments 0.45, 0.30,  84,306   21 %     north band, 375 %
+      0.15, 0.15
+r04   north band 52.5 um with rows  18,151   8.6 %    readback region,
+                                                      middle-east channel
+r05   r04, routability-driven       13,592   7.7 %    readback region
+      placement
+r06   north band: 40 um row-free,   32,022   10.2 %   readback region,
+      11 um rows                                      south-east
+r07   r05 on the netlist of 06:17   36,395   12.2 %   readback region,
+                                                      north-west
+===== ============================= ======== ======== =====================
 
 The thin north band (r02) also carries the write buses of the north row's
 SRAMs and the segment table's buses, and the repair buffers of the long
@@ -55,10 +60,10 @@ band first; at 46 % of its cells it would be 2 um deep. The row-free
 routing band (r06) kept the outline rule (44.2 %) but left the dclk tree's
 buffers no place near its sinks: insertion reached 17 ns after repair.
 
-The remaining hot spot, the readback region, is run 003.
+The remaining hot spot, the readback region, is treated in run record 003.
 
-Report lines
-------------
+4. Report lines
+===============
 
 ::
 
@@ -67,8 +72,8 @@ Report lines
     UTIL cells 387409 um2 outside the bands' units 210 um2 rows 955657 um2 utilisation 40.5 %
     [WARNING GRT-9012] 21% of the die asks for more than detailed routing can fill, up to 381% near (552.0, 1628.4) um.
 
-Open
-----
+5. Open
+=======
 
 The utilisation at the floorplan is 40.5 %, under the floorplan rule's
 46 % and the check's 44 % bound, because the north band is sized for

@@ -1,12 +1,13 @@
 .. ==========================================================================
-.. 003_global_route.rst : readback region lifted off the DFI pins
+.. 003_global_route.rst : readback region moved away from the DFI pins
 .. ==========================================================================
 
-Readback region lifted off the DFI pins
-=======================================
+============================================
+Readback region moved away from the DFI pins
+============================================
 
-Cause
------
+1. Cause
+========
 
 With the readback's region down to the south edge (run record 001), the
 global route still overflowed over the readback (x 800 to 1,600 um, up to
@@ -17,8 +18,8 @@ and their wires crossed it to reach their channel's logic. The router
 also named the edges of each channel's area: 1,356 nets had to cross the
 edge of channel 1's area for 1,075 tracks.
 
-Fix
----
+2. Fix
+======
 
 * The readback's region starts 80 um above the south edge; each channel's
   port logic stands in that strip under its own pins.
@@ -34,30 +35,35 @@ Fix
   the legaliser on 344 cells, and a soft blockage over the whole band left
   the readback's output registers no room (GPL-0303).
 
-Figures
--------
+3. Figures
+==========
 
 The following table gives the global route of each step, at the stock
 layer adjustment of 0.20 on met1 to met4.
 
-===== =============================================== =============== ============== ==============
-Run   Change                                          Overflow        Over adjusted  Wire length
-                                                      (tracks)        capacity
-===== =============================================== =============== ============== ==============
-r07   readback region to the edge                     36,395          36,395         6.0 M um
-r08   pin strip, mclk centred, SRAM pins out of tree  0               3,140          5.05 M um
-r09   r08, repair on the routes and a second route    6,124           6,124          5.04 M um
-r12   r09 with the north-west soft blockage           6,984           6,984          5.19 M um
-r13   r12 without the repair on the routes            0               2,486
-===== =============================================== =============== ============== ==============
+===== ================================== ======== ========= ===========
+Run   Change                             Overflow Over      Wire length
+                                         (tracks) adjusted
+                                                  capacity
+===== ================================== ======== ========= ===========
+r07   readback region to the edge        36,395   36,395    6.0 M um
+r08   pin strip, mclk centred, SRAM pins 0        3,140     5.05 M um
+      out of tree
+r09   r08, repair on the routes and a    6,124    6,124     5.04 M um
+      second route
+r12   r09 with the north-west soft       6,984    6,984     5.19 M um
+      blockage
+r13   r12 without the repair on the      0        2,486
+      routes
+===== ================================== ======== ========= ===========
 
 "Over adjusted capacity" counts the tracks held back for the detailed
 router; the route passes where every edge still has free tracks. The
 detailed route of r13 ended with no violation in 144 s, and that of the
 next run (r14, with the dclk reset synchroniser in the north band) in 49 s.
 
-Report lines
-------------
+4. Report lines
+===============
 
 ::
 

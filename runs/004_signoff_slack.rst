@@ -2,32 +2,43 @@
 .. 004_signoff_slack.rst : first slack and electrical pass, ECO round
 .. ==========================================================================
 
+====================================================
 First slack and electrical pass on the routed layout
 ====================================================
 
-Runs
-----
+1. Runs
+=======
 
 Sign-off's slack and electrical groups were run on three routed layouts
-(``--only slack,electrical``, about 2.5 minutes each).
+(``--only slack,electrical``, about 2.5 minutes each). The following table
+gives, for each routed layout, the worst setup and hold slack and the
+pins over the slew and capacitance limits that sign-off reported.
 
-===== ================================================ ============ ============ ========= ============= ==============
-Run   Layout                                           Setup WNS    Hold WNS     Hold      Slew pins     Capacitance
-                                                                                 ends      over (ss)     pins over (ss)
-===== ================================================ ============ ============ ========= ============= ==============
-r13   first routed layout (stage 11)                   -1.535 ns    -0.068 ns    37        194           258
-r14   dclk reset synchroniser in the north band        +0.784 ns    -0.0005 ns   1         134           232
+===== ========================== ========= ========== ===== ===== ===========
+Run   Layout                     Setup WNS Hold WNS   Hold  Slew  Capacitance
+                                                      ends  pins  pins over
+                                                            over  (ss)
+                                                            (ss)
+===== ========================== ========= ========== ===== ===== ===========
+r13   first routed layout        -1.535 ns -0.068 ns  37    194   258
       (stage 11)
-r14e  r14 after the ECO stage                          -0.269 ns    +0.087 ns    0         119           226
-r15   dclk balance, repair margins, ECO without        +0.413 ns    +0.104 ns    0         122           224
+r14   dclk reset synchroniser    +0.784 ns -0.0005 ns 1     134   232
+      in the north band
+      (stage 11)
+r14e  r14 after the ECO stage    -0.269 ns +0.087 ns  0     119   226
+r15   dclk balance, repair       +0.413 ns +0.104 ns  0     122   224
+      margins, ECO without
       buffer removal (stage 12)
-r16   buffers on every port, long nets split in the    +0.734 ns    +0.069 ns    0         311           234
+r16   buffers on every port,     +0.734 ns +0.069 ns  0     311   234
+      long nets split in the
       ECO stage (stage 12)
-r17   rst_n buffered, estimates with the rules' own    +0.080 ns    +0.026 ns    0         133           222
-      R and C spread (stage 11)
-r21   r17's flow on the netlist of 08:06 (stage 11,    +0.653 ns    +0.010 ns    0         204           253
-      the final layout)
-===== ================================================ ============ ============ ========= ============= ==============
+r17   rst_n buffered, estimates  +0.080 ns +0.026 ns  0     133   222
+      with the rules' own R and
+      C spread (stage 11)
+r21   r17's flow on the netlist  +0.653 ns +0.010 ns  0     204   253
+      of 08:06 (stage 11, the
+      final layout)
+===== ========================== ========= ========== ===== ===== ===========
 
 In r13 the worst setup path ran on dclk from ``u_rb.load_count`` through
 the beat select in the south band and back to ``u_rb.rb_data``, with a
@@ -56,8 +67,8 @@ violations after 49 and 44 iterations when they were stopped. The ECO
 rounds that closed (r14e, r15, r16) changed about 1,000 cells in 30 to 80
 s; how far a round can go on a given layout is open.
 
-Electrical
-----------
+2. Electrical
+=============
 
 The capacitance misses are almost all SRAM outputs: the kit's Liberty
 limits ``dout1`` to 27.56 fF, about 100 um of wire, and 222 of them fail.
@@ -69,8 +80,8 @@ repair buffers' nets. The port buffers of r16 (buf_1 on 1,137 ports) added
 slew misses at the ports' nets; the ECO stage now also gives each net into
 an SRAM that misses the limit the strongest buffer as its driver.
 
-Report lines
-------------
+3. Report lines
+===============
 
 ::
 

@@ -2,27 +2,30 @@
 .. 005_capture_strips.rst : capture strips under the SRAM outputs, trial
 .. ==========================================================================
 
+=====================================
 Capture strips under the SRAM outputs
 =====================================
 
-Cause
------
+1. Cause
+========
 
 On the routed layout of r22 (the netlist of 08:21, the flow of r21) the
 SRAMs' ``dout1`` pins of the middle and north rows drive wires of up to
 about 1,200 um to capture flops in the bands. The kit's Liberty limits
-those pins to 27.56 fF, about 100 um of wire. Sign-off's slack and
-electrical groups on r22 (``--only slack,electrical``):
+those pins to 27.56 fF, about 100 um of wire. The following table gives
+the results of sign-off's slack and electrical groups on r22 (``--only
+slack,electrical``).
 
-=================================== ========================================================
-Item                                r22
-=================================== ========================================================
-Setup, ss                           -0.027 ns, one end: ``u_rb.u_sync_write.sync_out[3]`` to
-                                    ``u_rb.rb_data[58]``
-Hold                                +0.0015 ns
-Slew pins over, ss / tt / ff        260 / 43 / 8 (worst ``output1091/A`` 4.76 ns)
-Capacitance pins over, ss           243 (worst segment table ``dout1[23]`` 328.3 fF)
-=================================== ========================================================
+============================ ================================================
+Item                         r22
+============================ ================================================
+Setup, ss                    -0.027 ns, one end:
+                             ``u_rb.u_sync_write.sync_out[3]`` to
+                             ``u_rb.rb_data[58]``
+Hold                         +0.0015 ns
+Slew pins over, ss / tt / ff 260 / 43 / 8 (worst ``output1091/A`` 4.76 ns)
+Capacitance pins over, ss    243 (worst segment table ``dout1[23]`` 328.3 fF)
+============================ ================================================
 
 The router's own report of the same layout at ss (``report_check_types``
 on the stage 11 extraction) splits them: 222 of 244 load misses are SRAM
@@ -43,8 +46,8 @@ Two findings on r22 itself:
   of the ``rb_*`` slew misses and of the global route's hot spot in the
   north band at x = 600 to 1,000 um.
 
-Fix tried
----------
+2. Fix tried
+============
 
 Strips of standard-cell rows in the horizontal channels, under the south
 face (``dout1``) of each SRAM above the south row, as wide as the SRAM
@@ -52,37 +55,50 @@ and 4 to 7 um from it. The field's hard blockage leaves the strips out.
 Each SRAM's capture flops (the skew schedule's query: flops within two
 cells of ``dout1``; 30 to 32 per SRAM) are held in their strip by a
 region. The runs were made in a scratch folder on the netlist of 08:21;
-none was promoted.
+none was promoted. The following table gives each trial run, its change
+and its result.
 
-===== ========================================================= ===================================================
-Run   Change                                                    Result
-===== ========================================================= ===================================================
-r23   two rows a strip, region INCLUSIVE                        legaliser: 51 capture flops of the north FIFO
-                                                                strips found no place
-r24   two rows, region EXCLUSIVE; then each strip started on    EXCLUSIVE alone: 49 flops found no place; with the
-      an unmirrored row                                         row rule legal, but mclk -7.8 ns at placement: the
-                                                                buffers on ``dout1`` were thrown out of the field
-r25   two rows, region INCLUSIVE                                legaliser: one capture flop (38 um2) found no place
-r26   three rows; cells on ``dout1`` nets and buffers that      two joining passes: mclk -2.53 ns at placement (a
-      load or drive only a strip's cells join its group before  buffer that drives a long wire was drawn into a
-      each legal placement, the readback's output region alike  strip); one pass: routed, 0 violations; stage 11
-                                                                setup mclk -3.44 ns, dclk -7.32 ns at ss
-r27   r26 with the global placement's buffers on ``dout1``      stage 8: mclk -1.17 ns, dclk -8.48 ns at ss
-      removed before the repair; the cells behind ``dout1``
-      joined through whole buffer chains
-r28   r27 with the readback's output region left alone          stage 8: mclk +0.51, aclk +3.31, dclk +0.67 ns at
-                                                                ss; global route overflowed (9,814 tracks)
-r29   r28 with the ``rb_*`` port buffers joined to the          global route passed (6,330 tracks over the adjusted
-      readback's output region                                  capacity); mclk -3.54, dclk -2.72 ns at ss on the
-                                                                global routes; detailed route stopped for time
-r30   strips as plain rows, no region: capture flops moved      stage 8: mclk -3.08 ns at ss, 816 hold cells
-      into them after global placement
-===== ========================================================= ===================================================
+===== ============================== =======================================
+Run   Change                         Result
+===== ============================== =======================================
+r23   two rows a strip, region       legaliser: 51 capture flops of the north
+      INCLUSIVE                      FIFO strips found no place
+r24   two rows, region EXCLUSIVE;    EXCLUSIVE alone: 49 flops found no
+      then each strip started on an  place; with the row rule legal, but
+      unmirrored row                 mclk -7.8 ns at placement: the buffers
+                                     on ``dout1`` were moved out of the field
+r25   two rows, region INCLUSIVE     legaliser: one capture flop (38 um2)
+                                     found no place
+r26   three rows; cells on ``dout1`` two joining passes: mclk -2.53 ns at
+      nets and buffers that load or  placement (a buffer that drives a long
+      drive only a strip's cells     wire was moved into a strip); one pass:
+      join its group before each     routed, 0 violations; stage 11 setup
+      legal placement, the           mclk -3.44 ns, dclk -7.32 ns at ss
+      readback's output region alike
+r27   r26 with the global            stage 8: mclk -1.17 ns, dclk -8.48 ns
+      placement's buffers on         at ss
+      ``dout1`` removed before the
+      repair; the cells behind
+      ``dout1`` joined through whole
+      buffer chains
+r28   r27 with the readback's output stage 8: mclk +0.51, aclk +3.31, dclk
+      region left alone              +0.67 ns at ss; global route
+                                     overflowed (9,814 tracks)
+r29   r28 with the ``rb_*`` port     global route passed (6,330 tracks over
+      buffers joined to the          the adjusted capacity); mclk -3.54,
+      readback's output region       dclk -2.72 ns at ss on the global
+                                     routes; detailed route stopped for time
+r30   strips as plain rows, no       stage 8: mclk -3.08 ns at ss, 816 hold
+      region: capture flops moved    cells
+      into them after global
+      placement
+===== ============================== =======================================
 
-Before and after
-----------------
+3. Before and after
+===================
 
-The router's report at ss, r22 against r26 (the only routed trial):
+The following table gives the router's report at ss, r22 against r26 (the
+only routed trial).
 
 =================================== ============ ============
 Item                                r22          r26
@@ -100,14 +116,14 @@ flop, where it can be buffered; but the buffers cannot stand in the field
 outside the strips, and the legaliser keeps them out of the strips'
 regions, so the wire into the bands stays unbuffered. Without a region
 (r30) the global placer's cells and the repair's buffers share the strips
-with the flops, and setup is no better. The chaotic spread of the stage 8
+with the flops, and setup is no better. The large spread of the stage 8
 figures between r26 and r29 (mclk from +0.51 to -3.54 ns for small
 changes) comes from the record manager's adder paths, which synthesis
 already misses by 2.26 ns at ss, now with a long wire from the segment
 table's strip to the west strip.
 
-Decision
---------
+4. Decision
+===========
 
 build/pnr keeps r22; the flow stays that of r22. Open:
 

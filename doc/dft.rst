@@ -19,18 +19,18 @@ The sign-off run traces no chain, so the project flushes them itself
 
 The following table lists the chains of the routed netlist (layout r46).
 
-===== ====== ============ ============= ======== ===================================
-Chain Domain Input        Output        Length   Last flop (drives the output)
-===== ====== ============ ============= ======== ===================================
-0     aclk   scan_in[0]   scan_out[0]   706      ``u_ingress.pre_left[13]``
-1     aclk   scan_in[1]   scan_out[1]   706      ``u_evfifo.wptr[0]``
-2     mclk   scan_in[2]   scan_out[2]   1,725    ``u_ch0.u_sched.rc_q[7][0]``
-3     mclk   scan_in[3]   scan_out[3]   1,726    ``u_ch0.u_dfi.word_line[2][101]``
-4     mclk   scan_in[4]   scan_out[4]   1,726    ``u_ch1.u_dfi.ret_rd_idx[2]``
-5     mclk   scan_in[5]   scan_out[5]   1,726    ``u_ch1.u_dfi.ret_word[6][127]``
-6     mclk   scan_in[6]   scan_out[6]   1,726    ``u_rb.slot[2][6]``
-7     dclk   scan_in[7]   scan_out[7]   93       ``u_rb.rb_data[45]``
-===== ====== ============ ============= ======== ===================================
+===== ====== ========== =========== ====== =================================
+Chain Domain Input      Output      Length Last flop (drives the output)
+===== ====== ========== =========== ====== =================================
+0     aclk   scan_in[0] scan_out[0] 706    ``u_ingress.pre_left[13]``
+1     aclk   scan_in[1] scan_out[1] 706    ``u_evfifo.wptr[0]``
+2     mclk   scan_in[2] scan_out[2] 1,725  ``u_ch0.u_sched.rc_q[7][0]``
+3     mclk   scan_in[3] scan_out[3] 1,726  ``u_ch0.u_dfi.word_line[2][101]``
+4     mclk   scan_in[4] scan_out[4] 1,726  ``u_ch1.u_dfi.ret_rd_idx[2]``
+5     mclk   scan_in[5] scan_out[5] 1,726  ``u_ch1.u_dfi.ret_word[6][127]``
+6     mclk   scan_in[6] scan_out[6] 1,726  ``u_rb.slot[2][6]``
+7     dclk   scan_in[7] scan_out[7] 93     ``u_rb.rb_data[45]``
+===== ====== ========== =========== ====== =================================
 
 * 10,134 scan flops in all, every one on the rising edge of its clock.
 * A chain holds the flops of one domain: the clock port that the flop's
@@ -47,7 +47,7 @@ Chain Domain Input        Output        Length   Last flop (drives the output)
   gates and the gates that synthesis inferred, 321 gate cells in the
   routed netlist of r46 with the tree builder's copies.
 * ``test_mode`` = 1 takes ``rst_n`` straight to the domain resets
-  (specification, section 2.3).
+  (block specification, section 2.3).
 * Shift runs all three clocks at 40.0 ns (block specification, section
   2.1), so a load of the longest chain takes 1,726 x 40 ns = 69.04 us
   (r46).
@@ -163,14 +163,18 @@ repository; these copies were not made again on r46:
   links, each behind such a flop, and none in the four-state run. The
   following table gives them; the probe was not repeated on r46.
 
-  ===== ========================================= =========================================
-  Chain Upstream flop (feeds)                     Downstream flop
-  ===== ========================================= =========================================
-  0     ``u_ingress.cg_en`` (``u_cg_acq`` enable) ``u_ingress.refused[0]``
-  0     ``u_rst_sync_a.rst_out_n`` (aclk reset)   ``u_ch0.u_wfifo.u_sync_rptr.sync_meta[9]``
-  6     ``u_rec.mdp_en`` (``u_cg_mdp`` enable)    ``u_ch1.u_wfifo.rptr[0]``
-  6     ``u_rst_sync_m.rst_out_n`` (mclk reset)   ``u_regs.cfg_pre[11]``
-  ===== ========================================= =========================================
+  ===== =========================== =========================================
+  Chain Upstream flop (feeds)       Downstream flop
+  ===== =========================== =========================================
+  0     ``u_ingress.cg_en``         ``u_ingress.refused[0]``
+        (``u_cg_acq`` enable)
+  0     ``u_rst_sync_a.rst_out_n``  ``u_ch0.u_wfifo.u_sync_rptr.sync_meta[9]``
+        (aclk reset)
+  6     ``u_rec.mdp_en``            ``u_ch1.u_wfifo.rptr[0]``
+        (``u_cg_mdp`` enable)
+  6     ``u_rst_sync_m.rst_out_n``  ``u_regs.cfg_pre[11]``
+        (mclk reset)
+  ===== =========================== =========================================
 
   So the stitch was right. The four links, each from a free clock to a
   gated one, are to be checked in the shift-mode hold report.

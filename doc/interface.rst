@@ -13,48 +13,49 @@ Phase ``p`` (0 to 3) of a DFI vector is bit field ``[p*W +: W]``; phase 0 is
 the earliest DRAM clock of the ``mclk`` cycle. The following table lists
 every port.
 
-=================== ===== ===== ====== ==========================================
-Port                Dir   Width Clock  Function
-=================== ===== ===== ====== ==========================================
-aclk                in    1     clock  sample clock, 62.5 MHz
-samp_data           in    256   aclk   sample word; byte i is sample i, byte 0 oldest
-samp_valid          in    1     aclk   samp_data holds a word
-trig_strobe         in    1     aclk   the word of this cycle holds the trigger
-trig_offset         in    5     aclk   byte of the trigger sample in that word
-mclk                in    1     clock  memory clock, 83.33 MHz
-dfiN_address        out   56    mclk   4 phases x 14 bits (A13:A0)
-dfiN_bank           out   12    mclk   4 phases x 3 bits
-dfiN_ras_n          out   4     mclk   one bit a phase
-dfiN_cas_n          out   4     mclk   one bit a phase
-dfiN_we_n           out   4     mclk   one bit a phase
-dfiN_cs_n           out   4     mclk   one bit a phase
-dfiN_cke            out   4     mclk   one bit a phase
-dfiN_odt            out   4     mclk   one bit a phase
-dfiN_reset_n        out   4     mclk   one bit a phase
-dfiN_wrdata_en      out   4     mclk   one bit a phase
-dfiN_wrdata         out   128   mclk   4 phases x 32 bits (two 16-bit beats)
-dfiN_wrdata_mask    out   16    mclk   4 phases x 4 bits, 1 = byte masked
-dfiN_rddata_en      out   4     mclk   one bit a phase
-dfiN_rddata         in    128   mclk   4 phases x 32 bits
-dfiN_rddata_valid   in    4     mclk   one bit a phase
-dfiN_init_start     out   1     mclk   DFI initialisation request
-dfiN_init_complete  in    1     mclk   DFI initialisation done
-dclk                in    1     clock  display clock, 50 MHz
-rb_data             out   64    dclk   readback beat
-rb_valid            out   1     dclk   rb_data holds a beat
-rb_ready            in    1     dclk   the display takes the beat
-reg_req             in    1     mclk   register request
-reg_we              in    1     mclk   1 = write
-reg_addr            in    8     mclk   byte address, multiple of 4
-reg_wdata           in    32    mclk   write data
-reg_rdata           out   32    mclk   read data, valid with reg_ack
-reg_ack             out   1     mclk   one-cycle acknowledgement
-rst_n               in    1     async  reset, active low
-scan_en             in    1     none   scan shift enable
-test_mode           in    1     none   test mode (reset bypass)
-scan_in             in    8     chain  chain inputs, each on its chain's clock
-scan_out            out   8     chain  chain outputs, each on its chain's clock
-=================== ===== ===== ====== ==========================================
+================== === ===== ===== ============================================
+Port               Dir Width Clock Function
+================== === ===== ===== ============================================
+aclk               in  1     clock sample clock, 62.5 MHz
+samp_data          in  256   aclk  sample word; byte i is sample i, byte 0
+                                   oldest
+samp_valid         in  1     aclk  samp_data holds a word
+trig_strobe        in  1     aclk  the word of this cycle holds the trigger
+trig_offset        in  5     aclk  byte of the trigger sample in that word
+mclk               in  1     clock memory clock, 83.33 MHz
+dfiN_address       out 56    mclk  4 phases x 14 bits (A13:A0)
+dfiN_bank          out 12    mclk  4 phases x 3 bits
+dfiN_ras_n         out 4     mclk  one bit a phase
+dfiN_cas_n         out 4     mclk  one bit a phase
+dfiN_we_n          out 4     mclk  one bit a phase
+dfiN_cs_n          out 4     mclk  one bit a phase
+dfiN_cke           out 4     mclk  one bit a phase
+dfiN_odt           out 4     mclk  one bit a phase
+dfiN_reset_n       out 4     mclk  one bit a phase
+dfiN_wrdata_en     out 4     mclk  one bit a phase
+dfiN_wrdata        out 128   mclk  4 phases x 32 bits (two 16-bit beats)
+dfiN_wrdata_mask   out 16    mclk  4 phases x 4 bits, 1 = byte masked
+dfiN_rddata_en     out 4     mclk  one bit a phase
+dfiN_rddata        in  128   mclk  4 phases x 32 bits
+dfiN_rddata_valid  in  4     mclk  one bit a phase
+dfiN_init_start    out 1     mclk  DFI initialisation request
+dfiN_init_complete in  1     mclk  DFI initialisation done
+dclk               in  1     clock display clock, 50 MHz
+rb_data            out 64    dclk  readback beat
+rb_valid           out 1     dclk  rb_data holds a beat
+rb_ready           in  1     dclk  the display takes the beat
+reg_req            in  1     mclk  register request
+reg_we             in  1     mclk  1 = write
+reg_addr           in  8     mclk  byte address, multiple of 4
+reg_wdata          in  32    mclk  write data
+reg_rdata          out 32    mclk  read data, valid with reg_ack
+reg_ack            out 1     mclk  one-cycle acknowledgement
+rst_n              in  1     async reset, active low
+scan_en            in  1     none  scan shift enable
+test_mode          in  1     none  test mode (reset bypass)
+scan_in            in  8     chain chain inputs, each on its chain's clock
+scan_out           out 8     chain chain outputs, each on its chain's clock
+================== === ===== ===== ============================================
 
 N is 0 or 1. The scan outputs are 0 in the RTL; scan insertion stitches
 them. Chains 0 and 1 shift on ``aclk``, chains 2 to 6 on ``mclk`` and
@@ -192,9 +193,8 @@ written, with bit 8 = 0.
   DFI_CTRL.sched_en = 0; with sched_en = 1 a change can break DRAM timing.
 * DCMD issues one command on each selected channel at phase 0, two slots
   after the write once no run is in flight, and only while
-  DFI_CTRL.sched_en = 0. With sched_en = 1 it is
-  ignored. A DCMD write while the previous one is pending (dcmd_busy = 1)
-  is ignored.
+  DFI_CTRL.sched_en = 0. With sched_en = 1 it is ignored. A DCMD write
+  while the previous one is pending (dcmd_busy = 1) is ignored.
 * Writing CTRL.run = 1 while the block is not stopped, or while a readback
   or the segment-table clear runs, is remembered: the record starts once
   all three have ended. Writing run = 0 before the record starts cancels it.
@@ -209,7 +209,6 @@ written, with bit 8 = 0.
 * LAST_SEG clears when a record starts.
 * STATUS.rb_refused and rb_uncaptured are updated by each readback start
   request and hold until the next one.
-
 
 7. Reset
 ========

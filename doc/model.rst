@@ -65,16 +65,15 @@ pattern that the testbench drives.
 --------------
 
 ``model/test_amc_model.py`` holds 32 pytest checks; all 32 pass (run of
-section 4). Each expected figure is
-worked out by hand in the test from the specification. They cover the
-address rule with and without rounding, circular pre-fill, triggers
-ignored before the pre-fill and after the first trigger, refusals by a
-full event FIFO and by a hold, the hold answer rules, the table entry
-layout, segment wrap and overwrite, invalidation of the next entry, the
-single-segment record, a stop inside the post count, the byte rotation for
-``o`` = 0, 1 and 31, the last output word taking word ``T + post``, a
-readback that wraps inside its segment, rejected settings, and the case
-file layout.
+section 4). Each expected figure is worked out by hand in the test from
+the specification. They cover the address rule with and without rounding,
+circular pre-fill, triggers ignored before the pre-fill and after the
+first trigger, refusals by a full event FIFO and by a hold, the hold
+answer rules, the table entry layout, segment wrap and overwrite,
+invalidation of the next entry, the single-segment record, a stop inside
+the post count, the byte rotation for ``o`` = 0, 1 and 31, the last output
+word taking word ``T + post``, a readback that wraps inside its segment,
+rejected settings, and the case file layout.
 
 A copy of the model without the rounding of ``q`` failed 5 of the tests,
 and a copy that wrote the two table entries in the other order failed 2.
@@ -188,9 +187,9 @@ the answers to fall before the next request, and a record starts only with
 no readback running. It checks that no word is stored into a segment while
 it is read back, that grant and refusal are never both 1, and that every
 request ends. With 3 segments and 2 pending events it explored 15,509
-states in under 1 s (run of section 4). It leaves out the words' addresses, the pre-fill and
-post counts beyond post = 1, and the stop acknowledgement, which the first
-model checks.
+states in under 1 s (run of section 4). It leaves out the words'
+addresses, the pre-fill and post counts beyond post = 1, and the stop
+acknowledgement, which the first model checks.
 
 3.3 Decisions and findings
 --------------------------
@@ -214,7 +213,7 @@ both are still found.
   trigger in segment ``c`` is accepted, and ``post`` words later the
   ingress writes into the segment under readback. The model's rule (and the
   reference model's): a trigger accepted at that edge counts for the
-  answer, so the hold is refused and the trigger stands.
+  answer, so the hold is refused and the trigger remains accepted.
 
 4. Running
 ==========

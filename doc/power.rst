@@ -21,7 +21,7 @@ own script ``scripts/power_ratio.py`` does.
   models in ``tb/models``.
 * The storage inside the kit's cells also comes from ``tb/models``: the
   flip-flop primitives (plain, reset and set) and the clock-gate latch.
-  They mend two hazards of the kit's primitives in the simulator:
+  They avoid two hazards of the kit's primitives in the simulator:
 
   - It evaluates a primitive as soon as its clock net changes. A flip-flop
     at the end of a deeper clock branch can then take data that another
@@ -66,10 +66,11 @@ own script ``scripts/power_ratio.py`` does.
   pins have activity that neither the dump nor a clock gives, and when an
   input is missing or cannot be read.
 
-Run it from the project's root::
+Run it from the project's root. The first command simulates, then
+measures (about 15 min); the second measures the last dump (about 4 min)::
 
-    python3 scripts/power_ratio.py            # simulate, then measure (about 15 min)
-    python3 scripts/power_ratio.py --reuse    # measure the last dump (about 4 min)
+    python3 scripts/power_ratio.py
+    python3 scripts/power_ratio.py --reuse
 
 Results go to ``build/power/power_ratio.txt``.
 
@@ -138,7 +139,7 @@ all others      0.08 mW  1.3 %   19.46 mW   4,278
 * Clock buffers and gates take 3.22 mW of idle (53 %), registers and
   latches 2.40 mW (39 %), other logic 0.50 mW (8 %).
 * The schedulers, the record manager and the register file stay on free
-  mclk, as the clock-gates section of the specification (2.2) puts them,
+  mclk, as the block specification, section 2.2, places them,
   but their registers now load only when their value changes, and
   synthesis gates those enables (117 gates for 1,503 bits on these units).
   Each scheduler fell from 2.27 to 0.55 mW idle, the record manager from

@@ -138,18 +138,19 @@ proc measure_offsets {units} {
 # with pins on both sides of its window moves its mean offset at ss
 # towards the aim at ss (clocking document, section 2.1), which brings ff
 # along at a third of the step.
-proc unit_direction {names offsets target} {
+proc unit_direction {names offsets target {guard 0.0}} {
   global SCHEDULE_WINDOW SCHEDULE_TOLERANCE CORNERS
+  set window [expr {$SCHEDULE_WINDOW - $guard}]
   set early 0
   set late 0
   set total 0.0
   foreach name $names {
     foreach corner [dict keys $CORNERS] {
       set offset [dict get $offsets $name $corner]
-      if {$offset > $target + $SCHEDULE_WINDOW} {
+      if {$offset > $target + $window} {
         set late 1
       }
-      if {$offset < $target - $SCHEDULE_WINDOW} {
+      if {$offset < $target - $window} {
         set early 1
       }
     }
@@ -294,12 +295,12 @@ proc move_unit_up {buffer_name entry_name} {
 }
 
 # Units that miss, with their direction: {buffer entry direction}
-proc missing_units {units offsets} {
+proc missing_units {units offsets {guard 0.0}} {
   set misses {}
   foreach unit $units {
     lassign $unit buffer entry_name names
     set target [lindex [entry_named $entry_name] 4]
-    set direction [unit_direction $names $offsets $target]
+    set direction [unit_direction $names $offsets $target $guard]
     if {$direction != 0} {
       lappend misses [list $buffer $entry_name $direction]
     }
@@ -457,7 +458,7 @@ if {$resized + $copied > 0} {
 
 set stepped_total 0
 for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
-  set misses [missing_units $units $offsets]
+  set misses [missing_units $units $offsets $TRIM_GUARD]
   if {[llength $misses] == 0} {
     break
   }
@@ -518,7 +519,7 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
 # A unit still outside its window takes the sizes with which it came
 # nearest
 set restored 0
-foreach miss [missing_units $units $offsets] {
+foreach miss [missing_units $units $offsets $TRIM_GUARD] {
   lassign $miss buffer entry_name direction
   set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
   set target [lindex [entry_named $entry_name] 4]

@@ -398,6 +398,9 @@ set ROUTE_END_ITERATION 64
 # steps each missing group's buffer by one size; five sizes bound a group
 # to four steps, so eight rounds leave room for a step back.
 set TRIM_ROUNDS         8
+# The rounds keep each group this far inside its window: the route and
+# extraction after them moved a capture group by 7 ps (r72)
+set TRIM_GUARD          0.02
 # An extra cell ahead of a group's own buffer: for an SRAM pin that swings
 # across the 0.35 ns step between clkdlybuf4s25_1 and clkdlybuf4s50_1
 # (clkbuf_1, about 0.27 ns at ss), and for a capture group still early at

@@ -70,6 +70,10 @@ r68     r67 with the gate copies' test enable from their   3.152    0.512    3.4
         restarted after a move
 r69     r68 with the trim stage's electrical repair and    3.145    0.484    3.396     5 / 5
         clkbuf_4 as the capture groups' weakest size
+r70     r69 with each sdlclkp_1 clock gate at sdlclkp_2    3.145    0.470    3.393     5 / 5
+r71     r70 with clock-pin slews repaired in the trim      3.146    0.457    3.394     5 / 5
+r72     r71 with one copy procedure for gates and          none     none     none      4 / 5
+        drivers (the trim stage failed, below)
 ======= ================================================== ======== ======== ========= ==========
 
 Sign-off's slack, electrical and clocks checks on r67 and r68 (runs of
@@ -85,6 +89,22 @@ those checks alone) found two faults that the clock report does not see:
   capture buffers that the trim had stepped down to clkbuf_1 or
   clkdlybuf4s15_1. The capture ladder now ends at clkbuf_4, and a group
   still early there gets an extra clkbuf_2 ahead of its buffer (r69).
+
+The same checks on r69 and r70 found the rest of the clock-pin slews: 119
+pins over 150 ps at tt (worst 176 ps) behind the synthesised enables'
+sdlclkp_1 gates and their copies, then 46 (worst 167 ps) behind larger
+gates and a capture buffer whose flops lie apart. Every sdlclkp_1 now
+takes sdlclkp_2 after the builder's tree (r70), and the trim stage sizes
+up, or copies beside the farther half of its flops, each clock driver
+whose flops see more than 0.24 ns at ss on the extracted wires (sign-off
+gave 0.167 ns at tt where ss gave 0.289 ns). On r71 sign-off's slack,
+electrical and clocks checks pass.
+
+The first release run (r72, commit f341442) stopped at the trim stage:
+the rounds left fifo_capture at -0.045 ns at ss, and after the route of
+the 122 changed nets the new extraction put it at -0.052 ns, 2 ps outside
+its window. The rounds now keep every group 0.02 ns inside its window;
+on r72's routed layout the trim then passes.
 
 Trials of the builder's options on the free mclk tree alone, on
 placement estimates (stage 7 only, no layout): clusters of 64 within
@@ -129,10 +149,11 @@ given nets alone, the builder builds no balanced tree behind gates.
 4. Result
 =========
 
-The flow keeps r69's scripts: the trunk over the band, gate copies for
-the far registers, the graft with early subtrees padded, targets -0.15,
-+0.10 and 0.00 ns, and the trim stage with its extra cells and its
-electrical repair. On r69 the clock report passes at both corners (mclk
-at ss: mean 3.145 ns, skew 0.484 ns, insertion 3.396 ns; every group
+The flow keeps r71's scripts with the guard of r72: the trunk over the
+band, gate copies for the far registers, the graft with early subtrees padded, targets -0.15,
++0.10 and 0.00 ns, the clock gates at sdlclkp_2 or larger, and the trim
+stage with its extra cells, its guard, its clock-pin slew repair and its
+electrical repair. On r71 the clock report passes at both corners (mclk
+at ss: mean 3.146 ns, skew 0.457 ns, insertion 3.394 ns; every group
 within its window at ss and ff). The release run rebuilds it from a clean
 checkout; its figures are in the clocking document, section 3.

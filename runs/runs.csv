@@ -68,3 +68,7 @@ r65,RTL 5ee9d1d,r64 with clkdlybuf4s15_1 and clkbuf_1 for capture groups (trial)
 r66,RTL 5ee9d1d,r65 scripts from the floorplan with constant settings,12_trim,mclk +0.211 (12_trim),+0.071 (12_trim),218,0,,clock report at ss: mclk mean 3.146 skew 0.497 insertion 3.404 ns; groups met 3 of 5 at ss, 5 at ff (run record 009)
 r67,RTL 5ee9d1d,r66 with an extra clkbuf_1 where an SRAM pin swings across the ladder step,12_trim,mclk +0.211 (12_trim),+0.072 (12_trim),218,0,,clock report at ss: mclk mean 3.146 skew 0.497 insertion 3.404 ns; groups met 5 of 5 at ss, 5 at ff (run record 009)
 r68,RTL 5ee9d1d,r67 with the gate copies' test enable from their own registers; capture ladder restarted after a move,12_trim,mclk +0.401 (sign-off),+0.045 (sign-off),218,0,,clock report at ss: mclk mean 3.152 skew 0.512 insertion 3.411 ns; groups met 5 of 5 at ss and ff; sign-off electrical (37 scan-enable pins at 1.69 ns) and clocks (171 clock pins over 150 ps at tt) failed (run record 009)
+r69,RTL 5ee9d1d,r68 with the trim stage's electrical repair and clkbuf_4 as the capture groups' weakest size,12_trim,mclk +0.832 (sign-off),+0.044 (sign-off),184,0,,clock report at ss: mclk mean 3.145 skew 0.484 insertion 3.396 ns; groups met 5 of 5 at ss and ff; sign-off clocks failed (119 clock pins over 150 ps at tt behind sdlclkp_1 gates) (run record 009)
+r70,RTL 5ee9d1d,r69 with every sdlclkp_1 clock gate at sdlclkp_2,12_trim,mclk +0.971 (sign-off),+0.058 (sign-off),305,0,,clock report at ss: mclk mean 3.145 skew 0.470 insertion 3.393 ns; groups met 5 of 5 at ss and ff; sign-off clocks failed (46 clock pins over 150 ps at tt) (run record 009)
+r71,RTL 5ee9d1d,r70 with the trim stage's clock-pin slew repair on the extracted wires,12_trim,mclk +0.971 (sign-off),+0.056 (sign-off),305,0,,clock report at ss: mclk mean 3.146 skew 0.457 insertion 3.394 ns; groups met 5 of 5 at ss and ff; sign-off slack electrical and clocks pass (run record 009)
+r72,RTL 5ee9d1d,r71 with one copy procedure for gates and drivers (copies placed at their sinks' cells); first release attempt,12_trim,,,,,,trim stage failed: fifo_capture at -0.052 ns at ss on the new extraction (window from -0.05 ns) after the rounds left it at -0.045 ns; the run was stopped (run record 009)

@@ -155,7 +155,8 @@ w = 0.15 ns at both corners only if::
 
     max(T - w, r (T - w))  <=  o  <=  min(T + w, r (T + w))
 
-This range is empty for |T| above w (r + 1) / (r - 1) = 0.33 ns, and
+This range is empty for a target further than w (r + 1) / (r - 1) =
+0.33 ns from the mean, and
 narrow near it: at T = -0.30 ns it is 0.045 ns wide, less than one
 group's own spread. At T = -0.20 ns it is -0.35 to -0.135 ns (0.215 ns);
 at T = -0.15 ns it is -0.30 to 0 ns; at T = +0.10 ns it is -0.05 to

@@ -68,7 +68,9 @@ proc corner_mean {clock corner scheduled} {
 
 # Scheduled groups by their own buffer: {buffer entry pins}. Each pin's
 # own buffer is the driver of its net, placed there by the clock-tree
-# stage; a pin without one is an error.
+# stage. A capture group whose buffer the rounds removed (below) hangs on
+# its clock gate and stays as it is; an SRAM pin without a buffer of its
+# own is an error.
 proc schedule_units {} {
   global SKEW_SCHEDULE
   array set units {}
@@ -80,7 +82,7 @@ proc schedule_units {} {
     }
     foreach iterm $pins {
       set driver [net_driver [$iterm getNet]]
-      if {$driver eq "NULL" || ![string match sched_* [[$driver getInst] getName]]} {
+      if {$driver eq "NULL" || ($kind eq "macro" && ![string match sched_* [[$driver getInst] getName]])} {
         error "skew schedule $name: [pin_name $iterm] has no buffer of its own"
       }
       set buffer [[$driver getInst] getName]
@@ -251,6 +253,9 @@ proc size_list_of {entry_name} {
 # The sizes run from the latest to the earliest: a step earlier is one up
 proc step_unit {buffer_name entry_name direction} {
   global slew_floor
+  if {![string match sched_* $buffer_name]} {
+    return 0
+  }
   set sizes [size_list_of $entry_name]
   set inst [[block] findInst $buffer_name]
   set index [lsearch -exact $sizes [[$inst getMaster] getName]]
@@ -275,7 +280,7 @@ proc step_unit {buffer_name entry_name direction} {
 # trunk.
 proc move_unit_up {buffer_name entry_name} {
   global moved_cells moved_nets
-  if {[lindex [entry_named $entry_name] 2] ne "capture"} {
+  if {[lindex [entry_named $entry_name] 2] ne "capture" || ![string match sched_* $buffer_name]} {
     return 0
   }
   set inst [[block] findInst $buffer_name]
@@ -291,6 +296,24 @@ proc move_unit_up {buffer_name entry_name} {
   set sizes [size_list_of $entry_name]
   replace_cell $buffer_name [lindex $sizes [expr {[llength $sizes] / 2}]]
   lappend moved_cells $buffer_name
+  return 1
+}
+
+# A capture group late at its strongest size behind a clock gate, which it
+# cannot move past, loses its own buffer and hangs on the gate (r74: one
+# group behind a gate copy stayed at +0.28 ns against a window to +0.25).
+# Returns 1 if removed.
+proc bypass_unit {buffer_name entry_name} {
+  global moved_cells CLOCK_GATE_CELLS
+  if {[lindex [entry_named $entry_name] 2] ne "capture" || ![string match sched_* $buffer_name]} {
+    return 0
+  }
+  set driver [net_driver [[first_input [[block] findInst $buffer_name]] getNet]]
+  if {$driver eq "NULL" || ![matches_any [[[$driver getInst] getMaster] getName] $CLOCK_GATE_CELLS]} {
+    return 0
+  }
+  lappend moved_cells [[$driver getInst] getName]
+  remove_buffers $buffer_name
   return 1
 }
 
@@ -389,6 +412,7 @@ remove_fillers
 set states [cell_states]
 set moved_cells {}
 set moved_nets {}
+set bypassed 0
 # ==========================================================================
 # Clock-pin slew on the extracted wires
 # ==========================================================================
@@ -490,6 +514,9 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
       set action "to [[[[block] findInst $buffer] getMaster] getName]"
     } elseif {$direction < 0 && [move_unit_up $buffer $entry_name]} {
       set action "up a level"
+    } elseif {$direction < 0 && [bypass_unit $buffer $entry_name]} {
+      set action "removed: the group hangs on its clock gate"
+      set bypassed 1
     } elseif {$direction > 0 && ![info exists extra($buffer)] && $kind eq "capture"} {
       # Early at its weakest size: an extra cell ahead of its buffer
       set extra($buffer) [add_extra $buffer $entry_name]
@@ -514,6 +541,10 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
     break
   }
   incr stepped_total $stepped
+  if {$bypassed} {
+    set units [schedule_units]
+    set bypassed 0
+  }
   set offsets [measure_offsets $units]
 }
 # A unit still outside its window takes the sizes with which it came

@@ -234,6 +234,32 @@ foreach gate_name $TRUNK_GATES {
 global_connect
 detailed_placement
 
+# An inferred gate whose registers lie far apart (u_rec's gate of 40
+# registers from y 240 to 1,220 um arrived 0.55 ns after the mean on r73)
+# gets a copy for each part of at most CLOCK_GATE_SPAN um (half the box's
+# perimeter), ahead of the builder, which then balances each copy.
+set root_gate_names [lmap entry $ROOT_GATES {lindex $entry 0}]
+set gate_copies 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![matches_any $master $CLOCK_GATE_CELLS] || [string match trunk_* [$inst getName]]} {
+    continue
+  }
+  if {[lsearch -exact $root_gate_names [string map {\\ ""} [$inst getName]]] >= 0} {
+    continue
+  }
+  set sinks [net_sinks [output_net $inst]]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set parts [bisect $sinks 100000 $CLOCK_GATE_SPAN]
+  foreach part [lrange $parts 1 end] {
+    copy_driver $inst gate_copy_$gate_copies [lmap sink $part {lindex $sink 0}]
+    incr gate_copies
+  }
+}
+puts "CLOCK GATES copied $gate_copies times for far registers"
+
 # One inferred gate often clocks registers spread over a band, and the
 # deep tree behind it set the latency of the whole domain. The router's
 # own option that copies such gates comes from the make include.

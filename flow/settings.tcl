@@ -261,6 +261,9 @@ set CTS_MAX_SKEW      0.30
 set CTS_NDR           root_only
 set CTS_BUFFERS       {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_ROOT_BUFFER   sky130_fd_sc_hd__clkbuf_16
+# An inferred clock gate gets a copy for each part of its registers within
+# this span (half the box's perimeter), ahead of the builder
+set CLOCK_GATE_SPAN   400.0
 # Clock gates too weak for the flops behind them, and the size they take
 set CLOCK_GATE_UPSIZE {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 

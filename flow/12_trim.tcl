@@ -331,68 +331,6 @@ proc missing_units {units offsets {guard 0.0}} {
   return $misses
 }
 
-proc cell_states {} {
-  array set states {}
-  foreach inst [[block] getInsts] {
-    lassign [$inst getLocation] x y
-    set states([$inst getName]) [list [[$inst getMaster] getName] $x $y]
-  }
-  return [array get states]
-}
-
-# Legalise with the unchanged cells held (a resized cell is a changed one),
-# then route the nets at the pins of every cell that changed or moved
-proc route_changes {before_states} {
-  global OUT SIGNAL_BOTTOM SIGNAL_TOP ROUTE_END_ITERATION TIE_CELL TIE_PADDING
-  array set before $before_states
-  global_route -start_incremental
-  set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING
-  array set now [cell_states]
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq $now($name) \
-          && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  set_placement_padding -masters $TIE_CELL -left 0 -right 0
-  global moved_cells moved_nets
-  array set after [cell_states]
-  array set touched {}
-  foreach name $moved_nets {
-    set touched($name) [[block] findNet $name]
-  }
-  foreach name [array names after] {
-    if {[info exists before($name)] && $before($name) eq $after($name) \
-          && [lsearch -exact $moved_cells $name] < 0} {
-      continue
-    }
-    foreach iterm [[[block] findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        set touched([$net getName]) $net
-      }
-    }
-  }
-  foreach name [array names touched] {
-    set wire [$touched($name) getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "TRIM nets routed again [llength [array names touched]]"
-  global_route -end_incremental
-  detailed_route -output_drc $OUT/12_trim.drc.rpt \
-    -bottom_routing_layer $SIGNAL_BOTTOM -top_routing_layer $SIGNAL_TOP \
-    -droute_end_iter $ROUTE_END_ITERATION -verbose 0
-}
-
 proc write_table {units offsets when report} {
   foreach line [offset_table $units $offsets] {
     puts "TRIM $when $line"
@@ -596,7 +534,8 @@ restore_case_ports
 # ==========================================================================
 # Route, save, extract, measure
 # ==========================================================================
-route_changes $states
+global_route -start_incremental
+puts "TRIM nets routed again [eco_reroute $states $moved_cells $moved_nets $OUT/12_trim.drc.rpt]"
 filler_placement $FILL_CELLS
 global_connect
 check_placement

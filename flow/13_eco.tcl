@@ -17,17 +17,7 @@ dict for {corner rules} $CORNER_RULES {
 }
 remove_fillers
 
-# Cells before the round, by name: {master x y}
-proc cell_states {} {
-  array set states {}
-  foreach inst [[block] getInsts] {
-    lassign [$inst getLocation] x y
-    set states([$inst getName]) [list [[$inst getMaster] getName] $x $y]
-  }
-  return [array get states]
-}
-
-array set before [cell_states]
+set before [cell_states]
 
 # The SRAM outputs break the kit's 27.56 fF limit wherever no row lies
 # near their face, which no buffer can mend: their nets stay as they are,
@@ -167,50 +157,8 @@ puts "ECO slew nets split $split, drivers strengthened $strengthened"
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_buffer_removal
 repair_hold_listed 13_eco $ECO_HOLD_MARGIN
 
-foreach inst [[block] getInsts] {
-  if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Nets at the pins of new, resized or moved cells lose their wires
-array set after [cell_states]
-array set touched {}
-foreach name [array names after] {
-  if {![info exists before($name)] || $before($name) ne $after($name)} {
-    foreach iterm [[[block] findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        set touched([$net getName]) $net
-      }
-    }
-  }
-}
-foreach name [array names touched] {
-  set wire [$touched($name) getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set changed 0
-foreach name [array names after] {
-  if {![info exists before($name)] || $before($name) ne $after($name)} {
-    incr changed
-  }
-}
-puts "ECO cells changed $changed nets rerouted [llength [array names touched]]"
-global_route -end_incremental
-
-# Detailed route of the open nets, fill and views
-detailed_route -output_drc $OUT/13_eco.drc.rpt \
-  -bottom_routing_layer $SIGNAL_BOTTOM -top_routing_layer $SIGNAL_TOP \
-  -droute_end_iter $ROUTE_END_ITERATION -verbose 1
+# Legalise and route the changed cells' nets
+puts "ECO nets routed again [eco_reroute $before {} {} $OUT/13_eco.drc.rpt]"
 filler_placement $FILL_CELLS
 global_connect
 check_placement

@@ -118,6 +118,26 @@ proc trunk_level {sinks limit span cell name} {
   return $inputs
 }
 
+# Levels of drivers over the given sinks, each over at most TRUNK_FANOUT
+# buffers of the level below within a span that doubles from level to
+# level, until at most TRUNK_FANOUT are left; these stand beside `beside`.
+# Returns the number of drivers at each level.
+proc driver_levels {nodes prefix beside} {
+  global TRUNK_CELL TRUNK_FANOUT TRUNK_DRIVER_SPAN
+  set span $TRUNK_DRIVER_SPAN
+  set levels {}
+  for {set level 1} {[llength $nodes] > $TRUNK_FANOUT} {incr level} {
+    set nodes [trunk_level $nodes $TRUNK_FANOUT $span $TRUNK_CELL ${prefix}_drv${level}]
+    lappend levels [llength $nodes]
+    set span [expr {2 * $span}]
+  }
+  lassign [$beside getLocation] x y
+  foreach node $nodes {
+    [[lindex $node 0] getInst] setLocation $x $y
+  }
+  return $levels
+}
+
 # The trunk under a gate: taps over the registers; levels of drivers, each
 # over at most TRUNK_FANOUT buffers of the level below within a span that
 # doubles from level to level, until at most TRUNK_FANOUT are left; these
@@ -130,19 +150,7 @@ proc build_trunk {gate sinks prefix} {
   foreach tap $taps {
     lappend tap_nets [[output_net [[lindex $tap 0] getInst]] getName]
   }
-  set nodes $taps
-  set span $TRUNK_DRIVER_SPAN
-  set levels {}
-  for {set level 1} {[llength $nodes] > $TRUNK_FANOUT} {incr level} {
-    set nodes [trunk_level $nodes $TRUNK_FANOUT $span $TRUNK_CELL ${prefix}_drv${level}]
-    lappend levels [llength $nodes]
-    set span [expr {2 * $span}]
-  }
-  # The top level stands beside the gate
-  lassign [$gate getLocation] x y
-  foreach node $nodes {
-    [[lindex $node 0] getInst] setLocation $x $y
-  }
+  set levels [driver_levels $taps $prefix $gate]
   puts [format "TRUNK %-16s sinks %5d taps %3d drivers by level %s" [$gate getName] \
           [llength $sinks] [llength $taps] [join $levels /]]
   return $tap_nets
@@ -341,17 +349,7 @@ proc graft_tree {root prefix} {
   set nodes [net_sinks [output_net $root]]
   set count [llength $nodes]
   set cut_pins [lmap node $nodes {lindex $node 0}]
-  set span $TRUNK_DRIVER_SPAN
-  set sizes {}
-  for {set level 1} {[llength $nodes] > $TRUNK_FANOUT} {incr level} {
-    set nodes [trunk_level $nodes $TRUNK_FANOUT $span $TRUNK_CELL ${prefix}_drv${level}]
-    lappend sizes [llength $nodes]
-    set span [expr {2 * $span}]
-  }
-  lassign [$root getLocation] x y
-  foreach node $nodes {
-    [[lindex $node 0] getInst] setLocation $x $y
-  }
+  set sizes [driver_levels $nodes $prefix $root]
   puts [format "GRAFT %s: %d upper buffers removed, %d sinks at level %d, drivers by level %s" \
           [$root getName] [llength $upper] $count $cut [join $sizes /]]
   return $cut_pins

@@ -251,6 +251,75 @@ proc report_clock_slacks {name} {
 }
 
 # ==========================================================================
+# ECO route
+# ==========================================================================
+# Cells by name: {master x y}, to tell which cells an ECO changed
+proc cell_states {} {
+  array set states {}
+  foreach inst [[block] getInsts] {
+    lassign [$inst getLocation] x y
+    set states([$inst getName]) [list [[$inst getMaster] getName] $x $y]
+  }
+  return [array get states]
+}
+
+# An ECO's legalisation and route, after the caller has started the
+# incremental global route and made its edits: the cells unchanged since
+# `before_states` are held while the new and changed ones (a resized cell
+# is a changed one) are legalised; the nets at the pins of every new,
+# changed or listed cell, and the listed nets, lose their wires and are
+# routed again. Returns the number of nets routed again.
+proc eco_reroute {before_states extra_cells extra_nets drc_report} {
+  global SIGNAL_BOTTOM SIGNAL_TOP ROUTE_END_ITERATION TIE_CELL TIE_PADDING
+  array set before $before_states
+  set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING
+  array set now [cell_states]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq $now($name) \
+          && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # The fill and the placement check that follow see no padding
+  set_placement_padding -masters $TIE_CELL -left 0 -right 0
+  array set after [cell_states]
+  array set touched {}
+  foreach name $extra_nets {
+    set touched($name) [[block] findNet $name]
+  }
+  foreach name [array names after] {
+    if {[info exists before($name)] && $before($name) eq $after($name) \
+          && [lsearch -exact $extra_cells $name] < 0} {
+      continue
+    }
+    foreach iterm [[[block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set touched([$net getName]) $net
+      }
+    }
+  }
+  foreach name [array names touched] {
+    set wire [$touched($name) getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $SIGNAL_BOTTOM -top_routing_layer $SIGNAL_TOP \
+    -droute_end_iter $ROUTE_END_ITERATION -verbose 0
+  return [llength [array names touched]]
+}
+
+# ==========================================================================
 # Clock roots
 # ==========================================================================
 proc net_driver {net} {

@@ -244,101 +244,115 @@ Routing moves the offsets by up to 0.45 ns (run record 007). The stage
 * It times every scheduled pin at ss and ff on the extracted parasitics
   (late arrival, as the clock report does) against the mean of the
   domain's unscheduled flops at the same corner.
-* Each group that misses its window at either corner steps its own
-  buffer one size: earlier if a pin is late, later if a pin is early, and
-  towards its aim at ss if both. The timer's own cell replacement keeps
-  the extracted wires, and every group is timed again. A capture group
-  late with no size left moves to the net above its own. A group that
-  swings between two sizes, each outside the window, stays, and a group
-  still outside its window at the end takes the sizes with which it came
-  nearest. At most eight rounds.
+* Clock-pin slew first: a clock driver whose flops see more than 0.24 ns
+  of slew at ss takes the next size, or at its largest a copy beside the
+  farther half of its flops (sign-off's limit of 150 ps at tt is about
+  0.26 ns at ss here); a group's buffer so resized is not stepped below
+  that size later.
+* Each group that misses its window, less a guard of 0.02 ns, at either
+  corner steps its own buffer one size: earlier if a pin is late, later
+  if a pin is early, and towards its aim at ss if both. The timer's own
+  cell replacement keeps the extracted wires, and every group is timed
+  again. A capture group late with no size left moves to the net above
+  its own, or, behind a clock gate that it cannot pass, loses its own
+  buffer and hangs on the gate. A group early at its weakest size, or an
+  SRAM pin's group that swings across the 0.35 ns step between the delay
+  cells clkdlybuf4s25_1 and clkdlybuf4s50_1, gets an extra cell ahead of
+  its buffer (clkbuf_2 or clkbuf_1). A group still outside its window at
+  the end takes the sizes with which it came nearest. At most eight
+  rounds.
+* Slew and load are then repaired on the extracted wires, with the
+  scan-enable tree's case analysis lifted: on the routed wires with their
+  antenna diodes its leaves had reached 1.69 ns of slew (r68).
 * The changed cells alone are then legalised, the nets at their pins
   routed again, the layout saved and extracted, and every group measured
   once more. The stage prints the table before the rounds, after them and
   on the new extraction, writes it to ``12_trim.schedule.rpt``, and exits
-  1 if any group misses its window on the new extraction.
+  1 if any group misses its window on the new extraction. The guard
+  covers the route's own change: 7 ps on r72.
 
 3. Measured figures
 ===================
 
+The figures below are those of the release layout r75, built by
+``make signoff`` from a clean checkout at commit 02b521d: the
+finished layout after the trim stage (``12_trim``), on each corner's
+extracted parasitics, from the project's clock report
+(``make clock-report``), which reads the late arrival with the
+constraints' 5 % late derate. Layout r74 (the same scripts run by hand)
+gave the same figures.
+
 3.1 Trees
 ---------
 
-The following table gives the figures of the finished layout of run r46
-(``11_finish``, commit 988cded), on each corner's extracted parasitics
-(``make clock-report``). Skew is over the flops outside the schedule;
-insertion is the latest arrival at any sink, the scheduled pins included.
+The following table gives each domain's flops outside the schedule, the
+mean arrival at them, their skew, and the insertion delay: the latest
+arrival at any sink, scheduled pins included.
 
-======== ========== ============ ============ ============ ============ ============
-Clock    Flops      Mean at ss   Skew at ss   Insertion    Skew at ff   Insertion
-                                              at ss                     at ff
-======== ========== ============ ============ ============ ============ ============
-mclk     8,343      3.71 ns      0.43 ns      4.10 ns      0.15 ns      1.50 ns
-aclk     1,412      2.48 ns      0.17 ns      2.52 ns      0.06 ns      0.90 ns
-dclk     93         1.33 ns      0.02 ns      1.34 ns      0.02 ns      0.50 ns
-======== ========== ============ ============ ============ ============ ============
+======== ========== ============ ============ ============ ============ ============ ============
+Clock    Flops      Mean at ss   Skew at ss   Insertion    Mean at ff   Skew at ff   Insertion
+                                              at ss                                  at ff
+======== ========== ============ ============ ============ ============ ============ ============
+mclk     8,344      2.951 ns     0.445 ns     3.196 ns     1.067 ns     0.151 ns     1.153 ns
+aclk     1,412      2.512 ns     0.351 ns     2.649 ns     0.909 ns     0.122 ns     0.917 ns
+dclk     93         1.203 ns     0.057 ns     1.227 ns     0.456 ns     0.021 ns     0.464 ns
+======== ========== ============ ============ ============ ============ ============ ============
 
-Every figure meets its limit but mclk's insertion at ss, 0.60 ns over
-3.5 ns. The latest mclk sink is a segment-table capture flop, 0.39 ns
-after the mean, behind a gated datapath tree of eight levels under
-``u_cg_mdp``, which the builder joins in twos to fours across the
-2,400 um south band (run record 007). Six settings of the builder were
-tried; the best reached 3.64 ns on placement estimates, to which routing
-adds. On r22 dclk had 0.78 ns of
-skew and 3.97 ns of insertion at ss; with the readback's regions ending
-before the tree (run record 006) it has 0.02 and 1.34 ns.
+Every figure meets its limit (0.6 ns of skew, 3.5 ns of insertion). On
+r46, with the builder's tree alone, mclk had a mean of 3.707 ns, 0.426 ns
+of skew and 4.097 ns of insertion at ss (run record 009 gives every
+layout between).
 
-Inferred clock gates behind the root gates (layout r41: 1,269 gate copies)
-raised mclk insertion at ss to 4.79 ns and aclk's to 4.25 ns; synthesis
-now gives the units behind a root gate no gate of their own (run record
-008).
+3.2 Offsets: the skew schedule as built
+---------------------------------------
 
-3.2 Offsets
------------
+The following table gives each scheduled group's achieved arrival on
+r75, as the range over its pins, as an absolute arrival and as an offset
+from its domain's mean, at ss and at ff. Every pin lies within 150 ps of
+its target at both corners.
 
-The following table gives each group's offsets from the mean, as the
-range over its pins, on the same layout (r46).
+=============== ===== ===== ======== ==================== ==================== ==================== ====================
+Group           Clock Pins  Target   Offset at ss         Arrival at ss        Offset at ff         Arrival at ff
+=============== ===== ===== ======== ==================== ==================== ==================== ====================
+fifo_read       mclk  8     -0.15 ns -0.256 to -0.104 ns  2.695 to 2.847 ns    -0.128 to -0.035 ns  0.939 to 1.032 ns
+segtab_clock    mclk  2     -0.15 ns -0.174 to -0.060 ns  2.777 to 2.891 ns    -0.101 to -0.038 ns  0.966 to 1.029 ns
+fifo_capture    mclk  255   +0.10 ns -0.025 to +0.219 ns  2.926 to 3.170 ns    -0.019 to +0.086 ns  1.048 to 1.153 ns
+segtab_capture  mclk  30    +0.10 ns -0.015 to +0.133 ns  2.936 to 3.084 ns    +0.003 to +0.048 ns  1.070 to 1.115 ns
+fifo_write      aclk  8      0.00 ns -0.128 to +0.137 ns  2.384 to 2.649 ns    -0.084 to -0.004 ns  0.825 to 0.905 ns
+=============== ===== ===== ======== ==================== ==================== ==================== ====================
 
-=================== ========= ======================= ======================= =========
-Group               Target    At ss                   At ff                   Met
-=================== ========= ======================= ======================= =========
-fifo_read           -0.30 ns  -0.758 to -0.506 ns     -0.279 to -0.190 ns     ff only
-segtab_clock        -0.30 ns  -1.042 to -0.722 ns     -0.340 to -0.237 ns     ff only
-fifo_capture        +0.15 ns  +0.193 to +0.292 ns     +0.060 to +0.112 ns     yes
-segtab_capture      +0.15 ns  +0.065 to +0.390 ns     +0.025 to +0.149 ns     ff only
-fifo_write           0.00 ns  -0.447 to +0.020 ns     -0.147 to +0.003 ns     ff only
-=================== ========= ======================= ======================= =========
+The clock report takes as scheduled the pins on the schedule's own nets.
+One FIFO capture flop of the 256 that the capture query finds has lost
+its group's buffer in the trim (section 2.4) and hangs on a gate copy's
+net: the report counts it with the unscheduled flops ("found by query but
+not scheduled 1"), where it meets the skew and insertion limits, and the
+trim's table checks it with its group, within its window.
 
-The offsets are trimmed on placement estimates, and routing moves them:
-the SRAM pins stand 300 to 700 um from the nearest band, and their wires
-load the schedule buffer with up to 0.40 pF after routing. Two trials did
-not help (run record 007): smaller targets (-0.15 and +0.10 ns, r38) and
-the strongest buffer on every SRAM pin with each tap of its branch tried
-(r39). The SRAM read path has 2.79 ns of setup slack at ss with the
-offsets as built (r37), so the misses cost no timing; they are misses of
-the schedule as such.
+3.3 The trim on r75
+-------------------
 
-Tree delays at ss are about 2.7 times those at ff here, not the 2 times
-that the first targets assumed. An offset of -0.30 ns then falls within
-150 ps of its target at both corners only at -0.44 ns at ss and -0.16 ns
-at ff, with no margin.
+The trim stage's table (``build/pnr/12_trim.schedule.rpt``) gives the
+groups before its rounds, after them and on the new extraction (excerpt
+in ``runs/r75/trim_schedule.txt``). On r75 the clock-pin slew step
+resized 14 drivers and copied 3; four rounds then took 58 steps: 12
+groups took an extra cell, and one capture group behind a gate copy lost
+its own buffer. The route of the changed nets left every group within its
+window on the new extraction.
 
-3.3 Hold buffers
+3.4 Hold buffers
 ----------------
 
-Hold repair adds 193 cells, 807 um2: 0.15 % of the 522,820 um2 of
-standard cells on r46, against the budget of 8 %
-(``scripts/hold_buffers.py``). The repair's hold margin is 0.10 ns: at
-0.05 ns, 45 input paths from ``dfi0_rddata`` missed hold at ff in sign-off
-by up to 17 ps (r35).
+Hold repair adds 219 cells, 952 um2: 0.18 % of the 524,001 um2 of
+standard cells on r75, against the budget of 8 %
+(``scripts/hold_buffers.py``). The repair's hold margin is 0.10 ns: at 0.05 ns, 45 input paths from
+``dfi0_rddata`` missed hold at ff in sign-off by up to 17 ps (r35).
 
 4. Open points
 ==============
 
-* Insertion at ss exceeds 3.5 ns on mclk (4.10 ns, r46).
-* Four of five groups miss their window at ss on r46; at ff all meet it.
-  A trim of the offsets on the routed parasitics, in the ECO stage, would
-  be the next step.
-* The SRAM clock pins in the field are driven over long wires from the
-  bands, so their slew is far above that of the flops' clock pins (within
-  the 1.5 ns limit since r45).
+* The SRAM timing views are typical only, with a 10 % derate: the read
+  paths' slack that set the targets is an estimate.
+* The builder's tree of the free mclk units changes shape with small
+  changes upstream (the cut level of the graft moved from 36 to 94
+  buffers between r71 and r72), so the trim and the clock report, not the
+  clock-tree stage alone, decide each layout.

@@ -74,6 +74,12 @@ r70     r69 with each sdlclkp_1 clock gate at sdlclkp_2    3.145    0.470    3.3
 r71     r70 with clock-pin slews repaired in the trim      3.146    0.457    3.394     5 / 5
 r72     r71 with one copy procedure for gates and          none     none     none      4 / 5
         drivers (the trim stage failed, below)
+r73     r72 with the trim's guard (second release          2.975    0.883    3.553     5 / 5
+        attempt, stopped)
+r74     r73 with inferred gates copied for parts within    2.951    0.445    3.196     5 / 5
+        400 um; a late capture group behind a gate
+        loses its buffer
+r75     release 1.0: r74's scripts from a clean clone      2.951    0.445    3.196     5 / 5
 ======= ================================================== ======== ======== ========= ==========
 
 Sign-off's slack, electrical and clocks checks on r67 and r68 (runs of
@@ -105,6 +111,19 @@ the rounds left fifo_capture at -0.045 ns at ss, and after the route of
 the 122 changed nets the new extraction put it at -0.052 ns, 2 ps outside
 its window. The rounds now keep every group 0.02 ns inside its window;
 on r72's routed layout the trim then passes.
+
+The second release run (r73, commit 09b98ae) passed the trim, but the
+clock report found mclk's skew at 0.883 ns and its insertion at
+3.553 ns at ss: one inferred gate of the record manager clocked 40
+registers from y = 240 to 1,220 um, left whole by the builder, and
+arrived 0.55 ns after the mean. Every inferred gate now gets a copy for
+each part of its registers within 400 um (half the box's perimeter)
+ahead of the builder (r74: skew 0.445 ns, insertion 3.196 ns). On r74 one
+capture group behind a gate copy stayed at +0.28 ns against a window to
++0.25 ns, at its strongest size and unable to move past the gate; such a
+group now loses its own buffer and hangs on the gate (within its window
+then). The release run at commit 02b521d rebuilt r74 byte for byte as
+r75.
 
 Trials of the builder's options on the free mclk tree alone, on
 placement estimates (stage 7 only, no layout): clusters of 64 within
@@ -149,11 +168,13 @@ given nets alone, the builder builds no balanced tree behind gates.
 4. Result
 =========
 
-The flow keeps r71's scripts with the guard of r72: the trunk over the
-band, gate copies for the far registers, the graft with early subtrees padded, targets -0.15,
-+0.10 and 0.00 ns, the clock gates at sdlclkp_2 or larger, and the trim
-stage with its extra cells, its guard, its clock-pin slew repair and its
-electrical repair. On r71 the clock report passes at both corners (mclk
-at ss: mean 3.146 ns, skew 0.457 ns, insertion 3.394 ns; every group
-within its window at ss and ff). The release run rebuilds it from a clean
-checkout; its figures are in the clocking document, section 3.
+The flow keeps r74's scripts: the trunk over the band, gate copies for
+the far registers, inferred gates split by distance, the graft with
+early subtrees padded, targets -0.15, +0.10 and 0.00 ns, the clock gates
+at sdlclkp_2 or larger, and the trim stage with its extra cells, its
+guard, its clock-pin slew repair, its electrical repair and its bypass
+of a late capture group behind a gate.
+On the release layout r75 the clock report passes at both corners (mclk
+at ss: mean 2.951 ns, skew 0.445 ns, insertion 3.196 ns; every group
+within its window at ss and ff), and the whole sign-off run passes. Its
+figures are in the clocking document, section 3.

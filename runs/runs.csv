@@ -72,3 +72,6 @@ r69,RTL 5ee9d1d,r68 with the trim stage's electrical repair and clkbuf_4 as the 
 r70,RTL 5ee9d1d,r69 with every sdlclkp_1 clock gate at sdlclkp_2,12_trim,mclk +0.971 (sign-off),+0.058 (sign-off),305,0,,clock report at ss: mclk mean 3.145 skew 0.470 insertion 3.393 ns; groups met 5 of 5 at ss and ff; sign-off clocks failed (46 clock pins over 150 ps at tt) (run record 009)
 r71,RTL 5ee9d1d,r70 with the trim stage's clock-pin slew repair on the extracted wires,12_trim,mclk +0.971 (sign-off),+0.056 (sign-off),305,0,,clock report at ss: mclk mean 3.146 skew 0.457 insertion 3.394 ns; groups met 5 of 5 at ss and ff; sign-off slack electrical and clocks pass (run record 009)
 r72,RTL 5ee9d1d,r71 with one copy procedure for gates and drivers (copies placed at their sinks' cells); first release attempt,12_trim,,,,,,trim stage failed: fifo_capture at -0.052 ns at ss on the new extraction (window from -0.05 ns) after the rounds left it at -0.045 ns; the run was stopped (run record 009)
+r73,RTL 5ee9d1d,r72 with the trim's 0.02 ns guard; second release attempt (commit 09b98ae),12_trim,mclk +0.883 (12_trim),+0.078 (12_trim),,0,,clock report at ss: mclk mean 2.975 skew 0.883 insertion 3.553 ns (a record-manager gate over 1,000 um of registers); groups met 5 of 5 at ss and ff; the run was stopped (run record 009)
+r74,RTL 5ee9d1d,r73 with inferred gates copied for parts within 400 um and the trim's bypass of a late capture group behind a gate,12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,,clock report at ss: mclk mean 2.951 skew 0.445 insertion 3.196 ns; groups met 5 of 5 at ss and ff; sign-off slack electrical and clocks pass (run record 009)
+r75,RTL 5ee9d1d,release 1.0: make signoff from a clean clone at commit 02b521d (r74's scripts),12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; the layout equals r74 (run record 009)

@@ -411,8 +411,8 @@ Chain  Domain   Input          Output         Length
   = 0); the write FIFOs' capture flops are known only after the memories
   are written. Pattern generation clears or writes them first, or masks
   those flops (DFT document, section 4).
-* The chain-flush test passes on the routed netlist of r46 (DFT document,
-  section 3).
+* The chain-flush test passes on the routed netlist of r75 (the release's
+  ``make signoff``; DFT document, section 3).
 
 10. Hand-off views
 ==================
@@ -500,14 +500,14 @@ limits. It leaves out:
 
 The clock tree delay of each clock port is a table over the slew at the
 clock pin. The following table gives the largest value of each table
-(hand-off of layout r46).
+(hand-off of layout r75, ``runs/r75/handoff_checks.txt``).
 
 ======== ========= ========= =========
 Clock    ss (ns)   tt (ns)   ff (ns)
 ======== ========= ========= =========
-``mclk`` 4.271     2.336     1.454
-``aclk`` 2.828     1.493     0.898
-``dclk`` 1.656     0.896     0.502
+``mclk`` 3.424     1.823     1.105
+``aclk`` 2.947     1.530     0.914
+``dclk`` 1.537     0.826     0.463
 ======== ========= ========= =========
 
 10.4 Checks
@@ -515,8 +515,8 @@ Clock    ss (ns)   tt (ns)   ff (ns)
 
 ``make handoff`` runs these checks after writing the views, and
 ``make handoff-check`` runs them alone. Any failure ends the target
-non-zero. On layout r46 every check passes (the log of ``make handoff``
-on r46).
+non-zero. On layout r75 every check passes (``make handoff`` within the
+release's ``make signoff``).
 
 - Each file of section 10.1 exists and is not empty.
 - The abstract, read in a fresh session: its size equals the die of the

@@ -90,54 +90,57 @@ the netlist run's own log.
 3. Result
 =========
 
-Run of 20 December 2026 on ``final.v`` and ``final.def`` of layout r46
-(commit 988cded, the frozen RTL). Typical corner tt_025C_1v80. The SRAMs
-have a typical view only. Parasitics were extracted from the routed DEF
-with the nominal rules. The following table gives the figures.
+Run of the release's ``make signoff`` on ``final.v`` and ``final.def`` of
+layout r75 (commit 02b521d, the frozen RTL). Typical corner
+tt_025C_1v80. The SRAMs have a typical view only. Parasitics were
+extracted from the routed DEF with the nominal rules. The following table
+gives the figures.
 
 ================================= ==========================================
 Figure                            Value
 ================================= ==========================================
-Full-load standard-cell power     55.39 mW
-Idle standard-cell power          6.12 mW
-Idle / full load                  11.1 % (limit 15 %): passes
+Full-load standard-cell power     57.51 mW
+Idle standard-cell power          7.06 mW
+Idle / full load                  12.3 % (limit 15 %): passes
 SRAM macros, full load (left out) 35.57 mW
 SRAM macros, idle (left out)      3.35 mW
-Driver pins with dump activity    37,036 of 38,631; 77 estimated (0.2 %)
-Nets left out of the dump         0 of 39,138 (nets and input bits)
+Driver pins with dump activity    36,860 of 38,441; 94 estimated (0.2 %)
+Nets left out of the dump         0 of 38,931 (nets and input bits)
 ================================= ==========================================
 
 The workload run passes on the netlist: 444,505 checks, none failed.
 
-Run times: simulator build and run 8.4 min, splitting the windows 1.8 min,
-router 1.1 min (four threads).
+Run time: 11 min in all (``runs/r75/power_ratio.txt``).
 
-On layout r31, with the RTL before the clock-gate work, the same script
-gave 11.38 mW idle against 57.79 mW (19.7 %, run record 008).
+On layout r46, with the builder's clock trees, the same script gave
+6.12 mW idle against 55.39 mW (11.1 %): the mclk trunk, the gate copies
+and the graft's drivers add 0.9 mW to the idle mclk tree. On layout r31,
+with the RTL before the clock-gate work, it gave 11.38 mW against
+57.79 mW (19.7 %, run record 008).
 
 4. Idle power by unit
 =====================
 
 Clock trees are counted apart from the units, with the clock gates in the
-trees. The following table gives each unit's share on r46.
+trees. The following table gives each unit's share on r75.
 
 =============== ======== ======= ========== =========
 Unit            Idle     Share   Full load  Registers
 =============== ======== ======= ========== =========
-mclk tree       2.86 mW  46.6 %  12.20 mW   none
-u_ingress       1.04 mW  16.9 %  4.27 mW    848
-u_ch1.u_sched   0.55 mW  9.1 %   1.64 mW    582
-u_ch0.u_sched   0.55 mW  9.0 %   1.64 mW    582
-u_regs          0.31 mW  5.1 %   0.31 mW    288
-u_rec           0.28 mW  4.6 %   2.97 mW    1,107
-u_rb (dclk)     0.22 mW  3.5 %   11.00 mW   2,449
-dclk tree       0.14 mW  2.3 %   0.14 mW    none
-aclk tree       0.09 mW  1.5 %   1.76 mW    none
-all others      0.08 mW  1.3 %   19.46 mW   4,278
+mclk tree       3.77 mW  53.5 %  14.66 mW   none
+u_ingress       1.04 mW  14.7 %  4.30 mW    848
+u_ch0.u_sched   0.55 mW  7.8 %   1.64 mW    582
+u_ch1.u_sched   0.55 mW  7.8 %   1.64 mW    582
+u_regs          0.31 mW  4.4 %   0.31 mW    288
+u_rec           0.28 mW  4.0 %   2.97 mW    1,107
+u_rb (dclk)     0.22 mW  3.0 %   11.02 mW   2,449
+dclk tree       0.15 mW  2.1 %   0.15 mW    none
+aclk tree       0.11 mW  1.5 %   1.43 mW    none
+u_evfifo        0.06 mW  0.9 %   1.16 mW    456
 =============== ======== ======= ========== =========
 
-* Clock buffers and gates take 3.22 mW of idle (53 %), registers and
-  latches 2.40 mW (39 %), other logic 0.50 mW (8 %).
+* Clock buffers and gates take 4.16 mW (59 %) of idle, registers and latches
+  2.40 mW (34 %), other logic 0.50 mW (7 %) (r75).
 * The schedulers, the record manager and the register file stay on free
   mclk, as the block specification, section 2.2, places them,
   but their registers now load only when their value changes, and
@@ -147,7 +150,9 @@ all others      0.08 mW  1.3 %   19.46 mW   4,278
 * The units behind the root gates get no inferred gate of their own: they
   stop with their root gate when idle, and a second gate deepened their
   clock trees (run record 008).
-* The largest part left is the free mclk tree (2.86 mW), then the
+* The largest part left is the mclk tree, which runs in idle up to the
+  root gate and through the free units' tree with its gate copies and
+  the graft's drivers (3.77 mW on r75; 2.86 mW on r46), then the
   ingress's free aclk side (1.04 mW).
 
 5. Checks of the script

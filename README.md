@@ -11,62 +11,68 @@ in a ninth SRAM. Readback merges both channels, rotates the bytes so that
 the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 (50 MHz).
 
-![Routed layout, run r46](doc/images/layout.png)
+![Release layout r75: cells by unit, the nine SRAMs, the mclk trunk](doc/images/layout.png)
 
-**Status: not signed off.** The whole sign-off run `whole4` (commit
-988cded, layout r46, recorded in `runs/signoff.csv`) ends SIGNOFF PASS:
-29 checks pass, none fails, none is pending. The project's own clock
-report still misses two targets at the slow corner: mclk insertion delay
-(4.10 ns against 3.5 ns) and the scheduled offsets (four of five groups
-outside their 150 ps windows at ss; all meet them at ff). Both stand in
-`signoff/pending`. The design counts as signed off only when the sign-off
-run passes and the project's own measures pass too.
+**Status: release 1.0, signed off.** `make signoff` from a clean clone at
+commit 02b521d built layout r75 from the frozen RTL and ended with
+SIGNOFF PASS (28 checks pass; recorded in `runs/signoff.csv`). The lock
+check needs the locked limits' master copy beside the checkout, which the
+clone's folder lacks, so it was not applicable there; it passes in the
+main checkout (`signoff run --only lock`).
+The project's own measures pass on r75 as well: clock report (skew,
+insertion delay and every scheduled offset at ss and ff), hold buffers,
+idle power, floorplan, chain flush and four-state reset; `make handoff`
+writes and checks the views. `signoff/pending` holds no row. Later
+commits change documents, the flow's procedures without a change of the
+layout (the trim stage's database rebuilt byte-identical), and the
+records.
 
-**RTL freeze** at commit 5ee9d1d: `rtl/` has not changed since. A later
-RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** at commit 5ee9d1d: `rtl/` has not changed since.
 
-**Fixed outline** (from the floorplan of the frozen RTL, layout r46):
+**Fixed outline** (from the floorplan of the frozen RTL; layouts r46 to
+r75 share their placement stages):
 
 | Item | Value |
 |---|---|
-| Die | 2,414.08 x 1,743.52 um, 4.209 mm2 |
+| Die | 2,414.08 x 1,743.52 um, 4.209 mm2 (the locked die-area goal is 4,209,000 um2) |
 | Core | 2,393.84 x 1,721.76 um, 4.122 mm2 |
+| Aspect | 1.38 : 1, not the requirements' rectangle of about 3:2: the 3 x 3 SRAM field alone is 1.55 : 1, and the logic bands and halos add 325 um to its height, most of it the 254 um south band under the DFI pins, against 224 um to its width (floorplan document, section 1.2) |
 | Utilisation at the floorplan | 44.2 %: 391,870 um2 of synthesised cells over 886,615 um2 of rows, the core less the macros, their 30 um halos and the field's routing channels |
 | Utilisation placed | 57.8 %: 512,380 um2 with scan, taps and repair |
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure. Unless noted, the figures come from layout r46, built by
-`make route` at commit 988cded from the frozen RTL, and from the whole
-sign-off run `whole4` on it. Figures marked *estimate* rest on the SRAMs'
-typical-only timing view or power model.
+measured figure on the release layout r75, built by `make signoff` at
+commit 02b521d, and from that run's sign-off (recorded in
+`runs/signoff.csv`; excerpts in `runs/r75/`). Figures marked *estimate*
+rest on the SRAMs' typical-only timing view or power model.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sample words lost at full rate | 0 | 0 | bench `workload` (FIGURE ingress_drops), whole4 | met |
-| Readback rate | at most 8.00 mclk a word | 7.86 | bench `workload`, 512+ words, rb_ready high, whole4 | met |
-| Setup, func, ss | slack at least 0 | mclk +0.417, aclk +4.729, dclk +2.734 ns | sign-off `slack`, whole4 (`runs/r46/worst_paths.txt`) | met |
-| Setup, func, ff | slack at least 0 | mclk +3.604, aclk +6.094, dclk +7.233 ns | as above | met |
-| Setup, shift, ss and ff | slack at least 0 | worst mclk +12.539 ns (ss) | as above | met |
-| Hold, func and shift, ss | slack at least 0 | mclk +0.139, aclk +0.473, dclk +0.528 ns | as above | met |
-| Hold, func and shift, ff | slack at least 0 | mclk +0.054, aclk +0.083, dclk +0.123 ns | as above | met |
-| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.43, aclk 0.17, dclk 0.02 ns; ff: 0.15, 0.06, 0.02 ns | `make clock-report` (`runs/r46/clock_report.txt`) | met |
-| Insertion delay | at most 3.5 ns a domain | ss: mclk 4.10, aclk 2.52, dclk 1.34 ns; ff: 1.50, 0.90, 0.50 ns | `make clock-report` | mclk at ss missed |
-| Scheduled offsets | within 150 ps of target at ss and ff | ff: all 5 groups; ss: fifo_capture only | `make clock-report`, `doc/clocking.rst` | missed at ss |
-| Hold buffers | under 8 % of cell area | 0.15 % (193 cells, 807 um2) | `make hold-buffers` | met |
-| Idle power | at most 15 % of full load | 11.1 % (6.12 of 55.39 mW, tt, netlist run of the workload passing) | `make power-ratio` (`runs/r46/power_ratio.txt`) | met |
-| Static IR drop | at most 3 % a rail | VDD 0.06 % (1.06 mV), VSS 0.04 % (0.79 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | sign-off `ir`, whole4 | met; the chip's bump map is not known, so the feed is ideal |
-| Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | sign-off `electrical`, whole4 | met |
-| Clock-pin slew at tt | at most 150 ps | passes | sign-off `clocks`, whole4 | met |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs`, whole4 | met |
+| Sample words lost at full rate | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
+| Readback rate | at most 8.00 mclk a word | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
+| Setup, func, ss | slack at least 0 | mclk +0.883, aclk +4.451, dclk +2.113 ns | sign-off `slack` (`runs/r75/worst_paths.txt`) | met |
+| Setup, func, ff | slack at least 0 | mclk +3.678, aclk +5.976, dclk +7.344 ns | as above | met |
+| Setup, shift | slack at least 0 | worst mclk +12.706 ns (ss) | as above | met |
+| Hold, func, ss | slack at least 0 | mclk +0.394, aclk +0.361, dclk +0.597 ns | as above | met |
+| Hold, func, ff | slack at least 0 | mclk +0.051, aclk +0.053, dclk +0.147 ns | as above | met |
+| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.445, aclk 0.351, dclk 0.057 ns; ff: 0.151, 0.122, 0.021 ns | `make clock-report` (`runs/r75/clock_report.txt`) | met |
+| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.196, aclk 2.649, dclk 1.227 ns; ff: 1.153, 0.917, 0.464 ns | `make clock-report` | met |
+| Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners (clocking document, section 3.2) | `make clock-report`; trim stage (`runs/r75/trim_schedule.txt`) | met |
+| Hold buffers | under 8 % of cell area | 0.18 % (219 cells, 952 um2) | `make hold-buffers` (`runs/r75/hold_buffers.txt`) | met |
+| Idle power | at most 15 % of full load | 12.3 % (7.06 of 57.51 mW, tt, netlist run of the workload passing; r46: 11.1 %, the trunk and the gate copies add clock power) | `make power-ratio` (`runs/r75/power_ratio.txt`) | met |
+| Static IR drop | at most 3 % a rail | VDD 0.109 % (1.96 mV), VSS 0.044 % (0.79 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
+| Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | sign-off `electrical` | met |
+| Clock-pin slew at tt | at most 150 ps | passes | sign-off `clocks` | met |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` | met |
 | Utilisation at the first floorplan | 46 % | 44.2 % (bands at 46 %; the north band and the strips add rows) | `make floorplan-check` (its bounds: 44 to 48 %) | 1.8 points under 46 %, inside the check's bounds |
-| Planned size | 36,000 cells (ceiling 72,000) | 29,678 synthesised at RB_DEPTH 28, the largest allowed | `make synth` (`runs/r46/cells_by_unit.txt`) | planned size corrected to 29,700 |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | sign-off `coverage`, whole4 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (whole4: 27, 18) | sign-off `mutants` at commit 6b904ca, run mut-mutants; `doc/spec.rst` section 13.2 | met |
+| Planned size | 36,000 cells (ceiling 72,000) | 29,669 synthesised at RB_DEPTH 28, the largest allowed | sign-off `size` | planned size corrected to 29,700 |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | sign-off `coverage` | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (one drawn mutant of each set is equivalent and not counted) | sign-off `mutants` | met |
 
-Total power in sign-off's `power` check is 172.81 mW, SRAMs included
-(whole4, full-load window of the workload, *estimate*).
+Total power in sign-off's `power` check is 175.2 mW, SRAMs included
+(r75, full-load window of the workload, tt, *estimate*).
 
 Cells by unit (synthesis of the frozen RTL, `make synth`; RB_DEPTH = 28,
 the largest of 16 to 28, since the block falls short of the planned 36,000
@@ -93,62 +99,63 @@ Closed, with the run or test that shows it:
   tests and case files, the RTL of every unit at full size, unit benches,
   the twelve-run top-level bench with a JEDEC DDR3 checker (all pass on
   RTL and on the synthesised and final netlists), coverage and mutants.
-- The review findings DR-01 to DR-15 and the second review's six cases,
-  each with its answer (`doc/design_review.rst`); two protocol models
-  (`make model`) and their two counterexamples as directed bench phases.
+- The review findings DR-01 to DR-15, the second review's six cases and
+  the third review's eight findings on the changed clock plan (R3-1 to
+  R3-8), each with its answer (design review document); two protocol
+  models (`make model`) and their two counterexamples as directed bench
+  phases.
 - Synthesis with equivalence to the RTL; placement with the equivalence of
   the placed netlist with scan; eight scan chains by domain with a passing
   chain flush; a four-state reset check; sign-off's early check in CI.
-- The routed layout r46: every check of the whole sign-off run passes
-  (slack, electrical, clocks, DRC, LVS, antenna, grid, IR, power, equiv,
-  rtl, crossings and the rest). Run records 006 and 008 give the fixes of
-  this pass: the readback's regions end with global placement, buffer
-  strips in the field's row channels, the cell LEF's missing mcons as
-  router obstructions, clock gates on the free mclk units, and the slew
-  repair with the case analysis lifted.
-- Idle power 11.1 % of full load, from a netlist run of the workload that
-  passes.
+- The clock plan (clocking document, run record 009): an own trunk for
+  the 6,386 gated datapath registers of the south band, copies of the
+  root gate for its 324 registers outside the band, the builder's tree
+  of the free mclk units grafted onto drivers, inferred gates split by
+  distance and none weaker than sdlclkp_2, and the skew schedule with a
+  buffer next to each SRAM clock pin, trimmed on the routed parasitics at
+  both corners by the stage `12_trim`. mclk insertion at ss fell from
+  4.10 ns (r46) to 3.20 ns, and every scheduled group meets its window at
+  ss and ff (on r46 four of the five missed at ss).
+- The release layout r75: every check of the whole sign-off run passes,
+  and so do the project's own measures.
 - The hand-off views (`make handoff`: abstract LEF, Liberty at ss, tt and
-  ff, GDS, netlist, SPEF, SDC) of r46 are written and checked.
+  ff, GDS, netlist, SPEF, SDC) of r75 are written and checked.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open: nothing in `signoff/pending`. Noted and left alone:
 
-- `clock_insertion_mclk`: 4.10 ns at ss against 3.5 ns (best routed
-  figure 3.95 ns, r37). The gated datapath tree spans the 2,400 um south
-  band in eight levels. Three attempts missed: six tree settings (run
-  record 007), no inferred gates behind the root gates (r42, r43), no
-  clkbuf_4 in the schedule (r45). A trunk of the project's own is the
-  next step.
-- `clock_offsets`: at ss four of five groups miss their window; at ff
-  all meet it. The SRAM pins stand 300 to 700 um out in the field and
-  routing moves the trimmed offsets by up to 0.45 ns. Three attempts
-  missed: the trim on placement estimates, smaller targets (r38), the
-  strongest buffer with every tap tried (r39) (run record 007). A trim on
-  the routed parasitics in the ECO stage is the next step.
-
-Noted and left alone: two mutants of 30 and one control mutant survive
-(run mut-mutants, commit 6b904ca; `doc/spec.rst` section 13.2). The two
-change carries of long counts that only readbacks of 262,144 and
-4,194,304 words reach, minutes to hours of simulation against the bench's
-40 s budget. The control one loads a DFI command register in cycles where
-it holds the value it would load; `make proof` proves it changes no
-output once reset has acted.
+- Two mutants of 30 and one control mutant survive (release run; the
+  verification plan, specification section 13.2). The two change carries
+  of long counts that only readbacks of 262,144 and 4,194,304 words reach,
+  minutes to hours of simulation against the bench's 40 s budget. The
+  control one loads a DFI command register in cycles where it holds the
+  value it would load; `make proof` proves it changes no output once reset
+  has acted.
+- The SRAM timing views are typical only: the read paths' slack that set
+  the schedule's targets, and the SRAM power, are estimates.
+- The builder's tree of the free mclk units changes shape with small
+  changes upstream; the trim stage and the clock report decide each
+  layout (clocking document, section 4).
+- The IR figure feeds every met5 strap ideally; the chip's bump map is not
+  known (integration notes, section 3.3).
 
 ## Documents
 
-| Document | Content |
-|---|---|
-| `doc/spec.rst` | the block specification and plan: clocks, records, readback, scheduler, frame, crossings, DFT, units |
-| `doc/interface.rst` | ports, registers, transfer timing and the outcome where requests meet |
-| `doc/floorplan.rst` | outline, band depths, macro field, pins and grid |
-| `doc/clocking.rst` | clock trees and the skew schedule with achieved arrivals |
-| `doc/design_review.rst` | review findings, fixes and the test or run that answers each |
-| `doc/model.rst` | the reference model, its tests, case files and protocol models |
-| `doc/dft.rst` | scan chains and the chain-flush test |
-| `doc/power.rst` | idle-to-full power measurement |
-| `doc/integration.rst` | notes for the chip's integration: pins, supplies, clocks, budgets, DFI, test, views |
-| `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22 and r46 and the sign-off record |
-| `tools/README.rst` | the tools, their versions and the step each runs |
+The following table gives each document by title, its file and its
+content.
+
+| Document | File | Content |
+|---|---|---|
+| Block specification | `doc/spec.rst` | the plan: clocks, records, readback, scheduler, frame, crossings, DFT, units, verification plan |
+| Ports and registers | `doc/interface.rst` | ports, registers, transfer timing and the outcome where requests meet |
+| Floorplan | `doc/floorplan.rst` | outline, band depths, macro field, pins and grid |
+| Clocking | `doc/clocking.rst` | clock trees, the skew schedule and its achieved arrivals |
+| Design review | `doc/design_review.rst` | review findings, fixes and the test or run that answers each |
+| Reference model | `doc/model.rst` | the reference model, its tests, case files and protocol models |
+| DFT | `doc/dft.rst` | scan chains and the chain-flush test |
+| Idle power | `doc/power.rst` | idle-to-full power measurement |
+| Integration notes | `doc/integration.rst` | pins, supplies, clocks and the schedule, budgets, DFI, test, views |
+| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46 and r75 and the sign-off record |
+| Tools | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing
 
@@ -161,10 +168,10 @@ kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 |---|---|
 | `make test` | the test command: unit benches, model tests and case check, scheduler proofs, four-state reset check, and sign-off's lock, design, bench, coverage and mutant checks |
 | `make ci` | `make test`, then synthesis and its equivalence, placement, the placed-design checks (constraints, macros, supplies, floorplan and scan targets), the equivalence of the placed netlist with scan, the chain flush and sign-off's early check |
-| `make place`, `make route`, `make eco` | the layout stages (`flow/`) |
+| `make place`, `make route`, `make eco` | the layout stages (`flow/`): `route` runs stages 7 to 12, the last the skew-schedule trim, which fails if a group misses its window; `eco` runs the repair round 13 |
 | `make model` | reference-model tests and the protocol models (outside CI) |
 | `make proof` | the scheduler against changed copies of itself: the proof that answers a surviving mutant, and controls that must fail |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own measures |
+| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run (recorded with `--record`), the project's own measures and the hand-off views; a failed trim stage is reported, and the sign-off run still goes on |
 | `make handoff` | the hand-off views of the routed layout: abstract LEF, Liberty at ss, tt and ff (one corner a session), GDS, netlist, SPEF and SDC, each checked |
 | `make layout-picture` | the layout picture at the top of this file (`doc/images/layout.png`) from `build/pnr/final.def`: cells coloured by unit, the SRAMs outlined and named, the clock trunk's `trunk_*` buffers and their nets (`LAYOUT_TRUNK` names other buffer patterns); it fails when a unit or a trunk pattern matches no cell |
 

@@ -461,11 +461,6 @@ proc subtree_mean {iterm} {
   return [mean_of $names]
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
 proc balance_subtrees {cut_pins round} {
   global TRUNK_GRAFT_WINDOW TRUNK_PAD_CELLS
   estimate_parasitics -placement

@@ -7,21 +7,20 @@
 # final.gds), 12_trim.slack.rpt and 12_trim.schedule.rpt, the offsets of
 # each scheduled group before and after the trim at both corners.
 # The clock-tree stage sets the offsets on placement estimates; routing
-# moves them by up to 0.45 ns. Each round here times every scheduled group
-# at ss and ff on the extracted wires, and steps the own buffer of each
-# group that misses its window at either corner by one size
-# (SCHEDULE_PIN_SIZES or SCHEDULE_CAPTURE_SIZES): stronger if the group is
-# late, weaker if early. A size step keeps the buffer's nets and their
-# extracted wires, so the rounds time again without routing. Once every
-# group meets its window, only the changed cells move, only the nets at
-# their pins are routed again, the layout is saved and then extracted (the
-# extraction drops the router's patches, so it comes last), and the groups
-# are measured once more. Before the route, slew and load are repaired on
-# the extracted wires with the scan-enable tree's case analysis lifted.
-# The layout and views are written in any case;
-# the stage then fails if any group misses its window on the new
-# extraction, which is the case when the rounds did not converge within
-# TRIM_ROUNDS or a group had no size left.
+# moves them by up to 0.45 ns. On the extracted wires this stage first
+# sizes up clock drivers whose flops see too much slew; then each round
+# times every scheduled group at ss and ff and steps the own buffer of
+# each group that misses its window (less a guard) at either corner by
+# one size (SCHEDULE_PIN_SIZES or SCHEDULE_CAPTURE_SIZES), or moves it,
+# adds an extra cell ahead of it or removes it, as the clocking document,
+# section 2.4, gives. A size step keeps the buffer's nets and their
+# extracted wires, so the rounds time again without routing. Slew and
+# load are then repaired with the scan-enable tree's case analysis lifted.
+# Only the changed cells move, only the nets at their pins are routed
+# again, the layout is saved and then extracted (the extraction drops the
+# router's patches, so it comes last), and the groups are measured once
+# more. The layout and views are written in any case; the stage then
+# fails if any group misses its window on the new extraction.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage_corners 11_finish
@@ -351,6 +350,7 @@ set states [cell_states]
 set moved_cells {}
 set moved_nets {}
 set bypassed 0
+
 # ==========================================================================
 # Clock-pin slew on the extracted wires
 # ==========================================================================

@@ -44,25 +44,10 @@ proc corner_arrival {pin_name clock corner} {
   return $late
 }
 
-# Mean late arrival at the clock's flops that are not scheduled
-proc corner_mean {clock corner scheduled} {
-  set total 0.0
-  set count 0
-  foreach inst [[block] getInsts] {
-    if {![is_flop $inst]} {
-      continue
-    }
-    set name [pin_name [$inst findITerm CLK]]
-    if {[info exists scheduled($name)] || [clock_of_pin $name] ne $clock} {
-      continue
-    }
-    set total [expr {$total + [corner_arrival $name $clock $corner]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "no unscheduled flop on $clock"
-  }
-  return [expr {$total / $count}]
+# Late arrival at a pin in one corner, with the pin's name last, for
+# mean_arrival
+proc corner_late {clock corner pin_name} {
+  return [corner_arrival $pin_name $clock $corner]
 }
 
 # Scheduled groups by their own buffer: {buffer entry pins}. Each pin's
@@ -118,7 +103,8 @@ proc measure_offsets {units} {
   set offsets [dict create]
   foreach corner [dict keys $CORNERS] {
     foreach clock {mclk aclk} {
-      set mean($clock,$corner) [corner_mean $clock $corner [array get scheduled]]
+      set mean($clock,$corner) [mean_arrival $clock [array names scheduled] \
+                                  [list corner_late $clock $corner]]
     }
   }
   foreach unit $units {

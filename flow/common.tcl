@@ -580,8 +580,10 @@ proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
-# Mean arrival at the flops of a clock, scheduled pins left out
-proc mean_arrival {clock skip_names} {
+# Mean arrival at the flops of a clock, scheduled pins left out. The
+# arrival comes from `arrival_of`, a command that takes the pin's name:
+# the worst over the loaded corners unless another is given.
+proc mean_arrival {clock skip_names {arrival_of arrival}} {
   array set skip {}
   foreach name $skip_names {
     set skip($name) 1
@@ -596,11 +598,11 @@ proc mean_arrival {clock skip_names} {
     if {[info exists skip($name)] || [clock_of_pin $name] ne $clock} {
       continue
     }
-    set total [expr {$total + [arrival $name]}]
+    set total [expr {$total + [{*}$arrival_of $name]}]
     incr count
   }
   if {$count == 0} {
-    error "no flop on $clock"
+    error "no unscheduled flop on $clock"
   }
   return [expr {$total / $count}]
 }

@@ -33,8 +33,9 @@ dict for {corner rules} $CORNER_RULES {
 # Measure
 # ==========================================================================
 # Late arrival of the rising clock at a pin in one corner, from the
-# timer's arrival report; a report that does not parse is an error
-proc corner_arrival {pin_name clock corner} {
+# timer's arrival report; a report that does not parse is an error. The
+# pin's name comes last, so that mean_arrival can take the command.
+proc corner_arrival {clock corner pin_name} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 4 [get_pins $pin_name]
   set text [sta::redirect_string_end]
@@ -42,12 +43,6 @@ proc corner_arrival {pin_name clock corner} {
     error "no rising $clock arrival at $pin_name in corner $corner: $text"
   }
   return $late
-}
-
-# Late arrival at a pin in one corner, with the pin's name last, for
-# mean_arrival
-proc corner_late {clock corner pin_name} {
-  return [corner_arrival $pin_name $clock $corner]
 }
 
 # Scheduled groups by their own buffer: {buffer entry pins}. Each pin's
@@ -104,7 +99,7 @@ proc measure_offsets {units} {
   foreach corner [dict keys $CORNERS] {
     foreach clock {mclk aclk} {
       set mean($clock,$corner) [mean_arrival $clock [array names scheduled] \
-                                  [list corner_late $clock $corner]]
+                                  [list corner_arrival $clock $corner]]
     }
   }
   foreach unit $units {
@@ -113,7 +108,7 @@ proc measure_offsets {units} {
     foreach name $names {
       foreach corner [dict keys $CORNERS] {
         dict set offsets $name $corner \
-          [expr {[corner_arrival $name $clock $corner] - $mean($clock,$corner)}]
+          [expr {[corner_arrival $clock $corner $name] - $mean($clock,$corner)}]
       }
     }
   }
@@ -229,19 +224,13 @@ proc offset_table {units offsets} {
 # ==========================================================================
 # Step and route again
 # ==========================================================================
-proc size_list_of {entry_name} {
-  global SCHEDULE_PIN_SIZES SCHEDULE_CAPTURE_SIZES
-  set kind [lindex [entry_named $entry_name] 2]
-  return [expr {$kind eq "macro" ? $SCHEDULE_PIN_SIZES : $SCHEDULE_CAPTURE_SIZES}]
-}
-
 # The sizes run from the latest to the earliest: a step earlier is one up
 proc step_unit {buffer_name entry_name direction} {
   global slew_floor
   if {![string match sched_* $buffer_name]} {
     return 0
   }
-  set sizes [size_list_of $entry_name]
+  set sizes [size_list [lindex [entry_named $entry_name] 2]]
   set inst [[block] findInst $buffer_name]
   set index [lsearch -exact $sizes [[$inst getMaster] getName]]
   if {$index < 0} {
@@ -278,7 +267,7 @@ proc move_unit_up {buffer_name entry_name} {
   lappend moved_nets [[$input getNet] getName]
   $input disconnect
   $input connect $parent
-  set sizes [size_list_of $entry_name]
+  set sizes [size_list [lindex [entry_named $entry_name] 2]]
   replace_cell $buffer_name [lindex $sizes [expr {[llength $sizes] / 2}]]
   lappend moved_cells $buffer_name
   return 1
@@ -413,7 +402,7 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set stepped 0
   foreach miss $misses {
     lassign $miss buffer entry_name direction
-    set from [[[[block] findInst $buffer] getMaster] getName]
+    set from [unit_master $buffer]
     set action ""
     set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
     set target [lindex [entry_named $entry_name] 4]
@@ -431,11 +420,11 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
           step_unit $buffer $entry_name $direction
         }
         set extra($buffer) [add_extra $buffer $entry_name]
-        set action "to [[[[block] findInst $buffer] getMaster] getName] after an extra cell"
+        set action "to [unit_master $buffer] after an extra cell"
         set last_direction($buffer) 0
       }
     } elseif {[step_unit $buffer $entry_name $direction]} {
-      set action "to [[[[block] findInst $buffer] getMaster] getName]"
+      set action "to [unit_master $buffer]"
     } elseif {$direction < 0 && [move_unit_up $buffer $entry_name]} {
       set action "up a level"
     } elseif {$direction < 0 && [bypass_unit $buffer $entry_name]} {
@@ -502,16 +491,7 @@ if {[llength [missing_units $units $offsets]] > 0} {
 # repaired here on the extracted parasitics, with the case analysis
 # lifted. The SRAM outputs stay: no buffer mends their pin limit, and
 # buffers far off only cost routes (run record 006).
-foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set_dont_touch [get_nets [[$iterm getNet] getName]]
-    }
-  }
-}
+hold_macro_outputs
 free_case_ports
 set_max_fanout $REPAIR_MAX_FANOUT [current_design]
 repair_design -case_ports

@@ -19,20 +19,9 @@ remove_fillers
 
 set before [cell_states]
 
-# The SRAM outputs break the kit's 27.56 fF limit wherever no row lies
-# near their face, which no buffer can mend: their nets stay as they are,
-# since buffers put far off only cost routes (1,717 cells changed and the
-# detailed route did not close)
-foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set_dont_touch [get_nets [[$iterm getNet] getName]]
-    }
-  }
-}
+# The SRAM outputs' nets stay as they are (with buffers put far off, 1,717
+# cells changed and the detailed route did not close)
+hold_macro_outputs
 
 # Repair; the cells that stand keep their places while the new ones are
 # legalised

@@ -410,14 +410,6 @@ detailed_placement
 read_sdc $SDC_FILE
 estimate_parasitics -placement
 
-proc mean_of {names} {
-  set total 0.0
-  foreach name $names {
-    set total [expr {$total + [arrival $name]}]
-  }
-  return [expr {$total / [llength $names]}]
-}
-
 # ==========================================================================
 # Graft balance
 # ==========================================================================
@@ -504,19 +496,6 @@ if {[llength $cut_pins] > 0} {
 # different means. Delay buffers go on the earlier side: behind the trunk
 # gate, or ahead of the builder's root on the port net. The last buffer's
 # size is then chosen to come nearest.
-
-proc clock_flop_pins {clock} {
-  set names {}
-  foreach inst [[block] getInsts] {
-    if {[is_flop $inst]} {
-      set name [pin_name [$inst findITerm CLK]]
-      if {[clock_of_pin $name] eq $clock} {
-        lappend names $name
-      }
-    }
-  }
-  return $names
-}
 
 # Trunk registers against the rest, in ns: positive if the trunk is later
 proc trunk_lead {trunk_names other_names} {
@@ -811,11 +790,6 @@ proc schedule_groups {kind iterms} {
   return $groups
 }
 
-proc size_list {kind} {
-  global SCHEDULE_PIN_SIZES SCHEDULE_CAPTURE_SIZES
-  return [expr {$kind eq "macro" ? $SCHEDULE_PIN_SIZES : $SCHEDULE_CAPTURE_SIZES}]
-}
-
 # ==========================================================================
 # Schedule: hang the groups
 # ==========================================================================
@@ -880,11 +854,7 @@ estimate_parasitics -placement
 # from the new tap's place. The
 # rounds below only step sizes, with a move where the sizes run out.
 proc mean_group_arrival {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [arrival [pin_name $iterm]]}]
-  }
-  return [expr {$total / [llength $iterms]}]
+  return [mean_of [lmap iterm $iterms {pin_name $iterm}]]
 }
 
 # A group moves to a new tap: an SRAM pin's branch buffer with its place,

@@ -46,6 +46,23 @@ proc restore_case_ports {} {
   read_sdc $SDC_FILE
 }
 
+# The SRAM outputs break the kit's 27.56 fF limit wherever no row lies
+# near their face, which no buffer can mend: a repair on the routed wires
+# leaves their nets as they are, since buffers put far off only cost
+# routes (run record 006)
+proc hold_macro_outputs {} {
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+}
+
 proc read_constraints {} {
   global SDC_FILE PLATFORM DONT_USE
   if {![file exists $SDC_FILE]} {
@@ -576,35 +593,59 @@ proc aim_at_ss {target} {
   return [expr {($low + $high) / 2.0}]
 }
 
+# A scheduled group's size ladder, by its entry's kind: an SRAM pin's own
+# buffer or a capture group's
+proc size_list {kind} {
+  global SCHEDULE_PIN_SIZES SCHEDULE_CAPTURE_SIZES
+  return [expr {$kind eq "macro" ? $SCHEDULE_PIN_SIZES : $SCHEDULE_CAPTURE_SIZES}]
+}
+
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
-# Mean arrival at the flops of a clock, scheduled pins left out. The
-# arrival comes from `arrival_of`, a command that takes the pin's name:
-# the worst over the loaded corners unless another is given.
+# Clock pins of the flops of a clock, in the database's order
+proc clock_flop_pins {clock} {
+  set names {}
+  foreach inst [[block] getInsts] {
+    if {[is_flop $inst]} {
+      set name [pin_name [$inst findITerm CLK]]
+      if {[clock_of_pin $name] eq $clock} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# Mean arrival at the named pins. The arrival comes from `arrival_of`, a
+# command that takes the pin's name: the worst over the loaded corners
+# unless another is given.
+proc mean_of {names {arrival_of arrival}} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [{*}$arrival_of $name]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+# Mean arrival at the flops of a clock, scheduled pins left out, by
+# `arrival_of` as for mean_of
 proc mean_arrival {clock skip_names {arrival_of arrival}} {
   array set skip {}
   foreach name $skip_names {
     set skip($name) 1
   }
-  set total 0.0
-  set count 0
-  foreach inst [[block] getInsts] {
-    if {![is_flop $inst]} {
-      continue
+  set names {}
+  foreach name [clock_flop_pins $clock] {
+    if {![info exists skip($name)]} {
+      lappend names $name
     }
-    set name [pin_name [$inst findITerm CLK]]
-    if {[info exists skip($name)] || [clock_of_pin $name] ne $clock} {
-      continue
-    }
-    set total [expr {$total + [{*}$arrival_of $name]}]
-    incr count
   }
-  if {$count == 0} {
+  if {[llength $names] == 0} {
     error "no unscheduled flop on $clock"
   }
-  return [expr {$total / $count}]
+  return [mean_of $names $arrival_of]
 }
 
 # ==========================================================================

@@ -274,13 +274,16 @@ Routing moves the offsets by up to 0.45 ns (run record 007). The stage
 3. Measured figures
 ===================
 
-The figures below are those of the release layout r75, built by
-``make signoff`` from a clean checkout at commit 02b521d: the
+The figures below are those of the release layout r76, built by
+``make signoff`` from a clean checkout at commit 5255cdf: the
 finished layout after the trim stage (``12_trim``), on each corner's
 extracted parasitics, from the project's clock report
 (``make clock-report``), which reads the late arrival with the
-constraints' 5 % late derate. Layout r74 (the same scripts run by hand)
-gave the same figures.
+constraints' 5 % late derate. Layout r76 shares stages 1 to 11 with the
+first release attempt r75 (commit 02b521d) byte for byte; its trim
+stage leaves the scheduled pins out of the domain's mean, which r75's
+did not (run record 009). The tree figures of section 3.1 are the same
+on both to 1 ps; two ff offsets in section 3.2 moved by 1 ps.
 
 3.1 Trees
 ---------
@@ -307,7 +310,7 @@ layout between).
 ---------------------------------------
 
 The following table gives each scheduled group's achieved arrival on
-r75, as the range over its pins, as an absolute arrival and as an offset
+r76, as the range over its pins, as an absolute arrival and as an offset
 from its domain's mean, at ss and at ff. Every pin lies within 150 ps of
 its target at both corners.
 
@@ -315,9 +318,9 @@ its target at both corners.
 Group           Clock Pins  Target   Offset at ss         Arrival at ss        Offset at ff         Arrival at ff
 =============== ===== ===== ======== ==================== ==================== ==================== ====================
 fifo_read       mclk  8     -0.15 ns -0.256 to -0.104 ns  2.695 to 2.847 ns    -0.128 to -0.035 ns  0.939 to 1.032 ns
-segtab_clock    mclk  2     -0.15 ns -0.174 to -0.060 ns  2.777 to 2.891 ns    -0.101 to -0.038 ns  0.966 to 1.029 ns
+segtab_clock    mclk  2     -0.15 ns -0.174 to -0.060 ns  2.777 to 2.891 ns    -0.101 to -0.037 ns  0.966 to 1.030 ns
 fifo_capture    mclk  255   +0.10 ns -0.025 to +0.219 ns  2.926 to 3.170 ns    -0.019 to +0.086 ns  1.048 to 1.153 ns
-segtab_capture  mclk  30    +0.10 ns -0.015 to +0.133 ns  2.936 to 3.084 ns    +0.003 to +0.048 ns  1.070 to 1.115 ns
+segtab_capture  mclk  30    +0.10 ns -0.015 to +0.133 ns  2.936 to 3.084 ns    +0.004 to +0.048 ns  1.071 to 1.115 ns
 fifo_write      aclk  8      0.00 ns -0.128 to +0.137 ns  2.384 to 2.649 ns    -0.084 to -0.004 ns  0.825 to 0.905 ns
 =============== ===== ===== ======== ==================== ==================== ==================== ====================
 
@@ -328,22 +331,26 @@ net: the report counts it with the unscheduled flops ("found by query but
 not scheduled 1"), where it meets the skew and insertion limits, and the
 trim's table checks it with its group, within its window.
 
-3.3 The trim on r75
+3.3 The trim on r76
 -------------------
 
 The trim stage's table (``build/pnr/12_trim.schedule.rpt``) gives the
 groups before its rounds, after them and on the new extraction (excerpt
-in ``runs/r75/trim_schedule.txt``). On r75 the clock-pin slew step
-resized 14 drivers and copied 3; four rounds then took 58 steps: 12
-groups took an extra cell, and one capture group behind a gate copy lost
-its own buffer. The route of the changed nets left every group within its
-window on the new extraction.
+in ``runs/r76/trim_schedule.txt``). On r76 the clock-pin slew step
+resized 14 drivers and copied 3; three rounds then took 56 steps: 22
+capture groups moved up a level, 11 groups took an extra cell, and one
+capture group behind a gate copy lost its own buffer. The route of the
+changed nets (175 nets) left every group within its window on the new
+extraction, and the trim's table after that route stands within 1 ps of
+the clock report's offsets at both corners. On r75 the trim took 58 steps in four
+rounds, and its table stood up to 3 ps from the clock report's, since
+its mean still counted the 286 scheduled capture flops.
 
 3.4 Hold buffers
 ----------------
 
-Hold repair adds 219 cells, 952 um2: 0.18 % of the 524,001 um2 of
-standard cells on r75, against the budget of 8 %
+Hold repair adds 219 cells, 952 um2: 0.18 % of the 524,003 um2 of
+standard cells on r76, against the budget of 8 %
 (``scripts/hold_buffers.py``). The repair's hold margin is 0.10 ns: at 0.05 ns, 45 input paths from
 ``dfi0_rddata`` missed hold at ff in sign-off by up to 17 ps (r35).
 

@@ -116,7 +116,7 @@ The following table gives each finding, its fix and its answer.
      - Targets within the two-corner bound (clocking document, section
        2.1): -0.15, +0.10 and 0.00 ns, each aimed at ss at the middle of
        its range; the trim stage sets them on the routed parasitics.
-     - own clock report on release layout r75: all five groups within
+     - own clock report on release layout r76: all five groups within
        150 ps of their targets at ss and ff (closed; on r46 four missed
        at ss)
    * - DR-13
@@ -189,7 +189,7 @@ The following table gives each finding, its fix and its answer.
      - Capture target +0.10 ns (window top +0.25 ns); the trunk, the gate
        copies and the graft bring the mean at ss to about 3.1 ns
        (clocking document, sections 1 and 2.2).
-     - own clock report on release layout r75: mclk mean 2.951 ns at
+     - own clock report on release layout r76: mclk mean 2.951 ns at
        ss, insertion 3.196 ns with the latest capture flop at +0.219 ns
    * - R3-2
      - Group spread against the window: at -0.20 ns the two-corner range
@@ -202,7 +202,7 @@ The following table gives each finding, its fix and its answer.
        the routed parasitics, with the clock delay cells in the ladder and
        a capture group's move to the net above (clocking document, 2.3 and
        2.4).
-     - trim stage report and own clock report on release layout r75:
+     - trim stage report and own clock report on release layout r76:
        every group within its window at ss and ff
    * - R3-3
      - The clocking document mixed r46's targets (-0.30 ns), its
@@ -219,14 +219,14 @@ The following table gives each finding, its fix and its answer.
      - low
      - Text corrected; the branch buffer (clkbuf_16) drives the field wire
        and moves with its net; the trim works on the routed wires.
-     - trim stage report on release layout r75
+     - trim stage report on release layout r76
    * - R3-5
      - clkbuf_1 or clkbuf_2 driving a 0.40 pF field wire would give 1.7 to
        5 ns of slew at ss (estimate), and the trim steps sizes down.
      - medium
      - The stepped buffer drives only the wire from the halo's edge to the
        pin; the field wire stays on the clkbuf_16 branch buffer.
-     - sign-off electrical and clocks on release layout r75 (pass)
+     - sign-off electrical and clocks on release layout r76 (pass)
    * - R3-6
      - The gate copies: "at most 64 within 300 um" needs about 6 to 8
        copies, the plan gives 48.
@@ -313,5 +313,5 @@ The following table gives each finding, its fix and its answer.
      - Targets of -0.15, +0.10 and 0.00 ns inside the bound for a ratio
        of 2.7, each group's own buffer trimmed on the routed parasitics
        at both corners (run records 007 and 009).
-     - own clock report on release layout r75: every group met at ss and
+     - own clock report on release layout r76: every group met at ss and
        ff (closed)

@@ -43,17 +43,17 @@ corners, each port group inside a span of its edge. The east edge has no
 pins.
 
 The following table gives each port group's edge and layer, the span
-that the rule allows, and the span that the pins take on layout r75.
+that the rule allows, and the span that the pins take on layout r76.
 Positions are pin centres along the edge: x on the north and south
 edges, y on the west edge. The allowed spans follow from the rule and
 the fixed core, so they hold for every layout of this outline. The pin
 placer chooses each pin's place inside its span, so the last column is
-read from the routed DEF of layout r75 (its placement stages are those
+read from the routed DEF of layout r76 (its placement stages are those
 of r46); the abstract view of the final layout gives every pin's exact
 place.
 
 ============================ ===== ====== ===== ========================= =========================
-Ports                        Pins  Edge   Layer Span allowed (um)         Span on r75 (um)
+Ports                        Pins  Edge   Layer Span allowed (um)         Span on r76 (um)
 ============================ ===== ====== ===== ========================= =========================
 ``aclk``                     1     West   met3  30.88 to 1,712.64         1,005.38
 ``samp_*``                   257   West   met3  30.88 to 1,712.64         610.98 to 1,712.58
@@ -69,10 +69,10 @@ Ports                        Pins  Edge   Layer Span allowed (um)         Span o
 ``rb_*``                     66    North  met2  728.27 to 2,383.96        831.91 to 1,922.11
 ============================ ===== ====== ===== ========================= =========================
 
-The 1,190 signal pins are, on layout r75, met3 rectangles of
+The 1,190 signal pins are, on layout r76, met3 rectangles of
 0.80 x 0.30 um that touch the west edge, and met2 rectangles of
 0.14 x 0.485 um that touch the north or south edge. The closest pins
-stand 2.72 um apart on met3 and 2.76 um apart on met2 (r75). The
+stand 2.72 um apart on met3 and 2.76 um apart on met2 (r76). The
 abstract view gives each pin's antenna figures.
 
 2.2 Drivers and loads
@@ -108,7 +108,7 @@ met5     east-west    3.20 um   27.20 um a net; VDD and    the whole core width,
 The supply pins are the met5 straps, 63 of ``VDD`` and 63 of ``VSS``, each
 from x = 10.12 to 2,403.96 um. Their centres lie at
 y = 24.48 + 27.20 k um for ``VSS`` and y = 38.08 + 27.20 k um for ``VDD``,
-k = 0 to 62 (layout r75, read from its DEF; the rule of the floorplan
+k = 0 to 62 (layout r76, read from its DEF; the rule of the floorplan
 document, section 6, sets them).
 
 3.2 How the chip feeds the straps
@@ -123,7 +123,7 @@ document, section 6, sets them).
   them, and its met4 does not enter the block, where met4 carries the
   block's signals.
 * The straps end 10.12 um inside the die's west and east edges. The
-  layout holds no met5 in that margin (r75), but the abstract obstructs
+  layout holds no met5 in that margin (r76), but the abstract obstructs
   it, so a chip that places the block by its abstract cannot join the
   straps from the side.
 
@@ -134,7 +134,7 @@ The chip's bump map is not known. The block's IR figure therefore rests
 on an assumed feed, and holds only for a chip that gives the block that
 feed.
 
-* Sign-off's IR check (release run, layout r75) found a static drop of
+* Sign-off's IR check (release run, layout r76) found a static drop of
   0.109 % (1.96 mV) on ``VDD`` and 0.044 % (0.79 mV) on ``VSS``, against
   the limit of 3 % a rail.
 * Assumed feed: each net held at an ideal supply over all 63 of its met5
@@ -186,8 +186,8 @@ timed for.
 ----------------------------
 
 The following table gives each clock's arrival inside the block on the
-release layout r75 (``make clock-report`` on the routed parasitics,
-excerpt in ``runs/r75/clock_report.txt``; the clocking document,
+release layout r76 (``make clock-report`` on the routed parasitics,
+excerpt in ``runs/r76/clock_report.txt``; the clocking document,
 section 3.1). The mean is over the flops outside the skew schedule; the
 latest, the insertion delay, is over every sink.
 
@@ -211,7 +211,7 @@ dclk     1.203 ns     1.227 ns     0.456 ns     0.464 ns
 Inside the block a skew schedule moves the clock arrival of a few groups
 of pins away from the mean: the SRAM clock pins and the flops that
 capture the SRAMs' read data. The following table repeats the schedule
-as built on r75 (the clocking document, sections 2.2 and 3.2): each
+as built on r76 (the clocking document, sections 2.2 and 3.2): each
 group, its pins, its reason, its target, and its achieved offset from
 the domain's mean and absolute arrival, as the range over its pins.
 
@@ -221,12 +221,12 @@ Group           Clock Pins and reason              Target   Offset at ss        
 fifo_read       mclk  FIFO SRAM clk1 (8): an early -0.15 ns -0.256 to -0.104 ns  2.695 to 2.847 ns    -0.128 to -0.035 ns  0.939 to 1.032 ns
                       read clock gives the
                       half-period read more time
-segtab_clock    mclk  segment table clk0, clk1:    -0.15 ns -0.174 to -0.060 ns  2.777 to 2.891 ns    -0.101 to -0.038 ns  0.966 to 1.029 ns
+segtab_clock    mclk  segment table clk0, clk1:    -0.15 ns -0.174 to -0.060 ns  2.777 to 2.891 ns    -0.101 to -0.037 ns  0.966 to 1.030 ns
                       as above
 fifo_capture    mclk  flops capturing FIFO dout1   +0.10 ns -0.025 to +0.219 ns  2.926 to 3.170 ns    -0.019 to +0.086 ns  1.048 to 1.153 ns
                       (255): a later capture edge
                       gives the read more time
-segtab_capture  mclk  flops capturing segment      +0.10 ns -0.015 to +0.133 ns  2.936 to 3.084 ns    +0.003 to +0.048 ns  1.070 to 1.115 ns
+segtab_capture  mclk  flops capturing segment      +0.10 ns -0.015 to +0.133 ns  2.936 to 3.084 ns    +0.004 to +0.048 ns  1.071 to 1.115 ns
                       table dout1 (30): as above
 fifo_write      aclk  FIFO SRAM clk0 (8): at the    0.00 ns -0.128 to +0.137 ns  2.384 to 2.649 ns    -0.084 to -0.004 ns  0.825 to 0.905 ns
                       mean; a late clock would
@@ -379,8 +379,8 @@ in section 6.1 and the rules where requests meet in section 6.2.
 =======
 
 The block has full scan, with eight chains by clock domain. The following
-table gives the chains of layout r75 (DFT document, section 1; the
-chains are stitched in the placement stages, which r75 shares with r46).
+table gives the chains of layout r76 (DFT document, section 1; the
+chains are stitched in the placement stages, which r76 shares with r46).
 
 ====== ======== ============== ============== ==========
 Chain  Domain   Input          Output         Length
@@ -394,10 +394,10 @@ Chain  Domain   Input          Output         Length
 * 10,134 scan flops in all, each on the rising edge of its clock.
 * Shift: ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high, and all
   three clocks at 40.0 ns (25 MHz), in phase. A load of the longest chain
-  takes 1,726 x 40 ns = 69.04 us (r75).
+  takes 1,726 x 40 ns = 69.04 us (r76).
 * Capture: ``scan_en`` = 0 with ``test_mode`` = 1.
 * ``scan_en`` also drives the test enable of every clock gate (348 gate
-  cells in the routed netlist of r75), so every gate passes its clock in
+  cells in the routed netlist of r76), so every gate passes its clock in
   shift. ``test_mode`` = 1 passes ``rst_n`` straight to the registers.
 * The block times no path from ``scan_en`` or ``test_mode``: its
   constraints hold both by case analysis. The chip changes them while the
@@ -411,7 +411,7 @@ Chain  Domain   Input          Output         Length
   = 0); the write FIFOs' capture flops are known only after the memories
   are written. Pattern generation clears or writes them first, or masks
   those flops (DFT document, section 4).
-* The chain-flush test passes on the routed netlist of r75 (the release's
+* The chain-flush test passes on the routed netlist of r76 (the release's
   ``make signoff``; DFT document, section 3).
 
 10. Hand-off views
@@ -500,7 +500,7 @@ limits. It leaves out:
 
 The clock tree delay of each clock port is a table over the slew at the
 clock pin. The following table gives the largest value of each table
-(hand-off of layout r75, ``runs/r75/handoff_checks.txt``).
+(hand-off of layout r76, ``runs/r76/handoff_checks.txt``).
 
 ======== ========= ========= =========
 Clock    ss (ns)   tt (ns)   ff (ns)
@@ -515,7 +515,7 @@ Clock    ss (ns)   tt (ns)   ff (ns)
 
 ``make handoff`` runs these checks after writing the views, and
 ``make handoff-check`` runs them alone. Any failure ends the target
-non-zero. On layout r75 every check passes (``make handoff`` within the
+non-zero. On layout r76 every check passes (``make handoff`` within the
 release's ``make signoff``).
 
 - Each file of section 10.1 exists and is not empty.

@@ -91,7 +91,7 @@ the netlist run's own log.
 =========
 
 Run of the release's ``make signoff`` on ``final.v`` and ``final.def`` of
-layout r75 (commit 02b521d, the frozen RTL). Typical corner
+layout r76 (commit 5255cdf, the frozen RTL). Typical corner
 tt_025C_1v80. The SRAMs have a typical view only. Parasitics were
 extracted from the routed DEF with the nominal rules. The following table
 gives the figures.
@@ -104,13 +104,15 @@ Idle standard-cell power          7.06 mW
 Idle / full load                  12.3 % (limit 15 %): passes
 SRAM macros, full load (left out) 35.57 mW
 SRAM macros, idle (left out)      3.35 mW
-Driver pins with dump activity    36,860 of 38,441; 94 estimated (0.2 %)
-Nets left out of the dump         0 of 38,931 (nets and input bits)
+Driver pins with dump activity    36,859 of 38,440; 94 estimated (0.2 %)
+Nets left out of the dump         0 of 38,930 (nets and input bits)
 ================================= ==========================================
 
 The workload run passes on the netlist: 444,505 checks, none failed.
 
-Run time: 11 min in all (``runs/r75/power_ratio.txt``).
+Run time: 9 min in all (``runs/r76/power_ratio.txt``). The first
+release attempt r75 (commit 02b521d) gave the same power figures to
+0.01 mW.
 
 On layout r46, with the builder's clock trees, the same script gave
 6.12 mW idle against 55.39 mW (11.1 %): the mclk trunk, the gate copies
@@ -122,7 +124,7 @@ with the RTL before the clock-gate work, it gave 11.38 mW against
 =====================
 
 Clock trees are counted apart from the units, with the clock gates in the
-trees. The following table gives each unit's share on r75.
+trees. The following table gives each unit's share on r76.
 
 =============== ======== ======= ========== =========
 Unit            Idle     Share   Full load  Registers
@@ -140,7 +142,7 @@ u_evfifo        0.06 mW  0.9 %   1.16 mW    456
 =============== ======== ======= ========== =========
 
 * Clock buffers and gates take 4.16 mW (59 %) of idle, registers and latches
-  2.40 mW (34 %), other logic 0.50 mW (7 %) (r75).
+  2.40 mW (34 %), other logic 0.50 mW (7 %) (r76).
 * The schedulers, the record manager and the register file stay on free
   mclk, as the block specification, section 2.2, places them,
   but their registers now load only when their value changes, and
@@ -152,7 +154,7 @@ u_evfifo        0.06 mW  0.9 %   1.16 mW    456
   clock trees (run record 008).
 * The largest part left is the mclk tree, which runs in idle up to the
   root gate and through the free units' tree with its gate copies and
-  the graft's drivers (3.77 mW on r75; 2.86 mW on r46), then the
+  the graft's drivers (3.77 mW on r76; 2.86 mW on r46), then the
   ingress's free aclk side (1.04 mW).
 
 5. Checks of the script

@@ -79,7 +79,10 @@ r73     r72 with the trim's guard (second release          2.975    0.883    3.5
 r74     r73 with inferred gates copied for parts within    2.951    0.445    3.196     5 / 5
         400 um; a late capture group behind a gate
         loses its buffer
-r75     release 1.0: r74's scripts from a clean clone      2.951    0.445    3.196     5 / 5
+r75     first release run: r74's scripts from a clean      2.951    0.445    3.196     5 / 5
+        clone
+r76     release 1.0: r75 with the trim's mean fixed        2.951    0.445    3.196     5 / 5
+        (below), from a clean clone
 ======= ================================================== ======== ======== ========= ==========
 
 Sign-off's slack, electrical and clocks checks on r67 and r68 (runs of
@@ -123,7 +126,20 @@ capture group behind a gate copy stayed at +0.28 ns against a window to
 +0.25 ns, at its strongest size and unable to move past the gate; such a
 group now loses its own buffer and hangs on the gate (within its window
 then). The release run at commit 02b521d rebuilt r74 byte for byte as
-r75.
+r75, and the whole sign-off run passed.
+
+A reading of the trim stage after r75 found that its own mean of each
+domain never left out the scheduled pins: the stage handed them over as
+a flat list and tested them as an array, so its mean counted the 286
+capture flops, and its table stood up to 3 ps from the clock report's
+offsets (on r75, fifo_read at ss: -0.259 ns in the trim's table,
+-0.256 ns in the clock report). The trim now takes the mean from the
+flow's shared procedure (mean_arrival, which the clock-tree stage uses)
+with the corner's arrival. The release run
+at commit 5255cdf built r76: stages 1 to 11 byte for byte those of r75,
+and a trim of three rounds and 56 steps in place of four and 58. Its
+table stands within 1 ps of the clock report, whose figures moved by at
+most 1 ps, and the whole sign-off run passes.
 
 Trials of the builder's options on the free mclk tree alone, on
 placement estimates (stage 7 only, no layout): clusters of 64 within
@@ -174,7 +190,7 @@ early subtrees padded, targets -0.15, +0.10 and 0.00 ns, the clock gates
 at sdlclkp_2 or larger, and the trim stage with its extra cells, its
 guard, its clock-pin slew repair, its electrical repair and its bypass
 of a late capture group behind a gate.
-On the release layout r75 the clock report passes at both corners (mclk
+On the release layout r76 the clock report passes at both corners (mclk
 at ss: mean 2.951 ns, skew 0.445 ns, insertion 3.196 ns; every group
 within its window at ss and ff), and the whole sign-off run passes. Its
 figures are in the clocking document, section 3.

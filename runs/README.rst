@@ -18,7 +18,7 @@ own extraction or from the sign-off command. Total negative slack was not
 recorded for runs r01 to r21; from r21 on it is 0 wherever the worst slack
 is positive. Cell area is in the run records where it decided something
 (r21: 524,917 um2 of standard cells) and, for the recorded whole run, in
-``signoff.csv`` (r75: 524,001 um2).
+``signoff.csv`` (r76: 524,003 um2).
 
 2. Run records
 ==============
@@ -27,7 +27,7 @@ Each ``NNN_name.rst`` is the record of a run that decided something: the
 failing paths or report lines, the cause, the fix and the figures before
 and after. ``signoff.csv`` is written by the sign-off command's
 ``--record`` and holds the main figures of the recorded whole run: the
-release run of ``make signoff`` at commit 02b521d on layout r75.
+release run of ``make signoff`` at commit 5255cdf on layout r76.
 
 3. Report excerpts
 ==================
@@ -38,7 +38,10 @@ recorded whole run whole4 (SIGNOFF PASS): the placed slack per clock,
 mode and corner, the worst paths of the sign-off run
 (``scripts/worst_paths.py``), the clock report, the hold-buffer share,
 the idle power ratio, the cells by unit, sign-off's early check from CI
-and the whole run's verdict lines. ``r75/`` holds the release run's
-excerpts: the whole run's verdict lines, the worst paths, the clock
-report, the trim stage's table, the hold-buffer share, the idle power
-ratio, the hand-off view checks and the own measures' verdicts.
+and the whole run's verdict lines. ``r76/`` holds the release run's
+excerpts (``make signoff`` at commit 5255cdf): the whole run's verdict
+lines, the worst paths, the clock report, the trim stage's table, the
+hold-buffer share, the idle power ratio, the hand-off view checks and the
+own measures' verdicts. ``r75/`` holds the same for the first release
+run (commit 02b521d), whose trim stage counted the scheduled pins in its
+mean (run record 009).

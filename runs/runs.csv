@@ -74,4 +74,5 @@ r71,RTL 5ee9d1d,r70 with the trim stage's clock-pin slew repair on the extracted
 r72,RTL 5ee9d1d,r71 with one copy procedure for gates and drivers (copies placed at their sinks' cells); first release attempt,12_trim,,,,,,trim stage failed: fifo_capture at -0.052 ns at ss on the new extraction (window from -0.05 ns) after the rounds left it at -0.045 ns; the run was stopped (run record 009)
 r73,RTL 5ee9d1d,r72 with the trim's 0.02 ns guard; second release attempt (commit 09b98ae),12_trim,mclk +0.883 (12_trim),+0.078 (12_trim),,0,,clock report at ss: mclk mean 2.975 skew 0.883 insertion 3.553 ns (a record-manager gate over 1,000 um of registers); groups met 5 of 5 at ss and ff; the run was stopped (run record 009)
 r74,RTL 5ee9d1d,r73 with inferred gates copied for parts within 400 um and the trim's bypass of a late capture group behind a gate,12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,,clock report at ss: mclk mean 2.951 skew 0.445 insertion 3.196 ns; groups met 5 of 5 at ss and ff; sign-off slack electrical and clocks pass (run record 009)
-r75,RTL 5ee9d1d,release 1.0: make signoff from a clean clone at commit 02b521d (r74's scripts),12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; the layout equals r74 (run record 009)
+r75,RTL 5ee9d1d,first release run: make signoff from a clean clone at commit 02b521d (r74's scripts),12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; the layout equals r74 (run record 009)
+r76,RTL 5ee9d1d,release 1.0: make signoff from a clean clone at commit 5255cdf (r75 with the trim's mean leaving out the scheduled pins),12_trim,mclk +0.883 (sign-off),+0.052 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; stages 1 to 11 equal r75's (run record 009)

@@ -11,26 +11,29 @@ in a ninth SRAM. Readback merges both channels, rotates the bytes so that
 the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 (50 MHz).
 
-![Release layout r75: cells by unit, the nine SRAMs, the mclk trunk](doc/images/layout.png)
+![Release layout r76: cells by unit, the nine SRAMs, the mclk trunk](doc/images/layout.png)
 
 **Status: release 1.0, signed off.** `make signoff` from a clean clone at
-commit 02b521d built layout r75 from the frozen RTL and ended with
+commit 5255cdf built layout r76 from the frozen RTL and ended with
 SIGNOFF PASS (28 checks pass; recorded in `runs/signoff.csv`). The lock
 check needs the locked limits' master copy beside the checkout, which the
 clone's folder lacks, so it was not applicable there; it passes in the
 main checkout (`signoff run --only lock`).
-The project's own measures pass on r75 as well: clock report (skew,
+The project's own measures pass on r76 as well: clock report (skew,
 insertion delay and every scheduled offset at ss and ff), hold buffers,
 idle power, floorplan, chain flush and four-state reset; `make handoff`
-writes and checks the views. `signoff/pending` holds no row. Later
-commits change documents, the flow's procedures without a change of the
-layout (the trim stage's database rebuilt byte-identical), and the
-records.
+writes and checks the views. `signoff/pending` holds no row.
+The first release run (r75, commit 02b521d) also passed; its trim stage
+counted the scheduled pins in its own mean of each domain, which 5255cdf
+mends (run record 009). Later commits change the records, the documents
+and the flow's procedures without a change of the layout: stages 7 to 12
+run again with commit fe73c0a on r76's stage-6 database wrote every file
+byte for byte as r76's, and stage 13 wrote the same files as before.
 
 **RTL freeze** at commit 5ee9d1d: `rtl/` has not changed since.
 
 **Fixed outline** (from the floorplan of the frozen RTL; layouts r46 to
-r75 share their placement stages):
+r76 share their placement stages):
 
 | Item | Value |
 |---|---|
@@ -43,25 +46,25 @@ r75 share their placement stages):
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure on the release layout r75, built by `make signoff` at
-commit 02b521d, and from that run's sign-off (recorded in
-`runs/signoff.csv`; excerpts in `runs/r75/`). Figures marked *estimate*
+measured figure on the release layout r76, built by `make signoff` at
+commit 5255cdf, and from that run's sign-off (recorded in
+`runs/signoff.csv`; excerpts in `runs/r76/`). Figures marked *estimate*
 rest on the SRAMs' typical-only timing view or power model.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sample words lost at full rate | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
 | Readback rate | at most 8.00 mclk a word | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
-| Setup, func, ss | slack at least 0 | mclk +0.883, aclk +4.451, dclk +2.113 ns | sign-off `slack` (`runs/r75/worst_paths.txt`) | met |
+| Setup, func, ss | slack at least 0 | mclk +0.883, aclk +4.451, dclk +2.113 ns | sign-off `slack` (`runs/r76/worst_paths.txt`) | met |
 | Setup, func, ff | slack at least 0 | mclk +3.678, aclk +5.976, dclk +7.344 ns | as above | met |
-| Setup, shift | slack at least 0 | worst mclk +12.706 ns (ss) | as above | met |
+| Setup, shift | slack at least 0 | worst mclk +12.705 ns (ss) | as above | met |
 | Hold, func, ss | slack at least 0 | mclk +0.394, aclk +0.361, dclk +0.597 ns | as above | met |
-| Hold, func, ff | slack at least 0 | mclk +0.051, aclk +0.053, dclk +0.147 ns | as above | met |
-| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.445, aclk 0.351, dclk 0.057 ns; ff: 0.151, 0.122, 0.021 ns | `make clock-report` (`runs/r75/clock_report.txt`) | met |
+| Hold, func, ff | slack at least 0 | mclk +0.052, aclk +0.053, dclk +0.147 ns | as above | met |
+| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.445, aclk 0.351, dclk 0.057 ns; ff: 0.151, 0.122, 0.021 ns | `make clock-report` (`runs/r76/clock_report.txt`) | met |
 | Insertion delay | at most 3.5 ns a domain | ss: mclk 3.196, aclk 2.649, dclk 1.227 ns; ff: 1.153, 0.917, 0.464 ns | `make clock-report` | met |
-| Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners (clocking document, section 3.2) | `make clock-report`; trim stage (`runs/r75/trim_schedule.txt`) | met |
-| Hold buffers | under 8 % of cell area | 0.18 % (219 cells, 952 um2) | `make hold-buffers` (`runs/r75/hold_buffers.txt`) | met |
-| Idle power | at most 15 % of full load | 12.3 % (7.06 of 57.51 mW, tt, netlist run of the workload passing; r46: 11.1 %, the trunk and the gate copies add clock power) | `make power-ratio` (`runs/r75/power_ratio.txt`) | met |
+| Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners (clocking document, section 3.2) | `make clock-report`; trim stage (`runs/r76/trim_schedule.txt`) | met |
+| Hold buffers | under 8 % of cell area | 0.18 % (219 cells, 952 um2) | `make hold-buffers` (`runs/r76/hold_buffers.txt`) | met |
+| Idle power | at most 15 % of full load | 12.3 % (7.06 of 57.51 mW, tt, netlist run of the workload passing; r46: 11.1 %, the trunk and the gate copies add clock power) | `make power-ratio` (`runs/r76/power_ratio.txt`) | met |
 | Static IR drop | at most 3 % a rail | VDD 0.109 % (1.96 mV), VSS 0.044 % (0.79 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
 | Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | sign-off `electrical` | met |
 | Clock-pin slew at tt | at most 150 ps | passes | sign-off `clocks` | met |
@@ -72,7 +75,7 @@ rest on the SRAMs' typical-only timing view or power model.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (one drawn mutant of each set is equivalent and not counted) | sign-off `mutants` | met |
 
 Total power in sign-off's `power` check is 175.2 mW, SRAMs included
-(r75, full-load window of the workload, tt, *estimate*).
+(r76, full-load window of the workload, tt, *estimate*).
 
 Cells by unit (synthesis of the frozen RTL, `make synth`; RB_DEPTH = 28,
 the largest of 16 to 28, since the block falls short of the planned 36,000
@@ -116,10 +119,10 @@ Closed, with the run or test that shows it:
   both corners by the stage `12_trim`. mclk insertion at ss fell from
   4.10 ns (r46) to 3.20 ns, and every scheduled group meets its window at
   ss and ff (on r46 four of the five missed at ss).
-- The release layout r75: every check of the whole sign-off run passes,
+- The release layout r76: every check of the whole sign-off run passes,
   and so do the project's own measures.
 - The hand-off views (`make handoff`: abstract LEF, Liberty at ss, tt and
-  ff, GDS, netlist, SPEF, SDC) of r75 are written and checked.
+  ff, GDS, netlist, SPEF, SDC) of r76 are written and checked.
 
 Open: nothing in `signoff/pending`. Noted and left alone:
 
@@ -154,7 +157,7 @@ content.
 | DFT | `doc/dft.rst` | scan chains and the chain-flush test |
 | Idle power | `doc/power.rst` | idle-to-full power measurement |
 | Integration notes | `doc/integration.rst` | pins, supplies, clocks and the schedule, budgets, DFI, test, views |
-| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46 and r75 and the sign-off record |
+| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75 and r76 and the sign-off record |
 | Tools | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing

@@ -200,9 +200,11 @@ dclk     1.203 ns     1.227 ns     0.456 ns     0.464 ns
 ======== ============ ============ ============ ============
 
 * The port budgets (section 5) count from the mean arrival at the
-  registers. The chip balances the registers that exchange data with the
-  block (the PHYs, the display processor, the trigger block, the ADC
-  deserialiser) against the mean arrival of each clock.
+  registers.
+* These arrivals hold the block's assumed driver, a buf_4 on each clock
+  port, and the 5 % late derate. The chip balances against the timing
+  models' clock tree delay instead (section 10.3, which says why the two
+  differ).
 * Every domain meets the 3.5 ns insertion limit at both corners.
 
 4.3 Skew schedule
@@ -240,8 +242,8 @@ For the chip:
   port budgets nor the arcs of the timing models.
 * The scheduled offsets are internal paths, timed in the block's own
   sign-off. The chip takes no action for them.
-* The chip balances against the mean arrival (section 4.2) or the
-  models' clock tree delays (section 10.3), not against a scheduled pin.
+* The chip balances against the models' clock tree delays (section
+  10.3), not against a scheduled pin.
 
 5. Port budgets
 ===============
@@ -449,9 +451,11 @@ File                                Content
                                     and ff only)
 ``valerian_amc.ff.spef``            Parasitics, min rules (from the layout
                                     stages)
-``sdc/*.sdc``                       Constraints: the functional mode, the
-                                    shift mode, their common file and the
-                                    views file
+``sdc/valerian_amc_func.sdc``       Constraints of the functional mode as
+                                    the timer holds them on the routed
+                                    layout at ss (section 10.3)
+``sdc/valerian_amc_shift.sdc``      Constraints of the shift mode, written
+                                    in the same way
 =================================== ============================================
 
 10.2 Timing models
@@ -493,10 +497,22 @@ limits. It leaves out:
   never used at another corner, for hold least of all.
 * Where the chip times the block flat instead, it reads the routed
   netlist, the SPEF of the same corner, the kit's cell Liberty of that
-  corner, the SRAMs' typical Liberty, and the block's functional and
-  shift constraints. The common constraints source the sign-off
-  command's port-budget script from its installed place
-  (``/opt/signoff/sdc.tcl``); a chip that reads them needs it too.
+  corner, the SRAMs' typical Liberty, and the hand-off constraints of
+  each mode (section 10.1).
+* The hand-off constraints need no script. The block's own constraints
+  take their port budgets from a script of the sign-off command, which
+  only that command's install holds. ``make handoff`` reads them at ss
+  after the routed parasitics, in the order that sign-off reads them,
+  and writes them back with the timer's own writer. Each port delay then stands against a
+  reference pin, one register clock pin a clock.
+* On layout r76 the reference pins arrive at ss at 2.954 ns on ``mclk``,
+  2.512 ns on ``aclk`` and 1.206 ns on ``dclk``, within 3 ps of each
+  clock's mean arrival (section 4.2).
+* The reference pins are chosen at ss. At ff the block's own constraints
+  choose other pins, and the worst setup slack moves by up to 7 ps. On
+  layout r76 at ff it is 3.656 ns on ``mclk`` with the hand-off
+  constraints and 3.663 ns with the block's own, and 6.035 ns and
+  6.038 ns on ``aclk``. The hold slacks are the same.
 
 The clock tree delay of each clock port is a table over the slew at the
 clock pin. The following table gives the largest value of each table
@@ -510,6 +526,46 @@ Clock    ss (ns)   tt (ns)   ff (ns)
 ``dclk`` 1.537     0.826     0.463
 ======== ========= ========= =========
 
+The chip balances against the models' clock tree delay, read at the
+slew that its own clock driver gives at the block's clock pin. Its timer
+and tree builder read the table at that slew and add the chip's own
+derates. It does not balance against the largest value of the table,
+nor against the latest arrival of section 4.2. For ``mclk`` at ss both
+figures end at the same register, ``u_rec.u_rd0.left[13]``, but under
+different conditions at the clock pin. The following table sets them
+side by side, with the table's values at two other slews.
+
+========================================= ========= ========== ======================
+Figure (``mclk``, ss, layout r76)         Value     Pin slew   Driver, derate
+========================================= ========= ========== ======================
+Latest arrival, ``make clock-report``     3.196 ns  0.110 ns   buf_4, 5 % late
+Model clock tree delay, largest value     3.424 ns  1.499 ns   none, none
+Model clock tree delay at the same slew   2.965 ns  0.110 ns   none, none
+Model clock tree delay at no slew         2.917 ns  0 ns       none, none
+========================================= ========= ========== ======================
+
+* The latest arrival comes from the clock report of the release run
+  (section 4.2). It reads the functional constraints, in which a buf_4
+  with an input transition of 0 ns drives the ``mclk`` port. That gives
+  0.110 ns of slew at the pin and 0.082 ns of delay ahead of it (a
+  timing report on r76 with the clock report's inputs). Every delay
+  carries the 5 % late derate.
+* The model's values are the rising max_clock_tree_path table of
+  ``mclk`` in ``valerian_amc_ss_100C_1v60.lib``, written by
+  ``make handoff`` in the release run. Its index runs over the slew at
+  the pin, from 0 to 1.499 ns. The model has no driver and holds no
+  derate. The table rises from 2.917 ns at 0 ns to 3.424 ns at 1.499 ns,
+  the last point of the index, just under the block's 1.5 ns slew
+  limit. The falling table ends at 3.426 ns, and the min_clock_tree_path
+  tables run from 2.221 to 2.897 ns.
+* At the clock report's 0.110 ns the table gives 2.965 ns. With the 5 %
+  derate that is 3.114 ns, and with the buf_4's 0.082 ns it is the
+  clock report's 3.196 ns.
+* The 3.424 ns is therefore no working point but the edge of the table.
+  The 3.196 ns holds the block's own assumptions, its buf_4 and its
+  derate. It is the insertion delay that the block holds to 3.5 ns
+  (section 4.2), not a target for the chip.
+
 10.4 Checks
 -----------
 
@@ -520,12 +576,29 @@ release's ``make signoff``).
 
 - Each file of section 10.1 exists and is not empty.
 - The abstract, read in a fresh session: its size equals the die of the
-  routed layout and 2,414.08 x 1,743.52 um; its 1,192 pins equal the
+  routed layout and the die of the layout settings, the core with its
+  margin (2,414.08 x 1,743.52 um on r76); its 1,192 pins equal the
   layout's ports (1,190 signals, ``VDD``, ``VSS``).
 - Each timing model, read in the same session: one cell whose 1,190 pins
   equal the layout's signal ports.
 - Each clock's tree delay falls from ss to tt to ff, so no model holds
   another corner's delays.
+
+Each mode's constraints are then read back in a fresh session of their
+own. It reads the ss libraries, the routed layout, the file and the ss
+parasitics, and sources no script. These checks came after the release;
+on the routed layout of r76 they pass.
+
+- The file holds no ``source`` command and no path of the sign-off
+  install. A file that fails this is not read at all.
+- The file reads with no error and no message, and leaves no command of
+  the port-budget script in the session.
+- ``check_setup`` finds no unconstrained or unclocked endpoint, and
+  reports what the block's own constraints report, ``rst_n`` without an
+  input delay (section 6).
+- The worst setup and hold slack of each clock at ss equals that of the
+  block's own constraints, read after the parasitics in the writing
+  session, within 1 ps.
 
 11. Open points
 ===============

@@ -37,7 +37,7 @@ dict for {corner rules} $CORNER_RULES {
 # pin's name comes last, so that mean_arrival can take the command.
 proc corner_arrival {clock corner pin_name} {
   sta::redirect_string_begin
-  report_arrival -scene $corner -digits 4 [get_pins $pin_name]
+  report_arrival -scene $corner -digits 6 [get_pins $pin_name]
   set text [sta::redirect_string_end]
   if {![regexp "\\($clock \\^\\) r \\S+:(\[-0-9.\]+)" $text -> late]} {
     error "no rising $clock arrival at $pin_name in corner $corner: $text"

@@ -13,6 +13,12 @@
 # the insertion delay of every sink, and each scheduled group's offset from
 # the mean flop arrival against its target. Prints CLOCK REPORT PASS or
 # FAIL and exits 1 on any miss or on an input it cannot read.
+#
+# The scheduled pins are those of the schedule's own query (schedule_pins),
+# as the clock-tree and trim stages take them, whatever buffer drives them
+# now: the trim may take a capture group's buffer away and hang its flops
+# on a clock gate (r76). Each is judged in its group and left out of the
+# mean and of the skew.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -80,38 +86,41 @@ proc check {ok line} {
   }
 }
 
-# Scheduled pins: those that the tree stage hung on a net of the entry's
-# own (sched_NAME_*). Pins that the entry's query finds now but that hang
-# elsewhere are counted, since repair can put cells between an SRAM and a
-# capture flop after the tree.
+# Scheduled pins by the schedule's query. Those that hang on a net other
+# than their group's own (sched_NAME_*) are listed with their driver.
+proc driver_of {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL"} {
+    return "no driver"
+  }
+  return "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+}
+
 array set scheduled {}
 array set entry_pins {}
 foreach entry $SKEW_SCHEDULE {
   lassign $entry name clock kind patterns target
   set names {}
-  foreach net [[block] getNets] {
-    if {![string match "sched_${name}_*" [$net getName]]} {
-      continue
+  set elsewhere 0
+  foreach iterm [schedule_pins $kind $patterns] {
+    set pin [pin_name $iterm]
+    lappend names $pin
+    set scheduled($pin) 1
+    if {[$iterm getNet] eq "NULL"} {
+      fail_input "skew schedule $name: $pin has no net"
     }
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && ($pin eq "CLK" || [string match clk* $pin])} {
-        lappend names [pin_name $iterm]
-        set scheduled([pin_name $iterm]) 1
-      }
+    set net [[$iterm getNet] getName]
+    if {![string match "sched_${name}_*" $net]} {
+      incr elsewhere
+      puts "SCHEDULE $name $pin on net $net, driver [driver_of $iterm]"
     }
   }
   if {[llength $names] == 0} {
     fail_input "skew schedule $name: no scheduled pin found"
   }
   set entry_pins($name) $names
-  set elsewhere 0
-  foreach iterm [schedule_pins $kind $patterns] {
-    if {![info exists scheduled([pin_name $iterm])]} {
-      incr elsewhere
-    }
-  }
-  puts [format "SCHEDULE %-16s pins %4d, found by query but not scheduled %d" $name [llength $names] $elsewhere]
+  puts [format "SCHEDULE %-16s pins %4d, on another net than the group's own %d" \
+          $name [llength $names] $elsewhere]
 }
 
 # Arrivals of the flops outside the schedule, and of every sink
@@ -172,6 +181,9 @@ foreach entry $SKEW_SCHEDULE {
   lassign $entry name clock kind patterns target
   set offsets {}
   foreach pin $entry_pins($name) {
+    if {[clock_of_pin $pin] ne $clock} {
+      fail_input "skew schedule $name: $pin is not on $clock"
+    }
     lappend offsets [expr {[arrival $pin] - $mean($clock)}]
   }
   set offsets [lsort -real $offsets]

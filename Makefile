@@ -21,8 +21,8 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/scan.mk
-include tools/handoff.mk
 include tools/flow.mk
+include tools/handoff.mk
 
 .PHONY: test ci model signoff unit power-ratio layout-picture proof
 

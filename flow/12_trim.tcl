@@ -183,6 +183,15 @@ proc add_extra {buffer_name entry_name} {
   return [get_full_name $extra]
 }
 
+# Extra cells a unit has taken so far
+proc extra_count {buffer_name} {
+  global extra
+  if {![info exists extra($buffer_name)]} {
+    return 0
+  }
+  return [llength $extra($buffer_name)]
+}
+
 # Range of a unit's offsets at one corner, for the log
 proc unit_range {names offsets corner} {
   set values [lsort -real [lmap name $names {dict get $offsets $name $corner}]]
@@ -244,18 +253,44 @@ proc step_unit {buffer_name entry_name direction} {
     return 0
   }
   # The timer's own replacement, so that the next round sees the new size
+  set from [lindex $sizes $index]
   replace_cell $buffer_name [lindex $sizes $next]
+  if {![pin_slew_ok $buffer_name $entry_name]} {
+    replace_cell $buffer_name $from
+    return 0
+  }
+  return 1
+}
+
+# Slew at an SRAM pin unit's pins against TRIM_PIN_SLEW: the delay cells
+# pass a slow edge, and a delay cell a long wire away from its pin (a
+# north face, before outline 1.1 had rows north of the field) gave
+# 1.59 ns at ss against the 1.5 ns limit (run r91)
+proc pin_slew_ok {buffer_name entry_name} {
+  global TRIM_PIN_SLEW units
+  if {[lindex [entry_named $entry_name] 2] ne "macro"} {
+    return 1
+  }
+  foreach name [lindex [lsearch -inline -index 0 $units $buffer_name] 2] {
+    if {[get_property [get_pins $name] slew_max_rise] > $TRIM_PIN_SLEW} {
+      return 0
+    }
+  }
   return 1
 }
 
 # A capture group's buffer that is late with no size left moves to the
 # net above its own, and takes the middle size again. Returns 1 if moved.
-# An SRAM pin's branch stays: moved up, its long wire would load the
-# trunk.
+# An SRAM pin's branch moves only where TRIM_SRAM_PIN_MOVES allows (outline
+# 1.1): up to the net above its tap, and beside that net's driver, as the
+# clock-tree stage moves it, so that no tree net carries its long wire.
 proc move_unit_up {buffer_name entry_name} {
-  global moved_cells moved_nets
-  if {[lindex [entry_named $entry_name] 2] ne "capture" || ![string match sched_* $buffer_name]} {
+  global moved_cells moved_nets TRIM_SRAM_PIN_MOVES
+  if {![string match sched_* $buffer_name]} {
     return 0
+  }
+  if {[lindex [entry_named $entry_name] 2] eq "macro"} {
+    return [expr {$TRIM_SRAM_PIN_MOVES ? [move_branch_up $buffer_name] : 0}]
   }
   set inst [[block] findInst $buffer_name]
   set input [first_input $inst]
@@ -270,6 +305,29 @@ proc move_unit_up {buffer_name entry_name} {
   set sizes [size_list [lindex [entry_named $entry_name] 2]]
   replace_cell $buffer_name [lindex $sizes [expr {[llength $sizes] / 2}]]
   lappend moved_cells $buffer_name
+  return 1
+}
+
+proc move_branch_up {buffer_name} {
+  global moved_cells moved_nets
+  set branch_driver [net_driver [[first_input [[block] findInst $buffer_name]] getNet]]
+  if {$branch_driver eq "NULL"} {
+    return 0
+  }
+  set branch [$branch_driver getInst]
+  set tap_driver [net_driver [[first_input $branch] getNet]]
+  if {$tap_driver eq "NULL" || ![string match *clkbuf* [[[$tap_driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set tap [$tap_driver getInst]
+  set parent [[first_input $tap] getNet]
+  set input [first_input $branch]
+  lappend moved_nets [[$input getNet] getName] [[$branch_driver getNet] getName]
+  $input disconnect
+  $input connect $parent
+  lassign [$tap getLocation] x y
+  $branch setLocation $x $y
+  lappend moved_cells [$branch getName]
   return 1
 }
 
@@ -389,128 +447,459 @@ foreach entry [slow_clock_drivers $CLOCK_PIN_SLEW] {
   lappend moved_cells $name
 }
 puts "TRIM clock-pin slew: $resized drivers resized, $copied copied"
-if {$resized + $copied > 0} {
-  set offsets [measure_offsets $units]
-}
 
-set stepped_total 0
-for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
-  set misses [missing_units $units $offsets $TRIM_GUARD]
-  if {[llength $misses] == 0} {
-    break
-  }
-  set stepped 0
-  foreach miss $misses {
-    lassign $miss buffer entry_name direction
-    set from [unit_master $buffer]
-    set action ""
-    set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
-    set target [lindex [entry_named $entry_name] 4]
-    set violation [unit_violation $names $offsets $target]
-    if {![info exists best($buffer)] || $violation < [lindex $best($buffer) 0]} {
-      set best($buffer) [list $violation [unit_master $buffer]]
-    }
-    set kind [lindex [entry_named $entry_name] 2]
-    if {[info exists last_direction($buffer)] && $last_direction($buffer) == -$direction} {
-      # A swing between two sizes, each outside the window: the step
-      # between them is too coarse. An SRAM pin's unit takes the faster of
-      # the two with an extra cell ahead of it, once; else it stays.
-      if {![info exists extra($buffer)] && $kind eq "macro"} {
-        if {$direction < 0} {
-          step_unit $buffer $entry_name $direction
-        }
-        set extra($buffer) [add_extra $buffer $entry_name]
-        set action "to [unit_master $buffer] after an extra cell"
-        set last_direction($buffer) 0
-      }
-    } elseif {[step_unit $buffer $entry_name $direction]} {
-      set action "to [unit_master $buffer]"
-    } elseif {$direction < 0 && [move_unit_up $buffer $entry_name]} {
-      set action "up a level"
-    } elseif {$direction < 0 && [bypass_unit $buffer $entry_name]} {
-      set action "removed: the group hangs on its clock gate"
-      set bypassed 1
-    } elseif {$direction > 0 && ![info exists extra($buffer)] && $kind eq "capture"} {
-      # Early at its weakest size: an extra cell ahead of its buffer
-      set extra($buffer) [add_extra $buffer $entry_name]
-      set action "after an extra cell"
-    }
-    puts [format "TRIM round %d %s %s %s (ss %s, ff %s)" $round $buffer $from \
-            [expr {$action eq "" ? "has no step left" : $action}] \
-            [unit_range $names $offsets ss] [unit_range $names $offsets ff]]
-    if {$action ne ""} {
-      # After a move or an extra cell the ladder starts again, and the
-      # sizes seen before no longer compare
-      set fresh [expr {$action eq "up a level" || [string match *extra* $action]}]
-      set last_direction($buffer) [expr {$fresh ? 0 : $direction}]
-      if {$fresh} {
-        unset -nocomplain best($buffer)
-      }
-      incr stepped
-    }
-  }
-  puts "TRIM round $round: [llength $misses] groups miss, $stepped buffers stepped"
-  if {$stepped == 0} {
-    break
-  }
-  incr stepped_total $stepped
-  if {$bypassed} {
-    set units [schedule_units]
-    set bypassed 0
-  }
-  set offsets [measure_offsets $units]
-}
-# A unit still outside its window takes the sizes with which it came
-# nearest
-set restored 0
-foreach miss [missing_units $units $offsets $TRIM_GUARD] {
-  lassign $miss buffer entry_name direction
-  set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
-  set target [lindex [entry_named $entry_name] 4]
-  if {![info exists best($buffer)] || [unit_violation $names $offsets $target] <= [lindex $best($buffer) 0]} {
+# SRAM clock pins over TRIM_PIN_SLEW: their buffer takes faster sizes until
+# the pins are within it, and is not stepped slower afterwards
+set pin_resized 0
+foreach unit $units {
+  lassign $unit buffer entry_name names
+  if {[lindex [entry_named $entry_name] 2] ne "macro" || ![string match sched_* $buffer]} {
     continue
   }
-  replace_cell $buffer [lindex $best($buffer) 1]
-  incr restored
+  set sizes [size_list macro]
+  while {![pin_slew_ok $buffer $entry_name]} {
+    set index [lsearch -exact $sizes [unit_master $buffer]]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      break
+    }
+    replace_cell $buffer [lindex $sizes [expr {$index + 1}]]
+    set slew_floor($buffer) [unit_master $buffer]
+    lappend moved_cells $buffer
+    incr pin_resized
+  }
 }
-if {$restored > 0} {
-  puts "TRIM $restored groups back to the sizes that came nearest"
+puts "TRIM SRAM clock-pin slew: $pin_resized steps"
+if {$pin_resized > 0} {
+  set resized [expr {$resized + $pin_resized}]
+}
+
+# ==========================================================================
+# Domain balance on the extracted wires
+# ==========================================================================
+# The clock-tree stage balances the trunk's and the graft's subtrees on
+# estimates, which on outline 1.1 left 0.65 to 0.8 ns of skew at ss and
+# the latest flops 0.02 ns over the insertion limit (runs r81, r82). For
+# each clock of TRIM_BALANCE_CLOCKS, on the extracted wires at ss: a pad
+# on the port net or behind the trunk gate goes where the latest flops
+# lie beyond TRIM_INSERTION_AIM; then each subtree that holds flops
+# earlier than the latest by more than TRIM_SKEW_AIM is delayed, by a
+# slower size of its pad or a new pad at its input, unless that would
+# make it the latest.
+proc unscheduled_arrivals {clock units} {
+  array set scheduled {}
+  foreach unit $units {
+    foreach name [lindex $unit 2] {
+      set scheduled($name) 1
+    }
+  }
+  set arrivals [dict create]
+  foreach name [clock_flop_pins $clock] {
+    if {![info exists scheduled($name)]} {
+      dict set arrivals $name [corner_arrival $clock ss $name]
+    }
+  }
+  return $arrivals
+}
+
+# Flops below a clock pin's cell, through clock buffers and gates
+proc flops_below {inst} {
+  global CLOCK_GATE_CELLS
+  set names {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[is_flop $load]} {
+          lappend names [pin_name $iterm]
+        } elseif {[string match *clkbuf* $master] || ([matches_any $master $CLOCK_GATE_CELLS] \
+                                                        && [[$iterm getMTerm] getName] eq "CLK")} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $names
+}
+
+# Range {earliest latest} of the named flops that have an arrival
+proc arrival_range {names arrivals} {
+  set low 1e9
+  set high -1e9
+  foreach name $names {
+    if {[dict exists $arrivals $name]} {
+      set value [dict get $arrivals $name]
+      set low [expr {min($low, $value)}]
+      set high [expr {max($high, $value)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# Subtree inputs: the clock pins of the cells that the trunk's and the
+# graft's lowest drivers drive
+proc subtree_inputs {} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {![string match trunk_*_drv1_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins [pin_name $load]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# The cell of a pin named inst/PIN
+proc pin_inst {pin_name} {
+  return [[block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+}
+
+# A pad ahead of the latest flops goes; its loads' nets and its input net
+# are routed again
+proc remove_pad {pad_name} {
+  global moved_cells moved_nets
+  set pad [[block] findInst $pad_name]
+  lappend moved_nets [[[first_input $pad] getNet] getName]
+  foreach iterm [$pad getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend moved_cells [[$load getInst] getName]
+      }
+    }
+  }
+  remove_buffers $pad_name
+}
+
+# One step later for a subtree: its pad one size slower, or a new pad.
+# Returns the subtree's input pin, the new pad's if one was added.
+proc delay_subtree {pin_name} {
+  global TRIM_PAD_SIZES trim_pads
+  set pin [get_pins $pin_name]
+  set inst [pin_inst $pin_name]
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $TRIM_PAD_SIZES $master]
+  if {[string match *_pad* [$inst getName]] && $index >= 0 && $index < [llength $TRIM_PAD_SIZES] - 1} {
+    replace_cell [$inst getName] [lindex $TRIM_PAD_SIZES [expr {$index + 1}]]
+    return $pin_name
+  }
+  lassign [$inst getLocation] x y
+  set pad [insert_buffer -buffer_cell [lindex $TRIM_PAD_SIZES 0] -load_pins $pin \
+             -location [list [microns $x] [microns $y]] -buffer_name trim_pad -net_name trim_pad]
+  incr trim_pads
+  return [pin_name [first_input [[block] findInst [get_full_name $pad]]]]
+}
+
+# One step earlier for a subtree that holds the latest flops: its pad one
+# size faster, or, at the fastest, the pad taken out. Returns the
+# subtree's input pin, the next cell's once the pad is gone; "" if the
+# subtree has no pad to change.
+proc hasten_subtree {pin_name} {
+  global TRIM_PAD_SIZES moved_cells moved_nets
+  set inst [pin_inst $pin_name]
+  if {![string match *_pad* [$inst getName]]} {
+    return ""
+  }
+  set index [lsearch -exact $TRIM_PAD_SIZES [[$inst getMaster] getName]]
+  if {$index > 0} {
+    replace_cell [$inst getName] [lindex $TRIM_PAD_SIZES [expr {$index - 1}]]
+    return $pin_name
+  }
+  set next ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : ""}}]
+    set loads [lsearch -all -inline -not -exact $loads ""]
+    if {[llength $loads] == 1} {
+      set next [pin_name [lindex $loads 0]]
+    }
+  }
+  if {$next eq ""} {
+    return ""
+  }
+  remove_pad [$inst getName]
+  return $next
+}
+
+# Worst setup slack of the paths that the flops launch, or worst hold
+# slack of the paths that they capture ("max" or "min")
+proc flops_slack {clock_pins check} {
+  set worst 1e9
+  foreach name $clock_pins {
+    set inst [pin_inst $name]
+    foreach iterm [$inst getITerms] {
+      set mterm [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || $mterm eq "CLK"} {
+        continue
+      }
+      if {$check eq "max" && [$iterm isOutputSignal] || $check eq "min" && [$iterm isInputSignal]} {
+        set slack [get_property [get_pins [pin_name $iterm]] slack_$check]
+        if {$slack ne "" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# The balance of one clock: pads ahead of the latest flops go, then each
+# round hastens the subtrees that hold the latest flops while the domain
+# is over its aims, and delays those that hold flops earlier than the
+# latest by more than TRIM_SKEW_AIM. A subtree is delayed only while its
+# flops launch no path with less setup slack than a step and
+# TRIM_SLACK_GUARD, and hastened only while they capture none with less
+# hold slack than the guard, so that the balance does not spend the
+# paths' slack.
+proc balance_clock {clock units} {
+  global TRIM_INSERTION_AIM TRIM_SKEW_AIM TRIM_BALANCE_ROUNDS TRIM_PAD_STEP TRIM_SLACK_GUARD
+  set arrivals [unscheduled_arrivals $clock $units]
+  lassign [arrival_range [dict keys $arrivals] $arrivals] low high
+  puts [format "TRIM balance %s before: %.3f to %.3f ns, skew %.3f ns" $clock $low $high [expr {$high - $low}]]
+
+  foreach pad_pattern {clock_pad* trunk_pad*} {
+    if {$high <= $TRIM_INSERTION_AIM} {
+      break
+    }
+    foreach inst [[block] getInsts] {
+      if {![string match $pad_pattern [$inst getName]]} {
+        continue
+      }
+      if {[lindex [arrival_range [flops_below $inst] $arrivals] 1] < $high - 1e-6} {
+        continue
+      }
+      puts "TRIM balance $clock removes [$inst getName] ahead of the latest flops"
+      remove_pad [$inst getName]
+      set arrivals [unscheduled_arrivals $clock $units]
+      lassign [arrival_range [dict keys $arrivals] $arrivals] low high
+      break
+    }
+  }
+
+  set subtrees {}
+  foreach pin_name [subtree_inputs] {
+    set below [flops_below [pin_inst $pin_name]]
+    if {[llength $below] > 0 && [clock_of_pin $pin_name] eq $clock} {
+      lappend subtrees [list $pin_name $below]
+    }
+  }
+  for {set round 1} {$round <= $TRIM_BALANCE_ROUNDS} {incr round} {
+    set late [expr {$high > $TRIM_INSERTION_AIM || $high - $low > $TRIM_SKEW_AIM}]
+    if {!$late} {
+      break
+    }
+    set hastened 0
+    set delayed 0
+    set next_subtrees {}
+    foreach subtree $subtrees {
+      lassign $subtree pin_name below
+      lassign [arrival_range $below $arrivals] first last
+      if {$last > $high - 0.02 && [flops_slack $below min] > $TRIM_SLACK_GUARD} {
+        set faster [hasten_subtree $pin_name]
+        if {$faster ne ""} {
+          set pin_name $faster
+          incr hastened
+        }
+      } elseif {$first < $high - $TRIM_SKEW_AIM && $last + $TRIM_PAD_STEP < $high
+                && [flops_slack $below max] > $TRIM_PAD_STEP + $TRIM_SLACK_GUARD} {
+        set pin_name [delay_subtree $pin_name]
+        incr delayed
+      }
+      lappend next_subtrees [list $pin_name $below]
+    }
+    set subtrees $next_subtrees
+    set arrivals [unscheduled_arrivals $clock $units]
+    lassign [arrival_range [dict keys $arrivals] $arrivals] low high
+    puts [format "TRIM balance %s round %d: %d hastened, %d delayed, %.3f to %.3f ns, skew %.3f ns" \
+            $clock $round $hastened $delayed $low $high [expr {$high - $low}]]
+    if {$hastened + $delayed == 0} {
+      break
+    }
+  }
+}
+
+# ==========================================================================
+# Passes: rounds, route, extraction
+# ==========================================================================
+# Each pass steps the groups on the extracted wires, routes the changed
+# nets and extracts again. A pass after the first starts from the new
+# extraction: on outline 1.1 the route moved capture groups by up to
+# 0.07 ns, out of their windows (run r85). TRIM_PASSES bounds the passes.
+set trim_pads 0
+for {set pass 1} {1} {incr pass} {
+  if {$pass > 1} {
+    remove_fillers
+    set states [cell_states]
+    set moved_cells {}
+    set moved_nets {}
+    array unset best
+    array unset last_direction
+    puts "TRIM pass $pass on the new extraction"
+  }
+  foreach clock $TRIM_BALANCE_CLOCKS {
+    balance_clock $clock $units
+  }
+  if {[llength $TRIM_BALANCE_CLOCKS] > 0 || ($pass == 1 && $resized + $copied > 0)} {
+    set offsets [measure_offsets $units]
+  }
+
+  set stepped_total 0
+  for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
+    set misses [missing_units $units $offsets $TRIM_GUARD]
+    if {[llength $misses] == 0} {
+      break
+    }
+    set stepped 0
+    foreach miss $misses {
+      lassign $miss buffer entry_name direction
+      set from [unit_master $buffer]
+      set action ""
+      set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
+      set target [lindex [entry_named $entry_name] 4]
+      set violation [unit_violation $names $offsets $target]
+      if {![info exists best($buffer)] || $violation < [lindex $best($buffer) 0]} {
+        set best($buffer) [list $violation [unit_master $buffer]]
+      }
+      set kind [lindex [entry_named $entry_name] 2]
+      if {[info exists last_direction($buffer)] && $last_direction($buffer) == -$direction} {
+        # A swing between two sizes, each outside the window: the step
+        # between them is too coarse. An SRAM pin's unit takes the faster of
+        # the two with an extra cell ahead of it, up to TRIM_EXTRA_LIMIT
+        # extra cells; else it stays.
+        if {[extra_count $buffer] < $TRIM_EXTRA_LIMIT && $kind eq "macro"} {
+          if {$direction < 0} {
+            step_unit $buffer $entry_name $direction
+          }
+          lappend extra($buffer) [add_extra $buffer $entry_name]
+          set action "to [unit_master $buffer] after an extra cell"
+          set last_direction($buffer) 0
+        }
+      } elseif {[step_unit $buffer $entry_name $direction]} {
+        set action "to [unit_master $buffer]"
+      } elseif {$direction < 0 && [move_unit_up $buffer $entry_name]} {
+        set action "up a level"
+      } elseif {$direction < 0 && [bypass_unit $buffer $entry_name]} {
+        set action "removed: the group hangs on its clock gate"
+        set bypassed 1
+      } elseif {$direction > 0 && [extra_count $buffer] < $TRIM_EXTRA_LIMIT \
+                  && ($kind eq "capture" || $TRIM_SRAM_PIN_MOVES)} {
+        # Early at its weakest size: an extra cell ahead of its buffer
+        lappend extra($buffer) [add_extra $buffer $entry_name]
+        set action "after an extra cell"
+      }
+      puts [format "TRIM round %d %s %s %s (ss %s, ff %s)" $round $buffer $from \
+              [expr {$action eq "" ? "has no step left" : $action}] \
+              [unit_range $names $offsets ss] [unit_range $names $offsets ff]]
+      if {$action ne ""} {
+        # After a move or an extra cell the ladder starts again, and the
+        # sizes seen before no longer compare
+        set fresh [expr {$action eq "up a level" || [string match *extra* $action]}]
+        set last_direction($buffer) [expr {$fresh ? 0 : $direction}]
+        if {$fresh} {
+          unset -nocomplain best($buffer)
+        }
+        incr stepped
+      }
+    }
+    puts "TRIM round $round: [llength $misses] groups miss, $stepped buffers stepped"
+    if {$stepped == 0} {
+      break
+    }
+    incr stepped_total $stepped
+    if {$bypassed} {
+      set units [schedule_units]
+      set bypassed 0
+    }
+    set offsets [measure_offsets $units]
+  }
+  # A unit still outside its window takes the sizes with which it came
+  # nearest
+  set restored 0
+  foreach miss [missing_units $units $offsets $TRIM_GUARD] {
+    lassign $miss buffer entry_name direction
+    set names [lindex [lsearch -inline -index 0 $units $buffer] 2]
+    set target [lindex [entry_named $entry_name] 4]
+    if {![info exists best($buffer)] || [unit_violation $names $offsets $target] <= [lindex $best($buffer) 0]} {
+      continue
+    }
+    replace_cell $buffer [lindex $best($buffer) 1]
+    incr restored
+  }
+  if {$restored > 0} {
+    puts "TRIM $restored groups back to the sizes that came nearest"
+    set offsets [measure_offsets $units]
+  }
+  write_table $units $offsets "trimmed" $report
+  if {[llength [missing_units $units $offsets]] > 0} {
+    puts "TRIM rounds ended with groups outside their windows (no size left, or $TRIM_ROUNDS rounds)"
+  }
+
+  # Electrical repair on the extracted wires, in the first pass. The
+  # scan-enable tree, held by case analysis, is repaired on placement
+  # estimates in stages 6 and 8; on the routed wires with their antenna
+  # diodes its leaves reached 1.69 ns of slew (r68). Slew and load are
+  # repaired here on the extracted parasitics, with the case analysis
+  # lifted. The SRAM outputs stay: no buffer mends their pin limit, and
+  # buffers far off only cost routes (run record 006).
+  if {$pass == 1} {
+    hold_macro_outputs
+    free_case_ports
+    set_max_fanout $REPAIR_MAX_FANOUT [current_design]
+    repair_design -case_ports
+    restore_case_ports
+  }
+
+  # Route, extract, measure; the last pass saves before it extracts
+  global_route -start_incremental
+  puts "TRIM nets routed again [eco_reroute $states $moved_cells $moved_nets $OUT/12_trim.drc.rpt]"
+  filler_placement $FILL_CELLS
+  global_connect
+  check_placement
+  set last [expr {$pass >= $TRIM_PASSES}]
+  if {$last} {
+    save_stage 12_trim
+    write_final_views
+  }
+  extract_corners 12_trim
   set offsets [measure_offsets $units]
+  write_table $units $offsets after $report
+  if {$last} {
+    break
+  }
+  if {[llength [missing_units $units $offsets]] == 0} {
+    save_stage 12_trim
+    write_final_views
+    break
+  }
 }
-write_table $units $offsets "trimmed" $report
-if {[llength [missing_units $units $offsets]] > 0} {
-  puts "TRIM rounds ended with groups outside their windows (no size left, or $TRIM_ROUNDS rounds)"
-}
-
-# ==========================================================================
-# Electrical repair on the extracted wires
-# ==========================================================================
-# The scan-enable tree, held by case analysis, is repaired on placement
-# estimates in stages 6 and 8; on the routed wires with their antenna
-# diodes its leaves reached 1.69 ns of slew (r68). Slew and load are
-# repaired here on the extracted parasitics, with the case analysis
-# lifted. The SRAM outputs stay: no buffer mends their pin limit, and
-# buffers far off only cost routes (run record 006).
-hold_macro_outputs
-free_case_ports
-set_max_fanout $REPAIR_MAX_FANOUT [current_design]
-repair_design -case_ports
-restore_case_ports
-
-# ==========================================================================
-# Route, save, extract, measure
-# ==========================================================================
-global_route -start_incremental
-puts "TRIM nets routed again [eco_reroute $states $moved_cells $moved_nets $OUT/12_trim.drc.rpt]"
-filler_placement $FILL_CELLS
-global_connect
-check_placement
-save_stage 12_trim
-write_final_views
-extract_corners 12_trim
-
-set offsets [measure_offsets $units]
-write_table $units $offsets after $report
 close $report
 report_corner_slacks 12_trim
 

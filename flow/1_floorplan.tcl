@@ -230,6 +230,20 @@ set field_x1 [expr {$column_x([lindex $columns end]) + $column_width([lindex $co
 set field_y0 [expr {$row_top([lindex $rows 0]) - $row_height([lindex $rows 0]) - $MACRO_HALO}]
 set field_y1 [expr {$row_top([lindex $rows end]) + $MACRO_HALO}]
 
+# The field's channels, strips and blockages reach the core's east edge,
+# or stop at the east halo where an east strip of logic stands beyond it
+if {$EAST_STRIP} {
+  set field_east $field_x1
+} else {
+  set field_east $core_x1
+}
+
+# North routing margin: no rows between the field's north halo and the
+# core's north edge, over the field's width
+if {$NORTH_ROUTING} {
+  cut_rows_in $field_x0 $field_y1 $field_x1 $core_y1
+}
+
 # ==========================================================================
 # Buffer strips
 # ==========================================================================
@@ -278,9 +292,9 @@ proc add_strip {name y0 x0 x1} {
 set strips {}
 foreach row [lrange $rows 0 end-1] channel $channels {
   lassign $channel low_face high_face
-  cut_rows_in $field_x0 $low_face $core_x1 $high_face
+  cut_rows_in $field_x0 $low_face $field_east $high_face
   set steps [expr {int(ceil(($low_face + $MACRO_HALO - $core_y0) / $ROW_HEIGHT - 1e-6))}]
-  set strip [add_strip strip_$row [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $core_x1]
+  set strip [add_strip strip_$row [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $field_east]
   if {$high_face - [lindex $strip 1] < $MACRO_HALO - 1e-6} {
     error "strip_$row ends [format %.2f [expr {$high_face - [lindex $strip 1]}]] um below the macros above it"
   }
@@ -294,14 +308,25 @@ foreach row [lrange $rows 0 end-1] channel $channels {
 set slice_y0 $field_y0
 foreach strip $strips {
   lassign $strip strip_y0 strip_y1
-  create_blockage -region [list $field_x0 $slice_y0 $core_x1 $strip_y0]
-  create_blockage -region [list $field_x0 $strip_y0 $core_x1 $strip_y1] -soft
+  create_blockage -region [list $field_x0 $slice_y0 $field_east $strip_y0]
+  create_blockage -region [list $field_x0 $strip_y0 $field_east $strip_y1] -soft
   set slice_y0 $strip_y1
 }
-create_blockage -region [list $field_x0 $slice_y0 $core_x1 $field_y1]
+create_blockage -region [list $field_x0 $slice_y0 $field_east $field_y1]
+
+# North of the field, where no band of rows stands (NORTH_ROUTING), a
+# strip like the channels' holds the buffers of the north row's clock and
+# input pins: without it a segment-table clock pin's buffer stood 30 um
+# off and more, and drove 1.59 ns of slew into the pin (run r91)
+if {$NORTH_ROUTING} {
+  set steps [expr {int(ceil(($field_y1 - $core_y0) / $ROW_HEIGHT - 1e-6))}]
+  set north_strip [add_strip strip_north [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $field_x1]
+  create_blockage -region [list $field_x0 [lindex $north_strip 0] $field_x1 [lindex $north_strip 1]] -soft
+}
 
 # Soft blockages in the mouths of the channels. Vertical channels open
-# into the south and north bands, horizontal ones into the west strip.
+# into the south and north bands, horizontal ones into the west strip and
+# the east strip where there is one.
 proc soft_blockage {x0 y0 x1 y1} {
   global core_x0 core_y0 core_x1 core_y1
   set x0 [expr {max($x0, $core_x0)}]
@@ -332,17 +357,21 @@ foreach channel $channels {
   set y0 [expr {$channel_y0 - $MOUTH_WIDEN}]
   set y1 [expr {$channel_y1 + $MOUTH_WIDEN}]
   soft_blockage [expr {$field_x0 - $MOUTH_DEPTH}] $y0 $field_x0 $y1
+  if {$EAST_STRIP} {
+    soft_blockage $field_x1 $y0 [expr {$field_x1 + $MOUTH_DEPTH}] $y1
+  }
 }
 
 
 # ==========================================================================
 # Readback regions
 # ==========================================================================
-# The readback's mclk side (buffer, funnel shift, return pair) stands in
-# the south band between the two channels' DFI logic, so the 2 x 128 bits
-# of return data stay in the band. Only its dclk output registers stand in
-# the north band under the rb_* pins, and only the 64-bit beat and the
-# handshake cross the field.
+# Outline 1.0: the readback's mclk side (buffer, funnel shift, return
+# pair) stands in the south band between the two channels' DFI logic, so
+# the 2 x 128 bits of return data stay in the band. Only its dclk output
+# registers stand in the north band under the rb_* pins, and only the
+# 64-bit beat and the handshake cross the field. Outline 1.1: the whole
+# readback stands in the east strip (READBACK_SIDE).
 
 # Readback cells by side: {mclk_side dclk_side}. The dclk side holds every
 # flop on dclk, the reset synchroniser's too, so that the dclk tree stays
@@ -373,7 +402,7 @@ proc cell_area {insts} {
 }
 
 # A region whose cells must stay inside its box; other cells may enter
-proc readback_region {name insts x0 y0 x1 y1} {
+proc placement_region {name insts x0 y0 x1 y1} {
   global READBACK_REGION_TYPE
   set region [odb::dbRegion_create [block] $name]
   $region setRegionType $READBACK_REGION_TYPE
@@ -388,29 +417,81 @@ proc readback_region {name insts x0 y0 x1 y1} {
 
 lassign [readback_sides] readback_mclk readback_dclk
 
-# South: the mclk side's area at its utilisation, centred where the two
-# channels' DFI pin spans meet, above a strip along the south edge. The
-# DFI pins fill the whole edge, so the channels' port logic stands in that
-# strip under its own pins and its wires do not cross the readback.
-set readback_y0 [expr {$core_y0 + $READBACK_PIN_STRIP}]
-set readback_depth [expr {$field_y0 - $readback_y0}]
-set readback_width [expr {[cell_area $readback_mclk] / ($READBACK_UTIL / 100.0) / $readback_depth}]
-set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
-set readback_x0 [snap_site [expr {$core_middle - $readback_width / 2.0}]]
-set readback_x1 [snap_site [expr {$core_middle + $readback_width / 2.0}]]
-readback_region readback_mclk $readback_mclk $readback_x0 $readback_y0 $readback_x1 $field_y0
+if {$READBACK_SIDE eq "south"} {
+  # South: the mclk side's area at its utilisation, centred where the two
+  # channels' DFI pin spans meet, above a strip along the south edge. The
+  # DFI pins fill the whole edge, so the channels' port logic stands in that
+  # strip under its own pins and its wires do not cross the readback.
+  set readback_y0 [expr {$core_y0 + $READBACK_PIN_STRIP}]
+  set readback_depth [expr {$field_y0 - $readback_y0}]
+  set readback_width [expr {[cell_area $readback_mclk] / ($READBACK_UTIL / 100.0) / $readback_depth}]
+  set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
+  set readback_x0 [snap_site [expr {$core_middle - $readback_width / 2.0}]]
+  set readback_x1 [snap_site [expr {$core_middle + $readback_width / 2.0}]]
+  placement_region readback_mclk $readback_mclk $readback_x0 $readback_y0 $readback_x1 $field_y0
 
-# North: the output registers under the span of the rb_* pins
-set rb_span_x0 [expr {$core_x0 + $READBACK_PIN_SPAN_FROM * ($core_x1 - $core_x0)}]
-readback_region readback_dclk $readback_dclk $rb_span_x0 $field_y1 $core_x1 $core_y1
+  # North: the output registers under the span of the rb_* pins
+  set rb_span_x0 [expr {$core_x0 + $READBACK_PIN_SPAN_FROM * ($core_x1 - $core_x0)}]
+  placement_region readback_dclk $readback_dclk $rb_span_x0 $field_y1 $core_x1 $core_y1
 
-# West of the readback's registers the north band is a routing band: the
-# write buses of the north row's SRAMs and the segment table's buses leave
-# the west strip there, and global routing overflowed at 186 % above the
-# west column. A soft blockage keeps the global placer's cells out; the
-# legaliser may still put buffers there. A density limit (-max_density 40)
-# over the band stopped the legaliser on 344 cells.
-create_blockage -region [list $field_x0 $field_y1 $rb_span_x0 $core_y1] -soft
+  # West of the readback's registers the north band is a routing band: the
+  # write buses of the north row's SRAMs and the segment table's buses leave
+  # the west strip there, and global routing overflowed at 186 % above the
+  # west column. A soft blockage keeps the global placer's cells out; the
+  # legaliser may still put buffers there. A density limit (-max_density 40)
+  # over the band stopped the legaliser on 344 cells.
+  create_blockage -region [list $field_x0 $field_y1 $rb_span_x0 $core_y1] -soft
+} else {
+  # East: the mclk side in the east strip from the south band up, so that
+  # the 64-bit beat rises along the east edge to the rb_* pins at the
+  # north-east; the output registers at the strip's north end under them
+  set dclk_y0 [expr {$core_y1 - $READBACK_DCLK_DEPTH}]
+  placement_region readback_mclk $readback_mclk $field_x1 $field_y0 $core_x1 $dclk_y0
+  placement_region readback_dclk $readback_dclk $field_x1 $dclk_y0 $core_x1 $core_y1
+}
+
+# ==========================================================================
+# Unit regions
+# ==========================================================================
+# Units held in a part of a band during global placement: name, band,
+# span along the band as fractions (the south band west to east, the
+# strips from the field's south halo to the core's top), instance
+# prefixes. The regions end with global placement, as the readback's do.
+proc band_box {band from to} {
+  global core_x0 core_y0 core_x1 core_y1 field_x0 field_y0 field_x1
+  if {$band eq "south"} {
+    set x0 [snap_site [expr {$core_x0 + $from * ($core_x1 - $core_x0)}]]
+    set x1 [snap_site [expr {$core_x0 + $to * ($core_x1 - $core_x0)}]]
+    return [list $x0 $core_y0 $x1 $field_y0]
+  }
+  set y0 [expr {$field_y0 + $from * ($core_y1 - $field_y0)}]
+  set y1 [expr {$field_y0 + $to * ($core_y1 - $field_y0)}]
+  if {$band eq "west"} {
+    return [list $core_x0 $y0 $field_x0 $y1]
+  }
+  return [list $field_x1 $y0 $core_x1 $y1]
+}
+
+foreach entry $UNIT_REGIONS {
+  lassign $entry name band from to prefixes
+  set insts {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set plain [string map {\\ ""} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string match "${prefix}.*" $plain]} {
+        lappend insts $inst
+        break
+      }
+    }
+  }
+  if {[llength $insts] == 0} {
+    error "unit region $name: no instance matches $prefixes"
+  }
+  placement_region $name $insts {*}[band_box $band $from $to]
+}
 
 # ==========================================================================
 # Pins
@@ -491,9 +572,10 @@ foreach entry $ROOT_GATES {
 # Band report
 # ==========================================================================
 # Standard-cell area of each band's units, the depth it needs at the target
-# utilisation, and the depth it has. The west strip is measured across,
-# the bands from the core edge to the field's halo. The readback's dclk
-# side counts in the north band, the rest of it in the south band.
+# utilisation, and the depth it has, with the utilisation that depth
+# gives. The strips are measured across, the bands from the core edge to
+# the field's halo. The readback's dclk side counts in the band that holds
+# its region.
 proc unit_area {prefixes} {
   global readback_dclk
   set area 0.0
@@ -513,25 +595,40 @@ proc unit_area {prefixes} {
   return $area
 }
 
+# The strips reach the core's north edge where no band lies north of the
+# field
+if {$NORTH_ROUTING} {
+  set strip_top $core_y1
+} else {
+  set strip_top $field_y1
+}
 set band_length(south) [expr {$core_x1 - $core_x0}]
 set band_length(north) [expr {$core_x1 - $core_x0}]
-set band_length(west)  [expr {$field_y1 - $field_y0}]
+set band_length(west)  [expr {$strip_top - $field_y0}]
+set band_length(east)  [expr {$strip_top - $field_y0}]
 set band_depth(south)  [expr {$field_y0 - $core_y0}]
 set band_depth(north)  [expr {$core_y1 - $field_y1}]
 set band_depth(west)   [expr {$field_x0 - $core_x0}]
+set band_depth(east)   [expr {$core_x1 - $field_x1}]
+if {$READBACK_SIDE eq "south"} {
+  set dclk_band north
+} else {
+  set dclk_band east
+}
 
 set report [open $OUT/1_floorplan.bands.rpt w]
 set total_units 0.0
 foreach entry $BAND_UNITS {
   lassign $entry band prefixes
   set area [unit_area $prefixes]
-  if {$band eq "north"} {
+  if {$band eq $dclk_band} {
     set area [expr {$area + [cell_area $readback_dclk]}]
   }
   set total_units [expr {$total_units + $area}]
-  set needed [expr {$area / ($TARGET_UTIL / 100.0) / $band_length($band)}]
-  set line [format "BAND %-6s units %10.0f um2  depth needed %7.1f um  has %7.1f um" \
-              $band $area $needed $band_depth($band)]
+  set needed [expr {$area / ($BAND_UTIL / 100.0) / $band_length($band)}]
+  set band_area [expr {$band_length($band) * $band_depth($band)}]
+  set line [format "BAND %-6s units %10.0f um2  depth needed %7.1f um  has %7.1f um  utilisation %.1f %%" \
+              $band $area $needed $band_depth($band) [expr {100.0 * $area / max($band_area, 1.0)}]]
   puts $line
   puts $report $line
 }
@@ -551,6 +648,28 @@ foreach row [[block] getRows] {
 }
 set line [format "UTIL cells %.0f um2 outside the bands' units %.0f um2 rows %.0f um2 utilisation %.1f %%" \
             $cell_area [expr {$cell_area - $total_units}] $row_area [expr {100.0 * $cell_area / $row_area}]]
+puts $line
+puts $report $line
+
+# The same over the core less the macros and their halos, channels and
+# margins without rows included
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set halo_area 0.0
+foreach name $macros {
+  set box [[[block] findInst $name] getBBox]
+  set x0 [expr {max($core_x0, [microns [$box xMin]] - $MACRO_HALO)}]
+  set y0 [expr {max($core_y0, [microns [$box yMin]] - $MACRO_HALO)}]
+  set x1 [expr {min($core_x1, [microns [$box xMax]] + $MACRO_HALO)}]
+  set y1 [expr {min($core_y1, [microns [$box yMax]] + $MACRO_HALO)}]
+  set halo_area [expr {$halo_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set free_area [expr {$core_area - $halo_area}]
+set line [format "UTIL core less macros and halos %.0f um2 utilisation %.1f %%" \
+            $free_area [expr {100.0 * $cell_area / $free_area}]]
+puts $line
+puts $report $line
+set line [format "OUTLINE %s aspect %.3f die area %.0f um2" $OUTLINE \
+            [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 puts $line
 puts $report $line
 puts $report [format "CORE %.2f x %.2f um  DIE %.2f x %.2f um  FIELD (%.2f %.2f) (%.2f %.2f)" \

@@ -253,7 +253,8 @@ proc stitch {chain index} {
   drive_scan_out "$SCAN_OUT\[$index\]" $previous [lindex $chain end]
 }
 
-# Chains run from the end nearer the scan input pins
+# Chains run from the end nearer the scan input pins, or, where
+# SCAN_END_AT_OUTPUT is set, end at the end nearer the scan output pins
 proc nearer_first {chain pin_name} {
   set bterm [[block] findBTerm $pin_name]
   set box [$bterm getBBox]
@@ -276,7 +277,11 @@ foreach entry $SCAN_DOMAINS {
   lassign $entry port count
   set order [serpentine_order $domain_flops($port)]
   foreach chain [cut_chains $order $count] {
-    set chain [nearer_first $chain "$SCAN_IN\[$index\]"]
+    if {$SCAN_END_AT_OUTPUT} {
+      set chain [lreverse [nearer_first $chain "$SCAN_OUT\[$index\]"]]
+    } else {
+      set chain [nearer_first $chain "$SCAN_IN\[$index\]"]
+    }
     set chain [safe_end [edge_order $chain]]
     stitch $chain $index
     set line [format "chain %d domain %s in %s\[%d\] out %s\[%d\] length %d" \

@@ -194,13 +194,21 @@ foreach inst [[block] getInsts] {
 }
 set held_macros [hold_out $macro_pins]
 
-# The registers of a trunk gate outside the south band (the write FIFOs'
-# read-pointer synchronisers in the west strip, 2,000 um and more from the
-# gate) get copies of the gate among them instead, one for each group of
-# at most TRUNK_COPY_SINKS registers within TRUNK_COPY_SPAN; the copies
-# hang on the builder's tree like the inferred gates' copies, which
-# balances them.
-set band_top [expr {[microns [[[block] getCoreArea] yMin]] + $FIELD_SOUTH_BAND}]
+# The registers of a trunk gate above the south band and west of the
+# field's east edge (the write FIFOs' read-pointer synchronisers in the
+# west strip, 2,000 um and more from the gate) get copies of the gate
+# among them instead, one for each group of at most TRUNK_COPY_SINKS
+# registers within TRUNK_COPY_SPAN; the copies hang on the builder's tree
+# like the inferred gates' copies, which balances them. Registers east of
+# the field (the readback in an east strip) and those within
+# TRUNK_FAR_HEIGHT above the band stay on the trunk.
+set band_top [expr {[microns [[[block] getCoreArea] yMin]] + $FIELD_SOUTH_BAND + $TRUNK_FAR_HEIGHT}]
+set field_east 0.0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set field_east [expr {max($field_east, [microns [[$inst getBBox] xMax]])}]
+  }
+}
 
 # A copy takes the gate's enable and clock nets; its test enable comes
 # from the scan-enable net of its own registers, which runs beside them,
@@ -224,14 +232,15 @@ foreach gate_name $TRUNK_GATES {
     if {![is_flop [[lindex $sink 0] getInst]]} {
       error "trunk gate $gate_name drives [pin_name [lindex $sink 0]], not a register"
     }
-    if {[lindex $sink 2] > $band_top} {
+    if {[lindex $sink 2] > $band_top && [lindex $sink 1] < $field_east} {
       lappend far $sink
     } else {
       lappend sinks $sink
     }
   }
   set copies 0
-  foreach group [bisect $far $TRUNK_COPY_SINKS $TRUNK_COPY_SPAN] {
+  set groups [expr {[llength $far] > 0 ? [bisect $far $TRUNK_COPY_SINKS $TRUNK_COPY_SPAN] : {}}]
+  foreach group $groups {
     copy_gate $gate trunk_[llength $trunks]_far_gate_$copies $group
     incr copies
   }
@@ -445,6 +454,29 @@ proc subtree_pins {net} {
   return $names
 }
 
+# Parasitics for the balance and schedule steps: placement estimates, or
+# the global routes' where BALANCE_ROUTES is set. On the placement estimates the
+# trunk's 2,860 um reach up the east strip came 0.5 ns later against the
+# band's middle than on the routed wires; on global routes, 0.2 ns (run r79).
+proc balance_estimate {{routes_stand 0}} {
+  global BALANCE_ROUTES SIGNAL_BOTTOM SIGNAL_TOP CLOCK_BOTTOM ROUTE_ADJUSTMENT
+  if {!$BALANCE_ROUTES} {
+    estimate_parasitics -placement
+    return
+  }
+  # Cells resized in place keep their routes
+  if {$routes_stand} {
+    estimate_parasitics -global_routing
+    return
+  }
+  set_routing_layers -signal $SIGNAL_BOTTOM-$SIGNAL_TOP -clock $CLOCK_BOTTOM-$SIGNAL_TOP
+  foreach {layer adjustment} $ROUTE_ADJUSTMENT {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 proc subtree_mean {iterm} {
   set names [subtree_pins [output_net [$iterm getInst]]]
   if {[llength $names] == 0} {
@@ -453,9 +485,9 @@ proc subtree_mean {iterm} {
   return [mean_of $names]
 }
 
-proc balance_subtrees {cut_pins round} {
-  global TRUNK_GRAFT_WINDOW TRUNK_PAD_CELLS
-  estimate_parasitics -placement
+proc balance_subtrees {cut_pins round window} {
+  global TRUNK_PAD_CELLS
+  balance_estimate
   set means {}
   foreach iterm $cut_pins {
     lappend means [subtree_mean $iterm]
@@ -464,7 +496,7 @@ proc balance_subtrees {cut_pins round} {
   set reference [lindex $known [expr {int(0.9 * ([llength $known] - 1))}]]
   set padded 0
   foreach iterm $cut_pins mean $means {
-    if {$mean eq {} || $mean >= $reference - $TRUNK_GRAFT_WINDOW} {
+    if {$mean eq {} || $mean >= $reference - $window} {
       continue
     }
     # clkbuf_4 for a large deficit, else clkbuf_16 (0.3 and 0.2 ns at ss)
@@ -481,8 +513,44 @@ proc balance_subtrees {cut_pins round} {
 
 if {[llength $cut_pins] > 0} {
   for {set round 1} {$round <= $TRUNK_GRAFT_ROUNDS} {incr round} {
-    if {[balance_subtrees $cut_pins $round] == 0} {
+    if {[balance_subtrees $cut_pins $round $TRUNK_GRAFT_WINDOW] == 0} {
       break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ==========================================================================
+# Trunk subtree balance
+# ==========================================================================
+# The trunk's drivers are placed by distance, not delay: where the trunk
+# reaches up the east strip, its subtrees beside the gate arrived 0.8 ns
+# before those at the strip's middle (run r79). The builder's local trees
+# under the trunk's lowest drivers are balanced as the graft's subtrees
+# are, for TRUNK_SUBTREE_ROUNDS rounds within TRUNK_SUBTREE_WINDOW.
+proc trunk_cut_pins {prefix} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {![string match ${prefix}_drv1_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+if {$TRUNK_SUBTREE_ROUNDS > 0} {
+  for {set count 0} {$count < [llength $trunks]} {incr count} {
+    set trunk_pins [trunk_cut_pins trunk_$count]
+    for {set round 1} {$round <= $TRUNK_SUBTREE_ROUNDS} {incr round} {
+      if {[balance_subtrees $trunk_pins $round $TRUNK_SUBTREE_WINDOW] == 0} {
+        break
+      }
     }
   }
   detailed_placement
@@ -499,7 +567,7 @@ if {[llength $cut_pins] > 0} {
 
 # Trunk registers against the rest, in ns: positive if the trunk is later
 proc trunk_lead {trunk_names other_names} {
-  estimate_parasitics -placement
+  balance_estimate
   return [expr {[mean_of $trunk_names] - [mean_of $other_names]}]
 }
 
@@ -564,7 +632,7 @@ foreach trunk $trunks {
   }
 }
 detailed_placement
-estimate_parasitics -placement
+balance_estimate
 
 # ==========================================================================
 # Balance
@@ -625,7 +693,7 @@ detailed_placement
 
 # The SRAM clock pins back on their nets, for the schedule
 reconnect $held_macros
-estimate_parasitics -placement
+balance_estimate
 
 # ==========================================================================
 # Schedule: taps
@@ -843,7 +911,7 @@ foreach entry $SKEW_SCHEDULE {
   }
 }
 detailed_placement
-estimate_parasitics -placement
+balance_estimate
 
 # ==========================================================================
 # Schedule: pick the taps again
@@ -918,7 +986,7 @@ foreach item $hung {
 set hung $next_hung
 puts "SCHEDULE taps picked again: $moved_groups groups moved"
 detailed_placement
-estimate_parasitics -placement
+balance_estimate
 
 # ==========================================================================
 # Schedule: trim the buffers
@@ -939,6 +1007,7 @@ for {set round 0} {$round < $SCHEDULE_ROUNDS} {incr round} {
     set mean($clock) [mean_arrival $clock $scheduled_names]
   }
   set stepped 0
+  set group_moves 0
   set next_hung {}
   foreach item $hung {
     lassign $item buffer_name group clock target aim kind taps index size moves
@@ -960,6 +1029,7 @@ for {set round 0} {$round < $SCHEDULE_ROUNDS} {incr round} {
     } elseif {$error < 0 && $index > 0 && $moves < $SCHEDULE_MOVES} {
       incr index -1
       incr moves
+      incr group_moves
       set size [expr {$last / 2}]
       move_group $buffer_name $kind [lindex $taps $index 0]
       resize_buffer $buffer_name [lindex $sizes $size]
@@ -967,6 +1037,7 @@ for {set round 0} {$round < $SCHEDULE_ROUNDS} {incr round} {
     } elseif {$error > 0 && $index < [llength $taps] - 1 && $moves < $SCHEDULE_MOVES} {
       incr index
       incr moves
+      incr group_moves
       set size [expr {$last / 2}]
       move_group $buffer_name $kind [lindex $taps $index 0]
       resize_buffer $buffer_name [lindex $sizes $size]
@@ -979,10 +1050,10 @@ for {set round 0} {$round < $SCHEDULE_ROUNDS} {incr round} {
   if {$stepped == 0} {
     break
   }
-  estimate_parasitics -placement
+  balance_estimate [expr {$group_moves == 0}]
 }
 detailed_placement
-estimate_parasitics -placement
+balance_estimate
 
 # ==========================================================================
 # Schedule report

@@ -1,7 +1,8 @@
 # ==========================================================================
 # handoff.tcl : hand-off views of the routed layout
 # ==========================================================================
-# Reads 12_trim.odb of the layout folder, the kit's cell Liberty of one
+# Reads the routed layout's last stage (PNR_FINAL_STAGE: 12_trim or
+# 13_eco, by outline) of the layout folder, the kit's cell Liberty of one
 # corner, the SRAM views of build/kit and the constraints. Writes to
 # HANDOFF_OUT, one session a step (HANDOFF_STEP):
 #   ss, tt, ff  the timing model valerian_amc_<corner>.lib; ss also the
@@ -20,12 +21,14 @@
 #               line each
 # Any failed check stops with an error. One corner a session: with several
 # corners loaded, the fast view takes the slow corner's clock-to-output
-# delays. HANDOFF_DB names another routed database in place of
-# 12_trim.odb; PNR_OUT another layout folder.
+# delays. HANDOFF_DB names another routed database in place of the last
+# stage's; PNR_OUT another layout folder.
 
 source [file join [file dirname [info script]] common.tcl]
 
-set HANDOFF_DB    $OUT/12_trim.odb
+set FINAL_STAGE   12_trim
+if {[info exists ::env(PNR_FINAL_STAGE)]} { set FINAL_STAGE $::env(PNR_FINAL_STAGE) }
+set HANDOFF_DB    $OUT/$FINAL_STAGE.odb
 set HANDOFF_OUT   $ROOT/build/handoff
 set HANDOFF_SDC   $ROOT/constraints/valerian_amc_views.sdc
 if {[info exists ::env(HANDOFF_DB)]}  { set HANDOFF_DB  $::env(HANDOFF_DB) }
@@ -36,7 +39,7 @@ set HANDOFF_STEP  $::env(HANDOFF_STEP)
 set HANDOFF_CORNERS [dict create \
   ss [dict create \
        lib   $SC_LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib \
-       spef  $OUT/12_trim.ss.spef \
+       spef  $OUT/$FINAL_STAGE.ss.spef \
        view  valerian_amc_ss_100C_1v60] \
   tt [dict create \
        lib   $SC_LIB_DIR/sky130_fd_sc_hd__tt_025C_1v80.lib \
@@ -44,7 +47,7 @@ set HANDOFF_CORNERS [dict create \
        view  valerian_amc_tt_025C_1v80] \
   ff [dict create \
        lib   $SC_LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-       spef  $OUT/12_trim.ff.spef \
+       spef  $OUT/$FINAL_STAGE.ff.spef \
        view  valerian_amc_ff_n40C_1v95]]
 
 # Nominal extraction rules for the typical corner

@@ -20,6 +20,11 @@ if {[info exists ::env(PNR_SDC)]}     { set SDC_FILE $::env(PNR_SDC) }
 if {[info exists ::env(PNR_OUT)]}     { set OUT      $::env(PNR_OUT) }
 
 
+# Outline: 1.0 (release 1.0, 1.38 : 1) or 1.1 (about 3:2); PNR_OUTLINE
+# picks another than the default
+set OUTLINE     1.0
+if {[info exists ::env(PNR_OUTLINE)]} { set OUTLINE $::env(PNR_OUTLINE) }
+
 set TOP         valerian_amc
 set THREADS     4
 set TECH_LEF    $PLATFORM/lef/sky130_fd_sc_hd.tlef
@@ -37,17 +42,18 @@ set SRAM_CELLS  [list $SRAM_FIFO $SRAM_SEGTAB]
 # ==========================================================================
 # 1 Floorplan
 # ==========================================================================
-# Core 2,393.84 x 1,721.76 um, long side south: the macro field plus each
-# band's depth from its units' synthesised area at 46 % (see the floorplan
-# document), and a north band of 11.3 um. The die adds a margin of about
-# 10 um for the pins: 2,414.08 x 1,743.52 um.
 set SITE              unithd
 set SITE_WIDTH        0.46
 set ROW_HEIGHT        2.72
-set CORE_SITES        5204
-set CORE_ROWS         633
 set DIE_MARGIN_SITES  22
 set DIE_MARGIN_ROWS   4
+
+# Core, band and pin settings of the outline
+set OUTLINE_FILE [file join $ROOT flow outline_$OUTLINE.tcl]
+if {![file exists $OUTLINE_FILE]} {
+  error "no outline $OUTLINE: $OUTLINE_FILE is missing"
+}
+source $OUTLINE_FILE
 
 # Macro field: 3 x 3 slots, columns west to east, rows south to north
 set FIELD_CHANNEL     60.0
@@ -56,8 +62,6 @@ set FIELD_CHANNEL     60.0
 # halo on either side, and up to one row more to start it unmirrored:
 # 30 + 2 x 2.72 + 2.72 + 30 um, rounded up
 set FIELD_ROW_CHANNEL 71.0
-set FIELD_EAST_GAP    35.0
-set FIELD_SOUTH_BAND  251.1
 set MACRO_TOP_GRID    6.9
 set MACRO_TOP_OFFSET  0.8
 set MACRO_ORIENT      MX
@@ -90,25 +94,8 @@ set ROW_MIN_WIDTH     14.0
 set MOUTH_WIDEN       20.0
 set MOUTH_DEPTH       40.0
 
-# Band sizing: units by instance prefix, and the utilisation they are sized at
+# Utilisation of the specification's first floorplan
 set TARGET_UTIL       46.0
-set BAND_UNITS {
-  {south  {u_ch0.u_sched u_ch0.u_dfi u_ch0.u_wfifo u_ch1.u_sched u_ch1.u_dfi u_ch1.u_wfifo u_rb}}
-  {west   {u_ingress u_evfifo u_rec u_regs u_rst_sync u_cg_}}
-  {north  {}}
-}
-
-# Readback: its mclk side in a region of the south band between the two
-# channels, its dclk output registers in the north band under the rb_*
-# pins (from 0.30 of the north edge, as in PIN_EDGES). INCLUSIVE keeps the
-# readback's cells in their box and lets the channels' SRAM capture flops
-# and buffers stand there too.
-set READBACK_UNIT          u_rb
-set READBACK_OUT_CLOCK     dclk
-set READBACK_REGION_TYPE   INCLUSIVE
-set READBACK_PIN_SPAN_FROM 0.30
-set READBACK_UTIL          46.0
-set READBACK_PIN_STRIP     80.0
 
 # Root clock gates, each placed next to its clock pin
 set ROOT_GATES {
@@ -126,16 +113,6 @@ set PIN_CORNER_KEEP   20.0
 # edge); 2.5 um still fits the 382 DFI pins of a channel in half the south
 # edge
 set PIN_MIN_DISTANCE  2.5
-
-# Edge, span along the edge as fractions of the core's side, port patterns
-set PIN_EDGES {
-  {left    0.00 1.00  {aclk samp_* trig_*}}
-  {bottom  0.49 0.51  {mclk}}
-  {bottom  0.00 0.50  {dfi0_*}}
-  {bottom  0.50 1.00  {dfi1_*}}
-  {top     0.00 0.30  {reg_* rst_n scan_* test_mode}}
-  {top     0.30 1.00  {dclk rb_*}}
-}
 
 # ==========================================================================
 # 2 Power grid
@@ -270,14 +247,13 @@ set CLOCK_GATE_UPSIZE {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 # Trunk (clocking document, section 1.2): the registers behind these gates
 # get the project's own trunk. Taps over at most 250 registers within
 # 500 um (half the box's perimeter), so that the builder's tree under each
-# is two levels deep; drivers over at most four buffers within 700 um at
-# the first level, twice that at each next, until at most four are left,
-# which stand beside the gate.
-set TRUNK_GATES             {u_cg_mdp.u_icg}
+# is two levels deep; drivers over at most TRUNK_FANOUT buffers within
+# 700 um at the first level, twice that at each next, until at most
+# TRUNK_FANOUT are left, which stand beside the gate. The gates
+# (TRUNK_GATES) and the fanout are the outline's.
 set TRUNK_CELL              sky130_fd_sc_hd__clkbuf_16
 set TRUNK_TAP_SINKS         250
 set TRUNK_TAP_SPAN          500.0
-set TRUNK_FANOUT            4
 set TRUNK_DRIVER_SPAN       700.0
 # Registers of a trunk gate outside the south band: one copy of the gate
 # for each group of at most 64 within 300 um
@@ -358,7 +334,7 @@ set SCHEDULE_TOLERANCE      0.05
 # between placement estimates and sign-off's extracted wires. At 0.05 ns,
 # 45 input paths from dfi0_rddata missed hold at ff in sign-off by up to
 # 17 ps (run r35), where the flow's own extraction showed +30 ps.
-set SETUP_MARGIN         0.0
+# (SETUP_MARGIN: in the outline's file)
 set HOLD_MARGIN          0.10
 set HOLD_BUFFER_PERCENT  8
 
@@ -441,13 +417,7 @@ set PIN_CUTS {
 # ==========================================================================
 # Targets held by scripts/check_floorplan.py
 # ==========================================================================
-# Utilisation is standard-cell area over the core less macros and halos.
-# At the floorplan the synthesised cells sit at 46 %; scan, taps and the
-# placement repair may add up to 10 points, and 68 % is the most that
-# routed clean on met1 to met4 after the tree.
-set UTIL_FLOORPLAN_MIN  44.0
-set UTIL_FLOORPLAN_MAX  48.0
-set UTIL_PLACED_MAX     60.0
+# Utilisation and aspect bounds: in the outline's file
 
 # Worst setup slack at placement, ss corner: 5 % of each period
 set SLACK_TARGETS {

@@ -103,9 +103,11 @@ def read_settings(path):
         settings[name] = value(name)
     for name in ("SITE_WIDTH", "ROW_HEIGHT", "MACRO_TOP_GRID", "MACRO_TOP_OFFSET", "FIELD_CHANNEL",
                  "FIELD_EAST_GAP", "MACRO_HALO", "TARGET_UTIL", "UTIL_FLOORPLAN_MIN",
-                 "UTIL_FLOORPLAN_MAX", "UTIL_PLACED_MAX", "PIN_CORNER_KEEP", "MOUTH_DEPTH"):
+                 "UTIL_FLOORPLAN_MAX", "UTIL_PLACED_MAX", "PIN_CORNER_KEEP", "MOUTH_DEPTH",
+                 "ASPECT_MIN", "ASPECT_MAX"):
         settings[name] = float(value(name))
-    for name in ("CORE_SITES", "CORE_ROWS", "DIE_MARGIN_SITES", "DIE_MARGIN_ROWS"):
+    settings["OUTLINE"] = value("OUTLINE")
+    for name in ("CORE_SITES", "CORE_ROWS", "DIE_MARGIN_SITES", "DIE_MARGIN_ROWS", "EAST_STRIP"):
         settings[name] = int(value(name))
     settings["SRAM_CELLS"] = tcl_list(value("SRAM_CELLS"))
     settings["SYNC_FIRST_STAGE"] = tcl_list(value("SYNC_FIRST_STAGE"))
@@ -123,9 +125,22 @@ def check_settings(settings, report):
     for name, target in TARGETS.items():
         report.check(f"setting {name}", settings[name] == target, f"{settings[name]} (target {target})")
     low, high = ROUTING_MARGIN
-    for name in ("MACRO_HALO", "FIELD_EAST_GAP"):
+    # With an east strip of logic the east faces' margin is the halo
+    margins = ["MACRO_HALO"] if settings["EAST_STRIP"] else ["MACRO_HALO", "FIELD_EAST_GAP"]
+    for name in margins:
         report.check(f"setting {name}", low <= settings[name] <= high,
                      f"{settings[name]} um (routing margin {low} to {high} um)")
+
+
+def check_outline(design, settings, report):
+    """Die aspect, long side south, against the outline's bounds."""
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = width / height
+    low, high = settings["ASPECT_MIN"], settings["ASPECT_MAX"]
+    report.check("outline aspect", low <= aspect <= high,
+                 f"outline {settings['OUTLINE']}: die {width:.2f} x {height:.2f} um, "
+                 f"{aspect:.3f} : 1 (bounds {low} to {high})")
 
 
 # ==========================================================================
@@ -348,9 +363,32 @@ def check_macros(design, lef, settings, report):
         least = min(faces.values())
         report.check(f"macro margin {plain(name)}", least >= low - tolerance,
                      ", ".join(f"{k} {v:.1f}" for k, v in faces.items()) + f" um (least {low})")
+    # the field's east and north faces: routing margin to the first row
+    # beyond them, or to the core's edge where no row stands there
+    rows = row_boxes(design, settings)
     east = max(b[2] for b in boxes.values())
-    gap = core[2] - east
-    report.check("macro east gap", low <= gap <= high, f"{gap:.2f} um to the core's east edge ({low} to {high})")
+    field_y = (min(b[1] for b in boxes.values()), max(b[3] for b in boxes.values()))
+    starts = [r[0] for r in rows if r[0] >= east - tolerance and r[1] < field_y[1] and field_y[0] < r[3]]
+    gap = min(starts + [core[2]]) - east
+    report.check("macro east margin", low <= gap <= high,
+                 f"{gap:.2f} um to the first row or the core's east edge ({low} to {high})")
+    north = max(b[3] for b in boxes.values())
+    field_x = (min(b[0] for b in boxes.values()), max(b[2] for b in boxes.values()))
+    bottoms = [r[1] for r in rows if r[1] >= north - tolerance and r[0] < field_x[1] and field_x[0] < r[2]]
+    gap = min(bottoms + [core[3]]) - north
+    report.check("macro north margin", low <= gap <= high,
+                 f"{gap:.2f} um to the first row or the core's north edge ({low} to {high})")
+    return boxes
+
+
+def row_boxes(design, settings):
+    """Rows of a DEF as (x0, y0, x1, y1) in um."""
+    boxes = []
+    for line in design["rows"]:
+        words = line.split()
+        x, y = float(words[3]) / design["dbu"], float(words[4]) / design["dbu"]
+        sites, step = int(words[7]), float(words[11]) / design["dbu"]
+        boxes.append((x, y, x + sites * step, y + settings["ROW_HEIGHT"]))
     return boxes
 
 
@@ -629,6 +667,7 @@ def main():
     floorplan = read_def(args.floorplan)
     boxes = check_macros(placed, lef, settings, report)
     check_keepouts(placed, lef, settings, boxes, report)
+    check_outline(placed, settings, report)
     check_utilisation(floorplan, placed, lef, settings, report)
     check_pins(placed, settings, report)
     check_layers(placed, settings, report)

@@ -22,12 +22,26 @@ PLACE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_pla
 ROUTE_STAGES := 7_cts 8_repair 9_route_global 10_route_detail 11_finish 12_trim
 ECO_STAGES   := 13_eco
 
-FLOW_COMMON  := flow/common.tcl flow/settings.tcl
+# Outline of the floorplan (flow/outline_*.tcl): 1.0 or 1.1. The outline's
+# file joins the stamps, so a change of outline redoes every stage.
+OUTLINE      ?= 1.0
+export PNR_OUTLINE := $(OUTLINE)
+
+FLOW_COMMON  := flow/common.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl
 
 .PHONY: place route eco clock-report hold-buffers floorplan-check
 
+# The routed layout's last stage: the trim on outline 1.0, the repair
+# round after it on outline 1.1, where the trim's changes left the reset's
+# recovery path into the registers 0.28 ns and a scan output 0.22 ns short
+# at ss, and the repair round met both (run record 010)
+FINAL_STAGE_1.0 := 12_trim
+FINAL_STAGE_1.1 := 13_eco
+FINAL_STAGE     := $(FINAL_STAGE_$(OUTLINE))
+export PNR_FINAL_STAGE := $(FINAL_STAGE)
+
 place: $(PNR_DIR)/6_place_detail.odb
-route: $(PNR_DIR)/12_trim.odb
+route: $(PNR_DIR)/$(FINAL_STAGE).odb
 eco:   $(PNR_DIR)/13_eco.odb
 
 # One rule a stage: each reads the stage before it. The stamp changes only
@@ -40,7 +54,7 @@ $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/flow_$(1).stamp $(2)
 	mkdir -p $(PNR_DIR)
 	$(LAYPNR) -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
-	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OFFSET\|^ROUTE\|^HOLD\|^TRUNK\|^TRIM' $(PNR_DIR)/$(1).log
+	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OUTLINE\|^OFFSET\|^ROUTE\|^HOLD\|^TRUNK\|^TRIM' $(PNR_DIR)/$(1).log
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(SYN_NETLIST) $(KIT_LIBS) $(KIT_LEFS)))
@@ -60,10 +74,9 @@ $(eval $(call pnr_stage,13_eco,$(PNR_DIR)/12_trim.odb))
 # ==========================================================================
 # Measures
 # ==========================================================================
-# The clock report runs once a corner, on the finished layout's parasitics;
-# after the ECO round: CLOCK_DB=build/pnr/13_eco.odb CLOCK_SPEF_STEM=build/pnr/13_eco
-CLOCK_DB ?= $(PNR_DIR)/12_trim.odb
-CLOCK_SPEF_STEM ?= $(PNR_DIR)/12_trim
+# The clock report runs once a corner, on the finished layout's parasitics
+CLOCK_DB ?= $(PNR_DIR)/$(FINAL_STAGE).odb
+CLOCK_SPEF_STEM ?= $(PNR_DIR)/$(FINAL_STAGE)
 
 # Both corners are reported even when the first misses
 clock-report:

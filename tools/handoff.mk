@@ -20,8 +20,8 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 
 # Routed layout and its final views
-HANDOFF_INPUTS  := $(PNR_DIR)/12_trim.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
-                   $(PNR_DIR)/12_trim.ss.spef $(PNR_DIR)/12_trim.ff.spef
+HANDOFF_INPUTS  := $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
+                   $(PNR_DIR)/$(FINAL_STAGE).ss.spef $(PNR_DIR)/$(FINAL_STAGE).ff.spef
 
 # Every view the target writes; each must exist and hold data. The
 # constraints are written by the timer, one file a mode.
@@ -60,8 +60,8 @@ handoff:
 	done
 	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/valerian_amc.gds
 	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/valerian_amc.v
-	cp $(PNR_DIR)/12_trim.ss.spef $(HANDOFF_DIR)/valerian_amc.ss.spef
-	cp $(PNR_DIR)/12_trim.ff.spef $(HANDOFF_DIR)/valerian_amc.ff.spef
+	cp $(PNR_DIR)/$(FINAL_STAGE).ss.spef $(HANDOFF_DIR)/valerian_amc.ss.spef
+	cp $(PNR_DIR)/$(FINAL_STAGE).ff.spef $(HANDOFF_DIR)/valerian_amc.ff.spef
 	$(handoff_checks)
 
 # ==========================================================================

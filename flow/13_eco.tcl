@@ -29,7 +29,9 @@ global_route -start_incremental
 # No margin here: with the placement stage's margins the new buffers
 # overflowed the incremental route (GRT-0232). -case_ports takes in the
 # scan_en tree.
+free_case_ports
 repair_design -case_ports
+restore_case_ports
 # Long nets that still break the slew limit: on the routed layout the
 # repair above only resizes, and a buffer that drives a wire from the north
 # band to the south band (1.5 mm) stays at 5 ns of slew. Each such net gets
@@ -143,7 +145,9 @@ puts "ECO slew nets split $split, drivers strengthened $strengthened"
 
 # Port buffers stay: without -skip_buffer_removal the repair took 199 of
 # them out
+set held_ports [hold_port_buffers]
 repair_timing -setup -setup_margin $SETUP_MARGIN -skip_buffer_removal
+release_cells $held_ports
 repair_hold_listed 13_eco $ECO_HOLD_MARGIN
 
 # Legalise and route the changed cells' nets

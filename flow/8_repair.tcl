@@ -22,7 +22,9 @@ restore_case_ports
 estimate_parasitics -placement
 
 # Setup
+set held_ports [hold_port_buffers]
 repair_timing -setup -setup_margin $SETUP_MARGIN
+release_cells $held_ports
 
 # Hold, with the cells it adds listed
 repair_hold_listed 8_repair $HOLD_MARGIN

@@ -46,6 +46,40 @@ proc restore_case_ports {} {
   read_sdc $SDC_FILE
 }
 
+# Port buffers held through a setup repair where PORT_BUFFER_KEEP is set:
+# with a setup margin, the repair's logic rebuild took reg_we's buffer into
+# the register decode, and sign-off found the port meeting logic with no
+# buffer between (run r94). Returns the cells held, for release_cells.
+proc hold_port_buffers {} {
+  global PORT_BUFFER_KEEP PORT_BUFFER_CELLS
+  set held {}
+  if {!$PORT_BUFFER_KEEP} {
+    return $held
+  }
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[matches_any [[$inst getMaster] getName] $PORT_BUFFER_CELLS]} {
+        lappend held [$inst getName]
+      }
+    }
+  }
+  if {[llength $held] > 0} {
+    set_dont_touch [get_cells $held]
+  }
+  return $held
+}
+
+proc release_cells {names} {
+  if {[llength $names] > 0} {
+    unset_dont_touch [get_cells $names]
+  }
+}
+
 # The SRAM outputs break the kit's 27.56 fF limit wherever no row lies
 # near their face, which no buffer can mend: a repair on the routed wires
 # leaves their nets as they are, since buffers put far off only cost

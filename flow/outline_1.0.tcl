@@ -94,3 +94,6 @@ set TRIM_PIN_SLEW        1e9
 # Setup repair after the tree without margin
 set SETUP_MARGIN         0.0
 set TRIM_SLACK_GUARD     0.10
+
+# Port buffers are not held through the setup repair
+set PORT_BUFFER_KEEP     0

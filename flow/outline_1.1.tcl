@@ -137,3 +137,7 @@ set SETUP_MARGIN         0.30
 # Slack that the trim's balance leaves on the paths of the subtrees it
 # moves, beyond the step itself
 set TRIM_SLACK_GUARD     0.10
+
+# Port buffers are held through the setup repairs (common procedures,
+# hold_port_buffers)
+set PORT_BUFFER_KEEP     1

@@ -20,9 +20,9 @@ if {[info exists ::env(PNR_SDC)]}     { set SDC_FILE $::env(PNR_SDC) }
 if {[info exists ::env(PNR_OUT)]}     { set OUT      $::env(PNR_OUT) }
 
 
-# Outline: 1.0 (release 1.0, 1.38 : 1) or 1.1 (about 3:2); PNR_OUTLINE
-# picks another than the default
-set OUTLINE     1.0
+# Outline: 1.1 (release 1.1, about 3:2), or 1.0 (release 1.0, 1.38 : 1);
+# PNR_OUTLINE picks another than the default
+set OUTLINE     1.1
 if {[info exists ::env(PNR_OUTLINE)]} { set OUTLINE $::env(PNR_OUTLINE) }
 
 set TOP         valerian_amc

@@ -22,9 +22,9 @@ PLACE_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_pla
 ROUTE_STAGES := 7_cts 8_repair 9_route_global 10_route_detail 11_finish 12_trim
 ECO_STAGES   := 13_eco
 
-# Outline of the floorplan (flow/outline_*.tcl): 1.0 or 1.1. The outline's
+# Outline of the floorplan (flow/outline_*.tcl): 1.1, or 1.0. The outline's
 # file joins the stamps, so a change of outline redoes every stage.
-OUTLINE      ?= 1.0
+OUTLINE      ?= 1.1
 export PNR_OUTLINE := $(OUTLINE)
 
 FLOW_COMMON  := flow/common.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl

@@ -238,6 +238,16 @@ if {$EAST_STRIP} {
   set field_east $core_x1
 }
 
+# The strips across the field end where the east strip's rows begin, so
+# that their wells abut: 0.46 um short of them, the last cell's n-well
+# stood under the 1.27 um spacing rule (nwell.2a) at the east end of each
+# strip (sign-off DRC, run r96)
+if {$EAST_STRIP} {
+  set strip_east [expr {$core_x0 + ceil(($field_x1 - $core_x0) / $SITE_WIDTH - 1e-6) * $SITE_WIDTH}]
+} else {
+  set strip_east $core_x1
+}
+
 # North routing margin: no rows between the field's north halo and the
 # core's north edge, over the field's width
 if {$NORTH_ROUTING} {
@@ -294,7 +304,7 @@ foreach row [lrange $rows 0 end-1] channel $channels {
   lassign $channel low_face high_face
   cut_rows_in $field_x0 $low_face $field_east $high_face
   set steps [expr {int(ceil(($low_face + $MACRO_HALO - $core_y0) / $ROW_HEIGHT - 1e-6))}]
-  set strip [add_strip strip_$row [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $field_east]
+  set strip [add_strip strip_$row [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $strip_east]
   if {$high_face - [lindex $strip 1] < $MACRO_HALO - 1e-6} {
     error "strip_$row ends [format %.2f [expr {$high_face - [lindex $strip 1]}]] um below the macros above it"
   }
@@ -320,7 +330,7 @@ create_blockage -region [list $field_x0 $slice_y0 $field_east $field_y1]
 # off and more, and drove 1.59 ns of slew into the pin (run r91)
 if {$NORTH_ROUTING} {
   set steps [expr {int(ceil(($field_y1 - $core_y0) / $ROW_HEIGHT - 1e-6))}]
-  set north_strip [add_strip strip_north [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $field_x1]
+  set north_strip [add_strip strip_north [expr {$core_y0 + $steps * $ROW_HEIGHT}] $field_x0 $strip_east]
   create_blockage -region [list $field_x0 [lindex $north_strip 0] $field_x1 [lindex $north_strip 1]] -soft
 }
 

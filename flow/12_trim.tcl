@@ -262,17 +262,18 @@ proc step_unit {buffer_name entry_name direction} {
   return 1
 }
 
-# Slew at an SRAM pin unit's pins against TRIM_PIN_SLEW: the delay cells
+# Slew at a unit's pins: an SRAM pin unit's against TRIM_PIN_SLEW, a
+# capture group's flops against TRIM_CAPTURE_SLEW. A capture group's
+# clkbuf_4 a long wire from its flops gave 203 ps at tt against sign-off's
+# 150 ps (run r97's first trim). For SRAM pins the delay cells
 # pass a slow edge, and a delay cell a long wire away from its pin (a
 # north face, before outline 1.1 had rows north of the field) gave
 # 1.59 ns at ss against the 1.5 ns limit (run r91)
 proc pin_slew_ok {buffer_name entry_name} {
-  global TRIM_PIN_SLEW units
-  if {[lindex [entry_named $entry_name] 2] ne "macro"} {
-    return 1
-  }
+  global TRIM_PIN_SLEW TRIM_CAPTURE_SLEW units
+  set limit [expr {[lindex [entry_named $entry_name] 2] eq "macro" ? $TRIM_PIN_SLEW : $TRIM_CAPTURE_SLEW}]
   foreach name [lindex [lsearch -inline -index 0 $units $buffer_name] 2] {
-    if {[get_property [get_pins $name] slew_max_rise] > $TRIM_PIN_SLEW} {
+    if {[get_property [get_pins $name] slew_max_rise] > $limit} {
       return 0
     }
   }

@@ -97,3 +97,4 @@ set TRIM_SLACK_GUARD     0.10
 
 # Port buffers are not held through the setup repair
 set PORT_BUFFER_KEEP     0
+set TRIM_CAPTURE_SLEW    1e9

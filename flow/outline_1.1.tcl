@@ -141,3 +141,7 @@ set TRIM_SLACK_GUARD     0.10
 # Port buffers are held through the setup repairs (common procedures,
 # hold_port_buffers)
 set PORT_BUFFER_KEEP     1
+
+# Slew bound at ss on a capture group's flops when the trim steps its
+# buffer: the clock-pin bound of the slew step (CLOCK_PIN_SLEW)
+set TRIM_CAPTURE_SLEW    0.24

@@ -431,22 +431,55 @@ proc farther_half {driver sinks} {
   return [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
 }
 
-set resized 0
-set copied 0
-foreach entry [slow_clock_drivers $CLOCK_PIN_SLEW] {
-  lassign $entry name sinks
-  set driver [[block] findInst $name]
-  set master [[$driver getMaster] getName]
-  if {[dict exists $CLOCK_DRIVER_SIZES $master]} {
-    replace_cell $name [dict get $CLOCK_DRIVER_SIZES $master]
-    set slew_floor($name) [dict get $CLOCK_DRIVER_SIZES $master]
-    incr resized
-  } elseif {[llength $sinks] > 1} {
-    copy_driver $driver trim_copy_$copied [farther_half $driver $sinks]
-    incr copied
+# Returns {resized copied}; copies are numbered across passes
+set copy_count 0
+proc repair_clock_pin_slew {pass} {
+  global CLOCK_PIN_SLEW CLOCK_DRIVER_SIZES TRIM_PIN_BUFFER slew_floor moved_cells copy_count
+  set resized 0
+  set copied 0
+  foreach entry [slow_clock_drivers $CLOCK_PIN_SLEW] {
+    lassign $entry name sinks
+    set driver [[block] findInst $name]
+    set master [[$driver getMaster] getName]
+    if {[dict exists $CLOCK_DRIVER_SIZES $master]} {
+      replace_cell $name [dict get $CLOCK_DRIVER_SIZES $master]
+      set slew_floor($name) [dict get $CLOCK_DRIVER_SIZES $master]
+      incr resized
+    } elseif {$TRIM_PIN_BUFFER ne "" && $pass > 1} {
+      incr copied [buffer_slow_pins $sinks]
+    } elseif {[llength $sinks] > 1} {
+      copy_driver $driver trim_copy_$copy_count [farther_half $driver $sinks]
+      incr copy_count
+      incr copied
+    }
+    lappend moved_cells $name
   }
-  lappend moved_cells $name
+  return [list $resized $copied]
 }
+
+# A driver at its largest size whose flops are still over the bound in a
+# pass after the first: each such flop gets a buffer of its own beside it
+# (TRIM_PIN_BUFFER, outline 1.1). Copies beside the farther half of a
+# gate's flops left two flops 150 um apart on one copy, at 0.287 ns of
+# slew at ss, through three passes (run r97); buffers in the first pass,
+# for 82 flops, left 0.69 ns of mclk skew. Returns the buffers added.
+proc buffer_slow_pins {sinks} {
+  global TRIM_PIN_BUFFER CLOCK_PIN_SLEW
+  set added 0
+  foreach iterm $sinks {
+    set name [pin_name $iterm]
+    if {[get_property [get_pins $name] slew_max_rise] <= $CLOCK_PIN_SLEW} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $TRIM_PIN_BUFFER -load_pins [get_pins $name] \
+      -location [list [microns $x] [microns $y]] -buffer_name trim_pin_buffer -net_name trim_pin_buffer
+    incr added
+  }
+  return $added
+}
+
+lassign [repair_clock_pin_slew 1] resized copied
 puts "TRIM clock-pin slew: $resized drivers resized, $copied copied"
 
 # SRAM clock pins over TRIM_PIN_SLEW: their buffer takes faster sizes until
@@ -620,7 +653,9 @@ proc delay_subtree {pin_name} {
 # One step earlier for a subtree that holds the latest flops: its pad one
 # size faster, or, at the fastest, the pad taken out. Returns the
 # subtree's input pin, the next cell's once the pad is gone; "" if the
-# subtree has no pad to change.
+# subtree has no pad to change. The caller hastens only a subtree whose
+# earliest flop stays a step above the domain's earliest: a subtree's own
+# spread had taken the earliest flop 0.21 ns lower (run r97).
 proc hasten_subtree {pin_name} {
   global TRIM_PAD_SIZES moved_cells moved_nets
   set inst [pin_inst $pin_name]
@@ -723,7 +758,8 @@ proc balance_clock {clock units} {
     foreach subtree $subtrees {
       lassign $subtree pin_name below
       lassign [arrival_range $below $arrivals] first last
-      if {$last > $high - 0.02 && [flops_slack $below min] > $TRIM_SLACK_GUARD} {
+      if {$last > $high - 0.02 && $first - $TRIM_PAD_STEP > $low
+          && [flops_slack $below min] > $TRIM_SLACK_GUARD} {
         set faster [hasten_subtree $pin_name]
         if {$faster ne ""} {
           set pin_name $faster
@@ -764,6 +800,8 @@ for {set pass 1} {1} {incr pass} {
     array unset best
     array unset last_direction
     puts "TRIM pass $pass on the new extraction"
+    lassign [repair_clock_pin_slew $pass] pass_resized pass_copied
+    puts "TRIM clock-pin slew: $pass_resized drivers resized, $pass_copied copied"
   }
   foreach clock $TRIM_BALANCE_CLOCKS {
     balance_clock $clock $units
@@ -895,7 +933,25 @@ for {set pass 1} {1} {incr pass} {
   if {$last} {
     break
   }
-  if {[llength [missing_units $units $offsets]] == 0} {
+  # Another pass while a group misses or a clock pin is over the slew
+  # bound: a gate copy of the first pass, legalised 100 um from its
+  # flops, gave 162 ps at tt against sign-off's 150 ps (run r97)
+  set slow [llength [slow_clock_drivers $CLOCK_PIN_SLEW]]
+  if {$slow > 0} {
+    puts "TRIM $slow clock drivers over the clock-pin slew bound on the new extraction"
+  }
+  # and while a balanced domain's skew is over its aim by more than 0.1 ns
+  set wide 0
+  foreach clock $TRIM_BALANCE_CLOCKS {
+    set arrivals [unscheduled_arrivals $clock $units]
+    lassign [arrival_range [dict keys $arrivals] $arrivals] low high
+    puts [format "TRIM balance %s on the new extraction: %.3f to %.3f ns, skew %.3f ns" \
+            $clock $low $high [expr {$high - $low}]]
+    if {$high - $low > $TRIM_SKEW_AIM + 0.1} {
+      incr wide
+    }
+  }
+  if {[llength [missing_units $units $offsets]] == 0 && $slow == 0 && $wide == 0} {
     save_stage 12_trim
     write_final_views
     break

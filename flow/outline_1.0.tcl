@@ -98,3 +98,6 @@ set TRIM_SLACK_GUARD     0.10
 # Port buffers are not held through the setup repair
 set PORT_BUFFER_KEEP     0
 set TRIM_CAPTURE_SLEW    1e9
+
+# A clock driver at its largest size over the slew bound gets a copy
+set TRIM_PIN_BUFFER      ""

@@ -115,7 +115,7 @@ set TRIM_SRAM_PIN_MOVES  1
 set TRIM_EXTRA_LIMIT     2
 
 # Trim passes, each with its route and extraction
-set TRIM_PASSES          3
+set TRIM_PASSES          5
 
 # Scan chains end at the end nearer their scan output pin. The scan pins
 # stand at the north edge's west end; a chain's far end may lie in the
@@ -145,3 +145,7 @@ set PORT_BUFFER_KEEP     1
 # Slew bound at ss on a capture group's flops when the trim steps its
 # buffer: the clock-pin bound of the slew step (CLOCK_PIN_SLEW)
 set TRIM_CAPTURE_SLEW    0.24
+
+# A clock driver at its largest size over the slew bound: a buffer beside
+# each flop over the bound (the trim's clock-pin slew step)
+set TRIM_PIN_BUFFER      sky130_fd_sc_hd__clkbuf_8

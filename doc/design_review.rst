@@ -15,7 +15,10 @@ reason for none) and the test or run that answers it. The first review's
 findings carry the identifiers DR-01 to DR-15; the second review's cases are
 R2-1 to R2-6. A third review read the requirements, the clocking document
 and the floorplan document once the clock plan changed (own trunk, new
-targets, trim on the routed layout); its findings are R3-1 to R3-8.
+targets, trim on the routed layout); its findings are R3-1 to R3-8. A
+fourth review read the requirements and the plan of outline 1.1
+(floorplan document, section 9) before its first run was judged; its
+findings are R4-1 to R4-4.
 Findings that the project raised itself carry P- numbers.
 
 Severity: high (data loss, wrong data or a hang), medium (a missed target),
@@ -254,6 +257,53 @@ The following table gives each finding, its fix and its answer.
        33.48 and 34.44 um north) and the read bus (34 pins south, 6 east,
        2 north, from the SRAM's abstract) are corrected.
      - floorplan document
+   * - R4-1
+     - Both channels' return data cross the south band to the readback's
+       return pair in the east strip. At a cut at x = 2,380 um about 280
+       to 295 signals meet 298 met3 tracks of the band and the south halo
+       after the router's reserve (94 to 99 %), with nothing left for the
+       band's own nets.
+     - high
+     - None in the RTL, which is frozen. The count leaves out met1 over
+       the rows and the vertical layers' jogs, which the routers use; the
+       cut is judged on the global and detailed routes.
+     - runs r77 to r92: no gcell edge short of tracks at the cut (r77's
+       overflow stood in the west strip; run record 010); every detailed
+       route without a violation
+   * - R4-2
+     - The mclk trunk reaches 2,860 um to the east strip's north end, 0.8 ns
+       of wire more than the band's middle. Unbalanced that is 0.8 ns of
+       skew at ss; balanced from r46's mean of 3.707 ns it passes the
+       3.5 ns insertion limit.
+     - high
+     - The start is r76's tree (mean 2.951 ns, insertion 3.196 ns), not
+       r46's. The trunk's subtrees are balanced on global-route estimates
+       in the tree stage, and the trim stage delays early subtrees on the
+       extracted wires, aiming at 0.45 ns of skew and 3.35 ns of insertion
+       (clocking document, section 4).
+     - clock report of the release run r97: mclk skew 0.581 ns and
+       insertion 3.213 ns at ss (run record 010)
+   * - R4-3
+     - Channel 0's read lanes of ``ram[2]`` stand 935 to 1,010 um above the
+       band, so a far-register bound of 550 um puts them on copies of the
+       gate, 0.4 ns late at ss (r77), outside fifo_capture's window.
+     - medium
+     - Every register of the trunk gate stays on the trunk
+       (TRUNK_FAR_HEIGHT 1,500 um); no copy of the gate is made on outline
+       1.1.
+     - runs r84 on: 0 registers on copies; release run r97: fifo_capture
+       from -0.015 to +0.231 ns at ss and -0.018 to +0.082 ns at ff
+   * - R4-4
+     - The north faces of the north row keep 41.28 um to the core edge
+       (30 um halo and an 11.28 um margin), over the 40 um bound.
+     - low
+     - The rows north of the field stand 30.40 um from the north faces:
+       a strip of two rows under a soft blockage, as in the row channels,
+       which also holds the buffers of the north faces' clock pins (the
+       segment table's clock pin buffer stood 30 um off without it and
+       drove 1.59 ns of slew, run r91). 598 rows: die 2,539.20 x
+       1,648.32 um (4,185,414 um2, 1.540 : 1), 45.1 % at the floorplan.
+     - floorplan check (``macro north margin``), release run
    * - P-1
      - A stop written in the first mclk cycles of a record sees the previous
        record's stop acknowledgement and empty FIFOs, shows stopped and

@@ -6,7 +6,12 @@
 Valerian-AMC floorplan
 ==========================
 
-The settings behind every figure below are in ``flow/settings.tcl``; the
+Sections 1 to 8 give outline 1.0, the floorplan of release 1.0 (layout
+r76), whose settings stand in ``flow/outline_1.0.tcl``. Section 9 gives
+outline 1.1, the floorplan of release 1.1 and the default, whose settings
+stand in ``flow/outline_1.1.tcl``; the macro field, its rules, the power
+grid and the pin rules of sections 3 to 6 hold for both. The other
+settings behind every figure below are in ``flow/settings.tcl``; the
 layout stages document lists the stages that apply them. Figures are from
 the synthesised netlist of the frozen RTL and from layout r46 where
 marked. Timing figures rest on the SRAMs' typical-only Liberty, so they
@@ -487,3 +492,160 @@ not needed on this layout.
   the router's timer and sign-off's agree on the extracted layout within
   0.1 ns of setup and 0.05 ns of hold (layouts r32 to r46), but not on
   the slew of nets held by case analysis (section 7).
+
+9. Outline 1.1
+==============
+
+9.1 Aim
+-------
+
+Release 1.0 stands at 1.38 : 1 (section 1.2) and starts at 44.2 %
+(section 2.2). Outline 1.1 brings the same netlist into the rectangle of
+about 3:2 that the specification asks, with the long side south, within
+the die-area goal of 4,209,000 um2, at 46 % +/- 1 point. The flow builds
+it by default; its settings stand in ``flow/outline_1.1.tcl``. The macro
+field, its channels, strips and halos do not change (section 3).
+Sections 9.2 to 9.4 give the plan as it was reviewed (design review
+document, findings R4-1 to R4-4); section 9.5 gives what was built and
+why it differs.
+
+9.2 Arrangement
+---------------
+
+The field is 2,229.82 x 1,456.34 um with its halos, that is 1.53 : 1.
+At 3:2 the logic must be shared between the sides and the south in about
+the field's own ratio, so the south band cannot keep both channels and
+the readback's mclk side: at the 1.0 depth of 254 um the die would be
+1.44 : 1 and 4.40 mm2. The readback moves into an east strip that mirrors
+the west strip. The following table gives each band of the plan, sized
+at 47 % from its units' synthesised area (netlist of run r46), so that
+the whole, with the field's two empty buffer strips (24,300 um2 of rows),
+starts at about 46 %.
+
+============ ================================================ ========== ============ ============
+Band         Units                                            Area       Extent       Depth at 47 %
+============ ================================================ ========== ============ ============
+South        u_ch0 and u_ch1: scheduler, DFI data path,       192,356    2,518.96 um  162.5 um
+             write-FIFO logic                                 um2        (core width)
+West strip   u_ingress, u_evfifo, u_rec, u_regs, reset        102,745    1,467.62 um  149.0 um
+             synchronisers, clock gates                       um2        (field to
+                                                                         core top)
+East strip   u_rb: return pair, funnel shift, buffer, and     96,550     1,467.62 um  140.0 um
+             its dclk output side                             um2
+============ ================================================ ========== ============ ============
+
+North of the field no rows stand. The 30 um halo and an 11.28 um routing
+margin carry the north row's write buses from the west strip (ch0
+``ram[2]``, the segment table and ch1 ``ram[2]``, about 100 signals, 130
+met1 and met3 tracks in 30 um alone).
+
+Each unit stands where the data flow puts it:
+
+* Samples enter on the west edge. The ingress, the event FIFO and the
+  record manager stay in the west strip, beside the write ports (``din0``
+  on the north faces, control on the west faces) that the ingress feeds
+  through the row channels.
+* The DFI pins fill the south edge, channel 0's west half and channel
+  1's east half. Each channel's scheduler and DFI data path stand under
+  its own pins. Channel 0's SRAM read lanes for ``ram[1]`` and ``ram[2]``
+  come out of the west column's row channels into the west strip.
+* The readback merges both channels' return data and sends 64-bit beats
+  north. In the east strip its return pair and funnel shift stand at the
+  south end, next to channel 1's DFI logic, and its buffer and dclk side
+  rise along the east edge to the ``rb_*`` pins, now on the north edge's
+  east end (0.86 to 1.00 of its width). The beat no longer crosses the
+  field.
+* The registers stay at the west strip's north end under their pins
+  (north edge, 0.00 to 0.30 of its width), and the segment table stays in
+  the field's north-middle slot: only the record manager uses it.
+
+9.3 Wires that the move lengthens or shortens
+---------------------------------------------
+
+The following table gives the longest wires of the arrangement, as
+distances along the routing grid from the placed figures of run r77.
+
+================================================ ============ =====================================
+Wire                                             Length       Note
+================================================ ============ =====================================
+Channel 0 return data (128 bits and valid) to    up to        was up to 600 um; a 12 ns mclk path
+the readback's return pair                       2,300 um     with about 5 ns of logic before it
+Channel 1 return data to the return pair         up to
+                                                 1,300 um
+Readback beat (64 bits) to the dclk side         up to        was 1,460 um across the field; now
+                                                 1,400 um     inside the east strip
+dclk side to the ``rb_*`` pins                   under 150 um the pins stand over the strip
+mclk trunk, root gate to the east strip's        2,860 um     1.0's furthest trunk register, in the
+north end                                                     west strip's north end, was 2,850 um
+Record manager to the readback (start address,   about        a few dozen signals, through the
+trigger offset, control)                         2,500 um     south band or the row channels
+================================================ ============ =====================================
+
+9.4 Clock plan
+--------------
+
+The mclk trunk keeps its taps over the datapath registers behind the
+root gate (clocking document, section 1.2), which now include the
+readback's 2,449 registers in the east strip. Registers of that gate
+more than 550 um above the south band get copies of the gate on the free
+tree, as in 1.0; below that, channel 0's read lanes in the west strip
+stay on the trunk. The trunk's subtrees are balanced against each other
+as the graft's are, since the east strip's far end and the south band's
+middle differ by 0.8 ns of wire. The SRAM clock pin buffers and the trim
+stage are those of 1.0, with the same targets.
+
+9.5 As built
+------------
+
+The layout of release 1.1 keeps the plan's bands and the readback in the
+east strip. It differs from the plan in four points, each found at
+placement or global route (run record 010 gives every attempt):
+
+* North of the field a strip of two rows stands 30.40 um above the north
+  faces, under a soft blockage, as in the row channels, in place of a
+  routing margin without rows. Every strip across the field ends where
+  the east strip's rows begin, so that the n-wells abut (the first
+  release run, r96, failed DRC rule nwell.2a where they stood 0.46 um
+  apart). Without it the segment table's ``clk0``
+  pin buffer stood 30 um off and more and drove 1.59 ns of slew into the
+  pin in sign-off (run r91), and the margin of 41.28 um passed the
+  40 um bound (finding R4-4). The halo still carries the north row's
+  write buses.
+* Both write FIFOs' logic is held in the west strip, from 0.45 to 0.75 of
+  its height, during global placement. Left free, channel 1's went to the
+  south band's middle, 900 um from the aclk pin, and the aclk tree took
+  3.0 to 3.5 ns of insertion delay (runs r77 to r80).
+* The registers are left free. Held at the west strip's north end under
+  their pins, their outputs ran down the strip to the schedulers and
+  global routing overflowed 4,065 tracks with 482 gcell edges short of
+  tracks (r83). Free, they stand beside the schedulers, 1,530 um from the
+  ``reg_*`` pins: the register port's read path missed by up to
+  2.3 ns at placement (r91, r92; 0.53 ns on r97) and meets timing after
+  the repair.
+* The record manager is left free too, and stands mostly in the south
+  band's west half beside the schedulers that its address generators
+  feed. Held in the west strip it spread channel 1's scheduler along the
+  band (r86).
+
+Channel 0's SRAM read lanes for ``ram[1]`` and ``ram[2]`` stand in the
+west strip, as the plan says. The following table gives the figures of
+the release layout r97.
+
+=================================== =============================================
+Figure                              Value
+=================================== =============================================
+Die                                 2,539.20 x 1,648.32 um, 4,185,414 um2
+                                    (goal at most 4,209,000 um2)
+Core                                2,518.96 x 1,626.56 um (5,476 sites x 598 rows)
+Aspect                              1.540 : 1, long side south
+Field with halos                    (159.06, 175.26) to (2,388.88, 1,631.60) um
+Bands at the floorplan              south 46.5 %, west strip 47.2 %, east strip
+                                    47.1 % (depths 164.4, 148.9 and 140.2 um)
+Utilisation at the floorplan        45.1 %: 391,870 um2 of synthesised cells over
+                                    869,559 um2 of rows (the three buffer strips
+                                    are empty then)
+Over the core less macros and halos 38.5 % (1,017,355 um2)
+Utilisation placed                  59.0 % (512,872 um2 with scan, taps and repair;
+                                    the check's bound is 60 %)
+=================================== =============================================
+

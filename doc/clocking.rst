@@ -9,8 +9,11 @@ Valerian-AMC clocking
 This document gives the clock trees, the skew schedule and their
 measured figures. The clocks and their root gates are specified in the
 specification, sections 2.1 and 2.2. The settings named below are in
-``flow/settings.tcl``; the stages are ``flow/7_cts.tcl`` (trees and
-schedule) and ``flow/12_trim.tcl`` (trim on the routed layout).
+``flow/settings.tcl`` and the outline's file; the stages are
+``flow/7_cts.tcl`` (trees and schedule) and ``flow/12_trim.tcl`` (trim on
+the routed layout). Sections 1 to 3 give the plan as built on outline 1.0
+and its figures on release 1.0 (r76); section 4 gives what outline 1.1
+changes and the figures of release 1.1 (r97).
 
 1. Trees
 ========
@@ -324,12 +327,18 @@ segtab_capture  mclk  30    +0.10 ns -0.015 to +0.133 ns  2.936 to 3.084 ns    +
 fifo_write      aclk  8      0.00 ns -0.128 to +0.137 ns  2.384 to 2.649 ns    -0.084 to -0.004 ns  0.825 to 0.905 ns
 =============== ===== ===== ======== ==================== ==================== ==================== ====================
 
-The clock report takes as scheduled the pins on the schedule's own nets.
-One FIFO capture flop of the 256 that the capture query finds has lost
-its group's buffer in the trim (section 2.4) and hangs on a gate copy's
-net: the report counts it with the unscheduled flops ("found by query but
-not scheduled 1"), where it meets the skew and insertion limits, and the
-trim's table checks it with its group, within its window.
+The release run's clock report took as scheduled the pins on the
+schedule's own nets, so one FIFO capture flop of the 256 that the capture
+query finds, whose group's buffer the trim had removed (section 2.4),
+was counted with the unscheduled flops. The report now takes every
+group's pins from the schedule's own query. Run again on r76 it judges
+that flop in its group (+0.010 ns at ss, -0.007 ns at ff, within the
+window), counts 8,343 unscheduled mclk flops, and gives every other
+figure above unchanged but for segtab_capture's low end at ss
+(-0.014 ns): that value lay on a rounding edge, and the flop had moved
+the mean by 0.0012 ps. On a copy of r76 with that group's buffer made a
+clock delay cell (``scripts/swap_group_buffer.tcl``) it fails the group
+at ss (+0.998 ns) and at ff and exits 1.
 
 3.3 The trim on r76
 -------------------
@@ -342,7 +351,8 @@ capture groups moved up a level, 11 groups took an extra cell, and one
 capture group behind a gate copy lost its own buffer. The route of the
 changed nets (175 nets) left every group within its window on the new
 extraction, and the trim's table after that route stands within 1 ps of
-the clock report's offsets at both corners. On r75 the trim took 58 steps in four
+the clock report's offsets at both corners; the trim read arrivals to
+0.1 ps, and reads them to 1 fs since. On r75 the trim took 58 steps in four
 rounds, and its table stood up to 3 ps from the clock report's, since
 its mean still counted the 286 scheduled capture flops.
 
@@ -354,7 +364,113 @@ standard cells on r76, against the budget of 8 %
 (``scripts/hold_buffers.py``). The repair's hold margin is 0.10 ns: at 0.05 ns, 45 input paths from
 ``dfi0_rddata`` missed hold at ff in sign-off by up to 17 ps (r35).
 
-4. Open points
+4. Outline 1.1
+==============
+
+Release 1.1 builds the same trees and schedule on outline 1.1
+(floorplan document, section 9), with the changes below. Their settings
+stand in ``flow/outline_1.1.tcl``; on outline 1.0 the stages behave as in
+sections 1 to 3. Run record 010 gives every trial.
+
+4.1 Changes
+-----------
+
+* The trunk takes every register of the datapath gate, 6,710 in all:
+  the readback's 2,449 in the east strip, up to 2,860 um from the gate,
+  and channel 0's SRAM read lanes in the west strip, up to 1,010 um above
+  the band. No copy of the gate is made: on copies hung on the free tree
+  the lanes came 0.4 ns after the trunk at ss (runs r77, r81).
+* Five loads a trunk driver. At four, 45 taps took three driver levels,
+  the middle one over a 1,500 um net, and the latest register came at
+  3.74 ns (r93); at five, two levels (16/4 on the release layout).
+* The trunk's own subtrees are balanced as the graft's are (three rounds,
+  a 0.15 ns window), since the far east strip and the band's middle
+  differ by 0.8 ns of wire.
+* The balance steps and the schedule's rounds of the tree stage time on
+  global routes, not on placement estimates. On placement estimates the
+  trunk's far end came 0.5 ns later against the band's middle than on the
+  routed wires, and the near subtrees were padded past it (r80); on
+  global routes the error was 0.2 ns (r79).
+* The trim stage (section 2.4) adds, on the extracted wires at ss:
+  a domain balance for mclk (pads ahead of the latest flops taken out,
+  subtrees that hold the latest flops hastened by a faster pad size or
+  their pad taken out, subtrees earlier than the latest by more than
+  0.45 ns delayed by a slower pad size or a new clkbuf_16 pad, each only
+  while the paths it moves keep 0.1 ns beyond the step), aiming at
+  0.45 ns of skew and 3.35 ns of insertion; an SRAM pin late at its
+  fastest size moves its branch up a level, beside the new tap's driver;
+  a group takes up to two extra cells; an SRAM clock pin is held to
+  1.2 ns of slew at ss, and a capture group's flops to 0.24 ns; the
+  clock-pin slew step runs in every pass, and after the first it puts a
+  clkbuf_8 beside each flop still over the bound behind a driver at its
+  largest size; a subtree is hastened only while its earliest flop stays
+  a step above the domain's earliest; and up to five passes, each with
+  the route of the changed nets and a new extraction, while a group
+  misses, a clock pin is over the bound, or mclk's skew is over its aim
+  by more than 0.1 ns.
+* The repair round (stage 13) runs after the trim, with the port buffers
+  held and the scan-enable case analysis lifted for its slew repair. On
+  r94 the trim's changes had left the reset's recovery path into the
+  registers 0.28 ns short at ss.
+
+4.2 Trees
+---------
+
+The following table gives the release layout r97's figures (release run
+at commit ea3e7c9), from the clock report on the last stage's extracted
+parasitics.
+
+======== ========== ============ ============ ============ ============ ============ ============
+Clock    Flops      Mean at ss   Skew at ss   Insertion    Mean at ff   Skew at ff   Insertion
+                                              at ss                                  at ff
+======== ========== ============ ============ ============ ============ ============ ============
+mclk     8,343      2.888 ns     0.581 ns     3.213 ns     1.038 ns     0.210 ns     1.134 ns
+aclk     1,412      3.032 ns     0.277 ns     3.089 ns     1.108 ns     0.100 ns     1.129 ns
+dclk     93         0.734 ns     0.009 ns     0.738 ns     0.279 ns     0.005 ns     0.281 ns
+======== ========== ============ ============ ============ ============ ============ ============
+
+Every figure meets its limit; mclk's skew at ss keeps 0.019 ns of
+margin. Against r76 the mclk mean is 0.063 ns earlier, its skew 0.136 ns
+larger and its insertion 0.017 ns larger at ss; the aclk tree, the
+builder's own, is 0.44 ns later, since the aclk registers reach further
+along the west strip and into the south band.
+
+4.3 Offsets
+-----------
+
+The following table gives each scheduled group's achieved arrival on
+r97, as the range over its pins, as an offset from its domain's mean
+and as an absolute arrival, at ss and at ff. Every pin lies within
+150 ps of its target at both corners.
+
+=============== ===== ===== ======== ==================== ==================== ==================== ====================
+Group           Clock Pins  Target   Offset at ss         Arrival at ss        Offset at ff         Arrival at ff
+=============== ===== ===== ======== ==================== ==================== ==================== ====================
+fifo_read       mclk  8     -0.15 ns -0.257 to -0.087 ns  2.631 to 2.801 ns    -0.130 to -0.044 ns  0.908 to 0.994 ns
+segtab_clock    mclk  2     -0.15 ns -0.196 to -0.184 ns  2.692 to 2.704 ns    -0.059 to -0.049 ns  0.979 to 0.989 ns
+fifo_capture    mclk  256   +0.10 ns -0.015 to +0.231 ns  2.873 to 3.119 ns    -0.018 to +0.082 ns  1.020 to 1.120 ns
+segtab_capture  mclk  30    +0.10 ns -0.012 to +0.195 ns  2.876 to 3.083 ns    +0.001 to +0.096 ns  1.039 to 1.134 ns
+fifo_write      aclk  8      0.00 ns -0.119 to +0.057 ns  2.913 to 3.089 ns    -0.078 to +0.001 ns  1.030 to 1.109 ns
+=============== ===== ===== ======== ==================== ==================== ==================== ====================
+
+4.4 The trim on r97
+-------------------
+
+Before its rounds three of the five groups missed (fifo_capture at ss
+from -0.112 to +0.293 ns). In the first pass the clock-pin slew step
+resized 38 drivers and copied 10; the domain balance took mclk's
+unscheduled flops from 2.260 to 3.045 ns (0.785 ns of skew) to 2.596 to
+3.045 ns (0.449 ns); three rounds of the schedule took 58 steps, and 374
+changed nets were routed again. On the new extraction three clock
+drivers stood over the slew bound: the second pass put a clkbuf_8 beside
+each of 14 flops, balanced again and routed 111 nets; the third resized
+one driver and routed 92. mclk's skew on the extraction stayed at
+0.581 ns, over its aim and within its limit, with no balance step left
+that the guards allow, so passes four and five changed nothing. Every
+group ended within its window. The repair round after it added 223 hold
+cells (run record 010).
+
+5. Open points
 ==============
 
 * The SRAM timing views are typical only, with a 10 % derate: the read

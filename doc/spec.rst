@@ -513,13 +513,17 @@ free ``mclk``, so it changes one cycle after its causes.
 The floorplan is derived in the Valerian-AMC floorplan document from the
 data flow: a 3 x 3 field of the nine SRAMs with 60 um channels between
 columns and 73 um channels between rows, each row channel holding a strip
-of rows for the buffers of the SRAM pins; the channels' logic in a south
-band under the DFI pins (channel 0 west, channel 1 east, the readback's
-mclk side between them); the ingress, event FIFO, record manager and
-registers in a west strip under the sample pins; and the readback's dclk
-output registers in a north band under the ``rb_*`` pins. The outline is
-1.38 : 1 (2,414.08 x 1,743.52 um), not the 3:2 of the requirements: the
-floorplan document, section 1.2, gives the cause.
+of rows for the buffers of the SRAM pins, and a like strip north of the
+field; both channels' logic in a south band under the DFI pins (channel
+0 west, channel 1 east); the ingress, event FIFO, record manager and
+registers in a west strip under the sample pins (on release 1.1's layout
+most of the record manager and the registers stand beside the
+schedulers in the south band); and the readback in an
+east strip, its dclk output registers at the strip's north end under the
+``rb_*`` pins. The outline of release 1.1 is 1.540 : 1 (2,539.20 x
+1,648.32 um), the requirements' rectangle of about 3:2 (floorplan
+document, section 9). Release 1.0 stood at 1.38 : 1, with the readback's
+mclk side in the south band (floorplan document, sections 1 to 8).
 
 Utilisation is the standard-cell area over the core less the macros and
 their keep-outs (the area of the rows that remain after the rows are cut

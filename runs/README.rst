@@ -18,7 +18,7 @@ own extraction or from the sign-off command. Total negative slack was not
 recorded for runs r01 to r21; from r21 on it is 0 wherever the worst slack
 is positive. Cell area is in the run records where it decided something
 (r21: 524,917 um2 of standard cells) and, for the recorded whole run, in
-``signoff.csv`` (r76: 524,003 um2).
+``signoff.csv`` (r97: 533,118 um2; r76: 524,003 um2).
 
 2. Run records
 ==============
@@ -27,7 +27,9 @@ Each ``NNN_name.rst`` is the record of a run that decided something: the
 failing paths or report lines, the cause, the fix and the figures before
 and after. ``signoff.csv`` is written by the sign-off command's
 ``--record`` and holds the main figures of the recorded whole run: the
-release run of ``make signoff`` at commit 5255cdf on layout r76.
+release run of ``make signoff`` at commit ea3e7c9 on layout r97 (release
+1.1). Release 1.0's, recorded at commit 5255cdf on r76, stand in the file
+as committed with c070271.
 
 3. Report excerpts
 ==================
@@ -44,4 +46,7 @@ lines, the worst paths, the clock report, the trim stage's table, the
 hold-buffer share, the idle power ratio, the hand-off view checks and the
 own measures' verdicts. ``r75/`` holds the same for the first release
 run (commit 02b521d), whose trim stage counted the scheduled pins in its
-mean (run record 009).
+mean (run record 009). ``r97/`` holds the same for release 1.1 (``make
+signoff`` at commit ea3e7c9 on outline 1.1, run record 010), and
+``r96/`` the verdict lines of the first release run of 1.1 (commit
+754993d), which failed the DRC check.

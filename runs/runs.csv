@@ -76,3 +76,24 @@ r73,RTL 5ee9d1d,r72 with the trim's 0.02 ns guard; second release attempt (commi
 r74,RTL 5ee9d1d,r73 with inferred gates copied for parts within 400 um and the trim's bypass of a late capture group behind a gate,12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,,clock report at ss: mclk mean 2.951 skew 0.445 insertion 3.196 ns; groups met 5 of 5 at ss and ff; sign-off slack electrical and clocks pass (run record 009)
 r75,RTL 5ee9d1d,first release run: make signoff from a clean clone at commit 02b521d (r74's scripts),12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; the layout equals r74 (run record 009)
 r76,RTL 5ee9d1d,release 1.0: make signoff from a clean clone at commit 5255cdf (r75 with the trim's mean leaving out the scheduled pins),12_trim,mclk +0.883 (sign-off),+0.052 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; stages 1 to 11 equal r75's (run record 009)
+r77,RTL 5ee9d1d,outline 1.1: readback in an east strip beside the field (600 rows); 1.0's clock plan,12_trim (failed),mclk -0.435 (stage 9),+0.060,1483,0,,trim failed; clock report after stage 11: mclk skew 0.934 insertion 3.413 ns at ss; channel 0's read lanes in the west strip (run record 010)
+r78,RTL 5ee9d1d,r77 with each DFI path held in its half of the south band,9_route_global,mclk -2.827 (stage 9),-0.004,7183 (610 edges short),,,both schedulers pushed into the west strip; dropped (run record 010)
+r79,RTL 5ee9d1d,r77's placement; trunk registers up to 550 um above the band on the trunk,11_finish,mclk -0.292 (stage 9),+0.073,1203,0,,clock report: mclk skew 1.108 insertion 3.519 ns; aclk insertion 3.457 ns
+r80,RTL 5ee9d1d,r79 with the trunk's subtrees balanced on placement estimates,11_finish,mclk -0.492 (stage 9),+0.057,1459,0,,clock report: mclk skew 0.981 insertion 3.752 ns (near subtrees padded past the far ones)
+r81,RTL 5ee9d1d,r80 with the balance on global-route estimates,11_finish,mclk -0.331 (stage 9),-0.003,1129,0,,clock report: mclk skew 0.646 insertion 3.397 ns; aclk insertion 3.373 ns
+r82,RTL 5ee9d1d,write FIFOs' logic held in the west strip; trunk registers up to 700 um above the band; 0.15 ns subtree window,11_finish,mclk +0.182 (stage 11),-0.011 (stage 11),6,0,,placed mclk -1.010 ns (register port); clock report: mclk skew 0.785 insertion 3.517 ns; aclk insertion 3.072 ns
+r83,RTL 5ee9d1d,r82 with the registers held at the west strip's north end,11_finish,mclk +0.676 (stage 11),+0.036 (stage 11),4065 (482 edges short),0,,placed mclk +0.702 ns; overflow from the registers' outputs down the strip
+r84,RTL 5ee9d1d,599 rows; every trunk register on the trunk; the trim's domain balance,12_trim (failed),mclk -0.211 (12_trim),+0.041 (12_trim),5225 (720 edges short),0,59.6,trim failed: an SRAM read-clock pin late at its fastest size and a write-clock pin early at its slowest
+r85,RTL 5ee9d1d,r84's placement; schedule on global routes; SRAM pin branch moves; two extra cells; three passes; late subtrees hastened,12_trim,mclk +0.221 (12_trim),+0.040 (12_trim),4772 (540 edges short),0,59.6,trim passes; clock report at ss: mclk skew 0.389 insertion 3.424 ns; aclk insertion 3.826 ns (400 ingress registers in the south band)
+r86,RTL 5ee9d1d,r84 with the record manager held in the lower west strip,6_place_detail,mclk -1.244 (stage 6),,,,,channel 1's scheduler spread along the band; dropped
+r87,RTL 5ee9d1d,registers at 0.30 to 0.50 and write FIFOs at 0.50 to 0.70 of the west strip,9_route_global,mclk -0.379 (stage 9),+0.062,1781,,,placed mclk +0.395 ns (continued as r89)
+r88,RTL 5ee9d1d,r87 with the ingress held at 0.70 to 1.00 of the west strip,7_cts (failed),,,,,,the tree stage's global route failed (201 % near (207 731) um)
+r89,RTL 5ee9d1d,r87's placement with r85's clock plan,12_trim,mclk -0.162 (12_trim),+0.017 (12_trim),1781,0,,clock report at ss: mclk insertion 3.799 ns (three trunk driver levels); aclk insertion 3.517 ns
+r90,RTL 5ee9d1d,r85's placement with a trunk under the acquisition gate too,7_cts (stopped),,,,,,aclk trunk of 40 taps and three driver levels estimated at 3.6 ns; stopped
+r91,RTL 5ee9d1d,r82's regions; 599 rows; r85's clock plan; trim run again with two extra cells on a swing,12_trim,mclk +0.001 (12_trim),+0.046 (12_trim),217,0,,clock report passes at ss and ff after the second trim: mclk skew 0.444 insertion 3.203 ns; aclk insertion 2.900 ns; sign-off slack passes; electrical fails: segment-table clk0 slew 1.592 ns at ss
+r92,RTL 5ee9d1d,r91 with scan chains ending near their scan output and the trim's SRAM clock-pin slew bound,12_trim (failed),mclk -2.189 (12_trim),+0.052 (12_trim),269,0,,the segment table's clk0 buffer off its north face bound to fast sizes: 0.78 ns early
+r93,RTL 5ee9d1d,a strip of two rows north of the field; 598 rows (the release's placement),12_trim,mclk -0.094 (12_trim),+0.001 (12_trim),72,0,59.0,clock report at ss: mclk skew 0.430 insertion 3.741 ns (three trunk driver levels over 45 taps)
+r94,RTL 5ee9d1d,r93's placement; five loads a trunk driver; 0.3 ns setup margin after the tree; repair round after the trim,13_eco,mclk +0.320 (13_eco),+0.075 (13_eco),62,0,59.0,clock report passes at ss and ff (mclk skew 0.425 insertion 3.134 ns); before stage 13 the reset recovery path into the registers missed by 0.279 ns at ss; sign-off electrical fails: gate-copy SCE slew 1.61 ns and reg_we without a port buffer
+r95,RTL 5ee9d1d,r94's tree; port buffers held in the setup repairs; the repair round's slew repair with the case analysis lifted,13_eco,mclk +0.422 (sign-off),+0.062 (sign-off),97,0,59.0,clock report passes at ss and ff: mclk mean 2.936 skew 0.417 insertion 3.158 ns; sign-off slack electrical antenna routing clocks pass
+r96,RTL 5ee9d1d,first release run of 1.1: make signoff from a clean clone at commit 754993d (r95's scripts),13_eco,mclk +0.422 (sign-off),+0.062 (sign-off),97,0,59.0,layout equals r95; SIGNOFF FAIL: 27 checks pass and drc fails on nwell.2a at the east ends of the three field strips (run record 010); own measures 6 of 6 pass
+r97,RTL 5ee9d1d,release 1.1: make signoff from a clean clone at commit ea3e7c9 (field strips ending on the east strip's rows; trim passes with clock-pin slew and skew criteria),13_eco,mclk +0.472 (sign-off),+0.074 (sign-off),39,0,59.0,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.888 skew 0.581 insertion 3.213 ns; aclk insertion 3.089 ns (run record 010)

@@ -5,16 +5,16 @@ valerian_amc,bench_idle_end_ns,120587
 valerian_amc,bench_idle_start_ns,95827
 valerian_amc,bench_ingress_drops,0
 valerian_amc,bench_readback_mclk_per_word,7.86
-valerian_amc,cell_area_um2,524003
-valerian_amc,core_area_um2,4.12162e+06
-valerian_amc,die_area_um2,4.209e+06
+valerian_amc,cell_area_um2,533118
+valerian_amc,core_area_um2,4.09724e+06
+valerian_amc,die_area_um2,4.18541e+06
 valerian_amc,excepted_endpoints,8940
 valerian_amc,exceptions,6
-valerian_amc,hold_slack_ns,0.051597
+valerian_amc,hold_slack_ns,0.073696
 valerian_amc,max_delays_ns,52
 valerian_amc,period_ns,12
-valerian_amc,power_mw,175.182
-valerian_amc,setup_slack_ns,0.882706
+valerian_amc,power_mw,176.236
+valerian_amc,setup_slack_ns,0.472005
 valerian_amc,synth_cells,29669
-valerian_amc,timed_endpoints,58657
-valerian_amc,wire_length_um,3.51984e+06
+valerian_amc,timed_endpoints,58585
+valerian_amc,wire_length_um,3.5539e+06

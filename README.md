@@ -11,71 +11,74 @@ in a ninth SRAM. Readback merges both channels, rotates the bytes so that
 the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 (50 MHz).
 
-![Release layout r76: cells by unit, the nine SRAMs, the mclk trunk](doc/images/layout.png)
+![Release layout r97: cells by unit, the nine SRAMs, the mclk trunk](doc/images/layout.png)
 
-**Status: release 1.0, signed off.** `make signoff` from a clean clone at
-commit 5255cdf built layout r76 from the frozen RTL and ended with
-SIGNOFF PASS (28 checks pass; recorded in `runs/signoff.csv`). The lock
-check needs the locked limits' master copy beside the checkout, which the
-clone's folder lacks, so it was not applicable there; it passes in the
-main checkout (`signoff run --only lock`).
-The project's own measures pass on r76 as well: clock report (skew,
-insertion delay and every scheduled offset at ss and ff), hold buffers,
-idle power, floorplan, chain flush and four-state reset; `make handoff`
-writes and checks the views. `signoff/pending` holds no row.
-The first release run (r75, commit 02b521d) also passed; its trim stage
-counted the scheduled pins in its own mean of each domain, which 5255cdf
-mends (run record 009). Later commits change the records, the documents
-and the flow's procedures without a change of the layout: stages 7 to 12
-run again with commit fe73c0a on r76's stage-6 database wrote every file
-byte for byte as r76's, and stage 13 wrote the same files as before.
+**Status: release 1.1, signed off.** `make signoff` from a clean clone at
+commit ea3e7c9 built layout r97 on outline 1.1, the default, and ended
+with SIGNOFF PASS (28 checks pass; recorded in `runs/signoff.csv`).
+The lock check needs the locked limits' master copy beside the checkout,
+which the clone's folder lacks, so it was not applicable there; it passes
+in the main checkout (`signoff run --only lock`). The project's own
+measures pass on r97 as well: clock report (skew, insertion delay and
+every scheduled offset at ss and ff), hold buffers, idle power,
+floorplan (aspect and utilisation included), chain flush and four-state
+reset; `make handoff` writes and checks the views. `signoff/pending`
+holds no row. Later commits change the records and the documents only.
+
+**Release 1.0** (layout r76, outline 1.0 at 1.38 : 1) was signed off at
+commit 5255cdf and is rebuilt with `git checkout 5255cdf && make signoff`.
+Its outline also stays in this checkout: `make OUTLINE=1.0 ...` builds it,
+and its stages 1 to 12 write r76's DEFs byte for byte (run with the final
+scripts of release 1.1).
 
 **RTL freeze** at commit 5ee9d1d: `rtl/` has not changed since.
 
-**Fixed outline** (from the floorplan of the frozen RTL; layouts r46 to
-r76 share their placement stages):
+**Outline 1.1** (floorplan document, section 9; run record 010 gives the
+attempts r77 to r97):
 
 | Item | Value |
 |---|---|
-| Die | 2,414.08 x 1,743.52 um, 4.209 mm2 (the locked die-area goal is 4,209,000 um2) |
-| Core | 2,393.84 x 1,721.76 um, 4.122 mm2 |
-| Aspect | 1.38 : 1, not the requirements' rectangle of about 3:2: the 3 x 3 SRAM field alone is 1.55 : 1, and the logic bands and halos add 325 um to its height, most of it the 254 um south band under the DFI pins, against 224 um to its width (floorplan document, section 1.2) |
-| Utilisation at the floorplan | 44.2 %: 391,870 um2 of synthesised cells over 886,615 um2 of rows, the core less the macros, their 30 um halos and the field's routing channels |
-| Utilisation placed | 57.8 %: 512,380 um2 with scan, taps and repair |
+| Die | 2,539.20 x 1,648.32 um, 4.185 mm2 (the locked die-area goal is at most 4,209,000 um2) |
+| Core | 2,518.96 x 1,626.56 um (5,476 sites x 598 rows) |
+| Aspect | 1.540 : 1, long side south (the requirements' rectangle of about 3:2; the floorplan check holds it to 1.45 to 1.55) |
+| Arrangement | the 3 x 3 SRAM field of release 1.0; the readback in a strip east of the field, mirroring the west strip of ingress, event FIFO and write-FIFO logic; both channels under their DFI pins in the south band, with most of the record manager and the registers beside their schedulers; the `rb_*` pins at the north edge's east end; a buffer strip in each row channel and north of the field |
+| Utilisation at the floorplan | 45.1 %: 391,870 um2 of synthesised cells over 869,559 um2 of rows (bands at 46.5, 47.2 and 47.1 %, the three buffer strips empty); 38.5 % over the core less the macros and halos |
+| Utilisation placed | 59.0 %: 512,872 um2 with scan, taps and repair |
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure on the release layout r76, built by `make signoff` at
-commit 5255cdf, and from that run's sign-off (recorded in
-`runs/signoff.csv`; excerpts in `runs/r76/`). Figures marked *estimate*
+measured figure on the release layout r97, built by `make signoff` at
+commit ea3e7c9, and from that run's sign-off (recorded in
+`runs/signoff.csv`; excerpts in `runs/r97/`). Figures marked *estimate*
 rest on the SRAMs' typical-only timing view or power model.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sample words lost at full rate | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
 | Readback rate | at most 8.00 mclk a word | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
-| Setup, func, ss | slack at least 0 | mclk +0.883, aclk +4.451, dclk +2.113 ns | sign-off `slack` (`runs/r76/worst_paths.txt`) | met |
-| Setup, func, ff | slack at least 0 | mclk +3.678, aclk +5.976, dclk +7.344 ns | as above | met |
-| Setup, shift | slack at least 0 | worst mclk +12.705 ns (ss) | as above | met |
-| Hold, func, ss | slack at least 0 | mclk +0.394, aclk +0.361, dclk +0.597 ns | as above | met |
-| Hold, func, ff | slack at least 0 | mclk +0.052, aclk +0.053, dclk +0.147 ns | as above | met |
-| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.445, aclk 0.351, dclk 0.057 ns; ff: 0.151, 0.122, 0.021 ns | `make clock-report` (`runs/r76/clock_report.txt`) | met |
-| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.196, aclk 2.649, dclk 1.227 ns; ff: 1.153, 0.917, 0.464 ns | `make clock-report` | met |
-| Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners (clocking document, section 3.2) | `make clock-report`; trim stage (`runs/r76/trim_schedule.txt`) | met |
-| Hold buffers | under 8 % of cell area | 0.18 % (219 cells, 952 um2) | `make hold-buffers` (`runs/r76/hold_buffers.txt`) | met |
-| Idle power | at most 15 % of full load | 12.3 % (7.06 of 57.51 mW, tt, netlist run of the workload passing; r46: 11.1 %, the trunk and the gate copies add clock power) | `make power-ratio` (`runs/r76/power_ratio.txt`) | met |
-| Static IR drop | at most 3 % a rail | VDD 0.109 % (1.96 mV), VSS 0.044 % (0.79 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
+| Setup, func, ss | slack at least 0 | mclk +0.472, aclk +3.490, dclk +3.761 ns | sign-off `slack` (`runs/r97/worst_paths.txt`) | met |
+| Setup, func, ff | slack at least 0 | mclk +3.542, aclk +5.841, dclk +7.388 ns | as above | met |
+| Setup, shift | slack at least 0 | worst mclk +12.232 ns (ss) | as above | met |
+| Hold, func, ss | slack at least 0 | mclk +0.403, aclk +0.499, dclk +0.764 ns | as above | met |
+| Hold, func, ff | slack at least 0 | mclk +0.074, aclk +0.082, dclk +0.193 ns | as above | met |
+| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.581, aclk 0.277, dclk 0.009 ns; ff: 0.210, 0.100, 0.005 ns | `make clock-report` (`runs/r97/clock_report.txt`) | met; mclk keeps 0.019 ns at ss |
+| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.213, aclk 3.089, dclk 0.738 ns; ff: 1.134, 1.129, 0.281 ns | `make clock-report` | met |
+| Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners (clocking document, section 4.3) | `make clock-report`; trim stage (`runs/r97/trim_schedule.txt`) | met |
+| Hold buffers | under 8 % of cell area | 0.46 % (558 cells, 2,430 um2 of 533,118 um2) | `make hold-buffers` (`runs/r97/hold_buffers.txt`) | met |
+| Idle power | at most 15 % of full load | 12.4 % (7.30 of 59.04 mW, tt, netlist run of the workload passing; r76: 12.3 %) | `make power-ratio` (`runs/r97/power_ratio.txt`) | met |
+| Static IR drop | at most 3 % a rail | VDD 0.047 % (0.84 mV), VSS 0.042 % (0.76 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
 | Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | sign-off `electrical` | met |
 | Clock-pin slew at tt | at most 150 ps | passes | sign-off `clocks` | met |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` | met |
-| Utilisation at the first floorplan | 46 % | 44.2 % (bands at 46 %; the north band and the strips add rows) | `make floorplan-check` (its bounds: 44 to 48 %) | 1.8 points under 46 %, inside the check's bounds |
+| Outline | rectangle of about 3:2, long side south | 1.540 : 1, 2,539.20 x 1,648.32 um | `make floorplan-check` (bounds 1.45 to 1.55) | met |
+| Utilisation at the first floorplan | 46 % | 45.1 % (bands at 46.5 to 47.2 %; the three buffer strips add empty rows) | `make floorplan-check` (bounds 45 to 47 %) | met, within 1 point |
 | Planned size | 36,000 cells (ceiling 72,000) | 29,669 synthesised at RB_DEPTH 28, the largest allowed | sign-off `size` | planned size corrected to 29,700 |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | sign-off `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (one drawn mutant of each set is equivalent and not counted) | sign-off `mutants` | met |
 
-Total power in sign-off's `power` check is 175.2 mW, SRAMs included
-(r76, full-load window of the workload, tt, *estimate*).
+Total power in sign-off's `power` check is 176.2 mW, SRAMs included
+(r97, full-load window of the workload, tt, *estimate*).
 
 Cells by unit (synthesis of the frozen RTL, `make synth`; RB_DEPTH = 28,
 the largest of 16 to 28, since the block falls short of the planned 36,000
@@ -110,7 +113,7 @@ Closed, with the run or test that shows it:
 - Synthesis with equivalence to the RTL; placement with the equivalence of
   the placed netlist with scan; eight scan chains by domain with a passing
   chain flush; a four-state reset check; sign-off's early check in CI.
-- The clock plan (clocking document, run record 009): an own trunk for
+- The clock plan of release 1.0 (clocking document, run record 009): an own trunk for
   the 6,386 gated datapath registers of the south band, copies of the
   root gate for its 324 registers outside the band, the builder's tree
   of the free mclk units grafted onto drivers, inferred gates split by
@@ -119,10 +122,29 @@ Closed, with the run or test that shows it:
   both corners by the stage `12_trim`. mclk insertion at ss fell from
   4.10 ns (r46) to 3.20 ns, and every scheduled group meets its window at
   ss and ff (on r46 four of the five missed at ss).
-- The release layout r76: every check of the whole sign-off run passes,
-  and so do the project's own measures.
+- Outline 1.1 at 1.540 : 1 and 45.1 % (floorplan document, section 9;
+  run record 010): the readback in an east strip, the plan reviewed
+  before its runs were judged (findings R4-1 to R4-4, design review
+  document), three floorplan attempts judged at placement and global
+  route and more after them, and the clock plan rebuilt for the new
+  bands (clocking document, section 4): every datapath-gate register on
+  the trunk, the trunk's subtrees balanced on global-route estimates, the
+  trim stage's domain balance, clock-pin slew bounds and passes on the
+  extracted wires, and the repair round after the trim.
+- The release layout r97: every check of the whole sign-off run passes,
+  and so do the project's own measures. The first release run of 1.1
+  (r96, commit 754993d) failed sign-off's DRC on three n-well spacings at
+  the east ends of the field's strips; two more were stopped when checks
+  beside them found clock-pin slew over 150 ps at tt (run record 010).
+- The clock report judges every scheduled pin against its group's target,
+  with the groups' pins from the schedule's own query, and fails on a
+  copy of a layout with one group's buffer made slower
+  (`scripts/swap_group_buffer.tcl`; clocking document, section 3.2).
 - The hand-off views (`make handoff`: abstract LEF, Liberty at ss, tt and
-  ff, GDS, netlist, SPEF, SDC) of r76 are written and checked.
+  ff, GDS, netlist, SPEF, and each mode's constraints written by the
+  timer, self-contained, with the port budgets' reference pins literal
+  and read back without the sign-off command's script) of r97 are written
+  and checked.
 
 Open: nothing in `signoff/pending`. Noted and left alone:
 
@@ -135,9 +157,16 @@ Open: nothing in `signoff/pending`. Noted and left alone:
   has acted.
 - The SRAM timing views are typical only: the read paths' slack that set
   the schedule's targets, and the SRAM power, are estimates.
-- The builder's tree of the free mclk units changes shape with small
-  changes upstream; the trim stage and the clock report decide each
-  layout (clocking document, section 4).
+- The builder's tree of the free mclk units and the trunk's driver
+  levels change with small changes of placement (two or three levels for
+  43 to 47 taps, run record 010); the trim stage and the clock report
+  decide each layout. On r97 mclk's skew at ss is 0.581 ns against
+  0.6 ns: the trim's balance had no step left that its slack guards
+  allow.
+- The placed mclk slack of outline 1.1 misses the placement stage's own
+  target of -0.60 ns on runs r82 to r92 (the register port's read path,
+  the registers standing beside the schedulers); on r97 it is -0.534 ns,
+  and the routed layout meets it.
 - The IR figure feeds every met5 strap ideally; the chip's bump map is not
   known (integration notes, section 3.3).
 
@@ -150,14 +179,14 @@ content.
 |---|---|---|
 | Block specification | `doc/spec.rst` | the plan: clocks, records, readback, scheduler, frame, crossings, DFT, units, verification plan |
 | Ports and registers | `doc/interface.rst` | ports, registers, transfer timing and the outcome where requests meet |
-| Floorplan | `doc/floorplan.rst` | outline, band depths, macro field, pins and grid |
-| Clocking | `doc/clocking.rst` | clock trees, the skew schedule and its achieved arrivals |
+| Floorplan | `doc/floorplan.rst` | outline 1.0 and outline 1.1 (section 9): band depths, macro field, pins and grid |
+| Clocking | `doc/clocking.rst` | clock trees, the skew schedule and its achieved arrivals on r76 and r97 |
 | Design review | `doc/design_review.rst` | review findings, fixes and the test or run that answers each |
 | Reference model | `doc/model.rst` | the reference model, its tests, case files and protocol models |
 | DFT | `doc/dft.rst` | scan chains and the chain-flush test |
 | Idle power | `doc/power.rst` | idle-to-full power measurement |
 | Integration notes | `doc/integration.rst` | pins, supplies, clocks and the schedule, budgets, DFI, test, views |
-| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75 and r76 and the sign-off record |
+| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76 and r97 and the sign-off record |
 | Tools | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing
@@ -171,7 +200,7 @@ kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 |---|---|
 | `make test` | the test command: unit benches, model tests and case check, scheduler proofs, four-state reset check, and sign-off's lock, design, bench, coverage and mutant checks |
 | `make ci` | `make test`, then synthesis and its equivalence, placement, the placed-design checks (constraints, macros, supplies, floorplan and scan targets), the equivalence of the placed netlist with scan, the chain flush and sign-off's early check |
-| `make place`, `make route`, `make eco` | the layout stages (`flow/`): `route` runs stages 7 to 12, the last the skew-schedule trim, which fails if a group misses its window; `eco` runs the repair round 13 |
+| `make place`, `make route` | the layout stages (`flow/`) of outline 1.1: `route` runs stages 7 to 13, the skew-schedule trim (which fails if a group misses its window) and the repair round; `make OUTLINE=1.0 ...` builds release 1.0's outline, where `route` ends with the trim and `make eco` runs the repair round |
 | `make model` | reference-model tests and the protocol models (outside CI) |
 | `make proof` | the scheduler against changed copies of itself: the proof that answers a surviving mutant, and controls that must fail |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run (recorded with `--record`), the project's own measures and the hand-off views; a failed trim stage is reported, and the sign-off run still goes on |

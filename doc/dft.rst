@@ -17,19 +17,21 @@ writes the shift order of every chain to ``build/pnr/scan_chains.txt``.
 The sign-off run traces no chain, so the project flushes them itself
 (section 2).
 
-The following table lists the chains of the routed netlist (layout r46).
+The following table lists the chains of the routed netlist of layout
+r97, the release layout of release 1.1 (``build/pnr/scan_chains.txt`` of
+the release run, ``make signoff`` at commit ea3e7c9).
 
 ===== ====== ========== =========== ====== =================================
 Chain Domain Input      Output      Length Last flop (drives the output)
 ===== ====== ========== =========== ====== =================================
-0     aclk   scan_in[0] scan_out[0] 706    ``u_ingress.pre_left[13]``
-1     aclk   scan_in[1] scan_out[1] 706    ``u_evfifo.wptr[0]``
-2     mclk   scan_in[2] scan_out[2] 1,725  ``u_ch0.u_sched.rc_q[7][0]``
-3     mclk   scan_in[3] scan_out[3] 1,726  ``u_ch0.u_dfi.word_line[2][101]``
-4     mclk   scan_in[4] scan_out[4] 1,726  ``u_ch1.u_dfi.ret_rd_idx[2]``
-5     mclk   scan_in[5] scan_out[5] 1,726  ``u_ch1.u_dfi.ret_word[6][127]``
-6     mclk   scan_in[6] scan_out[6] 1,726  ``u_rb.slot[2][6]``
-7     dclk   scan_in[7] scan_out[7] 93     ``u_rb.rb_data[45]``
+0     aclk   scan_in[0] scan_out[0] 706    ``u_ch1.u_wfifo.wptr_gray[3]``
+1     aclk   scan_in[1] scan_out[1] 706    ``u_ingress.wr_data[211]``
+2     mclk   scan_in[2] scan_out[2] 1,725  ``u_ch1.u_sched.pre_q[5][6]``
+3     mclk   scan_in[3] scan_out[3] 1,726  ``u_ch0.u_dfi.ret_word[6][112]``
+4     mclk   scan_in[4] scan_out[4] 1,726  ``u_ch0.u_dfi.word_line[2][121]``
+5     mclk   scan_in[5] scan_out[5] 1,726  ``u_ch0.u_dfi.word_line[2][115]``
+6     mclk   scan_in[6] scan_out[6] 1,726  ``u_rec.u_chan1.ev_trig_byte[2]``
+7     dclk   scan_in[7] scan_out[7] 93     ``u_rb.rb_data[2]``
 ===== ====== ========== =========== ====== =================================
 
 * 10,134 scan flops in all, every one on the rising edge of its clock.
@@ -37,20 +39,32 @@ Chain Domain Input      Output      Length Last flop (drives the output)
   clock pin traces back to, through buffers, inverters and clock gates.
 * A domain's flops are ordered in a serpentine over 40 um stripes and cut
   into equal chains, so lengths within a domain differ by one flop at
-  most. A chain starts at the end nearer its input pin.
+  most.
+* The outline sets each chain's direction. On outline 1.0 a chain starts
+  at the end nearer its scan input pin. On outline 1.1 a chain ends at
+  the end nearer its scan output pin (``SCAN_END_AT_OUTPUT`` in
+  ``flow/outline_1.1.tcl``). The scan pins stand at the north edge's west
+  end, and a chain's far end may lie in the south band, 2,000 um away.
+  The functional mode times the path from the last flop to ``scan_out``
+  with the output budget of 55 %: with chains that started near
+  ``scan_in``, ``scan_out[2]`` kept 0.001 ns of slack at ss (run r91). The
+  input side has the clock's insertion delay in hand.
 * No chain ends on a synchroniser's first stage.
 * A buffer at the last flop drives each scan output. In the routed
-  netlist of r46 the repair stage's buffers or inverter pairs stand
-  between the last flop and that buffer on every chain; the chain-flush
-  test shows each output in phase with its chain (section 3).
+  netlist of r97 the repairs' slew and antenna buffers stand between the
+  last flop and that buffer on six chains, with an inverter pair among
+  them on chains 3 and 7; on chains 1 and 6 the last flop drives that
+  buffer directly. The chain-flush test shows each output in phase with
+  its chain (section 3).
 * Every clock gate takes ``scan_en`` on its test enable: the two root
-  gates and the gates that synthesis inferred, 321 gate cells in the
-  routed netlist of r46 with the tree builder's copies.
+  gates and the gates that synthesis inferred, with their copies in the
+  clock trees: 312 gate cells in the routed netlist of r97
+  (``build/pnr/final.v`` of the release run).
 * ``test_mode`` = 1 takes ``rst_n`` straight to the domain resets
   (block specification, section 2.3).
 * Shift runs all three clocks at 40.0 ns (block specification, section
   2.1), so a load of the longest chain takes 1,726 x 40 ns = 69.04 us
-  (r46).
+  (r97).
 
 2. Chain-flush test
 ===================
@@ -59,7 +73,7 @@ Chain Domain Input      Output      Length Last flop (drives the output)
 netlist ``build/pnr/final.v`` (``SCAN_NETLIST`` names another). It writes
 into ``build/scan/`` (the log ``flush.log``, the table ``result.txt``)
 and passes only on BENCH PASS. The chain lengths come from the chain
-list; below, ``Lmax`` is the longest chain (1,726 flops on r46).
+list; below, ``Lmax`` is the longest chain (1,726 flops on r97).
 
 2.1 Chain list check
 --------------------
@@ -86,7 +100,7 @@ kit's functional cell models (no timing) and the macro models of
    clear that follows reset takes 256 ``mclk`` cycles (block
    specification, section 5.6). See section 4.
 3. Flush. ``scan_en`` = 1, 4 x ``Lmax`` + 4 shift clocks (6,908 on
-   r46). Chain ``i`` of length ``L`` receives ``L`` zeros, a walking 1,
+   r97). Chain ``i`` of length ``L`` receives ``L`` zeros, a walking 1,
    ``L - 1`` zeros, then 0110 repeated. From clock ``L`` on, every ``scan_out``
    sample must equal the bit sent ``L`` clocks before; the walking 1 must
    leave after exactly ``L`` clocks.
@@ -101,12 +115,13 @@ prints one line per chain and BENCH PASS or BENCH FAIL.
 3. Result
 =========
 
-The run script of ``make scan-flush`` was run on the routed netlist of
-layout r46 (``final.v`` with its chain list), at commit ca8caa7 on
-20 December 2026, with the simulator at two threads where the make
-target gives four. It ends with BENCH PASS: 8,634 shift clocks, 1.3 s in
-the simulator and 1.7 s for the script. The following table gives the
-result per chain.
+The release run of release 1.1 (``make signoff`` at commit ea3e7c9) runs
+``make scan-flush`` on the routed netlist of the release layout r97
+(``final.v`` with its chain list). It ends with BENCH PASS: 8,634 shift
+clocks and one capture clock, 356,000 ns of simulated time, 1.2 s in the
+simulator and 1 s for the check (``build/checks/scan_flush.log`` and
+``build/scan/result.txt`` of the release run). The following table gives
+the result per chain.
 
 ===== ====== ======== ============ ========== ============= ===============
 Chain Domain Length   Bits checked Mismatches Walking 1     Unknown after
@@ -122,8 +137,9 @@ Chain Domain Length   Bits checked Mismatches Walking 1     Unknown after
 7     dclk   93       6,815        0          93            0
 ===== ====== ======== ============ ========== ============= ===============
 
-The placed netlist of r46 (``6_place_detail.v``) passes the same way, in
-the same run conditions (1.3 s in the simulator).
+On layout r46 (commit ca8caa7) the routed netlist and the placed netlist
+(``6_place_detail.v``) passed the same way, with the same figures per
+chain.
 
 The test failed on broken copies of the routed netlist of an earlier
 layout (10,121 scan flops, chain 3 of 1,723 flops), kept outside the
@@ -146,7 +162,8 @@ repository; these copies were not made again on r46:
   ``entry_addr``, and a word never written is unknown. Without the table
   clear (``make scan-flush SCAN_PLUSARGS=+no_table_clear``) the flush
   passes but the capture leaves 30 unknown bits: 5 in chain 2, 19 in
-  chain 5 and 6 in chain 6 (run of section 3's conditions on r46):
+  chain 5 and 6 in chain 6 (run on the routed netlist of r46, at commit
+  ca8caa7; not repeated on r97, whose chains hold other flops):
   BENCH FAIL. Pattern generation must clear the table first, as the bench
   does, or mask these flops.
 * The test runs without delays. It proves the order and the connection of

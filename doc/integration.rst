@@ -9,17 +9,21 @@ Valerian-AMC integration notes
 1. Outline
 ==========
 
-``valerian_amc`` is a flat hard block with nine SRAM macros inside. The
-following table gives its outline, which is fixed at the RTL freeze.
+``valerian_amc`` is a flat hard block with nine SRAM macros inside.
+Release 1.1 builds it on outline 1.1, the rectangle of about 3:2 that the
+specification asks (floorplan document, section 9). The following table
+gives its outline, read from the routed DEF of layout r97, the release
+layout of release 1.1 (``build/pnr/final.def`` of the release run, ``make
+signoff`` at commit ea3e7c9).
 
 =================== ============================ ==============================
 Item                Value                        Note
 =================== ============================ ==============================
-Die                 2,414.08 x 1,743.52 um       4.209 mm2, long side south
-Aspect              1.38 : 1                     a known deviation from the
-                                                 specification's 3:2 (floorplan
-                                                 document, section 1.2)
-Core                2,393.84 x 1,721.76 um       origin (10.12, 10.88) um
+Die                 2,539.20 x 1,648.32 um       4.185 mm2, long side south
+Aspect              1.540 : 1                    within the floorplan check's
+                                                 1.45 to 1.55 : 1
+Core                2,518.96 x 1,626.56 um       origin (10.12, 10.88) um;
+                                                 5,476 sites x 598 rows
 Layers used         li1 to met5                  signals on met1 to met4;
                                                  met5 carries supply only
 =================== ============================ ==============================
@@ -30,6 +34,10 @@ the whole die, so the chip routes no wire across the block: it meets the
 block only at the signal pins on the die edge and at the met5 supply
 pins (section 3).
 
+Release 1.0 (layout r76) stood at 2,414.08 x 1,743.52 um, 1.38 : 1. A
+chip that planned for it must take the new die, pins and supply straps
+of these notes.
+
 2. Pins
 =======
 
@@ -37,42 +45,45 @@ pins (section 3).
 --------
 
 The floorplan stage places the pins by edge from their port names
-(floorplan document, section 5): met3 on the west edge, met2 on the north
-and south edges, at least 2.5 um apart and at least 20 um from the core's
-corners, each port group inside a span of its edge. The east edge has no
-pins.
+(floorplan document, sections 5 and 9): met3 on the west edge, met2 on
+the north and south edges, at least 2.5 um apart and at least 20 um from
+the core's corners, each port group inside a span of its edge. The east
+edge has no pins.
 
 The following table gives each port group's edge and layer, the span
-that the rule allows, and the span that the pins take on layout r76.
-Positions are pin centres along the edge: x on the north and south
-edges, y on the west edge. The allowed spans follow from the rule and
-the fixed core, so they hold for every layout of this outline. The pin
-placer chooses each pin's place inside its span, so the last column is
-read from the routed DEF of layout r76 (its placement stages are those
-of r46); the abstract view of the final layout gives every pin's exact
-place.
+that the rule allows on outline 1.1, and the span that the pins take on
+layout r97. Positions are pin centres along the edge: x on the north and
+south edges, y on the west edge. The allowed spans follow from the rule
+and the fixed core, so they hold for every layout of this outline; the
+floorplan stage's log gives the same bounds. The ``reg_*``, ``rst_n``,
+``test_mode`` and ``scan_*`` pins take 0.00 to 0.30 of the north edge's
+width, at its west end; ``dclk`` and the ``rb_*`` pins take 0.86 to 1.00,
+at its east end. The pin placer chooses each pin's place inside its
+span, so the last column is read from the routed DEF of layout r97
+(``build/pnr/final.def`` of the release run); the abstract view of the
+final layout gives every pin's exact place.
 
 ============================ ===== ====== ===== ========================= =========================
-Ports                        Pins  Edge   Layer Span allowed (um)         Span on r76 (um)
+Ports                        Pins  Edge   Layer Span allowed (um)         Span on r97 (um)
 ============================ ===== ====== ===== ========================= =========================
-``aclk``                     1     West   met3  30.88 to 1,712.64         1,005.38
-``samp_*``                   257   West   met3  30.88 to 1,712.64         610.98 to 1,712.58
-``trig_*``                   6     West   met3  30.88 to 1,712.64         863.94 to 1,440.58
-``mclk``                     1     South  met2  1,183.10 to 1,230.98      1,229.35
-``dfi0_*``                   382   South  met2  30.12 to 1,207.04         31.51 to 1,204.51
-``dfi1_*``                   382   South  met2  1,207.04 to 2,383.96      1,207.27 to 2,383.03
-``reg_*``                    75    North  met2  30.12 to 728.27           31.51 to 238.51
-``rst_n``                    1     North  met2  30.12 to 728.27           508.99
-``test_mode``                1     North  met2  30.12 to 728.27           517.27
-``scan_*`` (in, out, en)     17    North  met2  30.12 to 728.27           56.35 to 727.03
-``dclk``                     1     North  met2  728.27 to 2,383.96        1,571.59
-``rb_*``                     66    North  met2  728.27 to 2,383.96        831.91 to 1,922.11
+``aclk``                     1     West   met3  30.88 to 1,617.44         978.18
+``samp_*``                   257   West   met3  30.88 to 1,617.44         548.42 to 1,617.38
+``trig_*``                   6     West   met3  30.88 to 1,617.44         347.14 to 828.58
+``mclk``                     1     South  met2  1,244.41 to 1,294.79      1,245.91
+``dfi0_*``                   382   South  met2  30.12 to 1,269.60         31.51 to 1,267.99
+``dfi1_*``                   382   South  met2  1,269.60 to 2,509.08      1,270.75 to 2,474.11
+``reg_*``                    75    North  met2  30.12 to 765.81           155.71 to 765.67
+``rst_n``                    1     North  met2  30.12 to 765.81           503.47
+``test_mode``                1     North  met2  30.12 to 765.81           500.71
+``scan_*`` (in, out, en)     17    North  met2  30.12 to 765.81           31.51 to 119.83
+``dclk``                     1     North  met2  2,176.43 to 2,509.08      2,388.55
+``rb_*``                     66    North  met2  2,176.43 to 2,509.08      2,325.07 to 2,507.23
 ============================ ===== ====== ===== ========================= =========================
 
-The 1,190 signal pins are, on layout r76, met3 rectangles of
+The 1,190 signal pins are, on layout r97, met3 rectangles of
 0.80 x 0.30 um that touch the west edge, and met2 rectangles of
 0.14 x 0.485 um that touch the north or south edge. The closest pins
-stand 2.72 um apart on met3 and 2.76 um apart on met2 (r76). The
+stand 2.72 um apart on met3 and 2.76 um apart on met2 (r97). The
 abstract view gives each pin's antenna figures.
 
 2.2 Drivers and loads
@@ -105,11 +116,11 @@ met5     east-west    3.20 um   27.20 um a net; VDD and    the whole core width,
                                                            supply pins
 ======== ============ ========= ========================== =================================
 
-The supply pins are the met5 straps, 63 of ``VDD`` and 63 of ``VSS``, each
-from x = 10.12 to 2,403.96 um. Their centres lie at
-y = 24.48 + 27.20 k um for ``VSS`` and y = 38.08 + 27.20 k um for ``VDD``,
-k = 0 to 62 (layout r76, read from its DEF; the rule of the floorplan
-document, section 6, sets them).
+The supply pins are the met5 straps, 59 of ``VDD`` and 60 of ``VSS``, each
+from x = 10.12 to 2,529.08 um. Their centres lie at
+y = 24.48 + 27.20 k um for ``VSS``, k = 0 to 59, and at
+y = 38.08 + 27.20 k um for ``VDD``, k = 0 to 58 (layout r97, read from
+its DEF; the rule of the floorplan document, section 6, sets them).
 
 3.2 How the chip feeds the straps
 ---------------------------------
@@ -123,7 +134,7 @@ document, section 6, sets them).
   them, and its met4 does not enter the block, where met4 carries the
   block's signals.
 * The straps end 10.12 um inside the die's west and east edges. The
-  layout holds no met5 in that margin (r76), but the abstract obstructs
+  layout holds no met5 in that margin (r97), but the abstract obstructs
   it, so a chip that places the block by its abstract cannot join the
   straps from the side.
 
@@ -134,23 +145,25 @@ The chip's bump map is not known. The block's IR figure therefore rests
 on an assumed feed, and holds only for a chip that gives the block that
 feed.
 
-* Sign-off's IR check (release run, layout r76) found a static drop of
-  0.109 % (1.96 mV) on ``VDD`` and 0.044 % (0.79 mV) on ``VSS``, against
-  the limit of 3 % a rail.
-* Assumed feed: each net held at an ideal supply over all 63 of its met5
-  pin shapes, that is every met5 strap at the supply along its whole
-  length.
-* Load: the full-load window of the workload at tt, 172.81 mW, with each
-  SRAM at 7 mW. The SRAMs' power is only what their Liberty and those
-  7 mW state, so the figure is an estimate.
+* Sign-off's IR check (release run, layout r97) found a static drop of
+  0.05 % (0.84 mV) on ``VDD`` and 0.04 % (0.76 mV) on ``VSS``, against
+  the limit of 3 % a rail (the check's reports
+  ``build/signoff/valerian_amc/ir/VDD.log`` and ``VSS.log``).
+* Assumed feed: each net held at an ideal supply over all its met5 pin
+  shapes, 59 of ``VDD`` and 60 of ``VSS``, that is every met5 strap at the
+  supply along its whole length.
+* Load: the full-load window of the workload at tt, 176.24 mW (sign-off's
+  power check, release run of r97), with each SRAM at 7 mW. The SRAMs'
+  power is only what their Liberty and those 7 mW state, so the figure
+  is an estimate.
 * A chip that feeds fewer straps, or feeds them only at some points, adds
   the drop along the straps, and the drop in its own grid, to these
   figures. Once the bump map is known, the block's drop is to be measured
   again with the chip's feed points.
 
-The full-load power of 172.81 mW draws about 96 mA at 1.80 V (run whole4,
-tt; glitch power is left out, since the activity comes from a run
-without cell delays).
+The full-load power of 176.24 mW draws about 98 mA at 1.80 V (release
+run of r97, tt; glitch power is left out, since the activity comes from
+a run without cell delays).
 
 4. Clocks
 =========
@@ -185,18 +198,18 @@ timed for.
 4.2 Arrival at the registers
 ----------------------------
 
-The following table gives each clock's arrival inside the block on the
-release layout r76 (``make clock-report`` on the routed parasitics,
-excerpt in ``runs/r76/clock_report.txt``; the clocking document,
-section 3.1). The mean is over the flops outside the skew schedule; the
-latest, the insertion delay, is over every sink.
+The following table gives each clock's arrival inside the block on
+layout r97 (``make clock-report`` on the last stage's extracted
+parasitics in the release run; the clocking document, section 4.2). The
+mean is over the flops outside the skew schedule; the latest, the
+insertion delay, is over every sink.
 
 ======== ============ ============ ============ ============
 Clock    Mean at ss   Latest at ss Mean at ff   Latest at ff
 ======== ============ ============ ============ ============
-mclk     2.951 ns     3.196 ns     1.067 ns     1.153 ns
-aclk     2.512 ns     2.649 ns     0.909 ns     0.917 ns
-dclk     1.203 ns     1.227 ns     0.456 ns     0.464 ns
+mclk     2.888 ns     3.213 ns     1.038 ns     1.134 ns
+aclk     3.032 ns     3.089 ns     1.108 ns     1.129 ns
+dclk     0.734 ns     0.738 ns     0.279 ns     0.281 ns
 ======== ============ ============ ============ ============
 
 * The port budgets (section 5) count from the mean arrival at the
@@ -213,24 +226,24 @@ dclk     1.203 ns     1.227 ns     0.456 ns     0.464 ns
 Inside the block a skew schedule moves the clock arrival of a few groups
 of pins away from the mean: the SRAM clock pins and the flops that
 capture the SRAMs' read data. The following table repeats the schedule
-as built on r76 (the clocking document, sections 2.2 and 3.2): each
+as built on r97 (the clocking document, sections 2.2 and 4.3): each
 group, its pins, its reason, its target, and its achieved offset from
 the domain's mean and absolute arrival, as the range over its pins.
 
 =============== ===== ============================ ======== ==================== ==================== ==================== ====================
 Group           Clock Pins and reason              Target   Offset at ss         Arrival at ss        Offset at ff         Arrival at ff
 =============== ===== ============================ ======== ==================== ==================== ==================== ====================
-fifo_read       mclk  FIFO SRAM clk1 (8): an early -0.15 ns -0.256 to -0.104 ns  2.695 to 2.847 ns    -0.128 to -0.035 ns  0.939 to 1.032 ns
+fifo_read       mclk  FIFO SRAM clk1 (8): an early -0.15 ns -0.257 to -0.087 ns  2.631 to 2.801 ns    -0.130 to -0.044 ns  0.908 to 0.994 ns
                       read clock gives the
                       half-period read more time
-segtab_clock    mclk  segment table clk0, clk1:    -0.15 ns -0.174 to -0.060 ns  2.777 to 2.891 ns    -0.101 to -0.037 ns  0.966 to 1.030 ns
+segtab_clock    mclk  segment table clk0, clk1:    -0.15 ns -0.196 to -0.184 ns  2.692 to 2.704 ns    -0.059 to -0.049 ns  0.979 to 0.989 ns
                       as above
-fifo_capture    mclk  flops capturing FIFO dout1   +0.10 ns -0.025 to +0.219 ns  2.926 to 3.170 ns    -0.019 to +0.086 ns  1.048 to 1.153 ns
-                      (255): a later capture edge
+fifo_capture    mclk  flops capturing FIFO dout1   +0.10 ns -0.015 to +0.231 ns  2.873 to 3.119 ns    -0.018 to +0.082 ns  1.020 to 1.120 ns
+                      (256): a later capture edge
                       gives the read more time
-segtab_capture  mclk  flops capturing segment      +0.10 ns -0.015 to +0.133 ns  2.936 to 3.084 ns    +0.004 to +0.048 ns  1.071 to 1.115 ns
+segtab_capture  mclk  flops capturing segment      +0.10 ns -0.012 to +0.195 ns  2.876 to 3.083 ns    +0.001 to +0.096 ns  1.039 to 1.134 ns
                       table dout1 (30): as above
-fifo_write      aclk  FIFO SRAM clk0 (8): at the    0.00 ns -0.128 to +0.137 ns  2.384 to 2.649 ns    -0.084 to -0.004 ns  0.825 to 0.905 ns
+fifo_write      aclk  FIFO SRAM clk0 (8): at the    0.00 ns -0.119 to +0.057 ns  2.913 to 3.089 ns    -0.078 to +0.001 ns  1.030 to 1.109 ns
                       mean; a late clock would
                       take the pins' hold
 =============== ===== ============================ ======== ==================== ==================== ==================== ====================
@@ -381,8 +394,9 @@ in section 6.1 and the rules where requests meet in section 6.2.
 =======
 
 The block has full scan, with eight chains by clock domain. The following
-table gives the chains of layout r76 (DFT document, section 1; the
-chains are stitched in the placement stages, which r76 shares with r46).
+table gives the chains of layout r97 (DFT document, section 1; the
+stitch stage's ``build/pnr/scan_chains.txt`` of the release run). On
+outline 1.1 each chain ends at the end nearer its scan output pin.
 
 ====== ======== ============== ============== ==========
 Chain  Domain   Input          Output         Length
@@ -396,10 +410,10 @@ Chain  Domain   Input          Output         Length
 * 10,134 scan flops in all, each on the rising edge of its clock.
 * Shift: ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high, and all
   three clocks at 40.0 ns (25 MHz), in phase. A load of the longest chain
-  takes 1,726 x 40 ns = 69.04 us (r76).
+  takes 1,726 x 40 ns = 69.04 us (r97).
 * Capture: ``scan_en`` = 0 with ``test_mode`` = 1.
-* ``scan_en`` also drives the test enable of every clock gate (348 gate
-  cells in the routed netlist of r76), so every gate passes its clock in
+* ``scan_en`` also drives the test enable of every clock gate (312 gate
+  cells in the routed netlist of r97), so every gate passes its clock in
   shift. ``test_mode`` = 1 passes ``rst_n`` straight to the registers.
 * The block times no path from ``scan_en`` or ``test_mode``: its
   constraints hold both by case analysis. The chip changes them while the
@@ -413,8 +427,9 @@ Chain  Domain   Input          Output         Length
   = 0); the write FIFOs' capture flops are known only after the memories
   are written. Pattern generation clears or writes them first, or masks
   those flops (DFT document, section 4).
-* The chain-flush test passes on the routed netlist of r76 (the release's
-  ``make signoff``; DFT document, section 3).
+* The chain-flush test passes on the routed netlist of r97 (the release
+  run's ``make signoff``, ``build/checks/scan_flush.log``; DFT document,
+  section 3).
 
 10. Hand-off views
 ==================
@@ -505,65 +520,70 @@ limits. It leaves out:
   after the routed parasitics, in the order that sign-off reads them,
   and writes them back with the timer's own writer. Each port delay then stands against a
   reference pin, one register clock pin a clock.
-* On layout r76 the reference pins arrive at ss at 2.954 ns on ``mclk``,
-  2.512 ns on ``aclk`` and 1.206 ns on ``dclk``, within 3 ps of each
-  clock's mean arrival (section 4.2).
-* The reference pins are chosen at ss. At ff the block's own constraints
-  choose other pins, and the worst setup slack moves by up to 7 ps. On
-  layout r76 at ff it is 3.656 ns on ``mclk`` with the hand-off
+* On layout r97 the reference pins are the clock pins of
+  ``u_rec.st_last_seg[4]`` on ``mclk``, ``u_ingress.ev_data[26]`` on
+  ``aclk`` and ``u_rb.rb_data[53]`` on ``dclk`` (the hand-off constraints
+  of the release run, both modes). They arrive at ss at 2.892 ns,
+  3.032 ns and 0.734 ns, within 4 ps of each clock's mean arrival
+  (section 4.2; a timing report on r97 with the clock report's inputs).
+* The reference pins are chosen at ss. On layout r76 the block's own
+  constraints chose other pins at ff, and the worst setup slack moved by
+  up to 7 ps: at ff it was 3.656 ns on ``mclk`` with the hand-off
   constraints and 3.663 ns with the block's own, and 6.035 ns and
-  6.038 ns on ``aclk``. The hold slacks are the same.
+  6.038 ns on ``aclk``, with the same hold slacks. This comparison at ff
+  was not repeated on r97.
 
 The clock tree delay of each clock port is a table over the slew at the
 clock pin. The following table gives the largest value of each table
-(hand-off of layout r76, ``runs/r76/handoff_checks.txt``).
+(hand-off of layout r97 in the release run, ``build/handoff/check.log``).
 
 ======== ========= ========= =========
 Clock    ss (ns)   tt (ns)   ff (ns)
 ======== ========= ========= =========
-``mclk`` 3.424     1.823     1.105
-``aclk`` 2.947     1.530     0.914
-``dclk`` 1.537     0.826     0.463
+``mclk`` 3.538     1.882     1.142
+``aclk`` 3.376     1.816     1.118
+``dclk`` 1.086     0.570     0.296
 ======== ========= ========= =========
 
 The chip balances against the models' clock tree delay, read at the
 slew that its own clock driver gives at the block's clock pin. Its timer
 and tree builder read the table at that slew and add the chip's own
 derates. It does not balance against the largest value of the table,
-nor against the latest arrival of section 4.2. For ``mclk`` at ss both
-figures end at the same register, ``u_rec.u_rd0.left[13]``, but under
+nor against the latest arrival of section 4.2. The two figures hold
 different conditions at the clock pin. The following table sets them
 side by side, with the table's values at two other slews.
 
 ========================================= ========= ========== ======================
-Figure (``mclk``, ss, layout r76)         Value     Pin slew   Driver, derate
+Figure (``mclk``, ss, layout r97)         Value     Pin slew   Driver, derate
 ========================================= ========= ========== ======================
-Latest arrival, ``make clock-report``     3.196 ns  0.110 ns   buf_4, 5 % late
-Model clock tree delay, largest value     3.424 ns  1.499 ns   none, none
-Model clock tree delay at the same slew   2.965 ns  0.110 ns   none, none
-Model clock tree delay at no slew         2.917 ns  0 ns       none, none
+Latest arrival, ``make clock-report``     3.213 ns  0.070 ns   buf_4, 5 % late
+Model clock tree delay, largest value     3.538 ns  1.4996 ns  none, none
+Model clock tree delay at the same slew   3.016 ns  0.070 ns   none, none
+Model clock tree delay at no slew         2.985 ns  0 ns       none, none
 ========================================= ========= ========== ======================
 
 * The latest arrival comes from the clock report of the release run
-  (section 4.2). It reads the functional constraints, in which a buf_4
-  with an input transition of 0 ns drives the ``mclk`` port. That gives
-  0.110 ns of slew at the pin and 0.082 ns of delay ahead of it (a
-  timing report on r76 with the clock report's inputs). Every delay
-  carries the 5 % late derate.
+  (section 4.2, ``build/pnr/clock_report.ss.txt``). It ends at the
+  register ``u_regs.dfi_wrlat[1]``. The report reads the functional
+  constraints, in which a buf_4 with an input transition of 0 ns drives
+  the ``mclk`` port. That gives 0.070 ns of slew at the pin and 0.046 ns
+  of delay ahead of it (a timing report on r97 with the clock report's
+  inputs). Every delay carries the 5 % late derate.
 * The model's values are the rising max_clock_tree_path table of
   ``mclk`` in ``valerian_amc_ss_100C_1v60.lib``, written by
   ``make handoff`` in the release run. Its index runs over the slew at
-  the pin, from 0 to 1.499 ns. The model has no driver and holds no
-  derate. The table rises from 2.917 ns at 0 ns to 3.424 ns at 1.499 ns,
-  the last point of the index, just under the block's 1.5 ns slew
-  limit. The falling table ends at 3.426 ns, and the min_clock_tree_path
-  tables run from 2.221 to 2.897 ns.
-* At the clock report's 0.110 ns the table gives 2.965 ns. With the 5 %
-  derate that is 3.114 ns, and with the buf_4's 0.082 ns it is the
-  clock report's 3.196 ns.
-* The 3.424 ns is therefore no working point but the edge of the table.
-  The 3.196 ns holds the block's own assumptions, its buf_4 and its
-  derate. It is the insertion delay that the block holds to 3.5 ns
+  the pin, from 0 to 1.4996 ns. The model has no driver and holds no
+  derate. The table rises from 2.985 ns at 0 ns to 3.538 ns at
+  1.4996 ns, the last point of the index, just under the block's 1.5 ns
+  slew limit. The falling table ends at 3.436 ns, and the
+  min_clock_tree_path tables run from 2.111 to 2.891 ns.
+* At the clock report's 0.070 ns the table gives 3.016 ns, read between
+  its points at 0.028 and 0.079 ns. With the 5 % derate that is
+  3.167 ns, and with the buf_4's 0.046 ns it is the clock report's
+  3.213 ns.
+* The 3.538 ns is therefore no working point but the edge of the
+  table. The 3.213 ns holds the block's own assumptions, its buf_4 and
+  its derate. It is the insertion delay that the block holds to 3.5 ns
   (section 4.2), not a target for the chip.
 
 10.4 Checks
@@ -571,13 +591,14 @@ Model clock tree delay at no slew         2.917 ns  0 ns       none, none
 
 ``make handoff`` runs these checks after writing the views, and
 ``make handoff-check`` runs them alone. Any failure ends the target
-non-zero. On layout r76 every check passes (``make handoff`` within the
-release's ``make signoff``).
+non-zero. On layout r97 every check passes (``make handoff`` within the
+release run's ``make signoff``; ``build/handoff/check.log``,
+``check_func.log`` and ``check_shift.log``).
 
 - Each file of section 10.1 exists and is not empty.
 - The abstract, read in a fresh session: its size equals the die of the
   routed layout and the die of the layout settings, the core with its
-  margin (2,414.08 x 1,743.52 um on r76); its 1,192 pins equal the
+  margin (2,539.20 x 1,648.32 um on r97); its 1,192 pins equal the
   layout's ports (1,190 signals, ``VDD``, ``VSS``).
 - Each timing model, read in the same session: one cell whose 1,190 pins
   equal the layout's signal ports.
@@ -586,8 +607,8 @@ release's ``make signoff``).
 
 Each mode's constraints are then read back in a fresh session of their
 own. It reads the ss libraries, the routed layout, the file and the ss
-parasitics, and sources no script. These checks came after the release;
-on the routed layout of r76 they pass.
+parasitics, and sources no script. On r97 each mode's file holds 3,622
+lines and three reference pins, one a clock (section 10.3).
 
 - The file holds no ``source`` command and no path of the sign-off
   install. A file that fails this is not read at all.
@@ -599,6 +620,18 @@ on the routed layout of r76 they pass.
 - The worst setup and hold slack of each clock at ss equals that of the
   block's own constraints, read after the parasitics in the writing
   session, within 1 ps.
+
+The following table gives the worst slacks at ss on r97, the same in
+the check's session and in the writing session (``check_func.log`` and
+``check_shift.log`` of the release run).
+
+======== ================ ================ ================ ================
+Clock    Setup, function  Hold, function   Setup, shift     Hold, shift
+======== ================ ================ ================ ================
+``mclk`` 0.544 ns         0.411 ns         12.304 ns        0.411 ns
+``aclk`` 3.364 ns         0.498 ns         14.325 ns        0.498 ns
+``dclk`` 3.591 ns         0.776 ns         13.790 ns        0.776 ns
+======== ================ ================ ================ ================
 
 11. Open points
 ===============

@@ -90,29 +90,39 @@ the netlist run's own log.
 3. Result
 =========
 
-Run of the release's ``make signoff`` on ``final.v`` and ``final.def`` of
-layout r76 (commit 5255cdf, the frozen RTL). Typical corner
+Run within ``make signoff`` in the release run of release 1.1, on
+``final.v`` and ``final.def`` of the release layout r97 (commit ea3e7c9:
+the RTL frozen for release 1.0, on outline 1.1). Typical corner
 tt_025C_1v80. The SRAMs have a typical view only. Parasitics were
-extracted from the routed DEF with the nominal rules. The following table
-gives the figures.
+extracted from the routed DEF with the nominal rules. The following
+table gives the figures (``build/power/power_ratio.txt`` and
+``build/checks/idle_power.log`` of the release run).
 
 ================================= ==========================================
 Figure                            Value
 ================================= ==========================================
-Full-load standard-cell power     57.51 mW
-Idle standard-cell power          7.06 mW
-Idle / full load                  12.3 % (limit 15 %): passes
+Full-load standard-cell power     59.04 mW
+Idle standard-cell power          7.30 mW
+Idle / full load                  12.4 % (limit 15 %): passes
 SRAM macros, full load (left out) 35.57 mW
 SRAM macros, idle (left out)      3.35 mW
-Driver pins with dump activity    36,859 of 38,440; 94 estimated (0.2 %)
-Nets left out of the dump         0 of 38,930 (nets and input bits)
+Driver pins with dump activity    38,332 of 39,945; 88 estimated (0.2 %)
+Nets left out of the dump         0 of 40,442 (nets and input bits)
 ================================= ==========================================
 
-The workload run passes on the netlist: 444,505 checks, none failed.
+The workload run passes on the netlist: 444,505 checks, none failed
+(``build/power/sim/workload.log``).
 
-Run time: 9 min in all (``runs/r76/power_ratio.txt``). The first
-release attempt r75 (commit 02b521d) gave the same power figures to
-0.01 mW.
+Run time: 10 min in all (621 s in the release log: 511 s of simulation,
+69 s to cut the windows, 41 s in the router). On layout r76 of release
+1.0 (commit 5255cdf) the same script gave 7.06 mW idle against 57.51 mW
+(12.3 %).
+
+Sign-off's power check, in the same release run, gives 176.24 mW for the
+whole block over the full-load window at tt, with each SRAM at the 7 mW
+of the sign-off configuration (``power_mw`` in the release log's
+figures). The integration notes, section 3.3, take it as the load of the
+IR check.
 
 On layout r46, with the builder's clock trees, the same script gave
 6.12 mW idle against 55.39 mW (11.1 %): the mclk trunk, the gate copies
@@ -124,25 +134,27 @@ with the RTL before the clock-gate work, it gave 11.38 mW against
 =====================
 
 Clock trees are counted apart from the units, with the clock gates in the
-trees. The following table gives each unit's share on r76.
+trees. The following table gives each unit's share on r97, from the
+table that ``scripts/power_ratio.py`` writes into
+``build/power/power_ratio.txt`` in the release run.
 
 =============== ======== ======= ========== =========
 Unit            Idle     Share   Full load  Registers
 =============== ======== ======= ========== =========
-mclk tree       3.77 mW  53.5 %  14.66 mW   none
-u_ingress       1.04 mW  14.7 %  4.30 mW    848
-u_ch0.u_sched   0.55 mW  7.8 %   1.64 mW    582
-u_ch1.u_sched   0.55 mW  7.8 %   1.64 mW    582
-u_regs          0.31 mW  4.4 %   0.31 mW    288
-u_rec           0.28 mW  4.0 %   2.97 mW    1,107
-u_rb (dclk)     0.22 mW  3.0 %   11.02 mW   2,449
-dclk tree       0.15 mW  2.1 %   0.15 mW    none
-aclk tree       0.11 mW  1.5 %   1.43 mW    none
-u_evfifo        0.06 mW  0.9 %   1.16 mW    456
+mclk tree       3.96 mW  54.3 %  16.14 mW   none
+u_ingress       1.14 mW  15.6 %  4.39 mW    848
+u_ch0.u_sched   0.55 mW  7.6 %   1.64 mW    582
+u_ch1.u_sched   0.55 mW  7.6 %   1.65 mW    582
+u_regs          0.31 mW  4.3 %   0.31 mW    288
+u_rec           0.28 mW  3.9 %   2.98 mW    1,107
+u_rb (dclk)     0.22 mW  2.9 %   10.84 mW   2,449
+aclk tree       0.12 mW  1.7 %   1.47 mW    none
+dclk tree       0.08 mW  1.1 %   0.08 mW    none
+u_evfifo        0.06 mW  0.9 %   1.17 mW    456
 =============== ======== ======= ========== =========
 
-* Clock buffers and gates take 4.16 mW (59 %) of idle, registers and latches
-  2.40 mW (34 %), other logic 0.50 mW (7 %) (r76).
+* Clock buffers and gates take 4.54 mW (62 %) of idle, registers and latches
+  2.40 mW (33 %), other logic 0.35 mW (5 %) (r97).
 * The schedulers, the record manager and the register file stay on free
   mclk, as the block specification, section 2.2, places them,
   but their registers now load only when their value changes, and
@@ -154,8 +166,8 @@ u_evfifo        0.06 mW  0.9 %   1.16 mW    456
   clock trees (run record 008).
 * The largest part left is the mclk tree, which runs in idle up to the
   root gate and through the free units' tree with its gate copies and
-  the graft's drivers (3.77 mW on r76; 2.86 mW on r46), then the
-  ingress's free aclk side (1.04 mW).
+  the graft's drivers (3.96 mW on r97; 3.77 mW on r76, 2.86 mW on r46),
+  then the ingress's free aclk side (1.14 mW on r97).
 
 5. Checks of the script
 =======================

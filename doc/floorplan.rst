@@ -628,7 +628,11 @@ placement or global route (run record 010 gives every attempt):
   band (r86).
 
 Channel 0's SRAM read lanes for ``ram[1]`` and ``ram[2]`` stand in the
-west strip, as the plan says. The following table gives the figures of
+west strip, as the plan says. The clock plan as built differs from
+section 9.4 as the clocking document, section 4, gives: every register
+of the datapath gate stays on the trunk, with no copy of the gate
+(finding R4-3), and the trim and the repair round close the skew and
+the slew on the routed layout. The following table gives the figures of
 the release layout r97.
 
 =================================== =============================================

@@ -537,38 +537,7 @@ proc unscheduled_arrivals {clock units} {
 
 # Flops below a clock pin's cell, through clock buffers and gates
 proc flops_below {inst} {
-  global CLOCK_GATE_CELLS
-  set names {}
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[is_flop $load]} {
-          lappend names [pin_name $iterm]
-        } elseif {[string match *clkbuf* $master] || ([matches_any $master $CLOCK_GATE_CELLS] \
-                                                        && [[$iterm getMTerm] getName] eq "CLK")} {
-          foreach out [$load getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $names
+  return [clock_tree_pins [output_nets $inst]]
 }
 
 # Range {earliest latest} of the named flops that have an arrival
@@ -593,15 +562,8 @@ proc subtree_inputs {} {
     if {![string match trunk_*_drv1_* [$inst getName]]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend pins [pin_name $load]
-        }
-      }
+    foreach load [input_loads $inst] {
+      lappend pins [pin_name $load]
     }
   }
   return $pins
@@ -618,15 +580,8 @@ proc remove_pad {pad_name} {
   global moved_cells moved_nets
   set pad [[block] findInst $pad_name]
   lappend moved_nets [[[first_input $pad] getNet] getName]
-  foreach iterm [$pad getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend moved_cells [[$load getInst] getName]
-      }
-    }
+  foreach load [input_loads $pad] {
+    lappend moved_cells [[$load getInst] getName]
   }
   remove_buffers $pad_name
 }
@@ -657,7 +612,7 @@ proc delay_subtree {pin_name} {
 # earliest flop stays a step above the domain's earliest: a subtree's own
 # spread had taken the earliest flop 0.21 ns lower (run r97).
 proc hasten_subtree {pin_name} {
-  global TRIM_PAD_SIZES moved_cells moved_nets
+  global TRIM_PAD_SIZES
   set inst [pin_inst $pin_name]
   if {![string match *_pad* [$inst getName]]} {
     return ""
@@ -667,20 +622,12 @@ proc hasten_subtree {pin_name} {
     replace_cell [$inst getName] [lindex $TRIM_PAD_SIZES [expr {$index - 1}]]
     return $pin_name
   }
-  set next ""
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : ""}}]
-    set loads [lsearch -all -inline -not -exact $loads ""]
-    if {[llength $loads] == 1} {
-      set next [pin_name [lindex $loads 0]]
-    }
-  }
-  if {$next eq ""} {
+  # The pad goes only where it drives one pin, which takes its place
+  set loads [input_loads $inst]
+  if {[llength $loads] != 1} {
     return ""
   }
+  set next [pin_name [lindex $loads 0]]
   remove_pad [$inst getName]
   return $next
 }

@@ -422,38 +422,6 @@ estimate_parasitics -placement
 # ==========================================================================
 # Graft balance
 # ==========================================================================
-# Below the cut the builder had balanced its subtrees against its own
-# upper levels, which are gone: a deep subtree now arrives late and a
-# shallow one early. Each subtree's registers are measured against the
-# 90th percentile of all subtrees; one earlier by more than
-# TRUNK_GRAFT_WINDOW gets a delay buffer at its input. The late ones set
-# the insertion delay and are left as they are.
-proc subtree_pins {net} {
-  global CLOCK_GATE_CELLS
-  set names {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[is_flop $inst]} {
-          lappend names [pin_name $iterm]
-        } elseif {[string match *clkbuf* $master] || ([matches_any $master $CLOCK_GATE_CELLS] \
-                                                        && [[$iterm getMTerm] getName] eq "CLK")} {
-          lappend next [output_net $inst]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $names
-}
-
 # Parasitics for the balance and schedule steps: placement estimates, or
 # the global routes' where BALANCE_ROUTES is set. On the placement estimates the
 # trunk's 2,860 um reach up the east strip came 0.5 ns later against the
@@ -477,8 +445,14 @@ proc balance_estimate {{routes_stand 0}} {
   estimate_parasitics -global_routing
 }
 
+# Below the cut the builder had balanced its subtrees against its own
+# upper levels, which are gone: a deep subtree now arrives late and a
+# shallow one early. Each subtree's registers are measured against the
+# 90th percentile of all subtrees; one earlier by more than
+# TRUNK_GRAFT_WINDOW gets a delay buffer at its input. The late ones set
+# the insertion delay and are left as they are.
 proc subtree_mean {iterm} {
-  set names [subtree_pins [output_net [$iterm getInst]]]
+  set names [clock_tree_pins [list [output_net [$iterm getInst]]]]
   if {[llength $names] == 0} {
     return {}
   }
@@ -535,11 +509,7 @@ proc trunk_cut_pins {prefix} {
     if {![string match ${prefix}_drv1_* [$inst getName]]} {
       continue
     }
-    foreach iterm [[output_net $inst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins $iterm
-      }
-    }
+    lappend pins {*}[input_loads $inst]
   }
   return $pins
 }

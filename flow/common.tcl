@@ -89,10 +89,8 @@ proc hold_macro_outputs {} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set_dont_touch [get_nets [[$iterm getNet] getName]]
-      }
+    foreach net [output_nets $inst] {
+      set_dont_touch [get_nets [$net getName]]
     }
   }
 }
@@ -481,6 +479,57 @@ proc is_flop {inst} {
                 && [$master findMTerm Q] ne "NULL"}]
 }
 
+# The connected output nets of a cell
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# The input pins that a cell's outputs drive
+proc input_loads {inst} {
+  set loads {}
+  foreach net [output_nets $inst] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Flop pins below nets, through clock buffers and the CLK pins of clock
+# gates: the subtrees that the tree stage and the trim balance
+proc clock_tree_pins {nets} {
+  global CLOCK_GATE_CELLS
+  set names {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_flop $inst]} {
+          lappend names [pin_name $iterm]
+        } elseif {[string match *clkbuf* $master] || ([matches_any $master $CLOCK_GATE_CELLS] \
+                                                        && [[$iterm getMTerm] getName] eq "CLK")} {
+          lappend next {*}[output_nets $inst]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $names
+}
+
 # Macro clock pins whose plain names match the patterns
 proc macro_clock_pins {patterns} {
   set pins {}
@@ -515,11 +564,7 @@ proc loads_through_buffers {net} {
           lappend loads $iterm
           continue
         }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
+        lappend next {*}[output_nets $inst]
       }
     }
     set nets $next
@@ -552,11 +597,7 @@ proc capture_clock_pins {patterns} {
         if {[is_flop $inst]} {
           set found([$inst getName]) [$inst findITerm CLK]
         } elseif {![[$inst getMaster] isBlock]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
+          lappend next {*}[output_nets $inst]
         }
       }
     }

@@ -23,7 +23,11 @@ measures pass on r97 as well: clock report (skew, insertion delay and
 every scheduled offset at ss and ff), hold buffers, idle power,
 floorplan (aspect and utilisation included), chain flush and four-state
 reset; `make handoff` writes and checks the views. `signoff/pending`
-holds no row. Later commits change the records and the documents only.
+holds no row. Later commits change the records and the documents,
+and let the tree and trim stages share their net walks through
+`flow/common.tcl`; run on the release run's databases with that change,
+stages 7, 12 and 13 and the clock report at ss and ff wrote r97's files
+byte for byte, and outline 1.0's stages 7 and 12 r76's DEFs.
 
 **Release 1.0** (layout r76, outline 1.0 at 1.38 : 1) was signed off at
 commit 5255cdf and is rebuilt with `git checkout 5255cdf && make signoff`.

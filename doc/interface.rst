@@ -202,10 +202,24 @@ written, with bit 8 = 0.
   while a record start is waiting is refused (rb_refused = 1,
   rb_uncaptured = 0) and the running readback goes on.
 * DROPS and REFUSED count in the ``aclk`` domain and cross as Gray codes.
-  They clear when a record starts and saturate at 0xFFFF. A read shows a
-  value at most three ``mclk`` cycles old. The clear changes several bits
-  at once, so a read in the four ``mclk`` cycles after STATUS.running rises
-  can show neither the old nor the new count.
+  They clear when a record starts and saturate at 0xFFFF. A read returns a
+  value that the count held at most five ``mclk`` cycles before the read
+  (one ``aclk`` edge to the Gray register, the crossing and two
+  synchroniser stages), and never a mix of two values.
+* At a record start the reads of DROPS and REFUSED turn to the new record
+  at the same edge as STATUS.stopped falls. From then until the clear has
+  crossed they return 0, which is the new record's count. Around a record
+  start a read returns either the previous record's final count or the new
+  record's count, and once it has returned the new count it never returns
+  the old one again. With no readback running, a read taken after a read
+  of STATUS that returned stopped = 0 (following one that returned
+  stopped = 1) returns the new record's count; so does any read taken
+  after STATUS has been read with running = 1. Note that a readback's read
+  runs also hold stopped at 0 while no record runs.
+* Release 1.1 cleared the reading with the count itself: the clear could
+  change many bits of the Gray code at once, and a read in the four
+  ``mclk`` cycles after STATUS.running rose could return a mix of the old
+  and the new code.
 * LAST_SEG clears when a record starts.
 * STATUS.rb_refused and rb_uncaptured are updated by each readback start
   request and hold until the next one.

@@ -7,8 +7,9 @@ per chain, then its flops in shift order) and the layout netlist.
 
 check: the list must hold the 8 chains of the specification's Design for
 test section in port order (aclk 2, mclk 5, dclk 1), each header length
-must equal its flop count, and the flops of the list must be exactly the
-scan flops of the netlist. Writes the bench's +lengths plusarg to a file.
+must equal its flop count, the chains of a domain must differ in length by
+one flop at most, and the flops of the list must be exactly the scan flops
+of the netlist. Writes the bench's +lengths plusarg to a file.
 
 report: reads the bench's log and prints one line per chain with its
 domain, and names the flop of each unknown bit after the capture.
@@ -71,6 +72,10 @@ def check_chains(chains):
         if chain["length"] != len(chain["flops"]):
             fail(f"chain {index}: header length {chain['length']}, "
                  f"{len(chain['flops'])} flops listed")
+    for domain in sorted(set(EXPECTED_DOMAINS)):
+        lengths = [chain["length"] for chain in chains if chain["domain"] == domain]
+        if max(lengths) - min(lengths) > 1:
+            fail(f"{domain} chains not balanced: lengths {lengths}")
 
 
 # Netlist

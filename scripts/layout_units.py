@@ -507,20 +507,24 @@ def draw_die(picture, design):
 # ==========================================================================
 # Legend
 # ==========================================================================
-def legend_rows(trunk_patterns):
+DEFAULT_LABEL = "clock trunk and its nets"
+
+
+def legend_rows(trunk_patterns, label):
     rows = [("fill", colour, label) for _, label, colour, _ in UNITS]
     rows.append(("mark", MARKED[2], MARKED[1]))
     rows.append(("fill", REST[2], REST[1]))
     rows.append(("fill", PHYSICAL[2], PHYSICAL[1]))
     rows.append(("frame", 0x000000, "SRAM macro"))
-    rows.append(("trunk", TRUNK_COLOUR, "clock trunk and its nets"))
+    rows.append(("trunk", TRUNK_COLOUR, label))
     # the trunk's patterns, wrapped to the legend's width
-    for line in textwrap.wrap("trunk: " + " ".join(trunk_patterns), LEGEND_CHARS):
+    prefix = "trunk: " if label == DEFAULT_LABEL else "cells: "
+    for line in textwrap.wrap(prefix + " ".join(trunk_patterns), LEGEND_CHARS):
         rows.append(("none", 0, line))
     return rows
 
 
-def draw_legend(picture, design, def_path, trunk_patterns):
+def draw_legend(picture, design, def_path, trunk_patterns, label):
     x0, y0, x1, y1 = design.die
     left = x1 + picture.px(MARGIN_PX)
     y = y1 - picture.px(TEXT_PX + 2)
@@ -529,9 +533,9 @@ def draw_legend(picture, design, def_path, trunk_patterns):
     y -= picture.px(ROW_PX)
     picture.text(texts, os.path.basename(def_path)[:LEGEND_CHARS], left, y, TEXT_PX)
     y -= picture.px(ROW_PX + 8)
-    for kind, colour, label in legend_rows(trunk_patterns):
+    for kind, colour, text in legend_rows(trunk_patterns, label):
         swatch(picture, kind, colour, left, y)
-        picture.text(texts, label, left + picture.px(30), y, TEXT_PX)
+        picture.text(texts, text, left + picture.px(30), y, TEXT_PX)
         y -= picture.px(ROW_PX)
     y -= picture.px(8)
     size = f"die {(x1 - x0) * design.dbu:,.2f} x {(y1 - y0) * design.dbu:,.2f} um"
@@ -629,6 +633,8 @@ def main():
     parser.add_argument("--width", type=int, default=1300, help="picture width in pixels")
     parser.add_argument("--trunk", action="append", metavar="PATTERN",
                         help="instance pattern of the clock trunk's buffers, repeatable (default trunk_*)")
+    parser.add_argument("--label", default=DEFAULT_LABEL,
+                        help="legend line of the --trunk cells (default: clock trunk and its nets)")
     parser.add_argument("--lef", action="append", metavar="FILE",
                         help="LEF with cell sizes, repeatable (default: the kit's cell and SRAM LEFs)")
     parser.add_argument("--keep", metavar="DIR", help="also write the drawn layout (.gds) and its .lyp")
@@ -650,7 +656,7 @@ def main():
     draw_marks(picture, design, macros, gates, MARKED[2], MARK_PX)
     draw_trunk(picture, design, macros, trunk, lines)
     draw_die(picture, design)
-    bottom = draw_legend(picture, design, args.def_file, trunk_patterns)
+    bottom = draw_legend(picture, design, args.def_file, trunk_patterns, args.label)
     out_dir = os.path.dirname(os.path.abspath(args.png_file))
     os.makedirs(out_dir, exist_ok=True)
     height_px = render(picture, design, bottom, args.png_file, args.keep)

@@ -10,6 +10,7 @@
 # make signoff   every stage from a clean checkout, the sign-off run, the
 #                project's own measures and the hand-off views
 # make handoff   the hand-off views from the routed layout
+# make eco-layout ECO 1 on release 1.1's routed layout (tools/eco.mk)
 # make layout-picture
 #                the README's layout picture from the routed DEF
 
@@ -23,8 +24,9 @@ include tools/checks.mk
 include tools/scan.mk
 include tools/flow.mk
 include tools/handoff.mk
+include tools/eco.mk
 
-.PHONY: test ci model signoff unit power-ratio layout-picture proof
+.PHONY: test ci model signoff unit power-ratio layout-picture eco-picture proof
 
 # ==========================================================================
 # Checks on every landing
@@ -39,7 +41,8 @@ FUNCTION_CHECKS := model_tests="$(PYTHON) -m pytest -q -p no:cacheprovider model
                    model_cases="$(PYTHON) model/gen_cases.py --check" \
                    sched_proof="$(PYTHON) tests/formal/sched_proof.py" \
                    reset_xcheck="$(MAKE) --no-print-directory xcheck" \
-                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function"
+                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function" \
+                   eco_function="$(MAKE) --no-print-directory eco-src && $(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out build/signoff/eco1_function"
 
 test:
 	scripts/run_checks.sh $(UNIT_CHECKS) $(FUNCTION_CHECKS)
@@ -84,7 +87,9 @@ OWN_MEASURES := clock_report="$(MAKE) --no-print-directory clock-report" \
 
 # The skew-schedule trim, the last layout stage, writes the layout and its
 # views before it fails on a missed window; the run then goes on, and the
-# miss stays in the status and in the clock report.
+# miss stays in the status and in the clock report. ECO 1 follows on the
+# routed layout of release 1.1, with its own sign-off run, measures and
+# views.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory route || status=1; \
@@ -92,6 +97,12 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --record --out build/signoff/valerian_amc || status=1; \
 	scripts/run_checks.sh $(OWN_MEASURES) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory eco-layout || status=1; \
+	[ -s $(ECO_PNR)/final.def ] || { echo "SIGNOFF not run on ECO 1: no final layout"; exit 1; }; \
+	$(SIGNOFF) run $(ECO_CFG) --record --out build/signoff/valerian_amc_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco-measures || status=1; \
+	$(MAKE) --no-print-directory eco-meta || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
 
 power-ratio:
@@ -107,10 +118,17 @@ power-ratio:
 LAYOUT_DEF   ?= $(PNR_DIR)/final.def
 LAYOUT_PNG   ?= doc/images/layout.png
 LAYOUT_TRUNK ?= trunk_*
+LAYOUT_LABEL ?= clock trunk and its nets
 
 layout-picture:
 	$(KLAYOUT_PY) scripts/layout_units.py $(LAYOUT_DEF) $(LAYOUT_PNG) \
-	  $(foreach pattern,$(LAYOUT_TRUNK),--trunk '$(pattern)')
+	  $(foreach pattern,$(LAYOUT_TRUNK),--trunk '$(pattern)') --label '$(LAYOUT_LABEL)'
+
+# ECO 1's layout with the patch's cells and the two flags marked
+eco-picture:
+	$(MAKE) --no-print-directory layout-picture LAYOUT_DEF=$(ECO_PNR)/final.def \
+	  LAYOUT_PNG=doc/images/layout_eco1.png LAYOUT_TRUNK='eco1_* u_regs.*_clearing*' \
+	  LAYOUT_LABEL='ECO 1 cells and their nets'
 
 # ==========================================================================
 # Reference model and protocol models

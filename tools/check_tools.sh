@@ -4,7 +4,7 @@
 # ==========================================================================
 set -u
 status=0
-for tool in verilator signoff gatesyn laypnr poppy eqcheck yosys yosys-abc; do
+for tool in verilator signoff gatesyn laypnr poppy eqcheck yosys yosys-abc z3; do
     if ! command -v "$tool" > /dev/null; then
         echo "missing tool: $tool"
         status=1

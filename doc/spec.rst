@@ -583,6 +583,16 @@ DRAM_T0 to DFI_T: they read the four registers back and check their
 reset values. The scheduler's timer load values then come from the reset
 alone. The other runs write their timings with the scheduler off.
 
+The bench of ECO 1 (ECO 1 document) is the bench above patched with one
+run more, ``counts``, whose watchdog is 1,600 us. It ends 16 records
+with drops and refusals at non-zero counts (one at 0xFFFF) and reads
+DROPS and REFUSED as fast as the register port allows around each
+start, against section 6.2 of the ports and registers document. To keep
+twelve runs, the ECO's description runs the four model cases in one run.
+The run passes without the synchroniser model too, where no synchroniser
+can mix bits; with the model (``make eco-meta``) it fails on the RTL of
+release 1.1.
+
 13.2 Mutants
 ------------
 

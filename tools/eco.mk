@@ -88,7 +88,9 @@ $(ECO_PNR)/eco1.odb: $(STAMP_DIR)/eco1_layout.stamp $(ECO_DIR)/patch.tcl
 # ==========================================================================
 # The directed run must fail on the released RTL, by its own BENCH FAIL
 # and not by a failed build, and pass on the patched one; then every run of
-# the bench passes with the model on the patched RTL.
+# the bench passes with the model on the patched RTL, once as the bench's
+# clocks stand and once with aclk moved 1 ns, since at the bench's own
+# phases no aclk edge falls within an mclk capture's aperture.
 ECO_RUNS = $(PYTHON) -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))'
 
 eco-meta: $(ECO_SRC)/patched
@@ -96,6 +98,8 @@ eco-meta: $(ECO_SRC)/patched
 	grep -q '^BENCH FAIL' $(ECO_DIR)/meta_released/counts.log
 	tests/meta/run_meta.sh $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/meta_patched "+test=counts"
 	$(ECO_RUNS) | tr '\n' '\0' | xargs -0 tests/meta/run_meta.sh $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/meta_all
+	$(ECO_RUNS) | sed 's/$$/ +aclk_shift_ns=1.0/' | tr '\n' '\0' | \
+	  xargs -0 tests/meta/run_meta.sh $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/meta_shifted
 
 # ==========================================================================
 # Equivalence of the ECO netlist (with scan) with the patched RTL

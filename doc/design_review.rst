@@ -18,7 +18,10 @@ and the floorplan document once the clock plan changed (own trunk, new
 targets, trim on the routed layout); its findings are R3-1 to R3-8. A
 fourth review read the requirements and the plan of outline 1.1
 (floorplan document, section 9) before its first run was judged; its
-findings are R4-1 to R4-4.
+findings are R4-1 to R4-4. A fifth review read the requirements, the
+changed register contract (ports and registers document, section 6.2) and
+the plan of ECO 1 (ECO 1 document) before the ECO's sign-off; its
+findings are E1-1 to E1-4.
 Findings that the project raised itself carry P- numbers.
 
 Severity: high (data loss, wrong data or a hang), medium (a missed target),
@@ -331,6 +334,52 @@ The following table gives each finding, its fix and its answer.
      - CTRL.single: a record ends by itself after its last segment and keeps
        that entry (spec 5.7).
      - record unit bench (single records of 1 and 3 segments)
+   * - E1-1
+     - The write FIFO's read-pointer synchroniser and the event FIFO's
+       release synchroniser run on the gated aclk. A record that stopped
+       with the FIFO full in the aclk view (DROPS at 0xFFFF, DRAM writes
+       held) leaves ``full`` stale at the next start: three words are
+       dropped and counted one aclk edge after the clear, so the count's
+       code is 0 for 16 ns only. With more than 2.8 ns of spread on the
+       Gray bus the flag of ECO 1 would miss that 0 and stay set, and the
+       three words are lost in any case.
+     - high
+     - No fix in ECO 1: the ingress of release 1.1 is unchanged, and the
+       fix (hold the first three gated edges of a record, or run those
+       synchronisers on free aclk) changes most of the ingress's
+       registers. The flag's part is answered by the layout: the spread is
+       0.27 ns at ss. The lost words stay open (README).
+     - ``scripts/gray_spread.tcl`` on the ECO layout (0.27 / 0.27 ns at
+       ss, at most 2.5); the lost words: open
+   * - E1-2
+     - "At most three mclk cycles old" cannot hold: a count change
+       reaches the read after one aclk edge, the crossing (up to 12 ns)
+       and two stages, up to 52 ns; and from the record start the read
+       returns 0 before the count has cleared.
+     - medium
+     - Section 6.2 states five cycles and that the read returns the new
+       record's count (0) from the record start until the clear has
+       crossed.
+     - bench ``counts``: every read is the previous final count or the
+       new one, never a mix, and the new one once running is seen
+   * - E1-3
+     - The start edge, the first edge at which STATUS reads stopped = 0,
+       also occurs in a readback (read runs keep stopped at 0) with a
+       remembered start, and after mclk's reset.
+     - medium
+     - Section 6.2 ties the turn to the record start itself (the edge at
+       which stopped falls for the start), says that a readback's read
+       runs also hold stopped at 0, and gives the reads that follow a
+       STATUS read with no readback running, or with running = 1.
+     - bench ``counts`` (records without readbacks: no final count read
+       after the read that showed stopped = 0)
+   * - E1-4
+     - The ECO plan said ``rec_start`` rises a cycle after ``acq_run``;
+       both rise at the same edge.
+     - low
+     - ECO 1 document corrected; the margin to the clear (about 64 ns
+       against 12 ns) stands.
+     - reading of the record manager (no test)
    * - P-4
      - A readback of an uncaptured segment set rb_uncaptured but not
        rb_refused.

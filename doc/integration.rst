@@ -633,7 +633,41 @@ Clock    Setup, function  Hold, function   Setup, shift     Hold, shift
 ``dclk`` 3.591 ns         0.776 ns         13.790 ns        0.776 ns
 ======== ================ ================ ================ ================
 
-11. Open points
+11. Release 1.2 (ECO 1)
+=======================
+
+Release 1.2 is release 1.1's layout r97 with ECO 1 (ECO 1 document): the
+reads of DROPS and REFUSED follow the ports and registers document,
+section 6.2, and never return a mix of two counts. Ports, pins, pin
+order, outline, placement and clock tree are those of r97 but for the
+ECO's cells (sign-off's frozen check), so sections 1 to 9 hold for it.
+``make eco-handoff`` writes its views into ``build/eco1/handoff``, with
+the same names and checks as section 10; every check passes in the
+release run at commit 246c6bb (``runs/e1h/handoff_checks.txt``).
+
+The following table gives the figures of the views that differ from
+r97's.
+
+=================================== =============== ===============
+Figure                              r97             e1h
+=================================== =============== ===============
+``mclk`` clock tree, ss / tt / ff   3.538 / 1.882 / 3.546 / 1.886 /
+(timing model, ns)                  1.142           1.142
+``aclk`` clock tree, ss (ns)        3.376           3.377
+``mclk`` setup, function, ss (ns)   0.544           0.106
+``mclk`` hold, function, ss (ns)    0.411           0.406
+``aclk`` setup, function, ss (ns)   3.364           3.357
+``mclk`` setup, shift, ss (ns)      12.304          11.866
+=================================== =============== ===============
+
+The ``mclk`` setup slack of the function mode lies on the register
+port's read path, ``reg_addr`` to ``reg_rdata``, which the ECO's copied
+gates now carry. With ``reg_addr`` at its budget's input delay of 6.6 ns
+(55 % of 12 ns) the path is met with 0.106 ns to spare in the writing
+session and 0.055 ns in the block's sign-off, so a chip must hold
+``reg_addr`` to its budget.
+
+12. Open points
 ===============
 
 * The chip's bump map is not known; the IR figure assumes a feed on every
@@ -641,3 +675,7 @@ Clock    Setup, function  Hold, function   Setup, shift     Hold, shift
 * The SRAM timing views are typical only: the figures of paths through
   the SRAMs, in the block's sign-off and in its timing models, are
   estimates.
+* After a record that stopped with a write FIFO full in the ``aclk``
+  view, the next record drops and counts up to three words in its first
+  ``aclk`` cycles (design review document, E1-1); release 1.2 keeps this
+  behaviour of release 1.1.

@@ -26,10 +26,12 @@ is positive. Cell area is in the run records where it decided something
 Each ``NNN_name.rst`` is the record of a run that decided something: the
 failing paths or report lines, the cause, the fix and the figures before
 and after. ``signoff.csv`` is written by the sign-off command's
-``--record`` and holds the main figures of the recorded whole run: the
-release run of ``make signoff`` at commit ea3e7c9 on layout r97 (release
-1.1). Release 1.0's, recorded at commit 5255cdf on r76, stand in the file
-as committed with c070271.
+``--record`` and holds the main figures of the recorded whole runs: the
+release run of ``make signoff`` at commit 246c6bb, which recorded layout
+r97 again under valerian_amc (the same figures as at commit ea3e7c9,
+release 1.1) and ECO 1's layout e1h under valerian_amc-eco1 (release
+1.2). Release 1.0's, recorded at commit 5255cdf on r76, stand in the file
+as committed with c070271. Run record 011 covers ECO 1, runs e1a to e1h.
 
 3. Report excerpts
 ==================
@@ -50,3 +52,11 @@ mean (run record 009). ``r97/`` holds the same for release 1.1 (``make
 signoff`` at commit ea3e7c9 on outline 1.1, run record 010), and
 ``r96/`` the verdict lines of the first release run of 1.1 (commit
 754993d), which failed the DRC check.
+
+``e1h/`` holds the excerpts of ECO 1's part of the release run at commit
+246c6bb: the ECO's whole sign-off verdict lines, the worst paths, the
+clock report, the hold-buffer share, the idle power ratio, the count
+buses' spread, the own measures' verdicts, the hand-off view checks, the
+patch's counts, the cells added, removed, resized and moved against r97,
+and the directed run with the synchroniser model on the released and the
+patched RTL.

@@ -97,3 +97,11 @@ r94,RTL 5ee9d1d,r93's placement; five loads a trunk driver; 0.3 ns setup margin 
 r95,RTL 5ee9d1d,r94's tree; port buffers held in the setup repairs; the repair round's slew repair with the case analysis lifted,13_eco,mclk +0.422 (sign-off),+0.062 (sign-off),97,0,59.0,clock report passes at ss and ff: mclk mean 2.936 skew 0.417 insertion 3.158 ns; sign-off slack electrical antenna routing clocks pass
 r96,RTL 5ee9d1d,first release run of 1.1: make signoff from a clean clone at commit 754993d (r95's scripts),13_eco,mclk +0.422 (sign-off),+0.062 (sign-off),97,0,59.0,layout equals r95; SIGNOFF FAIL: 27 checks pass and drc fails on nwell.2a at the east ends of the three field strips (run record 010); own measures 6 of 6 pass
 r97,RTL 5ee9d1d,release 1.1: make signoff from a clean clone at commit ea3e7c9 (field strips ending on the east strip's rows; trim passes with clock-pin slew and skew criteria),13_eco,mclk +0.472 (sign-off),+0.074 (sign-off),39,0,59.0,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.888 skew 0.581 insertion 3.213 ns; aclk insertion 3.089 ns (run record 010)
+e1a,ECO 1 patched RTL (flag in the read mux),ECO 1 on r97: whole data cones copied; new cells at their neighbours' centre,eco1,mclk -3.124 (stage),,,0,,first route -41.098 ns at ss; 196 cells copied and 353 swept; repair added 773 buffers and resized 410 cells (run record 011)
+e1b,ECO 1 patched RTL (flag in the read mux),z3 matching of the present cones; repairs on estimates before the first route,eco1,mclk -0.289 (stage),,,0,,103 gates copied and 182 swept; the flag enters deep in the read mux
+e1c,ECO 1 patched RTL (mask at reg_rdata),mask form of the RTL change,eco1,mclk +0.066 (stage),-0.001 (stage),,0,,58 gates copied and 84 swept; removal check on the flags from the reset synchroniser's own mux output
+e1d,ECO 1 patched RTL (mask at reg_rdata),nearest of the equal nets; setup margins 0.25 and 0.25 ns,eco1,mclk +0.162 (stage),+0.081 (stage),,0,,taps and diodes moved by the repair's own legalising; both flags in one mclk chain (1728 against 1725)
+e1e,ECO 1 patched RTL (mask at reg_rdata),start cells locked through the repairs; the repairs' clock-tree steps left out; shortest chains first,eco1,mclk +0.086 (stage),+0.081 (stage),,0,,sign-off partial run so_eco_t2: slack and equiv pass; clocks 161.1 ps at tt on reg_rdata's clock pins (resized flops' gated clock net routed again); goals 169 cells and 785 nets
+e1f,ECO 1 patched RTL (mask at reg_rdata),flops held at their sizes through the repairs,eco1,mclk +0.009 (stage),+0.081 (stage),,0,,187 cells added; copied gates far from their flops
+e1g,ECO 1 patched RTL (mask at reg_rdata),each new driver of a changed pin placed where the swept driver stood,eco1,mclk +0.083 (stage),,,0,,157 cells added; sign-off run so_eco_full: 28 pass; electrical 1.519 and 1.502 ns against 1.5 on two pins of the patch's nets
+e1h,ECO 1 patched RTL (mask at reg_rdata),5 % slew and load margin in the second repair; the flags' leaves off the skew schedule's nets,eco1,mclk +0.055 (sign-off),+0.074 (sign-off),,0,59.0,sign-off run so_eco_full2: 29 pass; goals miss: 160 cells added (at most 120) and 696 nets rerouted (at most 542); own measures pass

@@ -11,31 +11,39 @@ in a ninth SRAM. Readback merges both channels, rotates the bytes so that
 the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 (50 MHz).
 
-![Release layout r97: cells by unit, the nine SRAMs, the mclk trunk](doc/images/layout.png)
+![Release 1.2: ECO 1 on layout r97, cells by unit, the ECO's cells and nets marked](doc/images/layout_eco1.png)
 
-**Status: release 1.1, signed off.** `make signoff` from a clean clone at
-commit ea3e7c9 built layout r97 on outline 1.1, the default, and ended
-with SIGNOFF PASS (28 checks pass; recorded in `runs/signoff.csv`).
-The lock check needs the locked limits' master copy beside the checkout,
-which the clone's folder lacks, so it was not applicable there; it passes
-in the main checkout (`signoff run --only lock`). The project's own
-measures pass on r97 as well: clock report (skew, insertion delay and
-every scheduled offset at ss and ff), hold buffers, idle power,
-floorplan (aspect and utilisation included), chain flush and four-state
-reset; `make handoff` writes and checks the views. `signoff/pending`
-holds no row. Later commits change the records and the documents,
-and let the tree and trim stages share their net walks through
-`flow/common.tcl`; run on the release run's databases with that change,
-stages 7, 12 and 13 and the clock report at ss and ff wrote r97's files
-byte for byte, and outline 1.0's stages 7 and 12 r76's DEFs.
+**Status: release 1.2 is ECO 1 on release 1.1's layout; not signed off.**
+ECO 1 makes DROPS and REFUSED read only counts that existed around a
+record start (ports and registers document, section 6.2; ECO 1
+document). `make signoff` from a clean clone at commit 246c6bb built
+release 1.1's layout r97 again (SIGNOFF PASS, as at its release), then
+the ECO's layout e1h on it. The ECO's sign-off run passes every check
+but its own goals on the patch's size: 160 cells added against a goal of
+120 and 696 nets rerouted against 542, which stand in
+`signoff/pending`, so the verdict is SIGNOFF OPEN. The project's own
+measures pass on the ECO layout (clock report, hold buffers, idle power,
+floorplan, chain flush, four-state reset, count-bus spread, equivalence
+with the patched RTL), the directed run fails on release 1.1's RTL and
+passes on the patched RTL, and `make eco-handoff` writes and checks the
+ECO layout's views. Figures below come from that run and name it
+(`runs/signoff.csv`, excerpts in `runs/e1h/`); run record 011 gives the
+attempts. Later commits change the records and the documents, and give
+`make eco-meta` a second pass of the bench with the synchroniser model
+and aclk moved 1 ns (all twelve runs pass; run by hand on the release
+run's patched sources, `runs/e1h/meta.txt`).
 
-**Release 1.0** (layout r76, outline 1.0 at 1.38 : 1) was signed off at
-commit 5255cdf and is rebuilt with `git checkout 5255cdf && make signoff`.
-Its outline also stays in this checkout: `make OUTLINE=1.0 ...` builds it,
-and its stages 1 to 12 write r76's DEFs byte for byte (run with the final
-scripts of release 1.1).
+The releases and how to build each:
+
+| Release | Layout | Commit | Build | Verdict |
+|---|---|---|---|---|
+| 1.2 | e1h: ECO 1 on r97 | 246c6bb | `make signoff` (release 1.1's layout, then the ECO), here or at 246c6bb | SIGNOFF OPEN: two ECO goals pending |
+| 1.1 | r97, outline 1.1 at 1.540 : 1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff`; in this checkout `make route` builds r97 byte for byte | SIGNOFF PASS |
+| 1.0 | r76, outline 1.0 at 1.38 : 1 | 5255cdf | `git checkout 5255cdf && make signoff`; `make OUTLINE=1.0 route` here | SIGNOFF PASS |
 
 **RTL freeze** at commit 5ee9d1d: `rtl/` has not changed since.
+ECO 1's RTL and bench changes are patches in `eco/`, which `make eco-src`
+applies to copies under `build/eco1/src`.
 
 **Outline 1.1** (floorplan document, section 9; run record 010 gives the
 attempts r77 to r97):
@@ -52,39 +60,54 @@ attempts r77 to r97):
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure on the release layout r97, built by `make signoff` at
-commit ea3e7c9, and from that run's sign-off (recorded in
-`runs/signoff.csv`; excerpts in `runs/r97/`). Figures marked *estimate*
-rest on the SRAMs' typical-only timing view or power model.
+measured figure on release 1.2's layout e1h (ECO 1), from the release run
+of `make signoff` at commit 246c6bb (the ECO's sign-off run, recorded in
+`runs/signoff.csv` under valerian_amc-eco1, and the project's own
+measures; excerpts in `runs/e1h/`), beside release 1.1's figure on r97.
+Figures marked *estimate* rest on the SRAMs' typical-only timing view or
+power model.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Sample words lost at full rate | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
-| Readback rate | at most 8.00 mclk a word | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
-| Setup, func, ss | slack at least 0 | mclk +0.472, aclk +3.490, dclk +3.761 ns | sign-off `slack` (`runs/r97/worst_paths.txt`) | met |
-| Setup, func, ff | slack at least 0 | mclk +3.542, aclk +5.841, dclk +7.388 ns | as above | met |
-| Setup, shift | slack at least 0 | worst mclk +12.232 ns (ss) | as above | met |
-| Hold, func, ss | slack at least 0 | mclk +0.403, aclk +0.499, dclk +0.764 ns | as above | met |
-| Hold, func, ff | slack at least 0 | mclk +0.074, aclk +0.082, dclk +0.193 ns | as above | met |
-| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.581, aclk 0.277, dclk 0.009 ns; ff: 0.210, 0.100, 0.005 ns | `make clock-report` (`runs/r97/clock_report.txt`) | met; mclk keeps 0.019 ns at ss |
-| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.213, aclk 3.089, dclk 0.738 ns; ff: 1.134, 1.129, 0.281 ns | `make clock-report` | met |
-| Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners (clocking document, section 4.3) | `make clock-report`; trim stage (`runs/r97/trim_schedule.txt`) | met |
-| Hold buffers | under 8 % of cell area | 0.46 % (558 cells, 2,430 um2 of 533,118 um2) | `make hold-buffers` (`runs/r97/hold_buffers.txt`) | met |
-| Idle power | at most 15 % of full load | 12.4 % (7.30 of 59.04 mW, tt, netlist run of the workload passing; r76: 12.3 %) | `make power-ratio` (`runs/r97/power_ratio.txt`) | met |
-| Static IR drop | at most 3 % a rail | VDD 0.047 % (0.84 mV), VSS 0.042 % (0.76 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
-| Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | sign-off `electrical` | met |
-| Clock-pin slew at tt | at most 150 ps | passes | sign-off `clocks` | met |
-| DRC and LVS | clean | clean | sign-off `drc`, `lvs` | met |
-| Outline | rectangle of about 3:2, long side south | 1.540 : 1, 2,539.20 x 1,648.32 um | `make floorplan-check` (bounds 1.45 to 1.55) | met |
-| Utilisation at the first floorplan | 46 % | 45.1 % (bands at 46.5 to 47.2 %; the three buffer strips add empty rows) | `make floorplan-check` (bounds 45 to 47 %) | met, within 1 point |
-| Planned size | 36,000 cells (ceiling 72,000) | 29,669 synthesised at RB_DEPTH 28, the largest allowed | sign-off `size` | planned size corrected to 29,700 |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (one drawn mutant of each set is equivalent and not counted) | sign-off `mutants` | met |
+| Target | Limit | Release 1.2 (e1h) | Release 1.1 (r97) | Source | State |
+|---|---|---|---|---|---|
+| Sample words lost at full rate | 0 | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
+| Readback rate | at most 8.00 mclk a word | 7.86 | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
+| Setup, func, ss | slack at least 0 | mclk +0.055, aclk +3.490, dclk +3.761 ns | mclk +0.472, aclk +3.490, dclk +3.761 ns | sign-off `slack` (`runs/e1h/worst_paths.txt`) | met; mclk by 0.055 ns on the register port's read path |
+| Setup, func, ff | slack at least 0 | mclk +3.361, aclk +5.840, dclk +7.388 ns | mclk +3.542, aclk +5.841, dclk +7.388 ns | as above | met |
+| Setup, shift | slack at least 0 | worst mclk +11.815 ns (ss) | mclk +12.232 ns | as above | met |
+| Hold, func, ss | slack at least 0 | mclk +0.392, aclk +0.501, dclk +0.764 ns | mclk +0.403, aclk +0.499, dclk +0.764 ns | as above | met |
+| Hold, func, ff | slack at least 0 | mclk +0.074, aclk +0.083, dclk +0.193 ns | mclk +0.074, aclk +0.082, dclk +0.193 ns | as above | met |
+| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.582, aclk 0.277, dclk 0.009 ns; ff: 0.209, 0.100, 0.005 ns | ss: mclk 0.581, aclk 0.277, dclk 0.009 ns; ff: 0.210, 0.100, 0.005 ns | `make eco-measures` clock report (`runs/e1h/clock_report.txt`) | met; mclk keeps 0.018 ns at ss |
+| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.221, aclk 3.089, dclk 0.738 ns; ff: 1.135, 1.129, 0.281 ns | ss: mclk 3.213, aclk 3.089, dclk 0.738 ns; ff: 1.134, 1.129, 0.281 ns | as above | met |
+| Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners | all five groups at both corners | as above | met |
+| Hold buffers | under 8 % of cell area | 0.46 % (558 cells, 2,430 um2 of 533,791 um2) | 0.46 % (558 cells, 2,430 of 533,118 um2) | `scripts/hold_buffers.py` | met |
+| Idle power | at most 15 % of full load | 12.4 % (7.31 of 59.04 mW, tt, netlist run of the workload passing) | 12.4 % (7.30 of 59.04 mW) | `scripts/power_ratio.py` (`runs/e1h/power_ratio.txt`) | met |
+| Static IR drop | at most 3 % a rail | VDD 0.047 % (0.84 mV), VSS 0.042 % (0.76 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | the same | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
+| Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | the same | sign-off `electrical` | met |
+| Clock-pin slew at tt | at most 150 ps | passes | passes | sign-off `clocks` | met |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` | met |
+| Outline | rectangle of about 3:2, long side south | 1.540 : 1, 2,539.20 x 1,648.32 um, kept by [frozen] | the same | `make floorplan-check`; sign-off `frozen` | met |
+| Utilisation at the first floorplan | 46 % | 45.1 % (the floorplan of r97) | 45.1 % | `make floorplan-check` (bounds 45 to 47 %) | met, within 1 point |
+| Planned size | 36,000 cells (ceiling 72,000) | 30,263 synthesised from the patched RTL | 29,669 | sign-off `size` | planned size corrected to 29,700 |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | the same | sign-off `coverage` | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | the same | sign-off `mutants` | met |
 
-Total power in sign-off's `power` check is 176.2 mW, SRAMs included
-(r97, full-load window of the workload, tt, *estimate*).
+The ECO's own targets (ECO 1 document, section 3) were set from the
+patch's figures by a stated rule, after development runs of the layout
+stage and before its first sign-off run. The following table gives them
+against the release run.
 
-Cells by unit (synthesis of the frozen RTL, `make synth`; RB_DEPTH = 28,
+| ECO goal | Goal | Measured | State |
+|---|---|---|---|
+| Cells added | at most 120 | 160 (60 of the patch, 100 repair buffers) | missed, pending |
+| Cells removed | at most 324 | 84 (the swept cells) | met |
+| Nets rerouted | at most 542 | 696 | missed, pending |
+| Cells of the start resized or moved | only where timing needs it, listed | 0 and 0 | met |
+| [frozen] ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | unchanged | met |
+
+Total power in sign-off's `power` check is 176.3 mW on e1h (176.2 mW on
+r97), SRAMs included (full-load window of the workload, tt, *estimate*).
+
+Cells by unit (synthesis of the frozen RTL of release 1.1, `make synth`; RB_DEPTH = 28,
 the largest of 16 to 28, since the block falls short of the planned 36,000
 at every depth):
 
@@ -149,8 +172,43 @@ Closed, with the run or test that shows it:
   timer, self-contained, with the port budgets' reference pins literal
   and read back without the sign-off command's script) of r97 are written
   and checked.
+- ECO 1 (ECO 1 document, run record 011): the contract of section 6.2 of
+  the ports and registers document; the RTL and bench patches in `eco/`,
+  applied to copies; the plan reviewed by a fresh reader (findings E1-1 to
+  E1-4, design review document); the directed run `counts` with the
+  synchroniser model, failing on release 1.1's RTL (2 mixed reads, 12
+  late reads, 4 of 16 clears in the aperture) and passing on the patched
+  RTL, and the whole bench passing with the model on every synchroniser;
+  the patch of r97's routed database by `flow/eco1_counts.tcl` from the
+  patched RTL's synthesis (58 gates copied, 84 swept, 58 nets proved
+  equal by z3, two scan flops on mclk leaves and in the shortest mclk
+  chains); the ECO's sign-off run with every check but its two size goals
+  passing ([frozen] included: ports, pins, pin order, outline, placement
+  and clock tree unchanged but the swept cells and the two new sinks);
+  the ECO netlist proved equal to the patched RTL (`make eco-equiv`;
+  against release 1.1's RTL it finds no proof, exit 2); every own
+  measure passing on the ECO layout; its hand-off views written and
+  checked (`make eco-handoff`).
 
-Open: nothing in `signoff/pending`. Noted and left alone:
+Open:
+
+- ECO 1's goals on cells added (160 against 120) and nets rerouted (696
+  against 542) stand in `signoff/pending`. The copied read-data gates
+  carry synthesis's sizes on the register port's read path, whose input
+  budget leaves 4.2 ns of the 12 ns period, with inputs from across the
+  die; slew and setup repair buffer them (100 buffers). Three placements
+  of the copied gates were tried (run record 011), and the best is kept.
+- Fault E1-1 (design review document): after a record that stopped with a
+  write FIFO full in the aclk view, the next record drops and counts up
+  to three words in its first aclk cycles, since the FIFO's read-pointer
+  synchroniser runs on the gated aclk. The words are lost; ECO 1's flag
+  still clears, because the count buses' arrivals spread by 0.27 ns at ss
+  (`scripts/gray_spread.tcl`, at most 2.5 ns). The fix changes most of
+  the ingress's registers and is not part of ECO 1.
+- The ECO's setup margin on the register port's read path is 0.055 ns at
+  ss in sign-off (0.472 ns on r97).
+
+Noted and left alone:
 
 - Two mutants of 30 and one control mutant survive (release run; the
   verification plan, specification section 13.2). The two change carries
@@ -190,7 +248,8 @@ content.
 | DFT | `doc/dft.rst` | scan chains and the chain-flush test |
 | Idle power | `doc/power.rst` | idle-to-full power measurement |
 | Integration notes | `doc/integration.rst` | pins, supplies, clocks and the schedule, budgets, DFI, test, views |
-| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76 and r97 and the sign-off record |
+| ECO 1 | `doc/eco1.rst` | the count-clear change, the layout patch, its sign-off configuration, goals and checks, and its result |
+| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76, r97 and e1h and the sign-off record |
 | Tools | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing
@@ -202,13 +261,16 @@ kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: unit benches, model tests and case check, scheduler proofs, four-state reset check, and sign-off's lock, design, bench, coverage and mutant checks |
+| `make test` | the test command: unit benches, model tests and case check, scheduler proofs, four-state reset check, sign-off's lock, design, bench, coverage and mutant checks, and sign-off's lock, design and bench checks of ECO 1's configuration on the patched sources |
 | `make ci` | `make test`, then synthesis and its equivalence, placement, the placed-design checks (constraints, macros, supplies, floorplan and scan targets), the equivalence of the placed netlist with scan, the chain flush and sign-off's early check |
 | `make place`, `make route` | the layout stages (`flow/`) of outline 1.1: `route` runs stages 7 to 13, the skew-schedule trim (which fails if a group misses its window) and the repair round; `make OUTLINE=1.0 ...` builds release 1.0's outline, where `route` ends with the trim and `make eco` runs the repair round |
 | `make model` | reference-model tests and the protocol models (outside CI) |
 | `make proof` | the scheduler against changed copies of itself: the proof that answers a surviving mutant, and controls that must fail |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run (recorded with `--record`), the project's own measures and the hand-off views; a failed trim stage is reported, and the sign-off run still goes on |
+| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run (recorded with `--record`), the project's own measures and the hand-off views; then ECO 1's layout on release 1.1's routed database, its whole sign-off run (recorded), its own measures, the directed run with the synchroniser model and its hand-off views; a failed trim stage is reported, and the sign-off run still goes on |
+| `make eco-src`, `eco-synth`, `eco-patch`, `eco-layout` | ECO 1's steps (`tools/eco.mk`): the patched RTL and bench under `build/eco1/src`, their synthesis, the patch of the routed netlist, and the layout stage `flow/eco1_counts.tcl` on `build/pnr/13_eco.odb` into `build/eco1/pnr` |
+| `make eco-equiv`, `eco-meta`, `eco-measures`, `eco-handoff` | the ECO netlist against the patched RTL; the directed run `counts` with the synchroniser model on release 1.1's and the patched RTL, and the whole bench with the model; the own measures on the ECO layout; its hand-off views in `build/eco1/handoff` |
 | `make handoff` | the hand-off views of the routed layout: abstract LEF, Liberty at ss, tt and ff (one corner a session), GDS, netlist, SPEF and SDC, each checked |
-| `make layout-picture` | the layout picture at the top of this file (`doc/images/layout.png`) from `build/pnr/final.def`: cells coloured by unit, the SRAMs outlined and named, the clock trunk's `trunk_*` buffers and their nets (`LAYOUT_TRUNK` names other buffer patterns); it fails when a unit or a trunk pattern matches no cell |
+| `make layout-picture` | release 1.1's layout picture (`doc/images/layout.png`) from `build/pnr/final.def`: cells coloured by unit, the SRAMs outlined and named, the clock trunk's `trunk_*` buffers and their nets (`LAYOUT_TRUNK` names other buffer patterns); it fails when a unit or a trunk pattern matches no cell |
+| `make eco-picture` | the picture at the top of this file (`doc/images/layout_eco1.png`): ECO 1's layout with the patch's `eco1_*` cells and the two flags marked, with their nets |
 
 CI runs `.ci/run`, which installs pytest and runs `make ci`.

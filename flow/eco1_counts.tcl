@@ -322,7 +322,6 @@ proc ungated_leaves {root} {
   return $leaves
 }
 
-set stitched {}
 foreach entry $new_flops {
   lassign $entry inst clock_pin root
   set domain_mean [mean_arrival $root {}]
@@ -449,7 +448,7 @@ global_connect
 # steps, which may change the clock tree, are left out: the tree is frozen.
 set ECO_SETUP_MARGIN 0.25
 set ECO_FINAL_MARGIN 0.10
-set ECO_HOLD_MARGIN_1 -0.001
+set ECO_HOLD_MISSED  -0.001
 
 # On the extracted wires slew and load keep 5 % of their limits in hand:
 # without it two pins of the patch's nets stood 1.502 and 1.519 ns against
@@ -524,7 +523,7 @@ restore_case_ports
 set held_ports [hold_port_buffers]
 repair_timing -setup -setup_margin $ECO_FINAL_MARGIN -skip_buffer_removal -skip_last_gasp
 release_cells $held_ports
-repair_hold_listed eco1 $ECO_HOLD_MARGIN_1
+repair_hold_listed eco1 $ECO_HOLD_MISSED
 release_cells $flops
 unlock $locked
 puts "ECO repair nets routed again [eco_reroute $repaired {} {} $OUT/eco1.drc.rpt]"

@@ -130,7 +130,10 @@ buffers: the first repair's setup margin at 0.10 and 0.15 ns instead of
 0.25 (final -0.002 and -0.029 ns, 187 and 286 cells added), ten more
 centring passes over the new cells (+0.105 ns, 372 cells added), and a
 first setup repair restricted to sizing and pin swaps (-0.005 ns, 146
-cells added). None was kept.
+cells added). After the release run two more were tried on e1h: each
+copied gate centred on its inputs' drivers and its outputs' loads alone
+(+0.059 ns, 384 cells added), and no setup repair before the first route
+(-0.229 ns, 182 cells added). None was kept.
 
 4. Result
 =========

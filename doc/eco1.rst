@@ -134,8 +134,8 @@ ports        none
 pins         none
 pin_order    none
 outline      none
-placement    the swept cells (removed), fill cells that give way to new
-             cells
+placement    the 84 swept cells (removed); fill cells are not counted as
+             changes
 clock_tree   the two flags, new sinks on existing leaf nets
 ============ ==============================================================
 
@@ -151,7 +151,7 @@ The following table gives each goal and its derivation.
 Figure         Max   Derivation
 ============== ===== ======================================================
 cells_added    120   the patch's 60 cells, as many again for the repairs
-cells_removed  324   the 84 swept cells and two fill cells a new cell
+cells_removed  324   the 84 swept cells and two fill cells for each added cell
 nets_rerouted  542   the patch's 271 nets, as many again for the repairs
 ============== ===== ======================================================
 

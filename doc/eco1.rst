@@ -16,8 +16,8 @@ Gray code can change in many bits at once. A synchroniser can then capture
 some bits old and some new, and a read can return a count that never
 existed. ECO 1 gives the read the contract of the ports and registers
 document, section 6.2: a read returns a value that the count held, and
-from the start edge (the first edge at which STATUS reads stopped = 0)
-the new record's count.
+from the edge at which STATUS.stopped falls for a record start, the new
+record's count.
 
 The change is made on the ``mclk`` side, where the read is formed:
 

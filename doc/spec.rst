@@ -396,6 +396,10 @@ readback buffer         mclk        dclk        held, read behind the counter
 readback end            dclk        mclk        through the read counter
 ======================= =========== =========== ===============================
 
+In release 1.2 (ECO 1 document) the register block reads DROPS and
+REFUSED as 0 from a record start until the synchronised code of the clear
+has read 0, so that no read shows a mix of the old and the new code.
+
 9. Design for test
 ==================
 

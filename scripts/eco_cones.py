@@ -218,6 +218,35 @@ class Design:
     def state_word(self, instance):
         return self.random_word("state:" + register_key(instance))
 
+    def leaf(self, net):
+        """A net that the simulation and the proofs take as a variable or a
+        constant: ("constant", 0 or MASK) or (variable name, inverted), or
+        None for a gate's output. Variables are named after the instance,
+        so that both netlists share them."""
+        fixed = self.constant(net)
+        if fixed is not None:
+            return "constant", fixed
+        if net not in self.driver:
+            base = net.split("[")[0]
+            if net in self.ports and self.ports[net] == "input":
+                if base in HELD_INPUTS:
+                    return "constant", MASK if HELD_INPUTS[base] else 0
+                return "port:" + net, False
+            return "undriven:" + net, False
+        name, pin_name, bit = self.driver[net]
+        master, _ = self.instances[name]
+        cell = self.cells[master]
+        if cell["block"] or cell["gate"]:
+            return f"out:{name}:{pin_name}:{bit}", False
+        function = cell["pins"][pin_name]["function"]
+        if cell["state"] is not None and function is not None:
+            state, complement = cell["state"]["names"]
+            text = function.replace(" ", "")
+            if text not in (state, complement, "!" + state):
+                fail(f"{master}/{pin_name}: state output function {function} not read")
+            return "state:" + register_key(name), text != state
+        return None
+
     def value(self, net):
         stack = [net]
         while stack:
@@ -225,38 +254,22 @@ class Design:
             if current in self.values:
                 stack.pop()
                 continue
-            fixed = self.constant(current)
-            if fixed is not None:
-                self.values[current] = fixed
-                stack.pop()
-                continue
-            if current not in self.driver:
-                if current in self.ports and self.ports[current] == "input":
-                    base = current.split("[")[0]
-                    if base in HELD_INPUTS:
-                        self.values[current] = MASK if HELD_INPUTS[base] else 0
-                    else:
-                        self.values[current] = self.random_word("port:" + current)
+            leaf = self.leaf(current)
+            if leaf is not None:
+                key, inverted = leaf
+                if key == "constant":
+                    word = inverted
                 else:
-                    self.values[current] = self.random_word("undriven:" + current)
+                    word = self.random_word(key)
+                    if inverted:
+                        word = ~word & MASK
+                self.values[current] = word
                 stack.pop()
                 continue
             name, pin_name, bit = self.driver[current]
             master, connections = self.instances[name]
             cell = self.cells[master]
-            if cell["block"] or cell["gate"]:
-                self.values[current] = self.random_word(f"out:{name}:{pin_name}:{bit}")
-                stack.pop()
-                continue
             function = cell["pins"][pin_name]["function"]
-            if cell["state"] is not None and function is not None:
-                word = self.state_word(name)
-                names = cell["state"]["names"]
-                variables = {names[0]: word, names[1]: ~word & MASK}
-                self.values[current] = eval(compile_function(function), {"MASK": MASK},
-                                            {"v": variables})
-                stack.pop()
-                continue
             if function is None:
                 fail(f"{master}/{pin_name} has no function ({name})")
             pending = [nets[0] for pin, nets in connections.items()
@@ -447,24 +460,13 @@ class Prover:
         return self.symbol(side, net)
 
     def leaf(self, design, net):
-        fixed = design.constant(net)
-        if fixed is not None:
-            return ("true" if fixed else "false"), False
-        if net not in design.driver:
-            base = net.split("[")[0]
-            if base in HELD_INPUTS:
-                return ("true" if HELD_INPUTS[base] else "false"), False
-            return "v" + hashlib.md5(("port:" + net).encode()).hexdigest()[:12], False
-        name, pin_name, bit = design.driver[net]
-        master, _ = design.instances[name]
-        cell = design.cells[master]
-        if cell["block"] or cell["gate"]:
-            return "v" + hashlib.md5(f"out:{name}:{pin_name}:{bit}".encode()).hexdigest()[:12], False
-        if cell["state"] is not None:
-            variable = "v" + hashlib.md5(("state:" + register_key(name)).encode()).hexdigest()[:12]
-            function = cell["pins"][pin_name]["function"].strip()
-            return variable, function.startswith("!") or function.endswith("_N")
-        return None
+        leaf = design.leaf(net)
+        if leaf is None:
+            return None
+        key, inverted = leaf
+        if key == "constant":
+            return ("true" if inverted else "false"), False
+        return "v" + hashlib.md5(key.encode()).hexdigest()[:12], inverted
 
     def equal(self, new_net, old_net, inverted=False):
         lines = []

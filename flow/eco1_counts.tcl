@@ -322,10 +322,16 @@ proc ungated_leaves {root} {
   return $leaves
 }
 
+# The leaf nets stay leaves as flops join them, so each root's are found
+# once; the mean is taken again for each flop, which sees those before it
+array set root_leaves {}
 foreach entry $new_flops {
   lassign $entry inst clock_pin root
   set domain_mean [mean_arrival $root {}]
-  set leaves [ungated_leaves $root]
+  if {![info exists root_leaves($root)]} {
+    set root_leaves($root) [ungated_leaves $root]
+  }
+  set leaves $root_leaves($root)
   lassign [$inst getLocation] fx fy
   set best NULL
   foreach reach $LEAF_REACHES {
@@ -493,17 +499,31 @@ proc hold_flops {} {
   return $names
 }
 
+# One repair: slew and load with limit_margin percent in hand, setup to
+# setup_margin, and hold where it fails when hold is set
+proc repair_patch {states limit_margin setup_margin hold} {
+  global ECO_HOLD_MISSED
+  set locked [lock_unchanged $states]
+  set flops [hold_flops]
+  free_case_ports
+  if {$limit_margin > 0} {
+    repair_design -case_ports -slew_margin $limit_margin -cap_margin $limit_margin
+  } else {
+    repair_design -case_ports
+  }
+  restore_case_ports
+  set held_ports [hold_port_buffers]
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
+  release_cells $held_ports
+  if {$hold} {
+    repair_hold_listed eco1 $ECO_HOLD_MISSED
+  }
+  release_cells $flops
+  unlock $locked
+}
+
 hold_macro_outputs
-set locked [lock_unchanged $before]
-set flops [hold_flops]
-free_case_ports
-repair_design -case_ports
-restore_case_ports
-set held_ports [hold_port_buffers]
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffer_removal -skip_last_gasp
-release_cells $held_ports
-release_cells $flops
-unlock $locked
+repair_patch $before 0 $ECO_SETUP_MARGIN 0
 puts "ECO nets routed again [eco_reroute $before {} {} $OUT/eco1.route.drc.rpt]"
 extract_corners eco1_route
 report_corner_slacks eco1_route
@@ -515,17 +535,7 @@ report_checks -path_delay max -corner ss -sort_by_slack -group_path_count 3 \
 # ==========================================================================
 set repaired [cell_states]
 global_route -start_incremental
-set locked [lock_unchanged $repaired]
-set flops [hold_flops]
-free_case_ports
-repair_design -case_ports -slew_margin $ECO_LIMIT_MARGIN -cap_margin $ECO_LIMIT_MARGIN
-restore_case_ports
-set held_ports [hold_port_buffers]
-repair_timing -setup -setup_margin $ECO_FINAL_MARGIN -skip_buffer_removal -skip_last_gasp
-release_cells $held_ports
-repair_hold_listed eco1 $ECO_HOLD_MISSED
-release_cells $flops
-unlock $locked
+repair_patch $repaired $ECO_LIMIT_MARGIN $ECO_FINAL_MARGIN 1
 puts "ECO repair nets routed again [eco_reroute $repaired {} {} $OUT/eco1.drc.rpt]"
 filler_placement $FILL_CELLS
 global_connect
@@ -539,7 +549,7 @@ array set final [cell_states]
 set cells_file [open $OUT/eco1.cells.txt w]
 foreach name [lsort [array names final]] {
   lassign $final($name) master
-  if {[lsearch -glob $FILL_CELLS $master] >= 0 || [lsearch -exact $FILL_CELLS $master] >= 0} {
+  if {[lsearch -exact $FILL_CELLS $master] >= 0} {
     continue
   }
   if {![info exists start($name)]} {

@@ -31,7 +31,10 @@ ECO layout's views. Figures below come from that run and name it
 attempts. Later commits change the records and the documents, and give
 `make eco-meta` a second pass of the bench with the synchroniser model
 and aclk moved 1 ns (all twelve runs pass; run by hand on the release
-run's patched sources, `runs/e1h/meta.txt`).
+run's patched sources, `runs/e1h/meta.txt`). Two more share code inside
+the ECO's patch script and layout stage; run by hand after them, the
+script wrote the release run's patch byte for byte, and the stage its
+final.def, final.v, chain list, cell list and hold-cell list.
 
 The releases and how to build each:
 

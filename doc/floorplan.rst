@@ -620,8 +620,9 @@ placement or global route (run record 010 gives every attempt):
   global routing overflowed 4,065 tracks with 482 gcell edges short of
   tracks (r83). Free, they stand beside the schedulers, 1,530 um from the
   ``reg_*`` pins: the register port's read path missed by up to
-  2.3 ns at placement (r91, r92; 0.53 ns on r97) and meets timing after
-  the repair.
+  2.3 ns at placement (r91, r92; 0.23 ns on r97, whose worst mclk path
+  at placement, 0.53 ns short, was the record manager's) and meets
+  timing after the repair.
 * The record manager is left free too, and stands mostly in the south
   band's west half beside the schedulers that its address generators
   feed. Held in the west strip it spread channel 1's scheduler along the
@@ -653,3 +654,127 @@ Utilisation placed                  59.0 % (512,872 um2 with scan, taps and repa
                                     the check's bound is 60 %)
 =================================== =============================================
 
+9.6 Spare cells
+---------------
+
+Spare cells let a later fix be made in the metal layers alone: the fix
+reconnects spare gates and leaves the base layers as they are. The
+detailed placement stage adds them after the readback and unit regions
+are removed and before the electrical repair and legalisation. Each
+cluster holds the gate kinds that ECO 1 copied and sized most often, a
+few general gates (nor2, o21ai, mux2), one scan flop for a new flag, and
+the tie cell of its inputs. The following table gives one cluster.
+
+=========================== ======= ============
+Cell (sky130_fd_sc_hd)      Count   Area (um2)
+=========================== ======= ============
+inv_2                       2       7.51
+nand2_1                     1       3.75
+nor2_1                      1       3.75
+a21oi_1                     2       10.01
+a22oi_1                     1       7.51
+o21ai_1                     1       5.00
+nand4_1                     1       6.26
+nor4_1                      1       6.26
+mux2_1                      1       11.26
+buf_4                       1       7.51
+sdfrtp_1                    1       31.28
+conb_1 (tie cell)           1       3.75
+Cluster                     14      103.85
+=========================== ======= ============
+
+The clusters take 1 % of the standard-cell area that stands at that point
+of the stage, taps included, rounded to whole clusters. Each band takes a
+share in proportion to its row area, and at least one cluster: the south
+band, the west strip, the east strip and each of the three buffer strips
+(section 9.5). The bands are told apart by their rows: a row south of the
+SRAMs' halos lies in the south band, a row west or east of them in a
+strip, and a row across the field in a buffer strip, whose abutting rows
+form one strip. In each band the clusters stand evenly spaced along its
+length at mid-depth, each in the two abutting rows nearest its point that
+clear every hard blockage. The legaliser then moves the cells to free
+sites nearby.
+
+Every input is tied low through the cluster's tie cell, but for the
+flop's ``RESET_B``, which is tied high. Outputs are left open. Cells are
+named ``spare_<band>_<index>_<kind><n>`` (``spare_south_4_a21oi1``) and
+their tie nets ``spare_<band>_<index>_lo`` and ``_hi``. The gates, the
+tie cells and the tie nets are held (dont_touch), so that the repair
+neither sizes nor removes them and puts no buffer on the tie nets. The
+flops are not held, since a held flop stops the tree builder. With its
+clock pin on a tie net a spare flop is a sink of no tree, and the chains
+are stitched before the spares exist, so it stands on no chain: the
+floorplan check and the chain-flush test leave spare flops out of their
+scan counts. The stage prints one ``SPARE`` line per band and a total,
+and it stops when a spare cell has been removed or legalised out of its
+band.
+
+
+10. Revision B: register port
+=============================
+
+10.1 Split
+----------
+
+Release 1.1's register block held the port's input decode, its read
+multiplexer and its read-data register in one unit. Its fields fan out to
+both schedulers and to the record manager, so the placer stands it beside
+them in the south band, 1,530 um from the ``reg_*`` pins, and held under
+the pins it overflowed global routing (section 9.5, r83). A read then
+crossed the die twice in one cycle of 5.04 ns (12 ns less the 6.6 ns input
+budget and 0.36 ns of uncertainty): the pins to the decode and back to the
+read-data register by the schedulers, whose output then crossed again to
+the pins in the next cycle's 5.04 ns. On r97 that path was 0.53 ns short
+at placement, mclk's worst at ss after the repair (+0.472 ns), and ECO 1's
+patch on it left +0.055 ns.
+
+Revision B splits the block by its data flow. ``u_regport`` (117 cells,
+75 registers, synthesis of the revision B RTL) holds the request, address,
+write-data, acknowledgement and read-data registers, and is held at the
+west strip's north end, 0.95 to 1.00 of the strip's height (the rows
+nearest the ``reg_*`` pins, which stand on the north edge from 500 to
+766 um, over the field's west column, where no logic rows stand). The
+register file ``u_regs`` (601 cells) stays free, beside the schedulers
+that use its fields. Each crossing then has a cycle of its own, at the
+cost of one ``mclk`` cycle of acknowledgement (ports and registers
+document, section 3).
+
+10.2 Expected slack
+-------------------
+
+The figures below are derived from r97's placed path from ``reg_addr[7]``
+to ``reg_rdata[12]`` at ss (placement estimates, ideal clocks; 0.23 ns
+short): a pin with its load 0.54 ns, 1,530 um of buffered wire 0.90 ns
+(about 0.6 ns a millimetre), the decode and read multiplexer 3.17 ns, a
+scan flop's setup 0.66 ns and its clock to output 0.70 ns. The regions
+give the lengths: up to 850 um from the pins to the port's rows (the pin
+at 766 um to the west strip's west side), and about 2,100 um from there
+to the register file beside channel 0's scheduler. The following table
+gives each path of the split against its budget.
+
+============================== ========================================= ========== ========== ===========
+Path                           Stages                                    Delay      Required   Slack
+============================== ========================================= ========== ========== ===========
+Pins to port registers         6.6 ns budget, pin 0.54, 850 um 0.51,     7.95 ns    10.98 ns   +3.0 ns
+                               request decode 0.30
+Port registers to pins         clock to output 0.70, 850 um 0.51,        1.51 ns    5.04 ns    +3.5 ns
+                               output buffer 0.30
+Port registers to register     clock to output 0.70, 2,100 um 1.26,      3.96 ns    10.98 ns   +7.0 ns
+file (writes)                  write decode and enable fanout 2.0
+Read return: port registers,   clock to output 0.70, 2,100 um 1.26,      6.39 ns    10.98 ns   +4.6 ns
+file's multiplexer, port       decode and multiplexer 3.17, 2,100 um
+registers                      1.26
+Release 1.1: pins, file,       6.6 ns budget, pin 0.54, 1,530 um 0.90,   11.21 ns   10.98 ns   -0.23 ns
+read-data register             decode and multiplexer 3.17                          (r97 placed:
+                                                                                    -0.23 ns)
+============================== ========================================= ========== ========== ===========
+
+The output's required time is 12 ns less the 6.6 ns budget and 0.36 ns
+of uncertainty; the constraints refer each port budget to a register's
+clock pin, so the tree's insertion delay stands on both sides and
+cancels. Every path of the split keeps about 3 ns or more at placement,
+so the register port is no longer mclk's worst: on r97 the next paths
+were the record manager's adders, 0.53 ns short at placement. The
+flow's placement stages report the four sets as ``regport_in``,
+``regport_out``, ``regport_file`` and ``regport_return`` beside each
+clock's worst slack.

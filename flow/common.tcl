@@ -275,6 +275,7 @@ proc dbu {microns} {
 proc report_clock_slacks {name} {
   global OUT SLACK_TARGETS
   set report $OUT/$name.timing.rpt
+  set file_name $report
   set file [open $report w]
   foreach target $SLACK_TARGETS {
     lassign $target clock limit
@@ -295,8 +296,36 @@ proc report_clock_slacks {name} {
     report_checks -path_delay max -group_path_count 3 -sort_by_slack \
       -fields {fanout cap slew} -to [get_clocks $clock] -digits 3 >> $report
   }
+  report_register_port $file_name
   report_tns >> $report
   report_design_area
+}
+
+# Register port: worst setup slack of its four path sets, the pins to the
+# port registers, the port registers to the pins, the port registers to
+# the register file, and the read return from the port registers through
+# the file's read multiplexer back to them (floorplan document, section 10)
+proc report_register_port {report} {
+  set inputs  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+  set outputs [get_ports {reg_rdata[*] reg_ack}]
+  set port    [get_cells {u_regport.*}]
+  set file    [get_cells {u_regs.*}]
+  set sets [list \
+    regport_in     [list -from $inputs] \
+    regport_out    [list -to $outputs] \
+    regport_file   [list -from $port -to $file] \
+    regport_return [list -from $port -to $port]]
+  set handle [open $report a]
+  foreach {name selection} $sets {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$selection]
+    if {[llength $paths] == 0} {
+      error "register port: no path in $name"
+    }
+    set line [format "SLACK %s worst %.3f" $name [get_property [lindex $paths 0] slack]]
+    puts $line
+    puts $handle $line
+  }
+  close $handle
 }
 
 # ==========================================================================

@@ -26,7 +26,7 @@ set NORTH_ROUTING     1
 set BAND_UTIL         47.0
 set BAND_UNITS {
   {south  {u_ch0.u_sched u_ch0.u_dfi u_ch0.u_wfifo u_ch1.u_sched u_ch1.u_dfi u_ch1.u_wfifo}}
-  {west   {u_ingress u_evfifo u_rec u_regs u_rst_sync u_cg_}}
+  {west   {u_ingress u_evfifo u_rec u_regs u_regport u_rst_sync u_cg_}}
   {east   {u_rb}}
 }
 
@@ -42,14 +42,15 @@ set READBACK_DCLK_DEPTH    60.0
 # layout r76. Left free, channel 1's (its aclk write pointer among it)
 # went to the south band's middle, 900 um from the aclk pin, and the aclk
 # tree reached 3.0 to 3.5 ns of insertion at ss (runs r77 to r80). The
-# registers are left free: held at the strip's north end under their
-# pins, their outputs ran down the strip to the schedulers and global
-# routing overflowed 4,065 tracks (run r83); free, they stand beside the
-# schedulers, 1,530 um from the reg_* pins, and the register port's read
-# path (5.4 ns after its 55 % budget), 1.0 ns short at placement, meets
-# timing after the repair (run r82).
+# register file is left free: held at the strip's north end under the
+# pins, its outputs ran down the strip to the schedulers and global
+# routing overflowed 4,065 tracks (run r83); free, it stands beside the
+# schedulers. The register port's own registers are held at the strip's
+# north end, the rows nearest the reg_* pins (floorplan document,
+# section 10).
 set UNIT_REGIONS {
-  {write_fifos  west  0.45 0.75  {u_ch0.u_wfifo u_ch1.u_wfifo}}
+  {write_fifos    west  0.45 0.75  {u_ch0.u_wfifo u_ch1.u_wfifo}}
+  {register_port  west  0.95 1.00  {u_regport}}
 }
 
 # Edge, span along the edge as fractions of the core's side, port patterns

@@ -446,7 +446,7 @@ proc repair_clock_pin_slew {pass} {
       set slew_floor($name) [dict get $CLOCK_DRIVER_SIZES $master]
       incr resized
     } elseif {$TRIM_PIN_BUFFER ne "" && $pass > 1} {
-      incr copied [buffer_slow_pins $sinks]
+      incr copied [buffer_slow_pins $driver $sinks]
     } elseif {[llength $sinks] > 1} {
       copy_driver $driver trim_copy_$copy_count [farther_half $driver $sinks]
       incr copy_count
@@ -458,22 +458,32 @@ proc repair_clock_pin_slew {pass} {
 }
 
 # A driver at its largest size whose flops are still over the bound in a
-# pass after the first: each such flop gets a buffer of its own beside it
-# (TRIM_PIN_BUFFER, outline 1.1). Copies beside the farther half of a
-# gate's flops left two flops 150 um apart on one copy, at 0.287 ns of
-# slew at ss, through three passes (run r97); buffers in the first pass,
-# for 82 flops, left 0.69 ns of mclk skew. Returns the buffers added.
-proc buffer_slow_pins {sinks} {
-  global TRIM_PIN_BUFFER CLOCK_PIN_SLEW
+# pass after the first: each such flop behind a clock gate gets a copy of
+# the gate of its own beside it, and any other a buffer (TRIM_PIN_BUFFER,
+# outline 1.1). Copies beside the farther half of a gate's flops left two
+# flops 150 um apart on one copy, at 0.287 ns of slew at ss, through three
+# passes (run r97); buffers in the first pass, for 82 flops, left 0.69 ns
+# of mclk skew. A buffer behind a gate adds a stage of about 0.32 ns at
+# ss, and those flops set mclk's skew and insertion delay on revision B's
+# first layout (3.40 ns against 3.30 for the rest, run record 012); a gate
+# copy with one flop arrives with its siblings. Returns the cells added.
+proc buffer_slow_pins {driver sinks} {
+  global TRIM_PIN_BUFFER CLOCK_PIN_SLEW CLOCK_GATE_CELLS copy_count
+  set gate [matches_any [[$driver getMaster] getName] $CLOCK_GATE_CELLS]
   set added 0
   foreach iterm $sinks {
     set name [pin_name $iterm]
     if {[get_property [get_pins $name] slew_max_rise] <= $CLOCK_PIN_SLEW} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell $TRIM_PIN_BUFFER -load_pins [get_pins $name] \
-      -location [list [microns $x] [microns $y]] -buffer_name trim_pin_buffer -net_name trim_pin_buffer
+    if {$gate} {
+      copy_driver $driver trim_copy_$copy_count [list $iterm]
+      incr copy_count
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell $TRIM_PIN_BUFFER -load_pins [get_pins $name] \
+        -location [list [microns $x] [microns $y]] -buffer_name trim_pin_buffer -net_name trim_pin_buffer
+    }
     incr added
   }
   return $added

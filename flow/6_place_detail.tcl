@@ -1,9 +1,10 @@
 # ==========================================================================
-# 6_place_detail.tcl : electrical repair, scan_en tree, legal placement
+# 6_place_detail.tcl : spares, repair, scan_en tree, legal placement
 # ==========================================================================
 # Reads 5_scan_stitch.odb. Writes 6_place_detail.odb/.def/.v and the slack
 # of each clock (6_place_detail.timing.rpt), at the slow corner with
-# parasitics estimated from the placement.
+# parasitics estimated from the placement. The spare cells come from
+# spare_cells.tcl.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 5_scan_stitch
@@ -80,6 +81,11 @@ foreach bterm [[block] getBTerms] {
 }
 puts "PORT buffers moved to their pins $moved_buffers"
 
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Slew, load and fanout repair. scan_en reaches every flop, so this builds
 # its buffer tree; -case_ports buffers it also where the constraints hold it
 # by case analysis, which is lifted meanwhile (free_case_ports, then
@@ -95,6 +101,7 @@ set_placement_padding -masters $TIE_CELL -left $TIE_PADDING -right $TIE_PADDING
 detailed_placement
 improve_placement
 check_placement
+check_spares
 
 # scan_en tree: buffers and inverters in it, its depth and largest fanout
 proc tree_summary {port} {

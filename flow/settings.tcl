@@ -210,6 +210,27 @@ set PORT_BUFFER_REACH 100.0
 set TIE_CELL          sky130_fd_sc_hd__conb_1
 set TIE_PADDING       1
 
+# Spare cells for metal-only changes: clusters of the kinds that ECO 1
+# copied and sized, SPARE_SHARE % of the standard-cell area in all, spread
+# over the bands by row area (flow/spare_cells.tcl). Every input is tied
+# low but those in SPARE_TIE_HIGH; outputs are left open.
+set SPARE_PREFIX      spare_
+set SPARE_SHARE       1.0
+set SPARE_TIE_HIGH    {RESET_B}
+set SPARE_CLUSTER {
+  {sky130_fd_sc_hd__inv_2     2}
+  {sky130_fd_sc_hd__nand2_1   1}
+  {sky130_fd_sc_hd__nor2_1    1}
+  {sky130_fd_sc_hd__a21oi_1   2}
+  {sky130_fd_sc_hd__a22oi_1   1}
+  {sky130_fd_sc_hd__o21ai_1   1}
+  {sky130_fd_sc_hd__nand4_1   1}
+  {sky130_fd_sc_hd__nor4_1    1}
+  {sky130_fd_sc_hd__mux2_1    1}
+  {sky130_fd_sc_hd__buf_4     1}
+  {sky130_fd_sc_hd__sdfrtp_1  1}
+}
+
 # ==========================================================================
 # 7 Clock trees to 12 ECO: corners
 # ==========================================================================

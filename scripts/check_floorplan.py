@@ -4,8 +4,9 @@
 # Holds the layout stages' settings (flow/settings.tcl) and the placed DEF
 # to the floorplan and scan targets: utilisation by the project's own
 # definition, macro slots, orientation and keep-outs, pin sides, scan chains
-# per clock domain, and the signal layers. Prints one line per check and
-# exits 1 on any miss, or when a file it needs cannot be read.
+# per clock domain with the spare flops left out, and the signal layers.
+# Prints one line per check and exits 1 on any miss, or when a file it
+# needs cannot be read.
 #
 #   python3 scripts/check_floorplan.py [--placed DEF] [--floorplan DEF] [--chains TXT]
 
@@ -99,7 +100,7 @@ def read_settings(path):
     settings = {}
     for name in ("MACRO_ORIENT", "SIGNAL_BOTTOM", "SIGNAL_TOP", "SCAN_IN", "SCAN_OUT",
                  "SCAN_ENABLE", "SCAN_OUT_BUFFER", "TECH_LEF", "SC_LEF",
-                 "SRAM_VIEWS", "PIN_HOR_LAYER", "PIN_VER_LAYER"):
+                 "SRAM_VIEWS", "PIN_HOR_LAYER", "PIN_VER_LAYER", "SPARE_PREFIX"):
         settings[name] = value(name)
     for name in ("SITE_WIDTH", "ROW_HEIGHT", "MACRO_TOP_GRID", "MACRO_TOP_OFFSET", "FIELD_CHANNEL",
                  "FIELD_EAST_GAP", "MACRO_HALO", "TARGET_UTIL", "UTIL_FLOORPLAN_MIN",
@@ -610,7 +611,10 @@ def check_scan(design, lef, settings, chain_file, report):
     left = [plain(n) for n, c in design["components"].items() if c["master"] in plain_masters]
     report.check("scan flops swapped", not left, f"{len(left)} plain flops left {left[:5]}")
 
+    # Spare flops stand on no chain: their scan pins are tied off
     flops = {n for n, c in design["components"].items() if "SCD" in lef[c["master"]]["pins"]}
+    spares = {n for n in flops if plain(n).startswith(settings["SPARE_PREFIX"])}
+    flops -= spares
     expected = [d for d, n in TARGETS["SCAN_DOMAINS"] for _ in range(n)]
     on_chain = defaultdict(int)
     lengths = defaultdict(list)
@@ -633,6 +637,9 @@ def check_scan(design, lef, settings, chain_file, report):
         report.check(f"scan balance {domain}", max(values) - min(values) <= 1, f"lengths {values}")
     missing = [plain(n) for n in flops if on_chain[n] != 1]
     report.check("scan coverage", not missing, f"{len(flops)} scan flops, {len(missing)} not on exactly one chain {missing[:5]}")
+    stitched = [plain(n) for n in spares if on_chain[n]]
+    report.check("spare flops off the chains", not stitched,
+                 f"{len(spares)} spare flops, {len(stitched)} on a chain {stitched[:5]}")
 
     if chain_file is not None:
         listed = read_chain_list(chain_file)

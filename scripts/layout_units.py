@@ -48,7 +48,8 @@ UNITS = [
     ("ingress", "ingress", 0xF28E2B, ["u_ingress.*"]),
     ("rec", "record manager", 0x9467BD, ["u_rec.*"]),
     ("rb", "readback", 0xE6B422, ["u_rb.*"]),
-    ("regs", "registers", 0x8C564B, ["u_regs.*"]),
+    ("regs", "register file", 0x8C564B, ["u_regs.*"]),
+    ("regport", "register port", 0xD62728, ["u_regport.*"]),
     ("evfifo", "event FIFO", 0xE377C2, ["u_evfifo.*"]),
 ]
 
@@ -468,14 +469,15 @@ def draw_cells(picture, design, macros, groups):
 
 
 def draw_marks(picture, design, macros, names, colour, size_px):
-    shapes = picture.layer(colour)
-    frames = picture.layer(0x000000)
+    # Overlapping squares, such as a cluster's, merge into one outlined patch
     half = picture.px(size_px) // 2
+    marks = db.Region()
     for name in names:
         centre = cell_box(design, macros, name).center()
-        box = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
-        shapes.insert(box)
-        picture.frame(frames, box, 1)
+        marks.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    marks.merge()
+    picture.layer(colour).insert(marks)
+    picture.layer(0x000000).insert(marks - marks.sized(-picture.px(1)))
 
 
 def draw_srams(picture, design, macros, labels):

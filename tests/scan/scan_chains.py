@@ -9,7 +9,8 @@ check: the list must hold the 8 chains of the specification's Design for
 test section in port order (aclk 2, mclk 5, dclk 1), each header length
 must equal its flop count, the chains of a domain must differ in length by
 one flop at most, and the flops of the list must be exactly the scan flops
-of the netlist. Writes the bench's +lengths plusarg to a file.
+of the netlist, its spare flops left out. Writes the bench's +lengths
+plusarg to a file.
 
 report: reads the bench's log and prints one line per chain with its
 domain, and names the flop of each unknown bit after the capture.
@@ -28,6 +29,10 @@ HEADER = re.compile(
 # Scan flop masters of the kit: sdf* and sedf*, the only flops left after
 # the scan swap
 SCAN_FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__s(?:e)?df\w+)\s+(\\\S+|\S+)\s*\(")
+
+# Spare cells of the layout (flow settings, SPARE_PREFIX): their flops
+# have their scan pins tied off and stand on no chain
+SPARE_PREFIX = "spare_"
 
 CHAIN_LINE = re.compile(r"^CHAIN (\d+) length (\d+): (.*)$")
 POSITION_LINE = re.compile(r"^UNKNOWN chain (\d+) flop (\d+)")
@@ -84,7 +89,7 @@ def netlist_scan_flops(path):
     with open(path) as source:
         for line in source:
             match = SCAN_FLOP.match(line)
-            if match:
+            if match and not match.group(2).lstrip("\\").startswith(SPARE_PREFIX):
                 names.add(match.group(2).lstrip("\\"))
     return names
 

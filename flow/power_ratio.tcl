@@ -56,15 +56,25 @@ proc extract_nominal {} {
 # ==========================================================================
 # Activity and its coverage
 # ==========================================================================
+# A pin's net, or "" for an open pin, for which the timer gives NULL
+proc net_name {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0 || $net eq "NULL"} {
+    return ""
+  }
+  return [get_full_name $net]
+}
+
 # Origin of each connected driver pin's activity: vcd (the dump), clock
 # (the clock's own rate), unknown (no transition, or nothing known), or an
 # estimate (propagated, input, default); pins of other origins than vcd
-# are listed for the summary to judge
+# are listed for the summary to judge. An open output (a spare cell's)
+# drives no net and is left out.
 proc annotation_counts {path} {
   set counts [dict create]
   set file [open $path w]
   foreach pin [get_pins -hierarchical * -filter "direction==output"] {
-    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+    if {[net_name $pin] eq ""} {
       continue
     }
     set origin [lindex [get_property $pin activity] 2]

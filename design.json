@@ -18,6 +18,7 @@
     "rtl/amc_recmgr.sv",
     "rtl/amc_readback.sv",
     "rtl/amc_regs.sv",
+    "rtl/amc_regport.sv",
     "rtl/valerian_amc.sv"
   ],
   "inc": [],
@@ -69,9 +70,9 @@
       "+test=overflow",
       "+test=registers",
       "+test=reset",
-      "+test=dclk_stop",
-      "+test=model +case=model_a,model_b",
-      "+test=model +case=model_c,model_d"
+      "+test=model +case=model_a,model_b,model_c,model_d",
+      "+test=counts",
+      "+test=startfull"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,16 @@ fourth review read the requirements and the plan of outline 1.1
 findings are R4-1 to R4-4. A fifth review read the requirements, the
 changed register contract (ports and registers document, section 6.2) and
 the plan of ECO 1 (ECO 1 document) before the ECO's sign-off; its
-findings are E1-1 to E1-4.
+findings are E1-1 to E1-4. A sixth review read the requirements, the
+changed sections of revision B (block specification, sections 2.2, 8,
+10, 11 and 14; ports and registers document, sections 2, 3 and 6.2) and
+the floorplan document's derivation of the register port (section 10)
+before the layout of revision B was judged; its findings are B-1 to
+B-5. It found no failing case in a start with the acquisition gate
+shut, a remembered start, a reset of one domain alone in a record's
+first words, scan shift on the moved synchronisers' clocks, register
+accesses at a record start at the new latency, or in the table of
+synchronisers (specification, section 8).
 Findings that the project raised itself carry P- numbers.
 
 Severity: high (data loss, wrong data or a hang), medium (a missed target),
@@ -344,13 +353,14 @@ The following table gives each finding, its fix and its answer.
        Gray bus the flag of ECO 1 would miss that 0 and stay set, and the
        three words are lost in any case.
      - high
-     - No fix in ECO 1: the ingress of release 1.1 is unchanged, and the
-       fix (hold the first three gated edges of a record, or run those
-       synchronisers on free aclk) changes most of the ingress's
-       registers. The flag's part is answered by the layout: the spread is
-       0.27 ns at ss. The lost words stay open (README).
+     - No fix in ECO 1: the ingress of release 1.1 is unchanged. The
+       flag's part is answered by the layout: the spread is 0.27 ns at
+       ss. Revision B fixes the cause: both synchronisers, the write
+       FIFOs' read-pointer registers and full flags run on free aclk
+       (spec 2.2, 8 and 14).
      - ``scripts/gray_spread.tcl`` on the ECO layout (0.27 / 0.27 ns at
-       ss, at most 2.5); the lost words: open
+       ss, at most 2.5); bench ``startfull``, which fails on release
+       1.1's RTL (run record 012)
    * - E1-2
      - "At most three mclk cycles old" cannot hold: a count change
        reaches the read after one aclk edge, the crossing (up to 12 ns)
@@ -380,6 +390,58 @@ The following table gives each finding, its fix and its answer.
      - ECO 1 document corrected; the margin to the clear (about 64 ns
        against 12 ns) stands.
      - reading of the record manager (no test)
+   * - B-1
+     - Only the event FIFO's release synchroniser moves to free aclk in
+       the plan of revision B; if the full flag or a register after the
+       synchroniser stays gated, a record that stopped with seven events
+       stored refuses the trigger on the next record's first word
+       (pre = 0) from the stale flag.
+     - high
+     - The full flag is combinational from the free synchroniser's output
+       and the gated write pointer, which does not move while the gate is
+       shut; the specification says so (sections 2.2, 8 and 10.1).
+     - bench ``startfull`` (a stop with seven events stored, then a
+       trigger on the first word of the next record)
+   * - B-2
+     - At the new latency a second DCMD write, or a STATUS read, acts on
+       the edge at which the first command's slot ends; the plan named no
+       edge for "two slots after the write" or for dcmd_busy, so a
+       verifier could not tell whether the second write is issued.
+     - medium
+     - The ports and registers document, section 6.2, counts the slot
+       from the edge at which the write acts, gives dcmd_busy's edges,
+       and states that the second write is accepted and the STATUS read
+       returns dcmd_busy = 0.
+     - bench ``registers`` (back-to-back DCMD writes, and a DCMD write
+       then a STATUS read)
+   * - B-3
+     - The plan counted a read into the full flag exactly four aclk edges
+       later; through a synchroniser it is four or five, so a bench built
+       on the plan fails a correct design under the synchroniser model.
+     - low
+     - Section 2 of the ports and registers document gives a window
+       (counted from five edges, not within the last four) and names the
+       read's edge.
+     - documents; bench ``overflow`` with the synchroniser model
+       (``make bench-meta``)
+   * - B-4
+     - The specification, section 14, gave release 1.1's read path as two
+       crossings within 5.4 ns; the floorplan document gives one crossing
+       in each of two cycles of 5.04 ns.
+     - low
+     - Section 14 corrected.
+     - documents
+   * - B-5
+     - The floorplan document's expected slacks (section 10.2) did not
+       reproduce r97's placed figure they cite (0.30 ns apart), and took
+       700 um for a pin distance of up to 850 um.
+     - low
+     - The r97 figure of the register path is -0.23 ns (the -0.53 ns was
+       the record manager's path, also corrected in section 9.5); the
+       distance is 850 um; the table is recomputed and states the
+       smallest slack as about 3 ns.
+     - placement of revision B (``regport_*`` slack lines, run record
+       012)
    * - P-4
      - A readback of an uncaptured segment set rb_uncaptured but not
        rb_refused.

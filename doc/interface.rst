@@ -74,17 +74,54 @@ A word that cannot be stored because either write FIFO is full is dropped
 whole from both channels and counted in DROPS. The record then continues
 with the next stored word: a dropped word takes no address.
 
+A write FIFO is full at an ``aclk`` edge when its stored words, less the
+words that ``mclk`` has read from it, leave at most one entry free. A
+read counts from the ``mclk`` edge that advances the FIFO's read
+pointer: a read at least five ``aclk`` edges before the edge is counted,
+one within the last four is not, and one between may be either, since
+the pointer crosses through a synchroniser. The event FIFO counts a
+released event in the same way, within three ``aclk`` edges. Both follow
+the reads and releases while no record runs, and a record starts only
+once ``mclk`` has emptied both write FIFOs and released every event. No word of a record is therefore dropped at its
+start, and no trigger refused for want of event room, whatever state
+the previous record stopped in (a write FIFO or the event FIFO full among
+them); a word is dropped only where a FIFO is full in fact at that edge.
+Release 1.1 held the FIFOs' view of the reads while no record ran, and so
+dropped and counted up to three words at the start of a record that
+followed one stopped with a FIFO full.
+
 3. Register port
 ================
 
-A request is taken at a rising ``mclk`` edge where ``reg_req`` = 1 and
-``reg_ack`` = 0. ``reg_ack`` is 1 for exactly the next cycle; for a read
-``reg_rdata`` is valid in that cycle and 0 otherwise. The master holds
-``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it sees
+A request is taken at a rising ``mclk`` edge where ``reg_req`` = 1, no
+request was taken at the edge before, and ``reg_ack`` = 0. ``reg_ack`` is 1
+for exactly the second cycle after the edge that took the request (the
+cycle that begins one edge after it); for a read ``reg_rdata`` is valid in
+that cycle and 0 otherwise. The write acts, and the read value is taken
+from the registers, at the edge at which ``reg_ack`` rises. The master
+holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until it sees
 ``reg_ack`` and may present the next request in the cycle after. A request
-is therefore served every two cycles at most. Every address is
+is therefore served every three cycles at most. Every address is
 acknowledged: reserved addresses read 0 and ignore writes, and writes to
 read-only registers are ignored.
+
+The following table gives the cycles of one access, counted from the
+edge that takes the request.
+
+======= ========================== ===========================================
+Edge    Release 1.1                Revision B
+======= ========================== ===========================================
+0       request taken; write acts; request taken into the port registers
+        read value taken; reg_ack
+        rises
+1       reg_ack falls              write acts; read value taken; reg_ack rises
+2       next request may be taken  reg_ack falls
+3                                  next request may be taken
+======= ========================== ===========================================
+
+The extra cycle lets the port registers stand at the ``reg_*`` pins and
+the register file beside the schedulers that use its fields (block
+specification, section 14).
 
 4. Readback port
 ================
@@ -191,10 +228,17 @@ written, with bit 8 = 0.
   during a record act at the next record.
 * DRAM_T0 to DFI_T act at once. They are to be changed only while
   DFI_CTRL.sched_en = 0; with sched_en = 1 a change can break DRAM timing.
-* DCMD issues one command on each selected channel at phase 0, two slots
-  after the write once no run is in flight, and only while
-  DFI_CTRL.sched_en = 0. With sched_en = 1 it is ignored. A DCMD write
-  while the previous one is pending (dcmd_busy = 1) is ignored.
+* DCMD issues one command on each selected channel at phase 0, in the
+  slot that begins two edges after the edge at which the write acts
+  (section 3) once no run is in flight, and only while DFI_CTRL.sched_en = 0. With
+  sched_en = 1 it is ignored. STATUS.dcmd_busy is 1 from the edge after
+  the one at which the write acts until the edge that begins the
+  command's slot. A DCMD write that acts while dcmd_busy = 1 is ignored.
+  At the register port's fastest rate (one access every three cycles) a
+  second DCMD write, with no run in flight, acts after the first command
+  is issued and is therefore accepted, and a STATUS read in its place
+  returns dcmd_busy = 0. Release 1.1, one cycle faster, ignored the
+  second write.
 * Writing CTRL.run = 1 while the block is not stopped, or while a readback
   or the segment-table clear runs, is remembered: the record starts once
   all three have ended. Writing run = 0 before the record starts cancels it.
@@ -203,7 +247,8 @@ written, with bit 8 = 0.
   rb_uncaptured = 0) and the running readback goes on.
 * DROPS and REFUSED count in the ``aclk`` domain and cross as Gray codes.
   They clear when a record starts and saturate at 0xFFFF. A read returns a
-  value that the count held at most five ``mclk`` cycles before the read
+  value that the count held at most five ``mclk`` cycles before the edge
+  at which its read value is taken (section 3)
   (one ``aclk`` edge to the Gray register, the crossing and two
   synchroniser stages), and never a mix of two values.
 * At a record start the reads of DROPS and REFUSED turn to the new record

@@ -54,7 +54,12 @@ Two gates stand near the roots (``sky130_fd_sc_hd__sdlclkp``, test enable on
 high by the free-running ingress control while a record runs and while a
 stop is draining. The reset synchroniser, the run synchroniser, the stop
 acknowledgement and the hold handshake are on free ``aclk``, so the gate
-never stops the logic that opens it (DR-07).
+never stops the logic that opens it (DR-07). The write FIFOs' read-pointer
+synchronisers and full flags and the event FIFO's release synchroniser
+are on free ``aclk`` too, so the FIFOs' room follows ``mclk``'s reads and
+releases while the gate is shut (E1-1). The event FIFO's full flag is
+combinational from that synchroniser's output and the gated write
+pointer, which does not move while the gate is shut (B-1).
 
 ``u_cg_mdp`` gates ``mclk`` for the write FIFOs' read side, the DFI data
 paths, the readback write side and the record manager's address generators
@@ -376,29 +381,123 @@ refresh and a read group.
 8. Clock-domain crossings
 =========================
 
-The following table lists every crossing and its scheme.
+Every synchroniser is an ``amc_sync`` (two stages) or an
+``amc_rst_sync``. The following table lists every crossing, its scheme,
+the clock of its synchroniser, and what the synchroniser holds while that
+clock's gate is shut.
 
-======================= =========== =========== ===============================
-Signal                  From        To          Scheme
-======================= =========== =========== ===============================
-rst_n                   pin         each        reset synchroniser, 2 stages
-write FIFO pointers     aclk/mclk   mclk/aclk   Gray, 10 bits, 2 stages
-event FIFO pointers     aclk/mclk   mclk/aclk   Gray, 4 bits mod 16, 2 stages
-event FIFO words        aclk        mclk        held, read behind the pointer
-run request             mclk        aclk        level, 2 stages
-stop acknowledgement    aclk        mclk        level, 2 stages
-hold request, segment   mclk        aclk        four-phase handshake, data held
-hold grant, refusal     aclk        mclk        levels, 2 stages
-DROPS, REFUSED          aclk        mclk        Gray counts, 2 stages
-record settings         mclk        aclk        static during a record
-readback counters       mclk/dclk   dclk/mclk   Gray, 4 bits mod 16, 2 stages
-readback buffer         mclk        dclk        held, read behind the counter
-readback end            dclk        mclk        through the read counter
-======================= =========== =========== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 26 16 40
 
-In release 1.2 (ECO 1 document) the register block reads DROPS and
-REFUSED as 0 from a record start until the synchronised code of the clear
-has read 0, so that no read shows a mix of the old and the new code.
+   * - Signal
+     - From
+     - To
+     - Scheme
+     - Clock
+     - While the gate is shut
+   * - rst_n
+     - pin
+     - each
+     - reset synchroniser, 2 stages
+     - free aclk, mclk, dclk
+     - follows rst_n (no gate)
+   * - write FIFO read pointer
+     - mclk
+     - aclk
+     - Gray, 10 bits, 2 stages
+     - free aclk
+     - follows the reads (no gate)
+   * - write FIFO write pointer
+     - aclk
+     - mclk
+     - Gray, 10 bits, 2 stages
+     - gated mclk
+     - the last write pointer: the mclk gate opens before a record writes and shuts only after its last pointer has crossed (section 2.2)
+   * - event FIFO release pointer
+     - mclk
+     - aclk
+     - Gray, 4 bits mod 16, 2 stages
+     - free aclk
+     - follows the releases (no gate)
+   * - event FIFO write pointer
+     - aclk
+     - mclk
+     - Gray, 4 bits mod 16, 2 stages
+     - free mclk
+     - follows the writes (no gate)
+   * - event FIFO words
+     - aclk
+     - mclk
+     - held, read behind the pointer
+     - none
+     - no synchroniser
+   * - run request
+     - mclk
+     - aclk
+     - level, 2 stages
+     - free aclk
+     - follows (no gate)
+   * - stop acknowledgement
+     - aclk
+     - mclk
+     - level, 2 stages
+     - free mclk
+     - follows (no gate)
+   * - hold request, segment
+     - mclk
+     - aclk
+     - four-phase handshake, data held
+     - free aclk
+     - follows (no gate)
+   * - hold grant, refusal
+     - aclk
+     - mclk
+     - levels, 2 stages
+     - free mclk
+     - follows (no gate)
+   * - DROPS, REFUSED
+     - aclk
+     - mclk
+     - Gray counts, 2 stages
+     - free mclk
+     - follows (no gate)
+   * - record settings
+     - mclk
+     - aclk
+     - static during a record
+     - none
+     - no synchroniser
+   * - readback read counter
+     - dclk
+     - mclk
+     - Gray, 4 bits mod 16, 2 stages
+     - gated mclk
+     - an older count, which shows less room, so the write side is only held back; fresh two edges after the gate opens
+   * - readback write counter
+     - mclk
+     - dclk
+     - Gray, 4 bits mod 16, 2 stages
+     - free dclk
+     - follows (no gate)
+   * - readback buffer
+     - mclk
+     - dclk
+     - held, read behind the counter
+     - none
+     - no synchroniser
+   * - readback end
+     - dclk
+     - mclk
+     - through the read counter
+     - gated mclk
+     - as the read counter
+
+The register file reads DROPS and REFUSED as 0 from a record start until
+the synchronised code of the clear has read 0, so that no read shows a
+mix of the old and the new code (ports and registers document, section
+6.2). ECO 1 made that change on release 1.1's layout; revision B has it
+in the RTL.
 
 9. Design for test
 ==================
@@ -422,13 +521,18 @@ Instance             Module               Clock
 ==================== ==================== ===============================
 u_rst_sync_a/m/d     amc_rst_sync         aclk, mclk, dclk (free)
 u_cg_acq, u_cg_mdp   amc_cg               aclk, mclk roots
+u_regport            amc_regport          mclk
 u_regs               amc_regs             mclk
 u_ingress            amc_ingress          aclk (control free, datapath gated)
-u_evfifo             amc_evfifo           aclk gated write, mclk read
+u_evfifo             amc_evfifo           aclk gated write, free release
+                                          synchroniser and full flag,
+                                          mclk read
 u_rec                amc_recmgr           mclk; address generators gated
 u_rec.u_segtab       amc_sram_256x32      mclk
 u_ch0, u_ch1         amc_channel          as its units below
-u_chN.u_wfifo        amc_wfifo            aclk gated write, mclk gated read
+u_chN.u_wfifo        amc_wfifo            aclk gated write, free read-
+                                          pointer synchroniser, register
+                                          and full flag, mclk gated read
 u_chN.u_wfifo.u_ram  amc_sram_512x32 (x4) aclk port 0, mclk port 1
 u_chN.u_sched        amc_sched            mclk
 u_chN.u_dfi          amc_dfi              mclk gated
@@ -437,6 +541,13 @@ u_rb                 amc_readback         mclk gated, dclk
 
 10.2 Contracts between units
 ----------------------------
+
+Register port to register file. ``u_regport`` takes a request at the
+pins into ``port_we``, ``port_addr`` and ``port_wdata``, which hold until
+the next request, and raises ``port_req`` for one cycle. The register
+file acts on the request at the next edge. ``port_rdata`` is the read
+value of ``port_addr``, combinational in the register file, and
+``u_regport`` registers it into ``reg_rdata`` with ``reg_ack``.
 
 Register words. ``cfg_t0``, ``cfg_t1``, ``cfg_t2`` and ``cfg_dfi_t`` are the
 DRAM_T0, DRAM_T1, DRAM_T2 and DFI_T registers as laid out in the ports
@@ -520,9 +631,10 @@ columns and 73 um channels between rows, each row channel holding a strip
 of rows for the buffers of the SRAM pins, and a like strip north of the
 field; both channels' logic in a south band under the DFI pins (channel
 0 west, channel 1 east); the ingress, event FIFO, record manager and
-registers in a west strip under the sample pins (on release 1.1's layout
-most of the record manager and the registers stand beside the
-schedulers in the south band); and the readback in an
+register port in a west strip under the sample pins (most of the record
+manager and the register file stand beside the schedulers in the south
+band, and revision B holds the register port's own registers at the
+``reg_*`` pins, floorplan document, section 10); and the readback in an
 east strip, its dclk output registers at the strip's north end under the
 ``rb_*`` pins. The outline of release 1.1 is 1.540 : 1 (2,539.20 x
 1,648.32 um), the requirements' rectangle of about 3:2 (floorplan
@@ -558,11 +670,13 @@ capture flops of their read data (late), and the FIFO SRAMs' write clocks
 
 The top-level bench is self-checking: a DRAM model with a DDR3 timing
 checker on each DFI port, a scoreboard of the stored words and of the
-segment table, a display sink that compares every readback word, and a
-watchdog of 400 us a run. Each run ends on one BENCH PASS or BENCH FAIL
-line. The sign-off command runs twelve runs, its largest number, within a
-budget of 40 s together. The runs at commit 6b904ca took 15.0 s (sign-off
-``bench`` check, run mut-bench).
+segment table, a display sink that compares every readback word, a
+register-port checker and a watchdog. Each run ends on one BENCH PASS or
+BENCH FAIL line. The sign-off command runs twelve runs, its largest
+number, within a budget of 40 s together. The twelve runs of revision B
+took 5.4 s (sign-off ``bench`` check, run so_cov).
+
+The following table lists the runs.
 
 ============ ==============================================================
 Run          What it exercises
@@ -574,38 +688,117 @@ hold         held segment, hold refusals, tRCD 13, hold at a trigger edge
 backpressure display back-pressure, read-data gaps, CL 11, tFAW 63
 restart      stop in traffic, remembered and cancelled starts, early stop
 overflow     refresh spacing, drops under slow refresh
-registers    every register, direct commands, a single record
-reset        reset during a readback; a readback of 8,200 words cut by
-             reset
-dclk_stop    dclk stopped across a reset
-model (x2)   the reference model's four cases
+registers    every register, direct commands, a single record, requests
+             at the port's full rate
+reset        reset during a readback; dclk stopped across a reset; a
+             readback of 8,200 words cut by reset
+model        the reference model's four cases
+counts       DROPS and REFUSED read around 16 record starts
+startfull    eight record starts after a stop with a FIFO full
 ============ ==============================================================
 
-The runs that keep the DDR3-800 timings (workload, triggers, restart,
-registers, reset, dclk_stop, model) bring the DRAM up without writing
-DRAM_T0 to DFI_T: they read the four registers back and check their
-reset values. The scheduler's timer load values then come from the reset
-alone. The other runs write their timings with the scheduler off.
+The watchdog ends a run after 400 us of simulated time, and counts and
+startfull after 1,600 us, since each of them drops 0xFFFF words at full
+rate (1.05 ms).
 
-The bench of ECO 1 (ECO 1 document) is the bench above patched with one
-run more, ``counts``, whose watchdog is 1,600 us. It ends 16 records
-with drops and refusals at non-zero counts (one at 0xFFFF) and reads
-DROPS and REFUSED as fast as the register port allows around each
-start, against section 6.2 of the ports and registers document. To keep
-twelve runs, the ECO's description runs the four model cases in one run.
-The run passes without the synchroniser model too, where no synchroniser
-can mix bits; with the model (``make eco-meta``) it fails on the RTL of
-release 1.1.
+The register-port checker holds every access to section 3 of the ports
+and registers document. A request is taken where ``reg_req`` = 1,
+``reg_ack`` = 0 and the edge before took none, ``reg_ack`` must be 1 in
+exactly the second cycle after the taking edge, and ``reg_rdata`` must be
+0 outside a read's acknowledgement. The plusarg ``+reg_ack_cycle=1``
+selects release 1.1's first cycle, which is needed only to run the bench
+on that release's RTL. Checks that count ``mclk`` edges from an access
+count them from the edge at which its write acts and its read value is
+taken, where ``reg_ack`` rises.
+
+The registers run also writes DCMD twice at the port's fastest rate, to
+different commands and channels, and once more followed at that rate by
+a read of STATUS. Each command must appear at phase 0 in exactly the
+slot that section 6.2 of the ports and registers document gives, counted
+from the edge at which its write acts, no other command may appear, and
+the read must return dcmd_busy = 0. A DCMD write that acts while
+dcmd_busy = 1 cannot be made at that rate with no run in flight, so the
+run makes none. On release 1.1's RTL the run fails, since that release
+ignores the second write and the read returns dcmd_busy = 1.
+
+The runs that keep the DDR3-800 timings (workload, triggers, restart,
+registers, reset, model, counts, startfull) bring the DRAM up without
+writing DRAM_T0 to DFI_T: they read the four registers back and check
+their reset values. The scheduler's timer load values then come from the
+reset alone. The other runs write their timings with the scheduler off.
+
+The run counts came with ECO 1 (ECO 1 document) and is part of the bench
+now. To keep twelve runs, the four model cases share one run, and the
+reset run takes the phase with dclk stopped. It ends 16 records with
+drops and refusals at non-zero counts (one at 0xFFFF) and reads DROPS and
+REFUSED as fast as the register port allows around each start, against
+section 6.2 of the ports and registers document. It passes without the
+synchroniser model, where no synchroniser can mix bits. On release 1.1's
+RTL it fails, because that release reads the final count after
+STATUS.stopped has fallen, and with the model it also reads mixes of two
+counts.
+
+The run startfull answers finding E1-1 (section 14). Each of eight
+records stops with the DRAM writes held (DFI_CTRL.sched_en = 0), in turn
+with both write FIFOs and the event FIFO full and words dropped (0xFFFF
+at the first stop), and with the event FIFO alone full. The writes are
+released once the acquisition gate has shut, with ``aclk`` edges 0.5 ns
+after ``mclk`` edges, and the next record starts at one of four run-write
+phases against ``aclk``, with samples at full rate through its start and
+a strobe on each of its first words. Its first stored word must carry an
+accepted trigger, DROPS and REFUSED must read 0, every word from the first
+stored one on must reach its address in order, and the first stored word
+must follow the run write by as many ``aclk`` edges as after the other
+kind of stop at the same phase. On release 1.1's RTL the run fails: each
+start after a stop with the write FIFOs full drops and counts three
+words, and each start after a stop with the event FIFO full refuses its
+first trigger.
+
+The synchroniser model (``tests/meta/amc_sync_meta.sv``) replaces
+``amc_sync``, and so every data synchroniser of the block, in a build of
+the bench: a bit that changed within a tenth of the capturing clock's
+period before its edge resolves to either value. ``make bench-meta``
+first checks that counts fails with the model on release 1.1's RTL with
+reads that mix two counts, then runs the twelve runs with the model
+twice, at the bench's own clock phases and with ``aclk`` moved 1 ns, and
+fails if any run fails. At both sets of phases no ``aclk`` edge falls
+within 1.6 ns after an ``mclk`` edge, so the synchronisers on ``aclk``
+capture within the aperture only in the drains of startfull.
+
+The reset synchroniser ``amc_rst_sync`` takes no such model. Its input is
+a constant 1, so its only crossing is the release of ``rst_n``, and a
+domain leaves reset two of its own edges after ``rst_n`` rises (section
+2.3) only where that release is clear of the edge. The bench releases
+``rst_n`` at least 1.5 ns from every edge of the running clocks and checks
+the edge exactly: a register read held over the release must be taken at
+the third ``mclk`` edge after it, the first out of reset. A model acts
+only on a release within its aperture, and there it moves the domain's
+release by one edge, which that check reports as a fault. Such a model
+would therefore either never act or fail the bench by design.
 
 13.2 Mutants
 ------------
 
 The sign-off command's mutant check draws 30 mutants over all modules
-and 20 in control logic and runs the bench against each. Run whole4 left
-three survivors of 30 and two of 20. Each is answered below. At commit
-6b904ca the same draw gives 28 of 30 and 19 of 20 caught (sign-off
-``mutants`` check, run mut-mutants); coverage is unchanged at 99.7 % of
-lines and 98.1 % of branches (run mut-coverage).
+and 20 in control logic and runs the bench against each. On revision B's
+RTL the draw catches 29 of 30 and 19 of 20 (sign-off ``mutants`` check,
+run so_cov), and the bench covers 99.7 % of the lines and 97.9 % of the
+branches (run so_cov). The draw is numbered over the RTL of its run, so
+its survivors carry other numbers than those of the table below, which
+answers the survivors of release 1.1's RTL (run whole4 left three of 30
+and two of 20; commit 6b904ca, 28 of 30 and 19 of 20). Revision B's two
+survivors belong to the table's own kinds:
+
+* Survivor 4 (all modules) inverts one all-ones flag, that of bits
+  [19:16], in the lookahead carry into bits [23:20] of the count-down of
+  channel 0's read generator (``u_rec.u_rd0.left_high_less``, from the
+  package's ``count_down``). The count-down takes the words-left count's
+  bits [24:2], so the carry differs only where bits [17:2] of the count
+  are 0, which a claim reaches with at least 2^18 = 262,144 words left:
+  mutant 5's case below.
+* Survivor 98 (control logic) holds the load condition of channel 0's
+  DFI command registers at 1 for ``dfi_cs_n``, so that it loads in every
+  cycle: mutant 99 below, proved equal by ``make proof``.
 
 ===== ============================================= ===========================
 No.   Change                                        Answer
@@ -654,9 +847,10 @@ count-down function of the block's package) that only high counts reach:
 
 One stored word takes one ``aclk`` cycle, so the records alone take
 4.19 ms and 67.1 ms of simulated time; the reads take 7.86 ``mclk`` a
-word, 24.7 ms for 262,144 words. The bench simulates about 75 us a second
-(the reset run: 179 us in 2.4 s), so mutant 5 needs about 6 minutes and
-mutant 30 over an hour, against 40 s for all runs. The words-left counts
+word, 24.7 ms for 262,144 words. Revision B's bench simulates about
+500 us a second (the reset run: 203 us in 0.43 s), so mutant 5 needs
+about a minute and mutant 30 about a quarter of an hour, against 40 s
+for all twelve runs. The words-left counts
 are internal, and no register shows them. These two stay survivors; the
 bar of 26 of 30 allows for such counters.
 
@@ -680,3 +874,48 @@ end in a counterexample, and do: the same change without the first-cycle
 reset, a bus that keeps its last command, and mutant 107's inverted
 enable. An undecided proof, a tool error or a changed RTL text fails the
 script. ``make test`` runs it.
+
+14. Revision B
+==============
+
+Revision B is the RTL of release 1.1 with three changes. The following
+table gives each with its reason; the design review document gives the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Test
+   * - The write FIFOs' read-pointer synchronisers, read-pointer
+       registers and full flags, and the event FIFO's release
+       synchroniser, run on free ``aclk``; the event FIFO's full flag is
+       combinational from that synchroniser (sections 2.2 and 8)
+     - Finding E1-1 (high): after a record stopped with a write FIFO
+       full in the ``aclk`` view, the next record dropped and counted
+       up to three words, since the full flag held the view of the last
+       gated edge
+     - bench run ``startfull`` (a record start after a stop with a
+       write FIFO full, and one after a stop with seven events stored
+       and a trigger on the first word), which fails on release 1.1's
+       RTL
+   * - DROPS and REFUSED read 0 from a record start until the clear has
+       crossed (ports and registers document, section 6.2)
+     - ECO 1: a read around a record start could return a mix of the
+       old and the new Gray code; ECO 1 made the change on release 1.1's
+       layout, and revision B has it in the RTL
+     - bench run ``counts``, which fails on release 1.1's RTL with the
+       synchroniser model
+   * - The register port is split: ``u_regport`` registers the request
+       and the read data at the ``reg_*`` pins, and ``u_regs`` keeps the
+       register file; an access takes one ``mclk`` cycle more (ports and
+       registers document, section 3)
+     - The register file stands beside the schedulers, 1,530 um from the
+       pins. A read crossed the die in each of two cycles, within 5.04 ns
+       each (floorplan document, section 10.1). Its first cycle was
+       mclk's worst path at ss on release 1.1 (+0.472 ns) and ECO 1's
+       (+0.055 ns)
+     - every bench run through the register port; the bench checks the
+       acknowledgement cycle

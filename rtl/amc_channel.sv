@@ -6,6 +6,7 @@ module amc_channel
   import amc_pkg::*;
 (
   // clocks and resets
+  input  logic                aclk,
   input  logic                aclk_g,
   input  logic                rst_an,
   input  logic                mclk,
@@ -80,6 +81,7 @@ module amc_channel
 
   // write FIFO
   amc_wfifo u_wfifo (
+    .aclk       (aclk),
     .aclk_g     (aclk_g),
     .rst_an     (rst_an),
     .wr_en      (wr_en),

@@ -6,11 +6,14 @@
 // An entry is read only behind the synchronised write pointer, and is not
 // overwritten before the synchronised release pointer has passed it, so
 // the data need no synchroniser (specification, section 8: held, read
-// behind the pointer). Pointers are 4 bits, modulo 16.
+// behind the pointer). Pointers are 4 bits, modulo 16. The release
+// pointer's synchroniser runs on free aclk, so full follows the releases
+// while the acquisition gate is closed.
 module amc_evfifo
   import amc_pkg::*;
 (
-  // write side, gated aclk
+  // write side, free and gated aclk
+  input  logic            aclk,
   input  logic            aclk_g,
   input  logic            rst_an,
   input  logic            wr_en,
@@ -94,9 +97,9 @@ module amc_evfifo
     end
   end
 
-  // Release pointer into aclk
+  // Release pointer into free aclk
   amc_sync #(.WIDTH(4)) u_sync_rel (
-    .clk   (aclk_g),
+    .clk   (aclk),
     .rst_n (rst_an),
     .d     (rel_gray),
     .q     (rel_gray_a)

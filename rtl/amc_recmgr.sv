@@ -24,6 +24,7 @@ module amc_recmgr
   output logic [23:0]       rec_post,
   output logic              rec_single,
   output logic              acq_run,
+  output logic              rec_start,
   input  logic              stop_ack,
 
   // registers: readback request
@@ -152,7 +153,6 @@ module amc_recmgr
   run_state_t        run_state;
   logic              ack_seen;
   rb_state_t         rb_state;
-  logic              rec_start;
   logic              clean;
   logic [7:0]        sweep_addr;
   logic [ADDR_W-1:0] pos_mask;

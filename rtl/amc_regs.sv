@@ -7,13 +7,12 @@ module amc_regs (
   input  logic        mclk,
   input  logic        rst_mn,
 
-  // register port
-  input  logic        reg_req,
-  input  logic        reg_we,
-  input  logic [7:0]  reg_addr,
-  input  logic [31:0] reg_wdata,
-  output logic [31:0] reg_rdata,
-  output logic        reg_ack,
+  // requests from the port registers
+  input  logic        port_req,
+  input  logic        port_we,
+  input  logic [7:0]  port_addr,
+  input  logic [31:0] port_wdata,
+  output logic [31:0] port_rdata,
 
   // record settings
   output logic        cfg_run,
@@ -56,6 +55,7 @@ module amc_regs (
   input  logic        st_rb_uncaptured,
   input  logic [8:0]  st_last_seg,
   input  logic [1:0]  init_complete,
+  input  logic        rec_start,
 
   // aclk counters as Gray codes
   input  logic [15:0] drops_gray,
@@ -87,15 +87,11 @@ module amc_regs (
   // ------------------------------------------------------------------------
   // Request decode
   // ------------------------------------------------------------------------
-  // A request is taken once; reg_ack blocks the held request in its
-  // acknowledgement cycle.
-  logic take;
+  // port_req is 1 for one cycle a request; the port registers hold the
+  // rest until the next request.
   logic write;
-  logic read;
 
-  assign take  = reg_req & ~reg_ack;
-  assign write = take & reg_we;
-  assign read  = take & ~reg_we;
+  assign write = port_req & port_we;
 
   // ------------------------------------------------------------------------
   // Record settings and readback segment
@@ -111,29 +107,29 @@ module amc_regs (
       rb_seg       <= 8'd0;
       rb_start     <= 1'b0;
     end else begin
-      if (write && reg_addr == ADDR_CTRL) begin
-        cfg_run    <= reg_wdata[0];
-        cfg_single <= reg_wdata[1];
+      if (write && port_addr == ADDR_CTRL) begin
+        cfg_run    <= port_wdata[0];
+        cfg_single <= port_wdata[1];
       end
 
-      if (write && reg_addr == ADDR_REC_GEOM) begin
-        cfg_seg_last <= reg_wdata[7:0];
-        cfg_seg_log2 <= reg_wdata[12:8];
+      if (write && port_addr == ADDR_REC_GEOM) begin
+        cfg_seg_last <= port_wdata[7:0];
+        cfg_seg_log2 <= port_wdata[12:8];
       end
 
-      if (write && reg_addr == ADDR_REC_PRE) begin
-        cfg_pre <= reg_wdata[23:0];
+      if (write && port_addr == ADDR_REC_PRE) begin
+        cfg_pre <= port_wdata[23:0];
       end
 
-      if (write && reg_addr == ADDR_REC_POST) begin
-        cfg_post <= reg_wdata[23:0];
+      if (write && port_addr == ADDR_REC_POST) begin
+        cfg_post <= port_wdata[23:0];
       end
 
-      if (write && reg_addr == ADDR_RB_CTRL) begin
-        rb_seg <= reg_wdata[7:0];
+      if (write && port_addr == ADDR_RB_CTRL) begin
+        rb_seg <= port_wdata[7:0];
       end
 
-      rb_start <= write & (reg_addr == ADDR_RB_CTRL) & reg_wdata[8];
+      rb_start <= write & (port_addr == ADDR_RB_CTRL) & port_wdata[8];
     end
   end
 
@@ -173,29 +169,29 @@ module amc_regs (
       cfg_t_chg  <= 1'b0;
     end else begin
       // the words below change only in the cycle after their write
-      cfg_t_chg <= write & ((reg_addr == ADDR_DRAM_T0) | (reg_addr == ADDR_DRAM_T1)
-                          | (reg_addr == ADDR_DRAM_T2));
+      cfg_t_chg <= write & ((port_addr == ADDR_DRAM_T0) | (port_addr == ADDR_DRAM_T1)
+                          | (port_addr == ADDR_DRAM_T2));
 
-      if (write && reg_addr == ADDR_DRAM_T0) begin
-        dram_cl   <= reg_wdata[3:0];
-        dram_cwl  <= reg_wdata[7:4];
-        dram_trcd <= reg_wdata[11:8];
-        dram_trp  <= reg_wdata[15:12];
-        dram_tras <= reg_wdata[21:16];
-        dram_trc  <= reg_wdata[29:24];
+      if (write && port_addr == ADDR_DRAM_T0) begin
+        dram_cl   <= port_wdata[3:0];
+        dram_cwl  <= port_wdata[7:4];
+        dram_trcd <= port_wdata[11:8];
+        dram_trp  <= port_wdata[15:12];
+        dram_tras <= port_wdata[21:16];
+        dram_trc  <= port_wdata[29:24];
       end
 
-      if (write && reg_addr == ADDR_DRAM_T1) begin
-        dram_twr  <= reg_wdata[4:0];
-        dram_twtr <= reg_wdata[10:8];
-        dram_trtp <= reg_wdata[14:12];
-        dram_trrd <= reg_wdata[18:16];
-        dram_tfaw <= reg_wdata[29:24];
+      if (write && port_addr == ADDR_DRAM_T1) begin
+        dram_twr  <= port_wdata[4:0];
+        dram_twtr <= port_wdata[10:8];
+        dram_trtp <= port_wdata[14:12];
+        dram_trrd <= port_wdata[18:16];
+        dram_tfaw <= port_wdata[29:24];
       end
 
-      if (write && reg_addr == ADDR_DRAM_T2) begin
-        dram_trfc  <= reg_wdata[8:0];
-        dram_trefi <= reg_wdata[31:16];
+      if (write && port_addr == ADDR_DRAM_T2) begin
+        dram_trfc  <= port_wdata[8:0];
+        dram_trefi <= port_wdata[31:16];
       end
     end
   end
@@ -222,18 +218,18 @@ module amc_regs (
       cfg_sched_en   <= 1'b0;
       cfg_odt_en     <= 1'b0;
     end else begin
-      if (write && reg_addr == ADDR_DFI_T) begin
-        dfi_wrlat     <= reg_wdata[4:0];
-        dfi_rddata_en <= reg_wdata[12:8];
-        dfi_rdlat     <= reg_wdata[20:16];
+      if (write && port_addr == ADDR_DFI_T) begin
+        dfi_wrlat     <= port_wdata[4:0];
+        dfi_rddata_en <= port_wdata[12:8];
+        dfi_rdlat     <= port_wdata[20:16];
       end
 
-      if (write && reg_addr == ADDR_DFI_CTRL) begin
-        cfg_reset_n    <= reg_wdata[0];
-        cfg_cke        <= reg_wdata[1];
-        cfg_init_start <= reg_wdata[2];
-        cfg_sched_en   <= reg_wdata[3];
-        cfg_odt_en     <= reg_wdata[4];
+      if (write && port_addr == ADDR_DFI_CTRL) begin
+        cfg_reset_n    <= port_wdata[0];
+        cfg_cke        <= port_wdata[1];
+        cfg_init_start <= port_wdata[2];
+        cfg_sched_en   <= port_wdata[3];
+        cfg_odt_en     <= port_wdata[4];
       end
     end
   end
@@ -250,7 +246,7 @@ module amc_regs (
   logic [2:0]  dcmd_bank;
   logic [3:0]  dcmd_code;
 
-  assign dcmd_accept = write & (reg_addr == ADDR_DCMD) & ~cfg_sched_en & ~dcmd_busy0 & ~dcmd_busy1;
+  assign dcmd_accept = write & (port_addr == ADDR_DCMD) & ~cfg_sched_en & ~dcmd_busy0 & ~dcmd_busy1;
 
   always_ff @(posedge mclk or negedge rst_mn) begin
     if (!rst_mn) begin
@@ -261,13 +257,13 @@ module amc_regs (
       dcmd_valid1  <= 1'b0;
     end else begin
       if (dcmd_accept) begin
-        dcmd_address <= reg_wdata[13:0];
-        dcmd_bank    <= reg_wdata[18:16];
-        dcmd_code    <= reg_wdata[23:20];
+        dcmd_address <= port_wdata[13:0];
+        dcmd_bank    <= port_wdata[18:16];
+        dcmd_code    <= port_wdata[23:20];
       end
 
-      dcmd_valid0 <= dcmd_accept & reg_wdata[24];
-      dcmd_valid1 <= dcmd_accept & reg_wdata[25];
+      dcmd_valid0 <= dcmd_accept & port_wdata[24];
+      dcmd_valid1 <= dcmd_accept & port_wdata[25];
     end
   end
 
@@ -305,6 +301,33 @@ module amc_regs (
     .q     (refused_gray_sync)
   );
 
+  // Counts of the new record
+  // From a record start each count reads 0 until its synchronised code has
+  // read 0, since the ingress clears the count in one step and the code
+  // can change in many bits at once; the code is 0 only once every bit of
+  // the clear has crossed.
+  logic drops_clearing;
+  logic refused_clearing;
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      drops_clearing   <= 1'b0;
+      refused_clearing <= 1'b0;
+    end else begin
+      if (rec_start) begin
+        drops_clearing <= 1'b1;
+      end else if (drops_gray_sync == 16'h0000) begin
+        drops_clearing <= 1'b0;
+      end
+
+      if (rec_start) begin
+        refused_clearing <= 1'b1;
+      end else if (refused_gray_sync == 16'h0000) begin
+        refused_clearing <= 1'b0;
+      end
+    end
+  end
+
   // Gray to binary
   function automatic logic [15:0] from_gray(input logic [15:0] gray);
     logic [15:0] count;
@@ -333,7 +356,7 @@ module amc_regs (
   logic [31:0] read_value;
 
   always_comb begin
-    case (reg_addr)
+    case (port_addr)
       ADDR_ID:       read_value = ID_VALUE;
       ADDR_CTRL:     read_value = {30'b0, cfg_single, cfg_run};
       ADDR_STATUS:   read_value = status;
@@ -353,21 +376,15 @@ module amc_regs (
     endcase
   end
 
+  // A count under its clear reads 0
+  logic count_clearing;
+
+  assign count_clearing = ((port_addr == ADDR_DROPS) & drops_clearing)
+                        | ((port_addr == ADDR_REFUSED) & refused_clearing);
+
   // ------------------------------------------------------------------------
-  // Acknowledgement
+  // Read data to the port registers
   // ------------------------------------------------------------------------
-  // reg_rdata is 0 but in the cycle after a read, which is also a cycle of
-  // reg_ack; outside a read and the cycle after it, it holds its 0.
-  always_ff @(posedge mclk or negedge rst_mn) begin
-    if (!rst_mn) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= take;
-      if (read || reg_ack) begin
-        reg_rdata <= read ? read_value : 32'h0000_0000;
-      end
-    end
-  end
+  assign port_rdata = count_clearing ? 32'h0000_0000 : read_value;
 
 endmodule

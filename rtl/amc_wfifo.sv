@@ -5,11 +5,14 @@
 // Four 512 x 32 SRAMs hold one 128-bit word per address, lane i in
 // wr_data[32i +: 32]. Port 0 is written on aclk_g, port 1 read on mclk_g.
 // Pointers are 10 bits (one wrap bit) and cross as Gray codes through
-// two-flop synchronisers (specification, section 8).
+// two-flop synchronisers (specification, section 8). The read pointer's
+// synchroniser and the full flag run on free aclk, so full follows the
+// reads while the acquisition gate is closed.
 module amc_wfifo
   import amc_pkg::*;
 (
-  // write side, gated aclk
+  // write side, free and gated aclk
+  input  logic               aclk,
   input  logic               aclk_g,
   input  logic               rst_an,
   input  logic               wr_en,
@@ -102,9 +105,9 @@ module amc_wfifo
     end
   end
 
-  // Read pointer into aclk
+  // Read pointer into free aclk
   amc_sync #(.WIDTH(PTR_W)) u_sync_rptr (
-    .clk   (aclk_g),
+    .clk   (aclk),
     .rst_n (rst_an),
     .d     (rptr_gray),
     .q     (rptr_gray_a)
@@ -112,7 +115,7 @@ module amc_wfifo
 
   // The read pointer is converted from Gray into a register, off the path
   // of the full flag
-  always_ff @(posedge aclk_g or negedge rst_an) begin
+  always_ff @(posedge aclk or negedge rst_an) begin
     if (!rst_an) begin
       rptr_a <= '0;
     end else begin
@@ -124,12 +127,14 @@ module amc_wfifo
   // pointers after that edge, with the read pointer of the edge before.
   // A read pointer two edges older than the synchroniser's only makes
   // full more cautious, so the contract holds, and the ingress's word
-  // decision starts at a flop.
+  // decision starts at a flop. The gate closes only after wr_en has been 0
+  // for three edges, so while it is closed the free edges see the level
+  // of the stored words alone.
   logic [PTR_W-1:0] wptr_next;
 
   assign wptr_next = wptr + PTR_W'(wr_en);
 
-  always_ff @(posedge aclk_g or negedge rst_an) begin
+  always_ff @(posedge aclk or negedge rst_an) begin
     if (!rst_an) begin
       full <= 1'b0;
     end else begin

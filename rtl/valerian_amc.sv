@@ -130,16 +130,40 @@ module valerian_amc
   logic [8:0]  st_last_seg;
   logic [15:0] drops_gray;
   logic [15:0] refused_gray;
+  logic        rec_start;
+
+  logic        port_req;
+  logic        port_we;
+  logic [7:0]  port_addr;
+  logic [31:0] port_wdata;
+  logic [31:0] port_rdata;
+
+  // Port registers stand at the reg_* pins, the register file beside the
+  // schedulers that use its fields
+  amc_regport u_regport (
+    .mclk       (mclk),
+    .rst_mn     (rst_mn),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_ack    (reg_ack),
+    .port_req   (port_req),
+    .port_we    (port_we),
+    .port_addr  (port_addr),
+    .port_wdata (port_wdata),
+    .port_rdata (port_rdata)
+  );
 
   amc_regs u_regs (
     .mclk             (mclk),
     .rst_mn           (rst_mn),
-    .reg_req          (reg_req),
-    .reg_we           (reg_we),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
-    .reg_rdata        (reg_rdata),
-    .reg_ack          (reg_ack),
+    .port_req         (port_req),
+    .port_we          (port_we),
+    .port_addr        (port_addr),
+    .port_wdata       (port_wdata),
+    .port_rdata       (port_rdata),
     .cfg_run          (cfg_run),
     .cfg_single       (cfg_single),
     .cfg_seg_last     (cfg_seg_last),
@@ -172,6 +196,7 @@ module valerian_amc
     .st_rb_uncaptured (st_rb_uncaptured),
     .st_last_seg      (st_last_seg),
     .init_complete    ({dfi1_init_complete, dfi0_init_complete}),
+    .rec_start        (rec_start),
     .drops_gray       (drops_gray),
     .refused_gray     (refused_gray)
   );
@@ -244,6 +269,7 @@ module valerian_amc
   logic [EV_W-1:0] ev_rd_data1;
 
   amc_evfifo u_evfifo (
+    .aclk      (aclk),
     .aclk_g    (aclk_g),
     .rst_an    (rst_an),
     .wr_en     (ev_wr),
@@ -310,6 +336,7 @@ module valerian_amc
     .rec_post         (rec_post),
     .rec_single       (rec_single),
     .acq_run          (acq_run),
+    .rec_start        (rec_start),
     .stop_ack         (stop_ack),
     .rb_start         (rb_start),
     .rb_seg           (rb_seg),
@@ -376,6 +403,7 @@ module valerian_amc
   logic         ret_pop1;
 
   amc_channel u_ch0 (
+    .aclk             (aclk),
     .aclk_g           (aclk_g),
     .rst_an           (rst_an),
     .mclk             (mclk),
@@ -427,6 +455,7 @@ module valerian_amc
   );
 
   amc_channel u_ch1 (
+    .aclk             (aclk),
     .aclk_g           (aclk_g),
     .rst_an           (rst_an),
     .mclk             (mclk),

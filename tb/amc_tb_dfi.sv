@@ -351,18 +351,31 @@ module amc_tb_dfi
           $sformatf("%s: direct command %b A=%h BA=%0d, DCMD asked %b A=%h BA=%0d",
                     tag(), cmd, a, b, d.cmd, d.addr, d.bank));
     check($realtime <= d.deadline + mclk_period, $sformatf("%s: direct command late", tag()));
+    if (d.exact) begin
+      check($realtime > d.due - 0.5 * mclk_period && $realtime < d.due + 0.5 * mclk_period,
+            $sformatf("%s: direct command %b A=%h BA=%0d in slot %0d, its DCMD write gives slot %0d",
+                      tag(), cmd, a, b, slot, slot + $rtoi((d.due - $realtime) / mclk_period + 100.5) - 100));
+    end
+  endfunction
+
+  function automatic bit dcmd_overdue(dcmd_t d);
+    if (d.exact) begin
+      return $realtime > d.due + 0.5 * mclk_period;
+    end
+    return $realtime > d.deadline + mclk_period;
   endfunction
 
   function automatic void dcmd_timeouts();
+    dcmd_t d;
     if (CH == 0) begin
-      while (dcmd_q0.size() > 0 && $realtime > dcmd_q0[0].deadline + mclk_period) begin
-        if (!dcmd_q0[0].optional) fail($sformatf("%s: DCMD never issued", tag()));
-        void'(dcmd_q0.pop_front());
+      while (dcmd_q0.size() > 0 && dcmd_overdue(dcmd_q0[0])) begin
+        d = dcmd_q0.pop_front();
+        if (!d.optional) fail($sformatf("%s: DCMD %b A=%h BA=%0d never issued", tag(), d.cmd, d.addr, d.bank));
       end
     end else begin
-      while (dcmd_q1.size() > 0 && $realtime > dcmd_q1[0].deadline + mclk_period) begin
-        if (!dcmd_q1[0].optional) fail($sformatf("%s: DCMD never issued", tag()));
-        void'(dcmd_q1.pop_front());
+      while (dcmd_q1.size() > 0 && dcmd_overdue(dcmd_q1[0])) begin
+        d = dcmd_q1.pop_front();
+        if (!d.optional) fail($sformatf("%s: DCMD %b A=%h BA=%0d never issued", tag(), d.cmd, d.addr, d.bank));
       end
     end
   endfunction

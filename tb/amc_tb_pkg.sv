@@ -142,18 +142,25 @@ package amc_tb_pkg;
   function automatic bit sched_en();   return m_dfictrl[3];       endfunction
   function automatic bit odt_en();     return m_dfictrl[4];       endfunction
 
-  // Direct commands expected on each channel
+  // Direct commands expected on each channel. One written while
+  // dcmd_exact = 1 must be on the DFI in exactly the slot that begins two
+  // edges after the edge at which its write acts, so the DFI models see it
+  // at the edge after that slot (due).
   typedef struct {
     logic [3:0]  cmd;
     logic [13:0] addr;
     logic [2:0]  bank;
     realtime     deadline;
     bit          optional;
+    bit          exact;
+    realtime     due;
   } dcmd_t;
 
   dcmd_t   dcmd_q0[$];
   dcmd_t   dcmd_q1[$];
   realtime dcmd_last_time;
+  bit      dcmd_exact;
+  realtime reg_act_edge;                // edge at which the last acknowledged access acted
 
   function automatic void mirror_reset();
     m_t0      = T0_RESET;
@@ -164,6 +171,7 @@ package amc_tb_pkg;
     m_dfictrl_time = $realtime;
     dcmd_q0.delete();
     dcmd_q1.delete();
+    dcmd_exact = 0;
   endfunction
 
   // Effect of an acknowledged write on the mirror
@@ -187,7 +195,9 @@ package amc_tb_pkg;
           d.addr = data[13:0];
           d.bank = data[18:16];
           d.deadline = $realtime + 5.0 * mclk_period;
-          d.optional = pending;
+          d.optional = pending && !dcmd_exact;
+          d.exact = dcmd_exact;
+          d.due = reg_act_edge + 3.0 * mclk_period;
           if (data[24]) dcmd_q0.push_back(d);
           if (data[25]) dcmd_q1.push_back(d);
           dcmd_last_time = $realtime;
@@ -200,6 +210,18 @@ package amc_tb_pkg;
   // ------------------------------------------------------------------
   // Register accesses waiting for the port
   // ------------------------------------------------------------------
+  // reg_ack is 1 in the reg_ack_cycle-th cycle after the edge that takes a
+  // request: 2 in revision B, 1 in release 1.1 (+reg_ack_cycle=1). The
+  // write acts and the read value is taken at the edge where reg_ack
+  // rises, and back-to-back requests are taken reg_ack_cycle + 1 edges
+  // apart.
+  int          reg_ack_cycle = 2;
+  realtime     reg_acted[int unsigned]; // ticket -> edge at which it acted, while dcmd_exact = 1
+
+  function automatic int reg_period();
+    return reg_ack_cycle + 1;
+  endfunction
+
   typedef struct {
     bit          we;
     logic [7:0]  addr;
@@ -231,8 +253,10 @@ package amc_tb_pkg;
   int unsigned src_base;
   int unsigned src_count;
   int unsigned src_limit = 32'hFFFF_FFFF;
+  bit          src_steady;              // no garbage between arrivals
   int          src_sched[int];          // relative word index -> trigger byte
 
+  realtime     log_time[int];           // pattern index -> aclk edge that sent it
   bit          log_strobe[int];         // pattern index -> strobe
   byte         log_offset[int];
   byte         log_hold[int];
@@ -271,5 +295,10 @@ package amc_tb_pkg;
   // Last mclk edge at which a DFI model still owed write data, read
   // enables or read data
   realtime      dfi_owed_until[2] = '{-1.0e9, -1.0e9};
+
+  // Captures within the aperture of a synchroniser model, when the build
+  // has one in place of the RTL synchroniser; they stay 0 otherwise
+  int unsigned  meta_captures;
+  int unsigned  meta_wide;              // two or more bits within the aperture
 
 endpackage

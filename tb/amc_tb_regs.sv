@@ -21,7 +21,8 @@ module amc_tb_regs
   int          since_rise;
   bit          judge;
   bit          armed;
-  bit          expect_ack;
+  int          ack_due;
+  bit          taken_last;
   bit          taken_we;
   logic [7:0]  taken_addr;
   logic [31:0] ack_data;
@@ -35,12 +36,23 @@ module amc_tb_regs
     reg_wdata = 32'h0;
     since_rise = 0;
     judge = 0;
-    expect_ack = 0;
+    ack_due = 0;
+    taken_last = 0;
     acks = 0;
+    if (!$value$plusargs("reg_ack_cycle=%d", reg_ack_cycle)) begin
+      reg_ack_cycle = 2;
+    end
+    if (reg_ack_cycle < 1 || reg_ack_cycle > 2) begin
+      fail($sformatf("+reg_ack_cycle=%0d: the port acknowledges in cycle 1 (release 1.1) or 2", reg_ack_cycle));
+      reg_ack_cycle = 2;
+    end
   end
 
   // ------------------------------------------------------------------
-  // Protocol: ack exactly one cycle after a taken request, rdata 0 else
+  // Protocol: a request is taken where reg_req = 1, reg_ack = 0 and the
+  // edge before took none; reg_ack is 1 in exactly the reg_ack_cycle-th
+  // cycle after the taking edge, and reg_rdata is 0 outside a read's
+  // acknowledgement
   // ------------------------------------------------------------------
   // A reset seen with the clock stopped still counts
   always @(negedge rst_n) begin
@@ -50,6 +62,7 @@ module amc_tb_regs
   always @(posedge mclk) begin
     bit out_reset;
     bit take_reset;
+    bit taken_now;
     if (!rst_n) begin
       since_rise = 0;
       judge = armed;
@@ -66,36 +79,44 @@ module amc_tb_regs
       if (out_reset) begin
         check(reg_ack === 1'b0, "reg_ack high in reset");
         check(reg_rdata === 32'h0, $sformatf("reg_rdata %h in reset", reg_rdata));
-        expect_ack = 0;
-      end else if (expect_ack) begin
-        check(reg_ack === 1'b1, "no reg_ack in the cycle after a request was taken");
+        ack_due = 0;
+        taken_last = 0;
+      end else if (ack_due == 1) begin
+        check(reg_ack === 1'b1, $sformatf("no reg_ack in cycle %0d after the edge that took a request",
+                                          reg_ack_cycle));
         if (taken_we) begin
           check(reg_rdata === 32'h0, $sformatf("reg_rdata %h with a write acknowledgement", reg_rdata));
         end
         ack_data = reg_rdata;
         ack_rise = since_rise;
+        reg_act_edge = $realtime - mclk_period;
         acks++;
-        expect_ack = 0;
         if (!taken_we && taken_addr == R_STATUS && reg_rdata[ST_STOPPED] === 1'b1) begin
           stopped_idle_check();
         end
       end else begin
-        check(reg_ack === 1'b0, "reg_ack without a request");
+        check(reg_ack === 1'b0, $sformatf("reg_ack outside cycle %0d after a taken request", reg_ack_cycle));
         check(reg_rdata === 32'h0, $sformatf("reg_rdata %h outside a read acknowledgement", reg_rdata));
       end
-      if (!take_reset && reg_req === 1'b1 && reg_ack !== 1'b1) begin
-        expect_ack = 1;
+      if (ack_due > 0) begin
+        ack_due--;
+      end
+      taken_now = !take_reset && reg_req === 1'b1 && reg_ack !== 1'b1 && !taken_last;
+      if (taken_now) begin
+        ack_due = reg_ack_cycle;
         taken_we = reg_we;
         taken_addr = reg_addr;
       end
+      taken_last = taken_now;
     end
   end
 
   // ------------------------------------------------------------------
   // STATUS.stopped = 1 means no DFI transfer in flight (specification,
-  // section 5.7). The value read shows the cycle two edges before its
-  // acknowledgement: from that cycle's first edge on, neither DFI model
-  // may owe a transfer.
+  // section 5.7). The read value is taken at the edge where reg_ack
+  // rises, the edge before the one that sees reg_ack here, whatever the
+  // latency, so it shows the cycle that began two edges before this one:
+  // from that cycle's first edge on, neither DFI model may owe a transfer.
   // ------------------------------------------------------------------
   function automatic void stopped_idle_check();
     for (int ch = 0; ch < 2; ch++) begin
@@ -135,6 +156,9 @@ module amc_tb_regs
       mirror_write(r.addr, r.wdata);
     end
     reg_result[reg_done + 1] = data;
+    if (dcmd_exact) begin
+      reg_acted[reg_done + 1] = reg_act_edge;
+    end
     reg_done++;
     #0.9;
     reg_req = 1'b0;

@@ -76,6 +76,7 @@ package amc_tb_sb;
     int unsigned next_rel;
     int unsigned stored[$];
     int          drops;
+    int          misplaced;             // stored words at no address a hypothesis gives
     int          last_addr;
     amc_tb_hyp   hyps[$];
 
@@ -98,6 +99,7 @@ package amc_tb_sb;
       next_rel = 0;
       stored.delete();
       drops = 0;
+      misplaced = 0;
       hyps.delete();
       h = new();
       hyps.push_back(h);
@@ -238,6 +240,7 @@ package amc_tb_sb;
       end
       checks++;
       if (keep.size() == 0) begin
+        misplaced++;
         fail($sformatf("ch%0d: stored word %0d (sent word %0d) written at 0x%06h, expected 0x%06h",
                        ch, stored.size(), rel, addr, exp_addr));
         keep.push_back(nh[0]);

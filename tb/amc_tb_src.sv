@@ -55,12 +55,13 @@ module amc_tb_src
     int unsigned pat;
     bit strobe;
     logic [4:0] off;
-    garbage();
+    if (!src_steady) garbage();
     if (src_enable && src_count < src_limit &&
         (src_valid_pct >= 100 || $urandom_range(99) < src_valid_pct)) begin
       pat = src_base + src_count;
       strobe = src_sched.exists(int'(src_count));
       off = src_sched.exists(int'(src_count)) ? 5'(src_sched[int'(src_count)]) : 5'($urandom_range(31));
+      log_time[pat] = $realtime;
       log_strobe[pat] = strobe;
       log_offset[pat] = byte'(off);
       log_hold[pat] = byte'(hold_code);

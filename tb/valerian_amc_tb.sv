@@ -29,6 +29,9 @@ module valerian_amc_tb;
   realtime m_edge;
   realtime a_edge;
   realtime d_edge;
+  int      m_count;
+  real     a_lead;
+  bit      a_align;
 
   // ------------------------------------------------------------------
   // Ports of the design
@@ -229,14 +232,37 @@ module valerian_amc_tb;
     forever begin
       #(mclk_period / 2.0);
       mclk = ~mclk;
-      if (mclk) m_edge = $realtime;
+      if (mclk) begin
+        m_edge = $realtime;
+        m_count++;
+      end
     end
   end
 
+  // +aclk_shift_ns delays aclk against the other clocks for a whole run.
+  // Setting a_align stretches one low phase so that the next rising edge
+  // comes a_lead ns before a rising mclk edge (after it, if negative).
   initial begin
-    #(5.7);
+    string text;
+    real shift;
+    real half;
+    realtime rise;
+    realtime target;
+    shift = 0.0;
+    if ($value$plusargs("aclk_shift_ns=%s", text)) begin
+      shift = text.atoreal();
+    end
+    #(5.7 + shift);
     forever begin
-      #(a_period / 2.0);
+      half = a_period / 2.0;
+      if (!aclk && a_align) begin
+        rise = $realtime + half;
+        target = m_edge - a_lead;
+        while (target < rise) target += mclk_period;
+        half += target - rise;
+        a_align = 0;
+      end
+      #(half);
       aclk = ~aclk;
       if (aclk) a_edge = $realtime;
     end
@@ -287,16 +313,28 @@ module valerian_amc_tb;
     end while ($realtime - a_edge >= 4.0 && edges < 16);
   endtask
 
+  // Wait until an access posted now, behind n others posted with it,
+  // acts at mclk edge act_edge. An access posted half a nanosecond after
+  // edge e is taken at e + 1 and acts reg_ack_cycle - 1 edges later, and
+  // each access before it takes reg_period() edges.
+  task automatic wait_to_act(input int act_edge, input int n);
+    while (m_count < act_edge - n * reg_period() - reg_ack_cycle) @(posedge mclk);
+    #(0.5);
+  endtask
+
+  // The simulator copies a task into each of its callers, so the accesses
+  // wait on reg_done alone: a wait on a condition with the caller's own
+  // ticket would add one trigger a caller, all evaluated at every step.
   task automatic reg_wr(input logic [7:0] addr, input logic [31:0] data);
     int unsigned ticket;
     ticket = reg_post(1'b1, addr, data);
-    wait (reg_done >= ticket);
+    while (reg_done < ticket) @(reg_done);
   endtask
 
   task automatic reg_rd(input logic [7:0] addr, output logic [31:0] data);
     int unsigned ticket;
     ticket = reg_post(1'b0, addr, 32'h0);
-    wait (reg_done >= ticket);
+    while (reg_done < ticket) @(reg_done);
     data = reg_result[ticket];
     reg_result.delete(ticket);
   endtask
@@ -541,6 +579,7 @@ module valerian_amc_tb;
     int unsigned n_stored1;
     realtime stop_time;
     bit refused_match;
+    longint lost;
     if (clean) begin
       src_enable = 0;
       wait_a(4);
@@ -574,7 +613,8 @@ module valerian_amc_tb;
     // Counters and last segment: a clean stop may end on dropped words
     reg_rd(R_DROPS, value);
     if (clean) begin
-      check(value == 32'(trk[0].drops) + src_count - trk[0].next_rel,
+      lost = longint'(trk[0].drops) + src_count - trk[0].next_rel;
+      check(value == ((lost > 32'hFFFF) ? 32'hFFFF : 32'(lost)),
             $sformatf("DROPS %0d, bench counted %0d lost words and %0d unwritten at the end",
                       value, trk[0].drops, src_count - trk[0].next_rel));
       check(trk[0].drops_ok || trk[0].next_rel == src_count,
@@ -730,7 +770,9 @@ module valerian_amc_tb;
     rb_expect(n, e, words);
     hold_seg = n;
     hold_code = HOLD_UNSURE;
-    rb_req_time = $realtime;
+    // the credit's start as release 1.1's port acted, moved by the cycles
+    // the port has added since
+    rb_req_time = $realtime + (reg_ack_cycle - 1) * mclk_period;
     reg_wr(R_RB, 32'h100 | 32'(n));
     t0 = $realtime;
     limit = 30000.0 + total * 8.0 * mclk_period * ((ready_pct < 100) ? 400.0 / ready_pct : 2.0);
@@ -1600,6 +1642,14 @@ module valerian_amc_tb;
     check(first == second, $sformatf("read-only register %h changed from %h to %h by a write", addr, first, second));
   endtask
 
+  // Accesses posted together act reg_period() edges apart
+  function automatic void check_fastest(input int unsigned first, input int unsigned second, input string what);
+    real edges;
+    edges = (reg_acted[second] - reg_acted[first]) / mclk_period;
+    check(edges > reg_period() - 0.5 && edges < reg_period() + 0.5,
+          $sformatf("%s act %0.1f edges apart, not at the port's fastest rate of %0d", what, edges, reg_period()));
+  endfunction
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] st;
@@ -1660,13 +1710,13 @@ module valerian_amc_tb;
       check(value == 0, $sformatf("reserved address %h reads %h", a, value));
     end
 
-    // Back-to-back requests, one every two cycles
+    // Back-to-back requests at the port's full rate
     reg_rd(R_ID, value);
     for (int i = 0; i < 16; i++) begin
       void'(reg_post(1'b1, R_PRE, 32'(i + 1)));
       tickets[i] = reg_post(1'b0, R_PRE, 32'h0);
     end
-    wait (reg_done >= tickets[15]);
+    while (reg_done < tickets[15]) @(reg_done);
     for (int i = 0; i < 16; i++) begin
       check(reg_result[tickets[i]] == 32'(i + 1),
             $sformatf("back-to-back: REC_PRE %0d, wrote %0d", reg_result[tickets[i]], i + 1));
@@ -1684,6 +1734,26 @@ module valerian_amc_tb;
     reg_wr(R_DCMD, {6'b0, 2'b11, C_MRS, 1'b0, 3'd3, 2'b00, 14'h0000});
     wait_m(20);
     poll(R_STATUS, 32'h200, 32'h0, 2000.0, "dcmd_busy = 0", st);
+
+    // Direct commands at the port's fastest rate, each in its own slot
+    dcmd_exact = 1;
+    tickets[0] = reg_post(1'b1, R_DCMD, {6'b0, 2'b01, C_PRE, 1'b0, 3'd0, 2'b00, 14'h0400});
+    tickets[1] = reg_post(1'b1, R_DCMD, {6'b0, 2'b11, C_MRS, 1'b0, 3'd3, 2'b00, 14'h0000});
+    while (reg_done < tickets[1]) @(reg_done);
+    check_fastest(tickets[0], tickets[1], "two DCMD writes");
+    wait_m(10);
+
+    // STATUS read straight after a DCMD write
+    tickets[2] = reg_post(1'b1, R_DCMD, {6'b0, 2'b10, C_MRS, 1'b0, 3'd1, 2'b00, 14'h0044});
+    tickets[3] = reg_post(1'b0, R_STATUS, 32'h0);
+    while (reg_done < tickets[3]) @(reg_done);
+    check_fastest(tickets[2], tickets[3], "a DCMD write and a STATUS read");
+    check(reg_result[tickets[3]][ST_DCMD_BUSY] == 1'b0,
+          $sformatf("STATUS %h read at the port's fastest rate after a DCMD write, dcmd_busy = 1",
+                    reg_result[tickets[3]]));
+    wait_m(10);
+    dcmd_exact = 0;
+    reg_acted.delete();
 
     // DCMD ignored with the scheduler on
     reg_wr(R_DFICTRL, 32'h0B);
@@ -1773,6 +1843,7 @@ module valerian_amc_tb;
     wait_sent(150, 10000.0);
     stop_record(1);
     readback_all(4);
+    dclk_stop_phase();
     long_readback_phase();
   endtask
 
@@ -1857,15 +1928,16 @@ module valerian_amc_tb;
       end
     join
     check(id == ID_VALUE, $sformatf("first read after reset: ID %h", id));
-    check(u_regs.ack_rise == 4,
-          $sformatf("request held over the reset release acknowledged at edge %0d after release, expected edge 4",
-                    u_regs.ack_rise));
+    // taken at the third edge after the release, the first out of reset
+    check(u_regs.ack_rise == 3 + reg_ack_cycle,
+          $sformatf("request held over the reset release acknowledged at edge %0d after release, expected edge %0d",
+                    u_regs.ack_rise, 3 + reg_ack_cycle));
   endtask
 
   // ------------------------------------------------------------------
-  // Run: dclk stopped across the reset
+  // dclk stopped across a reset
   // ------------------------------------------------------------------
-  task automatic run_dclk_stop();
+  task automatic dclk_stop_phase();
     logic [31:0] st;
     logic [255:0] none[$];
     init_default();
@@ -2034,6 +2106,460 @@ module valerian_amc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: DROPS and REFUSED across record starts
+  // ------------------------------------------------------------------
+  // Records of 16 segments of 2^5 words, pre 0 and post 1, with the
+  // scheduler off: the write FIFO fills, so the words after it are
+  // dropped, and the event FIFO keeps the first seven events, so every
+  // later strobe on a stored word is refused. Most final counts have a
+  // Gray code of all ones in its low bits, so the clear at the next start
+  // changes many bits at once. The display clock is stopped and the
+  // source sends no garbage, since 0xFFFF drops take 1.05 ms.
+  localparam int COUNTS_STARTS = 16;
+  localparam int COUNTS_FILL   = 520;
+
+  int unsigned counts_in_aperture;
+  int unsigned counts_neither;
+  int unsigned counts_late;
+
+  // One register read and the mclk edge at which its value was taken,
+  // where reg_ack rose, the edge before the one that saw it
+  task automatic edge_rd(input logic [7:0] addr, output logic [31:0] data, output int taken);
+    reg_rd(addr, data);
+    taken = m_count - 1;
+  endtask
+
+  // Traffic of one record, then a clean stop with the scheduler back on
+  task automatic counts_traffic(input int drops, input int refused);
+    logic [31:0] value;
+    int unsigned want;
+    reg_wr(R_DFICTRL, 32'h3);
+    wait_m(8);
+    for (int i = 0; i < 7; i++) begin
+      src_sched[2 * i] = (5 * i + 2) % 32;
+    end
+    for (int i = 0; i < refused; i++) begin
+      src_sched[32 + i] = (3 * i + 1) % 32;
+    end
+    src_valid_pct = 100;
+    src_limit = COUNTS_FILL;
+    src_enable = 1;
+    wait_sent(COUNTS_FILL, 20000.0);
+    wait_a(8);
+
+    // The FIFO is full: every further word is dropped
+    reg_rd(R_DROPS, value);
+    check(value > 0 && value < drops, $sformatf("DROPS %0d after %0d words with the scheduler off", value, COUNTS_FILL));
+    src_limit = COUNTS_FILL + drops - value;
+    wait_sent(src_limit, 20.0 * src_limit + 2000.0);
+    wait_a(8);
+    want = (drops > 32'hFFFF) ? 32'hFFFF : drops;
+    reg_rd(R_DROPS, value);
+    check(value == want, $sformatf("DROPS %0d after %0d dropped words, %0d expected", value, drops, want));
+    reg_rd(R_REFUSED, value);
+    check(value == refused, $sformatf("REFUSED %0d after %0d strobes on a full event FIFO", value, refused));
+    src_enable = 0;
+    reg_wr(R_DFICTRL, 32'hB);
+    stop_record(1);
+    reg_wr(R_DFICTRL, 32'h3);
+    wait_m(8);
+  endtask
+
+  // Reads around one record start. The run write acts at a chosen mclk
+  // edge after four reads of the final counts; STATUS is then read in
+  // turn with the counts until stopped = 0, which brackets the start
+  // edge, and the counts are read back to back after it. Every edge
+  // named here is one at which a write acts or a read value is taken.
+  task automatic counts_start(input int n, input logic [15:0] drops_old, input logic [15:0] refused_old,
+                              input real lead, input int phase, input int gap);
+    logic [31:0] st;
+    logic [31:0] value;
+    logic [7:0]  addrs[$];
+    logic [31:0] values[$];
+    int          edges[$];
+    int          taken;
+    int          ref_edge;
+    int          write_edge;
+    int          before_edge;
+    int          after_edge;
+    int unsigned wide_then;
+    int unsigned base;
+    logic [15:0] old;
+    bit          seen_new[2];
+    int          neither;
+    int          late;
+    int          early;
+    int          back;
+    string       first_neither;
+    string       first_late;
+    string       first_early;
+    string       first_back;
+    string       name;
+    bit          in_aperture;
+    check(drops_old != 0 && refused_old != 0,
+          $sformatf("start %0d: final counts DROPS %0d, REFUSED %0d, both must be non-zero", n, drops_old, refused_old));
+
+    // Table clear now, so the run write starts the record in its own cycle
+    reg_wr(R_CTRL, 32'h1);
+    reg_wr(R_CTRL, 32'h0);
+    poll(R_STATUS, 32'h5, 32'h1, 20000.0, "table clear before a counted start", st);
+
+    // Bench state of the new record
+    base = 32'(n) * 32'h2_0000;
+    trk[0].start(16, 5, 0, 1, base, 1, 1, 0);
+    trk[1].start(16, 5, 0, 1, base, 1, 1, 0);
+    trk_valid = 1;
+    src_enable = 0;
+    src_junk_valid = 0;
+    src_base = base;
+    src_count = 0;
+    src_limit = 32'hFFFF_FFFF;
+    src_sched.delete();
+    after_stop = 0;
+
+    // One aclk edge in three now comes lead ns before an mclk edge; the
+    // run write moves by phase mclk edges against that pattern
+    wide_then = meta_wide;
+    a_lead = lead;
+    a_align = 1;
+    wait (!a_align);
+    @(posedge aclk);
+    ref_edge = m_count + 1;
+    write_edge = ref_edge + 16 + phase;
+    wait_to_act(write_edge, 4);
+
+    // Final counts, run write
+    for (int i = 0; i < 4; i++) begin
+      addrs.push_back((i % 2 == 1) ? R_REFUSED : R_DROPS);
+      edge_rd(addrs[$], value, taken);
+      values.push_back(value);
+      edges.push_back(taken);
+    end
+    reg_wr(R_CTRL, 32'h1);
+    taken = m_count - 1;
+    check(taken == write_edge, $sformatf("start %0d: run write acted at mclk edge %0d, planned for %0d",
+                                         n, taken, write_edge));
+    write_edge = taken;
+
+    // STATUS in turn with the counts until stopped falls
+    before_edge = write_edge;
+    after_edge = -1;
+    for (int i = 0; i < 16 && after_edge < 0; i++) begin
+      edge_rd(R_STATUS, st, taken);
+      if (st[ST_STOPPED]) begin
+        before_edge = taken;
+        addrs.push_back((i % 2 == 1) ? R_REFUSED : R_DROPS);
+        edge_rd(addrs[$], value, taken);
+        values.push_back(value);
+        edges.push_back(taken);
+      end else begin
+        after_edge = taken;
+      end
+    end
+    check(after_edge >= 0, $sformatf("start %0d: STATUS.stopped still 1 at edge %0d after the run write",
+                                     n, taken - write_edge));
+
+    // Back to back after the start edge; a gap of one edge or more moves
+    // the reads to another phase of the port's period
+    if (gap > 0) #(2.0 + (gap - 1) * mclk_period);
+    for (int i = 0; i < 24; i++) begin
+      addrs.push_back((i % 2 == 1) ? R_REFUSED : R_DROPS);
+      edge_rd(addrs[$], value, taken);
+      values.push_back(value);
+      edges.push_back(taken);
+    end
+
+    // Once STATUS shows running, one more of each
+    st = 32'h0;
+    for (int i = 0; i < 40 && !st[ST_RUNNING]; i++) begin
+      reg_rd(R_STATUS, st);
+    end
+    check(st[ST_RUNNING] == 1'b1, $sformatf("start %0d: STATUS.running not seen", n));
+    for (int i = 0; i < 2; i++) begin
+      addrs.push_back((i % 2 == 1) ? R_REFUSED : R_DROPS);
+      edge_rd(addrs[$], value, taken);
+      values.push_back(value);
+      edges.push_back(taken);
+    end
+    in_aperture = meta_wide != wide_then;
+
+    // Each read against the contract
+    neither = 0;
+    late = 0;
+    early = 0;
+    back = 0;
+    seen_new = '{0, 0};
+    foreach (addrs[i]) begin
+      int which;
+      which = (addrs[i] == R_DROPS) ? 0 : 1;
+      old = (which == 1) ? refused_old : drops_old;
+      name = (which == 1) ? "REFUSED" : "DROPS";
+      if (values[i] != 32'(old) && values[i] != 0) begin
+        if (neither == 0) first_neither = $sformatf("%s %h at edge %0d, final count %h", name, values[i],
+                                                    edges[i] - write_edge, old);
+        neither++;
+      end else if (values[i] == 0 && edges[i] <= before_edge) begin
+        if (early == 0) first_early = $sformatf("%s 0 at edge %0d, stopped = 1 read at %0d", name,
+                                                edges[i] - write_edge, before_edge - write_edge);
+        early++;
+      end else if (values[i] != 0 && edges[i] >= after_edge) begin
+        if (late == 0) first_late = $sformatf("%s %h at edge %0d, stopped = 0 read at %0d", name, values[i],
+                                              edges[i] - write_edge, after_edge - write_edge);
+        late++;
+      end
+      if (values[i] == 0) begin
+        seen_new[which] = 1;
+      end else if (seen_new[which]) begin
+        if (back == 0) first_back = $sformatf("%s %h at edge %0d", name, values[i], edges[i] - write_edge);
+        back++;
+      end
+    end
+    check(neither == 0, $sformatf("start %0d: %0d reads neither the final count nor 0, first %s", n, neither, first_neither));
+    check(early == 0, $sformatf("start %0d: %0d reads of 0 before the start edge, first %s", n, early, first_early));
+    check(late == 0, $sformatf("start %0d: %0d reads of the final count from the start edge on, first %s", n, late, first_late));
+    check(back == 0, $sformatf("start %0d: %0d reads back at the final count after a 0, first %s", n, back, first_back));
+    counts_neither += neither;
+    counts_late += late + back;
+    if (in_aperture) counts_in_aperture++;
+    $display("[%0t] start %0d: aclk %0.2f ns ahead, write phase %0d, gap %0d, DROPS %h and REFUSED %h before, start edge in (%0d, %0d], %0d reads, %0d neither, %0d late, clear in the aperture %0d",
+             $realtime, n, lead, phase, gap, drops_old, refused_old, before_edge - write_edge,
+             after_edge - write_edge, addrs.size(), neither, late + back, in_aperture);
+
+    // Record running as start_record leaves it
+    rec_running = 1;
+    wait_a(12);
+    reg_rd(R_LAST, value);
+    check(value == 0, $sformatf("start %0d: LAST_SEG %h at record start", n, value));
+  endtask
+
+  task automatic run_counts();
+    int drops[COUNTS_STARTS];
+    int refused[COUNTS_STARTS];
+    int pick;
+    int drop_set[8] = '{170, 21, 85, 42, 341, 21, 170, 42};
+    int refused_set[8] = '{341, 85, 170, 21, 42, 170, 85, 341};
+    init_default();
+    dclk_run = 0;
+    src_steady = 1;
+
+    // The first record saturates DROPS
+    drops[0] = 32'hFFFF + 64;
+    refused[0] = 341;
+    for (int n = 1; n < COUNTS_STARTS; n++) begin
+      drops[n] = drop_set[(n - 1) % 8];
+      refused[n] = refused_set[(n - 1) % 8];
+    end
+    start_record(16, 5, 0, 1, 0, 1, 1);
+    counts_traffic(drops[0], refused[0]);
+
+    // Starts with the phases and gaps in turn
+    for (int n = 1; n <= COUNTS_STARTS; n++) begin
+      pick = n - 1;
+      counts_start(n, (drops[n - 1] > 32'hFFFF) ? 16'hFFFF : 16'(drops[n - 1]), 16'(refused[n - 1]),
+                   0.25 + 0.3 * ((pick / 8) % 3), pick % 4, (pick / 4) % reg_period());
+      if (n < COUNTS_STARTS) begin
+        counts_traffic(drops[n], refused[n]);
+      end
+    end
+    stop_record(1);
+    $display("FIGURE counts_starts %0d", COUNTS_STARTS);
+    $display("FIGURE counts_clear_in_aperture %0d", counts_in_aperture);
+    $display("FIGURE counts_reads_neither %0d", counts_neither);
+    $display("FIGURE counts_reads_late %0d", counts_late);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: record starts after a stop with a FIFO full
+  // ------------------------------------------------------------------
+  // Records of 16 segments of 2^5 words, pre 0 and post 7. Each record
+  // but the last stops with the DRAM writes held (DFI_CTRL.sched_en = 0),
+  // in turn with both write FIFOs and the event FIFO full and words
+  // dropped (0xFFFF at the first stop), or with the event FIFO alone
+  // full. The writes are released once the acquisition gate has shut, so
+  // mclk drains the FIFOs behind it, and the next record starts at a
+  // chosen phase against aclk with samples at full rate through its start
+  // and a strobe on each of its first words (ports and registers
+  // document, section 2). Its first stored word must hold an accepted
+  // trigger, no word may be dropped or refused, and the first stored word
+  // must follow the run write by as many aclk edges as after the other
+  // kind of stop at the same phase.
+  localparam int START_COUNT  = 8;
+  localparam int START_HOLDS  = 512;      // words a write FIFO holds
+  localparam int START_DROPS  = 24;
+  localparam int START_EVENTS = 80;       // words with strobes after a start
+  localparam int START_FIRST  = 96;       // words of a start before its check
+  localparam int START_HELD   = 112;      // words with strobes while held
+
+  realtime start_delay[START_COUNT + 1];
+
+  // Fill the running record with the writes held, then stop it
+  task automatic startfull_stop(input int r, input bit full, input int drops);
+    logic [31:0] value;
+    logic [31:0] st;
+    int unsigned first;
+    int unsigned words;
+    string kind;
+    if (full) kind = "write FIFOs full";
+    else kind = "event FIFO full";
+    trk[0].drops_ok = 1;
+    trk[1].drops_ok = 1;
+    trk[0].refuse_fifo = 1;
+    trk[1].refuse_fifo = 1;
+    reg_wr(R_DFICTRL, 32'h3);
+    wait_m(8);
+
+    // Eight events fill the event FIFO and later strobes are refused; the
+    // last 16 words carry none, so their addresses settle which were
+    first = src_count;
+    for (int i = 0; i < START_HELD; i++) begin
+      src_sched[int'(first) + i] = (7 * i + 3) % 32;
+    end
+    words = full ? START_HOLDS + 8 : START_HELD + 16;
+    src_limit = first + words;
+    wait_sent(src_limit, 20.0 * words + 2000.0);
+    wait_a(8);
+    reg_rd(R_DROPS, value);
+    if (full) begin
+
+      // The FIFOs are full: every further word is dropped
+      check(value > 0 && value < drops, $sformatf("record %0d: DROPS %0d after %0d words with the writes held",
+                                                  r, value, words));
+      src_limit = src_limit + drops - value;
+      wait_sent(src_limit, 20.0 * (drops - value) + 2000.0);
+      wait_a(8);
+      reg_rd(R_DROPS, value);
+      check(value == ((drops > 32'hFFFF) ? 32'hFFFF : drops),
+            $sformatf("record %0d: DROPS %0d after %0d dropped words", r, value, drops));
+    end else begin
+      check(value == 0, $sformatf("record %0d: DROPS %0d after %0d words with the writes held", r, value, words));
+    end
+    reg_rd(R_REFUSED, value);
+    check(value > 0, $sformatf("record %0d: no trigger refused after %0d strobes with the writes held",
+                               r, START_HELD));
+
+    // Stop with the words held; the ingress acknowledges and the gate
+    // shuts within a few aclk edges
+    reg_wr(R_CTRL, 32'h0);
+    wait_a(16);
+    reg_rd(R_STATUS, st);
+    check(st[ST_STOPPED] == 1'b0, $sformatf("record %0d: STATUS %h before the writes were released", r, st));
+
+    // mclk drains the FIFOs behind the shut gate. aclk edges come 0.5 ns
+    // after mclk edges meanwhile, so the synchronisers on free aclk take
+    // the moving read and release pointers within a model's aperture.
+    a_lead = -0.5;
+    a_align = 1;
+    wait (!a_align);
+    reg_wr(R_DFICTRL, 32'hB);
+    stop_record(1);
+    $display("[%0t] record %0d stopped with the %s", $realtime, r, kind);
+  endtask
+
+  // One record start after a held stop
+  task automatic startfull_start(input int n, input real lead, input int phase, input bit after_full);
+    logic [31:0] st;
+    int unsigned base;
+    int unsigned first;
+    logic [31:0] drops;
+    logic [31:0] refused;
+    bit accepted;
+    int ref_edge;
+    int write_edge;
+    int taken;
+    realtime write_time;
+    string kind;
+    string trigger;
+    if (after_full) kind = "write FIFOs full";
+    else kind = "event FIFO full";
+
+    // Table clear now, so the run write starts the record in its own cycle
+    reg_wr(R_CTRL, 32'h1);
+    reg_wr(R_CTRL, 32'h0);
+    poll(R_STATUS, 32'h5, 32'h1, 20000.0, "table clear before a start", st);
+
+    // Samples at full rate from here on, a strobe on every word of the
+    // start; words sent before the ingress starts are not taken
+    base = 32'(n) * 32'h10_0000;
+    trk[0].start(16, 5, 0, 7, base, 0, 0, 0);
+    trk[1].start(16, 5, 0, 7, base, 0, 0, 0);
+    trk[0].free_start = 1;
+    trk[1].free_start = 1;
+    trk_valid = 1;
+    src_sched.delete();
+    for (int i = 0; i < START_EVENTS; i++) begin
+      src_sched[i] = (5 * i + n) % 32;
+    end
+    src_base = base;
+    src_count = 0;
+    src_limit = START_FIRST;
+    src_valid_pct = 100;
+    after_stop = 0;
+    src_enable = 1;
+
+    // One aclk edge in three lead ns before an mclk edge; the run write
+    // moves by phase mclk edges against that pattern
+    a_lead = lead;
+    a_align = 1;
+    wait (!a_align);
+    @(posedge aclk);
+    ref_edge = m_count + 1;
+    write_edge = ref_edge + 8 + phase;
+    wait_to_act(write_edge, 0);
+    reg_wr(R_CTRL, 32'h1);
+    taken = m_count - 1;
+    write_time = m_edge - mclk_period;
+    check(taken == write_edge, $sformatf("start %0d: run write acted at mclk edge %0d, planned for %0d",
+                                         n, taken, write_edge));
+    poll(R_STATUS, 32'h2, 32'h2, 20000.0, "STATUS.running", st);
+    rec_running = 1;
+
+    // First words in DRAM, in order and at their addresses
+    wait_sent(START_FIRST, 20.0 * START_FIRST + 2000.0);
+    wait_caught_up(20000.0);
+    if (trk[0].stored.size() == 0) begin
+      fail($sformatf("start %0d: no word stored of %0d sent", n, src_count));
+      return;
+    end
+    first = trk[0].stored[0] - base;
+    start_delay[n] = log_time[trk[0].stored[0]] - write_time;
+    check(trk[0].drops == 0 && trk[1].drops == 0,
+          $sformatf("start %0d: %0d and %0d words lost after the first stored word", n, trk[0].drops, trk[1].drops));
+    // The record reference holds only hypotheses that accept the trigger,
+    // so a refusal shows as words at other addresses
+    accepted = trk[0].misplaced == 0 && trk[1].misplaced == 0 &&
+               trk[0].hyps[0].ev.size() > 0 && trk[0].hyps[0].ev[0].trig_w == 0;
+    check(accepted, $sformatf("start %0d: the strobe on the first stored word (sent word %0d) did not end the first segment",
+                              n, first));
+    reg_rd(R_DROPS, drops);
+    check(drops == 0, $sformatf("start %0d after a stop with the %s: DROPS %0d", n, kind, drops));
+    reg_rd(R_REFUSED, refused);
+    check(refused == 0, $sformatf("start %0d after a stop with the %s: REFUSED %0d", n, kind, refused));
+    if (!after_full) begin
+      check(start_delay[n] == start_delay[n - 1],
+            $sformatf("start %0d: first stored word sent %0.1f ns after the run write, %0.1f ns after a stop with the write FIFOs full",
+                      n, start_delay[n], start_delay[n - 1]));
+    end
+    if (accepted) trigger = "accepted";
+    else trigger = "not accepted";
+    $display("[%0t] start %0d after a stop with the %s: aclk %0.2f ns ahead, write phase %0d, first stored word %0d, sent %0.1f ns after the run write, its trigger %s, DROPS %0d, REFUSED %0d",
+             $realtime, n, kind, lead, phase, first, start_delay[n], trigger, drops, refused);
+  endtask
+
+  task automatic run_startfull();
+    init_default();
+    dclk_run = 0;
+    start_record(16, 5, 0, 7, 0, 1, 1);
+    src_valid_pct = 100;
+    src_enable = 1;
+    for (int n = 1; n <= START_COUNT; n++) begin
+      startfull_stop(n - 1, (n % 2) == 1, (n == 1) ? 32'hFFFF + 64 : START_DROPS);
+      startfull_start(n, 0.25 + 0.3 * (((n - 1) / 2) % 3), ((n - 1) / 2) % 4, (n % 2) == 1);
+    end
+    stop_record(1);
+    $display("FIGURE startfull_starts %0d", START_COUNT);
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog and sequencer
   // ------------------------------------------------------------------
   task automatic finish_bench();
@@ -2047,8 +2573,12 @@ module valerian_amc_tb;
   endtask
 
   initial begin
+    string name;
     real limit_us;
     limit_us = 400.0;
+    if ($value$plusargs("test=%s", name) && (name == "counts" || name == "startfull")) begin
+      limit_us = 1600.0;
+    end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
     finish_bench();
@@ -2078,8 +2608,9 @@ module valerian_amc_tb;
       "overflow":     run_overflow();
       "registers":    run_registers();
       "reset":        run_reset();
-      "dclk_stop":    run_dclk_stop();
       "model":        run_model();
+      "counts":       run_counts();
+      "startfull":    run_startfull();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     wait_m(50);

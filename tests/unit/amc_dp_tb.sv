@@ -16,6 +16,8 @@
 //   order across the crossing (specification, 5.4).
 // One phase runs for each tphy_wrlat from 4 to 16, each with another
 // trddata_en; the first phase stalls the readers until both FIFOs are full.
+// Between them both FIFOs fill again and mclk empties them with the
+// acquisition gate shut.
 module amc_dp_tb;
   import amc_pkg::*;
 
@@ -87,6 +89,7 @@ module amc_dp_tb;
   logic [3:0]      ev_rel_ptr  = '0;
 
   amc_wfifo u_wfifo (
+    .aclk    (aclk),
     .aclk_g  (aclk_g),
     .rst_an  (rst_an),
     .wr_en   (wr_en),
@@ -122,6 +125,7 @@ module amc_dp_tb;
   );
 
   amc_evfifo u_evfifo (
+    .aclk     (aclk),
     .aclk_g   (aclk_g),
     .rst_an   (rst_an),
     .wr_en    (ev_wr),
@@ -161,6 +165,7 @@ module amc_dp_tb;
   int     fetch_gap_max  = 2;
   int     pop_rate       = 60;
   int     phy_rate       = 50;
+  bit     ingress_hold   = 1'b0;
 
   // Scoreboards
   logic [127:0]    word_queue [$];   // words in FIFO order
@@ -189,6 +194,8 @@ module amc_dp_tb;
   int     back_to_back   = 0;
   longint last_wr_cycle  = -2;
   int     sync_checks    = 0;
+  longint reads_done     = 0;   // FIFO reads at mclk_g edges
+  longint released_done  = 0;   // release pointer as driven, unwrapped
 
   // ------------------------------------------------------------------
   // Ingress model (aclk)
@@ -200,6 +207,7 @@ module amc_dp_tb;
   always @(posedge aclk_g) begin
     // Full is sampled in the cycle before the write, as the ingress does
     word_go  = (words_decided < longint'(phase_words))
+             && !ingress_hold
              && !full
              && (($urandom % 100) < ingress_rate);
     event_go = word_go && !ev_full && (($urandom % event_div) == 0);
@@ -537,6 +545,7 @@ module amc_dp_tb;
       end
     end
     released = (ev_read0 < ev_read1) ? ev_read0 : ev_read1;
+    released_done = released;
     ev_rd_ptr0 <= ev_read0[3:0];
     ev_rd_ptr1 <= ev_read1[3:0];
     ev_rel_ptr <= released[3:0];
@@ -630,6 +639,95 @@ module amc_dp_tb;
   end
 
   // ------------------------------------------------------------------
+  // Full flags while the acquisition gate is shut
+  // ------------------------------------------------------------------
+  // Both flags must follow mclk's reads and releases on free aclk alone
+  // (finding E1-1). A flag may not fall before the read or release that
+  // makes the room, and must have fallen four free edges after it (ports
+  // and registers document, section 2).
+  bit     gate_shut        = 1'b0;
+  longint shut_words       = 0;
+  longint shut_events      = 0;
+  longint reads_hist [4]   = '{0, 0, 0, 0};
+  longint rels_hist  [4]   = '{0, 0, 0, 0};
+  int     shut_edges       = 0;
+  int     gated_edges      = 0;
+  int     full_low_checks  = 0;
+  int     ev_low_checks    = 0;
+  int     full_room_edge   = -1;
+  int     full_fall_edge   = -1;
+  int     ev_room_edge     = -1;
+  int     ev_fall_edge     = -1;
+
+  always @(posedge mclk_g) begin
+    if (rst_mn && fetch) begin
+      reads_done++;
+    end
+  end
+
+  always @(posedge aclk_g) begin
+    if (gate_shut) begin
+      gated_edges++;
+    end
+  end
+
+  // Reads and releases as they stood at each free edge, newest first
+  always @(posedge aclk) begin
+    for (int n = 3; n > 0; n--) begin
+      reads_hist[n] = reads_hist[n-1];
+      rels_hist[n]  = rels_hist[n-1];
+    end
+    reads_hist[0] = reads_done;
+    rels_hist[0]  = released_done;
+  end
+
+  always @(negedge aclk) begin
+    if (gate_shut) begin
+      shut_edges++;
+
+      if ($isunknown({full, ev_full})) begin
+        fail("gate shut: unknown full flag");
+      end
+
+      // Write FIFO: full at 511 stored words
+      if ((shut_words - reads_hist[0] >= 511) && !full) begin
+        fail($sformatf("gate shut: full fell with %0d words stored", shut_words - reads_hist[0]));
+      end
+      if (shut_words - reads_hist[3] < 511) begin
+        full_low_checks++;
+        if (full) begin
+          fail($sformatf("gate shut: full still 1 four aclk edges after the read that left %0d words",
+                         shut_words - reads_hist[3]));
+        end
+      end
+      if ((full_room_edge < 0) && (shut_words - reads_hist[0] < 511)) begin
+        full_room_edge = shut_edges;
+      end
+      if ((full_fall_edge < 0) && !full) begin
+        full_fall_edge = shut_edges;
+      end
+
+      // Event FIFO: full at 7 entries
+      if ((shut_events - rels_hist[0] >= 7) && !ev_full) begin
+        fail($sformatf("gate shut: event full fell with %0d events held", shut_events - rels_hist[0]));
+      end
+      if (shut_events - rels_hist[3] < 7) begin
+        ev_low_checks++;
+        if (ev_full) begin
+          fail($sformatf("gate shut: event full still 1 four aclk edges after the release that left %0d events",
+                         shut_events - rels_hist[3]));
+        end
+      end
+      if ((ev_room_edge < 0) && (shut_events - rels_hist[0] < 7)) begin
+        ev_room_edge = shut_edges;
+      end
+      if ((ev_fall_edge < 0) && !ev_full) begin
+        ev_fall_edge = shut_edges;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Watchdog
   // ------------------------------------------------------------------
   initial begin
@@ -687,6 +785,77 @@ module amc_dp_tb;
              wrlat, rdlat, words_issued, words_returned, errors);
   endtask
 
+  function automatic string fall_text(input int room_edge, input int fall_edge);
+    if (fall_edge < 0) begin
+      return "never";
+    end
+    return $sformatf("%0d aclk edges after the room", fall_edge - room_edge);
+  endfunction
+
+  // Both FIFOs filled, the ingress stopped and the acquisition gate shut;
+  // mclk then empties them with no aclk_g edge
+  task automatic run_gate_shut();
+    longint stored;
+    longint held;
+
+    cfg_dfi_t     = 32'h0018_0808;
+    ingress_rate  = 100;
+    event_div     = 1;
+    fetch_stall   = 1'b1;
+    event_stall   = 1'b1;
+    phase_words  += 2 * WORDS_PHASE;
+    wait (full && ev_full);
+    repeat (8) @(posedge aclk);
+
+    // The gate shuts only after three edges without a write
+    ingress_hold = 1'b1;
+    repeat (4) @(posedge aclk_g);
+    if (wr_en || ev_wr) begin
+      fail("gate shut: a write is pending at the stop");
+    end
+    phase_words = int'(words_decided);
+    @(negedge aclk);
+    acq_en = 1'b0;
+    @(negedge aclk);
+
+    shut_words  = words_written;
+    shut_events = events_decided;
+    gated_edges = 0;
+    shut_edges  = 0;
+    gate_shut   = 1'b1;
+    stored      = shut_words - reads_done;
+    held        = shut_events - released_done;
+    if (!full || !ev_full) begin
+      fail($sformatf("gate shut: full %0b, event full %0b at the stop with %0d words and %0d events",
+                     full, ev_full, stored, held));
+    end
+
+    // mclk reads every word and releases every event
+    fetch_stall = 1'b0;
+    event_stall = 1'b0;
+    drain();
+    repeat (6) @(posedge aclk);
+    @(negedge aclk);
+
+    gate_shut = 1'b0;
+    if (full || ev_full) begin
+      fail($sformatf("gate shut: full %0b, event full %0b with both FIFOs empty", full, ev_full));
+    end
+    if (gated_edges != 0) begin
+      fail($sformatf("gate shut: %0d aclk_g edges", gated_edges));
+    end
+    if ((full_low_checks == 0) || (ev_low_checks == 0)) begin
+      fail("gate shut: no edge checked after the room was made");
+    end
+    $display("phase gate shut: %0d words, %0d events; full fell %s, event full %s; aclk_g edges %0d, errors %0d",
+             stored, held, fall_text(full_room_edge, full_fall_edge), fall_text(ev_room_edge, ev_fall_edge),
+             gated_edges, errors);
+
+    // Gate open again for the next phase
+    acq_en       = 1'b1;
+    ingress_hold = 1'b0;
+  endtask
+
   int rd_lats [13] = '{8, 3, 4, 5, 6, 7, 11, 16, 20, 31, 9, 12, 14};
   longint release_cycle;
 
@@ -707,8 +876,10 @@ module amc_dp_tb;
     end
     repeat (4) @(posedge mclk);
 
-    // Both FIFOs filled, then every write latency
+    // Both FIFOs filled, then emptied with the gate shut, then every
+    // write latency
     run_phase(8, 8, 1'b1);
+    run_gate_shut();
     for (int wrlat = 4; wrlat <= 16; wrlat++) begin
       run_phase(wrlat, rd_lats[wrlat - 4], 1'b0);
     end

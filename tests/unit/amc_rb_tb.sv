@@ -329,18 +329,40 @@ module amc_rb_tb;
   logic        st_rb_uncaptured = 1'b0;
   logic [8:0]  st_last_seg      = '0;
   logic [1:0]  init_complete    = '0;
+  logic        rec_start        = 1'b0;
   logic [15:0] drops_gray       = '0;
   logic [15:0] refused_gray     = '0;
+  logic        port_req;
+  logic        port_we;
+  logic [7:0]  port_addr;
+  logic [31:0] port_wdata;
+  logic [31:0] port_rdata;
+
+  // Port registers in front of the register file, as at the top
+  amc_regport u_regport (
+    .mclk       (mclk),
+    .rst_mn     (rst_mn),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_ack    (reg_ack),
+    .port_req   (port_req),
+    .port_we    (port_we),
+    .port_addr  (port_addr),
+    .port_wdata (port_wdata),
+    .port_rdata (port_rdata)
+  );
 
   amc_regs u_regs (
     .mclk             (mclk),
     .rst_mn           (rst_mn),
-    .reg_req          (reg_req),
-    .reg_we           (reg_we),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
-    .reg_rdata        (reg_rdata),
-    .reg_ack          (reg_ack),
+    .port_req         (port_req),
+    .port_we          (port_we),
+    .port_addr        (port_addr),
+    .port_wdata       (port_wdata),
+    .port_rdata       (port_rdata),
     .cfg_run          (cfg_run),
     .cfg_single       (cfg_single),
     .cfg_seg_last     (cfg_seg_last),
@@ -373,6 +395,7 @@ module amc_rb_tb;
     .st_rb_uncaptured (st_rb_uncaptured),
     .st_last_seg      (st_last_seg),
     .init_complete    (init_complete),
+    .rec_start        (rec_start),
     .drops_gray       (drops_gray),
     .refused_gray     (refused_gray)
   );
@@ -390,8 +413,6 @@ module amc_rb_tb;
   logic [31:0] rw_mask  [256];
   logic [31:0] rw_value [256];
   logic [23:0] dcmd_expected   = '0;
-  logic [15:0] drops_value     = '0;
-  logic [15:0] refused_value   = '0;
   int          rb_starts_expected = 0;
   int          dcmd0_expected     = 0;
   int          dcmd1_expected     = 0;
@@ -420,6 +441,62 @@ module amc_rb_tb;
     rw_value[8'h3C] = 32'((24 << 16) | (8 << 8) | 8);
   endtask
 
+  // ------------------------------------------------------------------------
+  // Count reading model
+  // ------------------------------------------------------------------------
+  // Each Gray count crosses in two mclk stages. From a record start the
+  // count reads 0 until its synchronised code has read 0 (ports and
+  // registers document, section 6.2). The reads hold what a read taken at
+  // the last rising edge returns.
+  logic [15:0] drops_stage   [2]   = '{16'h0, 16'h0};
+  logic [15:0] refused_stage [2]   = '{16'h0, 16'h0};
+  bit          drops_zeroed        = 1'b0;
+  bit          refused_zeroed      = 1'b0;
+  logic [15:0] drops_read          = '0;
+  logic [15:0] refused_read        = '0;
+  logic [15:0] drops_code_read     = '0;
+  logic [15:0] refused_code_read   = '0;
+  bit          drops_zeroed_read   = 1'b0;
+  bit          refused_zeroed_read = 1'b0;
+
+  function automatic logic [15:0] from_gray(input logic [15:0] code);
+    logic [15:0] count;
+    count[15] = code[15];
+    for (int b = 14; b >= 0; b--) begin
+      count[b] = count[b + 1] ^ code[b];
+    end
+    return count;
+  endfunction
+
+  always @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      drops_stage    = '{16'h0, 16'h0};
+      refused_stage  = '{16'h0, 16'h0};
+      drops_zeroed   = 1'b0;
+      refused_zeroed = 1'b0;
+    end else begin
+      drops_code_read     = drops_stage[1];
+      refused_code_read   = refused_stage[1];
+      drops_zeroed_read   = drops_zeroed;
+      refused_zeroed_read = refused_zeroed;
+      drops_read          = drops_zeroed ? 16'h0 : from_gray(drops_stage[1]);
+      refused_read        = refused_zeroed ? 16'h0 : from_gray(refused_stage[1]);
+
+      if (rec_start) begin
+        drops_zeroed   = 1'b1;
+        refused_zeroed = 1'b1;
+      end else begin
+        drops_zeroed   = drops_zeroed && (drops_stage[1] != 16'h0);
+        refused_zeroed = refused_zeroed && (refused_stage[1] != 16'h0);
+      end
+
+      drops_stage[1]   = drops_stage[0];
+      drops_stage[0]   = drops_gray;
+      refused_stage[1] = refused_stage[0];
+      refused_stage[0] = refused_gray;
+    end
+  end
+
   function automatic logic [31:0] expected_status();
     return {22'b0, dcmd_busy0 | dcmd_busy1, init_complete, st_rb_uncaptured, st_rb_refused,
             st_rb_held, st_rb_busy, st_clearing, st_running, st_stopped};
@@ -432,8 +509,8 @@ module amc_rb_tb;
     case (addr)
       8'h00:   return 32'h414D_4301;
       8'h08:   return expected_status();
-      8'h1C:   return {16'b0, drops_value};
-      8'h20:   return {16'b0, refused_value};
+      8'h1C:   return {16'b0, drops_read};
+      8'h20:   return {16'b0, refused_read};
       8'h24:   return {23'b0, st_last_seg};
       default: return '0;
     endcase
@@ -461,14 +538,32 @@ module amc_rb_tb;
   // ------------------------------------------------------------------------
   // The bench drives and samples at falling mclk edges. A request is held
   // through its acknowledgement cycle and the next one is presented in the
-  // cycle after, so back-to-back calls give one request every two cycles.
-  int          reg_accesses = 0;
+  // cycle after, so back-to-back calls give one request every three
+  // cycles. The write acts and the read value is taken at the edge at
+  // which reg_ack rises, the second after the one that took the request
+  // (ports and registers document, section 3).
+  int          reg_accesses   = 0;
+  bit          status_change  = 1'b0;
+  logic [31:0] ack_expected;
   logic [31:0] ack_rdata;
   logic        ack_rb_start;
   logic [7:0]  ack_rb_seg;
   logic        ack_dcmd_valid0;
   logic        ack_dcmd_valid1;
   logic [23:0] ack_dcmd_word;
+  logic [15:0] ack_drops_code;
+  logic [15:0] ack_refused_code;
+  bit          ack_drops_zeroed;
+  bit          ack_refused_zeroed;
+
+  // Status inputs that act at once; init_complete passes a register
+  task automatic change_status_now();
+    {st_stopped, st_running, st_clearing, st_rb_busy} = 4'($urandom);
+    {st_rb_held, st_rb_refused, st_rb_uncaptured}     = 3'($urandom);
+    dcmd_busy0  = 1'($urandom);
+    dcmd_busy1  = 1'($urandom);
+    st_last_seg = 9'($urandom);
+  endtask
 
   task automatic reg_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata);
     int cycles;
@@ -476,18 +571,33 @@ module amc_rb_tb;
     reg_we    = we;
     reg_addr  = addr;
     reg_wdata = wdata;
-    cycles = 0;
+
+    // Cycle after the edge that took the request: nothing acts yet
+    @(negedge mclk);
+    check(!reg_ack && reg_rdata == '0, $sformatf("request to %02h acknowledged one cycle after it was taken", addr));
+    check(!rb_start && !dcmd_valid0 && !dcmd_valid1, $sformatf("request to %02h acted one cycle after it was taken", addr));
+    check_outputs($sformatf("one cycle after the request to %02h", addr));
+    if (status_change) begin
+      change_status_now();
+    end
+
+    cycles = 1;
     do begin
       @(negedge mclk);
       cycles++;
     end while (!reg_ack && cycles < 8);
-    check(cycles == 1, $sformatf("request to %02h acknowledged after %0d cycles", addr, cycles));
-    ack_rdata       = reg_rdata;
-    ack_rb_start    = rb_start;
-    ack_rb_seg      = rb_seg;
-    ack_dcmd_valid0 = dcmd_valid0;
-    ack_dcmd_valid1 = dcmd_valid1;
-    ack_dcmd_word   = dcmd_word;
+    check(cycles == 2, $sformatf("request to %02h acknowledged after %0d cycles", addr, cycles));
+    ack_expected       = expected_read(addr);
+    ack_rdata          = reg_rdata;
+    ack_rb_start       = rb_start;
+    ack_rb_seg         = rb_seg;
+    ack_dcmd_valid0    = dcmd_valid0;
+    ack_dcmd_valid1    = dcmd_valid1;
+    ack_dcmd_word      = dcmd_word;
+    ack_drops_code     = drops_code_read;
+    ack_refused_code   = refused_code_read;
+    ack_drops_zeroed   = drops_zeroed_read;
+    ack_refused_zeroed = refused_zeroed_read;
     reg_accesses++;
     @(negedge mclk);
     reg_req   = 1'b0;
@@ -497,11 +607,9 @@ module amc_rb_tb;
   endtask
 
   task automatic reg_read(input logic [7:0] addr);
-    logic [31:0] expected;
-    expected = expected_read(addr);
     reg_access(1'b0, addr, $urandom);
-    check(ack_rdata == expected,
-          $sformatf("read %02h gave %h, expected %h", addr, ack_rdata, expected));
+    check(ack_rdata == ack_expected,
+          $sformatf("read %02h gave %h, expected %h", addr, ack_rdata, ack_expected));
     check(!ack_rb_start && !ack_dcmd_valid0 && !ack_dcmd_valid1,
           $sformatf("read %02h pulsed a command", addr));
   endtask
@@ -548,6 +656,8 @@ module amc_rb_tb;
   // Register port monitor
   // ------------------------------------------------------------------------
   bit ack_before    = 1'b0;
+  bit port_before   = 1'b0;
+  int port_requests = 0;
   int rb_starts_seen = 0;
   int dcmd0_seen     = 0;
   int dcmd1_seen     = 0;
@@ -568,6 +678,10 @@ module amc_rb_tb;
     rst_before     = rst_mn;
     check(!(reg_ack && ack_before), "reg_ack longer than one cycle");
     ack_before = reg_ack;
+    // port_req is a one-cycle pulse a request
+    check(!(port_req && port_before), "port_req longer than one cycle");
+    port_before    = port_req;
+    port_requests += int'(port_req);
     rb_starts_seen += int'(rb_start);
     dcmd0_seen     += int'(dcmd_valid0);
     dcmd1_seen     += int'(dcmd_valid1);
@@ -595,11 +709,109 @@ module amc_rb_tb;
   endtask
 
   task automatic set_counts(input logic [15:0] drops, input logic [15:0] refused);
-    drops_value   = drops;
-    refused_value = refused;
     drops_gray   = to_gray(drops);
     refused_gray = to_gray(refused);
     repeat (3) @(negedge mclk);
+  endtask
+
+  // The clear of a count reaches the synchroniser as any order of its bits,
+  // and 0 holds a few cycles before the new record counts
+  task automatic set_code(input int which, input logic [15:0] code);
+    if (which == 0) begin
+      drops_gray = code;
+    end else begin
+      refused_gray = code;
+    end
+  endtask
+
+  task automatic clear_count(input int which, input logic [15:0] old_count, input logic [15:0] new_count);
+    logic [15:0] code;
+    logic [15:0] bits;
+    code = to_gray(old_count);
+    repeat ($urandom_range(0, 8)) @(negedge mclk);
+    while (code != 16'h0) begin
+      bits = 16'($urandom) & code;
+      if (bits == 16'h0) begin
+        bits = code & (~code + 16'h1);
+      end
+      code &= ~bits;
+      set_code(which, code);
+      repeat ($urandom_range(1, 3)) @(negedge mclk);
+    end
+    repeat ($urandom_range(3, 6)) @(negedge mclk);
+    for (int n = 1; n <= int'(new_count); n++) begin
+      set_code(which, to_gray(16'(n)));
+      repeat ($urandom_range(1, 4)) @(negedge mclk);
+    end
+  endtask
+
+  int zeroed_reads    [2] = '{0, 0};
+  int mixed_reads     [2] = '{0, 0};
+  int new_count_reads [2] = '{0, 0};
+  int split_reads         = 0;
+
+  task automatic read_count(input int which, input logic [15:0] old_count);
+    reg_read(which == 0 ? 8'h1C : 8'h20);
+    if (which == 0 ? ack_drops_zeroed : ack_refused_zeroed) begin
+      check(ack_rdata == '0, "count read under its clear is not 0");
+      if ((which == 0 ? ack_drops_code : ack_refused_code) != 16'h0) begin
+        zeroed_reads[which]++;
+        if ((which == 0 ? ack_drops_code : ack_refused_code) != to_gray(old_count)) begin
+          mixed_reads[which]++;
+        end
+      end
+      if (ack_drops_zeroed != ack_refused_zeroed) begin
+        split_reads++;
+      end
+    end else if (ack_rdata != '0) begin
+      new_count_reads[which]++;
+    end
+  endtask
+
+  // One record start seen by the register file: the old counts, the pulse,
+  // both clears crossing apart and reads throughout
+  task automatic record_start_counts(input int round);
+    logic [15:0] old_drops;
+    logic [15:0] old_refused;
+    logic [15:0] new_drops;
+    logic [15:0] new_refused;
+
+    old_drops   = ((round % 5) == 0) ? 16'h0 : 16'($urandom);
+    old_refused = ((round % 7) == 0) ? 16'h0 : 16'($urandom);
+    new_drops   = 16'($urandom_range(0, 5));
+    new_refused = 16'($urandom_range(0, 5));
+    set_counts(old_drops, old_refused);
+    read_count(0, old_drops);
+    check(ack_rdata == {16'b0, old_drops}, "DROPS before the record start");
+    read_count(1, old_refused);
+    check(ack_rdata == {16'b0, old_refused}, "REFUSED before the record start");
+
+    fork
+      begin
+        repeat ($urandom_range(0, 3)) @(negedge mclk);
+        rec_start = 1'b1;
+        @(negedge mclk);
+        rec_start = 1'b0;
+        fork
+          clear_count(0, old_drops, new_drops);
+          clear_count(1, old_refused, new_refused);
+        join
+      end
+      begin
+        repeat (16) begin
+          int which;
+          which = $urandom_range(1);
+          read_count(which, which == 0 ? old_drops : old_refused);
+        end
+      end
+    join
+
+    // Settled on the new record's counts
+    repeat (3) @(negedge mclk);
+    read_count(0, old_drops);
+    check(ack_rdata == {16'b0, new_drops}, "DROPS of the new record");
+    read_count(1, old_refused);
+    check(ack_rdata == {16'b0, new_refused}, "REFUSED of the new record");
   endtask
 
   localparam logic [7:0] RW_LIST [10] = '{8'h04, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h30, 8'h34, 8'h38, 8'h3C, 8'h40};
@@ -648,6 +860,15 @@ module amc_rb_tb;
       reg_read(8'h24);
     end
 
+    // The read value is taken at the acknowledgement edge, so inputs that
+    // change in the cycle before it show in the read
+    status_change = 1'b1;
+    repeat (24) begin
+      reg_read(8'h08);
+      reg_read(8'h24);
+    end
+    status_change = 1'b0;
+
     // DROPS and REFUSED cross as Gray codes
     set_counts(16'hFFFF, 16'h0000);
     reg_read(8'h1C);
@@ -657,6 +878,15 @@ module amc_rb_tb;
       reg_read(8'h1C);
       reg_read(8'h20);
     end
+
+    // Record starts: each count reads 0 until its clear has crossed
+    for (int round = 0; round < 40; round++) begin
+      record_start_counts(round);
+    end
+    check(zeroed_reads[0] > 0 && zeroed_reads[1] > 0, "no count read under its clear with a nonzero code");
+    check(mixed_reads[0] > 0 && mixed_reads[1] > 0, "no count read under a partial clear");
+    check(new_count_reads[0] > 0 && new_count_reads[1] > 0, "no new count read after a clear");
+    check(split_reads > 0, "no read with one count cleared and the other not");
 
     // DCMD accepted on each channel choice, then refused three ways
     dcmd_busy0 = 1'b0;
@@ -719,6 +949,11 @@ module amc_rb_tb;
     check(dcmd0_expected >= 3 && dcmd1_expected >= 3 && rb_starts_expected >= 2,
           "too few command pulses exercised");
     check(t_changes_seen >= 3, $sformatf("DRAM timing words changed only %0d times", t_changes_seen));
+    check(port_requests == reg_accesses,
+          $sformatf("%0d requests reached the register file, %0d were made", port_requests, reg_accesses));
+    $display("count reads under a clear %0d %0d (partial code %0d %0d), new counts %0d %0d, one count cleared %0d",
+             zeroed_reads[0], zeroed_reads[1], mixed_reads[0], mixed_reads[1],
+             new_count_reads[0], new_count_reads[1], split_reads);
   endtask
 
   // ------------------------------------------------------------------------
@@ -734,7 +969,8 @@ module amc_rb_tb;
     rst_dn = 1'b0;
 
     // No acknowledgement in reset; the request held through the release
-    // is served in the first cycle after it.
+    // is taken at the first edge after it and acknowledged in the second
+    // cycle.
     reg_req  = 1'b1;
     reg_we   = 1'b0;
     reg_addr = 8'h00;
@@ -746,7 +982,10 @@ module amc_rb_tb;
     @(negedge mclk);
     rst_mn = 1'b1;
     @(negedge mclk);
+    check(!reg_ack, "first request after reset acknowledged in the first cycle");
+    @(negedge mclk);
     check(reg_ack && reg_rdata == 32'h414D_4301, "first request after reset not served");
+    reg_accesses++;
     reg_req = 1'b0;
     @(negedge dclk);
     rst_dn = 1'b1;

@@ -60,6 +60,7 @@ module amc_rec_tb;
   logic [23:0]       rec_post;
   logic              rec_single;
   logic              acq_run;
+  logic              rec_start;
   logic              stop_ack;
   logic              hold_req;
   logic [7:0]        hold_seg;
@@ -145,6 +146,7 @@ module amc_rec_tb;
   );
 
   amc_evfifo u_evfifo (
+    .aclk     (aclk),
     .aclk_g   (aclk_g),
     .rst_an   (rst_an),
     .wr_en    (ev_wr),
@@ -176,6 +178,7 @@ module amc_rec_tb;
     .rec_post         (rec_post),
     .rec_single       (rec_single),
     .acq_run          (acq_run),
+    .rec_start        (rec_start),
     .stop_ack         (stop_ack),
     .rb_start         (rb_start),
     .rb_seg           (rb_seg),
@@ -330,8 +333,9 @@ module amc_rec_tb;
   // Write FIFO models: shared write pointer, one read pointer each
   // ------------------------------------------------------------------------
   // The write pointer is published two edges after the write and crosses
-  // through two mclk stages. A read pointer advances a programmable lag
-  // after each claim, as the scheduler's fetches would.
+  // through two mclk stages; the read pointers cross on free aclk. A read
+  // pointer advances a programmable lag after each claim, as the
+  // scheduler's fetches would.
   int unsigned tag_mem [2][512];
   logic [FIFO_AW:0] wptr_a;
   logic [FIFO_AW:0] wptr_pub1;
@@ -353,8 +357,6 @@ module amc_rec_tb;
       wptr_a    <= '0;
       wptr_pub1 <= '0;
       wptr_pub2 <= '0;
-      rptr_s1   <= '{default: '0};
-      rptr_a    <= '{default: '0};
     end else begin
       if (wr_en) begin
         if (wr_data[159:128] != wr_data[31:0]) begin
@@ -370,6 +372,14 @@ module amc_rec_tb;
       end
       wptr_pub1 <= wptr_a;
       wptr_pub2 <= wptr_pub1;
+    end
+  end
+
+  always @(posedge aclk or negedge rst_an) begin
+    if (!rst_an) begin
+      rptr_s1 <= '{default: '0};
+      rptr_a  <= '{default: '0};
+    end else begin
       for (int ch = 0; ch < 2; ch++) begin
         rptr_s1[ch] <= rptr[ch];
         rptr_a[ch]  <= rptr_s1[ch];
@@ -787,6 +797,37 @@ module amc_rec_tb;
   end
 
   // ------------------------------------------------------------------------
+  // Record start pulse
+  // ------------------------------------------------------------------------
+  // The register file clears its reading of DROPS and REFUSED on rec_start,
+  // so the pulse must come in the last cycle of STATUS.stopped = 1, which
+  // is also the first cycle of acq_run = 1.
+  logic acq_run_before;
+  logic rec_start_before;
+  int   rec_starts;
+  int   records_started;
+
+  always @(posedge mclk) begin
+    if (!rst_mn) begin
+      acq_run_before   = 1'b0;
+      rec_start_before = 1'b0;
+    end else begin
+      if (rec_start !== (acq_run && !acq_run_before)) begin
+        fail($sformatf("rec_start %b with acq_run %b after %b", rec_start, acq_run, acq_run_before));
+      end
+      if (rec_start && !st_stopped) begin
+        fail("rec_start with STATUS.stopped = 0");
+      end
+      if (rec_start_before && st_stopped) begin
+        fail("STATUS.stopped still 1 in the cycle after rec_start");
+      end
+      rec_starts       += int'(rec_start);
+      acq_run_before   = acq_run;
+      rec_start_before = rec_start;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Sequences
   // ------------------------------------------------------------------------
   task automatic wait_m(input int cycles);
@@ -815,6 +856,7 @@ module amc_rec_tb;
     cfg_pre        = 24'(pre);
     cfg_post       = 24'(post);
     record_pending = 1'b1;
+    records_started++;
     cfg_run        = 1'b1;
     saw_clear      = 1'b0;
     count          = 0;
@@ -1172,7 +1214,11 @@ module amc_rec_tb;
              cover_hold_grant, cover_hold_refuse_current, cover_hold_refuse_next);
     $display("cover: readbacks %0d, uncaptured %0d, stale entry %0d, partial_runs %0d, channel lag max %0d words",
              cover_readbacks, cover_uncaptured, cover_stale_entry, cover_partial_runs, cover_lag_max);
-    $display("cover: single records %0d", cover_single);
+    $display("cover: single records %0d, rec_start pulses %0d of %0d records", cover_single, rec_starts,
+             records_started);
+    if (rec_starts != records_started) begin
+      fail("rec_start pulses differ from the records started");
+    end
     if (cover_prefill_ignored == 0 || cover_back_to_back == 0 || cover_held_refusal == 0
         || cover_evfull_refusal == 0 || cover_hold_grant == 0 || cover_hold_refuse_current == 0
         || cover_hold_refuse_next == 0 || cover_readbacks == 0 || cover_uncaptured == 0

@@ -5,7 +5,8 @@
 
 # Reads:  rtl/ (data path, FIFOs, wrappers), tb/models/, tests/unit/amc_dp_tb.sv,
 #         the SRAM and cell black boxes of the process kit ($PDK_ROOT).
-# Writes: build/dp/ (lint and synthesis logs, the simulator build, sim.log).
+# Writes: build/dp/ or BUILD_DIR (lint and synthesis logs, the simulator
+#         build, sim.log).
 # Why:    the units are checked alone before the channel is assembled.
 # Exits 0 only when lint is clean, every module reads and synthesises,
 # and the bench prints BENCH PASS.
@@ -13,7 +14,7 @@
 set -euo pipefail
 
 ROOT="$(cd "$(dirname "$0")/../.." && pwd)"
-OUT="${ROOT}/build/dp"
+OUT="${BUILD_DIR:-${ROOT}/build/dp}"
 KIT="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref"
 SEED="${SEED:-1}"
 THREADS=4

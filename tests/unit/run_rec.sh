@@ -3,13 +3,13 @@
 # run_rec.sh : build and run the record manager unit bench
 # ==========================================================================
 # Reads the RTL, the macro and gate models and tests/unit/amc_rec_tb.sv;
-# writes the simulator build and log to build/rec/. Exits 0 only when the
-# log holds BENCH PASS.
+# writes the simulator build and log to build/rec/ (or BUILD_DIR). Exits 0
+# only when the log holds BENCH PASS.
 
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-out="${root}/build/rec"
+out="${BUILD_DIR:-${root}/build/rec}"
 seed="${1:-1}"
 
 files=(

@@ -7,10 +7,10 @@
 # make route     clock trees, repair, routing and the final views
 # make model     reference-model tests and protocol models (outside CI)
 # make proof     scheduler proofs against changed copies (also in test)
+# make bench-meta the bench with the synchroniser model (outside CI)
 # make signoff   every stage from a clean checkout, the sign-off run, the
 #                project's own measures and the hand-off views
 # make handoff   the hand-off views from the routed layout
-# make eco-layout ECO 1 on release 1.1's routed layout (tools/eco.mk)
 # make layout-picture
 #                the README's layout picture from the routed DEF
 
@@ -24,9 +24,8 @@ include tools/checks.mk
 include tools/scan.mk
 include tools/flow.mk
 include tools/handoff.mk
-include tools/eco.mk
 
-.PHONY: test ci model signoff unit power-ratio layout-picture eco-picture proof
+.PHONY: test ci model signoff unit power-ratio layout-picture proof bench-meta
 
 # ==========================================================================
 # Checks on every landing
@@ -41,8 +40,7 @@ FUNCTION_CHECKS := model_tests="$(PYTHON) -m pytest -q -p no:cacheprovider model
                    model_cases="$(PYTHON) model/gen_cases.py --check" \
                    sched_proof="$(PYTHON) tests/formal/sched_proof.py" \
                    reset_xcheck="$(MAKE) --no-print-directory xcheck" \
-                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function" \
-                   eco_function="$(MAKE) --no-print-directory eco-src && $(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out build/signoff/eco1_function"
+                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function"
 
 test:
 	scripts/run_checks.sh $(UNIT_CHECKS) $(FUNCTION_CHECKS)
@@ -54,6 +52,33 @@ unit:
 # mutant no legal use of the ports can tell apart, and their controls
 proof:
 	$(PYTHON) tests/formal/sched_proof.py
+
+# The bench with the synchroniser model in place of every amc_sync. The
+# run counts must first fail on release 1.1's RTL with reads that mix two
+# counts, which only the model makes, and the run startfull there without
+# the model, with the three words that release 1.1 drops at a start after
+# a stop with the write FIFOs full (design review, E1-1); then every run
+# must pass with the model, once at the bench's own clock phases and once
+# with aclk moved 1 ns, since at the own phases no aclk edge falls within
+# an mclk capture's aperture.
+BENCH_META_DIR ?= $(BUILD_DIR)/bench_meta
+RELEASE_1_1    := ea3e7c9
+BENCH_RUNS      = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+bench-meta:
+	rm -rf $(BENCH_META_DIR)/release_1_1
+	mkdir -p $(BENCH_META_DIR)/release_1_1
+	git archive $(RELEASE_1_1) rtl | tar -x -C $(BENCH_META_DIR)/release_1_1
+	! BENCH_RTL=$(BENCH_META_DIR)/release_1_1/rtl BENCH_OUT=$(BENCH_META_DIR)/released_plain \
+	  BENCH_ARGS=+reg_ack_cycle=1 tests/run_bench.sh "+test=startfull"
+	grep -q 'CHECK FAILED: start [0-9]* after a stop with the write FIFOs full: DROPS 3' \
+	  $(BENCH_META_DIR)/released_plain/startfull_reg_ack_cycle_1.log
+	! BENCH_META=1 BENCH_RTL=$(BENCH_META_DIR)/release_1_1/rtl BENCH_OUT=$(BENCH_META_DIR)/released \
+	  BENCH_ARGS=+reg_ack_cycle=1 tests/run_bench.sh "+test=counts"
+	grep -q '^BENCH FAIL' $(BENCH_META_DIR)/released/counts_reg_ack_cycle_1.log
+	grep -Eq '^FIGURE counts_reads_neither [1-9]' $(BENCH_META_DIR)/released/counts_reg_ack_cycle_1.log
+	{ $(BENCH_RUNS); $(BENCH_RUNS) | sed 's/$$/ +aclk_shift_ns=1.0/'; } | tr '\n' '\0' | \
+	  BENCH_META=1 BENCH_OUT=$(BENCH_META_DIR)/current xargs -0 tests/run_bench.sh
 
 # ==========================================================================
 # CI: the checks above, then synthesis and placement
@@ -83,13 +108,13 @@ OWN_MEASURES := clock_report="$(MAKE) --no-print-directory clock-report" \
                 idle_power="$(MAKE) --no-print-directory power-ratio" \
                 floorplan="$(MAKE) --no-print-directory floorplan-check" \
                 scan_flush="$(MAKE) --no-print-directory scan-flush" \
-                reset_xcheck="$(MAKE) --no-print-directory xcheck"
+                reset_xcheck="$(MAKE) --no-print-directory xcheck" \
+                gray_spread="$(MAKE) --no-print-directory gray-spread" \
+                bench_meta="$(MAKE) --no-print-directory bench-meta"
 
 # The skew-schedule trim, the last layout stage, writes the layout and its
 # views before it fails on a missed window; the run then goes on, and the
-# miss stays in the status and in the clock report. ECO 1 follows on the
-# routed layout of release 1.1, with its own sign-off run, measures and
-# views.
+# miss stays in the status and in the clock report.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory route || status=1; \
@@ -97,12 +122,6 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --record --out build/signoff/valerian_amc || status=1; \
 	scripts/run_checks.sh $(OWN_MEASURES) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
-	[ -s $(ECO_PNR)/final.def ] || { echo "SIGNOFF not run on ECO 1: no final layout"; exit 1; }; \
-	$(SIGNOFF) run $(ECO_CFG) --record --out build/signoff/valerian_amc_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-measures || status=1; \
-	$(MAKE) --no-print-directory eco-meta || status=1; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
 
 power-ratio:
@@ -117,18 +136,12 @@ power-ratio:
 # pattern. The picture is generated: commit it with the layout it shows.
 LAYOUT_DEF   ?= $(PNR_DIR)/final.def
 LAYOUT_PNG   ?= doc/images/layout.png
-LAYOUT_TRUNK ?= trunk_*
-LAYOUT_LABEL ?= clock trunk and its nets
+LAYOUT_TRUNK ?= spare_*
+LAYOUT_LABEL ?= spare cells and their tie nets
 
 layout-picture:
 	$(KLAYOUT_PY) scripts/layout_units.py $(LAYOUT_DEF) $(LAYOUT_PNG) \
 	  $(foreach pattern,$(LAYOUT_TRUNK),--trunk '$(pattern)') --label '$(LAYOUT_LABEL)'
-
-# ECO 1's layout with the patch's cells and the two flags marked
-eco-picture:
-	$(MAKE) --no-print-directory layout-picture LAYOUT_DEF=$(ECO_PNR)/final.def \
-	  LAYOUT_PNG=doc/images/layout_eco1.png LAYOUT_TRUNK='eco1_* u_regs.*_clearing*' \
-	  LAYOUT_LABEL='ECO 1 cells and their nets'
 
 # ==========================================================================
 # Reference model and protocol models

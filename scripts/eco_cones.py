@@ -30,7 +30,6 @@ from collections import defaultdict
 WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 HELD_INPUTS = {"scan_en": 0}
-NEW_PREFIX = "eco1_"
 INVERTER = "sky130_fd_sc_hd__inv_2"
 
 
@@ -558,6 +557,8 @@ def main():
                         help="output port that the layout adds (scan), not compared")
     parser.add_argument("--tcl", required=True, help="patch for the layout stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", required=True,
+                        help="name prefix of the patch's cells and nets, one an ECO (ECO 1: eco1_)")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
@@ -623,10 +624,10 @@ def main():
     # Cells and nets of the patch: a netlist may not give a cell and a net
     # one name, so the nets take a prefix of their own
     def new_name(name):
-        return NEW_PREFIX + re.sub(r"[^\w]", "_", name)
+        return arguments.prefix + re.sub(r"[^\w]", "_", name)
 
     def new_net_name(name):
-        return NEW_PREFIX + "net_" + re.sub(r"[^\w]", "_", name)
+        return arguments.prefix + "net_" + re.sub(r"[^\w]", "_", name)
 
     # Nets of the changed registers' present cones, by simulated word; a
     # net of the new cone with the same word is a candidate, taken only

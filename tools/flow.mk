@@ -3,7 +3,8 @@
 # ==========================================================================
 # Included by the Makefile at the project's root; paths count from there.
 # Targets: place (stages 1 to 6), route (7 to 12), eco (13), and the
-# project's own measures: clock-report, hold-buffers, floorplan-check.
+# project's own measures: clock-report, gray-spread, hold-buffers,
+# floorplan-check.
 # Each stage is a rule whose output is build/pnr/N_name.odb; its log is
 # build/pnr/N_name.log.
 
@@ -29,7 +30,10 @@ export PNR_OUTLINE := $(OUTLINE)
 
 FLOW_COMMON  := flow/common.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl
 
-.PHONY: place route eco clock-report hold-buffers floorplan-check
+# Scripts that one stage sources besides its own, in its stamp too
+STAGE_SOURCES_6_place_detail := flow/spare_cells.tcl
+
+.PHONY: place route eco clock-report gray-spread hold-buffers floorplan-check
 
 # The routed layout's last stage: the trim on outline 1.0, the repair
 # round after it on outline 1.1, where the trim's changes left the reset's
@@ -48,13 +52,13 @@ eco:   $(PNR_DIR)/13_eco.odb
 # with the content of the stage's scripts (scripts/content_stamp.py).
 define pnr_stage
 $(STAMP_DIR)/flow_$(1).stamp: FORCE
-	@$(PYTHON) scripts/content_stamp.py $$@ flow/$(1).tcl $(FLOW_COMMON)
+	@$(PYTHON) scripts/content_stamp.py $$@ flow/$(1).tcl $$(STAGE_SOURCES_$(1)) $(FLOW_COMMON)
 
 $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/flow_$(1).stamp $(2)
 	mkdir -p $(PNR_DIR)
 	$(LAYPNR) -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
-	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OUTLINE\|^OFFSET\|^ROUTE\|^HOLD\|^TRUNK\|^TRIM' $(PNR_DIR)/$(1).log
+	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OUTLINE\|^OFFSET\|^ROUTE\|^HOLD\|^TRUNK\|^TRIM\|^SPARE' $(PNR_DIR)/$(1).log
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(SYN_NETLIST) $(KIT_LIBS) $(KIT_LEFS)))
@@ -89,6 +93,12 @@ clock-report:
 	  grep '^PASS\|^FAIL\|^CLOCK' $(PNR_DIR)/clock_report.$$corner.txt; \
 	done; \
 	exit $$failed
+
+# Spread of the count buses' synchroniser clocks (DROPS and REFUSED)
+gray-spread:
+	SPREAD_DB=$(CLOCK_DB) SPREAD_SPEF_STEM=$(CLOCK_SPEF_STEM) \
+	  $(LAYPNR) -threads $(PNR_THREADS) -exit scripts/gray_spread.tcl > $(PNR_DIR)/gray_spread.txt 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^GRAY' $(PNR_DIR)/gray_spread.txt; exit $$status
 
 hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py $(PNR_DIR)/final.def $(wildcard $(PNR_DIR)/*.hold_cells.txt)

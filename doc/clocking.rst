@@ -470,7 +470,62 @@ that the guards allow, so passes four and five changed nothing. Every
 group ended within its window. The repair round after it added 223 hold
 cells (run record 010).
 
-5. Open points
+5. Revision B
+=============
+
+Revision B keeps release 1.1's trees, trunk, schedule and trim (section
+4) on the same outline. Its settings stand in ``flow/outline_1.1.tcl``;
+run record 012 gives the trials.
+
+5.1 Changes
+-----------
+
+* The register port's 75 registers (``u_regport``) stand at the west
+  strip's north end under the ``reg_*`` pins, about 2,800 um of tree from
+  the mclk root, on the free tree at the domain's mean arrival, as port
+  registers should. The register file stays beside the schedulers.
+* 70 registers move from gated to free aclk: each write FIFO's read-pointer
+  synchroniser (20), read-pointer register (10) and full flag, and the
+  event FIFO's release synchroniser (8). They stand in the west strip
+  with the rest of the FIFOs' aclk logic.
+* The 49 spare flops have their clock pins tied low and join no tree
+  (floorplan document, section 9.6).
+* In the trim's passes after the first, a flop still over the clock-pin
+  slew bound behind a clock gate at its largest size gets a copy of the
+  gate of its own beside it, in place of a buffer. A buffer behind a gate
+  adds a stage of about 0.32 ns at ss: on revision B's first layout
+  (r98) such flops were mclk's latest, at 3.40 ns against 3.30 ns for the
+  rest, and set both its skew and its insertion delay. The trim with
+  copies took that layout to 0.466 ns and 3.373 ns (r98t).
+
+5.2 Margins aimed at
+--------------------
+
+Release 1.1 met its limits with little to spare: mclk's skew at ss kept
+0.019 ns (0.581 against 0.6 ns). Revision B aims at the margins in the
+following table, each judged at both corners on the release run's clock
+report and sign-off.
+
+=========================== ============ =========== ============================================
+Figure                      Limit        Aim         Set by
+=========================== ============ =========== ============================================
+Skew outside the schedule   0.60 ns      0.45 ns     the trim's balance (TRIM_SKEW_AIM)
+Insertion delay             3.50 ns      3.35 ns     the trim's balance (TRIM_INSERTION_AIM)
+Scheduled offsets           target +/-   within the  the trim's rounds, which aim each group at
+                            0.15 ns      window      the middle of its range at ss
+Setup slack at ss, each     0 ns         +0.30 ns    the repair after the tree (SETUP_MARGIN)
+clock, function mode
+Hold slack at ff            0 ns         0 ns        the hold repair after the tree, 0.10 ns on
+                                                     estimates (HOLD_MARGIN), and the last round
+                                                     on the extracted wires, to 0 ns
+                                                     (ECO_HOLD_MARGIN), which keeps hold buffers
+                                                     few
+=========================== ============ =========== ============================================
+
+The figures of the release layout are given in run record 012 and the
+README against these aims.
+
+6. Open points
 ==============
 
 * The SRAM timing views are typical only, with a 10 % derate: the read

@@ -307,6 +307,10 @@ foreach band $spare_bands {
           $cells [expr {$cluster_count($band) * $cluster_area}]]
 }
 
+# Supplies, by the grid stage's connection rules, so that the placed
+# checks find every supply pin on its net
+global_connect
+
 # The repair may neither size nor remove the gates, nor buffer their tie
 # nets. The flops stay free: a dont_touch flop stops the tree builder,
 # and on a tied clock net none is a sink of it.

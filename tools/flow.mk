@@ -4,7 +4,7 @@
 # Included by the Makefile at the project's root; paths count from there.
 # Targets: place (stages 1 to 6), route (7 to 12), eco (13), and the
 # project's own measures: clock-report, gray-spread, hold-buffers,
-# floorplan-check.
+# floorplan-check; regport-slack reports the register port's paths.
 # Each stage is a rule whose output is build/pnr/N_name.odb; its log is
 # build/pnr/N_name.log.
 
@@ -33,7 +33,7 @@ FLOW_COMMON  := flow/common.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl
 # Scripts that one stage sources besides its own, in its stamp too
 STAGE_SOURCES_6_place_detail := flow/spare_cells.tcl
 
-.PHONY: place route eco clock-report gray-spread hold-buffers floorplan-check
+.PHONY: place route eco clock-report regport-slack gray-spread hold-buffers floorplan-check
 
 # The routed layout's last stage: the trim on outline 1.0, the repair
 # round after it on outline 1.1, where the trim's changes left the reset's
@@ -93,6 +93,15 @@ clock-report:
 	  grep '^PASS\|^FAIL\|^CLOCK' $(PNR_DIR)/clock_report.$$corner.txt; \
 	done; \
 	exit $$failed
+
+# Register port's path sets on the last stage's parasitics, both corners
+regport-slack:
+	for corner in ss ff; do \
+	  REGPORT_DB=$(CLOCK_DB) REGPORT_SPEF=$(CLOCK_SPEF_STEM).$$corner.spef REGPORT_CORNER=$$corner \
+	    $(LAYPNR) -threads $(PNR_THREADS) -exit scripts/regport_slack.tcl > $(PNR_DIR)/regport_slack.$$corner.txt 2>&1 \
+	    || { grep REGPORT $(PNR_DIR)/regport_slack.$$corner.txt; exit 1; }; \
+	  grep '^SLACK' $(PNR_DIR)/regport_slack.$$corner.txt | sed "s/^/$$corner /"; \
+	done
 
 # Spread of the count buses' synchroniser clocks (DROPS and REFUSED)
 gray-spread:

@@ -7,7 +7,7 @@
 # another, and a supply pin of any instance that is not on a supply net.
 # The CI runs it on the placed design in both modes.
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(CHECK_STAGE)
 set mode  $::env(CHECK_MODE)
@@ -46,56 +46,12 @@ foreach line [split $messages "\n"] {
 }
 verdict "sdc_matches_$mode" $unmatched "constraint lines match nothing"
 
-# A register clock pin on a tie cell's net (a spare flop's) has no clock
-# by design; a line that names no such pin is kept
-proc tied_clock_pin {line} {
-  global TIE_CELL
-  set name [string trim $line]
-  set slash [string last / $name]
-  if {$slash < 0} {
-    return 0
-  }
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $TIE_CELL} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Unconstrained and unclocked endpoints
+# Unconstrained and unclocked endpoints, the spare flops' tied clocks
+# aside
 foreach kind {unconstrained_endpoints no_clock} {
   sta::redirect_string_begin
   check_setup -$kind -verbose
-  set text [string trim [sta::redirect_string_end]]
-  set kept {}
-  set tied 0
-  foreach line [split $text "\n"] {
-    if {[string trim $line] eq ""} {
-      continue
-    }
-    if {$kind eq "no_clock" && [tied_clock_pin $line]} {
-      incr tied
-    } else {
-      lappend kept $line
-    }
-  }
-  if {$tied > 0} {
-    puts "  $tied register clock pins on tie nets left out"
-  }
-  # The count line stays only while some pin of it is kept
-  if {$kind eq "no_clock" && [llength $kept] == 1 && $tied > 0
-      && [regexp {There are [0-9]+ unclocked} [lindex $kept 0]]} {
-    set kept {}
-  }
+  set kept [untied_setup_lines [string trim [sta::redirect_string_end]]]
   puts [join [lrange $kept 0 9] "\n"]
   verdict "${kind}_$mode" [llength $kept] "lines of check_setup"
 }

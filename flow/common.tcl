@@ -845,3 +845,56 @@ print("pins copied to datatype 20")}
   exec klayout -zz -rd source=$OUT/final.merged.gds -rd target_file=$OUT/final.gds \
     -r $OUT/gds_pins.py >@ stdout 2>@ stderr
 }
+
+# A line of a check_setup report that names a register clock pin on a tie
+# cell's net (a spare flop's): such a pin has no clock by design
+proc tied_clock_pin {line} {
+  global TIE_CELL
+  set name [string trim $line]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $TIE_CELL} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The lines of a check_setup report less those tied clock pins, and less
+# the count of unclocked pins where it counts those alone
+proc untied_setup_lines {text} {
+  set kept {}
+  set tied 0
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[tied_clock_pin $line]} {
+      incr tied
+    } else {
+      lappend kept $line
+    }
+  }
+  set lines {}
+  foreach line $kept {
+    if {[regexp {There (are|is) ([0-9]+) unclocked register} $line -> verb count] && $count == $tied} {
+      continue
+    }
+    lappend lines $line
+  }
+  if {$tied > 0} {
+    puts "  $tied register clock pins on tie nets left out"
+  }
+  return $lines
+}

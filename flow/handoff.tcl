@@ -440,11 +440,12 @@ proc check_sdc_read {mode path} {
   return [check_line sdc_${mode}_read $ok $text]
 }
 
-# check_setup: no unconstrained or unclocked endpoint, and no warning
-# that the project's constraints do not give as well
+# check_setup: no unconstrained or unclocked endpoint but the spare flops'
+# tied clocks, and no warning that the project's constraints do not give
+# as well
 proc check_sdc_setup {mode} {
   global HANDOFF_OUT
-  set gaps [split [setup_report -unconstrained_endpoints -no_clock] "\n"]
+  set gaps [untied_setup_lines [setup_report -unconstrained_endpoints -no_clock]]
   set text "[llength $gaps] lines on unconstrained or unclocked endpoints"
   if {[llength $gaps] > 0} {
     append text ", first: [lindex $gaps 0]"

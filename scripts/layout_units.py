@@ -49,7 +49,7 @@ UNITS = [
     ("rec", "record manager", 0x9467BD, ["u_rec.*"]),
     ("rb", "readback", 0xE6B422, ["u_rb.*"]),
     ("regs", "register file", 0x8C564B, ["u_regs.*"]),
-    ("regport", "register port", 0xD62728, ["u_regport.*"]),
+    ("regport", "register port", 0x111111, ["u_regport.*"]),
     ("evfifo", "event FIFO", 0xE377C2, ["u_evfifo.*"]),
 ]
 

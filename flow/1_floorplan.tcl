@@ -540,35 +540,8 @@ foreach port [get_ports *] {
     error "port [get_full_name $port] has no edge"
   }
 }
-
-# An outline with a pin file keeps its pins where the file puts them (an
-# earlier release's pins and pin order); else the placer spreads each
-# edge's ports over their span
-if {[info exists PIN_FILE]} {
-  set listed {}
-  set handle [open $PIN_FILE]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-      continue
-    }
-    lassign $line name layer x y width height
-    if {[llength [get_ports -quiet $name]] == 0} {
-      error "pin file $PIN_FILE names $name, which is no port"
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    lappend listed $name
-  }
-  close $handle
-  foreach port [get_ports *] {
-    if {[lsearch -exact $listed [get_full_name $port]] < 0} {
-      error "port [get_full_name $port] is not in $PIN_FILE"
-    }
-  }
-  puts "PINS [llength $listed] placed from $PIN_FILE"
-} else {
-  place_pins -hor_layers $PIN_HOR_LAYER -ver_layers $PIN_VER_LAYER \
-    -corner_avoidance $PIN_CORNER_KEEP -min_distance $PIN_MIN_DISTANCE
-}
+place_pins -hor_layers $PIN_HOR_LAYER -ver_layers $PIN_VER_LAYER \
+  -corner_avoidance $PIN_CORNER_KEEP -min_distance $PIN_MIN_DISTANCE
 
 # ==========================================================================
 # Root clock gates

@@ -334,28 +334,6 @@ proc tree_levels {net} {
   return $levels
 }
 
-# The sinks that the root drives once the levels above `cut` are taken
-# out: every load of those levels' buffers that is not one of them
-proc graft_sinks {levels cut} {
-  set upper {}
-  foreach level [lrange $levels 0 [expr {$cut - 1}]] {
-    foreach inst $level {
-      dict set upper [$inst getName] 1
-    }
-  }
-  set count 0
-  foreach level [lrange $levels 0 [expr {$cut - 1}]] {
-    foreach inst $level {
-      foreach load [input_loads $inst] {
-        if {![dict exists $upper [[$load getInst] getName]]} {
-          incr count
-        }
-      }
-    }
-  }
-  return $count
-}
-
 proc graft_tree {root prefix} {
   global TRUNK_GRAFT_WIDTH TRUNK_CELL TRUNK_FANOUT TRUNK_DRIVER_SPAN
   set levels [tree_levels [output_net $root]]
@@ -365,14 +343,6 @@ proc graft_tree {root prefix} {
       set cut $index
       break
     }
-  }
-  # A level that fans out past TRUNK_FANOUT times the width would take a
-  # third level of drivers: with release 1.1's pins the builder's fifth
-  # level held 141 buffers under a fourth of fewer than 16, and the graft's
-  # 32/8/2 drivers made the free mclk flops the latest, 3.53 ns at ss
-  # (run r101). The graft then goes one level up.
-  if {$cut > 1 && [graft_sinks $levels $cut] > $TRUNK_GRAFT_WIDTH * $TRUNK_FANOUT} {
-    incr cut -1
   }
   if {$cut <= 0} {
     puts "GRAFT [$root getName]: no level to graft at"

@@ -269,17 +269,13 @@ set CLOCK_GATE_UPSIZE {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 # get the project's own trunk. Taps over at most 250 registers within
 # 500 um (half the box's perimeter), so that the builder's tree under each
 # is two levels deep; drivers over at most TRUNK_FANOUT buffers within
-# 900 um at the first level, twice that at each next, until at most
-# TRUNK_FANOUT are left, which stand beside the gate. At 700 um, with
-# release 1.1's pins, the second level split the 14 first-level drivers
-# seven ways over the band and the east strip, and a third level took the
-# trunk's registers to 3.7 ns at ss (run r101); at 900 um the 44 taps
-# take two levels (13/5). The gates (TRUNK_GATES) and the fanout are the
-# outline's.
+# 700 um at the first level, twice that at each next, until at most
+# TRUNK_FANOUT are left, which stand beside the gate. The gates
+# (TRUNK_GATES) and the fanout are the outline's.
 set TRUNK_CELL              sky130_fd_sc_hd__clkbuf_16
 set TRUNK_TAP_SINKS         250
 set TRUNK_TAP_SPAN          500.0
-set TRUNK_DRIVER_SPAN       900.0
+set TRUNK_DRIVER_SPAN       700.0
 # Registers of a trunk gate outside the south band: one copy of the gate
 # for each group of at most 64 within 300 um
 set TRUNK_COPY_SINKS        64

@@ -732,8 +732,11 @@ Revision B splits the block by its data flow. ``u_regport`` (117 cells,
 75 registers, synthesis of the revision B RTL) holds the request, address,
 write-data, acknowledgement and read-data registers, and is held at the
 west strip's north end, 0.95 to 1.00 of the strip's height (the rows
-nearest the ``reg_*`` pins, which stand on the north edge from 500 to
-766 um, over the field's west column, where no logic rows stand). The
+nearest the ``reg_*`` pins, which release 1.1 put on the north edge from
+156 to 766 um, over the west strip's corner and the field's west column,
+where no logic rows stand; on the release layout r100 the pin placer put
+them from 32 to 239 um, nearer the port's rows, and run record 012 gives
+the layouts that kept release 1.1's pins and why none was released). The
 register file ``u_regs`` (601 cells) stays free, beside the schedulers
 that use its fields. Each crossing then has a cycle of its own, at the
 cost of one ``mclk`` cycle of acknowledgement (ports and registers

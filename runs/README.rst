@@ -30,8 +30,12 @@ and after. ``signoff.csv`` is written by the sign-off command's
 release run of ``make signoff`` at commit 246c6bb, which recorded layout
 r97 again under valerian_amc (the same figures as at commit ea3e7c9,
 release 1.1) and ECO 1's layout e1h under valerian_amc-eco1 (release
-1.2). Release 1.0's, recorded at commit 5255cdf on r76, stand in the file
-as committed with c070271. Run record 011 covers ECO 1, runs e1a to e1h.
+1.2). The release run of revision B (release 2.0, commit 89e9976, run r105,
+layout r100) recorded its figures under valerian_amc again, in place of
+r97's, which stand in the file as committed with 11da52f; e1h's rows
+under valerian_amc-eco1 stay, and release 1.0's stand in the file as
+committed with c070271. Run record 011 covers ECO 1,
+runs e1a to e1h; run record 012 covers revision B, runs r98 to r105.
 
 3. Report excerpts
 ==================
@@ -60,3 +64,11 @@ buses' spread, the own measures' verdicts, the hand-off view checks, the
 patch's counts, the cells added, removed, resized and moved against r97,
 and the directed run with the synchroniser model on the released and the
 patched RTL.
+
+``rb/`` holds the excerpts of revision B's release run (``make signoff``
+at commit 89e9976, run r105, layout r100): the whole run's verdict lines, the worst
+paths, the clock report, the trim stage's lines, the hold-buffer share,
+the idle power ratio, the own measures' verdicts, the bench with the
+synchroniser model and its runs on release 1.1's RTL, the hand-off view
+checks, and the register port's path sets (run by hand on the same
+layout).

@@ -105,3 +105,12 @@ e1e,ECO 1 patched RTL (mask at reg_rdata),start cells locked through the repairs
 e1f,ECO 1 patched RTL (mask at reg_rdata),flops held at their sizes through the repairs,eco1,mclk +0.009 (stage),+0.081 (stage),,0,,187 cells added; copied gates far from their flops
 e1g,ECO 1 patched RTL (mask at reg_rdata),each new driver of a changed pin placed where the swept driver stood,eco1,mclk +0.083 (stage),,,0,,157 cells added; sign-off run so_eco_full: 28 pass; electrical 1.519 and 1.502 ns against 1.5 on two pins of the patch's nets
 e1h,ECO 1 patched RTL (mask at reg_rdata),5 % slew and load margin in the second repair; the flags' leaves off the skew schedule's nets,eco1,mclk +0.055 (sign-off),+0.074 (sign-off),,0,59.0,sign-off run so_eco_full2: 29 pass; goals miss: 160 cells added (at most 120) and 696 nets rerouted (at most 542); own measures pass
+r98,RTL revision B (9c84643's content),first layout of revision B: u_regport held at the west strip's north end; the register file free; no spare cells,13_eco,mclk +1.367 (13_eco),+0.081 (13_eco),,0,,register port sets at placement +3.79 +3.82 +4.47 +2.20 ns (mclk worst +0.708 on the record manager); clock report passes: mclk skew 0.518 insertion 3.400 ns at ss (flops behind the trim's pin buffers the latest)
+r98t,RTL revision B,r98's 11_finish again through the trim that copies a clock gate beside each flop still over the slew bound in its later passes,13_eco,mclk +1.367 (13_eco),+0.085 (13_eco),,0,,pass 2: 3 gate copies in place of 6 buffers; mclk skew 0.466 insertion 3.373 ns at ss
+r99,RTL revision B,r98 with 49 spare-cell clusters in stage 6 and r98t's trim,13_eco,mclk +1.234 (13_eco),+0.077 (13_eco),0 (15),0,59.3,one trim pass; clock report passes: mclk skew 0.426 insertion 3.166 ns at ss; partial sign-off trial1: 20 checks pass (drc and lvs among them); idle power failed on the spares' open outputs counted as estimated activity (fixed: 11.0 %)
+r100,RTL revision B (9c84643),first release run of 2.0: make signoff from a clean clone at commit d5b8705 (r99's scripts),13_eco,mclk +1.409 (sign-off),+0.061 (sign-off),0 (15),0,59.3,layout equals r99 byte for byte; SIGNOFF PASS (28 checks) and own measures pass; make handoff's constraint check and CI's placed check fail on the spare cells; its pins are the pin placer's and not release 1.1's (run record 012); the release layout (run r105)
+r101,RTL revision B,release 1.1's pins from flow/pins_1.1.txt,13_eco,mclk +0.285 (13_eco),+0.092 (13_eco),,0,,trunk drivers 14/7/2 and graft 141 sinks 32/8/2; mclk 3.329 to 3.840 ns at ss after the trim (insertion over 3.5 ns)
+r102,RTL revision B,r101's placement; trunk driver span 900 um; the graft one level up past 80 sinks,13_eco,mclk +0.299 (13_eco),+0.093 (13_eco),,0,,trunk 13/5 and graft 28 sinks 8/2; mclk skew 0.500 insertion 3.385 ns at ss after the trim
+r103,RTL revision B (9c84643),release run of make signoff at commit b7fb644 (r102's scripts),13_eco,mclk +0.299 (13_eco),+0.072 (sign-off),,1890,,layout equals r102 byte for byte; pin shapes off the 5 nm grid; detailed route left 1890 off-grid violations; SIGNOFF FAIL: routing antenna (1072 nets) drc (1886) electrical (two SRAM pins at 1.568 and 1.515 ns); not released
+r104,RTL revision B,release 1.1's pins drawn as r97's DEF draws them; r102's clock settings,12_trim,mclk +0.287 (12_trim),+0.047 (12_trim),,0,,44 trunk taps became 49; trim failed: segtab_clock -0.597 to -0.027 ns at ss; mclk skew 0.461 ns
+r105,RTL revision B (9c84643),release 2.0: make signoff from a clean clone at commit 89e9976 (the flow of aa70965: the pin placer's pins),13_eco,mclk +1.409 (sign-off),+0.061 (sign-off),0 (15),0,59.3,layout equals r100 byte for byte; SIGNOFF PASS (28 checks); own measures 8 of 8 and the hand-off checks pass; clock report: mclk skew 0.426 insertion 3.166 ns at ss; release 1.1's pins not kept (run record 012)

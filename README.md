@@ -11,121 +11,129 @@ in a ninth SRAM. Readback merges both channels, rotates the bytes so that
 the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 (50 MHz).
 
-![Release 1.2: ECO 1 on layout r97, cells by unit, the ECO's cells and nets marked](doc/images/layout_eco1.png)
+![Release 2.0 (revision B), layout r100: cells by unit, the register port at the reg_* pins, the register file beside the schedulers, the spare cells marked](doc/images/layout.png)
 
-**Status: release 1.2 is ECO 1 on release 1.1's layout; not signed off.**
-ECO 1 makes DROPS and REFUSED read only counts that existed around a
-record start (ports and registers document, section 6.2; ECO 1
-document). `make signoff` from a clean clone at commit 246c6bb built
-release 1.1's layout r97 again (SIGNOFF PASS, as at its release), then
-the ECO's layout e1h on it. The ECO's sign-off run passes every check
-but its own goals on the patch's size: 160 cells added against a goal of
-120 and 696 nets rerouted against 542, which stand in
-`signoff/pending`, so the verdict is SIGNOFF OPEN. The project's own
-measures pass on the ECO layout (clock report, hold buffers, idle power,
-floorplan, chain flush, four-state reset, count-bus spread, equivalence
-with the patched RTL), the directed run fails on release 1.1's RTL and
-passes on the patched RTL, and `make eco-handoff` writes and checks the
-ECO layout's views. Figures below come from that run and name it
-(`runs/signoff.csv`, excerpts in `runs/e1h/`); run record 011 gives the
-attempts. Later commits change the records and the documents, and give
-`make eco-meta` a second pass of the bench with the synchroniser model
-and aclk moved 1 ns (all twelve runs pass; run by hand on the release
-run's patched sources, `runs/e1h/meta.txt`). Two more share code inside
-the ECO's patch script and layout stage; run by hand after them, the
-script wrote the release run's patch byte for byte, and the stage its
-final.def, final.v, chain list, cell list and hold-cell list.
+**Status: release 2.0 (revision B) is signed off, with one requirement
+of the revision open: its pins and pin order are not release 1.1's.**
+`make signoff` from a clean clone at commit 89e9976 (the release run,
+r105) built layout r100 and gave SIGNOFF PASS (28 checks, recorded with
+`--record` in `runs/signoff.csv`); every project measure passes, and the
+hand-off views are written and checked. Revision B is release 1.1's RTL
+with three changes (block specification, section 14): the fault E1-1
+fixed at its cause (no word is dropped at a record start after a stop
+with a FIFO full), ECO 1's count reads in the RTL, and the register port
+split into port registers at the `reg_*` pins and the register file
+beside the schedulers, with one `mclk` cycle more of acknowledgement. The
+die and core are release 1.1's and the layout holds spare cells for
+metal-only changes. The pins stand on the same edges as release 1.1's,
+but the pin placer spread them anew (the `reg_*` pins from 32 to 239 um,
+against 156 to 766 um on r97); three layouts that kept release 1.1's pins
+missed the clock targets or sign-off (run record 012), so the chip's top
+level must join r100's pins. Figures below come from the release run and
+name it (excerpts in `runs/rb/`); run record 012 gives the trials. Later
+commits hold the records and documents only.
 
 The releases and how to build each:
 
 | Release | Layout | Commit | Build | Verdict |
 |---|---|---|---|---|
-| 1.2 | e1h: ECO 1 on r97 | 246c6bb | `make signoff` (release 1.1's layout, then the ECO), here or at 246c6bb | SIGNOFF OPEN: two ECO goals pending |
-| 1.1 | r97, outline 1.1 at 1.540 : 1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff`; in this checkout `make route` builds r97 byte for byte | SIGNOFF PASS |
-| 1.0 | r76, outline 1.0 at 1.38 : 1 | 5255cdf | `git checkout 5255cdf && make signoff`; `make OUTLINE=1.0 route` here | SIGNOFF PASS |
+| 2.0 (revision B) | r100, outline 1.1 | 89e9976 | `make signoff` here, or at 89e9976 | SIGNOFF PASS; release 1.1's pins not kept |
+| 1.2 | e1h: ECO 1 on r97 | 246c6bb | `git checkout 246c6bb && make signoff` (release 1.1's layout, then the ECO) | SIGNOFF OPEN: two ECO goals pending |
+| 1.1 | r97, outline 1.1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff` | SIGNOFF PASS |
+| 1.0 | r76, outline 1.0 | 5255cdf | `git checkout 5255cdf && make signoff` | SIGNOFF PASS |
 
-**RTL freeze** at commit 5ee9d1d: `rtl/` has not changed since.
-ECO 1's RTL and bench changes are patches in `eco/`, which `make eco-src`
-applies to copies under `build/eco1/src`.
+Releases 1.0 to 1.2 are built only from their own commits: the RTL here
+is revision B's, so no setting of this checkout rebuilds them (the flow's
+`OUTLINE=1.0` lays revision B out on release 1.0's outline, which is no
+release).
 
-**Outline 1.1** (floorplan document, section 9; run record 010 gives the
-attempts r77 to r97):
+**RTL freeze 2** at commit 9c84643: revision B's RTL, unchanged since.
+The first RTL freeze (release 1.0 to 1.2) was at 5ee9d1d.
+
+**Outline 1.1**, release 1.1's die and core (floorplan document,
+sections 9 and 10):
 
 | Item | Value |
 |---|---|
 | Die | 2,539.20 x 1,648.32 um, 4.185 mm2 (the locked die-area goal is at most 4,209,000 um2) |
 | Core | 2,518.96 x 1,626.56 um (5,476 sites x 598 rows) |
-| Aspect | 1.540 : 1, long side south (the requirements' rectangle of about 3:2; the floorplan check holds it to 1.45 to 1.55) |
-| Arrangement | the 3 x 3 SRAM field of release 1.0; the readback in a strip east of the field, mirroring the west strip of ingress, event FIFO and write-FIFO logic; both channels under their DFI pins in the south band, with most of the record manager and the registers beside their schedulers; the `rb_*` pins at the north edge's east end; a buffer strip in each row channel and north of the field |
-| Utilisation at the floorplan | 45.1 %: 391,870 um2 of synthesised cells over 869,559 um2 of rows (bands at 46.5, 47.2 and 47.1 %, the three buffer strips empty); 38.5 % over the core less the macros and halos |
-| Utilisation placed | 59.0 %: 512,872 um2 with scan, taps and repair |
+| Aspect | 1.540 : 1, long side south (the requirements' rectangle of about 3:2) |
+| Arrangement | the 3 x 3 SRAM field; the ingress, event FIFO and write-FIFO logic in a west strip; the readback in an east strip; both channels under their DFI pins in the south band, with most of the record manager and the register file beside their schedulers; the register port's registers at the west strip's north end, the rows nearest the `reg_*` pins; a buffer strip in each row channel and north of the field |
+| Spare cells | 49 clusters of 14 cells, 5,089 um2 (1.01 % of the standard-cell area), in every band and strip (floorplan document, section 9.6) |
+| Utilisation at the floorplan | 45.3 %: 393,885 um2 of synthesised cells over 869,559 um2 of rows |
+| Utilisation placed | 59.3 % with scan, taps, repair and spares (the floorplan check's bound is 60 %) |
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure on release 1.2's layout e1h (ECO 1), from the release run
-of `make signoff` at commit 246c6bb (the ECO's sign-off run, recorded in
-`runs/signoff.csv` under valerian_amc-eco1, and the project's own
-measures; excerpts in `runs/e1h/`), beside release 1.1's figure on r97.
+measured figure on release 2.0's layout r100, from the release run of
+`make signoff` at commit 89e9976 (sign-off run and the project's own
+measures; excerpts in `runs/rb/`), beside release 1.1's figure on r97.
 Figures marked *estimate* rest on the SRAMs' typical-only timing view or
 power model.
 
-| Target | Limit | Release 1.2 (e1h) | Release 1.1 (r97) | Source | State |
+| Target | Limit | Release 2.0 (r100) | Release 1.1 (r97) | Source | State |
 |---|---|---|---|---|---|
 | Sample words lost at full rate | 0 | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
+| Words lost at a record start after a stop with a FIFO full | 0 (ports and registers document, section 2) | 0 | 3 a start | bench `startfull` | met; release 1.1 fails it |
 | Readback rate | at most 8.00 mclk a word | 7.86 | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
-| Setup, func, ss | slack at least 0 | mclk +0.055, aclk +3.490, dclk +3.761 ns | mclk +0.472, aclk +3.490, dclk +3.761 ns | sign-off `slack` (`runs/e1h/worst_paths.txt`) | met; mclk by 0.055 ns on the register port's read path |
-| Setup, func, ff | slack at least 0 | mclk +3.361, aclk +5.840, dclk +7.388 ns | mclk +3.542, aclk +5.841, dclk +7.388 ns | as above | met |
-| Setup, shift | slack at least 0 | worst mclk +11.815 ns (ss) | mclk +12.232 ns | as above | met |
-| Hold, func, ss | slack at least 0 | mclk +0.392, aclk +0.501, dclk +0.764 ns | mclk +0.403, aclk +0.499, dclk +0.764 ns | as above | met |
-| Hold, func, ff | slack at least 0 | mclk +0.074, aclk +0.083, dclk +0.193 ns | mclk +0.074, aclk +0.082, dclk +0.193 ns | as above | met |
-| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.582, aclk 0.277, dclk 0.009 ns; ff: 0.209, 0.100, 0.005 ns | ss: mclk 0.581, aclk 0.277, dclk 0.009 ns; ff: 0.210, 0.100, 0.005 ns | `make eco-measures` clock report (`runs/e1h/clock_report.txt`) | met; mclk keeps 0.018 ns at ss |
-| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.221, aclk 3.089, dclk 0.738 ns; ff: 1.135, 1.129, 0.281 ns | ss: mclk 3.213, aclk 3.089, dclk 0.738 ns; ff: 1.134, 1.129, 0.281 ns | as above | met |
+| Setup, func, ss | slack at least 0 | mclk +1.409, aclk +3.515, dclk +3.930 ns | mclk +0.472, aclk +3.490, dclk +3.761 ns | sign-off `slack` (`runs/rb/worst_paths.txt`) | met; the aim of +0.30 ns met on every clock |
+| Setup, func, ff | slack at least 0 | mclk +3.883, aclk +5.663, dclk +7.278 ns | mclk +3.542, aclk +5.841, dclk +7.388 ns | as above | met |
+| Setup, shift | slack at least 0 | worst +13.379 ns (dclk, ss) | +12.232 ns | as above | met |
+| Hold, func, ss | slack at least 0 | mclk +0.357, aclk +0.467, dclk +0.777 ns | mclk +0.403, aclk +0.499, dclk +0.764 ns | as above | met |
+| Hold, func, ff | slack at least 0 | mclk +0.061, aclk +0.078, dclk +0.197 ns | mclk +0.074, aclk +0.082, dclk +0.193 ns | as above | met |
+| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.426, aclk 0.270, dclk 0.012 ns; ff: 0.164, 0.101, 0.005 ns | ss: mclk 0.581, aclk 0.277, dclk 0.009 ns; ff: 0.210, 0.100, 0.005 ns | `make clock-report` (`runs/rb/clock_report.txt`) | met; the aim of 0.45 ns met, mclk keeps 0.174 ns at ss |
+| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.166, aclk 2.659, dclk 0.725 ns; ff: 1.148, 0.979, 0.277 ns | ss: mclk 3.213, aclk 3.089, dclk 0.738 ns; ff: 1.134, 1.129, 0.281 ns | as above | met; the aim of 3.35 ns met |
 | Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners | all five groups at both corners | as above | met |
-| Hold buffers | under 8 % of cell area | 0.46 % (558 cells, 2,430 um2 of 533,791 um2) | 0.46 % (558 cells, 2,430 of 533,118 um2) | `scripts/hold_buffers.py` | met |
-| Idle power | at most 15 % of full load | 12.4 % (7.31 of 59.04 mW, tt, netlist run of the workload passing) | 12.4 % (7.30 of 59.04 mW) | `scripts/power_ratio.py` (`runs/e1h/power_ratio.txt`) | met |
-| Static IR drop | at most 3 % a rail | VDD 0.047 % (0.84 mV), VSS 0.042 % (0.76 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | the same | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
+| Hold buffers | under 8 % of cell area | 0.52 % (616 cells, 2,751 um2 of 533,912 um2) | 0.46 % (558 cells, 2,430 of 533,118 um2) | `scripts/hold_buffers.py` | met |
+| Idle power | at most 15 % of full load | 11.0 % (6.41 of 58.07 mW, tt, netlist run of the workload passing) | 12.4 % (7.30 of 59.04 mW) | `scripts/power_ratio.py` (`runs/rb/power_ratio.txt`) | met |
+| Static IR drop | at most 3 % a rail | VDD 0.061 % (1.1 mV), VSS 0.061 % (1.1 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | VDD 0.047 %, VSS 0.042 % | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
 | Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | the same | sign-off `electrical` | met |
-| Clock-pin slew at tt | at most 150 ps | passes | passes | sign-off `clocks` | met |
+| Clock-pin slew at tt | at most 150 ps | 145.2 ps at worst | passes | sign-off `clocks` | met |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` | met |
-| Outline | rectangle of about 3:2, long side south | 1.540 : 1, 2,539.20 x 1,648.32 um, kept by [frozen] | the same | `make floorplan-check`; sign-off `frozen` | met |
-| Utilisation at the first floorplan | 46 % | 45.1 % (the floorplan of r97) | 45.1 % | `make floorplan-check` (bounds 45 to 47 %) | met, within 1 point |
-| Planned size | 36,000 cells (ceiling 72,000) | 30,263 synthesised from the patched RTL | 29,669 | sign-off `size` | planned size corrected to 29,700 |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 98.1 % branches | the same | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | the same | sign-off `mutants` | met |
+| Outline | rectangle of about 3:2, long side south | 1.540 : 1, 2,539.20 x 1,648.32 um | the same | `make floorplan-check` | met |
+| Utilisation at the first floorplan | 46 % | 45.3 % | 45.1 % | `make floorplan-check` (bounds 45 to 47 %) | met, within 1 point |
+| Planned size | 36,000 cells (ceiling 72,000) | 30,428 synthesised (sign-off `size`) | 29,669 | sign-off `size` | planned size corrected to 29,700 in release 1.0 and kept: revision B adds 759 cells of function, within 3 % of it |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 97.9 % branches | 99.7 %, 98.1 % | sign-off `coverage` | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` | met |
 
-The ECO's own targets (ECO 1 document, section 3) were set from the
-patch's figures by a stated rule, after development runs of the layout
-stage and before its first sign-off run. The following table gives them
-against the release run.
+The register port's four path sets, derived in the floorplan document
+(section 10.2) before the layout was judged, are given in the following
+table against the placement and the release layout (`make
+regport-slack`, the flow's timer on the release layout's extracted
+parasitics at ss; run by hand on the release run's database).
 
-| ECO goal | Goal | Measured | State |
-|---|---|---|---|
-| Cells added | at most 120 | 160 (60 of the patch, 100 repair buffers) | missed, pending |
-| Cells removed | at most 324 | 84 (the swept cells) | met |
-| Nets rerouted | at most 542 | 696 | missed, pending |
-| Cells of the start resized or moved | only where timing needs it, listed | 0 and 0 | met |
-| [frozen] ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | unchanged | met |
+| Path set | Derived | Placed (r99) | Release layout r100, ss | mclk's worst on r100 |
+|---|---|---|---|---|
+| pins to port registers | +3.0 ns | +3.80 ns | +2.907 ns | +1.234 ns (refresh counter) |
+| port registers to pins | +3.5 ns | +3.83 ns | +3.277 ns | |
+| port registers to register file | +7.0 ns | +4.51 ns | +3.345 ns | |
+| read return through the file's multiplexer | +4.6 ns | +2.32 ns | +1.682 ns | |
 
-Total power in sign-off's `power` check is 176.3 mW on e1h (176.2 mW on
+On r97 the register port's read path was mclk's worst at ss (+0.472 ns in
+sign-off); on r100 mclk's worst is the refresh counter's loop (+1.409 ns
+in sign-off).
+
+Total power in sign-off's `power` check is 174.5 mW on r100 (176.2 mW on
 r97), SRAMs included (full-load window of the workload, tt, *estimate*).
 
-Cells by unit (synthesis of the frozen RTL of release 1.1, `make synth`; RB_DEPTH = 28,
-the largest of 16 to 28, since the block falls short of the planned 36,000
-at every depth):
+Cells by unit (synthesis of revision B's RTL, `make synth`; RB_DEPTH =
+28, the largest of 16 to 28, since the block falls short of the planned
+36,000 at every depth):
 
 | Unit | Cells | Registers | Clock gates |
 |---|---|---|---|
-| u_ch0 / u_ch1: DFI data path | 5,730 / 5,799 | 1,797 each | 0 |
-| u_ch0 / u_ch1: scheduler | 2,020 / 2,030 | 582 each | 36 each |
-| u_ch0 / u_ch1: write FIFO logic (4 SRAMs each) | 274 / 269 | 111 each | 0 |
-| u_rb: readback | 5,818 | 2,449 | 0 |
-| u_rec: record manager with four address generators (1 SRAM) | 3,672 | 1,107 | 28 |
-| u_ingress | 1,901 | 848 | 0 |
-| u_evfifo | 1,512 | 456 | 0 |
-| u_regs | 605 | 288 | 17 |
-| reset synchronisers and top | 46 | 6 | 2 |
-| Total | 29,678 | 10,134 | 119 |
+| u_ch0 / u_ch1: DFI data path | 5,966 / 6,035 | 1,797 each | 0 |
+| u_ch0 / u_ch1: scheduler | 2,051 / 2,059 | 582 each | 36 each |
+| u_ch0 / u_ch1: write FIFO logic (4 SRAMs each) | 273 / 276 | 111 each | 0 |
+| u_rb: readback | 5,845 | 2,449 | 0 |
+| u_rec: record manager with four address generators (1 SRAM) | 3,711 | 1,107 | 28 |
+| u_ingress | 1,915 | 848 | 0 |
+| u_evfifo | 1,539 | 456 | 0 |
+| u_regs: register file | 601 | 257 | 15 |
+| u_regport: register port at the pins | 117 | 75 | 5 |
+| reset synchronisers and top | 49 | 6 | 2 |
+| Total | 30,437 | 10,178 | 122 |
 
 ## What is closed and what is open
 
@@ -135,105 +143,87 @@ Closed, with the run or test that shows it:
   tests and case files, the RTL of every unit at full size, unit benches,
   the twelve-run top-level bench with a JEDEC DDR3 checker (all pass on
   RTL and on the synthesised and final netlists), coverage and mutants.
-- The review findings DR-01 to DR-15, the second review's six cases and
-  the third review's eight findings on the changed clock plan (R3-1 to
-  R3-8), each with its answer (design review document); two protocol
-  models (`make model`) and their two counterexamples as directed bench
-  phases.
+- The review findings DR-01 to DR-15, R2-1 to R2-6, R3-1 to R3-8, R4-1 to
+  R4-4, E1-1 to E1-4 and B-1 to B-5, each with its answer (design review
+  document); two protocol models (`make model`) and their two
+  counterexamples as directed bench phases.
+- Fault E1-1, fixed in revision B: the write FIFOs' read-pointer
+  synchronisers and full flags and the event FIFO's release synchroniser
+  run on free aclk. The run `startfull` fails on release 1.1's RTL (three
+  words dropped and counted at each start after a stop with the write
+  FIFOs full, the first trigger refused after a stop with the event FIFO
+  full; run record 012) and passes on revision B; `make bench-meta`
+  repeats that failing run in every release run.
+- ECO 1's count reads (release 1.2) in the RTL, with its run `counts`,
+  which fails with the synchroniser model on release 1.1's RTL (2 mixed
+  reads, 12 late reads) and passes on revision B.
+- The whole bench with the synchroniser model on every `amc_sync` (`make
+  bench-meta`), at the bench's own clock phases and with aclk moved 1 ns:
+  24 of 24 runs pass in the release run (`runs/rb/bench_meta.txt`),
+  after `counts` failed with the model and `startfull` without it on
+  release 1.1's RTL.
+- The register port split (floorplan document, section 10): derived
+  before the layout was judged, about 3 ns or more on every path set at
+  placement, and no longer mclk's worst on the routed layout (table
+  above); integration notes, section 8, for the new latency.
 - Synthesis with equivalence to the RTL; placement with the equivalence of
   the placed netlist with scan; eight scan chains by domain with a passing
   chain flush; a four-state reset check; sign-off's early check in CI.
-- The clock plan of release 1.0 (clocking document, run record 009): an own trunk for
-  the 6,386 gated datapath registers of the south band, copies of the
-  root gate for its 324 registers outside the band, the builder's tree
-  of the free mclk units grafted onto drivers, inferred gates split by
-  distance and none weaker than sdlclkp_2, and the skew schedule with a
-  buffer next to each SRAM clock pin, trimmed on the routed parasitics at
-  both corners by the stage `12_trim`. mclk insertion at ss fell from
-  4.10 ns (r46) to 3.20 ns, and every scheduled group meets its window at
-  ss and ff (on r46 four of the five missed at ss).
-- Outline 1.1 at 1.540 : 1 and 45.1 % (floorplan document, section 9;
-  run record 010): the readback in an east strip, the plan reviewed
-  before its runs were judged (findings R4-1 to R4-4, design review
-  document), three floorplan attempts judged at placement and global
-  route and more after them, and the clock plan rebuilt for the new
-  bands (clocking document, section 4): every datapath-gate register on
-  the trunk, the trunk's subtrees balanced on global-route estimates, the
-  trim stage's domain balance, clock-pin slew bounds and passes on the
-  extracted wires, and the repair round after the trim.
-- The release layout r97: every check of the whole sign-off run passes,
-  and so do the project's own measures. The first release run of 1.1
-  (r96, commit 754993d) failed sign-off's DRC on three n-well spacings at
-  the east ends of the field's strips; two more were stopped when checks
-  beside them found clock-pin slew over 150 ps at tt (run record 010).
-- The clock report judges every scheduled pin against its group's target,
-  with the groups' pins from the schedule's own query, and fails on a
-  copy of a layout with one group's buffer made slower
-  (`scripts/swap_group_buffer.tcl`; clocking document, section 3.2).
+- The clock plans of releases 1.0 and 1.1 (clocking document, sections 1
+  to 4), kept on revision B with the gate copies in the trim's later
+  passes, and revision B's aims on skew, insertion and setup (section 5),
+  each met in the release run.
+- Spare cells for metal-only changes: 49 clusters in every band and
+  strip, judged with them in place by the chain flush, the four-state
+  reset check, the equivalence checks and sign-off's electrical, LVS and
+  DRC checks.
 - The hand-off views (`make handoff`: abstract LEF, Liberty at ss, tt and
   ff, GDS, netlist, SPEF, and each mode's constraints written by the
   timer, self-contained, with the port budgets' reference pins literal
-  and read back without the sign-off command's script) of r97 are written
-  and checked.
-- ECO 1 (ECO 1 document, run record 011): the contract of section 6.2 of
-  the ports and registers document; the RTL and bench patches in `eco/`,
-  applied to copies; the plan reviewed by a fresh reader (findings E1-1 to
-  E1-4, design review document); the directed run `counts` with the
-  synchroniser model, failing on release 1.1's RTL (2 mixed reads, 12
-  late reads, 4 of 16 clears in the aperture) and passing on the patched
-  RTL, and the whole bench passing with the model on every synchroniser;
-  the patch of r97's routed database by `flow/eco1_counts.tcl` from the
-  patched RTL's synthesis (58 gates copied, 84 swept, 58 nets proved
-  equal by z3, two scan flops on mclk leaves and in the shortest mclk
-  chains); the ECO's sign-off run with every check but its two size goals
-  passing ([frozen] included: ports, pins, pin order, outline, placement
-  and clock tree unchanged but the swept cells and the two new sinks);
-  the ECO netlist proved equal to the patched RTL (`make eco-equiv`;
-  against release 1.1's RTL it finds no proof, exit 2); every own
-  measure passing on the ECO layout; its hand-off views written and
-  checked (`make eco-handoff`).
+  and read back without the sign-off command's script): every check
+  passes in the release run (`runs/rb/handoff_checks.txt`).
+- Releases 1.0 (r76), 1.1 (r97) and 1.2 (e1h) stand at their commits
+  with their records (run records 009 to 011).
 
 Open:
 
-- ECO 1's goals on cells added (160 against 120) and nets rerouted (696
-  against 542) stand in `signoff/pending`. The copied read-data gates
-  carry synthesis's sizes on the register port's read path, whose input
-  budget leaves 4.2 ns of the 12 ns period, with inputs from across the
-  die; slew and setup repair buffer them (100 buffers). Three placements
-  of the copied gates were tried (run record 011), and the best is kept.
-- Fault E1-1 (design review document): after a record that stopped with a
-  write FIFO full in the aclk view, the next record drops and counts up
-  to three words in its first aclk cycles, since the FIFO's read-pointer
-  synchroniser runs on the gated aclk. The words are lost; ECO 1's flag
-  still clears, because the count buses' arrivals spread by 0.27 ns at ss
-  (`scripts/gray_spread.tcl`, at most 2.5 ns). The fix changes most of
-  the ingress's registers and is not part of ECO 1.
-- The ECO's setup margin on the register port's read path is 0.055 ns at
-  ss in sign-off (0.472 ns on r97).
+- Release 1.1's pins and pin order, which revision B was to keep. r100's
+  pins stand on the same edges, in the spans of release 1.1's floorplan,
+  but the pin placer spread them anew. With release 1.1's pins the trees
+  came out a level deeper (r101, mclk insertion 3.84 ns at ss); with two
+  clock-tree changes the release run at b7fb644 (r103) failed sign-off,
+  since its pin shapes lay off the manufacturing grid; drawn exactly as
+  r97's (r104) the trim failed on the segment table's clock group (run
+  record 012). The best figure is r104: every pin at r97's place, mclk
+  skew 0.461 ns, one scheduled group 0.45 ns outside its window. The
+  requirements' own targets are all met on r100; `signoff/pending` is
+  empty and removed, since no sign-off check judges the pins against an
+  earlier release.
 
 Noted and left alone:
 
-- Two mutants of 30 and one control mutant survive (release run; the
-  verification plan, specification section 13.2). The two change carries
-  of long counts that only readbacks of 262,144 and 4,194,304 words reach,
-  minutes to hours of simulation against the bench's 40 s budget. The
-  control one loads a DFI command register in cycles where it holds the
-  value it would load; `make proof` proves it changes no output once reset
-  has acted.
+- One mutant of 30 and one control mutant survive the release run's draw
+  (specification, section 13.2). The first changes a carry of the read
+  generator's words-left count that only readbacks of 262,144 words or
+  more reach, about a minute of simulation for one run against the
+  bench's 40 s budget for all twelve; the second loads a DFI command
+  register in cycles where it holds the value it would load, which `make
+  proof` proves changes no output once reset has acted.
+- The synchroniser model makes the synchronisers that capture on aclk
+  land in their aperture only in the drains of `startfull`, where the
+  bench moves aclk 0.5 ns behind mclk; the run and hold synchronisers on
+  aclk are in the aperture in no run. The reset synchronisers take no
+  model (specification, section 13.1).
 - The SRAM timing views are typical only: the read paths' slack that set
   the schedule's targets, and the SRAM power, are estimates.
-- The builder's tree of the free mclk units and the trunk's driver
-  levels change with small changes of placement (two or three levels for
-  43 to 47 taps, run record 010); the trim stage and the clock report
-  decide each layout. On r97 mclk's skew at ss is 0.581 ns against
-  0.6 ns: the trim's balance had no step left that its slack guards
-  allow.
-- The placed mclk slack of outline 1.1 misses the placement stage's own
-  target of -0.60 ns on runs r82 to r92 (the register port's read path,
-  the registers standing beside the schedulers); on r97 it is -0.534 ns,
-  and the routed layout meets it.
+- The builder's tree of the free mclk units changes with small changes
+  of placement; the trim stage and the clock report decide each layout.
+  On r100 the trim needed one pass, so its new gate copies of later
+  passes were judged only on r98 (r98t, run record 012).
 - The IR figure feeds every met5 strap ideally; the chip's bump map is not
   known (integration notes, section 3.3).
+- The sign-off run in a clean clone finds no `../shared/lock` and marks
+  the lock check not applicable; in the main checkout it passes.
 
 ## Documents
 
@@ -244,15 +234,15 @@ content.
 |---|---|---|
 | Block specification | `doc/spec.rst` | the plan: clocks, records, readback, scheduler, frame, crossings, DFT, units, verification plan |
 | Ports and registers | `doc/interface.rst` | ports, registers, transfer timing and the outcome where requests meet |
-| Floorplan | `doc/floorplan.rst` | outline 1.0 and outline 1.1 (section 9): band depths, macro field, pins and grid |
-| Clocking | `doc/clocking.rst` | clock trees, the skew schedule and its achieved arrivals on r76 and r97 |
+| Floorplan | `doc/floorplan.rst` | outline 1.0, outline 1.1 (section 9), spare cells (section 9.6) and revision B's register port (section 10): band depths, macro field, pins and grid |
+| Clocking | `doc/clocking.rst` | clock trees, the skew schedule and its achieved arrivals on r76, r97 and r100, revision B's aims |
 | Design review | `doc/design_review.rst` | review findings, fixes and the test or run that answers each |
 | Reference model | `doc/model.rst` | the reference model, its tests, case files and protocol models |
 | DFT | `doc/dft.rst` | scan chains and the chain-flush test |
 | Idle power | `doc/power.rst` | idle-to-full power measurement |
 | Integration notes | `doc/integration.rst` | pins, supplies, clocks and the schedule, budgets, DFI, test, views |
-| ECO 1 | `doc/eco1.rst` | the count-clear change, the layout patch, its sign-off configuration, goals and checks, and its result |
-| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76, r97 and e1h and the sign-off record |
+| ECO 1 | `doc/eco1.rst` | release 1.2: the count-clear change, the layout patch, its sign-off configuration, goals and checks, and its result (files at commit 246c6bb) |
+| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76, r97, e1h and r100 (`runs/rb/`) and the sign-off record |
 | Tools | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing
@@ -264,16 +254,15 @@ kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: unit benches, model tests and case check, scheduler proofs, four-state reset check, sign-off's lock, design, bench, coverage and mutant checks, and sign-off's lock, design and bench checks of ECO 1's configuration on the patched sources |
+| `make test` | the test command: unit benches, model tests and case check, scheduler proofs, four-state reset check, sign-off's lock, design, bench, coverage and mutant checks |
 | `make ci` | `make test`, then synthesis and its equivalence, placement, the placed-design checks (constraints, macros, supplies, floorplan and scan targets), the equivalence of the placed netlist with scan, the chain flush and sign-off's early check |
-| `make place`, `make route` | the layout stages (`flow/`) of outline 1.1: `route` runs stages 7 to 13, the skew-schedule trim (which fails if a group misses its window) and the repair round; `make OUTLINE=1.0 ...` builds release 1.0's outline, where `route` ends with the trim and `make eco` runs the repair round |
+| `make place`, `make route` | the layout stages (`flow/`) of outline 1.1: `route` runs stages 7 to 13, the skew-schedule trim (which fails if a group misses its window) and the repair round |
 | `make model` | reference-model tests and the protocol models (outside CI) |
 | `make proof` | the scheduler against changed copies of itself: the proof that answers a surviving mutant, and controls that must fail |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run (recorded with `--record`), the project's own measures and the hand-off views; then ECO 1's layout on release 1.1's routed database, its whole sign-off run (recorded), its own measures, the directed run with the synchroniser model and its hand-off views; a failed trim stage is reported, and the sign-off run still goes on |
-| `make eco-src`, `eco-synth`, `eco-patch`, `eco-layout` | ECO 1's steps (`tools/eco.mk`): the patched RTL and bench under `build/eco1/src`, their synthesis, the patch of the routed netlist, and the layout stage `flow/eco1_counts.tcl` on `build/pnr/13_eco.odb` into `build/eco1/pnr` |
-| `make eco-equiv`, `eco-meta`, `eco-measures`, `eco-handoff` | the ECO netlist against the patched RTL; the directed run `counts` with the synchroniser model on release 1.1's and the patched RTL, and the whole bench with the model; the own measures on the ECO layout; its hand-off views in `build/eco1/handoff` |
+| `make bench-meta` | the run `startfull` on release 1.1's RTL, which must fail on its three dropped words, and `counts` with the synchroniser model there, which must fail on mixed reads; then the twelve runs with the model on revision B, at the bench's own phases and with aclk moved 1 ns |
+| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run (recorded with `--record`), the project's own measures (clock report, hold buffers, idle power, floorplan check, chain flush, four-state reset, count-bus spread, `bench-meta`) and the hand-off views; a failed trim stage is reported, and the sign-off run still goes on |
+| `make regport-slack` | the register port's four path sets on the last stage's parasitics at ss and ff |
 | `make handoff` | the hand-off views of the routed layout: abstract LEF, Liberty at ss, tt and ff (one corner a session), GDS, netlist, SPEF and SDC, each checked |
-| `make layout-picture` | release 1.1's layout picture (`doc/images/layout.png`) from `build/pnr/final.def`: cells coloured by unit, the SRAMs outlined and named, the clock trunk's `trunk_*` buffers and their nets (`LAYOUT_TRUNK` names other buffer patterns); it fails when a unit or a trunk pattern matches no cell |
-| `make eco-picture` | the picture at the top of this file (`doc/images/layout_eco1.png`): ECO 1's layout with the patch's `eco1_*` cells and the two flags marked, with their nets |
+| `make layout-picture` | the layout picture at the top of this file (`doc/images/layout.png`) from `build/pnr/final.def`: cells coloured by unit, the SRAMs outlined and named, the `spare_*` cells marked with their tie nets (`LAYOUT_TRUNK` names other patterns, `trunk_*` the clock trunk); it fails when a unit or a pattern matches no cell |
 
 CI runs `.ci/run`, which installs pytest and runs `make ci`.

@@ -228,24 +228,43 @@ recorded in ``runs/signoff.csv``). Every own measure passed, and the
 hand-off views were written and checked (excerpts in ``runs/rb/``). The
 following table gives the release layout against release 1.1's r97.
 
-=============================== ======================== ========================
-Figure                          r97 (release 1.1)        r100 (release 2.0)
-=============================== ======================== ========================
-Setup at ss, function, sign-off mclk +0.472, aclk +3.490, mclk +1.409, aclk +3.515,
-                                dclk +3.761 ns           dclk +3.930 ns
-Hold at ff, function, sign-off  mclk +0.074, aclk +0.082, mclk +0.061, aclk +0.078,
-                                dclk +0.193 ns           dclk +0.197 ns
-mclk skew, ss / ff              0.581 / 0.210 ns         0.426 / 0.164 ns
-mclk insertion, ss / ff         3.213 / 1.134 ns         3.166 / 1.148 ns
-aclk skew and insertion, ss     0.277 / 3.089 ns         0.270 / 2.659 ns
-Hold buffers                    0.46 % (558 cells)       0.52 % (616 cells)
-Idle power                      12.4 %                   11.0 %
-Synthesised cells (sign-off)    29,669                   30,428
-Standard-cell area placed       533,118 um2              533,912 um2
-Register port's worst set, ss   (the read path, mclk's   +1.682 ns (read return;
-                                worst: +0.472 ns)        mclk's worst +1.409 ns,
-                                                         the refresh counter)
-=============================== ======================== ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - r97 (release 1.1)
+     - r100 (release 2.0)
+   * - Setup at ss, function, sign-off
+     - mclk +0.472, aclk +3.490, dclk +3.761 ns
+     - mclk +1.409, aclk +3.515, dclk +3.930 ns
+   * - Hold at ff, function, sign-off
+     - mclk +0.074, aclk +0.082, dclk +0.193 ns
+     - mclk +0.061, aclk +0.078, dclk +0.197 ns
+   * - mclk skew, ss / ff
+     - 0.581 / 0.210 ns
+     - 0.426 / 0.164 ns
+   * - mclk insertion, ss / ff
+     - 3.213 / 1.134 ns
+     - 3.166 / 1.148 ns
+   * - aclk skew and insertion, ss
+     - 0.277 / 3.089 ns
+     - 0.270 / 2.659 ns
+   * - Hold buffers
+     - 0.46 % (558 cells)
+     - 0.52 % (616 cells)
+   * - Idle power
+     - 12.4 %
+     - 11.0 %
+   * - Synthesised cells (sign-off)
+     - 29,669
+     - 30,428
+   * - Standard-cell area placed
+     - 533,118 um2
+     - 533,912 um2
+   * - Register port's worst set, ss
+     - the read path, mclk's worst: +0.472 ns (sign-off)
+     - read return +1.682 ns (flow); mclk's worst +1.409 ns (sign-off), the refresh counter
 
 Every aim of the clocking document, section 5.2, is met on r100: mclk's
 skew at ss keeps 0.174 ns to its limit (0.019 ns on r97).

@@ -176,6 +176,22 @@ proc open_stage_corners {previous} {
   set_signal_layers
 }
 
+# One corner's session on a routed layout: that corner's Liberty and the
+# SRAMs' view, the database, the functional constraints with the tree
+# built, and the platform's wire values; the caller reads the parasitics
+proc open_corner_layout {corner db} {
+  global THREADS CORNERS SRAM_CELLS SDC_FILE PLATFORM
+  set_thread_count $THREADS
+  read_liberty [dict get $CORNERS $corner]
+  foreach cell $SRAM_CELLS {
+    read_liberty [sram_view $cell _TT_1p8V_25C.lib]
+  }
+  read_db $db
+  set ::clock_tree_built 1
+  read_sdc $SDC_FILE
+  source $PLATFORM/setRC.tcl
+}
+
 # Routed parasitics: each corner's extraction rules, one extraction each
 proc extract_corners {name} {
   global OUT CORNER_RULES
@@ -241,6 +257,15 @@ proc matches_any {name patterns} {
   return 0
 }
 
+# A library cell by name, from the libraries read
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no cell $name in the libraries read"
+  }
+  return $master
+}
+
 # Instance by its plain name, with or without the database's escapes
 proc find_instance {name} {
   foreach inst [[block] getInsts] {
@@ -275,7 +300,6 @@ proc dbu {microns} {
 proc report_clock_slacks {name} {
   global OUT SLACK_TARGETS
   set report $OUT/$name.timing.rpt
-  set file_name $report
   set file [open $report w]
   foreach target $SLACK_TARGETS {
     lassign $target clock limit
@@ -296,7 +320,7 @@ proc report_clock_slacks {name} {
     report_checks -path_delay max -group_path_count 3 -sort_by_slack \
       -fields {fanout cap slew} -to [get_clocks $clock] -digits 3 >> $report
   }
-  report_register_port $file_name
+  report_register_port $report
   report_tns >> $report
   report_design_area
 }
@@ -863,12 +887,8 @@ proc tied_clock_pin {line} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return 0
   }
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $TIE_CELL} {
-      return 1
-    }
-  }
-  return 0
+  set driver [net_driver [$iterm getNet]]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $TIE_CELL}]
 }
 
 # The lines of a check_setup report less those tied clock pins, and less

@@ -25,14 +25,6 @@ proc find_net {name} {
   return $net
 }
 
-proc find_master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "no master $name"
-  }
-  return $master
-}
-
 proc attach {inst pins} {
   foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]

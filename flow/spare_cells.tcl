@@ -90,14 +90,6 @@ proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-proc find_master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "spare cell $name is not in the libraries read"
-  }
-  return $master
-}
-
 # One cluster's masters: the tie cell and the settings' gates
 set spare_masters [list [find_master $TIE_CELL]]
 foreach entry $SPARE_CLUSTER {

@@ -48,15 +48,7 @@ if {![file exists $::env(CLOCK_REPORT_DB)]} {
   fail_input "no database $::env(CLOCK_REPORT_DB)"
 }
 
-set_thread_count $THREADS
-read_liberty [dict get $CORNERS $corner]
-foreach cell $SRAM_CELLS {
-  read_liberty [sram_view $cell _TT_1p8V_25C.lib]
-}
-read_db $::env(CLOCK_REPORT_DB)
-set ::clock_tree_built 1
-read_sdc $SDC_FILE
-source $PLATFORM/setRC.tcl
+open_corner_layout $corner $::env(CLOCK_REPORT_DB)
 if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
   read_spef $::env(CLOCK_REPORT_SPEF)
 } else {

@@ -23,18 +23,10 @@ foreach name {REGPORT_DB REGPORT_SPEF} {
 set corner ss
 if {[info exists ::env(REGPORT_CORNER)]} { set corner $::env(REGPORT_CORNER) }
 
-set_thread_count $THREADS
-read_liberty [dict get $CORNERS $corner]
-foreach cell $SRAM_CELLS {
-  read_liberty [sram_view $cell _TT_1p8V_25C.lib]
-}
-read_db $::env(REGPORT_DB)
-set ::clock_tree_built 1
-read_sdc $SDC_FILE
-source $PLATFORM/setRC.tcl
+open_corner_layout $corner $::env(REGPORT_DB)
 read_spef $::env(REGPORT_SPEF)
 
-set report [file rootname $::env(REGPORT_SPEF)].regport.$corner.txt
+set report [file rootname $::env(REGPORT_SPEF)].regport.txt
 close [open $report w]
 if {[catch {report_register_port $report} message]} {
   puts "REGPORT FAIL: $message"

@@ -18,21 +18,13 @@ seed="${META_SEED:-1}"
 extra="${BENCH_ARGS:-}"
 period_ns=12
 
-# Plusargs of each run, as design.json lists them
-runs=(
-  "+test=workload"
-  "+test=triggers"
-  "+test=refusals"
-  "+test=hold"
-  "+test=backpressure"
-  "+test=restart"
-  "+test=overflow"
-  "+test=registers"
-  "+test=reset"
-  "+test=model +case=model_a,model_b,model_c,model_d"
-  "+test=counts"
-  "+test=startfull"
-)
+# Plusargs of each run, from design.json's list
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+                      "$root/design.json")
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no run in $root/design.json"
+  exit 1
+fi
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -31,7 +31,11 @@ against 156 to 766 um on r97); three layouts that kept release 1.1's pins
 missed the clock targets or sign-off (run record 012), so the chip's top
 level must join r100's pins. Figures below come from the release run and
 name it (excerpts in `runs/rb/`); run record 012 gives the trials. Later
-commits hold the records and documents only.
+commits hold the records and documents, and one (64964aa) that shares
+code inside the flow, the clock and register port reports and the bench
+runner; run by hand after it, the flow wrote the release run's final.def,
+final.v, parasitics and chain list byte for byte, and the two reports
+printed the release layout's figures unchanged.
 
 The releases and how to build each:
 

@@ -540,8 +540,46 @@ foreach port [get_ports *] {
     error "port [get_full_name $port] has no edge"
   }
 }
-place_pins -hor_layers $PIN_HOR_LAYER -ver_layers $PIN_VER_LAYER \
-  -corner_avoidance $PIN_CORNER_KEEP -min_distance $PIN_MIN_DISTANCE
+
+# An outline with a pin file keeps the pins that the file draws, shape for
+# shape in database units (an earlier release's pins and pin order); else
+# the placer spreads each edge's ports over their span. Shapes placed from
+# centres in microns fell half a unit off the manufacturing grid.
+if {[info exists PIN_FILE]} {
+  set listed {}
+  set handle [open $PIN_FILE]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^# units (\d+)} $line -> units] && $units != [[block] getDbUnitsPerMicron]} {
+      error "pin file $PIN_FILE is in $units units a micron, the layout in [[block] getDbUnitsPerMicron]"
+    }
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [[block] findBTerm $name]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pin file $PIN_FILE: no port $name or no layer $layer_name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    lappend listed $name
+  }
+  close $handle
+  foreach port [get_ports *] {
+    if {[lsearch -exact $listed [get_full_name $port]] < 0} {
+      error "port [get_full_name $port] is not in $PIN_FILE"
+    }
+  }
+  puts "PINS [llength $listed] drawn from $PIN_FILE"
+} else {
+  place_pins -hor_layers $PIN_HOR_LAYER -ver_layers $PIN_VER_LAYER \
+    -corner_avoidance $PIN_CORNER_KEEP -min_distance $PIN_MIN_DISTANCE
+}
 
 # ==========================================================================
 # Root clock gates

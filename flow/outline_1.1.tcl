@@ -53,6 +53,13 @@ set UNIT_REGIONS {
   {register_port  west  0.95 1.00  {u_regport}}
 }
 
+# Pins and pin order of release 1.1 (layout r97), which revision B keeps:
+# the chip's top level joins the same pins. The file draws each pin's
+# shape in database units (flow/pins_1.1.txt, written by
+# scripts/pin_list.py from r97's routed DEF); the edges below still bound
+# them in the floorplan check.
+set PIN_FILE [file join [file dirname [info script]] pins_1.1.txt]
+
 # Edge, span along the edge as fractions of the core's side, port patterns
 set PIN_EDGES {
   {left    0.00 1.00  {aclk samp_* trig_*}}

@@ -3,8 +3,9 @@
 # ==========================================================================
 # Holds the layout stages' settings (flow/settings.tcl) and the placed DEF
 # to the floorplan and scan targets: utilisation by the project's own
-# definition, macro slots, orientation and keep-outs, pin sides, scan chains
-# per clock domain with the spare flops left out, and the signal layers.
+# definition, macro slots, orientation and keep-outs, pin sides, pin shapes
+# where the outline names a pin file, scan chains per clock domain with
+# the spare flops left out, and the signal layers.
 # Prints one line per check and exits 1 on any miss, or when a file it
 # needs cannot be read.
 #
@@ -17,6 +18,8 @@ import re
 import sys
 import tkinter
 from collections import defaultdict
+
+import pin_list
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
@@ -119,6 +122,7 @@ def read_settings(path):
     settings["MACRO_SLOTS"] = [(p, int(c), int(r)) for p, c, r in (tcl_list(e) for e in tcl_list(value("MACRO_SLOTS")))]
     settings["PIN_EDGES"] = [(e, float(a), float(b), tcl_list(p))
                              for e, a, b, p in (tcl_list(x) for x in tcl_list(value("PIN_EDGES")))]
+    settings["PIN_FILE"] = value("PIN_FILE") if tcl.eval("info exists PIN_FILE") == "1" else None
     return settings
 
 
@@ -478,6 +482,20 @@ def check_pins(design, settings, report):
     report.check("pin sides", not misplaced, f"{count} signal pins, {len(misplaced)} off their edge {misplaced[:5]}")
 
 
+def check_pin_file(path, settings, report):
+    """An outline with a pin file: every signal pin's layer and shape, in
+    database units, as the file draws it."""
+    if settings["PIN_FILE"] is None:
+        return
+    pins, units = pin_list.read_pins(path)
+    listed, listed_units = pin_list.read_list(settings["PIN_FILE"])
+    differ = sorted(n for n in set(pins) | set(listed) if pins.get(n) != listed.get(n))
+    if listed_units != units:
+        differ = ["(units)"] + differ
+    name = os.path.relpath(settings["PIN_FILE"], ROOT)
+    report.check("pin file", not differ, f"{len(pins)} signal pins, {len(differ)} unlike {name} {differ[:5]}")
+
+
 def check_layers(design, settings, report):
     allowed = {"met1", "met2", "met3", "met4"}
     high = [plain(n) for n, net in design["nets"].items() if net["layers"] - allowed]
@@ -677,6 +695,7 @@ def main():
     check_outline(placed, settings, report)
     check_utilisation(floorplan, placed, lef, settings, report)
     check_pins(placed, settings, report)
+    check_pin_file(args.placed, settings, report)
     check_layers(placed, settings, report)
     check_scan(placed, lef, settings, args.chains, report)
 

@@ -30,7 +30,9 @@ export PNR_OUTLINE := $(OUTLINE)
 
 FLOW_COMMON  := flow/common.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl
 
-# Scripts that one stage sources besides its own, in its stamp too
+# Files that one stage reads besides its own script, in its stamp too:
+# the outline's pin file, the spare-cell script
+STAGE_SOURCES_1_floorplan := $(wildcard flow/pins_$(OUTLINE).txt)
 STAGE_SOURCES_6_place_detail := flow/spare_cells.tcl
 
 .PHONY: place route eco clock-report regport-slack gray-spread hold-buffers floorplan-check
@@ -58,7 +60,7 @@ $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/flow_$(1).stamp $(2)
 	mkdir -p $(PNR_DIR)
 	$(LAYPNR) -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
-	grep -h '^STAGE\|^SLACK\|^UTIL\|^BAND\|^OUTLINE\|^OFFSET\|^ROUTE\|^HOLD\|^TRUNK\|^TRIM\|^SPARE' $(PNR_DIR)/$(1).log
+	grep -h '^STAGE\|^PINS\|^SLACK\|^UTIL\|^BAND\|^OUTLINE\|^OFFSET\|^ROUTE\|^HOLD\|^TRUNK\|^TRIM\|^SPARE' $(PNR_DIR)/$(1).log
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(SYN_NETLIST) $(KIT_LIBS) $(KIT_LEFS)))

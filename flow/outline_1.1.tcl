@@ -152,7 +152,7 @@ set PORT_BUFFER_KEEP     1
 
 # Slew bound at ss on a capture group's flops when the trim steps its
 # buffer: the clock-pin bound of the slew step (CLOCK_PIN_SLEW)
-set TRIM_CAPTURE_SLEW    0.24
+set TRIM_CAPTURE_SLEW    0.235
 
 # A clock driver at its largest size over the slew bound: a buffer beside
 # each flop over the bound (the trim's clock-pin slew step)

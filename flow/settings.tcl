@@ -406,9 +406,10 @@ set TRIM_GUARD          0.02
 # (clkbuf_1, about 0.27 ns at ss), and for a capture group still early at
 # clkbuf_4 (clkbuf_2, which drives only the group's buffer)
 set SCHEDULE_PIN_EXTRA      sky130_fd_sc_hd__clkbuf_1
-# Flops' clock-pin slew at ss above which their driver takes the next size
-# (sign-off's 150 ps at tt is about 0.26 ns at ss, r70), and the sizes
-set CLOCK_PIN_SLEW          0.24
+# Flops' clock-pin slew at ss above which their driver takes the next size,
+# and the sizes. Sign-off's 150 ps at tt was about 0.26 ns at ss on r70,
+# but a leaf clkbuf_16 at 0.239 ns at ss gave 151 ps at tt on r106.
+set CLOCK_PIN_SLEW          0.235
 set CLOCK_DRIVER_SIZES [dict create \
   sky130_fd_sc_hd__clkbuf_1   sky130_fd_sc_hd__clkbuf_2 \
   sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkbuf_4 \

@@ -14,7 +14,8 @@ specification, sections 2.1 and 2.2. The settings named below are in
 the routed layout). Sections 1 to 3 give the plan as built on outline 1.0
 and its figures on release 1.0 (r76); section 4 gives what outline 1.1
 changes and the figures of release 1.1 (r97); section 5 gives revision
-B's changes and the figures of layout r100, built by its release run.
+B's changes and the figures of layout r111, built by the release run of
+release 2.1.
 
 1. Trees
 ========
@@ -489,8 +490,8 @@ run record 012 gives the trials.
   synchroniser (20), read-pointer register (10) and full flag, and the
   event FIFO's release synchroniser (8). They stand in the west strip
   with the rest of the FIFOs' aclk logic.
-* The 49 spare flops have their clock pins tied low and join no tree
-  (floorplan document, section 9.6).
+* The spare flops (one a cluster, 50 on r111) have their clock pins
+  tied low and join no tree (floorplan document, section 9.6).
 * In the trim's passes after the first, a flop still over the clock-pin
   slew bound behind a clock gate at its largest size gets a copy of the
   gate of its own beside it, in place of a buffer. A buffer behind a gate
@@ -499,16 +500,24 @@ run record 012 gives the trials.
   rest, and set both its skew and its insertion delay. The trim with
   copies took that layout to 0.466 ns and 3.373 ns (r98t).
 
-Two settings of the trunk and the graft were tried with release 1.1's
-pins and withdrawn (run record 012). With those pins the trees came out
-a level deeper, and mclk ran from 3.33 to 3.84 ns at ss after the trim
-(r101). The trunk's driver span was raised from 700 um to 900 um, and
-the graft of the free mclk tree was moved one level up where the first
-level of 16 buffers or more would hang more than 80 sinks on the root.
-Both together gave 0.500 ns of skew and 3.385 ns of insertion at ss
-(r102), over the aims of section 5.2. Revision B keeps the pin placer's
-pins, and its flow keeps the span of 700 um and the graft at the first
-level of 16 buffers (sections 1.2 and 1.3).
+Revision B keeps release 1.1's pins (floorplan document, section 5), and
+with them the trunk's driver span of 700 um and the graft at the first
+level of 16 buffers (sections 1.2 and 1.3). On those pins the trunk of
+the datapath gate takes 49 taps and three driver levels (17/6/2), one
+more than on r97 (14/4), and the graft 36 sinks at its fourth level.
+Two other settings were tried and withdrawn (run records 012 and 013): a
+driver span of 900 um, which gave the trunk two levels but left the
+segment table's ``clk0`` branch 0.3 ns early beyond what its buffer's
+sizes and two extra cells reach (r104, r107), and the trim's balance run
+over the clock drivers as well as the subtrees (r108, r109), which moved
+skew and insertion delay against each other.
+
+The trim's clock-pin slew bound at ss is 0.235 ns, down from 0.24 ns.
+On r106 a leaf clkbuf_16 of aclk at 0.239 ns at ss drove 31 flops at
+151 ps at tt in sign-off, over the 150 ps limit; the ratio between the
+corners there was 1.58, where 0.24 ns had been set from a ratio of 1.73
+(r70). At 0.23 ns the trim's second pass put buffers and gate copies
+beside nine mclk flops and left 0.908 ns of skew (r110).
 
 5.2 Margins aimed at
 --------------------
@@ -540,37 +549,43 @@ aims.
 5.3 As built
 ------------
 
-The figures below are those of layout r100, built by revision B's
-release run (``make signoff`` from a clean checkout at commit 89e9976),
-from the clock report on the last stage's extracted parasitics
-(``build/pnr/clock_report.ss.txt`` and ``clock_report.ff.txt`` of that
-run). The run signed off, and its clock report passed at both corners.
-It built the layout of revision B's first release run, at commit
-d5b8705, again byte for byte (routed DEF, netlist and extracted
-parasitics), so these figures are also that run's. The following table
-gives each domain's flops outside the schedule, the mean arrival at
-them, their skew and the insertion delay.
+The figures below are those of layout r111, built again byte for byte by
+the release run of release 2.1 (``make signoff`` from a clean checkout
+at commit 621bef5), from the clock report on the last stage's
+extracted parasitics (``build/pnr/clock_report.ss.txt`` and
+``clock_report.ff.txt`` of that run). The run signed off, and its clock
+report passed at both corners. The following table gives each domain's
+flops outside the schedule, the mean arrival at them, their skew and the
+insertion delay.
 
 ======== ========== ============ ============ ============ ============ ============ ============
 Clock    Flops      Mean at ss   Skew at ss   Insertion    Mean at ff   Skew at ff   Insertion
                                               at ss                                  at ff
 ======== ========== ============ ============ ============ ============ ============ ============
-mclk     8,387      2.932 ns     0.426 ns     3.166 ns     1.051 ns     0.164 ns     1.148 ns
-aclk     1,412      2.566 ns     0.270 ns     2.659 ns     0.942 ns     0.101 ns     0.979 ns
-dclk     93         0.718 ns     0.012 ns     0.725 ns     0.275 ns     0.005 ns     0.277 ns
+mclk     8,387      3.166 ns     0.543 ns     3.371 ns     1.131 ns     0.226 ns     1.230 ns
+aclk     1,412      2.760 ns     0.162 ns     2.828 ns     1.017 ns     0.062 ns     1.049 ns
+dclk     93         0.720 ns     0.008 ns     0.723 ns     0.284 ns     0.005 ns     0.286 ns
 ======== ========== ============ ============ ============ ============ ============ ============
 
-Every figure meets its aim of section 5.2. mclk at ss keeps 0.024 ns of
-skew and 0.184 ns of insertion delay to its aims, and 0.174 and 0.334 ns
-to its limits. aclk at ss keeps 0.180 ns of skew and 0.691 ns of
-insertion to its aims, and every figure at ff keeps more than 0.28 ns.
-The latest mclk sink at ss is the DFI write-data register
-``u_ch1.u_dfi.dfi_wrdata[117]``, behind the trunk. Against r97 the mclk
-skew at ss fell from 0.581 to 0.426 ns and its insertion delay from
-3.213 to 3.166 ns.
+Every limit is met, but mclk at ss misses both aims of section 5.2: its
+skew is 0.093 ns over the aim of 0.45 ns and keeps 0.057 ns to the
+limit, and its insertion delay is 0.021 ns over the aim of 3.35 ns and
+keeps 0.129 ns to the limit. Every other figure meets its aim, at ff by
+more than 0.22 ns. Against r97 the mclk skew at ss fell from 0.581 to
+0.543 ns and its insertion delay rose from 3.213 to 3.371 ns; release
+2.0's r100, on the pin placer's pins, had 0.426 and 3.166 ns.
+
+The latest mclk flops at ss are the scheduler's DCMD word register
+``u_ch0.u_sched.dcmd_word_q``, behind an sdlclkp_2 and the builder's
+clkbuf_16 after it; the earliest, 0.54 ns before them, hang directly on
+scheduler gates of the other channel. The trunk's three driver levels
+bring the subtrees' inputs to 1.4 to 1.7 ns, and the trim's balance
+moves whole subtrees, so it leaves the spread inside a subtree between
+flops behind a gate and its buffer and flops on a leaf (run record 013,
+section 4).
 
 The following table gives each scheduled group's achieved arrival on
-r100, as the range over its pins, as an offset from its domain's mean
+r111, as the range over its pins, as an offset from its domain's mean
 (the clock report's) and as an absolute arrival, at ss and at ff, in the
 shape of section 4.3. The absolute arrivals were timed on the clock
 report's inputs, so they can differ by 1 ps from the rounded mean plus
@@ -579,11 +594,11 @@ the rounded offset.
 =============== ===== ===== ======== ==================== ==================== ==================== ====================
 Group           Clock Pins  Target   Offset at ss         Arrival at ss        Offset at ff         Arrival at ff
 =============== ===== ===== ======== ==================== ==================== ==================== ====================
-fifo_read       mclk  8     -0.15 ns -0.251 to -0.064 ns  2.682 to 2.868 ns    -0.116 to -0.033 ns  0.935 to 1.019 ns
-segtab_clock    mclk  2     -0.15 ns -0.271 to -0.188 ns  2.661 to 2.744 ns    -0.058 to -0.057 ns  0.993 to 0.995 ns
-fifo_capture    mclk  256   +0.10 ns -0.029 to +0.223 ns  2.903 to 3.155 ns    -0.028 to +0.076 ns  1.023 to 1.128 ns
-segtab_capture  mclk  30    +0.10 ns +0.011 to +0.173 ns  2.943 to 3.105 ns    +0.025 to +0.077 ns  1.076 to 1.129 ns
-fifo_write      aclk  8      0.00 ns -0.126 to +0.093 ns  2.440 to 2.659 ns    -0.081 to +0.036 ns  0.862 to 0.979 ns
+fifo_read       mclk  8     -0.15 ns -0.252 to -0.036 ns  2.914 to 3.130 ns    -0.109 to -0.049 ns  1.021 to 1.081 ns
+segtab_clock    mclk  2     -0.15 ns -0.265 to -0.162 ns  2.901 to 3.004 ns    -0.115 to -0.055 ns  1.015 to 1.076 ns
+fifo_capture    mclk  256   +0.10 ns -0.031 to +0.168 ns  3.135 to 3.334 ns    -0.028 to +0.057 ns  1.103 to 1.187 ns
+segtab_capture  mclk  30    +0.10 ns +0.034 to +0.189 ns  3.200 to 3.355 ns    +0.023 to +0.095 ns  1.153 to 1.225 ns
+fifo_write      aclk  8      0.00 ns -0.128 to +0.068 ns  2.632 to 2.828 ns    -0.077 to +0.032 ns  0.940 to 1.049 ns
 =============== ===== ===== ======== ==================== ==================== ==================== ====================
 
 Every group meets its window (target +/- 0.15 ns) at both corners, so
@@ -593,36 +608,37 @@ margin of each group to its window's nearer edge.
 =============== ============================ ============================
 Group           Margin at ss                 Margin at ff
 =============== ============================ ============================
-fifo_read       0.049 ns (low edge -0.30)    0.033 ns (high edge 0.00)
-segtab_clock    0.029 ns (low edge -0.30)    0.057 ns (high edge 0.00)
-fifo_capture    0.021 ns (low edge -0.05)    0.022 ns (low edge -0.05)
-segtab_capture  0.061 ns (low edge -0.05)    0.075 ns (low edge -0.05)
-fifo_write      0.024 ns (low edge -0.15)    0.069 ns (low edge -0.15)
+fifo_read       0.036 ns (high edge 0.00)    0.049 ns (high edge 0.00)
+segtab_clock    0.035 ns (low edge -0.30)    0.055 ns (high edge 0.00)
+fifo_capture    0.019 ns (low edge -0.05)    0.022 ns (low edge -0.05)
+segtab_capture  0.061 ns (high edge +0.25)   0.073 ns (low edge -0.05)
+fifo_write      0.022 ns (low edge -0.15)    0.073 ns (low edge -0.15)
 =============== ============================ ============================
 
 The timing aims of section 5.2 are met on sign-off's figures. Its worst
-setup slack of the function mode at ss is +1.409 ns, 1.109 ns over the
-+0.30 ns aim, on the refresh counter's loop in
-``u_ch1.u_sched.refi_cnt_q[13]``. Its worst hold slack at ff is
-+0.061 ns, from ``reg_wdata[30]`` into the register port's
-``u_regport.port_wdata[30]`` (sign-off's slack check of the release run,
+setup slack of the function mode at ss is +0.453 ns, 0.153 ns over the +0.30 ns aim, on the
+register port's read return from ``u_regport.port_addr[5]`` to
+``u_regport.reg_rdata[4]``. Its worst hold
+slack at ff is +0.051 ns, from ``u_ch0.u_sched.ld_rpre_q[0]`` into the
+register file's ``u_regs.dram_tras[0]`` (sign-off's slack check of the release run,
 ``build/signoff/valerian_amc/report.json``). The last stage's own report
 (``build/pnr/13_eco.slack.rpt``) gives the setup slack at ss of each
-clock: +1.234 ns on mclk, +3.317 ns on aclk and +3.749 ns on dclk. Its
-hold slacks at ff are +0.095, +0.077 and +0.201 ns.
+clock: +0.627 ns on mclk, +4.225 ns on aclk and +4.500 ns on dclk. Its
+hold slacks at ff are +0.092, +0.080 and +0.203 ns.
 
-On r100 the trim ran one pass (``build/pnr/12_trim.log``). Before it,
-fifo_read, fifo_capture, segtab_capture and fifo_write missed their
-windows (segtab_capture at ss up to +0.385 ns). The clock-pin slew step
-resized 16 drivers and copied 3. The domain balance, in six rounds that
-delayed 14 subtrees and hastened none, took mclk's unscheduled flops
-from 2.372 to 3.166 ns (0.794 ns of skew) to 2.727 to 3.166 ns
-(0.439 ns). Two rounds of the schedule took 30 steps (27 and 3), and 171
-changed nets were routed again. On the new extraction every group met
-its window, no clock driver stood over the clock-pin slew bound and
-mclk's skew stood at 0.427 ns, within its aim, so no further pass ran
-and no gate copy of the later passes (section 5.1) was made. The repair
-round after the trim added 242 hold cells.
+On r111 the trim ran one pass (``build/pnr/12_trim.log``). Before it,
+fifo_capture, segtab_capture and fifo_write missed their windows
+(fifo_write at ss down to -0.439 ns). The clock-pin slew step resized
+13 drivers and copied 4. The domain balance removed the second balance
+pad at the ``mclk`` port and, in eight rounds that delayed 82 subtrees
+and hastened 3, took mclk's unscheduled flops from 2.683 to 3.463 ns
+(0.780 ns of skew) to 2.799 to 3.315 ns (0.515 ns) on the extraction
+before the route. Four rounds of the schedule took 22 steps (15, 4, 2
+and 1), and 208 changed nets were routed again. On the new extraction
+every group met its window, no clock driver stood over the clock-pin
+slew bound and mclk's skew stood at 0.542 ns, within 0.1 ns of its aim,
+so no further pass ran. The repair round after the trim added 162 hold
+cells.
 
 6. Open points
 ==============

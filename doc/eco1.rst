@@ -9,8 +9,8 @@ Valerian-AMC ECO 1: count clears
 ECO 1 is release 1.2. Its patches, its layout stage and its sign-off
 configuration stand at the release commit, 246c6bb, where ``make
 signoff`` builds release 1.1's layout and then the ECO; the files named
-below are those of that commit. Revision B (release 2.0) has the change
-in its RTL (block specification, section 14); the patch script
+below are those of that commit. Revision B (releases 2.0 and 2.1) has
+the change in its RTL (block specification, section 14); the patch script
 (``scripts/eco_cones.py``) and the reusable procedures of the layout
 stage (``flow/eco_lib.tcl``) stay for the next ECO.
 

@@ -368,6 +368,16 @@ global placement left more than 100 um from its pin goes back to the pin
 buf_16: one buffer drives every load of such a port, and ``test_mode``
 reaches the three reset bypass muxes 1.6 mm away along the west strip.
 
+Revision B keeps release 1.1's pins and pin order on outline 1.1. The
+floorplan stage does not run the pin placer there: it draws each signal
+pin with the layer and shape, in database units, that a pin file gives
+(``flow/pins_1.1.txt``, written by ``scripts/pin_list.py`` from the
+routed DEF of release 1.1's layout r97). The pin placer had spread each
+edge's ports anew for revision B's netlist (on r100 the ``reg_*`` pins
+stood from 32 to 239 um, against 156 to 766 um on r97). The floorplan
+check compares every signal pin of the placed DEF with the file, as well
+as with the edges above.
+
 6. Power grid
 =============
 
@@ -687,10 +697,12 @@ The clusters take 1 % of the standard-cell area that stands at that point
 of the stage, taps included, rounded to whole clusters. Each band takes a
 share in proportion to its row area, and at least one cluster: the south
 band, the west strip, the east strip and each of the three buffer strips
-(section 9.5). The bands are told apart by their rows: a row south of the
-SRAMs' halos lies in the south band, a row west or east of them in a
-strip, and a row across the field in a buffer strip, whose abutting rows
-form one strip. In each band the clusters stand evenly spaced along its
+(section 9.5). On r111 that gives 50 clusters of 700 cells, 5,192.5 um2
+or 1.03 % of 504,795 um2: 23 in the south band, 12 in each strip and one
+in each buffer strip (r100: 49). The bands are told apart by their rows:
+a row south of the SRAMs' halos lies in the south band, a row west or
+east of them in a strip, and a row across the field in a buffer strip,
+whose abutting rows form one strip. In each band the clusters stand evenly spaced along its
 length at mid-depth, each in the two abutting rows nearest its point that
 clear every hard blockage. The legaliser then moves the cells to free
 sites nearby.
@@ -734,9 +746,10 @@ write-data, acknowledgement and read-data registers, and is held at the
 west strip's north end, 0.95 to 1.00 of the strip's height (the rows
 nearest the ``reg_*`` pins, which release 1.1 put on the north edge from
 156 to 766 um, over the west strip's corner and the field's west column,
-where no logic rows stand; on the release layout r100 the pin placer put
-them from 32 to 239 um, nearer the port's rows, and run record 012 gives
-the layouts that kept release 1.1's pins and why none was released). The
+where no logic rows stand, and which revision B keeps (section 5). The
+layout r100 of release 2.0 had the pin placer's pins, from 32 to 239 um,
+nearer the port's rows; run records 012 and 013 give the layouts with
+release 1.1's pins). The
 register file ``u_regs`` (601 cells) stays free, beside the schedulers
 that use its fields. Each crossing then has a cycle of its own, at the
 cost of one ``mclk`` cycle of acknowledgement (ports and registers
@@ -755,9 +768,9 @@ at 766 um to the west strip's west side), and about 2,100 um from there
 to the register file beside channel 0's scheduler. The following table
 gives each path of the split against its budget.
 
-============================== ========================================= ========== ========== ===========
+============================== ========================================= ========== ========== ============
 Path                           Stages                                    Delay      Required   Slack
-============================== ========================================= ========== ========== ===========
+============================== ========================================= ========== ========== ============
 Pins to port registers         6.6 ns budget, pin 0.54, 850 um 0.51,     7.95 ns    10.98 ns   +3.0 ns
                                request decode 0.30
 Port registers to pins         clock to output 0.70, 850 um 0.51,        1.51 ns    5.04 ns    +3.5 ns
@@ -768,9 +781,9 @@ Read return: port registers,   clock to output 0.70, 2,100 um 1.26,      6.39 ns
 file's multiplexer, port       decode and multiplexer 3.17, 2,100 um
 registers                      1.26
 Release 1.1: pins, file,       6.6 ns budget, pin 0.54, 1,530 um 0.90,   11.21 ns   10.98 ns   -0.23 ns
-read-data register             decode and multiplexer 3.17                          (r97 placed:
-                                                                                    -0.23 ns)
-============================== ========================================= ========== ========== ===========
+read-data register             decode and multiplexer 3.17                                     (r97 placed:
+                                                                                               -0.23 ns)
+============================== ========================================= ========== ========== ============
 
 The output's required time is 12 ns less the 6.6 ns budget and 0.36 ns
 of uncertainty; the constraints refer each port budget to a register's

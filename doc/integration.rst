@@ -10,12 +10,13 @@ Valerian-AMC integration notes
 ==========
 
 ``valerian_amc`` is a flat hard block with nine SRAM macros inside.
-Revision B (release 2.0), like release 1.1, builds it on outline 1.1,
+Revision B (release 2.1), like release 1.1, builds it on outline 1.1,
 the rectangle of about 3:2 that the specification asks (floorplan
 document, section 9). The following table gives its outline, read from
-the routed DEF of layout r100, which the release run of revision B built
-(``build/pnr/final.def`` of ``make signoff`` from a clean checkout at
-commit 89e9976). Release 1.1's layout r97 has the same outline.
+the routed DEF of layout r111, which the release run of release 2.1
+built (``build/pnr/final.def`` of ``make signoff`` from a clean checkout
+at commit 621bef5). Release 1.1's layout r97 and release 2.0's
+layout r100 have the same outline.
 
 =================== ============================ ==============================
 Item                Value                        Note
@@ -45,72 +46,54 @@ of these notes.
 2.1 Rule
 --------
 
-The floorplan stage places the pins by edge from their port names
-(floorplan document, sections 5 and 9): met3 on the west edge, met2 on
-the north and south edges, at least 2.5 um apart and at least 20 um from
-the core's corners, each port group inside a span of its edge. The east
-edge has no pins. Inside each span the pin placer chooses every pin's
-place for the netlist it is given, so the places can move when the
-netlist changes.
+Revision B keeps release 1.1's pins and pin order. Its floorplan stage
+draws every signal pin with the layer and shape that release 1.1's
+routed layout r97 has, in database units, from a pin file written from
+r97's DEF (floorplan document, section 5); the floorplan check compares
+each pin of the placed layout with that file. The rule by which release
+1.1 placed them still bounds them: met3 on the west edge, met2 on the
+north and south edges, at least 2.5 um apart and at least 20 um from the
+core's corners, each port group inside a span of its edge. The east edge
+has no pins.
 
 The following table gives each port group's edge and layer, the span
 that the rule allows on outline 1.1, and the span that the pins take on
-layout r100 and on release 1.1's layout r97. Positions are pin centres
-along the edge: x on the north and south edges, y on the west edge. The
-allowed spans follow from the rule and the fixed core, so they hold for
-every layout of this outline; the floorplan stage's log gives the same
-bounds. The ``reg_*``, ``rst_n``, ``test_mode`` and ``scan_*`` pins take
-0.00 to 0.30 of the north edge's width, at its west end; ``dclk`` and the
-``rb_*`` pins take 0.86 to 1.00, at its east end. The last two columns
-are read from the routed DEFs of the two release runs
-(``build/pnr/final.def`` at commits 89e9976 and ea3e7c9); the abstract
-view of the final layout gives every pin's exact place.
+layout r111, the same as on r97. Positions are pin centres along the
+edge: x on the north and south edges, y on the west edge. The
+``reg_*``, ``rst_n``, ``test_mode`` and ``scan_*`` pins take 0.00 to
+0.30 of the north edge's width, at its west end; ``dclk`` and the
+``rb_*`` pins take 0.86 to 1.00, at its east end. The last column is
+read from the routed DEF of the release run (``build/pnr/final.def``);
+the abstract view gives every pin's exact place.
 
-============================ ===== ====== ===== ====================== ====================== ======================
-Ports                        Pins  Edge   Layer Span allowed (um)      Span on r100 (um)      Span on r97 (um)
-============================ ===== ====== ===== ====================== ====================== ======================
-``aclk``                     1     West   met3  30.88 to 1,617.44      850.34                 978.18
-``samp_*``                   257   West   met3  30.88 to 1,617.44      170.34 to 1,617.38     548.42 to 1,617.38
-``trig_*``                   6     West   met3  30.88 to 1,617.44      322.66 to 814.98       347.14 to 828.58
-``mclk``                     1     South  met2  1,244.41 to 1,294.79   1,292.83               1,245.91
-``dfi0_*``                   382   South  met2  30.12 to 1,269.60      31.51 to 1,267.99      31.51 to 1,267.99
-``dfi1_*``                   382   South  met2  1,269.60 to 2,509.08   1,270.75 to 2,471.35   1,270.75 to 2,474.11
-``reg_*``                    75    North  met2  30.12 to 765.81        31.51 to 238.51        155.71 to 765.67
-``rst_n``                    1     North  met2  30.12 to 765.81        765.67                 503.47
-``test_mode``                1     North  met2  30.12 to 765.81        762.91                 500.71
-``scan_*`` (in, out, en)     17    North  met2  30.12 to 765.81        169.51 to 740.83       31.51 to 119.83
-``dclk``                     1     North  met2  2,176.43 to 2,509.08   2,388.55               2,388.55
-``rb_*``                     66    North  met2  2,176.43 to 2,509.08   2,325.07 to 2,507.23   2,325.07 to 2,507.23
-============================ ===== ====== ===== ====================== ====================== ======================
+============================ ===== ====== ===== ====================== ======================
+Ports                        Pins  Edge   Layer Span allowed (um)      Span on r111 and r97
+                                                                       (um)
+============================ ===== ====== ===== ====================== ======================
+``aclk``                     1     West   met3  30.88 to 1,617.44      978.18
+``samp_*``                   257   West   met3  30.88 to 1,617.44      548.42 to 1,617.38
+``trig_*``                   6     West   met3  30.88 to 1,617.44      347.14 to 828.58
+``mclk``                     1     South  met2  1,244.41 to 1,294.79   1,245.91
+``dfi0_*``                   382   South  met2  30.12 to 1,269.60      31.51 to 1,267.99
+``dfi1_*``                   382   South  met2  1,269.60 to 2,509.08   1,270.75 to 2,474.11
+``reg_*``                    75    North  met2  30.12 to 765.81        155.71 to 765.67
+``rst_n``                    1     North  met2  30.12 to 765.81        503.47
+``test_mode``                1     North  met2  30.12 to 765.81        500.71
+``scan_*`` (in, out, en)     17    North  met2  30.12 to 765.81        31.51 to 119.83
+``dclk``                     1     North  met2  2,176.43 to 2,509.08   2,388.55
+``rb_*``                     66    North  met2  2,176.43 to 2,509.08   2,325.07 to 2,507.23
+============================ ===== ====== ===== ====================== ======================
 
-Revision B does not keep release 1.1's pins and pin order. The two
-routed DEFs were compared pin by pin. Every pin keeps its edge, layer
-and shape, but only 30 of the 1,190 signal pins keep r97's place, among
-them ``dclk``. The ``rb_*`` pins take the same 66 places as on r97, 64 of
-them with another pin. The north edge's west end changed its order, as
-the following table gives, from west to east.
+From west to east the north edge's west end holds 17 ``scan_*`` pins
+(31.51 to 119.83 um), 3 ``reg_*`` pins (155.71 to 202.63 um),
+``test_mode`` (500.71 um), ``rst_n`` (503.47 um) and 72 ``reg_*`` pins
+(569.71 to 765.67 um), as on r97.
 
-====== ===================================== =====================================
-Order  r100                                  r97
-====== ===================================== =====================================
-1      50 ``reg_*`` (31.51 to 166.75 um)     17 ``scan_*`` (31.51 to 119.83 um)
-2      ``scan_en`` (169.51 um)               3 ``reg_*`` (155.71 to 202.63 um)
-3      25 ``reg_*`` (172.27 to 238.51 um)    ``test_mode`` (500.71 um)
-4      8 ``scan_out`` (241.27 to 260.59 um)  ``rst_n`` (503.47 um)
-5      8 ``scan_in`` (707.71 to 740.83 um)   72 ``reg_*`` (569.71 to 765.67 um)
-6      ``test_mode`` (762.91 um)
-7      ``rst_n`` (765.67 um)
-====== ===================================== =====================================
-
-The chip's top level must join each pin where r100 has it (section 11).
-Run record 012 gives the layouts that were built with release 1.1's pins
-and why none of them was released.
-
-The 1,190 signal pins are, on layout r100 as on r97, met3 rectangles of
-0.80 x 0.30 um that touch the west edge, and met2 rectangles of
-0.14 x 0.485 um that touch the north or south edge. The closest pins
-stand 2.72 um apart on met3 and 2.76 um apart on met2 (r100). The
-abstract view gives each pin's antenna figures.
+The 1,190 signal pins are met3 rectangles of 0.80 x 0.30 um that touch
+the west edge, and met2 rectangles of 0.14 x 0.485 um that touch the
+north or south edge. The closest pins stand 2.72 um apart on met3 and
+2.76 um apart on met2. The abstract view gives each pin's antenna
+figures.
 
 2.2 Drivers and loads
 ---------------------
@@ -119,7 +102,7 @@ The block is timed with every input, clock ports included, driven by a
 sky130_fd_sc_hd__buf_4 and every output loaded with 10 fF. Each input
 that switches meets a buffer inside the block first; ``test_mode`` and
 ``rst_n`` each drive a single cell. The floorplan document, section 5,
-gives a buf_16 for each, but the routed netlist of r100 has a clkbuf_1
+gives a buf_16 for each, but the routed netlist of r111 has a clkbuf_1
 on ``test_mode`` and a buf_12 on ``rst_n`` (r97: a buf_2 and a buf_12).
 
 3. Supplies
@@ -147,9 +130,9 @@ met5     east-west    3.20 um   27.20 um a net; VDD and    the whole core width,
 The supply pins are the met5 straps, 59 of ``VDD`` and 60 of ``VSS``, each
 from x = 10.12 to 2,529.08 um. Their centres lie at
 y = 24.48 + 27.20 k um for ``VSS``, k = 0 to 59, and at
-y = 38.08 + 27.20 k um for ``VDD``, k = 0 to 58 (layout r100, read from
-its DEF, the same as on r97; the rule of the floorplan document, section
-6, sets them).
+y = 38.08 + 27.20 k um for ``VDD``, k = 0 to 58 (layout r111, read from
+its DEF, the same as on r97 and r100; the rule of the floorplan
+document, section 6, sets them).
 
 3.2 How the chip feeds the straps
 ---------------------------------
@@ -163,7 +146,7 @@ its DEF, the same as on r97; the rule of the floorplan document, section
   them, and its met4 does not enter the block, where met4 carries the
   block's signals.
 * The straps end 10.12 um inside the die's west and east edges. The
-  layout holds no met5 in that margin (r100), but the abstract obstructs
+  layout holds no met5 in that margin (r111), but the abstract obstructs
   it, so a chip that places the block by its abstract cannot join the
   straps from the side.
 
@@ -174,16 +157,16 @@ The chip's bump map is not known. The block's IR figure therefore rests
 on an assumed feed, and holds only for a chip that gives the block that
 feed.
 
-* Sign-off's IR check (release run, layout r100) found a static drop of
-  0.061 % (1.10 mV) on ``VDD`` and 0.061 % (1.10 mV) on ``VSS``, against
+* Sign-off's IR check (release run, layout r111) found a static drop of
+  0.037 % (0.66 mV) on ``VDD`` and 0.042 % (0.76 mV) on ``VSS``, against
   the limit of 3 % a rail (the check's items in the run's
   ``report.json``, and its reports
   ``build/signoff/valerian_amc/ir/VDD.log`` and ``VSS.log``).
 * Assumed feed: each net held at an ideal supply over all its met5 pin
   shapes, 59 of ``VDD`` and 60 of ``VSS``, that is every met5 strap at the
   supply along its whole length.
-* Load: the full-load window of the workload at tt, 174.53 mW (sign-off's
-  power check, release run of r100), with each SRAM at 7 mW. The SRAMs'
+* Load: the full-load window of the workload at tt, 176.2 mW (sign-off's
+  power check, release run of r111), with each SRAM at 7 mW. The SRAMs'
   power is only what their Liberty and those 7 mW state, so the figure
   is an estimate.
 * A chip that feeds fewer straps, or feeds them only at some points, adds
@@ -191,8 +174,8 @@ feed.
   figures. Once the bump map is known, the block's drop is to be measured
   again with the chip's feed points.
 
-The full-load power of 174.53 mW draws about 97 mA at 1.80 V (release
-run of r100, tt; glitch power is left out, since the activity comes from
+The full-load power of 176.2 mW draws about 98 mA at 1.80 V (release
+run of r111, tt; glitch power is left out, since the activity comes from
 a run without cell delays).
 
 4. Clocks
@@ -229,7 +212,7 @@ timed for.
 ----------------------------
 
 The following table gives each clock's arrival inside the block on
-layout r100 (``make clock-report`` on the last stage's extracted
+layout r111 (``make clock-report`` on the last stage's extracted
 parasitics in the release run, ``build/pnr/clock_report.ss.txt`` and
 ``clock_report.ff.txt``; the clocking document, section 5.3). The mean
 is over the flops outside the skew schedule; the latest, the insertion
@@ -238,9 +221,9 @@ delay, is over every sink.
 ======== ============ ============ ============ ============
 Clock    Mean at ss   Latest at ss Mean at ff   Latest at ff
 ======== ============ ============ ============ ============
-mclk     2.932 ns     3.166 ns     1.051 ns     1.148 ns
-aclk     2.566 ns     2.659 ns     0.942 ns     0.979 ns
-dclk     0.718 ns     0.725 ns     0.275 ns     0.277 ns
+mclk     3.166 ns     3.371 ns     1.131 ns     1.230 ns
+aclk     2.760 ns     2.828 ns     1.017 ns     1.049 ns
+dclk     0.720 ns     0.723 ns     0.284 ns     0.286 ns
 ======== ============ ============ ============ ============
 
 * The port budgets (section 5) count from the mean arrival at the
@@ -249,9 +232,12 @@ dclk     0.718 ns     0.725 ns     0.275 ns     0.277 ns
   port, and the 5 % late derate. The chip balances against the timing
   models' clock tree delay instead (section 10.3, which says why the two
   differ).
-* Every domain meets the 3.5 ns insertion limit at both corners (r100).
-* Against r97 the aclk mean at ss is 0.466 ns earlier (3.032 ns on r97)
-  and the mclk mean 0.044 ns later (2.888 ns).
+* Every domain meets the 3.5 ns insertion limit at both corners (r111).
+* Against r97 the aclk mean at ss is 0.272 ns earlier (3.032 ns on r97)
+  and the mclk mean 0.278 ns later (2.888 ns). Against release 2.0's r100
+  the mclk mean at ss is 0.234 ns later (2.932 ns); on release 1.1's pins
+  the mclk trunk takes three driver levels (clocking document,
+  section 5.1).
 
 4.3 Skew schedule
 -----------------
@@ -259,7 +245,7 @@ dclk     0.718 ns     0.725 ns     0.275 ns     0.277 ns
 Inside the block a skew schedule moves the clock arrival of a few groups
 of pins away from the mean: the SRAM clock pins and the flops that
 capture the SRAMs' read data. The following table repeats the schedule
-as built on r100 (the clocking document, sections 2.2 and 5.3): each
+as built on r111 (the clocking document, sections 2.2 and 5.3): each
 group, its pins, its reason, its target, and its achieved offset from
 the domain's mean and absolute arrival, as the range over its pins. The
 offsets are the clock report's; the absolute arrivals were timed on the
@@ -268,17 +254,17 @@ clock report's inputs.
 =============== ===== ============================ ======== ==================== ==================== ==================== ====================
 Group           Clock Pins and reason              Target   Offset at ss         Arrival at ss        Offset at ff         Arrival at ff
 =============== ===== ============================ ======== ==================== ==================== ==================== ====================
-fifo_read       mclk  FIFO SRAM clk1 (8): an early -0.15 ns -0.251 to -0.064 ns  2.682 to 2.868 ns    -0.116 to -0.033 ns  0.935 to 1.019 ns
+fifo_read       mclk  FIFO SRAM clk1 (8): an early -0.15 ns -0.252 to -0.036 ns  2.914 to 3.130 ns    -0.109 to -0.049 ns  1.021 to 1.081 ns
                       read clock gives the
                       half-period read more time
-segtab_clock    mclk  segment table clk0, clk1:    -0.15 ns -0.271 to -0.188 ns  2.661 to 2.744 ns    -0.058 to -0.057 ns  0.993 to 0.995 ns
+segtab_clock    mclk  segment table clk0, clk1:    -0.15 ns -0.265 to -0.162 ns  2.901 to 3.004 ns    -0.115 to -0.055 ns  1.015 to 1.076 ns
                       as above
-fifo_capture    mclk  flops capturing FIFO dout1   +0.10 ns -0.029 to +0.223 ns  2.903 to 3.155 ns    -0.028 to +0.076 ns  1.023 to 1.128 ns
+fifo_capture    mclk  flops capturing FIFO dout1   +0.10 ns -0.031 to +0.168 ns  3.135 to 3.334 ns    -0.028 to +0.057 ns  1.103 to 1.187 ns
                       (256): a later capture edge
                       gives the read more time
-segtab_capture  mclk  flops capturing segment      +0.10 ns +0.011 to +0.173 ns  2.943 to 3.105 ns    +0.025 to +0.077 ns  1.076 to 1.129 ns
+segtab_capture  mclk  flops capturing segment      +0.10 ns +0.034 to +0.189 ns  3.200 to 3.355 ns    +0.023 to +0.095 ns  1.153 to 1.225 ns
                       table dout1 (30): as above
-fifo_write      aclk  FIFO SRAM clk0 (8): at the    0.00 ns -0.126 to +0.093 ns  2.440 to 2.659 ns    -0.081 to +0.036 ns  0.862 to 0.979 ns
+fifo_write      aclk  FIFO SRAM clk0 (8): at the    0.00 ns -0.128 to +0.068 ns  2.632 to 2.828 ns    -0.077 to +0.032 ns  0.940 to 1.049 ns
                       mean; a late clock would
                       take the pins' hold
 =============== ===== ============================ ======== ==================== ==================== ==================== ====================
@@ -434,7 +420,7 @@ accepted.
 =======
 
 The block has full scan, with eight chains by clock domain. The following
-table gives the chains of layout r100 (DFT document, section 1; the
+table gives the chains of layout r111 (DFT document, section 1; the
 stitch stage's ``build/pnr/scan_chains.txt`` of the release run). On
 outline 1.1 each chain ends at the end nearer its scan output pin.
 
@@ -448,13 +434,13 @@ Chain     Domain   Input            Output            Length
 ========= ======== ================ ================= ==========
 
 * 10,178 scan flops in all, each on the rising edge of its clock (r97:
-  10,134). The 49 spare flops are on no chain.
+  10,134). The 50 spare flops are on no chain.
 * Shift: ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` held high, and all
   three clocks at 40.0 ns (25 MHz), in phase. A load of the longest chain
-  takes 1,735 x 40 ns = 69.40 us (r100).
+  takes 1,735 x 40 ns = 69.40 us (r111).
 * Capture: ``scan_en`` = 0 with ``test_mode`` = 1.
-* ``scan_en`` also drives the test enable of every clock gate (298 gate
-  cells in the routed netlist of r100), so every gate passes its clock in
+* ``scan_en`` also drives the test enable of every clock gate (272 gate
+  cells in the routed netlist of r111), so every gate passes its clock in
   shift. ``test_mode`` = 1 passes ``rst_n`` straight to the registers.
 * The block times no path from ``scan_en`` or ``test_mode``: its
   constraints hold both by case analysis. The chip changes them while the
@@ -468,7 +454,7 @@ Chain     Domain   Input            Output            Length
   = 0); the write FIFOs' capture flops are known only after the memories
   are written. Pattern generation clears or writes them first, or masks
   those flops (DFT document, section 4).
-* The chain-flush test passes on the routed netlist of r100 (``make
+* The chain-flush test passes on the routed netlist of r111 (``make
   scan-flush`` in the release run, ``build/checks/scan_flush.log``; DFT
   document, section 3).
 
@@ -483,37 +469,37 @@ Chain     Domain   Input            Output            Length
 them (section 10.4). It does not rebuild the layout: ``make route`` comes
 first. It removes old views first, so no view of an earlier layout is
 left behind; views whose checks fail stay in ``build/handoff``. The
-release run ends with ``make handoff`` on r100. The following table lists
+release run ends with ``make handoff`` on r111. The following table lists
 the views, with the size of each as that run wrote it (the check's lines
 in its log).
 
 =================================== ============================================ ==============
-File                                Content                                      Bytes on r100
+File                                Content                                      Bytes on r111
 =================================== ============================================ ==============
-``valerian_amc.gds``                Layout, SRAM GDS merged, pin shapes on       90,325,808
+``valerian_amc.gds``                Layout, SRAM GDS merged, pin shapes on       91,679,782
                                     datatypes 16 and 20
-``valerian_amc.lef``                Abstract: the die outline, every port's      541,496
+``valerian_amc.lef``                Abstract: the die outline, every port's      556,807
                                     pin shapes with antenna figures, ``VDD``
                                     and ``VSS`` on met5, and an obstruction
                                     over the whole die on li1 to met5
-``valerian_amc_ss_100C_1v60.lib``   Timing model at ss, 100 C, 1.60 V, on the    2,848,911
+``valerian_amc_ss_100C_1v60.lib``   Timing model at ss, 100 C, 1.60 V, on the    2,813,740
                                     max-rule parasitics
-``valerian_amc_tt_025C_1v80.lib``   Timing model at tt, 25 C, 1.80 V, on the     3,323,826
+``valerian_amc_tt_025C_1v80.lib``   Timing model at tt, 25 C, 1.80 V, on the     3,270,807
                                     nominal-rule parasitics
-``valerian_amc_ff_n40C_1v95.lib``   Timing model at ff, -40 C, 1.95 V, on the    3,329,919
+``valerian_amc_ff_n40C_1v95.lib``   Timing model at ff, -40 C, 1.95 V, on the    3,282,425
                                     min-rule parasitics
-``valerian_amc.v``                  Routed netlist, without fill and tap cells   7,385,430
-``valerian_amc.ss.spef``            Parasitics, max rules (from the layout       94,231,596
+``valerian_amc.v``                  Routed netlist, without fill and tap cells   7,400,458
+``valerian_amc.ss.spef``            Parasitics, max rules (from the layout       98,001,451
                                     stages)
-``valerian_amc.tt.spef``            Parasitics, nominal rules (extracted for     91,102,401
+``valerian_amc.tt.spef``            Parasitics, nominal rules (extracted for     94,576,825
                                     the hand-off; the layout stages extract ss
                                     and ff only)
-``valerian_amc.ff.spef``            Parasitics, min rules (from the layout       87,340,805
+``valerian_amc.ff.spef``            Parasitics, min rules (from the layout       90,569,680
                                     stages)
-``sdc/valerian_amc_func.sdc``       Constraints of the functional mode as        504,350
+``sdc/valerian_amc_func.sdc``       Constraints of the functional mode as        495,306
                                     the timer holds them on the routed
                                     layout at ss (section 10.3)
-``sdc/valerian_amc_shift.sdc``      Constraints of the shift mode, written       505,534
+``sdc/valerian_amc_shift.sdc``      Constraints of the shift mode, written       496,490
                                     in the same way
 =================================== ============================================ ==============
 
@@ -570,30 +556,30 @@ limits. It leaves out:
   after the routed parasitics, in the order that sign-off reads them,
   and writes them back with the timer's own writer. Each port delay then stands against a
   reference pin, one register clock pin a clock.
-* On layout r100 the reference pins are the clock pins of
-  ``u_ch1.u_sched.rd_claim`` on ``mclk``, ``u_ingress.in_data[161]`` on
-  ``aclk`` and ``u_rb.rb_data[57]`` on ``dclk`` (the hand-off constraints
-  of section 10.1, both modes). They arrive at ss at 2.936 ns, 2.566 ns
-  and 0.719 ns, within 4 ps of each clock's mean arrival (section 4.2; a
-  timing report on r100 with the clock report's inputs).
+* On layout r111 the reference pins are the clock pins of
+  ``u_rb.slot[6][125]`` on ``mclk``, ``u_evfifo.entry[4][30]`` on
+  ``aclk`` and ``u_rb.rb_data[46]`` on ``dclk`` (the hand-off constraints
+  of section 10.1, both modes). They arrive at ss at 3.169 ns, 2.760 ns
+  and 0.720 ns, within 3 ps of each clock's mean arrival (section 4.2; a
+  timing report on r111 with the clock report's inputs).
 * The reference pins are chosen at ss. On layout r76 the block's own
   constraints chose other pins at ff, and the worst setup slack moved by
   up to 7 ps: at ff it was 3.656 ns on ``mclk`` with the hand-off
   constraints and 3.663 ns with the block's own, and 6.035 ns and
   6.038 ns on ``aclk``, with the same hold slacks. This comparison at ff
-  was not repeated on r97 or r100.
+  was not repeated on r97, r100 or r111.
 
 The clock tree delay of each clock port is a table over the slew at the
 clock pin. The following table gives the largest value of each rising
-max_clock_tree_path table (hand-off of layout r100, section 10.1,
+max_clock_tree_path table (hand-off of layout r111, section 10.1,
 ``build/handoff/check.log``).
 
 ======== ========= ========= =========
 Clock    ss (ns)   tt (ns)   ff (ns)
 ======== ========= ========= =========
-``mclk`` 3.396     1.834     1.121
-``aclk`` 2.964     1.611     0.974
-``dclk`` 1.086     0.569     0.295
+``mclk`` 3.692     2.006     1.233
+``aclk`` 3.126     1.709     1.041
+``dclk`` 1.084     0.576     0.304
 ======== ========= ========= =========
 
 The chip balances against the models' clock tree delay, read at the
@@ -605,39 +591,39 @@ different conditions at the clock pin. The following table sets them
 side by side, with the table's values at two other slews.
 
 ========================================= ========= ========== ======================
-Figure (``mclk``, ss, layout r100)        Value     Pin slew   Driver, derate
+Figure (``mclk``, ss, layout r111)        Value     Pin slew   Driver, derate
 ========================================= ========= ========== ======================
-Latest arrival, ``make clock-report``     3.166 ns  0.094 ns   buf_4, 5 % late
-Model clock tree delay, largest value     3.396 ns  1.4990 ns  none, none
-Model clock tree delay at the same slew   2.950 ns  0.094 ns   none, none
-Model clock tree delay at no slew         2.911 ns  0 ns       none, none
+Latest arrival, ``make clock-report``     3.371 ns  0.069 ns   buf_4, 5 % late
+Model clock tree delay, largest value     3.692 ns  1.4996 ns  none, none
+Model clock tree delay at the same slew   3.167 ns  0.069 ns   none, none
+Model clock tree delay at no slew         3.137 ns  0 ns       none, none
 ========================================= ========= ========== ======================
 
 * The latest arrival comes from the clock report of the release run
-  (section 4.2, ``build/pnr/clock_report.ss.txt``). It ends at the DFI
-  write-data register ``u_ch1.u_dfi.dfi_wrdata[117]``. The report reads
-  the functional constraints, in which a buf_4 with an input transition
-  of 0 ns drives the ``mclk`` port. That gives 0.094 ns of slew at the
-  pin and 0.068 ns of delay ahead of it (a timing report on r100 with
-  the clock report's inputs). Every delay carries the 5 % late derate.
-* On r100 the ``mclk`` port drives the root gate ``u_cg_mdp`` and a
-  clkbuf_4, the first of two balance pads ahead of the free tree's root
-  (clocking document, section 1.4). The timing models give the pin
-  0.016 pF (r97: 0.010 pF).
+  (section 4.2, ``build/pnr/clock_report.ss.txt``). It ends at the
+  scheduler's DCMD word register ``u_ch0.u_sched.dcmd_word_q[11]``,
+  behind a clock gate and its buffer. The report reads the functional
+  constraints, in which a buf_4 with an input transition of 0 ns drives
+  the ``mclk`` port. That gives 0.069 ns of slew at the pin and
+  0.046 ns of delay ahead of it (a timing report on r111 with the clock
+  report's inputs). Every delay carries the 5 % late derate.
+* On r111 the ``mclk`` port drives the root gate ``u_cg_mdp`` and a
+  clkbuf_4, the balance pad ahead of the free tree's root that the trim
+  left of the two (clocking document, section 1.4). The timing models give the pin
+  0.010 pF, as on r97 (r100: 0.016 pF).
 * The model's values are the rising max_clock_tree_path table of
   ``mclk`` in ``valerian_amc_ss_100C_1v60.lib`` of section 10.1. Its
-  index runs over the slew at the pin, from 0 to 1.4990 ns. The model
-  has no driver and holds no derate. The table rises from 2.911 ns at
-  0 ns to 3.396 ns at 1.4990 ns, the last point of the index, just under
-  the block's 1.5 ns slew limit. The falling table ends higher, at
-  3.515 ns, and the min_clock_tree_path tables run from 2.147 to
-  2.908 ns.
-* At the clock report's 0.094 ns the table gives 2.950 ns, read between
-  its points at 0.079 and 0.224 ns. With the 5 % derate that is
-  3.097 ns, and with the buf_4's 0.068 ns it is the clock report's
-  3.166 ns.
-* The 3.396 ns is therefore no working point but the edge of the
-  table. The 3.166 ns holds the block's own assumptions, its buf_4 and
+  index runs over the slew at the pin, from 0 to 1.4996 ns. The model
+  has no driver and holds no derate. The table rises from 3.137 ns at
+  0 ns to 3.692 ns at 1.4996 ns, the last point of the index, just under
+  the block's 1.5 ns slew limit. The falling table ends at 3.698 ns, and
+  the min_clock_tree_path tables run from 2.404 to 3.160 ns.
+* At the clock report's 0.069 ns the table gives 3.167 ns, read between
+  its points at 0.028 and 0.079 ns. With the 5 % derate that is
+  3.325 ns, and with the buf_4's 0.046 ns it is the clock report's
+  3.371 ns.
+* The 3.692 ns is therefore no working point but the edge of the
+  table. The 3.371 ns holds the block's own assumptions, its buf_4 and
   its derate. It is the insertion delay that the block holds to 3.5 ns
   (section 4.2), not a target for the chip.
 
@@ -646,14 +632,14 @@ Model clock tree delay at no slew         2.911 ns  0 ns       none, none
 
 ``make handoff`` runs these checks after writing the views, and
 ``make handoff-check`` runs them alone. Any failure ends the target
-non-zero. On layout r100 every check passes, in both modes, and the
+non-zero. On layout r111 every check passes, in both modes, and the
 target ends with exit status 0 (``make handoff`` of section 10.1,
 ``build/handoff/check.log``, ``check_func.log`` and ``check_shift.log``).
 
 - Each file of section 10.1 exists and is not empty.
 - The abstract, read in a fresh session: its size equals the die of the
   routed layout and the die of the layout settings, the core with its
-  margin (2,539.20 x 1,648.32 um on r100); its 1,192 pins equal the
+  margin (2,539.20 x 1,648.32 um on r111); its 1,192 pins equal the
   layout's ports (1,190 signals, ``VDD``, ``VSS``).
 - Each timing model, read in the same session: one cell whose 1,190 pins
   equal the layout's signal ports.
@@ -662,7 +648,7 @@ target ends with exit status 0 (``make handoff`` of section 10.1,
 
 Each mode's constraints are then read back in a fresh session of their
 own. It reads the ss libraries, the routed layout, the file and the ss
-parasitics, and sources no script. On r100 each mode's file holds 3,622
+parasitics, and sources no script. On r111 each mode's file holds 3,622
 lines and three reference pins, one a clock (section 10.3).
 
 - The file holds no ``source`` command and no path of the sign-off
@@ -677,39 +663,31 @@ lines and three reference pins, one a clock (section 10.3).
   block's own constraints, read after the parasitics in the writing
   session, within 1 ps.
 
-The tied clock pins are those of the 49 spare flops (``spare_*_sdfrtp0``,
-floorplan document, section 9.6). On r100 the endpoint check leaves out
-those 49 pins in each mode and finds no other endpoint. With both sets
-of constraints ``check_setup`` gives the same 52 lines, ``rst_n`` and the
-49 pins among them.
+The tied clock pins are those of the 50 spare flops (``spare_*_sdfrtp0``,
+floorplan document, section 9.6). On r111 the endpoint check leaves out
+those 50 pins in each mode and finds no other endpoint. With both sets
+of constraints ``check_setup`` gives the same 53 lines, ``rst_n`` and the
+50 pins among them.
 
-The following table gives the worst slacks at ss on r100, the same in
+The following table gives the worst slacks at ss on r111, the same in
 the check's session and in the writing session (``check_func.log`` and
 ``check_shift.log`` of section 10.1).
 
 ======== ================ ================ ================ ================
 Clock    Setup, function  Hold, function   Setup, shift     Hold, shift
 ======== ================ ================ ================ ================
-``mclk`` 1.234 ns         0.449 ns         13.181 ns        0.449 ns
-``aclk`` 3.317 ns         0.495 ns         13.761 ns        0.495 ns
-``dclk`` 3.749 ns         0.791 ns         13.497 ns        0.791 ns
+``mclk`` 0.627 ns         0.474 ns         12.460 ns        0.474 ns
+``aclk`` 4.222 ns         0.507 ns         14.302 ns        0.507 ns
+``dclk`` 4.500 ns         0.764 ns         13.655 ns        0.764 ns
 ======== ================ ================ ================ ================
 
-11. Revision B (release 2.0)
+11. Revision B (release 2.1)
 ============================
 
-Revision B keeps release 1.1's die, core, grid, ports and clocks, but
-not its pins and pin order. Sections 1 to 10 give its figures on r100.
-Against release 1.1 the chip sees these changes:
+Revision B keeps release 1.1's die, core, grid, pins, pin order, ports
+and clocks. Sections 1 to 10 give its figures on r111, the layout of
+release 2.1. Against release 1.1 the chip sees these changes:
 
-* The pins stand where the pin placer put them for revision B's netlist
-  (section 2.1). 1,160 of the 1,190 signal pins moved along their edge,
-  each inside its group's span, and the north edge's west end holds its
-  groups in another order. The chip's top level must join the pins where
-  r100 has them. Run record 012 gives the layouts built with release
-  1.1's pins and why none was released.
-* The ``mclk`` pin loads the chip's driver with 0.016 pF, against
-  0.010 pF (section 10.3).
 * The register port acknowledges one ``mclk`` cycle later (section 8).
 * No word of a record is dropped and no trigger refused at its start,
   whatever state the previous record stopped in (ports and registers
@@ -717,11 +695,19 @@ Against release 1.1 the chip sees these changes:
   words after a stop with a write FIFO full.
 * DROPS and REFUSED read 0 from a record start until the clear has
   crossed (ports and registers document, section 6.2), as in release 1.2.
+* The ``mclk`` insertion delay at ss is 3.371 ns against 3.213 ns
+  (section 4.2), and the models' clock tree delays change with it
+  (section 10.3). A chip tree balanced against release 1.1's models is
+  balanced again against these.
 
-The layout holds 49 clusters of spare cells for metal-only changes on
-r100, about 1 % of the standard-cell area, in every band and strip
+Release 2.0 (layout r100) was revision B on the pin placer's pins, which
+moved 1,160 of the 1,190 signal pins along their edges; release 2.1
+replaces it, and a chip joins release 1.1's pins as before.
+
+The layout holds 50 clusters of spare cells for metal-only changes on
+r111, about 1 % of the standard-cell area, in every band and strip
 (floorplan document, section 9.6). Their outputs are open and they draw
-only leakage. The release run signs off on r100, and its ``make
+only leakage. The release run signs off on r111, and its ``make
 handoff`` writes revision B's views as section 10 gives, with every
 hand-off check passing (section 10.4).
 
@@ -730,11 +716,6 @@ hand-off check passing (section 10.4).
 
 * The chip's bump map is not known; the IR figure assumes a feed on every
   met5 strap (section 3.3).
-* Revision B does not keep release 1.1's pins and pin order (section
-  2.1). A chip whose top level was planned for release 1.1's pins must
-  join them where r100 has them. The layouts built with release 1.1's
-  pins missed the clock targets or sign-off (run record 012), and no
-  further attempt was made.
 * The SRAM timing views are typical only: the figures of paths through
   the SRAMs, in the block's sign-off and in its timing models, are
   estimates.

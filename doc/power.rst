@@ -116,7 +116,10 @@ The workload run passes on the netlist: 444,505 checks, none failed
 Run time: 10 min in all (621 s in the release log: 511 s of simulation,
 69 s to cut the windows, 41 s in the router). On layout r76 of release
 1.0 (commit 5255cdf) the same script gave 7.06 mW idle against 57.51 mW
-(12.3 %).
+(12.3 %). On revision B it gave 6.41 mW against 58.07 mW (11.0 %) on
+layout r100 of release 2.0 (commit 89e9976), and 6.96 mW against
+58.41 mW (11.9 %) on layout r111 of release 2.1 (commit 621bef5), whose
+idle mclk tree takes 3.36 mW (``runs/rc/power_ratio.txt``).
 
 Sign-off's power check, in the same release run, gives 176.24 mW for the
 whole block over the full-load window at tt, with each SRAM at the 7 mW

@@ -182,7 +182,7 @@ round.
 
 ======================================= ============ ============ ============================
 Trim                                    mclk skew    Flops over   Groups
-                                        at ss        0.24 ns at ss
+                                        at ss        0.24 ns, ss
 ======================================= ============ ============ ============================
 capture sizes held to the slew bound    0.427 ns     14 (sign-off 5 of 5
                                                      162 ps at tt

@@ -273,7 +273,8 @@ skew at ss keeps 0.174 ns to its limit (0.019 ns on r97).
 ========================
 
 * Release 1.1's pins and pin order are not kept (section 6); the attempts
-  r101 to r104 are the record, and no fourth was run.
+  r101 to r104 are the record here. Run record 013 continues with r106
+  to r112, which keep them (release 2.1).
 * The trim's gate copies of its later passes were judged on r98 only;
   r99 and r100 needed one pass.
 * The register port's routed path sets were measured by hand (``make

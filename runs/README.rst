@@ -34,8 +34,12 @@ release 1.1) and ECO 1's layout e1h under valerian_amc-eco1 (release
 layout r100) recorded its figures under valerian_amc again, in place of
 r97's, which stand in the file as committed with 11da52f; e1h's rows
 under valerian_amc-eco1 stay, and release 1.0's stand in the file as
-committed with c070271. Run record 011 covers ECO 1,
-runs e1a to e1h; run record 012 covers revision B, runs r98 to r105.
+committed with c070271. The release run of release 2.1 (commit
+621bef5, run r112, layout r111) recorded its figures under
+valerian_amc in place of r100's, which stand in the file as committed
+with 1711cf5. Run record 011 covers ECO 1, runs e1a to e1h; run record
+012 covers revision B, runs r98 to r105; run record 013 covers revision
+B on release 1.1's pins, runs r106 to r112.
 
 3. Report excerpts
 ==================
@@ -72,3 +76,7 @@ the idle power ratio, the own measures' verdicts, the bench with the
 synchroniser model and its runs on release 1.1's RTL, the hand-off view
 checks, and the register port's path sets (run by hand on the same
 layout).
+
+``rc/`` holds the same for the release run of release 2.1 (``make
+signoff`` at commit 621bef5, run r112, layout r111), with the
+register port's path sets run by hand on the same layout.

@@ -114,3 +114,9 @@ r102,RTL revision B,r101's placement; trunk driver span 900 um; the graft one le
 r103,RTL revision B (9c84643),release run of make signoff at commit b7fb644 (r102's scripts),13_eco,mclk +0.299 (13_eco),+0.072 (sign-off),,1890,,layout equals r102 byte for byte; pin shapes off the 5 nm grid; detailed route left 1890 off-grid violations; SIGNOFF FAIL: routing antenna (1072 nets) drc (1886) electrical (two SRAM pins at 1.568 and 1.515 ns); not released
 r104,RTL revision B,release 1.1's pins drawn as r97's DEF draws them; r102's clock settings,12_trim,mclk +0.287 (12_trim),+0.047 (12_trim),,0,,44 trunk taps became 49; trim failed: segtab_clock -0.597 to -0.027 ns at ss; mclk skew 0.461 ns
 r105,RTL revision B (9c84643),release 2.0: make signoff from a clean clone at commit 89e9976 (the flow of aa70965: the pin placer's pins),13_eco,mclk +1.409 (sign-off),+0.061 (sign-off),0 (15),0,59.3,layout equals r100 byte for byte; SIGNOFF PASS (28 checks); own measures 8 of 8 and the hand-off checks pass; clock report: mclk skew 0.426 insertion 3.166 ns at ss; release 1.1's pins not kept (run record 012)
+r106,RTL revision B (9c84643),release 1.1's pins drawn shape for shape from flow/pins_1.1.txt (database units); r100's clock-tree settings,13_eco,mclk +0.628 (13_eco); +0.462 (sign-off trial),+0.095 (13_eco),,0,59.5,trunk 49 taps 17/6/2 and graft 36 sinks 10/4; clock report passes: mclk skew 0.537 insertion 3.364 ns at ss; sign-off trial: clocks failed (151.06 ps at tt on 31 flops of one aclk leaf clkbuf_16 at 0.239 ns at ss) and record (not the recorded layout); 28 other checks pass
+r107,RTL revision B,r106 with r102's trunk driver span of 900 um,12_trim,,,,0,,trunk 17/5; trim failed as on r104: segtab_clock -0.597 to -0.027 ns at ss
+r108,RTL revision B,r106 with the trim's balance rounds also over the clock drivers (pads ahead of leaves and gates; gates upsized),13_eco,mclk +0.630 (13_eco),+0.093 (13_eco),,0,,mclk skew 0.497 insertion 3.381 ns at ss; not kept
+r109,RTL revision B,r108 with further trim passes while over the skew or insertion aim,13_eco,,,,0,,five passes; the second removed the mclk port's pad and every arrival came 0.13 ns later; mclk skew 0.432 insertion 3.442 ns at ss (trim's measure); not kept
+r110,RTL revision B,r106 with the trim's clock-pin slew bound at 0.23 ns (was 0.24),13_eco,,,,0,,second pass put buffers and gate copies beside 9 flops; clock report failed: mclk skew 0.908 ns at ss
+r111,RTL revision B,r106 with the clock-pin slew bound at 0.235 ns,13_eco,mclk +0.627 (13_eco); +0.453 (sign-off trial),+0.092 (13_eco),,0,59.5,one trim pass (13 resized 4 copied); clock report passes: mclk skew 0.543 insertion 3.371 ns at ss; sign-off trial: 29 checks pass and record fails (not the recorded layout); the release layout of 2.1 (run r112)

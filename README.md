@@ -11,45 +11,43 @@ in a ninth SRAM. Readback merges both channels, rotates the bytes so that
 the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 (50 MHz).
 
-![Release 2.0 (revision B), layout r100: cells by unit, the register port at the reg_* pins, the register file beside the schedulers, the spare cells marked](doc/images/layout.png)
+![Release 2.1 (revision B on release 1.1's pins), layout r111: cells by unit, the register port at the west strip's north end, the register file beside the schedulers, the spare cells marked](doc/images/layout.png)
 
-**Status: release 2.0 (revision B) is signed off, with one requirement
-of the revision open: its pins and pin order are not release 1.1's.**
-`make signoff` from a clean clone at commit 89e9976 (the release run,
-r105) built layout r100 and gave SIGNOFF PASS (28 checks, recorded with
-`--record` in `runs/signoff.csv`); every project measure passes, and the
-hand-off views are written and checked. Revision B is release 1.1's RTL
-with three changes (block specification, section 14): the fault E1-1
-fixed at its cause (no word is dropped at a record start after a stop
-with a FIFO full), ECO 1's count reads in the RTL, and the register port
-split into port registers at the `reg_*` pins and the register file
-beside the schedulers, with one `mclk` cycle more of acknowledgement. The
-die and core are release 1.1's and the layout holds spare cells for
-metal-only changes. The pins stand on the same edges as release 1.1's,
-but the pin placer spread them anew (the `reg_*` pins from 32 to 239 um,
-against 156 to 766 um on r97); three layouts that kept release 1.1's pins
-missed the clock targets or sign-off (run record 012), so the chip's top
-level must join r100's pins. Figures below come from the release run and
-name it (excerpts in `runs/rb/`); run record 012 gives the trials. Later
-commits hold the records and documents, and one (64964aa) that shares
-code inside the flow, the clock and register port reports and the bench
-runner; run by hand after it, the flow wrote the release run's final.def,
-final.v, parasitics and chain list byte for byte, and the two reports
-printed the release layout's figures unchanged.
+**Status: release 2.1 (revision B) is signed off.** `make signoff` from
+a clean clone at commit 621bef5 (the release run, r112) built
+layout r111 and gave SIGNOFF PASS (28 checks, recorded with `--record` in
+`runs/signoff.csv`); every project measure passes, and the hand-off
+views are written and checked. Revision B is release 1.1's RTL with
+three changes (block specification, section 14): the fault E1-1 fixed at
+its cause (no word is dropped at a record start after a stop with a FIFO
+full), ECO 1's count reads in the RTL, and the register port split into
+port registers at the `reg_*` pins and the register file beside the
+schedulers, with one `mclk` cycle more of acknowledgement. The die,
+core, pins and pin order are release 1.1's, every pin drawn as r97 has
+it, and the layout holds spare cells for metal-only changes. Two aims of
+revision B's clock plan are missed, with the limits met: mclk's skew at
+ss is 0.543 ns against the aim of 0.45 ns (limit 0.6 ns), and its
+insertion delay 3.371 ns against 3.35 ns (limit 3.5 ns). Release 2.0
+(layout r100) signed off with the pin placer's pins; release 2.1
+replaces it. Figures below come from the release run and name it
+(excerpts in `runs/rc/`); run records 012 and 013 give the trials.
+Later commits hold the records and documents only.
 
 The releases and how to build each:
 
 | Release | Layout | Commit | Build | Verdict |
 |---|---|---|---|---|
-| 2.0 (revision B) | r100, outline 1.1 | 89e9976 | `make signoff` here, or at 89e9976 | SIGNOFF PASS; release 1.1's pins not kept |
+| 2.1 (revision B) | r111, outline 1.1, release 1.1's pins | 621bef5 | `make signoff` here, or at 621bef5 | SIGNOFF PASS |
+| 2.0 (revision B) | r100, outline 1.1, the pin placer's pins | 89e9976 | `git checkout 89e9976 && make signoff` | SIGNOFF PASS; release 1.1's pins not kept, replaced by 2.1 |
 | 1.2 | e1h: ECO 1 on r97 | 246c6bb | `git checkout 246c6bb && make signoff` (release 1.1's layout, then the ECO) | SIGNOFF OPEN: two ECO goals pending |
 | 1.1 | r97, outline 1.1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff` | SIGNOFF PASS |
 | 1.0 | r76, outline 1.0 | 5255cdf | `git checkout 5255cdf && make signoff` | SIGNOFF PASS |
 
-Releases 1.0 to 1.2 are built only from their own commits: the RTL here
-is revision B's, so no setting of this checkout rebuilds them (the flow's
-`OUTLINE=1.0` lays revision B out on release 1.0's outline, which is no
-release).
+Releases 1.0 to 2.0 are built only from their own commits. The RTL here
+is revision B's, so no setting of this checkout rebuilds releases 1.0 to
+1.2 (the flow's `OUTLINE=1.0` lays revision B out on release 1.0's
+outline, which is no release), and release 2.0's pins came from the pin
+placer, which this flow no longer runs on outline 1.1.
 
 **RTL freeze 2** at commit 9c84643: revision B's RTL, unchanged since.
 The first RTL freeze (release 1.0 to 1.2) was at 5ee9d1d.
@@ -63,37 +61,39 @@ sections 9 and 10):
 | Core | 2,518.96 x 1,626.56 um (5,476 sites x 598 rows) |
 | Aspect | 1.540 : 1, long side south (the requirements' rectangle of about 3:2) |
 | Arrangement | the 3 x 3 SRAM field; the ingress, event FIFO and write-FIFO logic in a west strip; the readback in an east strip; both channels under their DFI pins in the south band, with most of the record manager and the register file beside their schedulers; the register port's registers at the west strip's north end, the rows nearest the `reg_*` pins; a buffer strip in each row channel and north of the field |
-| Spare cells | 49 clusters of 14 cells, 5,089 um2 (1.01 % of the standard-cell area), in every band and strip (floorplan document, section 9.6) |
+| Pins | release 1.1's 1,190 signal pins, each drawn with r97's layer and shape from `flow/pins_1.1.txt` (floorplan document, section 5) |
+| Spare cells | 50 clusters of 14 cells, 5,192.5 um2 (1.03 % of the standard-cell area), in every band and strip (floorplan document, section 9.6) |
 | Utilisation at the floorplan | 45.3 %: 393,885 um2 of synthesised cells over 869,559 um2 of rows |
-| Utilisation placed | 59.3 % with scan, taps, repair and spares (the floorplan check's bound is 60 %) |
+| Utilisation placed | 59.5 % with scan, taps, repair and spares (the floorplan check's bound is 60 %) |
 
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure on release 2.0's layout r100, from the release run of
-`make signoff` at commit 89e9976 (sign-off run and the project's own
-measures; excerpts in `runs/rb/`), beside release 1.1's figure on r97.
+measured figure on release 2.1's layout r111, from the release run of
+`make signoff` at commit 621bef5 (sign-off run and the project's own
+measures; excerpts in `runs/rc/`), beside release 1.1's figure on r97.
 Figures marked *estimate* rest on the SRAMs' typical-only timing view or
-power model.
+power model. Run record 013, section 5, gives release 2.0's figures on
+r100 beside both.
 
-| Target | Limit | Release 2.0 (r100) | Release 1.1 (r97) | Source | State |
+| Target | Limit | Release 2.1 (r111) | Release 1.1 (r97) | Source | State |
 |---|---|---|---|---|---|
 | Sample words lost at full rate | 0 | 0 | 0 | bench `workload` (FIGURE ingress_drops) | met |
 | Words lost at a record start after a stop with a FIFO full | 0 (ports and registers document, section 2) | 0 | 3 a start | bench `startfull` | met; release 1.1 fails it |
 | Readback rate | at most 8.00 mclk a word | 7.86 | 7.86 | bench `workload`, 512+ words, rb_ready high | met |
-| Setup, func, ss | slack at least 0 | mclk +1.409, aclk +3.515, dclk +3.930 ns | mclk +0.472, aclk +3.490, dclk +3.761 ns | sign-off `slack` (`runs/rb/worst_paths.txt`) | met; the aim of +0.30 ns met on every clock |
-| Setup, func, ff | slack at least 0 | mclk +3.883, aclk +5.663, dclk +7.278 ns | mclk +3.542, aclk +5.841, dclk +7.388 ns | as above | met |
-| Setup, shift | slack at least 0 | worst +13.379 ns (dclk, ss) | +12.232 ns | as above | met |
-| Hold, func, ss | slack at least 0 | mclk +0.357, aclk +0.467, dclk +0.777 ns | mclk +0.403, aclk +0.499, dclk +0.764 ns | as above | met |
-| Hold, func, ff | slack at least 0 | mclk +0.061, aclk +0.078, dclk +0.197 ns | mclk +0.074, aclk +0.082, dclk +0.193 ns | as above | met |
-| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.426, aclk 0.270, dclk 0.012 ns; ff: 0.164, 0.101, 0.005 ns | ss: mclk 0.581, aclk 0.277, dclk 0.009 ns; ff: 0.210, 0.100, 0.005 ns | `make clock-report` (`runs/rb/clock_report.txt`) | met; the aim of 0.45 ns met, mclk keeps 0.174 ns at ss |
-| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.166, aclk 2.659, dclk 0.725 ns; ff: 1.148, 0.979, 0.277 ns | ss: mclk 3.213, aclk 3.089, dclk 0.738 ns; ff: 1.134, 1.129, 0.281 ns | as above | met; the aim of 3.35 ns met |
+| Setup, func, ss | slack at least 0 | mclk +0.453, aclk +4.196, dclk +4.609 ns | mclk +0.472, aclk +3.490, dclk +3.761 ns | sign-off `slack` (`runs/rc/worst_paths.txt`) | met; the aim of +0.30 ns met on every clock |
+| Setup, func, ff | slack at least 0 | mclk +3.587, aclk +5.853, dclk +7.302 ns | mclk +3.542, aclk +5.841, dclk +7.388 ns | as above | met |
+| Setup, shift | slack at least 0 | worst +12.417 ns (mclk, ss) | +12.232 ns | as above | met |
+| Hold, func, ss | slack at least 0 | mclk +0.382, aclk +0.472, dclk +0.729 ns | mclk +0.403, aclk +0.499, dclk +0.764 ns | as above | met |
+| Hold, func, ff | slack at least 0 | mclk +0.051, aclk +0.068, dclk +0.199 ns | mclk +0.074, aclk +0.082, dclk +0.193 ns | as above | met |
+| Skew outside the offsets | at most 0.6 ns a domain | ss: mclk 0.543, aclk 0.162, dclk 0.008 ns; ff: 0.226, 0.062, 0.005 ns | ss: mclk 0.581, aclk 0.277, dclk 0.009 ns; ff: 0.210, 0.100, 0.005 ns | `make clock-report` (`runs/rc/clock_report.txt`) | met; mclk keeps 0.057 ns at ss and misses the aim of 0.45 ns |
+| Insertion delay | at most 3.5 ns a domain | ss: mclk 3.371, aclk 2.828, dclk 0.723 ns; ff: 1.230, 1.049, 0.286 ns | ss: mclk 3.213, aclk 3.089, dclk 0.738 ns; ff: 1.134, 1.129, 0.281 ns | as above | met; mclk at ss misses the aim of 3.35 ns by 0.021 ns |
 | Scheduled offsets | within 150 ps of target at ss and ff | all five groups at both corners | all five groups at both corners | as above | met |
-| Hold buffers | under 8 % of cell area | 0.52 % (616 cells, 2,751 um2 of 533,912 um2) | 0.46 % (558 cells, 2,430 of 533,118 um2) | `scripts/hold_buffers.py` | met |
-| Idle power | at most 15 % of full load | 11.0 % (6.41 of 58.07 mW, tt, netlist run of the workload passing) | 12.4 % (7.30 of 59.04 mW) | `scripts/power_ratio.py` (`runs/rb/power_ratio.txt`) | met |
-| Static IR drop | at most 3 % a rail | VDD 0.061 % (1.1 mV), VSS 0.061 % (1.1 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | VDD 0.047 %, VSS 0.042 % | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
+| Hold buffers | under 8 % of cell area | 0.31 % (399 cells, 1,672 um2 of 537,043 um2) | 0.46 % (558 cells, 2,430 of 533,118 um2) | `scripts/hold_buffers.py` | met |
+| Idle power | at most 15 % of full load | 11.9 % (6.96 of 58.41 mW, tt, netlist run of the workload passing) | 12.4 % (7.30 of 59.04 mW) | `scripts/power_ratio.py` (`runs/rc/power_ratio.txt`) | met |
+| Static IR drop | at most 3 % a rail | VDD 0.037 % (0.66 mV), VSS 0.042 % (0.76 mV), SRAMs at 7 mW, fed at every met5 strap *estimate* | VDD 0.047 %, VSS 0.042 % | sign-off `ir` | met; the chip's bump map is not known, so the feed is ideal |
 | Slew, capacitance, fanout | kit and constraint limits | no pin over at any corner | the same | sign-off `electrical` | met |
-| Clock-pin slew at tt | at most 150 ps | 145.2 ps at worst | passes | sign-off `clocks` | met |
+| Clock-pin slew at tt | at most 150 ps | 147.1 ps at worst | passes | sign-off `clocks` | met |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` | met |
 | Outline | rectangle of about 3:2, long side south | 1.540 : 1, 2,539.20 x 1,648.32 um | the same | `make floorplan-check` | met |
 | Utilisation at the first floorplan | 46 % | 45.3 % | 45.1 % | `make floorplan-check` (bounds 45 to 47 %) | met, within 1 point |
@@ -105,21 +105,28 @@ The register port's four path sets, derived in the floorplan document
 (section 10.2) before the layout was judged, are given in the following
 table against the placement and the release layout (`make
 regport-slack`, the flow's timer on the release layout's extracted
-parasitics at ss; run by hand on the release run's database).
+parasitics at ss; run by hand on the same layout).
 
-| Path set | Derived | Placed (r99) | Release layout r100, ss | mclk's worst on r100 |
+| Path set | Derived | Placed (r111) | Release layout r111, ss | mclk's worst on r111 |
 |---|---|---|---|---|
-| pins to port registers | +3.0 ns | +3.80 ns | +2.907 ns | +1.234 ns (refresh counter) |
-| port registers to pins | +3.5 ns | +3.83 ns | +3.277 ns | |
-| port registers to register file | +7.0 ns | +4.51 ns | +3.345 ns | |
-| read return through the file's multiplexer | +4.6 ns | +2.32 ns | +1.682 ns | |
+| pins to port registers | +3.0 ns | +3.50 ns | +2.409 ns | +0.627 ns (flow), +0.453 ns (sign-off, the read return) |
+| port registers to pins | +3.5 ns | +3.32 ns | +3.074 ns | |
+| port registers to register file | +7.0 ns | +4.71 ns | +3.044 ns | |
+| read return through the file's multiplexer | +4.6 ns | +1.85 ns | +0.678 ns | |
 
-On r97 the register port's read path was mclk's worst at ss (+0.472 ns in
-sign-off); on r100 mclk's worst is the refresh counter's loop (+1.409 ns
-in sign-off).
+At placement no set is mclk's worst (+0.429 ns, the record manager's
+adder). On the routed layout the read return, from the port's address
+register across the die to the file's multiplexer and back to its
+read-data register, keeps +0.678 ns in the flow's timer and is mclk's
+worst in sign-off at +0.453 ns (r97: the read path, +0.472 ns; r100: the
+refresh counter's loop, +1.409 ns). Its two crossings of about 2,100 um
+take 4.9 of its 10.9 ns in repeaters and wire, and its capture clock
+arrives 0.19 ns before its launch clock, which passes the port's clock
+gate and a clkbuf_16 (run record 013, section 5).
 
-Total power in sign-off's `power` check is 174.5 mW on r100 (176.2 mW on
-r97), SRAMs included (full-load window of the workload, tt, *estimate*).
+Total power in sign-off's `power` check is 176.2 mW on r111 (176.2 mW on
+r97, 174.5 mW on r100), SRAMs included (full-load window of the workload,
+tt, *estimate*).
 
 Cells by unit (synthesis of revision B's RTL, `make synth`; RB_DEPTH =
 28, the largest of 16 to 28, since the block falls short of the planned
@@ -163,21 +170,24 @@ Closed, with the run or test that shows it:
   reads, 12 late reads) and passes on revision B.
 - The whole bench with the synchroniser model on every `amc_sync` (`make
   bench-meta`), at the bench's own clock phases and with aclk moved 1 ns:
-  24 of 24 runs pass in the release run (`runs/rb/bench_meta.txt`),
+  24 of 24 runs pass in the release run (`runs/rc/bench_meta.txt`),
   after `counts` failed with the model and `startfull` without it on
   release 1.1's RTL.
 - The register port split (floorplan document, section 10): derived
-  before the layout was judged, about 3 ns or more on every path set at
-  placement, and no longer mclk's worst on the routed layout (table
-  above); integration notes, section 8, for the new latency.
+  before the layout was judged, and no path set mclk's worst at
+  placement (table above); integration notes, section 8, for the new
+  latency.
+- Release 1.1's pins and pin order: every signal pin of r111 has r97's
+  layer and shape, drawn from a list written from r97's routed DEF, and
+  the floorplan check compares each pin with that list (run record 013).
 - Synthesis with equivalence to the RTL; placement with the equivalence of
   the placed netlist with scan; eight scan chains by domain with a passing
   chain flush; a four-state reset check; sign-off's early check in CI.
 - The clock plans of releases 1.0 and 1.1 (clocking document, sections 1
   to 4), kept on revision B with the gate copies in the trim's later
-  passes, and revision B's aims on skew, insertion and setup (section 5),
-  each met in the release run.
-- Spare cells for metal-only changes: 49 clusters in every band and
+  passes; revision B's aims on setup and on the scheduled offsets met in
+  the release run (section 5).
+- Spare cells for metal-only changes: 50 clusters in every band and
   strip, judged with them in place by the chain flush, the four-state
   reset check, the equivalence checks and sign-off's electrical, LVS and
   DRC checks.
@@ -185,24 +195,25 @@ Closed, with the run or test that shows it:
   ff, GDS, netlist, SPEF, and each mode's constraints written by the
   timer, self-contained, with the port budgets' reference pins literal
   and read back without the sign-off command's script): every check
-  passes in the release run (`runs/rb/handoff_checks.txt`).
-- Releases 1.0 (r76), 1.1 (r97) and 1.2 (e1h) stand at their commits
-  with their records (run records 009 to 011).
+  passes in the release run (`runs/rc/handoff_checks.txt`).
+- Releases 1.0 (r76), 1.1 (r97), 1.2 (e1h) and 2.0 (r100) stand at their
+  commits with their records (run records 009 to 012).
 
 Open:
 
-- Release 1.1's pins and pin order, which revision B was to keep. r100's
-  pins stand on the same edges, in the spans of release 1.1's floorplan,
-  but the pin placer spread them anew. With release 1.1's pins the trees
-  came out a level deeper (r101, mclk insertion 3.84 ns at ss); with two
-  clock-tree changes the release run at b7fb644 (r103) failed sign-off,
-  since its pin shapes lay off the manufacturing grid; drawn exactly as
-  r97's (r104) the trim failed on the segment table's clock group (run
-  record 012). The best figure is r104: every pin at r97's place, mclk
-  skew 0.461 ns, one scheduled group 0.45 ns outside its window. The
-  requirements' own targets are all met on r100; `signoff/pending` is
-  empty and removed, since no sign-off check judges the pins against an
-  earlier release.
+- Two aims of revision B's clock plan (clocking document, section 5.2),
+  both inside their limits: mclk's skew at ss is 0.543 ns against the
+  aim of 0.45 ns (limit 0.6 ns), and its insertion delay 3.371 ns against
+  3.35 ns (limit 3.5 ns). On release 1.1's pins the trunk takes three
+  driver levels, and the trim's balance moves whole subtrees, so it
+  leaves the 0.54 ns between flops behind a gate and its buffer and flops
+  on a leaf beside them. Three attempts missed: a wider trunk driver
+  span, which gave two levels but left the segment table's clock group
+  out of its window (r107, as r104), the trim's balance over the clock
+  drivers (r108: 0.497 and 3.381 ns), and further trim passes while over
+  either aim (r109: 0.432 and 3.442 ns). The release layout is the best
+  that meets every limit (run record 013, section 4). These aims are the project's own margins, not limits of
+  the requirements, so `signoff/pending` stays empty.
 
 Noted and left alone:
 
@@ -222,8 +233,15 @@ Noted and left alone:
   the schedule's targets, and the SRAM power, are estimates.
 - The builder's tree of the free mclk units changes with small changes
   of placement; the trim stage and the clock report decide each layout.
-  On r100 the trim needed one pass, so its new gate copies of later
-  passes were judged only on r98 (r98t, run record 012).
+  On r111, as on r100, the trim needed one pass, so its gate copies of
+  later passes were judged only on r98 (r98t, run record 012).
+- The register port's read return is mclk's worst path at ss in
+  sign-off on r111 (+0.453 ns), as the read path was on r97 (+0.472 ns);
+  the cause of its loss against placement (+1.85 ns) was not traced
+  beyond the path's report.
+- The trim's clock-pin slew bound at ss (0.235 ns) stands for sign-off's
+  150 ps at tt by the ratio of one leaf on r106; another layout may need
+  another bound.
 - The IR figure feeds every met5 strap ideally; the chip's bump map is not
   known (integration notes, section 3.3).
 - The sign-off run in a clean clone finds no `../shared/lock` and marks
@@ -239,14 +257,14 @@ content.
 | Block specification | `doc/spec.rst` | the plan: clocks, records, readback, scheduler, frame, crossings, DFT, units, verification plan |
 | Ports and registers | `doc/interface.rst` | ports, registers, transfer timing and the outcome where requests meet |
 | Floorplan | `doc/floorplan.rst` | outline 1.0, outline 1.1 (section 9), spare cells (section 9.6) and revision B's register port (section 10): band depths, macro field, pins and grid |
-| Clocking | `doc/clocking.rst` | clock trees, the skew schedule and its achieved arrivals on r76, r97 and r100, revision B's aims |
+| Clocking | `doc/clocking.rst` | clock trees, the skew schedule and its achieved arrivals on r76, r97 and r111, revision B's aims |
 | Design review | `doc/design_review.rst` | review findings, fixes and the test or run that answers each |
 | Reference model | `doc/model.rst` | the reference model, its tests, case files and protocol models |
 | DFT | `doc/dft.rst` | scan chains and the chain-flush test |
 | Idle power | `doc/power.rst` | idle-to-full power measurement |
 | Integration notes | `doc/integration.rst` | pins, supplies, clocks and the schedule, budgets, DFI, test, views |
 | ECO 1 | `doc/eco1.rst` | release 1.2: the count-clear change, the layout patch, its sign-off configuration, goals and checks, and its result (files at commit 246c6bb) |
-| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76, r97, e1h and r100 (`runs/rb/`) and the sign-off record |
+| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76, r97, e1h, r100 (`runs/rb/`) and r111 (`runs/rc/`) and the sign-off record |
 | Tools | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing

@@ -120,3 +120,4 @@ r108,RTL revision B,r106 with the trim's balance rounds also over the clock driv
 r109,RTL revision B,r108 with further trim passes while over the skew or insertion aim,13_eco,,,,0,,five passes; the second removed the mclk port's pad and every arrival came 0.13 ns later; mclk skew 0.432 insertion 3.442 ns at ss (trim's measure); not kept
 r110,RTL revision B,r106 with the trim's clock-pin slew bound at 0.23 ns (was 0.24),13_eco,,,,0,,second pass put buffers and gate copies beside 9 flops; clock report failed: mclk skew 0.908 ns at ss
 r111,RTL revision B,r106 with the clock-pin slew bound at 0.235 ns,13_eco,mclk +0.627 (13_eco); +0.453 (sign-off trial),+0.092 (13_eco),,0,59.5,one trim pass (13 resized 4 copied); clock report passes: mclk skew 0.543 insertion 3.371 ns at ss; sign-off trial: 29 checks pass and record fails (not the recorded layout); the release layout of 2.1 (run r112)
+r112,RTL revision B (9c84643),release 2.1: make signoff from a clean clone at commit 621bef5 (release 1.1's pins; clock-pin slew bound 0.235 ns),13_eco,mclk +0.453 (sign-off),+0.051 (sign-off),,0,59.5,layout equals r111 byte for byte; SIGNOFF PASS (28 checks) recorded; own measures 8 of 8 and the hand-off checks pass; clock report: mclk skew 0.543 insertion 3.371 ns at ss (aims 0.45 and 3.35 missed; limits met); mclk's worst in sign-off the register port's read return

@@ -49,30 +49,30 @@ r46,RTL 5ee9d1d,r45 with the slew repair run with case analysis lifted,11_finish
 r47,RTL 5ee9d1d,own mclk trunk under u_cg_mdp (51 taps; drivers 17/5/2); pin buffers and branches; targets -0.20/+0.15/0.00 (trial),11_finish,mclk +0.414 (stage 11),+0.046 (stage 11),456,0,,clock report at ss: mclk mean 3.321 skew 1.044 insertion 3.854 ns; not adopted (run record 009)
 r48,RTL 5ee9d1d,r47 with five top buffers beside the gate (one driver level less) (trial),11_finish,mclk +0.516 (stage 11),+0.055 (stage 11),212,0,,clock report at ss: mclk mean 3.389 skew 1.185 insertion 3.983 ns; not adopted (run record 009)
 r49,RTL 5ee9d1d,r46's trees with r47's schedule (pin buffers and branches) (trial),11_finish,mclk +1.038 (stage 11),+0.024 (stage 11),276,0,,clock report at ss: mclk mean 3.750 skew 0.546 insertion 4.150 ns; 0 of 5 offset groups met; not adopted (run record 009)
-r50,RTL 5ee9d1d,trunk over the band only; one gate copy for the 324 registers outside it (trial),11_finish,mclk +0.390 (11_finish),-0.008 (11_finish),219,0,,clock report at ss: mclk mean 3.316 skew 0.429 insertion 3.804 ns; groups met 0 of 5 at ss, 0 at ff (run record 009)
-r51,RTL 5ee9d1d,r50 with the mclk pin at 0.25 of the south edge (trial),11_finish,mclk +0.398 (11_finish),+0.028 (11_finish),77,0,,clock report at ss: mclk mean 3.422 skew 0.852 insertion 3.739 ns; groups met 0 of 5 at ss, 1 at ff (run record 009)
-r52,RTL 5ee9d1d,r50 with the mclk pin at 0.35 of the south edge (trial),11_finish,mclk +0.462 (11_finish),+0.055 (11_finish),468,0,,clock report at ss: mclk mean 3.408 skew 0.616 insertion 3.636 ns; groups met 0 of 5 at ss, 0 at ff (run record 009)
-r53,RTL 5ee9d1d,r50 with the free mclk tree grafted at its first level of 16 buffers (trial),11_finish,mclk +0.831 (11_finish),+0.045 (11_finish),352,0,,clock report at ss: mclk mean 3.083 skew 0.832 insertion 3.620 ns; groups met 0 of 5 at ss, 3 at ff (run record 009)
-r54,RTL 5ee9d1d,r53 without the trunk rule (trial),11_finish,mclk +0.418 (11_finish),+0.041 (11_finish),254,0,,clock report at ss: mclk mean 2.946 skew 0.806 insertion 3.477 ns; groups met 1 of 5 at ss, 2 at ff (run record 009)
-r55,RTL 5ee9d1d,r53 with twice the spacing only (trial),11_finish,mclk +0.454 (11_finish),+0.044 (11_finish),269,0,,clock report at ss: mclk mean 2.909 skew 0.791 insertion 3.444 ns; groups met 1 of 5 at ss, 1 at ff (run record 009)
-r56,RTL 5ee9d1d,r55 with subtrees raised or padded to their median (trial),11_finish,mclk +0.462 (11_finish),+0.072 (11_finish),256,0,,clock report at ss: mclk mean 3.111 skew 1.024 insertion 3.502 ns; groups met 0 of 5 at ss, 1 at ff (run record 009)
-r57,RTL 5ee9d1d,r55 with early subtrees padded (trial),11_finish,mclk +0.672 (11_finish),+0.086 (11_finish),213,0,,clock report at ss: mclk mean 3.104 skew 0.566 insertion 3.456 ns; groups met 1 of 5 at ss, 2 at ff (run record 009)
-r58,RTL 5ee9d1d,r57 with branches left in place on a move (trial),11_finish,mclk +0.337 (11_finish),+0.080 (11_finish),352,0,,clock report at ss: mclk mean 3.800 skew 1.350 insertion 4.209 ns; groups met 0 of 5 at ss, 2 at ff (run record 009)
-r59,RTL 5ee9d1d,r58 with capture groups on their own leaf (trial),11_finish,mclk +0.310 (11_finish),+0.072 (11_finish),270,0,,clock report at ss: mclk mean 3.767 skew 1.315 insertion 4.370 ns; groups met 0 of 5 at ss, 2 at ff (run record 009)
-r60,RTL 5ee9d1d,r59 with branches moving with their net; trim stage (trial),12_trim,mclk +0.261 (12_trim),+0.004 (12_trim),187,0,,clock report at ss: mclk mean 3.163 skew 0.627 insertion 3.493 ns; groups met 0 of 5 at ss, 2 at ff (run record 009)
-r61,RTL 5ee9d1d,r60 with clock delay cells for SRAM pins; 0.20 ns graft window (trial),12_trim,mclk +0.521 (12_trim),+0.030 (12_trim),124,0,,clock report on 11_finish at ss: mclk mean 3.208 skew 0.502 insertion 3.610 ns; groups met 0 of 5 at ss, 3 at ff (run record 009)
-r62,RTL 5ee9d1d,targets -0.15/+0.10/0.00; 500 um gate-copy parts (trial),12_trim,mclk +0.690 (12_trim),+0.059 (12_trim),158,0,,clock report at ss: mclk mean 3.077 skew 0.927 insertion 3.722 ns; groups met 2 of 5 at ss, 5 at ff (run record 009)
-r63,RTL 5ee9d1d,r62 with 300 um parts; capture groups on two levels (trial),12_trim,mclk +0.555 (12_trim),+0.077 (12_trim),238,0,,clock report at ss: mclk mean 3.120 skew 0.490 insertion 3.519 ns; groups met 2 of 5 at ss, 5 at ff (run record 009)
-r64,RTL 5ee9d1d,r63; trim moves a late capture group up (trial),12_trim,mclk +0.646 (12_trim),+0.079 (12_trim),189,0,,clock report at ss: mclk mean 3.153 skew 0.491 insertion 3.403 ns; groups met 4 of 5 at ss, 4 at ff (run record 009)
-r65,RTL 5ee9d1d,r64 with clkdlybuf4s15_1 and clkbuf_1 for capture groups (trial),12_trim,mclk +0.305 (12_trim),+0.070 (12_trim),214,0,,clock report at ss: mclk mean 3.149 skew 0.485 insertion 3.394 ns; groups met 5 of 5 at ss, 4 at ff (run record 009)
-r66,RTL 5ee9d1d,r65 scripts from the floorplan with constant settings,12_trim,mclk +0.211 (12_trim),+0.071 (12_trim),218,0,,clock report at ss: mclk mean 3.146 skew 0.497 insertion 3.404 ns; groups met 3 of 5 at ss, 5 at ff (run record 009)
-r67,RTL 5ee9d1d,r66 with an extra clkbuf_1 where an SRAM pin swings across the ladder step,12_trim,mclk +0.211 (12_trim),+0.072 (12_trim),218,0,,clock report at ss: mclk mean 3.146 skew 0.497 insertion 3.404 ns; groups met 5 of 5 at ss, 5 at ff (run record 009)
+r50,RTL 5ee9d1d,trunk over the band only; one gate copy for the 324 registers outside it (trial),11_finish,mclk +0.390 (11_finish),-0.008 (11_finish),219,0,,"clock report at ss: mclk mean 3.316 skew 0.429 insertion 3.804 ns; groups met 0 of 5 at ss, 0 at ff (run record 009)"
+r51,RTL 5ee9d1d,r50 with the mclk pin at 0.25 of the south edge (trial),11_finish,mclk +0.398 (11_finish),+0.028 (11_finish),77,0,,"clock report at ss: mclk mean 3.422 skew 0.852 insertion 3.739 ns; groups met 0 of 5 at ss, 1 at ff (run record 009)"
+r52,RTL 5ee9d1d,r50 with the mclk pin at 0.35 of the south edge (trial),11_finish,mclk +0.462 (11_finish),+0.055 (11_finish),468,0,,"clock report at ss: mclk mean 3.408 skew 0.616 insertion 3.636 ns; groups met 0 of 5 at ss, 0 at ff (run record 009)"
+r53,RTL 5ee9d1d,r50 with the free mclk tree grafted at its first level of 16 buffers (trial),11_finish,mclk +0.831 (11_finish),+0.045 (11_finish),352,0,,"clock report at ss: mclk mean 3.083 skew 0.832 insertion 3.620 ns; groups met 0 of 5 at ss, 3 at ff (run record 009)"
+r54,RTL 5ee9d1d,r53 without the trunk rule (trial),11_finish,mclk +0.418 (11_finish),+0.041 (11_finish),254,0,,"clock report at ss: mclk mean 2.946 skew 0.806 insertion 3.477 ns; groups met 1 of 5 at ss, 2 at ff (run record 009)"
+r55,RTL 5ee9d1d,r53 with twice the spacing only (trial),11_finish,mclk +0.454 (11_finish),+0.044 (11_finish),269,0,,"clock report at ss: mclk mean 2.909 skew 0.791 insertion 3.444 ns; groups met 1 of 5 at ss, 1 at ff (run record 009)"
+r56,RTL 5ee9d1d,r55 with subtrees raised or padded to their median (trial),11_finish,mclk +0.462 (11_finish),+0.072 (11_finish),256,0,,"clock report at ss: mclk mean 3.111 skew 1.024 insertion 3.502 ns; groups met 0 of 5 at ss, 1 at ff (run record 009)"
+r57,RTL 5ee9d1d,r55 with early subtrees padded (trial),11_finish,mclk +0.672 (11_finish),+0.086 (11_finish),213,0,,"clock report at ss: mclk mean 3.104 skew 0.566 insertion 3.456 ns; groups met 1 of 5 at ss, 2 at ff (run record 009)"
+r58,RTL 5ee9d1d,r57 with branches left in place on a move (trial),11_finish,mclk +0.337 (11_finish),+0.080 (11_finish),352,0,,"clock report at ss: mclk mean 3.800 skew 1.350 insertion 4.209 ns; groups met 0 of 5 at ss, 2 at ff (run record 009)"
+r59,RTL 5ee9d1d,r58 with capture groups on their own leaf (trial),11_finish,mclk +0.310 (11_finish),+0.072 (11_finish),270,0,,"clock report at ss: mclk mean 3.767 skew 1.315 insertion 4.370 ns; groups met 0 of 5 at ss, 2 at ff (run record 009)"
+r60,RTL 5ee9d1d,r59 with branches moving with their net; trim stage (trial),12_trim,mclk +0.261 (12_trim),+0.004 (12_trim),187,0,,"clock report at ss: mclk mean 3.163 skew 0.627 insertion 3.493 ns; groups met 0 of 5 at ss, 2 at ff (run record 009)"
+r61,RTL 5ee9d1d,r60 with clock delay cells for SRAM pins; 0.20 ns graft window (trial),12_trim,mclk +0.521 (12_trim),+0.030 (12_trim),124,0,,"clock report on 11_finish at ss: mclk mean 3.208 skew 0.502 insertion 3.610 ns; groups met 0 of 5 at ss, 3 at ff (run record 009)"
+r62,RTL 5ee9d1d,targets -0.15/+0.10/0.00; 500 um gate-copy parts (trial),12_trim,mclk +0.690 (12_trim),+0.059 (12_trim),158,0,,"clock report at ss: mclk mean 3.077 skew 0.927 insertion 3.722 ns; groups met 2 of 5 at ss, 5 at ff (run record 009)"
+r63,RTL 5ee9d1d,r62 with 300 um parts; capture groups on two levels (trial),12_trim,mclk +0.555 (12_trim),+0.077 (12_trim),238,0,,"clock report at ss: mclk mean 3.120 skew 0.490 insertion 3.519 ns; groups met 2 of 5 at ss, 5 at ff (run record 009)"
+r64,RTL 5ee9d1d,r63; trim moves a late capture group up (trial),12_trim,mclk +0.646 (12_trim),+0.079 (12_trim),189,0,,"clock report at ss: mclk mean 3.153 skew 0.491 insertion 3.403 ns; groups met 4 of 5 at ss, 4 at ff (run record 009)"
+r65,RTL 5ee9d1d,r64 with clkdlybuf4s15_1 and clkbuf_1 for capture groups (trial),12_trim,mclk +0.305 (12_trim),+0.070 (12_trim),214,0,,"clock report at ss: mclk mean 3.149 skew 0.485 insertion 3.394 ns; groups met 5 of 5 at ss, 4 at ff (run record 009)"
+r66,RTL 5ee9d1d,r65 scripts from the floorplan with constant settings,12_trim,mclk +0.211 (12_trim),+0.071 (12_trim),218,0,,"clock report at ss: mclk mean 3.146 skew 0.497 insertion 3.404 ns; groups met 3 of 5 at ss, 5 at ff (run record 009)"
+r67,RTL 5ee9d1d,r66 with an extra clkbuf_1 where an SRAM pin swings across the ladder step,12_trim,mclk +0.211 (12_trim),+0.072 (12_trim),218,0,,"clock report at ss: mclk mean 3.146 skew 0.497 insertion 3.404 ns; groups met 5 of 5 at ss, 5 at ff (run record 009)"
 r68,RTL 5ee9d1d,r67 with the gate copies' test enable from their own registers; capture ladder restarted after a move,12_trim,mclk +0.401 (sign-off),+0.045 (sign-off),218,0,,clock report at ss: mclk mean 3.152 skew 0.512 insertion 3.411 ns; groups met 5 of 5 at ss and ff; sign-off electrical (37 scan-enable pins at 1.69 ns) and clocks (171 clock pins over 150 ps at tt) failed (run record 009)
 r69,RTL 5ee9d1d,r68 with the trim stage's electrical repair and clkbuf_4 as the capture groups' weakest size,12_trim,mclk +0.832 (sign-off),+0.044 (sign-off),184,0,,clock report at ss: mclk mean 3.145 skew 0.484 insertion 3.396 ns; groups met 5 of 5 at ss and ff; sign-off clocks failed (119 clock pins over 150 ps at tt behind sdlclkp_1 gates) (run record 009)
 r70,RTL 5ee9d1d,r69 with every sdlclkp_1 clock gate at sdlclkp_2,12_trim,mclk +0.971 (sign-off),+0.058 (sign-off),305,0,,clock report at ss: mclk mean 3.145 skew 0.470 insertion 3.393 ns; groups met 5 of 5 at ss and ff; sign-off clocks failed (46 clock pins over 150 ps at tt) (run record 009)
 r71,RTL 5ee9d1d,r70 with the trim stage's clock-pin slew repair on the extracted wires,12_trim,mclk +0.971 (sign-off),+0.056 (sign-off),305,0,,clock report at ss: mclk mean 3.146 skew 0.457 insertion 3.394 ns; groups met 5 of 5 at ss and ff; sign-off slack electrical and clocks pass (run record 009)
 r72,RTL 5ee9d1d,r71 with one copy procedure for gates and drivers (copies placed at their sinks' cells); first release attempt,12_trim,,,,,,trim stage failed: fifo_capture at -0.052 ns at ss on the new extraction (window from -0.05 ns) after the rounds left it at -0.045 ns; the run was stopped (run record 009)
-r73,RTL 5ee9d1d,r72 with the trim's 0.02 ns guard; second release attempt (commit 09b98ae),12_trim,mclk +0.883 (12_trim),+0.078 (12_trim),,0,,clock report at ss: mclk mean 2.975 skew 0.883 insertion 3.553 ns (a record-manager gate over 1,000 um of registers); groups met 5 of 5 at ss and ff; the run was stopped (run record 009)
+r73,RTL 5ee9d1d,r72 with the trim's 0.02 ns guard; second release attempt (commit 09b98ae),12_trim,mclk +0.883 (12_trim),+0.078 (12_trim),,0,,"clock report at ss: mclk mean 2.975 skew 0.883 insertion 3.553 ns (a record-manager gate over 1,000 um of registers); groups met 5 of 5 at ss and ff; the run was stopped (run record 009)"
 r74,RTL 5ee9d1d,r73 with inferred gates copied for parts within 400 um and the trim's bypass of a late capture group behind a gate,12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,,clock report at ss: mclk mean 2.951 skew 0.445 insertion 3.196 ns; groups met 5 of 5 at ss and ff; sign-off slack electrical and clocks pass (run record 009)
 r75,RTL 5ee9d1d,first release run: make signoff from a clean clone at commit 02b521d (r74's scripts),12_trim,mclk +0.883 (sign-off),+0.051 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; the layout equals r74 (run record 009)
 r76,RTL 5ee9d1d,release 1.0: make signoff from a clean clone at commit 5255cdf (r75 with the trim's mean leaving out the scheduled pins),12_trim,mclk +0.883 (sign-off),+0.052 (sign-off),251,0,57.8,SIGNOFF PASS (28 checks); clock report passes at ss and ff: mclk mean 2.951 skew 0.445 insertion 3.196 ns; stages 1 to 11 equal r75's (run record 009)

@@ -489,7 +489,7 @@ def check_pin_file(path, settings, report):
         return
     pins, units = pin_list.read_pins(path)
     listed, listed_units = pin_list.read_list(settings["PIN_FILE"])
-    differ = sorted(n for n in set(pins) | set(listed) if pins.get(n) != listed.get(n))
+    differ = pin_list.differing(pins, listed)
     if listed_units != units:
         differ = ["(units)"] + differ
     name = os.path.relpath(settings["PIN_FILE"], ROOT)

@@ -74,6 +74,12 @@ def read_list(path):
     return pins, units
 
 
+def differing(pins, listed):
+    """Ports whose layer or shape differ between two pin maps, or that only
+    one of them holds, sorted."""
+    return sorted(n for n in set(pins) | set(listed) if pins.get(n) != listed.get(n))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF")
@@ -86,7 +92,7 @@ def main():
         listed, listed_units = read_list(arguments.compare)
         if listed_units != units:
             fail(f"units {units} in the DEF, {listed_units} in {arguments.compare}")
-        differ = sorted(n for n in set(pins) | set(listed) if pins.get(n) != listed.get(n))
+        differ = differing(pins, listed)
         for name in differ[:10]:
             print(f"PINS differ {name}: DEF {pins.get(name)}, list {listed.get(name)}")
         verdict = "FAIL" if differ else "PASS"

@@ -31,7 +31,10 @@ insertion delay 3.371 ns against 3.35 ns (limit 3.5 ns). Release 2.0
 (layout r100) signed off with the pin placer's pins; release 2.1
 replaces it. Figures below come from the release run and name it
 (excerpts in `runs/rc/`); run records 012 and 013 give the trials.
-Later commits hold the records and documents only.
+Later commits hold the records and documents, and one (b8329ca) that
+shares the pin comparison between `scripts/pin_list.py` and the
+floorplan check; both still pass on the release layout and fail on a
+copy with one pin moved by 5 nm.
 
 The releases and how to build each:
 

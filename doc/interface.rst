@@ -192,11 +192,13 @@ DDR3-800 set at tCK 3 ns.
 ====== ============ ==== =====================================================
 Addr   Name         Acc  Fields (reset)
 ====== ============ ==== =====================================================
-0x00   ID           RO   [31:0] 0x414D4301
+0x00   ID           RO   [31:8] 0x414D43, [7:4] base-layer revision,
+                         [3:0] metal revision (section 6.3)
 0x04   CTRL         RW   [0] run (0), [1] single (0)
 0x08   STATUS       RO   [0] stopped, [1] running, [2] clearing, [3] rb_busy,
                          [4] rb_held, [5] rb_refused, [6] rb_uncaptured,
-                         [8:7] init_complete, [9] dcmd_busy
+                         [8:7] init_complete, [9] dcmd_busy,
+                         [10] timing_ignored (release 2.2 on; section 6.2)
 0x0C   REC_GEOM     RW   [7:0] segments - 1 (0), [12:8] segment log2 k (10)
 0x10   REC_PRE      RW   [23:0] pre-trigger words (16)
 0x14   REC_POST     RW   [23:0] post-trigger words, trigger word included (16)
@@ -226,8 +228,28 @@ written, with bit 8 = 0.
 
 * REC_GEOM, REC_PRE and REC_POST are copied when a record starts; writes
   during a record act at the next record.
-* DRAM_T0 to DFI_T act at once. They are to be changed only while
-  DFI_CTRL.sched_en = 0; with sched_en = 1 a change can break DRAM timing.
+* DRAM_T0 to DFI_T act at once, and from release 2.2 only while
+  DFI_CTRL.sched_en = 0. A write to one of them that acts (section 3)
+  while sched_en = 1, as the register holds it before that edge, is
+  ignored: no field changes and the schedulers' timers do not reload.
+  The same edge sets STATUS.timing_ignored. The edge at which a write to
+  DFI_CTRL acts clears it, whatever value is written, and the reset of
+  the ``mclk`` domain clears it (section 7). A read of STATUS returns the
+  flag as it stands at the edge at which its read value is taken, so a
+  read in the access right after an ignored write returns 1. An
+  ignored write to DFI_T also sets the flag, although DFI_T reloads no
+  timer. Releases 1.0 to 2.1 take every such write, and with
+  sched_en = 1 a change can break DRAM timing there.
+* At the register port's fastest rate (one access every three cycles), a
+  DFI_CTRL write that sets sched_en to 1 and a timing write in the next
+  access: the timing write acts with sched_en = 1, so it is ignored and
+  timing_ignored reads 1. A DFI_CTRL write that sets sched_en to 0 and a
+  timing write in the next access: the timing write is taken and
+  timing_ignored reads 0. Where the flag's clear and a new set fall in
+  consecutive accesses, the later access decides: a DFI_CTRL write then
+  an ignored timing write leaves the flag at 1, and an ignored timing
+  write then a DFI_CTRL write leaves it at 0. No access can both set and
+  clear the flag, since each acts on one address.
 * DCMD issues one command on each selected channel at phase 0, in the
   slot that begins two edges after the edge at which the write acts
   (section 3) once no run is in flight, and only while DFI_CTRL.sched_en = 0. With
@@ -269,6 +291,27 @@ written, with bit 8 = 0.
 * STATUS.rb_refused and rb_uncaptured are updated by each readback start
   request and hold until the next one.
 
+6.3 Identification
+------------------
+
+ID[31:8] reads 0x414D43 ("AMC" in ASCII). From release 2.2, ID[7:4]
+gives the base-layer revision (2 for revision B) and ID[3:0] the metal
+revision on it (1 for ECO 2). Releases 1.0 to 2.1 read 0x01 in ID[7:0],
+which follows neither field, so software tells them apart only from
+release 2.2 on. The following table gives the value that each release
+reads.
+
+======= ============================= ==========
+Release Layout                        ID
+======= ============================= ==========
+1.0     revision A, layout r76        0x414D4301
+1.1     revision A, layout r97        0x414D4301
+1.2     ECO 1 on r97                  0x414D4301
+2.0     revision B, layout r100       0x414D4301
+2.1     revision B, layout r111       0x414D4301
+2.2     ECO 2 on r111                 0x414D4321
+======= ============================= ==========
+
 7. Reset
 ========
 
@@ -292,6 +335,13 @@ mclk        ``reg_ack`` stays 0; every DFI command output is deselect
             ``reset_n`` = 0, ``cke`` = 0.
 dclk        ``rb_valid`` = 0.
 =========== ===============================================================
+
+The ``mclk`` domain's reset clears STATUS.timing_ignored (release 2.2 on),
+together with DFI_CTRL and the timing registers, which take their reset
+values. With ``aclk`` and ``dclk`` stopped through a reset, the reset
+acts on the ``mclk`` domain alone in this sense: only ``mclk`` leaves
+reset, two of its edges after ``rst_n`` rises, and the other domains stay
+in reset until their clocks run.
 
 A request presented in the first cycle after a domain leaves reset is
 served: a register access is acknowledged, a sample word is taken if a

@@ -919,3 +919,51 @@ findings.
        (+0.055 ns)
      - every bench run through the register port; the bench checks the
        acknowledgement cycle
+
+15. ECO 2
+=========
+
+ECO 2 is release 2.2: two changes made on release 2.1's routed layout
+(r111) by metal alone, on the spare cells that revision B's layout holds
+(floorplan document, section 9.6). The base layers, met4, met5 and the
+vias to them stay as r111 has them. The ECO 2 document gives the patch,
+its spare map and its sign-off.
+
+The following table gives each change, its reason and its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Test
+   * - A write to DRAM_T0, DRAM_T1, DRAM_T2 or DFI_T that acts while
+       DFI_CTRL.sched_en = 1 is ignored, and sets STATUS.timing_ignored
+       (bit 10) until the next write to DFI_CTRL (ports and registers
+       document, section 6.2)
+     - The schedulers' timers load from these registers. Through release
+       2.1 a change with the scheduler on could break DRAM timing, and
+       only the documents forbade it
+     - bench run ``guard``, which fails on revision B's RTL
+   * - ID[7:0] reads 0x21: base-layer revision 2, metal revision 1
+       (ports and registers document, section 6.3)
+     - Releases 1.0 to 2.1 all read 0x414D4301, although revision B
+       changed the acknowledgement and the count reads
+     - bench runs ``registers`` and ``guard``
+
+The flag is one register of the register file (``u_regs.timing_ignored``)
+on ``mclk``, reset by the ``mclk`` domain's reset. It is set at the edge
+at which an ignored write acts, and cleared at the edge at which a
+DFI_CTRL write acts. Each access acts on one address, so no edge both
+sets and clears it. The scheduler's test of ``sched_en`` uses the
+register's value before that edge, which a DFI_CTRL write in the
+previous access has already changed: at the port's fastest rate the
+timing write after a DFI_CTRL write that sets ``sched_en`` is ignored,
+and the one after a write that clears it is taken. The flag's register
+is a scan flop on an ``mclk`` chain, so a scan shift passes through it
+like any other register of the domain.
+
+The ignored write leaves ``cfg_t_chg`` at 0, so the schedulers neither
+reload their timers nor start the settle window that follows a timing
+write, in which the timer load values are computed again from the registers.

@@ -30,7 +30,19 @@ B-5. It found no failing case in a start with the acquisition gate
 shut, a remembered start, a reset of one domain alone in a record's
 first words, scan shift on the moved synchronisers' clocks, register
 accesses at a record start at the new latency, or in the table of
-synchronisers (specification, section 8).
+synchronisers (specification, section 8). A seventh review read the
+requirements, the specification of ECO 2 (block specification, section
+15; ports and registers document, sections 3, 6 and 7), the spare cells
+(floorplan document, sections 9.6 and 10) and the patch's cones in the
+spare kinds with a trial assignment of spares, before the ECO's layout was
+judged; its findings are E2-1 to E2-6. It found no failing case in a
+timing write with the scheduler on or off, the write in the access after
+sched_en rises or falls at the port's fastest rate, the flag's set and
+clear in consecutive accesses in either order, a STATUS read right after
+an ignored write, a reset of the ``mclk`` domain alone with the flag set
+and an access in the first cycle after it, the ID value of each release,
+the timer reload, reads of the timing registers after an ignored write,
+or a DCMD write.
 Findings that the project raised itself carry P- numbers.
 
 Severity: high (data loss, wrong data or a hang), medium (a missed target),
@@ -390,6 +402,67 @@ The following table gives each finding, its fix and its answer.
      - ECO 1 document corrected; the margin to the clear (about 64 ns
        against 12 ns) stands.
      - reading of the record manager (no test)
+   * - E2-1
+     - The plan's map moved only the new flop's D and RESET_B. With CLK,
+       SCE and SCD left on the cluster's tie net the flop keeps its reset
+       value, so STATUS bit 10 reads 0 after an ignored write, and a scan
+       shift passes by it.
+     - high
+     - The ECO's layout stage gives the flop its clock from the ungated
+       ``mclk`` leaf nearest it among those that clock the register file,
+       and inserts it in one of the shortest ``mclk`` chains on that chain
+       flop's scan enable (ECO 2 document, section 3); the ECO document
+       states it.
+     - bench ``guard`` on the ECO's final netlist (sign-off ``gatesim``);
+       the chain flush on the ECO netlist; hold at ff in sign-off
+   * - E2-2
+     - A timing write taken in the access right after sched_en falls
+       acts while a run decided before the fall is still in flight: a
+       DFI_T write can change tphy_wrlat for bursts whose data has not
+       left.
+     - medium
+     - None in ECO 2, whose rule tests sched_en alone as specified. The
+       ports and registers document (section 6.2) now says that a write
+       taken while commands or data are in flight acts on them, as in
+       revision B, so software waits for the scheduler to drain.
+     - none; listed open in the ECO 2 document
+   * - E2-3
+     - The floorplan check and the chain flush leave spare flops out of
+       their counts; a spare flop on a chain would make a chain one flop
+       longer than its list, and a chain other than a shortest one would
+       unbalance the domain.
+     - medium
+     - The ECO writes its own chain list with the flop in it, in one of
+       the shortest ``mclk`` chains (1,734 to 1,735 flops); the chain flush
+       runs on the ECO netlist with that list.
+     - chain flush on the ECO netlist (``make eco-measures``)
+   * - E2-4
+     - The trial's nand4 for the STATUS select tapped the file's decode
+       of address bits 3:0 = 8 (``u_regs._0066_``), which lies on other
+       bits' read returns: reg_rdata[2] fell to +0.579 ns (flow's timer),
+       and its tap on the decode of bits 7:4 (a nor3b_1) broke that
+       cell's load limit in sign-off.
+     - low
+     - The STATUS select is taken from the file's own select of address
+       8 (an and2_4), whose net keeps its met4 wire and gains a branch
+       (ECO 2 document, section 3).
+     - sign-off ``slack`` and ``electrical`` on the ECO layout
+   * - E2-5
+     - A DCMD write that acts after sched_en falls waits only for runs in
+       flight, not for a refresh: a command can follow a REF by less than
+       tRFC.
+     - medium
+     - Not checked against the RTL and not changed by ECO 2, which leaves
+       DCMD as revision B has it; listed open.
+     - none
+   * - E2-6
+     - ID[7:4] was called the base-layer revision, but layouts r100 and
+       r111 of revision B differ in their base layers and would read the
+       same value after a metal change.
+     - low
+     - ID[7:4] is the design (RTL) revision and ID[3:0] the metal
+       revision on it (ports and registers document, section 6.3).
+     - bench ``registers`` and ``guard`` (ID read)
    * - B-1
      - Only the event FIFO's release synchroniser moves to free aclk in
        the plan of revision B; if the full flag or a register after the

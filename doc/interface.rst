@@ -192,7 +192,7 @@ DDR3-800 set at tCK 3 ns.
 ====== ============ ==== =====================================================
 Addr   Name         Acc  Fields (reset)
 ====== ============ ==== =====================================================
-0x00   ID           RO   [31:8] 0x414D43, [7:4] base-layer revision,
+0x00   ID           RO   [31:8] 0x414D43, [7:4] design revision,
                          [3:0] metal revision (section 6.3)
 0x04   CTRL         RW   [0] run (0), [1] single (0)
 0x08   STATUS       RO   [0] stopped, [1] running, [2] clearing, [3] rb_busy,
@@ -238,8 +238,13 @@ written, with bit 8 = 0.
   flag as it stands at the edge at which its read value is taken, so a
   read in the access right after an ignored write returns 1. An
   ignored write to DFI_T also sets the flag, although DFI_T reloads no
-  timer. Releases 1.0 to 2.1 take every such write, and with
-  sched_en = 1 a change can break DRAM timing there.
+  timer. No other access sets it: not a DCMD write ignored with
+  sched_en = 1, nor a write to a read-only or reserved address. The rule
+  tests sched_en alone: a write taken after sched_en falls acts at once,
+  also on commands and data of a run still in flight, so software lets
+  the scheduler drain before it changes the timings. Releases 1.0 to 2.1
+  take every such write, and with sched_en = 1 a change can break DRAM
+  timing there.
 * At the register port's fastest rate (one access every three cycles), a
   DFI_CTRL write that sets sched_en to 1 and a timing write in the next
   access: the timing write acts with sched_en = 1, so it is ignored and
@@ -295,11 +300,11 @@ written, with bit 8 = 0.
 ------------------
 
 ID[31:8] reads 0x414D43 ("AMC" in ASCII). From release 2.2, ID[7:4]
-gives the base-layer revision (2 for revision B) and ID[3:0] the metal
-revision on it (1 for ECO 2). Releases 1.0 to 2.1 read 0x01 in ID[7:0],
-which follows neither field, so software tells them apart only from
-release 2.2 on. The following table gives the value that each release
-reads.
+gives the design revision of the RTL (2 for revision B) and ID[3:0] the
+metal revision on that design's layout (1 for ECO 2). Releases 1.0 to
+2.1 read 0x01 in ID[7:0], which follows neither field, so software tells
+them apart only from release 2.2 on. The following table gives the value
+that each release reads.
 
 ======= ============================= ==========
 Release Layout                        ID

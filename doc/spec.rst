@@ -946,7 +946,7 @@ The following table gives each change, its reason and its test.
        2.1 a change with the scheduler on could break DRAM timing, and
        only the documents forbade it
      - bench run ``guard``, which fails on revision B's RTL
-   * - ID[7:0] reads 0x21: base-layer revision 2, metal revision 1
+   * - ID[7:0] reads 0x21: design revision 2, metal revision 1
        (ports and registers document, section 6.3)
      - Releases 1.0 to 2.1 all read 0x414D4301, although revision B
        changed the acknowledgement and the count reads
@@ -967,3 +967,20 @@ like any other register of the domain.
 The ignored write leaves ``cfg_t_chg`` at 0, so the schedulers neither
 reload their timers nor start the settle window that follows a timing
 write, in which the timer load values are computed again from the registers.
+
+ECO 2's bench is the bench of section 13.1 with a patch. The expected
+ID and STATUS bit 10 follow the change, the bench's copy of the timing
+registers ignores a timing write with ``sched_en`` = 1, and every STATUS
+read is checked against the flag. ``+test=`` takes a comma-separated
+list of runs, each after its own reset and with its own watchdog budget,
+so that the ECO's twelve runs carry ``registers,guard`` in place of
+``registers``. The run ``guard`` works the cases of this section through
+the register port: a write to each timing register with the scheduler on
+and off, the write in the access right after a DFI_CTRL write that sets
+or clears ``sched_en``, the flag's set and clear in consecutive
+accesses, a reset with ``aclk`` and ``dclk`` stopped and the flag set,
+with reads from the first cycle after it, and timing writes with the
+scheduler on during a record's traffic, which the DDR3 checker holds to
+the old timings. Unlike the other runs, it writes timings with the
+scheduler on. It fails on revision B's RTL and passes on the patched RTL,
+with and without the synchroniser model (ECO 2 document, section 4).

@@ -1,0 +1,99 @@
+{
+  "top": "valerian_amc",
+  "files": [
+    "build/eco2/src/rtl/amc_pkg.sv",
+    "build/eco2/src/rtl/amc_sync.sv",
+    "build/eco2/src/rtl/amc_rst_sync.sv",
+    "build/eco2/src/rtl/amc_cg.sv",
+    "build/eco2/src/rtl/amc_sram_512x32.sv",
+    "build/eco2/src/rtl/amc_sram_256x32.sv",
+    "build/eco2/src/rtl/amc_wfifo.sv",
+    "build/eco2/src/rtl/amc_evfifo.sv",
+    "build/eco2/src/rtl/amc_sched.sv",
+    "build/eco2/src/rtl/amc_dfi.sv",
+    "build/eco2/src/rtl/amc_channel.sv",
+    "build/eco2/src/rtl/amc_ingress.sv",
+    "build/eco2/src/rtl/amc_rec_chan.sv",
+    "build/eco2/src/rtl/amc_rec_rd.sv",
+    "build/eco2/src/rtl/amc_recmgr.sv",
+    "build/eco2/src/rtl/amc_readback.sv",
+    "build/eco2/src/rtl/amc_regs.sv",
+    "build/eco2/src/rtl/amc_regport.sv",
+    "build/eco2/src/rtl/valerian_amc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "mclk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "dclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "valerian_amc_tb",
+    "files": [
+      "build/eco2/src/tb/amc_tb_pkg.sv",
+      "build/eco2/src/tb/amc_tb_sb.sv",
+      "build/eco2/src/tb/amc_tb_src.sv",
+      "build/eco2/src/tb/amc_tb_regs.sv",
+      "build/eco2/src/tb/amc_tb_sink.sv",
+      "build/eco2/src/tb/amc_tb_dfi.sv",
+      "build/eco2/src/tb/valerian_amc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=triggers",
+      "+test=refusals",
+      "+test=hold",
+      "+test=backpressure",
+      "+test=restart",
+      "+test=overflow",
+      "+test=registers,guard",
+      "+test=reset",
+      "+test=model +case=model_a,model_b,model_c,model_d",
+      "+test=counts",
+      "+test=startfull"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/amc_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/valerian_amc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

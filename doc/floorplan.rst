@@ -364,9 +364,11 @@ the repair resizes), and by hand ``test_mode`` and ``rst_n``, which the
 port buffering leaves out. The scan inputs and outputs are buffered where
 the chains are stitched. Before the slew repair every port buffer that
 global placement left more than 100 um from its pin goes back to the pin
-(178 on layout r32). The two buffers of ``test_mode`` and ``rst_n`` are
-buf_16: one buffer drives every load of such a port, and ``test_mode``
-reaches the three reset bypass muxes 1.6 mm away along the west strip.
+(178 on layout r32). The floorplan stage gives ``test_mode`` and
+``rst_n`` one buf_16 each, and the repair sizes them with the rest. On
+release 2.1's layout r111 ``rst_n`` meets a buf_12, and ``test_mode`` a
+clkbuf_1 that drives two buffers of the repair (buf_6 and buf_8) toward
+the three reset bypass muxes 1.6 mm away along the west strip.
 
 Revision B keeps release 1.1's pins and pin order on outline 1.1. The
 floorplan stage does not run the pin placer there: it draws each signal
@@ -751,9 +753,14 @@ layout r100 of release 2.0 had the pin placer's pins, from 32 to 239 um,
 nearer the port's rows; run records 012 and 013 give the layouts with
 release 1.1's pins). The
 register file ``u_regs`` (601 cells) stays free, beside the schedulers
-that use its fields. Each crossing then has a cycle of its own, at the
-cost of one ``mclk`` cycle of acknowledgement (ports and registers
-document, section 3).
+that use its fields. The crossings between the pins and the port
+registers then have a cycle of their own, at the cost of one ``mclk``
+cycle of acknowledgement (ports and registers document, section 3). A
+read still crosses the die twice in one cycle: from the port's address
+register to the file's read multiplexer and back to the port's read-data
+register (the read return of section 10.2). On release 2.1's layout r111
+that path is mclk's worst in sign-off, at +0.453 ns; run record 014 traces
+where its slack went between placement and routing.
 
 10.2 Expected slack
 -------------------

@@ -52,15 +52,17 @@ flop flag             u_regs.timing_ignored D=flag_next RESET_B=mclk_reset
 # the nand2 drives that wire. Bit 10's o21ai, its inputs A1 and A2 joined,
 # is a nand2 of the cluster beside its multiplexer. The STATUS select is
 # the file's own (an and2_4, u_regs._0424_), whose net has wire on met4:
-# it keeps its wires and gains a branch. The file's other decodes of
-# address 8 are a nor3b_1 that cannot drive one more load and an and3b_1
-# on mclk's worst read paths.
+# it keeps its wires and gains a branch, which joins it where it is least
+# crowded, and a buf_4 carries the select back to bit 10. The file's other
+# decodes of address 8 are a nor3b_1 that cannot drive one more load and
+# an and3b_1 on mclk's worst read paths.
 gate file_bit5_n      inv    A=file_bit5
 gate bit5_n           nand2  A=file_bit5_n B=select_id_n
 repeater bit5         at=driver A=bit5_n
 connect rebuffer5522/A   bit5
 gate status_flag_n    nand4  A=status_select B=status_select C=flag D=flag
+repeater status_flag  at=driver A=status_flag_n
 gate file_bit10_n     inv    A=file_bit10
-gate bit10            o21ai  A1=file_bit10_n A2=file_bit10_n B1=status_flag_n
+gate bit10            o21ai  A1=file_bit10_n A2=file_bit10_n B1=status_flag
 connect rebuffer5020/A   bit10
 

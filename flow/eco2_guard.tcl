@@ -291,9 +291,7 @@ if {[llength $ECO_HELD_BRANCHES] > 0} {
   }
   hold_nets $others
   foreach name $ECO_HELD_BRANCHES {
-    set net [find_net $name]
-    $net setDoNotTouch 0
-    $net setWireType ROUTED
+    [find_net $name] setDoNotTouch 0
   }
   connect_deferred
   route_pass $SIGNAL_TOP $OUT/eco2.branch.drc.rpt

@@ -38,15 +38,15 @@ except = ["spare_south_5_sdfrtp0"]
 # ==========================================================================
 # Goals of the ECO, from the patch before its first judged layout
 # ==========================================================================
-# The patch changes the pins of 34 nets (build/eco2/patch.txt: 14 new
+# The patch changes the pins of 35 nets (build/eco2/patch.txt: 15 new
 # nets of the spares' outputs, the nets that their inputs join, the pins it
 # moves, the tie nets that the used spares leave, the flop's reset and
 # chain nets) and the flop's clock leaf. The router may move at most two
 # neighbours of each changed net on met1 to met3 to make way for its new
-# wire: 3 x 34 = 102.
+# wire: 3 x 35 = 105.
 [[goal]]
 figure = "nets_rerouted"
-max = 102
+max = 105
 
 # Revision B's aim for setup slack at ss (clocking document, section 5)
 [[goal]]

@@ -42,8 +42,8 @@ THREADS = 4
 PERIOD_NS = 12
 WINDOWS = ("full", "idle")
 DUT_SCOPE = ("amc_power_trace", "tb", "dut")
-BENCH_FILES = ("tb/amc_tb_pkg.sv", "tb/amc_tb_sb.sv", "tb/amc_tb_src.sv", "tb/amc_tb_regs.sv",
-               "tb/amc_tb_sink.sv", "tb/amc_tb_dfi.sv", "tb/valerian_amc_tb.sv")
+BENCH_FILES = ("amc_tb_pkg.sv", "amc_tb_sb.sv", "amc_tb_src.sv", "amc_tb_regs.sv",
+               "amc_tb_sink.sv", "amc_tb_dfi.sv", "valerian_amc_tb.sv")
 MODEL_FILES = ("tb/models/sky130_fd_sc_hd__sdlclkp_4.sv",
                "tb/models/sky130_fd_sc_hd__udp_dff_p.sv",
                "tb/models/sky130_fd_sc_hd__udp_dff_pr.sv",
@@ -149,9 +149,9 @@ def kit_models():
 # ==========================================================================
 # Netlist simulation of the workload run
 # ==========================================================================
-def write_file_list(path, netlist):
+def write_file_list(path, netlist, bench):
     files = kit_models() + list(MODEL_FILES) + [netlist, "rtl/amc_pkg.sv"]
-    files += list(BENCH_FILES) + ["tests/power/amc_power_trace.sv"]
+    files += [os.path.join(bench, name) for name in BENCH_FILES] + ["tests/power/amc_power_trace.sv"]
     with open(path, "w") as handle:
         handle.write("\n".join(files) + "\n")
 
@@ -221,10 +221,10 @@ def check_storage_models(netlist):
                            + ", ".join(unordered))
 
 
-def build_simulation(sim_dir, netlist):
+def build_simulation(sim_dir, netlist, bench):
     check_storage_models(netlist)
     file_list = os.path.join(sim_dir, "files.f")
-    write_file_list(file_list, netlist)
+    write_file_list(file_list, netlist, bench)
 
     # The kit's models of the cells and primitives that tb/models replaces are
     # skipped by their include guards (REPLACED_GUARDS).
@@ -1064,7 +1064,7 @@ def measure(args):
         netlist_path, def_path = layout_views(args)
         log(f"POWER simulating the workload run on {netlist_path}")
         keep_layout(sim_dir, netlist_path, def_path)
-        build_simulation(sim_dir, os.path.relpath(os.path.join(sim_dir, "netlist.v"), ROOT))
+        build_simulation(sim_dir, os.path.relpath(os.path.join(sim_dir, "netlist.v"), ROOT), args.bench)
         run_simulation(sim_dir)
     netlist_path, def_path, source = kept_layout(sim_dir)
     log(f"POWER simulation {time.time() - started:.0f} s")
@@ -1106,6 +1106,7 @@ def main():
     parser.add_argument("--sim", default="build/power/sim", help="simulation folder")
     parser.add_argument("--reuse", action="store_true", help="measure the last simulation's dump")
     parser.add_argument("--figures", help="bench log to take the windows from")
+    parser.add_argument("--bench", default="tb", help="folder of the bench's sources (an ECO's patched copy)")
     args = parser.parse_args()
     try:
         failures = measure(args)

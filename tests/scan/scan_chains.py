@@ -9,8 +9,8 @@ check: the list must hold the 8 chains of the specification's Design for
 test section in port order (aclk 2, mclk 5, dclk 1), each header length
 must equal its flop count, the chains of a domain must differ in length by
 one flop at most, and the flops of the list must be exactly the scan flops
-of the netlist, its spare flops left out. Writes the bench's +lengths
-plusarg to a file.
+of the netlist, its spare flops left out but for those that an ECO put on
+a chain. Writes the bench's +lengths plusarg to a file.
 
 report: reads the bench's log and prints one line per chain with its
 domain, and names the flop of each unknown bit after the capture.
@@ -31,7 +31,8 @@ HEADER = re.compile(
 SCAN_FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__s(?:e)?df\w+)\s+(\\\S+|\S+)\s*\(")
 
 # Spare cells of the layout (flow settings, SPARE_PREFIX): their flops
-# have their scan pins tied off and stand on no chain
+# have their scan pins tied off and stand on no chain, until an ECO puts
+# one on a chain and writes it into the list
 SPARE_PREFIX = "spare_"
 
 CHAIN_LINE = re.compile(r"^CHAIN (\d+) length (\d+): (.*)$")
@@ -84,13 +85,16 @@ def check_chains(chains):
 
 
 # Netlist
-def netlist_scan_flops(path):
+def netlist_scan_flops(path, listed):
     names = set()
     with open(path) as source:
         for line in source:
             match = SCAN_FLOP.match(line)
-            if match and not match.group(2).lstrip("\\").startswith(SPARE_PREFIX):
-                names.add(match.group(2).lstrip("\\"))
+            if not match:
+                continue
+            name = match.group(2).lstrip("\\")
+            if not name.startswith(SPARE_PREFIX) or name in listed:
+                names.add(name)
     return names
 
 
@@ -98,7 +102,7 @@ def check_netlist(chains, path):
     listed = [flop for chain in chains for flop in chain["flops"]]
     if len(set(listed)) != len(listed):
         fail("a flop stands in more than one chain position")
-    present = netlist_scan_flops(path)
+    present = netlist_scan_flops(path, set(listed))
     missing = set(listed) - present
     unlisted = present - set(listed)
     if missing or unlisted:

@@ -132,7 +132,7 @@ eco-equiv: $(ECO_PNR)/eco2.odb $(ECO_SRC)/patched
 ECO_MEASURES := eco_equiv="$(MAKE) --no-print-directory eco-equiv" \
                 clock_report="$(MAKE) --no-print-directory clock-report PNR_DIR=$(ECO_PNR) CLOCK_DB=$(ECO_PNR)/eco2.odb CLOCK_SPEF_STEM=$(ECO_PNR)/eco2" \
                 hold_buffers="$(PYTHON) scripts/hold_buffers.py $(ECO_PNR)/final.def $(PNR_DIR)/*.hold_cells.txt $(ECO_PNR)/eco2.hold_cells.txt" \
-                idle_power="$(PYTHON) scripts/power_ratio.py --netlist $(ECO_PNR)/final.v --def $(ECO_PNR)/final.def --out $(ECO_DIR)/power --sim $(ECO_DIR)/power/sim" \
+                idle_power="$(PYTHON) scripts/power_ratio.py --netlist $(ECO_PNR)/final.v --def $(ECO_PNR)/final.def --bench $(ECO_SRC)/tb --out $(ECO_DIR)/power --sim $(ECO_DIR)/power/sim" \
                 floorplan="$(PYTHON) scripts/check_floorplan.py" \
                 scan_flush="$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan" \
                 reset_xcheck="$(MAKE) --no-print-directory xcheck RTL_FILES='$(ECO_RTL_FILES)' XCHECK_DIR=$(ECO_DIR)/xcheck" \
@@ -145,8 +145,10 @@ eco-measures: $(ECO_PNR)/eco2.odb
 eco-handoff: $(ECO_PNR)/eco2.odb
 	$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_PNR) FINAL_STAGE=eco2 HANDOFF_DIR=$(ECO_DIR)/handoff
 
-# ECO 2's layout with the spare cells marked, the used ones among them
+# ECO 2's layout with the spare cells that it uses marked, and their nets
+ECO_USED = $(shell awk '$$3 ~ /^spare_/ {print $$3}' $(ECO_DIR)/patch.txt)
+
 eco-picture: $(ECO_PNR)/eco2.odb
 	$(MAKE) --no-print-directory layout-picture LAYOUT_DEF=$(ECO_PNR)/final.def \
-	  LAYOUT_PNG=doc/images/layout_eco2.png LAYOUT_TRUNK='spare_*' \
-	  LAYOUT_LABEL='spare cells; ECO 2 uses those on eco2_ nets'
+	  LAYOUT_PNG=doc/images/layout_eco2.png LAYOUT_TRUNK='$(ECO_USED)' \
+	  LAYOUT_LABEL='ECO 2 spare cells, their nets'

@@ -39,7 +39,9 @@ committed with c070271. The release run of release 2.1 (commit
 valerian_amc in place of r100's, which stand in the file as committed
 with 1711cf5. Run record 011 covers ECO 1, runs e1a to e1h; run record
 012 covers revision B, runs r98 to r105; run record 013 covers revision
-B on release 1.1's pins, runs r106 to r112.
+B on release 1.1's pins, runs r106 to r112; run record 014 covers ECO 2,
+runs e2a to e2q and the release run r113, whose ECO part recorded its
+figures under valerian_amc-eco2.
 
 3. Report excerpts
 ==================
@@ -80,3 +82,12 @@ layout).
 ``rc/`` holds the same for the release run of release 2.1 (``make
 signoff`` at commit 621bef5, run r112, layout r111), with the
 register port's path sets run by hand on the same layout.
+
+``e2q/`` holds the excerpts of ECO 2's part of the release run of
+release 2.2 (``make signoff`` at commit a1b33fd, run r113, layout e2q on
+r111): the ECO's whole sign-off verdict lines, its [frozen] items, the
+worst paths, the clock report, the hold-buffer share, the idle power
+ratio, the own measures' verdicts with the directed run ``guard``, the
+chain flush, the hand-off view checks and the patch's report. The same
+run built r111 again byte for byte and signed it off with the figures of
+``rc/``.

@@ -121,3 +121,21 @@ r109,RTL revision B,r108 with further trim passes while over the skew or inserti
 r110,RTL revision B,r106 with the trim's clock-pin slew bound at 0.23 ns (was 0.24),13_eco,,,,0,,second pass put buffers and gate copies beside 9 flops; clock report failed: mclk skew 0.908 ns at ss
 r111,RTL revision B,r106 with the clock-pin slew bound at 0.235 ns,13_eco,mclk +0.627 (13_eco); +0.453 (sign-off trial),+0.092 (13_eco),,0,59.5,one trim pass (13 resized 4 copied); clock report passes: mclk skew 0.543 insertion 3.371 ns at ss; sign-off trial: 29 checks pass and record fails (not the recorded layout); the release layout of 2.1 (run r112)
 r112,RTL revision B (9c84643),release 2.1: make signoff from a clean clone at commit 621bef5 (release 1.1's pins; clock-pin slew bound 0.235 ns),13_eco,mclk +0.453 (sign-off),+0.051 (sign-off),,0,59.5,layout equals r111 byte for byte; SIGNOFF PASS (28 checks) recorded; own measures 8 of 8 and the hand-off checks pass; clock report: mclk skew 0.543 insertion 3.371 ns at ss (aims 0.45 and 3.35 missed; limits met); mclk's worst in sign-off the register port's read return
+e2a,ECO 2 patched RTL (map 1),ECO 2 on r111: spare gates at the read-data registers; decode at the port registers; flag sent north on two buf_4; router up to met4,eco2,,,,,,stage refused: the router's antenna cure added a buffer; antenna violations on the flag's long wire (met4) and on flag_next (met3) (run record 014)
+e2b,ECO 2 patched RTL (map 2),spare gates at the file's read multiplexer; antenna cure off,eco2,mclk -0.420 (stage),+0.095 (stage ff),,0,,a nor2_1 drives 222 um to an inverter placed first; new wires on met4
+e2c,ECO 2 patched RTL (map 2),gates placed along each path from its inputs,eco2,mclk +0.615 (stage),+0.095 (stage ff),,0,,met4 or via3 changed on 16 nets: new wires on met4 and neighbours moved
+e2d,ECO 2 patched RTL (map 2),other nets dont_touch; changed nets routed first,eco2,mclk +0.611 (stage),+0.095 (stage ff),,0,,52 nets changed; met4 still changed
+e2e,ECO 2 patched RTL (map 2),other nets' wires fixed; router up to met4,eco2,mclk +0.600 (stage),+0.095 (stage ff),,0,,28 nets changed; new nets on met4
+e2f,ECO 2 patched RTL (map 3),router up to met3; every other net fixed,eco2,,,,6,,first try routed 288 unfixed nets with met4 anew; then 6 violations left at spare pins after three calls
+e2g,ECO 2 patched RTL (map 3),only nets with wire on met4 or via3 held; nets on met1 to met3 may move,eco2,mclk +0.366 (stage),+0.095 (stage ff),,0,,met4 unchanged; 73 nets changed; reg_rdata[5] limited by a nand2_1 driving 184 um
+e2h,ECO 2 patched RTL (map 3),the spare rule counts a gate's loads twice,eco2,mclk +0.447 (stage),+0.095 (stage ff),,0,,met4 unchanged
+e2i,ECO 2 patched RTL (map 4),mux2 for bits 5 and 10 with a decode on A0,eco2,mclk -1.892 (stage),+0.095 (stage ff),,0,,a nor3b_1 decode drives a long branch (3.1 ns of slew)
+e2j,ECO 2 patched RTL (map 4),mux2 with write_n on A0,eco2,mclk +0.213 (stage),+0.095 (stage ff),,0,,mux2_1 slow
+e2k,ECO 2 patched RTL (map 5),buf_4 beside bit 5's nand2,eco2,mclk +0.452 (stage),+0.095 (stage ff),,0,,bit 10's nand2 in a far cluster
+e2l,ECO 2 patched RTL (map 5),o21ai for bit 10,eco2,mclk +0.579 (stage),+0.095 (stage ff),,0,,sign-off trial (logic timing layout decks): electrical fails on u_regs._0317_ (32.94 fF against 27.48); frozen passes
+e2m,ECO 2 patched RTL (map 6),STATUS select from the file's and2_4 (wire on met4) in a second routing pass,eco2,mclk +0.613 (stage),+0.095 (stage ff),,0,,the incremental global route removed the and2_4 net's wires and the second pass routed it anew: met4 changed
+e2n,ECO 2 patched RTL (map 7),a repeater for the nor3b_1 decode and its loads (mux2; nor4 and a22oi; buf_4),eco2,mclk -0.751 to +0.400 (stage),+0.095 (stage ff),,0,,the decode's paths slowed or bit 5's wire
+e2o,ECO 2 patched RTL (map 8),decode of address bits 7:4 at the port registers sent south on seven buf_4,eco2,mclk +0.394 (stage),+0.095 (stage ff),,0,,new loads on the port address registers slow mclk's worst launches
+e2p,ECO 2 patched RTL (map 9),STATUS select from the and2_4 joined after the first routing pass,eco2,mclk +0.614 (stage),+0.095 (stage ff),,0,,met4 unchanged; sign-off trial: electrical fails on the nand4 driving 330 um to bit 10's o21ai (88.17 fF against 48.53); every other check passes
+e2q,ECO 2 patched RTL (map 10),e2p with a spare buf_4 carrying the STATUS select's nand4 to bit 10's o21ai,eco2,mclk +0.617 (stage); +0.430 (sign-off),+0.095 (stage ff); +0.055 (sign-off),,0,59.5,the released layout of 2.2: 15 spares; 35 nets changed and 61 rerouted; met4 and above and every cell as r111; trial of electrical slack frozen antenna routing passes
+r113,RTL revision B (9c84643) and ECO 2's patch,release 2.2: make signoff from a clean clone at commit a1b33fd,eco2,mclk +0.430 (sign-off e2q); +0.453 (sign-off r111),+0.055 (sign-off e2q); +0.051 (r111),,0,59.5,r111 rebuilt byte for byte and signed off again (28 checks); e2q built byte for byte as in the main checkout; SIGNOFF PASS valerian_amc-eco2 (29 checks) recorded; own measures 9 of 9 pass; hand-off checks pass

@@ -46,3 +46,27 @@ valerian_amc-eco1,setup_slack_ns,0.054665
 valerian_amc-eco1,synth_cells,30263
 valerian_amc-eco1,timed_endpoints,58597
 valerian_amc-eco1,wire_length_um,3.5665e+06
+valerian_amc-eco2,bench_counts_clear_in_aperture,0
+valerian_amc-eco2,bench_counts_reads_late,0
+valerian_amc-eco2,bench_counts_reads_neither,0
+valerian_amc-eco2,bench_counts_starts,16
+valerian_amc-eco2,bench_full_end_ns,70259
+valerian_amc-eco2,bench_full_start_ns,21959
+valerian_amc-eco2,bench_idle_end_ns,120311
+valerian_amc-eco2,bench_idle_start_ns,96307
+valerian_amc-eco2,bench_ingress_drops,0
+valerian_amc-eco2,bench_readback_mclk_per_word,7.86
+valerian_amc-eco2,bench_startfull_starts,8
+valerian_amc-eco2,cell_area_um2,537043
+valerian_amc-eco2,core_area_um2,4.09724e+06
+valerian_amc-eco2,die_area_um2,4.18541e+06
+valerian_amc-eco2,excepted_endpoints,9030
+valerian_amc-eco2,exceptions,6
+valerian_amc-eco2,hold_slack_ns,0.055231
+valerian_amc-eco2,max_delays_ns,52
+valerian_amc-eco2,period_ns,12
+valerian_amc-eco2,power_mw,176.161
+valerian_amc-eco2,setup_slack_ns,0.430044
+valerian_amc-eco2,synth_cells,30314
+valerian_amc-eco2,timed_endpoints,58775
+valerian_amc-eco2,wire_length_um,3.56572e+06

@@ -85,7 +85,11 @@ list; below, ``Lmax`` is the longest chain (1,726 flops on r97).
   dclk 7;
 * each header length equals the number of flops listed under it;
 * the listed flops are exactly the scan flops of the netlist, by instance
-  name, none twice.
+  name, none twice. Spare flops stand on no chain and are left out, but
+  for one that an ECO has put on a chain and written into the list: ECO 2
+  puts ``spare_south_5_sdfrtp0`` (the flag ``u_regs.timing_ignored``) on
+  chain 4 after ``u_regs.dcmd_address[11]``, which then holds 1,735 flops
+  (ECO 2 document, section 3).
 
 2.2 Bench
 ---------

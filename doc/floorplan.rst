@@ -723,6 +723,10 @@ scan counts. The stage prints one ``SPARE`` line per band and a total,
 and it stops when a spare cell has been removed or legalised out of its
 band.
 
+ECO 2 (release 2.2) uses 15 of the 700 spare cells, in four clusters of
+the south band beside the register file; one of them is a flop, which it
+puts on an ``mclk`` chain (ECO 2 document).
+
 
 10. Revision B: register port
 =============================

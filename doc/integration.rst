@@ -711,7 +711,60 @@ only leakage. The release run signs off on r111, and its ``make
 handoff`` writes revision B's views as section 10 gives, with every
 hand-off check passing (section 10.4).
 
-12. Open points
+12. ECO 2 (release 2.2)
+=======================
+
+ECO 2 changes release 2.1's layout r111 by metal alone, on its spare
+cells (ECO 2 document). The chip sees these changes:
+
+* A write to DRAM_T0, DRAM_T1, DRAM_T2 or DFI_T that acts while
+  DFI_CTRL.sched_en = 1 is ignored, and STATUS bit 10 (timing_ignored)
+  records it until the next DFI_CTRL write (ports and registers document,
+  section 6.2). The bring-up of section 7.3 writes the timings with the
+  scheduler off and is unchanged.
+* ID reads 0x414D4321: design revision 2, metal revision 1. Releases 1.0
+  to 2.1 read 0x414D4301 (ports and registers document, section 6.3).
+
+The following table gives the layers that change against r111, from a
+comparison of the two routed DEFs: new wires and cuts on met1 to met3,
+and cuts of mcon where a spare's pin is reached anew. Every cell, its
+master and its place, fill included, and every wire and via on met4 and
+met5 stay as r111 has them, which sign-off's [frozen] check confirms.
+
+================ ==========================================================
+Layer            Change
+================ ==========================================================
+diff to li1      none (the cells are r111's)
+mcon             cuts added and removed at the spares' and moved pins
+met1, via, met2, wires and cuts of the 35 changed nets and of neighbours
+via2, met3       moved on met1 to met3 to make way
+via3, met4,      none
+via4, met5
+================ ==========================================================
+
+The following table gives the hand-off views against release 2.1's.
+
+============================ ==============================================
+View                         Change
+============================ ==============================================
+GDS                          the masks of the table above
+LEF abstract                 none: the same file as release 2.1's, byte
+                             for byte (release run r113)
+Liberty, each corner         written again from the ECO layout; its arcs
+                             move with the new wires within picoseconds
+Netlist                      15 spare cells connected, the flag's register
+                             held by ``spare_south_5_sdfrtp0``
+SPEF                         the changed nets' parasitics
+SDC                          the same constraints and budgets; only the
+                             port budgets' reference pins differ, since
+                             the register nearest the domain's mean
+                             arrival is taken again on the ECO layout
+Chain list                   mclk chain 4 one flop longer (1,735), the
+                             flag's register after
+                             ``u_regs.dcmd_address[11]``
+============================ ==============================================
+
+13. Open points
 ===============
 
 * The chip's bump map is not known; the IR figure assumes a feed on every

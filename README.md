@@ -275,8 +275,9 @@ Noted and left alone:
   another bound.
 - The IR figure feeds every met5 strap ideally; the chip's bump map is not
   known (integration notes, section 3.3).
-- The sign-off run in a clean clone finds no `../shared/lock` and marks
-  the lock check not applicable; in the main checkout it passes.
+- The sign-off run in a clean clone finds no lock record outside the
+  work folder and marks the lock check not applicable; in the main
+  checkout it passes.
 
 ## Documents
 

@@ -324,12 +324,17 @@ class Design:
 # ==========================================================================
 # Placement of the routed layout, for the choice among equal nets
 # ==========================================================================
-def read_positions(path):
-    positions = {}
+def read_components(path):
+    """Placed instances: name -> (master, x, y) in database units, and the
+    DEF's database units per micron (None where it gives none)."""
+    places = {}
+    units = None
     inside = False
-    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(path) as source:
         for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
             if line.startswith("COMPONENTS"):
                 inside = True
                 continue
@@ -339,10 +344,15 @@ def read_positions(path):
                 match = component.match(line)
                 if match:
                     name = match.group(1).replace("\\", "")
-                    positions[name] = (int(match.group(2)), int(match.group(3)))
-    if not positions:
+                    places[name] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    return places, units
+
+
+def read_positions(path):
+    places, _ = read_components(path)
+    if not places:
         fail(f"{path}: no placed components")
-    return positions
+    return {name: (x, y) for name, (_, x, y) in places.items()}
 
 
 # ==========================================================================
@@ -473,18 +483,22 @@ class Prover:
         defined = {}
         new_term = self.term("n", new_net, lines, defined, leaves)
         old_term = self.term("o", old_net, lines, defined, leaves)
-        leaves.discard("true")
-        leaves.discard("false")
-        text = "".join(f"(declare-const {leaf} Bool)\n" for leaf in sorted(leaves))
-        text += "\n".join(lines)
         if inverted:
             old_term = f"(not {old_term})"
+        return self.decide(new_term, old_term, lines, leaves, 60, f"{new_net} against {old_net}")
+
+    def decide(self, new_term, old_term, lines, leaves, seconds, what):
+        """z3 within seconds: True where the two terms, written on lines
+        over leaves, are equal; no answer fails."""
+        leaves = leaves - {"true", "false"}
+        text = "".join(f"(declare-const {leaf} Bool)\n" for leaf in sorted(leaves))
+        text += "\n".join(lines)
         text += f"\n(assert (not (= {new_term} {old_term})))\n(check-sat)\n"
         self.calls += 1
-        answer = subprocess.run(["z3", "-in", "-T:60"], input=text, capture_output=True, text=True)
+        answer = subprocess.run(["z3", "-in", f"-T:{seconds}"], input=text, capture_output=True, text=True)
         verdict = answer.stdout.strip()
         if verdict not in ("sat", "unsat"):
-            fail(f"z3 gave no answer for {new_net} against {old_net}: {verdict} {answer.stderr}")
+            fail(f"z3 gave no answer for {what}: {verdict} {answer.stderr.strip()}")
         return verdict == "unsat"
 
 

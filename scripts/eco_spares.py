@@ -16,7 +16,7 @@ import re
 import sys
 from collections import defaultdict
 
-from eco_cones import MASK, Design, Prover, fail, is_buffer, read_liberty, register_key
+from eco_cones import MASK, Design, Prover, fail, is_buffer, read_components, read_liberty, register_key
 
 # Simulation rounds: even words, then sparse and dense ones, since an
 # address decode is 1 in only one word of 256 even ones
@@ -149,24 +149,7 @@ def upper_nets(path, layers):
 
 def read_places(path):
     """Placed instances: name -> (master, x, y) in database units."""
-    places = {}
-    inside = False
-    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-    units = None
-    with open(path) as source:
-        for line in source:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside:
-                match = component.match(line)
-                if match:
-                    name = match.group(1).replace("\\", "")
-                    places[name] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    places, units = read_components(path)
     if not places or units is None:
         fail(f"{path}: no placed components or no units")
     return places, units
@@ -220,17 +203,7 @@ def prove(prover, new_nets, patched_nets):
 
     new_term = conjunction("n", new_nets)
     patched_term = conjunction("o", patched_nets)
-    leaves.discard("true")
-    leaves.discard("false")
-    text = "".join(f"(declare-const {leaf} Bool)\n" for leaf in sorted(leaves))
-    text += "\n".join(lines)
-    text += f"\n(assert (not (= {new_term} {patched_term})))\n(check-sat)\n"
-    import subprocess
-    answer = subprocess.run(["z3", "-in", "-T:120"], input=text, capture_output=True, text=True)
-    verdict = answer.stdout.strip()
-    if verdict not in ("sat", "unsat"):
-        fail(f"z3 gave no answer ({verdict} {answer.stderr.strip()})")
-    return verdict == "unsat"
+    return prover.decide(new_term, patched_term, lines, leaves, 120, "a register's enable or next state")
 
 
 # ==========================================================================
@@ -664,7 +637,6 @@ def main():
             moved.append(key)
 
     prover = Prover({"n": new, "o": patched})
-    proofs = 0
     for key in moved:
         new_instance = new_registers[key]["instance"]
         patched_instance = patched_registers[key]["instance"]
@@ -674,7 +646,6 @@ def main():
         patched_pin = patched.instances[patched_instance][1]["D"][0]
         if not prove(prover, [new_pin], [patched_pin]):
             fail(f"register {key}: next state not equal after the patch (z3)")
-        proofs += 2
 
     # ======================================================================
     # Nets that the layout must route again
@@ -788,7 +759,7 @@ def main():
                       f"{microns(total):>8.1f}")
     report.append("")
     report.append(f"registers whose enable or next state the change moves: {len(moved)}")
-    report.append(f"proofs (z3): {proofs}, every one equal")
+    report.append(f"proofs (z3): {prover.calls}, every one equal")
     report.append(f"spares used: {len(gates)}; left by kind: "
                   + ", ".join(f"{kind} {len(names)}" for kind, names in sorted(free.items())))
     report.append(f"nets changed: {len(changed_nets)} ({len(net_of)} new)")

@@ -133,7 +133,7 @@ ECO_MEASURES := eco_equiv="$(MAKE) --no-print-directory eco-equiv" \
                 clock_report="$(MAKE) --no-print-directory clock-report PNR_DIR=$(ECO_PNR) CLOCK_DB=$(ECO_PNR)/eco2.odb CLOCK_SPEF_STEM=$(ECO_PNR)/eco2" \
                 hold_buffers="$(PYTHON) scripts/hold_buffers.py $(ECO_PNR)/final.def $(PNR_DIR)/*.hold_cells.txt $(ECO_PNR)/eco2.hold_cells.txt" \
                 idle_power="$(PYTHON) scripts/power_ratio.py --netlist $(ECO_PNR)/final.v --def $(ECO_PNR)/final.def --bench $(ECO_SRC)/tb --out $(ECO_DIR)/power --sim $(ECO_DIR)/power/sim" \
-                floorplan="$(PYTHON) scripts/check_floorplan.py" \
+                floorplan="$(MAKE) --no-print-directory floorplan-check" \
                 scan_flush="$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan" \
                 reset_xcheck="$(MAKE) --no-print-directory xcheck RTL_FILES='$(ECO_RTL_FILES)' XCHECK_DIR=$(ECO_DIR)/xcheck" \
                 gray_spread="$(MAKE) --no-print-directory gray-spread PNR_DIR=$(ECO_PNR) CLOCK_DB=$(ECO_PNR)/eco2.odb CLOCK_SPEF_STEM=$(ECO_PNR)/eco2" \

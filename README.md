@@ -47,6 +47,12 @@ The releases and how to build each:
 | 1.1 | r97, outline 1.1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff` | SIGNOFF PASS |
 | 1.0 | r76, outline 1.0 | 5255cdf | `git checkout 5255cdf && make signoff` | SIGNOFF PASS |
 
+Commits after a1b33fd change documents, records and the make files' and
+two ECO scripts' structure: at the latest commit the patch script writes
+ECO 2's patch and its report byte for byte as in the release run
+(compared with cmp on r111's database), and the ECO's layout stage is
+unchanged; no release run has been made at the latest commit.
+
 Releases 1.0 to 2.0 are built only from their own commits. The RTL here
 is revision B's, so no setting of this checkout rebuilds releases 1.0 to
 1.2 (the flow's `OUTLINE=1.0` lays revision B out on release 1.0's

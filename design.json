@@ -68,7 +68,7 @@
       "+test=backpressure",
       "+test=restart",
       "+test=overflow",
-      "+test=registers",
+      "+test=registers,guard",
       "+test=reset",
       "+test=model +case=model_a,model_b,model_c,model_d",
       "+test=counts",

@@ -120,6 +120,7 @@ module amc_channel
     .rd_claim     (rd_claim),
     .rd_claim_len (rd_claim_len),
     .ret_room     (ret_room),
+    .dfi_busy     (dfi_busy),
     .fetch        (fetch),
     .wr_issue     (wr_issue),
     .rd_issue     (rd_issue),

@@ -382,10 +382,12 @@ module amc_dfi
   // Activity
   // --------------------------------------------------------------------
 
-  // Any fetched word not yet on the DFI, or any read not yet returned
+  // Any fetched word not yet on the DFI, or any read on the DFI not yet
+  // returned
   assign busy = fetch_q
               | (|word_valid)
               | (|dfi_wrdata_en)
+              | rd_issue
               | (rd_pending != '0);
 
 endmodule

@@ -99,29 +99,33 @@ module amc_ingress
   // ------------------------------------------------------------------------
   // Free aclk: stop acknowledgement and clock-gate enable
   // ------------------------------------------------------------------------
-  // The gate stays open for four edges after the last write, so the write
-  // FIFOs (two edges) and the event FIFO (one edge) publish their pointers.
-  logic [1:0] idle_edges;
-  logic [1:0] idle_next;
+  // The write FIFOs publish their last pointer two edges after the last
+  // write, the event FIFO one. stop_ack rises two edges (32 ns) after
+  // that, more than the 12 ns crossing bound, so at mclk the stop never
+  // overtakes the last pointer. The gate stays open one edge longer.
+  localparam logic [2:0] IDLE_ACK = 3'd4;
+
+  logic [2:0] idle_edges;
+  logic [2:0] idle_next;
 
   always_comb begin
     if (wr_en) begin
-      idle_next = 2'd0;
-    end else if (idle_edges == 2'd3) begin
-      idle_next = 2'd3;
+      idle_next = 3'd0;
+    end else if (idle_edges == IDLE_ACK) begin
+      idle_next = IDLE_ACK;
     end else begin
-      idle_next = idle_edges + 2'd1;
+      idle_next = idle_edges + 3'd1;
     end
   end
 
   always_ff @(posedge aclk or negedge rst_an) begin
     if (!rst_an) begin
-      idle_edges <= 2'd3;
+      idle_edges <= IDLE_ACK;
       stop_ack   <= 1'b1;
       cg_en      <= 1'b0;
     end else begin
       idle_edges <= idle_next;
-      stop_ack   <= ~run_sync & (idle_next == 2'd3);
+      stop_ack   <= ~run_sync & (idle_next == IDLE_ACK);
       cg_en      <= run_sync | ~stop_ack;
     end
   end

@@ -626,7 +626,7 @@ module amc_recmgr
             tab_csb1  <= 1'b0;
             tab_addr1 <= rb_seg_q;
             rb_state  <= RB_READ;
-          end else if (release_now) begin
+          end else if (release_now && ev_pending != '0) begin
             ev_pending <= ev_pending - 4'd1;
           end
         end

@@ -54,6 +54,7 @@ module amc_sched
 
   // data path
   input  logic              ret_room,
+  input  logic              dfi_busy,     // data path: a word or read in flight
   output logic              fetch,
   output logic              wr_issue,
   output logic              rd_issue,
@@ -803,17 +804,42 @@ module amc_sched
   // ------------------------------------------------------------------------
   // Direct command
   // ------------------------------------------------------------------------
-  // Taken only while sched_en = 0; it goes out once no claimed run is left
-  // in the pipeline, two cycles after dcmd_valid when idle.
+  // Taken only while sched_en = 0. It goes out on phase 0 once no claimed
+  // run is left in the pipeline, no word or read is in flight on the data
+  // path, and every bank timer and the refresh-cycle timer allow a command
+  // on phase 0: after a run's data, its write recovery or read-to-precharge
+  // and tRP, and tRFC after a REF. It leaves two cycles after dcmd_valid
+  // when idle.
+  //
+  // The command skips both pipeline stages, so it reaches the bus in the
+  // slot that was planned two cycles earlier; the timers are read two
+  // cycles late to match. Nothing is planned while it waits.
 
+  logic        timers_clear;
+  logic        timers_clear_q;
+  logic        dcmd_ok_q;
   logic        pipe_empty;
   logic        dcmd_fire;
 
   always_comb begin
+    timers_clear = (open_q == 8'd0) & (rfc_q == 9'd0);
+    for (int b = 0; b < 8; b++) begin
+      timers_clear = timers_clear & (pre_q[b] == 7'd0) & (rc_q[b] == 7'd0);
+    end
     pipe_empty = (count_q == 2'd0)
                & !(stage1_q.col | stage1_q.act | stage1_q.refresh)
                & !(stage2_q.col | stage2_q.act | stage2_q.refresh);
-    dcmd_fire  = dcmd_pend_q & pipe_empty;
+    dcmd_fire  = dcmd_pend_q & pipe_empty & dcmd_ok_q;
+  end
+
+  always_ff @(posedge mclk or negedge rst_mn) begin
+    if (!rst_mn) begin
+      timers_clear_q <= 1'b1;
+      dcmd_ok_q      <= 1'b1;
+    end else begin
+      timers_clear_q <= timers_clear;
+      dcmd_ok_q      <= timers_clear_q & !dfi_busy;
+    end
   end
 
   always_ff @(posedge mclk or negedge rst_mn) begin

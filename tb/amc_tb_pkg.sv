@@ -26,7 +26,7 @@ package amc_tb_pkg;
   localparam logic [7:0] R_DCMD     = 8'h44;
 
   // Reset values, DDR3-800 at tCK 3 ns
-  localparam logic [31:0] ID_VALUE     = 32'h414D_4301;
+  localparam logic [31:0] ID_VALUE     = 32'h414D_4330;
   localparam logic [31:0] T0_RESET     = 32'h120D_5555;
   localparam logic [31:0] T1_RESET     = 32'h1104_4405;
   localparam logic [31:0] T2_RESET     = 32'h0A28_0036;
@@ -53,6 +53,7 @@ package amc_tb_pkg;
   localparam int ST_RB_REFUSED = 5;
   localparam int ST_RB_UNCAPT  = 6;
   localparam int ST_DCMD_BUSY  = 9;
+  localparam int ST_TIMING_IGN = 10;
 
   // Hold states seen by a sample word
   localparam int HOLD_NONE   = 0;
@@ -121,6 +122,7 @@ package amc_tb_pkg;
   logic [31:0] m_dfit    = DFIT_RESET;
   logic [31:0] m_dfictrl = 32'h0;
   realtime     m_dfictrl_time;
+  bit          m_timing_ignored;
   real         mclk_period = 12.0;
 
   function automatic int t_cl();       return int'(m_t0[3:0]);    endfunction
@@ -169,15 +171,26 @@ package amc_tb_pkg;
     m_dfit    = DFIT_RESET;
     m_dfictrl = 32'h0;
     m_dfictrl_time = $realtime;
+    m_timing_ignored = 0;
     dcmd_q0.delete();
     dcmd_q1.delete();
     dcmd_exact = 0;
   endfunction
 
-  // Effect of an acknowledged write on the mirror
+  function automatic bit timing_reg(logic [7:0] addr);
+    return addr == R_T0 || addr == R_T1 || addr == R_T2 || addr == R_DFIT;
+  endfunction
+
+  // Effect of an acknowledged write on the mirror. A timing write that
+  // acts with sched_en = 1 changes nothing and sets timing_ignored, which
+  // the next DFI_CTRL write clears.
   function automatic void mirror_write(logic [7:0] addr, logic [31:0] data);
     dcmd_t d;
     bit    pending;
+    if (timing_reg(addr) && sched_en()) begin
+      m_timing_ignored = 1;
+      return;
+    end
     case (addr)
       R_T0:      m_t0 = data & T0_MASK;
       R_T1:      m_t1 = data & T1_MASK;
@@ -186,6 +199,7 @@ package amc_tb_pkg;
       R_DFICTRL: begin
         m_dfictrl = data & DFICTRL_MASK;
         m_dfictrl_time = $realtime;
+        m_timing_ignored = 0;
       end
       R_DCMD: begin
         if (!sched_en()) begin

@@ -94,6 +94,11 @@ module amc_tb_regs
         if (!taken_we && taken_addr == R_STATUS && reg_rdata[ST_STOPPED] === 1'b1) begin
           stopped_idle_check();
         end
+        if (!taken_we && taken_addr == R_STATUS) begin
+          check(reg_rdata[ST_TIMING_IGN] === m_timing_ignored,
+                $sformatf("STATUS %h: timing_ignored %b, the writes so far leave %b",
+                          reg_rdata, reg_rdata[ST_TIMING_IGN], m_timing_ignored));
+        end
       end else begin
         check(reg_ack === 1'b0, $sformatf("reg_ack outside cycle %0d after a taken request", reg_ack_cycle));
         check(reg_rdata === 32'h0, $sformatf("reg_rdata %h outside a read acknowledgement", reg_rdata));

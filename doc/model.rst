@@ -51,8 +51,10 @@ pattern that the testbench drives.
   The table starts cleared; a segment still counting ``post`` at the stop
   stays invalid.
 * A hold is refused for the segment being written, and for the next
-  segment once a trigger is accepted. A trigger accepted on the word where
-  the hold is answered counts for that answer.
+  segment once a trigger is accepted. The answer is taken before the
+  strobe of the word on which it is given. That strobe is refused and
+  counted when its segment end would enter the requested segment, also
+  when the hold is refused (possible only with S = 1).
 * DRAM is kept per channel and address (bytes 0 to 15 on channel 0, 16 to
   31 on channel 1), so circular overwrite is real.
 * A readback of segment ``n`` reads ``pre + post + 1`` words from
@@ -64,19 +66,22 @@ pattern that the testbench drives.
 1.3 Unit tests
 --------------
 
-``model/test_amc_model.py`` holds 32 pytest checks; all 32 pass (run of
+``model/test_amc_model.py`` holds 33 pytest checks; all 33 pass (run of
 section 4). Each expected figure is worked out by hand in the test from
 the specification. They cover the address rule with and without rounding,
 circular pre-fill, triggers ignored before the pre-fill and after the
 first trigger, refusals by a full event FIFO and by a hold, the hold
-answer rules, the table entry layout, segment wrap and overwrite,
+answer rules, a strobe on the word where a hold is answered (S = 4 and
+S = 1), the table entry layout, segment wrap and overwrite,
 invalidation of the next entry, the single-segment record, a stop inside
 the post count, the byte rotation for ``o`` = 0, 1 and 31, the last output
 word taking word ``T + post``, a readback that wraps inside its segment,
 rejected settings, and the case file layout.
 
 A copy of the model without the rounding of ``q`` failed 5 of the tests,
-and a copy that wrote the two table entries in the other order failed 2.
+a copy that wrote the two table entries in the other order failed 2, and
+a copy that applied the strobe of the answer word before the answer
+failed 2.
 
 2. Case files
 =============
@@ -165,7 +170,7 @@ records              2       restart after a stop
 pre, post            0, 1    shortest segment
 ==================== ======= ===============================================
 
-The check explored 330,965 states in 29 s on two threads (run of
+The check explored 330,965 states in 32 s on two threads (run of
 section 4).
 
 It leaves out the DRAM, the scheduler's timing and the stale-offer cycle
@@ -186,7 +191,7 @@ segment. A readback asks only for a segment whose entry is valid, waits for
 the answers to fall before the next request, and a record starts only with
 no readback running. It checks that no word is stored into a segment while
 it is read back, that grant and refusal are never both 1, and that every
-request ends. With 3 segments and 2 pending events it explored 15,509
+request ends. With 3 segments and 2 pending events it explored 15,866
 states in under 1 s (run of section 4). It leaves out the words'
 addresses, the pre-fill and post counts beyond post = 1, and the stop
 acknowledgement, which the first model checks.
@@ -194,10 +199,10 @@ acknowledgement, which the first model checks.
 3.3 Decisions and findings
 --------------------------
 
-Two rules had to be decided, and each is a constant in its model. With the
-constant at 0 (the rule as the specification words it) the model finds
-the counterexample below; ``make -C model counterexamples`` confirms that
-both are still found.
+Two rules of the block specification (section 6.3) close races across the
+crossing, and each is a constant in its model. With the constant at 0
+(the rule left out) the model finds the counterexample below, and
+``make -C model counterexamples`` confirms that both are still found.
 
 * ``START_HANDSHAKE``. After a record start, STATUS.stopped and ``mdp_en``
   may trust a ``stop_ack`` left from the previous record. If CTRL.run is
@@ -207,13 +212,15 @@ both are still found.
   the record and stores word 0. The model's rule: from a record start the
   record manager keeps ``acq_run`` at 1 and ignores ``stop_ack`` until it
   has seen ``stop_ack`` = 0.
-* ``SAME_EDGE_RULE``. The ingress may answer a hold request at the same
-  ``aclk`` edge at which it accepts a trigger. If each decision uses the
-  state before the edge, the hold of segment ``c + 1`` is granted and the
-  trigger in segment ``c`` is accepted, and ``post`` words later the
-  ingress writes into the segment under readback. The model's rule (and the
-  reference model's): a trigger accepted at that edge counts for the
-  answer, so the hold is refused and the trigger remains accepted.
+* ``SAME_EDGE_RULE``. A trigger can arrive at the ``aclk`` edge at which
+  the ingress first sees a hold request. If only a granted hold blocks
+  triggers, the hold of segment ``c + 1`` is granted and the trigger in
+  segment ``c`` is accepted at that edge, and ``post`` words later the
+  ingress writes into the segment under readback. The model's rule (and
+  the reference model's): from that edge on, a trigger whose segment end
+  would enter the requested segment is refused. The answer is taken from
+  the state before the edge, so the hold is granted and the trigger is
+  refused.
 
 4. Running
 ==========
@@ -225,6 +232,6 @@ compiler, and writes its files to ``build/model/``. The model checker
 runs on four threads unless ``THREADS`` names another count.
 
 The figures of sections 1.3 and 3 come from one run of
-``make -C model all THREADS=2`` at commit ca8caa7 on 20 December 2026,
-with rumur 2025.02.02 from Debian: every step passed, both counterexamples
-were found, and the whole target took 39 s.
+``make -C model all THREADS=2`` on 22 December 2026, with rumur
+2025.02.02 from Debian. Every step passed, both counterexamples were
+found, and the whole target took 42 s.

@@ -4,7 +4,7 @@
 #
 # make all             unit tests, case check, both protocol models
 # make cases           rewrite tests/cases/*.hex from the model
-# make counterexamples the specification's literal rules must still fail
+# make counterexamples each protocol model without its rule must fail
 #
 # Needs python3 with pytest, rumur (Debian package) and a C compiler.
 
@@ -61,7 +61,7 @@ murphi: $(BUILD)/amc_events $(BUILD)/amc_hold
 	  echo "PASS $$model: $$(grep -E '^\s+[0-9]+ states' $(BUILD)/$$model.log)"; \
 	done
 
-# Literal rules
+# Counterexamples
 #
 # With the start handshake and the same-edge hold rule switched off, each
 # model must find its counterexample.

@@ -75,8 +75,9 @@ class Trigger:
 @dataclass(frozen=True)
 class Hold:
     """A hold request for `segment` answered at the edge of stored word
-    `request_word` and released before `release_word`. A trigger accepted
-    on `request_word` counts for the answer."""
+    `request_word` and released before `release_word`. The answer takes no
+    account of a strobe on `request_word`, and that strobe may not end its
+    segment into `segment`."""
 
     request_word: int
     segment: int
@@ -159,13 +160,15 @@ class _Ingress:
         self.record.addresses.append(address)
         return address
 
-    def offer_trigger(self, word, byte, address, fifo_full):
-        """Apply the trigger rules of specification section 5.3."""
+    def offer_trigger(self, word, byte, address, fifo_full, requested=None):
+        """Apply the trigger rules of specification section 5.3. `requested`
+        is the segment of a hold answered on this word."""
         if self.segment_words < self.geometry.pre:
             return
         if self.trigger is not None:
             return
-        if fifo_full or self.held_segment == self.next_segment():
+        blocked = self.next_segment() in (self.held_segment, requested)
+        if fifo_full or blocked:
             self.record.refused += 1
             return
         self.trigger = (word, address, byte)
@@ -220,10 +223,14 @@ def _release_holds(ingress, record, holds, word):
 
 
 def _answer_holds(ingress, record, holds, word):
+    """Answer the hold requested on `word` and return its segment."""
+    requested = None
     for index, hold in enumerate(holds):
         if hold.request_word == word:
             granted = ingress.request_hold(hold.segment)
             record.hold_granted[index] = granted
+            requested = hold.segment
+    return requested
 
 
 def run_record(geometry, word_count, triggers, holds=(), fifo_full_words=()):
@@ -240,9 +247,10 @@ def run_record(geometry, word_count, triggers, holds=(), fifo_full_words=()):
     for word in range(word_count):
         _release_holds(ingress, record, holds, word)
         address = ingress.store(word, sample_word(word))
+        requested = _answer_holds(ingress, record, holds, word)
         if word in strobes:
-            ingress.offer_trigger(word, strobes[word], address, word in full)
-        _answer_holds(ingress, record, holds, word)
+            ingress.offer_trigger(word, strobes[word], address, word in full,
+                                  requested)
         ingress.segment_words += 1
         ingress.position += 1
         ingress.close_segment_if_done(word)

@@ -124,16 +124,37 @@ def test_hold_refuses_triggers_into_held_segment():
     ]
 
 
-def test_trigger_wins_over_hold_on_same_word():
-    # The hold of segment 1 is answered on word 2, which also carries an
-    # accepted trigger: segment 0 will end into segment 1, so the hold is
-    # refused and the trigger stands.
+def test_hold_wins_over_trigger_on_answer_word():
+    # The hold of segment 1 is answered on word 2, the first word after the
+    # pre-fill, which also carries a strobe. Its trigger would end segment 0
+    # into segment 1, so it is refused and counted, and the hold is granted.
+    # Released before word 4, the strobe on word 4 (byte 9) is accepted and
+    # segment 0 ends after word 5.
     geometry = Geometry(segments=4, log2_size=5, pre=2, post=1)
-    hold = Hold(request_word=2, segment=1, release_word=5)
-    record = run_record(geometry, 5, strobes((2, 7)), holds=[hold])
+    hold = Hold(request_word=2, segment=1, release_word=4)
+    record = run_record(geometry, 6, strobes((2, 7), (4, 9)), holds=[hold])
+    assert record.hold_granted == [True]
+    assert record.refused == 1
+    assert record.accepted == [Trigger(4, 9)]
+    assert record.events == [
+        SegmentEvent(last_word=5, segment=0, trigger_address=4,
+                     trigger_byte=9),
+    ]
+    assert record.table[0] == 0x89000004
+    assert record.table[1] == 0
+
+
+def test_answer_word_refuses_trigger_into_refused_segment():
+    # With S = 1 the hold of segment 0 is refused, since segment 0 is being
+    # written. The strobe on the answer word would still end segment 0 into
+    # the requested segment, so it is refused and counted. The strobe on
+    # word 3 follows the answer and is accepted.
+    geometry = Geometry(segments=1, log2_size=5, pre=1, post=1)
+    hold = Hold(request_word=2, segment=0, release_word=3)
+    record = run_record(geometry, 5, strobes((2, 0), (3, 5)), holds=[hold])
     assert record.hold_granted == [False]
-    assert record.refused == 0
-    assert record.table[0] == 0x87000002
+    assert record.refused == 1
+    assert record.accepted == [Trigger(3, 5)]
 
 
 def test_hold_of_current_or_armed_next_segment_is_refused():

@@ -12,9 +12,11 @@ const
   SEGMENTS: 3;
   EVENTS: 2;          -- segment ends not yet applied to the table
 
-  -- 1: a trigger accepted at the edge where the ingress answers a hold
-  -- counts for that answer. 0: both decisions use the state before the
-  -- edge, as the specification leaves it.
+  -- 1: at the edge where the ingress first sees a hold request, a trigger
+  -- that would end its segment into the requested segment is refused.
+  -- 0: only a granted hold blocks triggers, so that edge can grant the
+  -- hold and accept the trigger. Either way the answer takes the segment
+  -- and trigger state from before the edge.
   SAME_EDGE_RULE: 1;
 
 type
@@ -90,15 +92,15 @@ end;
 
 -- Ingress hold answer (specification section 6.3)
 
-function refuse_hold(segment: seg_t; armed: boolean): boolean;
+function refuse_hold(segment: seg_t; current: seg_t; armed: boolean): boolean;
 begin
   if !a_running then
     return false;
   endif;
-  if segment = a_seg then
+  if segment = current then
     return true;
   endif;
-  return armed & segment = (a_seg + 1) % SEGMENTS;
+  return armed & segment = (current + 1) % SEGMENTS;
 end;
 
 
@@ -171,6 +173,7 @@ var
   run_seen: boolean;
   req_seen: boolean;
   blocked: boolean;
+  seg_before: seg_t;
   armed_before: boolean;
   old_grant: boolean;
   old_refuse: boolean;
@@ -178,9 +181,10 @@ begin
   run_seen := a_run.stage2;
   req_seen := a_req.stage2;
   blocked := false;
-  if a_grant then
+  if a_grant | (SAME_EDGE_RULE = 1 & req_seen & !a_refuse) then
     blocked := m_seg = (a_seg + 1) % SEGMENTS;
   endif;
+  seg_before := a_seg;
   armed_before := a_armed;
   sample(a_run, m_run, late_run);
   sample(a_req, m_req, late_req);
@@ -200,11 +204,7 @@ begin
   old_grant := a_grant;
   old_refuse := a_refuse;
   if req_seen & !a_grant & !a_refuse then
-    if SAME_EDGE_RULE = 1 then
-      a_refuse := refuse_hold(m_seg, a_armed);
-    else
-      a_refuse := refuse_hold(m_seg, armed_before);
-    endif;
+    a_refuse := refuse_hold(m_seg, seg_before, armed_before);
     a_grant := !a_refuse;
   elsif !req_seen then
     a_grant := false;

@@ -42,7 +42,9 @@ clear in consecutive accesses in either order, a STATUS read right after
 an ignored write, a reset of the ``mclk`` domain alone with the flag set
 and an access in the first cycle after it, the ID value of each release,
 the timer reload, reads of the timing registers after an ignored write,
-or a DCMD write.
+or a DCMD write. Four faults of release 2.2, found with directed tests at
+the ports against the ports and registers document, the block
+specification and JEDEC DDR3, carry C-1 to C-4; revision C mends them.
 Findings that the project raised itself carry P- numbers.
 
 Severity: high (data loss, wrong data or a hang), medium (a missed target),
@@ -421,11 +423,14 @@ The following table gives each finding, its fix and its answer.
        DFI_T write can change tphy_wrlat for bursts whose data has not
        left.
      - medium
-     - None in ECO 2, whose rule tests sched_en alone as specified. The
-       ports and registers document (section 6.2) now says that a write
-       taken while commands or data are in flight acts on them, as in
-       revision B, so software waits for the scheduler to drain.
-     - none; listed open in the ECO 2 document
+     - None in ECO 2 or revision C, whose rule tests sched_en alone as
+       specified. The ports and registers document (section 6.2) gives
+       the number of ``mclk`` cycles after the DFI_CTRL write that clears
+       sched_en by which no command, data transfer or tRFC of the
+       scheduler is left, from the timing fields (42 at the reset
+       values). Software waits that many cycles, and a timing write
+       before then is not supported.
+     - documents (the bound, derived from the scheduler's RTL)
    * - E2-3
      - The floorplan check and the chain flush leave spare flops out of
        their counts; a spare flop on a chain would make a chain one flop
@@ -452,9 +457,11 @@ The following table gives each finding, its fix and its answer.
        flight, not for a refresh: a command can follow a REF by less than
        tRFC.
      - medium
-     - Not checked against the RTL and not changed by ECO 2, which leaves
-       DCMD as revision B has it; listed open.
-     - none
+     - Not changed by ECO 2. Revision C closes it: a direct command
+       waits until the bank timers and the refresh-cycle timer allow a
+       command on phase 0 (C-2; ports and registers document, section
+       6.2).
+     - bench run ``registers,guard,dcmd``
    * - E2-6
      - ID[7:4] was called the base-layer revision, but layouts r100 and
        r111 of revision B differ in their base layers and would read the
@@ -463,6 +470,51 @@ The following table gives each finding, its fix and its answer.
      - ID[7:4] is the design (RTL) revision and ID[3:0] the metal
        revision on it (ports and registers document, section 6.3).
      - bench ``registers`` and ``guard`` (ID read)
+   * - C-1
+     - A granted readback waits for good. In state RB_EVENTS the record
+       manager counts every release down, also with no event pending, so
+       the release of an event written after the events were counted
+       takes the count from 0 to 15. With the writer parked before the
+       held segment no such release follows: STATUS stays at running,
+       rb_busy and rb_held, and no record or readback starts until a
+       reset (256 segments of 128 words, a trigger on every word, a
+       readback of LAST_SEG + 10 to 22 after more than one lap).
+     - high
+     - Revision C counts a release down only while events are pending
+       (spec 6.1).
+     - bench run ``hold,readback_end``
+   * - C-2
+     - A DCMD written right after sched_en falls waits only for the run
+       queue and the command stages: an MRS follows a REF by 30 tCK with
+       tRFC = 300, and another goes out before the last WRA's write data
+       and 15 tCK before its auto-precharge has ended (E2-5).
+     - high
+     - Revision C holds a direct command until the bank timers and the
+       refresh-cycle timer allow a command on phase 0 and the data path
+       has no word or read in flight. STATUS.dcmd_busy covers the wait
+       (ports and registers document, section 6.2).
+     - bench run ``registers,guard,dcmd``
+   * - C-3
+     - STATUS.stopped reads 1 for one cycle at the end of each read run,
+       after its RDA and before its read data: the data path counts a
+       read only from the edge after its RD is on the DFI, and the
+       scheduler's busy has fallen in that cycle.
+     - low
+     - The data path's busy counts a read from the cycle in which its RD
+       is on the DFI, for STATUS.stopped, the ``mclk`` gate and the record
+       start alike (spec 5.7, 10.2).
+     - bench run ``restart,stopped_reads``
+   * - C-4
+     - The stop acknowledgement rises one aclk edge (16 ns) after the
+       write FIFOs' last Gray pointer change. A write pointer path more
+       than about 4 ns slower than the stop's, within the 12 ns bound,
+       lets STATUS.stopped rise and the ``mclk`` gate shut before the last
+       word is visible. Later records store words at wrong addresses.
+     - medium
+     - The ingress raises the acknowledgement at the fourth idle aclk
+       edge, 32 ns after the last pointer change, which exceeds the
+       12 ns bound (spec 5.7, 8).
+     - bench-meta run with the write pointer's crossing 6 ns late
    * - B-1
      - Only the event FIFO's release synchroniser moves to free aclk in
        the plan of revision B; if the full flag or a register after the

@@ -379,7 +379,18 @@ tphy_wrdata   none           0      0                  write data on the ``wrdat
 The DRAM timing parameters (CL, CWL, tRCD, tRP, tRAS, tRC, tWR, tWTR,
 tRTP, tRRD, tFAW, tRFC, tREFI) are fields of DRAM_T0 to DRAM_T2, also in
 DRAM clocks, with reset values of the DDR3-800 set at tCK = 3 ns. The
-ports and registers document, section 6.1, gives their fields.
+ports and registers document, section 6.1, gives their fields. The block
+supports timing sets with tRAS <= tRCD + CWL + 4 + tWR, which every DDR3
+speed bin at tCK 3 ns meets. A write run's auto-precharge relies on it,
+since a WRA can follow its ACT by tRCD and JEDEC gives the tRAS lockout
+for reads only.
+
+Once sched_en has been cleared, runs decided before it fell still issue
+their commands and data. A timing write must act no sooner than the
+number of ``mclk`` cycles that the ports and registers document, section
+6.2, derives from the timing fields (42 at the reset values), counted
+from the edge at which the DFI_CTRL write that clears sched_en acts. An
+earlier timing write is not supported.
 
 7.3 DRAM bring-up
 -----------------
@@ -396,12 +407,19 @@ order, on both channels at once:
 4. Set DFI_CTRL.init_start, wait until both bits of
    STATUS.init_complete (one a channel) are 1, then clear init_start.
 5. Issue the mode-register writes (MR2, MR3, MR1, MR0) and the ZQ
-   calibration through DCMD, each once STATUS.dcmd_busy = 0.
+   calibration through DCMD, each once STATUS.dcmd_busy = 0. The block
+   holds each command until its channel has no run, write data, read
+   return, write recovery, precharge or tRFC left, and dcmd_busy stays 1
+   until the command has gone out. JEDEC's waits after a command (tMRD,
+   tMOD, tZQinit) are software's.
 6. Set DFI_CTRL.sched_en (and odt_en where the board needs ODT). Refresh
    and traffic start.
 
 DRAM_T0 to DFI_T and DCMD act only while sched_en = 0 (ports and
-registers document, section 6.2).
+registers document, section 6.2). To send a DCMD in service, software
+clears sched_en and writes DCMD, which waits in the block as in step 5.
+To change timings in service, it also waits the cycles of section 7.2
+after clearing sched_en.
 
 8. Registers
 ============
@@ -413,8 +431,8 @@ acknowledged one cycle sooner; a master that waits for ``reg_ack``, as
 the protocol asks, needs no change, and one that counts cycles must count
 one more. The ports and registers document gives the protocol in section
 3, the register map in section 6.1 and the rules where requests meet in
-section 6.2, where a second DCMD write at the fastest rate is now
-accepted.
+section 6.2, where a second DCMD write to idle channels at the fastest
+rate is accepted.
 
 9. Test
 =======
@@ -764,7 +782,30 @@ Chain list                   mclk chain 4 one flop longer (1,735), the
                              ``u_regs.dcmd_address[11]``
 ============================ ==============================================
 
-13. Open points
+13. Revision C (release 3.0)
+============================
+
+Revision C is revision B's RTL with ECO 2's change made in the RTL and
+four faults mended (design review document, C-1 to C-4). Against release
+2.2 the chip sees these changes:
+
+* ID reads 0x414D4330: design revision 3, metal revision 0 (ports and
+  registers document, section 6.3).
+* A direct command (DCMD) waits until its channel has no run, write
+  data, read return, write recovery, precharge or tRFC left, and
+  STATUS.dcmd_busy stays 1 meanwhile (ports and registers document,
+  section 6.2). On idle channels, as in the bring-up of section 7.3, it
+  goes out in the same slot as in release 2.2.
+* STATUS.stopped stays 0 until the read data of each read run have
+  returned.
+* A granted readback ends whatever events the ingress writes after the
+  grant. Release 2.2 can wait in such a readback until a reset (design
+  review document, C-1).
+* The ingress acknowledges a stop one ``aclk`` period (16 ns) later.
+* The layout is new (r114) on release 2.1's die, pins and pin order, so
+  every mask changes, and the hand-off views are written again.
+
+14. Open points
 ===============
 
 * The chip's bump map is not known; the IR figure assumes a feed on every

@@ -65,7 +65,11 @@ chain 7 on ``dclk`` (block specification, section 9).
 ==============
 
 A word is taken at each rising ``aclk`` edge where ``samp_valid`` = 1 and a
-record is running. Word bytes 0 to 15 (``samp_data[127:0]``) go to channel 0
+record is running. A record takes the words sampled from the fourth
+``aclk`` edge after the ``mclk`` edge at which it starts (one edge before
+STATUS.stopped falls), or from the fifth where the run level's
+synchroniser resolves late, until its stop (block specification, section
+5.7). Word bytes 0 to 15 (``samp_data[127:0]``) go to channel 0
 and bytes 16 to 31 to channel 1. ``trig_strobe`` counts only with
 ``samp_valid`` = 1; it marks byte ``trig_offset`` of that word as the trigger
 sample. The trigger rules are in the block specification, section 5.3.
@@ -172,8 +176,9 @@ nearest end of the range.
 Read data: for a RD at ``c``, ``rddata_en`` is 1 on phases
 ``c + trddata_en`` to ``c + trddata_en + 3``. The PHY returns the bursts in
 command order on the phases where ``rddata_valid`` = 1, 32 bits a phase,
-chunk 0 first, at most ``tphy_rdlat`` DRAM clocks after ``rddata_en``.
-Valid phases need not be contiguous.
+chunk 0 first. The PHY returns a chunk no earlier than the ``mclk`` cycle
+after its ``rddata_en`` phase and at most ``tphy_rdlat`` DRAM clocks after
+it. Valid phases need not be contiguous.
 
 ``cke``, ``reset_n`` and ``init_start`` follow the DFI_CTRL register on all
 phases. ``odt`` is 1 on all phases of every slot from a write run's first WR
@@ -197,7 +202,8 @@ Addr   Name         Acc  Fields (reset)
 0x04   CTRL         RW   [0] run (0), [1] single (0)
 0x08   STATUS       RO   [0] stopped, [1] running, [2] clearing, [3] rb_busy,
                          [4] rb_held, [5] rb_refused, [6] rb_uncaptured,
-                         [8:7] init_complete, [9] dcmd_busy,
+                         [7] init_complete of channel 0,
+                         [8] init_complete of channel 1, [9] dcmd_busy,
                          [10] timing_ignored (release 2.2 on; section 6.2)
 0x0C   REC_GEOM     RW   [7:0] segments - 1 (0), [12:8] segment log2 k (10)
 0x10   REC_PRE      RW   [23:0] pre-trigger words (16)
@@ -223,11 +229,18 @@ Addr   Name         Acc  Fields (reset)
 Reading a WO register returns 0. RB_CTRL reads back the last segment
 written, with bit 8 = 0.
 
+STATUS.running is 1 from the edge at which the record manager sees the
+ingress acknowledge the record start (block specification, section 6.3).
+It falls two edges after a stop acts (section 5.7 of that document), or
+one edge after LAST_SEG shows the last segment of a single record. It is
+never 1 together with STATUS.stopped.
+
 6.2 Rules where requests meet
 -----------------------------
 
 * REC_GEOM, REC_PRE and REC_POST are copied when a record starts; writes
-  during a record act at the next record.
+  during a record act at the next record. A readback uses the settings
+  copied at the start of the record that wrote the segment.
 * DRAM_T0 to DFI_T act at once, and from release 2.2 only while
   DFI_CTRL.sched_en = 0. A write to one of them that acts (section 3)
   while sched_en = 1, as the register holds it before that edge, is
@@ -241,10 +254,21 @@ written, with bit 8 = 0.
   timer. No other access sets it: not a DCMD write ignored with
   sched_en = 1, nor a write to a read-only or reserved address. The rule
   tests sched_en alone: a write taken after sched_en falls acts at once,
-  also on commands and data of a run still in flight, so software lets
-  the scheduler drain before it changes the timings. Releases 1.0 to 2.1
-  take every such write, and with sched_en = 1 a change can break DRAM
-  timing there.
+  also on commands and data of a run still in flight. Releases 1.0 to
+  2.1 take every such write, and with sched_en = 1 a change can break
+  DRAM timing there.
+* No command, data transfer or tRFC of the scheduler is left ``N``
+  ``mclk`` cycles after the edge at which the DFI_CTRL write that clears
+  sched_en acts, with the fields in DRAM clocks (tphy_wrlat and
+  trddata_en as they act, section 5)::
+
+    W = max(tRC, tRAS + tRP, CWL + 4 + tWR + tRP, tRTP + tRP,
+            CWL + 4 + tWTR, CL + 6 - CWL, tRRD, tFAW)
+    N = ceil((48 + max(tRFC, W) + W + 2 tRCD
+              + max(W, tphy_wrlat + 4, trddata_en + tphy_rdlat + 4)) / 4)
+
+  ``N`` is 42 at the reset values. A timing write that acts before then
+  is not supported.
 * At the register port's fastest rate (one access every three cycles), a
   DFI_CTRL write that sets sched_en to 1 and a timing write in the next
   access: the timing write acts with sched_en = 1, so it is ignored and
@@ -255,17 +279,27 @@ written, with bit 8 = 0.
   an ignored timing write leaves the flag at 1, and an ignored timing
   write then a DFI_CTRL write leaves it at 0. No access can both set and
   clear the flag, since each acts on one address.
-* DCMD issues one command on each selected channel at phase 0, in the
-  slot that begins two edges after the edge at which the write acts
-  (section 3) once no run is in flight, and only while DFI_CTRL.sched_en = 0. With
-  sched_en = 1 it is ignored. STATUS.dcmd_busy is 1 from the edge after
-  the one at which the write acts until the edge that begins the
-  command's slot. A DCMD write that acts while dcmd_busy = 1 is ignored.
-  At the register port's fastest rate (one access every three cycles) a
-  second DCMD write, with no run in flight, acts after the first command
-  is issued and is therefore accepted, and a STATUS read in its place
-  returns dcmd_busy = 0. Release 1.1, one cycle faster, ignored the
-  second write.
+* DCMD issues one command on each selected channel at phase 0, only
+  while DFI_CTRL.sched_en = 0. With sched_en = 1 it is ignored. A
+  channel's command waits until no run is in flight on that channel, its
+  data path holds no write word and no read whose data have not
+  returned, every bank is precharged with tRP met (after a write's data
+  and tWR or a read's tRTP, and after tRAS + tRP and tRC from its ACT),
+  and tRFC has passed since the last REF. The command goes out in the
+  slot that begins one edge after the first cycle, from the edge after
+  the write acts (section 3), in which the channel has no run or command
+  left before the DFI, its data path was idle in the cycle before, and
+  the bank and refresh timers allow a command on phase 0 of that slot.
+  On an idle channel this is the slot that begins two edges after the
+  edge at which the write acts. STATUS.dcmd_busy is 1 from the edge after
+  the one at which the write acts until the edge that begins the slot of
+  the last selected channel's command. A DCMD write that acts while
+  dcmd_busy = 1 is ignored. A DCMD write in the access after a DFI_CTRL
+  write that clears sched_en is taken and waits as above. At the register
+  port's fastest rate (one access every three cycles) a second DCMD write
+  to idle channels acts after the first command is issued and is
+  therefore accepted, and a STATUS read in its place returns
+  dcmd_busy = 0. Release 1.1, one cycle faster, ignored the second write.
 * Writing CTRL.run = 1 while the block is not stopped, or while a readback
   or the segment-table clear runs, is remembered: the record starts once
   all three have ended. Writing run = 0 before the record starts cancels it.
@@ -287,7 +321,9 @@ written, with bit 8 = 0.
   of STATUS that returned stopped = 0 (following one that returned
   stopped = 1) returns the new record's count; so does any read taken
   after STATUS has been read with running = 1. Note that a readback's read
-  runs also hold stopped at 0 while no record runs.
+  runs also hold stopped at 0 while no record runs, until their read data
+  have returned: a channel counts a read from the cycle in which its RD
+  is on the DFI.
 * Release 1.1 cleared the reading with the count itself: the clear could
   change many bits of the Gray code at once, and a read in the four
   ``mclk`` cycles after STATUS.running rose could return a mix of the old
@@ -300,11 +336,12 @@ written, with bit 8 = 0.
 ------------------
 
 ID[31:8] reads 0x414D43 ("AMC" in ASCII). From release 2.2, ID[7:4]
-gives the design revision of the RTL (2 for revision B) and ID[3:0] the
-metal revision on that design's layout (1 for ECO 2). Releases 1.0 to
-2.1 read 0x01 in ID[7:0], which follows neither field, so software tells
-them apart only from release 2.2 on. The following table gives the value
-that each release reads.
+gives the design revision of the RTL (2 for revision B, 3 for revision
+C) and ID[3:0] the metal revision on that design's layout (0 for the
+design's own layout, 1 for ECO 2). Releases 1.0 to 2.1 read 0x01 in
+ID[7:0], which follows neither field, so software tells them apart only
+from release 2.2 on. The following table gives the value that each
+release reads.
 
 ======= ============================= ==========
 Release Layout                        ID
@@ -315,6 +352,7 @@ Release Layout                        ID
 2.0     revision B, layout r100       0x414D4301
 2.1     revision B, layout r111       0x414D4301
 2.2     ECO 2 on r111                 0x414D4321
+3.0     revision C, layout r114       0x414D4330
 ======= ============================= ==========
 
 7. Reset
@@ -349,7 +387,10 @@ reset, two of its edges after ``rst_n`` rises, and the other domains stay
 in reset until their clocks run.
 
 A request presented in the first cycle after a domain leaves reset is
-served: a register access is acknowledged, a sample word is taken if a
-record runs, and a readback beat is offered once data exist. After reset
+served: a register access is acknowledged, and a readback beat is offered
+once data exist. Where a record has started while the ``aclk`` domain was
+in reset, the sample port takes the words sampled from the fourth
+``aclk`` edge after the edge at which that domain leaves reset (the
+sixth after ``rst_n`` rises). After reset
 the segment table is cleared (256 ``mclk`` cycles, STATUS.clearing = 1)
 before a record or a readback can start.

@@ -232,6 +232,6 @@ compiler, and writes its files to ``build/model/``. The model checker
 runs on four threads unless ``THREADS`` names another count.
 
 The figures of sections 1.3 and 3 come from one run of
-``make -C model all THREADS=2`` on 22 December 2026, with rumur
-2025.02.02 from Debian. Every step passed, both counterexamples were
-found, and the whole target took 42 s.
+``make -C model all THREADS=2`` at commit 1033115 on 22 December 2026,
+with rumur 2025.02.02 from Debian. Every step passed, both counterexamples
+were found, and the whole target took 42 s.

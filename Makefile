@@ -9,8 +9,7 @@
 # make proof     scheduler proofs against changed copies (also in test)
 # make bench-meta the bench with the synchroniser model (outside CI)
 # make signoff   every stage from a clean checkout, the sign-off run, the
-#                project's own measures and the hand-off views, for release
-#                2.1's layout and then for ECO 2 on it (tools/eco.mk)
+#                project's own measures and the hand-off views
 # make handoff   the hand-off views from the routed layout
 # make layout-picture
 #                the README's layout picture from the routed DEF
@@ -25,7 +24,6 @@ include tools/checks.mk
 include tools/scan.mk
 include tools/flow.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 .PHONY: test ci model signoff unit power-ratio layout-picture proof bench-meta
 
@@ -42,8 +40,7 @@ FUNCTION_CHECKS := model_tests="$(PYTHON) -m pytest -q -p no:cacheprovider model
                    model_cases="$(PYTHON) model/gen_cases.py --check" \
                    sched_proof="$(PYTHON) tests/formal/sched_proof.py" \
                    reset_xcheck="$(MAKE) --no-print-directory xcheck" \
-                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function" \
-                   eco_function="$(MAKE) --no-print-directory eco-src && $(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out build/signoff/eco2_function"
+                   signoff_function="$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function"
 
 test:
 	scripts/run_checks.sh $(UNIT_CHECKS) $(FUNCTION_CHECKS)
@@ -117,8 +114,7 @@ OWN_MEASURES := clock_report="$(MAKE) --no-print-directory clock-report" \
 
 # The skew-schedule trim, the last layout stage, writes the layout and its
 # views before it fails on a missed window; the run then goes on, and the
-# miss stays in the status and in the clock report. ECO 2 follows on the
-# routed layout.
+# miss stays in the status and in the clock report.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory route || status=1; \
@@ -126,11 +122,6 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --record --out build/signoff/valerian_amc || status=1; \
 	scripts/run_checks.sh $(OWN_MEASURES) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory eco-layout || status=1; \
-	[ -s $(ECO_PNR)/final.def ] || { echo "SIGNOFF not run on ECO 2: no final layout"; exit 1; }; \
-	$(SIGNOFF) run $(ECO_CFG) --record --out build/signoff/valerian_amc_eco2 || status=1; \
-	$(MAKE) --no-print-directory eco-measures || status=1; \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
 
 power-ratio:

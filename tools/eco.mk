@@ -1,7 +1,10 @@
 # ==========================================================================
 # eco.mk : ECO 2, guarded timing registers, on release 2.1's layout
 # ==========================================================================
-# Included by the Makefile at the project's root; paths count from there.
+# Release 2.2's make include. It runs at commit a1b33fd, whose Makefile
+# includes it and whose rtl/ and tb/ are revision B's; revision C carries
+# the change in its RTL, so the Makefile no longer includes this file.
+# Paths count from the project's root.
 # Targets: eco-src (patched RTL and bench), eco-synth, eco-patch, eco-layout,
 # eco-equiv (the ECO netlist against the patched RTL), eco-guard (the
 # directed run on revision B's and the patched RTL, with and without the

@@ -128,7 +128,7 @@ module amc_wfifo
   // A read pointer two edges older than the synchroniser's only makes
   // full more cautious, so the contract holds, and the ingress's word
   // decision starts at a flop. The gate closes only after wr_en has been 0
-  // for three edges, so while it is closed the free edges see the level
+  // for five edges, so while it is closed the free edges see the level
   // of the stored words alone.
   logic [PTR_W-1:0] wptr_next;
 

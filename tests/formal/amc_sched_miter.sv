@@ -36,7 +36,8 @@ module amc_sched_miter
   input  logic              rd_run_valid,
   input  logic [ADDR_W-1:0] rd_run_addr,
   input  logic [2:0]        rd_run_len,
-  input  logic              ret_room
+  input  logic              ret_room,
+  input  logic              dfi_busy
 );
 
   // Every output of one copy, packed into one vector: dcmd_busy,
@@ -81,6 +82,7 @@ module amc_sched_miter
     .rd_claim     (out_ref[5]),
     .rd_claim_len (out_ref[8:6]),
     .ret_room     (ret_room),
+    .dfi_busy     (dfi_busy),
     .fetch        (out_ref[9]),
     .wr_issue     (out_ref[10]),
     .rd_issue     (out_ref[11]),
@@ -118,6 +120,7 @@ module amc_sched_miter
     .rd_claim     (out_alt[5]),
     .rd_claim_len (out_alt[8:6]),
     .ret_room     (ret_room),
+    .dfi_busy     (dfi_busy),
     .fetch        (out_alt[9]),
     .wr_issue     (out_alt[10]),
     .rd_issue     (out_alt[11]),

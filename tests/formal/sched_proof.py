@@ -28,6 +28,7 @@
 
 import argparse
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -99,6 +100,25 @@ CASES = [
 # --------------------------------------------------------------------------
 # Steps
 # --------------------------------------------------------------------------
+def check_miter_ports():
+    """Every port of the scheduler is connected in both copies.
+
+    A port that the miter leaves open is a free input of each copy on its
+    own, so the copies would differ for that reason alone.
+    """
+    text = (RTL / "amc_sched.sv").read_text()
+    start = text.index("module amc_sched\n")
+    header = text[start:text.index(");", start)]
+    ports = re.findall(r"^\s*(?:input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header, re.M)
+    if not ports:
+        raise RuntimeError("no port of amc_sched found")
+    miter = MITER.read_text()
+    for port in ports:
+        found = len(re.findall(r"\." + port + r"\s*\(", miter))
+        if found != 2:
+            raise RuntimeError(f"port {port} of amc_sched connected {found} times in the miter, 2 expected")
+
+
 def write_changed_copy(change, path):
     """Apply the text change to amc_sched.sv and rename the module."""
     text = (RTL / "amc_sched.sv").read_text()
@@ -199,6 +219,13 @@ def main():
     if not cases:
         print(f"no case named {args.only}")
         print("0 passed, 1 failed")
+        return 1
+
+    try:
+        check_miter_ports()
+    except (RuntimeError, ValueError, OSError) as error:
+        print(f"PROOF miter: {error}")
+        print(f"0 passed, {len(cases)} failed")
         return 1
 
     passed = 0

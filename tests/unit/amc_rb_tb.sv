@@ -12,6 +12,7 @@ module amc_rb_tb;
   localparam longint WATCHDOG_NS   = 20_000_000;
   localparam int     RUN_LIMIT     = 20_000;      // mclk cycles for one readback
   localparam int     WORD_COUNTS[5] = '{1, 2, 7, 8, 33};
+  localparam logic [31:0] ID_EXPECTED = 32'h414D_4330;
 
   logic mclk   = 1'b0;
   logic dclk   = 1'b0;
@@ -327,6 +328,8 @@ module amc_rb_tb;
   logic        st_rb_held       = 1'b0;
   logic        st_rb_refused    = 1'b0;
   logic        st_rb_uncaptured = 1'b0;
+  logic        timing_ignored_expected = 1'b0;
+  int          timing_guarded_seen     = 0;
   logic [8:0]  st_last_seg      = '0;
   logic [1:0]  init_complete    = '0;
   logic        rec_start        = 1'b0;
@@ -422,6 +425,7 @@ module amc_rb_tb;
       rw_mask[a]  = '0;
       rw_value[a] = '0;
     end
+    timing_ignored_expected = 1'b0;
     rw_mask[8'h04] = 32'h0000_0003;
     rw_mask[8'h0C] = 32'h0000_1FFF;
     rw_mask[8'h10] = 32'h00FF_FFFF;
@@ -498,7 +502,7 @@ module amc_rb_tb;
   end
 
   function automatic logic [31:0] expected_status();
-    return {22'b0, dcmd_busy0 | dcmd_busy1, init_complete, st_rb_uncaptured, st_rb_refused,
+    return {21'b0, timing_ignored_expected, dcmd_busy0 | dcmd_busy1, init_complete, st_rb_uncaptured, st_rb_refused,
             st_rb_held, st_rb_busy, st_clearing, st_running, st_stopped};
   endfunction
 
@@ -507,7 +511,7 @@ module amc_rb_tb;
       return rw_value[addr];
     end
     case (addr)
-      8'h00:   return 32'h414D_4301;
+      8'h00:   return ID_EXPECTED;
       8'h08:   return expected_status();
       8'h1C:   return {16'b0, drops_read};
       8'h20:   return {16'b0, refused_read};
@@ -617,14 +621,22 @@ module amc_rb_tb;
   task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
     bit dcmd_taken;
     bit start_expected;
+    bit timing_guarded;
 
     dcmd_taken     = (addr == ADDR_DCMD) && !rw_value[ADDR_DFI_CTRL][3] && !dcmd_busy0 && !dcmd_busy1;
     start_expected = (addr == ADDR_RB_CTRL) && data[8];
+    timing_guarded = (addr inside {8'h30, 8'h34, 8'h38, 8'h3C}) && rw_value[ADDR_DFI_CTRL][3];
 
     reg_access(1'b1, addr, data);
     check(ack_rdata == '0, $sformatf("write %02h returned data %h", addr, ack_rdata));
 
-    if (rw_mask[addr] != '0) begin
+    if (addr == ADDR_DFI_CTRL) begin
+      timing_ignored_expected = 1'b0;
+    end else if (timing_guarded) begin
+      timing_ignored_expected = 1'b1;
+      timing_guarded_seen++;
+    end
+    if (rw_mask[addr] != '0 && !timing_guarded) begin
       rw_value[addr] = data & rw_mask[addr];
     end
     if (dcmd_taken) begin
@@ -948,6 +960,7 @@ module amc_rb_tb;
           $sformatf("dcmd_valid1 pulsed %0d times, expected %0d", dcmd1_seen, dcmd1_expected));
     check(dcmd0_expected >= 3 && dcmd1_expected >= 3 && rb_starts_expected >= 2,
           "too few command pulses exercised");
+    check(timing_guarded_seen >= 3, $sformatf("timing writes with sched_en = 1 only %0d", timing_guarded_seen));
     check(t_changes_seen >= 3, $sformatf("DRAM timing words changed only %0d times", t_changes_seen));
     check(port_requests == reg_accesses,
           $sformatf("%0d requests reached the register file, %0d were made", port_requests, reg_accesses));
@@ -984,7 +997,7 @@ module amc_rb_tb;
     @(negedge mclk);
     check(!reg_ack, "first request after reset acknowledged in the first cycle");
     @(negedge mclk);
-    check(reg_ack && reg_rdata == 32'h414D_4301, "first request after reset not served");
+    check(reg_ack && reg_rdata == ID_EXPECTED, "first request after reset not served");
     reg_accesses++;
     reg_req = 1'b0;
     @(negedge dclk);

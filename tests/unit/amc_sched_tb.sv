@@ -4,8 +4,9 @@
 //
 // Drives amc_sched alone. A model of the record manager offers write runs
 // (section 5.2 addresses, runs of section 10.2) and read runs; a fixed
-// latency model answers ret_room. A DDR3 command checker holds every
-// command on the bus to the programmed timing registers, and a scoreboard
+// latency model answers ret_room, and a data path model dfi_busy. A DDR3
+// command checker holds every command on the bus to the programmed timing
+// registers, direct commands to the rules of a DCMD, and a scoreboard
 // checks that each offered word is written once, in order, and each read
 // word read once, in order. Scenarios run one after another, each from
 // reset, and the bench ends with one BENCH PASS or BENCH FAIL line.
@@ -27,6 +28,8 @@ module amc_sched_tb;
   localparam int  STALL_LIMIT = 3000;    // mclk without a column while work waits
   localparam int  MAX_ERRORS  = 20;
   localparam int  STRESS_REFI = 64;      // tREFI near tRFC: refreshes fall behind, the forced path runs
+  localparam int  WRLAT       = 8;       // tphy_wrlat of the data path model, tCK
+  localparam int  DCMD_LIMIT  = 400;     // mclk a direct command may wait
 
   // DRAM timing set, in tCK
   typedef struct {
@@ -73,6 +76,7 @@ module amc_sched_tb;
   logic              rd_claim;
   logic [2:0]        rd_claim_len;
   logic              ret_room;
+  logic              dfi_busy;
   logic              fetch;
   logic              wr_issue;
   logic              rd_issue;
@@ -117,6 +121,7 @@ module amc_sched_tb;
     .rd_claim     (rd_claim),
     .rd_claim_len (rd_claim_len),
     .ret_room     (ret_room),
+    .dfi_busy     (dfi_busy),
     .fetch        (fetch),
     .wr_issue     (wr_issue),
     .rd_issue     (rd_issue),
@@ -164,7 +169,11 @@ module amc_sched_tb;
   int  arrive_phase;
   bit  stop_ack;          // arrivals over: a run is cut to the visible words
   int  max_backlog;       // most words waiting in the write FIFO
+  bit  offers_held;       // no run offered beyond the ones below
+  int  wr_hold_at;        // words that may still be offered while held
+  int  rd_hold_at;
   bit  wr_claim_prev;
+  bit  sched_en_prev;     // sched_en at the edge before, where a claim is decided
 
   // Addresses of section 5.2 with random segment lengths
   task automatic make_words(input int count, input int seg_log2, input int seg_num,
@@ -210,6 +219,9 @@ module amc_sched_tb;
         len   = visible - i;
         valid = 1'b1;
       end
+      if (offers_held && (i + len > wr_hold_at)) begin
+        valid = 1'b0;
+      end
     end
   endtask
 
@@ -246,8 +258,16 @@ module amc_sched_tb;
       if (len > n_reads - i) begin
         len = n_reads - i;
       end
-      valid = 1'b1;
+      valid = !offers_held || (i + len <= rd_hold_at);
     end
+  endtask
+
+  // Offers stop after the runs offered or claimed now, which stay as the
+  // interface keeps them (section 10.2)
+  task automatic hold_offers();
+    wr_hold_at  = claimed + (wr_claim ? int'(wr_claim_len) : (wr_run_valid ? int'(wr_run_len) : 0));
+    rd_hold_at  = rd_claimed + (rd_claim ? int'(rd_claim_len) : (rd_run_valid ? int'(rd_run_len) : 0));
+    offers_held = 1'b1;
   endtask
 
   // ------------------------------------------------------------------------
@@ -256,6 +276,14 @@ module amc_sched_tb;
 
   int  ret_due [$];
   int  ret_fifo;
+
+  // ------------------------------------------------------------------------
+  // Data path model: busy from a fetch until the word's data have left the
+  // DFI (WR two cycles after the fetch, data tphy_wrlat + 3 tCK after the
+  // WR), and from a RD until its data have returned
+  // ------------------------------------------------------------------------
+
+  int  dp_wr_until;       // last cycle of write data in flight
 
   // ------------------------------------------------------------------------
   // Model process: offers, claims, arrivals, ret_room
@@ -278,8 +306,11 @@ module amc_sched_tb;
       rd_run_len    <= '0;
       rb_active     <= 1'b0;
       ret_room      <= 1'b1;
+      dfi_busy      <= 1'b0;
+      dp_wr_until   = 0;
       wr_claim_prev = 1'b0;
       rd_claim_prev = 1'b0;
+      sched_en_prev = cfg_sched_en;
     end else begin
       // arrivals
       if (arrive_paced) begin
@@ -310,12 +341,13 @@ module amc_sched_tb;
         if (wr_claim_prev) begin
           fail("write claim in the cycle after a claim");
         end
-        if (!cfg_sched_en) begin
-          fail("write claim while sched_en = 0");
+        if (!sched_en_prev) begin
+          fail("write claim decided with sched_en = 0");
         end
         claimed += int'(wr_claim_len);
       end
       wr_claim_prev = wr_claim;
+      sched_en_prev = cfg_sched_en;
 
       // read claim of the ending cycle
       if (rd_claim) begin
@@ -352,6 +384,12 @@ module amc_sched_tb;
       end
       ret_room <= (ret_due.size() == 0) && (ret_fifo == 0);
 
+      // data path: a fetched word until its last chunk, reads until returned
+      if (fetch) begin
+        dp_wr_until = cyc + 2 + (WRLAT + 3) / 4;
+      end
+      dfi_busy <= (cyc < dp_wr_until) || (ret_due.size() > 0);
+
       // backlog of the write FIFO
       if (visible - written > max_backlog) begin
         max_backlog = visible - written;
@@ -387,6 +425,10 @@ module amc_sched_tb;
   bit      wr_d2;
   int      last_progress;
   int      dcmd_cycle;       // cycle at which a direct command is due on the bus
+  bit      dcmd_open;        // a direct command waits and may leave in any cycle
+  int      dcmd_waits;       // direct commands that left later than two cycles
+  int      last_sched_on;    // last cycle with sched_en = 1
+  longint  last_wr_data;     // tCK of the last write data chunk
   logic [23:0] dcmd_expect;
 
   // frame figures
@@ -420,6 +462,9 @@ module amc_sched_tb;
     wr_d2         = 1'b0;
     last_progress = cyc;
     dcmd_cycle    = -1;
+    dcmd_open     = 1'b0;
+    last_sched_on = cyc;
+    last_wr_data  = NEVER;
     win_cycles    = 0;
     win_wr        = 0;
     win_rd        = 0;
@@ -502,6 +547,7 @@ module amc_sched_tb;
       end
       written++;
       last_wr = t;
+      last_wr_data = t + longint'(WRLAT) + 3;
       if (ap) begin
         pre_t[b] = max2(t + rule.cwl + 4 + rule.twr, act_t[b] + rule.tras);
       end
@@ -534,6 +580,28 @@ module amc_sched_tb;
     last_ref = t;
   endtask
 
+  // A direct command: every bank precharged with tRP met, tRFC after a
+  // REF, and no write data or read return of a run in flight
+  task automatic check_direct(input longint t);
+    for (int b = 0; b < 8; b++) begin
+      if (open_row[b] >= 0) begin
+        fail($sformatf("direct command at %0d with bank %0d open", t, b));
+      end
+      if (t < pre_t[b] + rule.trp) begin
+        fail($sformatf("tRP: direct command at %0d, bank %0d precharge at %0d", t, b, pre_t[b]));
+      end
+    end
+    if (t < last_ref + rule.trfc) begin
+      fail($sformatf("tRFC: direct command at %0d, REF at %0d", t, last_ref));
+    end
+    if (t <= last_wr_data) begin
+      fail($sformatf("direct command at %0d with write data until %0d", t, last_wr_data));
+    end
+    if (ret_due.size() > 0) begin
+      fail($sformatf("direct command at %0d with %0d reads not returned", t, ret_due.size()));
+    end
+  endtask
+
   // One phase of the command bus
   task automatic check_phase(input int p);
     logic [3:0]  cmd;
@@ -545,11 +613,14 @@ module amc_sched_tb;
     b   = dfi_bank[p*3 +: 3];
     t   = longint'(cyc) * 4 + longint'(p);
 
-    // direct command: phase 0 of the expected cycle, nothing else
-    if ((p == 0) && (cyc == dcmd_cycle)) begin
+    // direct command: phase 0 of the expected cycle, or of any cycle
+    // while one waits (the scheduler issues no command of its code)
+    if ((p == 0) && ((cyc == dcmd_cycle) || (dcmd_open && (cmd == dcmd_expect[23:20])))) begin
       if ({cmd, b, a} != {dcmd_expect[23:20], dcmd_expect[18:16], dcmd_expect[13:0]}) begin
         fail($sformatf("direct command %b bank %0d address %h, expected %h", cmd, b, a, dcmd_expect));
       end
+      check_direct(t);
+      dcmd_open = 1'b0;
       return;
     end
 
@@ -566,8 +637,9 @@ module amc_sched_tb;
       fail($sformatf("command %b at %0d within tRFC of REF at %0d", cmd, t, last_ref));
     end
 
-    if (!cfg_sched_en) begin
-      fail($sformatf("command %b with sched_en = 0", cmd));
+    // claimed runs and the two pipeline stages drain after sched_en falls
+    if (!cfg_sched_en && (cyc > last_sched_on + 3) && (written >= claimed) && (rd_done >= rd_claimed)) begin
+      fail($sformatf("command %b with sched_en = 0 and no claimed run left", cmd));
     end
 
     case (cmd)
@@ -598,10 +670,14 @@ module amc_sched_tb;
     bit wr_now;
     bit rd_now;
     if (rst_mn && checking) begin
-      // refresh owed: one every tREFI from the first slot of sched_en
+      // refresh owed: one every tREFI from the first slot of sched_en,
+      // counted only in slots with sched_en = 1
       if (cfg_sched_en && !due_started) begin
         due_started = 1'b1;
         next_due    = longint'(cyc) * 4;
+      end
+      if (due_started && !cfg_sched_en) begin
+        next_due += 4;
       end
       if (due_started) begin
         while (next_due <= longint'(cyc) * 4 + 3) begin
@@ -612,6 +688,9 @@ module amc_sched_tb;
 
       for (int p = 0; p < 4; p++) begin
         check_phase(p);
+      end
+      if (cfg_sched_en) begin
+        last_sched_on = cyc;
       end
 
       if (owed > max_owed) begin
@@ -717,6 +796,7 @@ module amc_sched_tb;
     written      = 0;
     visible      = 0;
     arrive_paced = 1'b0;
+    offers_held  = 1'b0;
     arrive_phase = 0;
     stop_ack     = 1'b0;
     max_backlog  = 0;
@@ -777,6 +857,37 @@ module amc_sched_tb;
     repeat (3) @(negedge mclk);
     if (dcmd_busy) begin
       fail("dcmd_busy = 1 after the direct command");
+    end
+  endtask
+
+  // A direct command that may have to wait: the checker takes it in any
+  // cycle and holds it to the DCMD rules; dcmd_busy falls as it leaves
+  task automatic direct_wait(input logic [23:0] word);
+    int t0;
+    dcmd_valid  = 1'b1;
+    dcmd_word   = word;
+    dcmd_expect = word;
+    dcmd_cycle  = -1;
+    dcmd_open   = 1'b1;
+    @(negedge mclk);
+    dcmd_valid = 1'b0;
+    t0 = cyc;
+    if (!dcmd_busy) begin
+      fail("dcmd_busy = 0 one cycle after dcmd_valid with sched_en = 0");
+    end
+    while (dcmd_busy && (cyc - t0 < DCMD_LIMIT)) begin
+      @(negedge mclk);
+    end
+    if (dcmd_busy) begin
+      fail($sformatf("direct command still waiting %0d cycles after dcmd_valid", DCMD_LIMIT));
+    end
+    if (cyc - t0 > 1) begin
+      dcmd_waits++;
+    end
+    @(negedge mclk);
+    if (dcmd_open) begin
+      fail("dcmd_busy fell with no direct command on the bus");
+      dcmd_open = 1'b0;
     end
   endtask
 
@@ -890,6 +1001,51 @@ module amc_sched_tb;
     end
   endtask
 
+  // Direct commands in traffic: sched_en falls while writes and reads run,
+  // and a DCMD follows 0 to 3 cycles later. It must wait for the claimed
+  // runs, their data, write recovery or read-to-precharge and tRP, then
+  // leave. Every third time the offers stop first and sched_en falls
+  // right after a REF of the idle scheduler, so tRFC alone holds it.
+  task automatic scenario_direct_wait();
+    timing_t tm;
+    int      r;
+    tm       = reset_timing();
+    tm.trfc  = 160;
+    tm.trefi = 800;
+    start(tm, 1'b0);
+    make_words(8000, 8, 4, 40, 200);
+    make_reads(600, 2 << 8, 77, 8);
+    visible    = n_words;
+    rd_start   = cyc + 300;
+    dcmd_waits = 0;
+    @(negedge mclk);
+    cfg_sched_en = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      repeat (40 + 11 * i) @(negedge mclk);
+      if (i % 3 == 2) begin
+        hold_offers();
+        while ((written < claimed) || (rd_done < rd_claimed) || (ret_due.size() > 0)) begin
+          @(negedge mclk);
+        end
+        r = refreshes;
+        while (refreshes == r) begin
+          @(negedge mclk);
+        end
+      end
+      cfg_sched_en = 1'b0;
+      repeat (i % 4) @(negedge mclk);
+      direct_wait({4'b0000, 1'b0, 3'(i % 4), 2'b00, 14'(i)});
+      cfg_sched_en = 1'b1;
+      offers_held  = 1'b0;
+    end
+    drain(60000);
+    $display("FIGURE direct_wait: %0d of 24 direct commands waited, refreshes %0d, most owed %0d",
+             dcmd_waits, refreshes, max_owed);
+    if (dcmd_waits < 12) begin
+      fail($sformatf("%0d of 24 direct commands waited, the scenario missed the traffic", dcmd_waits));
+    end
+  endtask
+
   // ------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------
@@ -910,6 +1066,7 @@ module amc_sched_tb;
     scenario_mixed("mixed_refresh_x2", 1300, 30000, 3000, 1'b1);
     scenario_mixed("refresh_stress", STRESS_REFI, 600, 100, 1'b0);
     scenario_paced();
+    scenario_direct_wait();
 
     if (errors == 0) begin
       $display("BENCH PASS");

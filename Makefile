@@ -61,9 +61,23 @@ proof:
 # must pass with the model, once at the bench's own clock phases and once
 # with aclk moved 1 ns, since at the own phases no aclk edge falls within
 # an mclk capture's aperture.
+#
+# Release 2.2's RTL (release 2.1's with ECO 2's patch) must fail the runs
+# readback_end, dcmd and stopped_reads and the run lastword with the write
+# FIFOs' pointer crossing 6 ns late, and 5 ns late with aclk moved 1 ns,
+# each with its own failed check; this RTL must pass lastword with the
+# same delays and with 12 ns. The delay stands for a routed aclk to mclk
+# path of the write pointer that is slower than the stop acknowledgement's:
+# the constraints bound each crossing path by 12 ns and none against
+# another. Release 2.2 reads ID 0x414D4321, so every run there also fails
+# on the ID, and only the new runs go there.
 BENCH_META_DIR ?= $(BUILD_DIR)/bench_meta
 RELEASE_1_1    := ea3e7c9
+RELEASE_2_2    := a1b33fd
 BENCH_RUNS      = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+LATE_WPTR      := +test=lastword +sync_delay_inst=u_wfifo.u_sync_wptr +sync_delay_ns=
+LATE_WPTR_LOG  := lastword_sync_delay_inst_u_wfifo.u_sync_wptr_sync_delay_ns_
+RELEASE_2_2_OUT = $(BENCH_META_DIR)/released_2_2
 
 bench-meta:
 	rm -rf $(BENCH_META_DIR)/release_1_1
@@ -77,7 +91,23 @@ bench-meta:
 	  BENCH_ARGS=+reg_ack_cycle=1 tests/run_bench.sh "+test=counts"
 	grep -q '^BENCH FAIL' $(BENCH_META_DIR)/released/counts_reg_ack_cycle_1.log
 	grep -Eq '^FIGURE counts_reads_neither [1-9]' $(BENCH_META_DIR)/released/counts_reg_ack_cycle_1.log
-	{ $(BENCH_RUNS); $(BENCH_RUNS) | sed 's/$$/ +aclk_shift_ns=1.0/'; } | tr '\n' '\0' | \
+	rm -rf $(BENCH_META_DIR)/release_2_2
+	mkdir -p $(BENCH_META_DIR)/release_2_2
+	git archive $(RELEASE_2_2) rtl | tar -x -C $(BENCH_META_DIR)/release_2_2
+	cd $(BENCH_META_DIR)/release_2_2 && patch -p1 < $(CURDIR)/eco/guard_rtl.patch
+	! BENCH_META=1 BENCH_RTL=$(BENCH_META_DIR)/release_2_2/rtl BENCH_OUT=$(RELEASE_2_2_OUT) \
+	  tests/run_bench.sh "+test=readback_end" "+test=dcmd" "+test=stopped_reads" \
+	  "$(LATE_WPTR)6" "$(LATE_WPTR)5 +aclk_shift_ns=1.0"
+	grep -q 'CHECK FAILED: readback_end d [0-9]*: .*hold granted: STATUS' $(RELEASE_2_2_OUT)/readback_end.log
+	grep -q 'CHECK FAILED: .*tRFC: direct MRS [0-9]* tCK after REF' $(RELEASE_2_2_OUT)/dcmd.log
+	grep -q 'CHECK FAILED: .*direct MRS with the write data of a WR still to leave the DFI' $(RELEASE_2_2_OUT)/dcmd.log
+	grep -q 'CHECK FAILED: STATUS.stopped read as 1 with a DFI transfer' $(RELEASE_2_2_OUT)/stopped_reads.log
+	grep -q 'CHECK FAILED: lastword [0-9]*: STATUS.stopped read as 1' $(RELEASE_2_2_OUT)/$(LATE_WPTR_LOG)6.log
+	grep -q 'CHECK FAILED: lastword [0-9]*: STATUS.stopped read as 1' \
+	  $(RELEASE_2_2_OUT)/$(LATE_WPTR_LOG)5_aclk_shift_ns_1.0.log
+	{ $(BENCH_RUNS); $(BENCH_RUNS) | sed 's/$$/ +aclk_shift_ns=1.0/'; \
+	  echo "$(LATE_WPTR)6"; echo "$(LATE_WPTR)5 +aclk_shift_ns=1.0"; \
+	  echo "$(LATE_WPTR)12"; echo "$(LATE_WPTR)12 +aclk_shift_ns=1.0"; } | tr '\n' '\0' | \
 	  BENCH_META=1 BENCH_OUT=$(BENCH_META_DIR)/current xargs -0 tests/run_bench.sh
 
 # ==========================================================================

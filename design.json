@@ -64,15 +64,15 @@
       "+test=workload",
       "+test=triggers",
       "+test=refusals",
-      "+test=hold",
+      "+test=hold,readback_end",
       "+test=backpressure",
-      "+test=restart",
+      "+test=restart,stopped_reads",
       "+test=overflow",
-      "+test=registers,guard",
+      "+test=registers,guard,dcmd",
       "+test=reset",
       "+test=model +case=model_a,model_b,model_c,model_d",
       "+test=counts",
-      "+test=startfull"
+      "+test=startfull,lastword"
     ]
   },
   "spec": "doc/spec.rst",

@@ -41,6 +41,15 @@ module amc_tb_dfi
     logic [31:0] data;
   } chunk_t;
 
+  // A direct command as it left: its clock, the first clock that the
+  // DRAM state and the data path allowed, and the clock of the slot that
+  // its DCMD write gives when nothing waits
+  typedef struct {
+    longint clock;
+    longint earliest;
+    longint due;
+  } direct_t;
+
   // Device state
   logic [127:0] mem[int];
   bit           bank_open[8];
@@ -69,6 +78,10 @@ module amc_tb_dfi
   int           rd_addr[int];
   int           rd_next;
   chunk_t       ret_q[$];
+  longint       t_wrdata_last;
+  longint       t_rddata_last;
+  direct_t      direct_log[$];
+  longint       lone_rd[$];             // slots of a RD with no earlier read owed
 
   // Refresh account: clocks with sched_en = 1, refreshes issued, and the
   // next due clock; each due sets the next one tREFI later, so a changed
@@ -99,6 +112,7 @@ module amc_tb_dfi
     since_rise = 0;
     last_wr_slot = NEVER;
     device_reset();
+    datapath_clear();
   end
 
   function automatic string tag();
@@ -154,6 +168,8 @@ module amc_tb_dfi
   endfunction
 
   function automatic void datapath_clear();
+    t_wrdata_last = NEVER;
+    t_rddata_last = NEVER;
     wr_exp.delete();
     wr_addr.delete();
     wr_buf.delete();
@@ -166,6 +182,21 @@ module amc_tb_dfi
     checks++;
     if (!ok) begin
       fail($sformatf("%s: clock %0d (slot %0d phase %0d): %s", tag(), c, c / 4, c % 4, rule));
+    end
+  endfunction
+
+  // MRS and ZQ need every bank precharged with tRP met
+  function automatic void idle_rule(longint c, string what);
+    for (int b = 0; b < 8; b++) begin
+      need(!bank_open[b], $sformatf("%s with bank %0d open", what, b), c);
+      if (!bank_open[b] && c < t_pre[b]) begin
+        need(0, $sformatf("%s %0d tCK before the auto-precharge of bank %0d begins, every bank must be precharged",
+                          what, t_pre[b] - c, b), c);
+      end else if (!bank_open[b]) begin
+        need(c >= t_pre[b] + t_rp(),
+             $sformatf("tRP: %s %0d tCK after the precharge of bank %0d began, every bank must be precharged",
+                       what, c - t_pre[b], b), c);
+      end
     end
   endfunction
 
@@ -277,6 +308,9 @@ module amc_tb_dfi
       if (rd_exp1.exists(addr)) rd_exp1[addr]--;
       rd_seen[CH]++;
     end
+    if (rd_exp.size() == 0 && ret_q.size() == 0) begin
+      lone_rd.push_back(slot);
+    end
     fresh[b] = 0;
     t_col = c;
     t_last_rd = c;
@@ -329,11 +363,53 @@ module amc_tb_dfi
   endfunction
 
   function automatic void do_mrs(longint c, int b, logic [13:0] a);
-    need(banks_idle(c), "MRS with a bank open", c);
+    idle_rule(c, "MRS");
     if (b < 4) begin
       mode_reg[b] = a;
       mode_seen[b] = 1;
     end
+  endfunction
+
+  function automatic string cmd_name(logic [3:0] cmd);
+    case (cmd)
+      C_MRS:   return "MRS";
+      C_REF:   return "REF";
+      C_PRE:   return "PRE";
+      C_ACT:   return "ACT";
+      C_WR:    return "WR";
+      C_RD:    return "RD";
+      C_ZQ:    return "ZQCL";
+      default: return "NOP";
+    endcase
+  endfunction
+
+  // Only NOP or deselect within tRFC of a REF (JEDEC), and a direct command
+  // only once no run's write data or read data are in flight (ports and
+  // registers document, section 6.2); the bank rules of MRS and ZQCL
+  // follow in their own checks. The log keeps the first clock that all of
+  // them allowed.
+  function automatic void direct_rules(longint c, logic [3:0] cmd, dcmd_t d);
+    direct_t entry;
+    longint  earliest;
+    if (cmd != C_NOP) begin
+      need(c >= t_ref + t_rfc(),
+           $sformatf("tRFC: direct %s %0d tCK after REF, only NOP or deselect until tRFC %0d",
+                     cmd_name(cmd), c - t_ref, t_rfc()), c);
+    end
+    need(wr_exp.size() == 0,
+         $sformatf("direct %s with the write data of a WR still to leave the DFI", cmd_name(cmd)), c);
+    need(rd_exp.size() == 0 && ret_q.size() == 0,
+         $sformatf("direct %s with the read data of a RD still to return", cmd_name(cmd)), c);
+    earliest = t_ref + t_rfc();
+    for (int b = 0; b < 8; b++) begin
+      if (t_pre[b] + t_rp() > earliest) earliest = t_pre[b] + t_rp();
+    end
+    if (t_wrdata_last + 1 > earliest) earliest = t_wrdata_last + 1;
+    if (t_rddata_last + 1 > earliest) earliest = t_rddata_last + 1;
+    entry.clock = c;
+    entry.earliest = earliest;
+    entry.due = 4 * (slot + longint'($rtoi((d.due - $realtime) / mclk_period + 100.5)) - 100);
+    direct_log.push_back(entry);
   endfunction
 
   // A direct command must be the next one the register port asked for
@@ -346,6 +422,7 @@ module amc_tb_dfi
       return;
     end
     d = (CH == 0) ? dcmd_q0.pop_front() : dcmd_q1.pop_front();
+    direct_rules(c, cmd, d);
     check(p == 0, $sformatf("%s: direct command on phase %0d", tag(), p));
     check(cmd == d.cmd && a == d.addr && b == d.bank,
           $sformatf("%s: direct command %b A=%h BA=%0d, DCMD asked %b A=%h BA=%0d",
@@ -380,6 +457,13 @@ module amc_tb_dfi
     end
   endfunction
 
+  // With sched_en = 0 the runs that the scheduler claimed before still
+  // issue, each command on its own phase; only other commands are taken
+  // for the DCMD
+  function automatic bit run_command(int p, logic [3:0] cmd);
+    return (cmd == C_WR && p == 0) || (cmd == C_RD && p == 1) || (cmd == C_ACT && p == 3);
+  endfunction
+
   function automatic void command(longint c, int p, logic [3:0] cmd, logic [13:0] a, logic [2:0] b,
                                   bit direct);
     if (direct) begin
@@ -401,7 +485,7 @@ module amc_tb_dfi
       C_REF: do_ref(c);
       C_PRE: do_pre(c, int'(b), a[10]);
       C_MRS: do_mrs(c, int'(b), a);
-      C_ZQ:  need(banks_idle(c), "ZQCL with a bank open", c);
+      C_ZQ:  idle_rule(c, "ZQCL");
       default: ;
     endcase
   endfunction
@@ -427,6 +511,7 @@ module amc_tb_dfi
     end
     wr_buf[id][32*j +: 32] = dfi_wrdata[32*p +: 32];
     wr_cnt[id]++;
+    t_wrdata_last = x;
     if (wr_cnt[id] == 4) begin
       mem[wr_addr[id]] = wr_buf[id];
       trk[CH].on_write(wr_addr[id], wr_buf[id]);
@@ -556,7 +641,7 @@ module amc_tb_dfi
         if (dfi_cs_n[p] !== 1'b0) continue;
         need(dfi_reset_n[p] === 1'b1 && dfi_cke[p] === 1'b1, "command with reset_n or cke low", c0 + p);
         if (cmd == C_WR) wr_now = 1;
-        command(c0 + p, p, cmd, a, b, direct);
+        command(c0 + p, p, cmd, a, b, direct && !run_command(p, cmd));
       end
       if (wr_now) last_wr_slot = slot;
       for (int p = 0; p < 4; p++) begin
@@ -584,6 +669,7 @@ module amc_tb_dfi
           ch = ret_q.pop_front();
           rdata[32*p +: 32] = ch.data;
           rvalid[p] = 1'b1;
+          t_rddata_last = x;
         end
       end
     end

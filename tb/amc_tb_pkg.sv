@@ -162,6 +162,7 @@ package amc_tb_pkg;
   dcmd_t   dcmd_q1[$];
   realtime dcmd_last_time;
   bit      dcmd_exact;
+  real     dcmd_wait;                  // ns a DCMD may wait for a run, refresh or precharge
   realtime reg_act_edge;                // edge at which the last acknowledged access acted
 
   function automatic void mirror_reset();
@@ -175,6 +176,7 @@ package amc_tb_pkg;
     dcmd_q0.delete();
     dcmd_q1.delete();
     dcmd_exact = 0;
+    dcmd_wait = 0.0;
   endfunction
 
   function automatic bit timing_reg(logic [7:0] addr);
@@ -208,7 +210,7 @@ package amc_tb_pkg;
           d.cmd = data[23:20];
           d.addr = data[13:0];
           d.bank = data[18:16];
-          d.deadline = $realtime + 5.0 * mclk_period;
+          d.deadline = $realtime + 5.0 * mclk_period + dcmd_wait;
           d.optional = pending && !dcmd_exact;
           d.exact = dcmd_exact;
           d.due = reg_act_edge + 3.0 * mclk_period;
@@ -314,5 +316,6 @@ package amc_tb_pkg;
   // has one in place of the RTL synchroniser; they stay 0 otherwise
   int unsigned  meta_captures;
   int unsigned  meta_wide;              // two or more bits within the aperture
+  int unsigned  meta_delayed;           // model instances with a path delay on their input
 
 endpackage

@@ -126,7 +126,7 @@ module amc_tb_regs
   function automatic void stopped_idle_check();
     for (int ch = 0; ch < 2; ch++) begin
       check($realtime - dfi_owed_until[ch] > 2.5 * mclk_period,
-            $sformatf("STATUS.stopped read as 1 with a DFI transfer of channel %0d in flight %0.1f ns before",
+            $sformatf("STATUS.stopped read as 1 with a DFI transfer of channel %0d in flight %0.1f ns before, stopped needs no run or transfer in flight",
                       ch, $realtime - dfi_owed_until[ch]));
     end
   endfunction

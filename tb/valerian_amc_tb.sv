@@ -2879,6 +2879,413 @@ module valerian_amc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: readbacks asked for just ahead of the writer
+  // ------------------------------------------------------------------
+  // 256 segments of 2^7 words, pre 0 and post 2, a strobe on every word
+  // at full rate: a segment ends every three words, an event leaves the
+  // event FIFO every four cycles, and every entry of the table is valid
+  // after one lap (768 words). Segment LAST_SEG + d is then asked for,
+  // for d = 4 to 30, each request once the one before has ended. After a
+  // grant the record manager waits for the events visible at the grant
+  // while later ones still leave the FIFO (block specification, section
+  // 6.1), and the writer waits before the held segment. Every request
+  // must end: granted, the segment is read back and rb_held and rb_busy
+  // fall; refused, nothing is read. The writer can be up to a few
+  // segments ahead of LAST_SEG, so it may complete segment n once more
+  // before the grant; the readback then reads that pass, which the bench
+  // sees in DRAM before the first read.
+  localparam int END_FIRST  = 4;
+  localparam int END_LAST   = 30;
+  localparam int END_LAP    = 1200;
+  localparam int END_WORDS  = 12000;
+  localparam real END_LIMIT = 20000.0;
+
+  task automatic readback_end_request(input int d, output bit held, output bit ended);
+    logic [255:0] none[$];
+    logic [31:0] st;
+    logic [31:0] last;
+    event_t e;
+    event_t newer;
+    int n;
+    int total;
+    int events;
+    int reads;
+    bit busy;
+    realtime t0;
+    held = 0;
+    ended = 0;
+    reg_rd(R_LAST, last);
+    n = (int'(last[7:0]) + d) % 256;
+    if (!trk[0].event_of(n, e)) begin
+      fail($sformatf("readback_end d %0d: segment %0d has no complete pass (LAST_SEG %h)", d, n, last));
+      ended = 1;
+      return;
+    end
+
+    // Expected reads and words if granted; each word may see the hold
+    total = trk[0].pre + trk[0].post;
+    rb_expect(n, e, none);
+    hold_seg = n;
+    hold_code = HOLD_UNSURE;
+    held_watch = 0;
+    rb_gen++;
+    rb_req_time = $realtime + (reg_ack_cycle - 1) * mclk_period;
+    reg_wr(R_RB, 32'h100 | 32'(n));
+
+    // STATUS back to back until the request has ended
+    t0 = $realtime;
+    busy = 0;
+    reads = 0;
+    events = trk[0].hyps[0].ev.size();
+    st = 32'h0;
+    while (!ended && $realtime - t0 < END_LIMIT) begin
+      reg_rd(R_STATUS, st);
+      reads++;
+      if (rd_seen[0] == 0 && rd_seen[1] == 0 && trk[0].hyps[0].ev.size() != events) begin
+        events = trk[0].hyps[0].ev.size();
+        if (trk[0].event_of(n, newer) && newer.last_w != e.last_w) begin
+          e = newer;
+          rb_expect(n, e, none);
+        end
+      end
+      if (st[ST_RB_HELD]) held = 1;
+      if (st[ST_RB_BUSY]) busy = 1;
+      ended = (busy || reads >= 4) && !st[ST_RB_BUSY];
+    end
+    if (!ended) begin
+      fail($sformatf("readback_end d %0d: segment %0d asked for at LAST_SEG %h, %s: STATUS %h after %0.0f ns, %0d and %0d of %0d reads; a granted readback must read its segment, then rb_held and rb_busy fall",
+                     d, n, last, held ? "hold granted" : "no answer", st, $realtime - t0,
+                     rd_seen[0], rd_seen[1], rd_total));
+      return;
+    end
+
+    // Granted: the whole segment read and sent; refused: nothing
+    if (held) begin
+      check(rd_seen[0] == rd_total && rd_seen[1] == rd_total,
+            $sformatf("readback_end d %0d: segment %0d held, %0d and %0d of %0d DRAM reads", d, n,
+                      rd_seen[0], rd_seen[1], rd_total));
+      check(rb_got == total && rb_exp.size() == 0,
+            $sformatf("readback_end d %0d: segment %0d held, %0d of %0d readback words", d, n, rb_got, total));
+      check(!st[ST_RB_HELD], $sformatf("readback_end d %0d: STATUS %h, rb_held after rb_busy fell", d, st));
+      check(!st[ST_RB_REFUSED] && !st[ST_RB_UNCAPT],
+            $sformatf("readback_end d %0d: STATUS %h after the readback of segment %0d", d, st, n));
+    end else begin
+      check(rd_seen[0] == 0 && rd_seen[1] == 0 && rb_got == 0,
+            $sformatf("readback_end d %0d: segment %0d refused, but %0d reads and %0d words", d, n, rd_seen[0], rb_got));
+      check(st[ST_RB_REFUSED], $sformatf("readback_end d %0d: STATUS %h, neither held nor refused", d, st));
+    end
+    $display("[%0t] readback_end d %0d: segment %0d at LAST_SEG %h %s", $realtime, d, n, last,
+             held ? "read back" : (st[ST_RB_UNCAPT] ? "uncaptured" : "hold refused"));
+
+    // Bench state back to idle
+    rd_active = 0;
+    held_lo = 0;
+    held_hi = 0;
+    rb_exp.delete();
+    hold_clear_later(rb_gen);
+  endtask
+
+  task automatic run_readback_end();
+    int granted;
+    bit held;
+    bit ended;
+    init_default();
+    start_record(256, 7, 0, 2, 0, 0, 1);
+    for (int i = 0; i < END_WORDS; i++) begin
+      src_sched[i] = i % 32;
+    end
+    src_limit = END_WORDS;
+    src_enable = 1;
+    wait_sent(END_LAP, 40000.0);
+
+    granted = 0;
+    ended = 1;
+    for (int d = END_FIRST; d <= END_LAST && ended; d++) begin
+      readback_end_request(d, held, ended);
+      if (held) granted++;
+    end
+    if (!ended) return;
+    check(src_count < src_limit, "readback_end: the samples ended before the requests did");
+    // most requests ahead of the writer are granted
+    check(granted >= (END_LAST - END_FIRST) / 2,
+          $sformatf("readback_end: %0d of %0d requests granted", granted, END_LAST - END_FIRST + 1));
+    stop_record(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: direct commands behind a refresh and behind write runs
+  // ------------------------------------------------------------------
+  // DCMD (MRS to MR2 on both channels) is written in the access after the
+  // DFI_CTRL write that clears sched_en, at the port's fastest rate:
+  // first 0 to 60 slots after a REF with tRFC = 300 tCK (75 slots), then
+  // in write traffic 0 to 3 slots after a WR. The DRAM models hold every
+  // direct command to JEDEC (nothing but NOP or deselect within tRFC of a
+  // REF; MRS only with every bank precharged and tRP met) and to the
+  // ports and registers document (no run's write or read data in
+  // flight). Each command must also leave within DCMD_SLACK slots of the
+  // first slot that these rules and its own write allow.
+  localparam logic [31:0] DCMD_MR2    = 32'h0302_0000;
+  localparam int          DCMD_SLACK  = 4;
+  localparam int          DCMD_TRAFFIC = 8;
+
+  int dcmd_ref_offsets[6] = '{0, 1, 2, 20, 40, 60};
+
+  // One DCMD after a DFI_CTRL write that clears sched_en; counts the
+  // commands that had to wait
+  task automatic dcmd_behind(input string what, inout int waited);
+    int unsigned tickets[2];
+    int sizes[2];
+    longint clock;
+    longint earliest;
+    longint due;
+    longint first;
+    longint late;
+    realtime t0;
+    sizes[0] = u_dfi0.direct_log.size();
+    sizes[1] = u_dfi1.direct_log.size();
+    tickets[0] = reg_post(1'b1, R_DFICTRL, 32'h03);
+    tickets[1] = reg_post(1'b1, R_DCMD, DCMD_MR2);
+    while (reg_done < tickets[1]) @(reg_done);
+    t0 = $realtime;
+    while ((u_dfi0.direct_log.size() == sizes[0] || u_dfi1.direct_log.size() == sizes[1]) &&
+           $realtime - t0 < dcmd_wait + 20.0 * mclk_period) begin
+      @(posedge mclk);
+    end
+    check(u_dfi0.direct_log.size() > sizes[0] && u_dfi1.direct_log.size() > sizes[1],
+          $sformatf("dcmd %s: MRS not issued on both channels within %0.0f ns", what, $realtime - t0));
+    for (int ch = 0; ch < 2; ch++) begin
+      if (ch == 0 && u_dfi0.direct_log.size() > sizes[0]) begin
+        clock = u_dfi0.direct_log[sizes[0]].clock;
+        earliest = u_dfi0.direct_log[sizes[0]].earliest;
+        due = u_dfi0.direct_log[sizes[0]].due;
+      end else if (ch == 1 && u_dfi1.direct_log.size() > sizes[1]) begin
+        clock = u_dfi1.direct_log[sizes[1]].clock;
+        earliest = u_dfi1.direct_log[sizes[1]].earliest;
+        due = u_dfi1.direct_log[sizes[1]].due;
+      end else begin
+        continue;
+      end
+      first = 4 * ((earliest + 3) / 4);
+      if (due > first) first = due;
+      late = (clock - first) / 4;
+      check(late <= DCMD_SLACK,
+            $sformatf("dcmd %s: ch%0d MRS %0d slots after the first slot that its rules allow (clock %0d, rules %0d, write %0d)",
+                      what, ch, late, clock, earliest, due));
+      if (ch == 0 && earliest > due) waited++;
+      if (ch == 0) begin
+        $display("[%0t] dcmd %s: MRS at clock %0d, its rules allow clock %0d and its write slot %0d",
+                 $realtime, what, clock, earliest, due);
+      end
+    end
+    reg_wr(R_DFICTRL, 32'h0B);
+    wait_m(4);
+  endtask
+
+  task automatic run_dcmd();
+    int waited;
+    int refs;
+    int writes;
+    init_dram(T0_RESET, T1_RESET, {16'd800, 16'd300}, DFIT_RESET, 0);
+    dcmd_wait = 3.0 * (t_rfc() + 100);
+
+    // Behind a refresh
+    waited = 0;
+    foreach (dcmd_ref_offsets[i]) begin
+      refs = u_dfi0.ref_log.size();
+      while (u_dfi0.ref_log.size() == refs) @(posedge mclk);
+      wait_m(dcmd_ref_offsets[i]);
+      dcmd_behind($sformatf("%0d slots after REF, tRFC %0d", dcmd_ref_offsets[i], t_rfc()), waited);
+    end
+    check(waited == 6, $sformatf("dcmd: %0d of 6 commands written within tRFC of a REF waited for it", waited));
+
+    // Behind write runs
+    reg_wr(R_DFICTRL, 32'h0);
+    wait_m(8);
+    init_dram(T0_RESET, T1_RESET, {16'hFFFF, T2_RESET[15:0]}, DFIT_RESET, 0);
+    dcmd_wait = 3.0 * 400;
+    start_record(4, 8, 20, 40, 32'h70_0000, 0, 0);
+    for (int i = 0; i < 40; i++) begin
+      src_sched[30 + 71 * i] = (13 * i) % 32;
+    end
+    src_limit = 3000;
+    src_enable = 1;
+    waited = 0;
+    for (int i = 0; i < DCMD_TRAFFIC; i++) begin
+      wait_m(40 + 7 * i);
+      writes = u_dfi0.wr_next;
+      while (u_dfi0.wr_next == writes) @(posedge mclk);
+      wait_m(i % 4);
+      dcmd_behind($sformatf("%0d slots after a WR", i % 4), waited);
+    end
+    check(waited > 0, $sformatf("dcmd: none of %0d commands written in write traffic waited for it", DCMD_TRAFFIC));
+    src_limit = src_count;
+    wait_sent(src_limit, 2000.0);
+    stop_record(1);
+    readback_auto(trk[0].hyps[0].ev.size() > 0 ? trk[0].hyps[0].ev[$].seg : 0, "after direct commands in traffic");
+    dcmd_wait = 0.0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: STATUS.stopped while read runs are in flight
+  // ------------------------------------------------------------------
+  // trddata_en = 31 puts a read's enable eight slots after its RD. A
+  // record of 2 segments of 2^6 words, pre 8 and post 20, with a strobe on
+  // one word in twenty, stops after 1,500 words; LAST_SEG is then read
+  // back three times, with STATUS read back to back from 0, 1 and 2 cycles
+  // after the request. Its 29 reads end on a group of one read, whose RD
+  // is on the DFI with no other read of the readback in flight. Each read
+  // with stopped = 1 is held to the DFI models (nothing in flight), and
+  // some read must show the cycle of such a lone RD.
+  localparam logic [31:0] SLOW_RD_DFIT = {11'b0, 5'd24, 3'b0, 5'd31, 3'b0, 5'd8};
+
+  function automatic bit lone_at(input longint slots[$], input longint at);
+    foreach (slots[i]) begin
+      if (slots[i] == at) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic stopped_watch(input int n, input int k, inout int hits);
+    logic [31:0] st;
+    int unsigned target;
+    int taken;
+    target = srv_done + 1;
+    fork
+      readback_auto(n, $sformatf("STATUS back to back from %0d cycles after the request", k));
+      begin
+        wait (rd_active == 1'b1);
+        @(reg_done);
+        wait_m(k);
+        while (srv_done < target) begin
+          reg_rd(R_STATUS, st);
+          // the value was taken at edge taken, from the cycle that began
+          // two edges before it; the DFI models saw that cycle's RD one
+          // edge later
+          taken = m_count - 1;
+          if (lone_at(u_dfi0.lone_rd, taken - 1) && lone_at(u_dfi1.lone_rd, taken - 1)) hits++;
+        end
+      end
+    join
+  endtask
+
+  task automatic run_stopped_reads();
+    logic [31:0] last;
+    int hits;
+    init_dram(T0_RESET, T1_RESET, T2_RESET, SLOW_RD_DFIT, 0);
+    start_record(2, 6, 8, 20, 32'h58_0000, 0, 0);
+    for (int i = 0; i < 1500; i++) begin
+      if ((7 * i) % 20 == 3) src_sched[i] = (3 * i) % 32;
+    end
+    src_limit = 1500;
+    src_enable = 1;
+    wait_sent(1500, 40000.0);
+    stop_record(1);
+    reg_rd(R_LAST, last);
+    check(last[8] == 1'b1, $sformatf("stopped_reads: LAST_SEG %h, no segment completed", last));
+    hits = 0;
+    for (int k = 0; k < 3; k++) begin
+      stopped_watch(int'(last[7:0]), k, hits);
+    end
+    $display("[%0t] stopped_reads: %0d STATUS reads in the cycle of a lone RD", $realtime, hits);
+    check(hits > 0, "stopped_reads: no STATUS read showed the cycle of a RD with no other read in flight");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: a stop that ends a record on a lone word
+  // ------------------------------------------------------------------
+  // Each record stores 24 words at full rate, six whole bank runs, so
+  // the write FIFOs empty. The stream then resumes as CTRL.run = 0 is
+  // written: its first word is sampled at the first aclk edge after the
+  // mclk edge that follows the edge at which the stop acts, the last
+  // word that the ingress takes (block specification, section 5.7), and
+  // it stands alone in its bank run. Its write pointer and the stop
+  // acknowledgement cross to mclk close together, and STATUS.stopped may
+  // rise only once the word is in DRAM. The stop acts at four
+  // consecutive mclk edges, one record each, so the lone word's aclk
+  // edge takes every phase against mclk.
+  localparam int LONE_WORDS   = 24;
+  localparam int LONE_RECORDS = 4;
+
+  task automatic lastword_record(input int r);
+    logic [31:0] st;
+    logic [31:0] value;
+    int unsigned base;
+    int act_edge;
+    int taken;
+    int stored[2];
+    realtime next_edge;
+    realtime sample;
+    realtime t0;
+    bit stopped;
+    base = 32'h60_0000 + 32'(r) * 32'h1_0000;
+    start_record(2, 6, 4, 8, base, 0, 0);
+    src_limit = LONE_WORDS;
+    src_enable = 1;
+    wait_sent(LONE_WORDS, 5000.0);
+    src_enable = 0;
+    src_limit = 32'hFFFF_FFFF;
+    wait_caught_up(10000.0);
+
+    // Stop at act_edge; the source sends the lone word one aclk edge
+    // before the edge that samples it
+    act_edge = m_count + 8 + r;
+    wait_to_act(act_edge, 0);
+    next_edge = m_edge + real'(act_edge + 1 - m_count) * mclk_period;
+    sample = a_edge;
+    while (sample <= next_edge) sample += a_period;
+    fork
+      begin
+        #(sample - 2.0 * a_period + 1.0 - $realtime);
+        src_enable = 1;
+      end
+    join_none
+    reg_wr(R_CTRL, 32'h0);
+    taken = m_count - 1;
+    check(taken == act_edge, $sformatf("lastword %0d: stop acted at mclk edge %0d, planned for %0d",
+                                       r, taken, act_edge));
+
+    // STATUS back to back until stopped
+    t0 = $realtime;
+    stopped = 0;
+    while (!stopped && $realtime - t0 < 20000.0) begin
+      reg_rd(R_STATUS, st);
+      stopped = st[ST_STOPPED];
+    end
+    check(stopped, $sformatf("lastword %0d: STATUS.stopped not seen within 20 us", r));
+    stored[0] = trk[0].next_rel;
+    stored[1] = trk[1].next_rel;
+    after_stop = 1;
+    rec_running = 0;
+    check(stored[0] >= LONE_WORDS + 1 && stored[1] >= LONE_WORDS + 1,
+          $sformatf("lastword %0d: STATUS.stopped read as 1 with %0d and %0d of %0d words in DRAM, the last taken (sampled %0.1f ns after the mclk edge after the stop) still to be written; stopped needs both write FIFOs empty",
+                    r, stored[0], stored[1], LONE_WORDS + 1, sample - next_edge));
+    check(stored[0] <= LONE_WORDS + 1 && stored[1] <= LONE_WORDS + 1,
+          $sformatf("lastword %0d: %0d and %0d words stored, the stop ends the record on word %0d, sampled at the first aclk edge after the mclk edge that follows it",
+                    r, stored[0], stored[1], LONE_WORDS));
+
+    // Nothing more reaches the DRAM, and the record is whole
+    wait_m(40);
+    src_enable = 0;
+    check(trk[0].next_rel == stored[0] && trk[1].next_rel == stored[1],
+          $sformatf("lastword %0d: words reached the DRAM after STATUS.stopped", r));
+    check(hyps_agree(), $sformatf("lastword %0d: channels stored %0d and %0d words", r,
+                                  trk[0].stored.size(), trk[1].stored.size()));
+    reg_rd(R_DROPS, value);
+    check(value == 0, $sformatf("lastword %0d: DROPS %0d", r, value));
+    reg_rd(R_LAST, value);
+    check(value == 0, $sformatf("lastword %0d: LAST_SEG %h after a record without a segment", r, value));
+    $display("[%0t] lastword %0d: stop at mclk edge %0d, last word sampled %0.1f ns after the next mclk edge, %0d words stored",
+             $realtime, r, act_edge, sample - next_edge, stored[0]);
+  endtask
+
+  task automatic run_lastword();
+    init_default();
+    for (int r = 0; r < LONE_RECORDS; r++) begin
+      lastword_record(r);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Watchdog and sequencer
   // ------------------------------------------------------------------
   task automatic finish_bench();
@@ -2952,6 +3359,11 @@ module valerian_amc_tb;
     #(2);
     reset_with_probe(200.0);
 
+    // A path delay asked for must reach a synchroniser of this build
+    if ($test$plusargs("sync_delay_inst") && meta_delayed == 0) begin
+      fail("+sync_delay_inst names no synchroniser model of this build");
+    end
+
     // Runs after the first start from a reset of their own
     foreach (names[i]) begin
       test_name = names[i];
@@ -2975,6 +3387,10 @@ module valerian_amc_tb;
         "counts":       run_counts();
         "startfull":    run_startfull();
         "guard":        run_guard();
+        "readback_end": run_readback_end();
+        "dcmd":         run_dcmd();
+        "stopped_reads": run_stopped_reads();
+        "lastword":     run_lastword();
         default:        fail($sformatf("unknown run %s", test_name));
       endcase
     end

@@ -19,6 +19,11 @@ module amc_sync
   logic [WIDTH-1:0] sync_meta;
   logic [WIDTH-1:0] sync_out;
 
+  // Input as the first stage sees it, after the path delay
+  logic [WIDTH-1:0] d_late;
+  logic [WIDTH-1:0] d_path;
+  real              delay_ns;
+
   // Input history per bit
   logic [WIDTH-1:0] seen;
   logic [WIDTH-1:0] prior;
@@ -35,9 +40,27 @@ module amc_sync
   // its own repeatable sequence without touching the bench's $urandom
   initial begin
     string name;
+    string pattern;
+    string text;
     int unsigned seed;
     if (!$value$plusargs("meta_seed=%d", seed)) seed = 1;
     name = $sformatf("%m");
+
+    // A crossing path slower than the others by +sync_delay_ns, on the
+    // instances whose path contains +sync_delay_inst. It stands for a
+    // routed aclk to mclk path within the constraints' 12 ns bound, which
+    // bounds no path against another.
+    delay_ns = 0.0;
+    if ($value$plusargs("sync_delay_inst=%s", pattern) && $value$plusargs("sync_delay_ns=%s", text)) begin
+      for (int i = 0; i + pattern.len() <= name.len(); i++) begin
+        if (name.substr(i, i + pattern.len() - 1) == pattern) delay_ns = text.atoreal();
+      end
+    end
+    if (delay_ns > 0.0) begin
+      meta_delayed++;
+      $display("DELAY %m width %0d: input path %0.1f ns late", WIDTH, delay_ns);
+    end
+    d_late = d;
     state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     for (int i = 0; i < name.len(); i++) begin
       state = (state ^ 32'(name[i])) * 32'h0100_0193;
@@ -59,15 +82,21 @@ module amc_sync
     return state[31];
   endfunction
 
-  // Time of each bit's last change and the value it left
   always @(d) begin
+    d_late <= #(delay_ns) d;
+  end
+
+  assign d_path = (delay_ns > 0.0) ? d_late : d;
+
+  // Time of each bit's last change and the value it left
+  always @(d_path) begin
     for (int i = 0; i < WIDTH; i++) begin
-      if (d[i] !== seen[i]) begin
+      if (d_path[i] !== seen[i]) begin
         prior[i] = seen[i];
         changed[i] = $realtime;
       end
     end
-    seen = d;
+    seen = d_path;
   end
 
   // First stage: a bit that changed within the last tenth of a period
@@ -88,7 +117,7 @@ module amc_sync
       sync_meta <= '0;
       sync_out  <= '0;
     end else begin
-      value = d;
+      value = d_path;
       late = 0;
       for (int i = 0; i < WIDTH; i++) begin
         if (period > 0.0 && $realtime - changed[i] < 0.1 * period) begin

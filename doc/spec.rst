@@ -192,8 +192,9 @@ Each channel applies events on its own (second review, case 1). Each has its
 own copy of ``c``, ``q`` and the word index, and its own read position in the
 event FIFO. A channel claims a word for DRAM only once the word is visible,
 and the event for that word, if any, is then visible too. An event leaves
-the FIFO, and the segment table is written, when both channels have passed
-its word.
+the FIFO in the cycle in which the later of the two channels claims the run
+that holds its word. LAST_SEG and the write of the segment table follow at
+the next edge.
 
 Event FIFO room: a trigger is refused while the FIFO holds 7 or more
 events, since one more event may still be on its way from the ingress's
@@ -224,15 +225,25 @@ wait for the sweep.
 5.7 Stop
 --------
 
-Writing CTRL.run = 0 stops the record. The ingress stops taking words at the
-next ``aclk`` edge, finishes the writes and events already accepted, and
-then acknowledges the stop to ``mclk`` on free ``aclk``; only then does
+Writing CTRL.run = 0 stops the record. The record manager ends the record at
+the next ``mclk`` edge, and the ingress takes no word sampled after the first
+``aclk`` edge that follows that edge (one ``aclk`` edge later where the
+synchroniser resolves late). A stop written before the ingress has
+acknowledged the record start acts from the ``mclk`` edge at which the record
+manager sees the acknowledgement (section 6.3). The ingress finishes the
+writes and events already accepted and acknowledges the stop to ``mclk`` on
+free ``aclk`` at the fourth idle ``aclk`` edge after its last write, 32 ns
+after the write FIFOs' last Gray pointer change, so that ``mclk`` always
+sees the last write pointer before the stop (section 8). Only then does
 ``u_cg_acq`` close (second review, case 4). The channels write the words left
 in their FIFOs, including a last bank run of fewer than four words.
 STATUS.stopped becomes 1 once the ingress has acknowledged, both write FIFOs
 and the event FIFO are empty, and no claimed run or DFI transfer is in
-flight. A segment whose ``post`` count has not finished at the stop is not
-marked valid. A new record starts only from the stopped state.
+flight. A read is in flight from the cycle in which its RD is on the DFI
+until its data have returned, so STATUS.stopped stays 0 while a read run's
+data are still to return. A segment whose ``post`` count has not finished at
+the stop is not marked valid. A new record starts only from the stopped
+state.
 
 A record started with CTRL.single = 1 is a single record. CTRL.single is
 copied at the record start, as REC_GEOM is. A single record ends by itself
@@ -263,9 +274,13 @@ ingress to hold segment ``n``; a refused hold ends the request with
 rb_uncaptured = 0. The entry read before the handshake can be older than
 the events still waiting in the event FIFO. After a grant the record
 manager therefore waits until every event visible at the grant has left the
-FIFO and reads entry ``n`` again; that second value gives the reads (and a
-now invalid entry ends the request with rb_uncaptured = 1). STATUS.rb_held
-is 1 from the grant until the hold is released.
+FIFO and its table writes have ended, and then reads entry ``n`` again. It
+takes the number of events that the FIFO holds four cycles after it sees
+the grant and counts releases down from that number until it reaches 0, so
+releases of events that arrive after that count are not counted. The
+second value gives the reads, and an entry that is then invalid ends the
+request with rb_uncaptured = 1. STATUS.rb_held is 1 from the grant until
+the hold is released.
 
 6.2 Reads and rotation
 ----------------------
@@ -280,8 +295,10 @@ channels, in groups of ``G`` = RB_DEPTH / 4 words. The stored word ``j`` is
 followed by bytes 0 to ``o - 1`` of stored word ``i + 1``. The trigger
 sample is byte 0 of output word ``pre``. Exactly ``pre + post`` output words
 are sent, as ``4 x (pre + post)`` beats. The readback ends, and rb_busy
-falls, when the last beat has been taken. The hold is released when the
-last word has been read from DRAM.
+falls, when the last beat has been taken. The hold is released, and rb_held
+falls, when the last read run has been claimed on both channels. A channel
+issues its claimed runs in order, so a write claimed later follows the
+reads.
 
 6.3 Held segment
 ----------------
@@ -345,9 +362,11 @@ first slot that tRCD and the bus turnaround allow.
 
 Every command meets tRCD, tRP, tRAS, tRC, tWR (write recovery before the
 auto-precharge), tWTR, tRTP, tRRD, tFAW, tRFC, tCCD = 4, and the CL and CWL
-bus turnarounds, all from the registers. Refresh is due every tREFI from
-the first slot with DFI_CTRL.sched_en = 1; the count holds while sched_en
-is 0. Up to eight refreshes may be owed (JEDEC postponement). With four
+bus turnarounds, all from the registers. The first refresh falls due in
+the first slot with DFI_CTRL.sched_en = 1 after reset, and one more every
+tREFI after it, counted only while sched_en = 1. A new tREFI applies from
+the next refresh that falls due, and the interval in progress ends with the
+old value. Up to eight refreshes may be owed (JEDEC postponement). With four
 owed, no new write run is claimed; with seven owed, refresh goes before any
 other run.
 
@@ -493,6 +512,15 @@ clock's gate is shut.
      - gated mclk
      - as the read counter
 
+The stop acknowledgement rises at the fourth idle ``aclk`` edge after the
+last write, 32 ns after the write FIFOs' last Gray pointer change, which
+exceeds the 12 ns bound of every ``aclk`` to ``mclk`` path. At ``mclk`` the
+last pointer therefore reaches ``wptr_m`` (two synchroniser stages and one
+register) no later than the stop passes its own two stages, whatever the
+two paths' delays within the bound. STATUS.stopped, the ``mclk`` gate's
+enable and the record channels' flush, which trust the two together, never
+act before the last word is visible.
+
 The register file reads DROPS and REFUSED as 0 from a record start until
 the synchronised code of the clear has read 0, so that no read shows a
 mix of the old and the new code (ports and registers document, section
@@ -567,12 +595,13 @@ later. Event layout: [15:0] word index, [23:16] segment, [47:24] trigger
 address, [52:48] trigger byte.
 
 Ingress control. ``acq_run`` is an ``mclk`` level, synchronised in the
-ingress on free ``aclk``. ``stop_ack`` is an ``aclk`` level: 1 after reset
-and while no record runs and the last accepted write was at least four
-``aclk`` edges ago, 0 from the edge where a record starts. ``cg_en`` is 1
-while the synchronised run is 1 or ``stop_ack`` is 0. The record counters
-restart when the gated datapath sees the run rise. ``rec_*`` settings are
-static while ``acq_run`` = 1 or ``stop_ack`` = 0.
+ingress on free ``aclk``. ``stop_ack`` is an ``aclk`` level: 1 after reset,
+and while no record runs from the fourth idle ``aclk`` edge after the last
+write into the write FIFOs (section 8), 0 from the edge where a record
+starts. ``cg_en`` is 1 while the synchronised run is 1 or ``stop_ack``
+is 0. The record counters restart when the gated datapath sees the run
+rise. ``rec_*`` settings are static while ``acq_run`` = 1 or
+``stop_ack`` = 0.
 
 Hold handshake. ``hold_req`` (``mclk`` level) and ``hold_seg`` (stable while
 ``hold_req`` = 1 and one cycle before). The ingress answers on free ``aclk``
@@ -599,7 +628,8 @@ Read runs. ``rd_run_valid``, ``rd_run_addr`` and ``rd_run_len`` (1 to 4, up
 to address bits [1:0] = 3, or fewer words left) offer the next read words of
 the readback; ``rd_claim`` with ``rd_claim_len`` (1 to ``rd_run_len``) takes
 them, with the same one-cycle rule. Both channels get the same addresses.
-``rb_active`` is 1 from the readback grant to the last read claim.
+``rb_active`` is 1 from the edge at which the readback starts its reads,
+after the grant and the entry's second read, to the last read claim.
 
 Scheduler to data path. ``fetch`` reads the word at the FIFO's read pointer
 from port 1 of its SRAMs and advances the pointer; the SRAM data are valid
@@ -609,7 +639,10 @@ DFI command outputs exactly two cycles after ``fetch``, and ``wr_issue`` is 1
 in that cycle. ``rd_issue`` is 1 in the cycle where a RD is on phase 1 of
 the DFI command outputs. ``ret_room`` is 1 when the return FIFO is empty and
 no read is outstanding, so a group of ``G`` words fits. ``busy`` of a channel
-is 1 while any claimed run, fetched word or read is in flight.
+is 1 while any claimed run, fetched word or read is in flight, a read from
+the cycle in which its RD is on the DFI until its data have returned. The
+data path's part of it also goes to the scheduler, which holds a direct
+command until it has been 0 for a cycle.
 
 Return FIFO to readback. ``ret_valid`` and ``ret_data`` show the oldest read
 word; ``ret_pop`` removes it. The readback pops both channels together.
@@ -684,18 +717,25 @@ Run          What it exercises
 workload     full-rate record with a held readback, readback rate, idle
 triggers     trigger rules, short segments, a readback that wraps high
 refusals     event-FIFO room, pre 0 and post 1, segments across the space
-hold         held segment, hold refusals, tRCD 13, hold at a trigger edge
+hold         held segment, hold refusals, tRCD 13, hold at a trigger edge;
+             readbacks asked for just ahead of the writer (readback_end)
 backpressure display back-pressure, read-data gaps, CL 11, tFAW 63
-restart      stop in traffic, remembered and cancelled starts, early stop
+restart      stop in traffic, remembered and cancelled starts, early stop;
+             STATUS.stopped across read runs (stopped_reads)
 overflow     refresh spacing, drops under slow refresh
 registers    every register, direct commands, a single record, requests
-             at the port's full rate
+             at the port's full rate, timing writes with sched_en = 1;
+             direct commands behind a REF and behind write runs (dcmd)
 reset        reset during a readback; dclk stopped across a reset; a
              readback of 8,200 words cut by reset
 model        the reference model's four cases
 counts       DROPS and REFUSED read around 16 record starts
-startfull    eight record starts after a stop with a FIFO full
+startfull    eight record starts after a stop with a FIFO full; stops that
+             end a record on a lone word (lastword)
 ============ ==============================================================
+
+A run named in brackets is a test of its own that shares the sign-off
+run of the row, so the number of runs stays at twelve.
 
 The watchdog ends a run after 400 us of simulated time, and counts and
 startfull after 1,600 us, since each of them drops 0xFFFF words at full
@@ -754,14 +794,37 @@ start after a stop with the write FIFOs full drops and counts three
 words, and each start after a stop with the event FIFO full refuses its
 first trigger.
 
+Revision C's four tests (section 16) each fail on release 2.2's RTL.
+readback_end asks for segment LAST_SEG + d, for d = 4 to 30, with 256
+segments of 2^7 words, pre 0, post 2 and a strobe on every word at full
+rate; each request must end, a granted one with its segment read back and
+rb_held and rb_busy at 0. dcmd writes DFI_CTRL = 0x03 and DCMD (MRS to MR2
+on both channels) in the next access, six times 0 to 60 slots after a REF
+with tRFC = 300 tCK, and eight times 0 to 3 slots after a WR of a record;
+the DRAM models hold each direct command to JEDEC DDR3 (only NOP or
+deselect within tRFC of a REF, MRS with every bank precharged and tRP met)
+and to section 6.2 of the ports and registers document (no run's data in
+flight), and it must leave within four slots of the first slot that these
+rules allow. stopped_reads reads STATUS back to back through readbacks
+with trddata_en = 31, and each read with stopped = 1 must find no DFI
+transfer in flight. lastword stops four records so that the last word
+taken stands alone in its bank run, at four mclk phases, and STATUS.stopped
+may read 1 only once that word is in DRAM.
+
 The synchroniser model (``tests/meta/amc_sync_meta.sv``) replaces
 ``amc_sync``, and so every data synchroniser of the block, in a build of
 the bench: a bit that changed within a tenth of the capturing clock's
 period before its edge resolves to either value. ``make bench-meta``
 first checks that counts fails with the model on release 1.1's RTL with
-reads that mix two counts, then runs the twelve runs with the model
-twice, at the bench's own clock phases and with ``aclk`` moved 1 ns, and
-fails if any run fails. At both sets of phases no ``aclk`` edge falls
+reads that mix two counts. It then checks that readback_end, dcmd,
+stopped_reads and lastword fail on release 2.2's RTL, lastword with the
+write FIFOs' pointer synchroniser 6 ns late (and 5 ns late with ``aclk``
+moved 1 ns), each on its own failed check. The delay stands for a routed
+``aclk`` to ``mclk`` path of the write pointer slower than the stop
+acknowledgement's: the constraints bound each crossing path by 12 ns and
+none against another. Last it runs the twelve runs with the model twice,
+at the bench's own clock phases and with ``aclk`` moved 1 ns, and lastword
+with the pointer 5, 6 and 12 ns late, and fails if any run fails. At both sets of phases no ``aclk`` edge falls
 within 1.6 ns after an ``mclk`` edge, so the synchronisers on ``aclk``
 capture within the aperture only in the drains of startfull.
 
@@ -984,3 +1047,47 @@ scheduler on during a record's traffic, which the DDR3 checker holds to
 the old timings. Unlike the other runs, it writes timings with the
 scheduler on. It fails on revision B's RTL and passes on the patched RTL,
 with and without the synchroniser model (ECO 2 document, section 4).
+
+16. Revision C
+==============
+
+Revision C is release 3.0. It takes ECO 2's change (section 15) into the
+RTL and the bench, and mends four faults of release 2.2 (design review
+document, C-1 to C-4). The layout is laid out anew from the RTL.
+
+The following table gives each mend, the unit that carries it and its
+test; each test fails on release 2.2's RTL (section 13.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Mend
+     - Unit and change
+     - Test
+   * - A granted readback ends whatever events leave the FIFO after the
+       grant (section 6.1)
+     - ``amc_recmgr``: the state that waits for the events visible at
+       the grant counts a release down only while its count is not 0
+     - bench run ``hold,readback_end``
+   * - A direct command waits for write data, write recovery, precharge
+       and tRFC of its channel as well as for its runs (ports and
+       registers document, section 6.2)
+     - ``amc_sched``: the command fires only while the bank and refresh
+       timers are clear and the data path is idle, both registered
+       twice; ``amc_dfi`` sends its busy to the scheduler
+     - bench run ``registers,guard,dcmd``; scheduler unit bench
+   * - STATUS.stopped stays 0 until a read run's data have returned
+       (section 5.7)
+     - ``amc_dfi``: busy counts the cycle of a RD on the DFI
+     - bench run ``restart,stopped_reads``
+   * - The stop acknowledgement never overtakes the last write pointer
+       (section 8)
+     - ``amc_ingress``: the acknowledgement rises at the fourth idle
+       ``aclk`` edge, one edge later than before
+     - bench run ``startfull,lastword``; ``make bench-meta`` with the
+       pointer 5, 6 and 12 ns late
+
+The ECO 2 patches of the RTL and of the bench are now part of ``rtl/``
+and ``tb/``; ECO 2's scripts stay in the tree for release 2.2 and run at
+its own commit.

@@ -86,8 +86,9 @@ one within the last four is not, and one between may be either, since
 the pointer crosses through a synchroniser. The event FIFO counts a
 released event in the same way, within three ``aclk`` edges. Both follow
 the reads and releases while no record runs, and a record starts only
-once ``mclk`` has emptied both write FIFOs and released every event. No word of a record is therefore dropped at its
-start, and no trigger refused for want of event room, whatever state
+once ``mclk`` has emptied both write FIFOs and released every event. No
+word of a record is therefore dropped at its start, and no trigger
+refused for want of event room, whatever state
 the previous record stopped in (a write FIFO or the event FIFO full among
 them); a word is dropped only where a FIFO is full in fact at that edge.
 Release 1.1 held the FIFOs' view of the reads while no record ran, and so

@@ -514,7 +514,8 @@ The following table gives each finding, its fix and its answer.
      - The ingress raises the acknowledgement at the fourth idle aclk
        edge, 32 ns after the last pointer change, which exceeds the
        12 ns bound (spec 5.7, 8).
-     - bench-meta run with the write pointer's crossing 6 ns late
+     - run lastword in ``make bench-meta`` with the write pointer's
+       crossing 5 and 10 ns late
    * - B-1
      - Only the event FIFO's release synchroniser moves to free aclk in
        the plan of revision B; if the full flag or a register after the

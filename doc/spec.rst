@@ -818,13 +818,14 @@ period before its edge resolves to either value. ``make bench-meta``
 first checks that counts fails with the model on release 1.1's RTL with
 reads that mix two counts. It then checks that readback_end, dcmd,
 stopped_reads and lastword fail on release 2.2's RTL, lastword with the
-write FIFOs' pointer synchroniser 6 ns late (and 5 ns late with ``aclk``
+write FIFOs' pointer synchroniser 5 ns late (and 10 ns late with ``aclk``
 moved 1 ns), each on its own failed check. The delay stands for a routed
 ``aclk`` to ``mclk`` path of the write pointer slower than the stop
 acknowledgement's: the constraints bound each crossing path by 12 ns and
 none against another. Last it runs the twelve runs with the model twice,
 at the bench's own clock phases and with ``aclk`` moved 1 ns, and lastword
-with the pointer 5, 6 and 12 ns late, and fails if any run fails. At both sets of phases no ``aclk`` edge falls
+with the pointer 5, 10 and 12 ns late at both sets of phases, and fails
+if any run fails. At both sets of phases no ``aclk`` edge falls
 within 1.6 ns after an ``mclk`` edge, so the synchronisers on ``aclk``
 capture within the aperture only in the drains of startfull.
 
@@ -1086,7 +1087,7 @@ test; each test fails on release 2.2's RTL (section 13.1).
      - ``amc_ingress``: the acknowledgement rises at the fourth idle
        ``aclk`` edge, one edge later than before
      - bench run ``startfull,lastword``; ``make bench-meta`` with the
-       pointer 5, 6 and 12 ns late
+       pointer 5, 10 and 12 ns late
 
 The ECO 2 patches of the RTL and of the bench are now part of ``rtl/``
 and ``tb/``; ECO 2's scripts stay in the tree for release 2.2 and run at

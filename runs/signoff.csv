@@ -10,19 +10,19 @@ valerian_amc,bench_idle_start_ns,96307
 valerian_amc,bench_ingress_drops,0
 valerian_amc,bench_readback_mclk_per_word,7.86
 valerian_amc,bench_startfull_starts,8
-valerian_amc,cell_area_um2,537043
+valerian_amc,cell_area_um2,534355
 valerian_amc,core_area_um2,4.09724e+06
 valerian_amc,die_area_um2,4.18541e+06
-valerian_amc,excepted_endpoints,9028
+valerian_amc,excepted_endpoints,9040
 valerian_amc,exceptions,6
-valerian_amc,hold_slack_ns,0.050711
+valerian_amc,hold_slack_ns,0.072418
 valerian_amc,max_delays_ns,52
 valerian_amc,period_ns,12
-valerian_amc,power_mw,176.153
-valerian_amc,setup_slack_ns,0.453258
-valerian_amc,synth_cells,30428
-valerian_amc,timed_endpoints,58769
-valerian_amc,wire_length_um,3.56385e+06
+valerian_amc,power_mw,175.308
+valerian_amc,setup_slack_ns,0.448078
+valerian_amc,synth_cells,30206
+valerian_amc,timed_endpoints,58847
+valerian_amc,wire_length_um,3.51959e+06
 valerian_amc-eco1,bench_counts_clear_in_aperture,0
 valerian_amc-eco1,bench_counts_reads_late,0
 valerian_amc-eco1,bench_counts_reads_neither,0

@@ -15,7 +15,7 @@ the routed layout). Sections 1 to 3 give the plan as built on outline 1.0
 and its figures on release 1.0 (r76); section 4 gives what outline 1.1
 changes and the figures of release 1.1 (r97); section 5 gives revision
 B's changes and the figures of layout r111, built by the release run of
-release 2.1.
+release 2.1, and section 5.4 those of revision C's layout r114.
 
 1. Trees
 ========
@@ -639,6 +639,52 @@ every group met its window, no clock driver stood over the clock-pin
 slew bound and mclk's skew stood at 0.542 ns, within 0.1 ns of its aim,
 so no further pass ran. The repair round after the trim added 162 hold
 cells.
+
+5.4 Revision C
+--------------
+
+Revision C (release 3.0) keeps revision B's clock plan and flow. The
+figures below are those of layout r114 as the release run of release
+3.0 built it (``make signoff`` from a clean checkout at commit 95da89b,
+run r115), from its clock report. The following table gives each
+domain's flops outside the schedule, the mean arrival at them, their
+skew and the insertion delay.
+
+======== ========== ============ ============ ============ ============ ============ ============
+Clock    Flops      Mean at ss   Skew at ss   Insertion    Mean at ff   Skew at ff   Insertion
+                                              at ss                                  at ff
+======== ========== ============ ============ ============ ============ ============ ============
+mclk     8,392      3.034 ns     0.387 ns     3.271 ns     1.091 ns     0.147 ns     1.172 ns
+aclk     1,413      2.921 ns     0.256 ns     2.982 ns     1.071 ns     0.096 ns     1.090 ns
+dclk     93         0.733 ns     0.009 ns     0.737 ns     0.285 ns     0.004 ns     0.287 ns
+======== ========== ============ ============ ============ ============ ============ ============
+
+Every limit and every aim of section 5.2 is met, mclk's skew at ss by
+0.063 ns and its insertion delay by 0.079 ns. The gated mclk trunk took
+two driver levels (13/4) where r111's took three; no setting chose
+this, the placement of revision C's gated sinks did. Before the trim the
+unscheduled mclk flops spread from 2.699 to 3.233 ns at ss.
+
+The following table gives the smallest margin of each scheduled group
+to its window's nearer edge on r114.
+
+=============== ===== ==================== ==================== ============================ ============================
+Group           Clock Offset at ss         Offset at ff         Margin at ss                 Margin at ff
+=============== ===== ==================== ==================== ============================ ============================
+fifo_read       mclk  -0.237 to -0.045 ns  -0.113 to -0.033 ns  0.045 ns (high edge 0.00)    0.033 ns (high edge 0.00)
+segtab_clock    mclk  -0.236 to -0.144 ns  -0.086 to -0.032 ns  0.064 ns (low edge -0.30)    0.032 ns (high edge 0.00)
+fifo_capture    mclk  -0.025 to +0.193 ns  -0.024 to +0.057 ns  0.025 ns (low edge -0.05)    0.026 ns (low edge -0.05)
+segtab_capture  mclk  +0.017 to +0.143 ns  +0.014 to +0.066 ns  0.067 ns (low edge -0.05)    0.064 ns (low edge -0.05)
+fifo_write      aclk  -0.120 to +0.060 ns  -0.072 to +0.019 ns  0.030 ns (low edge -0.15)    0.078 ns (low edge -0.15)
+=============== ===== ==================== ==================== ============================ ============================
+
+The trim ran two passes: the first resized 15 clock drivers and copied
+3, delayed subtrees six times in two balance rounds and took 34 steps of
+the schedule in four rounds; the second copied one clock driver that
+stood over the clock-pin slew bound on the new extraction. Sign-off's
+worst setup slack at ss is +0.448 ns, on the recovery of the ``mclk``
+domain's reset at the readback, and its worst hold slack at ff +0.072 ns
+(run record 015).
 
 6. Open points
 ==============

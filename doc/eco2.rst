@@ -10,8 +10,12 @@ ECO 2 is release 2.2. It changes release 2.1's routed layout r111 by metal
 alone, on the spare cells that revision B's layout holds (floorplan
 document, section 9.6): every cell keeps its master and its place, fill
 included, and the wires and vias of met4 and met5 stay as r111 has them.
-``make signoff`` builds release 2.1's layout and its sign-off, then this
-ECO on it.
+``make signoff`` at commit a1b33fd builds release 2.1's layout and its
+sign-off, then this ECO on it. This document gives the ECO as made at
+that commit: from revision C (release 3.0, block specification, section
+16) on, the change is part of ``rtl/`` and ``tb/``, the make file no
+longer includes ``tools/eco.mk``, and the ``make eco-*`` targets named
+below run at a1b33fd.
 
 1. Change
 =========

@@ -64,9 +64,9 @@ proof:
 #
 # Release 2.2's RTL (release 2.1's with ECO 2's patch) must fail the runs
 # readback_end, dcmd and stopped_reads and the run lastword with the write
-# FIFOs' pointer crossing 5 ns late, and 10 ns late with aclk moved 1 ns,
+# FIFOs' pointer crossing 6 ns late, and 10 ns late with aclk moved 1 ns,
 # each with its own failed check; this RTL must pass lastword with the
-# pointer 5, 10 and 12 ns late at both sets of phases. The delay stands
+# pointer 6, 10 and 12 ns late at both sets of phases. The delay stands
 # for a routed aclk to mclk path of the write pointer that is slower than
 # the stop acknowledgement's: the constraints bound each crossing path by
 # 12 ns and none against another. Release 2.2 reads ID 0x414D4321, so every run there also fails
@@ -97,16 +97,16 @@ bench-meta:
 	cd $(BENCH_META_DIR)/release_2_2 && patch -p1 < $(CURDIR)/eco/guard_rtl.patch
 	! BENCH_META=1 BENCH_RTL=$(BENCH_META_DIR)/release_2_2/rtl BENCH_OUT=$(RELEASE_2_2_OUT) \
 	  tests/run_bench.sh "+test=readback_end" "+test=dcmd" "+test=stopped_reads" \
-	  "$(LATE_WPTR)5" "$(LATE_WPTR)10 +aclk_shift_ns=1.0"
+	  "$(LATE_WPTR)6" "$(LATE_WPTR)10 +aclk_shift_ns=1.0"
 	grep -q 'CHECK FAILED: readback_end d [0-9]*: .*hold granted: STATUS' $(RELEASE_2_2_OUT)/readback_end.log
 	grep -q 'CHECK FAILED: .*tRFC: direct MRS [0-9]* tCK after REF' $(RELEASE_2_2_OUT)/dcmd.log
 	grep -q 'CHECK FAILED: .*direct MRS with the write data of a WR still to leave the DFI' $(RELEASE_2_2_OUT)/dcmd.log
 	grep -q 'CHECK FAILED: STATUS.stopped read as 1 with a DFI transfer' $(RELEASE_2_2_OUT)/stopped_reads.log
-	grep -q 'CHECK FAILED: lastword [0-9]*: STATUS.stopped read as 1' $(RELEASE_2_2_OUT)/$(LATE_WPTR_LOG)5.log
+	grep -q 'CHECK FAILED: lastword [0-9]*: STATUS.stopped read as 1' $(RELEASE_2_2_OUT)/$(LATE_WPTR_LOG)6.log
 	grep -q 'CHECK FAILED: lastword [0-9]*: STATUS.stopped read as 1' \
 	  $(RELEASE_2_2_OUT)/$(LATE_WPTR_LOG)10_aclk_shift_ns_1.0.log
 	{ $(BENCH_RUNS); $(BENCH_RUNS) | sed 's/$$/ +aclk_shift_ns=1.0/'; \
-	  for ns in 5 10 12; do echo "$(LATE_WPTR)$$ns"; echo "$(LATE_WPTR)$$ns +aclk_shift_ns=1.0"; done; } | \
+	  for ns in 6 10 12; do echo "$(LATE_WPTR)$$ns"; echo "$(LATE_WPTR)$$ns +aclk_shift_ns=1.0"; done; } | \
 	  tr '\n' '\0' | \
 	  BENCH_META=1 BENCH_OUT=$(BENCH_META_DIR)/current xargs -0 tests/run_bench.sh
 

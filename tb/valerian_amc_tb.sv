@@ -3200,11 +3200,15 @@ module valerian_amc_tb;
   // word that the ingress takes (block specification, section 5.7), and
   // it stands alone in its bank run. Its write pointer and the stop
   // acknowledgement cross to mclk close together, and STATUS.stopped may
-  // rise only once the word is in DRAM. The stop acts at four
-  // consecutive mclk edges, one record each, so the lone word's aclk
-  // edge takes every phase against mclk.
+  // rise only once the word is in DRAM. Record r stops at the first
+  // mclk edge whose lone word is sampled between 4r and 4r + 4 ns after
+  // the mclk edge that follows it, so the four records take the four
+  // phases of aclk against mclk. Where that aclk edge falls within the
+  // synchroniser's aperture (a tenth of the aclk period), the run level
+  // may resolve one edge late and one more word may be taken.
   localparam int LONE_WORDS   = 24;
   localparam int LONE_RECORDS = 4;
+  localparam int LONE_PHASES  = 4;
 
   task automatic lastword_record(input int r);
     logic [31:0] st;
@@ -3216,6 +3220,8 @@ module valerian_amc_tb;
     realtime next_edge;
     realtime sample;
     realtime t0;
+    real bin;
+    int most;
     bit stopped;
     base = 32'h60_0000 + 32'(r) * 32'h1_0000;
     start_record(2, 6, 4, 8, base, 0, 0);
@@ -3226,9 +3232,25 @@ module valerian_amc_tb;
     src_limit = 32'hFFFF_FFFF;
     wait_caught_up(10000.0);
 
-    // Stop at act_edge; the source sends the lone word one aclk edge
+    // Stop at act_edge, the first from 8 edges on whose lone word falls
+    // in phase bin r; the source sends the lone word one aclk edge
     // before the edge that samples it
-    act_edge = m_count + 8 + r;
+    @(negedge mclk);
+    bin = a_period / real'(LONE_PHASES);
+    act_edge = m_count + 8;
+    for (int k = 0; k < LONE_PHASES; k++) begin
+      act_edge = m_count + 8 + k;
+      next_edge = m_edge + real'(act_edge + 1 - m_count) * mclk_period;
+      sample = a_edge;
+      while (sample <= next_edge) sample += a_period;
+      if (sample - next_edge > bin * real'(r % LONE_PHASES) &&
+          sample - next_edge <= bin * real'(r % LONE_PHASES + 1)) break;
+    end
+    check(sample - next_edge > bin * real'(r % LONE_PHASES) &&
+          sample - next_edge <= bin * real'(r % LONE_PHASES + 1),
+          $sformatf("lastword %0d: no stop edge puts the lone word in phase bin %0d", r, r % LONE_PHASES));
+    most = LONE_WORDS + 1;
+    if ($test$plusargs("meta_seed") && sample - next_edge < a_period / 10.0) most = LONE_WORDS + 2;
     wait_to_act(act_edge, 0);
     next_edge = m_edge + real'(act_edge + 1 - m_count) * mclk_period;
     sample = a_edge;
@@ -3259,9 +3281,10 @@ module valerian_amc_tb;
     check(stored[0] >= LONE_WORDS + 1 && stored[1] >= LONE_WORDS + 1,
           $sformatf("lastword %0d: STATUS.stopped read as 1 with %0d and %0d of %0d words in DRAM, the last taken (sampled %0.1f ns after the mclk edge after the stop) still to be written; stopped needs both write FIFOs empty",
                     r, stored[0], stored[1], LONE_WORDS + 1, sample - next_edge));
-    check(stored[0] <= LONE_WORDS + 1 && stored[1] <= LONE_WORDS + 1,
-          $sformatf("lastword %0d: %0d and %0d words stored, the stop ends the record on word %0d, sampled at the first aclk edge after the mclk edge that follows it",
-                    r, stored[0], stored[1], LONE_WORDS));
+    check(stored[0] <= most && stored[1] <= most,
+          $sformatf("lastword %0d: %0d and %0d words stored, the stop ends the record on word %0d, sampled at the first aclk edge after the mclk edge that follows it%s",
+                    r, stored[0], stored[1], LONE_WORDS,
+                    most > LONE_WORDS + 1 ? ", or on the next where the run level resolves late" : ""));
 
     // Nothing more reaches the DRAM, and the record is whole
     wait_m(40);

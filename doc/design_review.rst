@@ -515,7 +515,7 @@ The following table gives each finding, its fix and its answer.
        edge, 32 ns after the last pointer change, which exceeds the
        12 ns bound (spec 5.7, 8).
      - run lastword in ``make bench-meta`` with the write pointer's
-       crossing 5 and 10 ns late
+       crossing 6 and 10 ns late
    * - B-1
      - Only the event FIFO's release synchroniser moves to free aclk in
        the plan of revision B; if the full flag or a register after the

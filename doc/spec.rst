@@ -808,8 +808,11 @@ flight), and it must leave within four slots of the first slot that these
 rules allow. stopped_reads reads STATUS back to back through readbacks
 with trddata_en = 31, and each read with stopped = 1 must find no DFI
 transfer in flight. lastword stops four records so that the last word
-taken stands alone in its bank run, at four mclk phases, and STATUS.stopped
-may read 1 only once that word is in DRAM.
+taken stands alone in its bank run, with that word's ``aclk`` edge at each
+of the four phases against ``mclk``, and STATUS.stopped may read 1 only
+once that word is in DRAM. With the synchroniser model it allows one
+more word where that edge falls within the aperture, as section 5.7
+allows.
 
 The synchroniser model (``tests/meta/amc_sync_meta.sv``) replaces
 ``amc_sync``, and so every data synchroniser of the block, in a build of
@@ -818,13 +821,13 @@ period before its edge resolves to either value. ``make bench-meta``
 first checks that counts fails with the model on release 1.1's RTL with
 reads that mix two counts. It then checks that readback_end, dcmd,
 stopped_reads and lastword fail on release 2.2's RTL, lastword with the
-write FIFOs' pointer synchroniser 5 ns late (and 10 ns late with ``aclk``
+write FIFOs' pointer synchroniser 6 ns late (and 10 ns late with ``aclk``
 moved 1 ns), each on its own failed check. The delay stands for a routed
 ``aclk`` to ``mclk`` path of the write pointer slower than the stop
 acknowledgement's: the constraints bound each crossing path by 12 ns and
 none against another. Last it runs the twelve runs with the model twice,
 at the bench's own clock phases and with ``aclk`` moved 1 ns, and lastword
-with the pointer 5, 10 and 12 ns late at both sets of phases, and fails
+with the pointer 6, 10 and 12 ns late at both sets of phases, and fails
 if any run fails. At both sets of phases no ``aclk`` edge falls
 within 1.6 ns after an ``mclk`` edge, so the synchronisers on ``aclk``
 capture within the aperture only in the drains of startfull.
@@ -1087,7 +1090,7 @@ test; each test fails on release 2.2's RTL (section 13.1).
      - ``amc_ingress``: the acknowledgement rises at the fourth idle
        ``aclk`` edge, one edge later than before
      - bench run ``startfull,lastword``; ``make bench-meta`` with the
-       pointer 5, 10 and 12 ns late
+       pointer 6, 10 and 12 ns late
 
 The ECO 2 patches of the RTL and of the bench are now part of ``rtl/``
 and ``tb/``; ECO 2's scripts stay in the tree for release 2.2 and run at

@@ -30,18 +30,22 @@ and after. ``signoff.csv`` is written by the sign-off command's
 release run of ``make signoff`` at commit 246c6bb, which recorded layout
 r97 again under valerian_amc (the same figures as at commit ea3e7c9,
 release 1.1) and ECO 1's layout e1h under valerian_amc-eco1 (release
-1.2). The release run of revision B (release 2.0, commit 89e9976, run r105,
-layout r100) recorded its figures under valerian_amc again, in place of
-r97's, which stand in the file as committed with 11da52f; e1h's rows
-under valerian_amc-eco1 stay, and release 1.0's stand in the file as
-committed with c070271. The release run of release 2.1 (commit
-621bef5, run r112, layout r111) recorded its figures under
-valerian_amc in place of r100's, which stand in the file as committed
-with 1711cf5. Run record 011 covers ECO 1, runs e1a to e1h; run record
-012 covers revision B, runs r98 to r105; run record 013 covers revision
-B on release 1.1's pins, runs r106 to r112; run record 014 covers ECO 2,
-runs e2a to e2q and the release run r113, whose ECO part recorded its
-figures under valerian_amc-eco2.
+1.2). The release run of revision B (release 2.0, commit 89e9976, run
+r105, layout r100) recorded its figures under valerian_amc again, in
+place of r97's, which stand in the file as committed with 11da52f; e1h's
+rows under valerian_amc-eco1 stay, and release 1.0's stand in the file
+as committed with c070271. The release run of release 2.1 (commit
+621bef5, run r112, layout r111) recorded its figures under valerian_amc
+in place of r100's, which stand in the file as committed with 1711cf5.
+Run record 011 covers ECO 1, runs e1a to e1h; run record 012 covers
+revision B, runs r98 to r105; run record 013 covers revision B on
+release 1.1's pins, runs r106 to r112; run record 014 covers ECO 2, runs
+e2a to e2q and the release run r113, whose ECO part recorded its figures
+under valerian_amc-eco2. The release run of release 3.0 (commit 95da89b,
+run r115, layout r114) recorded its figures under valerian_amc in place
+of r111's, which stand in the file as committed with a1b33fd; e2q's rows
+under valerian_amc-eco2 stay. Run record 015 covers revision C, runs
+r114 and r115.
 
 3. Report excerpts
 ==================
@@ -91,3 +95,13 @@ ratio, the own measures' verdicts with the directed run ``guard``, the
 chain flush, the hand-off view checks and the patch's report. The same
 run built r111 again byte for byte and signed it off with the figures of
 ``rc/``.
+
+``r115/`` holds the excerpts of the release run of release 3.0 (``make
+signoff`` at commit 95da89b, run r115, layout r114): the whole run's
+verdict lines, the worst paths, the clock report, the trim stage's
+lines, the hold-buffer share, the idle power ratio, the floorplan check,
+the own measures' verdicts and the hand-off view checks; the register
+port's path sets, run by hand on the same layout; and ``make
+bench-meta`` at commit 515fad5, whose lastword and delays replace those
+of the release run's own step, and sign-off's function checks at
+515fad5.

@@ -168,11 +168,21 @@ lines and 98.321 % of branches, as at 95da89b) and mutants (29 of 30 and
 bench of 95da89b. No file that the layout or the other sign-off
 checks read changed, so the release layout stands as r115 built it.
 
+The second release run (r116) is ``make signoff`` from a clean clone at
+commit 25d5699. It built the layout byte for byte as r115 did (the last
+stage's database, the routed DEF and netlist, both extractions and the
+chain list, compared with cmp) and gave SIGNOFF PASS, 28 checks, with
+the same figures (``runs/signoff.csv`` came out unchanged), ``gatesim``
+included on the changed bench. Every own measure passed, the bench with
+the synchroniser model included (30 of 30 runs after the required
+failures), and ``make handoff`` passed every check. It took 89 min.
+Excerpts are in ``runs/r116/``.
+
 6. Not run or not judged
 ========================
 
-* The release run's bench with the synchroniser model ran the delays of
-  commit 95da89b and failed (section 5); the step at commit 515fad5
+* The first release run's bench with the synchroniser model ran the
+  delays of commit 95da89b and failed (section 5); the release run r116
   gives the record.
 * The reset's recovery path to the readback (section 4) was not given a
   tree of its own; its margin at ss is the block's smallest.

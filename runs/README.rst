@@ -45,7 +45,7 @@ under valerian_amc-eco2. The release run of release 3.0 (commit 95da89b,
 run r115, layout r114) recorded its figures under valerian_amc in place
 of r111's, which stand in the file as committed with a1b33fd; e2q's rows
 under valerian_amc-eco2 stay. Run record 015 covers revision C, runs
-r114 and r115.
+r114 to r116 (r116 at commit 25d5699 recorded the same figures).
 
 3. Report excerpts
 ==================
@@ -105,3 +105,10 @@ port's path sets, run by hand on the same layout; and ``make
 bench-meta`` at commit 515fad5, whose lastword and delays replace those
 of the release run's own step, and sign-off's function checks at
 515fad5.
+
+``r116/`` holds the excerpts of the second release run of release 3.0
+(``make signoff`` at commit 25d5699, run r116, the same layout r114 byte
+for byte): the whole run's verdict lines, the own measures with the
+clock report's, idle power's, hold buffers' and utilisation's lines, the
+bench with the synchroniser model and the hand-off view checks. Its
+worst paths, trim lines and full clock report equal those of ``r115/``.

@@ -141,3 +141,4 @@ e2q,ECO 2 patched RTL (map 10),e2p with a spare buf_4 carrying the STATUS select
 r113,RTL revision B (9c84643) and ECO 2's patch,release 2.2: make signoff from a clean clone at commit a1b33fd,eco2,mclk +0.430 (sign-off e2q); +0.453 (sign-off r111),+0.055 (sign-off e2q); +0.051 (r111),,0,59.5,r111 rebuilt byte for byte and signed off again (28 checks); e2q built byte for byte as in the main checkout; SIGNOFF PASS valerian_amc-eco2 (29 checks) recorded; own measures 9 of 9 pass; hand-off checks pass
 r114,RTL revision C (efa2082),revision C's RTL with release 2.1's flow; outline 1.1 and release 1.1's pins,13_eco,mclk +0.365 (13_eco); +0.448 (sign-off trial: recovery of the mclk reset at the readback),+0.022 (13_eco ff); +0.072 (sign-off trial),,0,59.6,gated mclk trunk of two driver levels (13/4); two trim passes (15 resized 3 copied; then 1 copied); clock report passes: mclk skew 0.387 insertion 3.271 ns at ss (both aims met); sign-off trial of logic layout decks timing: 22 checks pass
 r115,RTL revision C (d0a021e),release 3.0: make signoff from a clean clone at commit 95da89b,13_eco,+0.448 (sign-off; mclk group +1.085),+0.072 (sign-off),,0,59.6,layout r114 built again with the same sign-off figures and clock report; SIGNOFF PASS (28 checks) recorded; own measures 7 of 8 pass and bench_meta fails on the delays of that commit (release 2.2 passes lastword with aclk moved 1 ns at 5 ns); make bench-meta at 515fad5 passes with lastword at four phases
+r116,RTL revision C (d0a021e),release 3.0: make signoff from a clean clone at commit 25d5699 (lastword at four phases),13_eco,+0.448 (sign-off; mclk group +1.085),+0.072 (sign-off),,0,59.6,layout equals r115 byte for byte; SIGNOFF PASS (28 checks) recorded with the same figures; own measures 8 of 8 pass (bench_meta 30 of 30 after the required failures); hand-off checks pass

@@ -14,35 +14,37 @@ the trigger sample leads, and sends 64-bit beats to the display on `dclk`
 ![Release 3.0 (revision C), layout r114 as the release run r115 built it: cells by unit, the SRAMs named, the 50 spare-cell clusters marked in red with their tie nets](doc/images/layout.png)
 
 **Status: release 3.0 (revision C) is signed off.** `make signoff` from
-a clean clone at commit 95da89b (the release run, r115) built revision
+a clean clone at commit 25d5699 (the release run, r116) built revision
 C's layout r114 and gave SIGNOFF PASS for `valerian_amc` (28 checks,
-recorded with `--record` in `runs/signoff.csv`). Revision C takes ECO
-2's change (release 2.2: timing writes with the scheduler on ignored and
-flagged in STATUS bit 10) into the RTL and mends four faults of release
-2.2 (design review document, C-1 to C-4; block specification, section
-16): a granted readback that could wait until a reset, a direct command
-issued inside tRFC and ahead of a write run's data, write recovery and
-precharge, STATUS.stopped at 1 in the last cycle of a read run, and a
-stop acknowledgement that a slow write-pointer crossing could overtake.
-ID reads 0x414D4330. Each mend has a test that fails on release 2.2's
-RTL (`make bench-meta`). The layout is new, on release 2.1's outline,
-pins and flow; both clock aims that release 2.1 missed are met (mclk at
-ss: skew 0.387 ns against the aim of 0.45 ns, insertion 3.271 ns against
-3.35 ns). The project's own measures pass on r114 (clock report, hold
-buffers, idle power at 11.0 %, floorplan check, chain flush, four-state
-reset, count-bus spread), and the hand-off views are written and
-checked; the release run's step of the bench with the synchroniser model
-failed, since its delays at 95da89b asked release 2.2's RTL to fail
-where it does not, and passes at commit 515fad5 with the changed
-lastword (run record 015, section 5). Figures below come from the
-release run and name it (excerpts in `runs/r115/`); run record 015 gives
-the story.
+recorded with `--record` in `runs/signoff.csv`); every one of the
+project's own measures passes (clock report, hold buffers, idle power at
+11.0 %, floorplan check, chain flush, four-state reset, count-bus spread
+and the bench with the synchroniser model, 30 of 30 runs after the
+required failures on releases 1.1 and 2.2), and the hand-off views are
+written and checked. Revision C takes ECO 2's change (release 2.2:
+timing writes with the scheduler on ignored and flagged in STATUS bit
+10) into the RTL and mends four faults of release 2.2 (design review
+document, C-1 to C-4; block specification, section 16): a granted
+readback that could wait until a reset, a direct command issued inside
+tRFC and ahead of a write run's data, write recovery and precharge,
+STATUS.stopped at 1 in the last cycle of a read run, and a stop
+acknowledgement that a slow write-pointer crossing could overtake. ID
+reads 0x414D4330. Each mend has a test that fails on release 2.2's RTL
+(`make bench-meta`). The layout is new, on release 2.1's outline, pins
+and flow; both clock aims that release 2.1 missed are met (mclk at ss:
+skew 0.387 ns against the aim of 0.45 ns, insertion 3.271 ns against
+3.35 ns). The first release run, r115 at commit 95da89b, built the same
+layout byte for byte and signed it off, but its bench-meta step failed
+on a delay that release 2.2's RTL passes; the bench's run `lastword` and
+that step changed at 515fad5 (run record 015, section 5). Figures below
+come from the release runs and name them (excerpts in `runs/r115/` and
+`runs/r116/`); run record 015 gives the story.
 
 The releases and how to build each:
 
 | Release | Layout | Commit | Build | Verdict |
 |---|---|---|---|---|
-| 3.0 (revision C) | r114, outline 1.1, release 1.1's pins | 95da89b | `make signoff` here, or at 95da89b | SIGNOFF PASS |
+| 3.0 (revision C) | r114, outline 1.1, release 1.1's pins | 25d5699 | `make signoff` here, or at 25d5699 | SIGNOFF PASS |
 | 2.2 (ECO 2) | e2q: ECO 2 on r111, metal only | a1b33fd | `git checkout a1b33fd && make signoff` (release 2.1's layout, then the ECO) | SIGNOFF PASS |
 | 2.1 (revision B) | r111, outline 1.1, release 1.1's pins | 621bef5 | `git checkout 621bef5 && make signoff`, or the first part of 2.2's | SIGNOFF PASS |
 | 2.0 (revision B) | r100, outline 1.1, the pin placer's pins | 89e9976 | `git checkout 89e9976 && make signoff` | SIGNOFF PASS; release 1.1's pins not kept, replaced by 2.1 |
@@ -50,14 +52,11 @@ The releases and how to build each:
 | 1.1 | r97, outline 1.1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff` | SIGNOFF PASS |
 | 1.0 | r76, outline 1.0 | 5255cdf | `git checkout 5255cdf && make signoff` | SIGNOFF PASS |
 
-Commits after 95da89b change the bench's run `lastword` and the
-bench-meta step (sign-off's function checks and the step pass on them at
-commit 515fad5), documents and records; no file that the layout or
-sign-off's other checks read changed. Releases 1.0 to 2.2 are built only
-from their own commits: the RTL here is revision C's. ECO 2's scripts
-(`tools/eco.mk`, `eco/`) stay in the tree and run at a1b33fd; `make
-bench-meta` applies ECO 2's RTL patch to release 2.1's RTL to build
-release 2.2's.
+Commits after 25d5699 change the README and records only. Releases 1.0
+to 2.2 are built only from their own commits: the RTL here is revision
+C's. ECO 2's scripts (`tools/eco.mk`, `eco/`) stay in the tree and run
+at a1b33fd; `make bench-meta` applies ECO 2's RTL patch to release 2.1's
+RTL to build release 2.2's.
 
 **RTL freeze 3** at commit d0a021e: revision C's RTL (efa2082, and one
 comment of `amc_wfifo` since), unchanged since. Freeze 2 (revision B)
@@ -80,11 +79,12 @@ sections 9 and 10):
 ## Targets and results
 
 The following table gives each target of the requirements against its
-measured figure on release 3.0's layout r114, from the release run r115
-(`make signoff` at commit 95da89b: its sign-off run and the project's own
-measures; excerpts in `runs/r115/`), beside release 2.2's layout e2q
-(release run r113 at a1b33fd). Figures marked *estimate* rest on the
-SRAMs' typical-only timing view or power model.
+measured figure on release 3.0's layout r114, from the release runs r115
+(`make signoff` at commit 95da89b) and r116 (at commit 25d5699), which
+built the layout byte for byte alike and gave the same sign-off figures
+and measures, r115's bench-meta step aside (excerpts in `runs/r115/` and `runs/r116/`), beside
+release 2.2's layout e2q (release run r113 at a1b33fd). Figures marked
+*estimate* rest on the SRAMs' typical-only timing view or power model.
 
 | Target | Limit | Release 3.0 (r114) | Release 2.2 (e2q) | Source | State |
 |---|---|---|---|---|---|
@@ -193,7 +193,7 @@ Closed, with the run or test that shows it:
 - The whole bench with the synchroniser model on every `amc_sync` (`make
   bench-meta`), at the bench's own clock phases and with aclk moved 1 ns,
   and `lastword` with the write pointer's crossing 6, 10 and 12 ns late:
-  30 of 30 runs pass at commit 515fad5 (`runs/r115/bench_meta.txt`),
+  30 of 30 runs pass in the release run r116 (`runs/r116/bench_meta.txt`),
   after the runs on release 1.1's RTL and release 2.2's RTL failed as
   they must.
 - Release 1.1's pins and pin order, drawn from `flow/pins_1.1.txt` and
@@ -208,7 +208,7 @@ Closed, with the run or test that shows it:
 - The hand-off views (`make handoff`: abstract LEF, Liberty at ss, tt and
   ff, one corner a session, GDS, netlist, SPEF, and each mode's
   constraints written by the timer): every check passes in the release
-  run (`runs/r115/handoff_checks.txt`).
+  runs r115 and r116 (`runs/r116/handoff_checks.txt`).
 - Releases 1.0 (r76), 1.1 (r97), 1.2 (e1h), 2.0 (r100), 2.1 (r111) and
   2.2 (e2q) stand at their commits with their records (run records 009
   to 014).
@@ -224,16 +224,15 @@ Noted and left alone:
   at the readback (+0.448 ns): the reset crosses the die from the west
   strip through 29 repeaters. It has no tree of its own (run record 015,
   section 4).
-- The release run's own bench-meta step at 95da89b failed: it asked
+- The first release run's (r115) bench-meta step at 95da89b failed: it asked
   release 2.2's RTL to fail `lastword` with the pointer 5 ns late and
   aclk moved 1 ns, which it passes. `lastword` then took three of the
   four phases of aclk against mclk and allowed no late resolution of the
   run level's synchroniser; commit 515fad5 mends both, and on release
   2.2's RTL the run fails from 6 ns late at the bench's phases and from
   10 ns with aclk moved 1 ns (run record 015, sections 2 and 5).
-  Sign-off's function checks pass on the changed bench at 515fad5
-  (`runs/r115/signoff_function_515fad5.txt`); its `gatesim`, which runs
-  the bench on the netlists, ran only with the bench of 95da89b.
+  The release run r116 at 25d5699 ran the whole sign-off, `gatesim`
+  included, and the bench-meta step on the changed bench, and passed.
 - One mutant of 30 and one control mutant survive the release run's draw
   (specification, section 13.2): a carry of the read generator's
   words-left count that only readbacks of 262,144 words or more reach,
@@ -273,7 +272,7 @@ content.
 | Integration notes | `doc/integration.rst` | pins, supplies, clocks and the schedule, budgets, DFI, test, views, release 2.2 (section 12) and revision C (section 13) |
 | ECO 1 | `doc/eco1.rst` | release 1.2: the count-clear change, the layout patch, its sign-off configuration, goals and checks, and its result (files at commit 246c6bb) |
 | ECO 2 | `doc/eco2.rst` | release 2.2: guarded timing registers and the revision ID, the spare map, the metal-only layout, the [frozen] table, the goals and the result (files at commit a1b33fd) |
-| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76, r97, e1h, r100 (`runs/rb/`), r111 (`runs/rc/`), e2q (`runs/e2q/`) and r114 (`runs/r115/`) and the sign-off record |
+| Runs | `runs/` | the table of layout runs, a record of each run that decided something, report excerpts of r22, r46, r75, r76, r97, e1h, r100 (`runs/rb/`), r111 (`runs/rc/`), e2q (`runs/e2q/`) and r114 (`runs/r115/`, `runs/r116/`) and the sign-off record |
 | Tools | `tools/README.rst` | the tools, their versions and the step each runs |
 
 ## Building and testing

@@ -69,8 +69,8 @@ proof:
 # pointer 6, 10 and 12 ns late at both sets of phases. The delay stands
 # for a routed aclk to mclk path of the write pointer that is slower than
 # the stop acknowledgement's: the constraints bound each crossing path by
-# 12 ns and none against another. Release 2.2 reads ID 0x414D4321, so every run there also fails
-# on the ID, and only the new runs go there.
+# 12 ns and none against another. Release 2.2 reads ID 0x414D4321, so
+# every run there also fails on the ID, and only the new runs go there.
 BENCH_META_DIR ?= $(BUILD_DIR)/bench_meta
 RELEASE_1_1    := ea3e7c9
 RELEASE_2_2    := a1b33fd

@@ -3210,6 +3210,23 @@ module valerian_amc_tb;
   localparam int LONE_RECORDS = 4;
   localparam int LONE_PHASES  = 4;
 
+  // The aclk edge that samples the lone word when the stop acts at
+  // act_edge, and the mclk edge after act_edge
+  function automatic realtime lone_sample(input int act_edge, output realtime next_edge);
+    realtime sample;
+    next_edge = m_edge + real'(act_edge + 1 - m_count) * mclk_period;
+    sample = a_edge;
+    while (sample <= next_edge) sample += a_period;
+    return sample;
+  endfunction
+
+  // Phase bin r: (4r, 4r + 4] ns after the mclk edge
+  function automatic bit lone_in_bin(input real offset, input int r);
+    real bin;
+    bin = a_period / real'(LONE_PHASES);
+    return offset > bin * real'(r % LONE_PHASES) && offset <= bin * real'(r % LONE_PHASES + 1);
+  endfunction
+
   task automatic lastword_record(input int r);
     logic [31:0] st;
     logic [31:0] value;
@@ -3220,7 +3237,6 @@ module valerian_amc_tb;
     realtime next_edge;
     realtime sample;
     realtime t0;
-    real bin;
     int most;
     bit stopped;
     base = 32'h60_0000 + 32'(r) * 32'h1_0000;
@@ -3236,25 +3252,17 @@ module valerian_amc_tb;
     // in phase bin r; the source sends the lone word one aclk edge
     // before the edge that samples it
     @(negedge mclk);
-    bin = a_period / real'(LONE_PHASES);
-    act_edge = m_count + 8;
     for (int k = 0; k < LONE_PHASES; k++) begin
       act_edge = m_count + 8 + k;
-      next_edge = m_edge + real'(act_edge + 1 - m_count) * mclk_period;
-      sample = a_edge;
-      while (sample <= next_edge) sample += a_period;
-      if (sample - next_edge > bin * real'(r % LONE_PHASES) &&
-          sample - next_edge <= bin * real'(r % LONE_PHASES + 1)) break;
+      sample = lone_sample(act_edge, next_edge);
+      if (lone_in_bin(sample - next_edge, r)) break;
     end
-    check(sample - next_edge > bin * real'(r % LONE_PHASES) &&
-          sample - next_edge <= bin * real'(r % LONE_PHASES + 1),
+    check(lone_in_bin(sample - next_edge, r),
           $sformatf("lastword %0d: no stop edge puts the lone word in phase bin %0d", r, r % LONE_PHASES));
     most = LONE_WORDS + 1;
     if ($test$plusargs("meta_seed") && sample - next_edge < a_period / 10.0) most = LONE_WORDS + 2;
     wait_to_act(act_edge, 0);
-    next_edge = m_edge + real'(act_edge + 1 - m_count) * mclk_period;
-    sample = a_edge;
-    while (sample <= next_edge) sample += a_period;
+    sample = lone_sample(act_edge, next_edge);
     fork
       begin
         #(sample - 2.0 * a_period + 1.0 - $realtime);

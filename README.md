@@ -52,11 +52,14 @@ The releases and how to build each:
 | 1.1 | r97, outline 1.1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff` | SIGNOFF PASS |
 | 1.0 | r76, outline 1.0 | 5255cdf | `git checkout 5255cdf && make signoff` | SIGNOFF PASS |
 
-Commits after 25d5699 change the README and records only. Releases 1.0
-to 2.2 are built only from their own commits: the RTL here is revision
-C's. ECO 2's scripts (`tools/eco.mk`, `eco/`) stay in the tree and run
-at a1b33fd; `make bench-meta` applies ECO 2's RTL patch to release 2.1's
-RTL to build release 2.2's.
+Commits after 25d5699 change the README and records, and the form of the
+bench's `lastword` code (a38e05b: two repeated computations moved into
+functions; the same stop edges and verdicts, checked on the plain bench,
+with the synchroniser model and on release 2.2's RTL; no release run was
+made after it). Releases 1.0 to 2.2 are built only from their own
+commits: the RTL here is revision C's. ECO 2's scripts (`tools/eco.mk`,
+`eco/`) stay in the tree and run at a1b33fd; `make bench-meta` applies
+ECO 2's RTL patch to release 2.1's RTL to build release 2.2's.
 
 **RTL freeze 3** at commit d0a021e: revision C's RTL (efa2082, and one
 comment of `amc_wfifo` since), unchanged since. Freeze 2 (revision B)

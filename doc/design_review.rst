@@ -602,3 +602,16 @@ The following table gives each finding, its fix and its answer.
        at both corners (run records 007 and 009).
      - own clock report on release layout r76: every group met at ss and
        ff (closed)
+   * - P-8
+     - With tRTP + tRP <= 3, which no DDR3 speed bin allows, a DCMD
+       can go out in the slot after the RD of a read run of one column
+       that the scheduler decided before sched_en fell, before the
+       read's data return (the DCMD written in the access after the
+       DFI_CTRL write that clears sched_en). The RDA's precharge timer
+       is then clear already, and the data path counts the read from
+       the RD's own cycle, one cycle after the scheduler looks.
+     - low
+     - Not changed in revision C. The supported timing sets have
+       tRTP + tRP >= 4 (ports and registers document, section 6.2;
+       integration notes, section 7.2).
+     - none; the bench's timing sets meet the bound (open)

@@ -380,10 +380,12 @@ The DRAM timing parameters (CL, CWL, tRCD, tRP, tRAS, tRC, tWR, tWTR,
 tRTP, tRRD, tFAW, tRFC, tREFI) are fields of DRAM_T0 to DRAM_T2, also in
 DRAM clocks, with reset values of the DDR3-800 set at tCK = 3 ns. The
 ports and registers document, section 6.1, gives their fields. The block
-supports timing sets with tRAS <= tRCD + CWL + 4 + tWR, which every DDR3
-speed bin at tCK 3 ns meets. A write run's auto-precharge relies on it,
-since a WRA can follow its ACT by tRCD and JEDEC gives the tRAS lockout
-for reads only.
+supports timing sets with tRAS <= tRCD + CWL + 4 + tWR and with
+tRTP + tRP >= 4, which every DDR3 speed bin at tCK 3 ns meets. A write
+run's auto-precharge relies on the first, since a WRA can follow its ACT
+by tRCD and JEDEC gives the tRAS lockout for reads only. A direct
+command's wait for read data relies on the second (ports and registers
+document, section 6.2).
 
 Once sched_en has been cleared, runs decided before it fell still issue
 their commands and data. A timing write must act no sooner than the
@@ -409,9 +411,12 @@ order, on both channels at once:
 5. Issue the mode-register writes (MR2, MR3, MR1, MR0) and the ZQ
    calibration through DCMD, each once STATUS.dcmd_busy = 0. The block
    holds each command until its channel has no run, write data, read
-   return, write recovery, precharge or tRFC left, and dcmd_busy stays 1
-   until the command has gone out. JEDEC's waits after a command (tMRD,
-   tMOD, tZQinit) are software's.
+   return, write recovery, precharge or tRFC left and sends it in the
+   slot that the ports and registers document, section 6.2, gives. On
+   the idle channels of bring-up that slot begins two edges after the
+   edge at which the write acts. dcmd_busy stays 1 until the command has
+   gone out. JEDEC's waits after a command (tMRD, tMOD, tZQinit) are
+   software's.
 6. Set DFI_CTRL.sched_en (and odt_en where the board needs ODT). Refresh
    and traffic start.
 
@@ -793,9 +798,9 @@ four faults mended (design review document, C-1 to C-4). Against release
   registers document, section 6.3).
 * A direct command (DCMD) waits until its channel has no run, write
   data, read return, write recovery, precharge or tRFC left, and
-  STATUS.dcmd_busy stays 1 meanwhile (ports and registers document,
-  section 6.2). On idle channels, as in the bring-up of section 7.3, it
-  goes out in the same slot as in release 2.2.
+  STATUS.dcmd_busy stays 1 meanwhile. The ports and registers document,
+  section 6.2, gives its slot. On idle channels, as in the bring-up of
+  section 7.3, it goes out in the same slot as in release 2.2.
 * STATUS.stopped stays 0 until the read data of each read run have
   returned.
 * A granted readback ends whatever events the ingress writes after the

@@ -281,26 +281,48 @@ never 1 together with STATUS.stopped.
   write then a DFI_CTRL write leaves it at 0. No access can both set and
   clear the flag, since each acts on one address.
 * DCMD issues one command on each selected channel at phase 0, only
-  while DFI_CTRL.sched_en = 0. With sched_en = 1 it is ignored. A
-  channel's command waits until no run is in flight on that channel, its
-  data path holds no write word and no read whose data have not
-  returned, every bank is precharged with tRP met (after a write's data
-  and tWR or a read's tRTP, and after tRAS + tRP and tRC from its ACT),
-  and tRFC has passed since the last REF. The command goes out in the
-  slot that begins one edge after the first cycle, from the edge after
-  the write acts (section 3), in which the channel has no run or command
-  left before the DFI, its data path was idle in the cycle before, and
-  the bank and refresh timers allow a command on phase 0 of that slot.
-  On an idle channel this is the slot that begins two edges after the
-  edge at which the write acts. STATUS.dcmd_busy is 1 from the edge after
-  the one at which the write acts until the edge that begins the slot of
-  the last selected channel's command. A DCMD write that acts while
-  dcmd_busy = 1 is ignored. A DCMD write in the access after a DFI_CTRL
-  write that clears sched_en is taken and waits as above. At the register
-  port's fastest rate (one access every three cycles) a second DCMD write
-  to idle channels acts after the first command is issued and is
-  therefore accepted, and a STATUS read in its place returns
-  dcmd_busy = 0. Release 1.1, one cycle faster, ignored the second write.
+  while DFI_CTRL.sched_en = 0. With sched_en = 1 it is ignored. Runs that
+  the scheduler decided before sched_en fell still issue their commands
+  and data first. With slots numbered by the edge that begins them, a
+  channel's command goes out in the first slot ``n`` that meets all of
+  the following rules, each selected channel in its own slot:
+
+  - ``n`` >= ``e`` + 2, where ``e`` is the edge at which the DCMD write
+    acts;
+  - ``n`` >= ``x`` + 1, where ``x`` is the slot of the channel's last
+    run or refresh command before it;
+  - ``n`` >= ``s`` + 6, where ``s`` is the slot of the channel's last WR;
+  - ``n`` >= ``w`` + 3, where ``w`` is the cycle of the channel's last
+    ``wrdata_en`` phase;
+  - ``n`` >= ``r`` + 4, where ``r`` is the cycle of the channel's last
+    ``rddata_valid`` phase, and every RD of the channel has had its
+    data returned;
+  - at phase 0 of slot ``n`` every bank has met tRP after the
+    auto-precharge of its last WRA or RDA (from CWL + 4 + tWR after a
+    WRA, from tRTP after a RDA), and tRC and tRAS + tRP after its last
+    ACT, and tRFC has passed since the channel's last REF.
+
+  On an idle channel the command goes out in slot ``e`` + 2. A write word
+  counts as in flight until the fourth cycle after its WR whatever
+  tphy_wrlat is, hence the rule on ``s``. The rules count the commands of
+  runs and refreshes alone: a direct command is not timed against an
+  earlier direct command, and JEDEC's waits after one (tMRD, tMOD,
+  tZQinit, and tRFC after a REF) are software's (integration notes,
+  section 7.3). The rules hold for timing sets with tRTP + tRP >= 4, which
+  every DDR3 speed bin meets, since JEDEC's tRTP is at least 4 tCK
+  (integration notes, section 7.2). With tRTP + tRP <= 3, a channel whose
+  last read run has one column can take the command in the slot after that
+  run's RD, before its data have returned.
+
+  STATUS.dcmd_busy is 1 from the edge after the one at which the write
+  acts until the edge that begins the slot of the last selected channel's
+  command. A DCMD write that acts while dcmd_busy = 1 is ignored. A DCMD
+  write in the access after a DFI_CTRL write that clears sched_en is taken
+  and waits as above. At the register port's fastest rate (one access
+  every three cycles) a second DCMD write to idle channels acts after the
+  first command is issued and is therefore accepted, and a STATUS read in
+  its place returns dcmd_busy = 0. Release 1.1, one cycle faster, ignored
+  the second write.
 * Writing CTRL.run = 1 while the block is not stopped, or while a readback
   or the segment-table clear runs, is remembered: the record starts once
   all three have ended. Writing run = 0 before the record starts cancels it.

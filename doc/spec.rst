@@ -641,8 +641,13 @@ the DFI command outputs. ``ret_room`` is 1 when the return FIFO is empty and
 no read is outstanding, so a group of ``G`` words fits. ``busy`` of a channel
 is 1 while any claimed run, fetched word or read is in flight, a read from
 the cycle in which its RD is on the DFI until its data have returned. The
-data path's part of it also goes to the scheduler, which holds a direct
-command until it has been 0 for a cycle.
+data path's part of it (``dfi_busy``) also goes to the scheduler, which
+fires a direct command in a cycle only where ``dfi_busy`` was 0 in the
+cycle before, the bank and refresh timers were clear two cycles before
+(they count in the frame of the planned slot, which reaches the DFI three
+cycles after it is planned), and no claimed run or command is left in its
+stages. The command is on the DFI from the next edge, in the slot that
+the ports and registers document, section 6.2, gives.
 
 Return FIFO to readback. ``ret_valid`` and ``ret_data`` show the oldest read
 word; ``ret_pop`` removes it. The readback pops both channels together.
@@ -1078,8 +1083,8 @@ test; each test fails on release 2.2's RTL (section 13.1).
        and tRFC of its channel as well as for its runs (ports and
        registers document, section 6.2)
      - ``amc_sched``: the command fires only while the bank and refresh
-       timers are clear and the data path is idle, both registered
-       twice; ``amc_dfi`` sends its busy to the scheduler
+       timers are clear (registered twice) and the data path is idle
+       (registered once); ``amc_dfi`` sends its busy to the scheduler
      - bench run ``registers,guard,dcmd``; scheduler unit bench
    * - STATUS.stopped stays 0 until a read run's data have returned
        (section 5.7)

@@ -52,11 +52,15 @@ The releases and how to build each:
 | 1.1 | r97, outline 1.1 | ea3e7c9 | `git checkout ea3e7c9 && make signoff` | SIGNOFF PASS |
 | 1.0 | r76, outline 1.0 | 5255cdf | `git checkout 5255cdf && make signoff` | SIGNOFF PASS |
 
-Commits after 25d5699 change the README and records, and the form of the
-bench's `lastword` code (a38e05b: two repeated computations moved into
-functions; the same stop edges and verdicts, checked on the plain bench,
-with the synchroniser model and on release 2.2's RTL; no release run was
-made after it). Releases 1.0 to 2.2 are built only from their own
+Commits after 25d5699 change the README and records, the documents
+(the direct command's slot and the supported timing sets: ports and
+registers document, section 6.2, integration notes, sections 7.2, 7.3
+and 13, block specification, sections 10.2 and 16, design review P-8),
+and the form of the bench's `lastword` code (a38e05b: two repeated
+computations moved into functions; the same stop edges and verdicts,
+checked on the plain bench, with the synchroniser model and on release
+2.2's RTL). No release run was made after 25d5699, since none of these
+commits changes the RTL, the flow or the bench's checks. Releases 1.0 to 2.2 are built only from their own
 commits: the RTL here is revision C's. ECO 2's scripts (`tools/eco.mk`,
 `eco/`) stay in the tree and run at a1b33fd; `make bench-meta` applies
 ECO 2's RTL patch to release 2.1's RTL to build release 2.2's.
@@ -182,6 +186,10 @@ Closed, with the run or test that shows it:
   `sched_en` falls, now given in the ports and registers document,
   section 6.2: 42 `mclk` cycles at the reset values) and E2-5 (a DCMD
   behind a refresh, now held by the RTL and tested by `dcmd`) are closed.
+- The direct command's slot, given as rules on what the DFI and register
+  ports show (ports and registers document, section 6.2): the slot after
+  a write run, a read run, a refresh or on an idle channel, each channel
+  in its own slot.
 - The documents' list of gaps and wrong statements for revision C: the
   stop window, hold release, first refresh, tREFI change, event
   release, STATUS bits 7 and 8 and `running`, the timing sets' tRAS
@@ -220,6 +228,11 @@ Open:
 
 - None of the requirements' targets is open on release 3.0, and
   `signoff/pending` is empty.
+- Design review P-8 (low): with tRTP + tRP <= 3, outside every DDR3
+  speed bin, a direct command can follow a read run of one column in the
+  slot after its RD, before the read data return. The documents limit
+  the supported timing sets to tRTP + tRP >= 4; the RTL is not changed
+  and no bench run covers the case.
 
 Noted and left alone:
 

@@ -60,10 +60,11 @@ and the form of the bench's `lastword` code (a38e05b: two repeated
 computations moved into functions; the same stop edges and verdicts,
 checked on the plain bench, with the synchroniser model and on release
 2.2's RTL). No release run was made after 25d5699, since none of these
-commits changes the RTL, the flow or the bench's checks. Releases 1.0 to 2.2 are built only from their own
-commits: the RTL here is revision C's. ECO 2's scripts (`tools/eco.mk`,
-`eco/`) stay in the tree and run at a1b33fd; `make bench-meta` applies
-ECO 2's RTL patch to release 2.1's RTL to build release 2.2's.
+commits changes the RTL, the flow or the bench's checks. Releases 1.0 to
+2.2 are built only from their own commits: the RTL here is revision
+C's. ECO 2's scripts (`tools/eco.mk`, `eco/`) stay in the tree and run
+at a1b33fd; `make bench-meta` applies ECO 2's RTL patch to release 2.1's
+RTL to build release 2.2's.
 
 **RTL freeze 3** at commit d0a021e: revision C's RTL (efa2082, and one
 comment of `amc_wfifo` since), unchanged since. Freeze 2 (revision B)
@@ -189,7 +190,13 @@ Closed, with the run or test that shows it:
 - The direct command's slot, given as rules on what the DFI and register
   ports show (ports and registers document, section 6.2): the slot after
   a write run, a read run, a refresh or on an idle channel, each channel
-  in its own slot.
+  in its own slot. The rules were read from the RTL and checked by a
+  bounded model check of the scheduler and data path that is not kept in
+  the repository (no counterexample to 25 cycles at two timing sets, 33
+  at a third and 22 with every timing field free within the supported
+  sets; an unbounded proof stayed undecided after 30 min). The bench's
+  `dcmd` run holds each command to JEDEC DDR3 and to the data in flight,
+  not to the exact slot.
 - The documents' list of gaps and wrong statements for revision C: the
   stop window, hold release, first refresh, tREFI change, event
   release, STATUS bits 7 and 8 and `running`, the timing sets' tRAS

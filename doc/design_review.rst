@@ -612,6 +612,6 @@ The following table gives each finding, its fix and its answer.
        the RD's own cycle, one cycle after the scheduler looks.
      - low
      - Not changed in revision C. The supported timing sets have
-       tRTP + tRP >= 4 (ports and registers document, section 6.2;
-       integration notes, section 7.2).
+       tRTP + tRP >= 4 (integration notes, section 7.2), and the ports
+       and registers document, section 6.2, states the case.
      - none; the bench's timing sets meet the bound (open)

@@ -302,22 +302,19 @@ never 1 together with STATUS.stopped.
     WRA, from tRTP after a RDA), and tRC and tRAS + tRP after its last
     ACT, and tRFC has passed since the channel's last REF.
 
-  On an idle channel the command goes out in slot ``e`` + 2. The rules on
-  ``s``, ``w`` and ``r`` come from the data path's busy flag, which is 1
-  in the cycle of a WR and the three after it whatever tphy_wrlat is, in
-  each cycle with a ``wrdata_en`` phase, and from a RD's cycle to the
-  cycle after its last data. The command's slot begins at least three
-  edges after the last cycle with that flag at 1.
+  On an idle channel the command goes out in slot ``e`` + 2. The rule on
+  ``s`` holds whatever tphy_wrlat is, because the data path counts a
+  write word as in flight in the cycle of its WR and the three cycles
+  after it.
 
   The rules count the commands of runs and refreshes alone: a direct
   command is not timed against an earlier direct command, and JEDEC's
   waits after one (tMRD, tMOD, tZQinit, and tRFC after a REF) are
-  software's (integration notes, section 7.3). The rules hold for timing
-  sets with tRTP + tRP >= 4, which every DDR3 speed bin meets, since
-  JEDEC's tRTP is at least 4 tCK (integration notes, section 7.2). With
-  tRTP + tRP <= 3, a channel whose last run is a read run of one column
-  can take the command in the slot after that run's RD, before its data
-  have returned.
+  software's (integration notes, section 7.3). The rules hold for the
+  timing sets that the block supports (integration notes, section 7.2).
+  Outside them, with tRTP + tRP <= 3, a channel whose last run is a read
+  run of one column can take the command in the slot after that run's RD,
+  before its data have returned.
 
   STATUS.dcmd_busy is 1 from the edge after the one at which the write
   acts until the edge that begins the slot of the last selected channel's

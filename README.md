@@ -90,9 +90,10 @@ The following table gives each target of the requirements against its
 measured figure on release 3.0's layout r114, from the release runs r115
 (`make signoff` at commit 95da89b) and r116 (at commit 25d5699), which
 built the layout byte for byte alike and gave the same sign-off figures
-and measures, r115's bench-meta step aside (excerpts in `runs/r115/` and `runs/r116/`), beside
-release 2.2's layout e2q (release run r113 at a1b33fd). Figures marked
-*estimate* rest on the SRAMs' typical-only timing view or power model.
+and measures, r115's bench-meta step aside (excerpts in `runs/r115/`
+and `runs/r116/`), beside release 2.2's layout e2q (release run r113 at
+a1b33fd). Figures marked *estimate* rest on the SRAMs' typical-only
+timing view or power model.
 
 | Target | Limit | Release 3.0 (r114) | Release 2.2 (e2q) | Source | State |
 |---|---|---|---|---|---|

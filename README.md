@@ -234,8 +234,9 @@ Closed, with the run or test that shows it:
 
 Open:
 
-- None of the requirements' targets is open on release 3.0, and
-  `signoff/pending` is empty.
+- None of the requirements' targets is open on release 3.0, and no
+  pending row stands (the file `signoff/pending` left the tree with ECO
+  1's rows at 14469cc).
 - Design review P-8 (low): with tRTP + tRP <= 3, outside every DDR3
   speed bin, a direct command can follow a read run of one column in the
   slot after its RD, before the read data return. The documents limit
